@@ -1,0 +1,289 @@
+mdet interface
+==============
+
+The detector has three streaming ports on ``clk`` (symbols and channel
+estimates on the west edge, LLRs on the east edge) and an 8-bit register ring
+on ``ring_clk`` on the north edge. Every streaming port uses valid/ready: a
+beat moves on a rising edge of ``clk`` where valid and ready are both high.
+Every input with a delay budget is registered at the pin.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 983.04 MHz
+   * - ``ring_clk``
+     - in
+     - 1
+     -
+     - register ring clock, 100 MHz, asynchronous to ``clk``
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - core reset, low active; shared with the decoder's LLR input
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - async
+     - ring reset, low active
+   * - ``sym_valid``, ``sym_data``
+     - in
+     - 1, 128
+     - clk
+     - one received vector per beat
+   * - ``sym_ready``
+     - out
+     - 1
+     - clk
+     - vector buffer can take a beat
+   * - ``chan_valid``, ``chan_data``
+     - in
+     - 1, 128
+     - clk
+     - channel estimate, four beats per block
+   * - ``chan_ready``
+     - out
+     - 1
+     - clk
+     - estimate register and matrix ring have room
+   * - ``llr_valid``, ``llr_data``, ``llr_last``
+     - out
+     - 1, 48, 1
+     - clk
+     - eight LLRs per beat; last beat of a vector
+   * - ``llr_ready``
+     - in
+     - 1
+     - clk
+     - decoder takes the beat
+   * - ``ring_in_valid``, ``ring_in_data``
+     - in
+     - 1, 8
+     - ring_clk
+     - ring bytes from the previous node
+   * - ``ring_out_valid``, ``ring_out_data``
+     - out
+     - 1, 8
+     - ring_clk
+     - ring bytes to the next node
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1 each
+     - static
+     - scan shift enable; test mode (reset bypass, clock gates open)
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 9, 9
+     - clk (0 to 7), ring_clk (8)
+     - scan chains; ``scan_out`` is low while ``test_mode`` is low
+
+Symbol beat
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 28a + 13 : 28a
+     - I of antenna a (a = 0 to 3), 14-bit signed
+   * - 28a + 27 : 28a + 14
+     - Q of antenna a
+   * - 112
+     - last vector of its block
+   * - 127:113
+     - ignored
+
+Blocks pair with channel estimates in arrival order. A block normally holds 12
+vectors (one resource block of one OFDM symbol), but any length from 1 works.
+
+Channel estimate
+~~~~~~~~~~~~~~~~
+
+An estimate is four beats. Beats 0 to 2 carry the 384-bit word of H (beat b is
+bits 128b + 127 : 128b). Entry h(r, c), receive antenna r and transmit layer
+c, sits at e = 4r + c with I at bits 24e + 11 : 24e and Q at 24e + 23 : 24e + 12,
+both Q1.10. Beat 3 is the header:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 15:0
+     - nu, the noise term rho^2 in channel units, unsigned Q0.16 (at least 16)
+   * - 17:16
+     - modulation: 0 QPSK, 1 16-QAM, 2 64-QAM, 3 256-QAM
+   * - 127:18
+     - ignored
+
+The beats of one estimate may be spread over any number of cycles. The
+estimate is taken as a whole when its header beat is accepted.
+
+LLR beat
+~~~~~~~~
+
+``llr_data`` holds eight 6-bit LLRs, slot j at bits 6j + 5 : 6j, in the order
+of the specification's packing section: transmit layer 0 first, bit b0 first.
+A positive value favours a 0 bit, and the values run from -31 to +31. A vector
+takes 1 (QPSK), 2, 3 or 4 (256-QAM) beats, and LLRs leave in vector order.
+``llr_data`` and ``llr_last`` hold their value while ``llr_valid`` is high and
+``llr_ready`` is low.
+
+Ordering and collisions
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - where requests meet
+     - outcome
+   * - a vector write and a frame's read on one vector-buffer bank
+     - the read goes first and the write waits one cycle; ``sym_ready`` covers the wait
+   * - an entry write and a frame's read on the matrix ring
+     - the read goes first and the write waits one cycle
+   * - a beat written to and a beat read from the LLR buffer in one cycle
+     - both proceed (1R1W macros); when the buffer is empty the beat bypasses it
+   * - a ring access while another is open in the mailbox
+     - cannot happen: the ring node holds one frame and discards bytes that arrive meanwhile
+   * - a ring access while the core is in reset
+     - refused (status 2); no register changes
+   * - a core reset alone, in mid-traffic
+     - ready and valid outputs fall in the cycle ``rst_n`` falls; buffers, pipelines and registers return to their reset state; the ring keeps working
+   * - a ring reset alone, in mid-access
+     - the frame in flight is dropped; a write whose frame it cut short may still be applied, without a reply; the core is not disturbed
+   * - back-pressure on ``llr_ready``
+     - the beat on the pins holds; the LLR buffer, then the vector buffer, fill; ``sym_ready`` falls only when the vector buffer is full
+   * - a full matrix ring
+     - ``chan_ready`` falls; vectors are still processed, and each finished block frees its entry
+
+Register ring
+-------------
+
+The ring carries frames of four bytes on ``ring_in_data`` with
+``ring_in_valid`` high. Bytes of a frame may be separated by idle cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - byte
+     - bits
+     - field
+   * - 0
+     - 7
+     - done: an earlier node has answered
+   * - 0
+     - 6:0
+     - hops: nodes still to pass before the target
+   * - 1
+     - 7
+     - write (1) or read (0)
+   * - 1
+     - 6:0
+     - register address
+   * - 2
+     - 7:0
+     - write data; read data on return
+   * - 3
+     - 1:0
+     - status, sent as 0: 1 done, 2 refused (core in reset), 3 no such register
+
+The node stores a whole frame. A frame with done set, or with hops above 0,
+is forwarded unchanged except that hops falls by one (only when done is
+clear). A frame with done clear and zero hops is for this node: the access
+goes through the mailbox, and the frame is forwarded with done set, the read
+data (or the write data) in byte 2 and the status in byte 3. Forwarded frames
+leave as four bytes on consecutive cycles of ``ring_clk``, starting two cycles
+after the last byte arrived (four or more for a local access). Bytes that
+arrive while the node holds a frame are discarded, so the ring controller
+sends one frame at a time and waits for its return. An access takes about
+eight ``ring_clk`` cycles.
+
+The two instances on the modem need no strap, because each is addressed by
+its position on the ring.
+
+Mailbox
+~~~~~~~
+
+The ring node posts an access by toggling a request bit, with address, data
+and direction held stable until the answer. The core half synchronizes the
+toggle into ``clk``, performs the access (or refuses it while the core is in
+reset) and toggles an answer bit with the read data and the status held. The
+ring node synchronizes the answer into ``ring_clk``. Both halves are reset by
+``ring_rst_n``, so a core reset never loses an answer.
+
+Registers
+---------
+
+Addresses are 7 bits. Unlisted addresses answer status 3. Writes to
+read-only registers are ignored with status 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - function
+   * - 0x00
+     - ID
+     - R
+     - 0x4D
+     - block identifier
+   * - 0x01
+     - VERSION
+     - R
+     - 0x01
+     - revision
+   * - 0x02
+     - CTRL
+     - RW
+     - 0x00
+     - bit 0: full tree above tau3
+   * - 0x04, 0x05
+     - TAU1
+     - RW
+     - 0x0200
+     - threshold 1, Q8.8 (low byte at the lower address)
+   * - 0x06, 0x07
+     - TAU2
+     - RW
+     - 0x0400
+     - threshold 2
+   * - 0x08, 0x09
+     - TAU3
+     - RW
+     - 0x0800
+     - threshold 3
+   * - 0x10, 0x11
+     - VECTORS
+     - R
+     - 0
+     - vectors whose last beat has left, 16 bits, wrapping; reading 0x10 latches the high byte for 0x11
+   * - 0x12, 0x13
+     - BLOCKS
+     - R
+     - 0
+     - entries written to the matrix ring, 16 bits, wrapping; reading 0x12 latches 0x13
+   * - 0x14
+     - STATUS
+     - R
+     - 0x07
+     - bit 0 vector buffer empty, bit 1 matrix ring empty, bit 2 LLR buffer empty
+
+The thresholds are read by the preprocessor at the split decision of each
+block. A threshold rewritten byte by byte can be used half-changed by a block
+in flight, so change thresholds while no estimate is being processed.
