@@ -1,0 +1,131 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. Each finding below came with a failing case, was
+checked against the ASAP7 views, and changed the plan. The last column names
+the testbench run (``+test=...``) or flow run that covers the finding, and the
+stage at which it is covered: the trial netlist (T) or the first full pass
+and RTL freeze (F). The status of each run is in the README and in runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 28 30
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - ``llr_ready`` into a flop only: beat A is lost or sent twice, and the
+       safe fallback of one beat every other cycle never recovers at 256-QAM
+     - serious
+     - ``llr_ready`` drives only the hold enables of the output register and
+       the skid entry, placed with the pins
+     - T: ``+test=backpressure`` (random ready at every beat, 256-QAM);
+       F: func setup slack on ``llr_ready`` at SS
+   * - R2
+     - a one-cycle 20-to-5 merge is about 965 ps in RVT, over the 830 ps stage
+     - serious
+     - LVT as the main flavour, merge counted at gate level and the loop cut
+       where the count says, SLVT on the loop within 35% of cells
+     - T: gate-level count in the tree budget (``tree.rst``), placed timing
+       at SS; F: SLVT share from the own check
+   * - R3
+     - 256 preprocessor cycles a block give 46 M vectors/s with 12-vector
+       blocks
+     - serious
+     - one block per 96 cycles, about eight multipliers, two blocks in flight
+     - T: ``+test=workload`` prints ``cycles_per_vector``
+   * - R4
+     - two estimates back to back overwrite or lose one, and every later block
+       pairs with the wrong matrices
+     - serious
+     - one-estimate input register; ``chan_ready`` falls when it or the ring
+       is full
+     - T: ``+test=estimates``
+   * - R5
+     - the linear path applies the tree's permutation and takes its scale from
+       R, so layers 1 and 4 swap for H = diag(0.5, 1, 1, 2)
+     - serious
+     - linear blocks store the identity permutation, mu_k = 1 - |row k of Q2|^2
+     - T: model cases and ``+test=splits`` (64-QAM and 256-QAM, diagonal H)
+   * - R6
+     - a core reset behind closed clock gates leaves pointers as they were,
+       and stale beats leave
+     - serious
+     - the synchronized reset is ORed into every clock gate's enable
+     - T: ``+test=core_reset`` (reset with every buffer full and idle)
+   * - R7
+     - with full scan the synchronizer delays reset assertion, and up to three
+       beats are accepted after ``rst_n`` falls
+     - serious
+     - reset synchronizers from DFFASRHQNx1, off the chains, bypassed by
+       ``test_mode``; the synchronized reset gates the handshakes directly
+     - T: ``+test=core_reset`` and ``+test=ring_reset`` (no transfer while
+       low, an access in the first cycle after)
+   * - R8
+     - the ring node learns of a core reset late, so it reports a read of 0
+       or a write applied after reset
+     - serious
+     - the core half of the mailbox is reset by the ring reset and refuses
+       every access while the core is in reset
+     - T: ``+test=registers`` (accesses around a core reset)
+   * - R9
+     - the ECO 1 credit counter has no safe reset value unless the decoder's
+       input shares the core reset
+     - serious
+     - the LLR link shares ``rst_n`` with the decoder's input (integration
+       notes); the counter returns to 8
+     - ECO 1 bench run with a core reset while credits are outstanding
+       (not reached yet)
+   * - R10
+     - hold and scan repair were left out of the cell estimate, so K would be
+       chosen against the wrong count
+     - serious
+     - a repair row in the estimate, K chosen from the placed count, SRAM
+       clocks about 40 ps early
+     - T: per-unit cell counts at synthesis and placement in runs/
+   * - R11
+     - the latency margin is 3 to 5 cycles, not 7
+     - serious
+     - LLR-buffer bypass when empty; the latency table is kept per
+       modulation
+     - T: ``+test=workload`` prints ``latency_cycles``, which includes 256-QAM
+   * - R12
+     - macro pins run along the whole edge, so a channel carries every bus
+       plus hold buffers
+     - serious
+     - channel widths from track counts and hold buffers; orientation puts
+       the wide buses near the middle band
+     - F: global route with no overflow in the channels; clock-pin slew at
+       the SRAMs in sign-off
+   * - R13
+     - linear MMSE was reached only through 64-QAM and 256-QAM
+     - minor
+     - condition-driven split against three thresholds
+     - T: ``+test=splits`` (each split at each modulation)
+   * - R14
+     - the clip value was +31 or -32, so clipping leaned to one bit value
+     - minor
+     - saturate and clip to +-31
+     - T: ``+test=ties`` (no counter-hypothesis for both bit values)
+   * - R15
+     - a two-cycle filter on the mailbox request cannot reject anything
+     - minor
+     - removed; a write whose frame a ring reset cut short may still be
+       applied, and the interface says so
+     - T: ``+test=ring_reset``
+   * - R16
+     - ECO 2 fits in 150 cells only in the enumerators
+     - minor
+     - the tie rule lives in a small function of the enumerators, with free
+       sites near them
+     - ECO 2 run with its cell count (not reached yet)
+   * - R17
+     - the preprocessor's product count was not worked
+     - minor
+     - the specification counts the schedule cycle by cycle
+     - T: schedule in ``preproc.rst``; measured block rate from
+       ``+test=estimates``

@@ -1,0 +1,149 @@
+Physical plan
+=============
+
+``mdet`` is closed as one flat block in ASAP7 with ten SRAM macros. Data
+enters on the west edge, crosses the die in a middle band between two rows of
+macros and leaves on the east edge, so the floorplan follows that flow.
+
+Timing budget
+-------------
+
+One stage at SS (0.63 V, 100 C) has the period of 1,017 ps less 30 ps of
+setup uncertainty, about 50 ps of derate (5% on cells and nets) and about
+100 ps of LVT scan-flop overhead (clock to output and setup), which leaves
+about 830 ps of logic. An RVT NAND2 takes about 43 ps there and a full adder
+about 80 ps, so a stage holds about 18 RVT gate levels, or a 16-bit adder
+with a little logic around it. A 12 x 14 multiplier takes two stages.
+
+LVT is the main flavour (flops, clock tree, taps). RVT recovers leakage off
+the critical paths, and SLVT serves the tree loop and other critical paths,
+within 35% of the cells.
+
+Input ports drive at most one gate before their flop, and outputs leave a
+flop through at most one buffer. The exception is ``llr_ready``, which arrives
+660 ps into the cycle and drives the hold enables of the output register and
+the skid entry (about 100 loads through two buffer levels, about 270 ps of the
+327 ps left after the 30 ps of uncertainty).
+
+Floorplan
+---------
+
+The die is a 1.5:1 rectangle at 46% utilization of standard cells and macros.
+The macros take 12,404 um2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - count
+     - size (um)
+     - area (um2)
+     - unit
+   * - ``fakeram_256x128``
+     - 4
+     - 16.72 x 84.0
+     - 5,618
+     - vector buffer
+   * - ``fakeram7_64x256``
+     - 4
+     - 33.25 x 46.8
+     - 6,224
+     - matrix ring
+   * - ``fakeregfile_128x64``
+     - 2
+     - 8.36 x 33.6
+     - 562
+     - LLR buffer
+
+The core area is (cell area + 12,404 um2) / 0.46, and the outline is fixed
+from the synthesized cell area at RTL freeze. With the plan's 9,000 um2 of
+cells the core is about 46,500 um2, or 264 x 176 um.
+
+All macro pins lie on M4 along one vertical edge (in R0 the read data at the
+bottom, then write data, address and clock at the top), so every macro is R0
+or MY with its pin edge facing a logic channel. The vector buffer's four
+macros stand on the south edge as two facing pairs, and the matrix ring's
+four hang from the north edge as two facing pairs, with their read data next
+to the middle band. The LLR buffer's two macros sit on the east edge on either
+side of the ``llr_`` pins, with the LLR unit and the output stage between
+them. The tree engine takes the south-east quarter at a lower placement
+density, because its merge and reselection wire every candidate to every
+survivor.
+
+Channel widths
+~~~~~~~~~~~~~~
+
+Macro pins leave horizontally on M4 and turn onto the vertical layers (M3, M5
+and M7) to run along the channel to the middle band. These give 27.8, 20.8 and
+15.6 tracks per um. Taking half of them for signals (the rest go to the M5
+supply straps, vias and detours), a channel carries about 32 vertical
+signals per um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - channel
+     - signals
+     - width for routing (um)
+     - hold-buffer room
+   * - between a facing pair of 256x128 macros
+     - 2 x 267
+     - 17
+     - 548 inputs, up to 5 buffers each
+   * - between a facing pair of 64x256 macros
+     - 2 x 521
+     - 33
+     - 1,036 inputs
+
+The flow's floorplan script derives the widths it uses from these counts.
+
+Power grid
+----------
+
+Rails run on M1 and M2. A mesh of straps on M5 and M6 feeds them and crosses
+the macros' M4 supply pins, and a top mesh on M8 and M9 carries the block's
+supply pins. Signals use M2 to M7 only. The static drop limit is 3% per rail
+(21 mV at the typical 0.7 V).
+
+Clocks
+------
+
+``clk`` enters at the middle of the north edge, and its tree is rooted near
+the die centre. The SRAM clock pins hang on the register tree, not on a
+separate macro tree, and are clocked about 40 ps ahead of their launching
+flops to cut hold buffers on the 1,896 SRAM inputs. ``ring_clk`` has a small
+tree of its own in the north-west.
+
+Cell estimate
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells (plan, K = 5)
+   * - vector buffer
+     - 2,000
+   * - preprocessor
+     - 18,000
+   * - matrix ring
+     - 1,000
+   * - dispatcher
+     - 800
+   * - rotation
+     - 7,000
+   * - tree engine
+     - 19,000
+   * - LLR unit
+     - 4,000
+   * - LLR buffer and output
+     - 1,500
+   * - ring and registers
+     - 1,500
+   * - clock tree, hold and scan repair
+     - 3,000 to 10,000
+
+Hold repair dominates the last row: every one of the 1,896 SRAM inputs needs
+50 ps of hold at every corner, and shift paths need hold buffers too. K is set
+after the first placement to the value from 4 to 6 whose placed count comes
+nearest 50,000. The measured counts are in runs/.
