@@ -1,0 +1,417 @@
+Tree engine
+===========
+
+``mdet_tree`` is the K-best search of the detector. Every vector makes eight
+passes around a loop of three pipeline stages, one real level per pass. Stage 1
+expands every live survivor into its children and forms their metrics. Stage 2
+ranks all candidates by counting, for each one, the candidates that come before
+it. Stage 3 places the candidate of count j into survivor slot j, takes over its
+parent's history and forms the survivor's target for the next level. Three
+vectors share the loop, one in each stage, so a vector spends 24 cycles in it
+and one vector leaves every 8 cycles whatever K is.
+
+The unit is built from these modules:
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - job
+   * - ``mdet_tree``
+     - input slots, loop registers, entry and exit, output register
+   * - ``mdet_tree_enum``
+     - stage 1, one per parent: four distances, metrics, ranks, and the tie rule
+   * - ``mdet_tree_partial``
+     - stage 1, one per parent: next target from the parent's decided symbols
+   * - ``mdet_tree_merge``
+     - stage 2: comparators and counts of the 4K candidates
+   * - ``mdet_tree_select``
+     - stage 3: one-hot placement, parent history and target, new symbol's term
+   * - ``mdet_tree_prep``
+     - stage 3: constants of a context's next pass, read from its input slot
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``tree_start``, ``tree_entry``
+     - in
+     - 1, 301
+     - one-cycle pulse with entry bits 684:384 (R, lambda, perm, modulation, split)
+   * - ``yt_valid``, ``yt_layer``, ``yt_re``, ``yt_im``
+     - in
+     - 1, 2, 16, 16
+     - rotated vector, one layer per pulse, layers 3, 2, 1, 0 in that order
+   * - ``srv_valid``
+     - out
+     - 1
+     - one-cycle pulse per vector, in vector order, every field valid with it
+   * - ``srv_metric``
+     - out
+     - 16K
+     - survivor i at 16i + 15 : 16i, best first
+   * - ``srv_symbol``
+     - out
+     - 24K
+     - survivor i, real level n (2k for I of sorted layer k, 2k + 1 for Q) at
+       24i + 3n + 2 : 24i + 3n, a signed odd value in -3 to 3
+   * - ``srv_live``
+     - out
+     - K
+     - survivor i valid
+   * - ``srv_estimate``
+     - out
+     - 128
+     - y~ as received, layer k re at 32k + 15 : 32k, im at 32k + 31 : 32k + 16
+   * - ``srv_params``
+     - out
+     - 45
+     - ``tree_entry`` bits 300:256 (lambda, perm, modulation, split)
+   * - ``idle``
+     - out
+     - 1
+     - no vector waiting or in the loop and no ``srv_valid`` pending
+
+A survivor that is not live shows metric 0 and all symbol fields 0. A linear
+vector (split 0) gets the same latency, no live survivor, and its estimate and
+parameters.
+
+Contexts and interleave
+-----------------------
+
+A vector is held in one of four input slots from ``tree_start`` to its
+``srv_valid``. The slot keeps the entry and, as they arrive, the four layers of
+y~. Each layer has its own write pointer, because layer 3 of the next vector can
+arrive before layer 0 of this one. Four slots are needed because a vector lives
+up to 31 cycles in the unit and ``tree_start`` comes every 8 cycles.
+
+The loop has three positions, which move one stage each cycle. A vector enters
+the loop in the cycle in which its layer 3 is on the port or already stored,
+provided that the position passing stage 3 in that cycle is empty or carries a
+vector at its last level. Stage 3 then loads the root into the loop register
+instead of continuing: one live parent at metric zero with target
+y~3 re << (2 + m). If layer 3 arrives in that very cycle it is taken straight
+from the port. The vector is in stage 1 of level 0 one cycle later.
+
+A position taken at cycle S is free again at S + 24. Vectors come at least
+8 cycles apart, so when a vector is ready the two before it hold two positions
+and the third position is free within 2 cycles: a context frees exactly when
+the third next vector needs it. The wait is therefore 0 to 2 cycles, and
+throughput does not depend on K or on the frame alignment.
+
+The higher layers of y~ are read when the target of their first level is
+prepared, which is in stage 3 of the pass before. With the worst entry timing
+this sets how late they may arrive, counted from the cycle of layer 3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - nominal arrival
+     - latest arrival
+   * - 2
+     - 2
+     - 2
+   * - 1
+     - 4
+     - 8
+   * - 0
+     - 6
+     - 14
+
+Loop stages
+-----------
+
+The target of a level for one survivor is
+E = (y~_k << (2 + m)) - sum over j > k of r_kj x_j, per part, and is exact in
+22 bits. The partial sums never exceed 851,968 in magnitude and the distances
+stay below 2^20, so every adder on the target is 22 bits wide and every metric
+fits in 15 bits (eight increments of at most 4,095).
+
+Stage 1, enumeration
+   For each parent and each symbol s the enumerator forms d = E - r_kk s with one
+   adder (3 r_kk is prepared once per pass). We invert a negative d instead of
+   negating it, which gives |d| - 1, and put the missing 1 into the carry of the
+   metric adder when the low four bits are all ones. The saturated sum
+   PD + 4095 is formed once per parent and selected after the adder. The rank
+   of each child comes from five comparisons of E with -2r, -r, 0, r and 2r
+   (the midpoints between the symbols): the rank of a symbol is the number of
+   siblings on the near side of their midpoint. In parallel ``mdet_tree_partial``
+   forms the parent's target for the next level from its decided symbols,
+   with weights that stage 3 of the previous pass selected from the entry.
+   Each term is a multiple r s with s in {+-1, +-3}, taken as r or 3r, inverted
+   when negative, with the carries counted separately. The sum leaves stage 1
+   as two halves.
+
+Stage 2, merge
+   Children of one parent are already ordered by rank, so only candidates of
+   different parents are compared: one 15-bit comparator per pair (160 at K = 5,
+   240 at K = 6) gives both directions, and on equal metrics the lower parent
+   wins by wiring. Each candidate then adds its rank to the number of live
+   candidates of other parents that come before it. The two target halves are
+   added here.
+
+Stage 3, reselection
+   Survivor slot j takes the live candidate whose count is j. On a
+   decision-feedback level it takes the rank-0 child of parent j instead. The
+   one-hot placement is reduced to a one-hot parent and a one-hot symbol per
+   slot. The slot takes the parent's history and next target, writes the new
+   symbol into the history and, on a Q level, adds r_Q s of the new symbol to the
+   next I target (the only term that was not yet in the parent's history).
+   ``mdet_tree_prep`` forms the constants of the context's next pass in the same
+   cycle: r_kk and 3 r_kk, the six weights with their triples and signs, the
+   y~ part of the next target, and the weight of the new symbol.
+
+Loop registers, in bits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - after
+     - bits
+     - K = 5
+   * - ``loop_``
+     - stage 3
+     - 54 K + 302
+     - 572
+   * - ``enum_``
+     - stage 1
+     - 132 K + 41
+     - 701
+   * - ``merge_``
+     - stage 2
+     - 126 K + 41
+     - 671
+   * - input slots and pointers
+     -
+     - 1,752
+     - 1,752
+   * - output register
+     -
+     - 41 K + 174
+     - 379
+
+``loop_`` loads only when a context passes stage 3 or enters. The ``enum_`` and
+``merge_`` registers load every cycle, because the busy bit that travels with
+them marks their content. They settle within two cycles of the last load of
+``loop_``, before ``idle`` can rise.
+
+Timing budget
+-------------
+
+A stage has about 830 ps of logic at SS (1,017 ps less 30 ps uncertainty,
+about 50 ps derate and about 100 ps LVT flop overhead). We count in NAND2
+levels at 43 ps RVT and take LVT as 25% faster. A full adder is about
+1.9 levels (80 ps), and a 22-bit parallel-prefix adder about 9 levels.
+
+Stage 1, one child, from ``loop_target`` to ``enum_metric``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - levels
+     - RVT (ps)
+   * - E + 3 r_kk, 22-bit adder, sign out
+     - 9
+     - 390
+   * - invert by sign, fanout to 16 bits
+     - 1.5
+     - 65
+   * - PD + increment + carry, 15-bit adder
+     - 8
+     - 345
+   * - select of the saturated sum
+     - 1.5
+     - 65
+   * - total (LVT about 650 ps)
+     - 20
+     - 865
+
+The five midpoint comparators and the rank sum take about 10 levels, and the
+next-target halves (operand select, three carry-save levels, 22-bit adder) about
+18.
+
+Stage 2, one candidate, from ``enum_metric`` to ``merge_count``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - levels
+     - RVT (ps)
+   * - 15-bit comparator, m_a <= m_b
+     - 7.5
+     - 320
+   * - AND with the other candidate's live bit
+     - 1
+     - 45
+   * - count of 4(K - 1) bits plus the rank, four carry-save levels
+     - 7.5
+     - 320
+   * - 5-bit carry-propagate
+     - 3
+     - 130
+   * - total (LVT about 610 ps)
+     - 19
+     - 815
+
+At K = 6 the count has 20 bits and needs a fifth carry-save level, 895 ps RVT
+or 670 ps LVT. This is the R2 path of the design review without its 20:1
+select, which we moved into stage 3, where the reselection needs the same
+one-hot signals anyway.
+
+Stage 3, one slot, from ``merge_count`` to ``loop_target``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - levels
+     - RVT (ps)
+   * - count = j, live, search or feedback select
+     - 3.5
+     - 150
+   * - one-hot parent (OR of four children)
+     - 1.5
+     - 65
+   * - fanout to 38 bits, two buffer levels
+     - 2
+     - 85
+   * - AND-OR of K parents
+     - 2.5
+     - 110
+   * - next target + new symbol's term, 22-bit adder with carry-in
+     - 9
+     - 390
+   * - root or continue select
+     - 1.5
+     - 65
+   * - total (LVT about 650 ps)
+     - 20
+     - 865
+
+The metric select (4K to 1) and the constants of the next pass (slot and level
+select, 3r adders) take about 10 and 15 levels.
+
+The three stages are balanced at 19 to 20 levels. They do not close in RVT,
+since 815 to 865 ps leaves nothing for wires, so the loop must be LVT. That
+leaves 160 to 220 ps for wiring and the all-to-all fanout of the merge and the
+reselection. SLVT is kept in reserve for the merge comparators and the stage 3
+fanout, within the specification's 35% share, if placed timing needs it.
+The next-target adder cannot join stage 1 (9 more levels), and the merge
+cannot take its select (5 to 6 more levels), which is why the cuts sit where
+they are.
+
+Latency
+-------
+
+Latency from ``tree_start`` to ``srv_valid``, where d is the delay of layer 3
+after ``tree_start`` (1 to 4, set by the rotation):
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - ``tree_start`` to layer 3 on the port
+     - d
+   * - root load into ``loop_``
+     - 1
+   * - wait for a free loop position
+     - 0 to 2
+   * - 8 passes of 3 (``srv_valid`` is the cycle after the last stage 3)
+     - 24
+   * - total
+     - d + 25 to d + 27
+
+At d = 1 that is 26 to 28 cycles, and at d = 4 it is 29 to 31. Counted from
+layer 3 it is 25 to 27 cycles, one more than the specification's latency table
+gives the tree (wait 2 and loop 24), because the root passes through the loop
+register before stage 1.
+
+Tie rule
+--------
+
+Children are ranked by distance, and on equal distance the higher symbol ranks
+first. The rule lives in the function ``higher_first`` of ``mdet_tree_enum``
+and nowhere else. It decides, for one midpoint, whether the higher of the two
+symbols comes first: ``(target_value >= midpoint) | all_equal``. The
+``all_equal`` input is set when r_kk is zero, because every distance is then
+equal and the midpoints alone would rank by the sign of E. ECO 2 changes the
+function to ``(target_value > midpoint) & ~all_equal``. There are five
+comparisons per parent (25 at K = 5, 30 at K = 6). In each, E >= M and E > M
+differ only in the carry into the least significant bit of E - M, so the ECO
+changes about two cells per comparison.
+
+The merge's own tie rule (on equal metrics the lower parent first, then the
+child of lower rank) is fixed by the comparator orientation in
+``mdet_tree_merge`` and by the ranks from the enumerator.
+
+Decisions
+---------
+
+These points are not spelled out in the specification and were decided here:
+
+- The tree uses bit 0 of the modulation (QPSK or 16-QAM levels, shift 2 or 3).
+  Codes 2 and 3 only come with split 0.
+- Split codes 5 to 7 search all eight levels, like split 4.
+- A decision-feedback level adds the increment of the rank-0 child to the
+  metric, as on a search level.
+- Survivors that are not live show metric 0 and symbol fields 0.
+- r_kk = 0 makes every child a tie, ranked by the tie rule.
+
+Clock gating and reset
+----------------------
+
+``idle`` is high when no input slot waits for the loop, no loop register is
+busy and ``srv_valid`` is low. The top's clock gate opens on ``tree_start``,
+which always precedes the layers of y~, so ``yt_valid`` never comes while the
+clock is stopped. Only the control flops (busy bits, slot flags, pointers,
+``srv_valid``) are reset. A reset drops every vector in the unit.
+
+Verification and synthesis
+--------------------------
+
+The unit testbench drives random vectors at the input timing above (layer 3 at
+d = 1 to 4 cycles, frames of 8 to 40 cycles) through the clock gate model of
+the top and compares every ``srv_`` field with a bit-exact reference of the
+search written from the specification. The vectors mix full-range random
+values, small values (most metrics equal, so the parent order decides), channel
+like triangles with noise, targets placed exactly on midpoints, zero r_kk,
+saturated increments, QPSK and 16-QAM with every split, and linear vectors of
+every modulation. Separate runs keep the clock running and check that no
+register changes while ``idle`` is high, and assert a reset in mid-traffic
+with a ``tree_start`` in the first cycle after it. K = 4, 5 and 6 all pass.
+The testbench is not part of the repository yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - synthesis, K = 5
+     - cells
+     - flops
+     - area (um2)
+   * - Yosys generic (``synth``)
+     - 37,630
+     - 3,942
+     -
+   * - Yosys and ABC, ASAP7 LVT SS, no placement
+     - 32,123
+     - 3,969
+     - 4,208
+
+The mapped count is well above the 19,000 cells planned for the unit. About
+4,000 cells are flops and about 2,700 are the enable multiplexers of the input
+slots, ``loop_`` and the output register (ASAP7 has no enable flop). The merge
+comparators take about 5,000, and the reselection and the enumerators most of
+the rest. No timing analysis of the mapped netlist has been run, so the budget
+above is a hand count only. The RTL also elaborates in Icarus for the
+four-state check at the top level.

@@ -1,0 +1,407 @@
+// K-best tree engine. Each vector runs eight passes, one real level each,
+// around a three-stage loop: children and their metrics, the rank-by-count
+// merge, then reselection of the survivors with their next targets. Three
+// vectors share the loop, one per stage, so a vector takes 24 cycles and one
+// leaves every 8. Vectors wait in four input slots until their bottom layer
+// has arrived and the loop position passing stage 3 is free.
+module mdet_tree #(
+  parameter int K = 5
+) (
+  input  logic            clk,
+  input  logic            rst_n,
+  input  logic            tree_start,
+  input  logic [300:0]    tree_entry,
+  input  logic            yt_valid,
+  input  logic [1:0]      yt_layer,
+  input  logic [15:0]     yt_re,
+  input  logic [15:0]     yt_im,
+  output logic            srv_valid,
+  output logic [K*16-1:0] srv_metric,
+  output logic [K*24-1:0] srv_symbol,
+  output logic [K-1:0]    srv_live,
+  output logic [127:0]    srv_estimate,
+  output logic [44:0]     srv_params,
+  output logic            idle
+);
+
+  localparam int C = 4 * K;
+
+  // input slots
+  logic [3:0][255:0]     slot_triangle;
+  logic [3:0][2:0]       slot_split;
+  logic [3:0]            slot_wide;
+  logic [3:0][44:0]      slot_params;
+  logic [3:0][3:0][31:0] slot_estimate;
+  logic [3:0]            slot_waiting;
+  logic [3:0]            slot_bottom;
+  logic [1:0]            start_pointer;
+  logic [1:0]            enter_pointer;
+  logic [3:0][1:0]       layer_pointer;
+  logic                  bottom_now;
+  logic                  ready;
+  logic                  enter;
+
+  always_ff @(posedge clk) begin
+    if (tree_start) begin
+      slot_triangle[start_pointer] <= tree_entry[255:0];
+      slot_split[start_pointer] <= tree_entry[300:298];
+      slot_wide[start_pointer] <= tree_entry[296];
+      slot_params[start_pointer] <= tree_entry[300:256];
+    end
+  end
+
+  for (genvar slot = 0; slot < 4; slot++) begin : g_slot
+    for (genvar layer = 0; layer < 4; layer++) begin : g_layer
+      always_ff @(posedge clk) begin
+        if (yt_valid && yt_layer == 2'(layer) && layer_pointer[layer] == 2'(slot)) begin
+          slot_estimate[slot][layer] <= {yt_im, yt_re};
+        end
+      end
+    end
+  end
+
+  // Each layer has its own write pointer because layer 3 of the next vector
+  // can arrive before layer 0 of this one.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_waiting <= '0;
+      slot_bottom <= '0;
+      start_pointer <= '0;
+      enter_pointer <= '0;
+      layer_pointer <= '0;
+    end else begin
+      if (tree_start) begin
+        slot_waiting[start_pointer] <= 1'b1;
+        slot_bottom[start_pointer] <= 1'b0;
+        start_pointer <= start_pointer + 2'd1;
+      end
+      if (yt_valid) begin
+        layer_pointer[yt_layer] <= layer_pointer[yt_layer] + 2'd1;
+      end
+      if (yt_valid && yt_layer == 2'd3) begin
+        slot_bottom[layer_pointer[3]] <= 1'b1;
+      end
+      if (enter) begin
+        slot_waiting[enter_pointer] <= 1'b0;
+        enter_pointer <= enter_pointer + 2'd1;
+      end
+    end
+  end
+
+  assign bottom_now = yt_valid & (yt_layer == 2'd3) & (layer_pointer[3] == enter_pointer);
+  assign ready = slot_waiting[enter_pointer] & (slot_bottom[enter_pointer] | bottom_now);
+
+  // loop registers after stage 3 (loop_), stage 1 (enum_) and stage 2 (merge_)
+  logic                loop_busy;
+  logic [1:0]          loop_slot;
+  logic [2:0]          loop_level;
+  logic                loop_wide;
+  logic                loop_search;
+  logic [15:0]         loop_diag;
+  logic [17:0]         loop_diag3;
+  logic [15:0]         loop_estimate;
+  logic [5:0][15:0]    loop_coef;
+  logic [5:0][17:0]    loop_coef3;
+  logic [5:0]          loop_negate;
+  logic [15:0]         loop_dcoef;
+  logic [17:0]         loop_dcoef3;
+  logic [K-1:0][21:0]  loop_target;
+  logic [K-1:0][14:0]  loop_metric;
+  logic [K-1:0]        loop_live;
+  logic [K-1:0][15:0]  loop_history;
+
+  logic                enum_busy;
+  logic [1:0]          enum_slot;
+  logic [2:0]          enum_level;
+  logic                enum_search;
+  logic [15:0]         enum_dcoef;
+  logic [17:0]         enum_dcoef3;
+  logic [C-1:0][14:0]  enum_metric;
+  logic [C-1:0][1:0]   enum_rank;
+  logic [C-1:0]        enum_live;
+  logic [K-1:0][21:0]  enum_upper;
+  logic [K-1:0][21:0]  enum_lower;
+  logic [K-1:0][15:0]  enum_history;
+
+  logic                merge_busy;
+  logic [1:0]          merge_slot;
+  logic [2:0]          merge_level;
+  logic                merge_search;
+  logic [15:0]         merge_dcoef;
+  logic [17:0]         merge_dcoef3;
+  logic [C-1:0][4:0]   merge_count;
+  logic [C-1:0]        merge_live;
+  logic [C-1:0]        merge_first;
+  logic [C-1:0][14:0]  merge_metric;
+  logic [K-1:0][21:0]  merge_partial;
+  logic [K-1:0][15:0]  merge_history;
+
+  // stage 1: children of every parent, next-target halves
+  logic [C-1:0][14:0]  child_metric;
+  logic [C-1:0][1:0]   child_rank;
+  logic [C-1:0]        child_live;
+  logic [K-1:0][21:0]  upper;
+  logic [K-1:0][21:0]  lower;
+
+  for (genvar p = 0; p < K; p++) begin : g_parent
+    mdet_tree_enum u_enum (
+      .target        (loop_target[p]),
+      .parent_metric (loop_metric[p]),
+      .parent_live   (loop_live[p]),
+      .diag          (loop_diag),
+      .diag3         (loop_diag3),
+      .wide          (loop_wide),
+      .child_metric  (child_metric[4 * p +: 4]),
+      .child_rank    (child_rank[4 * p +: 4]),
+      .child_live    (child_live[4 * p +: 4])
+    );
+
+    mdet_tree_partial u_partial (
+      .history  (loop_history[p]),
+      .estimate (loop_estimate),
+      .wide     (loop_wide),
+      .coef     (loop_coef),
+      .coef3    (loop_coef3),
+      .negate   (loop_negate),
+      .upper    (upper[p]),
+      .lower    (lower[p])
+    );
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      enum_busy <= 1'b0;
+    end else begin
+      enum_busy <= loop_busy;
+    end
+  end
+
+  // The stage 1 and stage 2 registers load every cycle. loop_ registers hold
+  // while no context passes stage 3, so these settle two cycles later, well
+  // before idle can rise.
+  always_ff @(posedge clk) begin
+    enum_slot <= loop_slot;
+    enum_level <= loop_level;
+    enum_search <= loop_search;
+    enum_dcoef <= loop_dcoef;
+    enum_dcoef3 <= loop_dcoef3;
+    enum_metric <= child_metric;
+    enum_rank <= child_rank;
+    enum_live <= child_live;
+    enum_upper <= upper;
+    enum_lower <= lower;
+    enum_history <= loop_history;
+  end
+
+  // stage 2: merge counts, next targets
+  logic [C-1:0][4:0]  count;
+  logic [C-1:0]       first;
+  logic [K-1:0][21:0] partial;
+
+  mdet_tree_merge #(
+    .K (K)
+  ) u_merge (
+    .metric (enum_metric),
+    .rank   (enum_rank),
+    .live   (enum_live),
+    .count  (count)
+  );
+
+  always_comb begin
+    for (int c = 0; c < C; c++) begin
+      first[c] = enum_rank[c] == 2'd0;
+    end
+    for (int p = 0; p < K; p++) begin
+      partial[p] = enum_upper[p] + enum_lower[p];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      merge_busy <= 1'b0;
+    end else begin
+      merge_busy <= enum_busy;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    merge_slot <= enum_slot;
+    merge_level <= enum_level;
+    merge_search <= enum_search;
+    merge_dcoef <= enum_dcoef;
+    merge_dcoef3 <= enum_dcoef3;
+    merge_count <= count;
+    merge_live <= enum_live;
+    merge_first <= first;
+    merge_metric <= enum_metric;
+    merge_partial <= partial;
+    merge_history <= enum_history;
+  end
+
+  // stage 3: reselection, constants of the next pass, entry and exit
+  logic [K-1:0]       slot_live;
+  logic [K-1:0][14:0] slot_metric;
+  logic [K-1:0][15:0] slot_history;
+  logic [K-1:0][21:0] slot_target;
+
+  mdet_tree_select #(
+    .K (K)
+  ) u_select (
+    .count        (merge_count),
+    .live         (merge_live),
+    .first        (merge_first),
+    .metric       (merge_metric),
+    .partial      (merge_partial),
+    .history      (merge_history),
+    .search       (merge_search),
+    .level        (merge_level),
+    .dcoef        (merge_dcoef),
+    .dcoef3       (merge_dcoef3),
+    .slot_live    (slot_live),
+    .slot_metric  (slot_metric),
+    .slot_history (slot_history),
+    .slot_target  (slot_target)
+  );
+
+  logic proceed;
+  logic finish;
+
+  assign proceed = merge_busy & (merge_level != 3'd7);
+  assign finish = merge_busy & (merge_level == 3'd7);
+  assign enter = ready & ~proceed;
+
+  // A vector enters with the loop position that leaves stage 3 empty. Its
+  // bottom layer may arrive in that same cycle, so it is taken from the port.
+  logic [1:0]       prep_slot;
+  logic [2:0]       prep_level;
+  logic [3:0][31:0] prep_estimate;
+  logic [15:0]      prep_diag;
+  logic [17:0]      prep_diag3;
+  logic             prep_wide;
+  logic             prep_search;
+  logic             prep_linear;
+  logic [15:0]      prep_next_estimate;
+  logic [5:0][15:0] prep_coef;
+  logic [5:0][17:0] prep_coef3;
+  logic [5:0]       prep_negate;
+  logic [15:0]      prep_dcoef;
+  logic [17:0]      prep_dcoef3;
+
+  assign prep_slot = enter ? enter_pointer : merge_slot;
+  assign prep_level = enter ? 3'd0 : merge_level + 3'd1;
+
+  // Modulation codes 2 and 3 only come with split 0, so the tree uses bit 0.
+  assign prep_wide = slot_wide[prep_slot];
+
+  always_comb begin
+    prep_estimate = slot_estimate[prep_slot];
+    if (enter && bottom_now) begin
+      prep_estimate[3] = {yt_im, yt_re};
+    end
+  end
+
+  mdet_tree_prep u_prep (
+    .triangle      (slot_triangle[prep_slot]),
+    .split         (slot_split[prep_slot]),
+    .estimate      (prep_estimate),
+    .level         (prep_level),
+    .diag          (prep_diag),
+    .diag3         (prep_diag3),
+    .search        (prep_search),
+    .linear        (prep_linear),
+    .next_estimate (prep_next_estimate),
+    .coef          (prep_coef),
+    .coef3         (prep_coef3),
+    .negate        (prep_negate),
+    .dcoef         (prep_dcoef),
+    .dcoef3        (prep_dcoef3)
+  );
+
+  // root: one live parent at metric zero, unless the vector is linear
+  logic [K-1:0][21:0] root_target;
+  logic [K-1:0]       root_live;
+  logic [15:0]        root_estimate;
+  logic [21:0]        root_scaled;
+
+  assign root_estimate = prep_estimate[3][15:0];
+  assign root_scaled = prep_wide ? {{3{root_estimate[15]}}, root_estimate, 3'd0} : {{4{root_estimate[15]}}, root_estimate, 2'd0};
+  assign root_target = {{(K - 1) * 22{1'b0}}, root_scaled};
+  assign root_live = {{(K - 1){1'b0}}, ~prep_linear};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      loop_busy <= 1'b0;
+    end else begin
+      loop_busy <= proceed | enter;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (proceed || enter) begin
+      loop_slot <= prep_slot;
+      loop_level <= prep_level;
+      loop_wide <= prep_wide;
+      loop_search <= prep_search;
+      loop_diag <= prep_diag;
+      loop_diag3 <= prep_diag3;
+      loop_estimate <= prep_next_estimate;
+      loop_coef <= prep_coef;
+      loop_coef3 <= prep_coef3;
+      loop_negate <= prep_negate;
+      loop_dcoef <= prep_dcoef;
+      loop_dcoef3 <= prep_dcoef3;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (enter) begin
+      loop_target <= root_target;
+      loop_metric <= '0;
+      loop_live <= root_live;
+      loop_history <= '0;
+    end else if (proceed) begin
+      loop_target <= slot_target;
+      loop_metric <= slot_metric;
+      loop_live <= slot_live;
+      loop_history <= slot_history;
+    end
+  end
+
+  // survivors out, dead ones as zero
+  logic [K*24-1:0] final_symbol;
+
+  always_comb begin
+    for (int i = 0; i < K; i++) begin
+      for (int n = 0; n < 8; n++) begin
+        logic [15:0] word;
+        logic [1:0]  code;
+        word = slot_history[i];
+        code = word[2 * n +: 2];
+        final_symbol[24 * i + 3 * n +: 3] = slot_live[i] ? {code[1], code[1] ^ code[0], 1'b1} : 3'd0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      srv_valid <= 1'b0;
+    end else begin
+      srv_valid <= finish;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (finish) begin
+      for (int i = 0; i < K; i++) begin
+        srv_metric[16 * i +: 16] <= {1'b0, slot_metric[i]};
+      end
+      srv_symbol <= final_symbol;
+      srv_live <= slot_live;
+      srv_estimate <= slot_estimate[merge_slot];
+      srv_params <= slot_params[merge_slot];
+    end
+  end
+
+  assign idle = ~|slot_waiting & ~loop_busy & ~enum_busy & ~merge_busy & ~srv_valid;
+
+endmodule
