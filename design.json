@@ -11,10 +11,21 @@
   "bench": {
     "top": "mdet_tb",
     "files": ["tb/mdet_tb.sv"],
-    "inc": ["tb"],
+    "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=backpressure +seed=1",
+      "+test=backpressure +seed=2",
+      "+test=estimates",
+      "+test=full",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=registers",
+      "+test=ties",
+      "+test=splits"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/mdet_model.py",
