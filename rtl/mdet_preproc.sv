@@ -1,0 +1,240 @@
+// Preprocessor: turns each channel estimate into a matrix entry (sorted MMSE
+// QR, split, tree fields or linear filter). Beats are registered at the pins
+// and collected in a one-estimate input register. Two stages, each with its
+// own lanes, square root and dividers, hold two blocks in flight, and the
+// finished entry waits in the output register until the ring takes it.
+module mdet_preproc (
+  input  logic          clk,
+  input  logic          rst_n,
+
+  input  logic          chan_valid,
+  input  logic [127:0]  chan_data,
+  output logic          chan_ready,
+
+  input  logic          ring_full,
+
+  input  logic [15:0]   tau1,
+  input  logic [15:0]   tau2,
+  input  logic [15:0]   tau3,
+  input  logic          full_tree,
+
+  output logic          ent_valid,
+  output logic [1023:0] ent_data,
+  input  logic          ent_ready,
+
+  output logic          idle
+);
+
+  // pin register
+  logic         beat_valid;
+  logic [127:0] beat_data;
+  logic         header_arriving;
+  logic         estimate_full;
+  logic [1:0]   beat_count;
+  logic         estimate_take;
+
+  // Ready falls in the cycle the header sits in the pin register, so a beat
+  // never waits there and the pins see one gate before their flops.
+  assign header_arriving = beat_valid && beat_count == 2'd3;
+  assign chan_ready = !estimate_full && !header_arriving && !ring_full && rst_n;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_valid <= 1'b0;
+    end else begin
+      beat_valid <= chan_valid && chan_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (chan_valid) begin
+      beat_data <= chan_data;
+    end
+  end
+
+  // one-estimate input register
+  logic [383:0] estimate_h;
+  logic [15:0]  estimate_nu;
+  logic [1:0]   estimate_mod;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_count <= 2'd0;
+      estimate_full <= 1'b0;
+    end else begin
+      if (beat_valid) begin
+        beat_count <= beat_count + 2'd1;
+      end
+      estimate_full <= (estimate_full && !estimate_take) || header_arriving;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (beat_valid) begin
+      case (beat_count)
+        2'd0: estimate_h[127:0] <= beat_data;
+        2'd1: estimate_h[255:128] <= beat_data;
+        2'd2: estimate_h[383:256] <= beat_data;
+        default: begin
+          estimate_nu <= beat_data[15:0];
+          estimate_mod <= beat_data[17:16];
+        end
+      endcase
+    end
+  end
+
+  // first stage inputs
+  logic [3:0][3:0][15:0] load_up_re;
+  logic [3:0][3:0][15:0] load_up_im;
+  logic [3:0][1:0]       load_perm;
+
+  always_comb begin
+    for (int r = 0; r < 4; r++) begin
+      for (int c = 0; c < 4; c++) begin
+        load_up_re[r][c] = {{2{estimate_h[24 * (4 * r + c) + 11]}}, estimate_h[24 * (4 * r + c) +: 12], 2'b00};
+        load_up_im[r][c] = {{2{estimate_h[24 * (4 * r + c) + 23]}}, estimate_h[24 * (4 * r + c) + 12 +: 12], 2'b00};
+      end
+      load_perm[r] = 2'(r);
+    end
+  end
+
+  // stage links
+  logic                  first_valid;
+  logic                  first_take;
+  logic [3:0][3:0][15:0] mid_up_re;
+  logic [3:0][3:0][15:0] mid_up_im;
+  logic [3:0][3:0][15:0] mid_lo_re;
+  logic [3:0][3:0][15:0] mid_lo_im;
+  logic [3:0][31:0]      mid_norm;
+  logic [3:0][15:0]      mid_rdiag;
+  logic [3:0][3:0][15:0] mid_roff_re;
+  logic [3:0][3:0][15:0] mid_roff_im;
+  logic [3:0][1:0]       mid_perm;
+  logic [11:0]           mid_rho;
+  logic [19:0]           mid_inv_rho;
+  logic [7:0]            mid_lambda;
+  logic [1:0]            mid_mod;
+  logic                  first_active;
+
+  logic                  second_valid;
+  logic                  second_take;
+  logic [684:0]          second_entry;
+  logic                  second_active;
+
+  // The first stage leaves its entry open and the second its state outputs.
+  /* verilator lint_off PINCONNECTEMPTY */
+  mdet_preproc_stage #(
+    .LAST (1'b0)
+  ) u_first (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .in_valid    (estimate_full),
+    .in_take     (estimate_take),
+    .in_up_re    (load_up_re),
+    .in_up_im    (load_up_im),
+    .in_lo_re    ('0),
+    .in_lo_im    ('0),
+    .in_norm     ('0),
+    .in_rdiag    ('0),
+    .in_roff_re  ('0),
+    .in_roff_im  ('0),
+    .in_perm     (load_perm),
+    .in_rho      (12'd0),
+    .in_nu       (estimate_nu),
+    .in_inv_rho  (20'd0),
+    .in_lambda   (8'd0),
+    .in_mod      (estimate_mod),
+    .out_valid   (first_valid),
+    .out_take    (first_take),
+    .out_up_re   (mid_up_re),
+    .out_up_im   (mid_up_im),
+    .out_lo_re   (mid_lo_re),
+    .out_lo_im   (mid_lo_im),
+    .out_norm    (mid_norm),
+    .out_rdiag   (mid_rdiag),
+    .out_roff_re (mid_roff_re),
+    .out_roff_im (mid_roff_im),
+    .out_perm    (mid_perm),
+    .out_rho     (mid_rho),
+    .out_inv_rho (mid_inv_rho),
+    .out_lambda  (mid_lambda),
+    .out_mod     (mid_mod),
+    .entry       (),
+    .tau1        (tau1),
+    .tau2        (tau2),
+    .tau3        (tau3),
+    .full_tree   (full_tree),
+    .active      (first_active)
+  );
+
+  mdet_preproc_stage #(
+    .LAST (1'b1)
+  ) u_second (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .in_valid    (first_valid),
+    .in_take     (first_take),
+    .in_up_re    (mid_up_re),
+    .in_up_im    (mid_up_im),
+    .in_lo_re    (mid_lo_re),
+    .in_lo_im    (mid_lo_im),
+    .in_norm     (mid_norm),
+    .in_rdiag    (mid_rdiag),
+    .in_roff_re  (mid_roff_re),
+    .in_roff_im  (mid_roff_im),
+    .in_perm     (mid_perm),
+    .in_rho      (mid_rho),
+    .in_nu       (16'd0),
+    .in_inv_rho  (mid_inv_rho),
+    .in_lambda   (mid_lambda),
+    .in_mod      (mid_mod),
+    .out_valid   (second_valid),
+    .out_take    (second_take),
+    .out_up_re   (),
+    .out_up_im   (),
+    .out_lo_re   (),
+    .out_lo_im   (),
+    .out_norm    (),
+    .out_rdiag   (),
+    .out_roff_re (),
+    .out_roff_im (),
+    .out_perm    (),
+    .out_rho     (),
+    .out_inv_rho (),
+    .out_lambda  (),
+    .out_mod     (),
+    .entry       (second_entry),
+    .tau1        (tau1),
+    .tau2        (tau2),
+    .tau3        (tau3),
+    .full_tree   (full_tree),
+    .active      (second_active)
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  // output register
+  logic [684:0] entry_q;
+
+  assign second_take = second_valid && !ent_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ent_valid <= 1'b0;
+    end else if (second_take) begin
+      ent_valid <= 1'b1;
+    end else if (ent_ready) begin
+      ent_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (second_take) begin
+      entry_q <= second_entry;
+    end
+  end
+
+  assign ent_data = {339'd0, entry_q};
+
+  assign idle = !beat_valid && !estimate_full && !first_active && !second_active && !ent_valid;
+
+endmodule

@@ -1,0 +1,1066 @@
+// One half of the preprocessor pipeline. The first stage (LAST = 0) forms rho
+// and the column norms and runs Gram-Schmidt steps 0 and 1, the second runs
+// steps 2 and 3, decides the split and forms the tree fields or the linear
+// filter. Each step is a fixed sequence of pivot, square root, reciprocal and
+// product bursts on four complex lanes, and lower rows are kept in sorted order
+// so that only rows 0 to k can be nonzero and the rest are skipped.
+module mdet_preproc_stage #(
+  parameter bit LAST = 1'b0
+) (
+  input  logic                   clk,
+  input  logic                   rst_n,
+
+  input  logic                   in_valid,
+  output logic                   in_take,
+  input  logic [3:0][3:0][15:0]  in_up_re,
+  input  logic [3:0][3:0][15:0]  in_up_im,
+  input  logic [3:0][3:0][15:0]  in_lo_re,
+  input  logic [3:0][3:0][15:0]  in_lo_im,
+  input  logic [3:0][31:0]       in_norm,
+  input  logic [3:0][15:0]       in_rdiag,
+  input  logic [3:0][3:0][15:0]  in_roff_re,
+  input  logic [3:0][3:0][15:0]  in_roff_im,
+  input  logic [3:0][1:0]        in_perm,
+  input  logic [11:0]            in_rho,
+  input  logic [15:0]            in_nu,
+  input  logic [19:0]            in_inv_rho,
+  input  logic [7:0]             in_lambda,
+  input  logic [1:0]             in_mod,
+
+  output logic                   out_valid,
+  input  logic                   out_take,
+  output logic [3:0][3:0][15:0]  out_up_re,
+  output logic [3:0][3:0][15:0]  out_up_im,
+  output logic [3:0][3:0][15:0]  out_lo_re,
+  output logic [3:0][3:0][15:0]  out_lo_im,
+  output logic [3:0][31:0]       out_norm,
+  output logic [3:0][15:0]       out_rdiag,
+  output logic [3:0][3:0][15:0]  out_roff_re,
+  output logic [3:0][3:0][15:0]  out_roff_im,
+  output logic [3:0][1:0]        out_perm,
+  output logic [11:0]            out_rho,
+  output logic [19:0]            out_inv_rho,
+  output logic [7:0]             out_lambda,
+  output logic [1:0]             out_mod,
+  output logic [684:0]           entry,
+
+  input  logic [15:0]            tau1,
+  input  logic [15:0]            tau2,
+  input  logic [15:0]            tau3,
+  input  logic                   full_tree,
+  output logic                   active
+);
+
+  localparam logic [1:0] FIRST_STEP = LAST ? 2'd2 : 2'd0;
+  localparam logic [1:0] LAST_STEP = LAST ? 2'd3 : 2'd1;
+
+  localparam logic [1:0] MODE_PLAIN = 2'd0;
+  localparam logic [1:0] MODE_CONJ = 2'd1;
+  localparam logic [1:0] MODE_WIDE = 2'd2;
+
+  typedef enum logic [4:0] {
+    S_IDLE,
+    S_FRONT_NORM,
+    S_FRONT_WAIT,
+    S_FRONT_ADD,
+    S_SELECT,
+    S_WAIT_SQRT,
+    S_WAIT_DIV,
+    S_ISSUE_QU,
+    S_ISSUE_QL,
+    S_PAUSE,
+    S_ISSUE_R,
+    S_ISSUE_N,
+    S_ISSUE_U,
+    S_ISSUE_MU,
+    S_ISSUE_T,
+    S_ISSUE_G1,
+    S_WAIT_SCALE,
+    S_ISSUE_G2,
+    S_WAIT_LAMBDA,
+    S_DONE
+  } state_t;
+
+  typedef enum logic [3:0] {
+    OP_NONE,
+    OP_NORM,
+    OP_QU,
+    OP_QL,
+    OP_RU,
+    OP_RL,
+    OP_N,
+    OP_UU,
+    OP_UL,
+    OP_MU,
+    OP_T,
+    OP_G1,
+    OP_G2,
+    OP_TAU
+  } op_t;
+
+  // block state
+  logic signed [15:0] up_re [4][4];
+  logic signed [15:0] up_im [4][4];
+  logic signed [15:0] lo_re [4][4];
+  logic signed [15:0] lo_im [4][4];
+  logic [31:0]        norm [4];
+  logic [15:0]        rdiag [4];
+  logic signed [15:0] roff_re [4][4];
+  logic signed [15:0] roff_im [4][4];
+  logic [1:0]         perm [4];
+  logic [11:0]        rho;
+  logic [15:0]        nu;
+  logic [19:0]        inv_rho;
+  logic [7:0]         lambda_tree;
+  logic [1:0]         modulation;
+  logic [2:0]         split;
+  logic [19:0]        inv;
+  logic [23:0]        rho_square;
+
+  // linear filter state
+  logic signed [23:0] filter_re [4][4];
+  logic signed [23:0] filter_im [4][4];
+  logic [12:0]        mu [4];
+  logic [19:0]        scale [4];
+  logic [7:0]         lambda_layer [4];
+  logic               mu_go;
+  logic               scale_ready;
+  logic               lambda_ready;
+  logic               lambda_running;
+
+  // sequencer
+  state_t     state;
+  state_t     resume;
+  logic [1:0] pause;
+  logic [1:0] step;
+  logic [1:0] pivot;
+  logic [1:0] col;
+  logic [1:0] row;
+  logic       half;
+
+  // square root and dividers
+  logic        sqrt_start;
+  logic [31:0] sqrt_radicand;
+  logic        sqrt_done;
+  logic [15:0] sqrt_root;
+  logic [17:0] sqrt_remainder;
+
+  logic        div_start [4];
+  logic        div_short [4];
+  logic [24:0] div_dividend [4];
+  logic [15:0] div_divisor [4];
+  logic        div_done [4];
+  logic [19:0] div_quotient [4];
+
+  mdet_preproc_isqrt u_isqrt (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .start     (sqrt_start),
+    .radicand  (sqrt_radicand),
+    .done      (sqrt_done),
+    .root      (sqrt_root),
+    .remainder (sqrt_remainder)
+  );
+
+  for (genvar d = 0; d < 4; d++) begin : g_div
+    mdet_preproc_idiv u_idiv (
+      .clk            (clk),
+      .rst_n          (rst_n),
+      .start          (div_start[d]),
+      .short_quotient (div_short[d]),
+      .dividend       (div_dividend[d]),
+      .divisor        (div_divisor[d]),
+      .done           (div_done[d]),
+      .quotient       (div_quotient[d])
+    );
+  end
+
+  // pivot search
+  logic [1:0]  best;
+  logic [31:0] best_norm;
+
+  always_comb begin
+    best = step;
+    best_norm = norm[step];
+    for (int j = 1; j < 4; j++) begin
+      if (2'(j) > step && norm[j] > best_norm) begin
+        best = 2'(j);
+        best_norm = norm[j];
+      end
+    end
+  end
+
+  // split decision
+  logic [2:0]  split_next;
+  logic [31:0] corner_scaled;
+  logic        above1;
+  logic        above2;
+  logic        above3;
+
+  assign corner_scaled = {8'd0, rdiag[0], 8'd0};
+  logic [31:0] tau_product [3];
+
+  assign above1 = corner_scaled >= tau_product[0];
+  assign above2 = corner_scaled >= tau_product[1];
+  assign above3 = corner_scaled >= tau_product[2];
+
+  always_comb begin
+    if (modulation[1] || !above1) begin
+      split_next = 3'd0;
+    end else if (!above2) begin
+      split_next = 3'd1;
+    end else if (!above3) begin
+      split_next = 3'd2;
+    end else if (full_tree) begin
+      split_next = 3'd4;
+    end else begin
+      split_next = 3'd3;
+    end
+  end
+
+  // issue
+  op_t        issue_op;
+  logic [1:0] issue_col;
+  logic [1:0] issue_row;
+  logic       issue_first;
+  logic       issue_last;
+  logic [3:0] issue_lanes;
+
+  always_comb begin
+    issue_op = OP_NONE;
+    issue_col = col;
+    issue_row = row;
+    issue_first = 1'b0;
+    issue_last = 1'b0;
+    case (state)
+      S_FRONT_NORM: begin
+        issue_op = OP_NORM;
+      end
+      S_ISSUE_QU: begin
+        issue_op = OP_QU;
+        issue_col = step;
+      end
+      S_ISSUE_QL: begin
+        issue_op = OP_QL;
+        issue_col = step;
+      end
+      S_ISSUE_R: begin
+        issue_op = half ? OP_RL : OP_RU;
+        issue_first = !half;
+        issue_last = half || step == 2'd0;
+      end
+      S_ISSUE_N: begin
+        issue_op = OP_N;
+      end
+      S_ISSUE_U: begin
+        issue_op = half ? OP_UL : OP_UU;
+      end
+      S_ISSUE_MU: begin
+        issue_op = OP_MU;
+        issue_first = col == 2'd0;
+        issue_last = col == 2'd3;
+      end
+      S_ISSUE_T: begin
+        issue_op = OP_T;
+        issue_first = col == row;
+        issue_last = col == 2'd3;
+      end
+      S_ISSUE_G1: begin
+        issue_op = OP_G1;
+      end
+      S_ISSUE_G2: begin
+        issue_op = OP_G2;
+      end
+      S_WAIT_SQRT: begin
+        if (LAST && step == 2'd3 && sqrt_done) begin
+          issue_op = OP_TAU;
+        end
+      end
+      default: begin
+        issue_op = OP_NONE;
+      end
+    endcase
+  end
+
+  // Lower rows past the current step hold only the implicit rho diagonal, so
+  // those lanes stay off.
+  always_comb begin
+    for (int l = 0; l < 4; l++) begin
+      case (issue_op)
+        OP_NONE: issue_lanes[l] = 1'b0;
+        OP_QL: issue_lanes[l] = 2'(l) <= step;
+        OP_UL: issue_lanes[l] = 2'(l) <= step;
+        OP_RL: issue_lanes[l] = 2'(l) < step;
+        OP_N: issue_lanes[l] = 3'(l) < 3'd3 - 3'(step);
+        OP_MU: issue_lanes[l] = 2'(l) <= issue_col;
+        OP_TAU: issue_lanes[l] = l < 3;
+        default: issue_lanes[l] = 1'b1;
+      endcase
+    end
+  end
+
+  // lane operands
+  logic signed [23:0] lane_x_re [4];
+  logic signed [23:0] lane_x_im [4];
+  logic signed [20:0] lane_y_re [4];
+  logic signed [20:0] lane_y_im [4];
+  logic [1:0]         lane_mode [4];
+  logic signed [45:0] lane_p_re [4];
+  logic signed [45:0] lane_p_im [4];
+
+  always_comb begin
+    for (int l = 0; l < 4; l++) begin
+      lane_x_re[l] = 24'(up_re[l][issue_col]);
+      lane_x_im[l] = 24'(up_im[l][issue_col]);
+      lane_y_re[l] = 21'(up_re[l][issue_col]);
+      lane_y_im[l] = 21'(up_im[l][issue_col]);
+      lane_mode[l] = MODE_CONJ;
+      case (issue_op)
+        OP_QU: begin
+          lane_y_re[l] = {1'b0, inv};
+          lane_y_im[l] = 21'd0;
+          lane_mode[l] = MODE_PLAIN;
+        end
+        OP_QL: begin
+          lane_x_re[l] = 24'(lo_re[l][step]);
+          lane_x_im[l] = 24'(lo_im[l][step]);
+          lane_y_re[l] = {1'b0, inv};
+          lane_y_im[l] = 21'd0;
+          lane_mode[l] = MODE_PLAIN;
+        end
+        OP_RU: begin
+          lane_x_re[l] = 24'(up_re[l][step]);
+          lane_x_im[l] = 24'(up_im[l][step]);
+        end
+        OP_RL: begin
+          lane_x_re[l] = 24'(lo_re[l][step]);
+          lane_x_im[l] = 24'(lo_im[l][step]);
+          lane_y_re[l] = 21'(lo_re[l][issue_col]);
+          lane_y_im[l] = 21'(lo_im[l][issue_col]);
+        end
+        OP_N: begin
+          lane_x_re[l] = 24'(roff_re[step][step + 2'd1 + 2'(l)]);
+          lane_x_im[l] = 24'(roff_im[step][step + 2'd1 + 2'(l)]);
+          lane_y_re[l] = 21'(roff_re[step][step + 2'd1 + 2'(l)]);
+          lane_y_im[l] = 21'(roff_im[step][step + 2'd1 + 2'(l)]);
+        end
+        OP_UU: begin
+          lane_x_re[l] = 24'(up_re[l][step]);
+          lane_x_im[l] = 24'(up_im[l][step]);
+          lane_y_re[l] = 21'(roff_re[step][issue_col]);
+          lane_y_im[l] = 21'(roff_im[step][issue_col]);
+          lane_mode[l] = MODE_PLAIN;
+        end
+        OP_UL: begin
+          lane_x_re[l] = 24'(lo_re[l][step]);
+          lane_x_im[l] = 24'(lo_im[l][step]);
+          lane_y_re[l] = 21'(roff_re[step][issue_col]);
+          lane_y_im[l] = 21'(roff_im[step][issue_col]);
+          lane_mode[l] = MODE_PLAIN;
+        end
+        OP_MU: begin
+          lane_x_re[l] = 24'(lo_re[l][issue_col]);
+          lane_x_im[l] = 24'(lo_im[l][issue_col]);
+          lane_y_re[l] = 21'(lo_re[l][issue_col]);
+          lane_y_im[l] = 21'(lo_im[l][issue_col]);
+        end
+        OP_T: begin
+          lane_y_re[l] = 21'(lo_re[issue_row][issue_col]);
+          lane_y_im[l] = 21'(lo_im[issue_row][issue_col]);
+        end
+        OP_G1: begin
+          lane_x_re[l] = filter_re[issue_row][l];
+          lane_x_im[l] = filter_im[issue_row][l];
+          lane_y_re[l] = {1'b0, inv_rho};
+          lane_y_im[l] = 21'd0;
+          lane_mode[l] = MODE_PLAIN;
+        end
+        OP_TAU: begin
+          lane_x_re[l] = l == 0 ? 24'(tau1) : l == 1 ? 24'(tau2) : 24'(tau3);
+          lane_x_im[l] = 24'd0;
+          lane_y_re[l] = 21'(sqrt_root);
+          lane_y_im[l] = 21'd0;
+          lane_mode[l] = MODE_PLAIN;
+        end
+        OP_G2: begin
+          lane_x_re[l] = filter_re[issue_row][l];
+          lane_x_im[l] = filter_im[issue_row][l];
+          lane_y_re[l] = {1'b0, scale[issue_row]};
+          lane_y_im[l] = 21'd0;
+          lane_mode[l] = MODE_WIDE;
+        end
+        default: begin
+          lane_mode[l] = MODE_CONJ;
+        end
+      endcase
+    end
+  end
+
+  for (genvar l = 0; l < 4; l++) begin : g_lane
+    mdet_preproc_lane u_lane (
+      .clk   (clk),
+      .rst_n (rst_n),
+      .issue (issue_lanes[l]),
+      .mode  (lane_mode[l]),
+      .x_re  (lane_x_re[l]),
+      .x_im  (lane_x_im[l]),
+      .y_re  (lane_y_re[l]),
+      .y_im  (lane_y_im[l]),
+      .p_re  (lane_p_re[l]),
+      .p_im  (lane_p_im[l])
+    );
+  end
+
+  // control travelling with the lanes
+  op_t        wb_op [3];
+  logic [1:0] wb_col [3];
+  logic [1:0] wb_row [3];
+  logic       wb_first [3];
+  logic       wb_last [3];
+  logic [3:0] wb_lanes [3];
+  logic [1:0] wb_step [3];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int d = 0; d < 3; d++) begin
+        wb_op[d] <= OP_NONE;
+      end
+    end else begin
+      wb_op[0] <= issue_op;
+      wb_op[1] <= wb_op[0];
+      wb_op[2] <= wb_op[1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue_op != OP_NONE) begin
+      wb_col[0] <= issue_col;
+      wb_row[0] <= issue_row;
+      wb_first[0] <= issue_first;
+      wb_last[0] <= issue_last;
+      wb_lanes[0] <= issue_lanes;
+      wb_step[0] <= step;
+    end
+    for (int d = 1; d < 3; d++) begin
+      if (wb_op[d - 1] != OP_NONE) begin
+        wb_col[d] <= wb_col[d - 1];
+        wb_row[d] <= wb_row[d - 1];
+        wb_first[d] <= wb_first[d - 1];
+        wb_last[d] <= wb_last[d - 1];
+        wb_lanes[d] <= wb_lanes[d - 1];
+        wb_step[d] <= wb_step[d - 1];
+      end
+    end
+  end
+
+  // writeback arithmetic
+  function automatic logic signed [47:0] round12(input logic signed [47:0] value);
+    round12 = (value + 48'sd2048) >>> 12;
+  endfunction
+
+  function automatic logic signed [15:0] round12_sat16(input logic signed [47:0] value);
+    logic signed [47:0] rounded;
+    rounded = round12(value);
+    if (rounded > 48'sd32767) begin
+      round12_sat16 = 16'sh7fff;
+    end else if (rounded < -48'sd32768) begin
+      round12_sat16 = -16'sd32768;
+    end else begin
+      round12_sat16 = rounded[15:0];
+    end
+  endfunction
+
+  function automatic logic signed [15:0] sat16(input logic signed [47:0] value);
+    if (value > 48'sd32767) begin
+      sat16 = 16'sh7fff;
+    end else if (value < -48'sd32768) begin
+      sat16 = -16'sd32768;
+    end else begin
+      sat16 = value[15:0];
+    end
+  endfunction
+
+  function automatic logic signed [11:0] round16_sat12(input logic signed [47:0] value);
+    logic signed [47:0] rounded;
+    rounded = (value + 48'sd32768) >>> 16;
+    if (rounded > 48'sd2047) begin
+      round16_sat12 = 12'sh7ff;
+    end else if (rounded < -48'sd2048) begin
+      round16_sat12 = -12'sd2048;
+    end else begin
+      round16_sat12 = rounded[11:0];
+    end
+  endfunction
+
+  logic signed [47:0] wb_p_re [4];
+  logic signed [47:0] wb_p_im [4];
+  logic signed [47:0] lane_sum_re;
+  logic signed [47:0] lane_sum_im;
+  logic signed [47:0] r_acc_re;
+  logic signed [47:0] r_acc_im;
+  logic signed [47:0] r_total_re;
+  logic signed [47:0] r_total_im;
+  logic signed [47:0] lane_acc_re [4];
+  logic signed [47:0] lane_acc_im [4];
+  logic signed [47:0] lane_total_re [4];
+  logic signed [47:0] lane_total_im [4];
+  logic signed [15:0] q_re [4];
+  logic signed [15:0] q_im [4];
+  logic signed [15:0] update_re [4];
+  logic signed [15:0] update_im [4];
+  logic signed [32:0] norm_left [4];
+  logic signed [47:0] mu_left [4];
+
+  always_comb begin
+    lane_sum_re = 48'sd0;
+    lane_sum_im = 48'sd0;
+    for (int l = 0; l < 4; l++) begin
+      wb_p_re[l] = wb_lanes[2][l] ? 48'(lane_p_re[l]) : 48'sd0;
+      wb_p_im[l] = wb_lanes[2][l] ? 48'(lane_p_im[l]) : 48'sd0;
+      lane_sum_re = lane_sum_re + wb_p_re[l];
+      lane_sum_im = lane_sum_im + wb_p_im[l];
+    end
+    r_total_re = (wb_first[2] ? 48'sd0 : r_acc_re) + lane_sum_re;
+    r_total_im = (wb_first[2] ? 48'sd0 : r_acc_im) + lane_sum_im;
+    for (int l = 0; l < 4; l++) begin
+      lane_total_re[l] = (wb_first[2] ? 48'sd0 : lane_acc_re[l]) + wb_p_re[l];
+      lane_total_im[l] = (wb_first[2] ? 48'sd0 : lane_acc_im[l]) + wb_p_im[l];
+      q_re[l] = round12_sat16(wb_p_re[l]);
+      q_im[l] = round12_sat16(wb_p_im[l]);
+      norm_left[l] = $signed({1'b0, norm[wb_step[2] + 2'd1 + 2'(l)]}) - 33'(wb_p_re[l]);
+      mu_left[l] = 48'sd4096 - round12(lane_total_re[l]);
+      if (wb_op[2] == OP_UL) begin
+        update_re[l] = sat16(48'(lo_re[l][wb_col[2]]) - round12(wb_p_re[l]));
+        update_im[l] = sat16(48'(lo_im[l][wb_col[2]]) - round12(wb_p_im[l]));
+      end else begin
+        update_re[l] = sat16(48'(up_re[l][wb_col[2]]) - round12(wb_p_re[l]));
+        update_im[l] = sat16(48'(up_im[l][wb_col[2]]) - round12(wb_p_im[l]));
+      end
+    end
+  end
+
+  // sequencer and state
+  logic [1:0] next_col;
+
+  assign next_col = col + 2'd1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= S_IDLE;
+      resume <= S_IDLE;
+      pause <= 2'd0;
+      step <= 2'd0;
+      pivot <= 2'd0;
+      col <= 2'd0;
+      row <= 2'd0;
+      half <= 1'b0;
+      mu_go <= 1'b0;
+      scale_ready <= 1'b0;
+      lambda_ready <= 1'b0;
+      lambda_running <= 1'b0;
+    end else begin
+      case (state)
+        S_IDLE: begin
+          if (in_valid) begin
+            step <= FIRST_STEP;
+            col <= 2'd0;
+            state <= LAST ? S_SELECT : S_FRONT_NORM;
+          end
+        end
+        S_FRONT_NORM: begin
+          col <= next_col;
+          if (col == 2'd3) begin
+            state <= S_FRONT_WAIT;
+          end
+        end
+        S_FRONT_WAIT: begin
+          if (sqrt_done) begin
+            state <= S_FRONT_ADD;
+          end
+        end
+        S_FRONT_ADD: begin
+          state <= S_SELECT;
+        end
+        S_SELECT: begin
+          pivot <= best;
+          state <= S_WAIT_SQRT;
+        end
+        S_WAIT_SQRT: begin
+          if (sqrt_done) begin
+            state <= S_WAIT_DIV;
+          end
+        end
+        S_WAIT_DIV: begin
+          if (div_done[0]) begin
+            state <= S_ISSUE_QU;
+          end
+        end
+        S_ISSUE_QU: begin
+          state <= S_ISSUE_QL;
+        end
+        S_ISSUE_QL: begin
+          if (step == 2'd3) begin
+            if (split != 3'd0) begin
+              pause <= 2'd2;
+              resume <= S_DONE;
+              state <= S_PAUSE;
+            end else begin
+              col <= 2'd0;
+              state <= S_ISSUE_MU;
+            end
+          end else begin
+            col <= step + 2'd1;
+            half <= 1'b0;
+            pause <= 2'd1;
+            resume <= S_ISSUE_R;
+            state <= S_PAUSE;
+          end
+        end
+        S_PAUSE: begin
+          pause <= pause - 2'd1;
+          if (pause == 2'd0) begin
+            state <= resume;
+          end
+        end
+        S_ISSUE_R: begin
+          if (half || step == 2'd0) begin
+            half <= 1'b0;
+            col <= next_col;
+            if (col == 2'd3) begin
+              pause <= 2'd2;
+              resume <= S_ISSUE_N;
+              state <= S_PAUSE;
+            end
+          end else begin
+            half <= 1'b1;
+          end
+        end
+        S_ISSUE_N: begin
+          col <= step + 2'd1;
+          half <= 1'b0;
+          state <= S_ISSUE_U;
+        end
+        S_ISSUE_U: begin
+          half <= !half;
+          if (half) begin
+            col <= next_col;
+            if (col == 2'd3) begin
+              if (step == LAST_STEP) begin
+                pause <= 2'd2;
+                resume <= S_DONE;
+                state <= S_PAUSE;
+              end else begin
+                step <= step + 2'd1;
+                state <= S_SELECT;
+                if (step == 2'd2) begin
+                  pause <= 2'd0;
+                  resume <= S_SELECT;
+                  state <= S_PAUSE;
+                end
+              end
+            end
+          end
+        end
+        S_ISSUE_MU: begin
+          col <= next_col;
+          if (col == 2'd3) begin
+            row <= 2'd0;
+            col <= 2'd0;
+            state <= S_ISSUE_T;
+          end
+        end
+        S_ISSUE_T: begin
+          if (col == 2'd3) begin
+            row <= row + 2'd1;
+            col <= row + 2'd1;
+            if (row == 2'd3) begin
+              row <= 2'd0;
+              pause <= 2'd2;
+              resume <= S_ISSUE_G1;
+              state <= S_PAUSE;
+            end
+          end else begin
+            col <= next_col;
+          end
+        end
+        S_ISSUE_G1: begin
+          row <= row + 2'd1;
+          if (row == 2'd3) begin
+            state <= S_WAIT_SCALE;
+          end
+        end
+        S_WAIT_SCALE: begin
+          if (scale_ready) begin
+            state <= S_ISSUE_G2;
+          end
+        end
+        S_ISSUE_G2: begin
+          row <= row + 2'd1;
+          if (row == 2'd3) begin
+            pause <= 2'd2;
+            resume <= S_WAIT_LAMBDA;
+            state <= S_PAUSE;
+          end
+        end
+        S_WAIT_LAMBDA: begin
+          if (lambda_ready) begin
+            state <= S_DONE;
+          end
+        end
+        S_DONE: begin
+          if (out_take) begin
+            state <= S_IDLE;
+          end
+        end
+        default: begin
+          state <= S_IDLE;
+        end
+      endcase
+
+      // scale and lambda divisions of the linear filter
+      if (state == S_IDLE) begin
+        scale_ready <= 1'b0;
+        lambda_ready <= 1'b0;
+        lambda_running <= 1'b0;
+      end
+      mu_go <= LAST && wb_op[2] == OP_MU && wb_last[2];
+      if (LAST && div_done[0] && state != S_WAIT_DIV) begin
+        if (lambda_running) begin
+          lambda_ready <= 1'b1;
+        end else begin
+          scale_ready <= 1'b1;
+          lambda_running <= 1'b1;
+        end
+      end
+    end
+  end
+
+  assign in_take = state == S_IDLE && in_valid;
+  assign out_valid = state == S_DONE;
+  assign active = state != S_IDLE || wb_op[0] != OP_NONE || wb_op[1] != OP_NONE || wb_op[2] != OP_NONE;
+
+  // square root requests
+  always_comb begin
+    sqrt_start = 1'b0;
+    sqrt_radicand = best_norm;
+    if (!LAST && state == S_IDLE && in_valid) begin
+      sqrt_start = 1'b1;
+      sqrt_radicand = {8'd0, in_nu, 8'd0};
+    end else if (state == S_SELECT) begin
+      sqrt_start = 1'b1;
+    end
+  end
+
+  // divider requests
+  always_comb begin
+    for (int d = 0; d < 4; d++) begin
+      div_start[d] = 1'b0;
+      div_short[d] = 1'b0;
+      div_dividend[d] = 25'h1000000;
+      div_divisor[d] = 16'(mu[d]);
+    end
+    if (state == S_WAIT_SQRT && sqrt_done) begin
+      div_start[0] = 1'b1;
+      div_divisor[0] = sqrt_root == 16'd0 ? 16'd1 : sqrt_root;
+    end
+    if (!LAST && state == S_FRONT_ADD) begin
+      div_start[1] = 1'b1;
+      div_divisor[1] = 16'(rho);
+      div_start[2] = 1'b1;
+      div_short[2] = 1'b1;
+      div_dividend[2] = 25'h10000;
+      div_divisor[2] = 16'(rho);
+    end
+    if (LAST && mu_go) begin
+      for (int d = 0; d < 4; d++) begin
+        div_start[d] = 1'b1;
+      end
+    end
+    if (LAST && div_done[0] && state != S_WAIT_DIV && !lambda_running) begin
+      for (int d = 0; d < 4; d++) begin
+        div_start[d] = 1'b1;
+        div_short[d] = 1'b1;
+        div_dividend[d] = {8'd0, mu[d], 4'd0};
+        div_divisor[d] = mu[d] >= 13'd4095 ? 16'd1 : 16'(13'd4096 - mu[d]);
+      end
+    end
+  end
+
+  // block state updates
+  always_ff @(posedge clk) begin
+    if (state == S_IDLE && in_valid) begin
+      for (int r = 0; r < 4; r++) begin
+        for (int c = 0; c < 4; c++) begin
+          up_re[r][c] <= in_up_re[r][c];
+          up_im[r][c] <= in_up_im[r][c];
+          lo_re[r][c] <= in_lo_re[r][c];
+          lo_im[r][c] <= in_lo_im[r][c];
+          roff_re[r][c] <= in_roff_re[r][c];
+          roff_im[r][c] <= in_roff_im[r][c];
+        end
+        norm[r] <= in_norm[r];
+        rdiag[r] <= in_rdiag[r];
+        perm[r] <= in_perm[r];
+      end
+      rho <= in_rho;
+      nu <= in_nu;
+      inv_rho <= in_inv_rho;
+      lambda_tree <= in_lambda;
+      modulation <= in_mod;
+    end
+
+    // rho and its square
+    if (!LAST && state == S_FRONT_WAIT && sqrt_done) begin
+      rho <= sqrt_root == 16'd0 ? 12'd1 : sqrt_root[11:0];
+      rho_square <= sqrt_root == 16'd0 ? 24'd1 : {nu, 8'd0} - 24'(sqrt_remainder);
+    end
+    if (!LAST && state == S_FRONT_ADD) begin
+      for (int c = 0; c < 4; c++) begin
+        norm[c] <= norm[c] + 32'(rho_square);
+        lo_re[c][c] <= 16'(rho);
+        lo_im[c][c] <= 16'd0;
+      end
+    end
+    if (!LAST && div_done[1]) begin
+      inv_rho <= div_quotient[1];
+    end
+    if (!LAST && div_done[2]) begin
+      lambda_tree <= div_quotient[2][7:0];
+    end
+
+    // diagonal and reciprocal
+    if (state == S_WAIT_SQRT && sqrt_done) begin
+      rdiag[step] <= sqrt_root;
+    end
+    if (state == S_WAIT_DIV && div_done[0]) begin
+      inv <= div_quotient[0];
+    end
+
+    // pivot swap
+    if (state == S_WAIT_DIV && div_done[0] && pivot != step) begin
+      for (int r = 0; r < 4; r++) begin
+        up_re[r][step] <= up_re[r][pivot];
+        up_im[r][step] <= up_im[r][pivot];
+        up_re[r][pivot] <= up_re[r][step];
+        up_im[r][pivot] <= up_im[r][step];
+        if (2'(r) < step) begin
+          lo_re[r][step] <= lo_re[r][pivot];
+          lo_im[r][step] <= lo_im[r][pivot];
+          lo_re[r][pivot] <= lo_re[r][step];
+          lo_im[r][pivot] <= lo_im[r][step];
+          roff_re[r][step] <= roff_re[r][pivot];
+          roff_im[r][step] <= roff_im[r][pivot];
+          roff_re[r][pivot] <= roff_re[r][step];
+          roff_im[r][pivot] <= roff_im[r][step];
+        end
+      end
+      norm[step] <= norm[pivot];
+      norm[pivot] <= norm[step];
+      perm[step] <= perm[pivot];
+      perm[pivot] <= perm[step];
+    end
+
+    // split, from threshold products formed as the last diagonal arrived
+    if (LAST && state == S_WAIT_DIV && div_done[0] && step == 2'd3) begin
+      split <= split_next;
+    end
+
+    // linear divisions
+    if (LAST && div_done[0] && state != S_WAIT_DIV) begin
+      for (int d = 0; d < 4; d++) begin
+        if (lambda_running) begin
+          lambda_layer[d] <= div_quotient[d][7:0];
+        end else begin
+          scale[d] <= div_quotient[d];
+        end
+      end
+    end
+
+    // lane writeback
+    case (wb_op[2])
+      OP_NORM: begin
+        norm[wb_col[2]] <= lane_sum_re[31:0];
+      end
+      OP_QU: begin
+        for (int l = 0; l < 4; l++) begin
+          up_re[l][wb_col[2]] <= q_re[l];
+          up_im[l][wb_col[2]] <= q_im[l];
+        end
+      end
+      OP_QL: begin
+        for (int l = 0; l < 4; l++) begin
+          if (wb_lanes[2][l]) begin
+            lo_re[l][wb_col[2]] <= q_re[l];
+            lo_im[l][wb_col[2]] <= q_im[l];
+          end
+        end
+      end
+      OP_RU, OP_RL: begin
+        r_acc_re <= r_total_re;
+        r_acc_im <= r_total_im;
+        if (wb_last[2]) begin
+          roff_re[wb_step[2]][wb_col[2]] <= round12_sat16(r_total_re);
+          roff_im[wb_step[2]][wb_col[2]] <= round12_sat16(r_total_im);
+        end
+      end
+      OP_N: begin
+        for (int l = 0; l < 4; l++) begin
+          if (wb_lanes[2][l]) begin
+            norm[wb_step[2] + 2'd1 + 2'(l)] <= norm_left[l] < 0 ? 32'd0 : norm_left[l][31:0];
+          end
+        end
+      end
+      OP_UU: begin
+        for (int l = 0; l < 4; l++) begin
+          up_re[l][wb_col[2]] <= update_re[l];
+          up_im[l][wb_col[2]] <= update_im[l];
+        end
+      end
+      OP_UL: begin
+        for (int l = 0; l < 4; l++) begin
+          if (wb_lanes[2][l]) begin
+            lo_re[l][wb_col[2]] <= update_re[l];
+            lo_im[l][wb_col[2]] <= update_im[l];
+          end
+        end
+      end
+      OP_MU: begin
+        if (LAST) begin
+          for (int l = 0; l < 4; l++) begin
+            lane_acc_re[l] <= lane_total_re[l];
+            lane_acc_im[l] <= lane_total_im[l];
+            if (wb_last[2]) begin
+              if (mu_left[l] < 48'sd1) begin
+                mu[l] <= 13'd1;
+              end else if (mu_left[l] > 48'sd4096) begin
+                mu[l] <= 13'd4096;
+              end else begin
+                mu[l] <= mu_left[l][12:0];
+              end
+            end
+          end
+        end
+      end
+      OP_T: begin
+        if (LAST) begin
+          for (int l = 0; l < 4; l++) begin
+            lane_acc_re[l] <= lane_total_re[l];
+            lane_acc_im[l] <= lane_total_im[l];
+            if (wb_last[2]) begin
+              filter_re[wb_row[2]][l] <= 24'(round12_sat16(lane_total_re[l]));
+              filter_im[wb_row[2]][l] <= 24'(round12_sat16(lane_total_im[l]));
+            end
+          end
+        end
+      end
+      OP_G1: begin
+        if (LAST) begin
+          for (int l = 0; l < 4; l++) begin
+            filter_re[wb_row[2]][l] <= 24'(round12(wb_p_re[l]));
+            filter_im[wb_row[2]][l] <= 24'(round12(wb_p_im[l]));
+          end
+        end
+      end
+      OP_TAU: begin
+        if (LAST) begin
+          for (int l = 0; l < 3; l++) begin
+            tau_product[l] <= wb_p_re[l][31:0];
+          end
+        end
+      end
+      OP_G2: begin
+        if (LAST) begin
+          for (int l = 0; l < 4; l++) begin
+            filter_re[wb_row[2]][l] <= 24'(round16_sat12(wb_p_re[l]));
+            filter_im[wb_row[2]][l] <= 24'(round16_sat12(wb_p_im[l]));
+          end
+        end
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  // state out
+  always_comb begin
+    for (int r = 0; r < 4; r++) begin
+      for (int c = 0; c < 4; c++) begin
+        out_up_re[r][c] = up_re[r][c];
+        out_up_im[r][c] = up_im[r][c];
+        out_lo_re[r][c] = lo_re[r][c];
+        out_lo_im[r][c] = lo_im[r][c];
+        out_roff_re[r][c] = roff_re[r][c];
+        out_roff_im[r][c] = roff_im[r][c];
+      end
+      out_norm[r] = norm[r];
+      out_rdiag[r] = rdiag[r];
+      out_perm[r] = perm[r];
+    end
+    out_rho = rho;
+    out_inv_rho = inv_rho;
+    out_lambda = lambda_tree;
+    out_mod = modulation;
+  end
+
+  // entry
+  logic [1:0] layer_row [4];
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      layer_row[i] = 2'd0;
+      for (int s = 3; s >= 0; s--) begin
+        if (perm[s] == 2'(i)) begin
+          layer_row[i] = 2'(s);
+        end
+      end
+    end
+  end
+
+  function automatic logic [11:0] weight_part(input logic signed [15:0] value, input logic negate);
+    logic signed [17:0] rounded;
+    rounded = (18'(value) + 18'sd2) >>> 2;
+    if (negate) begin
+      rounded = -rounded;
+    end
+    if (rounded > 18'sd2047) begin
+      weight_part = 12'h7ff;
+    end else if (rounded < -18'sd2048) begin
+      weight_part = 12'h800;
+    end else begin
+      weight_part = rounded[11:0];
+    end
+  endfunction
+
+  always_comb begin
+    entry = '0;
+    entry[681:680] = modulation;
+    entry[684:682] = split;
+    if (split != 3'd0) begin
+      for (int k = 0; k < 4; k++) begin
+        for (int r = 0; r < 4; r++) begin
+          entry[24 * (4 * k + r) +: 12] = weight_part(up_re[r][k], 1'b0);
+          entry[24 * (4 * k + r) + 12 +: 12] = weight_part(up_im[r][k], 1'b1);
+        end
+        entry[384 + 16 * k +: 16] = rdiag[k];
+        entry[640 + 8 * k +: 8] = lambda_tree;
+        entry[672 + 2 * k +: 2] = perm[k];
+      end
+      entry[448 +: 32] = {roff_im[0][1], roff_re[0][1]};
+      entry[480 +: 32] = {roff_im[0][2], roff_re[0][2]};
+      entry[512 +: 32] = {roff_im[0][3], roff_re[0][3]};
+      entry[544 +: 32] = {roff_im[1][2], roff_re[1][2]};
+      entry[576 +: 32] = {roff_im[1][3], roff_re[1][3]};
+      entry[608 +: 32] = {roff_im[2][3], roff_re[2][3]};
+    end else begin
+      for (int i = 0; i < 4; i++) begin
+        for (int r = 0; r < 4; r++) begin
+          entry[24 * (4 * i + r) +: 12] = filter_re[layer_row[i]][r][11:0];
+          entry[24 * (4 * i + r) + 12 +: 12] = filter_im[layer_row[i]][r][11:0];
+        end
+        entry[640 + 8 * i +: 8] = lambda_layer[layer_row[i]];
+        entry[672 + 2 * i +: 2] = 2'(i);
+      end
+    end
+  end
+
+endmodule
