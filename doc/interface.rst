@@ -151,7 +151,7 @@ Ordering and collisions
    * - where requests meet
      - outcome
    * - a vector write and a frame's read on one vector-buffer bank
-     - the read goes first and the write waits one cycle; ``sym_ready`` covers the wait
+     - the read goes first; the vector moves to a holding register and is written in the next cycle beside the following vector, which always goes to another bank, so ``sym_ready`` never falls for a collision
    * - an entry write and a frame's read on the matrix ring
      - the read goes first and the write waits one cycle
    * - a beat written to and a beat read from the LLR buffer in one cycle

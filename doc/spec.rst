@@ -519,7 +519,9 @@ Every unit runs on ``clk`` behind its clock gate and resets synchronously on
 Preprocessor schedule
 ---------------------
 
-To be completed with the preprocessor's RTL.
+The cycle-by-cycle schedule, the product count and the unit's size are in
+the preprocessor description (``preproc.rst``). The tree loop's gate-level
+budget is in the tree engine description (``tree.rst``).
 
 Floorplan
 ---------

@@ -77,7 +77,12 @@ module mdet_tree_select #(
       end
       negative = symbol[4 * j] | symbol[4 * j + 1];
       big = symbol[4 * j] | symbol[4 * j + 3];
-      picked_history[2 * position +: 2] = {negative, big};
+      // new symbol, one constant select per position
+      for (int n = 0; n < 8; n++) begin
+        if (position == 3'(n)) begin
+          picked_history[2 * n +: 2] = {negative, big};
+        end
+      end
       magnitude = big ? {{4{dcoef3[17]}}, dcoef3} : {{6{dcoef[15]}}, dcoef};
       slot_live[j] = |parent[K * j +: K];
       slot_metric[j] = picked_metric;
