@@ -1,8 +1,9 @@
 // Preprocessor: turns each channel estimate into a matrix entry (sorted MMSE
 // QR, split, tree fields or linear filter). Beats are registered at the pins
 // and collected in a one-estimate input register. Two stages, each with its
-// own lanes, square root and dividers, hold two blocks in flight, and the
-// finished entry waits in the output register until the ring takes it.
+// own square root and dividers, hold two blocks in flight and share one bank
+// of four complex lanes, and the second stage holds the finished entry until
+// the ring takes it.
 module mdet_preproc (
   input  logic          clk,
   input  logic          rst_n,
@@ -111,15 +112,33 @@ module mdet_preproc (
   logic [3:0][3:0][15:0] mid_roff_im;
   logic [3:0][1:0]       mid_perm;
   logic [11:0]           mid_rho;
-  logic [19:0]           mid_inv_rho;
-  logic [7:0]            mid_lambda;
   logic [1:0]            mid_mod;
   logic                  first_active;
+
+  logic                  first_request;
+  logic                  first_grant;
+  logic [3:0]            first_issue;
+  logic [3:0][1:0]       first_mode;
+  logic [3:0][23:0]      first_x_re;
+  logic [3:0][23:0]      first_x_im;
+  logic [3:0][20:0]      first_y_re;
+  logic [3:0][20:0]      first_y_im;
 
   logic                  second_valid;
   logic                  second_take;
   logic [684:0]          second_entry;
   logic                  second_active;
+  logic                  second_request;
+  logic                  second_grant;
+  logic [3:0]            second_issue;
+  logic [3:0][1:0]       second_mode;
+  logic [3:0][23:0]      second_x_re;
+  logic [3:0][23:0]      second_x_im;
+  logic [3:0][20:0]      second_y_re;
+  logic [3:0][20:0]      second_y_im;
+
+  logic [3:0][45:0]      lane_p_re;
+  logic [3:0][45:0]      lane_p_im;
 
   // The first stage leaves its entry open and the second its state outputs.
   /* verilator lint_off PINCONNECTEMPTY */
@@ -141,8 +160,6 @@ module mdet_preproc (
     .in_perm     (load_perm),
     .in_rho      (12'd0),
     .in_nu       (estimate_nu),
-    .in_inv_rho  (20'd0),
-    .in_lambda   (8'd0),
     .in_mod      (estimate_mod),
     .out_valid   (first_valid),
     .out_take    (first_take),
@@ -156,15 +173,23 @@ module mdet_preproc (
     .out_roff_im (mid_roff_im),
     .out_perm    (mid_perm),
     .out_rho     (mid_rho),
-    .out_inv_rho (mid_inv_rho),
-    .out_lambda  (mid_lambda),
     .out_mod     (mid_mod),
     .entry       (),
     .tau1        (tau1),
     .tau2        (tau2),
     .tau3        (tau3),
     .full_tree   (full_tree),
-    .active      (first_active)
+    .active      (first_active),
+    .lane_request (first_request),
+    .lane_grant  (first_grant),
+    .lane_issue  (first_issue),
+    .lane_mode   (first_mode),
+    .lane_x_re   (first_x_re),
+    .lane_x_im   (first_x_im),
+    .lane_y_re   (first_y_re),
+    .lane_y_im   (first_y_im),
+    .lane_p_re   (lane_p_re),
+    .lane_p_im   (lane_p_im)
   );
 
   mdet_preproc_stage #(
@@ -185,8 +210,6 @@ module mdet_preproc (
     .in_perm     (mid_perm),
     .in_rho      (mid_rho),
     .in_nu       (16'd0),
-    .in_inv_rho  (mid_inv_rho),
-    .in_lambda   (mid_lambda),
     .in_mod      (mid_mod),
     .out_valid   (second_valid),
     .out_take    (second_take),
@@ -200,41 +223,51 @@ module mdet_preproc (
     .out_roff_im (),
     .out_perm    (),
     .out_rho     (),
-    .out_inv_rho (),
-    .out_lambda  (),
     .out_mod     (),
     .entry       (second_entry),
     .tau1        (tau1),
     .tau2        (tau2),
     .tau3        (tau3),
     .full_tree   (full_tree),
-    .active      (second_active)
+    .active      (second_active),
+    .lane_request (second_request),
+    .lane_grant  (second_grant),
+    .lane_issue  (second_issue),
+    .lane_mode   (second_mode),
+    .lane_x_re   (second_x_re),
+    .lane_x_im   (second_x_im),
+    .lane_y_re   (second_y_re),
+    .lane_y_im   (second_y_im),
+    .lane_p_re   (lane_p_re),
+    .lane_p_im   (lane_p_im)
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
-  // output register
-  logic [684:0] entry_q;
+  // shared lanes
+  assign second_grant = second_request && !first_request;
+  assign first_grant = first_request;
 
-  assign second_take = second_valid && !ent_valid;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      ent_valid <= 1'b0;
-    end else if (second_take) begin
-      ent_valid <= 1'b1;
-    end else if (ent_ready) begin
-      ent_valid <= 1'b0;
-    end
+  for (genvar l = 0; l < 4; l++) begin : g_lane
+    mdet_preproc_lane u_lane (
+      .clk   (clk),
+      .rst_n (rst_n),
+      .issue (first_issue[l] || second_issue[l]),
+      .mode  (first_grant ? first_mode[l] : second_mode[l]),
+      .x_re  (first_grant ? first_x_re[l] : second_x_re[l]),
+      .x_im  (first_grant ? first_x_im[l] : second_x_im[l]),
+      .y_re  (first_grant ? first_y_re[l] : second_y_re[l]),
+      .y_im  (first_grant ? first_y_im[l] : second_y_im[l]),
+      .p_re  (lane_p_re[l]),
+      .p_im  (lane_p_im[l])
+    );
   end
 
-  always_ff @(posedge clk) begin
-    if (second_take) begin
-      entry_q <= second_entry;
-    end
-  end
+  // The finished entry is offered straight from the second stage, which holds
+  // it until the ring takes it.
+  assign ent_valid = second_valid;
+  assign second_take = second_valid && ent_ready;
+  assign ent_data = {339'd0, second_entry};
 
-  assign ent_data = {339'd0, entry_q};
-
-  assign idle = !beat_valid && !estimate_full && !first_active && !second_active && !ent_valid;
+  assign idle = !beat_valid && !estimate_full && !first_active && !second_active;
 
 endmodule

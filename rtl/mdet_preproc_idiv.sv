@@ -1,5 +1,5 @@
 // Floor quotient of a 25-bit dividend by a 16-bit divisor, saturated to 20
-// bits (or to 8 bits when short_quotient is set), two quotient bits per cycle.
+// bits (or to 8 bits when short_quotient is set), four quotient bits per cycle.
 module mdet_preproc_idiv (
   input  logic        clk,
   input  logic        rst_n,
@@ -12,7 +12,7 @@ module mdet_preproc_idiv (
 );
 
   logic        busy;
-  logic [3:0]  count;
+  logic [2:0]  count;
   logic        last_count;
   logic        overflow;
   logic        short_mode;
@@ -34,34 +34,44 @@ module mdet_preproc_idiv (
   assign overflow_wide = {11'd0, high_wide} >= divisor;
   assign overflow_short = high_short >= {1'b0, divisor};
 
-  // digit selection
-  logic [17:0] widened;
-  // The partial remainder stays below the divisor, so the top bits of the
-  // difference are always zero.
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [17:0] difference;
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic [1:0]  digit;
-
-  assign widened = {partial, pending[19:18]};
-
-  always_comb begin
-    if (widened >= triple) begin
-      digit = 2'd3;
-      difference = widened - triple;
-    end else if (widened >= double) begin
-      digit = 2'd2;
-      difference = widened - double;
-    end else if (widened >= {2'b00, base}) begin
-      digit = 2'd1;
-      difference = widened - {2'b00, base};
+  // One radix-4 digit. The partial remainder stays below the divisor, so it
+  // fits in 16 bits.
+  function automatic logic [17:0] quotient_step(
+    input logic [15:0] rest,
+    input logic [1:0]  bits,
+    input logic [15:0] once,
+    input logic [17:0] twice,
+    input logic [17:0] thrice
+  );
+    logic [17:0] widened;
+    // Only the sign and the low bits of each difference are used.
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [18:0] left1;
+    logic [18:0] left2;
+    logic [18:0] left3;
+    /* verilator lint_on UNUSEDSIGNAL */
+    widened = {rest, bits};
+    left1 = {1'b0, widened} - {3'b000, once};
+    left2 = {1'b0, widened} - {1'b0, twice};
+    left3 = {1'b0, widened} - {1'b0, thrice};
+    if (!left3[18]) begin
+      quotient_step = {2'd3, left3[15:0]};
+    end else if (!left2[18]) begin
+      quotient_step = {2'd2, left2[15:0]};
+    end else if (!left1[18]) begin
+      quotient_step = {2'd1, left1[15:0]};
     end else begin
-      digit = 2'd0;
-      difference = widened;
+      quotient_step = {2'd0, widened[15:0]};
     end
-  end
+  endfunction
 
-  assign last_count = short_mode ? (count == 4'd3) : (count == 4'd9);
+  logic [17:0] first;
+  logic [17:0] second;
+
+  assign first = quotient_step(partial, pending[19:18], base, double, triple);
+  assign second = quotient_step(first[15:0], pending[17:16], base, double, triple);
+
+  assign last_count = short_mode ? (count == 3'd1) : (count == 3'd4);
 
   always_comb begin
     if (!overflow) begin
@@ -77,7 +87,7 @@ module mdet_preproc_idiv (
     if (!rst_n) begin
       busy <= 1'b0;
       done <= 1'b0;
-      count <= 4'd0;
+      count <= 3'd0;
       overflow <= 1'b0;
       short_mode <= 1'b0;
       pending <= 20'd0;
@@ -89,7 +99,7 @@ module mdet_preproc_idiv (
     end else if (start) begin
       busy <= 1'b1;
       done <= 1'b0;
-      count <= 4'd0;
+      count <= 3'd0;
       short_mode <= short_quotient;
       overflow <= short_quotient ? overflow_short : overflow_wide;
       pending <= short_quotient ? {dividend[7:0], 12'd0} : dividend[19:0];
@@ -99,10 +109,10 @@ module mdet_preproc_idiv (
       triple <= {2'b00, divisor} + {1'b0, divisor, 1'b0};
       digits <= 20'd0;
     end else if (busy) begin
-      partial <= difference[15:0];
-      pending <= {pending[17:0], 2'b00};
-      digits <= {digits[17:0], digit};
-      count <= count + 4'd1;
+      partial <= second[15:0];
+      pending <= {pending[15:0], 4'b0000};
+      digits <= {digits[15:0], first[17:16], second[17:16]};
+      count <= count + 3'd1;
       busy <= !last_count;
       done <= last_count;
     end else begin

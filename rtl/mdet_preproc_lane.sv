@@ -1,6 +1,6 @@
-// One complex multiply lane: four 16 x 21 real products, each split into three
-// 7-bit slices of the second operand in the first stage and summed with the
-// complex combination in the second. Wide mode multiplies a 24-bit real pair
+// One complex multiply lane: four 16 x 21 real products, each split into an
+// 11-bit and a 10-bit slice of the second operand in the first stage and
+// summed with the complex combination in the second. Wide mode multiplies a 24-bit real pair
 // by a real factor as high and low 12-bit halves.
 module mdet_preproc_lane (
   input  logic               clk,
@@ -64,7 +64,8 @@ module mdet_preproc_lane (
   // slice products
   logic               slice_valid;
   logic [1:0]         slice_mode;
-  logic signed [23:0] slice [4][3];
+  logic signed [26:0] slice_low [4];
+  logic signed [25:0] slice_high [4];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -81,9 +82,8 @@ module mdet_preproc_lane (
   always_ff @(posedge clk) begin
     if (operand_valid) begin
       for (int m = 0; m < 4; m++) begin
-        slice[m][0] <= factor_a[m] * $signed({1'b0, factor_b[m][6:0]});
-        slice[m][1] <= factor_a[m] * $signed({1'b0, factor_b[m][13:7]});
-        slice[m][2] <= factor_a[m] * $signed(factor_b[m][20:14]);
+        slice_low[m] <= factor_a[m] * $signed({1'b0, factor_b[m][10:0]});
+        slice_high[m] <= factor_a[m] * $signed(factor_b[m][20:11]);
       end
     end
   end
@@ -93,7 +93,7 @@ module mdet_preproc_lane (
 
   always_comb begin
     for (int m = 0; m < 4; m++) begin
-      product[m] = 46'(slice[m][0]) + (46'(slice[m][1]) <<< 7) + (46'(slice[m][2]) <<< 14);
+      product[m] = 46'(slice_low[m]) + (46'(slice_high[m]) <<< 11);
     end
   end
 

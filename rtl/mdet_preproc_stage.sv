@@ -2,8 +2,9 @@
 // and the column norms and runs Gram-Schmidt steps 0 and 1, the second runs
 // steps 2 and 3, decides the split and forms the tree fields or the linear
 // filter. Each step is a fixed sequence of pivot, square root, reciprocal and
-// product bursts on four complex lanes, and lower rows are kept in sorted order
-// so that only rows 0 to k can be nonzero and the rest are skipped.
+// product bursts on four complex lanes shared with the other stage, and lower
+// rows are kept in sorted order so that only rows 0 to k can be nonzero and
+// the rest are skipped.
 module mdet_preproc_stage #(
   parameter bit LAST = 1'b0
 ) (
@@ -23,8 +24,6 @@ module mdet_preproc_stage #(
   input  logic [3:0][1:0]        in_perm,
   input  logic [11:0]            in_rho,
   input  logic [15:0]            in_nu,
-  input  logic [19:0]            in_inv_rho,
-  input  logic [7:0]             in_lambda,
   input  logic [1:0]             in_mod,
 
   output logic                   out_valid,
@@ -39,8 +38,6 @@ module mdet_preproc_stage #(
   output logic [3:0][3:0][15:0]  out_roff_im,
   output logic [3:0][1:0]        out_perm,
   output logic [11:0]            out_rho,
-  output logic [19:0]            out_inv_rho,
-  output logic [7:0]             out_lambda,
   output logic [1:0]             out_mod,
   output logic [684:0]           entry,
 
@@ -48,7 +45,18 @@ module mdet_preproc_stage #(
   input  logic [15:0]            tau2,
   input  logic [15:0]            tau3,
   input  logic                   full_tree,
-  output logic                   active
+  output logic                   active,
+
+  output logic                   lane_request,
+  input  logic                   lane_grant,
+  output logic [3:0]             lane_issue,
+  output logic [3:0][1:0]        lane_mode,
+  output logic [3:0][23:0]       lane_x_re,
+  output logic [3:0][23:0]       lane_x_im,
+  output logic [3:0][20:0]       lane_y_re,
+  output logic [3:0][20:0]       lane_y_im,
+  input  logic [3:0][45:0]       lane_p_re,
+  input  logic [3:0][45:0]       lane_p_im
 );
 
   localparam logic [1:0] FIRST_STEP = LAST ? 2'd2 : 2'd0;
@@ -107,6 +115,24 @@ module mdet_preproc_stage #(
   logic [15:0]        rdiag [4];
   logic signed [15:0] roff_re [4][4];
   logic signed [15:0] roff_im [4][4];
+
+  // Lower rows of the lower half and the diagonal and below of R are zero
+  // throughout, so they are read as constants and their flops fall away.
+  logic signed [15:0] lo_view_re [4][4];
+  logic signed [15:0] lo_view_im [4][4];
+  logic signed [15:0] roff_view_re [4][4];
+  logic signed [15:0] roff_view_im [4][4];
+
+  always_comb begin
+    for (int r = 0; r < 4; r++) begin
+      for (int c = 0; c < 4; c++) begin
+        lo_view_re[r][c] = c >= r ? lo_re[r][c] : 16'sd0;
+        lo_view_im[r][c] = c >= r ? lo_im[r][c] : 16'sd0;
+        roff_view_re[r][c] = c > r ? roff_re[r][c] : 16'sd0;
+        roff_view_im[r][c] = c > r ? roff_im[r][c] : 16'sd0;
+      end
+    end
+  end
   logic [1:0]         perm [4];
   logic [11:0]        rho;
   logic [15:0]        nu;
@@ -137,6 +163,13 @@ module mdet_preproc_stage #(
   logic [1:0] col;
   logic [1:0] row;
   logic       half;
+  logic       root_ready;
+  logic       div_ready;
+  logic       tau_pending;
+  logic       tau_busy;
+  logic       front_go;
+  logic       pivot_go;
+  logic       rho_division;
 
   // square root and dividers
   logic        sqrt_start;
@@ -198,11 +231,9 @@ module mdet_preproc_stage #(
   logic        above3;
 
   assign corner_scaled = {8'd0, rdiag[0], 8'd0};
-  logic [31:0] tau_product [3];
-
-  assign above1 = corner_scaled >= tau_product[0];
-  assign above2 = corner_scaled >= tau_product[1];
-  assign above3 = corner_scaled >= tau_product[2];
+  assign above1 = corner_scaled >= lane_p_re[0][31:0];
+  assign above2 = corner_scaled >= lane_p_re[1][31:0];
+  assign above3 = corner_scaled >= lane_p_re[2][31:0];
 
   always_comb begin
     if (modulation[1] || !above1) begin
@@ -271,8 +302,8 @@ module mdet_preproc_stage #(
       S_ISSUE_G2: begin
         issue_op = OP_G2;
       end
-      S_WAIT_SQRT: begin
-        if (LAST && step == 2'd3 && sqrt_done) begin
+      S_WAIT_DIV: begin
+        if (LAST && tau_pending) begin
           issue_op = OP_TAU;
         end
       end
@@ -300,13 +331,6 @@ module mdet_preproc_stage #(
   end
 
   // lane operands
-  logic signed [23:0] lane_x_re [4];
-  logic signed [23:0] lane_x_im [4];
-  logic signed [20:0] lane_y_re [4];
-  logic signed [20:0] lane_y_im [4];
-  logic [1:0]         lane_mode [4];
-  logic signed [45:0] lane_p_re [4];
-  logic signed [45:0] lane_p_im [4];
 
   always_comb begin
     for (int l = 0; l < 4; l++) begin
@@ -322,8 +346,8 @@ module mdet_preproc_stage #(
           lane_mode[l] = MODE_PLAIN;
         end
         OP_QL: begin
-          lane_x_re[l] = 24'(lo_re[l][step]);
-          lane_x_im[l] = 24'(lo_im[l][step]);
+          lane_x_re[l] = 24'(lo_view_re[l][step]);
+          lane_x_im[l] = 24'(lo_view_im[l][step]);
           lane_y_re[l] = {1'b0, inv};
           lane_y_im[l] = 21'd0;
           lane_mode[l] = MODE_PLAIN;
@@ -333,40 +357,40 @@ module mdet_preproc_stage #(
           lane_x_im[l] = 24'(up_im[l][step]);
         end
         OP_RL: begin
-          lane_x_re[l] = 24'(lo_re[l][step]);
-          lane_x_im[l] = 24'(lo_im[l][step]);
-          lane_y_re[l] = 21'(lo_re[l][issue_col]);
-          lane_y_im[l] = 21'(lo_im[l][issue_col]);
+          lane_x_re[l] = 24'(lo_view_re[l][step]);
+          lane_x_im[l] = 24'(lo_view_im[l][step]);
+          lane_y_re[l] = 21'(lo_view_re[l][issue_col]);
+          lane_y_im[l] = 21'(lo_view_im[l][issue_col]);
         end
         OP_N: begin
-          lane_x_re[l] = 24'(roff_re[step][step + 2'd1 + 2'(l)]);
-          lane_x_im[l] = 24'(roff_im[step][step + 2'd1 + 2'(l)]);
-          lane_y_re[l] = 21'(roff_re[step][step + 2'd1 + 2'(l)]);
-          lane_y_im[l] = 21'(roff_im[step][step + 2'd1 + 2'(l)]);
+          lane_x_re[l] = 24'(roff_view_re[step][step + 2'd1 + 2'(l)]);
+          lane_x_im[l] = 24'(roff_view_im[step][step + 2'd1 + 2'(l)]);
+          lane_y_re[l] = 21'(roff_view_re[step][step + 2'd1 + 2'(l)]);
+          lane_y_im[l] = 21'(roff_view_im[step][step + 2'd1 + 2'(l)]);
         end
         OP_UU: begin
           lane_x_re[l] = 24'(up_re[l][step]);
           lane_x_im[l] = 24'(up_im[l][step]);
-          lane_y_re[l] = 21'(roff_re[step][issue_col]);
-          lane_y_im[l] = 21'(roff_im[step][issue_col]);
+          lane_y_re[l] = 21'(roff_view_re[step][issue_col]);
+          lane_y_im[l] = 21'(roff_view_im[step][issue_col]);
           lane_mode[l] = MODE_PLAIN;
         end
         OP_UL: begin
-          lane_x_re[l] = 24'(lo_re[l][step]);
-          lane_x_im[l] = 24'(lo_im[l][step]);
-          lane_y_re[l] = 21'(roff_re[step][issue_col]);
-          lane_y_im[l] = 21'(roff_im[step][issue_col]);
+          lane_x_re[l] = 24'(lo_view_re[l][step]);
+          lane_x_im[l] = 24'(lo_view_im[l][step]);
+          lane_y_re[l] = 21'(roff_view_re[step][issue_col]);
+          lane_y_im[l] = 21'(roff_view_im[step][issue_col]);
           lane_mode[l] = MODE_PLAIN;
         end
         OP_MU: begin
-          lane_x_re[l] = 24'(lo_re[l][issue_col]);
-          lane_x_im[l] = 24'(lo_im[l][issue_col]);
-          lane_y_re[l] = 21'(lo_re[l][issue_col]);
-          lane_y_im[l] = 21'(lo_im[l][issue_col]);
+          lane_x_re[l] = 24'(lo_view_re[l][issue_col]);
+          lane_x_im[l] = 24'(lo_view_im[l][issue_col]);
+          lane_y_re[l] = 21'(lo_view_re[l][issue_col]);
+          lane_y_im[l] = 21'(lo_view_im[l][issue_col]);
         end
         OP_T: begin
-          lane_y_re[l] = 21'(lo_re[issue_row][issue_col]);
-          lane_y_im[l] = 21'(lo_im[issue_row][issue_col]);
+          lane_y_re[l] = 21'(lo_view_re[issue_row][issue_col]);
+          lane_y_im[l] = 21'(lo_view_im[issue_row][issue_col]);
         end
         OP_G1: begin
           lane_x_re[l] = filter_re[issue_row][l];
@@ -376,11 +400,11 @@ module mdet_preproc_stage #(
           lane_mode[l] = MODE_PLAIN;
         end
         OP_TAU: begin
-          lane_x_re[l] = l == 0 ? 24'(tau1) : l == 1 ? 24'(tau2) : 24'(tau3);
+          lane_x_re[l] = {8'd0, rdiag[3]};
           lane_x_im[l] = 24'd0;
-          lane_y_re[l] = 21'(sqrt_root);
+          lane_y_re[l] = l == 0 ? {5'd0, tau1} : l == 1 ? {5'd0, tau2} : {5'd0, tau3};
           lane_y_im[l] = 21'd0;
-          lane_mode[l] = MODE_PLAIN;
+          lane_mode[l] = MODE_WIDE;
         end
         OP_G2: begin
           lane_x_re[l] = filter_re[issue_row][l];
@@ -396,20 +420,15 @@ module mdet_preproc_stage #(
     end
   end
 
-  for (genvar l = 0; l < 4; l++) begin : g_lane
-    mdet_preproc_lane u_lane (
-      .clk   (clk),
-      .rst_n (rst_n),
-      .issue (issue_lanes[l]),
-      .mode  (lane_mode[l]),
-      .x_re  (lane_x_re[l]),
-      .x_im  (lane_x_im[l]),
-      .y_re  (lane_y_re[l]),
-      .y_im  (lane_y_im[l]),
-      .p_re  (lane_p_re[l]),
-      .p_im  (lane_p_im[l])
-    );
-  end
+  // The lanes are shared with the other stage. A refused request holds the
+  // sequencer in its issue state.
+  logic issue_go;
+  logic stall;
+
+  assign lane_request = issue_op != OP_NONE;
+  assign issue_go = lane_request && lane_grant;
+  assign stall = lane_request && !lane_grant;
+  assign lane_issue = lane_grant ? issue_lanes : 4'd0;
 
   // control travelling with the lanes
   op_t        wb_op [3];
@@ -426,14 +445,14 @@ module mdet_preproc_stage #(
         wb_op[d] <= OP_NONE;
       end
     end else begin
-      wb_op[0] <= issue_op;
+      wb_op[0] <= issue_go ? issue_op : OP_NONE;
       wb_op[1] <= wb_op[0];
       wb_op[2] <= wb_op[1];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (issue_op != OP_NONE) begin
+    if (issue_go) begin
       wb_col[0] <= issue_col;
       wb_row[0] <= issue_row;
       wb_first[0] <= issue_first;
@@ -515,8 +534,8 @@ module mdet_preproc_stage #(
     lane_sum_re = 48'sd0;
     lane_sum_im = 48'sd0;
     for (int l = 0; l < 4; l++) begin
-      wb_p_re[l] = wb_lanes[2][l] ? 48'(lane_p_re[l]) : 48'sd0;
-      wb_p_im[l] = wb_lanes[2][l] ? 48'(lane_p_im[l]) : 48'sd0;
+      wb_p_re[l] = wb_lanes[2][l] ? 48'($signed(lane_p_re[l])) : 48'sd0;
+      wb_p_im[l] = wb_lanes[2][l] ? 48'($signed(lane_p_im[l])) : 48'sd0;
       lane_sum_re = lane_sum_re + wb_p_re[l];
       lane_sum_im = lane_sum_im + wb_p_im[l];
     end
@@ -530,8 +549,8 @@ module mdet_preproc_stage #(
       norm_left[l] = $signed({1'b0, norm[wb_step[2] + 2'd1 + 2'(l)]}) - 33'(wb_p_re[l]);
       mu_left[l] = 48'sd4096 - round12(lane_total_re[l]);
       if (wb_op[2] == OP_UL) begin
-        update_re[l] = sat16(48'(lo_re[l][wb_col[2]]) - round12(wb_p_re[l]));
-        update_im[l] = sat16(48'(lo_im[l][wb_col[2]]) - round12(wb_p_im[l]));
+        update_re[l] = sat16(48'(lo_view_re[l][wb_col[2]]) - round12(wb_p_re[l]));
+        update_im[l] = sat16(48'(lo_view_im[l][wb_col[2]]) - round12(wb_p_im[l]));
       end else begin
         update_re[l] = sat16(48'(up_re[l][wb_col[2]]) - round12(wb_p_re[l]));
         update_im[l] = sat16(48'(up_im[l][wb_col[2]]) - round12(wb_p_im[l]));
@@ -543,6 +562,42 @@ module mdet_preproc_stage #(
   logic [1:0] next_col;
 
   assign next_col = col + 2'd1;
+
+  // The root and the reciprocal are held until taken, because a stalled lane
+  // burst can still be running when they finish.
+  assign tau_busy = tau_pending || wb_op[0] == OP_TAU || wb_op[1] == OP_TAU || wb_op[2] == OP_TAU;
+  assign front_go = state == S_FRONT_WAIT && root_ready && wb_op[0] == OP_NONE && wb_op[1] == OP_NONE && wb_op[2] == OP_NONE;
+  assign pivot_go = state == S_WAIT_DIV && div_ready && !(LAST && tau_busy);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      root_ready <= 1'b0;
+      div_ready <= 1'b0;
+      tau_pending <= 1'b0;
+      rho_division <= 1'b0;
+    end else begin
+      if (LAST && state == S_IDLE && in_valid) begin
+        rho_division <= 1'b1;
+      end else if (div_done[1]) begin
+        rho_division <= 1'b0;
+      end
+      if (sqrt_start) begin
+        root_ready <= 1'b0;
+      end else if (sqrt_done) begin
+        root_ready <= 1'b1;
+      end
+      if (div_start[0]) begin
+        div_ready <= 1'b0;
+      end else if (div_done[0]) begin
+        div_ready <= 1'b1;
+      end
+      if (LAST && state == S_WAIT_SQRT && sqrt_done && step == 2'd3) begin
+        tau_pending <= 1'b1;
+      end else if (issue_go && issue_op == OP_TAU) begin
+        tau_pending <= 1'b0;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -559,163 +614,165 @@ module mdet_preproc_stage #(
       lambda_ready <= 1'b0;
       lambda_running <= 1'b0;
     end else begin
-      case (state)
-        S_IDLE: begin
-          if (in_valid) begin
-            step <= FIRST_STEP;
-            col <= 2'd0;
-            state <= LAST ? S_SELECT : S_FRONT_NORM;
-          end
-        end
-        S_FRONT_NORM: begin
-          col <= next_col;
-          if (col == 2'd3) begin
-            state <= S_FRONT_WAIT;
-          end
-        end
-        S_FRONT_WAIT: begin
-          if (sqrt_done) begin
-            state <= S_FRONT_ADD;
-          end
-        end
-        S_FRONT_ADD: begin
-          state <= S_SELECT;
-        end
-        S_SELECT: begin
-          pivot <= best;
-          state <= S_WAIT_SQRT;
-        end
-        S_WAIT_SQRT: begin
-          if (sqrt_done) begin
-            state <= S_WAIT_DIV;
-          end
-        end
-        S_WAIT_DIV: begin
-          if (div_done[0]) begin
-            state <= S_ISSUE_QU;
-          end
-        end
-        S_ISSUE_QU: begin
-          state <= S_ISSUE_QL;
-        end
-        S_ISSUE_QL: begin
-          if (step == 2'd3) begin
-            if (split != 3'd0) begin
-              pause <= 2'd2;
-              resume <= S_DONE;
-              state <= S_PAUSE;
-            end else begin
+      if (!stall) begin
+        case (state)
+          S_IDLE: begin
+            if (in_valid) begin
+              step <= FIRST_STEP;
               col <= 2'd0;
-              state <= S_ISSUE_MU;
+              state <= LAST ? S_SELECT : S_FRONT_NORM;
             end
-          end else begin
-            col <= step + 2'd1;
-            half <= 1'b0;
-            pause <= 2'd1;
-            resume <= S_ISSUE_R;
-            state <= S_PAUSE;
           end
-        end
-        S_PAUSE: begin
-          pause <= pause - 2'd1;
-          if (pause == 2'd0) begin
-            state <= resume;
-          end
-        end
-        S_ISSUE_R: begin
-          if (half || step == 2'd0) begin
-            half <= 1'b0;
+          S_FRONT_NORM: begin
             col <= next_col;
             if (col == 2'd3) begin
-              pause <= 2'd2;
-              resume <= S_ISSUE_N;
-              state <= S_PAUSE;
+              state <= S_FRONT_WAIT;
             end
-          end else begin
-            half <= 1'b1;
           end
-        end
-        S_ISSUE_N: begin
-          col <= step + 2'd1;
-          half <= 1'b0;
-          state <= S_ISSUE_U;
-        end
-        S_ISSUE_U: begin
-          half <= !half;
-          if (half) begin
-            col <= next_col;
-            if (col == 2'd3) begin
-              if (step == LAST_STEP) begin
+          S_FRONT_WAIT: begin
+            if (front_go) begin
+              state <= S_FRONT_ADD;
+            end
+          end
+          S_FRONT_ADD: begin
+            state <= S_SELECT;
+          end
+          S_SELECT: begin
+            pivot <= best;
+            state <= S_WAIT_SQRT;
+          end
+          S_WAIT_SQRT: begin
+            if (sqrt_done) begin
+              state <= S_WAIT_DIV;
+            end
+          end
+          S_WAIT_DIV: begin
+            if (pivot_go) begin
+              state <= S_ISSUE_QU;
+            end
+          end
+          S_ISSUE_QU: begin
+            state <= S_ISSUE_QL;
+          end
+          S_ISSUE_QL: begin
+            if (step == 2'd3) begin
+              if (split != 3'd0) begin
                 pause <= 2'd2;
                 resume <= S_DONE;
                 state <= S_PAUSE;
               end else begin
-                step <= step + 2'd1;
-                state <= S_SELECT;
-                if (step == 2'd2) begin
-                  pause <= 2'd0;
-                  resume <= S_SELECT;
+                col <= 2'd0;
+                state <= S_ISSUE_MU;
+              end
+            end else begin
+              col <= step + 2'd1;
+              half <= 1'b0;
+              pause <= 2'd1;
+              resume <= S_ISSUE_R;
+              state <= S_PAUSE;
+            end
+          end
+          S_PAUSE: begin
+            pause <= pause - 2'd1;
+            if (pause == 2'd0) begin
+              state <= resume;
+            end
+          end
+          S_ISSUE_R: begin
+            if (half || step == 2'd0) begin
+              half <= 1'b0;
+              col <= next_col;
+              if (col == 2'd3) begin
+                pause <= 2'd2;
+                resume <= S_ISSUE_N;
+                state <= S_PAUSE;
+              end
+            end else begin
+              half <= 1'b1;
+            end
+          end
+          S_ISSUE_N: begin
+            col <= step + 2'd1;
+            half <= 1'b0;
+            state <= S_ISSUE_U;
+          end
+          S_ISSUE_U: begin
+            half <= !half;
+            if (half) begin
+              col <= next_col;
+              if (col == 2'd3) begin
+                if (step == LAST_STEP) begin
+                  pause <= 2'd2;
+                  resume <= S_DONE;
                   state <= S_PAUSE;
+                end else begin
+                  step <= step + 2'd1;
+                  state <= S_SELECT;
+                  if (step == 2'd2) begin
+                    pause <= 2'd0;
+                    resume <= S_SELECT;
+                    state <= S_PAUSE;
+                  end
                 end
               end
             end
           end
-        end
-        S_ISSUE_MU: begin
-          col <= next_col;
-          if (col == 2'd3) begin
-            row <= 2'd0;
-            col <= 2'd0;
-            state <= S_ISSUE_T;
-          end
-        end
-        S_ISSUE_T: begin
-          if (col == 2'd3) begin
-            row <= row + 2'd1;
-            col <= row + 2'd1;
-            if (row == 2'd3) begin
+          S_ISSUE_MU: begin
+            col <= next_col;
+            if (col == 2'd3) begin
               row <= 2'd0;
+              col <= 2'd0;
+              state <= S_ISSUE_T;
+            end
+          end
+          S_ISSUE_T: begin
+            if (col == 2'd3) begin
+              row <= row + 2'd1;
+              col <= row + 2'd1;
+              if (row == 2'd3) begin
+                row <= 2'd0;
+                pause <= 2'd2;
+                resume <= S_ISSUE_G1;
+                state <= S_PAUSE;
+              end
+            end else begin
+              col <= next_col;
+            end
+          end
+          S_ISSUE_G1: begin
+            row <= row + 2'd1;
+            if (row == 2'd3) begin
+              state <= S_WAIT_SCALE;
+            end
+          end
+          S_WAIT_SCALE: begin
+            if (scale_ready) begin
+              state <= S_ISSUE_G2;
+            end
+          end
+          S_ISSUE_G2: begin
+            row <= row + 2'd1;
+            if (row == 2'd3) begin
               pause <= 2'd2;
-              resume <= S_ISSUE_G1;
+              resume <= S_WAIT_LAMBDA;
               state <= S_PAUSE;
             end
-          end else begin
-            col <= next_col;
           end
-        end
-        S_ISSUE_G1: begin
-          row <= row + 2'd1;
-          if (row == 2'd3) begin
-            state <= S_WAIT_SCALE;
+          S_WAIT_LAMBDA: begin
+            if (lambda_ready) begin
+              state <= S_DONE;
+            end
           end
-        end
-        S_WAIT_SCALE: begin
-          if (scale_ready) begin
-            state <= S_ISSUE_G2;
+          S_DONE: begin
+            if (out_take) begin
+              state <= S_IDLE;
+            end
           end
-        end
-        S_ISSUE_G2: begin
-          row <= row + 2'd1;
-          if (row == 2'd3) begin
-            pause <= 2'd2;
-            resume <= S_WAIT_LAMBDA;
-            state <= S_PAUSE;
-          end
-        end
-        S_WAIT_LAMBDA: begin
-          if (lambda_ready) begin
-            state <= S_DONE;
-          end
-        end
-        S_DONE: begin
-          if (out_take) begin
+          default: begin
             state <= S_IDLE;
           end
-        end
-        default: begin
-          state <= S_IDLE;
-        end
-      endcase
+        endcase
+      end
 
       // scale and lambda divisions of the linear filter
       if (state == S_IDLE) begin
@@ -763,13 +820,13 @@ module mdet_preproc_stage #(
       div_start[0] = 1'b1;
       div_divisor[0] = sqrt_root == 16'd0 ? 16'd1 : sqrt_root;
     end
-    if (!LAST && state == S_FRONT_ADD) begin
+    if (LAST && state == S_IDLE && in_valid) begin
       div_start[1] = 1'b1;
-      div_divisor[1] = 16'(rho);
+      div_divisor[1] = 16'(in_rho);
       div_start[2] = 1'b1;
       div_short[2] = 1'b1;
       div_dividend[2] = 25'h10000;
-      div_divisor[2] = 16'(rho);
+      div_divisor[2] = 16'(in_rho);
     end
     if (LAST && mu_go) begin
       for (int d = 0; d < 4; d++) begin
@@ -804,13 +861,11 @@ module mdet_preproc_stage #(
       end
       rho <= in_rho;
       nu <= in_nu;
-      inv_rho <= in_inv_rho;
-      lambda_tree <= in_lambda;
       modulation <= in_mod;
     end
 
     // rho and its square
-    if (!LAST && state == S_FRONT_WAIT && sqrt_done) begin
+    if (!LAST && front_go) begin
       rho <= sqrt_root == 16'd0 ? 12'd1 : sqrt_root[11:0];
       rho_square <= sqrt_root == 16'd0 ? 24'd1 : {nu, 8'd0} - 24'(sqrt_remainder);
     end
@@ -821,10 +876,10 @@ module mdet_preproc_stage #(
         lo_im[c][c] <= 16'd0;
       end
     end
-    if (!LAST && div_done[1]) begin
+    if (LAST && div_done[1] && rho_division) begin
       inv_rho <= div_quotient[1];
     end
-    if (!LAST && div_done[2]) begin
+    if (LAST && div_done[2] && rho_division) begin
       lambda_tree <= div_quotient[2][7:0];
     end
 
@@ -832,37 +887,32 @@ module mdet_preproc_stage #(
     if (state == S_WAIT_SQRT && sqrt_done) begin
       rdiag[step] <= sqrt_root;
     end
-    if (state == S_WAIT_DIV && div_done[0]) begin
+    if (pivot_go) begin
       inv <= div_quotient[0];
     end
 
     // pivot swap
-    if (state == S_WAIT_DIV && div_done[0] && pivot != step) begin
+    if (pivot_go && pivot != step) begin
       for (int r = 0; r < 4; r++) begin
         up_re[r][step] <= up_re[r][pivot];
         up_im[r][step] <= up_im[r][pivot];
         up_re[r][pivot] <= up_re[r][step];
         up_im[r][pivot] <= up_im[r][step];
         if (2'(r) < step) begin
-          lo_re[r][step] <= lo_re[r][pivot];
-          lo_im[r][step] <= lo_im[r][pivot];
-          lo_re[r][pivot] <= lo_re[r][step];
-          lo_im[r][pivot] <= lo_im[r][step];
-          roff_re[r][step] <= roff_re[r][pivot];
-          roff_im[r][step] <= roff_im[r][pivot];
-          roff_re[r][pivot] <= roff_re[r][step];
-          roff_im[r][pivot] <= roff_im[r][step];
+          lo_re[r][step] <= lo_view_re[r][pivot];
+          lo_im[r][step] <= lo_view_im[r][pivot];
+          lo_re[r][pivot] <= lo_view_re[r][step];
+          lo_im[r][pivot] <= lo_view_im[r][step];
+          roff_re[r][step] <= roff_view_re[r][pivot];
+          roff_im[r][step] <= roff_view_im[r][pivot];
+          roff_re[r][pivot] <= roff_view_re[r][step];
+          roff_im[r][pivot] <= roff_view_im[r][step];
         end
       end
       norm[step] <= norm[pivot];
       norm[pivot] <= norm[step];
       perm[step] <= perm[pivot];
       perm[pivot] <= perm[step];
-    end
-
-    // split, from threshold products formed as the last diagonal arrived
-    if (LAST && state == S_WAIT_DIV && div_done[0] && step == 2'd3) begin
-      split <= split_next;
     end
 
     // linear divisions
@@ -963,9 +1013,7 @@ module mdet_preproc_stage #(
       end
       OP_TAU: begin
         if (LAST) begin
-          for (int l = 0; l < 3; l++) begin
-            tau_product[l] <= wb_p_re[l][31:0];
-          end
+          split <= split_next;
         end
       end
       OP_G2: begin
@@ -987,18 +1035,16 @@ module mdet_preproc_stage #(
       for (int c = 0; c < 4; c++) begin
         out_up_re[r][c] = up_re[r][c];
         out_up_im[r][c] = up_im[r][c];
-        out_lo_re[r][c] = lo_re[r][c];
-        out_lo_im[r][c] = lo_im[r][c];
-        out_roff_re[r][c] = roff_re[r][c];
-        out_roff_im[r][c] = roff_im[r][c];
+        out_lo_re[r][c] = lo_view_re[r][c];
+        out_lo_im[r][c] = lo_view_im[r][c];
+        out_roff_re[r][c] = roff_view_re[r][c];
+        out_roff_im[r][c] = roff_view_im[r][c];
       end
       out_norm[r] = norm[r];
       out_rdiag[r] = rdiag[r];
       out_perm[r] = perm[r];
     end
     out_rho = rho;
-    out_inv_rho = inv_rho;
-    out_lambda = lambda_tree;
     out_mod = modulation;
   end
 
@@ -1045,12 +1091,12 @@ module mdet_preproc_stage #(
         entry[640 + 8 * k +: 8] = lambda_tree;
         entry[672 + 2 * k +: 2] = perm[k];
       end
-      entry[448 +: 32] = {roff_im[0][1], roff_re[0][1]};
-      entry[480 +: 32] = {roff_im[0][2], roff_re[0][2]};
-      entry[512 +: 32] = {roff_im[0][3], roff_re[0][3]};
-      entry[544 +: 32] = {roff_im[1][2], roff_re[1][2]};
-      entry[576 +: 32] = {roff_im[1][3], roff_re[1][3]};
-      entry[608 +: 32] = {roff_im[2][3], roff_re[2][3]};
+      entry[448 +: 32] = {roff_view_im[0][1], roff_view_re[0][1]};
+      entry[480 +: 32] = {roff_view_im[0][2], roff_view_re[0][2]};
+      entry[512 +: 32] = {roff_view_im[0][3], roff_view_re[0][3]};
+      entry[544 +: 32] = {roff_view_im[1][2], roff_view_re[1][2]};
+      entry[576 +: 32] = {roff_view_im[1][3], roff_view_re[1][3]};
+      entry[608 +: 32] = {roff_view_im[2][3], roff_view_re[2][3]};
     end else begin
       for (int i = 0; i < 4; i++) begin
         for (int r = 0; r < 4; r++) begin
