@@ -166,6 +166,10 @@ Ordering and collisions
      - the frame in flight is dropped; a write whose frame it cut short may still be applied, without a reply; the core is not disturbed
    * - back-pressure on ``llr_ready``
      - the beat on the pins holds; the LLR buffer, then the vector buffer, fill; ``sym_ready`` falls only when the vector buffer is full
+   * - a ring access in the ``clk`` cycle in which the core reset is asserted or released
+     - made (status 1) or refused (status 2) as a whole; a write made just before a core reset is then cleared by it
+   * - a counted event in the cycle of a low-byte counter read
+     - the read returns the count before the event, and the latched high byte matches it
    * - a full matrix ring
      - ``chan_ready`` falls; vectors are still processed, and each finished block frees its entry
 
@@ -195,7 +199,8 @@ The ring carries frames of four bytes on ``ring_in_data`` with
      - register address
    * - 2
      - 7:0
-     - write data; read data on return
+     - write data; read data on return (a refused read, or a read of an
+       unlisted address, returns 0, and a write returns its own data)
    * - 3
      - 1:0
      - status, sent as 0: 1 done, 2 refused (core in reset), 3 no such register
@@ -204,12 +209,15 @@ The node stores a whole frame. A frame with done set, or with hops above 0,
 is forwarded unchanged except that hops falls by one (only when done is
 clear). A frame with done clear and zero hops is for this node: the access
 goes through the mailbox, and the frame is forwarded with done set, the read
-data (or the write data) in byte 2 and the status in byte 3. Forwarded frames
-leave as four bytes on consecutive cycles of ``ring_clk``, starting two cycles
-after the last byte arrived (four or more for a local access). Bytes that
-arrive while the node holds a frame are discarded, so the ring controller
-sends one frame at a time and waits for its return. An access takes about
-eight ``ring_clk`` cycles.
+data (or the write data) in byte 2 and the status in byte 3. A frame leaves as four bytes on consecutive cycles of ``ring_clk``. Its first
+byte is on ``ring_out_data`` three cycles after the cycle in which its last
+byte was on ``ring_in_data`` when it is forwarded, and five cycles after for a
+local access while ``clk`` runs at its functional rate. A byte that arrives
+after the last byte of a frame and before the cycle in which that frame's last
+byte leaves is discarded, so the ring controller sends one frame at a time
+and waits for its return. With bytes sent back to back, the last byte of a
+local answer leaves eleven cycles after the first byte of the request
+arrived.
 
 The two instances on the modem need no strap, because each is addressed by
 its position on the ring.
@@ -228,7 +236,8 @@ Registers
 ---------
 
 Addresses are 7 bits. Unlisted addresses answer status 3. Writes to
-read-only registers are ignored with status 1.
+read-only registers are ignored with status 1. While the core is in reset
+every access answers 2, including one to an unlisted address.
 
 .. list-table::
    :header-rows: 1
@@ -252,7 +261,7 @@ read-only registers are ignored with status 1.
      - CTRL
      - RW
      - 0x00
-     - bit 0: full tree above tau3
+     - bit 0: full tree above tau3; bits 7:1 read as 0
    * - 0x04, 0x05
      - TAU1
      - RW
@@ -272,12 +281,12 @@ read-only registers are ignored with status 1.
      - VECTORS
      - R
      - 0
-     - vectors whose last beat has left, 16 bits, wrapping; reading 0x10 latches the high byte for 0x11
+     - vectors whose last beat has left, 16 bits, wrapping; reading 0x10 latches the high byte, which 0x11 returns (0 after a core reset); writes latch nothing
    * - 0x12, 0x13
      - BLOCKS
      - R
      - 0
-     - entries written to the matrix ring, 16 bits, wrapping; reading 0x12 latches 0x13
+     - entries written to the matrix ring, 16 bits, wrapping; reading 0x12 latches the high byte for 0x13
    * - 0x14
      - STATUS
      - R
