@@ -3,7 +3,7 @@
 // its own clock on the north edge. Each unit sits behind a coarse clock gate
 // that opens for work, for its inputs and during reset.
 module mdet #(
-  parameter int K = 5
+  parameter int K = 4
 ) (
   input  logic         clk,
   input  logic         ring_clk,
