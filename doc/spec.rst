@@ -388,46 +388,49 @@ modulation and every pipeline change.
      - 16-QAM
      - 64-QAM
      - 256-QAM
-   * - input register, buffer bypass, frame start
+   * - input register, buffer bypass, frame start and entry read (to ``rot_start``)
      - 2
      - 2
      - 2
      - 2
-   * - entry read and weight register
-     - 2
-     - 2
-     - 2
-     - 2
-   * - bottom layer through the multipliers and adder
-     - 3
-     - 3
-     - 3
-     - 3
+   * - weight register, multipliers and adders (to layer 3 of y~)
+     - 5
+     - 5
+     - 5
+     - 5
    * - wait for the loop phase (at most)
      - 2
      - 2
      - 2
      - 2
-   * - loop, 8 passes of 3
-     - 24
-     - 24
-     - 24
-     - 24
-   * - LLR, scaling and reordering
+   * - root load and loop, 8 passes of 3 (to ``srv_valid``)
+     - 25
+     - 25
+     - 25
+     - 25
+   * - LLR, scaling and reordering (to the first beat)
      - 4
      - 4
      - 4
      - 4
-   * - output register, then the beats
+   * - LLR buffer bypass and output register (to ``llr_valid``)
+     - 1
+     - 1
+     - 1
+     - 1
+   * - remaining beats
+     - 0
      - 1
      - 2
      - 3
-     - 4
    * - total (at most)
-     - 38
      - 39
      - 40
      - 41
+     - 42
+
+The sustained workload of the testbench, which mixes every split and
+modulation at one vector per 8 cycles, measured 40 cycles at most.
 
 The measured figure is in the README, from the sustained workload.
 
