@@ -5,10 +5,10 @@ Preprocessor
 the sorted modified Gram-Schmidt of the specification on A = [H; rho I], the
 condition estimate and split, and then either rounds Q1 into tree weights or
 forms the linear MMSE filter. Two pipeline stages hold two blocks in flight.
-Each stage is a fixed sequence of micro-operations with its own square root
-and dividers, and both stages share one bank of four complex lanes. Back to
-back, a new estimate is taken about every 84 cycles, against the 96 cycles
-that a 12-vector block allows.
+Each stage is a fixed sequence of micro-operations, and the stages share one
+bank of four complex lanes, one square root and one divider. The second
+stage has one more divider of its own. Back to back, a new estimate is taken
+about every 87.5 cycles, against the 96 cycles that a 12-vector block allows.
 
 Structure
 ---------
@@ -19,14 +19,14 @@ Structure
    * - module
      - contents
    * - ``mdet_preproc``
-     - pin register, one-estimate input register, the two stages, the four
-       shared lanes and their arbiter
+     - pin register, one-estimate input register, the two stages, and the
+       shared lanes, square root and divider with their arbiters
    * - ``mdet_preproc_stage``
-     - block state, sequencer, one square root, dividers (parameter ``LAST``
-       selects the first or the second stage)
+     - block state, sequencer, writeback arithmetic, and in the second stage
+       (parameter ``LAST``) its own divider
    * - ``mdet_preproc_lane``
-     - complex multiply lane: four 16 x 21 signed multipliers, each split into
-       an 11-bit and a 10-bit slice of the second operand
+     - complex multiply lane with three real multipliers (16 x 21, 16 x 17
+       and 17 x 22 bits), each split into two slices of its second operand
    * - ``mdet_preproc_isqrt``
      - floor square root of 32 bits, 4 root bits a cycle, 4 cycles plus 1
    * - ``mdet_preproc_idiv``
@@ -48,39 +48,67 @@ nothing but their rho diagonals. The entries below the diagonal of the lower
 half and on and below the diagonal of R are read as constant zero, so they
 have no flops.
 
+The first stage runs steps 0 and 1 and the second steps 2 and 3, so the high
+bit of the step is the parameter ``LAST`` and only the low bit is a flop. The
+pivot is never below the step, so its high bit is constant in the second
+stage as well. Every mux and write decoder indexed by the step or the pivot
+therefore has half the inputs. The writeback also repeats the column and lane
+limits of each operation, so that synthesis drops the write paths a stage
+never uses. The constant step bit removed about 5,600 cells and the write
+limits about 2,000.
+
 A lane takes one complex product per cycle. Its operands are chosen from the
-state and registered in the issue cycle, the slice products are formed in the
-next cycle, and the complex sum in the one after. In the fourth cycle the
-stage rounds, saturates, subtracts or accumulates the result and writes the
-state, so a dependent product can issue four cycles after its source. Lane l
-works on upper row l or lower row l, which keeps most operand muxes at four or
-eight inputs. The lane modes are the plain product, the conjugate product
-conj(x) y (dot products and norms) and a wide mode that multiplies the high
-and low 12-bit halves of a 24-bit value by a 20-bit factor. The wide mode
-serves the last filter product and the threshold products tau r_33, where
-both factors are unsigned 16-bit values.
+state and registered in the issue cycle, together with the sums x_re + x_im
+(or x_re - x_im for the conjugate product) and y_re + y_im of the
+three-multiplication complex product. The slice products are formed in the
+next cycle, and the slices are added and combined in the one after. In the
+fourth cycle the stage rounds, saturates, subtracts or accumulates the result
+and writes the state, so a dependent product can issue four cycles after its
+source. Lane l works on upper row l or lower row l, which keeps most operand
+muxes at four or eight inputs. The lane modes are the plain product, the
+conjugate product conj(x) y (dot products and norms) and a wide mode that
+multiplies the high and low 12-bit halves of a 24-bit real value by a 20-bit
+factor. Wide mode uses two of the three multipliers and returns its result on
+the real output only, so the last filter product issues the real and the
+imaginary parts of a layer in two cycles. The threshold products tau r_33
+also use wide mode, because both factors are unsigned 16-bit values.
 
-Lane sharing
-------------
+Every product except the wide ones stays below 2^35 in magnitude, and so do
+the sums that the stage forms from them, so the writeback arithmetic works in
+37 bits. Only the last filter product reads the full 46-bit lane result.
 
-Each stage raises a request in every cycle in which its sequencer wants to
-issue a product. The first stage wins when both ask, and the refused stage
+Sharing
+-------
+
+Each stage raises a lane request in every cycle in which its sequencer wants
+to issue a product. The first stage wins when both ask, and the refused stage
 holds its sequencer in the issue state and tries again in the next cycle.
 Every product of a burst therefore issues no earlier than the fixed schedule
 below, and a stall only widens the gaps between a writeback and the products
-that read it. Two results can arrive while a stage is held, so both are kept
-until taken: the square root's root stays in its output register and a flag
-records that it is done, and the same holds for the reciprocal. The first
-stage adds rho^2 to the norms only once the last norm has been written back,
-and the second stage decides the split when the threshold products are
-written back and does not leave its reciprocal wait before then.
+that read it.
+
+The square root and the shared divider are arbitrated the same way, with the
+first stage first. A unit can be granted again in the cycle in which it
+delivers its result, because the owner takes the result in that cycle: the
+first stage stores rho and rho^2 as soon as its first root arrives, and a
+stage stores the reciprocal in its ``inv`` register when the division is
+done. A refused pivot waits in ``S_SELECT``, and a refused reciprocal keeps
+its request up, with the divisor read back from ``rdiag``. The first stage
+takes an estimate only in a cycle in which it is granted the square root.
+
+At the start of a block the divider of the second stage forms 2^16 / rho
+(the tree scale) and then 2^24 / rho. The linear divisions run in four
+passes of two layers each, on that divider and the shared one together: the scales of layers 0 and 1, then of
+layers 2 and 3, then the lambdas in the same order. A pass starts only when
+the shared divider is granted.
 
 Schedule
 --------
 
 Cycle 0 is the cycle in which the stage takes its block. The tables give the
-schedule of one block with the lanes to itself. Under back-to-back traffic
-the two stages meet on the lanes and the refused stage slips by a few cycles.
+schedule of one block with the shared units to itself. Under back-to-back
+traffic the two stages meet on the lanes and the refused stage slips by a few
+cycles.
 
 .. list-table:: First stage
    :header-rows: 1
@@ -95,8 +123,8 @@ the two stages meet on the lanes and the refused stage slips by a few cycles.
      - column norms of H, column c in cycle c + 1
      - 4
    * - 5, 9
-     - rho and rho^2 (root and remainder of the square root), then add rho^2
-       to every norm
+     - rho and rho^2 stored from the square root, then rho^2 added to every
+       norm
      -
    * - 10
      - pivot k = 0, start the square root
@@ -141,8 +169,8 @@ the two stages meet on the lanes and the refused stage slips by a few cycles.
    * - cycles
      - operation
      - lanes
-   * - 0
-     - take block, start 2^24 / rho and 2^16 / rho
+   * - 0, 3, 9
+     - take block and start 2^16 / rho, then 2^24 / rho, inv_rho ready
      -
    * - 1, 7, 13
      - pivot k = 2, r_22 ready, reciprocal ready and swap
@@ -177,32 +205,33 @@ the two stages meet on the lanes and the refused stage slips by a few cycles.
    * - 46 to 55
      - T = Q2 Q1^H, one (row, column) term a cycle over the ten nonzeros of Q2
      - 4
-   * - 49, 55, 58
-     - start 2^24 / mu on all four dividers, scale ready and lambda
-       divisions started, lambda ready
+   * - 49, 56, 63, 67
+     - division passes start: scales of layers 0 and 1, of layers 2 and 3,
+       lambdas of layers 0 and 1, of layers 2 and 3
      -
    * - 59 to 62
      - rnd(T inv_rho, 12), one layer a cycle
      - 4
-   * - 64 to 67
-     - times scale, rounded to Q3.8
+   * - 64 to 71
+     - times scale, rounded to Q3.8, real then imaginary part of each layer
      - 4
-   * - 72
+   * - 76
      - linear block: entry offered to the ring
      -
 
-Alone, the first stage takes 72 cycles and the second 45 (tree) or 72
-(linear). The lanes are busy for 27 cycles of the first stage and up to 36 of
+Alone, the first stage takes 72 cycles and the second 45 (tree) or 76
+(linear). The lanes are busy for 27 cycles of the first stage and up to 40 of
 the second, so back to back the stages lose some cycles to each other. With
-the thresholds fixed, 300 estimates in a row took 83.4 cycles each. Each
-Gram-Schmidt step costs 13 cycles of pivot, square root and reciprocal and about 12
-cycles of products and writeback.
+the thresholds fixed, 300 estimates in a row took 87.47 cycles each. Each
+Gram-Schmidt step costs 13 cycles of pivot, square root and reciprocal and
+about 12 cycles of products and writeback.
 
 Product count
 -------------
 
-The counts below are real multiplications that contribute to a result. A
-lane runs all four of its multipliers whenever it is enabled.
+The counts below are real multiplications that contribute to a result,
+counted as four for a full complex product. A lane forms a complex product
+with three multiplications and runs all three whenever it is enabled.
 
 .. list-table::
    :header-rows: 1
@@ -240,16 +269,15 @@ lane runs all four of its multipliers whenever it is enabled.
 
 "Generic" counts all eight rows and the full filter sums, the way a schedule
 without zero skipping would issue them. The 574 issued products of one block
-take 63 lane cycles of the 16 multipliers.
+take 67 lane cycles.
 
-The unit has 16 real 16 x 21 multipliers in the four shared lanes. The first
-stage has one square root and one divider (its reciprocals), and the second
-stage one square root and four dividers (its reciprocals, 2^24 / rho,
-2^16 / rho, and the scale and lambda divisions of the four layers). The
-architecture planned about eight multipliers and one shared reciprocal and
-square-root unit. That count covers the products, but with the dependency
-chain of a block at about 120 cycles it leaves no room for the bursts of two
-blocks to queue behind each other.
+The unit has 12 real multipliers in the four shared lanes, one square root
+and two dividers. The shared divider forms the reciprocals of both stages and
+half of the linear divisions, and the divider of the second stage forms the
+rho divisions and the other half. The architecture planned about eight
+multipliers and one shared reciprocal and square-root unit. That count covers
+the products, but with the dependency chain of a block at about 120 cycles it
+leaves no room for the bursts of two blocks to queue behind each other.
 
 Size
 ----
@@ -265,15 +293,46 @@ buffering, give these counts.
      - ASAP7 cells
      - flops
    * - one lane
-     - 8,002
-     - 412
+     - 6,096
+     - 354
+   * - square root
+     - 1,170
+     - 87
+   * - divider
+     - 1,121
+     - 96
    * - whole unit
-     - 95,789
-     - 7,018
+     - 71,641
+     - 6,258
 
-The four lanes are about a third of the unit. The rest is the two copies of
-the block state, their write enables and read muxes, and the writeback
-arithmetic of each stage.
+The four lanes are about a third of the unit. Most of the rest is the two
+copies of the block state, their write enables and read muxes, and the
+writeback arithmetic of each stage.
+
+.. list-table:: Reductions in this revision
+   :header-rows: 1
+
+   * - change
+     - whole unit, cells
+   * - previous revision
+     - 95,789
+   * - writeback in 37 bits
+     - 91,783
+   * - three-multiplier lanes, last filter product in two cycles
+     - 84,961
+   * - second stage with two dividers, first stage with one
+     - 82,811
+   * - one shared square root
+     - 81,872
+   * - constant high step bit, operations limited to their stage
+     - 76,254
+   * - one divider shared by both stages
+     - 75,834
+   * - write paths limited to the columns and lanes of each operation
+     - 73,870
+   * - filter, scales and lambdas in layer order, one adder for the negated
+       weights
+     - 71,641
 
 Two blocks in flight
 --------------------
@@ -283,8 +342,10 @@ in its last state until the second stage is idle, and the second stage then
 copies the whole state in one cycle. The second stage offers its finished
 entry on ``ent_valid`` and ``ent_data`` straight from its own state and holds
 it until the ring takes it, so there is no separate output register. The
-entry fields pass through the weight rounding and a four-way layer select
-before they reach the ring's write data. Entries leave in estimate order,
+tree fields pass through the weight rounding before they reach the ring's
+write data. The linear fields need no select, because the filter, the scales
+and the lambdas are kept in layer order: row s of T is written to layer
+perm[s], and each scale and lambda goes to the layer of its row. Entries leave in estimate order,
 and back-pressure from the ring stops the second stage, then the first, then
 the input register, and finally ``chan_ready``.
 
@@ -308,7 +369,7 @@ reset is asserted. The second term drops ``chan_ready`` in the cycle in which
 the header sits in the pin register, so a beat never has to wait there. The
 pins therefore see one gate before their flops (the load enable of the pin
 register, and the AND that forms ``beat_valid``). Four beats take at least
-five cycles, which costs nothing at one estimate per 84 cycles. Two estimates
+five cycles, which costs nothing at one estimate per 87 cycles. Two estimates
 sent back to back are never overwritten or lost, because the second one is
 held off by ``chan_ready`` until the first has moved into the first stage.
 
@@ -327,20 +388,22 @@ which the entry moves to the ring, with nothing else in flight and
    * - tree (split 1 to 4)
      - 116 to 120
    * - linear (split 0)
-     - 146
+     - 150
 
 Clock gating
 ------------
 
 ``idle`` is high when the pin register and the estimate register are empty,
-and both stages are idle with no lane result in flight. A finished entry
-keeps the second stage out of idle until the ring takes it. Every flop of the unit loads only under an enable that is then low,
-so with ``idle`` high and ``chan_valid`` low nothing changes. A partly
-received estimate leaves ``idle`` high, because it changes only when the next
-beat arrives. The thresholds are sampled in the second stage when the
-threshold products issue (33 cycles after it takes the block, later if the
-lanes are busy) and ``full_tree`` when the products are written back, so
-both must be held while blocks are in flight.
+and both stages are idle with no lane result in flight. The shared square
+root and divider only run for a stage that is waiting for them, and a
+finished entry keeps the second stage out of idle until the ring takes it.
+Every flop of the unit loads only under an enable that is then low, so with
+``idle`` high and ``chan_valid`` low nothing changes. A partly received
+estimate leaves ``idle`` high, because it changes only when the next beat
+arrives. The thresholds are sampled in the second stage when the threshold
+products issue (33 cycles after it takes the block, later if the lanes are
+busy) and ``full_tree`` when the products are written back, so both must be
+held while blocks are in flight.
 
 Verification
 ------------
@@ -365,10 +428,10 @@ cases.
      - result
    * - back to back, ``ent_ready`` high, thresholds fixed
      - 300
-     - all exact, 83.40 cycles per estimate
+     - all exact, 87.47 cycles per estimate
    * - back to back, thresholds changed every 10 estimates (drained first)
      - 3 x 400
-     - all exact, 89.0 to 89.6 cycles per estimate with the drains
+     - all exact, 93.0 to 93.7 cycles per estimate with the drains
    * - back to back, thresholds from 0x8000 to 0xffff
      - 300
      - all exact
@@ -378,7 +441,7 @@ cases.
      - all exact, ``ent_data`` stable while stalled
    * - ``ring_full`` toggling, ``ent_ready`` low one cycle in eight
      - 3 x 400
-     - all exact, 90.3 to 91.7 cycles per estimate
+     - all exact, 94.3 to 95.4 cycles per estimate
    * - one estimate at a time
      - 3 x 400
      - all exact (latency above)
@@ -397,3 +460,63 @@ blocks, 44 of split 1, 32 of split 2, 30 of split 3 and 23 of split 4). A
 further 200 edge cases (H all zero, a single nonzero entry, full-scale
 entries, nu from 0 to 17 and 65535) were also exact, although the interface
 allows nu only from 16.
+
+Remaining work
+--------------
+
+The unit is still well above the 18,000 cells planned for it. The second
+stage is the larger of the two, because it also holds the filter, its
+accumulators and the entry fields. The following steps remain, largest
+first.
+
+Two complex lanes instead of four would save about 12,000 cells, but not with
+the present schedule. Every operation that uses three or four lanes would
+take two cycles, which puts 44 lane cycles into the first stage and 68 into
+the second, 112 in all against the 96 cycles of a block. The filter products
+(the ten T terms, the four rnd(T inv_rho) rows and the eight scaling cycles)
+take 44 of the 68, so they would have to be reordered or moved to fewer,
+wider products first.
+
+The two copies of the block state with their write and read muxes are now
+the largest part. The operand muxes could be limited to the columns that each
+stage actually reads, in the same way as the write paths. Keeping the filter
+in the upper half instead of its own 768 flops was tried and gave about 4,500
+more cells, because the upper half then has three more write paths, each with
+a variable column.
+
+Timing is not yet met. A trial placement of the unit alone (global
+placement, wire estimates from placement, ``repair_design`` and no timing
+repair) gives the setup slacks below, in ps against a 1,017 ps clock. The
+adders come out of synthesis as ripple-carry chains, and that, more than the
+number of operations in a cycle, sets the longest paths.
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoints
+     - previous revision
+     - this revision
+   * - lane operands (issue cycle)
+     - -466
+     - -833
+   * - lane slice products
+     - -689
+     - -544
+   * - lane results
+     - -800
+     - -533
+   * - R writeback (first stage)
+     - -1,518
+     - -1,072
+   * - filter writeback (second stage)
+     - -1,628
+     - -1,077
+   * - worst of the unit
+     - -1,751
+     - -1,204
+
+The operand sums of the three-multiplication product add about 350 ps to
+the issue cycle. That makes it the longest of the three lane cycles, but it
+is still shorter than the writeback. The writeback and the lane adders need
+carry-lookahead structures (or a synthesis step that builds them) before the
+unit can meet the clock.

@@ -1,9 +1,9 @@
 // Preprocessor: turns each channel estimate into a matrix entry (sorted MMSE
 // QR, split, tree fields or linear filter). Beats are registered at the pins
-// and collected in a one-estimate input register. Two stages, each with its
-// own square root and dividers, hold two blocks in flight and share one bank
-// of four complex lanes, and the second stage holds the finished entry until
-// the ring takes it.
+// and collected in a one-estimate input register. Two stages hold two blocks
+// in flight and share four complex lanes, one square root and one divider,
+// with the first stage first whenever both ask. The second stage holds the
+// finished entry until the ring takes it.
 module mdet_preproc (
   input  logic          clk,
   input  logic          rst_n,
@@ -120,9 +120,9 @@ module mdet_preproc (
   logic [3:0]            first_issue;
   logic [3:0][1:0]       first_mode;
   logic [3:0][23:0]      first_x_re;
-  logic [3:0][23:0]      first_x_im;
+  logic [3:0][15:0]      first_x_im;
   logic [3:0][20:0]      first_y_re;
-  logic [3:0][20:0]      first_y_im;
+  logic [3:0][15:0]      first_y_im;
 
   logic                  second_valid;
   logic                  second_take;
@@ -133,12 +133,41 @@ module mdet_preproc (
   logic [3:0]            second_issue;
   logic [3:0][1:0]       second_mode;
   logic [3:0][23:0]      second_x_re;
-  logic [3:0][23:0]      second_x_im;
+  logic [3:0][15:0]      second_x_im;
   logic [3:0][20:0]      second_y_re;
-  logic [3:0][20:0]      second_y_im;
+  logic [3:0][15:0]      second_y_im;
+
+  logic                  first_sqrt_request;
+  logic                  first_sqrt_grant;
+  logic [31:0]           first_radicand;
+  logic                  second_sqrt_request;
+  logic                  second_sqrt_grant;
+  logic [31:0]           second_radicand;
+  logic                  sqrt_start;
+  logic                  sqrt_done;
+  logic [15:0]           sqrt_root;
+  logic [17:0]           sqrt_remainder;
+  logic                  sqrt_busy;
+  logic                  sqrt_second;
+
+  logic                  first_div_request;
+  logic                  first_div_grant;
+  logic                  first_div_short;
+  logic [24:0]           first_dividend;
+  logic [15:0]           first_divisor;
+  logic                  second_div_request;
+  logic                  second_div_grant;
+  logic                  second_div_short;
+  logic [24:0]           second_dividend;
+  logic [15:0]           second_divisor;
+  logic                  div_start;
+  logic                  div_done;
+  logic [19:0]           div_quotient;
+  logic                  div_busy;
+  logic                  div_second;
 
   logic [3:0][45:0]      lane_p_re;
-  logic [3:0][45:0]      lane_p_im;
+  logic [3:0][36:0]      lane_p_im;
 
   // The first stage leaves its entry open and the second its state outputs.
   /* verilator lint_off PINCONNECTEMPTY */
@@ -180,6 +209,19 @@ module mdet_preproc (
     .tau3        (tau3),
     .full_tree   (full_tree),
     .active      (first_active),
+    .sqrt_request (first_sqrt_request),
+    .sqrt_grant  (first_sqrt_grant),
+    .sqrt_radicand (first_radicand),
+    .sqrt_done   (sqrt_done && !sqrt_second),
+    .sqrt_root   (sqrt_root),
+    .sqrt_remainder (sqrt_remainder),
+    .div_request (first_div_request),
+    .div_grant   (first_div_grant),
+    .div_shared_short (first_div_short),
+    .div_shared_dividend (first_dividend),
+    .div_shared_divisor (first_divisor),
+    .div_shared_done (div_done && !div_second),
+    .div_shared_quotient (div_quotient),
     .lane_request (first_request),
     .lane_grant  (first_grant),
     .lane_issue  (first_issue),
@@ -230,6 +272,19 @@ module mdet_preproc (
     .tau3        (tau3),
     .full_tree   (full_tree),
     .active      (second_active),
+    .sqrt_request (second_sqrt_request),
+    .sqrt_grant  (second_sqrt_grant),
+    .sqrt_radicand (second_radicand),
+    .sqrt_done   (sqrt_done && sqrt_second),
+    .sqrt_root   (sqrt_root),
+    .sqrt_remainder (sqrt_remainder),
+    .div_request (second_div_request),
+    .div_grant   (second_div_grant),
+    .div_shared_short (second_div_short),
+    .div_shared_dividend (second_dividend),
+    .div_shared_divisor (second_divisor),
+    .div_shared_done (div_done && div_second),
+    .div_shared_quotient (div_quotient),
     .lane_request (second_request),
     .lane_grant  (second_grant),
     .lane_issue  (second_issue),
@@ -242,6 +297,67 @@ module mdet_preproc (
     .lane_p_im   (lane_p_im)
   );
   /* verilator lint_on PINCONNECTEMPTY */
+
+  // shared square root
+  // A new root can start in the cycle in which the last one is delivered,
+  // because its owner takes the result in that cycle.
+  assign first_sqrt_grant = first_sqrt_request && (!sqrt_busy || sqrt_done);
+  assign second_sqrt_grant = second_sqrt_request && !first_sqrt_request && (!sqrt_busy || sqrt_done);
+  assign sqrt_start = first_sqrt_grant || second_sqrt_grant;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sqrt_busy <= 1'b0;
+      sqrt_second <= 1'b0;
+    end else begin
+      if (sqrt_start) begin
+        sqrt_busy <= 1'b1;
+        sqrt_second <= second_sqrt_grant;
+      end else if (sqrt_done) begin
+        sqrt_busy <= 1'b0;
+      end
+    end
+  end
+
+  mdet_preproc_isqrt u_isqrt (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .start     (sqrt_start),
+    .radicand  (first_sqrt_grant ? first_radicand : second_radicand),
+    .done      (sqrt_done),
+    .root      (sqrt_root),
+    .remainder (sqrt_remainder)
+  );
+
+  // shared divider
+  assign first_div_grant = first_div_request && (!div_busy || div_done);
+  assign second_div_grant = second_div_request && !first_div_request && (!div_busy || div_done);
+  assign div_start = first_div_grant || second_div_grant;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      div_busy <= 1'b0;
+      div_second <= 1'b0;
+    end else begin
+      if (div_start) begin
+        div_busy <= 1'b1;
+        div_second <= second_div_grant;
+      end else if (div_done) begin
+        div_busy <= 1'b0;
+      end
+    end
+  end
+
+  mdet_preproc_idiv u_idiv (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .start          (div_start),
+    .short_quotient (first_div_grant ? first_div_short : second_div_short),
+    .dividend       (first_div_grant ? first_dividend : second_dividend),
+    .divisor        (first_div_grant ? first_divisor : second_divisor),
+    .done           (div_done),
+    .quotient       (div_quotient)
+  );
 
   // shared lanes
   assign second_grant = second_request && !first_request;

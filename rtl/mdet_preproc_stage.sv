@@ -2,9 +2,9 @@
 // and the column norms and runs Gram-Schmidt steps 0 and 1, the second runs
 // steps 2 and 3, decides the split and forms the tree fields or the linear
 // filter. Each step is a fixed sequence of pivot, square root, reciprocal and
-// product bursts on four complex lanes shared with the other stage, and lower
-// rows are kept in sorted order so that only rows 0 to k can be nonzero and
-// the rest are skipped.
+// product bursts on the lanes, square root and divider shared with the other
+// stage. Lower rows are kept in sorted order so that only rows 0 to k can be
+// nonzero and the rest are skipped.
 module mdet_preproc_stage #(
   parameter bit LAST = 1'b0
 ) (
@@ -47,19 +47,33 @@ module mdet_preproc_stage #(
   input  logic                   full_tree,
   output logic                   active,
 
+  output logic                   sqrt_request,
+  input  logic                   sqrt_grant,
+  output logic [31:0]            sqrt_radicand,
+  input  logic                   sqrt_done,
+  input  logic [15:0]            sqrt_root,
+  input  logic [17:0]            sqrt_remainder,
+
+  output logic                   div_request,
+  input  logic                   div_grant,
+  output logic                   div_shared_short,
+  output logic [24:0]            div_shared_dividend,
+  output logic [15:0]            div_shared_divisor,
+  input  logic                   div_shared_done,
+  input  logic [19:0]            div_shared_quotient,
+
   output logic                   lane_request,
   input  logic                   lane_grant,
   output logic [3:0]             lane_issue,
   output logic [3:0][1:0]        lane_mode,
   output logic [3:0][23:0]       lane_x_re,
-  output logic [3:0][23:0]       lane_x_im,
+  output logic [3:0][15:0]       lane_x_im,
   output logic [3:0][20:0]       lane_y_re,
-  output logic [3:0][20:0]       lane_y_im,
+  output logic [3:0][15:0]       lane_y_im,
   input  logic [3:0][45:0]       lane_p_re,
-  input  logic [3:0][45:0]       lane_p_im
+  input  logic [3:0][36:0]       lane_p_im
 );
 
-  localparam logic [1:0] FIRST_STEP = LAST ? 2'd2 : 2'd0;
   localparam logic [1:0] LAST_STEP = LAST ? 2'd3 : 2'd1;
 
   localparam logic [1:0] MODE_PLAIN = 2'd0;
@@ -144,69 +158,87 @@ module mdet_preproc_stage #(
   logic [23:0]        rho_square;
 
   // linear filter state
+  // The filter, the scales and the lambdas are kept in layer order. Row s of
+  // T is written to layer perm[s], so the entry reads them without a select.
   logic signed [23:0] filter_re [4][4];
   logic signed [23:0] filter_im [4][4];
   logic [12:0]        mu [4];
   logic [19:0]        scale [4];
   logic [7:0]         lambda_layer [4];
-  logic               mu_go;
+  logic               linear_request;
+  logic               linear_go;
   logic               scale_ready;
   logic               lambda_ready;
-  logic               lambda_running;
+  logic [1:0]         linear_pass;
+  logic               linear_done;
 
   // sequencer
   state_t     state;
   state_t     resume;
   logic [1:0] pause;
   logic [1:0] step;
+  logic       step_odd;
   logic [1:0] pivot;
   logic [1:0] col;
   logic [1:0] row;
   logic       half;
   logic       root_ready;
   logic       div_ready;
+  logic       recip_pending;
   logic       tau_pending;
   logic       tau_busy;
   logic       front_go;
   logic       pivot_go;
+  logic       rho_short;
   logic       rho_division;
 
   // square root and dividers
   logic        sqrt_start;
-  logic [31:0] sqrt_radicand;
-  logic        sqrt_done;
-  logic [15:0] sqrt_root;
-  logic [17:0] sqrt_remainder;
+  logic        take;
 
-  logic        div_start [4];
-  logic        div_short [4];
-  logic [24:0] div_dividend [4];
-  logic [15:0] div_divisor [4];
-  logic        div_done [4];
-  logic [19:0] div_quotient [4];
+  // The first stage has no divider of its own.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic        div_start;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic        div_short [2];
+  logic [24:0] div_dividend [2];
+  logic [15:0] div_divisor [2];
+  logic        div_done [2];
+  logic [19:0] div_quotient [2];
 
-  mdet_preproc_isqrt u_isqrt (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .start     (sqrt_start),
-    .radicand  (sqrt_radicand),
-    .done      (sqrt_done),
-    .root      (sqrt_root),
-    .remainder (sqrt_remainder)
-  );
+  // Divider 0 is shared with the other stage and serves the reciprocals.
+  // The second stage has its own divider 1 for the rho divisions, and the
+  // linear divisions use both.
+  logic div_want;
 
-  for (genvar d = 0; d < 4; d++) begin : g_div
+  assign div_request = div_want;
+  assign div_shared_short = div_short[0];
+  assign div_shared_dividend = div_dividend[0];
+  assign div_shared_divisor = div_divisor[0];
+  assign div_done[0] = div_shared_done;
+  assign div_quotient[0] = div_shared_quotient;
+
+  if (LAST) begin : g_div
     mdet_preproc_idiv u_idiv (
       .clk            (clk),
       .rst_n          (rst_n),
-      .start          (div_start[d]),
-      .short_quotient (div_short[d]),
-      .dividend       (div_dividend[d]),
-      .divisor        (div_divisor[d]),
-      .done           (div_done[d]),
-      .quotient       (div_quotient[d])
+      .start          (div_start),
+      .short_quotient (div_short[1]),
+      .dividend       (div_dividend[1]),
+      .divisor        (div_divisor[1]),
+      .done           (div_done[1]),
+      .quotient       (div_quotient[1])
     );
+  end else begin : g_no_div
+    assign div_done[1] = 1'b0;
+    assign div_quotient[1] = 20'd0;
   end
+
+  // The first stage runs steps 0 and 1 and the second steps 2 and 3, so the
+  // high bit of the step is the constant LAST. The pivot has no reset, so its
+  // high bit is constant in the second stage too. This halves the muxes
+  // indexed by step and pivot.
+  assign step = {LAST, step_odd};
 
   // pivot search
   logic [1:0]  best;
@@ -265,7 +297,7 @@ module mdet_preproc_stage #(
     issue_last = 1'b0;
     case (state)
       S_FRONT_NORM: begin
-        issue_op = OP_NORM;
+        issue_op = LAST ? OP_NONE : OP_NORM;
       end
       S_ISSUE_QU: begin
         issue_op = OP_QU;
@@ -287,20 +319,20 @@ module mdet_preproc_stage #(
         issue_op = half ? OP_UL : OP_UU;
       end
       S_ISSUE_MU: begin
-        issue_op = OP_MU;
+        issue_op = LAST ? OP_MU : OP_NONE;
         issue_first = col == 2'd0;
         issue_last = col == 2'd3;
       end
       S_ISSUE_T: begin
-        issue_op = OP_T;
+        issue_op = LAST ? OP_T : OP_NONE;
         issue_first = col == row;
         issue_last = col == 2'd3;
       end
       S_ISSUE_G1: begin
-        issue_op = OP_G1;
+        issue_op = LAST ? OP_G1 : OP_NONE;
       end
       S_ISSUE_G2: begin
-        issue_op = OP_G2;
+        issue_op = LAST ? OP_G2 : OP_NONE;
       end
       S_WAIT_DIV: begin
         if (LAST && tau_pending) begin
@@ -335,82 +367,82 @@ module mdet_preproc_stage #(
   always_comb begin
     for (int l = 0; l < 4; l++) begin
       lane_x_re[l] = 24'(up_re[l][issue_col]);
-      lane_x_im[l] = 24'(up_im[l][issue_col]);
+      lane_x_im[l] = up_im[l][issue_col];
       lane_y_re[l] = 21'(up_re[l][issue_col]);
-      lane_y_im[l] = 21'(up_im[l][issue_col]);
+      lane_y_im[l] = up_im[l][issue_col];
       lane_mode[l] = MODE_CONJ;
       case (issue_op)
         OP_QU: begin
           lane_y_re[l] = {1'b0, inv};
-          lane_y_im[l] = 21'd0;
+          lane_y_im[l] = 16'd0;
           lane_mode[l] = MODE_PLAIN;
         end
         OP_QL: begin
           lane_x_re[l] = 24'(lo_view_re[l][step]);
-          lane_x_im[l] = 24'(lo_view_im[l][step]);
+          lane_x_im[l] = lo_view_im[l][step];
           lane_y_re[l] = {1'b0, inv};
-          lane_y_im[l] = 21'd0;
+          lane_y_im[l] = 16'd0;
           lane_mode[l] = MODE_PLAIN;
         end
         OP_RU: begin
           lane_x_re[l] = 24'(up_re[l][step]);
-          lane_x_im[l] = 24'(up_im[l][step]);
+          lane_x_im[l] = up_im[l][step];
         end
         OP_RL: begin
           lane_x_re[l] = 24'(lo_view_re[l][step]);
-          lane_x_im[l] = 24'(lo_view_im[l][step]);
+          lane_x_im[l] = lo_view_im[l][step];
           lane_y_re[l] = 21'(lo_view_re[l][issue_col]);
-          lane_y_im[l] = 21'(lo_view_im[l][issue_col]);
+          lane_y_im[l] = lo_view_im[l][issue_col];
         end
         OP_N: begin
           lane_x_re[l] = 24'(roff_view_re[step][step + 2'd1 + 2'(l)]);
-          lane_x_im[l] = 24'(roff_view_im[step][step + 2'd1 + 2'(l)]);
+          lane_x_im[l] = roff_view_im[step][step + 2'd1 + 2'(l)];
           lane_y_re[l] = 21'(roff_view_re[step][step + 2'd1 + 2'(l)]);
-          lane_y_im[l] = 21'(roff_view_im[step][step + 2'd1 + 2'(l)]);
+          lane_y_im[l] = roff_view_im[step][step + 2'd1 + 2'(l)];
         end
         OP_UU: begin
           lane_x_re[l] = 24'(up_re[l][step]);
-          lane_x_im[l] = 24'(up_im[l][step]);
+          lane_x_im[l] = up_im[l][step];
           lane_y_re[l] = 21'(roff_view_re[step][issue_col]);
-          lane_y_im[l] = 21'(roff_view_im[step][issue_col]);
+          lane_y_im[l] = roff_view_im[step][issue_col];
           lane_mode[l] = MODE_PLAIN;
         end
         OP_UL: begin
           lane_x_re[l] = 24'(lo_view_re[l][step]);
-          lane_x_im[l] = 24'(lo_view_im[l][step]);
+          lane_x_im[l] = lo_view_im[l][step];
           lane_y_re[l] = 21'(roff_view_re[step][issue_col]);
-          lane_y_im[l] = 21'(roff_view_im[step][issue_col]);
+          lane_y_im[l] = roff_view_im[step][issue_col];
           lane_mode[l] = MODE_PLAIN;
         end
         OP_MU: begin
           lane_x_re[l] = 24'(lo_view_re[l][issue_col]);
-          lane_x_im[l] = 24'(lo_view_im[l][issue_col]);
+          lane_x_im[l] = lo_view_im[l][issue_col];
           lane_y_re[l] = 21'(lo_view_re[l][issue_col]);
-          lane_y_im[l] = 21'(lo_view_im[l][issue_col]);
+          lane_y_im[l] = lo_view_im[l][issue_col];
         end
         OP_T: begin
           lane_y_re[l] = 21'(lo_view_re[issue_row][issue_col]);
-          lane_y_im[l] = 21'(lo_view_im[issue_row][issue_col]);
+          lane_y_im[l] = lo_view_im[issue_row][issue_col];
         end
         OP_G1: begin
           lane_x_re[l] = filter_re[issue_row][l];
-          lane_x_im[l] = filter_im[issue_row][l];
+          lane_x_im[l] = filter_im[issue_row][l][15:0];
           lane_y_re[l] = {1'b0, inv_rho};
-          lane_y_im[l] = 21'd0;
+          lane_y_im[l] = 16'd0;
           lane_mode[l] = MODE_PLAIN;
         end
         OP_TAU: begin
           lane_x_re[l] = {8'd0, rdiag[3]};
-          lane_x_im[l] = 24'd0;
+          lane_x_im[l] = 16'd0;
           lane_y_re[l] = l == 0 ? {5'd0, tau1} : l == 1 ? {5'd0, tau2} : {5'd0, tau3};
-          lane_y_im[l] = 21'd0;
+          lane_y_im[l] = 16'd0;
           lane_mode[l] = MODE_WIDE;
         end
         OP_G2: begin
-          lane_x_re[l] = filter_re[issue_row][l];
-          lane_x_im[l] = filter_im[issue_row][l];
+          lane_x_re[l] = half ? filter_im[issue_row][l] : filter_re[issue_row][l];
+          lane_x_im[l] = 16'd0;
           lane_y_re[l] = {1'b0, scale[issue_row]};
-          lane_y_im[l] = 21'd0;
+          lane_y_im[l] = 16'd0;
           lane_mode[l] = MODE_WIDE;
         end
         default: begin
@@ -438,6 +470,7 @@ module mdet_preproc_stage #(
   logic       wb_last [3];
   logic [3:0] wb_lanes [3];
   logic [1:0] wb_step [3];
+  logic       wb_half [3];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -459,6 +492,7 @@ module mdet_preproc_stage #(
       wb_last[0] <= issue_last;
       wb_lanes[0] <= issue_lanes;
       wb_step[0] <= step;
+      wb_half[0] <= half;
     end
     for (int d = 1; d < 3; d++) begin
       if (wb_op[d - 1] != OP_NONE) begin
@@ -468,92 +502,88 @@ module mdet_preproc_stage #(
         wb_last[d] <= wb_last[d - 1];
         wb_lanes[d] <= wb_lanes[d - 1];
         wb_step[d] <= wb_step[d - 1];
+        wb_half[d] <= wb_half[d - 1];
       end
     end
   end
 
   // writeback arithmetic
-  function automatic logic signed [47:0] round12(input logic signed [47:0] value);
-    round12 = (value + 48'sd2048) >>> 12;
+  // Every product except the wide ones stays below 2^35 in magnitude, and so
+  // do the sums of them, so the writeback works in 37 bits. Only the final
+  // filter scaling reads the whole lane result.
+  function automatic logic signed [24:0] round12(input logic signed [36:0] value);
+    round12 = 25'((value + 37'sd2048) >>> 12);
   endfunction
 
-  function automatic logic signed [15:0] round12_sat16(input logic signed [47:0] value);
-    logic signed [47:0] rounded;
-    rounded = round12(value);
-    if (rounded > 48'sd32767) begin
-      round12_sat16 = 16'sh7fff;
-    end else if (rounded < -48'sd32768) begin
-      round12_sat16 = -16'sd32768;
-    end else begin
-      round12_sat16 = rounded[15:0];
-    end
-  endfunction
-
-  function automatic logic signed [15:0] sat16(input logic signed [47:0] value);
-    if (value > 48'sd32767) begin
+  function automatic logic signed [15:0] sat16(input logic signed [25:0] value);
+    if (value > 26'sd32767) begin
       sat16 = 16'sh7fff;
-    end else if (value < -48'sd32768) begin
+    end else if (value < -26'sd32768) begin
       sat16 = -16'sd32768;
     end else begin
       sat16 = value[15:0];
     end
   endfunction
 
-  function automatic logic signed [11:0] round16_sat12(input logic signed [47:0] value);
-    logic signed [47:0] rounded;
-    rounded = (value + 48'sd32768) >>> 16;
-    if (rounded > 48'sd2047) begin
+  function automatic logic signed [15:0] round12_sat16(input logic signed [36:0] value);
+    round12_sat16 = sat16(26'(round12(value)));
+  endfunction
+
+  function automatic logic signed [11:0] round16_sat12(input logic signed [45:0] value);
+    logic signed [45:0] rounded;
+    rounded = (value + 46'sd32768) >>> 16;
+    if (rounded > 46'sd2047) begin
       round16_sat12 = 12'sh7ff;
-    end else if (rounded < -48'sd2048) begin
+    end else if (rounded < -46'sd2048) begin
       round16_sat12 = -12'sd2048;
     end else begin
       round16_sat12 = rounded[11:0];
     end
   endfunction
 
-  logic signed [47:0] wb_p_re [4];
-  logic signed [47:0] wb_p_im [4];
-  logic signed [47:0] lane_sum_re;
-  logic signed [47:0] lane_sum_im;
-  logic signed [47:0] r_acc_re;
-  logic signed [47:0] r_acc_im;
-  logic signed [47:0] r_total_re;
-  logic signed [47:0] r_total_im;
-  logic signed [47:0] lane_acc_re [4];
-  logic signed [47:0] lane_acc_im [4];
-  logic signed [47:0] lane_total_re [4];
-  logic signed [47:0] lane_total_im [4];
+  logic signed [36:0] wb_p_re [4];
+  logic signed [36:0] wb_p_im [4];
+  logic signed [36:0] lane_sum_re;
+  logic signed [36:0] lane_sum_im;
+  logic signed [36:0] r_acc_re;
+  logic signed [36:0] r_acc_im;
+  logic signed [36:0] r_total_re;
+  logic signed [36:0] r_total_im;
+  logic signed [36:0] lane_acc_re [4];
+  logic signed [36:0] lane_acc_im [4];
+  logic signed [36:0] lane_total_re [4];
+  logic signed [36:0] lane_total_im [4];
   logic signed [15:0] q_re [4];
   logic signed [15:0] q_im [4];
   logic signed [15:0] update_re [4];
   logic signed [15:0] update_im [4];
   logic signed [32:0] norm_left [4];
-  logic signed [47:0] mu_left [4];
+  logic signed [25:0] mu_left [4];
 
   always_comb begin
-    lane_sum_re = 48'sd0;
-    lane_sum_im = 48'sd0;
+    lane_sum_re = 37'sd0;
+    lane_sum_im = 37'sd0;
     for (int l = 0; l < 4; l++) begin
-      wb_p_re[l] = wb_lanes[2][l] ? 48'($signed(lane_p_re[l])) : 48'sd0;
-      wb_p_im[l] = wb_lanes[2][l] ? 48'($signed(lane_p_im[l])) : 48'sd0;
+      wb_p_re[l] = wb_lanes[2][l] ? 37'($signed(lane_p_re[l])) : 37'sd0;
+      wb_p_im[l] = wb_lanes[2][l] ? $signed(lane_p_im[l]) : 37'sd0;
       lane_sum_re = lane_sum_re + wb_p_re[l];
       lane_sum_im = lane_sum_im + wb_p_im[l];
     end
-    r_total_re = (wb_first[2] ? 48'sd0 : r_acc_re) + lane_sum_re;
-    r_total_im = (wb_first[2] ? 48'sd0 : r_acc_im) + lane_sum_im;
+    r_total_re = (wb_first[2] ? 37'sd0 : r_acc_re) + lane_sum_re;
+    r_total_im = (wb_first[2] ? 37'sd0 : r_acc_im) + lane_sum_im;
     for (int l = 0; l < 4; l++) begin
-      lane_total_re[l] = (wb_first[2] ? 48'sd0 : lane_acc_re[l]) + wb_p_re[l];
-      lane_total_im[l] = (wb_first[2] ? 48'sd0 : lane_acc_im[l]) + wb_p_im[l];
+      lane_total_re[l] = (wb_first[2] ? 37'sd0 : lane_acc_re[l]) + wb_p_re[l];
+      lane_total_im[l] = (wb_first[2] ? 37'sd0 : lane_acc_im[l]) + wb_p_im[l];
       q_re[l] = round12_sat16(wb_p_re[l]);
       q_im[l] = round12_sat16(wb_p_im[l]);
       norm_left[l] = $signed({1'b0, norm[wb_step[2] + 2'd1 + 2'(l)]}) - 33'(wb_p_re[l]);
-      mu_left[l] = 48'sd4096 - round12(lane_total_re[l]);
+      mu_left[l] = 26'sd4096 - 26'(round12(lane_total_re[l]));
       if (wb_op[2] == OP_UL) begin
-        update_re[l] = sat16(48'(lo_view_re[l][wb_col[2]]) - round12(wb_p_re[l]));
-        update_im[l] = sat16(48'(lo_view_im[l][wb_col[2]]) - round12(wb_p_im[l]));
+        update_re[l] = sat16(26'(lo_view_re[l][wb_col[2]]) - 26'(round12(wb_p_re[l])));
+        update_im[l] = sat16(26'(lo_view_im[l][wb_col[2]]) - 26'(round12(wb_p_im[l])));
       end else begin
-        update_re[l] = sat16(48'(up_re[l][wb_col[2]]) - round12(wb_p_re[l]));
-        update_im[l] = sat16(48'(up_im[l][wb_col[2]]) - round12(wb_p_im[l]));
+        update_re[l] = sat16(26'(up_re[l][wb_col[2]]) - 26'(round12(wb_p_re[l])));
+        update_im[l] = sat16(26'(up_im[l][wb_col[2]]) - 26'(round12(wb_p_im[l])));
       end
     end
   end
@@ -573,23 +603,34 @@ module mdet_preproc_stage #(
     if (!rst_n) begin
       root_ready <= 1'b0;
       div_ready <= 1'b0;
+      recip_pending <= 1'b0;
       tau_pending <= 1'b0;
+      rho_short <= 1'b0;
       rho_division <= 1'b0;
     end else begin
-      if (LAST && state == S_IDLE && in_valid) begin
-        rho_division <= 1'b1;
+      if (LAST && take) begin
+        rho_short <= 1'b1;
       end else if (div_done[1]) begin
-        rho_division <= 1'b0;
+        rho_short <= 1'b0;
+      end
+      if (div_done[1]) begin
+        rho_division <= LAST && rho_short;
       end
       if (sqrt_start) begin
         root_ready <= 1'b0;
       end else if (sqrt_done) begin
         root_ready <= 1'b1;
       end
-      if (div_start[0]) begin
+      if (state == S_WAIT_SQRT && sqrt_done) begin
         div_ready <= 1'b0;
-      end else if (div_done[0]) begin
-        div_ready <= 1'b1;
+        recip_pending <= !div_grant;
+      end else begin
+        if (div_done[0]) begin
+          div_ready <= 1'b1;
+        end
+        if (div_grant) begin
+          recip_pending <= 1'b0;
+        end
       end
       if (LAST && state == S_WAIT_SQRT && sqrt_done && step == 2'd3) begin
         tau_pending <= 1'b1;
@@ -604,21 +645,20 @@ module mdet_preproc_stage #(
       state <= S_IDLE;
       resume <= S_IDLE;
       pause <= 2'd0;
-      step <= 2'd0;
-      pivot <= 2'd0;
+      step_odd <= 1'b0;
       col <= 2'd0;
       row <= 2'd0;
       half <= 1'b0;
-      mu_go <= 1'b0;
+      linear_request <= 1'b0;
       scale_ready <= 1'b0;
       lambda_ready <= 1'b0;
-      lambda_running <= 1'b0;
+      linear_pass <= 2'd0;
     end else begin
       if (!stall) begin
         case (state)
           S_IDLE: begin
-            if (in_valid) begin
-              step <= FIRST_STEP;
+            if (take) begin
+              step_odd <= 1'b0;
               col <= 2'd0;
               state <= LAST ? S_SELECT : S_FRONT_NORM;
             end
@@ -638,8 +678,10 @@ module mdet_preproc_stage #(
             state <= S_SELECT;
           end
           S_SELECT: begin
-            pivot <= best;
-            state <= S_WAIT_SQRT;
+            if (sqrt_grant) begin
+              pivot <= best;
+              state <= S_WAIT_SQRT;
+            end
           end
           S_WAIT_SQRT: begin
             if (sqrt_done) begin
@@ -706,7 +748,7 @@ module mdet_preproc_stage #(
                   resume <= S_DONE;
                   state <= S_PAUSE;
                 end else begin
-                  step <= step + 2'd1;
+                  step_odd <= 1'b1;
                   state <= S_SELECT;
                   if (step == 2'd2) begin
                     pause <= 2'd0;
@@ -746,13 +788,17 @@ module mdet_preproc_stage #(
             end
           end
           S_WAIT_SCALE: begin
+            half <= 1'b0;
             if (scale_ready) begin
               state <= S_ISSUE_G2;
             end
           end
           S_ISSUE_G2: begin
-            row <= row + 2'd1;
-            if (row == 2'd3) begin
+            half <= !half;
+            if (half) begin
+              row <= row + 2'd1;
+            end
+            if (half && row == 2'd3) begin
               pause <= 2'd2;
               resume <= S_WAIT_LAMBDA;
               state <= S_PAUSE;
@@ -778,74 +824,111 @@ module mdet_preproc_stage #(
       if (state == S_IDLE) begin
         scale_ready <= 1'b0;
         lambda_ready <= 1'b0;
-        lambda_running <= 1'b0;
+        linear_pass <= 2'd0;
+        linear_request <= 1'b0;
       end
-      mu_go <= LAST && wb_op[2] == OP_MU && wb_last[2];
-      if (LAST && div_done[0] && state != S_WAIT_DIV) begin
-        if (lambda_running) begin
-          lambda_ready <= 1'b1;
-        end else begin
+      if (LAST && wb_op[2] == OP_MU && wb_last[2]) begin
+        linear_request <= 1'b1;
+      end
+      if (linear_go) begin
+        linear_request <= 1'b0;
+      end
+      if (linear_done) begin
+        linear_pass <= linear_pass + 2'd1;
+        linear_request <= linear_pass != 2'd3;
+        if (linear_pass == 2'd1) begin
           scale_ready <= 1'b1;
-          lambda_running <= 1'b1;
+        end
+        if (linear_pass == 2'd3) begin
+          lambda_ready <= 1'b1;
         end
       end
     end
   end
 
-  assign in_take = state == S_IDLE && in_valid;
+  assign in_take = take;
   assign out_valid = state == S_DONE;
   assign active = state != S_IDLE || wb_op[0] != OP_NONE || wb_op[1] != OP_NONE || wb_op[2] != OP_NONE;
 
   // square root requests
+  // The square root is shared with the other stage. The first stage takes an
+  // estimate only together with its square root, and a refused pivot waits in
+  // S_SELECT.
   always_comb begin
-    sqrt_start = 1'b0;
+    sqrt_request = 1'b0;
     sqrt_radicand = best_norm;
     if (!LAST && state == S_IDLE && in_valid) begin
-      sqrt_start = 1'b1;
+      sqrt_request = 1'b1;
       sqrt_radicand = {8'd0, in_nu, 8'd0};
     end else if (state == S_SELECT) begin
-      sqrt_start = 1'b1;
+      sqrt_request = 1'b1;
     end
   end
 
+  assign sqrt_start = sqrt_request && sqrt_grant;
+  assign take = state == S_IDLE && in_valid && (LAST || sqrt_grant);
+
   // divider requests
+  // The linear divisions run in four passes of two layers each: the scales of
+  // layers 0 and 1, then of layers 2 and 3, then the lambdas in the same
+  // order. A pass starts on both dividers once the shared one is granted.
+  logic [1:0] linear_row [2];
+
+  assign linear_done = LAST && div_done[0] && state != S_WAIT_DIV;
+  assign linear_go = LAST && linear_request && div_grant;
+
   always_comb begin
-    for (int d = 0; d < 4; d++) begin
-      div_start[d] = 1'b0;
-      div_short[d] = 1'b0;
-      div_dividend[d] = 25'h1000000;
-      div_divisor[d] = 16'(mu[d]);
+    div_want = 1'b0;
+    div_start = 1'b0;
+    for (int d = 0; d < 2; d++) begin
+      linear_row[d] = {linear_pass[0], 1'(d)};
+      div_short[d] = linear_pass[1];
+      div_dividend[d] = linear_pass[1] ? {8'd0, mu[linear_row[d]], 4'd0} : 25'h1000000;
+      div_divisor[d] = 16'(mu[linear_row[d]]);
+      if (linear_pass[1]) begin
+        div_divisor[d] = mu[linear_row[d]] >= 13'd4095 ? 16'd1 : 16'(13'd4096 - mu[linear_row[d]]);
+      end
     end
+
+    // reciprocal
     if (state == S_WAIT_SQRT && sqrt_done) begin
-      div_start[0] = 1'b1;
+      div_want = 1'b1;
+      div_short[0] = 1'b0;
+      div_dividend[0] = 25'h1000000;
       div_divisor[0] = sqrt_root == 16'd0 ? 16'd1 : sqrt_root;
+    end else if (recip_pending) begin
+      div_want = 1'b1;
+      div_short[0] = 1'b0;
+      div_dividend[0] = 25'h1000000;
+      div_divisor[0] = rdiag[step] == 16'd0 ? 16'd1 : rdiag[step];
     end
-    if (LAST && state == S_IDLE && in_valid) begin
-      div_start[1] = 1'b1;
+
+    // rho divisions
+    if (LAST && take) begin
+      div_start = 1'b1;
+      div_short[1] = 1'b1;
+      div_dividend[1] = 25'h10000;
       div_divisor[1] = 16'(in_rho);
-      div_start[2] = 1'b1;
-      div_short[2] = 1'b1;
-      div_dividend[2] = 25'h10000;
-      div_divisor[2] = 16'(in_rho);
     end
-    if (LAST && mu_go) begin
-      for (int d = 0; d < 4; d++) begin
-        div_start[d] = 1'b1;
-      end
+    if (LAST && div_done[1] && rho_short) begin
+      div_start = 1'b1;
+      div_short[1] = 1'b0;
+      div_dividend[1] = 25'h1000000;
+      div_divisor[1] = 16'(rho);
     end
-    if (LAST && div_done[0] && state != S_WAIT_DIV && !lambda_running) begin
-      for (int d = 0; d < 4; d++) begin
-        div_start[d] = 1'b1;
-        div_short[d] = 1'b1;
-        div_dividend[d] = {8'd0, mu[d], 4'd0};
-        div_divisor[d] = mu[d] >= 13'd4095 ? 16'd1 : 16'(13'd4096 - mu[d]);
-      end
+
+    // linear passes
+    if (LAST && linear_request) begin
+      div_want = 1'b1;
+    end
+    if (linear_go) begin
+      div_start = 1'b1;
     end
   end
 
   // block state updates
   always_ff @(posedge clk) begin
-    if (state == S_IDLE && in_valid) begin
+    if (take) begin
       for (int r = 0; r < 4; r++) begin
         for (int c = 0; c < 4; c++) begin
           up_re[r][c] <= in_up_re[r][c];
@@ -865,7 +948,9 @@ module mdet_preproc_stage #(
     end
 
     // rho and its square
-    if (!LAST && front_go) begin
+    // They are taken as soon as the root arrives, because the other stage can
+    // restart the square root before the norms are written back.
+    if (!LAST && sqrt_done && (state == S_FRONT_NORM || state == S_FRONT_WAIT)) begin
       rho <= sqrt_root == 16'd0 ? 12'd1 : sqrt_root[11:0];
       rho_square <= sqrt_root == 16'd0 ? 24'd1 : {nu, 8'd0} - 24'(sqrt_remainder);
     end
@@ -876,18 +961,18 @@ module mdet_preproc_stage #(
         lo_im[c][c] <= 16'd0;
       end
     end
+    if (LAST && div_done[1] && rho_short) begin
+      lambda_tree <= div_quotient[1][7:0];
+    end
     if (LAST && div_done[1] && rho_division) begin
       inv_rho <= div_quotient[1];
-    end
-    if (LAST && div_done[2] && rho_division) begin
-      lambda_tree <= div_quotient[2][7:0];
     end
 
     // diagonal and reciprocal
     if (state == S_WAIT_SQRT && sqrt_done) begin
       rdiag[step] <= sqrt_root;
     end
-    if (pivot_go) begin
+    if (div_done[0] && state == S_WAIT_DIV) begin
       inv <= div_quotient[0];
     end
 
@@ -916,12 +1001,12 @@ module mdet_preproc_stage #(
     end
 
     // linear divisions
-    if (LAST && div_done[0] && state != S_WAIT_DIV) begin
-      for (int d = 0; d < 4; d++) begin
-        if (lambda_running) begin
-          lambda_layer[d] <= div_quotient[d][7:0];
+    if (linear_done) begin
+      for (int d = 0; d < 2; d++) begin
+        if (linear_pass[1]) begin
+          lambda_layer[perm[linear_row[d]]] <= div_quotient[d][7:0];
         end else begin
-          scale[d] <= div_quotient[d];
+          scale[perm[linear_row[d]]] <= div_quotient[d];
         end
       end
     end
@@ -929,19 +1014,24 @@ module mdet_preproc_stage #(
     // lane writeback
     case (wb_op[2])
       OP_NORM: begin
-        norm[wb_col[2]] <= lane_sum_re[31:0];
+        if (!LAST) begin
+          norm[wb_col[2]] <= lane_sum_re[31:0];
+        end
       end
+      // The column and lane limits below repeat what the sequencer already
+      // guarantees. They let synthesis drop the write paths that a stage can
+      // never use.
       OP_QU: begin
         for (int l = 0; l < 4; l++) begin
-          up_re[l][wb_col[2]] <= q_re[l];
-          up_im[l][wb_col[2]] <= q_im[l];
+          up_re[l][wb_step[2]] <= q_re[l];
+          up_im[l][wb_step[2]] <= q_im[l];
         end
       end
       OP_QL: begin
         for (int l = 0; l < 4; l++) begin
-          if (wb_lanes[2][l]) begin
-            lo_re[l][wb_col[2]] <= q_re[l];
-            lo_im[l][wb_col[2]] <= q_im[l];
+          if (wb_lanes[2][l] && 2'(l) <= wb_step[2]) begin
+            lo_re[l][wb_step[2]] <= q_re[l];
+            lo_im[l][wb_step[2]] <= q_im[l];
           end
         end
       end
@@ -962,13 +1052,15 @@ module mdet_preproc_stage #(
       end
       OP_UU: begin
         for (int l = 0; l < 4; l++) begin
-          up_re[l][wb_col[2]] <= update_re[l];
-          up_im[l][wb_col[2]] <= update_im[l];
+          if (wb_col[2] > wb_step[2]) begin
+            up_re[l][wb_col[2]] <= update_re[l];
+            up_im[l][wb_col[2]] <= update_im[l];
+          end
         end
       end
       OP_UL: begin
         for (int l = 0; l < 4; l++) begin
-          if (wb_lanes[2][l]) begin
+          if (wb_lanes[2][l] && 2'(l) <= wb_step[2] && wb_col[2] > wb_step[2]) begin
             lo_re[l][wb_col[2]] <= update_re[l];
             lo_im[l][wb_col[2]] <= update_im[l];
           end
@@ -980,9 +1072,9 @@ module mdet_preproc_stage #(
             lane_acc_re[l] <= lane_total_re[l];
             lane_acc_im[l] <= lane_total_im[l];
             if (wb_last[2]) begin
-              if (mu_left[l] < 48'sd1) begin
+              if (mu_left[l] < 26'sd1) begin
                 mu[l] <= 13'd1;
-              end else if (mu_left[l] > 48'sd4096) begin
+              end else if (mu_left[l] > 26'sd4096) begin
                 mu[l] <= 13'd4096;
               end else begin
                 mu[l] <= mu_left[l][12:0];
@@ -997,8 +1089,8 @@ module mdet_preproc_stage #(
             lane_acc_re[l] <= lane_total_re[l];
             lane_acc_im[l] <= lane_total_im[l];
             if (wb_last[2]) begin
-              filter_re[wb_row[2]][l] <= 24'(round12_sat16(lane_total_re[l]));
-              filter_im[wb_row[2]][l] <= 24'(round12_sat16(lane_total_im[l]));
+              filter_re[perm[wb_row[2]]][l] <= 24'(round12_sat16(lane_total_re[l]));
+              filter_im[perm[wb_row[2]]][l] <= 24'(round12_sat16(lane_total_im[l]));
             end
           end
         end
@@ -1019,8 +1111,11 @@ module mdet_preproc_stage #(
       OP_G2: begin
         if (LAST) begin
           for (int l = 0; l < 4; l++) begin
-            filter_re[wb_row[2]][l] <= 24'(round16_sat12(wb_p_re[l]));
-            filter_im[wb_row[2]][l] <= 24'(round16_sat12(wb_p_im[l]));
+            if (wb_half[2]) begin
+              filter_im[wb_row[2]][l] <= 24'(round16_sat12(lane_p_re[l]));
+            end else begin
+              filter_re[wb_row[2]][l] <= 24'(round16_sat12(lane_p_re[l]));
+            end
           end
         end
       end
@@ -1049,24 +1144,14 @@ module mdet_preproc_stage #(
   end
 
   // entry
-  logic [1:0] layer_row [4];
-
-  always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      layer_row[i] = 2'd0;
-      for (int s = 3; s >= 0; s--) begin
-        if (perm[s] == 2'(i)) begin
-          layer_row[i] = 2'(s);
-        end
-      end
-    end
-  end
-
   function automatic logic [11:0] weight_part(input logic signed [15:0] value, input logic negate);
     logic signed [17:0] rounded;
-    rounded = (18'(value) + 18'sd2) >>> 2;
+    // -floor((v + 2) / 4) equals floor((~v + 2) / 4), so the negated part
+    // needs no second adder.
     if (negate) begin
-      rounded = -rounded;
+      rounded = (18'(~value) + 18'sd2) >>> 2;
+    end else begin
+      rounded = (18'(value) + 18'sd2) >>> 2;
     end
     if (rounded > 18'sd2047) begin
       weight_part = 12'h7ff;
@@ -1100,10 +1185,10 @@ module mdet_preproc_stage #(
     end else begin
       for (int i = 0; i < 4; i++) begin
         for (int r = 0; r < 4; r++) begin
-          entry[24 * (4 * i + r) +: 12] = filter_re[layer_row[i]][r][11:0];
-          entry[24 * (4 * i + r) + 12 +: 12] = filter_im[layer_row[i]][r][11:0];
+          entry[24 * (4 * i + r) +: 12] = filter_re[i][r][11:0];
+          entry[24 * (4 * i + r) + 12 +: 12] = filter_im[i][r][11:0];
         end
-        entry[640 + 8 * i +: 8] = lambda_layer[layer_row[i]];
+        entry[640 + 8 * i +: 8] = lambda_layer[i];
         entry[672 + 2 * i +: 2] = 2'(i);
       end
     end
