@@ -65,7 +65,13 @@ module mdet #(
   logic in_reset;
 
   assign test_enable = scan_en | test_mode;
-  assign in_reset = ~core_rst_n;
+
+  // The synchronized reset fans out to every flop, so the clock-gate enables
+  // take a registered copy. The synchronizer holds the reset for at least two
+  // edges, so every unit still gets an open edge while it is in reset.
+  always_ff @(posedge clk) begin
+    in_reset <= ~core_rst_n;
+  end
 
   logic vec_buf_idle;
   logic preproc_idle;
