@@ -1,0 +1,126 @@
+# Physical flow for mdet. Run from the repository root:
+#   make -f flow/Makefile place
+# A stage is redone when the content of its inputs or settings changes. Each
+# stage keeps a digest of its inputs (STAGE.inputs) that is rewritten only
+# when it differs, and the stage depends on that file alone.
+
+include flow/settings.mk
+
+ifeq ($(FLOW_HOME),)
+$(error FLOW_HOME is not set)
+endif
+
+OUT     := build/$(DESIGN)
+LOGS    := $(OUT)/logs
+REPORTS := $(OUT)/reports
+RTL     := $(shell python3 -c 'import glob, json; print(" ".join(sorted(f for p in json.load(open("design.json"))["files"] for f in glob.glob(p))))')
+SDC_FUNC  := constraints/mdet_func.sdc
+SDC_SHIFT := constraints/mdet_shift.sdc
+
+export DESIGN PLATFORM_DIR NUM_CORES OUT SDC_FUNC SDC_SHIFT MACROS
+export SYNTH_LIBS MACRO_LIBS SLOW_LIBS FAST_LIBS TECH_LEF CELL_LEFS MACRO_LEFS
+export SYNTH_PERIOD DONT_USE TIE_HI TIE_LO BUFFER_CELL EXTRA_RTL
+export CORE_UTIL ASPECT CELL_AREA DIE_SIZE CORE_MARGIN PIN_LAYERS TAP_CELL TAP_DISTANCE
+export POWER_PIN_LAYER PLACE_DENSITY TIMING_DRIVEN SCAN_CHAINS
+export MIN_LAYER MAX_LAYER MIN_CLOCK_LAYER
+export RTL_FILES := $(RTL)
+export CORNERS ?= slow
+export TMPDIR := /tmp
+
+OPENROAD := openroad -exit -no_init -threads $(NUM_CORES)
+
+.PHONY: all synth floorplan pdn scan_swap global_place scan_stitch place picture clean FORCE
+.DELETE_ON_ERROR:
+
+all: place
+
+synth:        $(OUT)/synth.v
+floorplan:    $(OUT)/floorplan.odb
+pdn:          $(OUT)/pdn.odb
+scan_swap:    $(OUT)/scan_swap.odb
+global_place: $(OUT)/global_place.odb
+scan_stitch:  $(OUT)/scan_stitch.odb
+place:        $(OUT)/place.odb
+
+# Digest of the prerequisites (files) and of the settings given as $(1).
+define digest
+	@mkdir -p $(@D) $(LOGS) $(REPORTS)
+	@{ md5sum $(filter-out FORCE,$^); echo '$(strip $(1))'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+endef
+
+# Liberty, unpacked for ABC
+$(LIB_OUT)/%.lib:
+	@mkdir -p $(@D)
+	if [ -f $(LIB_DIR)/$*.lib.gz ]; then gunzip -c $(LIB_DIR)/$*.lib.gz > $@; else cp $(LIB_DIR)/$*.lib $@; fi
+
+# synthesis
+$(OUT)/synth.inputs: $(RTL) $(EXTRA_RTL) flow/synth.tcl design.json FORCE
+	$(call digest,$(SYNTH_LIBS) $(SYNTH_PERIOD) $(DONT_USE) $(MACROS))
+
+$(OUT)/synth.v: $(OUT)/synth.inputs | $(SYNTH_LIBS)
+	yosys -q -l $(LOGS)/synth.log -c flow/synth.tcl
+
+# floorplan
+$(OUT)/floorplan.inputs: $(OUT)/synth.v flow/floorplan.tcl flow/load.tcl $(SDC_FUNC) FORCE
+	$(call digest,$(CORE_UTIL) $(ASPECT) $(CELL_AREA) $(DIE_SIZE) $(CORE_MARGIN) $(TAP_DISTANCE) $(CORNERS))
+
+$(OUT)/floorplan.odb: $(OUT)/floorplan.inputs | $(SLOW_LIBS) $(FAST_LIBS)
+	$(OPENROAD) -log $(LOGS)/floorplan.log flow/floorplan.tcl
+
+# power grid
+$(OUT)/pdn.inputs: $(OUT)/floorplan.odb flow/pdn.tcl FORCE
+	$(call digest,$(POWER_PIN_LAYER))
+
+$(OUT)/pdn.odb: $(OUT)/pdn.inputs
+	$(OPENROAD) -log $(LOGS)/pdn.log flow/pdn.tcl
+
+# scan flops
+$(OUT)/scan_swap.inputs: $(OUT)/pdn.odb flow/scan_swap.tcl FORCE
+	$(call digest,)
+
+$(OUT)/scan_swap.odb: $(OUT)/scan_swap.inputs
+	$(OPENROAD) -log $(LOGS)/scan_swap.log flow/scan_swap.tcl
+
+# global placement
+$(OUT)/global_place.inputs: $(OUT)/scan_swap.odb flow/global_place.tcl flow/load.tcl $(SDC_FUNC) FORCE
+	$(call digest,$(PLACE_DENSITY) $(TIMING_DRIVEN) $(CORNERS))
+
+$(OUT)/global_place.odb: $(OUT)/global_place.inputs
+	$(OPENROAD) -log $(LOGS)/global_place.log flow/global_place.tcl
+
+# scan chains
+$(OUT)/scan_stitch.inputs: $(OUT)/global_place.odb flow/scan_stitch.tcl FORCE
+	$(call digest,$(SCAN_CHAINS))
+
+$(OUT)/scan_stitch.odb: $(OUT)/scan_stitch.inputs
+	$(OPENROAD) -log $(LOGS)/scan_stitch.log flow/scan_stitch.tcl
+
+# detailed placement
+$(OUT)/place.inputs: $(OUT)/scan_stitch.odb flow/place.tcl flow/load.tcl $(SDC_FUNC) $(SDC_SHIFT) FORCE
+	$(call digest,$(CORNERS))
+
+$(OUT)/place.odb: $(OUT)/place.inputs
+	$(OPENROAD) -log $(LOGS)/place.log flow/place.tcl
+	PICTURE_STAGE=place QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl
+
+# layout picture of any stage, for example PICTURE_STAGE=floorplan
+PICTURE_STAGE ?= place
+picture:
+	PICTURE_STAGE=$(PICTURE_STAGE) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl
+
+clean:
+	rm -rf $(OUT)
+
+# floorplan and scan targets on the placed database, and the bad input that
+# the check must reject
+.PHONY: check-floorplan check-floorplan-bad
+check-floorplan: $(OUT)/place.odb
+	DATABASE=$(OUT)/place.odb CASE= $(OPENROAD) scripts/check_floorplan.tcl
+
+check-floorplan-bad: $(OUT)/place.odb
+	if DATABASE=$(OUT)/place.odb CASE=tests/cases/floorplan_bad.tcl $(OPENROAD) scripts/check_floorplan.tcl; then \
+	  echo "check_floorplan passed a bad input"; exit 1; \
+	else \
+	  echo "check_floorplan rejected the bad input, as it must"; \
+	fi

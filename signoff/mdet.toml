@@ -1,0 +1,77 @@
+include = "signoff/mdet.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/mdet/synth.v"
+odb = "build/mdet/final.odb"
+gds = "build/mdet/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mdet_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mdet_shift.sdc"]
+
+# In the functional mode scan_in reaches only SI pins that the low scan_en
+# deselects, so it has only a nominal budget there.
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.01]
+
+# The kit's fakeram7_64x256 ships no model and its fakeregfile model has the
+# wrong ports, so all three use our own.
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/macro_models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/macro_models/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macro_models/fakeregfile_128x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops become scan flops before placement and the chains are stitched after it, between scan_in and the test_mode gate on scan_out"
+
+# mailbox, ring to core
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.request_toggle"]
+reason = "mailbox request toggle, two-flop mdet_sync in the core"
+
+[[crossing]]
+scheme = "qualified"
+from = ["mb_write", "mb_addr", "mb_wdata"]
+reason = "request fields held by the ring node while a request is open, used only once the synchronized toggle differs from the acknowledge"
+
+# mailbox, core to ring
+[[crossing]]
+scheme = "synchroniser"
+from = ["mb_ack_toggle"]
+reason = "mailbox acknowledge toggle, two-flop mdet_sync in the ring node"
+
+[[crossing]]
+scheme = "qualified"
+from = ["mb_rdata", "mb_status"]
+reason = "answer held by the core until the next request, used only once the synchronized acknowledge matches the request"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asserted asynchronously, released through mdet_reset_sync in each domain that uses it"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, so the resets are plain inputs held during shift"
