@@ -28,7 +28,7 @@ The unit is built from these modules:
    * - ``mdet_tree_select``
      - stage 3: one-hot placement, parent history and target, new symbol's term
    * - ``mdet_tree_prep``
-     - stage 3: constants of a context's next pass, read from its input slot
+     - stage 2: constants of a context's next pass, read from its input slot
 
 Ports
 -----
@@ -99,6 +99,13 @@ instead of continuing: one live parent at metric zero with target
 y~3 re << (2 + m). If layer 3 arrives in that very cycle it is taken straight
 from the port. The vector is in stage 1 of level 0 one cycle later.
 
+The loop register loads the root of the waiting vector in every cycle in which
+no context continues, whether or not its layer 3 is there yet; only
+``loop_busy`` says whether the vector entered. The continue decision is
+registered a cycle early (``merge_continue``). So ``yt_valid`` drives only the
+busy bit, the slot flags and pointers and the write enables of the y~ words,
+never the wide enables and selects of the loop register.
+
 A position taken at cycle S is free again at S + 24. Vectors come at least
 8 cycles apart, so when a vector is ready the two before it hold two positions
 and the third position is free within 2 cycles: a context frees exactly when
@@ -164,9 +171,13 @@ Stage 3, reselection
    slot. The slot takes the parent's history and next target, writes the new
    symbol into the history and, on a Q level, adds r_Q s of the new symbol to the
    next I target (the only term that was not yet in the parent's history).
-   ``mdet_tree_prep`` forms the constants of the context's next pass in the same
-   cycle: r_kk and 3 r_kk, the six weights with their triples and signs, the
-   y~ part of the next target, and the weight of the new symbol.
+   The constants of the context's next pass are read from its input slot one
+   stage ahead: in stage 2 ``mdet_tree_prep`` selects r_kk, the six weights with
+   their signs and the weight of the new symbol, and ``merge_next_`` registers
+   them. Stage 3 forms the triples from these registers and reads the y~ part of
+   the next target from the slot. A vector that enters takes its constants of
+   level 0 straight from its slot: r_kk of layer 3 and its triple, all weights
+   zero.
 
 Loop registers, in bits:
 
@@ -187,8 +198,8 @@ Loop registers, in bits:
      - 701
    * - ``merge_``
      - stage 2
-     - 126 K + 41
-     - 671
+     - 126 K + 178
+     - 808
    * - input slots and pointers
      -
      - 1,752
@@ -198,9 +209,9 @@ Loop registers, in bits:
      - 41 K + 174
      - 379
 
-``loop_`` loads only when a context passes stage 3 or enters. The ``enum_`` and
-``merge_`` registers load every cycle, because the busy bit that travels with
-them marks their content. They settle within two cycles of the last load of
+``loop_`` loads only when a context passes stage 3 or a vector waits for the
+loop. The ``enum_`` and ``merge_`` registers load every cycle, because the busy
+bit that travels with them marks their content. They settle within two cycles of the last load of
 ``loop_``, before ``idle`` can rise.
 
 Timing budget
@@ -412,6 +423,13 @@ The mapped count is well above the 19,000 cells planned for the unit. About
 4,000 cells are flops and about 2,700 are the enable multiplexers of the input
 slots, ``loop_`` and the output register (ASAP7 has no enable flop). The merge
 comparators take about 5,000, and the reselection and the enumerators most of
-the rest. No timing analysis of the mapped netlist has been run, so the budget
-above is a hand count only. The RTL also elaborates in Icarus for the
+the rest.
+
+Mapped like the block flow, whose adders are ripple-carry rather than the
+parallel-prefix adders of the budget above, and placed alone with buffering and
+sizing repair, K = 4 ends at -291 ps worst slack (25,457 cells). Before the
+loop register was taken off ``yt_valid`` it was -388 ps (25,900 cells), and
+every worst path started at ``yt_valid``. The worst paths are now inside
+stage 1, from ``loop_target`` through E +- 3 r_kk into the metric adder: two
+ripple adders in series. The RTL also elaborates in Icarus for the
 four-state check at the top level.

@@ -1,8 +1,9 @@
 // Rotation of each received vector by the unitary factor (tree blocks) or by
 // the MMSE filter (linear blocks). The entry and the vector are registered on
 // rot_start, then eight 12 x 14 multipliers form one part of one layer per
-// cycle, layer 3 first. Each multiplier is built from two 12 x 7 halves, so the
-// product spans two stages and a third stage rounds and saturates.
+// cycle, layer 3 first. Each multiplier is built from two 12 x 7 halves. The
+// second stage reduces all half products to a sum and a carry word, and the
+// third adds them, rounds and saturates.
 module mdet_rotate (
   input  logic          clk,
   input  logic          rst_n,
@@ -79,10 +80,8 @@ module mdet_rotate (
   end
 
   // multiplier stage 1: half products
-  // The real part subtracts the B products, so they leave this stage
-  // inverted. The adder stage puts back the missing ones (128 + 1 for each
-  // of the four products) together with the rounding offset, so the
-  // subtraction costs no carry chain and no operand.
+  // The product registers load every cycle. Their inputs hold while busy is
+  // low, so they settle one cycle after the last phase, before idle can rise.
   logic signed [11:0] weight_re [4];
   logic signed [11:0] weight_im [4];
   logic signed [18:0] low_a [4];
@@ -100,13 +99,16 @@ module mdet_rotate (
   end
 
   always_ff @(posedge clk) begin
+    for (int r = 0; r < 4; r++) begin
+      low_a[r] <= weight_re[r] * $signed({1'b0, sample_a[r][6:0]});
+      high_a[r] <= weight_re[r] * $signed(sample_a[r][13:7]);
+      low_b[r] <= weight_im[r] * $signed({1'b0, sample_b[r][6:0]});
+      high_b[r] <= weight_im[r] * $signed(sample_b[r][13:7]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (busy) begin
-      for (int r = 0; r < 4; r++) begin
-        low_a[r] <= weight_re[r] * $signed({1'b0, sample_a[r][6:0]});
-        high_a[r] <= weight_re[r] * $signed(sample_a[r][13:7]);
-        low_b[r] <= (weight_im[r] * $signed({1'b0, sample_b[r][6:0]})) ^ $signed({19{~phase[0]}});
-        high_b[r] <= (weight_im[r] * $signed(sample_b[r][13:7])) ^ $signed({19{~phase[0]}});
-      end
       product_im <= phase[0];
       product_layer <= ~phase[2:1];
       product_linear <= linear;
@@ -121,36 +123,76 @@ module mdet_rotate (
     end
   end
 
-  // multiplier stage 2: products summed by antenna pairs
-  logic signed [27:0] high_a_wide [4];
-  logic signed [27:0] low_a_wide [4];
-  logic signed [27:0] high_b_wide [4];
-  logic signed [27:0] low_b_wide [4];
-  logic signed [27:0] pair_next [2];
-  logic signed [27:0] pair_sum [2];
-  logic               pair_valid;
-  logic               pair_im;
-  logic [1:0]         pair_layer;
-  logic               pair_linear;
+  // multiplier stage 2: all sixteen half products and the offset, reduced to
+  // a sum and a carry word
+  // The real part subtracts the B products, so they enter the tree inverted
+  // and the offset puts back the missing ones (128 + 1 for each of the four
+  // products) together with the rounding constant. Everything is exact modulo
+  // 2^29 because the total fits in 29 bits.
+  function automatic logic [57:0] compress(
+    input logic [28:0] a,
+    input logic [28:0] b,
+    input logic [28:0] c
+  );
+    logic [27:0] majority;
+    majority = (a[27:0] & b[27:0]) | (a[27:0] & c[27:0]) | (b[27:0] & c[27:0]);
+    compress = {a ^ b ^ c, majority, 1'b0};
+  endfunction
 
-  for (genvar r = 0; r < 4; r++) begin : g_term
-    assign high_a_wide[r] = 28'(high_a[r]);
-    assign low_a_wide[r] = 28'(low_a[r]);
-    assign high_b_wide[r] = 28'(high_b[r]);
-    assign low_b_wide[r] = 28'(low_b[r]);
-  end
+  logic [28:0] offset;
+  logic [28:0] invert;
+  logic [28:0] row0 [17];
+  logic [28:0] row1 [12];
+  logic [28:0] row2 [8];
+  logic [28:0] row3 [6];
+  logic [28:0] row4 [4];
+  logic [28:0] row5 [3];
+  logic [28:0] sum_next;
+  logic [28:0] carry_next;
+  logic [28:0] save_sum;
+  logic [28:0] save_carry;
+  logic        pair_valid;
+  logic        pair_im;
+  logic [1:0]  pair_layer;
+  logic        pair_linear;
 
-  for (genvar p = 0; p < 2; p++) begin : g_pair
-    assign pair_next[p] = (high_a_wide[2 * p] <<< 7) + low_a_wide[2 * p]
-                        + (high_a_wide[2 * p + 1] <<< 7) + low_a_wide[2 * p + 1]
-                        + (high_b_wide[2 * p] <<< 7) + low_b_wide[2 * p]
-                        + (high_b_wide[2 * p + 1] <<< 7) + low_b_wide[2 * p + 1];
+  assign offset = (product_linear ? 29'd128 : 29'd512) + (product_im ? 29'd0 : 29'd516);
+  assign invert = {29{~product_im}};
+
+  // Wallace tree, 17 rows to 2 in six levels
+  always_comb begin
+    for (int r = 0; r < 4; r++) begin
+      row0[4 * r] = 29'(high_a[r]) << 7;
+      row0[4 * r + 1] = 29'(low_a[r]);
+      row0[4 * r + 2] = (29'(high_b[r]) ^ invert) << 7;
+      row0[4 * r + 3] = 29'(low_b[r]) ^ invert;
+    end
+    row0[16] = offset;
+    for (int g = 0; g < 5; g++) begin
+      {row1[2 * g], row1[2 * g + 1]} = compress(row0[3 * g], row0[3 * g + 1], row0[3 * g + 2]);
+    end
+    row1[10] = row0[15];
+    row1[11] = row0[16];
+    for (int g = 0; g < 4; g++) begin
+      {row2[2 * g], row2[2 * g + 1]} = compress(row1[3 * g], row1[3 * g + 1], row1[3 * g + 2]);
+    end
+    for (int g = 0; g < 2; g++) begin
+      {row3[2 * g], row3[2 * g + 1]} = compress(row2[3 * g], row2[3 * g + 1], row2[3 * g + 2]);
+    end
+    row3[4] = row2[6];
+    row3[5] = row2[7];
+    for (int g = 0; g < 2; g++) begin
+      {row4[2 * g], row4[2 * g + 1]} = compress(row3[3 * g], row3[3 * g + 1], row3[3 * g + 2]);
+    end
+    {row5[0], row5[1]} = compress(row4[0], row4[1], row4[2]);
+    row5[2] = row4[3];
+    {sum_next, carry_next} = compress(row5[0], row5[1], row5[2]);
   end
 
   always_ff @(posedge clk) begin
     if (product_valid) begin
-      pair_sum[0] <= pair_next[0];
-      pair_sum[1] <= pair_next[1];
+      save_sum <= sum_next;
+      save_carry <= carry_next;
       pair_im <= product_im;
       pair_layer <= product_layer;
       pair_linear <= product_linear;
@@ -165,18 +207,42 @@ module mdet_rotate (
     end
   end
 
-  // adder stage: sum, round, saturate
-  logic signed [28:0] offset;
-  logic signed [28:0] total;
-  logic signed [20:0] rounded;
-  logic signed [15:0] saturated;
+  // adder stage: carry-select sum of bits 28:8, round, saturate
+  // Bits 7:0 only give the carry into bit 8. Bits 17:8 and 28:18 are added
+  // for both carries, and the overflow test runs on both upper sums.
+  // Only the carry out of the low byte is used.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [8:0]  low_sum;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [10:0] mid_sum [2];
+  logic [10:0] top_sum [2];
+  logic [1:0]  over;
+  logic        mid_carry;
+  logic        top_carry;
+  logic [9:0]  mid;
+  logic [7:0]  top;
+  logic        sign;
+  logic        overflow;
+  logic [15:0] rounded;
+  logic [15:0] saturated;
 
-  assign offset = (pair_linear ? 29'sd128 : 29'sd512) + (pair_im ? 29'sd0 : 29'sd516);
-  assign total = 29'(pair_sum[0]) + 29'(pair_sum[1]) + offset;
-  assign rounded = pair_linear ? 21'(total >>> 8) : 21'(total >>> 10);
-  assign saturated = (rounded > 21'sd32767) ? 16'sh7fff
-                   : (rounded < -21'sd32768) ? 16'sh8000
-                   : rounded[15:0];
+  assign low_sum = {1'b0, save_sum[7:0]} + {1'b0, save_carry[7:0]};
+  assign mid_carry = low_sum[8];
+
+  for (genvar v = 0; v < 2; v++) begin : g_select
+    assign mid_sum[v] = {1'b0, save_sum[17:8]} + {1'b0, save_carry[17:8]} + 11'(v);
+    assign top_sum[v] = save_sum[28:18] + save_carry[28:18] + 11'(v);
+    assign over[v] = pair_linear ? (top_sum[v][10:5] != {6{top_sum[v][10]}})
+                                 : (top_sum[v][10:7] != {4{top_sum[v][10]}});
+  end
+
+  assign mid = mid_carry ? mid_sum[1][9:0] : mid_sum[0][9:0];
+  assign top_carry = mid_carry ? mid_sum[1][10] : mid_sum[0][10];
+  assign top = top_carry ? top_sum[1][7:0] : top_sum[0][7:0];
+  assign sign = top_carry ? top_sum[1][10] : top_sum[0][10];
+  assign overflow = top_carry ? over[1] : over[0];
+  assign rounded = pair_linear ? {top[5:0], mid} : {top[7:0], mid[9:2]};
+  assign saturated = overflow ? {sign, {15{~sign}}} : rounded;
 
   always_ff @(posedge clk) begin
     if (pair_valid) begin

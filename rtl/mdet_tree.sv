@@ -26,6 +26,15 @@ module mdet_tree #(
 
   localparam int C = 4 * K;
 
+  // 3 r for an unsigned r_kk and for a signed weight
+  function automatic logic [17:0] diag_triple(input logic [15:0] value);
+    diag_triple = {2'd0, value} + {1'b0, value, 1'b0};
+  endfunction
+
+  function automatic logic [17:0] weight_triple(input logic [15:0] value);
+    weight_triple = {{2{value[15]}}, value} + {value[15], value, 1'b0};
+  endfunction
+
   // input slots
   logic [3:0][255:0]     slot_triangle;
   logic [3:0][2:0]       slot_split;
@@ -135,6 +144,13 @@ module mdet_tree #(
   logic [C-1:0][14:0]  merge_metric;
   logic [K-1:0][21:0]  merge_partial;
   logic [K-1:0][15:0]  merge_history;
+  logic                merge_continue;
+  logic                merge_wide;
+  logic [15:0]         merge_next_diag;
+  logic                merge_next_search;
+  logic [5:0][15:0]    merge_next_coef;
+  logic [5:0]          merge_next_negate;
+  logic [15:0]         merge_next_dcoef;
 
   // stage 1: children of every parent, next-target halves
   logic [C-1:0][14:0]  child_metric;
@@ -216,11 +232,31 @@ module mdet_tree #(
     end
   end
 
+  // constants of the context's next pass, read from its slot in this stage
+  logic [15:0]      next_diag;
+  logic             next_search;
+  logic [5:0][15:0] next_coef;
+  logic [5:0]       next_negate;
+  logic [15:0]      next_dcoef;
+
+  mdet_tree_prep u_prep (
+    .triangle (slot_triangle[enum_slot]),
+    .split    (slot_split[enum_slot]),
+    .level    (enum_level + 3'd1),
+    .diag     (next_diag),
+    .search   (next_search),
+    .coef     (next_coef),
+    .negate   (next_negate),
+    .dcoef    (next_dcoef)
+  );
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       merge_busy <= 1'b0;
+      merge_continue <= 1'b0;
     end else begin
       merge_busy <= enum_busy;
+      merge_continue <= enum_busy & (enum_level != 3'd7);
     end
   end
 
@@ -236,6 +272,12 @@ module mdet_tree #(
     merge_metric <= enum_metric;
     merge_partial <= partial;
     merge_history <= enum_history;
+    merge_wide <= slot_wide[enum_slot];
+    merge_next_diag <= next_diag;
+    merge_next_search <= next_search;
+    merge_next_coef <= next_coef;
+    merge_next_negate <= next_negate;
+    merge_next_dcoef <= next_dcoef;
   end
 
   // stage 3: reselection, constants of the next pass, entry and exit
@@ -263,70 +305,68 @@ module mdet_tree #(
     .slot_target  (slot_target)
   );
 
+  // Stage 3 continues a context from merge_continue, which is registered a
+  // cycle early. When no context continues, the loop register loads the root
+  // of the waiting vector whether or not its bottom layer is there yet, and
+  // only loop_busy depends on the arrival. This keeps yt_valid off the wide
+  // enables and selects.
   logic proceed;
   logic finish;
+  logic load;
 
-  assign proceed = merge_busy & (merge_level != 3'd7);
+  assign proceed = merge_continue;
   assign finish = merge_busy & (merge_level == 3'd7);
   assign enter = ready & ~proceed;
+  assign load = proceed | slot_waiting[enter_pointer];
 
-  // A vector enters with the loop position that leaves stage 3 empty. Its
-  // bottom layer may arrive in that same cycle, so it is taken from the port.
-  logic [1:0]       prep_slot;
-  logic [2:0]       prep_level;
-  logic [3:0][31:0] prep_estimate;
-  logic [15:0]      prep_diag;
-  logic [17:0]      prep_diag3;
-  logic             prep_wide;
-  logic             prep_search;
-  logic             prep_linear;
-  logic [15:0]      prep_next_estimate;
-  logic [5:0][15:0] prep_coef;
-  logic [5:0][17:0] prep_coef3;
-  logic [5:0]       prep_negate;
-  logic [15:0]      prep_dcoef;
-  logic [17:0]      prep_dcoef3;
+  // root of the waiting vector, bottom layer from the port if it is not stored
+  logic [31:0]        entry_estimate;
+  logic               entry_wide;
+  logic [2:0]         entry_split;
+  logic [15:0]        entry_diag;
+  logic [K-1:0][21:0] root_target;
+  logic [K-1:0]       root_live;
+  logic [21:0]        root_scaled;
 
-  assign prep_slot = enter ? enter_pointer : merge_slot;
-  assign prep_level = enter ? 3'd0 : merge_level + 3'd1;
+  assign entry_estimate = slot_bottom[enter_pointer] ? slot_estimate[enter_pointer][3] : {yt_im, yt_re};
+  assign entry_wide = slot_wide[enter_pointer];
+  assign entry_split = slot_split[enter_pointer];
+  assign entry_diag = slot_triangle[enter_pointer][63:48];
+  assign root_scaled = entry_wide ? {{3{entry_estimate[15]}}, entry_estimate[15:0], 3'd0}
+                                  : {{4{entry_estimate[15]}}, entry_estimate[15:0], 2'd0};
+  assign root_target = {{(K - 1) * 22{1'b0}}, root_scaled};
+  assign root_live = {{(K - 1){1'b0}}, entry_split != 3'd0};
 
-  // Modulation codes 2 and 3 only come with split 0, so the tree uses bit 0.
-  assign prep_wide = slot_wide[prep_slot];
+  // estimate of the next target: level merge_level + 2 of the context
+  logic [2:0]  next_level;
+  logic [31:0] next_word;
+  logic [15:0] next_estimate;
+
+  assign next_level = merge_level + 3'd2;
+  assign next_word = slot_estimate[merge_slot][~next_level[2:1]];
 
   always_comb begin
-    prep_estimate = slot_estimate[prep_slot];
-    if (enter && bottom_now) begin
-      prep_estimate[3] = {yt_im, yt_re};
+    if (!proceed) begin
+      next_estimate = entry_estimate[31:16];
+    end else if (merge_level == 3'd6) begin
+      next_estimate = 16'd0;
+    end else begin
+      next_estimate = next_word[16 * next_level[0] +: 16];
     end
   end
 
-  mdet_tree_prep u_prep (
-    .triangle      (slot_triangle[prep_slot]),
-    .split         (slot_split[prep_slot]),
-    .estimate      (prep_estimate),
-    .level         (prep_level),
-    .diag          (prep_diag),
-    .diag3         (prep_diag3),
-    .search        (prep_search),
-    .linear        (prep_linear),
-    .next_estimate (prep_next_estimate),
-    .coef          (prep_coef),
-    .coef3         (prep_coef3),
-    .negate        (prep_negate),
-    .dcoef         (prep_dcoef),
-    .dcoef3        (prep_dcoef3)
-  );
+  // triples of the constants, formed before the continue select
+  logic [17:0]      merge_diag3;
+  logic [17:0]      entry_diag3;
+  logic [5:0][17:0] merge_coef3;
+  logic [17:0]      merge_dcoef3_next;
 
-  // root: one live parent at metric zero, unless the vector is linear
-  logic [K-1:0][21:0] root_target;
-  logic [K-1:0]       root_live;
-  logic [15:0]        root_estimate;
-  logic [21:0]        root_scaled;
-
-  assign root_estimate = prep_estimate[3][15:0];
-  assign root_scaled = prep_wide ? {{3{root_estimate[15]}}, root_estimate, 3'd0} : {{4{root_estimate[15]}}, root_estimate, 2'd0};
-  assign root_target = {{(K - 1) * 22{1'b0}}, root_scaled};
-  assign root_live = {{(K - 1){1'b0}}, ~prep_linear};
+  assign merge_diag3 = diag_triple(merge_next_diag);
+  assign entry_diag3 = diag_triple(entry_diag);
+  for (genvar t = 0; t < 6; t++) begin : g_coef3
+    assign merge_coef3[t] = weight_triple(merge_next_coef[t]);
+  end
+  assign merge_dcoef3_next = weight_triple(merge_next_dcoef);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -337,36 +377,43 @@ module mdet_tree #(
   end
 
   always_ff @(posedge clk) begin
-    if (proceed || enter) begin
-      loop_slot <= prep_slot;
-      loop_level <= prep_level;
-      loop_wide <= prep_wide;
-      loop_search <= prep_search;
-      loop_diag <= prep_diag;
-      loop_diag3 <= prep_diag3;
-      loop_estimate <= prep_next_estimate;
-      loop_coef <= prep_coef;
-      loop_coef3 <= prep_coef3;
-      loop_negate <= prep_negate;
-      loop_dcoef <= prep_dcoef;
-      loop_dcoef3 <= prep_dcoef3;
+    if (load) begin
+      loop_estimate <= next_estimate;
+      if (proceed) begin
+        loop_slot <= merge_slot;
+        loop_level <= merge_level + 3'd1;
+        loop_wide <= merge_wide;
+        loop_search <= merge_next_search;
+        loop_diag <= merge_next_diag;
+        loop_diag3 <= merge_diag3;
+        loop_coef <= merge_next_coef;
+        loop_coef3 <= merge_coef3;
+        loop_negate <= merge_next_negate;
+        loop_dcoef <= merge_next_dcoef;
+        loop_dcoef3 <= merge_dcoef3_next;
+        loop_target <= slot_target;
+        loop_metric <= slot_metric;
+        loop_live <= slot_live;
+        loop_history <= slot_history;
+      end else begin
+        loop_slot <= enter_pointer;
+        loop_level <= 3'd0;
+        loop_wide <= entry_wide;
+        loop_search <= entry_split != 3'd0;
+        loop_diag <= entry_diag;
+        loop_diag3 <= entry_diag3;
+        loop_coef <= '0;
+        loop_coef3 <= '0;
+        loop_negate <= '0;
+        loop_dcoef <= '0;
+        loop_dcoef3 <= '0;
+        loop_target <= root_target;
+        loop_metric <= '0;
+        loop_live <= root_live;
+        loop_history <= '0;
+      end
     end
   end
-
-  always_ff @(posedge clk) begin
-    if (enter) begin
-      loop_target <= root_target;
-      loop_metric <= '0;
-      loop_live <= root_live;
-      loop_history <= '0;
-    end else if (proceed) begin
-      loop_target <= slot_target;
-      loop_metric <= slot_metric;
-      loop_live <= slot_live;
-      loop_history <= slot_history;
-    end
-  end
-
   // survivors out, dead ones as zero
   logic [K*24-1:0] final_symbol;
 

@@ -1,20 +1,15 @@
-// Per-pass constants of one context: r_kk for the children, the six weights
-// and the estimate of the next target, and the weight of the new symbol.
+// Per-pass constants of one context, read from its input slot one stage
+// ahead: r_kk for the children, the six weights of the next target and the
+// weight of the new symbol. The triples and the estimate are added in stage 3.
 module mdet_tree_prep (
   input  logic [255:0]     triangle,
   input  logic [2:0]       split,
-  input  logic [3:0][31:0] estimate,
   input  logic [2:0]       level,
   output logic [15:0]      diag,
-  output logic [17:0]      diag3,
   output logic             search,
-  output logic             linear,
-  output logic [15:0]      next_estimate,
   output logic [5:0][15:0] coef,
-  output logic [5:0][17:0] coef3,
   output logic [5:0]       negate,
-  output logic [15:0]      dcoef,
-  output logic [17:0]      dcoef3
+  output logic [15:0]      dcoef
 );
 
   // off-diagonal order (0,1), (0,2), (0,3), (1,2), (1,3), (2,3)
@@ -35,14 +30,12 @@ module mdet_tree_prep (
   assign off = triangle[255:64];
 
   assign search = {1'b0, level} < {split, 1'b0};
-  assign linear = split == 3'd0;
 
   // children of this level
   logic [1:0] layer;
 
   assign layer = ~level[2:1];
   assign diag = diagonal[layer];
-  assign diag3 = {2'd0, diag} + {1'b0, diag, 1'b0};
 
   // target of the next level
   logic       last;
@@ -54,10 +47,6 @@ module mdet_tree_prep (
   assign next_level = level + 3'd1;
   assign next_layer = ~next_level[2:1];
   assign next_part = next_level[0];
-  logic [31:0] next_word;
-
-  assign next_word = estimate[next_layer];
-  assign next_estimate = last ? 16'd0 : next_word[16 * next_part +: 16];
 
   // Weights of the decided symbols. Slot t holds sorted layer 1 + t / 2, part
   // t % 2. A slot is zero until its symbol is in the parents' history, which
@@ -79,7 +68,6 @@ module mdet_tree_prep (
     assign weight = (next_part == part) ? pair[15:0] : pair[31:16];
     assign chosen = active ? weight : 16'd0;
     assign coef[t] = chosen;
-    assign coef3[t] = {{2{chosen[15]}}, chosen} + {chosen[15], chosen, 1'b0};
     assign negate[t] = ~next_part & part;
   end
 
@@ -91,9 +79,5 @@ module mdet_tree_prep (
   end
 
   assign dcoef = (level[0] & ~last) ? off_q[pair_index(next_layer, layer)] : 16'd0;
-  logic sign;
-
-  assign sign = dcoef[15];
-  assign dcoef3 = {{2{sign}}, dcoef} + {sign, dcoef, 1'b0};
 
 endmodule
