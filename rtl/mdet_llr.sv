@@ -363,8 +363,13 @@ module mdet_llr #(
 
   // scaling
   // rnd(-x, n) is -((x + 2^(n-1) - 1) >> n), so a negative difference only
-  // lowers the rounding offset by one and the product stays unsigned.
-  logic [12:0] scaled [8];
+  // lowers the rounding offset by one and the product stays unsigned. The
+  // product and offset leave this stage in carry-save form, as the upper sum
+  // and carry bits and the carry out of the bits below 2^11; the next stage
+  // adds them.
+  logic [12:0] scaled_sum [8];
+  logic [12:0] scaled_carry [8];
+  logic [7:0]  scaled_round;
   logic [7:0]  scaled_negate;
   logic [7:0]  scaled_one;
   logic [7:0]  scaled_zero;
@@ -373,17 +378,57 @@ module mdet_llr #(
   logic        scaled_linear;
 
   for (genvar n = 0; n < 8; n++) begin : g_scale
-    // The bits below 2^11 only feed the rounding carry.
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic [23:0] product;
-    /* verilator lint_on UNUSEDSIGNAL */
     logic [12:0] offset;
+    logic [23:0] row [9];
+    logic [23:0] sum1 [3];
+    logic [23:0] carry1 [3];
+    logic [23:0] sum2 [2];
+    logic [23:0] carry2 [2];
+    logic [23:0] sum3;
+    logic [23:0] carry3;
+    logic [23:0] sum4;
+    logic [23:0] carry4;
+    // Only the carry out of the low bits is used.
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [11:0] low;
+    /* verilator lint_on UNUSEDSIGNAL */
+
     assign offset = (slot_linear ? 13'd4096 : 13'd1024) - 13'(slot_negate[n]);
-    assign product = slot_value[n] * slot_lambda[n] + 24'(offset);
+
+    // partial products and offset
+    for (genvar j = 0; j < 8; j++) begin : g_row
+      assign row[j] = 24'(slot_value[n] & {16{slot_lambda[n][j]}}) << j;
+    end
+
+    assign row[8] = 24'(offset);
+
+    // carry-save adders
+    // The product with the offset stays below 2^24, so carries out of bit 23
+    // are dropped.
+    for (genvar g = 0; g < 3; g++) begin : g_level1
+      assign sum1[g] = row[3 * g] ^ row[3 * g + 1] ^ row[3 * g + 2];
+      assign carry1[g] = ((row[3 * g] & row[3 * g + 1]) | (row[3 * g] & row[3 * g + 2]) | (row[3 * g + 1] & row[3 * g + 2])) << 1;
+    end
+
+    assign sum2[0] = sum1[0] ^ carry1[0] ^ sum1[1];
+    assign carry2[0] = ((sum1[0] & carry1[0]) | (sum1[0] & sum1[1]) | (carry1[0] & sum1[1])) << 1;
+    assign sum2[1] = carry1[1] ^ sum1[2] ^ carry1[2];
+    assign carry2[1] = ((carry1[1] & sum1[2]) | (carry1[1] & carry1[2]) | (sum1[2] & carry1[2])) << 1;
+
+    assign sum3 = sum2[0] ^ carry2[0] ^ sum2[1];
+    assign carry3 = ((sum2[0] & carry2[0]) | (sum2[0] & sum2[1]) | (carry2[0] & sum2[1])) << 1;
+
+    assign sum4 = sum3 ^ carry3 ^ carry2[1];
+    assign carry4 = ((sum3 & carry3) | (sum3 & carry2[1]) | (carry3 & carry2[1])) << 1;
+
+    // carry into 2^11
+    assign low = 12'(sum4[10:0]) + 12'(carry4[10:0]);
 
     always_ff @(posedge clk) begin
       if (slot_valid) begin
-        scaled[n] <= product[23:11];
+        scaled_sum[n] <= sum4[23:11];
+        scaled_carry[n] <= carry4[23:11];
+        scaled_round[n] <= low[11];
         scaled_negate[n] <= slot_negate[n];
         scaled_one[n] <= slot_one[n];
         scaled_zero[n] <= slot_zero[n];
@@ -413,10 +458,12 @@ module mdet_llr #(
   logic [5:0] llr [8];
 
   for (genvar n = 0; n < 8; n++) begin : g_clip
+    logic [12:0] scaled;
     logic [12:0] shifted;
     logic [4:0]  limited;
     logic [5:0]  signed_llr;
-    assign shifted = scaled_linear ? (scaled[n] >> 2) : scaled[n];
+    assign scaled = scaled_sum[n] + scaled_carry[n] + 13'(scaled_round[n]);
+    assign shifted = scaled_linear ? (scaled >> 2) : scaled;
     assign limited = (shifted > 13'd31) ? 5'd31 : shifted[4:0];
     assign signed_llr = scaled_negate[n] ? -{1'b0, limited} : {1'b0, limited};
     assign llr[n] = !scaled_one[n] ? LIMIT_HIGH

@@ -1,12 +1,16 @@
 // Matrix ring. Each 1,024-bit entry is spread over four single-port macros
 // (bits 256b+255:256b in macro b), so every access uses all four. The
 // preprocessor writes at the tail, and the dispatcher reads and later releases
-// the head. A read takes the macros first and the write waits a cycle.
+// the head. An accepted entry is registered and written on a later cycle;
+// a read takes the macros first and the write waits.
 module mdet_mat_ring (
   input  logic          clk,
   input  logic          rst_n,
   input  logic          ent_valid,
+  // bits 1023:685 of an entry are always zero
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [1023:0] ent_data,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic          ent_ready,
   output logic          ring_full,
   output logic          ent_avail,
@@ -25,18 +29,39 @@ module mdet_mat_ring (
   logic       avail_q;
   logic       written_q;
 
-  // write port
-  logic write;
+  // write register
+  // An accepted entry waits here and goes into the macros on the next cycle
+  // without a read. Only bits 684:0 of an entry carry data; the rest are
+  // written as zeros.
+  logic         pend_valid;
+  logic [684:0] pend_data;
+  logic         ready_q;
+  logic         accept;
+  logic         write;
+  logic         pend_next;
 
-  assign ent_ready = ~full_q & ~ent_read & rst_n;
-  assign write = ent_valid & ent_ready;
+  // The ready flag is a flop of its own and leaves rst_n out, so the reset
+  // tree stays off the write enables here and in the preprocessor. An offer
+  // taken on the first reset edge is lost on both sides.
+  assign ent_ready = ready_q;
+  assign accept = ent_valid & ready_q;
+  assign write = pend_valid & ~ent_read;
+  assign pend_next = accept | (pend_valid & ent_read);
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      pend_data <= ent_data[684:0];
+    end
+  end
 
   // macros
-  logic       macro_enable;
-  logic [5:0] macro_address;
+  logic          macro_enable;
+  logic [5:0]    macro_address;
+  logic [1023:0] macro_data;
 
   assign macro_enable = ent_read | write;
   assign macro_address = ent_read ? read_ptr : write_ptr;
+  assign macro_data = {339'd0, pend_data};
 
   for (genvar b = 0; b < 4; b++) begin : g_macro
     mdet_sram_64x256 u_macro (
@@ -44,15 +69,18 @@ module mdet_mat_ring (
       .enable     (macro_enable),
       .write      (write),
       .address    (macro_address),
-      .write_data (ent_data[256*b+255:256*b]),
+      .write_data (macro_data[256*b+255:256*b]),
       .read_data  (ent_data_out[256*b+255:256*b])
     );
   end
 
   // pointers and count
+  // The count includes the entry in the write register, so the ring is full
+  // as soon as the 64th entry is accepted. The dispatcher sees only entries
+  // that are in the macros.
   logic [6:0] stored_next;
 
-  assign stored_next = stored_q + {6'd0, write} - {6'd0, ent_release};
+  assign stored_next = stored_q + {6'd0, accept} - {6'd0, ent_release};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -62,13 +90,17 @@ module mdet_mat_ring (
       full_q <= 1'b0;
       avail_q <= 1'b0;
       written_q <= 1'b0;
+      pend_valid <= 1'b0;
+      ready_q <= 1'b0;
     end else begin
       write_ptr <= write_ptr + {5'd0, write};
       read_ptr <= read_ptr + {5'd0, ent_release};
       stored_q <= stored_next;
       full_q <= stored_next[6];
-      avail_q <= stored_next != 7'd0;
+      avail_q <= stored_next != {6'd0, pend_next};
       written_q <= write;
+      pend_valid <= pend_next;
+      ready_q <= ~stored_next[6] & ~pend_next;
     end
   end
 
@@ -77,6 +109,6 @@ module mdet_mat_ring (
   assign ent_avail = avail_q;
   assign empty = ~avail_q;
   assign entry_written = written_q;
-  assign idle = ~avail_q;
+  assign idle = ~avail_q & ~pend_valid & ready_q;
 
 endmodule

@@ -29,6 +29,7 @@ module mdet_vec_buf (
   // holding register for a write that lost its bank
   logic         hold_valid;
   logic [112:0] hold_data;
+  logic [3:0]   hold_bank;
 
   // head register and refill
   logic         head_valid;
@@ -109,7 +110,7 @@ module mdet_vec_buf (
     logic [112:0] bank_word;
 
     assign read_here = bank_read & (read_bank == b);
-    assign hold_here = hold_valid & (write_ptr[1:0] == b);
+    assign hold_here = hold_bank[b];
     assign in_here = in_write & (in_bank == b);
 
     assign bank_enable = read_here | hold_here | in_here;
@@ -159,9 +160,24 @@ module mdet_vec_buf (
     end
   end
 
+  // The held vector goes to the slot that it lost, which is the write
+  // pointer on the next cycle. A one-hot copy of its bank, zero while the
+  // holding register is empty, steers the bank words. The data register
+  // follows the input register; a held vector is written on the very next
+  // cycle, so a later load cannot overwrite it.
   always_ff @(posedge clk) begin
-    if (to_hold) begin
+    if (in_valid) begin
       hold_data <= in_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold_bank <= 4'd0;
+    end else begin
+      for (int b = 0; b < 4; b++) begin
+        hold_bank[b] <= to_hold & (in_bank == 2'(b));
+      end
     end
   end
 
@@ -182,10 +198,12 @@ module mdet_vec_buf (
     end
   end
 
+  // While the head register is empty it takes the input register, whether
+  // or not the vector is popped at once, so the pop stays off its enable.
   always_ff @(posedge clk) begin
     if (fetch_valid) begin
       head_data <= read_data[fetch_bank][112:0];
-    end else if (to_head) begin
+    end else if (in_valid & ~head_valid) begin
       head_data <= in_data;
     end
   end
