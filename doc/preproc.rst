@@ -26,12 +26,15 @@ Structure
        (parameter ``LAST``) its own divider
    * - ``mdet_preproc_lane``
      - complex multiply lane with three real multipliers (16 x 21, 16 x 17
-       and 17 x 22 bits), each split into two slices of its second operand
+       and 17 x 22 bits), each split into two slices of its second operand,
+       and a result valid bit
    * - ``mdet_preproc_isqrt``
-     - floor square root of 32 bits, 4 root bits a cycle, 4 cycles plus 1
+     - floor square root of 32 bits, 4 root bits (two radix-4 digits) a
+       cycle, 4 cycles plus 1
    * - ``mdet_preproc_idiv``
      - floor quotient, 25-bit dividend, 16-bit divisor, saturated to 20 or
-       8 bits, 4 quotient bits a cycle (5 or 2 cycles plus 1)
+       8 bits, 4 quotient bits (two radix-4 digits) a cycle (5 or 2 cycles
+       plus 1)
 
 The block state of a stage is the upper half of A (the four antenna rows,
 holding Q1 once a column is processed), the lower half, the norms, R, the
@@ -61,10 +64,16 @@ A lane takes one complex product per cycle. Its operands are chosen from the
 state and registered in the issue cycle, together with the sums x_re + x_im
 (or x_re - x_im for the conjugate product) and y_re + y_im of the
 three-multiplication complex product. The slice products are formed in the
-next cycle, and the slices are added and combined in the one after. In the
-fourth cycle the stage rounds, saturates, subtracts or accumulates the result
-and writes the state, so a dependent product can issue four cycles after its
-source. Lane l works on upper row l or lower row l, which keeps most operand
+next cycle, and the slices are added and combined in the one after, as one
+carry-save tree and one carry-propagate add for each output. A plain product
+(q, the column update and the first filter product, all rounded by 2^12)
+carries the rounding bias 2^11 from there, and the R, mu and T accumulators
+start from the bias instead of zero, so rnd(., 12) in the writeback is a
+shift. In the fourth cycle the stage saturates, subtracts or accumulates the
+result and writes the state, with at most one carry-propagate add, so a
+dependent product can issue four cycles after its source. Each lane marks
+its own results with a valid bit, and the writeback gates the lane sums
+with it. Lane l works on upper row l or lower row l, which keeps most operand
 muxes at four or eight inputs. The lane modes are the plain product, the
 conjugate product conj(x) y (dot products and norms) and a wide mode that
 multiplies the high and low 12-bit halves of a 24-bit real value by a 20-bit
@@ -302,11 +311,14 @@ buffering, give these counts.
      - 1,121
      - 96
    * - whole unit
-     - 71,641
-     - 6,258
+     - 75,238
+     - 6,247
 
-The four lanes are about a third of the unit. Most of the rest is the two
-copies of the block state, their write enables and read muxes, and the
+The lane, square root and divider counts are of the previous revision. The
+explicit carry-save trees and prefix adders of the timing changes (below)
+cost about 3,400 cells: the same mapping gave 71,832 cells for the previous
+revision. The four lanes are about a third of the unit. Most of the rest is
+the two copies of the block state, their write enables and read muxes, and the
 writeback arithmetic of each stage.
 
 .. list-table:: Reductions in this revision
@@ -484,39 +496,53 @@ in the upper half instead of its own 768 flops was tried and gave about 4,500
 more cells, because the upper half then has three more write paths, each with
 a variable column.
 
-Timing is not yet met. A trial placement of the unit alone (global
-placement, wire estimates from placement, ``repair_design`` and no timing
-repair) gives the setup slacks below, in ps against a 1,017 ps clock. The
-adders come out of synthesis as ripple-carry chains, and that, more than the
-number of operations in a cycle, sets the longest paths.
+Timing
+------
+
+The schedule and the cycle counts are those of the tables above (87.47
+cycles per estimate back to back). The long paths were shortened without
+moving any operation to another cycle:
+
+- The lane combine (third lane cycle) and the R accumulation in the
+  writeback are written as explicit carry-save trees (3:2 compressors) and
+  one Kogge-Stone adder. Synthesis maps a sum of more than two terms to a
+  carry-save tree with a ripple-carry final adder, whatever adder
+  architecture it uses for two-term sums, and that final adder was the
+  longest path of the unit (a 37-bit carry chain after the lane gating, then
+  the rounding adder, then saturation and the write select).
+- The rounding adds of the writeback are gone (rounding bias, see above).
+  The R writeback is now gate, compress, add, saturate and select.
+- The lane gating of the writeback uses the valid bit of each lane instead
+  of a copy of the lane enables carried with the operation.
+- The square root and the divider keep two radix-4 digits a cycle, with
+  their trial differences formed by Kogge-Stone subtractors. The square root
+  keeps 3 R + 1 and chooses the digit-3 trial of the second digit and the
+  next 3 R + 1 among values formed from registered state, so a cycle holds
+  the two trial subtractions in series and no other adder (before, the
+  digit-3 trial needed two adds of its own in each digit).
+
+A placement of the unit alone (global placement, wire estimates from
+placement, ``repair_design`` and ``repair_timing``, against a 1,017 ps clock
+with 30 ps uncertainty and 5 % late derate) gave these worst slacks, in ps.
 
 .. list-table::
    :header-rows: 1
 
-   * - endpoints
+   * - adders mapped as
      - previous revision
      - this revision
-   * - lane operands (issue cycle)
-     - -466
-     - -833
-   * - lane slice products
-     - -689
-     - -544
-   * - lane results
-     - -800
-     - -533
-   * - R writeback (first stage)
-     - -1,518
-     - -1,072
-   * - filter writeback (second stage)
-     - -1,628
-     - -1,077
-   * - worst of the unit
-     - -1,751
-     - -1,204
+   * - ripple carry (two-term sums)
+     - -1,019
+     - -672
+   * - Kogge-Stone (two-term sums)
+     - -1,107
+     - -646
 
-The operand sums of the three-multiplication product add about 350 ps to
-the issue cycle. That makes it the longest of the three lane cycles, but it
-is still shorter than the writeback. The writeback and the lane adders need
-carry-lookahead structures (or a synthesis step that builds them) before the
-unit can meet the clock.
+The worst path of the previous revision, in both mappings, was the R
+writeback described above. In both mappings the worst path is now a chain
+of about 25 and-or gates (a comparison or subtraction that is not mapped as
+an adder) behind a flop whose fanout takes about 400 ps of buffering, and
+the two-term adders and comparisons of the writeback, the pivot search and
+the lane issue cycle are next: registered copies of the wide selects (one
+per lane or column group) and comparisons written as prefix trees.
+The clock is not yet met.

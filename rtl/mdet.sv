@@ -66,11 +66,31 @@ module mdet #(
 
   assign test_enable = scan_en | test_mode;
 
-  // The synchronized reset fans out to every flop, so the clock-gate enables
-  // take a registered copy. The synchronizer holds the reset for at least two
-  // edges, so every unit still gets an open edge while it is in reset.
+  // Each unit and the clock-gate enables take a registered copy of the
+  // synchronized reset, so that net drives only a few flops and the port
+  // gates. The synchronizer holds the reset for at least two edges, so every
+  // unit still gets an open edge while its copy is low.
+  logic vec_buf_rst_n;
+  logic preproc_rst_n;
+  logic mat_ring_rst_n;
+  logic dispatch_rst_n;
+  logic rotate_rst_n;
+  logic tree_rst_n;
+  logic llr_rst_n;
+  logic llr_buf_rst_n;
+  logic llr_out_rst_n;
+
   always_ff @(posedge clk) begin
     in_reset <= ~core_rst_n;
+    vec_buf_rst_n <= core_rst_n;
+    preproc_rst_n <= core_rst_n;
+    mat_ring_rst_n <= core_rst_n;
+    dispatch_rst_n <= core_rst_n;
+    rotate_rst_n <= core_rst_n;
+    tree_rst_n <= core_rst_n;
+    llr_rst_n <= core_rst_n;
+    llr_buf_rst_n <= core_rst_n;
+    llr_out_rst_n <= core_rst_n;
   end
 
   logic vec_buf_idle;
@@ -94,6 +114,10 @@ module mdet #(
   logic llr_out_clk;
 
   // unit links
+  logic          unit_sym_ready;
+  logic          unit_chan_ready;
+  logic          unit_llr_valid;
+
   logic          vec_valid;
   logic [112:0]  vec_data;
   logic          vec_pop;
@@ -218,10 +242,10 @@ module mdet #(
   // west: symbols
   mdet_vec_buf u_vec_buf (
     .clk        (vec_buf_clk),
-    .rst_n      (core_rst_n),
+    .rst_n      (vec_buf_rst_n),
     .sym_valid  (sym_valid),
     .sym_data   (sym_data),
-    .sym_ready  (sym_ready),
+    .sym_ready  (unit_sym_ready),
     .vec_valid  (vec_valid),
     .vec_data   (vec_data),
     .vec_pop    (vec_pop),
@@ -232,10 +256,10 @@ module mdet #(
   // west: channel estimates
   mdet_preproc u_preproc (
     .clk        (preproc_clk),
-    .rst_n      (core_rst_n),
+    .rst_n      (preproc_rst_n),
     .chan_valid (chan_valid),
     .chan_data  (chan_data),
-    .chan_ready (chan_ready),
+    .chan_ready (unit_chan_ready),
     .ring_full  (ring_full),
     .tau1       (tau1),
     .tau2       (tau2),
@@ -249,7 +273,7 @@ module mdet #(
 
   mdet_mat_ring u_mat_ring (
     .clk           (mat_ring_clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (mat_ring_rst_n),
     .ent_valid     (ent_valid),
     .ent_data      (ent_data),
     .ent_ready     (ent_ready),
@@ -266,7 +290,7 @@ module mdet #(
   // middle band
   mdet_dispatch u_dispatch (
     .clk          (dispatch_clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (dispatch_rst_n),
     .vec_valid    (vec_valid),
     .vec_data     (vec_data),
     .vec_pop      (vec_pop),
@@ -284,7 +308,7 @@ module mdet #(
 
   mdet_rotate u_rotate (
     .clk        (rotate_clk),
-    .rst_n      (core_rst_n),
+    .rst_n      (rotate_rst_n),
     .rot_start  (rot_start),
     .rot_vec    (rot_vec),
     .rot_entry  (rot_entry),
@@ -301,7 +325,7 @@ module mdet #(
     .K (K)
   ) u_tree (
     .clk          (tree_clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (tree_rst_n),
     .tree_start   (tree_start),
     .tree_entry   (tree_entry),
     .yt_valid     (yt_valid),
@@ -322,7 +346,7 @@ module mdet #(
     .K (K)
   ) u_llr (
     .clk          (llr_clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (llr_rst_n),
     .srv_valid    (srv_valid),
     .srv_metric   (srv_metric),
     .srv_symbol   (srv_symbol),
@@ -337,7 +361,7 @@ module mdet #(
 
   mdet_llr_buf u_llr_buf (
     .clk        (llr_buf_clk),
-    .rst_n      (core_rst_n),
+    .rst_n      (llr_buf_rst_n),
     .beat_valid (beat_valid),
     .beat_data  (beat_data),
     .beat_last  (beat_last),
@@ -351,11 +375,11 @@ module mdet #(
 
   mdet_llr_out u_llr_out (
     .clk         (llr_out_clk),
-    .rst_n       (core_rst_n),
+    .rst_n       (llr_out_rst_n),
     .out_valid   (out_valid),
     .out_data    (out_data),
     .out_take    (out_take),
-    .llr_valid   (llr_valid),
+    .llr_valid   (unit_llr_valid),
     .llr_data    (llr_data),
     .llr_last    (llr_last),
     .llr_ready   (llr_ready),
@@ -400,6 +424,13 @@ module mdet #(
     .entry_written (entry_written),
     .status_bits   ({llr_buf_empty, ring_empty, vec_empty})
   );
+
+  // port handshakes
+  // The synchronized reset falls as soon as rst_n does, so no port accepts
+  // or offers a transfer from that moment on.
+  assign sym_ready = unit_sym_ready & core_rst_n;
+  assign chan_ready = unit_chan_ready & core_rst_n;
+  assign llr_valid = unit_llr_valid & core_rst_n;
 
   // The flow stitches each chain between scan_in and this gate, so a chain
   // reads low outside test mode.

@@ -166,6 +166,7 @@ module mdet_preproc (
   logic                  div_busy;
   logic                  div_second;
 
+  logic [3:0]            lane_p_valid;
   logic [3:0][45:0]      lane_p_re;
   logic [3:0][36:0]      lane_p_im;
 
@@ -230,6 +231,7 @@ module mdet_preproc (
     .lane_x_im   (first_x_im),
     .lane_y_re   (first_y_re),
     .lane_y_im   (first_y_im),
+    .lane_p_valid (lane_p_valid),
     .lane_p_re   (lane_p_re),
     .lane_p_im   (lane_p_im)
   );
@@ -293,6 +295,7 @@ module mdet_preproc (
     .lane_x_im   (second_x_im),
     .lane_y_re   (second_y_re),
     .lane_y_im   (second_y_im),
+    .lane_p_valid (lane_p_valid),
     .lane_p_re   (lane_p_re),
     .lane_p_im   (lane_p_im)
   );
@@ -373,6 +376,7 @@ module mdet_preproc (
       .x_im  (first_grant ? first_x_im[l] : second_x_im[l]),
       .y_re  (first_grant ? first_y_re[l] : second_y_re[l]),
       .y_im  (first_grant ? first_y_im[l] : second_y_im[l]),
+      .p_valid (lane_p_valid[l]),
       .p_re  (lane_p_re[l]),
       .p_im  (lane_p_im[l])
     );

@@ -1,5 +1,6 @@
 // Floor quotient of a 25-bit dividend by a 16-bit divisor, saturated to 20
-// bits (or to 8 bits when short_quotient is set), four quotient bits per cycle.
+// bits (or to 8 bits when short_quotient is set), four quotient bits per cycle
+// as two radix-4 digits with prefix subtractors.
 module mdet_preproc_idiv (
   input  logic        clk,
   input  logic        rst_n,
@@ -34,6 +35,33 @@ module mdet_preproc_idiv (
   assign overflow_wide = {11'd0, high_wide} >= divisor;
   assign overflow_short = high_short >= {1'b0, divisor};
 
+  // a - b with a Kogge-Stone carry tree
+  function automatic logic [18:0] prefix_sub(input logic [18:0] a, input logic [18:0] b);
+    logic [18:0] inverted;
+    logic [18:0] half_sum;
+    logic [18:0] gen;
+    logic [18:0] pro;
+    logic [18:0] next_gen;
+    logic [18:0] next_pro;
+    inverted = ~b;
+    half_sum = a ^ inverted;
+    gen = a & inverted;
+    // carry in of one
+    gen[0] = a[0] | inverted[0];
+    pro = half_sum;
+    for (int d = 1; d < 19; d = 2 * d) begin
+      next_gen = gen;
+      next_pro = pro;
+      for (int i = d; i < 19; i++) begin
+        next_gen[i] = gen[i] | (pro[i] & gen[i - d]);
+        next_pro[i] = pro[i] & pro[i - d];
+      end
+      gen = next_gen;
+      pro = next_pro;
+    end
+    prefix_sub = half_sum ^ {gen[17:0], 1'b1};
+  endfunction
+
   // One radix-4 digit. The partial remainder stays below the divisor, so it
   // fits in 16 bits.
   function automatic logic [17:0] quotient_step(
@@ -51,9 +79,9 @@ module mdet_preproc_idiv (
     logic [18:0] left3;
     /* verilator lint_on UNUSEDSIGNAL */
     widened = {rest, bits};
-    left1 = {1'b0, widened} - {3'b000, once};
-    left2 = {1'b0, widened} - {1'b0, twice};
-    left3 = {1'b0, widened} - {1'b0, thrice};
+    left1 = prefix_sub({1'b0, widened}, {3'b000, once});
+    left2 = prefix_sub({1'b0, widened}, {1'b0, twice});
+    left3 = prefix_sub({1'b0, widened}, {1'b0, thrice});
     if (!left3[18]) begin
       quotient_step = {2'd3, left3[15:0]};
     end else if (!left2[18]) begin

@@ -1,9 +1,10 @@
 // One complex multiply lane with three real multipliers. The issue cycle
 // forms the operand sums of the three-product complex multiply, the next
 // cycle takes each product as two slices of its second operand, and the third
-// adds the slices and combines the products. Wide mode multiplies a 24-bit
-// real value by a real factor as a high and a low 12-bit half and returns it
-// on p_re only.
+// adds the slices and combines the products in one sum per output, with the
+// rounding bias of plain products. p_valid marks the result of an issued
+// product. Wide mode multiplies a 24-bit real value by a real factor as a
+// high and a low 12-bit half and returns it on p_re only.
 module mdet_preproc_lane (
   input  logic               clk,
   input  logic               rst_n,
@@ -13,16 +14,19 @@ module mdet_preproc_lane (
   input  logic signed [15:0] x_im,
   input  logic signed [20:0] y_re,
   input  logic signed [15:0] y_im,
+  output logic               p_valid,
   output logic signed [45:0] p_re,
   output logic signed [36:0] p_im
 );
 
+  localparam logic [1:0] MODE_PLAIN = 2'd0;
   localparam logic [1:0] MODE_CONJ = 2'd1;
   localparam logic [1:0] MODE_WIDE = 2'd2;
 
   // operand register
   logic               operand_valid;
   logic               operand_wide;
+  logic               operand_bias;
   logic signed [15:0] factor_a0;
   logic signed [20:0] factor_b0;
   logic signed [15:0] factor_a1;
@@ -34,10 +38,12 @@ module mdet_preproc_lane (
     if (!rst_n) begin
       operand_valid <= 1'b0;
       operand_wide <= 1'b0;
+      operand_bias <= 1'b0;
     end else begin
       operand_valid <= issue;
       if (issue) begin
         operand_wide <= mode == MODE_WIDE;
+        operand_bias <= mode == MODE_PLAIN;
       end
     end
   end
@@ -101,25 +107,105 @@ module mdet_preproc_lane (
     end
   end
 
-  // products and combination
-  // Only the wide result needs more than 37 bits, and the imaginary part is
-  // never wide.
-  logic signed [36:0] product0;
-  logic signed [32:0] product1;
-  logic signed [38:0] product2;
+  // a + b with a Kogge-Stone carry tree, so that the sum maps the same
+  // whatever adder architecture synthesis picks
+  function automatic logic [45:0] prefix_add(input logic [45:0] a, input logic [45:0] b);
+    logic [45:0] half_sum;
+    logic [45:0] gen;
+    logic [45:0] pro;
+    logic [45:0] next_gen;
+    logic [45:0] next_pro;
+    half_sum = a ^ b;
+    gen = a & b;
+    pro = half_sum;
+    for (int d = 1; d < 46; d = 2 * d) begin
+      next_gen = gen;
+      next_pro = pro;
+      for (int i = d; i < 46; i++) begin
+        next_gen[i] = gen[i] | (pro[i] & gen[i - d]);
+        next_pro[i] = pro[i] & pro[i - d];
+      end
+      gen = next_gen;
+      pro = next_pro;
+    end
+    prefix_add = half_sum ^ {gen[44:0], 1'b0};
+  endfunction
 
-  assign product0 = 37'(slice_low0) + (37'(slice_high0) <<< 11);
-  assign product1 = 33'(slice_low1) + (33'(slice_high1) <<< 11);
-  assign product2 = 39'(slice_low2) + (39'(slice_high2) <<< 11);
+  // three terms to two (carry-save)
+  function automatic logic [91:0] compress(input logic [45:0] a, input logic [45:0] b, input logic [45:0] c);
+    logic [44:0] carry;
+    carry = (a[44:0] & b[44:0]) | (a[44:0] & c[44:0]) | (b[44:0] & c[44:0]);
+    compress = {a ^ b ^ c, carry, 1'b0};
+  endfunction
+
+  // products and combination
+  // Each result is one sum of the slices (a carry-save tree and one carry
+  // propagate add). Plain products carry the 2^11 rounding bias of their
+  // round-by-2^12 writeback, so the stage only shifts them.
+  logic               slice_bias;
+  logic signed [45:0] re_a;
+  logic signed [45:0] re_b;
+  logic signed [45:0] re_c;
+  logic signed [45:0] re_d;
+  logic signed [36:0] bias;
+  logic [91:0]        re_pair1;
+  logic [91:0]        re_pair2;
+  logic [91:0]        re_pair3;
+  logic [91:0]        im_pair1;
+  logic [91:0]        im_pair2;
+  logic [91:0]        im_pair3;
+  logic [91:0]        im_pair4;
+  logic [91:0]        im_pair5;
 
   always_ff @(posedge clk) begin
+    if (operand_valid) begin
+      slice_bias <= operand_bias;
+    end
+  end
+
+  always_comb begin
+    bias = slice_bias ? 37'sd2048 : 37'sd0;
+    if (slice_wide) begin
+      re_a = 46'(slice_low0) <<< 12;
+      re_b = 46'(slice_high0) <<< 23;
+      re_c = 46'(slice_low2);
+      re_d = 46'(slice_high2) <<< 11;
+    end else begin
+      re_a = 46'(slice_low0);
+      re_b = 46'(slice_high0) <<< 11;
+      re_c = 46'(slice_low1);
+      re_d = 46'(slice_high1) <<< 11;
+    end
+  end
+
+  // The negated terms of the imaginary part are complemented, and their two
+  // carry-in ones are the low bits of the bias term.
+  always_comb begin
+    re_pair1 = compress(re_a, re_b, re_c);
+    re_pair2 = compress(re_pair1[91:46], re_pair1[45:0], re_d);
+    re_pair3 = compress(re_pair2[91:46], re_pair2[45:0], 46'(bias));
+    im_pair1 = compress(46'(slice_low2), 46'(slice_high2) <<< 11, 46'(slice_low1));
+    im_pair2 = compress(im_pair1[91:46], im_pair1[45:0], 46'(slice_high1) <<< 11);
+    im_pair3 = compress(im_pair2[91:46], im_pair2[45:0], ~46'(slice_low0));
+    im_pair4 = compress(im_pair3[91:46], im_pair3[45:0], ~(46'(slice_high0) <<< 11));
+    im_pair5 = compress(im_pair4[91:46], im_pair4[45:0], 46'(bias) + 46'd2);
+  end
+
+  // lane result valid
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      p_valid <= 1'b0;
+    end else begin
+      p_valid <= slice_valid;
+    end
+  end
+
+  // Only the wide result needs more than 37 bits, and the imaginary part is
+  // never wide, so it is formed modulo 2^37.
+  always_ff @(posedge clk) begin
     if (slice_valid) begin
-      if (slice_wide) begin
-        p_re <= (46'(product0) <<< 12) + 46'(product2);
-      end else begin
-        p_re <= 46'(product0) + 46'(product1);
-      end
-      p_im <= 37'(product2 - 39'(product0) + 39'(product1));
+      p_re <= prefix_add(re_pair3[91:46], re_pair3[45:0]);
+      p_im <= 37'(prefix_add(im_pair5[91:46], im_pair5[45:0]));
     end
   end
 

@@ -70,6 +70,7 @@ module mdet_preproc_stage #(
   output logic [3:0][15:0]       lane_x_im,
   output logic [3:0][20:0]       lane_y_re,
   output logic [3:0][15:0]       lane_y_im,
+  input  logic [3:0]             lane_p_valid,
   input  logic [3:0][45:0]       lane_p_re,
   input  logic [3:0][36:0]       lane_p_im
 );
@@ -468,7 +469,6 @@ module mdet_preproc_stage #(
   logic [1:0] wb_row [3];
   logic       wb_first [3];
   logic       wb_last [3];
-  logic [3:0] wb_lanes [3];
   logic [1:0] wb_step [3];
   logic       wb_half [3];
 
@@ -490,7 +490,6 @@ module mdet_preproc_stage #(
       wb_row[0] <= issue_row;
       wb_first[0] <= issue_first;
       wb_last[0] <= issue_last;
-      wb_lanes[0] <= issue_lanes;
       wb_step[0] <= step;
       wb_half[0] <= half;
     end
@@ -500,7 +499,6 @@ module mdet_preproc_stage #(
         wb_row[d] <= wb_row[d - 1];
         wb_first[d] <= wb_first[d - 1];
         wb_last[d] <= wb_last[d - 1];
-        wb_lanes[d] <= wb_lanes[d - 1];
         wb_step[d] <= wb_step[d - 1];
         wb_half[d] <= wb_half[d - 1];
       end
@@ -510,9 +508,14 @@ module mdet_preproc_stage #(
   // writeback arithmetic
   // Every product except the wide ones stays below 2^35 in magnitude, and so
   // do the sums of them, so the writeback works in 37 bits. Only the final
-  // filter scaling reads the whole lane result.
-  function automatic logic signed [24:0] round12(input logic signed [36:0] value);
-    round12 = 25'((value + 37'sd2048) >>> 12);
+  // filter scaling reads the whole lane result. Plain products arrive with
+  // the rounding bias of rnd(., 12) from the lanes, and the R, mu and T
+  // accumulators start from it, so each writeback has one carry-propagate
+  // add at most.
+  localparam logic signed [36:0] ROUND_BIAS = 37'sd2048;
+
+  function automatic logic signed [24:0] shift12(input logic signed [36:0] value);
+    shift12 = 25'(value >>> 12);
   endfunction
 
   function automatic logic signed [15:0] sat16(input logic signed [25:0] value);
@@ -525,8 +528,8 @@ module mdet_preproc_stage #(
     end
   endfunction
 
-  function automatic logic signed [15:0] round12_sat16(input logic signed [36:0] value);
-    round12_sat16 = sat16(26'(round12(value)));
+  function automatic logic signed [15:0] shift12_sat16(input logic signed [36:0] value);
+    shift12_sat16 = sat16(26'(shift12(value)));
   endfunction
 
   function automatic logic signed [11:0] round16_sat12(input logic signed [45:0] value);
@@ -541,10 +544,56 @@ module mdet_preproc_stage #(
     end
   endfunction
 
+  // a + b with a Kogge-Stone carry tree, so that the sum maps the same
+  // whatever adder architecture synthesis picks
+  function automatic logic [36:0] prefix_add(input logic [36:0] a, input logic [36:0] b);
+    logic [36:0] half_sum;
+    logic [36:0] gen;
+    logic [36:0] pro;
+    logic [36:0] next_gen;
+    logic [36:0] next_pro;
+    half_sum = a ^ b;
+    gen = a & b;
+    pro = half_sum;
+    for (int d = 1; d < 37; d = 2 * d) begin
+      next_gen = gen;
+      next_pro = pro;
+      for (int i = d; i < 37; i++) begin
+        next_gen[i] = gen[i] | (pro[i] & gen[i - d]);
+        next_pro[i] = pro[i] & pro[i - d];
+      end
+      gen = next_gen;
+      pro = next_pro;
+    end
+    prefix_add = half_sum ^ {gen[35:0], 1'b0};
+  endfunction
+
+  // three terms to two (carry-save)
+  function automatic logic [73:0] compress(input logic [36:0] a, input logic [36:0] b, input logic [36:0] c);
+    logic [35:0] carry;
+    carry = (a[35:0] & b[35:0]) | (a[35:0] & c[35:0]) | (b[35:0] & c[35:0]);
+    compress = {a ^ b ^ c, carry, 1'b0};
+  endfunction
+
+  function automatic logic signed [36:0] sum5(
+    input logic [36:0] a,
+    input logic [36:0] b,
+    input logic [36:0] c,
+    input logic [36:0] d,
+    input logic [36:0] e
+  );
+    logic [73:0] pair1;
+    logic [73:0] pair2;
+    logic [73:0] pair3;
+    pair1 = compress(a, b, c);
+    pair2 = compress(pair1[73:37], pair1[36:0], d);
+    pair3 = compress(pair2[73:37], pair2[36:0], e);
+    sum5 = prefix_add(pair3[73:37], pair3[36:0]);
+  endfunction
+
   logic signed [36:0] wb_p_re [4];
   logic signed [36:0] wb_p_im [4];
-  logic signed [36:0] lane_sum_re;
-  logic signed [36:0] lane_sum_im;
+  logic [31:0]        norm_sum;
   logic signed [36:0] r_acc_re;
   logic signed [36:0] r_acc_im;
   logic signed [36:0] r_total_re;
@@ -560,30 +609,29 @@ module mdet_preproc_stage #(
   logic signed [32:0] norm_left [4];
   logic signed [25:0] mu_left [4];
 
+  // The lanes mark their own results, so the gating needs no copy of the
+  // lane enables.
   always_comb begin
-    lane_sum_re = 37'sd0;
-    lane_sum_im = 37'sd0;
     for (int l = 0; l < 4; l++) begin
-      wb_p_re[l] = wb_lanes[2][l] ? 37'($signed(lane_p_re[l])) : 37'sd0;
-      wb_p_im[l] = wb_lanes[2][l] ? $signed(lane_p_im[l]) : 37'sd0;
-      lane_sum_re = lane_sum_re + wb_p_re[l];
-      lane_sum_im = lane_sum_im + wb_p_im[l];
+      wb_p_re[l] = lane_p_valid[l] ? 37'($signed(lane_p_re[l])) : 37'sd0;
+      wb_p_im[l] = lane_p_valid[l] ? $signed(lane_p_im[l]) : 37'sd0;
     end
-    r_total_re = (wb_first[2] ? 37'sd0 : r_acc_re) + lane_sum_re;
-    r_total_im = (wb_first[2] ? 37'sd0 : r_acc_im) + lane_sum_im;
+    r_total_re = sum5(wb_first[2] ? ROUND_BIAS : r_acc_re, wb_p_re[0], wb_p_re[1], wb_p_re[2], wb_p_re[3]);
+    r_total_im = sum5(wb_first[2] ? ROUND_BIAS : r_acc_im, wb_p_im[0], wb_p_im[1], wb_p_im[2], wb_p_im[3]);
+    norm_sum = 32'(sum5(37'd0, wb_p_re[0], wb_p_re[1], wb_p_re[2], wb_p_re[3]));
     for (int l = 0; l < 4; l++) begin
-      lane_total_re[l] = (wb_first[2] ? 37'sd0 : lane_acc_re[l]) + wb_p_re[l];
-      lane_total_im[l] = (wb_first[2] ? 37'sd0 : lane_acc_im[l]) + wb_p_im[l];
-      q_re[l] = round12_sat16(wb_p_re[l]);
-      q_im[l] = round12_sat16(wb_p_im[l]);
+      lane_total_re[l] = (wb_first[2] ? ROUND_BIAS : lane_acc_re[l]) + wb_p_re[l];
+      lane_total_im[l] = (wb_first[2] ? ROUND_BIAS : lane_acc_im[l]) + wb_p_im[l];
+      q_re[l] = shift12_sat16(37'(lane_p_re[l]));
+      q_im[l] = shift12_sat16(lane_p_im[l]);
       norm_left[l] = $signed({1'b0, norm[wb_step[2] + 2'd1 + 2'(l)]}) - 33'(wb_p_re[l]);
-      mu_left[l] = 26'sd4096 - 26'(round12(lane_total_re[l]));
+      mu_left[l] = 26'sd4096 - 26'(shift12(lane_total_re[l]));
       if (wb_op[2] == OP_UL) begin
-        update_re[l] = sat16(26'(lo_view_re[l][wb_col[2]]) - 26'(round12(wb_p_re[l])));
-        update_im[l] = sat16(26'(lo_view_im[l][wb_col[2]]) - 26'(round12(wb_p_im[l])));
+        update_re[l] = sat16(26'(lo_view_re[l][wb_col[2]]) - 26'(shift12(37'(lane_p_re[l]))));
+        update_im[l] = sat16(26'(lo_view_im[l][wb_col[2]]) - 26'(shift12(lane_p_im[l])));
       end else begin
-        update_re[l] = sat16(26'(up_re[l][wb_col[2]]) - 26'(round12(wb_p_re[l])));
-        update_im[l] = sat16(26'(up_im[l][wb_col[2]]) - 26'(round12(wb_p_im[l])));
+        update_re[l] = sat16(26'(up_re[l][wb_col[2]]) - 26'(shift12(37'(lane_p_re[l]))));
+        update_im[l] = sat16(26'(up_im[l][wb_col[2]]) - 26'(shift12(lane_p_im[l])));
       end
     end
   end
@@ -1015,7 +1063,7 @@ module mdet_preproc_stage #(
     case (wb_op[2])
       OP_NORM: begin
         if (!LAST) begin
-          norm[wb_col[2]] <= lane_sum_re[31:0];
+          norm[wb_col[2]] <= norm_sum;
         end
       end
       // The column and lane limits below repeat what the sequencer already
@@ -1029,7 +1077,7 @@ module mdet_preproc_stage #(
       end
       OP_QL: begin
         for (int l = 0; l < 4; l++) begin
-          if (wb_lanes[2][l] && 2'(l) <= wb_step[2]) begin
+          if (lane_p_valid[l] && 2'(l) <= wb_step[2]) begin
             lo_re[l][wb_step[2]] <= q_re[l];
             lo_im[l][wb_step[2]] <= q_im[l];
           end
@@ -1039,13 +1087,13 @@ module mdet_preproc_stage #(
         r_acc_re <= r_total_re;
         r_acc_im <= r_total_im;
         if (wb_last[2]) begin
-          roff_re[wb_step[2]][wb_col[2]] <= round12_sat16(r_total_re);
-          roff_im[wb_step[2]][wb_col[2]] <= round12_sat16(r_total_im);
+          roff_re[wb_step[2]][wb_col[2]] <= shift12_sat16(r_total_re);
+          roff_im[wb_step[2]][wb_col[2]] <= shift12_sat16(r_total_im);
         end
       end
       OP_N: begin
         for (int l = 0; l < 4; l++) begin
-          if (wb_lanes[2][l]) begin
+          if (lane_p_valid[l]) begin
             norm[wb_step[2] + 2'd1 + 2'(l)] <= norm_left[l] < 0 ? 32'd0 : norm_left[l][31:0];
           end
         end
@@ -1060,7 +1108,7 @@ module mdet_preproc_stage #(
       end
       OP_UL: begin
         for (int l = 0; l < 4; l++) begin
-          if (wb_lanes[2][l] && 2'(l) <= wb_step[2] && wb_col[2] > wb_step[2]) begin
+          if (lane_p_valid[l] && 2'(l) <= wb_step[2] && wb_col[2] > wb_step[2]) begin
             lo_re[l][wb_col[2]] <= update_re[l];
             lo_im[l][wb_col[2]] <= update_im[l];
           end
@@ -1089,8 +1137,8 @@ module mdet_preproc_stage #(
             lane_acc_re[l] <= lane_total_re[l];
             lane_acc_im[l] <= lane_total_im[l];
             if (wb_last[2]) begin
-              filter_re[perm[wb_row[2]]][l] <= 24'(round12_sat16(lane_total_re[l]));
-              filter_im[perm[wb_row[2]]][l] <= 24'(round12_sat16(lane_total_im[l]));
+              filter_re[perm[wb_row[2]]][l] <= 24'(shift12_sat16(lane_total_re[l]));
+              filter_im[perm[wb_row[2]]][l] <= 24'(shift12_sat16(lane_total_im[l]));
             end
           end
         end
@@ -1098,8 +1146,8 @@ module mdet_preproc_stage #(
       OP_G1: begin
         if (LAST) begin
           for (int l = 0; l < 4; l++) begin
-            filter_re[wb_row[2]][l] <= 24'(round12(wb_p_re[l]));
-            filter_im[wb_row[2]][l] <= 24'(round12(wb_p_im[l]));
+            filter_re[wb_row[2]][l] <= 24'(shift12(37'(lane_p_re[l])));
+            filter_im[wb_row[2]][l] <= 24'(shift12(lane_p_im[l]));
           end
         end
       end
