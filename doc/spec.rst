@@ -314,6 +314,8 @@ reselection and the next target) and three vectors interleaved, so a vector
 takes 8 x 3 = 24 cycles and one leaves every 8 cycles. A context frees
 exactly when the third next vector needs it. K is a parameter of the top,
 planned at 5 and allowed from 4 to 6, and does not change the throughput.
+It is set to 4, because every K places far above the planned 50,000 cells
+and K = 4 comes nearest (see runs/k_choice.rst).
 
 LLR computation
 ---------------
@@ -442,9 +444,12 @@ Clocks, resets and test
 released through ``mdet_reset_sync``, two DFFASRHQNx1 flops that stay off the
 scan chains and that ``test_mode`` bypasses. The synchronized core reset gates
 ``sym_ready``, ``chan_ready`` and ``llr_valid`` directly, so no port accepts a
-transfer from the moment the reset is asserted, and it is ORed into every
-clock gate's enable, so idle units still see it. All other flops reset
-synchronously, because ASAP7 scan flops have no clear.
+transfer from the moment the reset is asserted. Each unit and the clock-gate
+enables take a registered copy of it, and that copy is ORed into every clock
+gate's enable, so idle units still see the reset. The synchronizer holds the
+reset for at least two edges, so every unit gets an open edge while its copy
+is low. All other flops reset synchronously, because ASAP7 scan flops have no
+clear.
 
 A core reset alone empties every buffer and pipeline, returns the registers to
 their defaults and drops the west and east handshakes. A ring reset alone
