@@ -21,7 +21,7 @@ export DESIGN PLATFORM_DIR NUM_CORES OUT SDC_FUNC SDC_SHIFT MACROS
 export SYNTH_LIBS MACRO_LIBS SLOW_LIBS FAST_LIBS TECH_LEF CELL_LEFS MACRO_LEFS
 export SYNTH_PERIOD DONT_USE TIE_HI TIE_LO BUFFER_CELL EXTRA_RTL
 export CORE_UTIL ASPECT CELL_AREA DIE_SIZE CORE_MARGIN PIN_LAYERS TAP_CELL TAP_DISTANCE
-export POWER_PIN_LAYER PLACE_DENSITY TIMING_DRIVEN SCAN_CHAINS
+export POWER_PIN_LAYER PLACE_DENSITY TIMING_DRIVEN SCAN_CHAINS REPAIR_TNS SLVT_LIMIT
 export MIN_LAYER MAX_LAYER MIN_CLOCK_LAYER
 export RTL_FILES := $(RTL)
 export CORNERS ?= slow
@@ -29,10 +29,10 @@ export TMPDIR := /tmp
 
 OPENROAD := openroad -exit -no_init -threads $(NUM_CORES)
 
-.PHONY: all synth floorplan pdn scan_swap global_place scan_stitch place picture clean FORCE
+.PHONY: all synth floorplan pdn scan_swap global_place scan_stitch place repair picture clean FORCE
 .DELETE_ON_ERROR:
 
-all: place
+all: repair
 
 synth:        $(OUT)/synth.v
 floorplan:    $(OUT)/floorplan.odb
@@ -41,6 +41,7 @@ scan_swap:    $(OUT)/scan_swap.odb
 global_place: $(OUT)/global_place.odb
 scan_stitch:  $(OUT)/scan_stitch.odb
 place:        $(OUT)/place.odb
+repair:       $(OUT)/repair.odb
 
 # Digest of the prerequisites (files) and of the settings given as $(1).
 define digest
@@ -102,10 +103,18 @@ $(OUT)/place.inputs: $(OUT)/scan_stitch.odb flow/place.tcl flow/load.tcl $(SDC_F
 
 $(OUT)/place.odb: $(OUT)/place.inputs
 	$(OPENROAD) -log $(LOGS)/place.log flow/place.tcl
-	PICTURE_STAGE=place QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl
+
+# setup repair, with hold at the fast corner
+$(OUT)/repair.inputs: $(OUT)/place.odb flow/repair.tcl flow/hold.tcl flow/load.tcl $(SDC_FUNC) FORCE
+	$(call digest,$(CORNERS) $(REPAIR_TNS) $(SLVT_LIMIT))
+
+$(OUT)/repair.odb: $(OUT)/repair.inputs
+	$(OPENROAD) -log $(LOGS)/repair.log flow/repair.tcl
+	CORNERS=fast $(OPENROAD) -log $(LOGS)/hold.log flow/hold.tcl
+	PICTURE_STAGE=repair QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl
 
 # layout picture of any stage, for example PICTURE_STAGE=floorplan
-PICTURE_STAGE ?= place
+PICTURE_STAGE ?= repair
 picture:
 	PICTURE_STAGE=$(PICTURE_STAGE) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl
 

@@ -10,12 +10,18 @@ link_design $::env(DESIGN)
 read_sdc $::env(SDC_FUNC)
 report_units $::env(OUT)/reports/units_synth.txt "cells by unit, synthesized netlist"
 
+# ABC buffers high-fanout nets as chains of BUFx2 (30 deep on one select),
+# so every synthesis buffer goes before the core is sized, and repair_design
+# builds the trees again after global placement.
+remove_buffers
+
 # Outline
-# The core holds the cells and the ten macros at CORE_UTIL percent, as a
-# rectangle ASPECT times wider than tall. Rows are 0.27 um and macros sit on
-# a 2.16 um grid in y, where the SRAM pins meet the M4 tracks, and on a
+# The core holds the cells and the ten macros at CORE_UTIL percent, in a
+# die ASPECT times wider than tall. Rows are 0.27 um and macros sit on a
+# 2.16 um grid in y, where the SRAM pins meet the M4 tracks, and on a
 # 0.432 um grid in x, where sites and M5 tracks meet. The core margin is one
-# step of the y grid.
+# step of the y grid. The width is taken from the rounded height, so the
+# die keeps its ratio to half a grid step.
 set block [ord::get_db_block]
 set cell_area 0.0
 set macro_area 0.0
@@ -39,8 +45,8 @@ if {$::env(DIE_SIZE) ne ""} {
 } else {
   set core_area [expr {($cell_area + $macro_area) * 100.0 / $::env(CORE_UTIL)}]
   set core_height [expr {sqrt($core_area / $::env(ASPECT))}]
-  set die_width [expr {ceil(($core_height * $::env(ASPECT) + 2 * $margin) / $grid) * $grid}]
   set die_height [expr {ceil(($core_height + 2 * $margin) / $grid) * $grid}]
+  set die_width [expr {round($die_height * $::env(ASPECT) / $grid) * $grid}]
 }
 puts [format "floorplan: cells %.0f um2, macros %.0f um2, die %.2f x %.2f um" $cell_area $macro_area $die_width $die_height]
 

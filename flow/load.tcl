@@ -1,5 +1,5 @@
 # Shared by every OpenROAD stage: kit views, corners, the stage's input
-# database and the functional constraints.
+# database, the functional constraints and the reports.
 
 # The kit's Liberty has timing groups on some output pins, which OpenSTA
 # warns about on every read.
@@ -116,4 +116,62 @@ proc report_units {file title} {
   set total_area [expr {[tcl::mathop::+ {*}[dict values $area]] / 1e6}]
   puts $out [format "%-20s %8d %8d %10.1f" total $total [tcl::mathop::+ {*}[dict values $flops]] $total_area]
   close $out
+}
+
+# Stage reports at the loaded corner: summary with the share of each
+# threshold voltage, worst paths, unconstrained endpoints and the worst
+# setup path ending in each unit.
+proc write_reports {stage} {
+  set reports $::env(OUT)/reports
+  set block [ord::get_db_block]
+  report_units $reports/units_$stage.txt "cells by unit, $stage"
+  estimate_parasitics -placement
+
+  set flavours {L 0 R 0 SL 0}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} continue
+    if {[regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> flavour]} {
+      dict incr flavours $flavour
+    }
+  }
+  set cells [tcl::mathop::+ {*}[dict values $flavours]]
+
+  set file [open $reports/${stage}_summary.txt w]
+  puts $file "utilization [format %.1f [expr {100 * [rsz::utilization]}]] %"
+  puts $file "setup wns [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps"
+  puts $file "setup tns [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]] ps"
+  puts $file "setup failing endpoints [sta::endpoint_violation_count max]"
+  puts $file "hold wns [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
+  puts $file "hold failing endpoints [sta::endpoint_violation_count min]"
+  dict for {flavour count} $flavours {
+    puts $file [format "cells %-2s %7d  %5.1f %%" $flavour $count [expr {100.0 * $count / $cells}]]
+  }
+  close $file
+
+  report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} \
+    > $reports/${stage}_paths.txt
+  check_setup -verbose > $reports/${stage}_check_setup.txt
+
+  set units {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^(u_[^.]+)\.(.*)$} [$inst getName] -> unit rest] && ![regexp {^_\d+_$} $rest]} {
+      dict set units $unit 1
+    }
+  }
+  set worst {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 50000 -endpoint_path_count 1 -sort_by_slack] {
+    set endpoint [get_full_name [$path_end pin]]
+    set unit [unit_of $endpoint [dict keys $units]]
+    if {[dict exists $worst $unit]} continue
+    set start [get_full_name [[[$path_end path] start_path] pin]]
+    dict set worst $unit [list [$path_end slack] $start $endpoint]
+  }
+  set file [open $reports/${stage}_worst_by_unit.txt w]
+  puts $file [format "%-20s %10s  %s" unit slack_ps "startpoint -> endpoint"]
+  dict for {unit entry} $worst {
+    lassign $entry slack start endpoint
+    puts $file [format "%-20s %10.1f  %s -> %s" $unit [sta::time_sta_ui $slack] $start $endpoint]
+  }
+  close $file
 }

@@ -6,7 +6,7 @@ DESIGN       := mdet
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
 LEF_DIR      := $(PLATFORM_DIR)/lef
-NUM_CORES    ?= 8
+NUM_CORES    ?= 6
 
 MACROS := fakeram_256x128 fakeram7_64x256 fakeregfile_128x64
 
@@ -55,11 +55,20 @@ TAP_DISTANCE := 25
 POWER_PIN_LAYER := M9
 
 # placement
-# Timing-driven global placement is off until it has been shown to converge
-# at this size in reasonable time.
+# Timing-driven global placement stays off. At 160,000 cells its first
+# timing iteration had not ended after 20 minutes, where the whole global
+# placement takes three.
 PLACE_DENSITY  ?= 0.62
 TIMING_DRIVEN  ?= 0
 SCAN_CHAINS    := 9
+
+# timing repair
+# Setup repair works on the worst 5% of the failing endpoints (and always on
+# the worst one), which bounds its time while the RTL still fails by far:
+# 16 minutes at 6,300 failing endpoints.
+# The specification allows at most 35% of the cells in SLVT.
+REPAIR_TNS     ?= 5
+SLVT_LIMIT     := 35
 
 # routing layers
 MIN_LAYER       := M2

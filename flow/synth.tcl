@@ -20,7 +20,12 @@ foreach macro $::env(MACROS) {
 }
 
 # generic synthesis
-synth -top $::env(DESIGN) -booth -noabc
+# Two-term adders and subtractors become Kogge-Stone prefix adders. Placed
+# and repaired alone, the tree engine went from -291 to -98 ps with them for
+# 4% more cells, while one preprocessor stage was 69 ps worse.
+synth -top $::env(DESIGN) -booth -noabc -run begin:fine
+techmap -map +/techmap.v -map +/choices/kogge-stone.v
+synth -top $::env(DESIGN) -booth -noabc -run fine:
 opt_clean -purge
 
 # flops keep the names of the registers that they hold

@@ -185,6 +185,7 @@ proc loads {net} {
 }
 
 set on_chain {}
+set port_of {}
 set bad {}
 for {set chain 0} {$chain < 9} {incr chain} {
   set expected [expr {$chain == 8 ? "ring_clk" : "clk"}]
@@ -199,7 +200,11 @@ for {set chain 0} {$chain < 9} {incr chain} {
     if {$next eq ""} break
     if {[dict exists $on_chain $next]} { lappend bad "chain $chain loops"; break }
     dict set on_chain $next $chain
-    set port [clock_port [[$next findITerm CLK] getNet]]
+    set clock_net [[$next findITerm CLK] getNet]
+    if {![dict exists $port_of $clock_net]} {
+      dict set port_of $clock_net [clock_port $clock_net]
+    }
+    set port [dict get $port_of $clock_net]
     if {$port ne $expected} { lappend bad "chain $chain has [$next getName] on $port" }
     set last $next
     incr length
