@@ -26,7 +26,7 @@ The unit is built from these modules:
    * - ``mdet_tree_merge``
      - stage 2: comparators and counts of the 4K candidates
    * - ``mdet_tree_select``
-     - stage 3: one-hot placement, parent history and target, new symbol's term
+     - stage 3: one-hot placement, parent history, candidate's next target
    * - ``mdet_tree_prep``
      - stage 2: constants of a context's next pass, read from its input slot
 
@@ -142,42 +142,51 @@ stay below 2^20, so every adder on the target is 22 bits wide and every metric
 fits in 15 bits (eight increments of at most 4,095).
 
 Stage 1, enumeration
-   For each parent and each symbol s the enumerator forms d = E - r_kk s with one
-   adder (3 r_kk is prepared once per pass). We invert a negative d instead of
-   negating it, which gives |d| - 1, and put the missing 1 into the carry of the
-   metric adder when the low four bits are all ones. The saturated sum
-   PD + 4095 is formed once per parent and selected after the adder. The rank
-   of each child comes from five comparisons of E with -2r, -r, 0, r and 2r
-   (the midpoints between the symbols): the rank of a symbol is the number of
-   siblings on the near side of their midpoint. In parallel ``mdet_tree_partial``
-   forms the parent's target for the next level from its decided symbols,
-   with weights that stage 3 of the previous pass selected from the entry.
-   Each term is a multiple r s with s in {+-1, +-3}, taken as r or 3r, inverted
-   when negative, with the carries counted separately. The sum leaves stage 1
-   as two halves.
+   For each parent and each symbol s the increment ``min(|d| >> 4, 4095)``
+   of d = E - r_kk s is never formed on its own. The metric adder takes both signs
+   in carry-save form: PD + (E >> 4) + (-r_kk s >> 4) for d >= 0 and
+   PD + (~E >> 4) + (r_kk s >> 4) for d < 0 (since -d = ~E + 1 + r_kk s), each
+   with the carry of its low four bits as carry in. Comparisons of E with
+   r_kk s and with the saturation bounds r_kk s + 65519 and 65519 - r_kk s
+   (the latter against ~E) select one of the two sums or the saturated sum
+   PD + 4095, which is formed once per parent. So the path is one carry-save
+   level, one 15-bit adder and a select, with the 22-bit comparators beside
+   it. Stage 3 prepares -r_kk, -3 r_kk and the four bounds once per pass with
+   3 r_kk. The rank of each child comes from five comparisons of E with -2r,
+   -r, 0, r and 2r (the midpoints between the symbols): the rank of a symbol is
+   the number of siblings on the near side of their midpoint. In parallel
+   ``mdet_tree_partial`` forms the parent's target for the next level from its
+   decided symbols, with weights that stage 3 of the previous pass selected
+   from the entry. Each term is a multiple r s with s in {+-1, +-3}, taken as r
+   or 3r and inverted when negative. Four full-adder levels reduce the scaled
+   estimate and the six terms to a carry-save pair; the +1 of each inverted
+   term goes into a free bit 0 (of the carry words and of the scaled
+   estimate). The pair leaves stage 1 without a carry-propagate adder.
 
 Stage 2, merge
    Children of one parent are already ordered by rank, so only candidates of
    different parents are compared: one 15-bit comparator per pair (160 at K = 5,
    240 at K = 6) gives both directions, and on equal metrics the lower parent
    wins by wiring. Each candidate then adds its rank to the number of live
-   candidates of other parents that come before it. The two target halves are
-   added here.
+   candidates of other parents that come before it. In parallel every child
+   gets its own next target: the parent's carry-save pair and, on a Q level,
+   r_Q s of the child's symbol (the only term that is not yet in the parent's
+   history), one carry-save level and a 22-bit adder per child.
 
 Stage 3, reselection
    Survivor slot j takes the live candidate whose count is j. On a
    decision-feedback level it takes the rank-0 child of parent j instead. The
-   one-hot placement is reduced to a one-hot parent and a one-hot symbol per
-   slot. The slot takes the parent's history and next target, writes the new
-   symbol into the history and, on a Q level, adds r_Q s of the new symbol to the
-   next I target (the only term that was not yet in the parent's history).
+   one-hot placement selects the candidate's metric and next target directly
+   and is reduced to a one-hot parent and a one-hot symbol per slot for the
+   history. The slot takes the parent's history and writes the new symbol into
+   it. There is no adder on this path.
    The constants of the context's next pass are read from its input slot one
    stage ahead: in stage 2 ``mdet_tree_prep`` selects r_kk, the six weights with
    their signs and the weight of the new symbol, and ``merge_next_`` registers
-   them. Stage 3 forms the triples from these registers and reads the y~ part of
-   the next target from the slot. A vector that enters takes its constants of
-   level 0 straight from its slot: r_kk of layer 3 and its triple, all weights
-   zero.
+   them. Stage 3 forms the triples, -r_kk, -3 r_kk and the saturation bounds
+   from these registers and reads the y~ part of the next target from the slot.
+   A vector that enters takes its constants of level 0 straight from its slot:
+   r_kk of layer 3 and its derived constants, all weights zero.
 
 Loop registers, in bits:
 
@@ -190,16 +199,16 @@ Loop registers, in bits:
      - K = 5
    * - ``loop_``
      - stage 3
-     - 54 K + 302
-     - 572
+     - 54 K + 414
+     - 684
    * - ``enum_``
      - stage 1
      - 132 K + 41
      - 701
    * - ``merge_``
      - stage 2
-     - 126 K + 178
-     - 808
+     - 192 K + 144
+     - 1,104
    * - input slots and pointers
      -
      - 1,752
@@ -230,25 +239,23 @@ Stage 1, one child, from ``loop_target`` to ``enum_metric``:
    * - step
      - levels
      - RVT (ps)
-   * - E + 3 r_kk, 22-bit adder, sign out
-     - 9
-     - 390
-   * - invert by sign, fanout to 16 bits
-     - 1.5
-     - 65
-   * - PD + increment + carry, 15-bit adder
+   * - carry-save of PD, E >> 4 and -r_kk s >> 4 (or ~E >> 4 and r_kk s >> 4)
+     - 2
+     - 85
+   * - PD + both words + carry of the low four bits, 15-bit adder
      - 8
      - 345
-   * - select of the saturated sum
-     - 1.5
-     - 65
-   * - total (LVT about 650 ps)
-     - 20
-     - 865
+   * - select by sign and saturation
+     - 2
+     - 85
+   * - total (LVT about 390 ps)
+     - 12
+     - 515
 
-The five midpoint comparators and the rank sum take about 10 levels, and the
-next-target halves (operand select, three carry-save levels, 22-bit adder) about
-18.
+The select signals come from 22-bit comparators of E with r_kk s and with the
+two bounds, about 7 levels beside the adder. The five midpoint comparators and
+the rank sum take about 10 levels, and the next-target pair (operand select,
+four carry-save levels) about 10.
 
 Stage 2, one candidate, from ``enum_metric`` to ``merge_count``:
 
@@ -275,7 +282,8 @@ Stage 2, one candidate, from ``enum_metric`` to ``merge_count``:
      - 815
 
 At K = 6 the count has 20 bits and needs a fifth carry-save level, 895 ps RVT
-or 670 ps LVT. This is the R2 path of the design review without its 20:1
+or 670 ps LVT. The next target of each child (one carry-save level and a
+22-bit adder) takes about 11 levels beside it. This is the R2 path of the design review without its 20:1
 select, which we moved into stage 3, where the reselection needs the same
 one-hot signals anyway.
 
@@ -290,36 +298,34 @@ Stage 3, one slot, from ``merge_count`` to ``loop_target``:
    * - count = j, live, search or feedback select
      - 3.5
      - 150
-   * - one-hot parent (OR of four children)
-     - 1.5
-     - 65
-   * - fanout to 38 bits, two buffer levels
+   * - fanout to 37 bits, two buffer levels
      - 2
      - 85
-   * - AND-OR of K parents
-     - 2.5
-     - 110
-   * - next target + new symbol's term, 22-bit adder with carry-in
-     - 9
-     - 390
+   * - AND-OR of 4K candidates (metric and next target)
+     - 3.5
+     - 150
    * - root or continue select
      - 1.5
      - 65
-   * - total (LVT about 650 ps)
-     - 20
-     - 865
+   * - total (LVT about 340 ps)
+     - 10.5
+     - 450
 
-The metric select (4K to 1) and the constants of the next pass (slot and level
-select, 3r adders) take about 10 and 15 levels.
+The history takes the one-hot parent (OR of four children) and an AND-OR of K
+parents, about the same depth. The constants of the next pass (slot and level
+select, then 3r, -r, -3r and the saturation bounds, one carry-save level and
+an 18 or 19-bit adder) take about 15 levels.
 
-The three stages are balanced at 19 to 20 levels. They do not close in RVT,
-since 815 to 865 ps leaves nothing for wires, so the loop must be LVT. That
-leaves 160 to 220 ps for wiring and the all-to-all fanout of the merge and the
-reselection. SLVT is kept in reserve for the merge comparators and the stage 3
-fanout, within the specification's 35% share, if placed timing needs it.
-The next-target adder cannot join stage 1 (9 more levels), and the merge
-cannot take its select (5 to 6 more levels), which is why the cuts sit where
-they are.
+The merge is the longest stage at 19 levels (815 ps RVT, about 610 ps LVT);
+stages 1 and 3 take 12 and 10.5 levels, because neither has two
+carry-propagate adders in series any more: stage 1 merges the distance into
+the metric adder and leaves the next target in carry-save form, stage 2 adds
+it with the new symbol's term for every child, and stage 3 only selects.
+The loop must still be LVT for the merge, which leaves about 200 ps for its
+wiring and the all-to-all fanout. SLVT is kept in reserve for the merge
+comparators, within the specification's 35% share, if placed timing needs it.
+The merge cannot take its select (5 to 6 more levels), which is why the cuts
+sit where they are.
 
 Latency
 -------
@@ -425,11 +431,54 @@ slots, ``loop_`` and the output register (ASAP7 has no enable flop). The merge
 comparators take about 5,000, and the reselection and the enumerators most of
 the rest.
 
-Mapped like the block flow, whose adders are ripple-carry rather than the
-parallel-prefix adders of the budget above, and placed alone with buffering and
-sizing repair, K = 4 ends at -291 ps worst slack (25,457 cells). Before the
-loop register was taken off ``yt_valid`` it was -388 ps (25,900 cells), and
-every worst path started at ``yt_valid``. The worst paths are now inside
-stage 1, from ``loop_target`` through E +- 3 r_kk into the metric adder: two
-ripple adders in series. The RTL also elaborates in Icarus for the
-four-state check at the top level.
+Mapped like the block flow and placed alone with buffering and sizing repair
+to zero margin, K = 4 gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL, K = 4
+     - cells
+     - area (um2)
+     - slack before repair (ps)
+     - slack after repair (ps)
+   * - two adders in series in stage 1, ripple-carry adders
+     - 25,457
+     -
+     -
+     - -291
+   * - the same with Kogge-Stone adders
+     - 26,574
+     - 3,753
+     - -386
+     - -80
+   * - metric adder in carry-save form
+     - 29,333
+     - 4,105
+     - -379
+     - -11
+   * - and next target in carry-save form, one adder per child in stage 2
+     - 30,552
+     - 4,336
+     - -190
+     - 0
+
+Before the loop register was taken off ``yt_valid`` the ripple-carry mapping
+was at -388 ps, and every worst path started at ``yt_valid``. With two adders
+in series the worst paths ran inside stage 1, from ``loop_target`` through
+E +- 3 r_kk into the metric adder; after the first change they ran through the
+adder of stage 3. The worst path before repair is now the merge count of
+stage 2. The two changes cost about 4,000 cells: the second metric adder and
+the comparators of each child, the 3K extra next-target adders and their
+registers.
+
+Repaired to a 100 ps margin instead of zero, the last row reaches +50 ps; the
+worst paths are then the metric adder of stage 1, the merge count and the
+slot select of ``mdet_tree_prep``. The flow maps three-operand sums (the
+metric adder, the next target of stage 2, the saturation bounds) as
+ripple-carry adders after a carry-save level. Writing the carry-save level out
+in the RTL makes them prefix adders, but it adds about 1,900 cells and did not
+improve the repaired slack, so the RTL leaves the three-operand sums to the
+flow. Icarus 13 stops on the variable-indexed slot arrays of ``mdet_tree``
+(nine errors), so the four-state check at the top level cannot run on this
+RTL yet.

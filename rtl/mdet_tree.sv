@@ -31,6 +31,27 @@ module mdet_tree #(
     diag_triple = {2'd0, value} + {1'b0, value, 1'b0};
   endfunction
 
+  // -r and -3 r of the diagonal, and the saturation bounds r s + 65519 of the
+  // children s = -3, -1, +1, +3
+  function automatic logic [16:0] diag_minus(input logic [15:0] value);
+    diag_minus = 17'd0 - {1'b0, value};
+  endfunction
+
+  function automatic logic [18:0] diag_minus3(input logic [15:0] value);
+    diag_minus3 = 19'd0 - {3'd0, value} - {2'd0, value, 1'b0};
+  endfunction
+
+  function automatic logic [3:0][18:0] diag_bound(input logic [15:0] value);
+    logic [18:0] single;
+    logic [18:0] double;
+    single = {3'd0, value};
+    double = {2'd0, value, 1'b0};
+    diag_bound[0] = 19'd65519 - single - double;
+    diag_bound[1] = 19'd65519 - single;
+    diag_bound[2] = 19'd65519 + single;
+    diag_bound[3] = 19'd65519 + single + double;
+  endfunction
+
   function automatic logic [17:0] weight_triple(input logic [15:0] value);
     weight_triple = {{2{value[15]}}, value} + {value[15], value, 1'b0};
   endfunction
@@ -108,6 +129,9 @@ module mdet_tree #(
   logic                loop_search;
   logic [15:0]         loop_diag;
   logic [17:0]         loop_diag3;
+  logic [16:0]         loop_minus1;
+  logic [18:0]         loop_minus3;
+  logic [3:0][18:0]    loop_bound;
   logic [15:0]         loop_estimate;
   logic [5:0][15:0]    loop_coef;
   logic [5:0][17:0]    loop_coef3;
@@ -128,21 +152,19 @@ module mdet_tree #(
   logic [C-1:0][14:0]  enum_metric;
   logic [C-1:0][1:0]   enum_rank;
   logic [C-1:0]        enum_live;
-  logic [K-1:0][21:0]  enum_upper;
-  logic [K-1:0][21:0]  enum_lower;
+  logic [K-1:0][21:0]  enum_sum;
+  logic [K-1:0][21:0]  enum_carry;
   logic [K-1:0][15:0]  enum_history;
 
   logic                merge_busy;
   logic [1:0]          merge_slot;
   logic [2:0]          merge_level;
   logic                merge_search;
-  logic [15:0]         merge_dcoef;
-  logic [17:0]         merge_dcoef3;
   logic [C-1:0][4:0]   merge_count;
   logic [C-1:0]        merge_live;
   logic [C-1:0]        merge_first;
   logic [C-1:0][14:0]  merge_metric;
-  logic [K-1:0][21:0]  merge_partial;
+  logic [C-1:0][21:0]  merge_target;
   logic [K-1:0][15:0]  merge_history;
   logic                merge_continue;
   logic                merge_wide;
@@ -152,12 +174,12 @@ module mdet_tree #(
   logic [5:0]          merge_next_negate;
   logic [15:0]         merge_next_dcoef;
 
-  // stage 1: children of every parent, next-target halves
+  // stage 1: children of every parent, next targets in carry-save form
   logic [C-1:0][14:0]  child_metric;
   logic [C-1:0][1:0]   child_rank;
   logic [C-1:0]        child_live;
-  logic [K-1:0][21:0]  upper;
-  logic [K-1:0][21:0]  lower;
+  logic [K-1:0][21:0]  partial_sum;
+  logic [K-1:0][21:0]  partial_carry;
 
   for (genvar p = 0; p < K; p++) begin : g_parent
     mdet_tree_enum u_enum (
@@ -166,6 +188,9 @@ module mdet_tree #(
       .parent_live   (loop_live[p]),
       .diag          (loop_diag),
       .diag3         (loop_diag3),
+      .minus1        (loop_minus1),
+      .minus3        (loop_minus3),
+      .bound         (loop_bound),
       .wide          (loop_wide),
       .child_metric  (child_metric[4 * p +: 4]),
       .child_rank    (child_rank[4 * p +: 4]),
@@ -173,14 +198,14 @@ module mdet_tree #(
     );
 
     mdet_tree_partial u_partial (
-      .history  (loop_history[p]),
-      .estimate (loop_estimate),
-      .wide     (loop_wide),
-      .coef     (loop_coef),
-      .coef3    (loop_coef3),
-      .negate   (loop_negate),
-      .upper    (upper[p]),
-      .lower    (lower[p])
+      .history       (loop_history[p]),
+      .estimate      (loop_estimate),
+      .wide          (loop_wide),
+      .coef          (loop_coef),
+      .coef3         (loop_coef3),
+      .negate        (loop_negate),
+      .partial_sum   (partial_sum[p]),
+      .partial_carry (partial_carry[p])
     );
   end
 
@@ -204,15 +229,15 @@ module mdet_tree #(
     enum_metric <= child_metric;
     enum_rank <= child_rank;
     enum_live <= child_live;
-    enum_upper <= upper;
-    enum_lower <= lower;
+    enum_sum <= partial_sum;
+    enum_carry <= partial_carry;
     enum_history <= loop_history;
   end
 
   // stage 2: merge counts, next targets
   logic [C-1:0][4:0]  count;
   logic [C-1:0]       first;
-  logic [K-1:0][21:0] partial;
+  logic [C-1:0][21:0] target;
 
   mdet_tree_merge #(
     .K (K)
@@ -227,8 +252,19 @@ module mdet_tree #(
     for (int c = 0; c < C; c++) begin
       first[c] = enum_rank[c] == 2'd0;
     end
-    for (int p = 0; p < K; p++) begin
-      partial[p] = enum_upper[p] + enum_lower[p];
+  end
+
+  // next target of every child: the parent's carry-save pair and, on a Q
+  // level, r_Q s of the child's own symbol, so that stage 3 only selects
+  always_comb begin
+    for (int c = 0; c < C; c++) begin
+      logic        negative;
+      logic        big;
+      logic [21:0] magnitude;
+      negative = c % 4 < 2;
+      big = c % 4 == 0 || c % 4 == 3;
+      magnitude = big ? {{4{enum_dcoef3[17]}}, enum_dcoef3} : {{6{enum_dcoef[15]}}, enum_dcoef};
+      target[c] = enum_sum[c / 4] + enum_carry[c / 4] + (magnitude ^ {22{negative}}) + {21'd0, negative};
     end
   end
 
@@ -264,13 +300,11 @@ module mdet_tree #(
     merge_slot <= enum_slot;
     merge_level <= enum_level;
     merge_search <= enum_search;
-    merge_dcoef <= enum_dcoef;
-    merge_dcoef3 <= enum_dcoef3;
     merge_count <= count;
     merge_live <= enum_live;
     merge_first <= first;
     merge_metric <= enum_metric;
-    merge_partial <= partial;
+    merge_target <= target;
     merge_history <= enum_history;
     merge_wide <= slot_wide[enum_slot];
     merge_next_diag <= next_diag;
@@ -293,12 +327,10 @@ module mdet_tree #(
     .live         (merge_live),
     .first        (merge_first),
     .metric       (merge_metric),
-    .partial      (merge_partial),
+    .target       (merge_target),
     .history      (merge_history),
     .search       (merge_search),
     .level        (merge_level),
-    .dcoef        (merge_dcoef),
-    .dcoef3       (merge_dcoef3),
     .slot_live    (slot_live),
     .slot_metric  (slot_metric),
     .slot_history (slot_history),
@@ -386,6 +418,9 @@ module mdet_tree #(
         loop_search <= merge_next_search;
         loop_diag <= merge_next_diag;
         loop_diag3 <= merge_diag3;
+        loop_minus1 <= diag_minus(merge_next_diag);
+        loop_minus3 <= diag_minus3(merge_next_diag);
+        loop_bound <= diag_bound(merge_next_diag);
         loop_coef <= merge_next_coef;
         loop_coef3 <= merge_coef3;
         loop_negate <= merge_next_negate;
@@ -402,6 +437,9 @@ module mdet_tree #(
         loop_search <= entry_split != 3'd0;
         loop_diag <= entry_diag;
         loop_diag3 <= entry_diag3;
+        loop_minus1 <= diag_minus(entry_diag);
+        loop_minus3 <= diag_minus3(entry_diag);
+        loop_bound <= diag_bound(entry_diag);
         loop_coef <= '0;
         loop_coef3 <= '0;
         loop_negate <= '0;

@@ -5,6 +5,9 @@ module mdet_tree_enum (
   input  logic             parent_live,
   input  logic [15:0]      diag,
   input  logic [17:0]      diag3,
+  input  logic [16:0]      minus1,
+  input  logic [18:0]      minus3,
+  input  logic [3:0][18:0] bound,
   input  logic             wide,
   output logic [3:0][14:0] child_metric,
   output logic [3:0][1:0]  child_rank,
@@ -22,56 +25,77 @@ module mdet_tree_enum (
     higher_first = (target_value >= midpoint) | all_equal;
   endfunction
 
-  // The increment is min(|d| >> 4, 4095). For negative d we invert instead of
-  // negating and put the missing +1 into the metric adder's carry. The
-  // saturated sum is formed once per parent and selected after the adder.
-  function automatic logic [14:0] child_sum(
-    input logic        negative,
-    input logic [19:0] offset,
-    input logic [14:0] base,
-    input logic [14:0] ceiling
-  );
-    logic [19:0] magnitude;
-    logic        saturated;
-    logic        carry;
-    magnitude = offset ^ {20{negative}};
-    saturated = magnitude[19:4] >= 16'd4095;
-    carry = negative & (magnitude[3:0] == 4'hf);
-    child_sum = saturated ? ceiling : base + {3'd0, magnitude[15:4]} + {14'd0, carry};
-  endfunction
-
   logic signed [21:0] e;
   logic signed [21:0] r1;
   logic signed [21:0] r2;
   logic signed [21:0] r3;
+  logic signed [21:0] m1;
+  logic signed [21:0] m2;
+  logic signed [21:0] m3;
   logic               flat;
 
   assign e = signed'(target);
   assign r1 = signed'({6'd0, diag});
   assign r2 = signed'({5'd0, diag, 1'b0});
   assign r3 = signed'({4'd0, diag3});
+  assign m1 = signed'({{5{minus1[16]}}, minus1});
+  assign m2 = signed'({{4{minus1[16]}}, minus1, 1'b0});
+  assign m3 = signed'({{3{minus3[18]}}, minus3});
   assign flat = diag == 16'd0;
 
-  // distances, children -3, -1, +1, +3
-  logic signed [3:0][21:0] offset;
+  // r_kk s and saturation bounds r_kk s + 65519 of children -3, -1, +1, +3
+  logic [3:0][21:0] step;
+  logic [3:0][21:0] limit;
 
-  assign offset[0] = e + r3;
-  assign offset[1] = e + r1;
-  assign offset[2] = e - r1;
-  assign offset[3] = e - r3;
+  assign step[0] = m3;
+  assign step[1] = m1;
+  assign step[2] = r1;
+  assign step[3] = r3;
+
+  for (genvar s = 0; s < 4; s++) begin : g_limit
+    assign limit[s] = {{3{bound[s][18]}}, bound[s]};
+  end
 
   logic [14:0] ceiling;
 
   assign ceiling = parent_metric + 15'd4095;
 
+  // The increment is min(|d| >> 4, 4095) with d = E - r_kk s. Both signs are
+  // summed with the metric in carry-save form: the shifted upper bits of the
+  // two operands go into the metric adder and the low four bits only give its
+  // carry. Comparisons of E with r_kk s and with the saturation bounds pick
+  // the sum, so no adder waits for another.
   always_comb begin
     for (int s = 0; s < 4; s++) begin
-      // |d| stays below 2^20, so bit 20 always equals the sign and is unused.
+      // |d| stays below 2^20, so only bits 18:0 of each operand reach the
+      // metric, and of the low sums only the carry.
       /* verilator lint_off UNUSEDSIGNAL */
-      logic [21:0] word;
+      logic [21:0]        toward;
+      logic [21:0]        away;
+      logic [21:0]        flip;
+      logic [4:0]         up_low;
+      logic [4:0]         down_low;
       /* verilator lint_on UNUSEDSIGNAL */
-      word = offset[s];
-      child_metric[s] = child_sum(word[21], word[19:0], parent_metric, ceiling);
+      logic [14:0]        up_sum;
+      logic [14:0]        down_sum;
+      logic signed [21:0] upper_bound;
+      logic signed [21:0] lower_bound;
+      logic               below;
+      logic               saturated;
+      toward = step[s];
+      away = step[3 - s];
+      flip = ~target;
+      upper_bound = signed'(limit[s]);
+      lower_bound = signed'(limit[3 - s]);
+      // d >= 0: E + (-r_kk s)
+      up_low = {1'b0, target[3:0]} + {1'b0, away[3:0]};
+      up_sum = parent_metric + target[18:4] + away[18:4] + {14'd0, up_low[4]};
+      // d < 0: -d = ~E + 1 + r_kk s
+      down_low = {1'b0, flip[3:0]} + {1'b0, toward[3:0]} + 5'd1;
+      down_sum = parent_metric + flip[18:4] + toward[18:4] + {14'd0, down_low[4]};
+      below = e < signed'(toward);
+      saturated = (e > upper_bound) | (~e >= lower_bound);
+      child_metric[s] = saturated ? ceiling : (below ? down_sum : up_sum);
     end
   end
 
@@ -82,8 +106,8 @@ module mdet_tree_enum (
   logic above_plus1;
   logic above_plus2;
 
-  assign above_minus2 = higher_first(e, -r2, flat);
-  assign above_minus1 = higher_first(e, -r1, flat);
+  assign above_minus2 = higher_first(e, m2, flat);
+  assign above_minus1 = higher_first(e, m1, flat);
   assign above_zero = higher_first(e, 22'sd0, flat);
   assign above_plus1 = higher_first(e, r1, flat);
   assign above_plus2 = higher_first(e, r2, flat);

@@ -1,6 +1,6 @@
 // Survivor reselection: places the candidate of count j in slot j (or, on a
 // decision-feedback level, the first child of parent j), takes its parent's
-// history and next target, and adds the new symbol's term to that target.
+// history and the candidate's next target.
 module mdet_tree_select #(
   parameter int K = 5
 ) (
@@ -8,12 +8,10 @@ module mdet_tree_select #(
   input  logic [4*K-1:0]       live,
   input  logic [4*K-1:0]       first,
   input  logic [4*K-1:0][14:0] metric,
-  input  logic [K-1:0][21:0]   partial,
+  input  logic [4*K-1:0][21:0] target,
   input  logic [K-1:0][15:0]   history,
   input  logic                 search,
   input  logic [2:0]           level,
-  input  logic [15:0]          dcoef,
-  input  logic [17:0]          dcoef3,
   output logic [K-1:0]         slot_live,
   output logic [K-1:0][14:0]   slot_metric,
   output logic [K-1:0][15:0]   slot_history,
@@ -61,19 +59,18 @@ module mdet_tree_select #(
     for (int j = 0; j < K; j++) begin
       logic [14:0] picked_metric;
       logic [15:0] picked_history;
-      logic [21:0] picked_partial;
+      logic [21:0] picked_target;
       logic        negative;
       logic        big;
-      logic [21:0] magnitude;
       picked_metric = '0;
       picked_history = '0;
-      picked_partial = '0;
+      picked_target = '0;
       for (int c = 0; c < C; c++) begin
         picked_metric = picked_metric | (metric[c] & {15{place[C * j + c]}});
+        picked_target = picked_target | (target[c] & {22{place[C * j + c]}});
       end
       for (int p = 0; p < K; p++) begin
         picked_history = picked_history | (history[p] & {16{parent[K * j + p]}});
-        picked_partial = picked_partial | (partial[p] & {22{parent[K * j + p]}});
       end
       negative = symbol[4 * j] | symbol[4 * j + 1];
       big = symbol[4 * j] | symbol[4 * j + 3];
@@ -83,11 +80,10 @@ module mdet_tree_select #(
           picked_history[2 * n +: 2] = {negative, big};
         end
       end
-      magnitude = big ? {{4{dcoef3[17]}}, dcoef3} : {{6{dcoef[15]}}, dcoef};
       slot_live[j] = |parent[K * j +: K];
       slot_metric[j] = picked_metric;
       slot_history[j] = picked_history;
-      slot_target[j] = picked_partial + (magnitude ^ {22{negative}}) + {21'd0, negative};
+      slot_target[j] = picked_target;
     end
   end
 
