@@ -311,15 +311,17 @@ buffering, give these counts.
      - 1,121
      - 96
    * - whole unit
-     - 75,238
-     - 6,247
+     - 76,733
+     - 6,753
 
-The lane, square root and divider counts are of the previous revision. The
+The lane, square root and divider counts are of an earlier revision. The
 explicit carry-save trees and prefix adders of the timing changes (below)
-cost about 3,400 cells: the same mapping gave 71,832 cells for the previous
-revision. The four lanes are about a third of the unit. Most of the rest is
-the two copies of the block state, their write enables and read muxes, and the
-writeback arithmetic of each stage.
+cost about 3,400 cells (71,832 cells before them), and the registered
+operands, norm comparisons and accumulator loads of the later timing
+changes about 500 flops and 1,500 cells (75,272 cells before them), with
+Kogge-Stone mapping of the two-term adders. The four lanes are about a third
+of the unit. Most of the rest is the two copies of the block state, their
+write enables and read muxes, and the writeback arithmetic of each stage.
 
 .. list-table:: Reductions in this revision
    :header-rows: 1
@@ -520,6 +522,27 @@ moving any operation to another cycle:
   next 3 R + 1 among values formed from registered state, so a cycle holds
   the two trial subtractions in series and no other adder (before, the
   digit-3 trial needed two adds of its own in each digit).
+- The pivot search reads registered comparisons of the norms (six flags in
+  the first stage, one in the second) instead of three chained 32-bit
+  comparisons, so a pivot is a small select of the flags and a 4:1 mux of
+  the norms in front of the square root. The flags follow the norms with one
+  cycle of delay, which never shows: the last norm writes of a step come
+  several cycles before its pivot, the rho^2 add before the first pivot adds
+  one value to every norm (at most 2^29 + 2^24, so no overflow) and keeps
+  their order, and the second stage registers the order of the norms it
+  takes. The last pivot of the second stage has one candidate.
+- The norm downdate and the column update read their old values (the norms
+  of columns step + 1 onwards, the column of the upper or lower half) when
+  the operation is one cycle from its writeback, into 128 flops per stage for
+  each. The writeback then subtracts from a flop with a prefix subtractor,
+  and the step and column selects with their large fanout drive only the
+  write enables. Nothing writes those entries between the two cycles. The
+  downdate subtracts the ungated lane result, because it writes only lanes
+  with a result.
+- The R accumulator and the mu and T accumulators of the second stage are
+  loaded with the rounding bias while the first term of a sum is one cycle
+  from its writeback, so the writeback sums add the accumulator without the
+  first-term select and its fanout.
 
 A placement of the unit alone (global placement, wire estimates from
 placement, ``repair_design`` and ``repair_timing``, against a 1,017 ps clock
@@ -529,20 +552,50 @@ with 30 ps uncertainty and 5 % late derate) gave these worst slacks, in ps.
    :header-rows: 1
 
    * - adders mapped as
+     - two revisions back
      - previous revision
      - this revision
    * - ripple carry (two-term sums)
      - -1,019
      - -672
+     - not run
    * - Kogge-Stone (two-term sums)
      - -1,107
      - -646
+     - not run
+   * - Kogge-Stone, flops mapped with their register names
+     - not run
+     - -571
+     - -376
 
-The worst path of the previous revision, in both mappings, was the R
-writeback described above. In both mappings the worst path is now a chain
-of about 25 and-or gates (a comparison or subtraction that is not mapped as
-an adder) behind a flop whose fanout takes about 400 ps of buffering, and
-the two-term adders and comparisons of the writeback, the pivot search and
-the lane issue cycle are next: registered copies of the wide selects (one
-per lane or column group) and comparisons written as prefix trees.
+The mapping with register names (``splitnets`` and ``rename -wire`` on the
+flops before ``dfflibmap``) maps the same logic a little differently, so its
+slacks compare only with each other. Total negative slack in that mapping
+went from -1,100,000 to -618,000 ps.
+
+The worst path of the previous revision was the pivot search: the step bit
+of the first stage (about 500 loads, 300 to 400 ps of buffering), the three
+chained comparisons, the norm select and the radicand mux into the square
+root, -571 ps. Next were the norm downdate and the column update, which had
+the step or column select, the subtraction, saturation and the write select
+in one cycle. Those are now off the critical paths. Synthesis maps a carry
+chain as ripple carry (majority gates in series) wherever its own delay
+model, which has no wire or fanout delay, sees slack, even when the RTL
+writes a prefix tree, so a path with a large fanout in front of an adder
+still ends up with both.
+
+The worst paths now, all in the Kogge-Stone mapping with register names:
+
+- -376 ps, the lane issue cycle: the state of a stage, its buffering and the
+  operation decode, the operand mux and the stage select in
+  ``mdet_preproc``, then y_re + y_im (or x_re +- x_im, or -y_im) in the lane
+  into its operand flops, mapped as ripple carry.
+- -376 ps, the R writeback: the valid bit of a lane (290 ps of buffering),
+  the lane gating, the carry-save tree, the final add (mapped as ripple
+  carry), saturation and the write select into ``roff``.
+
+The next steps are the operand selects of the issue cycle as registered
+one-hot selects formed one cycle early from the sequencer's next state,
+the lane pre-adds out of the issue cycle, and lane results that are zero
+when not valid, so that the writeback needs no lane gating.
 The clock is not yet met.

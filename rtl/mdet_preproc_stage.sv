@@ -242,18 +242,41 @@ module mdet_preproc_stage #(
   assign step = {LAST, step_odd};
 
   // pivot search
+  // The comparisons of the norms are registered, so a pivot reads the order
+  // of the norms of the cycle before. That order is current at every pivot:
+  // the last norm writes come at least a cycle earlier, the rho^2 add before
+  // the first pivot adds one value to every norm without overflow, and the
+  // second stage registers the order of the norms it takes.
+  logic        norm_above [4][4];
+  logic        above_view [4][4];
   logic [1:0]  best;
   logic [31:0] best_norm;
 
-  always_comb begin
-    best = step;
-    best_norm = norm[step];
+  always_ff @(posedge clk) begin
     for (int j = 1; j < 4; j++) begin
-      if (2'(j) > step && norm[j] > best_norm) begin
-        best = 2'(j);
-        best_norm = norm[j];
+      for (int i = 0; i < j; i++) begin
+        if (take) begin
+          norm_above[j][i] <= in_norm[j] > in_norm[i];
+        end else if (state != S_IDLE) begin
+          norm_above[j][i] <= norm[j] > norm[i];
+        end
       end
     end
+  end
+
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      for (int i = 0; i < 4; i++) begin
+        above_view[j][i] = i < j ? norm_above[j][i] : 1'b0;
+      end
+    end
+    best = step;
+    for (int j = 1; j < 4; j++) begin
+      if (2'(j) > step && above_view[j][best]) begin
+        best = 2'(j);
+      end
+    end
+    best_norm = norm[best];
   end
 
   // split decision
@@ -568,6 +591,33 @@ module mdet_preproc_stage #(
     prefix_add = half_sum ^ {gen[35:0], 1'b0};
   endfunction
 
+  // a - b with a Kogge-Stone carry tree
+  function automatic logic [36:0] prefix_sub(input logic [36:0] a, input logic [36:0] b);
+    logic [36:0] inverted;
+    logic [36:0] half_sum;
+    logic [36:0] gen;
+    logic [36:0] pro;
+    logic [36:0] next_gen;
+    logic [36:0] next_pro;
+    inverted = ~b;
+    half_sum = a ^ inverted;
+    gen = a & inverted;
+    // carry in of one
+    gen[0] = a[0] | inverted[0];
+    pro = half_sum;
+    for (int d = 1; d < 37; d = 2 * d) begin
+      next_gen = gen;
+      next_pro = pro;
+      for (int i = d; i < 37; i++) begin
+        next_gen[i] = gen[i] | (pro[i] & gen[i - d]);
+        next_pro[i] = pro[i] & pro[i - d];
+      end
+      gen = next_gen;
+      pro = next_pro;
+    end
+    prefix_sub = half_sum ^ {gen[35:0], 1'b1};
+  endfunction
+
   // three terms to two (carry-save)
   function automatic logic [73:0] compress(input logic [36:0] a, input logic [36:0] b, input logic [36:0] c);
     logic [35:0] carry;
@@ -608,6 +658,34 @@ module mdet_preproc_stage #(
   logic signed [15:0] update_im [4];
   logic signed [32:0] norm_left [4];
   logic signed [25:0] mu_left [4];
+  logic [36:0]        norm_diff [4];
+  logic [36:0]        update_diff_re [4];
+  logic [36:0]        update_diff_im [4];
+
+  // writeback operands read one cycle early
+  // The norm downdate and the column update read their old values when the
+  // operation is one cycle from the writeback, so the write select and the
+  // read mux are off the subtraction. Nothing writes those entries between
+  // the two cycles.
+  logic [31:0]        down_norm [4];
+  logic signed [15:0] update_base_re [4];
+  logic signed [15:0] update_base_im [4];
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < 4; l++) begin
+      if (wb_op[1] == OP_N) begin
+        down_norm[l] <= norm[wb_step[1] + 2'd1 + 2'(l)];
+      end
+      if (wb_op[1] == OP_UU) begin
+        update_base_re[l] <= up_re[l][wb_col[1]];
+        update_base_im[l] <= up_im[l][wb_col[1]];
+      end
+      if (wb_op[1] == OP_UL) begin
+        update_base_re[l] <= lo_view_re[l][wb_col[1]];
+        update_base_im[l] <= lo_view_im[l][wb_col[1]];
+      end
+    end
+  end
 
   // The lanes mark their own results, so the gating needs no copy of the
   // lane enables.
@@ -616,22 +694,46 @@ module mdet_preproc_stage #(
       wb_p_re[l] = lane_p_valid[l] ? 37'($signed(lane_p_re[l])) : 37'sd0;
       wb_p_im[l] = lane_p_valid[l] ? $signed(lane_p_im[l]) : 37'sd0;
     end
-    r_total_re = sum5(wb_first[2] ? ROUND_BIAS : r_acc_re, wb_p_re[0], wb_p_re[1], wb_p_re[2], wb_p_re[3]);
-    r_total_im = sum5(wb_first[2] ? ROUND_BIAS : r_acc_im, wb_p_im[0], wb_p_im[1], wb_p_im[2], wb_p_im[3]);
+    r_total_re = sum5(r_acc_re, wb_p_re[0], wb_p_re[1], wb_p_re[2], wb_p_re[3]);
+    r_total_im = sum5(r_acc_im, wb_p_im[0], wb_p_im[1], wb_p_im[2], wb_p_im[3]);
     norm_sum = 32'(sum5(37'd0, wb_p_re[0], wb_p_re[1], wb_p_re[2], wb_p_re[3]));
     for (int l = 0; l < 4; l++) begin
-      lane_total_re[l] = (wb_first[2] ? ROUND_BIAS : lane_acc_re[l]) + wb_p_re[l];
-      lane_total_im[l] = (wb_first[2] ? ROUND_BIAS : lane_acc_im[l]) + wb_p_im[l];
+      lane_total_re[l] = lane_acc_re[l] + wb_p_re[l];
+      lane_total_im[l] = lane_acc_im[l] + wb_p_im[l];
       q_re[l] = shift12_sat16(37'(lane_p_re[l]));
       q_im[l] = shift12_sat16(lane_p_im[l]);
-      norm_left[l] = $signed({1'b0, norm[wb_step[2] + 2'd1 + 2'(l)]}) - 33'(wb_p_re[l]);
+      // The downdate writes only lanes with a result, so it reads the
+      // ungated lane sum.
+      norm_diff[l] = prefix_sub({5'd0, down_norm[l]}, 37'($signed(lane_p_re[l])));
+      norm_left[l] = norm_diff[l][32:0];
       mu_left[l] = 26'sd4096 - 26'(shift12(lane_total_re[l]));
-      if (wb_op[2] == OP_UL) begin
-        update_re[l] = sat16(26'(lo_view_re[l][wb_col[2]]) - 26'(shift12(37'(lane_p_re[l]))));
-        update_im[l] = sat16(26'(lo_view_im[l][wb_col[2]]) - 26'(shift12(lane_p_im[l])));
-      end else begin
-        update_re[l] = sat16(26'(up_re[l][wb_col[2]]) - 26'(shift12(37'(lane_p_re[l]))));
-        update_im[l] = sat16(26'(up_im[l][wb_col[2]]) - 26'(shift12(lane_p_im[l])));
+      update_diff_re[l] = prefix_sub(37'(update_base_re[l]), 37'(shift12(37'(lane_p_re[l]))));
+      update_diff_im[l] = prefix_sub(37'(update_base_im[l]), 37'(shift12(lane_p_im[l])));
+      update_re[l] = sat16(update_diff_re[l][25:0]);
+      update_im[l] = sat16(update_diff_im[l][25:0]);
+    end
+  end
+
+  // accumulators
+  // An accumulation starts from the rounding bias, loaded while its first
+  // term is one cycle from the writeback, so the sums have no select.
+  always_ff @(posedge clk) begin
+    if ((wb_op[1] == OP_RU || wb_op[1] == OP_RL) && wb_first[1]) begin
+      r_acc_re <= ROUND_BIAS;
+      r_acc_im <= ROUND_BIAS;
+    end else if (wb_op[2] == OP_RU || wb_op[2] == OP_RL) begin
+      r_acc_re <= r_total_re;
+      r_acc_im <= r_total_im;
+    end
+    if (LAST) begin
+      for (int l = 0; l < 4; l++) begin
+        if ((wb_op[1] == OP_MU || wb_op[1] == OP_T) && wb_first[1]) begin
+          lane_acc_re[l] <= ROUND_BIAS;
+          lane_acc_im[l] <= ROUND_BIAS;
+        end else if (wb_op[2] == OP_MU || wb_op[2] == OP_T) begin
+          lane_acc_re[l] <= lane_total_re[l];
+          lane_acc_im[l] <= lane_total_im[l];
+        end
       end
     end
   end
@@ -1084,8 +1186,6 @@ module mdet_preproc_stage #(
         end
       end
       OP_RU, OP_RL: begin
-        r_acc_re <= r_total_re;
-        r_acc_im <= r_total_im;
         if (wb_last[2]) begin
           roff_re[wb_step[2]][wb_col[2]] <= shift12_sat16(r_total_re);
           roff_im[wb_step[2]][wb_col[2]] <= shift12_sat16(r_total_im);
@@ -1117,8 +1217,6 @@ module mdet_preproc_stage #(
       OP_MU: begin
         if (LAST) begin
           for (int l = 0; l < 4; l++) begin
-            lane_acc_re[l] <= lane_total_re[l];
-            lane_acc_im[l] <= lane_total_im[l];
             if (wb_last[2]) begin
               if (mu_left[l] < 26'sd1) begin
                 mu[l] <= 13'd1;
@@ -1134,8 +1232,6 @@ module mdet_preproc_stage #(
       OP_T: begin
         if (LAST) begin
           for (int l = 0; l < 4; l++) begin
-            lane_acc_re[l] <= lane_total_re[l];
-            lane_acc_im[l] <= lane_total_im[l];
             if (wb_last[2]) begin
               filter_re[perm[wb_row[2]]][l] <= 24'(shift12_sat16(lane_total_re[l]));
               filter_im[perm[wb_row[2]]][l] <= 24'(shift12_sat16(lane_total_im[l]));
