@@ -57,7 +57,9 @@ The macros take 12,404 um2:
 
 The core area is (cell area + 12,404 um2) / 0.46, and the outline is fixed
 from the synthesized cell area at RTL freeze. With the plan's 9,000 um2 of
-cells the core is about 46,500 um2, or 264 x 176 um.
+cells the core would be about 46,500 um2, or 264 x 176 um. The design as
+synthesized has about 18,900 um2 of cells, so the die came out at
+328.32 x 218.16 um in run p2 (see runs/). The outline is not frozen yet.
 
 All macro pins lie on M4 along one vertical edge (in R0 the read data at the
 bottom, then write data, address and clock at the top), so every macro is R0
@@ -75,27 +77,28 @@ Channel widths
 
 Macro pins leave horizontally on M4 and turn onto the vertical layers (M3, M5
 and M7) to run along the channel to the middle band. These give 27.8, 20.8 and
-15.6 tracks per um. Taking half of them for signals (the rest go to the M5
-supply straps, vias and detours), a channel carries about 32 vertical
-signals per um.
+15.6 tracks per um. Half of a pair's signal wires run in the channel, at half
+use of those tracks, and the other half cross the macros on M5 to M7. The
+channel also holds five hold buffers (0.0875 um2 each, at 50% density) for
+every SRAM input. No channel is narrower than 14 um plus the 1.08 um halos,
+because shorter rows get no taps. The floorplan script computes the widths
+from the macros' LEF pins:
 
 .. list-table::
    :header-rows: 1
 
    * - channel
-     - signals
-     - width for routing (um)
-     - hold-buffer room
+     - signal pins
+     - inputs
+     - width (um)
    * - between a facing pair of 256x128 macros
      - 2 x 267
-     - 17
-     - 548 inputs, up to 5 buffers each
+     - 2 x 139
+     - 16.11
    * - between a facing pair of 64x256 macros
      - 2 x 521
-     - 33
-     - 1,036 inputs
-
-The flow's floorplan script derives the widths it uses from these counts.
+     - 2 x 265
+     - 25.93
 
 Power grid
 ----------
