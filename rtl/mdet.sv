@@ -80,16 +80,55 @@ module mdet #(
   logic llr_buf_rst_n;
   logic llr_out_rst_n;
 
+  // Synthesis would merge these equal registers into one, which is the
+  // fanout they are there to split, so each block is kept.
+  (* keep *)
   always_ff @(posedge clk) begin
     in_reset <= ~core_rst_n;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
     vec_buf_rst_n <= core_rst_n;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
     preproc_rst_n <= core_rst_n;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
     mat_ring_rst_n <= core_rst_n;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
     dispatch_rst_n <= core_rst_n;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
     rotate_rst_n <= core_rst_n;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
     tree_rst_n <= core_rst_n;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
     llr_rst_n <= core_rst_n;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
     llr_buf_rst_n <= core_rst_n;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
     llr_out_rst_n <= core_rst_n;
   end
 
