@@ -93,6 +93,34 @@ removes. The LLR, ring and vector buffer paths are high-fanout enables and
 selects that repair_timing, which this stage does not run, is expected to
 buffer.
 
+Timing repair
+-------------
+
+The repair stage (``repair_timing`` on the worst 5% of the failing
+endpoints, with RVT and SLVT swaps, 29 minutes) then gave:
+
+.. code-block:: text
+
+   utilization 49.2 %
+   setup wns -750.9 ps
+   setup tns -2756402.6 ps
+   setup failing endpoints 5805
+   cells L   160946   95.3 %
+   cells R     2118    1.3 %
+   cells SL    5751    3.4 %
+   hold wns -12.8 ps (fast corner, ideal clocks), 549 endpoints
+
+The 5% covered only preprocessor endpoints, so the other units' figures are
+still those before repair. The worst path is now the preprocessor's step
+select into the norm register ``mid_norm`` (-751 ps). Every hold miss at the
+fast corner is an SRAM input of the matrix ring fed straight from the ring's
+write register, which the clock tree's early SRAM clocks and hold repair are
+meant to cover.
+
+A new path from a reset copy to ``sym_ready`` (-466 ps) showed that synthesis
+had merged the ten equal per-unit reset registers into one flop. They are
+kept apart from commit 7de88d2 on.
+
 Next
 ----
 

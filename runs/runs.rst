@@ -32,3 +32,27 @@ hold is at the corner named. A dash means the stage was not reached.
      - -
      - -
      - ``p1_trial_place.rst``
+   * - p2
+     - f62b3bf
+     - detailed placement
+     - 167,912
+     - 328.32 x 218.16
+     - 49.0%
+     - -1,772
+     - -4,654
+     - 7.6 (SS)
+     - -
+     - -
+     - ``p2_place.rst``
+   * - p2
+     - f62b3bf
+     - timing repair (5% of endpoints)
+     - 168,815
+     - 328.32 x 218.16
+     - 49.2%
+     - -751
+     - -2,756
+     - -12.8 (FF)
+     - -
+     - -
+     - ``p2_place.rst``
