@@ -271,5 +271,39 @@ The testbench does not cover scan, the ECO revisions (their own runs cover
 R9 and R16), or the timing side of R1 and R2, which sign-off measures. It
 compares LLRs at the ports only, so an internal fault that leaves every beat
 right is not seen. Latency is reported as the largest over the workload, not
-per modulation. The model is checked only at ``K = 5``, and the cases hold
-one ring node, so forwarding is checked by the hop count of a single node.
+per modulation. The cases are generated at ``K = 4``, the value the top
+uses, and the cases hold one ring node, so forwarding is checked by the hop
+count of a single node.
+
+Mutants
+-------
+
+``signoff`` draws the mutants and runs every bench run against each. The
+last draw (CI run on commit fe9daea) passed the check, with four survivors
+that still need an answer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - mutant
+     - reading
+   * - 27
+     - the test enable of the rotation's clock gate stuck at 1
+     - opens the gate in every cycle; the unit keeps its state while idle,
+       so no port can show it (power only)
+   * - 94
+     - a constant bit inverted in ``split != 0`` of the preprocessor's
+       second-stage pause
+     - changes when the second stage pauses; not yet shown to reach an entry
+   * - 103
+     - ``scale_ready`` inverted as the condition of the first stage's move to
+       ``S_ISSUE_G2``
+     - not yet analysed
+   * - 107
+     - ``!beat_valid`` stuck at 0 in the preprocessor's ``idle``
+     - keeps the clock gate open longer (power only)
+
+The two power-only survivors change no output under any input, but the proof
+did not finish on a design of this size. Survivors 94 and 103 need a test
+that exposes the schedule, or a proof that it cannot change an entry.
