@@ -74,7 +74,7 @@ def bits_symbol(bits, m):
     return (pam_level(bits[0::2], m), pam_level(bits[1::2], m))
 
 
-# complex helpers on (re, im) integer pairs
+# complex arithmetic on (re, im) integer pairs
 
 def cmul(a, b):
     return (a[0] * b[0] - a[1] * b[1], a[0] * b[1] + a[1] * b[0])

@@ -113,7 +113,7 @@ module mdet_tb;
   int          ring_sent_cycle = 0;
   bit          ring_quiet = 1'b0;
 
-  // helpers
+  // common tasks
 
   task automatic fail(input string message);
     $display("BENCH FAIL %s: %s (cycle %0d)", test_name, message, cycle);
