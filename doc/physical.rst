@@ -120,33 +120,52 @@ tree of its own in the north-west.
 Cell estimate
 -------------
 
+The plan's estimate and the placed counts of run p3 (K = 4, before timing
+repair):
+
 .. list-table::
    :header-rows: 1
 
    * - unit
-     - cells (plan, K = 5)
+     - plan (K = 5)
+     - placed, p3
    * - vector buffer
      - 2,000
+     - 4,049
    * - preprocessor
      - 18,000
+     - 97,182
    * - matrix ring
      - 1,000
+     - 2,504
    * - dispatcher
      - 800
+     - 222
    * - rotation
      - 7,000
+     - 10,029
    * - tree engine
      - 19,000
+     - 39,951
    * - LLR unit
      - 4,000
+     - 15,963
    * - LLR buffer and output
      - 1,500
+     - 1,098
    * - ring and registers
      - 1,500
+     - 880
    * - clock tree, hold and scan repair
      - 3,000 to 10,000
+     - not built yet
+   * - total
+     - 54,800 to 61,800
+     - 172,076
 
-Hold repair dominates the last row: every one of the 1,896 SRAM inputs needs
-50 ps of hold at every corner, and shift paths need hold buffers too. K is set
-after the first placement to the value from 4 to 6 whose placed count comes
-nearest 50,000. The measured counts are in runs/.
+Hold repair is expected to dominate the last row: every one of the 1,896
+SRAM inputs needs 50 ps of hold at every corner, and shift paths need hold
+buffers too. K was to be set after the first placement to the value from 4 to
+6 whose placed count comes nearest 50,000; every K is far above it, so K = 4
+(runs/k_choice.rst). Gates that ABC builds lose their unit, so the per-unit
+gate counts are assigned by their neighbours; the flop counts are exact.
