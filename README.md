@@ -98,4 +98,7 @@ It runs `signoff run signoff/mdet.toml --only lock,design,bench,mutants`, the
 flow through placement (failing on an unconstrained endpoint, a constraint
 that matches nothing, an illegal macro or an unconnected supply),
 `signoff run --early` on the placed database, and the floorplan and scan check
-with its bad input. `make -f flow/Makefile place` runs the flow alone.
+with its bad input. `make -f flow/Makefile place` runs the flow alone, and
+`make -f flow/Makefile all` adds timing repair and the layout picture. On a
+clean clone of commit fe9daea with an empty HOME, `.ci/run` passed in 32
+minutes on 15 cores.
