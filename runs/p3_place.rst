@@ -80,4 +80,24 @@ again the second stage's state decoded into the operand select of all four
 lanes, into ``factor_b2`` of lane 2. The tree engine's worst path starts at
 the entry pointer and ends in stage 1's metric sum.
 
-TIMING_REPAIR_RESULT
+Timing repair
+-------------
+
+The repair stage (``repair_timing`` on the worst 5% of the failing
+endpoints, with RVT and SLVT swaps, 30 minutes) then gave:
+
+.. code-block:: text
+
+   utilization 49.6 %
+   setup wns -493.5 ps
+   setup tns -1547483.9 ps
+   setup failing endpoints 5709
+   cells L   167022   96.7 %
+   cells R     2486    1.4 %
+   cells SL    3286    1.9 %
+   hold wns -12.4 ps (fast corner, ideal clocks), 519 endpoints
+
+The 5% reached only preprocessor endpoints again, so the other units keep
+their figures from before repair. Next: the preprocessor's operand selects
+formed a cycle early as registered one-hot selects, the lane pre-adds out of
+the issue cycle, and a repair that covers every unit.

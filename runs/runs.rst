@@ -56,3 +56,27 @@ hold is at the corner named. A dash means the stage was not reached.
      - -
      - -
      - ``p2_place.rst``
+   * - p3
+     - 7de88d2
+     - detailed placement
+     - 172,076
+     - 330.48 x 220.32
+     - 49.4%
+     - -1,371
+     - -2,715
+     - -7.7 (SS)
+     - -
+     - -
+     - ``p3_place.rst``
+   * - p3
+     - 7de88d2
+     - timing repair (5% of endpoints)
+     - 172,794
+     - 330.48 x 220.32
+     - 49.6%
+     - -494
+     - -1,547
+     - -12.4 (FF)
+     - -
+     - -
+     - ``p3_place.rst``

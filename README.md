@@ -10,7 +10,7 @@ macros.
 
 ![placed mdet](runs/mdet_placed.png)
 
-Run p2 after placement and timing repair: preprocessor green, tree engine
+Run p3 after placement and timing repair: preprocessor green, tree engine
 yellow, LLR unit cyan, rotation magenta, vector buffer red, other units grey.
 The matrix ring's macros hang from the north edge, the vector buffer's stand
 on the south edge, and the LLR buffer's sit on the east edge.
@@ -18,8 +18,7 @@ on the south edge, and the LLR buffer's sit on the east edge.
 ## Status
 
 The testbench figures below come from commit 7de88d2 and the layout figures
-from run p2 on commit f62b3bf (`runs/runs.rst`); the RTL has changed since p2
-in the tree engine, the preprocessor and the reset copies. The block is **not signed off**. The RTL, the bit-exact model and the
+from run p3 on the same commit (`runs/runs.rst`). The block is **not signed off**. The RTL, the bit-exact model and the
 testbench are complete at full size, and the design has been synthesized,
 floorplanned, given its power grid and scan chains, and placed. Clock trees,
 routing, fill, GDS and a whole sign-off run have not been done yet, so every
@@ -41,27 +40,28 @@ Closed:
 Open:
 
 - the design is more than three times the planned 50,000 cells, with the
-  preprocessor at about 100,000 of them in the flow's mapping
+  preprocessor at about 97,000 of them in the flow's mapping
   (`doc/preproc.rst`);
-- setup at SS misses by 751 ps after placement and timing repair (run p2),
-  in the preprocessor, with the tree engine's stage 1 at -525 ps before
-  repair (`runs/p2_place.rst`); the trial-netlist goal of about -50 ps is not
+- setup at SS misses by 494 ps after placement and timing repair (run p3),
+  in the preprocessor's operand selects, with the tree engine at -266 ps and
+  the LLR unit and matrix ring at about -360 ps before their repair
+  (`runs/p3_place.rst`); the trial-netlist goal of about -50 ps is not
   reached;
-- the synthesized netlist (172,690 cells, about 160,000 without the 12,200
-  synthesis buffers) is over the 150,000 that the size check allows;
+- the synthesized netlist (177,205 cells, buffers included) is over the
+  150,000 that the size check allows;
 - clock trees, routing, GDS and the whole `signoff` run.
 
 ## Targets
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock at SS, setup | 1.01725 ns, WNS >= 0 | -751 ps after placement and repair, ideal clocks | p2, f62b3bf |
-| hold at FF | WNS >= 0 | -12.8 ps with ideal clocks, all at matrix-ring SRAM inputs (no clock tree yet) | p2, f62b3bf |
+| core clock at SS, setup | 1.01725 ns, WNS >= 0 | -494 ps after placement and repair, ideal clocks | p3, 7de88d2 |
+| hold at FF | WNS >= 0 | -12.4 ps with ideal clocks, at matrix-ring SRAM inputs (no clock tree yet) | p3, 7de88d2 |
 | sustained rate | `cycles_per_vector` <= 8 | 8.000 | bench workload, 7de88d2 |
 | latency | `latency_cycles` <= 45 | 40 | bench workload, 7de88d2 |
-| cells | about 50,000 planned, 150,000 synthesized at most | 172,690 synthesized, 168,815 placed | p2, f62b3bf |
-| outline | 1.5:1, 46% at RTL freeze | 328.32 x 218.16 um from the synthesized area (not frozen), 49.2% placed | p2, f62b3bf |
-| SLVT share | at most 35% of cells | 3.4% | p2, f62b3bf |
+| cells | about 50,000 planned, 150,000 synthesized at most | 177,205 synthesized, 172,794 placed | p3, 7de88d2 |
+| outline | 1.5:1, 46% at RTL freeze | 330.48 x 220.32 um from the synthesized area (not frozen), 49.6% placed | p3, 7de88d2 |
+| SLVT share | at most 35% of cells | 1.9% | p3, 7de88d2 |
 | signal layers | M2 to M7 | set in the flow; not routed | |
 | static IR drop | 3% per rail | not measured | |
 | register ring, scan shift | 100 MHz | constrained; not timed after placement | |
