@@ -60,16 +60,37 @@ module mdet #(
     .sync_reset_n (ring_rst_core_n)
   );
 
+  // The ring reset, in each of its domains, passes two ordinary flops
+  // before its synchronous uses, like the core reset.
+  logic ring_rst_ring_q_n;
+  logic node_rst_n;
+  logic ring_rst_core_q_n;
+  logic mailbox_rst_n;
+
+  always_ff @(posedge ring_clk) begin
+    ring_rst_ring_q_n <= ring_rst_ring_n;
+    node_rst_n <= ring_rst_ring_q_n;
+  end
+
+  always_ff @(posedge clk) begin
+    ring_rst_core_q_n <= ring_rst_core_n;
+    mailbox_rst_n <= ring_rst_core_q_n;
+  end
+
   // clock gates
   logic test_enable;
   logic in_reset;
 
   assign test_enable = scan_en | test_mode;
 
-  // Each unit and the clock-gate enables take a registered copy of the
-  // synchronized reset, so that net drives only a few flops and the port
-  // gates. The synchronizer holds the reset for at least two edges, so every
-  // unit still gets an open edge while its copy is low.
+  // The synchronizers assert at any point of the cycle, so their outputs
+  // pass through two ordinary flops before any synchronous use: a shared
+  // first stage here, and then a registered copy for each unit, for the
+  // clock-gate enables, for the register file and for the port gates, so
+  // that each net drives only a few flops. Assertion is then synchronous
+  // too, and a flop that samples the falling edge late settles before the
+  // second stage uses it. The synchronizer holds the reset for at least two
+  // edges, so every unit still gets an open edge while its copy is low.
   logic vec_buf_rst_n;
   logic preproc_rst_n;
   logic mat_ring_rst_n;
@@ -80,56 +101,74 @@ module mdet #(
   logic llr_buf_rst_n;
   logic llr_out_rst_n;
 
+  logic core_rst_q_n;
+  logic regs_rst_n;
+  logic port_rst_n;
+
+  always_ff @(posedge clk) begin
+    core_rst_q_n <= core_rst_n;
+  end
+
   // Synthesis would merge these equal registers into one, which is the
   // fanout they are there to split, so each block is kept.
   (* keep *)
   always_ff @(posedge clk) begin
-    in_reset <= ~core_rst_n;
+    in_reset <= ~core_rst_q_n;
   end
 
   (* keep *)
   always_ff @(posedge clk) begin
-    vec_buf_rst_n <= core_rst_n;
+    regs_rst_n <= core_rst_q_n;
   end
 
   (* keep *)
   always_ff @(posedge clk) begin
-    preproc_rst_n <= core_rst_n;
+    port_rst_n <= core_rst_q_n;
   end
 
   (* keep *)
   always_ff @(posedge clk) begin
-    mat_ring_rst_n <= core_rst_n;
+    vec_buf_rst_n <= core_rst_q_n;
   end
 
   (* keep *)
   always_ff @(posedge clk) begin
-    dispatch_rst_n <= core_rst_n;
+    preproc_rst_n <= core_rst_q_n;
   end
 
   (* keep *)
   always_ff @(posedge clk) begin
-    rotate_rst_n <= core_rst_n;
+    mat_ring_rst_n <= core_rst_q_n;
   end
 
   (* keep *)
   always_ff @(posedge clk) begin
-    tree_rst_n <= core_rst_n;
+    dispatch_rst_n <= core_rst_q_n;
   end
 
   (* keep *)
   always_ff @(posedge clk) begin
-    llr_rst_n <= core_rst_n;
+    rotate_rst_n <= core_rst_q_n;
   end
 
   (* keep *)
   always_ff @(posedge clk) begin
-    llr_buf_rst_n <= core_rst_n;
+    tree_rst_n <= core_rst_q_n;
   end
 
   (* keep *)
   always_ff @(posedge clk) begin
-    llr_out_rst_n <= core_rst_n;
+    llr_rst_n <= core_rst_q_n;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    llr_buf_rst_n <= core_rst_q_n;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    llr_out_rst_n <= core_rst_q_n;
   end
 
   logic vec_buf_idle;
@@ -427,12 +466,14 @@ module mdet #(
   );
 
   // north: register ring
+  logic node_out_valid;
+
   mdet_ring_node u_ring_node (
     .ring_clk       (ring_clk),
-    .rst_n          (ring_rst_ring_n),
+    .rst_n          (node_rst_n),
     .ring_in_valid  (ring_in_valid),
     .ring_in_data   (ring_in_data),
-    .ring_out_valid (ring_out_valid),
+    .ring_out_valid (node_out_valid),
     .ring_out_data  (ring_out_data),
     .mb_req_toggle  (mb_req_toggle),
     .mb_write       (mb_write),
@@ -445,8 +486,8 @@ module mdet #(
 
   mdet_regs u_regs (
     .clk           (clk),
-    .rst_n         (core_rst_n),
-    .mailbox_rst_n (ring_rst_core_n),
+    .rst_n         (regs_rst_n),
+    .mailbox_rst_n (mailbox_rst_n),
     .test_enable   (test_enable),
     .mb_req_toggle (mb_req_toggle),
     .mb_write      (mb_write),
@@ -466,10 +507,15 @@ module mdet #(
 
   // port handshakes
   // The synchronized reset falls as soon as rst_n does, so no port accepts
-  // or offers a transfer from that moment on.
-  assign sym_ready = unit_sym_ready & core_rst_n;
-  assign chan_ready = unit_chan_ready & core_rst_n;
-  assign llr_valid = unit_llr_valid & core_rst_n;
+  // or offers a transfer from that moment on. The registered copy keeps the
+  // ports closed after release until the units behind them have left reset
+  // too.
+  assign sym_ready = unit_sym_ready & core_rst_n & port_rst_n;
+  assign chan_ready = unit_chan_ready & core_rst_n & port_rst_n;
+  assign llr_valid = unit_llr_valid & core_rst_n & port_rst_n;
+
+  // The ring output closes the same way on the ring reset.
+  assign ring_out_valid = node_out_valid & ring_rst_ring_n & node_rst_n;
 
   // The flow stitches each chain between scan_in and this gate, so a chain
   // reads low outside test mode.
