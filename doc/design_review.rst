@@ -129,3 +129,60 @@ and RTL freeze (F). The status of each run is in the README and in runs/.
      - the specification counts the schedule cycle by cycle
      - T: schedule in ``preproc.rst``; measured block rate from
        ``+test=estimates``
+
+Second review
+-------------
+
+A second review of the plan worked the resets and the register ring through
+again. Each finding below came with a failing case and changed the plan.
+Their tests are bench runs, apart from the netlist check of the reset
+fan-out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 28 30
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R18
+     - a core reset alone after two beats of an estimate: the estimator goes
+       on with beat 2, which the detector takes as beat 0, and a symbol
+       source that goes on in mid-block pairs every later block with the
+       wrong estimate, because neither stream carries a start marker
+     - serious
+     - both west senders share ``rst_n`` and restart together, at the first
+       beat of an estimate and the first vector of its block (interface
+       description, section Resets)
+     - ``+test=core_reset``: resets after two beats of an estimate and in
+       mid-block, the drivers restart by the rule and every later beat is
+       checked bit-exactly
+   * - R19
+     - a reset synchronizer asserts anywhere in the cycle and feeds clocked
+       logic directly: a write to TAU2 that meets the fall takes half its
+       bits, or the mailbox answers refused for an access it made
+     - serious
+     - two ordinary flops in the destination clock after each synchronizer
+       before any synchronous use; the port gates take both the synchronizer
+       output and the last flop, so they close at once and stay closed until
+       the units have left reset
+     - ``+test=core_reset`` (reset at 0.37 and 0.81 of a cycle with every
+       handshake high: all fall at once, none rises before the reset ends,
+       and the first transfers move on the first edge after it);
+       ``+test=ring_reset`` (a write met by ring resets at 32 points, read
+       back at its old or new value); ``+test=registers`` (a write released
+       one cycle later at each step); netlist check of the reset fan-out
+   * - R20
+     - the ring has no back-pressure: a frame sent behind a read of this node
+       arrives while the node holds the answer, and is lost, or cut so that
+       the node assembles frames from the wrong bytes
+     - serious
+     - the ring controller keeps at most one access outstanding on the whole
+       ring until its answer returns or the ring is reset; the outcome of
+       breaking that rule is specified (interface description, section
+       Register ring)
+     - the bench's ring driver fails any frame started while an access is
+       outstanding; ``+test=registers`` breaks the rule on purpose and checks
+       the lost and the cut frame

@@ -34,7 +34,20 @@ Resets
 
 Both resets are low active, asserted asynchronously and released inside the
 block through its own synchronizers. ``rst_n`` resets the whole core.
-``ring_rst_n`` resets the ring node and the ring half of the mailbox only.
+``ring_rst_n`` resets the ring node and both halves of the mailbox. Each
+reset may fall at any point of a cycle. The handshakes of its ports fall at
+once, and they rise only after the fourth edge of the reset's clock after the
+pin rises, so the first transfer or ring byte is taken on the fifth edge. The
+interface description, section Resets, gives every edge.
+
+The two west senders, the channel estimator and the symbol source, share
+``rst_n`` with the detector. Blocks pair with estimates by arrival order and
+an estimate has no start marker, so both senders must restart together after
+a core reset: the estimator at the first beat of an estimate and the symbol
+source at the first vector of that estimate's block. An estimator that went
+on from its third beat would have its beats taken in the wrong places, and a
+symbol source that went on in mid-block would pair every later block with the
+wrong matrices.
 
 The LLR link shares ``rst_n`` with the decoder's input. The decoder's input
 buffer must be reset by the same signal, so both ends of the link drop their
@@ -86,8 +99,15 @@ Register ring
 -------------
 
 The ring is addressed by hop count, so the two instances need no strap. The
-ring controller sends one frame at a time and waits for its return. See the
-interface description for the frame format.
+ring has no back-pressure, so the ring controller keeps at most one access
+outstanding on the whole ring, until its answer returns or the ring is reset.
+A frame sent while another is outstanding can be lost, or cut so that the
+node stays out of step, and the controller then resets the ring. The
+interface description gives the frame format and these outcomes.
+
+A block's matrices must be stored before its first vector can start, so the
+channel estimator should send each estimate ahead of its symbols. The
+interface description, section Channel estimate, gives the lead time.
 
 Test
 ----

@@ -32,7 +32,7 @@ Ports
      - in
      - 1
      - async
-     - core reset, low active; shared with the decoder's LLR input
+     - core reset, low active; shared with the channel estimator, the symbol source and the decoder's LLR input
    * - ``ring_rst_n``
      - in
      - 1
@@ -132,6 +132,13 @@ both Q1.10. Beat 3 is the header:
 The beats of one estimate may be spread over any number of cycles. The
 estimate is taken as a whole when its header beat is accepted.
 
+Take an estimate whose header beat is accepted while the detector holds no
+other block, with the first vector of its block already waiting and nothing
+else in flight. That vector's first LLR beat leaves at most 157 cycles after
+the header beat for a tree block (split 1 to 4) and at most 188 cycles after
+it for a linear block (split 0). A channel estimator that runs this far ahead of
+the symbols keeps the vectors from waiting for their matrices.
+
 LLR beat
 ~~~~~~~~
 
@@ -141,6 +148,60 @@ A positive value favours a 0 bit, and the values run from -31 to +31. A vector
 takes 1 (QPSK), 2, 3 or 4 (256-QAM) beats, and LLRs leave in vector order.
 ``llr_data`` and ``llr_last`` hold their value while ``llr_valid`` is high and
 ``llr_ready`` is low.
+
+Resets
+------
+
+Both resets are low active and asserted asynchronously, so each may fall at
+any point of a cycle. The table counts rising edges of the reset's own clock
+from the change of the pin. A reset ends on the last edge at which the logic
+behind the ports still takes its reset values.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - core reset (``rst_n``, edges of ``clk``)
+     - ring reset (``ring_rst_n``, edges of ``ring_clk``)
+   * - handshakes fall
+     - ``sym_ready``, ``chan_ready`` and ``llr_valid``, as soon as ``rst_n``
+       falls
+     - ``ring_out_valid``, as soon as ``ring_rst_n`` falls
+   * - logic enters reset
+     - every unit and the register file on the third edge after the fall
+     - the ring node on the third edge after the fall (the core half of the
+       mailbox on the third ``clk`` edge)
+   * - reset ends
+     - fourth edge after the rise
+     - fourth edge after the rise (the core half of the mailbox on the fourth
+       ``clk`` edge)
+   * - handshakes may rise
+     - right after the fourth edge after the rise
+     - ``ring_out_valid`` with the first byte of the next answer
+   * - first transfer
+     - fifth edge after the rise, for a vector and an estimate beat alike
+     - first byte of a frame taken on the fifth edge after the rise
+   * - ring accesses
+     - made on the first and second edge after the fall, refused from the
+       third edge after the fall to the fourth after the rise, made from the
+       fifth
+     - the frame in flight is dropped
+
+No port accepts or offers a transfer while the logic behind it is in reset,
+because the handshakes fall before that logic enters reset and rise only
+after it has left. Between the fall of ``rst_n`` and the third edge the units
+still run, but nothing crosses a port, and whatever they hold is lost.
+
+Blocks pair with estimates by arrival order, and an estimate carries no marker
+of its first beat, so the two west senders must start again in step after a
+core reset. The channel estimator and the symbol source share ``rst_n`` with
+the detector, and both restart together, the estimator at the first beat of
+an estimate and the symbol source at the first vector of that estimate's
+block. A partly sent estimate or block is lost. For example, if ``rst_n``
+falls after two beats of estimate 7 and five vectors of block 5, both can
+restart with block 5, from beat 0 of estimate 5 and from vector 0 of block 5.
+The decoder's LLR input shares ``rst_n`` in the same way (integration notes,
+section Resets).
 
 Ordering and collisions
 -----------------------
@@ -161,17 +222,21 @@ Ordering and collisions
    * - a ring access while the core is in reset
      - refused (status 2); no register changes
    * - a core reset alone, in mid-traffic
-     - ready and valid outputs fall in the cycle ``rst_n`` falls; buffers, pipelines and registers return to their reset state; the ring keeps working
+     - ready and valid outputs fall when ``rst_n`` falls, wherever in the cycle; buffers, pipelines and registers return to their reset state; the ring keeps working (section Resets)
+   * - a core reset in mid-estimate or mid-block
+     - the partial estimate or block is lost, and both west senders start again at the first beat of an estimate and the first vector of its block (section Resets)
    * - a ring reset alone, in mid-access
-     - the frame in flight is dropped; a write whose frame it cut short may still be applied, without a reply; the core is not disturbed
+     - the frame in flight is dropped; a write whose frame it cut short may still be applied, without a reply; a write is applied whole or not at all, so the register holds its old or its new value; the core is not disturbed
    * - back-pressure on ``llr_ready``
      - the beat on the pins holds; the LLR buffer, then the vector buffer, fill; ``sym_ready`` falls only when the vector buffer is full
-   * - a ring access in the ``clk`` cycle in which the core reset is asserted or released
-     - made (status 1) or refused (status 2) as a whole; a write made just before a core reset is then cleared by it
+   * - a ring access around a core reset
+     - made (status 1) or refused (status 2) as a whole, on the edges given in section Resets; a write made on the first or second edge after ``rst_n`` falls is then cleared by the reset
    * - a counted event in the cycle of a low-byte counter read
      - the read returns the count before the event, and the latched high byte matches it
    * - a full matrix ring
      - ``chan_ready`` falls; vectors are still processed, and each finished block frees its entry
+   * - a ring frame sent while another access is outstanding
+     - against the controller's rule; the frame is lost or cut, as section Register ring describes
 
 Register ring
 -------------
@@ -209,15 +274,34 @@ The node stores a whole frame. A frame with done set, or with hops above 0,
 is forwarded unchanged except that hops falls by one (only when done is
 clear). A frame with done clear and zero hops is for this node: the access
 goes through the mailbox, and the frame is forwarded with done set, the read
-data (or the write data) in byte 2 and the status in byte 3. A frame leaves as four bytes on consecutive cycles of ``ring_clk``. Its first
-byte is on ``ring_out_data`` three cycles after the cycle in which its last
-byte was on ``ring_in_data`` when it is forwarded, and five cycles after for a
-local access while ``clk`` runs at its functional rate. A byte that arrives
-after the last byte of a frame and before the cycle in which that frame's last
-byte leaves is discarded, so the ring controller sends one frame at a time
-and waits for its return. With bytes sent back to back, the last byte of a
-local answer leaves eleven cycles after the first byte of the request
-arrived.
+data (or the write data) in byte 2 and the status in byte 3. A frame leaves
+as four bytes on consecutive cycles of ``ring_clk``. Its first byte is on
+``ring_out_data`` three cycles after the cycle in which its last byte was on
+``ring_in_data`` when it is forwarded, and five cycles after for a local
+access while ``clk`` runs at its functional rate. With bytes sent back to
+back, the last byte of a local answer leaves eleven cycles after the first
+byte of the request arrived.
+
+The ring has no back-pressure. The ring controller therefore keeps at most
+one access outstanding on the whole ring: it starts a frame only after the
+previous one has come back to it or the ring has been reset. A byte that
+arrives after the last byte of a frame and before the cycle in which that
+frame's last byte leaves is discarded. If the controller breaks its rule, the
+outcome depends on where the second frame falls:
+
+- A frame that arrives wholly inside that time is lost, and nothing comes
+  back for it. A frame for the next node (hops 1) sent one idle cycle behind
+  a read of this node is lost this way, and the read is answered normally.
+- A frame whose first bytes arrive inside that time and whose last bytes
+  arrive after it is cut. Its last bytes are taken as the start of a new
+  frame, which the bytes of the next frame complete, so a corrupted frame
+  goes on and the node stays out of step with the controller until a ring
+  reset. For example, if only the last two bytes of the frame
+  ``01 84 66 00`` arrive after a read's answer has left, a read of ID sent
+  next comes back as ``65 00 00 00``.
+- A frame that arrives after the answer has left is handled normally.
+
+The controller recovers from a lost or cut frame with a ring reset.
 
 The two instances on the modem need no strap, because each is addressed by
 its position on the ring.

@@ -442,21 +442,60 @@ Clocks, resets and test
 ``clk`` (1.01725 ns) drives everything but the ring node, which runs on
 ``ring_clk`` (10 ns, asynchronous). Each reset is asserted asynchronously and
 released through ``mdet_reset_sync``, two DFFASRHQNx1 flops that stay off the
-scan chains and that ``test_mode`` bypasses. The synchronized core reset gates
-``sym_ready``, ``chan_ready`` and ``llr_valid`` directly, so no port accepts a
-transfer from the moment the reset is asserted. Each unit and the clock-gate
-enables take a registered copy of it, and that copy is ORed into every clock
-gate's enable, so idle units still see the reset. The synchronizer holds the
-reset for at least two edges, so every unit gets an open edge while its copy
-is low. All other flops reset synchronously, because ASAP7 scan flops have no
-clear.
+scan chains and that ``test_mode`` bypasses. The synchronizer's output falls
+as soon as its pin does and rises on the second edge of its clock after the
+pin rises. There are three of them: the core reset in ``clk``, and the ring
+reset once in ``ring_clk`` and once in ``clk``.
+
+The synchronizer output can fall anywhere in a cycle, so it is never used
+synchronously. Each one passes two ordinary flops in its own clock first, a
+shared first stage and then a registered copy for each user: every unit, the
+clock-gate enables, the register file and the port gates on ``clk``, and the
+ring node and the core half of the mailbox for the ring reset. A flop that
+took the falling edge straight from the synchronizer could see it inside its
+setup window. The register file could then take half of a write and reset the
+other half, leaving TAU2 at neither its old nor its new value, and the
+mailbox could answer "refused" for an access that it had in fact made. With
+the two flops every synchronous user sees the reset change on a clock edge,
+and a first stage that goes metastable has a cycle to settle.
+
+The core reset therefore runs as follows, counting rising edges of ``clk``
+from the change of ``rst_n``:
+
+- ``sym_ready``, ``chan_ready`` and ``llr_valid`` are gated by the
+  synchronizer output itself, so they fall as soon as ``rst_n`` does.
+- The units keep running for two edges. They take their reset values on the
+  third edge after the fall, and from that edge on the mailbox refuses every
+  access. An access made on the first or second edge is answered as made, and
+  the reset then clears what it wrote.
+- After ``rst_n`` rises, the units take their reset values up to and
+  including the fourth edge. That edge ends the core reset.
+- The port gates also take the registered copy, so the handshakes stay low
+  until the fourth edge and can rise right after it. The first transfer can
+  move on the fifth edge, and the mailbox makes accesses from the fifth edge
+  on.
+
+The ring reset runs the same way in each of its clocks. ``ring_out_valid``
+falls as soon as ``ring_rst_n`` does. The ring node takes its reset values from
+the third ``ring_clk`` edge after the fall up to the fourth edge after the
+rise, so the first byte of a new frame can be taken on the fifth edge. The
+core half of the mailbox is in reset from the third ``clk`` edge after the
+fall to the fourth after the rise, so it enters reset well before the node.
+
+The registered copies also keep the fan-out of each reset net small, and
+every copy stays low for at least two edges, so every unit gets an open edge
+while its copy is low. Each copy is ORed into its unit's clock-gate enable, so
+idle units still see the reset. All flops apart from the synchronizers reset
+synchronously, because ASAP7 scan flops have no clear. The port-level view of
+both resets, including what the west senders must do after a core reset, is
+in the interface description, section Resets.
 
 A core reset alone empties every buffer and pipeline, returns the registers to
 their defaults and drops the west and east handshakes. A ring reset alone
 drops the ring frame in flight and leaves the core and its registers as they
-were. The core half of the mailbox is reset by the ring reset (synchronized to
-``clk``), not by ``rst_n``, and alone decides whether an access is refused.
-While the core is in reset it refuses every access.
+were. The core half of the mailbox is reset by the ring reset, not by
+``rst_n``, and alone decides whether an access is refused. While the core is
+in reset it refuses every access.
 
 Every unit sits behind a coarse clock gate (``mdet_clock_gate``, an ICG cell)
 whose test enable is ``scan_en`` or ``test_mode``. Scan is full apart from the

@@ -14,7 +14,7 @@ Reference model
 ---------------
 
 ``model/mdet_model.py`` is plain Python on integers. It covers the whole
-detector at the default ``K = 5``:
+detector at the default ``K = 4``:
 
 - the preprocessor: sorted modified Gram-Schmidt on [H; rho I], the condition
   estimate and the split against TAU1 to TAU3 and the full-tree bit, the tree
@@ -110,7 +110,7 @@ the case set's thresholds, is the one wanted.
      - TAU1 = 1.5, TAU2 = 3.0, TAU3 = 5.0 and full tree, on channels whose
        split differs from the one under the default thresholds
 
-Each set has four files, each starting with a count word:
+Each set has five files, each starting with a count word:
 
 .. list-table::
    :header-rows: 1
@@ -126,6 +126,9 @@ Each set has four files, each starting with a count word:
        (50:49), ``llr_last`` (48), ``llr_data`` (47:0)
    * - ``NAME_cfg.hex``
      - TAU1, TAU2, TAU3 and CTRL that the set was computed with
+   * - ``NAME_blk.hex``
+     - one word per block: modulation (5:4) and split (2:0), as the model
+       found them
 
 The generator also counts the corner cases that each set reaches (midpoint
 ties, equal metrics in the merge, survivors left invalid at each level, bits
@@ -143,14 +146,21 @@ clock takes its period from ``+period_ns`` and the ring clock runs at 10 ns
 from an odd offset, so the two drift against each other. Inputs change an
 eighth of a period after the falling edge of ``clk`` and outputs are sampled a
 quarter period after it, well clear of the rising edge in RTL and in
-zero-delay netlists.
+zero-delay netlists. The resets are the exception: some runs drop ``rst_n``
+at a chosen fraction of a cycle after a rising edge, or ``ring_rst_n`` at
+points swept across an access.
 
 Three drivers run all the time and are steered by each run: vectors (at a
 fixed interval, as fast as ``sym_ready`` allows, or at random), estimates
 (a given number of blocks ahead of the vectors, or back to back), and
 ``llr_ready`` (always high, random per beat, or held low). A valid is held
-until its transfer. The ring controller sends one frame at a time and
-collects the four bytes of each answer.
+until its transfer. After a core reset in mid-stream both west drivers start
+again at the first beat of an estimate and the first vector of its block, and
+the checker at that vector's first beat. The ring controller keeps one access
+on the ring at a time and collects the four bytes of each answer. It fails
+the run if it is asked to start a frame while an access is outstanding, or a
+byte before the node has left reset. Only the directed tests of a broken
+rule switch that check off.
 
 These checks apply in every run:
 
@@ -158,8 +168,11 @@ These checks apply in every run:
   a beat beyond the expected stream fails;
 - while ``llr_valid`` is high and ``llr_ready`` low, the beat on the pins
   holds;
-- while ``rst_n`` is low, ``sym_ready``, ``chan_ready`` and ``llr_valid`` are
-  low, from the cycle it falls;
+- ``sym_ready``, ``chan_ready`` and ``llr_valid`` are low 1 ps after
+  ``rst_n`` falls, wherever in the cycle it falls, and stay low through the
+  fourth ``clk`` edge after it rises;
+- ``ring_out_valid`` is low 1 ps after ``ring_rst_n`` falls and stays low
+  through the fourth ``ring_clk`` edge after it rises;
 - a ring answer leaves as four bytes on consecutive ``ring_clk`` cycles, with
   done set, zero hops and the access's own byte 1; nothing leaves during or
   after a ring reset until the next frame;
@@ -221,22 +234,30 @@ Runs
      -
    * - ``+test=core_reset``
      - ``mixed``, ``full``, ``fresh``
-     - A core reset after 300 beats of traffic, then a core reset with every
-       buffer full and every unit idle, after CTRL and TAU1 were written.
-       After each, a vector and an estimate are offered from the first cycle,
-       a ring read starts at once and finds the registers at their defaults,
-       and ``fresh`` is checked from its first beat, so nothing stale may
-       leave. The counters then hold the fresh stream's figures.
-     - R6, R7
+     - Two core resets in ``mixed``, each in a cycle in which every handshake
+       is high: one 0.37 of a cycle after an edge, after 300 beats and in
+       mid-block, and one 0.81 of a cycle after an edge, after 600 beats and
+       two beats into an estimate. Both drivers restart at the interrupted
+       block and every later beat is checked. Then a core reset with every
+       buffer full and every unit idle, after CTRL and TAU1 were written, and
+       ``fresh`` is checked from its first beat, so nothing stale may leave.
+       After each reset a vector and an estimate are offered from the
+       release, and both must move on the fifth ``clk`` edge after it. A ring
+       read starts at once and finds the registers at their defaults, and the
+       counters end with the fresh stream's figures.
+     - R6, R7, R18, R19
    * - ``+test=ring_reset``
      - ``splits_full``
      - Ring resets cut a write short, an answer short and a frame between
-       its bytes, while vectors flow at one per 8 cycles. The next frame
-       starts on the third ``ring_clk`` edge after ``ring_rst_n`` rises.
-       CTRL keeps its value, and the stream is checked bit-exactly. The
-       interrupted write carries the value already in its register, because
-       it may or may not be applied.
-     - R8, R15
+       its bytes, while vectors flow at one per 8 cycles. The next frame's
+       first byte is taken on the fifth ``ring_clk`` edge after
+       ``ring_rst_n`` rises. CTRL keeps its value, and the stream is checked
+       bit-exactly. The interrupted write carries the value already in its
+       register, because it may or may not be applied. Then a write of the
+       complement of TAU2's low byte is met by ring resets falling 0 to
+       17 ns after its last byte, in steps of 0.55 ns, and read back each
+       time: it must hold the old or the new value, and both must occur.
+     - R8, R15, R19
    * - ``+test=registers``
      - ``thresholds``
      - Every register at its reset value; writes and read-back of CTRL and
@@ -244,11 +265,20 @@ Runs
        writes; writes to read-only registers answer status 1 and change
        nothing; frames for later nodes lose one hop and answered frames pass
        unchanged, starting 1 to 3 cycles after their last byte; bytes sent
-       while the node holds a frame are dropped; accesses during a core
-       reset are refused with status 2. Then new thresholds are written and
-       ``thresholds`` is checked, and VECTORS shows that its high byte comes
-       from the last read of its low byte.
-     - R8, R13
+       while the node holds a frame are dropped. Against the controller's
+       rule, a frame for the next node sent one idle cycle behind a read is
+       lost whole, and one sent after five idle cycles, at a fixed phase of the
+       two clocks, is cut and turns the next read into the frame
+       ``65 00 00 00``; a ring reset recovers from both.
+       A write to TAU3 is sent during a core reset, and the reset is released
+       0 to 9 cycles after the frame's last byte, at one phase of the two
+       clocks: early releases must make the write and late ones refuse it,
+       with one switch, so one write is made in the first cycle after the
+       reset ends. Accesses during a core reset are refused with status 2.
+       Then new thresholds are written and ``thresholds`` is checked, and
+       VECTORS shows that its high byte comes from the last read of its low
+       byte.
+     - R8, R13, R19, R20
    * - ``+test=ties``
      - ``ties``
      - Midpoint ties, equal metrics, clipped samples, saturated y~ and
@@ -259,10 +289,16 @@ Runs
      - ``splits``, ``splits_full``
      - Every split at every modulation with the default thresholds, then the
        full tree through CTRL. Includes the non-identity sorts on the linear
-       path.
+       path. In ``splits`` each block's vectors are sent first and wait, and
+       its estimate follows into an idle preprocessor. The first beat of the
+       block's first vector must leave within the lead time of the interface
+       description (157 cycles after the header beat for splits 1 to 3, 188
+       for split 0).
      - R5, R13
 
-The ten runs take about 85,000 core cycles together.
+The ten runs take about 94,600 core cycles together, and 3.6 s of run time
+after a 21 s build, in the ``signoff`` bench check on the RTL of commit
+b92430b.
 
 Gaps
 ----
@@ -275,12 +311,101 @@ per modulation. The cases are generated at ``K = 4``, the value the top
 uses, and the cases hold one ring node, so forwarding is checked by the hop
 count of a single node.
 
+The bench cannot see when a ring access reaches the core, so after a core
+reset it checks that the mailbox switches once from making to refusing
+accesses as the release moves later, and that a write is made in the first
+cycle after the reset ends, but not the edge count of the table in the
+interface description. The lead time is checked for splits 0 to 3, not for
+the full tree.
+
+No run checks a ring reset shorter than two ``ring_clk`` periods for a
+repeated access. On the present top the core half of the mailbox then leaves
+reset while the ring node still shows the request toggle of its last access,
+and that access is made again. In a directed run outside the bench, a write
+of TAU1 that a core reset had cleared came back after a 6 ns ring reset. The
+one short ring reset of ``+test=ring_reset`` (one period) follows a read, so
+the repeated access changes nothing there.
+
+Checks seen to fail
+-------------------
+
+Each check added for the reset and ring rules was run once against a design
+or bench with the fault it looks for, on a copy outside the repository:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - fault put in
+     - first failure
+   * - handshakes fall with ``rst_n``
+     - ``sym_ready`` gated by the registered reset copy only
+     - ``handshake still high after rst_n fell`` (``core_reset``)
+   * - handshakes low until the reset ends
+     - the top before the two reset flops (commit b92430b's parent)
+     - ``handshake high in reset`` at the first release (every run)
+   * - first transfers on the fifth edge
+     - port gates one flop later
+     - ``first transfers after the core reset on edges 1574 (symbol) and
+       1574 (estimate), reset ended on edge 1572``
+   * - ``ring_out_valid`` falls with ``ring_rst_n``
+     - ring output gated by the node's reset copy only
+     - ``ring_out_valid still high after ring_rst_n fell`` (``ring_reset``)
+   * - first frame byte on the fifth ``ring_clk`` edge
+     - ring node reset through a third flop
+     - ``no ring answer within 64 ring cycles`` (``ring_reset``,
+       ``registers``)
+   * - west senders restart in step
+     - estimate beat counter kept over a core reset
+     - ``mixed vector 360 beat 0 expected fffffff7d186`` (``core_reset``)
+   * - a write met by a ring reset is whole
+     - TAU2's low byte written in two halves a cycle apart
+     - ``write of ff cut by a ring reset 4.40 ns after its last byte left 0f
+       over 00`` (``ring_reset``)
+   * - one access outstanding
+     - the first broken-rule test with the check left on
+     - ``ring frame 00668401 started while an access is outstanding``
+   * - lead time
+     - survivor 94 below
+     - ``splits block 2 (split 1): first beat 158 cycles after the header,
+       limit 157``
+
 Mutants
 -------
 
 ``signoff`` draws the mutants and runs every bench run against each. The
-last draw (CI run on commit fe9daea) passed the check, with four survivors
-that still need an answer:
+last draw (``signoff run --only mutants`` on the RTL of commit b92430b with
+this testbench) passed both bars. Over all modules it caught 29 of 30, with
+6 more proved equivalent, and in control logic 18 of 20, with 1 more proved
+equivalent.
+
+Two survivors of the draw before (CI run on commit fe9daea) now have an
+answer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - answer
+   * - 94
+     - a constant bit inverted in ``split != 0`` of the preprocessor's
+       second-stage pause, so a tree block pauses one cycle longer before
+       its entry is ready
+     - only the timing changes, so the ``splits`` run now sends each block's
+       vectors before its estimate and checks the lead time. The mutant's
+       first beats leave at 158 cycles against 157, and the run fails.
+   * - 103
+     - ``scale_ready`` inverted as the condition of the first stage's move to
+       ``S_ISSUE_G2``
+     - cannot change anything. The first stage's step is ``{LAST,
+       step_odd}`` with ``LAST`` = 0, so ``S_ISSUE_QL`` never takes its
+       step-3 branch and ``S_WAIT_SCALE`` is never entered in that stage.
+       Run by hand on six runs, the mutant changed no beat and no cycle at
+       which a vector left. The tool's proof does not finish, so it stays a
+       survivor.
+
+The survivors of the last draw are 103 and the two power-only mutants:
 
 .. list-table::
    :header-rows: 1
@@ -292,18 +417,12 @@ that still need an answer:
      - the test enable of the rotation's clock gate stuck at 1
      - opens the gate in every cycle; the unit keeps its state while idle,
        so no port can show it (power only)
-   * - 94
-     - a constant bit inverted in ``split != 0`` of the preprocessor's
-       second-stage pause
-     - changes when the second stage pauses; not yet shown to reach an entry
    * - 103
-     - ``scale_ready`` inverted as the condition of the first stage's move to
-       ``S_ISSUE_G2``
-     - not yet analysed
+     - as above
+     - unreachable in the first stage
    * - 107
      - ``!beat_valid`` stuck at 0 in the preprocessor's ``idle``
      - keeps the clock gate open longer (power only)
 
-The two power-only survivors change no output under any input, but the proof
-did not finish on a design of this size. Survivors 94 and 103 need a test
-that exposes the schedule, or a proof that it cannot change an entry.
+The power-only survivors change no output under any input, but the proof did
+not finish on a design of this size.

@@ -23,16 +23,18 @@ export SYNTH_PERIOD DONT_USE TIE_HI TIE_LO BUFFER_CELL EXTRA_RTL
 export CORE_UTIL ASPECT CELL_AREA DIE_SIZE CORE_MARGIN PIN_LAYERS TAP_CELL TAP_DISTANCE
 export POWER_PIN_LAYER PLACE_DENSITY TIMING_DRIVEN SCAN_CHAINS REPAIR_TNS SLVT_LIMIT
 export MIN_LAYER MAX_LAYER MIN_CLOCK_LAYER
+export CTS_BUFFERS CTS_ROOT_BUFFER CTS_SRAM_BUFFER CTS_SRAM_EARLY CTS_SRAM_DELAY CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER POST_CTS_TNS HOLD_MARGIN HOLD_BUFFER_PERCENT
+export FILL_CELLS LAYER_ADJUSTMENT ROUTE_ITERATIONS CELL_GDS PYTHON_EXE
 export RTL_FILES := $(RTL)
 export CORNERS ?= slow
 export TMPDIR := /tmp
 
 OPENROAD := openroad -exit -no_init -threads $(NUM_CORES)
 
-.PHONY: all synth floorplan pdn scan_swap global_place scan_stitch place repair picture clean FORCE
+.PHONY: all synth floorplan pdn scan_swap global_place scan_stitch place repair cts post_cts global_route route final gds signoff picture clean FORCE
 .DELETE_ON_ERROR:
 
-all: repair
+all: gds
 
 synth:        $(OUT)/synth.v
 floorplan:    $(OUT)/floorplan.odb
@@ -42,6 +44,12 @@ global_place: $(OUT)/global_place.odb
 scan_stitch:  $(OUT)/scan_stitch.odb
 place:        $(OUT)/place.odb
 repair:       $(OUT)/repair.odb
+cts:          $(OUT)/cts.odb
+post_cts:     $(OUT)/post_cts.odb
+global_route: $(OUT)/global_route.odb
+route:        $(OUT)/route.odb
+final:        $(OUT)/final.odb
+gds:          $(OUT)/final.gds
 
 # Digest of the prerequisites (files) and of the settings given as $(1).
 define digest
@@ -112,6 +120,51 @@ $(OUT)/repair.odb: $(OUT)/repair.inputs
 	$(OPENROAD) -log $(LOGS)/repair.log flow/repair.tcl
 	CORNERS=fast $(OPENROAD) -log $(LOGS)/hold.log flow/hold.tcl
 	PICTURE_STAGE=repair QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl
+
+# clock trees
+$(OUT)/cts.inputs: $(OUT)/repair.odb flow/cts.tcl flow/load.tcl $(SDC_FUNC) FORCE
+	$(call digest,$(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_SRAM_BUFFER) $(CTS_SRAM_EARLY) $(CTS_SRAM_DELAY) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER))
+
+$(OUT)/cts.odb: $(OUT)/cts.inputs
+	$(OPENROAD) -log $(LOGS)/cts.log flow/cts.tcl
+
+# setup and hold repair with the trees built, both corners
+$(OUT)/post_cts.inputs: $(OUT)/cts.odb flow/post_cts.tcl flow/load.tcl $(SDC_FUNC) FORCE
+	$(call digest,$(POST_CTS_TNS) $(SLVT_LIMIT) $(HOLD_MARGIN) $(HOLD_BUFFER_PERCENT))
+
+$(OUT)/post_cts.odb: $(OUT)/post_cts.inputs
+	CORNERS="slow fast" $(OPENROAD) -log $(LOGS)/post_cts.log flow/post_cts.tcl
+
+# fill and global route
+$(OUT)/global_route.inputs: $(OUT)/post_cts.odb flow/global_route.tcl flow/load.tcl $(SDC_FUNC) FORCE
+	$(call digest,$(FILL_CELLS) $(LAYER_ADJUSTMENT))
+
+$(OUT)/global_route.odb: $(OUT)/global_route.inputs
+	$(OPENROAD) -log $(LOGS)/global_route.log flow/global_route.tcl
+	PICTURE_STAGE=global_route QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl
+
+# detailed route
+$(OUT)/route.inputs: $(OUT)/global_route.odb flow/route.tcl FORCE
+	$(call digest,$(ROUTE_ITERATIONS))
+
+$(OUT)/route.odb: $(OUT)/route.inputs
+	$(OPENROAD) -log $(LOGS)/route.log flow/route.tcl
+
+# final database, netlist, parasitics and reports at both corners
+$(OUT)/final.inputs: $(OUT)/route.odb flow/final.tcl flow/load.tcl $(SDC_FUNC) FORCE
+	$(call digest,)
+
+$(OUT)/final.odb: $(OUT)/final.inputs
+	CORNERS="slow fast" $(OPENROAD) -log $(LOGS)/final.log flow/final.tcl
+	PICTURE_STAGE=final QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl
+
+# GDS, streamed by KLayout with the kit's cells
+$(OUT)/final.gds: $(OUT)/final.odb flow/stream_gds.py
+	$(PYTHON_EXE) flow/stream_gds.py
+
+# whole sign-off of the built design
+signoff: $(OUT)/final.gds
+	signoff run signoff/mdet.toml -D out=$(OUT) -j $(NUM_CORES)
 
 # layout picture of any stage, for example PICTURE_STAGE=floorplan
 PICTURE_STAGE ?= repair

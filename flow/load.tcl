@@ -87,7 +87,7 @@ proc report_units {file title} {
   set units {}
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} continue
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} continue
     lappend insts $inst
     if {[regexp {^(u_[^.]+)\.(.*)$} [$inst getName] -> unit rest] && ![regexp {^_\d+_$} $rest]} {
       dict set units $unit 1
@@ -121,16 +121,20 @@ proc report_units {file title} {
 # Stage reports at the loaded corner: summary with the share of each
 # threshold voltage, worst paths, unconstrained endpoints and the worst
 # setup path ending in each unit.
-proc write_reports {stage} {
+proc write_reports {stage {parasitics placement}} {
   set reports $::env(OUT)/reports
   set block [ord::get_db_block]
   report_units $reports/units_$stage.txt "cells by unit, $stage"
-  estimate_parasitics -placement
+  if {$parasitics eq "placement"} {
+    estimate_parasitics -placement
+  } elseif {$parasitics eq "global"} {
+    estimate_parasitics -global_routing
+  }
 
   set flavours {L 0 R 0 SL 0}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} continue
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} continue
     if {[regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> flavour]} {
       dict incr flavours $flavour
     }
@@ -160,7 +164,9 @@ proc write_reports {stage} {
     }
   }
   set worst {}
-  foreach path_end [find_timing_paths -path_delay max -group_path_count 50000 -endpoint_path_count 1 -sort_by_slack] {
+  # Only the worst 5,000 endpoints are read, which keeps this to a minute
+  # with propagated clocks; a unit with no endpoint among them is left out.
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -sort_by_slack] {
     set endpoint [get_full_name [$path_end pin]]
     set unit [unit_of $endpoint [dict keys $units]]
     if {[dict exists $worst $unit]} continue
@@ -174,4 +180,38 @@ proc write_reports {stage} {
     puts $file [format "%-20s %10.1f  %s -> %s" $unit [sta::time_sta_ui $slack] $start $endpoint]
   }
   close $file
+}
+
+# SLVT share
+# repair_timing knows no limit on the SLVT count, so past the limit the
+# SLVT cells with the most slack at their outputs go back to LVT.
+proc limit_slvt {} {
+  set cells 0
+  set slvt {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} continue
+    incr cells
+    if {[string match *_SL [$master getName]]} {
+      lappend slvt $inst
+    }
+  }
+  set excess [expr {[llength $slvt] - int($::env(SLVT_LIMIT) * $cells / 100.0)}]
+  if {$excess > 0} {
+    set ranked {}
+    foreach inst $slvt {
+      set slack 1e30
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set name [string map {\[ \\[ \] \\]} "[$inst getName]/[[$iterm getMTerm] getName]"]
+        set slack [expr {min($slack, [get_property [get_pins $name] slack_max])}]
+      }
+      lappend ranked [list $slack $inst]
+    }
+    foreach entry [lrange [lsort -real -decreasing -index 0 $ranked] 0 [expr {$excess - 1}]] {
+      set inst [lindex $entry 1]
+      $inst swapMaster [[ord::get_db] findMaster [regsub {_SL$} [[$inst getMaster] getName] _L]]
+    }
+    puts "repair: $excess SLVT cells back to LVT"
+  }
 }

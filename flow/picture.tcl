@@ -7,7 +7,7 @@ set insts {}
 set units {}
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} continue
+  if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} continue
   lappend insts $inst
   if {[regexp {^(u_[^.]+)\.(.*)$} [$inst getName] -> unit rest] && ![regexp {^_\d+_$} $rest]} {
     dict set units $unit 1

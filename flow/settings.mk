@@ -38,6 +38,7 @@ TIE_HI         := TIEHIx1_ASAP7_75t_L H
 TIE_LO         := TIELOx1_ASAP7_75t_L L
 BUFFER_CELL    := BUFx2_ASAP7_75t_L A Y
 EXTRA_RTL      ?=
+PYTHON_EXE     ?= python3
 
 # floorplan
 # The core is sized from the synthesized cell area until the outline is
@@ -74,3 +75,34 @@ SLVT_LIMIT     := 35
 MIN_LAYER       := M2
 MAX_LAYER       := M7
 MIN_CLOCK_LAYER := M4
+
+# clock trees
+# Clock buffers are LVT, the main flavour. Clock wires are estimated on M5,
+# the layer the trees mostly use.
+CTS_BUFFERS          := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+CTS_ROOT_BUFFER      := BUFx12_ASAP7_75t_L
+CTS_SRAM_BUFFER      := BUFx8_ASAP7_75t_L
+CTS_SRAM_EARLY       ?= 40
+CTS_SRAM_DELAY       ?= 50
+CTS_CLUSTER_SIZE     ?= 20
+CTS_CLUSTER_DIAMETER ?= 50
+
+# repair after the tree, slow and fast corners together
+# Setup repair there takes the worst POST_CTS_TNS percent of the failing
+# endpoints, since the placement's repair has done the bulk. HOLD_MARGIN is
+# in ps, on top of the SDC's 8 ps hold uncertainty.
+POST_CTS_TNS        ?= 1
+HOLD_MARGIN         ?= 5
+HOLD_BUFFER_PERCENT ?= 20
+
+# global and detailed routing
+# Filler and decap fill every row before routing. The lower layers lose
+# half their capacity to pins and rails in the router's estimate.
+# The filler placer matches each flavour's implant, so every flavour gets
+# its own set.
+FILL_CELLS       := $(foreach vt,$(VT_MAIN) $(VT_OTHER),$(foreach cell,DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5,$(cell)_ASAP7_75t_$(vt)))
+LAYER_ADJUSTMENT ?= M2 0.5 M3 0.4 M4 0.3 M5 0.3 M6 0.2 M7 0.2
+ROUTE_ITERATIONS ?= 30
+
+# GDS
+CELL_GDS := $(foreach vt,$(VT_MAIN) $(VT_OTHER),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)

@@ -345,6 +345,8 @@ def write_set(case_set, directory, dump_directory=None):
     write_hex(base + "_llr.hex", llr_words, 16,
               "count, then {vector[12:0], beat[1:0], last, llr_data[47:0]} per beat")
     write_hex(base + "_cfg.hex", list(case_set.config), 4, "count, then TAU1, TAU2, TAU3, CTRL")
+    block_words = [(block.mod << 4) | case_set.entry(block).split for block in case_set.blocks]
+    write_hex(base + "_blk.hex", block_words, 4, "count, then {modulation[5:4], split[2:0]} per block")
     return len(symbols), len(beats)
 
 

@@ -1,10 +1,14 @@
 include = "signoff/mdet.limits.toml"
 design = "design.json"
 
+# The flow's output folder; a run of another folder passes -D out=build/NAME.
+[vars]
+out = "build/mdet"
+
 [files]
-synth = "build/mdet/synth.v"
-odb = "build/mdet/final.odb"
-gds = "build/mdet/final.gds"
+synth = "$out/synth.v"
+odb = "$out/final.odb"
+gds = "$out/final.gds"
 
 [[mode]]
 name = "func"

@@ -73,10 +73,14 @@ module mdet_tb;
   logic [127:0] sym_mem [0:2047];
   logic [63:0]  llr_mem [0:4095];
   logic [15:0]  config_mem [0:7];
+  logic [15:0]  block_mem [0:1023];
   int           chan_count = 0;
   int           sym_count = 0;
   int           llr_count = 0;
   string        set_name = "";
+  int           block_first [0:1024];
+  int           vector_block [0:2047];
+  int           beat_first [0:2048];
 
   // stream state
   int  cycle = 0;
@@ -97,8 +101,15 @@ module mdet_tb;
   int  ready_percent = 100;
   bit  ready_hold = 1'b0;
   int  beat_next = 0;
+  int  vector_stop = -1;
+  int  estimate_stop_beat = -1;
   int  accept_cycle [0:2047];
   int  done_cycle [0:2047];
+  int  first_beat_cycle [0:2047];
+  int  header_cycle [0:1023];
+  bit  watch_first = 1'b0;
+  int  first_sym_edge = -1;
+  int  first_chan_edge = -1;
   int  latency_max = 0;
   bit  sym_fired = 1'b0;
   bit  chan_fired = 1'b0;
@@ -112,6 +123,16 @@ module mdet_tb;
   int          ring_first_cycle [$];
   int          ring_sent_cycle = 0;
   bit          ring_quiet = 1'b0;
+  int          ring_open = 0;
+  bit          ring_rule_off = 1'b0;
+
+  // reset windows, each from the falling pin to the fourth edge after it rises
+  bit  core_closed = 1'b1;
+  int  core_release_edges = 0;
+  int  core_open_edge = 0;
+  bit  ring_closed = 1'b1;
+  int  ring_release_edges = 0;
+  real clk_rise_time = 0.0;
 
   // common tasks
 
@@ -142,16 +163,31 @@ module mdet_tb;
     $readmemh({base, "_sym.hex"}, sym_mem);
     $readmemh({base, "_llr.hex"}, llr_mem);
     $readmemh({base, "_cfg.hex"}, config_mem);
+    $readmemh({base, "_blk.hex"}, block_mem);
     chan_count = int'(chan_mem[0]) / 4;
     sym_count = int'(sym_mem[0]);
     llr_count = int'(llr_mem[0]);
-    if (chan_count < 1 || sym_count < 1 || llr_count < 1 || config_mem[0] != 16'd4)
+    if (chan_count < 1 || sym_count < 1 || llr_count < 1 || config_mem[0] != 16'd4
+        || int'(block_mem[0]) != chan_count)
       fail($sformatf("case set %s did not load", name));
     set_name = name;
     for (int n = 0; n < 2048; n++) begin
       accept_cycle[n] = -1;
       done_cycle[n] = -1;
+      first_beat_cycle[n] = -1;
     end
+
+    // block and beat tables
+    block_first[0] = 0;
+    for (int n = 0; n < sym_count; n++) begin
+      vector_block[n] = (n == 0) ? 0 : vector_block[n - 1] + int'(sym_mem[n][112]);
+      if (n > 0 && sym_mem[n][112])
+        block_first[vector_block[n]] = n;
+    end
+    block_first[chan_count] = sym_count;
+    for (int n = llr_count; n > 0; n--)
+      beat_first[int'(llr_mem[n][63:51])] = n - 1;
+    beat_first[sym_count] = llr_count;
     vector_next = 0;
     block_started = 0;
     estimate_next = 0;
@@ -182,14 +218,53 @@ module mdet_tb;
       fail("watchdog: run did not finish");
   end
 
+  // reset windows
+  always @(posedge clk) begin
+    clk_rise_time = $realtime;
+    if (rst_n && core_closed) begin
+      core_release_edges = core_release_edges + 1;
+      if (core_release_edges == 4) begin
+        core_closed = 1'b0;
+        core_open_edge = cycle + 1;
+      end
+    end
+  end
+
+  always @(posedge ring_clk) begin
+    if (ring_rst_n && ring_closed) begin
+      ring_release_edges = ring_release_edges + 1;
+      if (ring_release_edges == 4)
+        ring_closed = 1'b0;
+    end
+  end
+
+  // The handshakes must fall with the pin, wherever in the cycle it falls.
+  always @(negedge rst_n) begin
+    core_closed = 1'b1;
+    core_release_edges = 0;
+    #0.001;
+    if (checking && (sym_ready || chan_ready || llr_valid))
+      fail($sformatf("handshake still high after rst_n fell: sym_ready %0d chan_ready %0d llr_valid %0d",
+                     sym_ready, chan_ready, llr_valid));
+  end
+
+  always @(negedge ring_rst_n) begin
+    ring_closed = 1'b1;
+    ring_release_edges = 0;
+    ring_open = 0;
+    #0.001;
+    if (checking && ring_out_valid)
+      fail("ring_out_valid still high after ring_rst_n fell");
+  end
+
   // vector driver
   initial begin
     forever begin
       drive_point();
       if (sym_fired)
         sym_valid = 1'b0;
-      if (!sym_valid && vector_go && !abort && vector_next < sym_count && cycle >= vector_due
-          && chance(vector_offer_percent)) begin
+      if (!sym_valid && vector_go && !abort && vector_next < sym_count && vector_next != vector_stop
+          && cycle >= vector_due && chance(vector_offer_percent)) begin
         sym_valid = 1'b1;
         sym_data = sym_mem[vector_next + 1];
         if (junk_bits)
@@ -202,8 +277,10 @@ module mdet_tb;
       if (!sym_valid && junk_bits)
         sym_data = {next_random(), next_random(), next_random(), next_random()};
       sample_point();
-      sym_fired = sym_valid && sym_ready && rst_n;
+      sym_fired = sym_valid && sym_ready;
       if (sym_fired) begin
+        if (watch_first && first_sym_edge < 0)
+          first_sym_edge = cycle + 1;
         accept_cycle[vector_next] = cycle + 1;
         vector_next = vector_next + 1;
         vector_due = (vector_interval > 0) ? vector_due + vector_interval : 0;
@@ -219,7 +296,8 @@ module mdet_tb;
         chan_valid = 1'b0;
       if (estimate_ahead > 0)
         estimate_limit = block_started + estimate_ahead;
-      if (!chan_valid && estimate_go && !abort && estimate_next < chan_count && estimate_next < estimate_limit) begin
+      if (!chan_valid && estimate_go && !abort && estimate_next < chan_count && estimate_next < estimate_limit
+          && estimate_beat != estimate_stop_beat) begin
         chan_valid = 1'b1;
         chan_data = chan_mem[1 + 4 * estimate_next + estimate_beat];
         if (junk_bits && estimate_beat == 3)
@@ -230,9 +308,12 @@ module mdet_tb;
       if (!chan_valid && junk_bits)
         chan_data = {next_random(), next_random(), next_random(), next_random()};
       sample_point();
-      chan_fired = chan_valid && chan_ready && rst_n;
+      chan_fired = chan_valid && chan_ready;
       if (chan_fired) begin
+        if (watch_first && first_chan_edge < 0)
+          first_chan_edge = cycle + 1;
         if (estimate_beat == 3) begin
+          header_cycle[estimate_next] = cycle + 1;
           estimate_beat = 0;
           estimate_next = estimate_next + 1;
         end else begin
@@ -255,7 +336,7 @@ module mdet_tb;
       drive_point();
       llr_ready = !ready_hold && chance(ready_percent);
       sample_point();
-      if (checking && !rst_n && (sym_ready || chan_ready || llr_valid))
+      if (checking && core_closed && (sym_ready || chan_ready || llr_valid))
         fail($sformatf("handshake high in reset: sym_ready %0d chan_ready %0d llr_valid %0d",
                        sym_ready, chan_ready, llr_valid));
       if (!rst_n)
@@ -273,6 +354,8 @@ module mdet_tb;
         if ({llr_last, llr_data} != expected[48:0])
           fail($sformatf("%s vector %0d beat %0d expected %012h last %0d got %012h last %0d",
                          set_name, vector, beat, expected[47:0], expected[48], llr_data, llr_last));
+        if (beat == 0)
+          first_beat_cycle[vector] = cycle + 1;
         if (llr_last) begin
           done_cycle[vector] = cycle + 1;
           if (accept_cycle[vector] < 0)
@@ -295,21 +378,17 @@ module mdet_tb;
     logic [31:0] frame;
     int          count;
     int          first;
-    int          reset_samples;
     frame = '0;
     count = 0;
     first = 0;
-    reset_samples = 0;
     forever begin
       @(negedge ring_clk);
       #1.0;
-      if (!ring_rst_n) begin
+      if (ring_closed) begin
         count = 0;
-        reset_samples = reset_samples + 1;
-        if (checking && reset_samples > 1 && ring_out_valid)
+        if (checking && ring_out_valid)
           fail("ring_out_valid high in ring reset");
       end else if (ring_out_valid) begin
-        reset_samples = 0;
         if (ring_quiet)
           fail($sformatf("ring byte %02h left after a ring reset", ring_out_data));
         if (count == 0)
@@ -319,19 +398,30 @@ module mdet_tb;
         if (count == 4) begin
           ring_frames.push_back(frame);
           ring_first_cycle.push_back(first);
+          if (ring_open > 0)
+            ring_open = ring_open - 1;
           count = 0;
         end
       end else begin
-        reset_samples = 0;
         if (count != 0)
           fail($sformatf("ring frame broken after %0d bytes", count));
       end
     end
   end
 
+  // The controller keeps one access on the ring at a time, until its answer
+  // returns or the ring is reset, and starts no frame before the node has
+  // left reset. Only the directed tests of a broken rule set ring_rule_off.
   task automatic ring_send_bytes(input logic [31:0] frame, input int count);
     for (int n = 0; n < count; n++) begin
       @(negedge ring_clk);
+      if (ring_closed)
+        fail("ring byte sent before the node left reset");
+      if (n == 0) begin
+        if (ring_open > 0 && !ring_rule_off)
+          fail($sformatf("ring frame %08h started while an access is outstanding", frame));
+        ring_open = ring_open + 1;
+      end
       ring_in_valid = 1'b1;
       ring_in_data = frame[8 * n +: 8];
     end
@@ -422,22 +512,57 @@ module mdet_tb;
 
   // core reset
 
-  task automatic core_reset_start();
-    @(negedge clk);
+  // The reset falls at the given fraction of a cycle after a rising edge.
+  task automatic core_reset_start(input real fraction);
+    @(posedge clk);
+    #(period_ns * fraction);
     rst_n = 1'b0;
     abort = 1'b1;
     vector_go = 1'b0;
     estimate_go = 1'b0;
   endtask
 
-  // Release on a falling edge and start the drivers at once, so a vector and
-  // an estimate are offered from the first cycle after the reset.
+  // Release on a falling edge. A stream started at once offers a vector and
+  // an estimate in every cycle of the reset, so the first transfers must come
+  // on the edge after the one that ends it.
   task automatic core_reset_end(input string next_set);
-    load_set(next_set);
+    if (next_set != "")
+      load_set(next_set);
     @(negedge clk);
     rst_n = 1'b1;
     abort = 1'b0;
+    first_sym_edge = -1;
+    first_chan_edge = -1;
+    watch_first = 1'b1;
     registers_default();
+  endtask
+
+  task automatic expect_first_transfers();
+    int waited;
+    waited = 0;
+    while ((first_sym_edge < 0 || first_chan_edge < 0) && waited < 40) begin
+      cycles(1);
+      waited = waited + 1;
+    end
+    watch_first = 1'b0;
+    if (first_sym_edge != core_open_edge + 1 || first_chan_edge != core_open_edge + 1)
+      fail($sformatf("first transfers after the core reset on edges %0d (symbol) and %0d (estimate), reset ended on edge %0d",
+                     first_sym_edge, first_chan_edge, core_open_edge));
+  endtask
+
+  // Both west senders start again at the first beat of an estimate and the
+  // first vector of its block, and the checker at that vector's first beat.
+  task automatic restart_at_block(input int block);
+    vector_next = block_first[block];
+    block_started = block;
+    estimate_next = block;
+    estimate_beat = 0;
+    beat_next = beat_first[vector_next];
+    for (int n = vector_next; n < sym_count; n++) begin
+      accept_cycle[n] = -1;
+      done_cycle[n] = -1;
+      first_beat_cycle[n] = -1;
+    end
   endtask
 
   // streams
@@ -586,19 +711,68 @@ module mdet_tb;
     $display("full: %0d beats checked after the release", llr_count);
   endtask
 
+  // The reset falls at the given point of a cycle in which every handshake
+  // is high. llr_ready is held low so that a beat stays on the pins.
+  task automatic core_reset_when_open(input real fraction);
+    int  waited;
+    bit  open;
+    waited = 0;
+    open = 1'b0;
+    ready_hold = 1'b1;
+    while (!open) begin
+      @(posedge clk);
+      #(period_ns * fraction);
+      open = sym_ready && chan_ready && llr_valid;
+      waited = waited + 1;
+      if (waited > 400)
+        fail("handshakes never all high before the core reset");
+    end
+    rst_n = 1'b0;
+    abort = 1'b1;
+    vector_go = 1'b0;
+    estimate_go = 1'b0;
+  endtask
+
+  task automatic restart_after_reset(input int block);
+    int offset;
+    offset = vector_next - block_first[vector_block[vector_next]];
+    $display("mixed: core reset after %0d beats, vector %0d of block %0d, estimate %0d beat %0d",
+             beat_next, offset, block, estimate_next, estimate_beat);
+    cycles(16);
+    ready_hold = 1'b0;
+    restart_at_block(block);
+    core_reset_end("");
+    start_stream(8, 3);
+    expect_first_transfers();
+  endtask
+
   task automatic run_core_reset();
-    // in mid-traffic
+    int block;
+
+    // in mid-block, at an odd point of the cycle
     ready_percent = 75;
     load_set("mixed");
-    start_stream(8, 0);
-    while (beat_next < 300)
+    start_stream(8, 3);
+    while (beat_next < 300 || vector_next - block_first[vector_block[vector_next]] != 5)
       cycles(1);
-    core_reset_start();
-    cycles(16);
-    $display("mixed: core reset after %0d beats", beat_next);
-    core_reset_end("fresh");
-    start_stream(0, 0);
+    core_reset_when_open(0.37);
+    block = vector_block[vector_next];
+    if (vector_next == block_first[block])
+      fail("core reset meant for mid-block came at a block boundary");
+    restart_after_reset(block);
     ring_read(7'h02, 8'h00);
+
+    // in mid-estimate, two beats sent
+    while (beat_next < 600)
+      cycles(1);
+    estimate_stop_beat = 2;
+    while (estimate_beat != 2)
+      cycles(1);
+    cycles(5);
+    core_reset_when_open(0.81);
+    estimate_stop_beat = -1;
+    block = vector_block[vector_next];
+    restart_after_reset(block);
     wait_stream(20 * sym_count + 2000);
     ready_percent = 100;
 
@@ -607,11 +781,12 @@ module mdet_tb;
     ring_write(7'h02, 8'h01);
     ring_write(7'h04, 8'h34);
     ring_read(7'h04, 8'h34);
-    core_reset_start();
+    core_reset_start(0.5);
     cycles(20);
     ready_hold = 1'b0;
     core_reset_end("fresh");
     start_stream(0, 0);
+    expect_first_transfers();
     ring_read(7'h04, 8'h00);
     ring_read(7'h02, 8'h00);
     wait_stream(20 * sym_count + 2000);
@@ -620,18 +795,54 @@ module mdet_tb;
     ring_read(7'h14, 8'h07);
   endtask
 
-  task automatic ring_reset_pulse(input int length);
+  // The ring reset falls after the given delay and stays low for a number of
+  // falling ring_clk edges. The node leaves reset on the fourth rising edge
+  // after the release, and the next frame's first byte is taken on the fifth.
+  task automatic ring_reset_at(input real delay, input int length);
+    #(delay);
     ring_rst_n = 1'b0;
     ring_in_valid = 1'b0;
     ring_quiet = 1'b1;
     repeat (length) @(negedge ring_clk);
     ring_rst_n = 1'b1;
-    // The node leaves reset two ring_clk edges after the pin, so the next
-    // frame starts on the third.
-    @(negedge ring_clk);
+    repeat (3) @(negedge ring_clk);
     ring_frames.delete();
     ring_first_cycle.delete();
     ring_quiet = 1'b0;
+  endtask
+
+  task automatic ring_reset_pulse(input int length);
+    ring_reset_at(0.0, length);
+  endtask
+
+  // A write to TAU2's low byte meets ring resets that fall at points spread
+  // over its crossing, and is read back after each.
+  task automatic ring_reset_sweep();
+    logic [7:0] value;
+    logic [7:0] now;
+    int         applied;
+    int         kept;
+    ring_read_value(7'h06, value);
+    applied = 0;
+    kept = 0;
+    for (int n = 0; n < 32; n++) begin
+      ring_send_bytes({8'h00, ~value, 8'h86, 8'h00}, 4);
+      ring_reset_at(0.55 * n, 3);
+      ring_read_value(7'h06, now);
+      if (now == ~value)
+        applied = applied + 1;
+      else if (now == value)
+        kept = kept + 1;
+      else
+        fail($sformatf("write of %02h cut by a ring reset %0.2f ns after its last byte left %02h over %02h",
+                       ~value, 0.55 * n, now, value));
+      value = now;
+    end
+    if (applied == 0 || kept == 0)
+      fail($sformatf("ring resets across a write: %0d applied and %0d not, so the write was never met",
+                     applied, kept));
+    $display("ring_reset: writes met by a ring reset, %0d applied, %0d not", applied, kept);
+    ring_write(7'h06, 8'h00);
   endtask
 
   task automatic run_ring_reset();
@@ -659,8 +870,62 @@ module mdet_tb;
     ring_reset_pulse(1);
     ring_read(7'h02, 8'h01);
     ring_read(7'h04, 8'h00);
+
+    ring_reset_sweep();
     wait_stream(20 * sym_count + 2000);
     $display("splits_full: %0d beats checked across ring resets", llr_count);
+  endtask
+
+  // Waits for a falling ring_clk edge such that the last byte of a frame
+  // started from it, taken 45 ns later, falls in the middle of a clk cycle.
+  // Accesses sent from such edges all meet clk at the same phase.
+  task automatic ring_phase_align();
+    real phase;
+    do begin
+      @(negedge ring_clk);
+      phase = ($realtime + 45.0 - clk_rise_time) / period_ns;
+      phase = phase - $floor(phase);
+    end while (phase < 0.35 || phase > 0.65);
+  endtask
+
+  // A write to TAU3's low byte is sent during a core reset, and the reset is
+  // released one cycle later at each step. Early releases must see the write
+  // made, late ones refused, with one switch between neighbouring steps.
+  task automatic core_reset_boundary();
+    logic [31:0] frame;
+    logic [7:0]  value;
+    logic [1:0]  status [10];
+    int          made;
+    made = 0;
+    for (int delay = 0; delay < 10; delay++) begin
+      value = 8'(8'h21 + delay);
+      core_reset_start(0.5);
+      cycles(8);
+      ring_phase_align();
+      ring_send(8'h00, 8'h88, value, 8'h00);
+      repeat (delay + 1) @(negedge clk);
+      rst_n = 1'b1;
+      abort = 1'b0;
+      ring_wait(frame);
+      status[delay] = frame[25:24];
+      if (frame[7:0] != 8'h80 || frame[15:8] != 8'h88 || frame[23:16] != value
+          || (status[delay] != 2'd1 && status[delay] != 2'd2))
+        fail($sformatf("write released after %0d cycles answered %08h", delay, frame));
+      ring_read(7'h08, (status[delay] == 2'd1) ? value : 8'h00);
+      if (status[delay] == 2'd1)
+        made = delay + 1;
+    end
+    for (int delay = 0; delay < 10; delay++) begin
+      if ((delay < made) != (status[delay] == 2'd1))
+        fail($sformatf("core reset released after %0d cycles: status %0d out of order", delay, status[delay]));
+    end
+    if (made == 0 || made == 10)
+      fail($sformatf("a write in the first cycle after the core reset was not reached (%0d made)", made));
+    $display("registers: writes made up to a release %0d cycles after the frame", made - 1);
+    core_reset_start(0.5);
+    cycles(8);
+    core_reset_end("");
+    ring_read(7'h08, 8'h00);
   endtask
 
   task automatic run_registers();
@@ -756,8 +1021,51 @@ module mdet_tb;
       fail("a frame came back for bytes sent while the node was busy");
     ring_read(7'h00, 8'h4D);
 
+    // A frame sent right behind a local access, against the controller's
+    // rule, is lost whole. The controller then resets the ring.
+    ring_rule_off = 1'b1;
+    ring_send(8'h00, 8'h01, 8'h00, 8'h00);
+    ring_send(8'h01, 8'h84, 8'h66, 8'h00);
+    ring_rule_off = 1'b0;
+    ring_wait(frame);
+    if (frame != 32'h0101_0180)
+      fail($sformatf("read of VERSION came back as %08h", frame));
+    repeat (40) @(negedge ring_clk);
+    if (ring_frames.size() != 0)
+      fail($sformatf("frame %08h came back for a frame sent behind a local access", ring_frames[0]));
+    ring_reset_pulse(3);
+    ring_read(7'h04, 8'h00);
+    ring_read(7'h01, 8'h01);
+
+    // Sent a few cycles later, the frame is cut: its last two bytes start a
+    // frame that the next access completes, and the node stays out of step
+    // until a ring reset.
+    ring_phase_align();
+    ring_rule_off = 1'b1;
+    ring_send(8'h00, 8'h01, 8'h00, 8'h00);
+    repeat (4) @(negedge ring_clk);
+    ring_send(8'h01, 8'h84, 8'h66, 8'h00);
+    ring_rule_off = 1'b0;
+    ring_wait(frame);
+    if (frame != 32'h0101_0180)
+      fail($sformatf("read of VERSION came back as %08h", frame));
+    repeat (40) @(negedge ring_clk);
+    if (ring_frames.size() != 0)
+      fail($sformatf("frame %08h came back for a frame cut by a local access", ring_frames[0]));
+    ring_rule_off = 1'b1;
+    ring_send(8'h00, 8'h00, 8'h00, 8'h00);
+    ring_rule_off = 1'b0;
+    ring_wait(frame);
+    if (frame != 32'h0000_0065)
+      fail($sformatf("read of ID behind a cut frame came back as %08h", frame));
+    ring_reset_pulse(3);
+    ring_read(7'h00, 8'h4D);
+    ring_read(7'h04, 8'h00);
+
+    core_reset_boundary();
+
     // accesses during a core reset are refused
-    core_reset_start();
+    core_reset_start(0.5);
     ring_expect(1'b1, 7'h04, 8'h77, 8'h00, 2'd2);
     ring_expect(1'b0, 7'h00, 8'h00, 8'h00, 2'd2);
     ring_expect(1'b1, 7'h02, 8'h01, 8'h00, 2'd2);
@@ -789,8 +1097,50 @@ module mdet_tb;
     ready_percent = 100;
   endtask
 
+  // Each block's vectors are sent first and wait. Its estimate follows into
+  // an idle preprocessor, and the first beat of the block's first vector
+  // must leave within the lead time of its split.
+  localparam int LEAD_TREE = 157;
+  localparam int LEAD_LINEAR = 188;
+
+  task automatic run_lead(input string name);
+    int lead;
+    int limit;
+    int start;
+    load_set(name);
+    apply_config();
+    estimate_ahead = 0;
+    for (int block = 0; block < chan_count; block++) begin
+      vector_stop = block_first[block + 1];
+      vector_interval = 0;
+      vector_due = cycle;
+      vector_go = 1'b1;
+      start = cycle;
+      while (vector_next < vector_stop || beat_next < beat_first[vector_stop]) begin
+        cycles(1);
+        if (vector_next == vector_stop && !estimate_go) begin
+          cycles(4);
+          estimate_limit = block + 1;
+          estimate_go = 1'b1;
+        end
+        if (cycle - start > 2000)
+          fail($sformatf("%s block %0d stalled at beat %0d", name, block, beat_next));
+      end
+      estimate_go = 1'b0;
+      lead = first_beat_cycle[block_first[block]] - header_cycle[block];
+      limit = (block_mem[block + 1][2:0] == 3'd0) ? LEAD_LINEAR : LEAD_TREE;
+      if (lead > limit)
+        fail($sformatf("%s block %0d (split %0d): first beat %0d cycles after the header, limit %0d",
+                       name, block, block_mem[block + 1][2:0], lead, limit));
+    end
+    vector_stop = -1;
+    vector_go = 1'b0;
+    cycles(40);
+    $display("%s: %0d vectors, %0d beats checked, each block behind its vectors", name, sym_count, llr_count);
+  endtask
+
   task automatic run_splits();
-    run_set("splits", 8, 5);
+    run_lead("splits");
     run_set("splits_full", 8, 5);
   endtask
 
@@ -809,8 +1159,7 @@ module mdet_tb;
     cycles(16);
     @(negedge ring_clk);
     ring_rst_n = 1'b1;
-    @(negedge ring_clk);
-    @(negedge ring_clk);
+    repeat (3) @(negedge ring_clk);
     @(negedge clk);
     rst_n = 1'b1;
     cycles(8);

@@ -1,0 +1,16 @@
+set ::clock_tree_built 1
+source flow/load.tcl
+load_stage $::env(OUT)/global_route.odb
+set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_LAYER)
+set reports $::env(OUT)/reports
+
+read_guides $::env(OUT)/global_route.guide
+detailed_route \
+  -bottom_routing_layer $::env(MIN_LAYER) \
+  -top_routing_layer $::env(MAX_LAYER) \
+  -droute_end_iter $::env(ROUTE_ITERATIONS) \
+  -output_drc $reports/route_drc.rpt \
+  -verbose 1
+global_connect
+
+save_stage route
