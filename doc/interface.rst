@@ -226,7 +226,7 @@ Ordering and collisions
    * - a core reset in mid-estimate or mid-block
      - the partial estimate or block is lost, and both west senders start again at the first beat of an estimate and the first vector of its block (section Resets)
    * - a ring reset alone, in mid-access
-     - the frame in flight is dropped; a write whose frame it cut short may still be applied, without a reply; a write is applied whole or not at all, so the register holds its old or its new value; the core is not disturbed
+     - the frame in flight is dropped; a write whose frame it cut short may still be applied, without a reply; a write is applied whole or not at all, so the register holds its old or its new value; an access that was answered before the reset is never made again, however short the reset; the core is not disturbed
    * - back-pressure on ``llr_ready``
      - the beat on the pins holds; the LLR buffer, then the vector buffer, fill; ``sym_ready`` falls only when the vector buffer is full
    * - a ring access around a core reset

@@ -257,6 +257,13 @@ Runs
        complement of TAU2's low byte is met by ring resets falling 0 to
        17 ns after its last byte, in steps of 0.55 ns, and read back each
        time: it must hold the old or the new value, and both must occur.
+       Last, after the stream, TAU1's low byte is written and cleared by a
+       core reset, and a ring reset shorter than two ``ring_clk`` periods
+       follows (3, 8.5 or 17 ns, falling 1.3, 4.5 or 7.7 ns after a falling
+       ``ring_clk`` edge, nine in all).
+       Two of them hold no rising edge. The next read of ID must get one
+       answer with 0x4D, and TAU1 must still read 0x0200, because no access
+       may be made again.
      - R8, R15, R19
    * - ``+test=registers``
      - ``thresholds``
@@ -296,9 +303,9 @@ Runs
        for split 0).
      - R5, R13
 
-The ten runs take about 94,600 core cycles together, and 3.6 s of run time
+The ten runs took about 94,600 core cycles together, and 3.6 s of run time
 after a 21 s build, in the ``signoff`` bench check on the RTL of commit
-b92430b.
+b92430b, before the short ring resets were added to ``+test=ring_reset``.
 
 Gaps
 ----
@@ -317,14 +324,6 @@ accesses as the release moves later, and that a write is made in the first
 cycle after the reset ends, but not the edge count of the table in the
 interface description. The lead time is checked for splits 0 to 3, not for
 the full tree.
-
-No run checks a ring reset shorter than two ``ring_clk`` periods for a
-repeated access. On the present top the core half of the mailbox then leaves
-reset while the ring node still shows the request toggle of its last access,
-and that access is made again. In a directed run outside the bench, a write
-of TAU1 that a core reset had cleared came back after a 6 ns ring reset. The
-one short ring reset of ``+test=ring_reset`` (one period) follows a read, so
-the repeated access changes nothing there.
 
 Checks seen to fail
 -------------------
@@ -369,6 +368,19 @@ or bench with the fault it looks for, on a copy outside the repository:
      - survivor 94 below
      - ``splits block 2 (split 1): first beat 158 cycles after the header,
        limit 157``
+   * - no access made again after a short ring reset
+     - the top before the request gate (commit adc7754)
+     - ``ring reset of 3.0 ns, 1.3 ns after a falling ring_clk edge: ID read
+       as 4d status 1, then TAU1 low byte 5a and 0 more answers``
+       (``ring_reset``)
+
+The single answer to the read after a short ring reset has not been seen to
+fail. On the top before the request gate the last write is made twice more,
+once as the core half of the mailbox leaves reset and once as the ring node
+enters it, so the two toggles end in step and the read is answered normally.
+With the run carried on past its first failure, five of the nine short
+resets brought the write back there (all those of 3 ns, and 8.5 ns at 1.3
+and 7.7 ns).
 
 Mutants
 -------

@@ -69,7 +69,10 @@ module mdet_regs (
     .sync_out (request_sync)
   );
 
-  assign pending = request_sync ^ mb_ack_toggle;
+  // The ring reset forces the request toggle low at once, which the
+  // synchronizer shows on the same edge as the mailbox reset at the
+  // earliest. The mask keeps that edge from being taken as a new access.
+  assign pending = (request_sync ^ mb_ack_toggle) & mailbox_rst_n;
   assign write_strobe = pending & mb_write;
   assign read_strobe = pending & ~mb_write;
 

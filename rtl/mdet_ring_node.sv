@@ -128,11 +128,8 @@ module mdet_ring_node (
     end
   end
 
-  // The reset forces the request low as soon as it is asserted. A ring reset
-  // shorter than one ring_clk period can otherwise release the core half
-  // while the toggle of the last access is still high, and the core would
-  // make that access again. The gate cannot glitch, because the toggle flop
-  // is already low when the reset is released.
+  // The reset holds the request low until the toggle flop has been cleared,
+  // so the gate cannot glitch when the reset is released.
   assign mb_req_toggle = request_toggle & rst_n;
 
   // request held in the frame until the answer

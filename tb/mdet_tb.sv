@@ -845,6 +845,41 @@ module mdet_tb;
     ring_write(7'h06, 8'h00);
   endtask
 
+  // TAU1's low byte is written, so the request toggle is left high, and a
+  // core reset clears the register. A ring reset shorter than the node's own
+  // reset delay then falls at the given point of a ring_clk cycle. The write
+  // must not be made again, and the next access must get one answer of its
+  // own.
+  task automatic ring_reset_short(input real offset, input real width);
+    logic [7:0] id;
+    logic [1:0] status;
+    logic [7:0] value;
+    ring_reset_pulse(3);
+    ring_write(7'h04, 8'h5A);
+    core_reset_start(0.5);
+    cycles(8);
+    core_reset_end("");
+    cycles(8);
+
+    @(negedge ring_clk);
+    #(offset);
+    ring_rst_n = 1'b0;
+    ring_quiet = 1'b1;
+    #(width);
+    ring_rst_n = 1'b1;
+    repeat (4) @(posedge ring_clk);
+    ring_frames.delete();
+    ring_first_cycle.delete();
+    ring_quiet = 1'b0;
+
+    ring_access(1'b0, 7'h00, 8'h00, id, status);
+    ring_read_value(7'h04, value);
+    repeat (20) @(negedge ring_clk);
+    if (id != 8'h4D || status != 2'd1 || value != 8'h00 || ring_frames.size() != 0)
+      fail($sformatf("ring reset of %0.1f ns, %0.1f ns after a falling ring_clk edge: ID read as %02h status %0d, then TAU1 low byte %02h and %0d more answers",
+                     width, offset, id, status, value, ring_frames.size()));
+  endtask
+
   task automatic run_ring_reset();
     load_set("splits_full");
     apply_config();
@@ -874,6 +909,11 @@ module mdet_tb;
     ring_reset_sweep();
     wait_stream(20 * sym_count + 2000);
     $display("splits_full: %0d beats checked across ring resets", llr_count);
+
+    // short ring resets, with and without a rising edge inside
+    for (int n = 0; n < 9; n++)
+      ring_reset_short(1.3 + 3.2 * (n % 3), (n < 3) ? 3.0 : ((n < 6) ? 8.5 : 17.0));
+    $display("ring_reset: 9 short ring resets after a cleared write, none made an access again");
   endtask
 
   // Waits for a falling ring_clk edge such that the last byte of a frame
