@@ -147,7 +147,8 @@ of the specification's packing section: transmit layer 0 first, bit b0 first.
 A positive value favours a 0 bit, and the values run from -31 to +31. A vector
 takes 1 (QPSK), 2, 3 or 4 (256-QAM) beats, and LLRs leave in vector order.
 ``llr_data`` and ``llr_last`` hold their value while ``llr_valid`` is high and
-``llr_ready`` is low.
+``llr_ready`` is low. ``llr_last`` is low whenever ``llr_valid`` is low, so it
+is known from reset on, while ``llr_data`` is undefined until the first beat.
 
 Resets
 ------

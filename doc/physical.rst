@@ -111,11 +111,43 @@ supply pins. Signals use M2 to M7 only. The static drop limit is 3% per rail
 Clocks
 ------
 
-``clk`` enters at the middle of the north edge, and its tree is rooted near
-the die centre. The SRAM clock pins hang on the register tree, not on a
-separate macro tree, and are clocked about 40 ps ahead of their launching
-flops to cut hold buffers on the 1,896 SRAM inputs. ``ring_clk`` has a small
-tree of its own in the north-west.
+``clk`` enters at the middle of the north edge. The tree builder clusters the
+registers of each clock gate's branch and balances the branches, and its top
+level feeds the ten unit clock gates and the few ungated top-level flops.
+Buffers are LVT (BUFx4, BUFx8 and BUFx12), and clock wires are estimated on
+M5 at the kit's resistance there, not at the platform's 51 ohm/um default.
+
+The tree builder would put the SRAM clock pins on a macro tree of their own,
+clocked well ahead of the registers. We take the twelve SRAM clock pins off
+their nets before the tree is built, and afterwards give each a BUFx8 of its
+own, fed from the net above the leaf buffer nearest to it. The script climbs
+the tree to the level whose arrival, plus about 50 ps for the new buffer,
+comes closest to 40 ps ahead of that leaf. Clocking an SRAM slightly before
+the registers that feed it saves hold buffers on its 1,896 inputs, which
+need 50 ps of hold at every corner, and costs those input paths the same
+40 ps of setup. Hung straight on a leaf, an SRAM's pin load made it up to
+80 ps later than its registers.
+
+``ring_clk`` enters in the north-west and has a small tree of its own.
+
+After the tree the SDC is read again with propagated clocks, so the port
+budgets count from the tree's mean arrival at the port registers. Setup is
+repaired at SS and hold at FF in one session with both corners loaded, with
+5 ps of hold margin on top of the SDC's 8 ps of uncertainty. In that session
+``scan_en`` and ``test_mode`` are left free, so the links of the scan chains
+are timed too and get their hold buffers for shift.
+
+Routing and fill
+----------------
+
+Every row is filled before routing, with DECAP cells where they fit and
+FILLER cells elsewhere, in the flavour that matches each neighbour's implant.
+Global routing derates M2 by half, M3 by 40%, M4 and M5 by 30% and M6 and
+M7 by 20%, because the lower layers carry the cell pins and the M1/M2 rails.
+Detailed routing uses M2 to M7 only. ASAP7 has no antenna rules in its
+technology LEF, so there is nothing to repair. The GDS is streamed by
+KLayout from the routed DEF with the kit's layer map and cell layouts. The
+SRAM macros have no layout in the kit and stay empty cells in the GDS.
 
 Cell estimate
 -------------

@@ -162,9 +162,11 @@ $(OUT)/final.odb: $(OUT)/final.inputs
 $(OUT)/final.gds: $(OUT)/final.odb flow/stream_gds.py
 	$(PYTHON_EXE) flow/stream_gds.py
 
-# whole sign-off of the built design
+# whole sign-off of the built design, then the checks of our own and their
+# bad inputs
 signoff: $(OUT)/final.gds
 	signoff run signoff/mdet.toml -D out=$(OUT) -j $(NUM_CORES)
+	$(MAKE) -f flow/Makefile own-checks own-checks-bad OUT=$(OUT)
 
 # layout picture of any stage, for example PICTURE_STAGE=floorplan
 PICTURE_STAGE ?= repair
@@ -186,3 +188,5 @@ check-floorplan-bad: $(OUT)/place.odb
 	else \
 	  echo "check_floorplan rejected the bad input, as it must"; \
 	fi
+
+include flow/own_checks.mk

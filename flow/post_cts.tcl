@@ -16,7 +16,9 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 # otherwise keep its hold miss.
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -repair_tns $::env(POST_CTS_TNS)
+if {$::env(POST_CTS_TNS) > 0} {
+  repair_timing -setup -repair_tns $::env(POST_CTS_TNS)
+}
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) -allow_setup_violations
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 limit_slvt

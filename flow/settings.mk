@@ -89,9 +89,11 @@ CTS_CLUSTER_DIAMETER ?= 50
 
 # repair after the tree, slow and fast corners together
 # Setup repair there takes the worst POST_CTS_TNS percent of the failing
-# endpoints, since the placement's repair has done the bulk. HOLD_MARGIN is
-# in ps, on top of the SDC's 8 ps hold uncertainty.
-POST_CTS_TNS        ?= 1
+# endpoints, or none at 0. With 6,700 endpoints failing after the tree (run
+# p4), 1% had not finished its first pass after 35 minutes, so it stays off
+# until the RTL comes closer to the period. HOLD_MARGIN is in ps, on top of
+# the SDC's 8 ps hold uncertainty.
+POST_CTS_TNS        ?= 0
 HOLD_MARGIN         ?= 5
 HOLD_BUFFER_PERCENT ?= 20
 

@@ -61,7 +61,9 @@ module mdet_llr_out (
 
   assign llr_valid = shown_valid & rst_n;
   assign llr_data = shown_word[47:0];
-  assign llr_last = shown_word[48];
+  // The output word has no reset, so llr_last is qualified by the valid flop
+  // to leave no unknown on the pin after reset.
+  assign llr_last = shown_word[48] & shown_valid;
 
   // sent pulse
   // A beat left in the last cycle if the entry behind it has moved up. With

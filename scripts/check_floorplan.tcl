@@ -140,6 +140,38 @@ foreach bterm [$block getBTerms] {
 }
 result pins [expr {![llength $bad]}] [expr {[llength $bad] ? [join [lrange $bad 0 9] ", "] : "every pin on its edge, M4 or M5"}]
 
+# macro edges: vector buffer on the south edge, matrix ring on the north
+# edge, one LLR bank above and one below the llr_ pins
+set row [expr {int(2.16 * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+set llr_low [$die yMax]
+set llr_high [$die yMin]
+foreach bterm [$block getBTerms] {
+  if {![string match llr_* [$bterm getName]]} continue
+  set box [$bterm getBBox]
+  set llr_low [expr {min($llr_low, [$box yMin])}]
+  set llr_high [expr {max($llr_high, [$box yMax])}]
+}
+set bad {}
+set above 0
+set below 0
+foreach inst $macros {
+  set box [$inst getBBox]
+  switch [[$inst getMaster] getName] {
+    fakeram_256x128 {
+      if {[$box yMin] - [$core yMin] >= $row} { lappend bad "[$inst getName] off the south edge" }
+    }
+    fakeram7_64x256 {
+      if {[$core yMax] - [$box yMax] >= $row} { lappend bad "[$inst getName] off the north edge" }
+    }
+    fakeregfile_128x64 {
+      if {[$box yMin] >= $llr_high} { incr above }
+      if {[$box yMax] <= $llr_low} { incr below }
+    }
+  }
+}
+if {$above != 1 || $below != 1} { lappend bad "LLR banks: $above above and $below below the llr_ pins" }
+result macro_edges [expr {![llength $bad]}] [expr {[llength $bad] ? [join $bad ", "] : "banks on their edges, LLR banks around the llr_ pins"}]
+
 # supplies
 set bad 0
 foreach inst [$block getInsts] {

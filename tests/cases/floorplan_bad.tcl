@@ -1,11 +1,20 @@
 # A bad input for scripts/check_floorplan.tcl: one vector bank turned away
-# from its channel and one LLR pin moved to the north edge. The check must
-# fail on both.
+# from its channel, one matrix bank moved off the north edge and one LLR
+# pin moved to the north edge. The check must fail on all three.
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
     $inst setPlacementStatus PLACED
     $inst setOrient R180
+    $inst setPlacementStatus FIRM
+    break
+  }
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram7_64x256"} {
+    lassign [$inst getLocation] x y
+    $inst setPlacementStatus PLACED
+    $inst setLocation $x [expr {$y - 10 * 2160}]
     $inst setPlacementStatus FIRM
     break
   }
