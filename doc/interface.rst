@@ -57,7 +57,7 @@ Ports
      - out
      - 1
      - clk
-     - estimate register and matrix ring have room
+     - channel pin register is empty, or the preprocessor can take its beat
    * - ``llr_valid``, ``llr_data``, ``llr_last``
      - out
      - 1, 48, 1
@@ -132,10 +132,21 @@ both Q1.10. Beat 3 is the header:
 The beats of one estimate may be spread over any number of cycles. The
 estimate is taken as a whole when its header beat is accepted.
 
+Every beat accepted on ``chan_data`` is held in a pin register and passed to
+the preprocessor in the next cycle in which the preprocessor can take it. The
+preprocessor cannot take a beat while its one-estimate register is full,
+while the matrix ring is full, or in the cycle after it has taken a header
+beat. Outside a reset, ``chan_ready`` is low exactly when the pin register
+holds a beat and the preprocessor cannot take it, so one more beat is accepted after the preprocessor stops taking them
+before ``chan_ready`` falls. For example, while the one-estimate register
+holds an estimate that the preprocessor has not started, beat 0 of the next
+estimate is still accepted, and ``chan_ready`` is low from the next cycle
+until the preprocessor takes that beat.
+
 Take an estimate whose header beat is accepted while the detector holds no
 other block, with the first vector of its block already waiting and nothing
-else in flight. That vector's first LLR beat leaves at most 157 cycles after
-the header beat for a tree block (split 1 to 4) and at most 188 cycles after
+else in flight. That vector's first LLR beat leaves at most 169 cycles after
+the header beat for a tree block (split 1 to 4) and at most 192 cycles after
 it for a linear block (split 0). A channel estimator that runs this far ahead of
 the symbols keeps the vectors from waiting for their matrices.
 
@@ -235,7 +246,7 @@ Ordering and collisions
    * - a counted event in the cycle of a low-byte counter read
      - the read returns the count before the event, and the latched high byte matches it
    * - a full matrix ring
-     - ``chan_ready`` falls; vectors are still processed, and each finished block frees its entry
+     - the preprocessor stops taking beats, and ``chan_ready`` falls after one more beat has been accepted into the pin register (section Channel estimate); vectors are still processed, and each finished block frees its entry
    * - a ring frame sent while another access is outstanding
      - against the controller's rule; the frame is lost or cut, as section Register ring describes
 

@@ -8,7 +8,8 @@ forms the linear MMSE filter. Two pipeline stages hold two blocks in flight.
 Each stage is a fixed sequence of micro-operations, and the stages share one
 bank of four complex lanes, one square root and one divider. The second
 stage has one more divider of its own. Back to back, a new estimate is taken
-about every 87.5 cycles, against the 96 cycles that a 12-vector block allows.
+about every 87.5 cycles for a mix of splits and every 95.9 cycles for linear
+blocks alone, against the 96 cycles that a 12-vector block allows.
 
 Structure
 ---------
@@ -26,8 +27,9 @@ Structure
        (parameter ``LAST``) its own divider
    * - ``mdet_preproc_lane``
      - complex multiply lane with three real multipliers (16 x 21, 16 x 17
-       and 17 x 22 bits), each split into two slices of its second operand,
-       and a result valid bit
+       and 17 x 22 bits), the first and the third split into two slices of
+       their second operand, a bias term, the running sums of the second
+       stage, and a result valid bit
    * - ``mdet_preproc_isqrt``
      - floor square root of 32 bits, 4 root bits (two radix-4 digits) a
        cycle, 4 cycles plus 1
@@ -49,7 +51,17 @@ and j* of the upper half and of lower rows 0 to k - 1 only, because swapping
 the permutation entries also exchanges lower rows k and j*, which hold
 nothing but their rho diagonals. The entries below the diagonal of the lower
 half and on and below the diagonal of R are read as constant zero, so they
-have no flops.
+have no flops. In the first stage, lower rows 2 and 3 hold nothing but rho on
+their diagonal and row 2 of R is still zero, so those entries are constants
+there too. The first stage loads only H and a zero lower half when it takes
+an estimate, because it writes the norms, R and its diagonal entries before
+it reads them, and the second stage forms row 2 of R and the last two
+diagonal entries itself.
+
+The column norms issue two cycles after the first stage takes its estimate,
+so that their writeback comes after the root arrives in cycle 5. The
+writeback adds rho^2 into the sum of the four lanes, and the norms need no
+add of their own.
 
 The first stage runs steps 0 and 1 and the second steps 2 and 3, so the high
 bit of the step is the parameter ``LAST`` and only the low bit is a flop. The
@@ -63,28 +75,64 @@ limits about 2,000.
 A lane takes one complex product per cycle. Its operands are chosen from the
 state and registered in the issue cycle, together with the sums x_re + x_im
 (or x_re - x_im for the conjugate product) and y_re + y_im of the
-three-multiplication complex product. The slice products are formed in the
-next cycle, and the slices are added and combined in the one after, as one
-carry-save tree and one carry-propagate add for each output. A plain product
-(q, the column update and the first filter product, all rounded by 2^12)
-carries the rounding bias 2^11 from there, and the R, mu and T accumulators
-start from the bias instead of zero, so rnd(., 12) in the writeback is a
-shift. In the fourth cycle the stage saturates, subtracts or accumulates the
-result and writes the state, with at most one carry-propagate add, so a
-dependent product can issue four cycles after its source. Each lane marks
-its own results with a valid bit, and the writeback gates the lane sums
-with it. Lane l works on upper row l or lower row l, which keeps most operand
-muxes at four or eight inputs. The lane modes are the plain product, the
-conjugate product conj(x) y (dot products and norms) and a wide mode that
-multiplies the high and low 12-bit halves of a 24-bit real value by a 20-bit
-factor. Wide mode uses two of the three multipliers and returns its result on
-the real output only, so the last filter product issues the real and the
-imaginary parts of a layer in two cycles. The threshold products tau r_33
-also use wide mode, because both factors are unsigned 16-bit values.
+three-multiplication complex product. The products are formed in the next
+cycle, the first and the third as two slices each and the second whole. In
+the cycle after, the slices, the products and one bias term are added as one
+carry-save tree and one carry-propagate add for each output. The bias term
+is one of these:
+
+- 2^11 for a plain product (q and the first filter product, rounded by
+  2^12), so rnd(., 12) in the writeback is a shift,
+- 2^15 in round mode (filter scaling and tree weights, rounded by 2^16),
+- the complement of a base, for the column update and the norm downdate,
+- the running sum of the lane, for the mu and T sums of the second stage,
+  which start from 2^11.
+
+A subtraction adds the complement of its base, and the stage takes the
+complement of the lane result. For the column update the base B sits in
+bits 12 and up with 2^11 below, so the lane forms q r - B 2^12 - 2^11 and
+its complement is B 2^12 - q r + 2^11 - 1, whose bits 12 and up are
+B - rnd(q r, 12). The norm downdate takes the 32-bit norm as its base in the
+same way. The stage therefore has no subtractor. The lane takes the base one
+cycle after the issue, and the stage reads it with its registered control,
+so the base muxes stay off the operand paths. Nothing writes the base entry
+between that cycle and the writeback.
+
+The running sum has its own register in the lane, apart from the result,
+because products of the first stage can pass between two terms of a sum
+when the second stage is refused. A mu sum starts in lane l at column l,
+because the lower half is upper triangular, and a T sum starts at the column
+of its row.
+
+In the fourth cycle the stage shifts and saturates the result, adds the four
+lanes for R and the column norms, and writes the state, with at most one
+carry-propagate add, so a dependent product can issue four cycles after its
+source. Each lane marks its own results with a valid bit, and the writeback
+gates the lane sums with it. The sum of four lanes takes the R accumulator,
+or rho^2 for the column norms, as its fifth term. Lane l works on
+upper row l or lower row l, which keeps most operand muxes at four or eight
+inputs.
+
+The lane modes are the plain product, the conjugate product conj(x) y (dot
+products and norms), a wide mode that multiplies the high and low 12-bit
+halves of a 24-bit real value by a 20-bit factor, and round mode, which is
+wide mode with the bias 2^15. Wide mode uses two of the three multipliers and
+returns its result on the real output only, so the last filter product
+issues the real and the imaginary parts of a layer in two cycles. The
+threshold products tau r_33 also use wide mode, because both factors are
+unsigned 16-bit values.
+
+The tree weights are formed on the lanes too, in round mode. Q1 times 2^14,
+rounded by 2^16, is floor((v + 2) / 4), and the imaginary part is taken as
+~v, because -floor((v + 2) / 4) equals floor((~v + 2) / 4). The weight of
+row r of column k goes to filter entry (k, r), the place of the filter
+coefficient that the entry holds in the same bits, so the entry reads the
+weight fields from the filter registers for every split.
 
 Every product except the wide ones stays below 2^35 in magnitude, and so do
-the sums that the stage forms from them, so the writeback arithmetic works in
-37 bits. Only the last filter product reads the full 46-bit lane result.
+the sums that the lanes and the stage form from them, so the writeback
+arithmetic and the running sums work in 37 bits. Only the wide products in
+round mode read the full 46-bit lane result.
 
 Sharing
 -------
@@ -94,7 +142,8 @@ to issue a product. The first stage wins when both ask, and the refused stage
 holds its sequencer in the issue state and tries again in the next cycle.
 Every product of a burst therefore issues no earlier than the fixed schedule
 below, and a stall only widens the gaps between a writeback and the products
-that read it.
+that read it. The base of a subtraction follows its issue by one cycle, so
+the unit selects it with the grant of the cycle before.
 
 The square root and the shared divider are arbitrated the same way, with the
 first stage first. A unit can be granted again in the cycle in which it
@@ -128,47 +177,47 @@ cycles.
    * - 0
      - take estimate, start isqrt(nu << 8)
      -
-   * - 1 to 4
-     - column norms of H, column c in cycle c + 1
+   * - 3 to 6
+     - column norms of H plus rho^2, column c in cycle c + 3
      - 4
-   * - 5, 9
-     - rho and rho^2 stored from the square root, then rho^2 added to every
-       norm
+   * - 5, 10
+     - rho and rho^2 stored from the square root; rho written to the lower
+       diagonal
      -
-   * - 10
+   * - 11
      - pivot k = 0, start the square root
      -
-   * - 16, 22
+   * - 17, 23
      - r_00 ready, start the reciprocal; reciprocal ready, swap columns
      -
-   * - 23, 24
+   * - 24, 25
      - q column 0, upper rows then lower row 0
      - 4, 1
-   * - 27 to 29
+   * - 28 to 30
      - r_01, r_02, r_03
      - 4 each
-   * - 33
+   * - 34
      - norm downdate of columns 1 to 3
      - 3
-   * - 34 to 39
+   * - 35 to 40
      - column update, columns 1 to 3 (upper, then lower row 0)
      - 4, 1
-   * - 40, 46, 52
+   * - 41, 47, 53
      - pivot k = 1, r_11 ready, reciprocal ready and swap
      -
-   * - 53, 54
+   * - 54, 55
      - q column 1
      - 4, 2
-   * - 57 to 60
+   * - 58 to 61
      - r_12, r_13 (upper, then lower row 0)
      - 4, 1
-   * - 64
+   * - 65
      - norm downdate of columns 2 and 3
      - 2
-   * - 65 to 68
+   * - 66 to 69
      - column update, columns 2 and 3
      - 4, 2
-   * - 72
+   * - 73
      - block ready for the second stage
      -
 
@@ -205,7 +254,11 @@ cycles.
    * - 40, 41
      - q column 3
      - 4, 4
-   * - 45
+   * - 42 to 49
+     - tree block: weights of columns 0 to 3, real then imaginary part of
+       each column
+     - 4
+   * - 53
      - tree block: entry offered to the ring
      -
    * - 42 to 45
@@ -228,12 +281,28 @@ cycles.
      - linear block: entry offered to the ring
      -
 
-Alone, the first stage takes 72 cycles and the second 45 (tree) or 76
-(linear). The lanes are busy for 27 cycles of the first stage and up to 40 of
-the second, so back to back the stages lose some cycles to each other. With
-the thresholds fixed, 300 estimates in a row took 87.47 cycles each. Each
-Gram-Schmidt step costs 13 cycles of pivot, square root and reciprocal and
-about 12 cycles of products and writeback.
+Column 3 of Q1 is written back in cycle 43, before its weights issue in
+cycles 48 and 49. Alone, the first stage takes 73 cycles and the second 53
+(tree) or 76 (linear). The lanes are busy for 27 cycles of the first stage
+and up to 40 of the second, so back to back the stages lose some cycles to
+each other. The back-to-back rate is set by linear blocks, whose second stage
+is the longer one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - 300 estimates in a row
+     - cycles per estimate
+   * - mixed splits, thresholds fixed
+     - 87.47
+   * - linear blocks only (64- and 256-QAM)
+     - 95.94
+   * - tree blocks only (thresholds zero)
+     - 73.95
+
+The previous revision gave the same three figures to within 0.02 cycles.
+Each Gram-Schmidt step costs 13 cycles of pivot, square root and reciprocal
+and about 12 cycles of products and writeback.
 
 Product count
 -------------
@@ -276,6 +345,9 @@ with three multiplications and runs all three whenever it is enabled.
      - 914
      - 574
 
+A tree block issues no mu, T or filter products. It issues the 32 weights
+instead, as 64 half products in round mode in eight lane cycles.
+
 "Generic" counts all eight rows and the full filter sums, the way a schedule
 without zero skipping would issue them. The 574 issued products of one block
 take 67 lane cycles.
@@ -291,37 +363,60 @@ leaves no room for the bursts of two blocks to queue behind each other.
 Size
 ----
 
-Yosys (``read_slang``, ``synth -booth``) and ABC with a 1,017 ps delay
-target onto the ASAP7 LVT SS libraries, as in the flow but without scan and
-buffering, give these counts.
+Yosys (``read_slang``, ``synth -booth``, Kogge-Stone prefix adders for
+two-term sums) and ABC with a 1,017 ps delay target onto the ASAP7 LVT SS
+libraries, as in the flow but without scan and buffering, give these counts.
+A stage synthesized alone keeps the logic behind its open ports, so the
+parts add up to more than the unit.
 
 .. list-table::
    :header-rows: 1
 
    * - part
-     - ASAP7 cells
+     - previous revision, cells
+     - flops
+     - this revision, cells
      - flops
    * - one lane
-     - 6,096
-     - 354
+     - 7,384
+     - 357
+     - 7,900
+     - 455
+   * - first stage, alone
+     - 20,583
+     - 1,686
+     - 16,633
+     - 1,270
+   * - second stage with its divider, alone
+     - 28,944
+     - 3,005
+     - 21,530
+     - 2,453
    * - square root
-     - 1,170
-     - 87
+     - 1,158
+     - 88
+     - 1,158
+     - 88
    * - divider
-     - 1,121
+     - 1,176
+     - 96
+     - 1,176
      - 96
    * - whole unit
      - 76,733
      - 6,753
+     - 68,469
+     - 6,198
 
-The lane, square root and divider counts are of an earlier revision. The
-explicit carry-save trees and prefix adders of the timing changes (below)
-cost about 3,400 cells (71,832 cells before them), and the registered
-operands, norm comparisons and accumulator loads of the later timing
-changes about 500 flops and 1,500 cells (75,272 cells before them), with
-Kogge-Stone mapping of the two-term adders. The four lanes are about a third
-of the unit. Most of the rest is the two copies of the block state, their
-write enables and read muxes, and the writeback arithmetic of each stage.
+The project flow, which also buffers and maps each source file on its own,
+counted 98,912 cells for the previous revision. It was not run for this one.
+
+The lane grew by its base and running-sum registers and the wider choice of
+bias term. The stages lost more: the subtractors of the column update and
+the norm downdate with their early-read registers, the mu and T accumulators
+with their eight adders, the four rho^2 adders, the 32 weight rounders and
+the entry select of the weight fields, and the flops of the first stage that
+are constant or written before they are read.
 
 .. list-table:: Reductions in this revision
    :header-rows: 1
@@ -329,6 +424,47 @@ write enables and read muxes, and the writeback arithmetic of each stage.
    * - change
      - whole unit, cells
    * - previous revision
+     - 76,733
+   * - norm downdate only in the lanes that a stage uses, rho^2 added in
+       the norm sum
+     - 74,545
+   * - column update and norm downdate subtracted in the lanes
+     - 71,016
+   * - tree weights formed on the lanes into the filter registers
+     - 70,146
+   * - mu and T sums in the lanes, R sums with the accumulator last
+     - 67,170
+   * - rounding bias of the filter scaling in the lanes
+     - 67,344
+   * - second product of a lane whole, weights read through the column mux
+       of the issue
+     - 66,606
+   * - constant and unloaded entries of the first stage
+     - 66,428
+   * - base read one cycle after the issue
+     - 66,948
+   * - weights read through a row mux, R sums with the accumulator first
+     - 68,763
+   * - base select loaded only when a lane issues
+     - 68,469
+
+The rows with the base read after the issue and with the accumulator first
+give cells back for timing, and the last row differs from the one before it
+only in how ABC mapped it. The base read after the issue keeps the base
+muxes off the issue cycle, the worst path of the unit. The weights through
+the issue column mux added a third source to the column select of the issue.
+The R sums with the accumulator last share their first two carry-save levels
+between both stages and the norm sum, but put that shared logic on the R
+writeback of both stages. Placed, the unit with the accumulator last had a
+worst slack of -402 ps on the R writeback, against -365 ps with the
+accumulator first (see Timing).
+
+.. list-table:: Reductions in the previous revision
+   :header-rows: 1
+
+   * - change
+     - whole unit, cells
+   * - revision before
      - 95,789
    * - writeback in 37 bits
      - 91,783
@@ -348,20 +484,29 @@ write enables and read muxes, and the writeback arithmetic of each stage.
        weights
      - 71,641
 
+In the previous revision, the explicit carry-save trees and prefix adders of
+the timing changes (below) cost about 3,400 cells (71,832 cells before them),
+and the registered operands, norm comparisons and accumulator loads of the
+later timing changes about 500 flops and 1,500 cells (75,272 cells before
+them).
+
 Two blocks in flight
 --------------------
 
 Each stage owns a full copy of the block state. A finished first stage waits
 in its last state until the second stage is idle, and the second stage then
-copies the whole state in one cycle. The second stage offers its finished
+copies the state in one cycle. The second stage offers its finished
 entry on ``ent_valid`` and ``ent_data`` straight from its own state and holds
 it until the ring takes it, so there is no separate output register. The
-tree fields pass through the weight rounding before they reach the ring's
-write data. The linear fields need no select, because the filter, the scales
-and the lambdas are kept in layer order: row s of T is written to layer
-perm[s], and each scale and lambda goes to the layer of its row. Entries leave in estimate order,
-and back-pressure from the ring stops the second stage, then the first, then
-the input register, and finally ``chan_ready``.
+weight fields come from the filter registers for every split, holding the
+tree weights or the filter. The linear fields need no select, because the
+filter, the scales and the lambdas are kept in layer order: row s of T is
+written to layer perm[s], and each scale and lambda goes to the layer of its
+row. The second stage does not copy row 2 of R or the last two diagonal
+entries, because it writes them before it reads them. Entries
+leave in estimate order, and back-pressure from the ring stops the second
+stage, then the first, then the input register, and finally
+``chan_ready``.
 
 Input register
 --------------
@@ -400,9 +545,14 @@ which the entry moves to the ring, with nothing else in flight and
    * - block
      - cycles
    * - tree (split 1 to 4)
-     - 116 to 120
+     - 125 to 128
    * - linear (split 0)
-     - 150
+     - 148 to 151
+
+The tree blocks take nine cycles more than in the previous revision: one for
+the column norms of the first stage and eight for the weights on the lanes.
+The specification's latency limit starts when the matrices are stored, so it
+does not see these cycles.
 
 Clock gating
 ------------
@@ -443,9 +593,12 @@ cases.
    * - back to back, ``ent_ready`` high, thresholds fixed
      - 300
      - all exact, 87.47 cycles per estimate
+   * - back to back, linear blocks only, then tree blocks only
+     - 2 x 300
+     - all exact, 95.94 and 73.95 cycles per estimate
    * - back to back, thresholds changed every 10 estimates (drained first)
      - 3 x 400
-     - all exact, 93.0 to 93.7 cycles per estimate with the drains
+     - all exact, 93.4 to 94.1 cycles per estimate with the drains
    * - back to back, thresholds from 0x8000 to 0xffff
      - 300
      - all exact
@@ -455,9 +608,10 @@ cases.
      - all exact, ``ent_data`` stable while stalled
    * - ``ring_full`` toggling, ``ent_ready`` low one cycle in eight
      - 3 x 400
-     - all exact, 94.3 to 95.4 cycles per estimate
+     - all exact, 94.6 to 96.5 cycles per estimate, including the cycles
+       in which ``ring_full`` and ``ent_ready`` hold the unit back
    * - one estimate at a time
-     - 3 x 400
+     - 3 x 400, 2 x 100
      - all exact (latency above)
    * - edge cases, ``ring_full`` toggling
      - 200
@@ -478,25 +632,40 @@ allows nu only from 16.
 Remaining work
 --------------
 
-The unit is still well above the 18,000 cells planned for it. The second
-stage is the larger of the two, because it also holds the filter, its
-accumulators and the entry fields. The following steps remain, largest
-first.
+The unit is still well above the 18,000 cells planned for it. The four lanes
+are now the largest part. With every combinational cell shared out among
+the registers whose input cone holds it, the lane registers take 59% of the
+cells (46% in the previous revision), counting the operand muxes of both
+stages in front of them, the first stage 14% and the second 17%. The
+following steps remain, largest first.
 
-Two complex lanes instead of four would save about 12,000 cells, but not with
-the present schedule. Every operation that uses three or four lanes would
-take two cycles, which puts 44 lane cycles into the first stage and 68 into
-the second, 112 in all against the 96 cycles of a block. The filter products
+Two complex lanes instead of four would save two lanes (7,900 cells each
+alone), but not with the present schedule. Every operation that uses three
+or four lanes would take two cycles, which puts 44 lane cycles into the
+first stage and 68 into the second, 112 in all against the 96 cycles of a
+block. The filter products
 (the ten T terms, the four rnd(T inv_rho) rows and the eight scaling cycles)
 take 44 of the 68, so they would have to be reordered or moved to fewer,
-wider products first.
+wider products first. Linear blocks back to back already take 95.94 cycles
+each, so there is no room for longer bursts.
 
-The two copies of the block state with their write and read muxes are now
-the largest part. The operand muxes could be limited to the columns that each
-stage actually reads, in the same way as the write paths. Keeping the filter
-in the upper half instead of its own 768 flops was tried and gave about 4,500
-more cells, because the upper half then has three more write paths, each with
-a variable column.
+The first and third products of a lane could also be formed whole, as the
+second one is. With all three whole, a lane synthesized alone had 958 fewer
+cells, but its multiply cycle, placed alone, went from -13 ps to -129 ps
+(from -13 ps to -41 ps for the second product alone). A whole product needs
+a multiplier that hands a carry-save pair to the combine cycle, which the
+synthesis multipliers do not.
+
+The running sums could be kept in the result register of the lane, without
+their own 296 flops, if the lanes were held for the second stage for the
+length of a sum. The first stage would then stall for up to three cycles per
+sum, and it sets the rate of mixed traffic.
+
+The operand muxes could be limited to the columns that each stage actually
+reads, in the same way as the write paths. Keeping the filter in the upper
+half instead of its own 768 flops was tried and gave about 4,500 more cells,
+because the upper half then has three more write paths, each with a variable
+column.
 
 Timing
 ------
@@ -527,22 +696,21 @@ moving any operation to another cycle:
   comparisons, so a pivot is a small select of the flags and a 4:1 mux of
   the norms in front of the square root. The flags follow the norms with one
   cycle of delay, which never shows: the last norm writes of a step come
-  several cycles before its pivot, the rho^2 add before the first pivot adds
-  one value to every norm (at most 2^29 + 2^24, so no overflow) and keeps
-  their order, and the second stage registers the order of the norms it
-  takes. The last pivot of the second stage has one candidate.
-- The norm downdate and the column update read their old values (the norms
-  of columns step + 1 onwards, the column of the upper or lower half) when
-  the operation is one cycle from its writeback, into 128 flops per stage for
-  each. The writeback then subtracts from a flop with a prefix subtractor,
-  and the step and column selects with their large fanout drive only the
-  write enables. Nothing writes those entries between the two cycles. The
-  downdate subtracts the ungated lane result, because it writes only lanes
-  with a result.
-- The R accumulator and the mu and T accumulators of the second stage are
-  loaded with the rounding bias while the first term of a sum is one cycle
-  from its writeback, so the writeback sums add the accumulator without the
-  first-term select and its fanout.
+  several cycles before its pivot, the last column norm (with rho^2, at most
+  2^29 + 2^24) is written back two cycles before the first pivot, and the
+  second stage registers the order of the norms it takes. The last pivot of
+  the second stage has one candidate.
+- The norm downdate and the column update subtract in the combine tree of
+  the lane, and the lane takes their base (the norm, or the entry of the
+  upper or lower half) one cycle after the issue, read with the registered
+  control of the stage. The base muxes are off the issue path, and the
+  writeback only saturates or clamps.
+- The R accumulator is loaded with the rounding bias while the first term
+  of a sum is one cycle from its writeback, so the writeback sum adds the
+  accumulator without the first-term select and its fanout. The mu and T
+  sums run in the lanes.
+- The filter scaling and the tree weights take their rounding bias 2^15 in
+  the lane, so their writeback is a shift and a saturation.
 
 A placement of the unit alone (global placement, wire estimates from
 placement, ``repair_design`` and ``repair_timing``, against a 1,017 ps clock
@@ -556,24 +724,30 @@ with 30 ps uncertainty and 5 % late derate) gave these worst slacks, in ps.
      - previous revision
      - this revision
    * - ripple carry (two-term sums)
-     - -1,019
      - -672
      - not run
+     - not run
    * - Kogge-Stone (two-term sums)
-     - -1,107
      - -646
+     - -346
      - not run
    * - Kogge-Stone, flops mapped with their register names
-     - not run
      - -571
      - -376
+     - -315
 
 The mapping with register names (``splitnets`` and ``rename -wire`` on the
 flops before ``dfflibmap``) maps the same logic a little differently, so its
 slacks compare only with each other. Total negative slack in that mapping
-went from -1,100,000 to -618,000 ps.
+went from -1,100,000 to -618,000 ps in the previous revision and to
+-218,000 ps in this one. The same RTL without the enable of the base select
+gave -365 ps and -280,000 ps, so differences of a few tens of ps between
+runs are within the spread of mapping and placement. With the R sums adding
+the accumulator last (see Size), it gave -402 ps and -282,000 ps, with the
+worst path on the R writeback. The placed cell area went from 10,338 um2 to
+9,212 um2.
 
-The worst path of the previous revision was the pivot search: the step bit
+The worst path two revisions back was the pivot search: the step bit
 of the first stage (about 500 loads, 300 to 400 ps of buffering), the three
 chained comparisons, the norm select and the radicand mux into the square
 root, -571 ps. Next were the norm downdate and the column update, which had
@@ -584,15 +758,16 @@ model, which has no wire or fanout delay, sees slack, even when the RTL
 writes a prefix tree, so a path with a large fanout in front of an adder
 still ends up with both.
 
-The worst paths now, all in the Kogge-Stone mapping with register names:
+The worst paths now, all in the Kogge-Stone mapping with register names, are
+the same two as in the previous revision (-376 ps each there):
 
-- -376 ps, the lane issue cycle: the state of a stage, its buffering and the
-  operation decode, the operand mux and the stage select in
-  ``mdet_preproc``, then y_re + y_im (or x_re +- x_im, or -y_im) in the lane
-  into its operand flops, mapped as ripple carry.
-- -376 ps, the R writeback: the valid bit of a lane (290 ps of buffering),
-  the lane gating, the carry-save tree, the final add (mapped as ripple
-  carry), saturation and the write select into ``roff``.
+- -315 ps, the lane issue cycle: the step bit of the second stage, its
+  buffering and the operation decode, the operand mux and the stage select
+  in ``mdet_preproc``, then y_re + y_im (or x_re +- x_im) in the lane into
+  its operand flops, mapped as ripple carry.
+- -313 ps, the R writeback of the first stage: the valid bit of a lane, the
+  lane gating, the carry-save tree, the final add (mapped as ripple carry),
+  saturation and the write select into ``roff``.
 
 The next steps are the operand selects of the issue cycle as registered
 one-hot selects formed one cycle early from the sequencer's next state,

@@ -361,9 +361,11 @@ Buffers and back-pressure
   straight from the input register to the dispatcher. ``sym_ready`` falls
   when the buffer and its registers are full.
 - The matrix ring holds 64 entries. An entry is freed when the last vector of
-  its block has been read. ``chan_ready`` falls when the one-estimate input
-  register of the preprocessor is full or the ring is full, so the two west
-  ports cannot hold each other up.
+  its block has been read. Channel beats pass through a pin register on the
+  free clock, which holds one beat while the preprocessor cannot take it.
+  ``chan_ready`` falls when that register holds a beat and the one-estimate
+  input register of the preprocessor is full or the ring is full, so the two
+  west ports cannot hold each other up.
 - The LLR buffer holds 256 beats (beat n at macro n mod 2, address
   (n / 2) mod 128). The dispatcher starts a frame only while the buffer has
   room for every beat in flight plus the new frame's, so it never overflows.
@@ -390,16 +392,16 @@ modulation and every pipeline change.
      - 16-QAM
      - 64-QAM
      - 256-QAM
-   * - input register, buffer bypass, frame start and entry read (to ``rot_start``)
+   * - input register, buffer bypass and frame decision, then pop (to ``rot_start``)
      - 2
      - 2
      - 2
      - 2
-   * - weight register, multipliers and adders (to layer 3 of y~)
-     - 5
-     - 5
-     - 5
-     - 5
+   * - entry read and weight register, multipliers and adders (to layer 3 of y~)
+     - 6
+     - 6
+     - 6
+     - 6
    * - wait for the loop phase (at most)
      - 2
      - 2
@@ -426,13 +428,17 @@ modulation and every pipeline change.
      - 2
      - 3
    * - total (at most)
-     - 39
      - 40
      - 41
      - 42
+     - 43
 
-The sustained workload of the testbench, which mixes every split and
-modulation at one vector per 8 cycles, measured 40 cycles at most.
+The frame decision is registered before the pop and the entry read, because
+through the bypass the input register would otherwise reach the SRAM address
+pins of the matrix ring in the same cycle. So ``rot_start`` comes with the
+entry read, a cycle ahead of the entry, which is the extra cycle of the
+rotation's row. The sustained workload of the testbench, which mixes every
+split and modulation at one vector per 8 cycles, measured 41 cycles at most.
 
 The measured figure is in the README, from the sustained workload.
 
@@ -498,9 +504,17 @@ were. The core half of the mailbox is reset by the ring reset, not by
 in reset it refuses every access.
 
 Every unit sits behind a coarse clock gate (``mdet_clock_gate``, an ICG cell)
-whose test enable is ``scan_en`` or ``test_mode``. Scan is full apart from the
-reset synchronizers: every other ``clk`` flop is on chains 0 to 7 and every
-``ring_clk`` flop on chain 8, so no chain mixes clocks.
+whose test enable is ``scan_en`` or ``test_mode``. After the clock tree an
+ICG's clock pin is earlier than the registers behind it, so its enable has
+less time than an ordinary path. Every enable therefore comes from flops
+through a gate or two, and no port reaches one. The registers that sample a
+valid from outside their unit run on the free clock: the vector buffer's input
+register, the channel pin register in front of the preprocessor, and the flop
+in the matrix ring that registers ``ent_valid``. The preprocessor's enable
+takes a registered copy of its idle flag, ORed with the channel beat of this
+cycle and of the last, because the unit can leave idle only on such a beat.
+Scan is full apart from the reset synchronizers: every other ``clk`` flop is on
+chains 0 to 7 and every ``ring_clk`` flop on chain 8, so no chain mixes clocks.
 
 Unit boundaries
 ---------------
@@ -522,7 +536,7 @@ Every unit runs on ``clk`` behind its clock gate and resets synchronously on
    * - preproc
      - mat_ring
      - ``ent_valid``, ``ent_data[1023:0]``, ``ent_ready``
-     - valid/ready, one entry per transfer
+     - valid/ready, one entry per transfer; ``ent_ready`` rises at the earliest one cycle after ``ent_valid``, which must hold until the transfer
    * - mat_ring
      - preproc
      - ``ring_full``
@@ -534,7 +548,7 @@ Every unit runs on ``clk`` behind its clock gate and resets synchronously on
    * - dispatch
      - rotate
      - ``rot_start``, ``rot_vec[111:0]``, ``rot_entry[1023:0]``
-     - one pulse per frame
+     - one pulse per frame, one cycle ahead of the vector and the entry
    * - rotate
      - tree
      - ``tree_start``, ``tree_entry[684:384]``, ``yt_valid``, ``yt_layer[1:0]``, ``yt_re[15:0]``, ``yt_im[15:0]``

@@ -104,7 +104,9 @@ no context continues, whether or not its layer 3 is there yet; only
 ``loop_busy`` says whether the vector entered. The continue decision is
 registered a cycle early (``merge_continue``). So ``yt_valid`` drives only the
 busy bit, the slot flags and pointers and the write enables of the y~ words,
-never the wide enables and selects of the loop register.
+never the wide enables and selects of the loop register. The waiting flag of
+the slot at ``enter_pointer`` is kept in a flop of its own (``entry_waiting``),
+so that the pointer's select is not on those enables either.
 
 A position taken at cycle S is free again at S + 24. Vectors come at least
 8 cycles apart, so when a vector is ready the two before it hold two positions
@@ -183,10 +185,22 @@ Stage 3, reselection
    The constants of the context's next pass are read from its input slot one
    stage ahead: in stage 2 ``mdet_tree_prep`` selects r_kk, the six weights with
    their signs and the weight of the new symbol, and ``merge_next_`` registers
-   them. Stage 3 forms the triples, -r_kk, -3 r_kk and the saturation bounds
-   from these registers and reads the y~ part of the next target from the slot.
-   A vector that enters takes its constants of level 0 straight from its slot:
-   r_kk of layer 3 and its derived constants, all weights zero.
+   them. The slot select of that read drives all 1,024 triangle bits, so it is
+   registered beside ``enum_slot`` as four one-hot copies (``prep_pick``), one
+   for each quarter of the triangle, and the level of the next pass has a
+   register of its own (``prep_level``). The output register reads the
+   estimate and parameters of a finishing vector through another one-hot copy
+   (``exit_pick``). Stage 3 forms the triples, -r_kk, -3 r_kk
+   and the saturation bounds from these registers and reads the y~ part of the
+   next target from the slot. A vector that enters takes its constants of
+   level 0 from r_kk of layer 3 and all weights zero. That r_kk is registered
+   a cycle ahead in ``entry_diag_q``, from the slot at ``enter_pointer`` or
+   from ``tree_entry`` when ``tree_start`` fills that slot, so the slot select
+   and the adders of the derived constants are in different cycles. The copy
+   is one cycle late only after ``enter_pointer`` moves, and no vector can enter
+   then: the one that entered waited at most 2 cycles for the loop, and layer 3
+   of the next vector comes at least 5 cycles after its layer 3 (8 when d is
+   the same).
 
 Loop registers, in bits:
 
@@ -213,6 +227,10 @@ Loop registers, in bits:
      -
      - 1,752
      - 1,752
+   * - slot select and level copies, root r_kk and waiting flag
+     -
+     - 40
+     - 40
    * - output register
      -
      - 41 K + 174

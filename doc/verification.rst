@@ -299,13 +299,19 @@ Runs
        path. In ``splits`` each block's vectors are sent first and wait, and
        its estimate follows into an idle preprocessor. The first beat of the
        block's first vector must leave within the lead time of the interface
-       description (157 cycles after the header beat for splits 1 to 3, 188
+       description (169 cycles after the header beat for splits 1 to 3, 192
        for split 0).
      - R5, R13
 
-The ten runs took about 94,600 core cycles together, and 3.6 s of run time
-after a 21 s build, in the ``signoff`` bench check on the RTL of commit
-b92430b, before the short ring resets were added to ``+test=ring_reset``.
+The ten runs took about 101,300 core cycles together, and 3.5 s of run time
+after the build, in a ``signoff`` bench check of 65 s on the RTL of commit
+0b30f6a with the longer preprocessor and the channel pin register applied.
+
+The two lead times are the figures measured in ``splits`` on that RTL, with
+no margin, so that a preprocessor one cycle slower fails the run. A copy of
+the bench that printed the lead of every block, run on that RTL, found 169
+cycles from the header beat to the first LLR beat for every tree block of
+``splits`` and 192 for every linear block.
 
 Gaps
 ----
@@ -323,13 +329,16 @@ reset it checks that the mailbox switches once from making to refusing
 accesses as the release moves later, and that a write is made in the first
 cycle after the reset ends, but not the edge count of the table in the
 interface description. The lead time is checked for splits 0 to 3, not for
-the full tree.
+the full tree. The ``full`` run checks that ``chan_ready`` falls only after
+at least 64 estimates, but not the one beat that the channel pin register
+accepts after the preprocessor stops taking beats (``full`` reported
+``chan_ready`` low after 71 estimates).
 
 Checks seen to fail
 -------------------
 
-Each check added for the reset and ring rules was run once against a design
-or bench with the fault it looks for, on a copy outside the repository:
+Each check below was run once against a design or bench with the fault it
+looks for, on a copy outside the repository:
 
 .. list-table::
    :header-rows: 1
@@ -365,14 +374,20 @@ or bench with the fault it looks for, on a copy outside the repository:
      - the first broken-rule test with the check left on
      - ``ring frame 00668401 started while an access is outstanding``
    * - lead time
-     - survivor 94 below
-     - ``splits block 2 (split 1): first beat 158 cycles after the header,
-       limit 157``
+     - the second preprocessor stage one cycle longer before it offers an
+       entry (the pause after the tree weights from 2 to 3, and a pause of
+       one cycle after the linear filter's last division)
+     - ``splits block 0 (split 0): first beat 193 cycles after the header,
+       limit 192``
    * - no access made again after a short ring reset
      - the top before the request gate (commit adc7754)
      - ``ring reset of 3.0 ns, 1.3 ns after a falling ring_clk edge: ID read
        as 4d status 1, then TAU1 low byte 5a and 0 more answers``
        (``ring_reset``)
+
+The lead-time fault delays every block by exactly one cycle. With the copy
+of the bench that prints every lead, its tree blocks left at 170 cycles and
+its linear blocks at 193, so each of the two limits fails it on its own.
 
 The single answer to the read after a short ring reset has not been seen to
 fail. On the top before the request gate the last write is made twice more,
@@ -405,8 +420,9 @@ answer:
        second-stage pause, so a tree block pauses one cycle longer before
        its entry is ready
      - only the timing changes, so the ``splits`` run now sends each block's
-       vectors before its estimate and checks the lead time. The mutant's
-       first beats leave at 158 cycles against 157, and the run fails.
+       vectors before its estimate and checks the lead time. On the RTL of
+       that draw the mutant's first beats left at 158 cycles against a limit
+       of 157, and the run failed.
    * - 103
      - ``scale_ready`` inverted as the condition of the first stage's move to
        ``S_ISSUE_G2``

@@ -255,23 +255,42 @@ module mdet #(
   logic [7:0]    mb_rdata;
   logic [1:0]    mb_status;
 
+  // After the clock tree an ICG's clock pin is earlier than the registers
+  // behind it, so every enable comes from flops through a gate or two and no
+  // input port reaches one. The symbol and channel pin registers
+  // and the matrix ring's offer flop run on the free clock, so each unit wakes
+  // up on a flop of its own.
+  // A pop needs no term of its own, because it only comes while the buffer
+  // shows a vector.
   mdet_clock_gate u_vec_buf_gate (
     .clk         (clk),
-    .enable      (~vec_buf_idle | sym_valid | vec_pop | in_reset),
+    .enable      (~vec_buf_idle | in_reset),
     .test_enable (test_enable),
     .gated_clk   (vec_buf_clk)
   );
 
+  // The preprocessor's idle flag is decoded from its state, so the gate
+  // takes a registered copy. The unit can only leave idle on a beat from the
+  // pin register, so the copy, ORed with the beat of this cycle and of the
+  // last, covers every cycle in which it is busy.
+  logic chan_held;
+  logic chan_passed;
+  logic preproc_busy;
+
+  always_ff @(posedge clk) begin
+    preproc_busy <= ~preproc_idle;
+  end
+
   mdet_clock_gate u_preproc_gate (
     .clk         (clk),
-    .enable      (~preproc_idle | chan_valid | in_reset),
+    .enable      (preproc_busy | chan_held | chan_passed | in_reset),
     .test_enable (test_enable),
     .gated_clk   (preproc_clk)
   );
 
   mdet_clock_gate u_mat_ring_gate (
     .clk         (clk),
-    .enable      (~mat_ring_idle | ent_valid | ent_read | ent_release | in_reset),
+    .enable      (~mat_ring_idle | ent_read | ent_release | in_reset),
     .test_enable (test_enable),
     .gated_clk   (mat_ring_clk)
   );
@@ -304,9 +323,11 @@ module mdet #(
     .gated_clk   (llr_clk)
   );
 
+  // out_take needs no term of its own: it pulls either a stored beat, while
+  // the buffer is not idle, or the beat of this cycle.
   mdet_clock_gate u_llr_buf_gate (
     .clk         (clk),
-    .enable      (~llr_buf_idle | beat_valid | out_take | in_reset),
+    .enable      (~llr_buf_idle | beat_valid | in_reset),
     .test_enable (test_enable),
     .gated_clk   (llr_buf_clk)
   );
@@ -321,6 +342,7 @@ module mdet #(
   // west: symbols
   mdet_vec_buf u_vec_buf (
     .clk        (vec_buf_clk),
+    .pin_clk    (clk),
     .rst_n      (vec_buf_rst_n),
     .sym_valid  (sym_valid),
     .sym_data   (sym_data),
@@ -333,11 +355,35 @@ module mdet #(
   );
 
   // west: channel estimates
+  // A pin register on the free clock passes each beat on in the next cycle
+  // and holds it while the preprocessor is not ready, so chan_ready stays
+  // open while it is empty.
+  logic [127:0] chan_word;
+  logic         chan_open;
+
+  assign chan_open = ~chan_held | unit_chan_ready;
+
+  always_ff @(posedge clk) begin
+    if (!preproc_rst_n) begin
+      chan_held <= 1'b0;
+      chan_passed <= 1'b0;
+    end else begin
+      chan_held <= (chan_valid & chan_ready) | (chan_held & ~unit_chan_ready);
+      chan_passed <= chan_held & unit_chan_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (chan_open) begin
+      chan_word <= chan_data;
+    end
+  end
+
   mdet_preproc u_preproc (
     .clk        (preproc_clk),
     .rst_n      (preproc_rst_n),
-    .chan_valid (chan_valid),
-    .chan_data  (chan_data),
+    .chan_valid (chan_held),
+    .chan_data  (chan_word),
     .chan_ready (unit_chan_ready),
     .ring_full  (ring_full),
     .tau1       (tau1),
@@ -352,6 +398,7 @@ module mdet #(
 
   mdet_mat_ring u_mat_ring (
     .clk           (mat_ring_clk),
+    .pin_clk       (clk),
     .rst_n         (mat_ring_rst_n),
     .ent_valid     (ent_valid),
     .ent_data      (ent_data),
@@ -512,7 +559,7 @@ module mdet #(
   // ports closed after release until the units behind them have left reset
   // too.
   assign sym_ready = unit_sym_ready & core_rst_n & port_rst_n;
-  assign chan_ready = unit_chan_ready & core_rst_n & port_rst_n;
+  assign chan_ready = chan_open & core_rst_n & port_rst_n;
   assign llr_valid = unit_llr_valid & core_rst_n & port_rst_n;
 
   // The ring output closes the same way on the ring reset.

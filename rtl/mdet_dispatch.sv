@@ -1,7 +1,8 @@
-// Frame dispatcher. A frame pops the head vector and reads the head matrix
-// entry in one cycle, and hands both to the rotation on the next. Frames start
-// at least 8 cycles apart, and only while the LLR buffer has room for every
-// beat already promised plus four more for the new frame.
+// Frame dispatcher. A frame is decided and registered in one cycle. In the
+// next it pops the head vector, reads the head matrix entry and signals the
+// rotation, which takes both one cycle later. Frames start at least 8 cycles
+// apart, and only while the LLR buffer has room for every beat already
+// promised plus four more for the new frame.
 module mdet_dispatch (
   input  logic          clk,
   input  logic          rst_n,
@@ -21,6 +22,8 @@ module mdet_dispatch (
 );
 
   logic [2:0]   frame_count;
+  logic         pop_q;
+  logic         read_q;
   logic         start_q;
   logic         release_q;
   logic [111:0] vector_q;
@@ -28,28 +31,48 @@ module mdet_dispatch (
   logic         room_q;
 
   // frame start
+  // The decision is registered before the pop and the entry read, because
+  // vec_valid comes through the vector buffer's bypass and the read goes to
+  // macros across the die. Nothing else pops or releases, so the head vector
+  // and entry wait for it. The matrix ring has its own copy of the flop. The
+  // pop and the read leave rst_n out: the reset clears both flops, and the
+  // vector buffer and the ring, in reset in the same cycle, drop them.
   logic frame_free;
+  logic launch;
   logic start;
 
   assign frame_free = frame_count == 3'd0;
-  assign start = vec_valid & ent_avail & frame_free & room_q & rst_n;
+  assign launch = vec_valid & ent_avail & frame_free & room_q;
+  assign start = pop_q & rst_n;
 
-  assign vec_pop = start;
-  assign ent_read = start;
+  assign vec_pop = pop_q;
+  assign ent_read = read_q;
 
+  (* keep *)
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       frame_count <= 3'd0;
+      pop_q <= 1'b0;
       start_q <= 1'b0;
       release_q <= 1'b0;
     end else begin
-      if (start) begin
+      if (launch) begin
         frame_count <= 3'd7;
       end else if (!frame_free) begin
         frame_count <= frame_count - 3'd1;
       end
+      pop_q <= launch;
       start_q <= start;
       release_q <= start & vec_data[112];
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_q <= 1'b0;
+    end else begin
+      read_q <= launch;
     end
   end
 
@@ -59,8 +82,9 @@ module mdet_dispatch (
     end
   end
 
-  // hand-off to the rotation, which registers the entry
-  assign rot_start = start_q;
+  // hand-off to the rotation, which registers the entry and the vector in the
+  // cycle after rot_start
+  assign rot_start = start;
   assign rot_vec = vector_q;
   assign rot_entry = ent_data_out;
   assign ent_release = release_q;

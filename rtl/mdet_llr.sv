@@ -146,6 +146,7 @@ module mdet_llr #(
   // linear estimate magnitudes
   // Magnitudes from 2048 up all give the outer limit of every bit, so we clamp
   // to 2047 before the shift to z units.
+  logic [10:0] in_clamped [8];
   logic [13:0] in_magnitude [8];
   logic [7:0]  in_negative;
 
@@ -156,12 +157,19 @@ module mdet_llr #(
     assign estimate = srv_estimate[16 * c +: 16];
     assign absolute = estimate[15] ? 17'(-17'(estimate)) : 17'(estimate);
     assign clamped = (absolute > 17'd2047) ? 11'd2047 : absolute[10:0];
+    assign in_clamped[c] = clamped;
     assign in_magnitude[c] = 14'(clamped) << in_modulation;
     assign in_negative[c] = estimate[15];
   end
 
   // vector register
-  // The bits of the next beat move down after every beat.
+  // The bits of the next beat move down after every beat. The vector and
+  // operand registers load the tree's outputs in every cycle without a vector
+  // in its beats, rather than on srv_valid, which comes from the far side of
+  // the tree and would steer about 500 flops. The tree holds its outputs
+  // between pulses, and a pulse never comes during the beats, because
+  // vectors are 8 cycles apart and take at most 4 beats. Each group has its
+  // own copy of the active flag.
   logic [K-1:0][15:0]  metric;
   logic [K-1:0][K-1:0] ahead;
   logic [K-1:0][15:0]  bits;
@@ -175,11 +183,14 @@ module mdet_llr #(
   logic [1:0]          modulation;
   logic                linear;
   logic                active;
+  logic                vector_active;
+  logic                field_active;
+  logic                operand_active;
   logic [1:0]          beat;
   logic                final_beat;
 
   always_ff @(posedge clk) begin
-    if (srv_valid) begin
+    if (!vector_active) begin
       for (int s = 0; s < K; s++) begin
         metric[s] <= srv_metric[16 * s +: 16];
         ahead[s] <= in_ahead[s];
@@ -188,6 +199,15 @@ module mdet_llr #(
       live <= srv_live;
       best <= in_best;
       best_metric <= in_best_metric;
+    end else begin
+      for (int s = 0; s < K; s++) begin
+        bits[s][7:0] <= bits[s][15:8];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!field_active) begin
       for (int i = 0; i < 4; i++) begin
         lambda[i] <= in_lambda_tx[i];
       end
@@ -197,10 +217,6 @@ module mdet_llr #(
       negative <= in_negative;
       modulation <= in_modulation;
       linear <= in_linear;
-    end else if (active) begin
-      for (int s = 0; s < K; s++) begin
-        bits[s][7:0] <= bits[s][15:8];
-      end
     end
   end
 
@@ -211,6 +227,7 @@ module mdet_llr #(
     assign beat_bits[s] = bits[s][7:0];
   end
 
+  (* keep *)
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       active <= 1'b0;
@@ -224,9 +241,44 @@ module mdet_llr #(
     end
   end
 
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      vector_active <= 1'b0;
+    end else if (srv_valid) begin
+      vector_active <= 1'b1;
+    end else if (active) begin
+      vector_active <= ~final_beat;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      field_active <= 1'b0;
+    end else if (srv_valid) begin
+      field_active <= 1'b1;
+    end else if (active) begin
+      field_active <= ~final_beat;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      operand_active <= 1'b0;
+    end else if (srv_valid) begin
+      operand_active <= 1'b1;
+    end else if (active) begin
+      operand_active <= ~final_beat;
+    end
+  end
+
   // operands of the coming beat
   // Beat 0 selects straight from the new estimate and every later beat from
-  // the vector register, so the slot logic starts from flops.
+  // the vector register, so the slot logic starts from flops. The sources of
+  // beat 0 are constants for each modulation, and the modulation from the tree
+  // only picks one of the four, already shifted, with no decoding in between.
   logic [13:0] operand_magnitude [8];
   logic [7:0]  operand_negative;
   logic [1:0]  operand_depth [8];
@@ -237,19 +289,33 @@ module mdet_llr #(
   assign next_beat = beat + 2'd1;
 
   for (genvar n = 0; n < 8; n++) begin : g_operand
-    logic [1:0] first_layer;
-    logic [2:0] first_bit;
-    logic [1:0] next_layer;
-    logic [2:0] next_bit;
+    logic [13:0] first_magnitude [4];
+    logic [3:0]  first_negative;
+    logic [1:0]  first_depth [4];
+    logic [1:0]  first_height [4];
+    logic [1:0]  first_layer [4];
+    logic [1:0]  next_layer;
+    logic [2:0]  next_bit;
 
-    mdet_llr_source #(
-      .SLOT (n)
-    ) u_first (
-      .modulation (in_modulation),
-      .beat       (2'd0),
-      .layer      (first_layer),
-      .bit_index  (first_bit)
-    );
+    for (genvar m = 0; m < 4; m++) begin : g_first
+      logic [1:0] layer;
+      logic [2:0] bit_index;
+
+      mdet_llr_source #(
+        .SLOT (n)
+      ) u_first (
+        .modulation (2'(m)),
+        .beat       (2'd0),
+        .layer      (layer),
+        .bit_index  (bit_index)
+      );
+
+      assign first_magnitude[m] = 14'(in_clamped[{layer, bit_index[0]}]) << m;
+      assign first_negative[m] = in_negative[{layer, bit_index[0]}];
+      assign first_depth[m] = bit_index[2:1];
+      assign first_height[m] = 2'(m) - bit_index[2:1];
+      assign first_layer[m] = layer;
+    end
 
     mdet_llr_source #(
       .SLOT (n)
@@ -261,13 +327,13 @@ module mdet_llr #(
     );
 
     always_ff @(posedge clk) begin
-      if (srv_valid) begin
-        operand_magnitude[n] <= in_magnitude[{first_layer, first_bit[0]}];
-        operand_negative[n] <= in_negative[{first_layer, first_bit[0]}];
-        operand_depth[n] <= first_bit[2:1];
-        operand_height[n] <= in_modulation - first_bit[2:1];
-        operand_layer[n] <= first_layer;
-      end else if (active) begin
+      if (!operand_active) begin
+        operand_magnitude[n] <= first_magnitude[in_modulation];
+        operand_negative[n] <= first_negative[in_modulation];
+        operand_depth[n] <= first_depth[in_modulation];
+        operand_height[n] <= first_height[in_modulation];
+        operand_layer[n] <= first_layer[in_modulation];
+      end else begin
         operand_magnitude[n] <= magnitude[{next_layer, next_bit[0]}];
         operand_negative[n] <= negative[{next_layer, next_bit[0]}];
         operand_depth[n] <= next_bit[2:1];

@@ -1,10 +1,11 @@
 // Matrix ring. Each 1,024-bit entry is spread over four single-port macros
 // (bits 256b+255:256b in macro b), so every access uses all four. The
 // preprocessor writes at the tail, and the dispatcher reads and later releases
-// the head. An accepted entry is registered and written on a later cycle;
-// a read takes the macros first and the write waits.
+// the head. An offered entry is taken one cycle later, registered and written
+// on a later cycle; a read takes the macros first and the write waits.
 module mdet_mat_ring (
   input  logic          clk,
+  input  logic          pin_clk,
   input  logic          rst_n,
   input  logic          ent_valid,
   // bits 1023:685 of an entry are always zero
@@ -40,11 +41,24 @@ module mdet_mat_ring (
   logic         write;
   logic         pend_next;
 
-  // The ready flag is a flop of its own and leaves rst_n out, so the reset
-  // tree stays off the write enables here and in the preprocessor. An offer
-  // taken on the first reset edge is lost on both sides.
-  assign ent_ready = ready_q;
-  assign accept = ent_valid & ready_q;
+  // ent_valid is decoded from the preprocessor's state, so it only sets a
+  // flop on the free clock and the entry is taken a cycle later. The
+  // preprocessor holds ent_valid until the transfer, so the two flops alone
+  // decide it. The ready flag is a flop of its own and leaves rst_n out, so
+  // the reset tree stays off the write enables here and in the preprocessor.
+  // An offer taken on the first reset edge is lost on both sides.
+  logic offered;
+
+  always_ff @(posedge pin_clk) begin
+    if (!rst_n) begin
+      offered <= 1'b0;
+    end else begin
+      offered <= ent_valid;
+    end
+  end
+
+  assign ent_ready = ready_q & offered;
+  assign accept = ent_ready;
   assign write = pend_valid & ~ent_read;
   assign pend_next = accept | (pend_valid & ent_read);
 
@@ -109,6 +123,6 @@ module mdet_mat_ring (
   assign ent_avail = avail_q;
   assign empty = ~avail_q;
   assign entry_written = written_q;
-  assign idle = ~avail_q & ~pend_valid & ready_q;
+  assign idle = ~avail_q & ~pend_valid & ready_q & ~offered;
 
 endmodule

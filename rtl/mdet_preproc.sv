@@ -123,6 +123,10 @@ module mdet_preproc (
   logic [3:0][15:0]      first_x_im;
   logic [3:0][20:0]      first_y_re;
   logic [3:0][15:0]      first_y_im;
+  logic                  first_subtract;
+  logic [3:0][31:0]      first_base;
+  logic [3:0]            first_sum_first;
+  logic [3:0]            first_sum_next;
 
   logic                  second_valid;
   logic                  second_take;
@@ -136,6 +140,10 @@ module mdet_preproc (
   logic [3:0][15:0]      second_x_im;
   logic [3:0][20:0]      second_y_re;
   logic [3:0][15:0]      second_y_im;
+  logic                  second_subtract;
+  logic [3:0][31:0]      second_base;
+  logic [3:0]            second_sum_first;
+  logic [3:0]            second_sum_next;
 
   logic                  first_sqrt_request;
   logic                  first_sqrt_grant;
@@ -231,6 +239,10 @@ module mdet_preproc (
     .lane_x_im   (first_x_im),
     .lane_y_re   (first_y_re),
     .lane_y_im   (first_y_im),
+    .lane_subtract (first_subtract),
+    .lane_base   (first_base),
+    .lane_sum_first (first_sum_first),
+    .lane_sum_next (first_sum_next),
     .lane_p_valid (lane_p_valid),
     .lane_p_re   (lane_p_re),
     .lane_p_im   (lane_p_im)
@@ -295,6 +307,10 @@ module mdet_preproc (
     .lane_x_im   (second_x_im),
     .lane_y_re   (second_y_re),
     .lane_y_im   (second_y_im),
+    .lane_subtract (second_subtract),
+    .lane_base   (second_base),
+    .lane_sum_first (second_sum_first),
+    .lane_sum_next (second_sum_next),
     .lane_p_valid (lane_p_valid),
     .lane_p_re   (lane_p_re),
     .lane_p_im   (lane_p_im)
@@ -366,6 +382,15 @@ module mdet_preproc (
   assign second_grant = second_request && !first_request;
   assign first_grant = first_request;
 
+  // The base of a subtraction follows its issue by one cycle.
+  logic base_first;
+
+  always_ff @(posedge clk) begin
+    if (first_grant || second_grant) begin
+      base_first <= first_grant;
+    end
+  end
+
   for (genvar l = 0; l < 4; l++) begin : g_lane
     mdet_preproc_lane u_lane (
       .clk   (clk),
@@ -376,6 +401,10 @@ module mdet_preproc (
       .x_im  (first_grant ? first_x_im[l] : second_x_im[l]),
       .y_re  (first_grant ? first_y_re[l] : second_y_re[l]),
       .y_im  (first_grant ? first_y_im[l] : second_y_im[l]),
+      .subtract (first_grant ? first_subtract : second_subtract),
+      .base  (base_first ? first_base[l] : second_base[l]),
+      .sum_first (first_grant ? first_sum_first[l] : second_sum_first[l]),
+      .sum_next (first_grant ? first_sum_next[l] : second_sum_next[l]),
       .p_valid (lane_p_valid[l]),
       .p_re  (lane_p_re[l]),
       .p_im  (lane_p_im[l])

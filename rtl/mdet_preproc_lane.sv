@@ -1,10 +1,11 @@
 // One complex multiply lane with three real multipliers. The issue cycle
 // forms the operand sums of the three-product complex multiply, the next
-// cycle takes each product as two slices of its second operand, and the third
-// adds the slices and combines the products in one sum per output, with the
-// rounding bias of plain products. p_valid marks the result of an issued
-// product. Wide mode multiplies a 24-bit real value by a real factor as a
-// high and a low 12-bit half and returns it on p_re only.
+// cycle forms the second product whole and the first and third as two slices
+// of their second operand, and the third adds them up in one sum per output
+// with a bias term: the rounding bias, a base to subtract from (given one
+// cycle after the issue), or a running sum. Wide mode multiplies a 24-bit
+// real value by a real factor as a high and a low 12-bit half and returns it
+// on p_re only.
 module mdet_preproc_lane (
   input  logic               clk,
   input  logic               rst_n,
@@ -14,6 +15,10 @@ module mdet_preproc_lane (
   input  logic signed [15:0] x_im,
   input  logic signed [20:0] y_re,
   input  logic signed [15:0] y_im,
+  input  logic               subtract,
+  input  logic [31:0]        base,
+  input  logic               sum_first,
+  input  logic               sum_next,
   output logic               p_valid,
   output logic signed [45:0] p_re,
   output logic signed [36:0] p_im
@@ -22,11 +27,16 @@ module mdet_preproc_lane (
   localparam logic [1:0] MODE_PLAIN = 2'd0;
   localparam logic [1:0] MODE_CONJ = 2'd1;
   localparam logic [1:0] MODE_WIDE = 2'd2;
+  localparam logic [1:0] MODE_ROUND = 2'd3;
 
   // operand register
   logic               operand_valid;
   logic               operand_wide;
   logic               operand_bias;
+  logic               operand_round;
+  logic               operand_subtract;
+  logic               operand_sum_first;
+  logic               operand_sum_next;
   logic signed [15:0] factor_a0;
   logic signed [20:0] factor_b0;
   logic signed [15:0] factor_a1;
@@ -39,11 +49,19 @@ module mdet_preproc_lane (
       operand_valid <= 1'b0;
       operand_wide <= 1'b0;
       operand_bias <= 1'b0;
+      operand_round <= 1'b0;
+      operand_subtract <= 1'b0;
+      operand_sum_first <= 1'b0;
+      operand_sum_next <= 1'b0;
     end else begin
       operand_valid <= issue;
       if (issue) begin
-        operand_wide <= mode == MODE_WIDE;
+        operand_wide <= mode == MODE_WIDE || mode == MODE_ROUND;
         operand_bias <= mode == MODE_PLAIN;
+        operand_round <= mode == MODE_ROUND;
+        operand_subtract <= subtract;
+        operand_sum_first <= sum_first;
+        operand_sum_next <= sum_next;
       end
     end
   end
@@ -55,7 +73,7 @@ module mdet_preproc_lane (
     if (issue) begin
       factor_b0 <= y_re;
       factor_a1 <= x_im;
-      if (mode == MODE_WIDE) begin
+      if (mode == MODE_WIDE || mode == MODE_ROUND) begin
         factor_a0 <= 16'($signed(x_re[23:12]));
         factor_b1 <= 17'd0;
         factor_a2 <= {5'd0, x_re[11:0]};
@@ -79,8 +97,7 @@ module mdet_preproc_lane (
   logic               slice_wide;
   logic signed [26:0] slice_low0;
   logic signed [25:0] slice_high0;
-  logic signed [26:0] slice_low1;
-  logic signed [21:0] slice_high1;
+  logic signed [32:0] product1;
   logic signed [27:0] slice_low2;
   logic signed [27:0] slice_high2;
 
@@ -100,8 +117,7 @@ module mdet_preproc_lane (
     if (operand_valid) begin
       slice_low0 <= factor_a0 * $signed({1'b0, factor_b0[10:0]});
       slice_high0 <= factor_a0 * $signed(factor_b0[20:11]);
-      slice_low1 <= factor_a1 * $signed({1'b0, factor_b1[10:0]});
-      slice_high1 <= factor_a1 * $signed(factor_b1[16:11]);
+      product1 <= factor_a1 * factor_b1;
       slice_low2 <= factor_a2 * $signed({1'b0, factor_b2[10:0]});
       slice_high2 <= factor_a2 * $signed(factor_b2[21:11]);
     end
@@ -131,11 +147,11 @@ module mdet_preproc_lane (
     prefix_add = half_sum ^ {gen[44:0], 1'b0};
   endfunction
 
-  // three terms to two (carry-save)
-  function automatic logic [91:0] compress(input logic [45:0] a, input logic [45:0] b, input logic [45:0] c);
+  // three terms to two (carry-save), with a free carry-in at bit 0
+  function automatic logic [91:0] compress(input logic [45:0] a, input logic [45:0] b, input logic [45:0] c, input logic carry_in);
     logic [44:0] carry;
     carry = (a[44:0] & b[44:0]) | (a[44:0] & c[44:0]) | (b[44:0] & c[44:0]);
-    compress = {a ^ b ^ c, carry, 1'b0};
+    compress = {a ^ b ^ c, carry, carry_in};
   endfunction
 
   // products and combination
@@ -143,6 +159,17 @@ module mdet_preproc_lane (
   // propagate add). Plain products carry the 2^11 rounding bias of their
   // round-by-2^12 writeback, so the stage only shifts them.
   logic               slice_bias;
+  logic               slice_round;
+  logic               slice_subtract;
+  logic               slice_sum_first;
+  logic               slice_sum_next;
+  logic signed [36:0] sum_re;
+  logic signed [36:0] sum_im;
+  logic signed [45:0] total_re;
+  logic signed [36:0] total_im;
+  logic [31:0]        slice_base;
+  logic [45:0]        bias_re;
+  logic [45:0]        bias_im;
   logic signed [45:0] re_a;
   logic signed [45:0] re_b;
   logic signed [45:0] re_c;
@@ -155,16 +182,41 @@ module mdet_preproc_lane (
   logic [91:0]        im_pair2;
   logic [91:0]        im_pair3;
   logic [91:0]        im_pair4;
-  logic [91:0]        im_pair5;
 
   always_ff @(posedge clk) begin
     if (operand_valid) begin
       slice_bias <= operand_bias;
+      slice_round <= operand_round;
+      slice_subtract <= operand_subtract;
+      slice_sum_first <= operand_sum_first;
+      slice_sum_next <= operand_sum_next;
+      slice_base <= base;
     end
   end
 
+  // A subtraction from the base adds the complement of the base to the
+  // product, so the stage takes base - product as the complement of the
+  // result. A plain product takes base - rnd(product, 12) from its bits 12
+  // and up (base in 15:0 real, 31:16 imaginary), and a conjugate product
+  // takes the 32-bit base minus the real part. A sum of products starts from
+  // the rounding bias and adds each further product to the running sum.
   always_comb begin
-    bias = slice_bias ? 37'sd2048 : 37'sd0;
+    bias = slice_bias || slice_sum_first ? 37'sd2048 : 37'sd0;
+    if (slice_round) begin
+      bias = 37'sd32768;
+    end
+    bias_re = 46'(bias);
+    bias_im = 46'(bias);
+    if (slice_subtract && slice_bias) begin
+      bias_re = {~30'($signed(slice_base[15:0])), 12'h800};
+      bias_im = {~30'($signed(slice_base[31:16])), 12'h800};
+    end else if (slice_subtract) begin
+      bias_re = ~{14'd0, slice_base};
+    end
+    if (slice_sum_next) begin
+      bias_re = 46'(sum_re);
+      bias_im = 46'(sum_im);
+    end
     if (slice_wide) begin
       re_a = 46'(slice_low0) <<< 12;
       re_b = 46'(slice_high0) <<< 23;
@@ -173,22 +225,23 @@ module mdet_preproc_lane (
     end else begin
       re_a = 46'(slice_low0);
       re_b = 46'(slice_high0) <<< 11;
-      re_c = 46'(slice_low1);
-      re_d = 46'(slice_high1) <<< 11;
+      re_c = 46'(product1);
+      re_d = 46'd0;
     end
   end
 
   // The negated terms of the imaginary part are complemented, and their two
-  // carry-in ones are the low bits of the bias term.
+  // ones go in at the free carry bits of their compressors.
   always_comb begin
-    re_pair1 = compress(re_a, re_b, re_c);
-    re_pair2 = compress(re_pair1[91:46], re_pair1[45:0], re_d);
-    re_pair3 = compress(re_pair2[91:46], re_pair2[45:0], 46'(bias));
-    im_pair1 = compress(46'(slice_low2), 46'(slice_high2) <<< 11, 46'(slice_low1));
-    im_pair2 = compress(im_pair1[91:46], im_pair1[45:0], 46'(slice_high1) <<< 11);
-    im_pair3 = compress(im_pair2[91:46], im_pair2[45:0], ~46'(slice_low0));
-    im_pair4 = compress(im_pair3[91:46], im_pair3[45:0], ~(46'(slice_high0) <<< 11));
-    im_pair5 = compress(im_pair4[91:46], im_pair4[45:0], 46'(bias) + 46'd2);
+    re_pair1 = compress(re_a, re_b, re_c, 1'b0);
+    re_pair2 = compress(re_pair1[91:46], re_pair1[45:0], re_d, 1'b0);
+    re_pair3 = compress(re_pair2[91:46], re_pair2[45:0], bias_re, 1'b0);
+    im_pair1 = compress(46'(slice_low2), 46'(slice_high2) <<< 11, 46'(product1), 1'b0);
+    im_pair2 = compress(im_pair1[91:46], im_pair1[45:0], ~46'(slice_low0), 1'b1);
+    im_pair3 = compress(im_pair2[91:46], im_pair2[45:0], ~(46'(slice_high0) <<< 11), 1'b1);
+    im_pair4 = compress(im_pair3[91:46], im_pair3[45:0], bias_im, 1'b0);
+    total_re = prefix_add(re_pair3[91:46], re_pair3[45:0]);
+    total_im = 37'(prefix_add(im_pair4[91:46], im_pair4[45:0]));
   end
 
   // lane result valid
@@ -204,8 +257,18 @@ module mdet_preproc_lane (
   // never wide, so it is formed modulo 2^37.
   always_ff @(posedge clk) begin
     if (slice_valid) begin
-      p_re <= prefix_add(re_pair3[91:46], re_pair3[45:0]);
-      p_im <= 37'(prefix_add(im_pair5[91:46], im_pair5[45:0]));
+      p_re <= total_re;
+      p_im <= total_im;
+    end
+  end
+
+  // running sum
+  // It is kept apart from the result, because products of the other stage
+  // can pass between two terms of a sum.
+  always_ff @(posedge clk) begin
+    if (slice_valid && (slice_sum_first || slice_sum_next)) begin
+      sum_re <= 37'(total_re);
+      sum_im <= total_im;
     end
   end
 

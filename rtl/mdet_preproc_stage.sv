@@ -70,6 +70,10 @@ module mdet_preproc_stage #(
   output logic [3:0][15:0]       lane_x_im,
   output logic [3:0][20:0]       lane_y_re,
   output logic [3:0][15:0]       lane_y_im,
+  output logic                   lane_subtract,
+  output logic [3:0][31:0]       lane_base,
+  output logic [3:0]             lane_sum_first,
+  output logic [3:0]             lane_sum_next,
   input  logic [3:0]             lane_p_valid,
   input  logic [3:0][45:0]       lane_p_re,
   input  logic [3:0][36:0]       lane_p_im
@@ -80,12 +84,12 @@ module mdet_preproc_stage #(
   localparam logic [1:0] MODE_PLAIN = 2'd0;
   localparam logic [1:0] MODE_CONJ = 2'd1;
   localparam logic [1:0] MODE_WIDE = 2'd2;
+  localparam logic [1:0] MODE_ROUND = 2'd3;
 
   typedef enum logic [4:0] {
     S_IDLE,
     S_FRONT_NORM,
     S_FRONT_WAIT,
-    S_FRONT_ADD,
     S_SELECT,
     S_WAIT_SQRT,
     S_WAIT_DIV,
@@ -101,6 +105,7 @@ module mdet_preproc_stage #(
     S_WAIT_SCALE,
     S_ISSUE_G2,
     S_WAIT_LAMBDA,
+    S_ISSUE_W,
     S_DONE
   } state_t;
 
@@ -118,6 +123,7 @@ module mdet_preproc_stage #(
     OP_T,
     OP_G1,
     OP_G2,
+    OP_W,
     OP_TAU
   } op_t;
 
@@ -130,9 +136,12 @@ module mdet_preproc_stage #(
   logic [15:0]        rdiag [4];
   logic signed [15:0] roff_re [4][4];
   logic signed [15:0] roff_im [4][4];
+  logic [11:0]        rho;
 
   // Lower rows of the lower half and the diagonal and below of R are zero
-  // throughout, so they are read as constants and their flops fall away.
+  // throughout, so they are read as constants and their flops fall away. In
+  // the first stage, lower rows 2 and 3 hold only rho on the diagonal and
+  // row 2 of R is still zero.
   logic signed [15:0] lo_view_re [4][4];
   logic signed [15:0] lo_view_im [4][4];
   logic signed [15:0] roff_view_re [4][4];
@@ -145,11 +154,16 @@ module mdet_preproc_stage #(
         lo_view_im[r][c] = c >= r ? lo_im[r][c] : 16'sd0;
         roff_view_re[r][c] = c > r ? roff_re[r][c] : 16'sd0;
         roff_view_im[r][c] = c > r ? roff_im[r][c] : 16'sd0;
+        if (!LAST && r >= 2) begin
+          lo_view_re[r][c] = c == r ? 16'(rho) : 16'sd0;
+          lo_view_im[r][c] = 16'sd0;
+          roff_view_re[r][c] = 16'sd0;
+          roff_view_im[r][c] = 16'sd0;
+        end
       end
     end
   end
   logic [1:0]         perm [4];
-  logic [11:0]        rho;
   logic [15:0]        nu;
   logic [19:0]        inv_rho;
   logic [7:0]         lambda_tree;
@@ -344,12 +358,10 @@ module mdet_preproc_stage #(
       end
       S_ISSUE_MU: begin
         issue_op = LAST ? OP_MU : OP_NONE;
-        issue_first = col == 2'd0;
         issue_last = col == 2'd3;
       end
       S_ISSUE_T: begin
         issue_op = LAST ? OP_T : OP_NONE;
-        issue_first = col == row;
         issue_last = col == 2'd3;
       end
       S_ISSUE_G1: begin
@@ -357,6 +369,9 @@ module mdet_preproc_stage #(
       end
       S_ISSUE_G2: begin
         issue_op = LAST ? OP_G2 : OP_NONE;
+      end
+      S_ISSUE_W: begin
+        issue_op = LAST ? OP_W : OP_NONE;
       end
       S_WAIT_DIV: begin
         if (LAST && tau_pending) begin
@@ -467,12 +482,43 @@ module mdet_preproc_stage #(
           lane_x_im[l] = 16'd0;
           lane_y_re[l] = {1'b0, scale[issue_row]};
           lane_y_im[l] = 16'd0;
-          lane_mode[l] = MODE_WIDE;
+          lane_mode[l] = MODE_ROUND;
+        end
+        // Tree weights are Q1 times 2^14 with the rounding of the filter,
+        // which gives sat12(floor((v + 2) / 4)). The imaginary part is taken
+        // as ~v, because -floor((v + 2) / 4) equals floor((~v + 2) / 4).
+        OP_W: begin
+          lane_x_re[l] = half ? 24'(~up_im[l][issue_row]) : 24'(up_re[l][issue_row]);
+          lane_x_im[l] = 16'd0;
+          lane_y_re[l] = 21'd16384;
+          lane_y_im[l] = 16'd0;
+          lane_mode[l] = MODE_ROUND;
         end
         default: begin
           lane_mode[l] = MODE_CONJ;
         end
       endcase
+    end
+  end
+
+  // The column update and the norm downdate subtract the product from their
+  // base inside the lane.
+  assign lane_subtract = issue_op == OP_UU || issue_op == OP_UL || issue_op == OP_N;
+
+  // The mu and T sums run in the lanes. Lane l of a mu sum starts at column
+  // l, because the lower half is upper triangular.
+  always_comb begin
+    for (int l = 0; l < 4; l++) begin
+      lane_sum_first[l] = 1'b0;
+      lane_sum_next[l] = 1'b0;
+      if (issue_op == OP_MU) begin
+        lane_sum_first[l] = issue_col == 2'(l);
+        lane_sum_next[l] = issue_col > 2'(l);
+      end
+      if (issue_op == OP_T) begin
+        lane_sum_first[l] = issue_col == issue_row;
+        lane_sum_next[l] = issue_col != issue_row;
+      end
     end
   end
 
@@ -528,13 +574,27 @@ module mdet_preproc_stage #(
     end
   end
 
+  // The lane takes the base one cycle after the issue, so it is read with
+  // the registered control and stays off the operand paths. Nothing writes
+  // the base entry between that cycle and the writeback.
+  always_comb begin
+    for (int l = 0; l < 4; l++) begin
+      lane_base[l] = {up_im[l][wb_col[0]], up_re[l][wb_col[0]]};
+      if (wb_op[0] == OP_UL) begin
+        lane_base[l] = {lo_view_im[l][wb_col[0]], lo_view_re[l][wb_col[0]]};
+      end
+      if (wb_op[0] == OP_N && 3'(l) < 3'd3 - 3'(wb_step[0])) begin
+        lane_base[l] = norm[wb_step[0] + 2'd1 + 2'(l)];
+      end
+    end
+  end
+
   // writeback arithmetic
   // Every product except the wide ones stays below 2^35 in magnitude, and so
-  // do the sums of them, so the writeback works in 37 bits. Only the final
-  // filter scaling reads the whole lane result. Plain products arrive with
-  // the rounding bias of rnd(., 12) from the lanes, and the R, mu and T
-  // accumulators start from it, so each writeback has one carry-propagate
-  // add at most.
+  // do the sums of them, so the writeback works in 37 bits. Only the products
+  // in round mode use the whole lane result. Plain products arrive with the
+  // rounding bias of rnd(., 12) from the lanes, and the R accumulator starts
+  // from it, so each writeback has one carry-propagate add at most.
   localparam logic signed [36:0] ROUND_BIAS = 37'sd2048;
 
   function automatic logic signed [24:0] shift12(input logic signed [36:0] value);
@@ -555,15 +615,16 @@ module mdet_preproc_stage #(
     shift12_sat16 = sat16(26'(shift12(value)));
   endfunction
 
-  function automatic logic signed [11:0] round16_sat12(input logic signed [45:0] value);
-    logic signed [45:0] rounded;
-    rounded = (value + 46'sd32768) >>> 16;
-    if (rounded > 46'sd2047) begin
-      round16_sat12 = 12'sh7ff;
-    end else if (rounded < -46'sd2048) begin
-      round16_sat12 = -12'sd2048;
+  // The lane adds the rounding bias 2^15 of these products.
+  function automatic logic signed [11:0] shift16_sat12(input logic signed [45:0] value);
+    logic signed [29:0] shifted;
+    shifted = 30'(value >>> 16);
+    if (shifted > 30'sd2047) begin
+      shift16_sat12 = 12'sh7ff;
+    end else if (shifted < -30'sd2048) begin
+      shift16_sat12 = -12'sd2048;
     end else begin
-      round16_sat12 = rounded[11:0];
+      shift16_sat12 = shifted[11:0];
     end
   endfunction
 
@@ -589,33 +650,6 @@ module mdet_preproc_stage #(
       pro = next_pro;
     end
     prefix_add = half_sum ^ {gen[35:0], 1'b0};
-  endfunction
-
-  // a - b with a Kogge-Stone carry tree
-  function automatic logic [36:0] prefix_sub(input logic [36:0] a, input logic [36:0] b);
-    logic [36:0] inverted;
-    logic [36:0] half_sum;
-    logic [36:0] gen;
-    logic [36:0] pro;
-    logic [36:0] next_gen;
-    logic [36:0] next_pro;
-    inverted = ~b;
-    half_sum = a ^ inverted;
-    gen = a & inverted;
-    // carry in of one
-    gen[0] = a[0] | inverted[0];
-    pro = half_sum;
-    for (int d = 1; d < 37; d = 2 * d) begin
-      next_gen = gen;
-      next_pro = pro;
-      for (int i = d; i < 37; i++) begin
-        next_gen[i] = gen[i] | (pro[i] & gen[i - d]);
-        next_pro[i] = pro[i] & pro[i - d];
-      end
-      gen = next_gen;
-      pro = next_pro;
-    end
-    prefix_sub = half_sum ^ {gen[35:0], 1'b1};
   endfunction
 
   // three terms to two (carry-save)
@@ -648,44 +682,12 @@ module mdet_preproc_stage #(
   logic signed [36:0] r_acc_im;
   logic signed [36:0] r_total_re;
   logic signed [36:0] r_total_im;
-  logic signed [36:0] lane_acc_re [4];
-  logic signed [36:0] lane_acc_im [4];
-  logic signed [36:0] lane_total_re [4];
-  logic signed [36:0] lane_total_im [4];
   logic signed [15:0] q_re [4];
   logic signed [15:0] q_im [4];
   logic signed [15:0] update_re [4];
   logic signed [15:0] update_im [4];
   logic signed [32:0] norm_left [4];
   logic signed [25:0] mu_left [4];
-  logic [36:0]        norm_diff [4];
-  logic [36:0]        update_diff_re [4];
-  logic [36:0]        update_diff_im [4];
-
-  // writeback operands read one cycle early
-  // The norm downdate and the column update read their old values when the
-  // operation is one cycle from the writeback, so the write select and the
-  // read mux are off the subtraction. Nothing writes those entries between
-  // the two cycles.
-  logic [31:0]        down_norm [4];
-  logic signed [15:0] update_base_re [4];
-  logic signed [15:0] update_base_im [4];
-
-  always_ff @(posedge clk) begin
-    for (int l = 0; l < 4; l++) begin
-      if (wb_op[1] == OP_N) begin
-        down_norm[l] <= norm[wb_step[1] + 2'd1 + 2'(l)];
-      end
-      if (wb_op[1] == OP_UU) begin
-        update_base_re[l] <= up_re[l][wb_col[1]];
-        update_base_im[l] <= up_im[l][wb_col[1]];
-      end
-      if (wb_op[1] == OP_UL) begin
-        update_base_re[l] <= lo_view_re[l][wb_col[1]];
-        update_base_im[l] <= lo_view_im[l][wb_col[1]];
-      end
-    end
-  end
 
   // The lanes mark their own results, so the gating needs no copy of the
   // lane enables.
@@ -696,27 +698,21 @@ module mdet_preproc_stage #(
     end
     r_total_re = sum5(r_acc_re, wb_p_re[0], wb_p_re[1], wb_p_re[2], wb_p_re[3]);
     r_total_im = sum5(r_acc_im, wb_p_im[0], wb_p_im[1], wb_p_im[2], wb_p_im[3]);
-    norm_sum = 32'(sum5(37'd0, wb_p_re[0], wb_p_re[1], wb_p_re[2], wb_p_re[3]));
+    norm_sum = 32'(sum5(37'(rho_square), wb_p_re[0], wb_p_re[1], wb_p_re[2], wb_p_re[3]));
     for (int l = 0; l < 4; l++) begin
-      lane_total_re[l] = lane_acc_re[l] + wb_p_re[l];
-      lane_total_im[l] = lane_acc_im[l] + wb_p_im[l];
       q_re[l] = shift12_sat16(37'(lane_p_re[l]));
       q_im[l] = shift12_sat16(lane_p_im[l]);
-      // The downdate writes only lanes with a result, so it reads the
-      // ungated lane sum.
-      norm_diff[l] = prefix_sub({5'd0, down_norm[l]}, 37'($signed(lane_p_re[l])));
-      norm_left[l] = norm_diff[l][32:0];
-      mu_left[l] = 26'sd4096 - 26'(shift12(lane_total_re[l]));
-      update_diff_re[l] = prefix_sub(37'(update_base_re[l]), 37'(shift12(37'(lane_p_re[l]))));
-      update_diff_im[l] = prefix_sub(37'(update_base_im[l]), 37'(shift12(lane_p_im[l])));
-      update_re[l] = sat16(update_diff_re[l][25:0]);
-      update_im[l] = sat16(update_diff_im[l][25:0]);
+      // The lane returns the complement of base - product.
+      norm_left[l] = ~lane_p_re[l][32:0];
+      mu_left[l] = 26'sd4096 - 26'(shift12(37'(lane_p_re[l])));
+      update_re[l] = sat16(~26'(shift12(37'(lane_p_re[l]))));
+      update_im[l] = sat16(~26'(shift12(lane_p_im[l])));
     end
   end
 
-  // accumulators
-  // An accumulation starts from the rounding bias, loaded while its first
-  // term is one cycle from the writeback, so the sums have no select.
+  // R accumulator
+  // An R sum starts from the rounding bias, loaded while its first term is
+  // one cycle from the writeback, so the sum has no select.
   always_ff @(posedge clk) begin
     if ((wb_op[1] == OP_RU || wb_op[1] == OP_RL) && wb_first[1]) begin
       r_acc_re <= ROUND_BIAS;
@@ -724,17 +720,6 @@ module mdet_preproc_stage #(
     end else if (wb_op[2] == OP_RU || wb_op[2] == OP_RL) begin
       r_acc_re <= r_total_re;
       r_acc_im <= r_total_im;
-    end
-    if (LAST) begin
-      for (int l = 0; l < 4; l++) begin
-        if ((wb_op[1] == OP_MU || wb_op[1] == OP_T) && wb_first[1]) begin
-          lane_acc_re[l] <= ROUND_BIAS;
-          lane_acc_im[l] <= ROUND_BIAS;
-        end else if (wb_op[2] == OP_MU || wb_op[2] == OP_T) begin
-          lane_acc_re[l] <= lane_total_re[l];
-          lane_acc_im[l] <= lane_total_im[l];
-        end
-      end
     end
   end
 
@@ -810,7 +795,11 @@ module mdet_preproc_stage #(
             if (take) begin
               step_odd <= 1'b0;
               col <= 2'd0;
-              state <= LAST ? S_SELECT : S_FRONT_NORM;
+              // The norm products wait two cycles, so that their writeback,
+              // which adds rho^2, comes after the root arrives in cycle 5.
+              state <= LAST ? S_SELECT : S_PAUSE;
+              pause <= 2'd1;
+              resume <= S_FRONT_NORM;
             end
           end
           S_FRONT_NORM: begin
@@ -821,11 +810,8 @@ module mdet_preproc_stage #(
           end
           S_FRONT_WAIT: begin
             if (front_go) begin
-              state <= S_FRONT_ADD;
+              state <= S_SELECT;
             end
-          end
-          S_FRONT_ADD: begin
-            state <= S_SELECT;
           end
           S_SELECT: begin
             if (sqrt_grant) begin
@@ -849,9 +835,9 @@ module mdet_preproc_stage #(
           S_ISSUE_QL: begin
             if (step == 2'd3) begin
               if (split != 3'd0) begin
-                pause <= 2'd2;
-                resume <= S_DONE;
-                state <= S_PAUSE;
+                row <= 2'd0;
+                half <= 1'b0;
+                state <= S_ISSUE_W;
               end else begin
                 col <= 2'd0;
                 state <= S_ISSUE_MU;
@@ -957,6 +943,19 @@ module mdet_preproc_stage #(
           S_WAIT_LAMBDA: begin
             if (lambda_ready) begin
               state <= S_DONE;
+            end
+          end
+          // Column 3 of Q1 is written back before its weights issue, because
+          // columns 0 to 2 go first.
+          S_ISSUE_W: begin
+            half <= !half;
+            if (half) begin
+              row <= row + 2'd1;
+            end
+            if (half && row == 2'd3) begin
+              pause <= 2'd2;
+              resume <= S_DONE;
+              state <= S_PAUSE;
             end
           end
           S_DONE: begin
@@ -1077,6 +1076,9 @@ module mdet_preproc_stage #(
   end
 
   // block state updates
+  // The first stage writes the norms, R and its diagonal entries before it
+  // reads them, so it loads only H and a zero lower half. The second stage
+  // writes row 2 of R and the last two diagonal entries itself.
   always_ff @(posedge clk) begin
     if (take) begin
       for (int r = 0; r < 4; r++) begin
@@ -1085,11 +1087,17 @@ module mdet_preproc_stage #(
           up_im[r][c] <= in_up_im[r][c];
           lo_re[r][c] <= in_lo_re[r][c];
           lo_im[r][c] <= in_lo_im[r][c];
-          roff_re[r][c] <= in_roff_re[r][c];
-          roff_im[r][c] <= in_roff_im[r][c];
+          if (LAST && r < 2) begin
+            roff_re[r][c] <= in_roff_re[r][c];
+            roff_im[r][c] <= in_roff_im[r][c];
+          end
         end
-        norm[r] <= in_norm[r];
-        rdiag[r] <= in_rdiag[r];
+        if (LAST) begin
+          norm[r] <= in_norm[r];
+        end
+        if (LAST && r < 2) begin
+          rdiag[r] <= in_rdiag[r];
+        end
         perm[r] <= in_perm[r];
       end
       rho <= in_rho;
@@ -1104,9 +1112,8 @@ module mdet_preproc_stage #(
       rho <= sqrt_root == 16'd0 ? 12'd1 : sqrt_root[11:0];
       rho_square <= sqrt_root == 16'd0 ? 24'd1 : {nu, 8'd0} - 24'(sqrt_remainder);
     end
-    if (!LAST && state == S_FRONT_ADD) begin
+    if (!LAST && front_go) begin
       for (int c = 0; c < 4; c++) begin
-        norm[c] <= norm[c] + 32'(rho_square);
         lo_re[c][c] <= 16'(rho);
         lo_im[c][c] <= 16'd0;
       end
@@ -1193,7 +1200,7 @@ module mdet_preproc_stage #(
       end
       OP_N: begin
         for (int l = 0; l < 4; l++) begin
-          if (lane_p_valid[l]) begin
+          if (lane_p_valid[l] && 3'(l) < 3'd3 - 3'(wb_step[2])) begin
             norm[wb_step[2] + 2'd1 + 2'(l)] <= norm_left[l] < 0 ? 32'd0 : norm_left[l][31:0];
           end
         end
@@ -1233,8 +1240,8 @@ module mdet_preproc_stage #(
         if (LAST) begin
           for (int l = 0; l < 4; l++) begin
             if (wb_last[2]) begin
-              filter_re[perm[wb_row[2]]][l] <= 24'(shift12_sat16(lane_total_re[l]));
-              filter_im[perm[wb_row[2]]][l] <= 24'(shift12_sat16(lane_total_im[l]));
+              filter_re[perm[wb_row[2]]][l] <= 24'(q_re[l]);
+              filter_im[perm[wb_row[2]]][l] <= 24'(q_im[l]);
             end
           end
         end
@@ -1252,13 +1259,13 @@ module mdet_preproc_stage #(
           split <= split_next;
         end
       end
-      OP_G2: begin
+      OP_G2, OP_W: begin
         if (LAST) begin
           for (int l = 0; l < 4; l++) begin
             if (wb_half[2]) begin
-              filter_im[wb_row[2]][l] <= 24'(round16_sat12(lane_p_re[l]));
+              filter_im[wb_row[2]][l] <= 24'(shift16_sat12(lane_p_re[l]));
             end else begin
-              filter_re[wb_row[2]][l] <= 24'(round16_sat12(lane_p_re[l]));
+              filter_re[wb_row[2]][l] <= 24'(shift16_sat12(lane_p_re[l]));
             end
           end
         end
@@ -1280,7 +1287,7 @@ module mdet_preproc_stage #(
         out_roff_im[r][c] = roff_view_im[r][c];
       end
       out_norm[r] = norm[r];
-      out_rdiag[r] = rdiag[r];
+      out_rdiag[r] = !LAST && r >= 2 ? 16'd0 : rdiag[r];
       out_perm[r] = perm[r];
     end
     out_rho = rho;
@@ -1288,34 +1295,19 @@ module mdet_preproc_stage #(
   end
 
   // entry
-  function automatic logic [11:0] weight_part(input logic signed [15:0] value, input logic negate);
-    logic signed [17:0] rounded;
-    // -floor((v + 2) / 4) equals floor((~v + 2) / 4), so the negated part
-    // needs no second adder.
-    if (negate) begin
-      rounded = (18'(~value) + 18'sd2) >>> 2;
-    end else begin
-      rounded = (18'(value) + 18'sd2) >>> 2;
-    end
-    if (rounded > 18'sd2047) begin
-      weight_part = 12'h7ff;
-    end else if (rounded < -18'sd2048) begin
-      weight_part = 12'h800;
-    end else begin
-      weight_part = rounded[11:0];
-    end
-  endfunction
-
+  // The filter registers hold the tree weights or the linear filter.
   always_comb begin
     entry = '0;
     entry[681:680] = modulation;
     entry[684:682] = split;
+    for (int i = 0; i < 4; i++) begin
+      for (int r = 0; r < 4; r++) begin
+        entry[24 * (4 * i + r) +: 12] = filter_re[i][r][11:0];
+        entry[24 * (4 * i + r) + 12 +: 12] = filter_im[i][r][11:0];
+      end
+    end
     if (split != 3'd0) begin
       for (int k = 0; k < 4; k++) begin
-        for (int r = 0; r < 4; r++) begin
-          entry[24 * (4 * k + r) +: 12] = weight_part(up_re[r][k], 1'b0);
-          entry[24 * (4 * k + r) + 12 +: 12] = weight_part(up_im[r][k], 1'b1);
-        end
         entry[384 + 16 * k +: 16] = rdiag[k];
         entry[640 + 8 * k +: 8] = lambda_tree;
         entry[672 + 2 * k +: 2] = perm[k];
@@ -1328,10 +1320,6 @@ module mdet_preproc_stage #(
       entry[608 +: 32] = {roff_view_im[2][3], roff_view_re[2][3]};
     end else begin
       for (int i = 0; i < 4; i++) begin
-        for (int r = 0; r < 4; r++) begin
-          entry[24 * (4 * i + r) +: 12] = filter_re[i][r][11:0];
-          entry[24 * (4 * i + r) + 12 +: 12] = filter_im[i][r][11:0];
-        end
         entry[640 + 8 * i +: 8] = lambda_layer[i];
         entry[672 + 2 * i +: 2] = 2'(i);
       end

@@ -1,9 +1,10 @@
 // Rotation of each received vector by the unitary factor (tree blocks) or by
-// the MMSE filter (linear blocks). The entry and the vector are registered on
-// rot_start, then eight 12 x 14 multipliers form one part of one layer per
-// cycle, layer 3 first. Each multiplier is built from two 12 x 7 halves. The
-// second stage reduces all half products to a sum and a carry word, and the
-// third adds them, rounds and saturates.
+// the MMSE filter (linear blocks). rot_start comes one cycle ahead of the
+// entry and the vector, which are registered in the next cycle. Then eight
+// 12 x 14 multipliers form one part of one layer per cycle, layer 3 first.
+// Each multiplier leaves its product as a sum and a carry word, the second
+// stage reduces all of them to one pair, and the third adds it, rounds and
+// saturates.
 module mdet_rotate (
   input  logic          clk,
   input  logic          rst_n,
@@ -25,6 +26,38 @@ module mdet_rotate (
   output logic          idle
 );
 
+  // load strobes
+  // About 800 flops take the entry and the vector in one cycle. Each group
+  // gets its own copy of the registered frame pulse, so no strobe waits for
+  // a buffer tree behind another.
+  logic load;
+  logic load_weight;
+  logic load_sample;
+  logic load_entry;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      load <= 1'b0;
+    end else begin
+      load <= rot_start;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    load_weight <= rot_start;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    load_sample <= rot_start;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    load_entry <= rot_start;
+  end
+
   // sequencing
   logic       busy;
   logic [2:0] phase;
@@ -35,8 +68,8 @@ module mdet_rotate (
       phase <= 3'd0;
       tree_start <= 1'b0;
     end else begin
-      tree_start <= rot_start;
-      if (rot_start) begin
+      tree_start <= load;
+      if (load) begin
         busy <= 1'b1;
         phase <= 3'd0;
       end else if (busy) begin
@@ -56,12 +89,26 @@ module mdet_rotate (
   logic        linear;
 
   always_ff @(posedge clk) begin
-    if (rot_start) begin
+    if (load_entry) begin
       tree_entry <= rot_entry[684:384];
       linear <= (rot_entry[684:682] == 3'd0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load_weight) begin
       for (int j = 0; j < 4; j++) begin
         weight[j] <= rot_entry[96 * (3 - j) +: 96];
       end
+    end else if (busy & phase[0]) begin
+      for (int j = 0; j < 3; j++) begin
+        weight[j] <= weight[j + 1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load_sample) begin
       for (int r = 0; r < 4; r++) begin
         sample_a[r] <= rot_vec[28 * r +: 14];
         sample_b[r] <= rot_vec[28 * r + 14 +: 14];
@@ -71,23 +118,73 @@ module mdet_rotate (
         sample_a[r] <= sample_b[r];
         sample_b[r] <= sample_a[r];
       end
-      if (phase[0]) begin
-        for (int j = 0; j < 3; j++) begin
-          weight[j] <= weight[j + 1];
-        end
-      end
     end
   end
 
-  // multiplier stage 1: half products
-  // The product registers load every cycle. Their inputs hold while busy is
-  // low, so they settle one cycle after the last phase, before idle can rise.
+  // multiplier stage 1: products as sum and carry words
+  // A radix-4 Booth multiplier has seven partial products and a row of their
+  // negation bits. Four carry-save levels reduce them to two words, and the
+  // carry-propagate adder is left to the last stage. Everything is modulo
+  // 2^29, like the sum in stage 2. The product registers load every cycle.
+  // Their inputs hold while busy is low, so they settle one cycle after the
+  // last phase, before idle can rise. The real part subtracts the B products,
+  // so their words are inverted here, where there is time for the wide
+  // fanout of the phase, and the offset of stage 2 puts back the missing ones.
+
+  // carry-save adder, three words to two
+  function automatic logic [57:0] compress(
+    input logic [28:0] a,
+    input logic [28:0] b,
+    input logic [28:0] c
+  );
+    logic [27:0] majority;
+    majority = (a[27:0] & b[27:0]) | (a[27:0] & c[27:0]) | (b[27:0] & c[27:0]);
+    compress = {a ^ b ^ c, majority, 1'b0};
+  endfunction
+
+  function automatic logic [57:0] booth(
+    input logic [11:0] coefficient,
+    input logic [13:0] sample
+  );
+    logic [28:0] wide;
+    logic [14:0] digits;
+    logic [28:0] row [8];
+    logic [28:0] level1 [6];
+    logic [28:0] level2 [4];
+    logic [28:0] level3 [3];
+    wide = 29'(signed'(coefficient));
+    digits = {sample, 1'b0};
+    row[7] = '0;
+    for (int j = 0; j < 7; j++) begin
+      logic        one;
+      logic        two;
+      logic        negative;
+      logic [28:0] magnitude;
+      one = digits[2 * j + 1] ^ digits[2 * j];
+      two = (digits[2 * j + 2] & ~digits[2 * j + 1] & ~digits[2 * j])
+          | (~digits[2 * j + 2] & digits[2 * j + 1] & digits[2 * j]);
+      negative = digits[2 * j + 2];
+      magnitude = one ? wide : (two ? wide << 1 : 29'd0);
+      row[j] = (magnitude ^ {29{negative}}) << (2 * j);
+      row[7][2 * j] = negative;
+    end
+    {level1[0], level1[1]} = compress(row[0], row[1], row[2]);
+    {level1[2], level1[3]} = compress(row[3], row[4], row[5]);
+    level1[4] = row[6];
+    level1[5] = row[7];
+    {level2[0], level2[1]} = compress(level1[0], level1[1], level1[2]);
+    {level2[2], level2[3]} = compress(level1[3], level1[4], level1[5]);
+    {level3[0], level3[1]} = compress(level2[0], level2[1], level2[2]);
+    level3[2] = level2[3];
+    booth = compress(level3[0], level3[1], level3[2]);
+  endfunction
+
   logic signed [11:0] weight_re [4];
   logic signed [11:0] weight_im [4];
-  logic signed [18:0] low_a [4];
-  logic signed [18:0] high_a [4];
-  logic signed [18:0] low_b [4];
-  logic signed [18:0] high_b [4];
+  logic [28:0]        sum_a [4];
+  logic [28:0]        carry_a [4];
+  logic [28:0]        sum_b [4];
+  logic [28:0]        carry_b [4];
   logic               product_valid;
   logic               product_im;
   logic [1:0]         product_layer;
@@ -100,10 +197,8 @@ module mdet_rotate (
 
   always_ff @(posedge clk) begin
     for (int r = 0; r < 4; r++) begin
-      low_a[r] <= weight_re[r] * $signed({1'b0, sample_a[r][6:0]});
-      high_a[r] <= weight_re[r] * $signed(sample_a[r][13:7]);
-      low_b[r] <= weight_im[r] * $signed({1'b0, sample_b[r][6:0]});
-      high_b[r] <= weight_im[r] * $signed(sample_b[r][13:7]);
+      {sum_a[r], carry_a[r]} <= booth(weight_re[r], sample_a[r]);
+      {sum_b[r], carry_b[r]} <= booth(weight_im[r], sample_b[r]) ^ {58{~phase[0]}};
     end
   end
 
@@ -123,24 +218,13 @@ module mdet_rotate (
     end
   end
 
-  // multiplier stage 2: all sixteen half products and the offset, reduced to
-  // a sum and a carry word
-  // The real part subtracts the B products, so they enter the tree inverted
-  // and the offset puts back the missing ones (128 + 1 for each of the four
-  // products) together with the rounding constant. Everything is exact modulo
-  // 2^29 because the total fits in 29 bits.
-  function automatic logic [57:0] compress(
-    input logic [28:0] a,
-    input logic [28:0] b,
-    input logic [28:0] c
-  );
-    logic [27:0] majority;
-    majority = (a[27:0] & b[27:0]) | (a[27:0] & c[27:0]) | (b[27:0] & c[27:0]);
-    compress = {a ^ b ^ c, majority, 1'b0};
-  endfunction
-
+  // multiplier stage 2: the eight products as sixteen words and the offset,
+  // reduced to a sum and a carry word
+  // For the real part the offset puts back the ones missing from the inverted
+  // B words (2 for each of the four products), together with the rounding
+  // constant. Everything is exact modulo 2^29 because the total fits in 29
+  // bits.
   logic [28:0] offset;
-  logic [28:0] invert;
   logic [28:0] row0 [17];
   logic [28:0] row1 [12];
   logic [28:0] row2 [8];
@@ -156,16 +240,15 @@ module mdet_rotate (
   logic [1:0]  pair_layer;
   logic        pair_linear;
 
-  assign offset = (product_linear ? 29'd128 : 29'd512) + (product_im ? 29'd0 : 29'd516);
-  assign invert = {29{~product_im}};
+  assign offset = (product_linear ? 29'd128 : 29'd512) + (product_im ? 29'd0 : 29'd8);
 
   // Wallace tree, 17 rows to 2 in six levels
   always_comb begin
     for (int r = 0; r < 4; r++) begin
-      row0[4 * r] = 29'(high_a[r]) << 7;
-      row0[4 * r + 1] = 29'(low_a[r]);
-      row0[4 * r + 2] = (29'(high_b[r]) ^ invert) << 7;
-      row0[4 * r + 3] = 29'(low_b[r]) ^ invert;
+      row0[4 * r] = sum_a[r];
+      row0[4 * r + 1] = carry_a[r];
+      row0[4 * r + 2] = sum_b[r];
+      row0[4 * r + 3] = carry_b[r];
     end
     row0[16] = offset;
     for (int g = 0; g < 5; g++) begin
@@ -266,6 +349,6 @@ module mdet_rotate (
     end
   end
 
-  assign idle = ~busy & ~product_valid & ~pair_valid & ~yt_valid & ~tree_start;
+  assign idle = ~load & ~busy & ~product_valid & ~pair_valid & ~yt_valid & ~tree_start;
 
 endmodule

@@ -63,6 +63,8 @@ module mdet_tree #(
   logic [3:0][44:0]      slot_params;
   logic [3:0][3:0][31:0] slot_estimate;
   logic [3:0]            slot_waiting;
+  logic                  entry_waiting;
+  logic [1:0]            following_pointer;
   logic [3:0]            slot_bottom;
   logic [1:0]            start_pointer;
   logic [1:0]            enter_pointer;
@@ -91,10 +93,15 @@ module mdet_tree #(
   end
 
   // Each layer has its own write pointer because layer 3 of the next vector
-  // can arrive before layer 0 of this one.
+  // can arrive before layer 0 of this one. entry_waiting is a copy of
+  // slot_waiting[enter_pointer], so that the pointer's select stays off the
+  // enables of the loop register.
+  assign following_pointer = enter_pointer + 2'd1;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slot_waiting <= '0;
+      entry_waiting <= 1'b0;
       slot_bottom <= '0;
       start_pointer <= '0;
       enter_pointer <= '0;
@@ -113,13 +120,16 @@ module mdet_tree #(
       end
       if (enter) begin
         slot_waiting[enter_pointer] <= 1'b0;
-        enter_pointer <= enter_pointer + 2'd1;
+        enter_pointer <= following_pointer;
+        entry_waiting <= slot_waiting[following_pointer] | (tree_start && start_pointer == following_pointer);
+      end else if (tree_start && start_pointer == enter_pointer) begin
+        entry_waiting <= 1'b1;
       end
     end
   end
 
   assign bottom_now = yt_valid & (yt_layer == 2'd3) & (layer_pointer[3] == enter_pointer);
-  assign ready = slot_waiting[enter_pointer] & (slot_bottom[enter_pointer] | bottom_now);
+  assign ready = entry_waiting & (slot_bottom[enter_pointer] | bottom_now);
 
   // loop registers after stage 3 (loop_), stage 1 (enum_) and stage 2 (merge_)
   logic                loop_busy;
@@ -269,16 +279,43 @@ module mdet_tree #(
   end
 
   // constants of the context's next pass, read from its slot in this stage
+  // The slot select fans out to every bit of the four triangles, so each
+  // quarter of the triangle has its own one-hot copy of it, registered beside
+  // enum_slot. The level of the next pass has its own register for the same
+  // reason.
+  logic [3:0][3:0]  prep_pick;
+  logic [2:0]       prep_level;
+  logic [255:0]     prep_triangle;
   logic [15:0]      next_diag;
   logic             next_search;
   logic [5:0][15:0] next_coef;
   logic [5:0]       next_negate;
   logic [15:0]      next_dcoef;
 
+  (* keep *)
+  always_ff @(posedge clk) begin
+    prep_level <= loop_level + 3'd1;
+  end
+
+  for (genvar q = 0; q < 4; q++) begin : g_prep_pick
+    logic [3:0][63:0] picked;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      prep_pick[q] <= 4'd1 << loop_slot;
+    end
+
+    for (genvar slot = 0; slot < 4; slot++) begin : g_slot
+      assign picked[slot] = slot_triangle[slot][64 * q +: 64] & {64{prep_pick[q][slot]}};
+    end
+
+    assign prep_triangle[64 * q +: 64] = picked[0] | picked[1] | picked[2] | picked[3];
+  end
+
   mdet_tree_prep u_prep (
-    .triangle (slot_triangle[enum_slot]),
+    .triangle (prep_triangle),
     .split    (slot_split[enum_slot]),
-    .level    (enum_level + 3'd1),
+    .level    (prep_level),
     .diag     (next_diag),
     .search   (next_search),
     .coef     (next_coef),
@@ -349,13 +386,14 @@ module mdet_tree #(
   assign proceed = merge_continue;
   assign finish = merge_busy & (merge_level == 3'd7);
   assign enter = ready & ~proceed;
-  assign load = proceed | slot_waiting[enter_pointer];
+  assign load = proceed | entry_waiting;
 
   // root of the waiting vector, bottom layer from the port if it is not stored
   logic [31:0]        entry_estimate;
   logic               entry_wide;
   logic [2:0]         entry_split;
   logic [15:0]        entry_diag;
+  logic [15:0]        entry_diag_q;
   logic [K-1:0][21:0] root_target;
   logic [K-1:0]       root_live;
   logic [21:0]        root_scaled;
@@ -364,6 +402,20 @@ module mdet_tree #(
   assign entry_wide = slot_wide[enter_pointer];
   assign entry_split = slot_split[enter_pointer];
   assign entry_diag = slot_triangle[enter_pointer][63:48];
+
+  // r_kk of the root is registered a cycle ahead, so the slot select stays
+  // off the adders of its constants. A tree_start into the waiting slot goes
+  // straight in. The copy is a cycle late only after enter_pointer moves, and
+  // the next vector cannot be ready then: a vector waits at most 2 cycles for
+  // the loop, and layer 3 of the next one comes at least 5 cycles later.
+  always_ff @(posedge clk) begin
+    if (tree_start && start_pointer == enter_pointer) begin
+      entry_diag_q <= tree_entry[63:48];
+    end else begin
+      entry_diag_q <= entry_diag;
+    end
+  end
+
   assign root_scaled = entry_wide ? {{3{entry_estimate[15]}}, entry_estimate[15:0], 3'd0}
                                   : {{4{entry_estimate[15]}}, entry_estimate[15:0], 2'd0};
   assign root_target = {{(K - 1) * 22{1'b0}}, root_scaled};
@@ -394,7 +446,7 @@ module mdet_tree #(
   logic [17:0]      merge_dcoef3_next;
 
   assign merge_diag3 = diag_triple(merge_next_diag);
-  assign entry_diag3 = diag_triple(entry_diag);
+  assign entry_diag3 = diag_triple(entry_diag_q);
   for (genvar t = 0; t < 6; t++) begin : g_coef3
     assign merge_coef3[t] = weight_triple(merge_next_coef[t]);
   end
@@ -435,11 +487,11 @@ module mdet_tree #(
         loop_level <= 3'd0;
         loop_wide <= entry_wide;
         loop_search <= entry_split != 3'd0;
-        loop_diag <= entry_diag;
+        loop_diag <= entry_diag_q;
         loop_diag3 <= entry_diag3;
-        loop_minus1 <= diag_minus(entry_diag);
-        loop_minus3 <= diag_minus3(entry_diag);
-        loop_bound <= diag_bound(entry_diag);
+        loop_minus1 <= diag_minus(entry_diag_q);
+        loop_minus3 <= diag_minus3(entry_diag_q);
+        loop_bound <= diag_bound(entry_diag_q);
         loop_coef <= '0;
         loop_coef3 <= '0;
         loop_negate <= '0;
@@ -475,6 +527,24 @@ module mdet_tree #(
     end
   end
 
+  // The estimate and parameters leave through a one-hot copy of the slot
+  // select, registered beside merge_slot, so that merge_slot does not drive
+  // the 173 bits of the output register as well.
+  logic [3:0]        exit_pick;
+  logic [172:0]      exit_word;
+  logic [3:0][172:0] exit_picked;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    exit_pick <= 4'd1 << enum_slot;
+  end
+
+  for (genvar slot = 0; slot < 4; slot++) begin : g_exit
+    assign exit_picked[slot] = {slot_params[slot], slot_estimate[slot]} & {173{exit_pick[slot]}};
+  end
+
+  assign exit_word = exit_picked[0] | exit_picked[1] | exit_picked[2] | exit_picked[3];
+
   always_ff @(posedge clk) begin
     if (finish) begin
       for (int i = 0; i < K; i++) begin
@@ -482,8 +552,8 @@ module mdet_tree #(
       end
       srv_symbol <= final_symbol;
       srv_live <= slot_live;
-      srv_estimate <= slot_estimate[merge_slot];
-      srv_params <= slot_params[merge_slot];
+      srv_estimate <= exit_word[127:0];
+      srv_params <= exit_word[172:128];
     end
   end
 

@@ -7,6 +7,7 @@
 // stalls and sym_ready falls only when 1,025 vectors are stored.
 module mdet_vec_buf (
   input  logic         clk,
+  input  logic         pin_clk,
   input  logic         rst_n,
   input  logic         sym_valid,
   // bits 127:113 of a symbol beat are ignored
@@ -45,16 +46,18 @@ module mdet_vec_buf (
   // vectors held outside the input register
   logic [10:0]  stored_q;
 
-  // the register sits right at the pins, so sym_valid only steers its load
+  // The register sits right at the pins, so sym_valid only steers its load.
+  // It runs on the free clock, which keeps the port off the clock-gate enable;
+  // the rest of the unit wakes up once in_valid is set.
   assign sym_ready = ready_q & rst_n;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pin_clk) begin
     if (sym_valid) begin
       in_data <= sym_data[112:0];
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pin_clk) begin
     if (!rst_n) begin
       in_valid <= 1'b0;
     end else begin
@@ -163,12 +166,10 @@ module mdet_vec_buf (
   // The held vector goes to the slot that it lost, which is the write
   // pointer on the next cycle. A one-hot copy of its bank, zero while the
   // holding register is empty, steers the bank words. The data register
-  // follows the input register; a held vector is written on the very next
-  // cycle, so a later load cannot overwrite it.
+  // copies the input register in every cycle; a held vector is written on the
+  // very next cycle, so a later copy cannot overwrite it.
   always_ff @(posedge clk) begin
-    if (in_valid) begin
-      hold_data <= in_data;
-    end
+    hold_data <= in_data;
   end
 
   always_ff @(posedge clk) begin
@@ -198,12 +199,13 @@ module mdet_vec_buf (
     end
   end
 
-  // While the head register is empty it takes the input register, whether
-  // or not the vector is popped at once, so the pop stays off its enable.
+  // While the head register is empty it takes the input register, valid or
+  // not and whether or not the vector is popped at once, so the pop and
+  // in_valid stay off its enable.
   always_ff @(posedge clk) begin
     if (fetch_valid) begin
       head_data <= read_data[fetch_bank][112:0];
-    end else if (in_valid & ~head_valid) begin
+    end else if (!head_valid) begin
       head_data <= in_data;
     end
   end
