@@ -6,8 +6,6 @@ set reports $::env(OUT)/reports
 
 read_guides $::env(OUT)/global_route.guide
 detailed_route \
-  -bottom_routing_layer $::env(MIN_LAYER) \
-  -top_routing_layer $::env(MAX_LAYER) \
   -droute_end_iter $::env(ROUTE_ITERATIONS) \
   -output_drc $reports/route_drc.rpt \
   -verbose 1
