@@ -27,9 +27,8 @@ Structure
        (parameter ``LAST``) its own divider
    * - ``mdet_preproc_lane``
      - complex multiply lane with three real multipliers (16 x 21, 16 x 17
-       and 17 x 22 bits), the first and the third split into two slices of
-       their second operand, a bias term, the running sums of the second
-       stage, and a result valid bit
+       and 17 x 22 bits), a bias term, the running sums of the second stage,
+       and a result valid bit
    * - ``mdet_preproc_isqrt``
      - floor square root of 32 bits, 4 root bits (two radix-4 digits) a
        cycle, 4 cycles plus 1
@@ -75,11 +74,11 @@ limits about 2,000.
 A lane takes one complex product per cycle. Its operands are chosen from the
 state and registered in the issue cycle, together with the sums x_re + x_im
 (or x_re - x_im for the conjugate product) and y_re + y_im of the
-three-multiplication complex product. The products are formed in the next
-cycle, the first and the third as two slices each and the second whole. In
-the cycle after, the slices, the products and one bias term are added as one
-carry-save tree and one carry-propagate add for each output. The bias term
-is one of these:
+three-multiplication complex product. The three products are formed whole
+in the next cycle, each by its own multiplier with its own final adder. In
+the cycle after, the products and one bias term are added as one carry-save
+tree and one carry-propagate add for each output. The bias term is one of
+these:
 
 - 2^11 for a plain product (q and the first filter product, rounded by
   2^12), so rnd(., 12) in the writeback is a shift,
@@ -116,9 +115,10 @@ inputs.
 The lane modes are the plain product, the conjugate product conj(x) y (dot
 products and norms), a wide mode that multiplies the high and low 12-bit
 halves of a 24-bit real value by a 20-bit factor, and round mode, which is
-wide mode with the bias 2^15. Wide mode uses two of the three multipliers and
-returns its result on the real output only, so the last filter product
-issues the real and the imaginary parts of a layer in two cycles. The
+wide mode with the bias 2^15. Wide mode uses two of the three multipliers
+and adds the product of the high half, shifted by 12 bits, to that of the
+low half. It returns the result on the real output only, so the last filter
+product issues the real and the imaginary parts of a layer in two cycles. The
 threshold products tau r_33 also use wide mode, because both factors are
 unsigned 16-bit values.
 
@@ -380,8 +380,8 @@ parts add up to more than the unit.
    * - one lane
      - 7,384
      - 357
-     - 7,900
-     - 455
+     - 7,168
+     - 422
    * - first stage, alone
      - 20,583
      - 1,686
@@ -405,18 +405,19 @@ parts add up to more than the unit.
    * - whole unit
      - 76,733
      - 6,753
-     - 68,469
-     - 6,198
+     - 65,767
+     - 6,066
 
 The project flow, which also buffers and maps each source file on its own,
 counted 98,912 cells for the previous revision. It was not run for this one.
 
-The lane grew by its base and running-sum registers and the wider choice of
-bias term. The stages lost more: the subtractors of the column update and
-the norm downdate with their early-read registers, the mu and T accumulators
-with their eight adders, the four rho^2 adders, the 32 weight rounders and
-the entry select of the weight fields, and the flops of the first stage that
-are constant or written before they are read.
+The lane gained its base and running-sum registers and the wider choice of
+bias term, but lost more by forming its products whole (see below). The
+stages lost more still: the subtractors of the column update and the norm
+downdate with their early-read registers, the mu and T accumulators with
+their eight adders, the four rho^2 adders, the 32 weight rounders and the
+entry select of the weight fields, and the flops of the first stage that are
+constant or written before they are read.
 
 .. list-table:: Reductions in this revision
    :header-rows: 1
@@ -447,17 +448,25 @@ are constant or written before they are read.
      - 68,763
    * - base select loaded only when a lane issues
      - 68,469
+   * - first and third products of a lane whole
+     - 65,767
 
 The rows with the base read after the issue and with the accumulator first
-give cells back for timing, and the last row differs from the one before it
-only in how ABC mapped it. The base read after the issue keeps the base
-muxes off the issue cycle, the worst path of the unit. The weights through
-the issue column mux added a third source to the column select of the issue.
+give cells back for timing, and the base select row differs from the one
+before it only in how ABC mapped it. The base read after the issue keeps
+the base muxes off the issue cycle, the worst path of the unit. The weights
+through the issue column mux added a third source to the column select of
+the issue.
 The R sums with the accumulator last share their first two carry-save levels
 between both stages and the norm sum, but put that shared logic on the R
 writeback of both stages. Placed, the unit with the accumulator last had a
 worst slack of -402 ps on the R writeback, against -365 ps with the
 accumulator first (see Timing).
+
+The whole products in the last row saved 2,702 cells in the unit and 732 in
+a lane alone. A lane now has three multipliers with their final adders
+instead of five, 76 product flops instead of 109, and two terms fewer in
+each combine tree.
 
 .. list-table:: Reductions in the previous revision
    :header-rows: 1
@@ -639,7 +648,7 @@ cells (46% in the previous revision), counting the operand muxes of both
 stages in front of them, the first stage 14% and the second 17%. The
 following steps remain, largest first.
 
-Two complex lanes instead of four would save two lanes (7,900 cells each
+Two complex lanes instead of four would save two lanes (7,168 cells each
 alone), but not with the present schedule. Every operation that uses three
 or four lanes would take two cycles, which puts 44 lane cycles into the
 first stage and 68 into the second, 112 in all against the 96 cycles of a
@@ -648,13 +657,6 @@ block. The filter products
 take 44 of the 68, so they would have to be reordered or moved to fewer,
 wider products first. Linear blocks back to back already take 95.94 cycles
 each, so there is no room for longer bursts.
-
-The first and third products of a lane could also be formed whole, as the
-second one is. With all three whole, a lane synthesized alone had 958 fewer
-cells, but its multiply cycle, placed alone, went from -13 ps to -129 ps
-(from -13 ps to -41 ps for the second product alone). A whole product needs
-a multiplier that hands a carry-save pair to the combine cycle, which the
-synthesis multipliers do not.
 
 The running sums could be kept in the result register of the lane, without
 their own 296 flops, if the lanes were held for the second stage for the
@@ -734,18 +736,20 @@ with 30 ps uncertainty and 5 % late derate) gave these worst slacks, in ps.
    * - Kogge-Stone, flops mapped with their register names
      - -571
      - -376
-     - -315
+     - -371
 
 The mapping with register names (``splitnets`` and ``rename -wire`` on the
 flops before ``dfflibmap``) maps the same logic a little differently, so its
 slacks compare only with each other. Total negative slack in that mapping
 went from -1,100,000 to -618,000 ps in the previous revision and to
--218,000 ps in this one. The same RTL without the enable of the base select
-gave -365 ps and -280,000 ps, so differences of a few tens of ps between
-runs are within the spread of mapping and placement. With the R sums adding
-the accumulator last (see Size), it gave -402 ps and -282,000 ps, with the
-worst path on the R writeback. The placed cell area went from 10,338 um2 to
-9,212 um2.
+-301,000 ps in this one. With the first and third products still formed as
+slices, the same mapping gave -315 ps and -218,000 ps, on the same two
+worst paths as below. Without the enable of the base select it gave -365 ps
+and -280,000 ps, so differences of a few tens of ps between runs are within
+the spread of mapping and placement. With the R sums adding the accumulator
+last (see Size), it gave -402 ps and -282,000 ps, with the worst path on the
+R writeback. The placed cell area went from 10,338 um2 to 8,916 um2 (9,212
+um2 with the slices).
 
 The worst path two revisions back was the pivot search: the step bit
 of the first stage (about 500 loads, 300 to 400 ps of buffering), the three
@@ -759,18 +763,31 @@ writes a prefix tree, so a path with a large fanout in front of an adder
 still ends up with both.
 
 The worst paths now, all in the Kogge-Stone mapping with register names, are
-the same two as in the previous revision (-376 ps each there):
+the same two as in the previous revision (-376 ps each there), followed by
+the two later cycles of the lane:
 
-- -315 ps, the lane issue cycle: the step bit of the second stage, its
+- -371 ps, the R writeback of the first stage: the valid bit of a lane, the
+  lane gating, the carry-save tree, the final add (mapped as ripple carry),
+  saturation and the write select into ``roff``.
+- -368 ps, the lane issue cycle: the step bit of the second stage, its
   buffering and the operation decode, the operand mux and the stage select
   in ``mdet_preproc``, then y_re + y_im (or x_re +- x_im) in the lane into
   its operand flops, mapped as ripple carry.
-- -313 ps, the R writeback of the first stage: the valid bit of a lane, the
-  lane gating, the carry-save tree, the final add (mapped as ripple carry),
-  saturation and the write select into ``roff``.
+- -362 ps, the multiply cycle of a lane: the sign bit of the first factor
+  (an x1 flop and an x1 inverter, 325 ps), the partial-product tree and the
+  final adder of the multiplier (mapped as ripple carry) into ``product0``,
+  against -295 ps into the slices.
+- -304 ps, the combine cycle of a lane into the top bits of ``p_re``,
+  against -305 ps with the slices.
+
+The R writeback and the issue cycle have the same logic as with the slices,
+so the 55 ps they lost is spread of mapping and placement. A lane placed
+alone went from -206 ps with the slices to -62 ps with whole products.
 
 The next steps are the operand selects of the issue cycle as registered
 one-hot selects formed one cycle early from the sequencer's next state,
-the lane pre-adds out of the issue cycle, and lane results that are zero
-when not valid, so that the writeback needs no lane gating.
+the lane pre-adds out of the issue cycle, lane results that are zero
+when not valid, so that the writeback needs no lane gating, and lane
+multipliers that hand a carry-save pair to the combine cycle instead of
+ending in their own final adders.
 The clock is not yet met.

@@ -1,11 +1,10 @@
 // One complex multiply lane with three real multipliers. The issue cycle
 // forms the operand sums of the three-product complex multiply, the next
-// cycle forms the second product whole and the first and third as two slices
-// of their second operand, and the third adds them up in one sum per output
-// with a bias term: the rounding bias, a base to subtract from (given one
-// cycle after the issue), or a running sum. Wide mode multiplies a 24-bit
-// real value by a real factor as a high and a low 12-bit half and returns it
-// on p_re only.
+// cycle forms the three products whole, and the third adds them up in one sum
+// per output with a bias term: the rounding bias, a base to subtract from
+// (given one cycle after the issue), or a running sum. Wide mode multiplies a
+// 24-bit real value by a real factor as a high and a low 12-bit half and
+// returns it on p_re only.
 module mdet_preproc_lane (
   input  logic               clk,
   input  logic               rst_n,
@@ -68,7 +67,8 @@ module mdet_preproc_lane (
 
   // With m0 = a0 b0, m1 = a1 b1 and m2 = a2 b2 the result is re = m0 + m1 and
   // im = m2 - m0 + m1. The sign of b1 and of the x_im term in a2 selects the
-  // plain or the conjugate product.
+  // plain or the conjugate product. In wide mode m1 is zero and the result is
+  // re = m0 2^12 + m2.
   always_ff @(posedge clk) begin
     if (issue) begin
       factor_b0 <= y_re;
@@ -92,34 +92,30 @@ module mdet_preproc_lane (
     end
   end
 
-  // slice products
-  logic               slice_valid;
-  logic               slice_wide;
-  logic signed [26:0] slice_low0;
-  logic signed [25:0] slice_high0;
+  // products
+  logic               product_valid;
+  logic               product_wide;
+  logic signed [36:0] product0;
   logic signed [32:0] product1;
-  logic signed [27:0] slice_low2;
-  logic signed [27:0] slice_high2;
+  logic signed [38:0] product2;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      slice_valid <= 1'b0;
-      slice_wide <= 1'b0;
+      product_valid <= 1'b0;
+      product_wide <= 1'b0;
     end else begin
-      slice_valid <= operand_valid;
+      product_valid <= operand_valid;
       if (operand_valid) begin
-        slice_wide <= operand_wide;
+        product_wide <= operand_wide;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (operand_valid) begin
-      slice_low0 <= factor_a0 * $signed({1'b0, factor_b0[10:0]});
-      slice_high0 <= factor_a0 * $signed(factor_b0[20:11]);
+      product0 <= factor_a0 * factor_b0;
       product1 <= factor_a1 * factor_b1;
-      slice_low2 <= factor_a2 * $signed({1'b0, factor_b2[10:0]});
-      slice_high2 <= factor_a2 * $signed(factor_b2[21:11]);
+      product2 <= factor_a2 * factor_b2;
     end
   end
 
@@ -154,43 +150,37 @@ module mdet_preproc_lane (
     compress = {a ^ b ^ c, carry, carry_in};
   endfunction
 
-  // products and combination
-  // Each result is one sum of the slices (a carry-save tree and one carry
+  // combination
+  // Each result is one sum of the products (a carry-save tree and one carry
   // propagate add). Plain products carry the 2^11 rounding bias of their
   // round-by-2^12 writeback, so the stage only shifts them.
-  logic               slice_bias;
-  logic               slice_round;
-  logic               slice_subtract;
-  logic               slice_sum_first;
-  logic               slice_sum_next;
+  logic               product_bias;
+  logic               product_round;
+  logic               product_subtract;
+  logic               product_sum_first;
+  logic               product_sum_next;
   logic signed [36:0] sum_re;
   logic signed [36:0] sum_im;
   logic signed [45:0] total_re;
   logic signed [36:0] total_im;
-  logic [31:0]        slice_base;
+  logic [31:0]        product_base;
   logic [45:0]        bias_re;
   logic [45:0]        bias_im;
   logic signed [45:0] re_a;
   logic signed [45:0] re_b;
-  logic signed [45:0] re_c;
-  logic signed [45:0] re_d;
   logic signed [36:0] bias;
-  logic [91:0]        re_pair1;
-  logic [91:0]        re_pair2;
-  logic [91:0]        re_pair3;
+  logic [91:0]        re_pair;
   logic [91:0]        im_pair1;
   logic [91:0]        im_pair2;
-  logic [91:0]        im_pair3;
-  logic [91:0]        im_pair4;
 
   always_ff @(posedge clk) begin
     if (operand_valid) begin
-      slice_bias <= operand_bias;
-      slice_round <= operand_round;
-      slice_subtract <= operand_subtract;
-      slice_sum_first <= operand_sum_first;
-      slice_sum_next <= operand_sum_next;
-      slice_base <= base;
+      product_bias <= operand_bias;
+      product_round <= operand_round;
+      product_subtract <= operand_subtract;
+      product_sum_first <= operand_sum_first;
+      product_sum_next <= operand_sum_next;
+      product_base <= base;
     end
   end
 
@@ -201,47 +191,39 @@ module mdet_preproc_lane (
   // takes the 32-bit base minus the real part. A sum of products starts from
   // the rounding bias and adds each further product to the running sum.
   always_comb begin
-    bias = slice_bias || slice_sum_first ? 37'sd2048 : 37'sd0;
-    if (slice_round) begin
+    bias = product_bias || product_sum_first ? 37'sd2048 : 37'sd0;
+    if (product_round) begin
       bias = 37'sd32768;
     end
     bias_re = 46'(bias);
     bias_im = 46'(bias);
-    if (slice_subtract && slice_bias) begin
-      bias_re = {~30'($signed(slice_base[15:0])), 12'h800};
-      bias_im = {~30'($signed(slice_base[31:16])), 12'h800};
-    end else if (slice_subtract) begin
-      bias_re = ~{14'd0, slice_base};
+    if (product_subtract && product_bias) begin
+      bias_re = {~30'($signed(product_base[15:0])), 12'h800};
+      bias_im = {~30'($signed(product_base[31:16])), 12'h800};
+    end else if (product_subtract) begin
+      bias_re = ~{14'd0, product_base};
     end
-    if (slice_sum_next) begin
+    if (product_sum_next) begin
       bias_re = 46'(sum_re);
       bias_im = 46'(sum_im);
     end
-    if (slice_wide) begin
-      re_a = 46'(slice_low0) <<< 12;
-      re_b = 46'(slice_high0) <<< 23;
-      re_c = 46'(slice_low2);
-      re_d = 46'(slice_high2) <<< 11;
+    if (product_wide) begin
+      re_a = 46'(product0) <<< 12;
+      re_b = 46'(product2);
     end else begin
-      re_a = 46'(slice_low0);
-      re_b = 46'(slice_high0) <<< 11;
-      re_c = 46'(product1);
-      re_d = 46'd0;
+      re_a = 46'(product0);
+      re_b = 46'(product1);
     end
   end
 
-  // The negated terms of the imaginary part are complemented, and their two
-  // ones go in at the free carry bits of their compressors.
+  // The first product is negated in the imaginary part as its complement,
+  // with the one at the free carry bit of the first compressor.
   always_comb begin
-    re_pair1 = compress(re_a, re_b, re_c, 1'b0);
-    re_pair2 = compress(re_pair1[91:46], re_pair1[45:0], re_d, 1'b0);
-    re_pair3 = compress(re_pair2[91:46], re_pair2[45:0], bias_re, 1'b0);
-    im_pair1 = compress(46'(slice_low2), 46'(slice_high2) <<< 11, 46'(product1), 1'b0);
-    im_pair2 = compress(im_pair1[91:46], im_pair1[45:0], ~46'(slice_low0), 1'b1);
-    im_pair3 = compress(im_pair2[91:46], im_pair2[45:0], ~(46'(slice_high0) <<< 11), 1'b1);
-    im_pair4 = compress(im_pair3[91:46], im_pair3[45:0], bias_im, 1'b0);
-    total_re = prefix_add(re_pair3[91:46], re_pair3[45:0]);
-    total_im = 37'(prefix_add(im_pair4[91:46], im_pair4[45:0]));
+    re_pair = compress(re_a, re_b, bias_re, 1'b0);
+    im_pair1 = compress(46'(product2), 46'(product1), ~46'(product0), 1'b1);
+    im_pair2 = compress(im_pair1[91:46], im_pair1[45:0], bias_im, 1'b0);
+    total_re = prefix_add(re_pair[91:46], re_pair[45:0]);
+    total_im = 37'(prefix_add(im_pair2[91:46], im_pair2[45:0]));
   end
 
   // lane result valid
@@ -249,14 +231,14 @@ module mdet_preproc_lane (
     if (!rst_n) begin
       p_valid <= 1'b0;
     end else begin
-      p_valid <= slice_valid;
+      p_valid <= product_valid;
     end
   end
 
   // Only the wide result needs more than 37 bits, and the imaginary part is
   // never wide, so it is formed modulo 2^37.
   always_ff @(posedge clk) begin
-    if (slice_valid) begin
+    if (product_valid) begin
       p_re <= total_re;
       p_im <= total_im;
     end
@@ -266,7 +248,7 @@ module mdet_preproc_lane (
   // It is kept apart from the result, because products of the other stage
   // can pass between two terms of a sum.
   always_ff @(posedge clk) begin
-    if (slice_valid && (slice_sum_first || slice_sum_next)) begin
+    if (product_valid && (product_sum_first || product_sum_next)) begin
       sum_re <= 37'(total_re);
       sum_im <= total_im;
     end
