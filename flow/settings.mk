@@ -41,12 +41,14 @@ EXTRA_RTL      ?=
 PYTHON_EXE     ?= python3
 
 # floorplan
-# The core is sized from the synthesized cell area until the outline is
-# frozen at RTL freeze (DIE_SIZE = width height in um).
+# The outline was frozen with the RTL at commit fb07a7d: 17,870 um2 of
+# cells (synthesis buffers removed) and 12,404 um2 of macros at 46% in a
+# 1.5:1 die. Clearing DIE_SIZE sizes the core from the synthesized area
+# again.
 CORE_UTIL    ?= 46
 ASPECT       ?= 1.5
 CELL_AREA    ?=
-DIE_SIZE     ?=
+DIE_SIZE     ?= 321.84 213.84
 CORE_MARGIN  ?= 2.16
 PIN_LAYERS   := M4 M5
 TAP_CELL     := TAPCELL_ASAP7_75t_L

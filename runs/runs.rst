@@ -80,3 +80,39 @@ hold is at the corner named. A dash means the stage was not reached.
      - -
      - -
      - ``p3_place.rst``
+   * - p4
+     - b92430b (flow adc7754)
+     - timing repair (5% of endpoints)
+     - 172,839
+     - 330.48 x 220.32
+     - 49.8%
+     - -702
+     - -1,862
+     - 1.3 (SS)
+     - -
+     - -
+     - ``p4_full_pass.rst``
+   * - p4
+     - b92430b (flow adc7754)
+     - clock trees, hold repair at FF
+     - 178,100
+     - 330.48 x 220.32
+     - 50.5%
+     - -730
+     - -2,031
+     - 2.8 (SS and FF)
+     - -
+     - -
+     - ``p4_full_pass.rst``
+   * - p4
+     - b92430b (flow adc7754)
+     - global route
+     - 178,100
+     - 330.48 x 220.32
+     - 50.5%
+     - -851
+     - -2,377
+     - -12.3 (SS)
+     - 0
+     - -
+     - ``p4_full_pass.rst``

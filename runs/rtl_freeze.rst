@@ -1,0 +1,66 @@
+RTL freeze
+==========
+
+The RTL is frozen at commit fb07a7d. From here on every RTL change needs a
+reason from a report, a review or a failing test, and goes in as its own
+commit that names it.
+
+Outline
+-------
+
+Synthesis of fb07a7d (``make -f flow/Makefile synth``, build folder s7) gives
+the figures below. The floorplan stage removes the synthesis buffers before
+it measures the cell area, and sizes the core for 46% utilization of cells
+and macros in a 1.5:1 die with a 2.16 um core margin.
+
+.. code-block:: text
+
+   synthesized cells          160,878   (sign-off size check, s7)
+   logic cells                148,224   buffers and ties aside, limit 150,000
+   registers                   14,141
+   cell area                   17,870 um2 without synthesis buffers
+   macro area                  12,404 um2
+   die                         321.84 x 213.84 um
+
+The outline is set in ``flow/settings.mk`` (``DIE_SIZE``). The size check of
+``signoff`` passes on this netlist (``--only size``, 148,224 of 150,000).
+
+Changes that the first pass called for
+--------------------------------------
+
+Run p4 (``p4_full_pass.rst``) and the size check on its netlist asked for
+these changes before the freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - report
+     - change
+     - commit
+   * - size: 163,220 logic cells against 150,000
+     - preprocessor work moved into the lanes' adder trees, lanes form each
+       product whole (unit 76,733 to 65,638 cells)
+     - f51cd2e, fb07a7d
+   * - slack after the tree: clock-gate enables -420 ps (vector buffer),
+       -208 ps (matrix ring), -208 ps (preprocessor, from ``chan_valid``)
+     - every enable from flops, valid inputs registered on the free clock
+     - f51cd2e
+   * - slack: matrix-ring SRAM address -574 ps, vector buffer -303 ps,
+       rotation -357 ps, LLR unit -370 ps, tree -350 ps, top ``ent_avail``
+       -430 ps
+     - registered frame decision, precomputed LLR operands, slot-select and
+       root copies in the tree, Booth rotation multiplier, registered
+       ``ent_valid``
+     - f51cd2e
+   * - second review of the plan, cases 1 to 3
+     - two flops after each reset synchronizer, mailbox request held and
+       masked on a ring reset, reset and ring rules in the interface
+       description
+     - b92430b, 8a96458
+   * - four-state reset simulation: ``llr_last`` unknown after reset
+     - ``llr_last`` qualified by ``llr_valid``
+     - 0b30f6a
+
+The testbench passes all ten runs on fb07a7d (``cycles_per_vector`` 8,
+``latency_cycles`` 41). The frozen RTL has not been through the layout yet:
+run p4 is the RTL of b92430b.
