@@ -357,7 +357,8 @@ module mdet #(
   // west: channel estimates
   // A pin register on the free clock passes each beat on in the next cycle
   // and holds it while the preprocessor is not ready, so chan_ready stays
-  // open while it is empty.
+  // open while it is empty. The register takes its beat under the registered
+  // reset copy, not the port gate, which falls at any point of the cycle.
   logic [127:0] chan_word;
   logic         chan_open;
 
@@ -368,7 +369,7 @@ module mdet #(
       chan_held <= 1'b0;
       chan_passed <= 1'b0;
     end else begin
-      chan_held <= (chan_valid & chan_ready) | (chan_held & ~unit_chan_ready);
+      chan_held <= (chan_valid & chan_open & port_rst_n) | (chan_held & ~unit_chan_ready);
       chan_passed <= chan_held & unit_chan_ready;
     end
   end
