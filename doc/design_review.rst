@@ -43,7 +43,7 @@ and RTL freeze (F). The status of each run is in the README and in runs/.
        pairs with the wrong matrices
      - serious
      - one-estimate input register; ``chan_ready`` falls when it or the ring
-       is full
+       is full and the channel pin register already holds a beat
      - T: ``+test=estimates``
    * - R5
      - the linear path applies the tree's permutation and takes its scale from

@@ -152,8 +152,8 @@ SRAM macros have no layout in the kit and stay empty cells in the GDS.
 Cell estimate
 -------------
 
-The plan's estimate and the placed counts of run p3 (K = 4, before timing
-repair):
+The plan's estimate against the synthesized counts of the frozen RTL
+(fb07a7d, synthesis buffers included) and the placed counts of run p3:
 
 .. list-table::
    :header-rows: 1
@@ -161,43 +161,61 @@ repair):
    * - unit
      - plan (K = 5)
      - placed, p3
+     - synthesized, frozen
    * - vector buffer
      - 2,000
      - 4,049
+     - 3,729
    * - preprocessor
      - 18,000
      - 97,182
+     - 83,989
    * - matrix ring
      - 1,000
      - 2,504
+     - 2,178
    * - dispatcher
      - 800
      - 222
+     - 226
    * - rotation
      - 7,000
      - 10,029
+     - 11,505
    * - tree engine
      - 19,000
      - 39,951
+     - 40,528
    * - LLR unit
      - 4,000
      - 15,963
+     - 16,467
    * - LLR buffer and output
      - 1,500
      - 1,098
+     - 1,248
    * - ring and registers
      - 1,500
      - 880
+     - 972
    * - clock tree, hold and scan repair
      - 3,000 to 10,000
-     - not built yet
+     - not built
+     - 5,261 in run p4 (trees and hold buffers)
    * - total
      - 54,800 to 61,800
      - 172,076
+     - 160,878
 
-Hold repair is expected to dominate the last row: every one of the 1,896
-SRAM inputs needs 50 ps of hold at every corner, and shift paths need hold
-buffers too. K was to be set after the first placement to the value from 4 to
+The sign-off size check counts 148,224 logic cells in the frozen netlist,
+buffers and ties aside, against its limit of 150,000 (1.5 times the 100,000
+of the locked limits). The design stays about three times the plan's 50,000
+cells. The preprocessor's lanes and state muxing and the tree engine's
+candidate wiring are the bulk; the plan's single time-shared preprocessor
+engine of about eight multipliers was not built.
+
+Hold repair after the tree added 4,212 buffers in run p4, at 2,035 failing
+endpoints. K was to be set after the first placement to the value from 4 to
 6 whose placed count comes nearest 50,000; every K is far above it, so K = 4
 (runs/k_choice.rst). Gates that ABC builds lose their unit, so the per-unit
 gate counts are assigned by their neighbours; the flop counts are exact.
