@@ -20,4 +20,4 @@ write_reports final none
 
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_electrical.txt
 report_clock_skew > $reports/final_skew.txt
-report_power > $reports/final_power.txt
+report_power -corner slow > $reports/final_power.txt

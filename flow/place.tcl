@@ -13,7 +13,7 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-un
+
 # Repair can drop a long-wire buffer over a macro, deeper than the default
 # search of the legalizer reaches.
 detailed_placement -max_displacement {2000 400}
