@@ -41,14 +41,14 @@ foreach inst [$block getInsts] {
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
     lappend macros $inst
-  } else {
+  } elseif {[$master getType] ne "CORE_SPACER"} {
     set cell_area [expr {$cell_area + $area}]
     lappend cells $inst
   }
 }
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set utilization [expr {100 * ($cell_area + $macro_area) / $core_area}]
-result utilization [expr {$utilization >= 40 && $utilization <= 70}] [format "%.1f %% of the core (cells and macros)" $utilization]
+result utilization [expr {$utilization >= 40 && $utilization <= 70}] [format "%.1f %% of the core (cells, taps and macros, without fill)" $utilization]
 
 # macros
 set counts {}
