@@ -61,6 +61,7 @@ opt_clean -purge
 hilomap -singleton -hicell {*}$::env(TIE_HI) -locell {*}$::env(TIE_LO)
 setundef -zero
 insbuf -buf {*}$::env(BUFFER_CELL)
+splitnets -ports
 opt_clean -purge
 check
 
