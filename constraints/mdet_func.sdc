@@ -72,10 +72,6 @@ set_input_delay -clock ring_clk 0 -add_delay [get_ports ring_rst_n]
 # Resets are asserted asynchronously and released through the reset
 # synchronizers, so each pin is bounded to one core period.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
-# ring_out_valid closes as soon as ring_rst_n falls, and the ring master
-# shares that reset, so the path is bounded to one ring period, the same
-# frame as the ring port budgets.
-set_max_delay 10000 -ignore_clock_latency -from [get_ports ring_rst_n] -to [get_ports ring_out_valid]
 # The reset pins have no hold requirement against either clock.
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 

@@ -116,3 +116,27 @@ hold is at the corner named. A dash means the stage was not reached.
      - 0
      - -
      - ``p4_full_pass.rst``
+   * - p4
+     - b92430b (flow adc7754)
+     - detailed route, extracted
+     - 178,100
+     - 330.48 x 220.32
+     - 50.5%
+     - -877
+     - -2,193
+     - -21.3 (SS and FF)
+     - 0
+     - 0 (router), drc pass
+     - ``p4_full_pass.rst``
+   * - p5
+     - 62ecd10 (RTL fb07a7d and d463f33)
+     - detailed placement
+     - 156,031
+     - 321.84 x 213.84
+     - 49.8%
+     - -1,582
+     - -1,541
+     - -3.8 (SS)
+     - -
+     - -
+     - ``p5_frozen_place.rst``

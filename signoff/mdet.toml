@@ -79,3 +79,18 @@ scheme = "other"
 from = ["rst_n", "ring_rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizers, so the resets are plain inputs held during shift"
+
+# sym_data[127:113] are ignored bits of the symbol beat (interface
+# description, section Symbol beat).
+[[allow]]
+what = "unread_input"
+names = ["sym_data[113]", "sym_data[114]", "sym_data[115]", "sym_data[116]", "sym_data[117]", "sym_data[118]", "sym_data[119]", "sym_data[120]", "sym_data[121]", "sym_data[122]", "sym_data[123]", "sym_data[124]", "sym_data[125]", "sym_data[126]", "sym_data[127]"]
+reason = "bits 127:113 of a symbol beat carry nothing by the interface definition"
+
+# The ring node's registered reset holds the mailbox request low while the
+# node is in reset. It changes only while the request toggle flop is low,
+# so the request seen by the core's synchronizer moves at most once.
+[[crossing]]
+scheme = "reset"
+from = ["node_rst_n"]
+reason = "registered ring reset gating the mailbox request toggle into the core's two-flop synchronizer; it moves only while the toggle is low"

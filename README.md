@@ -8,63 +8,90 @@ from the condition of the channel, between a K-best list tree search and
 linear MMSE detection. The block is one flat level in ASAP7 with ten SRAM
 macros.
 
-![placed mdet](runs/mdet_placed.png)
+![routed mdet](runs/mdet_routed.png)
 
-Run p3 after placement and timing repair: preprocessor green, tree engine
-yellow, LLR unit cyan, rotation magenta, vector buffer red, other units grey.
-The matrix ring's macros hang from the north edge, the vector buffer's stand
-on the south edge, and the LLR buffer's sit on the east edge.
+Run p4 after detailed routing, from the routed database: preprocessor green,
+tree engine yellow, LLR unit cyan, rotation magenta, vector buffer red, other
+units grey. The matrix ring's macros hang from the north edge, the vector
+buffer's stand on the south edge, and the LLR buffer's sit on the east
+edge.
 
 ## Status
 
-The testbench figures below come from commit 7de88d2 and the layout figures
-from run p3 on the same commit (`runs/runs.rst`). The block is **not signed off**. The RTL, the bit-exact model and the
-testbench are complete at full size, and the design has been synthesized,
-floorplanned, given its power grid and scan chains, and placed. Clock trees,
-routing, fill, GDS and a whole sign-off run have not been done yet, so every
-layout, parasitic, power and deck check of `signoff` is still open.
+The block is **not signed off**. Run p4 took the design through scan, clock
+trees, hold repair, fill, global and detailed routing (no overflow, no
+router violations) to a GDS streamed by KLayout, and the whole `signoff run`
+judged it in both modes (`runs/p4_full_pass.rst`). Its drc, lvs, placement,
+grid, macros, equivalence, corners, parasitics, constraints and the function
+groups pass; setup, hold, slew, clocks, crossings, the RTL check, the size of
+that netlist, and the gate-level, power and drop runs do not. Every miss has
+its row in `signoff/pending`. The README's figures come from commit
+CURRENT_COMMIT and the runs named in the table below.
+
+The RTL is frozen at commit fb07a7d (`runs/rtl_freeze.rst`) with the outline
+321.84 x 213.84 um (1.5:1, 46% of cells and macros at synthesis). One change
+has been made since, with its reason in the commit: the channel pin register
+takes its beat under the registered reset copy, because the reset fan-out
+check failed on the frozen netlist. The testbench figures come from the
+frozen RTL; the layout figures come from run p4, the first pass to GDS,
+whose RTL (b92430b) predates the freeze, so the frozen RTL has not been
+through the layout yet.
 
 Closed:
 
 - every unit and all ten macros in the RTL at full size, K set to 4 from the
   cell counts (`runs/k_choice.rst`);
-- the testbench passes all ten runs on the RTL, every LLR beat bit-exact with
-  the model, with the workload's `cycles_per_vector` and `latency_cycles`
-  within their goals;
-- coverage passed in `signoff` on commit af6073d, and mutants pass in CI
-  (commit fe9daea); the surviving mutants are listed in
-  `doc/verification.rst`;
-- the early sign-off run (constraints and taps) and the floorplan check pass
-  on the placed database.
+- the testbench passes all ten runs on the frozen RTL, every LLR beat
+  bit-exact with the model, with `cycles_per_vector` 8 and `latency_cycles`
+  41 against their goals of 8 and 45;
+- the second review of the plan (R18 to R20 in `doc/design_review.rst`):
+  both west senders restart together after a core reset, two ordinary flops
+  after each reset synchronizer, one ring access outstanding, each with its
+  run;
+- the size check: 148,224 logic cells on the frozen netlist, within the
+  150,000 allowed (s7, fb07a7d);
+- coverage and mutants, in CI on the frozen RTL and in p4's whole run;
+- the own checks of `doc/own_checks.rst`: scan shift through all nine
+  chains, control outputs known after reset, the reset fan-out rule, and the
+  utilization, SLVT and port-clock figures, all passing on p4's final
+  database except the four-state simulation, which found `llr_last` unknown
+  there (fixed in 0b30f6a and passing on the frozen netlist).
 
 Open:
 
-- the design is more than three times the planned 50,000 cells, with the
-  preprocessor at about 97,000 of them in the flow's mapping
-  (`doc/preproc.rst`);
-- setup at SS misses by 494 ps after placement and timing repair (run p3),
-  in the preprocessor's operand selects, with the tree engine at -266 ps and
-  the LLR unit and matrix ring at about -360 ps before their repair
-  (`runs/p3_place.rst`); the trial-netlist goal of about -50 ps is not
-  reached;
-- the synthesized netlist (177,205 cells, buffers included) is over the
-  150,000 that the size check allows;
-- clock trees, routing, GDS and the whole `signoff` run.
+- setup at SS: -877 ps after routing in p4 (6,714 endpoints), worst in the
+  preprocessor's lane operand path, with the tree at -495 ps; the timing
+  fixes of the frozen RTL have not been through the layout, and the
+  trial-netlist goal of about -50 ps after placement is not reached;
+- hold at the scan inputs (352 endpoints at FF), the shift mode's reset
+  paths, slew after routing (up to 19.9 ns on 16 tree pins), 133 ports
+  without buffers, clock slew and port skew (`runs/p4_full_pass.rst` gives
+  the fix for each class);
+- the gate-level, power and IR-drop runs cannot bind the testbench while
+  synthesis splits the port buses;
+- the RTL check: equal registers merged and unnamed flops leave 6,840
+  registers unmatched;
+- the frozen RTL through the layout, and a whole run on it;
+- the design is about three times the plan's 50,000 cells (148,224 logic
+  cells frozen); the plan's single time-shared preprocessor was not built.
+
+There is one flat level, so flat timing across a hierarchy does not apply.
 
 ## Targets
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock at SS, setup | 1.01725 ns, WNS >= 0 | -494 ps after placement and repair, ideal clocks | p3, 7de88d2 |
-| hold at FF | WNS >= 0 | -12.4 ps with ideal clocks, at matrix-ring SRAM inputs (no clock tree yet) | p3, 7de88d2 |
-| sustained rate | `cycles_per_vector` <= 8 | 8.000 | bench workload, 7de88d2 |
-| latency | `latency_cycles` <= 45 | 40 | bench workload, 7de88d2 |
-| cells | about 50,000 planned, 150,000 synthesized at most | 177,205 synthesized, 172,794 placed | p3, 7de88d2 |
-| outline | 1.5:1, 46% at RTL freeze | 330.48 x 220.32 um from the synthesized area (not frozen), 49.6% placed | p3, 7de88d2 |
-| SLVT share | at most 35% of cells | 1.9% | p3, 7de88d2 |
-| signal layers | M2 to M7 | set in the flow; not routed | |
-| static IR drop | 3% per rail | not measured | |
-| register ring, scan shift | 100 MHz | constrained; not timed after placement | |
+| core clock at SS, setup | 1.01725 ns, WNS >= 0 | -877 ps after routing, extracted (sign-off: -877 ps) | p4, b92430b |
+| hold, every corner | WNS >= 0 | -33 ps at SS, -21 ps at FF, scan inputs only | p4, b92430b |
+| sustained rate | `cycles_per_vector` <= 8 | 8.000 | bench workload, fb07a7d |
+| latency | `latency_cycles` <= 45 | 41 | bench workload, fb07a7d |
+| cells | 50,000 planned, 150,000 logic cells at most | 148,224 logic cells (160,879 with buffers) | size check, d463f33 |
+| outline | 1.5:1, 46% at RTL freeze | 321.84 x 213.84 um, frozen | RTL freeze, fb07a7d |
+| SLVT share | at most 35% of cells | 1.6% | p4, b92430b |
+| signal layers | M2 to M7 | M2 to M7, 1,227,115 um of wire | p4, b92430b |
+| DRC, LVS | no marker | pass, pass | p4, b92430b |
+| static IR drop | 3% per rail | not measured (power run could not bind) | p4, b92430b |
+| register ring, scan shift | 100 MHz | shift: reset paths fail, chains pass the own shift simulation | p4, b92430b |
 
 ## Repository
 
@@ -73,20 +100,21 @@ Open:
 | `rtl/` | SystemVerilog, one module per file; `rtl/macro_models/` holds behavioural models of the three SRAM macros |
 | `tb/` | the self-checking top-level testbench |
 | `model/` | the bit-exact reference model and the case generator |
-| `tests/cases/` | generated cases (by `model/gen_cases.py`) and the bad input of the floorplan check |
+| `tests/cases/` | generated cases (by `model/gen_cases.py`) and the bad inputs of the own checks |
 | `constraints/` | SDC for the modes `func` and `shift` |
-| `flow/` | Yosys and OpenROAD scripts, one per stage, driven by `flow/Makefile` |
-| `signoff/` | sign-off configuration and the locked limits |
-| `scripts/` | the project's own floorplan and scan check |
+| `flow/` | Yosys, OpenROAD and KLayout scripts, one per stage, driven by `flow/Makefile` |
+| `signoff/` | sign-off configuration, the locked limits and the pending list |
+| `scripts/` | the project's own checks (`doc/own_checks.rst`) |
 | `doc/` | specification, interface, physical plan, unit descriptions, review table, integration notes, verification plan |
-| `runs/` | the table of runs, run records and the layout picture |
+| `runs/` | the table of runs, run records and the layout pictures |
 
 ## Tools
 
 The project needs the installed `signoff` command, which is its sign-off:
 only a run that ends in SIGNOFF PASS is signed off. It also needs Yosys with
-`read_slang`, OpenROAD, Verilator, KLayout, Python 3 and the ASAP7 platform of
-OpenROAD-flow-scripts under `$FLOW_HOME`.
+`read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout with its Python
+module, Python 3 and the ASAP7 platform of OpenROAD-flow-scripts under
+`$FLOW_HOME`.
 
 ## Test command
 
@@ -94,11 +122,13 @@ OpenROAD-flow-scripts under `$FLOW_HOME`.
 .ci/run
 ```
 
-It runs `signoff run signoff/mdet.toml --only lock,design,bench,mutants`, the
-flow through placement (failing on an unconstrained endpoint, a constraint
-that matches nothing, an illegal macro or an unconnected supply),
-`signoff run --early` on the placed database, and the floorplan and scan check
-with its bad input. `make -f flow/Makefile place` runs the flow alone, and
-`make -f flow/Makefile all` adds timing repair and the layout picture. On a
-clean clone of commit fe9daea with an empty HOME, `.ci/run` passed in 32
-minutes on 15 cores.
+It runs `signoff run signoff/mdet.toml --only lock,design,bench,coverage,mutants`,
+the flow through placement (failing on an unconstrained endpoint, a
+constraint that matches nothing, an illegal macro or an unconnected supply),
+`signoff run --early` on the placed database, the floorplan and scan check,
+and the own checks that need no clock tree (reset fan-out, four-state reset,
+scan shift), each with its bad input. CI_TIMING_TBD
+
+`make -f flow/Makefile all` builds the GDS (`build/mdet/final.gds`), and
+`make -f flow/Makefile signoff` runs the whole `signoff run` on it followed
+by the own checks and their bad inputs.
