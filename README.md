@@ -21,12 +21,15 @@ edge.
 The block is **not signed off**. Run p4 took the design through scan, clock
 trees, hold repair, fill, global and detailed routing (no overflow, no
 router violations) to a GDS streamed by KLayout, and the whole `signoff run`
-judged it in both modes (`runs/p4_full_pass.rst`). Its drc, lvs, placement,
-grid, macros, equivalence, corners, parasitics, constraints and the function
-groups pass; setup, hold, slew, clocks, crossings, the RTL check, the size of
-that netlist, and the gate-level, power and drop runs do not. Every miss has
-its row in `signoff/pending`. The README's figures come from commit
-CURRENT_COMMIT and the runs named in the table below.
+judged it in both modes (`runs/p4_full_pass.rst`): SIGNOFF FAIL, with 17
+checks passed (routing, drc, lvs, placement, grid, macros, equivalence,
+corners, parasitics, constraints, goals and the function groups) and 12
+failed (setup, hold, slew, clocks, crossings, structure, exceptions, the RTL
+check, the size of that netlist, the gate-level, power and drop runs, and
+the record). Three of the misses are fixed in the configuration since. Every open miss has
+its row in `signoff/pending`. The figures below come from the runs and
+commits named in the table; the repository's RTL is that of d463f33 (the
+frozen fb07a7d with one change).
 
 The RTL is frozen at commit fb07a7d (`runs/rtl_freeze.rst`) with the outline
 321.84 x 213.84 um (1.5:1, 46% of cells and macros at synthesis). One change
