@@ -131,9 +131,11 @@ need 50 ps of hold at every corner, and costs those input paths the same
 ``ring_clk`` enters in the north-west and has a small tree of its own.
 
 After the tree the SDC is read again with propagated clocks, so the port
-budgets count from the tree's mean arrival at the port registers. Setup is
-repaired at SS and hold at FF in one OpenROAD run with both corners loaded, with
-5 ps of hold margin on top of the SDC's 8 ps of uncertainty. In that run
+budgets count from the tree's mean arrival at the port registers. Hold is
+repaired in one OpenROAD run with the SS and FF corners loaded, with 5 ps of
+hold margin on top of the SDC's 8 ps of uncertainty. Setup repair after the
+tree is off until the RTL comes nearer the period (``POST_CTS_TNS``). In that
+run
 ``scan_en`` and ``test_mode`` are left free, so the links of the scan chains
 are timed too and get their hold buffers for shift.
 
