@@ -92,8 +92,27 @@ module mdet_preproc_tb;
     end
   end
 
+  // lone estimates: the next one waits until the last entry has left
+  bit lone = 1'b0;
+  int header_cycle;
+  int lead_tree = 0;
+  int lead_linear = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && chan_valid && chan_ready && beat == 3) begin
+      header_cycle = cycle;
+    end
+    if (lone && rst_n && ent_valid && ent_ready) begin
+      if (ent_data[684:682] == 3'd0) begin
+        lead_linear = cycle - header_cycle > lead_linear ? cycle - header_cycle : lead_linear;
+      end else begin
+        lead_tree = cycle - header_cycle > lead_tree ? cycle - header_cycle : lead_tree;
+      end
+    end
+  end
+
   always @(negedge clk) begin
-    if (!rst_n || sent >= count || (beat == 0 && chance(gap_percent))) begin
+    if (!rst_n || sent >= count || (beat == 0 && chance(gap_percent)) || (lone && beat == 0 && received < sent)) begin
       chan_valid <= 1'b0;
     end else begin
       chan_valid <= 1'b1;
@@ -186,6 +205,9 @@ module mdet_preproc_tb;
         ready_percent = 75;
         long_stall = 450;
       end
+      "lone": begin
+        lone = 1'b1;
+      end
       "full": begin
         full_percent = 30;
         ready_percent = 88;
@@ -215,6 +237,9 @@ module mdet_preproc_tb;
     if (first_cycle >= 0 && received > 1) begin
       $display("FIGURE %s %s cycles_per_estimate %0.2f", set_name, test,
                real'(last_cycle - first_cycle) / real'(received - 1));
+    end
+    if (lone) begin
+      $display("FIGURE %s latency_tree %0d latency_linear %0d", set_name, lead_tree, lead_linear);
     end
     if (errors == 0) begin
       $display("PASS %s %s: %0d entries exact", set_name, test, received);
