@@ -490,3 +490,77 @@ as the physical plan counts cells per unit, and the clock of 1.01725 ns at the
 slow corner. The operand selects are registered from the issue decision and
 narrow (see Lanes), every writeback has one carry-propagate add at most, and
 the central sum takes a cycle of its own before its rounding.
+
+Single-engine revision
+----------------------
+
+A revision with one engine in place of the two stages was built and checked
+on branch commits a78e3da (RTL, unit bench and case generator) and
+14f142b (its plan, the earlier version of this document). It has four row
+lanes of two 17 x 21 multipliers each (eight in all), one square root and one
+divider, and two block slots, each walked through its micro-operations by its
+own sequencer context, with the older block served first. Every lane reads
+its operands from its own upper and lower row with a 4:1 column, 2:1 row and
+2:1 slot select, plus three narrow buses (one lower entry, row k of R, one
+scalar). The square root and the divider skip leading zero digit pairs. It is
+bit-exact with the reference model on every unit case, but it is too slow
+for the interface, so this branch keeps the two-stage unit above.
+
+.. list-table:: Unit bench, single-engine revision (commit a78e3da)
+   :header-rows: 1
+
+   * - run
+     - single engine
+     - two stages (this RTL)
+   * - mixed splits back to back (``preproc_mixed``, 104 of 300 linear)
+     - 94.06 cycles per estimate
+     - 81.95
+   * - linear blocks only (``preproc_linear``)
+     - 119.69
+     - 96.94
+   * - tree blocks only (``preproc_tree``)
+     - 81.84
+     - 73.95
+   * - one estimate at a time, header beat to entry taken, tree block
+     - 142 cycles at most
+     - 129
+   * - the same, linear block
+     - 191 cycles at most
+     - 152
+
+The bench counts one cycle more than the interface description (from the
+cycle of the header handshake to the cycle of the entry handshake), so the
+interface allows 129 and 152 here. In the top-level bench
+(``signoff run signoff/mdet.toml --only design,bench``, run ``so_bench``) the
+single engine passed nine of the ten runs, with ``cycles_per_vector`` 8 and
+``latency_cycles`` 41 in the sustained workload, and failed ``splits``: the
+first linear block's first LLR beat left 227 cycles after its header,
+against the limit of 192.
+
+A linear block alone was traced cycle by cycle. Its pivots are decided 12,
+47, 84 and 116 cycles after the take, so a Gram-Schmidt step takes about 35
+cycles, against about 30 in the two-stage unit. The product bursts of a step
+are longer with half the multipliers, and the update of the lower rows
+occupies all four lanes for operations that only lanes 0 to k use. After the
+last q column (cycle 132) the tail needs 20 cycles of T, 4 of the first and 8
+of the second filter product on the lanes, and 4 scales and 4 lambdas on the
+one divider (36 cycles, started only once mu is known), so the entry is
+offered at cycle 183. The eight multipliers are busy for about 91 cycles of
+four-lane groups per linear block, which bounds linear traffic near
+92 cycles per estimate even with perfect filling, and the refusals between
+the two contexts add the rest of the 119.69.
+
+The project's synthesis (``make -f flow/Makefile floorplan OUT=build/syn``,
+cells by unit from ``reports/units_synth.txt``, counted as in the physical
+plan) gave 78,468 cells and 6,213 flops for the single engine, against
+83,989 for the two-stage unit, and 155,146 cells for the whole design. Most
+of the unit is still selection: every block entry of both slots is written
+from the load, the swap, the lane writeback with a variable column and the
+central sum, and the entry output selects between the slots and rounds the
+tree weights. It was not placed.
+
+The causes that remain, largest first: a single divider for the eight
+divisions of the linear tail, the linear tail's 32 lane cycles after the
+last q column, lower-row micro-operations that hold all four lanes, and a
+few cycles per step between the reciprocal and the first q, and between the
+last R sum and the norm downdate.
