@@ -4,13 +4,12 @@ Preprocessor
 ``mdet_preproc`` turns each channel estimate into one matrix entry. It runs
 the sorted modified Gram-Schmidt of the specification on A = [H; rho I], the
 condition estimate and split, and then either rounds Q1 into tree weights or
-forms the linear MMSE filter. It is one microcoded engine: eight real
-multipliers in four row lanes, one square root and one divider, driven by a
-sequencer that keeps two blocks in flight. Each block lives in one of two
-block slots from the cycle it is taken until its entry leaves, so its state
-is held once and never copied. The older block has the lanes first, and the
-younger block fills the cycles in which the older one waits for its square
-root, its reciprocal or its divisions.
+forms the linear MMSE filter. Two pipeline stages hold two blocks in flight.
+Each stage is a fixed sequence of micro-operations, and the stages share one
+bank of four complex lanes, one square root and one divider. The second
+stage has one more divider of its own. Back to back, a new estimate is taken
+about every 87.5 cycles for a mix of splits and every 95.9 cycles for linear
+blocks alone, against the 96 cycles that a 12-vector block allows.
 
 Structure
 ---------
@@ -21,365 +20,296 @@ Structure
    * - module
      - contents
    * - ``mdet_preproc``
-     - pin register, one-estimate input register, the two block slots, the
-       sequencer with one context per slot, the issue arbiter, the central
-       sum, the tail registers and the entry output
+     - pin register, one-estimate input register, the two stages, and the
+       shared lanes, square root and divider with their arbiters
+   * - ``mdet_preproc_stage``
+     - block state, sequencer, writeback arithmetic, and in the second stage
+       (parameter ``LAST``) its own divider
    * - ``mdet_preproc_lane``
-     - one row lane: operand registers, two 17 x 21 multipliers, the combine
-       adder with its bias, base or running-sum term, and the result
-       register
+     - complex multiply lane with three real multipliers (16 x 21, 16 x 17
+       and 17 x 22 bits), a bias term, the running sums of the second stage,
+       and a result valid bit
    * - ``mdet_preproc_isqrt``
-     - floor square root of 32 bits, 4 root bits (two radix-4 digits) a cycle
+     - floor square root of 32 bits, 4 root bits (two radix-4 digits) a
+       cycle, 4 cycles plus 1
    * - ``mdet_preproc_idiv``
      - floor quotient, 25-bit dividend, 16-bit divisor, saturated to 20 or
-       8 bits, 4 quotient bits (two radix-4 digits) a cycle
+       8 bits, 4 quotient bits (two radix-4 digits) a cycle (5 or 2 cycles
+       plus 1)
 
-Lane l owns row l of the upper half (antenna row l) and sorted row l of the
-lower half. It reads its operands from those two rows of the slot that it
-serves, with a 4:1 select of the column, a 2:1 select of the row and a 2:1
-select of the slot, and it writes its results back into the same two rows.
-The other operands reach all lanes on three narrow buses: one entry of the
-lower half (for T), row k of R (for the column update and the norm
-downdate), and a scalar (the reciprocal, 1/rho, a scale or a threshold). No
-lane reads another lane's rows.
+The block state of a stage is the upper half of A (the four antenna rows,
+holding Q1 once a column is processed), the lower half, the norms, R, the
+permutation, rho and the tree scale. The lower half is kept in sorted row
+order: lower row s is row 4 + perm[s] of A. In that order the lower half is
+always upper triangular with rho on the diagonal of every unprocessed column,
+so at step k the lower rows that can be nonzero are exactly rows 0 to k. The
+sequencer enables only those lanes, and the lanes it leaves out hold entries
+that are zero in exact arithmetic too (a zero entry stays zero through rnd
+and sat16), so skipping them is bit-exact. A pivot swap exchanges columns k
+and j* of the upper half and of lower rows 0 to k - 1 only, because swapping
+the permutation entries also exchanges lower rows k and j*, which hold
+nothing but their rho diagonals. The entries below the diagonal of the lower
+half and on and below the diagonal of R are read as constant zero, so they
+have no flops. In the first stage, lower rows 2 and 3 hold nothing but rho on
+their diagonal and row 2 of R is still zero, so those entries are constants
+there too. The first stage loads only H and a zero lower half when it takes
+an estimate, because it writes the norms, R and its diagonal entries before
+it reads them, and the second stage forms row 2 of R and the last two
+diagonal entries itself.
 
-Block state
------------
+The column norms issue two cycles after the first stage takes its estimate,
+so that their writeback comes after the root arrives in cycle 5. The
+writeback adds rho^2 into the sum of the four lanes, and the norms need no
+add of their own.
 
-A slot holds everything that a block needs from its estimate to its entry.
-The lower half is kept in sorted row order: lower row s is row 4 + perm[s] of
-A. In that order the lower half is always upper triangular with rho on the
-diagonal of every unprocessed column, so at step k only lower rows 0 to k
-can be nonzero in the columns still open, and only those are stored or
-computed. A pivot swap exchanges columns k and j* of the upper half, of
-lower rows 0 to k - 1 and of rows 0 to k - 1 of R, their norms and their
-permutation entries, because swapping the permutation entries also exchanges
-lower rows k and j*, which hold nothing but their rho diagonals.
+The first stage runs steps 0 and 1 and the second steps 2 and 3, so the high
+bit of the step is the parameter ``LAST`` and only the low bit is a flop. The
+pivot is never below the step, so its high bit is constant in the second
+stage as well. Every mux and write decoder indexed by the step or the pivot
+therefore has half the inputs. The writeback also repeats the column and lane
+limits of each operation, so that synthesis drops the write paths a stage
+never uses. The constant step bit removed about 5,600 cells and the write
+limits about 2,000.
 
-.. list-table:: One slot
-   :header-rows: 1
+A lane takes one complex product per cycle. Its operands are chosen from the
+state and registered in the issue cycle, together with the sums x_re + x_im
+(or x_re - x_im for the conjugate product) and y_re + y_im of the
+three-multiplication complex product. The three products are formed whole
+in the next cycle, each by its own multiplier with its own final adder. In
+the cycle after, the products and one bias term are added as one carry-save
+tree and one carry-propagate add for each output. The bias term is one of
+these:
 
-   * - register
-     - bits
-     - contents
-   * - ``upper``
-     - 16 x 32
-     - rows 0 to 3 of A, then of Q1, 16-bit I and Q
-   * - ``lower``
-     - 6 x 32 + 4 x 16
-     - entries (s, c) with c >= s of the lower half, then of Q2; the
-       diagonal entries are real
-   * - ``norm``
-     - 4 x 32
-     - column norms
-   * - ``roff``, ``rdiag``
-     - 6 x 32, 4 x 16
-     - R above and on the diagonal
-   * - ``r_acc``
-     - 2 x 37
-     - partial sum of an R entry (lower-row terms)
-   * - ``above``
-     - 6
-     - registered comparisons of the norms for the pivot search
-   * - ``perm``, ``rho``, ``rho_square``, ``inv``, ``modulation``, ``split``
-     - 8, 12, 25, 20, 2, 3
-     - permutation, rho, rho^2, reciprocal of the current step, header,
-       split
+- 2^11 for a plain product (q and the first filter product, rounded by
+  2^12), so rnd(., 12) in the writeback is a shift,
+- 2^15 in round mode (filter scaling and tree weights, rounded by 2^16),
+- the complement of a base, for the column update and the norm downdate,
+- the running sum of the lane, for the mu and T sums of the second stage,
+  which start from 2^11.
 
-The tail registers are held once for the whole unit, because only the older
-block reaches its tail (the younger block is always at least one Gram-Schmidt
-step behind). They are the filter (16 x 2 x 24 bits, holding T, then
-rnd(T inv_rho, 12), then the filter coefficient), mu, the scales and the
-lambdas of the four layers, 1/rho (``inv_rho``) and the lambda of a tree
-block. The entry is read from the older slot and the tail registers.
+A subtraction adds the complement of its base, and the stage takes the
+complement of the lane result. For the column update the base B sits in
+bits 12 and up with 2^11 below, so the lane forms q r - B 2^12 - 2^11 and
+its complement is B 2^12 - q r + 2^11 - 1, whose bits 12 and up are
+B - rnd(q r, 12). The norm downdate takes the 32-bit norm as its base in the
+same way. The stage therefore has no subtractor. The lane takes the base one
+cycle after the issue, and the stage reads it with its registered control,
+so the base muxes stay off the operand paths. Nothing writes the base entry
+between that cycle and the writeback.
 
-Lanes
------
+The running sum has its own register in the lane, apart from the result,
+because products of the first stage can pass between two terms of a sum
+when the second stage is refused. A mu sum starts in lane l at column l,
+because the lower half is upper triangular, and a T sum starts at the column
+of its row.
 
-A lane forms two real products a cycle. Every operation is one of these:
+In the fourth cycle the stage shifts and saturates the result, adds the four
+lanes for R and the column norms, and writes the state, with at most one
+carry-propagate add, so a dependent product can issue four cycles after its
+source. Each lane marks its own results with a valid bit, and the writeback
+gates the lane sums with it. The sum of four lanes takes the R accumulator,
+or rho^2 for the column norms, as its fifth term. Lane l works on
+upper row l or lower row l, which keeps most operand muxes at four or eight
+inputs.
 
-.. list-table::
-   :header-rows: 1
+The lane modes are the plain product, the conjugate product conj(x) y (dot
+products and norms), a wide mode that multiplies the high and low 12-bit
+halves of a 24-bit real value by a 20-bit factor, and round mode, which is
+wide mode with the bias 2^15. Wide mode uses two of the three multipliers
+and adds the product of the high half, shifted by 12 bits, to that of the
+low half. It returns the result on the real output only, so the last filter
+product issues the real and the imaginary parts of a layer in two cycles. The
+threshold products tau r_33 also use wide mode, because both factors are
+unsigned 16-bit values.
 
-   * - mode
-     - products
-     - result
-   * - scale
-     - x_re y, x_im y (y real)
-     - both parts, each with its own bias
-   * - real part
-     - x_re y_re, x_im y_im
-     - x_re y_re - x_im y_im, or + for conj(x) y
-   * - imaginary part
-     - x_re y_im, x_im y_re
-     - x_re y_im + x_im y_re, or - for conj(x) y
-   * - wide
-     - x_hi y, x_lo y (24-bit real x in two 12-bit halves)
-     - x_hi y 2^12 + x_lo y
+The tree weights are formed on the lanes too, in round mode. Q1 times 2^14,
+rounded by 2^16, is floor((v + 2) / 4), and the imaginary part is taken as
+~v, because -floor((v + 2) / 4) equals floor((~v + 2) / 4). The weight of
+row r of column k goes to filter entry (k, r), the place of the filter
+coefficient that the entry holds in the same bits, so the entry reads the
+weight fields from the filter registers for every split.
 
-|x|^2 is the real part of conj(x) x. A lane is pipelined in four cycles after
-the issue decision: operand select into the operand registers, the two
-multiplications, the combine (the two products and one more term in a
-carry-save adder and one carry-propagate adder), and the writeback (shift,
-round, saturate, write). An operation that reads a result can be decided in
-the writeback cycle of its source, so dependent operations issue four cycles
-apart. The third term of the combine is the rounding bias 2^11 (or 2^15 for
-the filter scaling), the base of a norm downdate, or the lane's running sum.
-The running sums (mu and T) have their own registers in the lane, apart from
-the result register, so that operations of the other block can pass between
-two terms of a sum.
+Every product except the wide ones stays below 2^35 in magnitude, and so do
+the sums that the lanes and the stage form from them, so the writeback
+arithmetic and the running sums work in 37 bits. Only the wide products in
+round mode read the full 46-bit lane result.
 
-The central sum adds the four lane results and one more term (rho^2 for the
-initial norms, ``r_acc`` of the slot for an R entry) in the writeback cycle
-and registers it. The next cycle rounds, saturates and writes the norm or the
-R entry, so an operation that reads R can be decided five cycles after the
-last term of the sum.
+Sharing
+-------
 
-Micro-operations
-----------------
+Each stage raises a lane request in every cycle in which its sequencer wants
+to issue a product. The first stage wins when both ask, and the refused stage
+holds its sequencer in the issue state and tries again in the next cycle.
+Every product of a burst therefore issues no earlier than the fixed schedule
+below, and a stall only widens the gaps between a writeback and the products
+that read it. The base of a subtraction follows its issue by one cycle, so
+the unit selects it with the grant of the cycle before.
 
-The sequencer context of a slot walks through the fixed list below. Every
-micro-operation occupies the lanes in its mask for one cycle and names the
-slot, the columns, the mode and the writeback.
+The square root and the shared divider are arbitrated the same way, with the
+first stage first. A unit can be granted again in the cycle in which it
+delivers its result, because the owner takes the result in that cycle: the
+first stage stores rho and rho^2 as soon as its first root arrives, and a
+stage stores the reciprocal in its ``inv`` register when the division is
+done. A refused pivot waits in ``S_SELECT``, and a refused reciprocal keeps
+its request up, with the divisor read back from ``rdiag``. The first stage
+takes an estimate only in a cycle in which it is granted the square root.
 
-.. list-table::
-   :header-rows: 1
-
-   * - micro-operation
-     - lanes
-     - operands of lane l
-     - writeback
-   * - ``NORM`` j (j = 0 to 3)
-     - 0 to 3
-     - |upper(l, j)|^2
-     - central: norm_j = sum + rho^2
-   * - ``QU`` k
-     - 0 to 3
-     - upper(l, k) x inv, scale mode
-     - upper(l, k) = sat16(rnd(., 12))
-   * - ``QL`` k
-     - 0 to k
-     - lower(l, k) x inv
-     - lower(l, k)
-   * - ``RL`` k, j, part
-     - 0 to k - 1
-     - conj(lower(l, k)) lower(l, j)
-     - central: r_acc = sum
-   * - ``RU`` k, j, part
-     - 0 to 3
-     - conj(upper(l, k)) upper(l, j)
-     - central: r_kj = sat16(rnd(sum + r_acc, 12))
-   * - ``DOWN`` k
-     - 0 to 2 - k
-     - |r_k,k+1+l|^2 with base norm_k+1+l
-     - norm = max(0, base - product)
-   * - ``UU`` k, j, part
-     - 0 to 3
-     - upper(l, k) r_kj
-     - upper(l, j) = sat16(base - rnd(., 12))
-   * - ``UL`` k, j, part
-     - 0 to k
-     - lower(l, k) r_kj
-     - lower(l, j)
-   * - ``TAU``
-     - 1 to 3
-     - r_33 x tau_l, wide mode
-     - split decision
-   * - ``MU`` k (k = 0 to 3)
-     - 0 to k
-     - |lower(l, k)|^2, summed in the lane
-     - after k = 3: mu of sorted row l
-   * - ``T`` s, k, part (k = s to 3)
-     - 0 to 3
-     - conj(upper(l, k)) lower(s, k), summed in the lane
-     - after k = 3: filter(perm[s], l) = sat16(rnd(., 12))
-   * - ``G1`` i
-     - 0 to 3
-     - filter(i, l) x inv_rho, scale mode
-     - filter(i, l) = rnd(., 12)
-   * - ``G2`` i, part
-     - 0 to 3
-     - filter(i, l) x scale_i, wide mode
-     - filter(i, l) = sat12(rnd(., 16))
-
-The tree weights need no multiplication. The entry rounds them from the
-upper half of the older slot on the way out: wI = sat12(rnd(qI, 2)) and
-wQ = sat12(-rnd(qQ, 2)), written there as sat12((~qQ + 2) >> 2), because
--floor((v + 2) / 4) equals floor((~v + 2) / 4).
-
-Besides the lane operations a context runs one chain per step: the pivot is
-chosen from the registered comparisons (lowest index on a tie), the square
-root of its norm is started, the root is written to rdiag[k] and starts the
-reciprocal 2^24 / max(r_kk, 1), and the reciprocal ready, with every update
-of the step before written back, performs the swap. The first ``QU`` is
-decided in the same cycle. The square root and the divider skip the leading
-digits that the size of their operand makes zero (a radicand below 2^24 or
-2^16, a divisor of at least 2^9 or 2^13), so a typical root takes three or
-four cycles and a reciprocal four or five, and both can start again in the
-cycle in which they deliver.
+At the start of a block the divider of the second stage forms 2^16 / rho
+(the tree scale) and then 2^24 / rho. The linear divisions run in four
+passes of two layers each, on that divider and the shared one together: the scales of layers 0 and 1, then of
+layers 2 and 3, then the lambdas in the same order. A pass starts only when
+the shared divider is granted.
 
 Schedule
 --------
 
-Cycle 0 is the cycle in which a block is taken (the square root of nu << 8
-starts then). The table gives the planned decision cycles of a block alone
-in the unit, with the longest square roots and reciprocals. The lane
-operations of a step come in the order in which their operands become ready,
-and the updates of a step are decided in the cycles in which the norms are
-being written and the next pivot, root and reciprocal are on their way.
+Cycle 0 is the cycle in which the stage takes its block. The tables give the
+schedule of one block with the shared units to itself. Under back-to-back
+traffic the two stages meet on the lanes and the refused stage slips by a few
+cycles.
 
-.. list-table:: One block alone
+.. list-table:: First stage
    :header-rows: 1
 
    * - cycles
-     - micro-operations
-   * - 0, 5
-     - take the estimate and start isqrt(nu << 8); rho, rho^2 and the lower
-       diagonal written
-   * - 2 to 5, 12
-     - ``NORM`` 0 to 3, pivot k = 0 and its square root
+     - operation
+     - lanes
+   * - 0
+     - take estimate, start isqrt(nu << 8)
+     -
+   * - 3 to 6
+     - column norms of H plus rho^2, column c in cycle c + 3
+     - 4
+   * - 5, 10
+     - rho and rho^2 stored from the square root; rho written to the lower
+       diagonal
+     -
+   * - 11
+     - pivot k = 0, start the square root
+     -
    * - 17, 23
-     - r_00 written and the reciprocal started; reciprocal ready, swap,
-       ``QU`` 0
-   * - 24, 27 to 32
-     - ``QL`` 0; ``RU`` 0, j, part for j = 1 to 3
-   * - 33 to 37, 37
-     - ``UU`` 0 for columns 1 and 2 and the real part of 3; ``DOWN`` 0 as
-       soon as r_03 is written
-   * - 38 to 45
-     - rest of ``UU`` 0, ``UL`` 0 (lane 0)
-   * - 43, 54
-     - pivot k = 1; reciprocal ready, swap, ``QU`` 1, then ``QL`` 1
-   * - 59 to 66
-     - ``RL`` 1 and ``RU`` 1 in pairs for columns 2 and 3
-   * - 67 to 75, 71
-     - ``UU`` 1 and ``UL`` 1; ``DOWN`` 1
-   * - 77, 88
-     - pivot k = 2; reciprocal ready, swap, ``QU`` 2, then ``QL`` 2
-   * - 93 to 96, 101 to 105
-     - ``RL`` 2 and ``RU`` 2 for column 3; ``DOWN`` 2, ``UU`` 2, ``UL`` 2
-   * - 107, 112, 113
-     - pivot k = 3, r_33 written, ``TAU``; ``MU`` 0 to 2 while the reciprocal
-       runs
-   * - 118, 119
-     - ``QU`` 3, ``QL`` 3; the split is known
-   * - 123
+     - r_00 ready, start the reciprocal; reciprocal ready, swap columns
+     -
+   * - 24, 25
+     - q column 0, upper rows then lower row 0
+     - 4, 1
+   * - 28 to 30
+     - r_01, r_02, r_03
+     - 4 each
+   * - 34
+     - norm downdate of columns 1 to 3
+     - 3
+   * - 35 to 40
+     - column update, columns 1 to 3 (upper, then lower row 0)
+     - 4, 1
+   * - 41, 47, 53
+     - pivot k = 1, r_11 ready, reciprocal ready and swap
+     -
+   * - 54, 55
+     - q column 1
+     - 4, 2
+   * - 58 to 61
+     - r_12, r_13 (upper, then lower row 0)
+     - 4, 1
+   * - 65
+     - norm downdate of columns 2 and 3
+     - 2
+   * - 66 to 69
+     - column update, columns 2 and 3
+     - 4, 2
+   * - 73
+     - block ready for the second stage
+     -
+
+.. list-table:: Second stage
+   :header-rows: 1
+
+   * - cycles
+     - operation
+     - lanes
+   * - 0, 3, 9
+     - take block and start 2^16 / rho, then 2^24 / rho, inv_rho ready
+     -
+   * - 1, 7, 13
+     - pivot k = 2, r_22 ready, reciprocal ready and swap
+     -
+   * - 14, 15
+     - q column 2
+     - 4, 3
+   * - 18, 19
+     - r_23
+     - 4, 2
+   * - 23
+     - norm downdate of column 3
+     - 1
+   * - 24, 25
+     - column update, column 3
+     - 4, 3
+   * - 27, 33
+     - pivot k = 3, r_33 ready; tau1 to tau3 times r_33 on the lanes
+     - 3
+   * - 39
+     - reciprocal ready, split decided
+     -
+   * - 40, 41
+     - q column 3
+     - 4, 4
+   * - 42 to 49
+     - tree block: weights of columns 0 to 3, real then imaginary part of
+       each column
+     - 4
+   * - 53
      - tree block: entry offered to the ring
-   * - 123 to 129
-     - linear block: ``MU`` 3, then ``T`` 0 to 3 (20 cycles, ends at 143)
-   * - 128 to 152
-     - linear block: the four scales 2^24 / mu and the four lambdas on the
-       divider, in sorted-row order
-   * - 144 to 147, 148 to 155
-     - ``G1`` 0 to 3; ``G2`` of each layer once its scale is written
-   * - 156
+     -
+   * - 42 to 45
+     - linear block: mu sums, one column a cycle
+     - 1 to 4
+   * - 46 to 55
+     - T = Q2 Q1^H, one (row, column) term a cycle over the ten nonzeros of Q2
+     - 4
+   * - 49, 56, 63, 67
+     - division passes start: scales of layers 0 and 1, of layers 2 and 3,
+       lambdas of layers 0 and 1, of layers 2 and 3
+     -
+   * - 59 to 62
+     - rnd(T inv_rho, 12), one layer a cycle
+     - 4
+   * - 64 to 71
+     - times scale, rounded to Q3.8, real then imaginary part of each layer
+     - 4
+   * - 76
      - linear block: entry offered to the ring
+     -
 
-1/rho is divided while the first reciprocal waits for its root, and the
-lambda of a tree block is 1/rho shifted right by 8 bits (floor(2^24 / rho) /
-2^8 is floor(2^16 / rho), and saturation agrees). With typical roots and
-reciprocals (one digit pair fewer each) the four steps come about 8 cycles
-sooner. The divider sets the end of a linear block: its eight tail divisions
-take 24 cycles after the last mu.
-
-Two blocks in flight
---------------------
-
-Two contexts share the lanes, the square root, the divider and the central
-sum. In every cycle the arbiter grants the older block its next
-micro-operation if its lanes, and the unit it needs, are free, and then the
-younger block if its micro-operation needs none of what the older one took.
-A refused micro-operation is decided again in the next cycle. The square
-root and the divider are granted to the older block first too, and the
-younger block takes a new estimate only in a cycle in which it is granted the
-square root. A running sum (``MU``, ``T``) is only ever formed by the older
-block, and an R sum keeps its lower-row part in the slot's own ``r_acc``, so
-no interleaving can mix two sums.
-
-The lanes carry the work of a block in these lane cycles (the table counts
-cycles of the four-lane group, a micro-operation on fewer lanes counting
-whole):
+Column 3 of Q1 is written back in cycle 43, before its weights issue in
+cycles 48 and 49. Alone, the first stage takes 73 cycles and the second 53
+(tree) or 76 (linear). The lanes are busy for 27 cycles of the first stage
+and up to 40 of the second, so back to back the stages lose some cycles to
+each other. The back-to-back rate is set by linear blocks, whose second stage
+is the longer one.
 
 .. list-table::
    :header-rows: 1
 
-   * - part
-     - tree block
-     - linear block
-   * - ``NORM``
-     - 4
-     - 4
-   * - steps 0 to 3 (``Q``, ``R``, ``DOWN``, ``U``)
-     - 50
-     - 50
-   * - ``TAU``
-     - 1
-     - 1
-   * - ``MU``, ``T``, ``G1``, ``G2``
-     -
-     - 4 + 20 + 4 + 8
-   * - total
-     - 55
-     - 91
-
-The divider is busy for 2 x 6 + 4 x 6 cycles of a tree block and 4 x 6 +
-6 + 4 x 6 + 4 x 3 for a linear block (66 at most), and the square root for
-five roots of at most 5 cycles. A block's own dependency chain is about 123
-cycles (tree) or 156 cycles (linear), so back to back two blocks always
-overlap: the next block is taken once the older one leaves its slot, which
-is as soon as its entry has gone to the ring, and the younger block has by
-then run its norms and first steps in the cycles that the older block left
-free.
-
-.. list-table:: Planned rate, estimates back to back
-   :header-rows: 1
-
-   * - traffic
-     - bound
+   * - 300 estimates in a row
      - cycles per estimate
-   * - tree blocks only
-     - chain of 123 cycles over two slots, lanes 55
-     - about 65 to 75
-   * - mixed splits (the workload mix, 40% linear)
-     - lanes 0.4 x 91 + 0.6 x 55 = 69
-     - about 80
-   * - linear blocks only
-     - lanes 91 per block
-     - about 92 to 100
+   * - mixed splits, thresholds fixed
+     - 87.47
+   * - linear blocks only (64- and 256-QAM)
+     - 95.94
+   * - tree blocks only (thresholds zero)
+     - 73.95
 
-The linear rate is the tightest: 91 of the 96 cycles are lane cycles, and
-the rate holds only if the younger block fills nearly every cycle in which
-the older one waits. The unit bench measures all three against 96.
-
-Back-pressure
--------------
-
-A finished block offers its entry on ``ent_valid`` straight from its slot and
-the tail registers and holds it until the ring takes it (``ent_ready``). Its
-slot stays occupied while it waits, so the younger block runs on, but no new
-estimate is taken: the input register stays full, and ``chan_ready`` falls
-(as it does while ``ring_full`` is high). Once the younger block reaches its
-tail it waits as well, at its first tail micro-operation, because the tail
-registers still hold the entry on offer. Nothing is lost, and every
-micro-operation that was refused is decided again when the entry has gone.
-Entries leave in estimate order.
-
-Reset
------
-
-A reset of the core (``rst_n`` low) clears the slot valid bits, the
-contexts, the lane valid bits, the square root, the divider and the input
-register, so any block in flight is dropped and ``ent_valid`` and
-``chan_ready`` are low from the first reset cycle. The block state itself has
-no reset. It is only read under a valid slot, and every register of it is
-written before it is read in a new block. After the reset the first estimate
-is taken as from an idle unit.
+The previous revision gave the same three figures to within 0.02 cycles.
+Each Gram-Schmidt step costs 13 cycles of pivot, square root and reciprocal
+and about 12 cycles of products and writeback.
 
 Product count
 -------------
 
 The counts below are real multiplications that contribute to a result,
-counted as four for a full complex product.
+counted as four for a full complex product. A lane forms a complex product
+with three multiplications and runs all three whenever it is enabled.
 
 .. list-table::
    :header-rows: 1
@@ -415,12 +345,177 @@ counted as four for a full complex product.
      - 914
      - 574
 
+A tree block issues no mu, T or filter products. It issues the 32 weights
+instead, as 64 half products in round mode in eight lane cycles.
+
 "Generic" counts all eight rows and the full filter sums, the way a schedule
-without zero skipping would issue them. At eight multiplications a cycle the
-574 issued products need 72 cycles. The lanes issue 91 group cycles, because
-the lower rows (which only lanes 0 to k hold at step k) leave the other lanes
-idle in their micro-operations, and the real diagonal of the lower half is
-multiplied as a complex value.
+without zero skipping would issue them. The 574 issued products of one block
+take 67 lane cycles.
+
+The unit has 12 real multipliers in the four shared lanes, one square root
+and two dividers. The shared divider forms the reciprocals of both stages and
+half of the linear divisions, and the divider of the second stage forms the
+rho divisions and the other half. The architecture planned about eight
+multipliers and one shared reciprocal and square-root unit. That count covers
+the products, but with the dependency chain of a block at about 120 cycles it
+leaves no room for the bursts of two blocks to queue behind each other.
+
+Size
+----
+
+Yosys (``read_slang``, ``synth -booth``, Kogge-Stone prefix adders for
+two-term sums) and ABC with a 1,017 ps delay target onto the ASAP7 LVT SS
+libraries, as in the flow but without scan and buffering, give these counts.
+A stage synthesized alone keeps the logic behind its open ports, so the
+parts add up to more than the unit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - previous revision, cells
+     - flops
+     - this revision, cells
+     - flops
+   * - one lane
+     - 7,384
+     - 357
+     - 7,168
+     - 422
+   * - first stage, alone
+     - 20,583
+     - 1,686
+     - 16,633
+     - 1,270
+   * - second stage with its divider, alone
+     - 28,944
+     - 3,005
+     - 21,530
+     - 2,453
+   * - square root
+     - 1,158
+     - 88
+     - 1,158
+     - 88
+   * - divider
+     - 1,176
+     - 96
+     - 1,176
+     - 96
+   * - whole unit
+     - 76,733
+     - 6,753
+     - 65,767
+     - 6,066
+
+The project flow, which also buffers and maps each source file on its own,
+counted 98,912 cells for the previous revision. It was not run for this one.
+
+The lane gained its base and running-sum registers and the wider choice of
+bias term, but lost more by forming its products whole (see below). The
+stages lost more still: the subtractors of the column update and the norm
+downdate with their early-read registers, the mu and T accumulators with
+their eight adders, the four rho^2 adders, the 32 weight rounders and the
+entry select of the weight fields, and the flops of the first stage that are
+constant or written before they are read.
+
+.. list-table:: Reductions in this revision
+   :header-rows: 1
+
+   * - change
+     - whole unit, cells
+   * - previous revision
+     - 76,733
+   * - norm downdate only in the lanes that a stage uses, rho^2 added in
+       the norm sum
+     - 74,545
+   * - column update and norm downdate subtracted in the lanes
+     - 71,016
+   * - tree weights formed on the lanes into the filter registers
+     - 70,146
+   * - mu and T sums in the lanes, R sums with the accumulator last
+     - 67,170
+   * - rounding bias of the filter scaling in the lanes
+     - 67,344
+   * - second product of a lane whole, weights read through the column mux
+       of the issue
+     - 66,606
+   * - constant and unloaded entries of the first stage
+     - 66,428
+   * - base read one cycle after the issue
+     - 66,948
+   * - weights read through a row mux, R sums with the accumulator first
+     - 68,763
+   * - base select loaded only when a lane issues
+     - 68,469
+   * - first and third products of a lane whole
+     - 65,767
+
+The rows with the base read after the issue and with the accumulator first
+give cells back for timing, and the base select row differs from the one
+before it only in how ABC mapped it. The base read after the issue keeps
+the base muxes off the issue cycle, the worst path of the unit. The weights
+through the issue column mux added a third source to the column select of
+the issue.
+The R sums with the accumulator last share their first two carry-save levels
+between both stages and the norm sum, but put that shared logic on the R
+writeback of both stages. Placed, the unit with the accumulator last had a
+worst slack of -402 ps on the R writeback, against -365 ps with the
+accumulator first (see Timing).
+
+The whole products in the last row saved 2,702 cells in the unit and 732 in
+a lane alone. A lane now has three multipliers with their final adders
+instead of five, 76 product flops instead of 109, and two terms fewer in
+each combine tree.
+
+.. list-table:: Reductions in the previous revision
+   :header-rows: 1
+
+   * - change
+     - whole unit, cells
+   * - revision before
+     - 95,789
+   * - writeback in 37 bits
+     - 91,783
+   * - three-multiplier lanes, last filter product in two cycles
+     - 84,961
+   * - second stage with two dividers, first stage with one
+     - 82,811
+   * - one shared square root
+     - 81,872
+   * - constant high step bit, operations limited to their stage
+     - 76,254
+   * - one divider shared by both stages
+     - 75,834
+   * - write paths limited to the columns and lanes of each operation
+     - 73,870
+   * - filter, scales and lambdas in layer order, one adder for the negated
+       weights
+     - 71,641
+
+In the previous revision, the explicit carry-save trees and prefix adders of
+the timing changes (below) cost about 3,400 cells (71,832 cells before them),
+and the registered operands, norm comparisons and accumulator loads of the
+later timing changes about 500 flops and 1,500 cells (75,272 cells before
+them).
+
+Two blocks in flight
+--------------------
+
+Each stage owns a full copy of the block state. A finished first stage waits
+in its last state until the second stage is idle, and the second stage then
+copies the state in one cycle. The second stage offers its finished
+entry on ``ent_valid`` and ``ent_data`` straight from its own state and holds
+it until the ring takes it, so there is no separate output register. The
+weight fields come from the filter registers for every split, holding the
+tree weights or the filter. The linear fields need no select, because the
+filter, the scales and the lambdas are kept in layer order: row s of T is
+written to layer perm[s], and each scale and lambda goes to the layer of its
+row. The second stage does not copy row 2 of R or the last two diagonal
+entries, because it writes them before it reads them. Entries
+leave in estimate order, and back-pressure from the ring stops the second
+stage, then the first, then the input register, and finally
+``chan_ready``.
 
 Input register
 --------------
@@ -449,54 +544,260 @@ held off by ``chan_ready`` until the first has moved into the first stage.
 Latency
 -------
 
-Planned, from the cycle in which the header beat is accepted to the cycle in
+Measured from the cycle in which the header beat is accepted to the cycle in
 which the entry moves to the ring, with nothing else in flight and
-``ent_ready`` high: about 126 cycles for a tree block and about 159 for a
-linear block with the longest roots and reciprocals, and about 8 fewer with
-typical ones. The interface description allows 128 and 151 (its lead times
-of 169 and 192 cycles less the 41 cycles from the entry to the first LLR
-beat), so the typical case meets both and the worst case of a linear block
-does not. The top-level bench (``+test=splits``) checks this.
+``ent_ready`` high:
+
+.. list-table::
+   :header-rows: 1
+
+   * - block
+     - cycles
+   * - tree (split 1 to 4)
+     - 125 to 128
+   * - linear (split 0)
+     - 148 to 151
+
+The tree blocks take nine cycles more than in the previous revision: one for
+the column norms of the first stage and eight for the weights on the lanes.
+The specification's latency limit starts when the matrices are stored, so it
+does not see these cycles.
 
 Clock gating
 ------------
 
 ``idle`` is high when the pin register and the estimate register are empty,
-no slot holds a block and no lane result is in flight. The square root and the
-divider only run for a context that waits for them. Every flop of the unit
-loads only under an enable that is then low, so with ``idle`` high and
-``chan_valid`` low nothing changes. The thresholds are sampled when the
-``TAU`` products issue and ``full_tree`` when they are written back, so both
-must be held while blocks are in flight.
+and both stages are idle with no lane result in flight. The shared square
+root and divider only run for a stage that is waiting for them, and a
+finished entry keeps the second stage out of idle until the ring takes it.
+Every flop of the unit loads only under an enable that is then low, so with
+``idle`` high and ``chan_valid`` low nothing changes. A partly received
+estimate leaves ``idle`` high, because it changes only when the next beat
+arrives. The thresholds are sampled in the second stage when the threshold
+products issue (33 cycles after it takes the block, later if the lanes are
+busy) and ``full_tree`` when the products are written back, so both must be
+held while blocks are in flight.
 
 Verification
 ------------
 
-A unit testbench (Verilator, ``tb/mdet_preproc_tb.sv``) drives
-``mdet_preproc`` with estimates and expected entries that
-``model/gen_preproc_cases.py`` writes from the reference model into
-``tests/cases/``, and compares every entry bit by bit. Its runs cover
-estimates back to back with ``ent_ready`` high (mixed splits, linear blocks
-only, tree blocks only, each measured in cycles per estimate), random input
-gaps, ``ent_ready`` low for long and short stretches, ``ring_full``
-toggling, a reset in mid-traffic and one deliberately corrupted expected
-entry, which must fail its run.
+A bit-exact reference model of the preprocessor, written from the
+specification, generates random estimates and their expected entries:
+random H in Q1.10 at several amplitudes, diagonal H with unequal gains,
+nearly dependent and very weak columns, entries at full scale, nu from 16 to
+65535, all four modulations, five threshold sets (including all-zero and
+all-maximum) and ``full_tree`` both ways. A further set uses thresholds from
+0x8000 to 0xffff, where the threshold products need the full unsigned
+16 bits. A unit testbench (Verilator) drives
+``mdet_preproc`` through a model of its clock gate and compares every entry.
+The model also agrees with the project's reference model on 3,000 random
+cases.
 
-Size and timing
----------------
+.. list-table::
+   :header-rows: 1
 
-The unit's budget is 25,000 synthesized cells (the plan's 18,000), counted
-as the physical plan counts cells per unit, and the clock of 1.01725 ns at the
-slow corner. The operand selects are registered from the issue decision and
-narrow (see Lanes), every writeback has one carry-propagate add at most, and
-the central sum takes a cycle of its own before its rounding.
+   * - run
+     - estimates
+     - result
+   * - back to back, ``ent_ready`` high, thresholds fixed
+     - 300
+     - all exact, 87.47 cycles per estimate
+   * - back to back, linear blocks only, then tree blocks only
+     - 2 x 300
+     - all exact, 95.94 and 73.95 cycles per estimate
+   * - back to back, thresholds changed every 10 estimates (drained first)
+     - 3 x 400
+     - all exact, 93.4 to 94.1 cycles per estimate with the drains
+   * - back to back, thresholds from 0x8000 to 0xffff
+     - 300
+     - all exact
+   * - random input gaps, ``ent_ready`` low one cycle in four and for
+       150 to 450 cycles now and then
+     - 3 x 400
+     - all exact, ``ent_data`` stable while stalled
+   * - ``ring_full`` toggling, ``ent_ready`` low one cycle in eight
+     - 3 x 400
+     - all exact, 94.6 to 96.5 cycles per estimate, including the cycles
+       in which ``ring_full`` and ``ent_ready`` hold the unit back
+   * - one estimate at a time
+     - 3 x 400, 2 x 100
+     - all exact (latency above)
+   * - edge cases, ``ring_full`` toggling
+     - 200
+     - all exact
+   * - reset asserted in mid-traffic with ``chan_valid`` high
+     - 60
+     - ``chan_ready`` low throughout, traffic after reset exact
+   * - one expected entry corrupted on purpose
+     - 20
+     - mismatch reported, run fails
+
+Every split occurred often (one set of 400 random estimates held 271 linear
+blocks, 44 of split 1, 32 of split 2, 30 of split 3 and 23 of split 4). A
+further 200 edge cases (H all zero, a single nonzero entry, full-scale
+entries, nu from 0 to 17 and 65535) were also exact, although the interface
+allows nu only from 16.
+
+Remaining work
+--------------
+
+The unit is still well above the 18,000 cells planned for it. The four lanes
+are now the largest part. With every combinational cell shared out among
+the registers whose input cone holds it, the lane registers take 59% of the
+cells (46% in the previous revision), counting the operand muxes of both
+stages in front of them, the first stage 14% and the second 17%. The
+following steps remain, largest first.
+
+Two complex lanes instead of four would save two lanes (7,168 cells each
+alone), but not with the present schedule. Every operation that uses three
+or four lanes would take two cycles, which puts 44 lane cycles into the
+first stage and 68 into the second, 112 in all against the 96 cycles of a
+block. The filter products
+(the ten T terms, the four rnd(T inv_rho) rows and the eight scaling cycles)
+take 44 of the 68, so they would have to be reordered or moved to fewer,
+wider products first. Linear blocks back to back already take 95.94 cycles
+each, so there is no room for longer bursts.
+
+The running sums could be kept in the result register of the lane, without
+their own 296 flops, if the lanes were held for the second stage for the
+length of a sum. The first stage would then stall for up to three cycles per
+sum, and it sets the rate of mixed traffic.
+
+The operand muxes could be limited to the columns that each stage actually
+reads, in the same way as the write paths. Keeping the filter in the upper
+half instead of its own 768 flops was tried and gave about 4,500 more cells,
+because the upper half then has three more write paths, each with a variable
+column.
+
+Timing
+------
+
+The schedule and the cycle counts are those of the tables above (87.47
+cycles per estimate back to back). The long paths were shortened without
+moving any operation to another cycle:
+
+- The lane combine (third lane cycle) and the R accumulation in the
+  writeback are written as explicit carry-save trees (3:2 compressors) and
+  one Kogge-Stone adder. Synthesis maps a sum of more than two terms to a
+  carry-save tree with a ripple-carry final adder, whatever adder
+  architecture it uses for two-term sums, and that final adder was the
+  longest path of the unit (a 37-bit carry chain after the lane gating, then
+  the rounding adder, then saturation and the write select).
+- The rounding adds of the writeback are gone (rounding bias, see above).
+  The R writeback is now gate, compress, add, saturate and select.
+- The lane gating of the writeback uses the valid bit of each lane instead
+  of a copy of the lane enables carried with the operation.
+- The square root and the divider keep two radix-4 digits a cycle, with
+  their trial differences formed by Kogge-Stone subtractors. The square root
+  keeps 3 R + 1 and chooses the digit-3 trial of the second digit and the
+  next 3 R + 1 among values formed from registered state, so a cycle holds
+  the two trial subtractions in series and no other adder (before, the
+  digit-3 trial needed two adds of its own in each digit).
+- The pivot search reads registered comparisons of the norms (six flags in
+  the first stage, one in the second) instead of three chained 32-bit
+  comparisons, so a pivot is a small select of the flags and a 4:1 mux of
+  the norms in front of the square root. The flags follow the norms with one
+  cycle of delay, which never shows: the last norm writes of a step come
+  several cycles before its pivot, the last column norm (with rho^2, at most
+  2^29 + 2^24) is written back two cycles before the first pivot, and the
+  second stage registers the order of the norms it takes. The last pivot of
+  the second stage has one candidate.
+- The norm downdate and the column update subtract in the combine tree of
+  the lane, and the lane takes their base (the norm, or the entry of the
+  upper or lower half) one cycle after the issue, read with the registered
+  control of the stage. The base muxes are off the issue path, and the
+  writeback only saturates or clamps.
+- The R accumulator is loaded with the rounding bias while the first term
+  of a sum is one cycle from its writeback, so the writeback sum adds the
+  accumulator without the first-term select and its fanout. The mu and T
+  sums run in the lanes.
+- The filter scaling and the tree weights take their rounding bias 2^15 in
+  the lane, so their writeback is a shift and a saturation.
+
+A placement of the unit alone (global placement, wire estimates from
+placement, ``repair_design`` and ``repair_timing``, against a 1,017 ps clock
+with 30 ps uncertainty and 5 % late derate) gave these worst slacks, in ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - adders mapped as
+     - two revisions back
+     - previous revision
+     - this revision
+   * - ripple carry (two-term sums)
+     - -672
+     - not run
+     - not run
+   * - Kogge-Stone (two-term sums)
+     - -646
+     - -346
+     - not run
+   * - Kogge-Stone, flops mapped with their register names
+     - -571
+     - -376
+     - -371
+
+The mapping with register names (``splitnets`` and ``rename -wire`` on the
+flops before ``dfflibmap``) maps the same logic a little differently, so its
+slacks compare only with each other. Total negative slack in that mapping
+went from -1,100,000 to -618,000 ps in the previous revision and to
+-301,000 ps in this one. With the first and third products still formed as
+slices, the same mapping gave -315 ps and -218,000 ps, on the same two
+worst paths as below. Without the enable of the base select it gave -365 ps
+and -280,000 ps, so differences of a few tens of ps between runs are within
+the spread of mapping and placement. With the R sums adding the accumulator
+last (see Size), it gave -402 ps and -282,000 ps, with the worst path on the
+R writeback. The placed cell area went from 10,338 um2 to 8,916 um2 (9,212
+um2 with the slices).
+
+The worst path two revisions back was the pivot search: the step bit
+of the first stage (about 500 loads, 300 to 400 ps of buffering), the three
+chained comparisons, the norm select and the radicand mux into the square
+root, -571 ps. Next were the norm downdate and the column update, which had
+the step or column select, the subtraction, saturation and the write select
+in one cycle. Those are now off the critical paths. Synthesis maps a carry
+chain as ripple carry (majority gates in series) wherever its own delay
+model, which has no wire or fanout delay, sees slack, even when the RTL
+writes a prefix tree, so a path with a large fanout in front of an adder
+still ends up with both.
+
+The worst paths now, all in the Kogge-Stone mapping with register names, are
+the same two as in the previous revision (-376 ps each there), followed by
+the two later cycles of the lane:
+
+- -371 ps, the R writeback of the first stage: the valid bit of a lane, the
+  lane gating, the carry-save tree, the final add (mapped as ripple carry),
+  saturation and the write select into ``roff``.
+- -368 ps, the lane issue cycle: the step bit of the second stage, its
+  buffering and the operation decode, the operand mux and the stage select
+  in ``mdet_preproc``, then y_re + y_im (or x_re +- x_im) in the lane into
+  its operand flops, mapped as ripple carry.
+- -362 ps, the multiply cycle of a lane: the sign bit of the first factor
+  (an x1 flop and an x1 inverter, 325 ps), the partial-product tree and the
+  final adder of the multiplier (mapped as ripple carry) into ``product0``,
+  against -295 ps into the slices.
+- -304 ps, the combine cycle of a lane into the top bits of ``p_re``,
+  against -305 ps with the slices.
+
+The R writeback and the issue cycle have the same logic as with the slices,
+so the 55 ps they lost is spread of mapping and placement. A lane placed
+alone went from -206 ps with the slices to -62 ps with whole products.
+
+The next steps are the operand selects of the issue cycle as registered
+one-hot selects formed one cycle early from the sequencer's next state,
+the lane pre-adds out of the issue cycle, lane results that are zero
+when not valid, so that the writeback needs no lane gating, and lane
+multipliers that hand a carry-save pair to the combine cycle instead of
+ending in their own final adders.
+The clock is not yet met.
 
 Single-engine revision
 ----------------------
 
 A revision with one engine in place of the two stages was built and checked
 on branch commits a78e3da (RTL, unit bench and case generator) and
-14f142b (its plan, the earlier version of this document). It has four row
+14f142b (its plan) and 2b2a806 (its measured figures). It has four row
 lanes of two 17 x 21 multipliers each (eight in all), one square root and one
 divider, and two block slots, each walked through its micro-operations by its
 own sequencer context, with the older block served first. Every lane reads

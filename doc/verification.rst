@@ -313,6 +313,54 @@ the bench that printed the lead of every block, run on that RTL, found 169
 cycles from the header beat to the first LLR beat for every tree block of
 ``splits`` and 192 for every linear block.
 
+Preprocessor unit bench
+-----------------------
+
+``tb/mdet_preproc_tb.sv`` drives ``mdet_preproc`` alone (Verilator,
+``--binary --timing``) with the estimates of ``tests/cases/preproc_*.hex``,
+which ``model/gen_preproc_cases.py`` writes from the reference model with
+fixed seeds, and compares every entry bit by bit with the model's. It models
+the ring's handshake (an offered entry is taken one cycle later at the
+earliest) and checks that ``ent_data`` holds while an entry waits, that no
+handshake is high in reset and that the unit is idle after the last entry.
+
+.. list-table::
+   :header-rows: 1
+
+   * - set
+     - estimates
+     - contents
+   * - ``preproc_mixed``
+     - 300
+     - random, diagonal, nearly dependent and full-scale channels, all four
+       modulations, nu from 16 to 65535, default thresholds (104 linear
+       blocks, 81 of split 1, 46 of split 2, 69 of split 3)
+   * - ``preproc_linear``
+     - 300
+     - 64-QAM and 256-QAM only
+   * - ``preproc_tree``
+     - 300
+     - thresholds zero and the full tree (split 4 only)
+   * - ``preproc_high``
+     - 200
+     - thresholds 0x8000 to 0xffff, so the threshold products use all 16
+       bits
+
+``+test=`` selects the run: ``b2b`` (back to back, ``ent_ready`` high,
+prints cycles per estimate), ``gaps`` (random input gaps, ``ent_ready`` low
+one cycle in four and for up to 450 cycles now and then), ``full``
+(``ring_full`` high in 30% of the cycles), ``reset`` (a core reset after 700
+cycles with traffic running, then the whole set again) and ``lone`` (one
+estimate at a time, prints the largest latency from the header handshake to
+the entry handshake per block kind). ``+corrupt=N`` inverts one bit of the
+expected entry N, and the run must fail.
+
+On the RTL of this branch (the two-stage unit) every run passed on
+``preproc_mixed`` and the ``b2b`` runs on the other three sets, with 81.95,
+96.94 and 73.95 cycles per estimate for the mixed, linear and tree sets, and
+``lone`` gave 129 and 152 cycles. ``+corrupt=17`` failed its run as it must.
+The bench is not part of the sign-off configuration.
+
 Gaps
 ----
 

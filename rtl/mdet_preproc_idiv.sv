@@ -130,23 +130,8 @@ module mdet_preproc_idiv (
       count <= 3'd0;
       short_mode <= short_quotient;
       overflow <= short_quotient ? overflow_short : overflow_wide;
-      // A divisor of at least 2^13 (2^9) makes the first two (one) quotient
-      // digit pairs of a wide division zero, so they are skipped.
-      if (short_quotient) begin
-        pending <= {dividend[7:0], 12'd0};
-        partial <= dividend[23:8];
-      end else if (divisor[15:13] != 3'd0) begin
-        count <= 3'd2;
-        pending <= {dividend[11:0], 8'd0};
-        partial <= {3'd0, dividend[24:12]};
-      end else if (divisor[15:9] != 7'd0) begin
-        count <= 3'd1;
-        pending <= {dividend[15:0], 4'd0};
-        partial <= {7'd0, dividend[24:16]};
-      end else begin
-        pending <= dividend[19:0];
-        partial <= {11'd0, high_wide};
-      end
+      pending <= short_quotient ? {dividend[7:0], 12'd0} : dividend[19:0];
+      partial <= short_quotient ? dividend[23:8] : {11'd0, high_wide};
       base <= divisor;
       double <= {1'b0, divisor, 1'b0};
       triple <= {2'b00, divisor} + {1'b0, divisor, 1'b0};

@@ -2,7 +2,7 @@
 // radix-4 digits. The trial differences use prefix subtractors, and the
 // digit-3 trial of the second digit is chosen among values formed from the
 // registered state, so a cycle holds two subtractions in series and no other
-// adder. A radicand below 2^24 or 2^16 skips the first one or two cycles.
+// adder.
 module mdet_preproc_isqrt (
   input  logic        clk,
   input  logic        rst_n,
@@ -130,20 +130,11 @@ module mdet_preproc_isqrt (
     end else if (start) begin
       busy <= 1'b1;
       done <= 1'b0;
+      count <= 2'd0;
       root <= 16'd0;
       remainder <= 18'd0;
       triple <= 18'd1;
-      // Leading zero digit groups give zero root bits, so they are skipped.
-      if (radicand[31:16] == 16'd0) begin
-        count <= 2'd2;
-        pending <= {radicand[15:0], 16'd0};
-      end else if (radicand[31:24] == 8'd0) begin
-        count <= 2'd1;
-        pending <= {radicand[23:0], 8'd0};
-      end else begin
-        count <= 2'd0;
-        pending <= radicand;
-      end
+      pending <= radicand;
     end else if (busy) begin
       remainder <= second[17:0];
       root <= {mid_root[13:0], second[19:18]};

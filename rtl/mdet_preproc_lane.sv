@@ -1,138 +1,126 @@
-// One row lane of the preprocessor with two real multipliers. The operand
-// cycle registers the two factor pairs, the next cycle forms both products,
-// and the combine cycle adds them (each with its own sign) to one more term:
-// a rounding bias, a base, or the lane's running sum. The lane also forms the
-// shifted and saturated writeback values, which the unit picks by operation.
+// One complex multiply lane with three real multipliers. The issue cycle
+// forms the operand sums of the three-product complex multiply, the next
+// cycle forms the three products whole, and the third adds them up in one sum
+// per output with a bias term: the rounding bias, a base to subtract from
+// (given one cycle after the issue), or a running sum. Wide mode multiplies a
+// 24-bit real value by a real factor as a high and a low 12-bit half and
+// returns it on p_re only.
 module mdet_preproc_lane (
   input  logic               clk,
   input  logic               rst_n,
-
-  // operand cycle
   input  logic               issue,
   input  logic [1:0]         mode,
-  input  logic               subtract,
-  input  logic [2:0]         term,
-  input  logic               sum_im,
   input  logic signed [23:0] x_re,
   input  logic signed [15:0] x_im,
   input  logic signed [20:0] y_re,
   input  logic signed [15:0] y_im,
+  input  logic               subtract,
   input  logic [31:0]        base,
-
-  // writeback cycle
-  output logic               valid,
-  output logic signed [45:0] result_re,
-  output logic signed [37:0] result_im,
-  output logic signed [15:0] round12_re,
-  output logic signed [15:0] round12_im,
-  output logic signed [15:0] update,
-  output logic [31:0]        norm_left,
-  output logic [12:0]        mu,
-  output logic signed [23:0] shift12_re,
-  output logic signed [23:0] shift12_im,
-  output logic signed [11:0] round16
+  input  logic               sum_first,
+  input  logic               sum_next,
+  output logic               p_valid,
+  output logic signed [45:0] p_re,
+  output logic signed [36:0] p_im
 );
 
-  localparam logic [1:0] MODE_SCALE = 2'd0;
-  localparam logic [1:0] MODE_REAL = 2'd1;
-  localparam logic [1:0] MODE_IMAG = 2'd2;
-  localparam logic [1:0] MODE_WIDE = 2'd3;
+  localparam logic [1:0] MODE_PLAIN = 2'd0;
+  localparam logic [1:0] MODE_CONJ = 2'd1;
+  localparam logic [1:0] MODE_WIDE = 2'd2;
+  localparam logic [1:0] MODE_ROUND = 2'd3;
 
-  localparam logic [2:0] TERM_ZERO = 3'd0;
-  localparam logic [2:0] TERM_BIAS12 = 3'd1;
-  localparam logic [2:0] TERM_BIAS16 = 3'd2;
-  localparam logic [2:0] TERM_UPDATE = 3'd3;
-  localparam logic [2:0] TERM_NORM = 3'd4;
-  localparam logic [2:0] TERM_SUM = 3'd5;
-  localparam logic [2:0] TERM_SUM_FIRST = 3'd6;
-
-  // operand registers
+  // operand register
   logic               operand_valid;
-  logic [1:0]         operand_mode;
+  logic               operand_wide;
+  logic               operand_bias;
+  logic               operand_round;
   logic               operand_subtract;
-  logic [2:0]         operand_term;
-  logic               operand_sum_im;
-  logic [31:0]        operand_base;
-  logic signed [16:0] factor_a0;
+  logic               operand_sum_first;
+  logic               operand_sum_next;
+  logic signed [15:0] factor_a0;
   logic signed [20:0] factor_b0;
-  logic signed [16:0] factor_a1;
-  logic signed [20:0] factor_b1;
+  logic signed [15:0] factor_a1;
+  logic signed [16:0] factor_b1;
+  logic signed [16:0] factor_a2;
+  logic signed [21:0] factor_b2;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       operand_valid <= 1'b0;
+      operand_wide <= 1'b0;
+      operand_bias <= 1'b0;
+      operand_round <= 1'b0;
+      operand_subtract <= 1'b0;
+      operand_sum_first <= 1'b0;
+      operand_sum_next <= 1'b0;
     end else begin
       operand_valid <= issue;
+      if (issue) begin
+        operand_wide <= mode == MODE_WIDE || mode == MODE_ROUND;
+        operand_bias <= mode == MODE_PLAIN;
+        operand_round <= mode == MODE_ROUND;
+        operand_subtract <= subtract;
+        operand_sum_first <= sum_first;
+        operand_sum_next <= sum_next;
+      end
     end
   end
 
+  // With m0 = a0 b0, m1 = a1 b1 and m2 = a2 b2 the result is re = m0 + m1 and
+  // im = m2 - m0 + m1. The sign of b1 and of the x_im term in a2 selects the
+  // plain or the conjugate product. In wide mode m1 is zero and the result is
+  // re = m0 2^12 + m2.
   always_ff @(posedge clk) begin
     if (issue) begin
-      operand_mode <= mode;
-      operand_subtract <= subtract;
-      operand_term <= term;
-      operand_sum_im <= sum_im;
-      operand_base <= base;
-      case (mode)
-        MODE_SCALE: begin
-          factor_a0 <= 17'($signed(x_re[15:0]));
-          factor_b0 <= y_re;
-          factor_a1 <= 17'(x_im);
-          factor_b1 <= y_re;
-        end
-        MODE_REAL: begin
-          factor_a0 <= 17'($signed(x_re[15:0]));
-          factor_b0 <= y_re;
-          factor_a1 <= 17'(x_im);
-          factor_b1 <= 21'(y_im);
-        end
-        MODE_IMAG: begin
-          factor_a0 <= 17'($signed(x_re[15:0]));
-          factor_b0 <= 21'(y_im);
-          factor_a1 <= 17'(x_im);
-          factor_b1 <= y_re;
-        end
-        default: begin
-          factor_a0 <= 17'($signed(x_re[23:12]));
-          factor_b0 <= y_re;
-          factor_a1 <= {5'd0, x_re[11:0]};
-          factor_b1 <= y_re;
-        end
-      endcase
+      factor_b0 <= y_re;
+      factor_a1 <= x_im;
+      if (mode == MODE_WIDE || mode == MODE_ROUND) begin
+        factor_a0 <= 16'($signed(x_re[23:12]));
+        factor_b1 <= 17'd0;
+        factor_a2 <= {5'd0, x_re[11:0]};
+        factor_b2 <= 22'(y_re);
+      end else if (mode == MODE_CONJ) begin
+        factor_a0 <= x_re[15:0];
+        factor_b1 <= 17'(y_im);
+        factor_a2 <= 17'($signed(x_re[15:0])) - 17'(x_im);
+        factor_b2 <= 22'(y_re) + 22'(y_im);
+      end else begin
+        factor_a0 <= x_re[15:0];
+        factor_b1 <= -17'(y_im);
+        factor_a2 <= 17'($signed(x_re[15:0])) + 17'(x_im);
+        factor_b2 <= 22'(y_re) + 22'(y_im);
+      end
     end
   end
 
   // products
   logic               product_valid;
-  logic [1:0]         product_mode;
-  logic               product_subtract;
-  logic [2:0]         product_term;
-  logic               product_sum_im;
-  logic [31:0]        product_base;
-  logic signed [37:0] product0;
-  logic signed [37:0] product1;
+  logic               product_wide;
+  logic signed [36:0] product0;
+  logic signed [32:0] product1;
+  logic signed [38:0] product2;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       product_valid <= 1'b0;
+      product_wide <= 1'b0;
     end else begin
       product_valid <= operand_valid;
+      if (operand_valid) begin
+        product_wide <= operand_wide;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (operand_valid) begin
-      product_mode <= operand_mode;
-      product_subtract <= operand_subtract;
-      product_term <= operand_term;
-      product_sum_im <= operand_sum_im;
-      product_base <= operand_base;
       product0 <= factor_a0 * factor_b0;
       product1 <= factor_a1 * factor_b1;
+      product2 <= factor_a2 * factor_b2;
     end
   end
 
-  // a + b with a Kogge-Stone carry tree
+  // a + b with a Kogge-Stone carry tree, so that the sum maps the same
+  // whatever adder architecture synthesis picks
   function automatic logic [45:0] prefix_add(input logic [45:0] a, input logic [45:0] b);
     logic [45:0] half_sum;
     logic [45:0] gen;
@@ -155,129 +143,114 @@ module mdet_preproc_lane (
     prefix_add = half_sum ^ {gen[44:0], 1'b0};
   endfunction
 
-  // a + b + c + carry in (carry-save, then one prefix add)
-  function automatic logic [45:0] add3(
-    input logic [45:0] a,
-    input logic [45:0] b,
-    input logic [45:0] c,
-    input logic        carry_in
-  );
-    logic [45:0] sum;
-    logic [45:0] carry;
-    sum = a ^ b ^ c;
-    carry = {(a[44:0] & b[44:0]) | (a[44:0] & c[44:0]) | (b[44:0] & c[44:0]), carry_in};
-    add3 = prefix_add(sum, carry);
+  // three terms to two (carry-save), with a free carry-in at bit 0
+  function automatic logic [91:0] compress(input logic [45:0] a, input logic [45:0] b, input logic [45:0] c, input logic carry_in);
+    logic [44:0] carry;
+    carry = (a[44:0] & b[44:0]) | (a[44:0] & c[44:0]) | (b[44:0] & c[44:0]);
+    compress = {a ^ b ^ c, carry, carry_in};
   endfunction
 
-  // combine
-  // The second product is subtracted as its complement with a carry of one.
-  // A subtraction from a base adds the complement of the base instead, and
-  // the writeback complements the result (see below).
-  logic               sum_valid;
-  logic signed [45:0] running_re;
-  logic signed [37:0] running_im;
-  logic [45:0]        first_re;
-  logic [45:0]        second_re;
-  logic [45:0]        term_re;
-  logic [45:0]        term_im;
-  logic [45:0]        total_re;
-  logic [45:0]        total_im;
-  logic               sum_term;
-  logic               carry_re;
+  // combination
+  // Each result is one sum of the products (a carry-save tree and one carry
+  // propagate add). Plain products carry the 2^11 rounding bias of their
+  // round-by-2^12 writeback, so the stage only shifts them.
+  logic               product_bias;
+  logic               product_round;
+  logic               product_subtract;
+  logic               product_sum_first;
+  logic               product_sum_next;
+  logic signed [36:0] sum_re;
+  logic signed [36:0] sum_im;
+  logic signed [45:0] total_re;
+  logic signed [36:0] total_im;
+  logic [31:0]        product_base;
+  logic [45:0]        bias_re;
+  logic [45:0]        bias_im;
+  logic signed [45:0] re_a;
+  logic signed [45:0] re_b;
+  logic signed [36:0] bias;
+  logic [91:0]        re_pair;
+  logic [91:0]        im_pair1;
+  logic [91:0]        im_pair2;
 
-  always_comb begin
-    first_re = product_mode == MODE_WIDE ? 46'(product0) <<< 12 : 46'(product0);
-    second_re = product_mode == MODE_SCALE ? 46'd0 : 46'(product1);
-    carry_re = product_subtract && product_mode != MODE_SCALE;
-    if (carry_re) begin
-      second_re = ~second_re;
+  always_ff @(posedge clk) begin
+    if (operand_valid) begin
+      product_bias <= operand_bias;
+      product_round <= operand_round;
+      product_subtract <= operand_subtract;
+      product_sum_first <= operand_sum_first;
+      product_sum_next <= operand_sum_next;
+      product_base <= base;
     end
-    case (product_term)
-      TERM_BIAS12: term_re = 46'd2048;
-      TERM_BIAS16: term_re = 46'd32768;
-      // product - base 2^12 - 2^11, whose complement holds
-      // base - rnd(product, 12) from bit 12 up
-      TERM_UPDATE: term_re = ~{{18{product_base[15]}}, product_base[15:0], 12'h7ff};
-      TERM_NORM: term_re = ~{14'd0, product_base};
-      TERM_SUM: term_re = product_sum_im ? 46'(running_im) : running_re;
-      TERM_SUM_FIRST: term_re = 46'd2048;
-      default: term_re = 46'd0;
-    endcase
-    term_im = product_term == TERM_BIAS12 ? 46'd2048 : 46'd0;
-    total_re = add3(first_re, second_re, term_re, carry_re);
-    total_im = add3(46'(product1), 46'd0, term_im, 1'b0);
   end
 
-  assign sum_term = product_term == TERM_SUM || product_term == TERM_SUM_FIRST;
+  // A subtraction from the base adds the complement of the base to the
+  // product, so the stage takes base - product as the complement of the
+  // result. A plain product takes base - rnd(product, 12) from its bits 12
+  // and up (base in 15:0 real, 31:16 imaginary), and a conjugate product
+  // takes the 32-bit base minus the real part. A sum of products starts from
+  // the rounding bias and adds each further product to the running sum.
+  always_comb begin
+    bias = product_bias || product_sum_first ? 37'sd2048 : 37'sd0;
+    if (product_round) begin
+      bias = 37'sd32768;
+    end
+    bias_re = 46'(bias);
+    bias_im = 46'(bias);
+    if (product_subtract && product_bias) begin
+      bias_re = {~30'($signed(product_base[15:0])), 12'h800};
+      bias_im = {~30'($signed(product_base[31:16])), 12'h800};
+    end else if (product_subtract) begin
+      bias_re = ~{14'd0, product_base};
+    end
+    if (product_sum_next) begin
+      bias_re = 46'(sum_re);
+      bias_im = 46'(sum_im);
+    end
+    if (product_wide) begin
+      re_a = 46'(product0) <<< 12;
+      re_b = 46'(product2);
+    end else begin
+      re_a = 46'(product0);
+      re_b = 46'(product1);
+    end
+  end
 
+  // The first product is negated in the imaginary part as its complement,
+  // with the one at the free carry bit of the first compressor.
+  always_comb begin
+    re_pair = compress(re_a, re_b, bias_re, 1'b0);
+    im_pair1 = compress(46'(product2), 46'(product1), ~46'(product0), 1'b1);
+    im_pair2 = compress(im_pair1[91:46], im_pair1[45:0], bias_im, 1'b0);
+    total_re = prefix_add(re_pair[91:46], re_pair[45:0]);
+    total_im = 37'(prefix_add(im_pair2[91:46], im_pair2[45:0]));
+  end
+
+  // lane result valid
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      valid <= 1'b0;
+      p_valid <= 1'b0;
     end else begin
-      valid <= product_valid;
+      p_valid <= product_valid;
     end
   end
 
+  // Only the wide result needs more than 37 bits, and the imaginary part is
+  // never wide, so it is formed modulo 2^37.
   always_ff @(posedge clk) begin
     if (product_valid) begin
-      result_re <= total_re;
-      result_im <= 38'(total_im);
+      p_re <= total_re;
+      p_im <= total_im;
     end
   end
 
-  // running sums, apart from the result so that other operations can pass
-  // between two terms
-  assign sum_valid = product_valid && sum_term;
-
+  // running sum
+  // It is kept apart from the result, because products of the other stage
+  // can pass between two terms of a sum.
   always_ff @(posedge clk) begin
-    if (sum_valid && !product_sum_im) begin
-      running_re <= total_re;
-    end
-    if (sum_valid && product_sum_im) begin
-      running_im <= 38'(total_re);
-    end
-  end
-
-  // writeback values
-  function automatic logic signed [15:0] sat16(input logic signed [33:0] value);
-    if (value > 34'sd32767) begin
-      sat16 = 16'sh7fff;
-    end else if (value < -34'sd32768) begin
-      sat16 = -16'sd32768;
-    end else begin
-      sat16 = value[15:0];
-    end
-  endfunction
-
-  logic signed [33:0] high_re;
-  logic signed [25:0] high_im;
-  logic signed [29:0] high16;
-  logic signed [33:0] mu_left;
-
-  always_comb begin
-    high_re = result_re[45:12];
-    high_im = result_im[37:12];
-    round12_re = sat16(high_re);
-    round12_im = sat16(34'(high_im));
-    update = sat16(~high_re);
-    norm_left = result_re[45] ? ~result_re[31:0] : 32'd0;
-    mu_left = 34'sd4096 - high_re;
-    if (mu_left < 34'sd1) begin
-      mu = 13'd1;
-    end else if (mu_left > 34'sd4096) begin
-      mu = 13'd4096;
-    end else begin
-      mu = mu_left[12:0];
-    end
-    shift12_re = high_re[23:0];
-    shift12_im = high_im[23:0];
-    high16 = result_re[45:16];
-    if (high16 > 30'sd2047) begin
-      round16 = 12'sh7ff;
-    end else if (high16 < -30'sd2048) begin
-      round16 = -12'sd2048;
-    end else begin
-      round16 = high16[11:0];
+    if (product_valid && (product_sum_first || product_sum_next)) begin
+      sum_re <= 37'(total_re);
+      sum_im <= total_im;
     end
   end
 

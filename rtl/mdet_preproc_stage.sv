@@ -1,0 +1,1329 @@
+// One half of the preprocessor pipeline. The first stage (LAST = 0) forms rho
+// and the column norms and runs Gram-Schmidt steps 0 and 1, the second runs
+// steps 2 and 3, decides the split and forms the tree fields or the linear
+// filter. Each step is a fixed sequence of pivot, square root, reciprocal and
+// product bursts on the lanes, square root and divider shared with the other
+// stage. Lower rows are kept in sorted order so that only rows 0 to k can be
+// nonzero and the rest are skipped.
+module mdet_preproc_stage #(
+  parameter bit LAST = 1'b0
+) (
+  input  logic                   clk,
+  input  logic                   rst_n,
+
+  input  logic                   in_valid,
+  output logic                   in_take,
+  input  logic [3:0][3:0][15:0]  in_up_re,
+  input  logic [3:0][3:0][15:0]  in_up_im,
+  input  logic [3:0][3:0][15:0]  in_lo_re,
+  input  logic [3:0][3:0][15:0]  in_lo_im,
+  input  logic [3:0][31:0]       in_norm,
+  input  logic [3:0][15:0]       in_rdiag,
+  input  logic [3:0][3:0][15:0]  in_roff_re,
+  input  logic [3:0][3:0][15:0]  in_roff_im,
+  input  logic [3:0][1:0]        in_perm,
+  input  logic [11:0]            in_rho,
+  input  logic [15:0]            in_nu,
+  input  logic [1:0]             in_mod,
+
+  output logic                   out_valid,
+  input  logic                   out_take,
+  output logic [3:0][3:0][15:0]  out_up_re,
+  output logic [3:0][3:0][15:0]  out_up_im,
+  output logic [3:0][3:0][15:0]  out_lo_re,
+  output logic [3:0][3:0][15:0]  out_lo_im,
+  output logic [3:0][31:0]       out_norm,
+  output logic [3:0][15:0]       out_rdiag,
+  output logic [3:0][3:0][15:0]  out_roff_re,
+  output logic [3:0][3:0][15:0]  out_roff_im,
+  output logic [3:0][1:0]        out_perm,
+  output logic [11:0]            out_rho,
+  output logic [1:0]             out_mod,
+  output logic [684:0]           entry,
+
+  input  logic [15:0]            tau1,
+  input  logic [15:0]            tau2,
+  input  logic [15:0]            tau3,
+  input  logic                   full_tree,
+  output logic                   active,
+
+  output logic                   sqrt_request,
+  input  logic                   sqrt_grant,
+  output logic [31:0]            sqrt_radicand,
+  input  logic                   sqrt_done,
+  input  logic [15:0]            sqrt_root,
+  input  logic [17:0]            sqrt_remainder,
+
+  output logic                   div_request,
+  input  logic                   div_grant,
+  output logic                   div_shared_short,
+  output logic [24:0]            div_shared_dividend,
+  output logic [15:0]            div_shared_divisor,
+  input  logic                   div_shared_done,
+  input  logic [19:0]            div_shared_quotient,
+
+  output logic                   lane_request,
+  input  logic                   lane_grant,
+  output logic [3:0]             lane_issue,
+  output logic [3:0][1:0]        lane_mode,
+  output logic [3:0][23:0]       lane_x_re,
+  output logic [3:0][15:0]       lane_x_im,
+  output logic [3:0][20:0]       lane_y_re,
+  output logic [3:0][15:0]       lane_y_im,
+  output logic                   lane_subtract,
+  output logic [3:0][31:0]       lane_base,
+  output logic [3:0]             lane_sum_first,
+  output logic [3:0]             lane_sum_next,
+  input  logic [3:0]             lane_p_valid,
+  input  logic [3:0][45:0]       lane_p_re,
+  input  logic [3:0][36:0]       lane_p_im
+);
+
+  localparam logic [1:0] LAST_STEP = LAST ? 2'd3 : 2'd1;
+
+  localparam logic [1:0] MODE_PLAIN = 2'd0;
+  localparam logic [1:0] MODE_CONJ = 2'd1;
+  localparam logic [1:0] MODE_WIDE = 2'd2;
+  localparam logic [1:0] MODE_ROUND = 2'd3;
+
+  typedef enum logic [4:0] {
+    S_IDLE,
+    S_FRONT_NORM,
+    S_FRONT_WAIT,
+    S_SELECT,
+    S_WAIT_SQRT,
+    S_WAIT_DIV,
+    S_ISSUE_QU,
+    S_ISSUE_QL,
+    S_PAUSE,
+    S_ISSUE_R,
+    S_ISSUE_N,
+    S_ISSUE_U,
+    S_ISSUE_MU,
+    S_ISSUE_T,
+    S_ISSUE_G1,
+    S_WAIT_SCALE,
+    S_ISSUE_G2,
+    S_WAIT_LAMBDA,
+    S_ISSUE_W,
+    S_DONE
+  } state_t;
+
+  typedef enum logic [3:0] {
+    OP_NONE,
+    OP_NORM,
+    OP_QU,
+    OP_QL,
+    OP_RU,
+    OP_RL,
+    OP_N,
+    OP_UU,
+    OP_UL,
+    OP_MU,
+    OP_T,
+    OP_G1,
+    OP_G2,
+    OP_W,
+    OP_TAU
+  } op_t;
+
+  // block state
+  logic signed [15:0] up_re [4][4];
+  logic signed [15:0] up_im [4][4];
+  logic signed [15:0] lo_re [4][4];
+  logic signed [15:0] lo_im [4][4];
+  logic [31:0]        norm [4];
+  logic [15:0]        rdiag [4];
+  logic signed [15:0] roff_re [4][4];
+  logic signed [15:0] roff_im [4][4];
+  logic [11:0]        rho;
+
+  // Lower rows of the lower half and the diagonal and below of R are zero
+  // throughout, so they are read as constants and their flops fall away. In
+  // the first stage, lower rows 2 and 3 hold only rho on the diagonal and
+  // row 2 of R is still zero.
+  logic signed [15:0] lo_view_re [4][4];
+  logic signed [15:0] lo_view_im [4][4];
+  logic signed [15:0] roff_view_re [4][4];
+  logic signed [15:0] roff_view_im [4][4];
+
+  always_comb begin
+    for (int r = 0; r < 4; r++) begin
+      for (int c = 0; c < 4; c++) begin
+        lo_view_re[r][c] = c >= r ? lo_re[r][c] : 16'sd0;
+        lo_view_im[r][c] = c >= r ? lo_im[r][c] : 16'sd0;
+        roff_view_re[r][c] = c > r ? roff_re[r][c] : 16'sd0;
+        roff_view_im[r][c] = c > r ? roff_im[r][c] : 16'sd0;
+        if (!LAST && r >= 2) begin
+          lo_view_re[r][c] = c == r ? 16'(rho) : 16'sd0;
+          lo_view_im[r][c] = 16'sd0;
+          roff_view_re[r][c] = 16'sd0;
+          roff_view_im[r][c] = 16'sd0;
+        end
+      end
+    end
+  end
+  logic [1:0]         perm [4];
+  logic [15:0]        nu;
+  logic [19:0]        inv_rho;
+  logic [7:0]         lambda_tree;
+  logic [1:0]         modulation;
+  logic [2:0]         split;
+  logic [19:0]        inv;
+  logic [23:0]        rho_square;
+
+  // linear filter state
+  // The filter, the scales and the lambdas are kept in layer order. Row s of
+  // T is written to layer perm[s], so the entry reads them without a select.
+  logic signed [23:0] filter_re [4][4];
+  logic signed [23:0] filter_im [4][4];
+  logic [12:0]        mu [4];
+  logic [19:0]        scale [4];
+  logic [7:0]         lambda_layer [4];
+  logic               linear_request;
+  logic               linear_go;
+  logic               scale_ready;
+  logic               lambda_ready;
+  logic [1:0]         linear_pass;
+  logic               linear_done;
+
+  // sequencer
+  state_t     state;
+  state_t     resume;
+  logic [1:0] pause;
+  logic [1:0] step;
+  logic       step_odd;
+  logic [1:0] pivot;
+  logic [1:0] col;
+  logic [1:0] row;
+  logic       half;
+  logic       root_ready;
+  logic       div_ready;
+  logic       recip_pending;
+  logic       tau_pending;
+  logic       tau_busy;
+  logic       front_go;
+  logic       pivot_go;
+  logic       rho_short;
+  logic       rho_division;
+
+  // square root and dividers
+  logic        sqrt_start;
+  logic        take;
+
+  // The first stage has no divider of its own.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic        div_start;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic        div_short [2];
+  logic [24:0] div_dividend [2];
+  logic [15:0] div_divisor [2];
+  logic        div_done [2];
+  logic [19:0] div_quotient [2];
+
+  // Divider 0 is shared with the other stage and serves the reciprocals.
+  // The second stage has its own divider 1 for the rho divisions, and the
+  // linear divisions use both.
+  logic div_want;
+
+  assign div_request = div_want;
+  assign div_shared_short = div_short[0];
+  assign div_shared_dividend = div_dividend[0];
+  assign div_shared_divisor = div_divisor[0];
+  assign div_done[0] = div_shared_done;
+  assign div_quotient[0] = div_shared_quotient;
+
+  if (LAST) begin : g_div
+    mdet_preproc_idiv u_idiv (
+      .clk            (clk),
+      .rst_n          (rst_n),
+      .start          (div_start),
+      .short_quotient (div_short[1]),
+      .dividend       (div_dividend[1]),
+      .divisor        (div_divisor[1]),
+      .done           (div_done[1]),
+      .quotient       (div_quotient[1])
+    );
+  end else begin : g_no_div
+    assign div_done[1] = 1'b0;
+    assign div_quotient[1] = 20'd0;
+  end
+
+  // The first stage runs steps 0 and 1 and the second steps 2 and 3, so the
+  // high bit of the step is the constant LAST. The pivot has no reset, so its
+  // high bit is constant in the second stage too. This halves the muxes
+  // indexed by step and pivot.
+  assign step = {LAST, step_odd};
+
+  // pivot search
+  // The comparisons of the norms are registered, so a pivot reads the order
+  // of the norms of the cycle before. That order is current at every pivot:
+  // the last norm writes come at least a cycle earlier, the rho^2 add before
+  // the first pivot adds one value to every norm without overflow, and the
+  // second stage registers the order of the norms it takes.
+  logic        norm_above [4][4];
+  logic        above_view [4][4];
+  logic [1:0]  best;
+  logic [31:0] best_norm;
+
+  always_ff @(posedge clk) begin
+    for (int j = 1; j < 4; j++) begin
+      for (int i = 0; i < j; i++) begin
+        if (take) begin
+          norm_above[j][i] <= in_norm[j] > in_norm[i];
+        end else if (state != S_IDLE) begin
+          norm_above[j][i] <= norm[j] > norm[i];
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      for (int i = 0; i < 4; i++) begin
+        above_view[j][i] = i < j ? norm_above[j][i] : 1'b0;
+      end
+    end
+    best = step;
+    for (int j = 1; j < 4; j++) begin
+      if (2'(j) > step && above_view[j][best]) begin
+        best = 2'(j);
+      end
+    end
+    best_norm = norm[best];
+  end
+
+  // split decision
+  logic [2:0]  split_next;
+  logic [31:0] corner_scaled;
+  logic        above1;
+  logic        above2;
+  logic        above3;
+
+  assign corner_scaled = {8'd0, rdiag[0], 8'd0};
+  assign above1 = corner_scaled >= lane_p_re[0][31:0];
+  assign above2 = corner_scaled >= lane_p_re[1][31:0];
+  assign above3 = corner_scaled >= lane_p_re[2][31:0];
+
+  always_comb begin
+    if (modulation[1] || !above1) begin
+      split_next = 3'd0;
+    end else if (!above2) begin
+      split_next = 3'd1;
+    end else if (!above3) begin
+      split_next = 3'd2;
+    end else if (full_tree) begin
+      split_next = 3'd4;
+    end else begin
+      split_next = 3'd3;
+    end
+  end
+
+  // issue
+  op_t        issue_op;
+  logic [1:0] issue_col;
+  logic [1:0] issue_row;
+  logic       issue_first;
+  logic       issue_last;
+  logic [3:0] issue_lanes;
+
+  always_comb begin
+    issue_op = OP_NONE;
+    issue_col = col;
+    issue_row = row;
+    issue_first = 1'b0;
+    issue_last = 1'b0;
+    case (state)
+      S_FRONT_NORM: begin
+        issue_op = LAST ? OP_NONE : OP_NORM;
+      end
+      S_ISSUE_QU: begin
+        issue_op = OP_QU;
+        issue_col = step;
+      end
+      S_ISSUE_QL: begin
+        issue_op = OP_QL;
+        issue_col = step;
+      end
+      S_ISSUE_R: begin
+        issue_op = half ? OP_RL : OP_RU;
+        issue_first = !half;
+        issue_last = half || step == 2'd0;
+      end
+      S_ISSUE_N: begin
+        issue_op = OP_N;
+      end
+      S_ISSUE_U: begin
+        issue_op = half ? OP_UL : OP_UU;
+      end
+      S_ISSUE_MU: begin
+        issue_op = LAST ? OP_MU : OP_NONE;
+        issue_last = col == 2'd3;
+      end
+      S_ISSUE_T: begin
+        issue_op = LAST ? OP_T : OP_NONE;
+        issue_last = col == 2'd3;
+      end
+      S_ISSUE_G1: begin
+        issue_op = LAST ? OP_G1 : OP_NONE;
+      end
+      S_ISSUE_G2: begin
+        issue_op = LAST ? OP_G2 : OP_NONE;
+      end
+      S_ISSUE_W: begin
+        issue_op = LAST ? OP_W : OP_NONE;
+      end
+      S_WAIT_DIV: begin
+        if (LAST && tau_pending) begin
+          issue_op = OP_TAU;
+        end
+      end
+      default: begin
+        issue_op = OP_NONE;
+      end
+    endcase
+  end
+
+  // Lower rows past the current step hold only the implicit rho diagonal, so
+  // those lanes stay off.
+  always_comb begin
+    for (int l = 0; l < 4; l++) begin
+      case (issue_op)
+        OP_NONE: issue_lanes[l] = 1'b0;
+        OP_QL: issue_lanes[l] = 2'(l) <= step;
+        OP_UL: issue_lanes[l] = 2'(l) <= step;
+        OP_RL: issue_lanes[l] = 2'(l) < step;
+        OP_N: issue_lanes[l] = 3'(l) < 3'd3 - 3'(step);
+        OP_MU: issue_lanes[l] = 2'(l) <= issue_col;
+        OP_TAU: issue_lanes[l] = l < 3;
+        default: issue_lanes[l] = 1'b1;
+      endcase
+    end
+  end
+
+  // lane operands
+
+  always_comb begin
+    for (int l = 0; l < 4; l++) begin
+      lane_x_re[l] = 24'(up_re[l][issue_col]);
+      lane_x_im[l] = up_im[l][issue_col];
+      lane_y_re[l] = 21'(up_re[l][issue_col]);
+      lane_y_im[l] = up_im[l][issue_col];
+      lane_mode[l] = MODE_CONJ;
+      case (issue_op)
+        OP_QU: begin
+          lane_y_re[l] = {1'b0, inv};
+          lane_y_im[l] = 16'd0;
+          lane_mode[l] = MODE_PLAIN;
+        end
+        OP_QL: begin
+          lane_x_re[l] = 24'(lo_view_re[l][step]);
+          lane_x_im[l] = lo_view_im[l][step];
+          lane_y_re[l] = {1'b0, inv};
+          lane_y_im[l] = 16'd0;
+          lane_mode[l] = MODE_PLAIN;
+        end
+        OP_RU: begin
+          lane_x_re[l] = 24'(up_re[l][step]);
+          lane_x_im[l] = up_im[l][step];
+        end
+        OP_RL: begin
+          lane_x_re[l] = 24'(lo_view_re[l][step]);
+          lane_x_im[l] = lo_view_im[l][step];
+          lane_y_re[l] = 21'(lo_view_re[l][issue_col]);
+          lane_y_im[l] = lo_view_im[l][issue_col];
+        end
+        OP_N: begin
+          lane_x_re[l] = 24'(roff_view_re[step][step + 2'd1 + 2'(l)]);
+          lane_x_im[l] = roff_view_im[step][step + 2'd1 + 2'(l)];
+          lane_y_re[l] = 21'(roff_view_re[step][step + 2'd1 + 2'(l)]);
+          lane_y_im[l] = roff_view_im[step][step + 2'd1 + 2'(l)];
+        end
+        OP_UU: begin
+          lane_x_re[l] = 24'(up_re[l][step]);
+          lane_x_im[l] = up_im[l][step];
+          lane_y_re[l] = 21'(roff_view_re[step][issue_col]);
+          lane_y_im[l] = roff_view_im[step][issue_col];
+          lane_mode[l] = MODE_PLAIN;
+        end
+        OP_UL: begin
+          lane_x_re[l] = 24'(lo_view_re[l][step]);
+          lane_x_im[l] = lo_view_im[l][step];
+          lane_y_re[l] = 21'(roff_view_re[step][issue_col]);
+          lane_y_im[l] = roff_view_im[step][issue_col];
+          lane_mode[l] = MODE_PLAIN;
+        end
+        OP_MU: begin
+          lane_x_re[l] = 24'(lo_view_re[l][issue_col]);
+          lane_x_im[l] = lo_view_im[l][issue_col];
+          lane_y_re[l] = 21'(lo_view_re[l][issue_col]);
+          lane_y_im[l] = lo_view_im[l][issue_col];
+        end
+        OP_T: begin
+          lane_y_re[l] = 21'(lo_view_re[issue_row][issue_col]);
+          lane_y_im[l] = lo_view_im[issue_row][issue_col];
+        end
+        OP_G1: begin
+          lane_x_re[l] = filter_re[issue_row][l];
+          lane_x_im[l] = filter_im[issue_row][l][15:0];
+          lane_y_re[l] = {1'b0, inv_rho};
+          lane_y_im[l] = 16'd0;
+          lane_mode[l] = MODE_PLAIN;
+        end
+        OP_TAU: begin
+          lane_x_re[l] = {8'd0, rdiag[3]};
+          lane_x_im[l] = 16'd0;
+          lane_y_re[l] = l == 0 ? {5'd0, tau1} : l == 1 ? {5'd0, tau2} : {5'd0, tau3};
+          lane_y_im[l] = 16'd0;
+          lane_mode[l] = MODE_WIDE;
+        end
+        OP_G2: begin
+          lane_x_re[l] = half ? filter_im[issue_row][l] : filter_re[issue_row][l];
+          lane_x_im[l] = 16'd0;
+          lane_y_re[l] = {1'b0, scale[issue_row]};
+          lane_y_im[l] = 16'd0;
+          lane_mode[l] = MODE_ROUND;
+        end
+        // Tree weights are Q1 times 2^14 with the rounding of the filter,
+        // which gives sat12(floor((v + 2) / 4)). The imaginary part is taken
+        // as ~v, because -floor((v + 2) / 4) equals floor((~v + 2) / 4).
+        OP_W: begin
+          lane_x_re[l] = half ? 24'(~up_im[l][issue_row]) : 24'(up_re[l][issue_row]);
+          lane_x_im[l] = 16'd0;
+          lane_y_re[l] = 21'd16384;
+          lane_y_im[l] = 16'd0;
+          lane_mode[l] = MODE_ROUND;
+        end
+        default: begin
+          lane_mode[l] = MODE_CONJ;
+        end
+      endcase
+    end
+  end
+
+  // The column update and the norm downdate subtract the product from their
+  // base inside the lane.
+  assign lane_subtract = issue_op == OP_UU || issue_op == OP_UL || issue_op == OP_N;
+
+  // The mu and T sums run in the lanes. Lane l of a mu sum starts at column
+  // l, because the lower half is upper triangular.
+  always_comb begin
+    for (int l = 0; l < 4; l++) begin
+      lane_sum_first[l] = 1'b0;
+      lane_sum_next[l] = 1'b0;
+      if (issue_op == OP_MU) begin
+        lane_sum_first[l] = issue_col == 2'(l);
+        lane_sum_next[l] = issue_col > 2'(l);
+      end
+      if (issue_op == OP_T) begin
+        lane_sum_first[l] = issue_col == issue_row;
+        lane_sum_next[l] = issue_col != issue_row;
+      end
+    end
+  end
+
+  // The lanes are shared with the other stage. A refused request holds the
+  // sequencer in its issue state.
+  logic issue_go;
+  logic stall;
+
+  assign lane_request = issue_op != OP_NONE;
+  assign issue_go = lane_request && lane_grant;
+  assign stall = lane_request && !lane_grant;
+  assign lane_issue = lane_grant ? issue_lanes : 4'd0;
+
+  // control travelling with the lanes
+  op_t        wb_op [3];
+  logic [1:0] wb_col [3];
+  logic [1:0] wb_row [3];
+  logic       wb_first [3];
+  logic       wb_last [3];
+  logic [1:0] wb_step [3];
+  logic       wb_half [3];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int d = 0; d < 3; d++) begin
+        wb_op[d] <= OP_NONE;
+      end
+    end else begin
+      wb_op[0] <= issue_go ? issue_op : OP_NONE;
+      wb_op[1] <= wb_op[0];
+      wb_op[2] <= wb_op[1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue_go) begin
+      wb_col[0] <= issue_col;
+      wb_row[0] <= issue_row;
+      wb_first[0] <= issue_first;
+      wb_last[0] <= issue_last;
+      wb_step[0] <= step;
+      wb_half[0] <= half;
+    end
+    for (int d = 1; d < 3; d++) begin
+      if (wb_op[d - 1] != OP_NONE) begin
+        wb_col[d] <= wb_col[d - 1];
+        wb_row[d] <= wb_row[d - 1];
+        wb_first[d] <= wb_first[d - 1];
+        wb_last[d] <= wb_last[d - 1];
+        wb_step[d] <= wb_step[d - 1];
+        wb_half[d] <= wb_half[d - 1];
+      end
+    end
+  end
+
+  // The lane takes the base one cycle after the issue, so it is read with
+  // the registered control and stays off the operand paths. Nothing writes
+  // the base entry between that cycle and the writeback.
+  always_comb begin
+    for (int l = 0; l < 4; l++) begin
+      lane_base[l] = {up_im[l][wb_col[0]], up_re[l][wb_col[0]]};
+      if (wb_op[0] == OP_UL) begin
+        lane_base[l] = {lo_view_im[l][wb_col[0]], lo_view_re[l][wb_col[0]]};
+      end
+      if (wb_op[0] == OP_N && 3'(l) < 3'd3 - 3'(wb_step[0])) begin
+        lane_base[l] = norm[wb_step[0] + 2'd1 + 2'(l)];
+      end
+    end
+  end
+
+  // writeback arithmetic
+  // Every product except the wide ones stays below 2^35 in magnitude, and so
+  // do the sums of them, so the writeback works in 37 bits. Only the products
+  // in round mode use the whole lane result. Plain products arrive with the
+  // rounding bias of rnd(., 12) from the lanes, and the R accumulator starts
+  // from it, so each writeback has one carry-propagate add at most.
+  localparam logic signed [36:0] ROUND_BIAS = 37'sd2048;
+
+  function automatic logic signed [24:0] shift12(input logic signed [36:0] value);
+    shift12 = 25'(value >>> 12);
+  endfunction
+
+  function automatic logic signed [15:0] sat16(input logic signed [25:0] value);
+    if (value > 26'sd32767) begin
+      sat16 = 16'sh7fff;
+    end else if (value < -26'sd32768) begin
+      sat16 = -16'sd32768;
+    end else begin
+      sat16 = value[15:0];
+    end
+  endfunction
+
+  function automatic logic signed [15:0] shift12_sat16(input logic signed [36:0] value);
+    shift12_sat16 = sat16(26'(shift12(value)));
+  endfunction
+
+  // The lane adds the rounding bias 2^15 of these products.
+  function automatic logic signed [11:0] shift16_sat12(input logic signed [45:0] value);
+    logic signed [29:0] shifted;
+    shifted = 30'(value >>> 16);
+    if (shifted > 30'sd2047) begin
+      shift16_sat12 = 12'sh7ff;
+    end else if (shifted < -30'sd2048) begin
+      shift16_sat12 = -12'sd2048;
+    end else begin
+      shift16_sat12 = shifted[11:0];
+    end
+  endfunction
+
+  // a + b with a Kogge-Stone carry tree, so that the sum maps the same
+  // whatever adder architecture synthesis picks
+  function automatic logic [36:0] prefix_add(input logic [36:0] a, input logic [36:0] b);
+    logic [36:0] half_sum;
+    logic [36:0] gen;
+    logic [36:0] pro;
+    logic [36:0] next_gen;
+    logic [36:0] next_pro;
+    half_sum = a ^ b;
+    gen = a & b;
+    pro = half_sum;
+    for (int d = 1; d < 37; d = 2 * d) begin
+      next_gen = gen;
+      next_pro = pro;
+      for (int i = d; i < 37; i++) begin
+        next_gen[i] = gen[i] | (pro[i] & gen[i - d]);
+        next_pro[i] = pro[i] & pro[i - d];
+      end
+      gen = next_gen;
+      pro = next_pro;
+    end
+    prefix_add = half_sum ^ {gen[35:0], 1'b0};
+  endfunction
+
+  // three terms to two (carry-save)
+  function automatic logic [73:0] compress(input logic [36:0] a, input logic [36:0] b, input logic [36:0] c);
+    logic [35:0] carry;
+    carry = (a[35:0] & b[35:0]) | (a[35:0] & c[35:0]) | (b[35:0] & c[35:0]);
+    compress = {a ^ b ^ c, carry, 1'b0};
+  endfunction
+
+  function automatic logic signed [36:0] sum5(
+    input logic [36:0] a,
+    input logic [36:0] b,
+    input logic [36:0] c,
+    input logic [36:0] d,
+    input logic [36:0] e
+  );
+    logic [73:0] pair1;
+    logic [73:0] pair2;
+    logic [73:0] pair3;
+    pair1 = compress(a, b, c);
+    pair2 = compress(pair1[73:37], pair1[36:0], d);
+    pair3 = compress(pair2[73:37], pair2[36:0], e);
+    sum5 = prefix_add(pair3[73:37], pair3[36:0]);
+  endfunction
+
+  logic signed [36:0] wb_p_re [4];
+  logic signed [36:0] wb_p_im [4];
+  logic [31:0]        norm_sum;
+  logic signed [36:0] r_acc_re;
+  logic signed [36:0] r_acc_im;
+  logic signed [36:0] r_total_re;
+  logic signed [36:0] r_total_im;
+  logic signed [15:0] q_re [4];
+  logic signed [15:0] q_im [4];
+  logic signed [15:0] update_re [4];
+  logic signed [15:0] update_im [4];
+  logic signed [32:0] norm_left [4];
+  logic signed [25:0] mu_left [4];
+
+  // The lanes mark their own results, so the gating needs no copy of the
+  // lane enables.
+  always_comb begin
+    for (int l = 0; l < 4; l++) begin
+      wb_p_re[l] = lane_p_valid[l] ? 37'($signed(lane_p_re[l])) : 37'sd0;
+      wb_p_im[l] = lane_p_valid[l] ? $signed(lane_p_im[l]) : 37'sd0;
+    end
+    r_total_re = sum5(r_acc_re, wb_p_re[0], wb_p_re[1], wb_p_re[2], wb_p_re[3]);
+    r_total_im = sum5(r_acc_im, wb_p_im[0], wb_p_im[1], wb_p_im[2], wb_p_im[3]);
+    norm_sum = 32'(sum5(37'(rho_square), wb_p_re[0], wb_p_re[1], wb_p_re[2], wb_p_re[3]));
+    for (int l = 0; l < 4; l++) begin
+      q_re[l] = shift12_sat16(37'(lane_p_re[l]));
+      q_im[l] = shift12_sat16(lane_p_im[l]);
+      // The lane returns the complement of base - product.
+      norm_left[l] = ~lane_p_re[l][32:0];
+      mu_left[l] = 26'sd4096 - 26'(shift12(37'(lane_p_re[l])));
+      update_re[l] = sat16(~26'(shift12(37'(lane_p_re[l]))));
+      update_im[l] = sat16(~26'(shift12(lane_p_im[l])));
+    end
+  end
+
+  // R accumulator
+  // An R sum starts from the rounding bias, loaded while its first term is
+  // one cycle from the writeback, so the sum has no select.
+  always_ff @(posedge clk) begin
+    if ((wb_op[1] == OP_RU || wb_op[1] == OP_RL) && wb_first[1]) begin
+      r_acc_re <= ROUND_BIAS;
+      r_acc_im <= ROUND_BIAS;
+    end else if (wb_op[2] == OP_RU || wb_op[2] == OP_RL) begin
+      r_acc_re <= r_total_re;
+      r_acc_im <= r_total_im;
+    end
+  end
+
+  // sequencer and state
+  logic [1:0] next_col;
+
+  assign next_col = col + 2'd1;
+
+  // The root and the reciprocal are held until taken, because a stalled lane
+  // burst can still be running when they finish.
+  assign tau_busy = tau_pending || wb_op[0] == OP_TAU || wb_op[1] == OP_TAU || wb_op[2] == OP_TAU;
+  assign front_go = state == S_FRONT_WAIT && root_ready && wb_op[0] == OP_NONE && wb_op[1] == OP_NONE && wb_op[2] == OP_NONE;
+  assign pivot_go = state == S_WAIT_DIV && div_ready && !(LAST && tau_busy);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      root_ready <= 1'b0;
+      div_ready <= 1'b0;
+      recip_pending <= 1'b0;
+      tau_pending <= 1'b0;
+      rho_short <= 1'b0;
+      rho_division <= 1'b0;
+    end else begin
+      if (LAST && take) begin
+        rho_short <= 1'b1;
+      end else if (div_done[1]) begin
+        rho_short <= 1'b0;
+      end
+      if (div_done[1]) begin
+        rho_division <= LAST && rho_short;
+      end
+      if (sqrt_start) begin
+        root_ready <= 1'b0;
+      end else if (sqrt_done) begin
+        root_ready <= 1'b1;
+      end
+      if (state == S_WAIT_SQRT && sqrt_done) begin
+        div_ready <= 1'b0;
+        recip_pending <= !div_grant;
+      end else begin
+        if (div_done[0]) begin
+          div_ready <= 1'b1;
+        end
+        if (div_grant) begin
+          recip_pending <= 1'b0;
+        end
+      end
+      if (LAST && state == S_WAIT_SQRT && sqrt_done && step == 2'd3) begin
+        tau_pending <= 1'b1;
+      end else if (issue_go && issue_op == OP_TAU) begin
+        tau_pending <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= S_IDLE;
+      resume <= S_IDLE;
+      pause <= 2'd0;
+      step_odd <= 1'b0;
+      col <= 2'd0;
+      row <= 2'd0;
+      half <= 1'b0;
+      linear_request <= 1'b0;
+      scale_ready <= 1'b0;
+      lambda_ready <= 1'b0;
+      linear_pass <= 2'd0;
+    end else begin
+      if (!stall) begin
+        case (state)
+          S_IDLE: begin
+            if (take) begin
+              step_odd <= 1'b0;
+              col <= 2'd0;
+              // The norm products wait two cycles, so that their writeback,
+              // which adds rho^2, comes after the root arrives in cycle 5.
+              state <= LAST ? S_SELECT : S_PAUSE;
+              pause <= 2'd1;
+              resume <= S_FRONT_NORM;
+            end
+          end
+          S_FRONT_NORM: begin
+            col <= next_col;
+            if (col == 2'd3) begin
+              state <= S_FRONT_WAIT;
+            end
+          end
+          S_FRONT_WAIT: begin
+            if (front_go) begin
+              state <= S_SELECT;
+            end
+          end
+          S_SELECT: begin
+            if (sqrt_grant) begin
+              pivot <= best;
+              state <= S_WAIT_SQRT;
+            end
+          end
+          S_WAIT_SQRT: begin
+            if (sqrt_done) begin
+              state <= S_WAIT_DIV;
+            end
+          end
+          S_WAIT_DIV: begin
+            if (pivot_go) begin
+              state <= S_ISSUE_QU;
+            end
+          end
+          S_ISSUE_QU: begin
+            state <= S_ISSUE_QL;
+          end
+          S_ISSUE_QL: begin
+            if (step == 2'd3) begin
+              if (split != 3'd0) begin
+                row <= 2'd0;
+                half <= 1'b0;
+                state <= S_ISSUE_W;
+              end else begin
+                col <= 2'd0;
+                state <= S_ISSUE_MU;
+              end
+            end else begin
+              col <= step + 2'd1;
+              half <= 1'b0;
+              pause <= 2'd1;
+              resume <= S_ISSUE_R;
+              state <= S_PAUSE;
+            end
+          end
+          S_PAUSE: begin
+            pause <= pause - 2'd1;
+            if (pause == 2'd0) begin
+              state <= resume;
+            end
+          end
+          S_ISSUE_R: begin
+            if (half || step == 2'd0) begin
+              half <= 1'b0;
+              col <= next_col;
+              if (col == 2'd3) begin
+                pause <= 2'd2;
+                resume <= S_ISSUE_N;
+                state <= S_PAUSE;
+              end
+            end else begin
+              half <= 1'b1;
+            end
+          end
+          S_ISSUE_N: begin
+            col <= step + 2'd1;
+            half <= 1'b0;
+            state <= S_ISSUE_U;
+          end
+          S_ISSUE_U: begin
+            half <= !half;
+            if (half) begin
+              col <= next_col;
+              if (col == 2'd3) begin
+                if (step == LAST_STEP) begin
+                  pause <= 2'd2;
+                  resume <= S_DONE;
+                  state <= S_PAUSE;
+                end else begin
+                  step_odd <= 1'b1;
+                  state <= S_SELECT;
+                  if (step == 2'd2) begin
+                    pause <= 2'd0;
+                    resume <= S_SELECT;
+                    state <= S_PAUSE;
+                  end
+                end
+              end
+            end
+          end
+          S_ISSUE_MU: begin
+            col <= next_col;
+            if (col == 2'd3) begin
+              row <= 2'd0;
+              col <= 2'd0;
+              state <= S_ISSUE_T;
+            end
+          end
+          S_ISSUE_T: begin
+            if (col == 2'd3) begin
+              row <= row + 2'd1;
+              col <= row + 2'd1;
+              if (row == 2'd3) begin
+                row <= 2'd0;
+                pause <= 2'd2;
+                resume <= S_ISSUE_G1;
+                state <= S_PAUSE;
+              end
+            end else begin
+              col <= next_col;
+            end
+          end
+          S_ISSUE_G1: begin
+            row <= row + 2'd1;
+            if (row == 2'd3) begin
+              state <= S_WAIT_SCALE;
+            end
+          end
+          S_WAIT_SCALE: begin
+            half <= 1'b0;
+            if (scale_ready) begin
+              state <= S_ISSUE_G2;
+            end
+          end
+          S_ISSUE_G2: begin
+            half <= !half;
+            if (half) begin
+              row <= row + 2'd1;
+            end
+            if (half && row == 2'd3) begin
+              pause <= 2'd2;
+              resume <= S_WAIT_LAMBDA;
+              state <= S_PAUSE;
+            end
+          end
+          S_WAIT_LAMBDA: begin
+            if (lambda_ready) begin
+              state <= S_DONE;
+            end
+          end
+          // Column 3 of Q1 is written back before its weights issue, because
+          // columns 0 to 2 go first.
+          S_ISSUE_W: begin
+            half <= !half;
+            if (half) begin
+              row <= row + 2'd1;
+            end
+            if (half && row == 2'd3) begin
+              pause <= 2'd2;
+              resume <= S_DONE;
+              state <= S_PAUSE;
+            end
+          end
+          S_DONE: begin
+            if (out_take) begin
+              state <= S_IDLE;
+            end
+          end
+          default: begin
+            state <= S_IDLE;
+          end
+        endcase
+      end
+
+      // scale and lambda divisions of the linear filter
+      if (state == S_IDLE) begin
+        scale_ready <= 1'b0;
+        lambda_ready <= 1'b0;
+        linear_pass <= 2'd0;
+        linear_request <= 1'b0;
+      end
+      if (LAST && wb_op[2] == OP_MU && wb_last[2]) begin
+        linear_request <= 1'b1;
+      end
+      if (linear_go) begin
+        linear_request <= 1'b0;
+      end
+      if (linear_done) begin
+        linear_pass <= linear_pass + 2'd1;
+        linear_request <= linear_pass != 2'd3;
+        if (linear_pass == 2'd1) begin
+          scale_ready <= 1'b1;
+        end
+        if (linear_pass == 2'd3) begin
+          lambda_ready <= 1'b1;
+        end
+      end
+    end
+  end
+
+  assign in_take = take;
+  assign out_valid = state == S_DONE;
+  assign active = state != S_IDLE || wb_op[0] != OP_NONE || wb_op[1] != OP_NONE || wb_op[2] != OP_NONE;
+
+  // square root requests
+  // The square root is shared with the other stage. The first stage takes an
+  // estimate only together with its square root, and a refused pivot waits in
+  // S_SELECT.
+  always_comb begin
+    sqrt_request = 1'b0;
+    sqrt_radicand = best_norm;
+    if (!LAST && state == S_IDLE && in_valid) begin
+      sqrt_request = 1'b1;
+      sqrt_radicand = {8'd0, in_nu, 8'd0};
+    end else if (state == S_SELECT) begin
+      sqrt_request = 1'b1;
+    end
+  end
+
+  assign sqrt_start = sqrt_request && sqrt_grant;
+  assign take = state == S_IDLE && in_valid && (LAST || sqrt_grant);
+
+  // divider requests
+  // The linear divisions run in four passes of two layers each: the scales of
+  // layers 0 and 1, then of layers 2 and 3, then the lambdas in the same
+  // order. A pass starts on both dividers once the shared one is granted.
+  logic [1:0] linear_row [2];
+
+  assign linear_done = LAST && div_done[0] && state != S_WAIT_DIV;
+  assign linear_go = LAST && linear_request && div_grant;
+
+  always_comb begin
+    div_want = 1'b0;
+    div_start = 1'b0;
+    for (int d = 0; d < 2; d++) begin
+      linear_row[d] = {linear_pass[0], 1'(d)};
+      div_short[d] = linear_pass[1];
+      div_dividend[d] = linear_pass[1] ? {8'd0, mu[linear_row[d]], 4'd0} : 25'h1000000;
+      div_divisor[d] = 16'(mu[linear_row[d]]);
+      if (linear_pass[1]) begin
+        div_divisor[d] = mu[linear_row[d]] >= 13'd4095 ? 16'd1 : 16'(13'd4096 - mu[linear_row[d]]);
+      end
+    end
+
+    // reciprocal
+    if (state == S_WAIT_SQRT && sqrt_done) begin
+      div_want = 1'b1;
+      div_short[0] = 1'b0;
+      div_dividend[0] = 25'h1000000;
+      div_divisor[0] = sqrt_root == 16'd0 ? 16'd1 : sqrt_root;
+    end else if (recip_pending) begin
+      div_want = 1'b1;
+      div_short[0] = 1'b0;
+      div_dividend[0] = 25'h1000000;
+      div_divisor[0] = rdiag[step] == 16'd0 ? 16'd1 : rdiag[step];
+    end
+
+    // rho divisions
+    if (LAST && take) begin
+      div_start = 1'b1;
+      div_short[1] = 1'b1;
+      div_dividend[1] = 25'h10000;
+      div_divisor[1] = 16'(in_rho);
+    end
+    if (LAST && div_done[1] && rho_short) begin
+      div_start = 1'b1;
+      div_short[1] = 1'b0;
+      div_dividend[1] = 25'h1000000;
+      div_divisor[1] = 16'(rho);
+    end
+
+    // linear passes
+    if (LAST && linear_request) begin
+      div_want = 1'b1;
+    end
+    if (linear_go) begin
+      div_start = 1'b1;
+    end
+  end
+
+  // block state updates
+  // The first stage writes the norms, R and its diagonal entries before it
+  // reads them, so it loads only H and a zero lower half. The second stage
+  // writes row 2 of R and the last two diagonal entries itself.
+  always_ff @(posedge clk) begin
+    if (take) begin
+      for (int r = 0; r < 4; r++) begin
+        for (int c = 0; c < 4; c++) begin
+          up_re[r][c] <= in_up_re[r][c];
+          up_im[r][c] <= in_up_im[r][c];
+          lo_re[r][c] <= in_lo_re[r][c];
+          lo_im[r][c] <= in_lo_im[r][c];
+          if (LAST && r < 2) begin
+            roff_re[r][c] <= in_roff_re[r][c];
+            roff_im[r][c] <= in_roff_im[r][c];
+          end
+        end
+        if (LAST) begin
+          norm[r] <= in_norm[r];
+        end
+        if (LAST && r < 2) begin
+          rdiag[r] <= in_rdiag[r];
+        end
+        perm[r] <= in_perm[r];
+      end
+      rho <= in_rho;
+      nu <= in_nu;
+      modulation <= in_mod;
+    end
+
+    // rho and its square
+    // They are taken as soon as the root arrives, because the other stage can
+    // restart the square root before the norms are written back.
+    if (!LAST && sqrt_done && (state == S_FRONT_NORM || state == S_FRONT_WAIT)) begin
+      rho <= sqrt_root == 16'd0 ? 12'd1 : sqrt_root[11:0];
+      rho_square <= sqrt_root == 16'd0 ? 24'd1 : {nu, 8'd0} - 24'(sqrt_remainder);
+    end
+    if (!LAST && front_go) begin
+      for (int c = 0; c < 4; c++) begin
+        lo_re[c][c] <= 16'(rho);
+        lo_im[c][c] <= 16'd0;
+      end
+    end
+    if (LAST && div_done[1] && rho_short) begin
+      lambda_tree <= div_quotient[1][7:0];
+    end
+    if (LAST && div_done[1] && rho_division) begin
+      inv_rho <= div_quotient[1];
+    end
+
+    // diagonal and reciprocal
+    if (state == S_WAIT_SQRT && sqrt_done) begin
+      rdiag[step] <= sqrt_root;
+    end
+    if (div_done[0] && state == S_WAIT_DIV) begin
+      inv <= div_quotient[0];
+    end
+
+    // pivot swap
+    if (pivot_go && pivot != step) begin
+      for (int r = 0; r < 4; r++) begin
+        up_re[r][step] <= up_re[r][pivot];
+        up_im[r][step] <= up_im[r][pivot];
+        up_re[r][pivot] <= up_re[r][step];
+        up_im[r][pivot] <= up_im[r][step];
+        if (2'(r) < step) begin
+          lo_re[r][step] <= lo_view_re[r][pivot];
+          lo_im[r][step] <= lo_view_im[r][pivot];
+          lo_re[r][pivot] <= lo_view_re[r][step];
+          lo_im[r][pivot] <= lo_view_im[r][step];
+          roff_re[r][step] <= roff_view_re[r][pivot];
+          roff_im[r][step] <= roff_view_im[r][pivot];
+          roff_re[r][pivot] <= roff_view_re[r][step];
+          roff_im[r][pivot] <= roff_view_im[r][step];
+        end
+      end
+      norm[step] <= norm[pivot];
+      norm[pivot] <= norm[step];
+      perm[step] <= perm[pivot];
+      perm[pivot] <= perm[step];
+    end
+
+    // linear divisions
+    if (linear_done) begin
+      for (int d = 0; d < 2; d++) begin
+        if (linear_pass[1]) begin
+          lambda_layer[perm[linear_row[d]]] <= div_quotient[d][7:0];
+        end else begin
+          scale[perm[linear_row[d]]] <= div_quotient[d];
+        end
+      end
+    end
+
+    // lane writeback
+    case (wb_op[2])
+      OP_NORM: begin
+        if (!LAST) begin
+          norm[wb_col[2]] <= norm_sum;
+        end
+      end
+      // The column and lane limits below repeat what the sequencer already
+      // guarantees. They let synthesis drop the write paths that a stage can
+      // never use.
+      OP_QU: begin
+        for (int l = 0; l < 4; l++) begin
+          up_re[l][wb_step[2]] <= q_re[l];
+          up_im[l][wb_step[2]] <= q_im[l];
+        end
+      end
+      OP_QL: begin
+        for (int l = 0; l < 4; l++) begin
+          if (lane_p_valid[l] && 2'(l) <= wb_step[2]) begin
+            lo_re[l][wb_step[2]] <= q_re[l];
+            lo_im[l][wb_step[2]] <= q_im[l];
+          end
+        end
+      end
+      OP_RU, OP_RL: begin
+        if (wb_last[2]) begin
+          roff_re[wb_step[2]][wb_col[2]] <= shift12_sat16(r_total_re);
+          roff_im[wb_step[2]][wb_col[2]] <= shift12_sat16(r_total_im);
+        end
+      end
+      OP_N: begin
+        for (int l = 0; l < 4; l++) begin
+          if (lane_p_valid[l] && 3'(l) < 3'd3 - 3'(wb_step[2])) begin
+            norm[wb_step[2] + 2'd1 + 2'(l)] <= norm_left[l] < 0 ? 32'd0 : norm_left[l][31:0];
+          end
+        end
+      end
+      OP_UU: begin
+        for (int l = 0; l < 4; l++) begin
+          if (wb_col[2] > wb_step[2]) begin
+            up_re[l][wb_col[2]] <= update_re[l];
+            up_im[l][wb_col[2]] <= update_im[l];
+          end
+        end
+      end
+      OP_UL: begin
+        for (int l = 0; l < 4; l++) begin
+          if (lane_p_valid[l] && 2'(l) <= wb_step[2] && wb_col[2] > wb_step[2]) begin
+            lo_re[l][wb_col[2]] <= update_re[l];
+            lo_im[l][wb_col[2]] <= update_im[l];
+          end
+        end
+      end
+      OP_MU: begin
+        if (LAST) begin
+          for (int l = 0; l < 4; l++) begin
+            if (wb_last[2]) begin
+              if (mu_left[l] < 26'sd1) begin
+                mu[l] <= 13'd1;
+              end else if (mu_left[l] > 26'sd4096) begin
+                mu[l] <= 13'd4096;
+              end else begin
+                mu[l] <= mu_left[l][12:0];
+              end
+            end
+          end
+        end
+      end
+      OP_T: begin
+        if (LAST) begin
+          for (int l = 0; l < 4; l++) begin
+            if (wb_last[2]) begin
+              filter_re[perm[wb_row[2]]][l] <= 24'(q_re[l]);
+              filter_im[perm[wb_row[2]]][l] <= 24'(q_im[l]);
+            end
+          end
+        end
+      end
+      OP_G1: begin
+        if (LAST) begin
+          for (int l = 0; l < 4; l++) begin
+            filter_re[wb_row[2]][l] <= 24'(shift12(37'(lane_p_re[l])));
+            filter_im[wb_row[2]][l] <= 24'(shift12(lane_p_im[l]));
+          end
+        end
+      end
+      OP_TAU: begin
+        if (LAST) begin
+          split <= split_next;
+        end
+      end
+      OP_G2, OP_W: begin
+        if (LAST) begin
+          for (int l = 0; l < 4; l++) begin
+            if (wb_half[2]) begin
+              filter_im[wb_row[2]][l] <= 24'(shift16_sat12(lane_p_re[l]));
+            end else begin
+              filter_re[wb_row[2]][l] <= 24'(shift16_sat12(lane_p_re[l]));
+            end
+          end
+        end
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  // state out
+  always_comb begin
+    for (int r = 0; r < 4; r++) begin
+      for (int c = 0; c < 4; c++) begin
+        out_up_re[r][c] = up_re[r][c];
+        out_up_im[r][c] = up_im[r][c];
+        out_lo_re[r][c] = lo_view_re[r][c];
+        out_lo_im[r][c] = lo_view_im[r][c];
+        out_roff_re[r][c] = roff_view_re[r][c];
+        out_roff_im[r][c] = roff_view_im[r][c];
+      end
+      out_norm[r] = norm[r];
+      out_rdiag[r] = !LAST && r >= 2 ? 16'd0 : rdiag[r];
+      out_perm[r] = perm[r];
+    end
+    out_rho = rho;
+    out_mod = modulation;
+  end
+
+  // entry
+  // The filter registers hold the tree weights or the linear filter.
+  always_comb begin
+    entry = '0;
+    entry[681:680] = modulation;
+    entry[684:682] = split;
+    for (int i = 0; i < 4; i++) begin
+      for (int r = 0; r < 4; r++) begin
+        entry[24 * (4 * i + r) +: 12] = filter_re[i][r][11:0];
+        entry[24 * (4 * i + r) + 12 +: 12] = filter_im[i][r][11:0];
+      end
+    end
+    if (split != 3'd0) begin
+      for (int k = 0; k < 4; k++) begin
+        entry[384 + 16 * k +: 16] = rdiag[k];
+        entry[640 + 8 * k +: 8] = lambda_tree;
+        entry[672 + 2 * k +: 2] = perm[k];
+      end
+      entry[448 +: 32] = {roff_view_im[0][1], roff_view_re[0][1]};
+      entry[480 +: 32] = {roff_view_im[0][2], roff_view_re[0][2]};
+      entry[512 +: 32] = {roff_view_im[0][3], roff_view_re[0][3]};
+      entry[544 +: 32] = {roff_view_im[1][2], roff_view_re[1][2]};
+      entry[576 +: 32] = {roff_view_im[1][3], roff_view_re[1][3]};
+      entry[608 +: 32] = {roff_view_im[2][3], roff_view_re[2][3]};
+    end else begin
+      for (int i = 0; i < 4; i++) begin
+        entry[640 + 8 * i +: 8] = lambda_layer[i];
+        entry[672 + 2 * i +: 2] = 2'(i);
+      end
+    end
+  end
+
+endmodule
