@@ -141,11 +141,47 @@ class Entry:
             lines.append("w%d %s" % (k, self.w[k]))
         for name in sorted(self.debug):
             lines.append("%s %s" % (name, self.debug[name]))
-        lines.append("entry %0256x" % self.bits())
+        lines.append("entry %0172x" % self.bits())
+        for b, stored in enumerate(ring_words(self.bits())):
+            lines.append("macro %d %064x" % (b, stored))
         return "\n".join(lines)
 
 
 OFF_DIAGONALS = [(0, 1), (0, 2), (0, 3), (1, 2), (1, 3), (2, 3)]
+
+
+# matrix ring
+# Pieces of the entry word (lowest bit, width) that each macro word holds,
+# packed from bit 0 up. The west pair (0, 1) holds the weights, modulation
+# and split, the east pair (2, 3) R, lambda and perm. Higher bits are zero.
+RING_LAYOUT = [
+    [(0, 192), (680, 5)],
+    [(192, 192)],
+    [(384, 160)],
+    [(544, 136)],
+]
+
+
+def ring_words(word):
+    words = []
+    for pieces in RING_LAYOUT:
+        stored = 0
+        position = 0
+        for low, width in pieces:
+            stored |= ((word >> low) & ((1 << width) - 1)) << position
+            position += width
+        words.append(stored)
+    return words
+
+
+def ring_entry(words):
+    word = 0
+    for pieces, stored in zip(RING_LAYOUT, words):
+        position = 0
+        for low, width in pieces:
+            word |= ((stored >> position) & ((1 << width) - 1)) << low
+            position += width
+    return word
 
 
 # preprocessor

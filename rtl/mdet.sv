@@ -208,7 +208,7 @@ module mdet #(
   logic          ring_empty;
   logic          ent_avail;
   logic          ent_read;
-  logic [1023:0] ent_data_out;
+  logic [684:0]  ent_data_out;
   logic          ent_release;
   logic          entry_written;
 
@@ -219,7 +219,7 @@ module mdet #(
 
   logic          rot_start;
   logic [111:0]  rot_vec;
-  logic [1023:0] rot_entry;
+  logic [684:0]  rot_entry;
 
   logic          tree_start;
   logic [300:0]  tree_entry;

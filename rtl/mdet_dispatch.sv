@@ -12,12 +12,12 @@ module mdet_dispatch (
   input  logic          ent_avail,
   output logic          ent_read,
   output logic          ent_release,
-  input  logic [1023:0] ent_data_out,
+  input  logic [684:0]  ent_data_out,
   input  logic [8:0]    buf_free,
   input  logic          beat_written,
   output logic          rot_start,
   output logic [111:0]  rot_vec,
-  output logic [1023:0] rot_entry,
+  output logic [684:0]  rot_entry,
   output logic          idle
 );
 

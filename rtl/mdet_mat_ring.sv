@@ -1,8 +1,10 @@
-// Matrix ring. Each 1,024-bit entry is spread over four single-port macros
-// (bits 256b+255:256b in macro b), so every access uses all four. The
-// preprocessor writes at the tail, and the dispatcher reads and later releases
-// the head. An offered entry is taken one cycle later, registered and written
-// on a later cycle; a read takes the macros first and the write waits.
+// Matrix ring. The 685 bits of an entry are spread over four single-port
+// macros, so every access uses all four: the west pair holds the weights and
+// the block's modes for the rotation and the dispatcher, the east pair the
+// tree's fields. The preprocessor writes at the tail, and the dispatcher reads
+// and later releases the head. An offered entry is taken one cycle later,
+// registered and written on a later cycle; a read takes the macros first and
+// the write waits.
 module mdet_mat_ring (
   input  logic          clk,
   input  logic          pin_clk,
@@ -17,7 +19,7 @@ module mdet_mat_ring (
   output logic          ent_avail,
   output logic          empty,
   input  logic          ent_read,
-  output logic [1023:0] ent_data_out,
+  output logic [684:0]  ent_data_out,
   input  logic          ent_release,
   output logic          entry_written,
   output logic          idle
@@ -32,8 +34,7 @@ module mdet_mat_ring (
 
   // write register
   // An accepted entry waits here and goes into the macros on the next cycle
-  // without a read. Only bits 684:0 of an entry carry data; the rest are
-  // written as zeros.
+  // without a read.
   logic         pend_valid;
   logic [684:0] pend_data;
   logic         ready_q;
@@ -69,13 +70,25 @@ module mdet_mat_ring (
   end
 
   // macros
-  logic          macro_enable;
-  logic [5:0]    macro_address;
-  logic [1023:0] macro_data;
+  // Macro words hold their fields from bit 0 up. The bits above them are
+  // written as zeros and never read.
+  logic         macro_enable;
+  logic [5:0]   macro_address;
+  logic [255:0] bank_write [4];
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [255:0] bank_read [4];
+  /* verilator lint_on UNUSEDSIGNAL */
 
   assign macro_enable = ent_read | write;
   assign macro_address = ent_read ? read_ptr : write_ptr;
-  assign macro_data = {339'd0, pend_data};
+
+  // west pair: weights, modulation and split
+  assign bank_write[0] = {59'd0, pend_data[684:680], pend_data[191:0]};
+  assign bank_write[1] = {64'd0, pend_data[383:192]};
+
+  // east pair: R, lambda and perm
+  assign bank_write[2] = {96'd0, pend_data[543:384]};
+  assign bank_write[3] = {120'd0, pend_data[679:544]};
 
   for (genvar b = 0; b < 4; b++) begin : g_macro
     mdet_sram_64x256 u_macro (
@@ -83,10 +96,13 @@ module mdet_mat_ring (
       .enable     (macro_enable),
       .write      (write),
       .address    (macro_address),
-      .write_data (macro_data[256*b+255:256*b]),
-      .read_data  (ent_data_out[256*b+255:256*b])
+      .write_data (bank_write[b]),
+      .read_data  (bank_read[b])
     );
   end
+
+  assign ent_data_out = {bank_read[0][196:192], bank_read[3][135:0], bank_read[2][159:0],
+                         bank_read[1][191:0], bank_read[0][191:0]};
 
   // pointers and count
   // The count includes the entry in the write register, so the ring is full

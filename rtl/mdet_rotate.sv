@@ -11,10 +11,7 @@ module mdet_rotate (
 
   input  logic          rot_start,
   input  logic [111:0]  rot_vec,
-  // Bits 1023:685 of the entry are zero and bits 384 up pass to the tree.
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [1023:0] rot_entry,
-  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [684:0]  rot_entry,
 
   output logic          tree_start,
   output logic [300:0]  tree_entry,
