@@ -72,6 +72,13 @@ them. The tree engine takes the south-east quarter at a lower placement
 density, because its merge and reselection wire every candidate to every
 survivor.
 
+The matrix ring's entry layout follows the units below it (section Matrix
+entry of the mdet specification). The west pair holds the weights and the
+block's modes, which the rotation and the dispatcher load, and the east pair
+holds R, lambda and perm for the tree engine. In the placement picture of
+run p3 the rotation sits under the west pair, and the tree engine spreads
+east and south from the east pair's channel.
+
 Channel widths
 ~~~~~~~~~~~~~~
 

@@ -241,8 +241,8 @@ cycle-by-cycle schedule and its product count are in `Preprocessor schedule`_.
 Matrix entry
 ------------
 
-An entry is 1,024 bits, stored across the four 64x256 macros of the ring
-(macro b holds bits 256 b + 255 to 256 b).
+The preprocessor hands each entry to the ring as a 1,024-bit word
+(``ent_data``). Bits 684:0 carry the fields below, and bits 1023:685 are zero.
 
 .. list-table::
    :header-rows: 1
@@ -264,10 +264,66 @@ An entry is 1,024 bits, stored across the four 64x256 macros of the ring
      - modulation (0 QPSK, 1 16-QAM, 2 64-QAM, 3 256-QAM)
    * - 684:682
      - split code
-   * - 1023:685
-     - zero
 
 Linear blocks hold zero in the R fields.
+
+The ring keeps the 685 bits in its four 64x256 macros, numbered 0 to 3 from
+west to east along the north edge. The west pair (macros 0 and 1) holds what
+the rotation and the dispatcher take straight from the macro outputs: the
+weights, the modulation and the split. The east pair (macros 2 and 3) sits
+nearest the tree engine and holds R, lambda and perm, which pass through the
+rotation's entry register to the tree and then to the LLR unit. Each macro
+word holds its pieces from bit 0 up. The bits above them (339 in all) are
+written as zeros and never read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - word bits
+     - entry bits
+     - fields
+   * - 0
+     - 191:0
+     - 191:0
+     - W, rows k = 0 and 1
+   * - 0
+     - 196:192
+     - 684:680
+     - modulation, split code
+   * - 0
+     - 255:197
+     -
+     - unused
+   * - 1
+     - 191:0
+     - 383:192
+     - W, rows k = 2 and 3
+   * - 1
+     - 255:192
+     -
+     - unused
+   * - 2
+     - 159:0
+     - 543:384
+     - diagonal r_kk, off-diagonals (0,1), (0,2), (0,3)
+   * - 2
+     - 255:160
+     -
+     - unused
+   * - 3
+     - 135:0
+     - 679:544
+     - off-diagonals (1,2), (1,3), (2,3), lambda_k, perm[k]
+   * - 3
+     - 255:136
+     -
+     - unused
+
+The ring's read port (``ent_data_out``) returns the fields in the entry's
+order, so the dispatcher, the rotation and the tree read the bits of the first
+table. For example, the modulation leaves macro 0 on word bits 193:192 and
+reaches the dispatcher as ``ent_data_out[681:680]``.
 
 Rotation
 --------
@@ -543,11 +599,11 @@ Every unit runs on ``clk`` behind its clock gate and resets synchronously on
      - 64 entries stored
    * - mat_ring
      - dispatch
-     - ``ent_avail``, ``ent_read``, ``ent_data_out[1023:0]``, ``ent_release``
+     - ``ent_avail``, ``ent_read``, ``ent_data_out[684:0]``, ``ent_release``
      - ``ent_read`` reads the head entry, data one cycle later; ``ent_release`` frees it
    * - dispatch
      - rotate
-     - ``rot_start``, ``rot_vec[111:0]``, ``rot_entry[1023:0]``
+     - ``rot_start``, ``rot_vec[111:0]``, ``rot_entry[684:0]``
      - one pulse per frame, one cycle ahead of the vector and the entry
    * - rotate
      - tree
