@@ -13,12 +13,6 @@ foreach lib [concat $cell_libs $::env(MACRO_LIBS)] {
 read_slang --top $::env(DESIGN) {*}$::env(RTL_FILES) {*}$::env(EXTRA_RTL)
 hierarchy -check -top $::env(DESIGN)
 
-# The fourth matrix bank holds only zero bits, which nothing reads, so every
-# SRAM is kept explicitly.
-foreach macro $::env(MACROS) {
-  setattr -set keep 1 "$::env(DESIGN)/t:$macro"
-}
-
 # generic synthesis
 # Two-term adders and subtractors become Kogge-Stone prefix adders. Placed
 # and repaired alone, the tree engine went from -291 to -98 ps with them for
