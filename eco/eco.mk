@@ -1,0 +1,49 @@
+# ECO revisions of mdet, for inclusion in the root Makefile (or make -f
+# eco/eco.mk TARGET from the repository root). The frozen design stays as it
+# is. Each revision is a copy of the tracked files with its patches applied:
+# mdet_credit takes eco/credit.patch.
+
+ECO_CORES    ?= 2
+ECO_CREDIT   := build/eco_credit/src
+ECO_CELLS    := build/eco_cells
+ECO_SIGNOFF  := signoff run signoff/mdet.toml -j $(ECO_CORES)
+ECO_SYNTH    := $(MAKE) -f flow/Makefile synth NUM_CORES=$(ECO_CORES) MACROS=
+
+.PHONY: eco eco-bench eco-mutants eco-cells
+.PHONY: eco-credit-src eco-credit-bench eco-credit-mutants
+
+eco: eco-bench eco-cells
+eco-bench: eco-credit-bench
+eco-mutants: eco-credit-mutants
+
+# $(1) is the copy, $(2) the patches in the order they apply
+define eco_copy
+	rm -rf $(1)
+	mkdir -p $(1)
+	git ls-files -z | tar --null -T - -cf - | tar -xf - -C $(1)
+	for patch in $(2); do patch -d $(1) -p1 -s --fuzz=0 --no-backup-if-mismatch < $$patch || exit 1; done
+endef
+
+# copies
+eco-credit-src:
+	$(call eco_copy,$(ECO_CREDIT),eco/credit.patch)
+
+# testbench, with the settings of sign-off
+eco-credit-bench: eco-credit-src
+	cd $(ECO_CREDIT) && $(ECO_SIGNOFF) --only design,bench --out build/bench
+
+eco-credit-mutants: eco-credit-src
+	cd $(ECO_CREDIT) && $(ECO_SIGNOFF) --only mutants --out build/mutants
+
+# Cells added, estimated by synthesizing each changed module alone with the
+# flow's synthesis, before and after its patch.
+eco-cells: eco-credit-src
+	$(ECO_SYNTH) DESIGN=mdet_llr_out RTL_FILES=rtl/mdet_llr_out.sv OUT=$(ECO_CELLS)/llr_out_base
+	cd $(ECO_CREDIT) && $(ECO_SYNTH) DESIGN=mdet_llr_out RTL_FILES=rtl/mdet_llr_out.sv OUT=build/cells
+	@for pair in "$(ECO_CELLS)/llr_out_base $(ECO_CREDIT)/build/cells"; do \
+	  set -- $$pair; \
+	  awk -v unit=$$(basename $$1 _base) \
+	    'FNR == 1 { file++ } / cells$$/ { cells[file] = $$1; area[file] = $$2 } /DFF/ { flops[file] += $$1 } \
+	    END { printf "%s: %d to %d cells (%+d), %d to %d flops, %.1f to %.1f um2\n", unit, cells[1], cells[2], cells[2] - cells[1], flops[1], flops[2], area[1], area[2] }' \
+	    $$1/reports/synth_stat.txt $$2/reports/synth_stat.txt; \
+	done
