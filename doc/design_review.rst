@@ -78,8 +78,9 @@ and RTL freeze (F). The status of each run is in the README and in runs/.
      - serious
      - the LLR link shares ``rst_n`` with the decoder's input (integration
        notes); the counter returns to 8
-     - ECO 1 bench run with a core reset while credits are outstanding
-       (not reached yet)
+     - ECO 1: ``+test=credits`` on ``mdet_credit`` and ``mdet_tiebreak``
+       (core reset in mid-block with all 8 credits outstanding, then exactly
+       8 beats before the first credit returns)
    * - R10
      - hold and scan repair were left out of the cell estimate, so K would be
        chosen against the wrong count
@@ -122,7 +123,10 @@ and RTL freeze (F). The status of each run is in the README and in runs/.
      - minor
      - the tie rule lives in a small function of the enumerators, with free
        sites near them
-     - ECO 2 run with its cell count (not reached yet)
+     - ECO 2: ``+test=ties`` on ``mdet_tiebreak`` (``tie_order``, every
+       vector decided differently from the base) and on its copy with the
+       base enumerator; cell estimate from the ``eco-cells`` target of
+       ``eco/eco.mk`` (tree description, section Tie rule)
    * - R17
      - the preprocessor's product count was not worked
      - minor

@@ -54,7 +54,8 @@ buffer must be reset by the same signal, so both ends of the link drop their
 beats together. This matters for the credit revision of the link (ECO 1),
 whose counter returns to 8 credits on ``rst_n``: a decoder that kept its
 beats over a reset of the detector would be overrun, and one that lost them
-while the detector kept its count would deadlock.
+while the detector kept its count would deadlock. The decoder must return no
+credit for a beat that it took before the reset.
 
 A core reset alone empties the detector. Vectors, estimates and LLR beats in
 flight are lost, the registers return to their reset values, and the ring

@@ -158,8 +158,10 @@ of the specification's packing section: transmit layer 0 first, bit b0 first.
 A positive value favours a 0 bit, and the values run from -31 to +31. A vector
 takes 1 (QPSK), 2, 3 or 4 (256-QAM) beats, and LLRs leave in vector order.
 ``llr_data`` and ``llr_last`` hold their value while ``llr_valid`` is high and
-``llr_ready`` is low. ``llr_last`` is low whenever ``llr_valid`` is low, so it
-is known from reset on, while ``llr_data`` is undefined until the first beat.
+``llr_ready`` is low. ``llr_last`` is low whenever ``llr_valid`` is low, apart
+from the cycles between the fall of ``rst_n`` and the third edge after it, so
+it is known from reset on, while ``llr_data`` is undefined until the first
+beat.
 
 Resets
 ------
@@ -392,3 +394,87 @@ every access answers 2, including one to an unlisted address.
 The thresholds are read by the preprocessor at the split decision of each
 block. A threshold rewritten byte by byte can be used half-changed by a block
 in flight, so change thresholds while no estimate is being processed.
+
+Revisions
+---------
+
+The block ships in three revisions. Everything above describes the base
+revision ``mdet``. The credit revision ``mdet_credit`` (ECO 1) changes the
+flow control of the LLR port, as described below. The tie-break revision
+``mdet_tiebreak`` takes ECO 1 and ECO 2, which changes the order of equally
+distant children in the tree search (tree description, section Tie rule) and
+so some LLR values, but nothing else at the ports. VERSION reads 0x01 in all
+three.
+
+LLR credits
+~~~~~~~~~~~
+
+In both ECO revisions the decoder never holds a beat on the pins. It has an
+input buffer of 8 beats and returns one credit for each beat that leaves that
+buffer. The detector counts the credits it holds, 8 after a core reset, and
+offers a beat only while the count is above 0. A beat moves on every rising
+edge of ``clk`` at which ``llr_valid`` is high and takes one credit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - in the ECO revisions
+   * - ``llr_valid``
+     - a beat moves on the next rising edge; high only while the count is
+       above 0
+   * - ``llr_data``, ``llr_last``
+     - that beat; ``llr_last`` is low whenever ``llr_valid`` is low, with
+       the same exception after the fall of ``rst_n`` as in the base
+   * - ``llr_ready``
+     - returns one credit on each rising edge at which it is high
+
+``llr_ready`` arrives 660 ps into the cycle, so it only enters a flop at the
+pin. A credit returned on edge n is counted on edge n + 1, and the beat that
+it pays for can move on edge n + 2 at the earliest. For example, take the
+count at 0 with a beat waiting, and ``llr_ready`` high at edge 100 only. The
+count is 1 after edge 101, ``llr_valid`` rises after that edge, the beat
+moves on edge 102, and ``llr_valid`` falls after it.
+
+A decoder that returns the credit of each beat k edges after the beat arrived
+gets every credit back k + 2 edges after it was spent. The link then carries
+one beat per cycle for k up to 6, and 8 beats in every k + 2 cycles beyond
+that. At 256-QAM a stream at the specification's rate needs 4 beats in 8
+cycles, which holds up to k = 14. A slower decoder slows the detector down
+(the LLR buffer fills, then the vector buffer, and ``sym_ready`` falls), and
+nothing is lost.
+
+.. list-table::
+   :header-rows: 1
+
+   * - where credits meet
+     - outcome
+   * - a credit counted on the edge on which a beat moves
+     - both take effect, so the count is unchanged
+   * - a credit counted at 8 while no beat moves
+     - dropped; the count stays at 8
+   * - a credit counted at 8 on the edge on which a beat moves
+     - taken in place of that beat's own, so the count stays at 8
+   * - ``llr_ready`` high on more edges than there are credits outstanding
+     - every credit that would take the count above 8 is dropped
+   * - a core reset
+     - ``llr_valid`` falls with ``rst_n``, the count is 8 from the third edge
+       after the fall and stays at 8 through the fourth edge after the rise
+       (section Resets); credits returned in that time are lost
+   * - a ring reset
+     - no effect on the link
+
+The count stops at 8 because a decoder that keeps to the protocol never owes
+more than 8 credits, so a ninth credit can only come from a decoder fault.
+Stopping there keeps the 4-bit counter from wrapping. A decoder that holds
+``llr_ready`` high in every cycle, as a decoder of the base revision does
+while it has room, returns credits that it does not owe. It is then sent a
+beat in every cycle in which one is ready, and after ``llr_ready`` falls up to
+9 more beats follow (8 on the count and one still in the pin flop), so such a
+decoder cannot be used with the ECO revisions.
+
+The decoder's input shares ``rst_n`` with the detector (integration notes,
+section Resets). Its buffer empties with the reset, and it returns no credit
+for a beat that it took before the reset. The first beat after a core reset
+therefore needs no credit returned: 8 beats can leave before the first
+credit comes back.

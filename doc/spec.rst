@@ -297,6 +297,8 @@ child s is D = |E - r_kk s| and its increment is min(D >> 4, 4095).
 
 Children are ranked by D, and on equal D the higher symbol ranks first. A
 target exactly between two symbols therefore enumerates the higher one first.
+The tie-break revision (ECO 2) ranks the lower one first instead (tree
+description, section Tie rule).
 
 A search level expands each valid survivor into all its children (L = 2 or 4)
 with metric PD + increment, and keeps the K candidates that are smallest by
@@ -372,7 +374,9 @@ Buffers and back-pressure
   When it is empty a beat passes straight to the output stage.
 - The output stage is an output register and one skid entry. ``llr_ready``
   drives only their hold enables, so the decision made 660 ps into the cycle
-  reaches about 100 flops through two buffer levels.
+  reaches about 100 flops through two buffer levels. In the credit revisions
+  (ECO 1) ``llr_ready`` enters only one flop at the pin, and a 4-bit credit
+  count gates ``llr_valid`` (interface description, section LLR credits).
 - The SRAMs are single-port (the LLR buffer's are 1R1W). A write that meets a
   read on one bank waits one cycle.
 

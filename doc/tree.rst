@@ -376,15 +376,45 @@ Tie rule
 --------
 
 Children are ranked by distance, and on equal distance the higher symbol ranks
-first. The rule lives in the function ``higher_first`` of ``mdet_tree_enum``
-and nowhere else. It decides, for one midpoint, whether the higher of the two
-symbols comes first: ``(target_value >= midpoint) | all_equal``. The
-``all_equal`` input is set when r_kk is zero, because every distance is then
-equal and the midpoints alone would rank by the sign of E. ECO 2 changes the
-function to ``(target_value > midpoint) & ~all_equal``. There are five
-comparisons per parent (25 at K = 5, 30 at K = 6). In each, E >= M and E > M
-differ only in the carry into the least significant bit of E - M, so the ECO
-changes about two cells per comparison.
+first in the base revision. The rule lives in the function ``higher_first`` of
+``mdet_tree_enum`` and nowhere else. It decides, for one midpoint, whether the
+higher of the two symbols comes first: ``(target_value >= midpoint) |
+all_equal``. The ``all_equal`` input is set when r_kk is zero, because every
+distance is then equal and the midpoints alone would rank by the sign of E.
+
+The tie-break revision (ECO 2) ranks the lower symbol first, to match the
+revised bit-exact model, whose merge prefers the lower parent and then the
+lower symbol on equal metrics. Its patch changes the function to
+``(target_value > midpoint) & ~all_equal``, so a target exactly on a midpoint
+enumerates the lower symbol first and a zero r_kk ranks the children from -3
+up. The model's ``enumerate_children`` changes the same way, and the merge is
+not touched. For example, a QPSK target E = 0 ranks -1 before +1 in ECO 2 and
++1 before -1 in the base. On a decision-feedback level that decides the
+symbol, and on a search level it orders two candidates of equal metric, which
+matters where the K-th place falls between them.
+
+There are five comparisons per parent (20 at K = 4). Four of them compare E
+with a multiple of r_kk, and there E >= M and E > M differ only in the carry
+into the least significant bit of E - M. The fifth compares E with 0, where
+E >= 0 is the sign bit alone and E > 0 also needs a zero detect of the 22
+bits of E. Synthesized alone with the flow's synthesis (target ``eco-cells`` of
+``eco/eco.mk``), the enumerator has 2,419 cells in the base and 2,341 with the
+patch. ABC maps the comparators differently, so that difference says little
+about the size of a netlist edit. The five comparisons alone, synthesized the
+same way in a scratch module that is not kept, take 412 cells before and 426
+after, which puts the edit at about 14 cells per enumerator, or 56 at K = 4.
+
+Equal metrics can also come from unequal distances, because the increment
+drops the low four bits of D and saturates at 4,095. Such siblings keep their
+distance order in both revisions, the nearer first, where the revised rule
+read literally would put the lower symbol first. Ranking siblings by increment
+would need a comparison of the child metrics for each of the six sibling pairs
+after the metric adder of stage 1, which fits neither the stage nor an ECO of
+150 cells. Over the eight case sets of the tie-break revision, the patched
+model with siblings ordered by increment and then by symbol gives other LLRs
+in 9 of 2,334 vectors (3 in ``mixed``, 3 in ``full``, 2 in ``splits_full`` and
+1 in ``ties``, from a scratch run that is not kept). Which reading the revised
+model follows must be settled against it before ECO 2 is signed off.
 
 The merge's own tie rule (on equal metrics the lower parent first, then the
 child of lower rank) is fixed by the comparator orientation in
