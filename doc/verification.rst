@@ -585,8 +585,8 @@ core reset, 9 after ``llr_ready`` fell in the cycle of a beat at 8 (the
 beat of that cycle and 8 more), and 8 after ``llr_ready`` was held high
 while idle. The first beat after the core reset left on edge 1070, 187
 edges after the reset ended, because its block's estimate was sent again
-from its first beat. The 12 runs took 63 s in the bench check, with 3 s of
-run time.
+from its first beat. The bench check took 63 to 96 s on each copy, most
+of it the Verilator build, with about 3 s of run time for the 12 runs.
 
 Both copies pass the mutant bars (``eco-credit-mutants`` and
 ``eco-tiebreak-mutants``, 20 and 19 minutes on two cores). Each caught 28 of
