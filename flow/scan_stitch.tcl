@@ -70,6 +70,16 @@ lappend chains [serpentine [dict get $flops ring_clk] 2]
 # has only QN, so every stage inverts, which shift does not mind. A chain
 # never ends on a synchronizer's first stage, whose output must feed only
 # the second stage.
+# The netlist keeps the RTL's port buses, so bit i of scan_in is the
+# terminal scan_in[i], with no escapes in its name.
+proc port_bit {bus index} {
+  set bterm [[ord::get_db_block] findBTerm "$bus\[$index\]"]
+  if {$bterm eq "NULL"} {
+    error "scan: no port $bus\[$index\]"
+  }
+  return $bterm
+}
+
 proc output_net {inst} {
   set iterm [$inst findITerm QN]
   if {[$iterm getNet] eq "NULL"} {
@@ -86,8 +96,8 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
     set members [concat [lrange $members 0 end-2] [lindex $members end] [lindex $members end-1]]
   }
 
-  set scan_in [[$block findBTerm [format {scan_in\[%d\]} $chain]] getNet]
-  set scan_out [[$block findBTerm [format {scan_out\[%d\]} $chain]] getNet]
+  set scan_in [[port_bit scan_in $chain] getNet]
+  set scan_out [[port_bit scan_out $chain] getNet]
   set gate_input ""
   foreach iterm [$scan_out getITerms] {
     if {![$iterm isOutputSignal]} continue

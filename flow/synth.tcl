@@ -58,10 +58,12 @@ abc {*}$abc_options
 opt_clean -purge
 
 # ties, buffers
-hilomap -singleton -hicell {*}$::env(TIE_HI) -locell {*}$::env(TIE_LO)
+# Every constant pin gets a tie cell of its own, which the floorplan stage
+# places next to its load. The port buses stay whole, as in the RTL, so the
+# testbench binds to the netlist.
 setundef -zero
+hilomap -hicell {*}$::env(TIE_HI) -locell {*}$::env(TIE_LO)
 insbuf -buf {*}$::env(BUFFER_CELL)
-splitnets -ports
 opt_clean -purge
 check
 

@@ -221,7 +221,7 @@ set port_of {}
 set bad {}
 for {set chain 0} {$chain < 9} {incr chain} {
   set expected [expr {$chain == 8 ? "ring_clk" : "clk"}]
-  set net [[$block findBTerm [format {scan_in\[%d\]} $chain]] getNet]
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
   set length 0
   set last ""
   while {1} {
@@ -247,7 +247,7 @@ for {set chain 0} {$chain < 9} {incr chain} {
     set gate [$iterm getInst]
     foreach output [$gate getITerms] {
       if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [llength [[$output getNet] getBTerms]] &&
-          [[lindex [[$output getNet] getBTerms] 0] getName] eq [format {scan_out\[%d\]} $chain]} {
+          [[lindex [[$output getNet] getBTerms] 0] getName] eq "scan_out\[$chain\]"} {
         set ends 1
       }
     }

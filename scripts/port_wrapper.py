@@ -10,11 +10,12 @@ with open(sys.argv[1]) as netlist:
         match = re.match(r"\s*(input|output)\s+(?:\[(\d+):(\d+)\]\s*)?\\?([\w$]+)(?:\[(\d+)\])?\s*;", line)
         if match:
             direction, high, low, name, bit = match.groups()
-            entry = ports.setdefault(name, [direction, [], high is not None])
+            entry = ports.setdefault(name, [direction, [], None])
             if bit is not None:
                 entry[1].append(int(bit))
             elif high is not None:
-                entry[1].extend(range(int(low), int(high) + 1))
+                entry[1].extend(range(min(int(low), int(high)), max(int(low), int(high)) + 1))
+                entry[2] = f"[{high}:{low}]"
         elif re.match(r"\s*\w+\s+\\?[^\s(]+\s*\($", line):
             break
 if not ports:
@@ -22,12 +23,14 @@ if not ports:
 
 declarations = []
 connections = []
+# A bus is declared with the netlist's own range, so that bit i of the
+# wrapper meets bit i of the netlist whichever way the range runs.
 for name, (direction, bits, vector) in sorted(ports.items()):
     if bits and not vector:
         declarations.append(f"  {direction} [{max(bits)}:0] {name}")
         connections += [f"    .\\{name}[{bit}] ({name}[{bit}])" for bit in bits]
     elif bits:
-        declarations.append(f"  {direction} [{max(bits)}:0] {name}")
+        declarations.append(f"  {direction} {vector} {name}")
         connections.append(f"    .{name} ({name})")
     else:
         declarations.append(f"  {direction} {name}")

@@ -34,8 +34,8 @@ set inversions {}
 set seen {}
 set problems {}
 for {set chain 0} {$chain < 9} {incr chain} {
-  set scan_in [$block findBTerm [format {scan_in\[%d\]} $chain]]
-  set scan_out [$block findBTerm [format {scan_out\[%d\]} $chain]]
+  set scan_in [$block findBTerm "scan_in\[$chain\]"]
+  set scan_out [$block findBTerm "scan_out\[$chain\]"]
   if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
     puts "SHIFT NETLIST ERROR: no scan_in\[$chain\] or scan_out\[$chain\]"
     exit 1
@@ -143,7 +143,7 @@ foreach inst [$block getInsts] {
   }
 }
 for {set chain 0} {$chain < 9} {incr chain} {
-  lappend pending [[$block findBTerm [format {scan_out\[%d\]} $chain]] getNet]
+  lappend pending [[$block findBTerm "scan_out\[$chain\]"] getNet]
 }
 set visited {}
 while {[llength $pending]} {
@@ -175,31 +175,3 @@ foreach inst [$block getInsts] {
 puts "shift cone: [dict size $keep] instances kept, $removed removed"
 write_verilog $work/shift.v
 
-# Port wrapper with buses, for the testbench
-set direction {}
-set bits {}
-foreach bterm [$block getBTerms] {
-  if {[$bterm getSigType] in {POWER GROUND}} continue
-  set name [$bterm getName]
-  set bit ""
-  regexp {^(\w+)\\\[(\d+)\\\]$} $name -> name bit
-  dict set direction $name [expr {[$bterm getIoType] eq "OUTPUT" ? "output" : "input"}]
-  dict lappend bits $name $bit
-}
-set declarations {}
-set connections {}
-foreach name [lsort [dict keys $direction]] {
-  set indices [dict get $bits $name]
-  if {[lindex $indices 0] eq ""} {
-    lappend declarations "  [dict get $direction $name] $name"
-    lappend connections "    .$name ($name)"
-  } else {
-    lappend declarations "  [dict get $direction $name] \[[tcl::mathfunc::max {*}$indices]:0\] $name"
-    foreach bit $indices { lappend connections "    .\\$name\[$bit\] ($name\[$bit\])" }
-  }
-}
-set file [open $work/shift_ports.v w]
-puts $file "module mdet_ports (\n[join $declarations ",\n"]\n);"
-puts $file "  mdet dut (\n[join $connections ",\n"]\n  );"
-puts $file "endmodule"
-close $file

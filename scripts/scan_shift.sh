@@ -10,7 +10,7 @@ fail() {
 [ -f "${DATABASE:-}" ] || fail "no database '${DATABASE:-}'"
 [ -z "${CHAIN_REPORT:-}" ] || [ -f "$CHAIN_REPORT" ] || fail "no chain report '$CHAIN_REPORT'"
 [ -z "${CASE:-}" ] || [ -f "$CASE" ] || fail "no case '$CASE'"
-for tool in openroad iverilog vvp timeout; do
+for tool in openroad python3 iverilog vvp timeout; do
   command -v $tool > /dev/null || fail "$tool not found"
 done
 work=${WORK:-build/own/$name}
@@ -24,6 +24,7 @@ status=$?
 [ $status -eq 124 ] && fail "netlist step timed out"
 grep -v '^\[' "$work/netlist.log" | grep -E '^(chain|shift|[0-9]+ scan|SHIFT)'
 [ $status -eq 0 ] && [ -s "$work/shift.v" ] || fail "netlist step failed ($work/netlist.log)"
+python3 scripts/port_wrapper.py "$work/shift.v" "$work/shift_ports.v" || fail "no ports in $work/shift.v"
 
 # cell models
 scripts/cell_models.sh "$work/cells.v" > "$work/models.log" 2>&1 || fail "$(cat "$work/models.log")"

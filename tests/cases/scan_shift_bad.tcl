@@ -17,7 +17,7 @@ proc scan_load {net} {
   return ""
 }
 
-set net [[$block findBTerm {scan_in\[3\]}] getNet]
+set net [[$block findBTerm {scan_in[3]}] getNet]
 for {set position 1} {$position < 1000} {incr position} {
   set net [[[[scan_load $net] getInst] findITerm QN] getNet]
 }
