@@ -25,6 +25,76 @@ flop through at most one buffer. The exception is ``llr_ready``, which arrives
 the skid entry (about 100 loads through two buffer levels, about 270 ps of the
 327 ps left after the 30 ps of uncertainty).
 
+Synthesis
+---------
+
+Yosys reads the RTL through its slang frontend, which flattens the design,
+and maps it to the LVT cells of the slow corner (``flow/synth.tcl``). The
+script is Yosys's own ``synth`` sequence with the changes below. Most of them
+serve sign-off's RTL check, which pairs the registers of the netlist with
+those of the RTL by name, and its gate-level runs, which bind the testbench
+to the netlist's ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - what we do
+     - why
+   * - ``opt``
+     - our ``opt_apart``, Yosys's ``opt`` with ``opt_merge -keepdc``
+     - no two flops are merged, because ours have no initial value; merged
+       registers left 463 RTL registers unpaired in run p4
+   * - ``memory``
+     - ``-nordff``
+     - a register next to an inferred array keeps its place and name, where
+       ``memory_map`` would bring it back unnamed behind the read mux
+   * - ``fsm``
+     - left out
+     - the ring node's state register stays as written
+   * - adders
+     - Kogge-Stone map before the fine steps
+     - the tree engine went from -291 to -98 ps with it, for 4% more cells
+   * - flops
+     - ``splitnets`` and ``rename -wire`` before ``dfflibmap``
+     - every flop is named after the register bit it holds
+   * - ABC
+     - one run per source file, cells named after the unit
+     - per-unit counts and paths in the flat netlist
+   * - constants
+     - ``hilomap`` without ``-singleton``
+     - one tie cell per constant pin, placed next to its load; in p4 one
+       TIELOx1 drove 446 pins across the die (19.9 ns of slew)
+   * - ports
+     - no ``splitnets -ports``
+     - the RTL's port buses stay whole, so scan stitching, pin placement and
+       the own checks take bus bits such as ``scan_in[3]``
+
+Together the changes cost about 1,500 logic cells and 200 flops. Keeping
+equal registers apart costs a little more than that, since a run with only
+the memory and state-machine changes (xB) came to 148,001 logic cells and
+14,132 flops. Runs s0 (the script before these changes) and s2 (this script)
+synthesized the same RTL, commit d6a0325:
+
+.. list-table::
+   :header-rows: 1
+
+   * - netlist
+     - cells
+     - logic cells (buffers and ties aside)
+     - flops
+     - tie cells
+   * - s0, merged registers, one tie cell each way
+     - 160,889
+     - 148,234
+     - 14,141
+     - 2
+   * - s2, registers apart, a tie cell per pin
+     - 163,505
+     - 149,694
+     - 14,349
+     - 607
+
 Floorplan
 ---------
 
