@@ -26,6 +26,11 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fak
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
+# Both resets are held high for the whole of a shift (interface description,
+# section Scan test), as the scan shift check drives them, so they are
+# constants here. Their edges are timed in the functional mode only.
+set_case_analysis 1 [get_ports {rst_n ring_rst_n}]
+
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4 [all_outputs]
@@ -45,7 +50,7 @@ set_output_delay {*}$ring_outside -max 5000 [get_ports {scan_out[8]}]
 set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[8]}]
 
 # functional ports on clk
-set core_inputs [get_ports {sym_valid sym_data* chan_valid chan_data* llr_ready rst_n}]
+set core_inputs [get_ports {sym_valid sym_data* chan_valid chan_data* llr_ready}]
 set core_outputs [get_ports {sym_ready chan_ready llr_valid llr_data* llr_last}]
 set_input_delay {*}$core_outside -max 5000 $core_inputs
 set_input_delay {*}$core_outside -min 0 $core_inputs
@@ -57,12 +62,6 @@ set_input_delay {*}$ring_outside -max 5000 [get_ports {ring_in_valid ring_in_dat
 set_input_delay {*}$ring_outside -min 0 [get_ports {ring_in_valid ring_in_data*}]
 set_output_delay {*}$ring_outside -max 5000 [get_ports {ring_out_valid ring_out_data*}]
 set_output_delay {*}$ring_outside -min 0 [get_ports {ring_out_valid ring_out_data*}]
-
-# The ring reset reaches both domains through the test-mode bypass.
-set_input_delay {*}$core_outside -max 5000 [get_ports ring_rst_n]
-set_input_delay {*}$core_outside -min 0 [get_ports ring_rst_n]
-set_input_delay {*}$ring_outside -max 5000 -add_delay [get_ports ring_rst_n]
-set_input_delay {*}$ring_outside -min 0 -add_delay [get_ports ring_rst_n]
 
 # Mailbox crossing. The request toggle passes through a two-flop
 # synchronizer and its fields are held until the synchronized toggle is

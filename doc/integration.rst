@@ -113,8 +113,9 @@ Test
 ----
 
 ``test_mode`` opens every clock gate, bypasses the reset synchronizers and
-enables ``scan_out``. ``scan_en`` selects shift. Chains 0 to 7 are on ``clk``
-and chain 8 on ``ring_clk``. The ASAP7 scan flop has only an inverted output,
+enables ``scan_out``. ``scan_en`` selects shift, and both resets must be
+held high while it is high (interface description, section Scan test).
+Chains 0 to 7 are on ``clk`` and chain 8 on ``ring_clk``. The ASAP7 scan flop has only an inverted output,
 so a chain may invert the pattern between flops; the chain description from
 the flow gives the polarity of every cell.
 

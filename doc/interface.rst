@@ -392,3 +392,17 @@ every access answers 2, including one to an unlisted address.
 The thresholds are read by the preprocessor at the split decision of each
 block. A threshold rewritten byte by byte can be used half-changed by a block
 in flight, so change thresholds while no estimate is being processed.
+
+Scan test
+---------
+
+A tester drives ``test_mode`` high for the whole test, which opens every clock
+gate, bypasses the reset synchronizers and enables ``scan_out``. With
+``scan_en`` high each chain shifts one bit per rising edge of its clock, at a
+period of 10 ns or more on both clocks. Chains 0 to 7 are on ``clk`` and
+chain 8 on ``ring_clk``.
+
+Both resets must stay high (inactive) in every cycle in which ``scan_en`` is
+high, as is usual in scan test. The shift constraints take both pins as
+constants, so no reset edge is timed in that mode. The resets may be driven
+as the test needs while ``scan_en`` is low.

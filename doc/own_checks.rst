@@ -52,9 +52,17 @@ macros. The clock tree, the clock gates with their enables and the scan
 enable tree stay whole. A cut D pin floats, so a flop that does not select
 SI in the simulation shifts X and the check fails.
 
-The testbench holds ``test_mode`` and ``scan_en`` high and the resets
-inactive, runs both clocks at the shift period of 10 ns and shifts a random
-pattern into all nine chains at once for the longest chain plus 100 cycles.
+``scripts/port_wrapper.py`` then wraps that netlist in a module with the
+same port buses, declared with the netlist's own ranges, which the testbench
+instantiates. The reset check uses the same wrapper on the synthesized
+netlist. Both netlists keep the RTL's buses, so the wrapper is a formality
+there, but it still takes a netlist whose ports are single bits.
+
+The testbench holds ``test_mode`` and ``scan_en`` high and both resets high
+for the whole shift, as the interface description requires (section Scan
+test) and the shift constraints assume. It runs both clocks at the shift
+period of 10 ns and shifts a random pattern into all nine chains at once for
+the longest chain plus 100 cycles.
 After k edges a chain of length L must still show X for k < L, and after
 that the bit that entered at edge k - L + 1, inverted once for each
 inverting stage. So every bit out is checked, and the length is checked

@@ -24,6 +24,8 @@ module scan_shift_tb;
   // on ring_clk, so sharing the waveform hides no crossing.
   always #5 clock = ~clock;
 
+  // Both resets stay high for the whole shift (interface description,
+  // section Scan test), which the shift constraints take as constants.
   mdet_ports dut (
     .clk            (clock),
     .ring_clk       (clock),
