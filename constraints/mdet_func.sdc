@@ -72,7 +72,10 @@ set_input_delay -clock ring_clk 0 -add_delay [get_ports ring_rst_n]
 # Resets are asserted asynchronously and released through the reset
 # synchronizers, so each pin is bounded to one core period.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
-# The reset pins have no hold requirement against either clock.
+# A reset pin may fall at any point of a cycle (interface description,
+# section Resets), so it has no hold requirement against either clock. Bench
+# runs core_reset and ring_reset drop the resets at 0.37, 0.5 and 0.81 of a
+# core cycle and at 32 points of a ring write, and check every handshake.
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # Mailbox crossing. The request toggle passes through a two-flop

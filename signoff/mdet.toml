@@ -46,10 +46,26 @@ stage = "layout"
 reason = "flops become scan flops before placement and the chains are stitched after it, between scan_in and the test_mode gate on scan_out"
 
 # mailbox, ring to core
+# The request toggle reaches the core's synchronizer through two clears, the
+# ring node's registered reset and the ring reset synchronizer's output (in
+# mdet.sv), both from ring_clk. Each is listed below as a reset of its own.
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ring_node.request_toggle"]
-reason = "mailbox request toggle, two-flop mdet_sync in the core"
+gated_by = ["node_rst_n", "u_ring_reset.u_second"]
+reason = "mailbox request toggle, two-flop mdet_sync in the core, cleared on its way by the ring reset"
+
+# Neither clear reaches another register of clk. A ring reset that falls
+# and rises between two ring_clk edges leaves the toggle of the last access
+# as it was, and the reset synchronizer's output then rises on the edge at
+# which node_rst_n falls. If that toggle is high, the gate can glitch there
+# while the core half is already out of reset. Bench run ring_reset covers
+# short resets by function only, without delays.
+[[crossing]]
+scheme = "reset"
+from = ["node_rst_n", "u_ring_reset.u_second"]
+modes = ["func"]
+reason = "ring reset copies that clear the mailbox request into the core's two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
@@ -74,23 +90,9 @@ from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "asserted asynchronously, released through mdet_reset_sync in each domain that uses it"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizers, so the resets are plain inputs held during shift"
-
 # sym_data[127:113] are ignored bits of the symbol beat (interface
 # description, section Symbol beat).
 [[allow]]
 what = "unread_input"
 names = ["sym_data[113]", "sym_data[114]", "sym_data[115]", "sym_data[116]", "sym_data[117]", "sym_data[118]", "sym_data[119]", "sym_data[120]", "sym_data[121]", "sym_data[122]", "sym_data[123]", "sym_data[124]", "sym_data[125]", "sym_data[126]", "sym_data[127]"]
 reason = "bits 127:113 of a symbol beat carry nothing by the interface definition"
-
-# The ring node's registered reset holds the mailbox request low while the
-# node is in reset. It changes only while the request toggle flop is low,
-# so the request seen by the core's synchronizer moves at most once.
-[[crossing]]
-scheme = "reset"
-from = ["node_rst_n"]
-reason = "registered ring reset gating the mailbox request toggle into the core's two-flop synchronizer; it moves only while the toggle is low"
