@@ -46,9 +46,11 @@ to the netlist's ports.
      - no two flops are merged, because ours have no initial value; merged
        registers left 463 RTL registers unpaired in run p4
    * - ``memory``
-     - ``-nordff``
+     - ``-nordff -nowiden``
      - a register next to an inferred array keeps its place and name, where
-       ``memory_map`` would bring it back unnamed behind the read mux
+       ``memory_map`` would bring it back unnamed behind the read mux, and
+       every array keeps the RTL's words (22 arrays were widened, so that
+       word 1 took the names of bits of word 0)
    * - ``fsm``
      - left out
      - the ring node's state register stays as written
@@ -70,11 +72,11 @@ to the netlist's ports.
      - the RTL's port buses stay whole, so scan stitching, pin placement and
        the own checks take bus bits such as ``scan_in[3]``
 
-Together the changes cost about 1,500 logic cells and 200 flops. Keeping
+Together the changes cost about 1,300 logic cells and 200 flops. Keeping
 equal registers apart costs a little more than that, since a run with only
-the memory and state-machine changes (xB) came to 148,001 logic cells and
-14,132 flops. Runs s0 (the script before these changes) and s2 (this script)
-synthesized the same RTL, commit d6a0325:
+the read-port and state-machine changes (xB) came to 148,001 logic cells and
+14,132 flops. Runs s0 (the script before these changes), s2 (arrays still
+widened) and s3 (this script) synthesized the same RTL, commit d6a0325:
 
 .. list-table::
    :header-rows: 1
@@ -94,6 +96,16 @@ synthesized the same RTL, commit d6a0325:
      - 149,694
      - 14,349
      - 607
+   * - s3, as s2 with arrays at the RTL's width
+     - 163,184
+     - 149,502
+     - 14,349
+     - 614
+
+Synthesis still removes registers that it proves constant or unread, 36 of
+them in run s3, which sign-off's RTL check then finds only in the RTL.
+Keeping those as well (``opt_dff -keepdc``, run s4) took the netlist to
+152,341 logic cells, over the size limit of 150,000.
 
 Floorplan
 ---------

@@ -25,8 +25,9 @@ foreach macro $::env(MACROS) {
 # sign-off's RTL check needs. opt_apart keeps equal registers apart.
 # memory -nordff keeps the registers next to an inferred array out of its
 # read ports, from which memory_map would bring them back as unnamed flops
-# on the other side of the read mux. The one state machine, in the ring
-# node, is not recoded.
+# on the other side of the read mux, and -nowiden keeps each array's words
+# as the RTL has them, where a widened array names word 1 as bits of word 0.
+# The one state machine, in the ring node, is not recoded.
 proc opt_changed {} {
   return [expr {[yosys tee -q -s result.string scratchpad -get opt.did_something] eq "true"}]
 }
@@ -78,7 +79,7 @@ booth
 alumacc
 share
 opt_apart
-memory -nomap -nordff
+memory -nomap -nordff -nowiden
 opt_clean
 
 # Two-term adders and subtractors become Kogge-Stone prefix adders. Placed
