@@ -140,3 +140,27 @@ hold is at the corner named. A dash means the stage was not reached.
      - -
      - -
      - ``p5_frozen_place.rst``
+   * - s2
+     - d6a0325 (flow 5d456f7)
+     - detailed placement
+     - 158,233
+     - 321.84 x 213.84
+     - 50.1%
+     - -1,388
+     - -2,038
+     - -1.0 (SS)
+     - -
+     - -
+     - ``s2_synth_names.rst``
+   * - s3
+     - d6a0325 (flow bb3ccaf)
+     - detailed placement
+     - 158,123
+     - 321.84 x 213.84
+     - 50.2%
+     - -1,756
+     - -1,443
+     - 4.3 (SS)
+     - -
+     - -
+     - ``s2_synth_names.rst``

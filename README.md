@@ -66,14 +66,15 @@ Open:
   preprocessor's lane operand path, with the tree at -495 ps; the timing
   fixes of the frozen RTL have not been through the layout, and the
   trial-netlist goal of about -50 ps after placement is not reached;
-- hold at the scan inputs (352 endpoints at FF), the shift mode's reset
-  paths, slew after routing (up to 19.9 ns on 16 tree pins), 133 ports
+- hold at the scan inputs (352 endpoints at FF), slew after routing (up to 19.9 ns on 16 tree pins), 133 ports
   without buffers, clock slew and port skew (`runs/p4_full_pass.rst` gives
   the fix for each class);
-- the gate-level, power and IR-drop runs cannot bind the testbench while
-  synthesis splits the port buses;
-- the RTL check: equal registers merged and unnamed flops leave 6,840
-  registers unmatched;
+- power and IR drop have not run: the netlists keep the port buses now,
+  and the gate-level runs pass on run s3's synthesized and placed netlists
+  (`runs/s2_synth_names.rst`), but both need a routed layout;
+- the RTL check: synthesis keeps every register apart, named and at the
+  RTL's array width, and 1,193 registers still differ, all through 36
+  constant or unread registers that synthesis removes (run s3);
 - the frozen RTL through the layout, and a whole run on it;
 - the design is about three times the plan's 50,000 cells (148,224 logic
   cells frozen); the plan's single time-shared preprocessor was not built.
@@ -88,13 +89,13 @@ There is one flat level, so flat timing across a hierarchy does not apply.
 | hold, every corner | WNS >= 0 | -33 ps at SS, -21 ps at FF, scan inputs only | p4, b92430b |
 | sustained rate | `cycles_per_vector` <= 8 | 8.000 | bench workload, fb07a7d |
 | latency | `latency_cycles` <= 45 | 41 | bench workload, fb07a7d |
-| cells | 50,000 planned, 150,000 logic cells at most | 148,224 logic cells (160,879 with buffers) | size check, d463f33 |
+| cells | 50,000 planned, 150,000 logic cells at most | 149,492 logic cells (163,174 with buffers and ties), every register apart | size check, s3 (d6a0325, flow bb3ccaf) |
 | outline | 1.5:1, 46% at RTL freeze | 321.84 x 213.84 um, frozen | RTL freeze, fb07a7d |
 | SLVT share | at most 35% of cells | 1.6% | p4, b92430b |
 | signal layers | M2 to M7 | M2 to M7, 1,227,115 um of wire | p4, b92430b |
 | DRC, LVS | no marker | pass, pass | p4, b92430b |
 | static IR drop | 3% per rail | not measured (power run could not bind) | p4, b92430b |
-| register ring, scan shift | 100 MHz | shift: reset paths fail, chains pass the own shift simulation | p4, b92430b |
+| register ring, scan shift | 100 MHz | shift: resets held high, +364 ps of setup after placement; chains pass the own shift simulation | s2, d6a0325 |
 
 ## Repository
 
