@@ -25,6 +25,88 @@ flop through at most one buffer. The exception is ``llr_ready``, which arrives
 the skid entry (about 100 loads through two buffer levels, about 270 ps of the
 327 ps left after the 30 ps of uncertainty).
 
+Synthesis
+---------
+
+Yosys reads the RTL through its slang frontend, which flattens the design,
+and maps it to the LVT cells of the slow corner (``flow/synth.tcl``). The
+script is Yosys's own ``synth`` sequence with the changes below. Most of them
+serve sign-off's RTL check, which pairs the registers of the netlist with
+those of the RTL by name, and its gate-level runs, which bind the testbench
+to the netlist's ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - what we do
+     - why
+   * - ``opt``
+     - our ``opt_apart``, Yosys's ``opt`` with ``opt_merge -keepdc``
+     - no two flops are merged, because ours have no initial value; merged
+       registers left 463 RTL registers unpaired in run p4
+   * - ``memory``
+     - ``-nordff -nowiden``
+     - a register next to an inferred array keeps its place and name, where
+       ``memory_map`` would bring it back unnamed behind the read mux, and
+       every array keeps the RTL's words (22 arrays were widened, so that
+       word 1 took the names of bits of word 0)
+   * - ``fsm``
+     - left out
+     - the ring node's state register stays as written
+   * - adders
+     - Kogge-Stone map before the fine steps
+     - the tree engine went from -291 to -98 ps with it, for 4% more cells
+   * - flops
+     - ``splitnets`` and ``rename -wire`` before ``dfflibmap``
+     - every flop is named after the register bit it holds
+   * - ABC
+     - one run per source file, cells named after the unit
+     - per-unit counts and paths in the flat netlist
+   * - constants
+     - ``hilomap`` without ``-singleton``
+     - one tie cell per constant pin, placed next to its load; in p4 one
+       TIELOx1 drove 446 pins across the die (19.9 ns of slew)
+   * - ports
+     - no ``splitnets -ports``
+     - the RTL's port buses stay whole, so scan stitching, pin placement and
+       the own checks take bus bits such as ``scan_in[3]``
+
+Together the changes cost about 1,300 logic cells and 200 flops. Keeping
+equal registers apart costs a little more than that, since a run with only
+the read-port and state-machine changes (xB) came to 148,001 logic cells and
+14,132 flops. Runs s0 (the script before these changes), s2 (arrays still
+widened) and s3 (this script) synthesized the same RTL, commit d6a0325:
+
+.. list-table::
+   :header-rows: 1
+
+   * - netlist
+     - cells
+     - logic cells (buffers and ties aside)
+     - flops
+     - tie cells
+   * - s0, merged registers, one tie cell each way
+     - 160,889
+     - 148,234
+     - 14,141
+     - 2
+   * - s2, registers apart, a tie cell per pin
+     - 163,505
+     - 149,694
+     - 14,349
+     - 607
+   * - s3, as s2 with arrays at the RTL's width
+     - 163,184
+     - 149,502
+     - 14,349
+     - 614
+
+Synthesis still removes registers that it proves constant or unread, 36 of
+them in run s3, which sign-off's RTL check then finds only in the RTL.
+Keeping those as well (``opt_dff -keepdc``, run s4) took the netlist to
+152,341 logic cells, over the size limit of 150,000.
+
 Floorplan
 ---------
 
