@@ -190,3 +190,78 @@ fan-out.
      - the bench's ring driver fails any frame started while an access is
        outstanding; ``+test=registers`` breaks the rule on purpose and checks
        the lost and the cut frame
+
+Preprocessor as one engine
+--------------------------
+
+The plan to rebuild the preprocessor as one time-shared engine (four
+two-multiplier row lanes, one square root, one divider, two block slots;
+commit 14f142b) went to the same kind of review before its RTL was written.
+The reviewer had the requirements, the specification, the interface
+description and that plan, and checked the plan against a cycle model
+written from its own rules. That engine was built (a78e3da), was
+bit-exact, and its unit bench confirmed R21 and R25. The second engine,
+which the design now uses, answers them with a fixed program (section
+History of the preprocessor description gives all three attempts).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 28 30
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R21
+     - linear-only traffic: two slots, with the next estimate taken only
+       when a block leaves, give 101 to 106 cycles per estimate against 96,
+       and the vector buffer fills after about 1,500 blocks of 256-QAM
+     - serious
+     - a fixed program placed so that two blocks a period apart never meet
+       on a lane, bus, square root or divider, lower-row operations on their
+       own lanes only, and a second divider: 92 cycles for every split
+     - unit bench (``tb/mdet_preproc_tb.sv``), linear-only set: 119.69
+       cycles on the first engine, 92.00 on the second (the two-stage unit
+       measured 96.94 on the same run)
+   * - R22
+     - one set of tail registers holds 1/rho, and the younger block
+       overwrites it. With rho = 256 for E0 and 512 for E1, E0 leaves with
+       lambda 128 instead of 255, or with its filter halved
+     - serious
+     - 1/rho kept for each slot
+     - unit bench, every set, bit-exact
+   * - R23
+     - block state read before the new block writes it: r_acc in step 0,
+       the lower off-diagonals, the permutation, and the first term of a
+       running sum
+     - serious
+     - cleared or loaded when a block is taken, and the first term of a
+       running sum loads instead of adding
+     - unit bench, back-to-back sets, bit-exact
+   * - R24
+     - a ``chan_ready`` gated by only one of the two reset signals either
+       takes beats at the third and fourth edges after the rise, which are
+       then cleared, or stays high during reset
+     - serious
+     - the input register is the one of the two-stage unit, which takes
+       both, as the R19 fix requires
+     - ``+test=core_reset``
+   * - R25
+     - the linear tail: the entry is ready 160 to 167 cycles after the
+       take, beyond the interface's lead time
+     - serious
+     - the lead times re-measured on the engine and stated in the
+       interface description (192 cycles for tree blocks, 222 for linear);
+       four more vectors wait in the 1,024-vector buffer
+     - ``+test=splits`` checks the lead times exactly
+   * - R26
+     - plan figures and operand paths: DOWN 0 meets UU 0 on lanes 0 to 2;
+       a tree block needs five divisions, not six; a 36-cycle tail, not 24;
+       two 16:1 read ports per lane where one select was planned; three
+       thresholds needed in one cycle; the r_acc read-after-write spacing;
+       linear entries need the identity permutation and zero R; tree
+       weights need 17-bit rounding
+     - minor
+     - corrected in the second engine's program and RTL
+     - unit bench, every set, bit-exact
