@@ -2,9 +2,9 @@
 // forms the operand sums of the three-product complex multiply, the next
 // cycle forms the three products whole, and the third adds them up in one sum
 // per output with a bias term: the rounding bias, a base to subtract from
-// (given one cycle after the issue), or a running sum. Wide mode multiplies a
-// 24-bit real value by a real factor as a high and a low 12-bit half and
-// returns it on p_re only.
+// (given one cycle after the issue), or one of two running sums. Wide mode
+// multiplies a 24-bit real value by a real factor as a high and a low 12-bit
+// half and returns it on p_re only.
 module mdet_preproc_lane (
   input  logic               clk,
   input  logic               rst_n,
@@ -18,6 +18,8 @@ module mdet_preproc_lane (
   input  logic [31:0]        base,
   input  logic               sum_first,
   input  logic               sum_next,
+  input  logic               second_first,
+  input  logic               second_next,
   output logic               p_valid,
   output logic signed [45:0] p_re,
   output logic signed [36:0] p_im
@@ -36,6 +38,8 @@ module mdet_preproc_lane (
   logic               operand_subtract;
   logic               operand_sum_first;
   logic               operand_sum_next;
+  logic               operand_second_first;
+  logic               operand_second_next;
   logic signed [15:0] factor_a0;
   logic signed [20:0] factor_b0;
   logic signed [15:0] factor_a1;
@@ -52,6 +56,8 @@ module mdet_preproc_lane (
       operand_subtract <= 1'b0;
       operand_sum_first <= 1'b0;
       operand_sum_next <= 1'b0;
+      operand_second_first <= 1'b0;
+      operand_second_next <= 1'b0;
     end else begin
       operand_valid <= issue;
       if (issue) begin
@@ -61,6 +67,8 @@ module mdet_preproc_lane (
         operand_subtract <= subtract;
         operand_sum_first <= sum_first;
         operand_sum_next <= sum_next;
+        operand_second_first <= second_first;
+        operand_second_next <= second_next;
       end
     end
   end
@@ -159,7 +167,10 @@ module mdet_preproc_lane (
   logic               product_subtract;
   logic               product_sum_first;
   logic               product_sum_next;
+  logic               product_second_first;
+  logic               product_second_next;
   logic signed [36:0] sum_re;
+  logic signed [36:0] second_sum;
   logic signed [36:0] sum_im;
   logic signed [45:0] total_re;
   logic signed [36:0] total_im;
@@ -180,6 +191,8 @@ module mdet_preproc_lane (
       product_subtract <= operand_subtract;
       product_sum_first <= operand_sum_first;
       product_sum_next <= operand_sum_next;
+      product_second_first <= operand_second_first;
+      product_second_next <= operand_second_next;
       product_base <= base;
     end
   end
@@ -191,7 +204,7 @@ module mdet_preproc_lane (
   // takes the 32-bit base minus the real part. A sum of products starts from
   // the rounding bias and adds each further product to the running sum.
   always_comb begin
-    bias = product_bias || product_sum_first ? 37'sd2048 : 37'sd0;
+    bias = product_bias || product_sum_first || product_second_first ? 37'sd2048 : 37'sd0;
     if (product_round) begin
       bias = 37'sd32768;
     end
@@ -206,6 +219,9 @@ module mdet_preproc_lane (
     if (product_sum_next) begin
       bias_re = 46'(sum_re);
       bias_im = 46'(sum_im);
+    end
+    if (product_second_next) begin
+      bias_re = 46'(second_sum);
     end
     if (product_wide) begin
       re_a = 46'(product0) <<< 12;
@@ -244,13 +260,19 @@ module mdet_preproc_lane (
     end
   end
 
-  // running sum
-  // It is kept apart from the result, because products of the other stage
-  // can pass between two terms of a sum.
+  // running sums
+  // They are kept apart from the result, because other products can pass
+  // between two terms of a sum. The second one holds only a real sum.
   always_ff @(posedge clk) begin
     if (product_valid && (product_sum_first || product_sum_next)) begin
       sum_re <= 37'(total_re);
       sum_im <= total_im;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (product_valid && (product_second_first || product_second_next)) begin
+      second_sum <= 37'(total_re);
     end
   end
 
