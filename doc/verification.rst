@@ -299,7 +299,7 @@ Runs
        path. In ``splits`` each block's vectors are sent first and wait, and
        its estimate follows into an idle preprocessor. The first beat of the
        block's first vector must leave within the lead time of the interface
-       description (169 cycles after the header beat for splits 1 to 3, 192
+       description (192 cycles after the header beat for splits 1 to 3, 222
        for split 0).
      - R5, R13
 
@@ -307,11 +307,14 @@ The ten runs took about 101,300 core cycles together, and 3.5 s of run time
 after the build, in a ``signoff`` bench check of 65 s on the RTL of commit
 0b30f6a with the longer preprocessor and the channel pin register applied.
 
-The two lead times are the figures measured in ``splits`` on that RTL, with
-no margin, so that a preprocessor one cycle slower fails the run. A copy of
-the bench that printed the lead of every block, run on that RTL, found 169
-cycles from the header beat to the first LLR beat for every tree block of
-``splits`` and 192 for every linear block.
+The two lead times are the figures measured in ``splits`` on the RTL of the
+single-engine preprocessor, with no margin, so that a preprocessor one cycle
+slower fails the run. A copy of the bench that printed the lead of every
+block, run on that RTL, found 192 cycles from the header beat to the first
+LLR beat for every tree block of ``splits`` (12 blocks) and 222 for every
+linear block (18 blocks). The two-stage preprocessor before it gave 169 and
+192; the engine's fixed schedule ends its tail later (see the preprocessor
+description).
 
 Preprocessor unit bench
 -----------------------
@@ -355,11 +358,17 @@ estimate at a time, prints the largest latency from the header handshake to
 the entry handshake per block kind). ``+corrupt=N`` inverts one bit of the
 expected entry N, and the run must fail.
 
-On the RTL of this branch (the two-stage unit) every run passed on
-``preproc_mixed`` and the ``b2b`` runs on the other three sets, with 81.95,
-96.94 and 73.95 cycles per estimate for the mixed, linear and tree sets, and
-``lone`` gave 129 and 152 cycles. ``+corrupt=17`` failed its run as it must.
-The bench is not part of the sign-off configuration.
+On the single-engine RTL every run passed on ``preproc_mixed`` and the
+``b2b`` runs on the other three sets, with 92.10, 92.00 and 92.00 cycles per
+estimate for the mixed, linear and tree sets (92.00 on ``preproc_high``),
+and ``lone`` gave 152 and 182 cycles. ``+corrupt=17`` failed its run as it
+must. The two-stage unit before it gave 81.95, 96.94 and 73.95 cycles per
+estimate and 129 and 152 cycles. Its 96.94 on linear blocks is one cycle
+above the 95.94 of its own description, which fits the one cycle for which
+the bench's ring model holds each entry: that unit's second stage waits
+until the ring takes its entry before it copies the next block. A 12-vector
+block every 96 cycles therefore needs at most 96.00 here, and the engine's
+92.00 has 4 cycles of margin. The bench is not part of the sign-off configuration.
 
 Gaps
 ----
