@@ -63,10 +63,11 @@ exactly.
 Four-state reset
 ~~~~~~~~~~~~~~~~
 
-Icarus 13 does not elaborate the RTL. It stops with 101 errors on
-variable-indexed arrays in ``mdet_tree``, ``mdet_llr_tree``, ``mdet_llr``,
-``mdet_preproc`` and ``mdet_preproc_stage``, so the check simulates the
-synthesized netlist with the cell models and ``rtl/macro_models/``. Gates
+Icarus 13 did not elaborate the RTL with the two-stage preprocessor. It
+stopped with 101 errors on variable-indexed arrays in ``mdet_tree``,
+``mdet_llr_tree``, ``mdet_llr``, ``mdet_preproc`` and the second stage's
+module, so the check simulates the synthesized netlist with the cell models
+and ``rtl/macro_models/``. Gates
 carry an X on through a mux or a reset term where an RTL ``if`` would pick a
 branch, so the netlist is the stricter place for this check.
 
