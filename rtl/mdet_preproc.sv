@@ -268,8 +268,6 @@ module mdet_preproc (
   endfunction
 
   // block state, two slots
-  logic [1:0][3:0][3:0][31:0] upper;
-  logic [1:0][3:0][3:0][31:0] lower;
   logic [1:0][3:0][31:0]      norm;
   logic [1:0][2:0][3:0][31:0] r_row;
   logic [1:0][3:0][15:0]      rdiag;
@@ -284,6 +282,16 @@ module mdet_preproc (
   logic [1:0][3:0][12:0]      mu;
   logic [1:0][3:0][19:0]      scale;
   logic [1:0][3:0][7:0]       lambda;
+  logic [1:0][3:0][3:0]       col_hot;
+
+  // one-hot physical column of each sorted column
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      for (int k = 0; k < 4; k++) begin
+        col_hot[b][k] = 4'b0001 << pcol[b][k];
+      end
+    end
+  end
 
   // buses
   logic [31:0] rbus;
@@ -294,7 +302,6 @@ module mdet_preproc (
   assign rbus_slot = block_slot(prog_rbus[4]);
   assign lbus_slot = block_slot(prog_lbus[4]);
   assign rbus = r_row[rbus_slot][prog_rbus[3:2]][pcol[rbus_slot][prog_rbus[1:0]]];
-  assign lbus = lower[lbus_slot][prog_lbus[3:2]][pcol[lbus_slot][prog_lbus[1:0]]];
 
   // lanes
   logic [3:0]               issue;
@@ -327,16 +334,29 @@ module mdet_preproc (
   logic [3:0][2:0][1:0]     stage_a;
   logic [3:0][2:0][1:0]     stage_col;
 
+  // row reads: x at the issue; y at the issue for the second factor, the
+  // base of an update (registered for the lane), or the L bus of lane s
+  logic [3:0]               x_slot;
+  logic [3:0]               x_lower;
+  logic [3:0][3:0]          x_col;
+  logic [3:0][31:0]         x_data;
+  logic [3:0]               y_slot;
+  logic [3:0]               y_lower;
+  logic [3:0][3:0]          y_col;
+  logic [3:0][31:0]         y_data;
+  logic [3:0][31:0]         base_held;
+
+  assign lbus = y_data[prog_lbus[3:2]];
+
   always_comb begin
     for (int l = 0; l < 4; l++) begin
       logic        tree_run;
       logic        lane_run;
       logic        slot;
       logic [31:0] x_upper;
-      logic [31:0] x_lower;
+      logic [31:0] x_lower_data;
       logic [31:0] y_upper;
-      logic [31:0] y_lower;
-      logic [1:0]  x_col;
+      logic [31:0] y_lower_data;
 
       tree_run = prog_tree[l][3] && block_valid(prog_tree[l][2]) && split[block_slot(prog_tree[l][2])] != 3'd0;
       lane_run = prog_lane[l][12] && block_valid(prog_lane[l][11])
@@ -357,19 +377,32 @@ module mdet_preproc (
       end
       slot = issue_slot[l];
 
-      // operands from the lane's own rows
-      x_col = issue_op[l] == OP_NORM ? issue_a[l] : pcol[slot][issue_a[l]];
-      x_upper = upper[slot][l][x_col];
-      x_lower = lower[slot][l][x_col];
-      y_upper = upper[slot][l][pcol[slot][issue_b[l]]];
-      y_lower = lower[slot][l][pcol[slot][issue_b[l]]];
+      x_slot[l] = slot;
+      x_col[l] = issue_op[l] == OP_NORM ? 4'b0001 << issue_a[l] : col_hot[slot][issue_a[l]];
+      case (issue_op[l])
+        OP_QL, OP_RL, OP_UL, OP_MU, OP_G1: x_lower[l] = 1'b1;
+        default: x_lower[l] = 1'b0;
+      endcase
+      if (prog_lbus[5] && prog_lbus[3:2] == 2'(l)) begin
+        y_slot[l] = lbus_slot;
+        y_lower[l] = 1'b1;
+        y_col[l] = col_hot[lbus_slot][prog_lbus[1:0]];
+      end else begin
+        y_slot[l] = slot;
+        y_lower[l] = issue_op[l] == OP_RL || issue_op[l] == OP_UL;
+        y_col[l] = col_hot[slot][issue_b[l]];
+      end
+      x_upper = x_data[l];
+      x_lower_data = x_data[l];
+      y_upper = y_data[l];
+      y_lower_data = y_data[l];
 
       // written column, resolved at the issue
       case (issue_op[l])
         OP_UU, OP_UL, OP_DOWN: issue_col[l] = pcol[slot][issue_b[l]];
         OP_WT: issue_col[l] = issue_a[l];
         OP_T: issue_col[l] = pcol[slot][issue_c[l]];
-        default: issue_col[l] = x_col;
+        default: issue_col[l] = issue_op[l] == OP_NORM ? issue_a[l] : pcol[slot][issue_a[l]];
       endcase
 
       lane_mode[l] = MODE_PLAIN;
@@ -393,8 +426,8 @@ module mdet_preproc (
             lane_x_re[l] = {12'd0, rho[slot]};
             lane_x_im[l] = 16'd0;
           end else begin
-            lane_x_re[l] = 24'($signed(x_lower[15:0]));
-            lane_x_im[l] = x_lower[31:16];
+            lane_x_re[l] = 24'($signed(x_lower_data[15:0]));
+            lane_x_im[l] = x_lower_data[31:16];
           end
         end
         OP_RU: begin
@@ -405,10 +438,10 @@ module mdet_preproc (
         end
         OP_RL: begin
           lane_mode[l] = MODE_CONJ;
-          lane_x_re[l] = 24'($signed(x_lower[15:0]));
-          lane_x_im[l] = x_lower[31:16];
-          lane_y_re[l] = 21'($signed(y_lower[15:0]));
-          lane_y_im[l] = y_lower[31:16];
+          lane_x_re[l] = 24'($signed(x_lower_data[15:0]));
+          lane_x_im[l] = x_lower_data[31:16];
+          lane_y_re[l] = 21'($signed(y_lower_data[15:0]));
+          lane_y_im[l] = y_lower_data[31:16];
           lane_sum_next[l] = 1'b1;
         end
         OP_UU: begin
@@ -417,8 +450,8 @@ module mdet_preproc (
           lane_subtract[l] = 1'b1;
         end
         OP_UL: begin
-          lane_x_re[l] = 24'($signed(x_lower[15:0]));
-          lane_x_im[l] = x_lower[31:16];
+          lane_x_re[l] = 24'($signed(x_lower_data[15:0]));
+          lane_x_im[l] = x_lower_data[31:16];
           lane_y_re[l] = 21'($signed(rbus[15:0]));
           lane_y_im[l] = rbus[31:16];
           lane_subtract[l] = 1'b1;
@@ -443,10 +476,10 @@ module mdet_preproc (
         end
         OP_MU: begin
           lane_mode[l] = MODE_CONJ;
-          lane_x_re[l] = 24'($signed(x_lower[15:0]));
-          lane_x_im[l] = x_lower[31:16];
-          lane_y_re[l] = 21'($signed(x_lower[15:0]));
-          lane_y_im[l] = x_lower[31:16];
+          lane_x_re[l] = 24'($signed(x_lower_data[15:0]));
+          lane_x_im[l] = x_lower_data[31:16];
+          lane_y_re[l] = 21'($signed(x_lower_data[15:0]));
+          lane_y_im[l] = x_lower_data[31:16];
           lane_second_first[l] = issue_a[l] == issue_c[l];
           lane_second_next[l] = issue_a[l] != issue_c[l];
         end
@@ -458,8 +491,8 @@ module mdet_preproc (
           lane_sum_next[l] = issue_a[l] != issue_c[l];
         end
         OP_G1: begin
-          lane_x_re[l] = 24'($signed(x_lower[15:0]));
-          lane_x_im[l] = x_lower[31:16];
+          lane_x_re[l] = 24'($signed(x_lower_data[15:0]));
+          lane_x_im[l] = x_lower_data[31:16];
           lane_y_re[l] = {1'b0, inv_rho[slot]};
         end
         OP_G2R: begin
@@ -497,6 +530,7 @@ module mdet_preproc (
 
   always_ff @(posedge clk) begin
     for (int l = 0; l < 4; l++) begin
+      base_held[l] <= y_data[l];
       stage_op[l][0] <= issue_op[l];
       stage_slot[l][0] <= issue_slot[l];
       stage_a[l][0] <= issue_a[l];
@@ -510,14 +544,24 @@ module mdet_preproc (
     end
   end
 
-  // base of a subtraction, one cycle after the issue
+  // base of a subtraction, one cycle after the issue: the norm for the one
+  // downdate of the cycle, else the entry read at the issue
+  logic        down_slot;
+  logic [1:0]  down_col;
+  logic [31:0] down_base;
+
   always_comb begin
+    down_slot = stage_slot[0][0];
+    down_col = stage_col[0][0];
+    for (int l = 1; l < 4; l++) begin
+      if (stage_op[l][0] == OP_DOWN) begin
+        down_slot = stage_slot[l][0];
+        down_col = stage_col[l][0];
+      end
+    end
+    down_base = norm[down_slot][down_col];
     for (int l = 0; l < 4; l++) begin
-      case (stage_op[l][0])
-        OP_UU: lane_base[l] = upper[stage_slot[l][0]][l][stage_col[l][0]];
-        OP_UL: lane_base[l] = lower[stage_slot[l][0]][l][stage_col[l][0]];
-        default: lane_base[l] = norm[stage_slot[l][0]][stage_col[l][0]];
-      endcase
+      lane_base[l] = stage_op[l][0] == OP_DOWN ? down_base : base_held[l];
     end
   end
 
@@ -556,10 +600,12 @@ module mdet_preproc (
       logic signed [45:0] shifted;
       logic [12:0]        bias_sum;
       // Every result but the wide ones is below 2^36 and formed modulo 2^37.
+      // The update takes the complement of the lane result, and saturation
+      // commutes with the complement, so it is the complement of the rounding.
       wb_round[l] = {sat16(46'($signed(lane_p_im[l]) >>> 12)), sat16(46'($signed(lane_p_re[l][36:0]) >>> 12))};
-      wb_update[l] = {sat16(46'($signed(~lane_p_im[l]) >>> 12)), sat16(46'($signed(~lane_p_re[l][36:0]) >>> 12))};
+      wb_update[l] = ~wb_round[l];
       wb_filter[l] = sat12($signed(lane_p_re[l]) >>> 16);
-      wb_weight[l] = {sat12(46'($signed(lane_p_im[l]) >>> 12)), sat12(46'($signed(lane_p_re[l][36:0]) >>> 12))};
+      wb_weight[l] = {sat12(46'($signed(wb_round[l][31:16]))), sat12(46'($signed(wb_round[l][15:0])))};
       shifted = 46'($signed(lane_p_re[l][36:0]) >>> 12);
       // mu = min(4096, max(1, 4096 - rnd(sum, 12)))
       if (shifted >= 46'sd4096) begin
@@ -583,6 +629,84 @@ module mdet_preproc (
         gval[l] <= {24'($signed(lane_p_im[l]) >>> 12), 24'($signed(lane_p_re[l][36:0]) >>> 12)};
       end
     end
+  end
+
+  // row writes, one per lane and cycle
+  logic [3:0]       row_write;
+  logic [3:0]       row_lower;
+  logic [3:0][1:0]  row_part;
+  logic [3:0][31:0] row_data;
+  logic [3:0][3:0][31:0] load_upper;
+  logic [3:0][3:0][31:0] out_lower;
+
+  always_comb begin
+    for (int l = 0; l < 4; l++) begin
+      row_lower[l] = 1'b1;
+      row_part[l] = 2'b11;
+      row_data[l] = wb_round[l];
+      case (stage_op[l][2])
+        OP_QU: begin
+          row_lower[l] = 1'b0;
+          row_write[l] = 1'b1;
+        end
+        OP_UU: begin
+          row_lower[l] = 1'b0;
+          row_write[l] = 1'b1;
+          row_data[l] = wb_update[l];
+        end
+        OP_QL: row_write[l] = 1'b1;
+        OP_UL: begin
+          row_write[l] = 1'b1;
+          row_data[l] = wb_update[l];
+        end
+        OP_T: row_write[l] = stage_a[l][2] == 2'd3;
+        OP_G2R: begin
+          row_write[l] = 1'b1;
+          row_part[l] = 2'b01;
+          row_data[l] = {wb_filter[l], wb_filter[l]};
+        end
+        OP_G2I: begin
+          row_write[l] = 1'b1;
+          row_part[l] = 2'b10;
+          row_data[l] = {wb_filter[l], wb_filter[l]};
+        end
+        OP_WT: begin
+          row_write[l] = 1'b1;
+          row_data[l] = wb_weight[l];
+        end
+        default: row_write[l] = 1'b0;
+      endcase
+      row_write[l] = row_write[l] && wb_write[l];
+      for (int c = 0; c < 4; c++) begin
+        load_upper[l][c] = {{2{estimate_h[24 * (4 * l + c) + 23]}}, estimate_h[24 * (4 * l + c) + 12 +: 12], 2'b00,
+                            {2{estimate_h[24 * (4 * l + c) + 11]}}, estimate_h[24 * (4 * l + c) +: 12], 2'b00};
+      end
+    end
+  end
+
+  for (genvar l = 0; l < 4; l++) begin : g_rows
+    mdet_preproc_rows u_rows (
+      .clk         (clk),
+      .load        (take),
+      .load_slot   (alloc_slot),
+      .load_upper  (load_upper[l]),
+      .write       (row_write[l]),
+      .write_slot  (stage_slot[l][2]),
+      .write_lower (row_lower[l]),
+      .write_col   (stage_col[l][2]),
+      .write_part  (row_part[l]),
+      .write_data  (row_data[l]),
+      .x_slot      (x_slot[l]),
+      .x_lower     (x_lower[l]),
+      .x_col       (x_col[l]),
+      .x_data      (x_data[l]),
+      .y_slot      (y_slot[l]),
+      .y_lower     (y_lower[l]),
+      .y_col       (y_col[l]),
+      .y_data      (y_data[l]),
+      .out_slot    (out_slot),
+      .out_lower   (out_lower[l])
+    );
   end
 
   // central sum: the lanes' results, then the write one cycle later
@@ -792,11 +916,6 @@ module mdet_preproc (
       // take
       if (take && alloc_slot == 1'(b)) begin
         for (int r = 0; r < 4; r++) begin
-          for (int c = 0; c < 4; c++) begin
-            upper[b][r][c] <= {{2{estimate_h[24 * (4 * r + c) + 23]}}, estimate_h[24 * (4 * r + c) + 12 +: 12], 2'b00,
-                               {2{estimate_h[24 * (4 * r + c) + 11]}}, estimate_h[24 * (4 * r + c) +: 12], 2'b00};
-            lower[b][r][c] <= 32'd0;
-          end
           pcol[b][r] <= 2'(r);
         end
         nu[b] <= estimate_nu;
@@ -806,27 +925,9 @@ module mdet_preproc (
       // lane writebacks
       for (int l = 0; l < 4; l++) begin
         if (wb_write[l] && stage_slot[l][2] == 1'(b)) begin
-          case (stage_op[l][2])
-            OP_QU: upper[b][l][stage_col[l][2]] <= wb_round[l];
-            OP_UU: upper[b][l][stage_col[l][2]] <= wb_update[l];
-            OP_QL: lower[b][l][stage_col[l][2]] <= wb_round[l];
-            OP_UL: lower[b][l][stage_col[l][2]] <= wb_update[l];
-            OP_T: begin
-              if (stage_a[l][2] == 2'd3) begin
-                lower[b][l][stage_col[l][2]] <= wb_round[l];
-              end
-            end
-            OP_G2R: lower[b][l][stage_col[l][2]][15:0] <= wb_filter[l];
-            OP_G2I: lower[b][l][stage_col[l][2]][31:16] <= wb_filter[l];
-            OP_WT: lower[b][l][stage_col[l][2]] <= wb_weight[l];
-            OP_MU: begin
-              if (stage_a[l][2] == 2'd3) begin
-                mu[b][l] <= wb_mu[l];
-              end
-            end
-            default: begin
-            end
-          endcase
+          if (stage_op[l][2] == OP_MU && stage_a[l][2] == 2'd3) begin
+            mu[b][l] <= wb_mu[l];
+          end
         end
       end
 
@@ -885,7 +986,7 @@ module mdet_preproc (
     entry = '0;
     for (int k = 0; k < 4; k++) begin
       for (int r = 0; r < 4; r++) begin
-        entry[24 * (4 * k + r) +: 24] = {lower[out_slot][r][k][27:16], lower[out_slot][r][k][11:0]};
+        entry[24 * (4 * k + r) +: 24] = {out_lower[r][k][27:16], out_lower[r][k][11:0]};
       end
     end
     if (!linear) begin
