@@ -436,6 +436,18 @@ def write_program(rows, period, path):
         out.write("\n".join(lines) + "\n")
 
 
+def check_pivot_gap(groups):
+    """The engine decodes a cycle's operations one cycle ahead with the column
+    map of that earlier cycle, so nothing of a block may use a column in the
+    cycle after its pivot."""
+    chosen = [g for g in groups if g.chosen is g]
+    pivots = [g.start for g in chosen if g.name.startswith("piv")]
+    for group in chosen:
+        for resource, offset, _ in group.uses:
+            if (resource.startswith("lane") or resource in ("rbus", "lbus")) and group.start + offset - 1 in pivots:
+                raise SystemExit("%s uses a column in the cycle after a pivot" % group.name)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--period", type=int, default=92)
@@ -452,6 +464,7 @@ def main():
             print("  %-10s %4d" % (group.name, group.start))
     if end_linear > 2 * args.period - 4:
         raise SystemExit("a block is longer than two periods")
+    check_pivot_gap(groups)
     if args.write:
         root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
         rows = program(groups, divider_of, args.period)

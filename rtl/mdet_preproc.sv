@@ -162,30 +162,55 @@ module mdet_preproc (
     end
   end
 
+  // next state of the block flags, also used to decode the next cycle's
+  // operations one cycle ahead
+  logic young_valid_next;
+  logic young_slot_next;
+  logic old_valid_next;
+  logic old_slot_next;
+
+  always_comb begin
+    young_valid_next = young_valid;
+    young_slot_next = young_slot;
+    old_valid_next = old_valid;
+    old_slot_next = old_slot;
+    if (take) begin
+      young_valid_next = 1'b1;
+      young_slot_next = alloc_slot;
+    end else if (cycle == last_cycle) begin
+      young_valid_next = 1'b0;
+    end
+    if (cycle == last_cycle && !take) begin
+      old_valid_next = young_valid;
+      old_slot_next = young_slot;
+    end else if (old_valid && finish[old_slot]) begin
+      old_valid_next = 1'b0;
+    end
+    if (!rst_n) begin
+      young_valid_next = 1'b0;
+      old_valid_next = 1'b0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cycle <= 7'd0;
-      young_valid <= 1'b0;
       young_slot <= 1'b0;
-      old_valid <= 1'b0;
       old_slot <= 1'b0;
       alloc_slot <= 1'b0;
     end else begin
       cycle <= cycle_next;
+      young_slot <= young_slot_next;
+      old_slot <= old_slot_next;
       if (take) begin
-        young_valid <= 1'b1;
-        young_slot <= alloc_slot;
         alloc_slot <= !alloc_slot;
-      end else if (cycle == last_cycle) begin
-        young_valid <= 1'b0;
-      end
-      if (cycle == last_cycle && !take) begin
-        old_valid <= young_valid;
-        old_slot <= young_slot;
-      end else if (old_valid && finish[old_slot]) begin
-        old_valid <= 1'b0;
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    young_valid <= young_valid_next;
+    old_valid <= old_valid_next;
   end
 
   // program
@@ -283,6 +308,10 @@ module mdet_preproc (
   logic [1:0][3:0][19:0]      scale;
   logic [1:0][3:0][7:0]       lambda;
   logic [1:0][3:0][3:0]       col_hot;
+  logic                       split_run;
+  logic                       split_slot;
+  logic [2:0]                 split_code;
+  logic [3:1]                 at_least;
 
   // one-hot physical column of each sorted column
   always_comb begin
@@ -296,12 +325,9 @@ module mdet_preproc (
   // buses
   logic [31:0] rbus;
   logic [31:0] lbus;
-  logic        rbus_slot;
   logic        lbus_slot;
 
-  assign rbus_slot = block_slot(prog_rbus[4]);
   assign lbus_slot = block_slot(prog_lbus[4]);
-  assign rbus = r_row[rbus_slot][prog_rbus[3:2]][pcol[rbus_slot][prog_rbus[1:0]]];
 
   // lanes
   logic [3:0]               issue;
@@ -348,62 +374,129 @@ module mdet_preproc (
 
   assign lbus = y_data[prog_lbus[3:2]];
 
+  // The operations of the next cycle are decoded from the program word of the
+  // next cycle and the next block flags, and their slot and one-hot column
+  // selects are registered, so the issue cycle starts at the row read. The
+  // column map is the one of this cycle: a block issues nothing in the cycle
+  // after its own pivot.
+  function automatic logic block_slot_next(input logic old);
+    block_slot_next = old ? old_slot_next : young_slot_next;
+  endfunction
+
+  function automatic logic block_valid_next(input logic old);
+    block_valid_next = old ? old_valid_next : young_valid_next;
+  endfunction
+
+  logic [1:0][2:0] split_next;
+  logic            lbus_slot_next;
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      split_next[b] = split_run && split_slot == 1'(b) ? split_code : split[b];
+    end
+  end
+
+  assign lbus_slot_next = block_slot_next(rom_lbus[4]);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      issue <= '0;
+    end else begin
+      for (int l = 0; l < 4; l++) begin
+        issue[l] <= (rom_tree[l][3] && block_valid_next(rom_tree[l][2]) && split_next[block_slot_next(rom_tree[l][2])] != 3'd0)
+                    || (rom_lane[l][12] && block_valid_next(rom_lane[l][11])
+                        && (!rom_lane[l][0] || split_next[block_slot_next(rom_lane[l][11])] == 3'd0));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < 4; l++) begin
+      logic       tree_next;
+      logic [3:0] op;
+      logic       slot;
+      logic [1:0] a;
+      logic [1:0] b;
+      logic [1:0] c;
+      tree_next = rom_tree[l][3] && block_valid_next(rom_tree[l][2]) && split_next[block_slot_next(rom_tree[l][2])] != 3'd0;
+      if (tree_next) begin
+        op = OP_WT;
+        slot = block_slot_next(rom_tree[l][2]);
+        a = rom_tree[l][1:0];
+        b = 2'd0;
+        c = 2'd0;
+      end else begin
+        op = rom_lane[l][10:7];
+        slot = block_slot_next(rom_lane[l][11]);
+        a = rom_lane[l][6:5];
+        b = rom_lane[l][4:3];
+        c = rom_lane[l][2:1];
+      end
+      issue_op[l] <= op;
+      issue_slot[l] <= slot;
+      issue_a[l] <= a;
+      issue_b[l] <= b;
+      issue_c[l] <= c;
+
+      x_slot[l] <= slot;
+      x_col[l] <= op == OP_NORM ? 4'b0001 << a : col_hot[slot][a];
+      case (op)
+        OP_QL, OP_RL, OP_UL, OP_MU, OP_G1: x_lower[l] <= 1'b1;
+        default: x_lower[l] <= 1'b0;
+      endcase
+      if (rom_lbus[5] && rom_lbus[3:2] == 2'(l)) begin
+        y_slot[l] <= lbus_slot_next;
+        y_lower[l] <= 1'b1;
+        y_col[l] <= col_hot[lbus_slot_next][rom_lbus[1:0]];
+      end else begin
+        y_slot[l] <= slot;
+        y_lower[l] <= op == OP_RL || op == OP_UL;
+        y_col[l] <= col_hot[slot][b];
+      end
+
+      // written column
+      case (op)
+        OP_UU, OP_UL, OP_DOWN: issue_col[l] <= pcol[slot][b];
+        OP_WT: issue_col[l] <= a;
+        OP_T: issue_col[l] <= pcol[slot][c];
+        OP_NORM: issue_col[l] <= a;
+        default: issue_col[l] <= pcol[slot][a];
+      endcase
+    end
+  end
+
+  // R bus, its selects registered the same way
+  logic       rbus_slot;
+  logic [1:0] rbus_row;
+  logic [3:0] rbus_col;
+
+  always_ff @(posedge clk) begin
+    rbus_slot <= block_slot_next(rom_rbus[4]);
+    rbus_row <= rom_rbus[3:2];
+    rbus_col <= col_hot[block_slot_next(rom_rbus[4])][rom_rbus[1:0]];
+  end
+
+  always_comb begin
+    rbus = '0;
+    for (int c = 0; c < 4; c++) begin
+      rbus = rbus | ({32{rbus_col[c]}} & r_row[rbus_slot][rbus_row][c]);
+    end
+  end
+
+  // operands
   always_comb begin
     for (int l = 0; l < 4; l++) begin
-      logic        tree_run;
-      logic        lane_run;
       logic        slot;
       logic [31:0] x_upper;
       logic [31:0] x_lower_data;
       logic [31:0] y_upper;
       logic [31:0] y_lower_data;
 
-      tree_run = prog_tree[l][3] && block_valid(prog_tree[l][2]) && split[block_slot(prog_tree[l][2])] != 3'd0;
-      lane_run = prog_lane[l][12] && block_valid(prog_lane[l][11])
-                 && (!prog_lane[l][0] || split[block_slot(prog_lane[l][11])] == 3'd0);
-      issue[l] = tree_run || lane_run;
-      if (tree_run) begin
-        issue_op[l] = OP_WT;
-        issue_slot[l] = block_slot(prog_tree[l][2]);
-        issue_a[l] = prog_tree[l][1:0];
-        issue_b[l] = 2'd0;
-        issue_c[l] = 2'd0;
-      end else begin
-        issue_op[l] = prog_lane[l][10:7];
-        issue_slot[l] = block_slot(prog_lane[l][11]);
-        issue_a[l] = prog_lane[l][6:5];
-        issue_b[l] = prog_lane[l][4:3];
-        issue_c[l] = prog_lane[l][2:1];
-      end
       slot = issue_slot[l];
-
-      x_slot[l] = slot;
-      x_col[l] = issue_op[l] == OP_NORM ? 4'b0001 << issue_a[l] : col_hot[slot][issue_a[l]];
-      case (issue_op[l])
-        OP_QL, OP_RL, OP_UL, OP_MU, OP_G1: x_lower[l] = 1'b1;
-        default: x_lower[l] = 1'b0;
-      endcase
-      if (prog_lbus[5] && prog_lbus[3:2] == 2'(l)) begin
-        y_slot[l] = lbus_slot;
-        y_lower[l] = 1'b1;
-        y_col[l] = col_hot[lbus_slot][prog_lbus[1:0]];
-      end else begin
-        y_slot[l] = slot;
-        y_lower[l] = issue_op[l] == OP_RL || issue_op[l] == OP_UL;
-        y_col[l] = col_hot[slot][issue_b[l]];
-      end
       x_upper = x_data[l];
       x_lower_data = x_data[l];
       y_upper = y_data[l];
       y_lower_data = y_data[l];
-
-      // written column, resolved at the issue
-      case (issue_op[l])
-        OP_UU, OP_UL, OP_DOWN: issue_col[l] = pcol[slot][issue_b[l]];
-        OP_WT: issue_col[l] = issue_a[l];
-        OP_T: issue_col[l] = pcol[slot][issue_c[l]];
-        default: issue_col[l] = issue_op[l] == OP_NORM ? issue_a[l] : pcol[slot][issue_a[l]];
-      endcase
 
       lane_mode[l] = MODE_PLAIN;
       lane_x_re[l] = 24'($signed(x_upper[15:0]));
@@ -853,10 +946,6 @@ module mdet_preproc (
   end
 
   // split from the condition products of lanes 1 to 3
-  logic       split_run;
-  logic       split_slot;
-  logic [2:0] split_code;
-  logic [3:1] at_least;
 
   assign split_run = stage_valid[1][2] && stage_op[1][2] == OP_TAU;
   assign split_slot = stage_slot[1][2];
