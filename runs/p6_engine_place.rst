@@ -69,3 +69,59 @@ this path, in the cycle. Neither change ran in p6. The lane's own multiply
 and combine cycles, which missed by about 300 ps in the two-stage unit,
 come after this one. The entry needs a registered copy or a registered
 slot select.
+
+Run p7: selects decoded a cycle early
+-------------------------------------
+
+The same flow (``OUT=build/pl2``) on commit 7491966, with the lanes' slot
+and one-hot column selects and the R bus selects registered from the next
+program word (the other half of the fix above, which costs no cycle).
+
+.. code-block:: text
+
+   setup wns -1435.1 ps
+   setup tns -1627344.3 ps
+   setup failing endpoints 4298
+   hold wns 5.1 ps
+
+Worst slack into groups of the preprocessor's registers, from OpenSTA on
+the placed database with placement parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoints
+     - p7 (ps)
+     - start
+   * - ``pcol`` (pivot swap)
+     - -1,435
+     - ``old_slot``
+   * - lane operand registers (issue cycle)
+     - -1,313
+     - ``rbus_slot``
+   * - row entries (writeback)
+     - -798
+     - a lane's registered write slot
+   * - registered issue fields
+     - -734
+     - a lane's registered write slot
+   * - central sum
+     - -529
+     - a lane result
+   * - lane products (multiply cycle)
+     - -434
+     - a lane operand
+   * - lane results (combine cycle)
+     - -209
+     - a lane product
+   * - ``r_row``
+     - -114
+     - the central column
+
+The issue cycle gained about 500 ps and is no longer the worst. The pivot
+now is: the block slot and the column map select the four open norms, three
+chained comparisons pick the pivot, and the swap writes ``pcol``. The issue
+cycle still holds the R bus or row read, the operand format and the ripple
+pre-add. The matrix ring's path from ``out_slot`` through the entry fell to
+-1,136 ps. The preprocessor's paths stay more than a nanosecond from the
+-50 ps asked of them, and the lane's own cycles alone miss by 209 to 434 ps.

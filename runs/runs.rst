@@ -152,3 +152,15 @@ hold is at the corner named. A dash means the stage was not reached.
      - -
      - -
      - ``p6_engine_place.rst``
+   * - p7
+     - 7491966
+     - detailed placement
+     - 155,447
+     - 321.84 x 213.84
+     - 49.6%
+     - -1,435
+     - -1,627
+     - 5.1 (SS)
+     - -
+     - -
+     - ``p6_engine_place.rst``
