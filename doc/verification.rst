@@ -513,12 +513,13 @@ The power-only survivors change no output under any input, but the proof did
 not finish on a design of this size.
 
 On the single-engine preprocessor (``signoff run --only mutants,coverage``
-on commit 8679dcd) the draw passed both bars, with 28 of 30 caught over all
-modules (6 more proved equivalent) and 17 of 20 in control logic (1 more
-proved equivalent), and coverage passed. Its survivors are 102, the same
-power-only ``!beat_valid`` term of the preprocessor's ``idle`` as 107 above,
-28, a clock gate's test enable stuck at 1 (power only, as 27 above), and
-three mutants of the top's reset and gate logic that this draw reached for
-the first time: 13 and 108 (``core_rst_q_n`` stuck at 1 and inverted in
-``in_reset``) and 110 (``chan_held`` stuck at 1 in the preprocessor gate's
-enable). They have no better test yet.
+on commit 7491966) the draw passed both bars, with 28 of 30 caught over all
+modules (6 more proved equivalent) and 18 of 20 in control logic (1 more
+proved equivalent), and coverage passed. The draw on commit 8679dcd before
+it gave 28 of 30 and 17 of 20. The survivors are 103, the same power-only
+``!beat_valid`` term of the preprocessor's ``idle`` as 107 above, 28, a
+clock gate's test enable stuck at 1 (power only, as 27 above), and two
+mutants of the top's reset logic that these draws reached for the first
+time, 13 and 109 (``core_rst_q_n`` stuck at 1 and inverted in
+``in_reset``). The draw on 8679dcd also left 110 (``chan_held`` stuck at 1
+in the preprocessor gate's enable). They have no better test yet.

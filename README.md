@@ -76,7 +76,10 @@ Open:
   registers unmatched;
 - the frozen RTL through the layout, and a whole run on it;
 - the design is about three times the plan's 50,000 cells (148,224 logic
-  cells frozen); the plan's single time-shared preprocessor was not built.
+  cells frozen, 148,320 with the single-engine preprocessor of run p7); the
+  single engine takes an estimate every 92 cycles for every split but is
+  84,590 cells against its 25,000 and misses by 1,435 ps before repair
+  (`doc/preproc.rst`).
 
 There is one flat level, so flat timing across a hierarchy does not apply.
 
