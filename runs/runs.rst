@@ -188,3 +188,15 @@ hold is at the corner named. A dash means the stage was not reached.
      - -
      - -
      - ``p6_engine_place.rst``
+   * - t1
+     - 3a01c37 (branch ``pretime``)
+     - detailed placement
+     - 152,169
+     - 321.84 x 213.84
+     - 49.5%
+     - -1,049
+     - -617
+     - -1.8 (SS)
+     - -
+     - -
+     - ``t1_two_stage_place.rst``
