@@ -26,6 +26,12 @@ CSUM_OPS = ["NONE", "NORM", "R", "DOWN"]
 UNIT_OPS = ["NONE", "RHO", "PIVOT", "INV", "INVRHO", "SCALE", "LAMBDA"]
 
 
+def set_latencies(lane_ready, central_ready):
+    global LANE_READY, CENTRAL_READY
+    LANE_READY = lane_ready
+    CENTRAL_READY = central_ready
+
+
 class Group:
     def __init__(self, name, uses, ready, deps, linear=False, tree=False, chain=None):
         self.name = name
@@ -441,7 +447,16 @@ def main():
     parser.add_argument("--period", type=int, default=92)
     parser.add_argument("--write", action="store_true", help="write the program table")
     parser.add_argument("--verbose", action="store_true")
+    parser.add_argument("--lane-ready", type=int, default=LANE_READY,
+                        help="cycles from a lane issue to its result being readable")
+    parser.add_argument("--central-ready", type=int, default=CENTRAL_READY,
+                        help="cycles from the last product of a central sum to its result being readable")
     args = parser.parse_args()
+    # Longer readiness stands for storage that a lane can only read at its
+    # visits, such as a column ring; the program table needs the lane's own.
+    if args.write and (args.lane_ready != LANE_READY or args.central_ready != CENTRAL_READY):
+        raise SystemExit("the program table is written only for the lane's own latencies")
+    set_latencies(args.lane_ready, args.central_ready)
     groups = build_groups()
     table, divider_of = schedule(groups, args.period, 2 * args.period - 4)
     end_tree, end_linear, busy = figures(groups, table, args.period)
