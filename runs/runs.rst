@@ -140,3 +140,15 @@ hold is at the corner named. A dash means the stage was not reached.
      - -
      - -
      - ``p5_frozen_place.rst``
+   * - p6
+     - 8679dcd
+     - detailed placement
+     - 155,310
+     - 321.84 x 213.84
+     - 49.6%
+     - -1,824
+     - -1,977
+     - -5.7 (SS)
+     - -
+     - -
+     - ``p6_engine_place.rst``
