@@ -117,6 +117,7 @@ module mdet_preproc (
 
   logic                  first_request;
   logic                  first_grant;
+  logic                  first_request_next;
   logic [3:0]            first_issue;
   logic [3:0][1:0]       first_mode;
   logic [3:0][23:0]      first_x_re;
@@ -233,6 +234,8 @@ module mdet_preproc (
     .div_shared_quotient (div_quotient),
     .lane_request (first_request),
     .lane_grant  (first_grant),
+    .lane_request_next (first_request_next),
+    .lane_grant_next (1'b1),
     .lane_issue  (first_issue),
     .lane_mode   (first_mode),
     .lane_x_re   (first_x_re),
@@ -301,6 +304,8 @@ module mdet_preproc (
     .div_shared_quotient (div_quotient),
     .lane_request (second_request),
     .lane_grant  (second_grant),
+    .lane_request_next (),
+    .lane_grant_next (!first_request_next),
     .lane_issue  (second_issue),
     .lane_mode   (second_mode),
     .lane_x_re   (second_x_re),
@@ -391,20 +396,22 @@ module mdet_preproc (
     end
   end
 
+  // A stage's operands and controls are zero unless it holds the lanes, so
+  // the two stages are ORed.
   for (genvar l = 0; l < 4; l++) begin : g_lane
     mdet_preproc_lane u_lane (
       .clk   (clk),
       .rst_n (rst_n),
       .issue (first_issue[l] || second_issue[l]),
-      .mode  (first_grant ? first_mode[l] : second_mode[l]),
-      .x_re  (first_grant ? first_x_re[l] : second_x_re[l]),
-      .x_im  (first_grant ? first_x_im[l] : second_x_im[l]),
-      .y_re  (first_grant ? first_y_re[l] : second_y_re[l]),
-      .y_im  (first_grant ? first_y_im[l] : second_y_im[l]),
-      .subtract (first_grant ? first_subtract : second_subtract),
+      .mode  (first_mode[l] | second_mode[l]),
+      .x_re  (first_x_re[l] | second_x_re[l]),
+      .x_im  (first_x_im[l] | second_x_im[l]),
+      .y_re  (first_y_re[l] | second_y_re[l]),
+      .y_im  (first_y_im[l] | second_y_im[l]),
+      .subtract (first_subtract || second_subtract),
       .base  (base_first ? first_base[l] : second_base[l]),
-      .sum_first (first_grant ? first_sum_first[l] : second_sum_first[l]),
-      .sum_next (first_grant ? first_sum_next[l] : second_sum_next[l]),
+      .sum_first (first_sum_first[l] || second_sum_first[l]),
+      .sum_next (first_sum_next[l] || second_sum_next[l]),
       .p_valid (lane_p_valid[l]),
       .p_re  (lane_p_re[l]),
       .p_im  (lane_p_im[l])

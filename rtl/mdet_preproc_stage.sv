@@ -64,6 +64,8 @@ module mdet_preproc_stage #(
 
   output logic                   lane_request,
   input  logic                   lane_grant,
+  output logic                   lane_request_next,
+  input  logic                   lane_grant_next,
   output logic [3:0]             lane_issue,
   output logic [3:0][1:0]        lane_mode,
   output logic [3:0][23:0]       lane_x_re,
@@ -206,6 +208,19 @@ module mdet_preproc_stage #(
   logic       pivot_go;
   logic       rho_short;
   logic       rho_division;
+  logic       issue_go;
+  logic       stall;
+
+  // sequencer next state
+  state_t     state_next;
+  state_t     resume_next;
+  logic [1:0] pause_next;
+  logic       step_odd_next;
+  logic [1:0] pivot_next;
+  logic [1:0] col_next;
+  logic [1:0] row_next;
+  logic       half_next;
+  logic       tau_pending_next;
 
   // square root and dividers
   logic        sqrt_start;
@@ -320,217 +335,384 @@ module mdet_preproc_stage #(
   end
 
   // issue
+  // The issue decode and the lane operand selects are formed from the
+  // sequencer's next state and registered, so the issue cycle reads the state
+  // through one-hot AND-OR selects. The selects of a stage that will be
+  // refused the lanes are zero, so the unit ORs the operands of both stages.
   op_t        issue_op;
   logic [1:0] issue_col;
   logic [1:0] issue_row;
   logic       issue_first;
   logic       issue_last;
-  logic [3:0] issue_lanes;
+  op_t        issue_op_next;
+  logic [1:0] issue_col_next;
+  logic       issue_first_next;
+  logic       issue_last_next;
+  logic [1:0] step_next;
+
+  assign step_next = {LAST, step_odd_next};
 
   always_comb begin
-    issue_op = OP_NONE;
-    issue_col = col;
-    issue_row = row;
-    issue_first = 1'b0;
-    issue_last = 1'b0;
-    case (state)
+    issue_op_next = OP_NONE;
+    issue_col_next = col_next;
+    issue_first_next = 1'b0;
+    issue_last_next = 1'b0;
+    case (state_next)
       S_FRONT_NORM: begin
-        issue_op = LAST ? OP_NONE : OP_NORM;
+        issue_op_next = LAST ? OP_NONE : OP_NORM;
       end
       S_ISSUE_QU: begin
-        issue_op = OP_QU;
-        issue_col = step;
+        issue_op_next = OP_QU;
+        issue_col_next = step_next;
       end
       S_ISSUE_QL: begin
-        issue_op = OP_QL;
-        issue_col = step;
+        issue_op_next = OP_QL;
+        issue_col_next = step_next;
       end
       S_ISSUE_R: begin
-        issue_op = half ? OP_RL : OP_RU;
-        issue_first = !half;
-        issue_last = half || step == 2'd0;
+        issue_op_next = half_next ? OP_RL : OP_RU;
+        issue_first_next = !half_next;
+        issue_last_next = half_next || step_next == 2'd0;
       end
       S_ISSUE_N: begin
-        issue_op = OP_N;
+        issue_op_next = OP_N;
       end
       S_ISSUE_U: begin
-        issue_op = half ? OP_UL : OP_UU;
+        issue_op_next = half_next ? OP_UL : OP_UU;
       end
       S_ISSUE_MU: begin
-        issue_op = LAST ? OP_MU : OP_NONE;
-        issue_last = col == 2'd3;
+        issue_op_next = LAST ? OP_MU : OP_NONE;
+        issue_last_next = col_next == 2'd3;
       end
       S_ISSUE_T: begin
-        issue_op = LAST ? OP_T : OP_NONE;
-        issue_last = col == 2'd3;
+        issue_op_next = LAST ? OP_T : OP_NONE;
+        issue_last_next = col_next == 2'd3;
       end
       S_ISSUE_G1: begin
-        issue_op = LAST ? OP_G1 : OP_NONE;
+        issue_op_next = LAST ? OP_G1 : OP_NONE;
       end
       S_ISSUE_G2: begin
-        issue_op = LAST ? OP_G2 : OP_NONE;
+        issue_op_next = LAST ? OP_G2 : OP_NONE;
       end
       S_ISSUE_W: begin
-        issue_op = LAST ? OP_W : OP_NONE;
+        issue_op_next = LAST ? OP_W : OP_NONE;
       end
       S_WAIT_DIV: begin
-        if (LAST && tau_pending) begin
-          issue_op = OP_TAU;
+        if (LAST && tau_pending_next) begin
+          issue_op_next = OP_TAU;
         end
       end
       default: begin
-        issue_op = OP_NONE;
+        issue_op_next = OP_NONE;
       end
     endcase
   end
 
-  // Lower rows past the current step hold only the implicit rho diagonal, so
-  // those lanes stay off.
-  always_comb begin
-    for (int l = 0; l < 4; l++) begin
-      case (issue_op)
-        OP_NONE: issue_lanes[l] = 1'b0;
-        OP_QL: issue_lanes[l] = 2'(l) <= step;
-        OP_UL: issue_lanes[l] = 2'(l) <= step;
-        OP_RL: issue_lanes[l] = 2'(l) < step;
-        OP_N: issue_lanes[l] = 3'(l) < 3'd3 - 3'(step);
-        OP_MU: issue_lanes[l] = 2'(l) <= issue_col;
-        OP_TAU: issue_lanes[l] = l < 3;
-        default: issue_lanes[l] = 1'b1;
-      endcase
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      issue_op <= OP_NONE;
+    end else begin
+      issue_op <= issue_op_next;
     end
   end
 
-  // lane operands
+  always_ff @(posedge clk) begin
+    issue_col <= issue_col_next;
+    issue_row <= row_next;
+    issue_first <= issue_first_next;
+    issue_last <= issue_last_next;
+  end
 
+  assign lane_request_next = issue_op_next != OP_NONE;
+
+  // operand sources
+  // x and the lane part of y come from the row of the lane. The shared part
+  // of y is the same for every lane.
+  localparam int X_UP = 0;
+  localparam int X_LO = 4;
+  localparam int X_NORM = 8;
+  localparam int X_FILTER = 10;
+  localparam int X_FILTER_IM = 14;
+  localparam int X_WEIGHT_IM = 18;
+  localparam int X_DIAG = 22;
+  localparam int X_SOURCES = 23;
+  localparam int X_IM_SOURCES = 14;
+  localparam int Y_UP = 0;
+  localparam int Y_LO = 4;
+  localparam int Y_NORM = 8;
+  localparam int Y_TAU = 10;
+  localparam int Y_SOURCES = 11;
+  localparam int SHARED_ROFF = 0;
+  localparam int SHARED_T = 8;
+  localparam int SHARED_INV = 24;
+  localparam int SHARED_INV_RHO = 25;
+  localparam int SHARED_SCALE = 26;
+  localparam int SHARED_WEIGHT = 30;
+  localparam int SHARED_SOURCES = 31;
+
+  logic [3:0][X_SOURCES-1:0]    x_select_next;
+  logic [3:0][X_IM_SOURCES-1:0] x_im_select_next;
+  logic [3:0][Y_SOURCES-1:0]    y_select_next;
+  logic [SHARED_SOURCES-1:0]    shared_select_next;
+  logic [1:0]                   mode_next;
+  logic                         subtract_next;
+  logic [3:0]                   sum_first_next;
+  logic [3:0]                   sum_rest_next;
+  logic [3:0]                   lanes_next;
+
+  // Lower rows past the current step hold only the implicit rho diagonal, so
+  // those lanes stay off.
   always_comb begin
+    x_select_next = '0;
+    x_im_select_next = '0;
+    y_select_next = '0;
+    shared_select_next = '0;
+    mode_next = issue_op_next == OP_NONE ? 2'd0 : MODE_CONJ;
+    subtract_next = 1'b0;
+    sum_first_next = 4'd0;
+    sum_rest_next = 4'd0;
     for (int l = 0; l < 4; l++) begin
-      lane_x_re[l] = 24'(up_re[l][issue_col]);
-      lane_x_im[l] = up_im[l][issue_col];
-      lane_y_re[l] = 21'(up_re[l][issue_col]);
-      lane_y_im[l] = up_im[l][issue_col];
-      lane_mode[l] = MODE_CONJ;
-      case (issue_op)
+      case (issue_op_next)
+        OP_NONE: lanes_next[l] = 1'b0;
+        OP_QL: lanes_next[l] = 2'(l) <= step_next;
+        OP_UL: lanes_next[l] = 2'(l) <= step_next;
+        OP_RL: lanes_next[l] = 2'(l) < step_next;
+        OP_N: lanes_next[l] = 3'(l) < 3'd3 - 3'(step_next);
+        OP_MU: lanes_next[l] = 2'(l) <= issue_col_next;
+        OP_TAU: lanes_next[l] = l < 3;
+        default: lanes_next[l] = 1'b1;
+      endcase
+
+      case (issue_op_next)
+        OP_NORM: begin
+          x_select_next[l][X_UP + int'(issue_col_next)] = 1'b1;
+          x_im_select_next[l][X_UP + int'(issue_col_next)] = 1'b1;
+          y_select_next[l][Y_UP + int'(issue_col_next)] = 1'b1;
+        end
         OP_QU: begin
-          lane_y_re[l] = {1'b0, inv};
-          lane_y_im[l] = 16'd0;
-          lane_mode[l] = MODE_PLAIN;
+          x_select_next[l][X_UP + int'(step_next)] = 1'b1;
+          x_im_select_next[l][X_UP + int'(step_next)] = 1'b1;
+          shared_select_next[SHARED_INV] = 1'b1;
+          mode_next = MODE_PLAIN;
         end
         OP_QL: begin
-          lane_x_re[l] = 24'(lo_view_re[l][step]);
-          lane_x_im[l] = lo_view_im[l][step];
-          lane_y_re[l] = {1'b0, inv};
-          lane_y_im[l] = 16'd0;
-          lane_mode[l] = MODE_PLAIN;
+          x_select_next[l][X_LO + int'(step_next)] = 1'b1;
+          x_im_select_next[l][X_LO + int'(step_next)] = 1'b1;
+          shared_select_next[SHARED_INV] = 1'b1;
+          mode_next = MODE_PLAIN;
         end
         OP_RU: begin
-          lane_x_re[l] = 24'(up_re[l][step]);
-          lane_x_im[l] = up_im[l][step];
+          x_select_next[l][X_UP + int'(step_next)] = 1'b1;
+          x_im_select_next[l][X_UP + int'(step_next)] = 1'b1;
+          y_select_next[l][Y_UP + int'(issue_col_next)] = 1'b1;
         end
         OP_RL: begin
-          lane_x_re[l] = 24'(lo_view_re[l][step]);
-          lane_x_im[l] = lo_view_im[l][step];
-          lane_y_re[l] = 21'(lo_view_re[l][issue_col]);
-          lane_y_im[l] = lo_view_im[l][issue_col];
+          x_select_next[l][X_LO + int'(step_next)] = 1'b1;
+          x_im_select_next[l][X_LO + int'(step_next)] = 1'b1;
+          y_select_next[l][Y_LO + int'(issue_col_next)] = 1'b1;
         end
         OP_N: begin
-          lane_x_re[l] = 24'(roff_view_re[step][step + 2'd1 + 2'(l)]);
-          lane_x_im[l] = roff_view_im[step][step + 2'd1 + 2'(l)];
-          lane_y_re[l] = 21'(roff_view_re[step][step + 2'd1 + 2'(l)]);
-          lane_y_im[l] = roff_view_im[step][step + 2'd1 + 2'(l)];
+          x_select_next[l][X_NORM + int'(step_next[0])] = 1'b1;
+          x_im_select_next[l][X_NORM + int'(step_next[0])] = 1'b1;
+          y_select_next[l][Y_NORM + int'(step_next[0])] = 1'b1;
+          subtract_next = 1'b1;
         end
         OP_UU: begin
-          lane_x_re[l] = 24'(up_re[l][step]);
-          lane_x_im[l] = up_im[l][step];
-          lane_y_re[l] = 21'(roff_view_re[step][issue_col]);
-          lane_y_im[l] = roff_view_im[step][issue_col];
-          lane_mode[l] = MODE_PLAIN;
+          x_select_next[l][X_UP + int'(step_next)] = 1'b1;
+          x_im_select_next[l][X_UP + int'(step_next)] = 1'b1;
+          shared_select_next[SHARED_ROFF + 4 * int'(step_next[0]) + int'(issue_col_next)] = 1'b1;
+          mode_next = MODE_PLAIN;
+          subtract_next = 1'b1;
         end
         OP_UL: begin
-          lane_x_re[l] = 24'(lo_view_re[l][step]);
-          lane_x_im[l] = lo_view_im[l][step];
-          lane_y_re[l] = 21'(roff_view_re[step][issue_col]);
-          lane_y_im[l] = roff_view_im[step][issue_col];
-          lane_mode[l] = MODE_PLAIN;
+          x_select_next[l][X_LO + int'(step_next)] = 1'b1;
+          x_im_select_next[l][X_LO + int'(step_next)] = 1'b1;
+          shared_select_next[SHARED_ROFF + 4 * int'(step_next[0]) + int'(issue_col_next)] = 1'b1;
+          mode_next = MODE_PLAIN;
+          subtract_next = 1'b1;
         end
+        // Lane l of a mu sum starts at column l, because the lower half is
+        // upper triangular.
         OP_MU: begin
-          lane_x_re[l] = 24'(lo_view_re[l][issue_col]);
-          lane_x_im[l] = lo_view_im[l][issue_col];
-          lane_y_re[l] = 21'(lo_view_re[l][issue_col]);
-          lane_y_im[l] = lo_view_im[l][issue_col];
+          x_select_next[l][X_LO + int'(issue_col_next)] = 1'b1;
+          x_im_select_next[l][X_LO + int'(issue_col_next)] = 1'b1;
+          y_select_next[l][Y_LO + int'(issue_col_next)] = 1'b1;
+          sum_first_next[l] = issue_col_next == 2'(l);
+          sum_rest_next[l] = issue_col_next > 2'(l);
         end
         OP_T: begin
-          lane_y_re[l] = 21'(lo_view_re[issue_row][issue_col]);
-          lane_y_im[l] = lo_view_im[issue_row][issue_col];
+          x_select_next[l][X_UP + int'(issue_col_next)] = 1'b1;
+          x_im_select_next[l][X_UP + int'(issue_col_next)] = 1'b1;
+          shared_select_next[SHARED_T + 4 * int'(row_next) + int'(issue_col_next)] = 1'b1;
+          sum_first_next[l] = issue_col_next == row_next;
+          sum_rest_next[l] = issue_col_next != row_next;
         end
         OP_G1: begin
-          lane_x_re[l] = filter_re[issue_row][l];
-          lane_x_im[l] = filter_im[issue_row][l][15:0];
-          lane_y_re[l] = {1'b0, inv_rho};
-          lane_y_im[l] = 16'd0;
-          lane_mode[l] = MODE_PLAIN;
+          x_select_next[l][X_FILTER + int'(row_next)] = 1'b1;
+          x_im_select_next[l][X_FILTER + int'(row_next)] = 1'b1;
+          shared_select_next[SHARED_INV_RHO] = 1'b1;
+          mode_next = MODE_PLAIN;
         end
         OP_TAU: begin
-          lane_x_re[l] = {8'd0, rdiag[3]};
-          lane_x_im[l] = 16'd0;
-          lane_y_re[l] = l == 0 ? {5'd0, tau1} : l == 1 ? {5'd0, tau2} : {5'd0, tau3};
-          lane_y_im[l] = 16'd0;
-          lane_mode[l] = MODE_WIDE;
+          x_select_next[l][X_DIAG] = 1'b1;
+          y_select_next[l][Y_TAU] = 1'b1;
+          mode_next = MODE_WIDE;
         end
         OP_G2: begin
-          lane_x_re[l] = half ? filter_im[issue_row][l] : filter_re[issue_row][l];
-          lane_x_im[l] = 16'd0;
-          lane_y_re[l] = {1'b0, scale[issue_row]};
-          lane_y_im[l] = 16'd0;
-          lane_mode[l] = MODE_ROUND;
+          x_select_next[l][(half_next ? X_FILTER_IM : X_FILTER) + int'(row_next)] = 1'b1;
+          shared_select_next[SHARED_SCALE + int'(row_next)] = 1'b1;
+          mode_next = MODE_ROUND;
         end
         // Tree weights are Q1 times 2^14 with the rounding of the filter,
         // which gives sat12(floor((v + 2) / 4)). The imaginary part is taken
         // as ~v, because -floor((v + 2) / 4) equals floor((~v + 2) / 4).
         OP_W: begin
-          lane_x_re[l] = half ? 24'(~up_im[l][issue_row]) : 24'(up_re[l][issue_row]);
-          lane_x_im[l] = 16'd0;
-          lane_y_re[l] = 21'd16384;
-          lane_y_im[l] = 16'd0;
-          lane_mode[l] = MODE_ROUND;
+          x_select_next[l][(half_next ? X_WEIGHT_IM : X_UP) + int'(row_next)] = 1'b1;
+          shared_select_next[SHARED_WEIGHT] = 1'b1;
+          mode_next = MODE_ROUND;
         end
         default: begin
-          lane_mode[l] = MODE_CONJ;
         end
       endcase
     end
   end
 
-  // The column update and the norm downdate subtract the product from their
-  // base inside the lane.
-  assign lane_subtract = issue_op == OP_UU || issue_op == OP_UL || issue_op == OP_N;
+  // registered selects
+  logic [3:0][X_SOURCES-1:0]    x_select;
+  logic [3:0][X_IM_SOURCES-1:0] x_im_select;
+  logic [3:0][Y_SOURCES-1:0]    y_select;
+  logic [SHARED_SOURCES-1:0]    shared_select;
+  logic [1:0]                   mode;
+  logic                         subtract;
+  logic [3:0]                   sum_first;
+  logic [3:0]                   sum_rest;
+  logic [3:0]                   lanes;
 
-  // The mu and T sums run in the lanes. Lane l of a mu sum starts at column
-  // l, because the lower half is upper triangular.
-  always_comb begin
-    for (int l = 0; l < 4; l++) begin
-      lane_sum_first[l] = 1'b0;
-      lane_sum_next[l] = 1'b0;
-      if (issue_op == OP_MU) begin
-        lane_sum_first[l] = issue_col == 2'(l);
-        lane_sum_next[l] = issue_col > 2'(l);
-      end
-      if (issue_op == OP_T) begin
-        lane_sum_first[l] = issue_col == issue_row;
-        lane_sum_next[l] = issue_col != issue_row;
-      end
+  always_ff @(posedge clk) begin
+    if (!rst_n || !lane_grant_next) begin
+      lanes <= 4'd0;
+    end else begin
+      lanes <= lanes_next;
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (lane_grant_next) begin
+      x_select <= x_select_next;
+      x_im_select <= x_im_select_next;
+      y_select <= y_select_next;
+      shared_select <= shared_select_next;
+      mode <= mode_next;
+      subtract <= subtract_next;
+      sum_first <= sum_first_next;
+      sum_rest <= sum_rest_next;
+    end else begin
+      x_select <= '0;
+      x_im_select <= '0;
+      y_select <= '0;
+      shared_select <= '0;
+      mode <= 2'd0;
+      subtract <= 1'b0;
+      sum_first <= 4'd0;
+      sum_rest <= 4'd0;
+    end
+  end
+
+  // lane operands
+  logic signed [20:0] shared_re;
+  logic signed [15:0] shared_im;
+
+  always_comb begin
+    shared_re = '0;
+    shared_im = '0;
+    for (int s = 0; s < 2; s++) begin
+      for (int c = 0; c < 4; c++) begin
+        if (shared_select[SHARED_ROFF + 4 * s + c]) begin
+          shared_re = shared_re | 21'(roff_view_re[2 * LAST + s][c]);
+          shared_im = shared_im | roff_view_im[2 * LAST + s][c];
+        end
+      end
+    end
+    for (int r = 0; r < 4; r++) begin
+      for (int c = 0; c < 4; c++) begin
+        if (shared_select[SHARED_T + 4 * r + c]) begin
+          shared_re = shared_re | 21'(lo_view_re[r][c]);
+          shared_im = shared_im | lo_view_im[r][c];
+        end
+      end
+      if (shared_select[SHARED_SCALE + r]) begin
+        shared_re = shared_re | {1'b0, scale[r]};
+      end
+    end
+    if (shared_select[SHARED_INV]) begin
+      shared_re = shared_re | {1'b0, inv};
+    end
+    if (shared_select[SHARED_INV_RHO]) begin
+      shared_re = shared_re | {1'b0, inv_rho};
+    end
+    if (shared_select[SHARED_WEIGHT]) begin
+      shared_re = shared_re | 21'd16384;
+    end
+
+    for (int l = 0; l < 4; l++) begin
+      lane_x_re[l] = '0;
+      lane_x_im[l] = '0;
+      lane_y_re[l] = shared_re;
+      lane_y_im[l] = shared_im;
+      for (int c = 0; c < 4; c++) begin
+        if (x_select[l][X_UP + c]) lane_x_re[l] = lane_x_re[l] | 24'(up_re[l][c]);
+        if (x_select[l][X_LO + c]) lane_x_re[l] = lane_x_re[l] | 24'(lo_view_re[l][c]);
+        if (x_select[l][X_FILTER + c]) lane_x_re[l] = lane_x_re[l] | filter_re[c][l];
+        if (x_select[l][X_FILTER_IM + c]) lane_x_re[l] = lane_x_re[l] | filter_im[c][l];
+        if (x_select[l][X_WEIGHT_IM + c]) lane_x_re[l] = lane_x_re[l] | 24'(~up_im[l][c]);
+        if (x_im_select[l][X_UP + c]) lane_x_im[l] = lane_x_im[l] | up_im[l][c];
+        if (x_im_select[l][X_LO + c]) lane_x_im[l] = lane_x_im[l] | lo_view_im[l][c];
+        if (x_im_select[l][X_FILTER + c]) lane_x_im[l] = lane_x_im[l] | filter_im[c][l][15:0];
+        if (y_select[l][Y_UP + c]) begin
+          lane_y_re[l] = lane_y_re[l] | 21'(up_re[l][c]);
+          lane_y_im[l] = lane_y_im[l] | up_im[l][c];
+        end
+        if (y_select[l][Y_LO + c]) begin
+          lane_y_re[l] = lane_y_re[l] | 21'(lo_view_re[l][c]);
+          lane_y_im[l] = lane_y_im[l] | lo_view_im[l][c];
+        end
+      end
+      // The norm downdate of step s reads entry (s, s + 1 + l) of R, which
+      // lies past column 3 for the lanes it leaves off.
+      for (int s = 0; s < 2; s++) begin
+        if (2 * LAST + s + 1 + l < 4) begin
+          if (x_select[l][X_NORM + s]) begin
+            lane_x_re[l] = lane_x_re[l] | 24'(roff_view_re[2 * LAST + s][2 * LAST + s + 1 + l]);
+          end
+          if (x_im_select[l][X_NORM + s]) begin
+            lane_x_im[l] = lane_x_im[l] | roff_view_im[2 * LAST + s][2 * LAST + s + 1 + l];
+          end
+          if (y_select[l][Y_NORM + s]) begin
+            lane_y_re[l] = lane_y_re[l] | 21'(roff_view_re[2 * LAST + s][2 * LAST + s + 1 + l]);
+            lane_y_im[l] = lane_y_im[l] | roff_view_im[2 * LAST + s][2 * LAST + s + 1 + l];
+          end
+        end
+      end
+      if (x_select[l][X_DIAG]) begin
+        lane_x_re[l] = lane_x_re[l] | {8'd0, rdiag[3]};
+      end
+      if (y_select[l][Y_TAU]) begin
+        lane_y_re[l] = lane_y_re[l] | (l == 0 ? {5'd0, tau1} : l == 1 ? {5'd0, tau2} : {5'd0, tau3});
+      end
+      lane_mode[l] = mode;
+      lane_sum_first[l] = sum_first[l];
+      lane_sum_next[l] = sum_rest[l];
+    end
+  end
+
+  assign lane_subtract = subtract;
+
   // The lanes are shared with the other stage. A refused request holds the
   // sequencer in its issue state.
-  logic issue_go;
-  logic stall;
-
   assign lane_request = issue_op != OP_NONE;
   assign issue_go = lane_request && lane_grant;
   assign stall = lane_request && !lane_grant;
-  assign lane_issue = lane_grant ? issue_lanes : 4'd0;
+  assign lane_issue = lanes;
 
   // control travelling with the lanes
   op_t        wb_op [3];
@@ -724,9 +906,9 @@ module mdet_preproc_stage #(
   end
 
   // sequencer and state
-  logic [1:0] next_col;
+  logic [1:0] col_after;
 
-  assign next_col = col + 2'd1;
+  assign col_after = col + 2'd1;
 
   // The root and the reciprocal are held until taken, because a stalled lane
   // burst can still be running when they finish.
@@ -767,11 +949,216 @@ module mdet_preproc_stage #(
           recip_pending <= 1'b0;
         end
       end
-      if (LAST && state == S_WAIT_SQRT && sqrt_done && step == 2'd3) begin
-        tau_pending <= 1'b1;
-      end else if (issue_go && issue_op == OP_TAU) begin
-        tau_pending <= 1'b0;
-      end
+      tau_pending <= tau_pending_next;
+    end
+  end
+
+  always_comb begin
+    tau_pending_next = tau_pending;
+    if (!rst_n) begin
+      tau_pending_next = 1'b0;
+    end else if (LAST && state == S_WAIT_SQRT && sqrt_done && step == 2'd3) begin
+      tau_pending_next = 1'b1;
+    end else if (issue_go && issue_op == OP_TAU) begin
+      tau_pending_next = 1'b0;
+    end
+  end
+
+  always_comb begin
+    state_next = state;
+    resume_next = resume;
+    pause_next = pause;
+    step_odd_next = step_odd;
+    col_next = col;
+    row_next = row;
+    half_next = half;
+    pivot_next = pivot;
+    if (!rst_n) begin
+      state_next = S_IDLE;
+      resume_next = S_IDLE;
+      pause_next = 2'd0;
+      step_odd_next = 1'b0;
+      col_next = 2'd0;
+      row_next = 2'd0;
+      half_next = 1'b0;
+    end else if (!stall) begin
+      case (state)
+        S_IDLE: begin
+          if (take) begin
+            step_odd_next = 1'b0;
+            col_next = 2'd0;
+            // The norm products wait two cycles, so that their writeback,
+            // which adds rho^2, comes after the root arrives in cycle 5.
+            state_next = LAST ? S_SELECT : S_PAUSE;
+            pause_next = 2'd1;
+            resume_next = S_FRONT_NORM;
+          end
+        end
+        S_FRONT_NORM: begin
+          col_next = col_after;
+          if (col == 2'd3) begin
+            state_next = S_FRONT_WAIT;
+          end
+        end
+        S_FRONT_WAIT: begin
+          if (front_go) begin
+            state_next = S_SELECT;
+          end
+        end
+        S_SELECT: begin
+          if (sqrt_grant) begin
+            pivot_next = best;
+            state_next = S_WAIT_SQRT;
+          end
+        end
+        S_WAIT_SQRT: begin
+          if (sqrt_done) begin
+            state_next = S_WAIT_DIV;
+          end
+        end
+        S_WAIT_DIV: begin
+          if (pivot_go) begin
+            state_next = S_ISSUE_QU;
+          end
+        end
+        S_ISSUE_QU: begin
+          state_next = S_ISSUE_QL;
+        end
+        S_ISSUE_QL: begin
+          if (step == 2'd3) begin
+            if (split != 3'd0) begin
+              row_next = 2'd0;
+              half_next = 1'b0;
+              state_next = S_ISSUE_W;
+            end else begin
+              col_next = 2'd0;
+              state_next = S_ISSUE_MU;
+            end
+          end else begin
+            col_next = step + 2'd1;
+            half_next = 1'b0;
+            pause_next = 2'd1;
+            resume_next = S_ISSUE_R;
+            state_next = S_PAUSE;
+          end
+        end
+        S_PAUSE: begin
+          pause_next = pause - 2'd1;
+          if (pause == 2'd0) begin
+            state_next = resume;
+          end
+        end
+        S_ISSUE_R: begin
+          if (half || step == 2'd0) begin
+            half_next = 1'b0;
+            col_next = col_after;
+            if (col == 2'd3) begin
+              pause_next = 2'd2;
+              resume_next = S_ISSUE_N;
+              state_next = S_PAUSE;
+            end
+          end else begin
+            half_next = 1'b1;
+          end
+        end
+        S_ISSUE_N: begin
+          col_next = step + 2'd1;
+          half_next = 1'b0;
+          state_next = S_ISSUE_U;
+        end
+        S_ISSUE_U: begin
+          half_next = !half;
+          if (half) begin
+            col_next = col_after;
+            if (col == 2'd3) begin
+              if (step == LAST_STEP) begin
+                pause_next = 2'd2;
+                resume_next = S_DONE;
+                state_next = S_PAUSE;
+              end else begin
+                step_odd_next = 1'b1;
+                state_next = S_SELECT;
+                if (step == 2'd2) begin
+                  pause_next = 2'd0;
+                  resume_next = S_SELECT;
+                  state_next = S_PAUSE;
+                end
+              end
+            end
+          end
+        end
+        S_ISSUE_MU: begin
+          col_next = col_after;
+          if (col == 2'd3) begin
+            row_next = 2'd0;
+            col_next = 2'd0;
+            state_next = S_ISSUE_T;
+          end
+        end
+        S_ISSUE_T: begin
+          if (col == 2'd3) begin
+            row_next = row + 2'd1;
+            col_next = row + 2'd1;
+            if (row == 2'd3) begin
+              row_next = 2'd0;
+              pause_next = 2'd2;
+              resume_next = S_ISSUE_G1;
+              state_next = S_PAUSE;
+            end
+          end else begin
+            col_next = col_after;
+          end
+        end
+        S_ISSUE_G1: begin
+          row_next = row + 2'd1;
+          if (row == 2'd3) begin
+            state_next = S_WAIT_SCALE;
+          end
+        end
+        S_WAIT_SCALE: begin
+          half_next = 1'b0;
+          if (scale_ready) begin
+            state_next = S_ISSUE_G2;
+          end
+        end
+        S_ISSUE_G2: begin
+          half_next = !half;
+          if (half) begin
+            row_next = row + 2'd1;
+          end
+          if (half && row == 2'd3) begin
+            pause_next = 2'd2;
+            resume_next = S_WAIT_LAMBDA;
+            state_next = S_PAUSE;
+          end
+        end
+        S_WAIT_LAMBDA: begin
+          if (lambda_ready) begin
+            state_next = S_DONE;
+          end
+        end
+        // Column 3 of Q1 is written back before its weights issue, because
+        // columns 0 to 2 go first.
+        S_ISSUE_W: begin
+          half_next = !half;
+          if (half) begin
+            row_next = row + 2'd1;
+          end
+          if (half && row == 2'd3) begin
+            pause_next = 2'd2;
+            resume_next = S_DONE;
+            state_next = S_PAUSE;
+          end
+        end
+        S_DONE: begin
+          if (out_take) begin
+            state_next = S_IDLE;
+          end
+        end
+        default: begin
+          state_next = S_IDLE;
+        end
+      endcase
     end
   end
 
@@ -789,185 +1176,13 @@ module mdet_preproc_stage #(
       lambda_ready <= 1'b0;
       linear_pass <= 2'd0;
     end else begin
-      if (!stall) begin
-        case (state)
-          S_IDLE: begin
-            if (take) begin
-              step_odd <= 1'b0;
-              col <= 2'd0;
-              // The norm products wait two cycles, so that their writeback,
-              // which adds rho^2, comes after the root arrives in cycle 5.
-              state <= LAST ? S_SELECT : S_PAUSE;
-              pause <= 2'd1;
-              resume <= S_FRONT_NORM;
-            end
-          end
-          S_FRONT_NORM: begin
-            col <= next_col;
-            if (col == 2'd3) begin
-              state <= S_FRONT_WAIT;
-            end
-          end
-          S_FRONT_WAIT: begin
-            if (front_go) begin
-              state <= S_SELECT;
-            end
-          end
-          S_SELECT: begin
-            if (sqrt_grant) begin
-              pivot <= best;
-              state <= S_WAIT_SQRT;
-            end
-          end
-          S_WAIT_SQRT: begin
-            if (sqrt_done) begin
-              state <= S_WAIT_DIV;
-            end
-          end
-          S_WAIT_DIV: begin
-            if (pivot_go) begin
-              state <= S_ISSUE_QU;
-            end
-          end
-          S_ISSUE_QU: begin
-            state <= S_ISSUE_QL;
-          end
-          S_ISSUE_QL: begin
-            if (step == 2'd3) begin
-              if (split != 3'd0) begin
-                row <= 2'd0;
-                half <= 1'b0;
-                state <= S_ISSUE_W;
-              end else begin
-                col <= 2'd0;
-                state <= S_ISSUE_MU;
-              end
-            end else begin
-              col <= step + 2'd1;
-              half <= 1'b0;
-              pause <= 2'd1;
-              resume <= S_ISSUE_R;
-              state <= S_PAUSE;
-            end
-          end
-          S_PAUSE: begin
-            pause <= pause - 2'd1;
-            if (pause == 2'd0) begin
-              state <= resume;
-            end
-          end
-          S_ISSUE_R: begin
-            if (half || step == 2'd0) begin
-              half <= 1'b0;
-              col <= next_col;
-              if (col == 2'd3) begin
-                pause <= 2'd2;
-                resume <= S_ISSUE_N;
-                state <= S_PAUSE;
-              end
-            end else begin
-              half <= 1'b1;
-            end
-          end
-          S_ISSUE_N: begin
-            col <= step + 2'd1;
-            half <= 1'b0;
-            state <= S_ISSUE_U;
-          end
-          S_ISSUE_U: begin
-            half <= !half;
-            if (half) begin
-              col <= next_col;
-              if (col == 2'd3) begin
-                if (step == LAST_STEP) begin
-                  pause <= 2'd2;
-                  resume <= S_DONE;
-                  state <= S_PAUSE;
-                end else begin
-                  step_odd <= 1'b1;
-                  state <= S_SELECT;
-                  if (step == 2'd2) begin
-                    pause <= 2'd0;
-                    resume <= S_SELECT;
-                    state <= S_PAUSE;
-                  end
-                end
-              end
-            end
-          end
-          S_ISSUE_MU: begin
-            col <= next_col;
-            if (col == 2'd3) begin
-              row <= 2'd0;
-              col <= 2'd0;
-              state <= S_ISSUE_T;
-            end
-          end
-          S_ISSUE_T: begin
-            if (col == 2'd3) begin
-              row <= row + 2'd1;
-              col <= row + 2'd1;
-              if (row == 2'd3) begin
-                row <= 2'd0;
-                pause <= 2'd2;
-                resume <= S_ISSUE_G1;
-                state <= S_PAUSE;
-              end
-            end else begin
-              col <= next_col;
-            end
-          end
-          S_ISSUE_G1: begin
-            row <= row + 2'd1;
-            if (row == 2'd3) begin
-              state <= S_WAIT_SCALE;
-            end
-          end
-          S_WAIT_SCALE: begin
-            half <= 1'b0;
-            if (scale_ready) begin
-              state <= S_ISSUE_G2;
-            end
-          end
-          S_ISSUE_G2: begin
-            half <= !half;
-            if (half) begin
-              row <= row + 2'd1;
-            end
-            if (half && row == 2'd3) begin
-              pause <= 2'd2;
-              resume <= S_WAIT_LAMBDA;
-              state <= S_PAUSE;
-            end
-          end
-          S_WAIT_LAMBDA: begin
-            if (lambda_ready) begin
-              state <= S_DONE;
-            end
-          end
-          // Column 3 of Q1 is written back before its weights issue, because
-          // columns 0 to 2 go first.
-          S_ISSUE_W: begin
-            half <= !half;
-            if (half) begin
-              row <= row + 2'd1;
-            end
-            if (half && row == 2'd3) begin
-              pause <= 2'd2;
-              resume <= S_DONE;
-              state <= S_PAUSE;
-            end
-          end
-          S_DONE: begin
-            if (out_take) begin
-              state <= S_IDLE;
-            end
-          end
-          default: begin
-            state <= S_IDLE;
-          end
-        endcase
-      end
+      state <= state_next;
+      resume <= resume_next;
+      pause <= pause_next;
+      step_odd <= step_odd_next;
+      col <= col_next;
+      row <= row_next;
+      half <= half_next;
 
       // scale and lambda divisions of the linear filter
       if (state == S_IDLE) begin
@@ -993,6 +1208,11 @@ module mdet_preproc_stage #(
         end
       end
     end
+  end
+
+  // The pivot has no reset, see the step above.
+  always_ff @(posedge clk) begin
+    pivot <= pivot_next;
   end
 
   assign in_take = take;
