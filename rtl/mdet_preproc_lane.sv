@@ -33,15 +33,14 @@ module mdet_preproc_lane (
   logic               operand_wide;
   logic               operand_bias;
   logic               operand_round;
+  logic               operand_conj;
   logic               operand_subtract;
   logic               operand_sum_first;
   logic               operand_sum_next;
-  logic signed [15:0] factor_a0;
-  logic signed [20:0] factor_b0;
-  logic signed [15:0] factor_a1;
-  logic signed [16:0] factor_b1;
-  logic signed [16:0] factor_a2;
-  logic signed [21:0] factor_b2;
+  logic signed [23:0] operand_x_re;
+  logic signed [15:0] operand_x_im;
+  logic signed [20:0] operand_y_re;
+  logic signed [15:0] operand_y_im;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -49,6 +48,7 @@ module mdet_preproc_lane (
       operand_wide <= 1'b0;
       operand_bias <= 1'b0;
       operand_round <= 1'b0;
+      operand_conj <= 1'b0;
       operand_subtract <= 1'b0;
       operand_sum_first <= 1'b0;
       operand_sum_next <= 1'b0;
@@ -58,6 +58,7 @@ module mdet_preproc_lane (
         operand_wide <= mode == MODE_WIDE || mode == MODE_ROUND;
         operand_bias <= mode == MODE_PLAIN;
         operand_round <= mode == MODE_ROUND;
+        operand_conj <= mode == MODE_CONJ;
         operand_subtract <= subtract;
         operand_sum_first <= sum_first;
         operand_sum_next <= sum_next;
@@ -65,56 +66,65 @@ module mdet_preproc_lane (
     end
   end
 
-  // With m0 = a0 b0, m1 = a1 b1 and m2 = a2 b2 the result is re = m0 + m1 and
-  // im = m2 - m0 + m1. The sign of b1 and of the x_im term in a2 selects the
-  // plain or the conjugate product. In wide mode m1 is zero and the result is
-  // re = m0 2^12 + m2.
   always_ff @(posedge clk) begin
     if (issue) begin
-      factor_b0 <= y_re;
-      factor_a1 <= x_im;
-      if (mode == MODE_WIDE || mode == MODE_ROUND) begin
-        factor_a0 <= 16'($signed(x_re[23:12]));
-        factor_b1 <= 17'd0;
-        factor_a2 <= {5'd0, x_re[11:0]};
-        factor_b2 <= 22'(y_re);
-      end else if (mode == MODE_CONJ) begin
-        factor_a0 <= x_re[15:0];
-        factor_b1 <= 17'(y_im);
-        factor_a2 <= 17'($signed(x_re[15:0])) - 17'(x_im);
-        factor_b2 <= 22'(y_re) + 22'(y_im);
-      end else begin
-        factor_a0 <= x_re[15:0];
-        factor_b1 <= -17'(y_im);
-        factor_a2 <= 17'($signed(x_re[15:0])) + 17'(x_im);
-        factor_b2 <= 22'(y_re) + 22'(y_im);
-      end
+      operand_x_re <= x_re;
+      operand_x_im <= x_im;
+      operand_y_re <= y_re;
+      operand_y_im <= y_im;
     end
+  end
+
+  // factors
+  // With m0 = a0 b0, m1 = a1 b1 and m2 = a2 b2 the result is re = m0 +- m1
+  // and im = m2 - m0 +- m1, with m1 subtracted for the plain product. The
+  // sign of the x_im term in a2 selects the plain or the conjugate product.
+  // In wide mode x_im and y_im are zero and the result is re = m0 2^12 + m2.
+  // The operand sums are formed here rather than in the issue cycle, whose
+  // operand selects are the longer path.
+  logic signed [15:0] factor_a0;
+  logic signed [16:0] factor_a2;
+  logic signed [21:0] factor_b2;
+
+  // The carry in of x_re - x_im is added as a low bit of both terms.
+  always_comb begin
+    if (operand_wide) begin
+      factor_a0 = 16'($signed(operand_x_re[23:12]));
+      factor_a2 = {5'd0, operand_x_re[11:0]};
+    end else begin
+      factor_a0 = operand_x_re[15:0];
+      factor_a2 = 17'(prefix_add(46'({17'($signed(operand_x_re[15:0])), 1'b1}),
+                                 46'({17'($signed(operand_x_im)) ^ {17{operand_conj}}, operand_conj})) >> 1);
+    end
+    factor_b2 = 22'(prefix_add(46'(operand_y_re), 46'(operand_y_im)));
   end
 
   // products
   logic               product_valid;
   logic               product_wide;
+  logic               product_negate;
   logic signed [36:0] product0;
-  logic signed [32:0] product1;
+  logic signed [31:0] product1;
   logic signed [38:0] product2;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       product_valid <= 1'b0;
       product_wide <= 1'b0;
+      product_negate <= 1'b0;
     end else begin
       product_valid <= operand_valid;
       if (operand_valid) begin
         product_wide <= operand_wide;
+        product_negate <= operand_bias;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (operand_valid) begin
-      product0 <= factor_a0 * factor_b0;
-      product1 <= factor_a1 * factor_b1;
+      product0 <= factor_a0 * operand_y_re;
+      product1 <= operand_x_im * operand_y_im;
       product2 <= factor_a2 * factor_b2;
     end
   end
@@ -168,6 +178,7 @@ module mdet_preproc_lane (
   logic [45:0]        bias_im;
   logic signed [45:0] re_a;
   logic signed [45:0] re_b;
+  logic [45:0]        term1;
   logic signed [36:0] bias;
   logic [91:0]        re_pair;
   logic [91:0]        im_pair1;
@@ -207,21 +218,22 @@ module mdet_preproc_lane (
       bias_re = 46'(sum_re);
       bias_im = 46'(sum_im);
     end
+    term1 = {46{product_negate}} ^ 46'(product1);
     if (product_wide) begin
       re_a = 46'(product0) <<< 12;
       re_b = 46'(product2);
     end else begin
       re_a = 46'(product0);
-      re_b = 46'(product1);
+      re_b = term1;
     end
   end
 
-  // The first product is negated in the imaginary part as its complement,
-  // with the one at the free carry bit of the first compressor.
+  // A negated product enters as its complement, with the one at the free
+  // carry bit of a compressor.
   always_comb begin
-    re_pair = compress(re_a, re_b, bias_re, 1'b0);
-    im_pair1 = compress(46'(product2), 46'(product1), ~46'(product0), 1'b1);
-    im_pair2 = compress(im_pair1[91:46], im_pair1[45:0], bias_im, 1'b0);
+    re_pair = compress(re_a, re_b, bias_re, product_negate);
+    im_pair1 = compress(46'(product2), term1, ~46'(product0), 1'b1);
+    im_pair2 = compress(im_pair1[91:46], im_pair1[45:0], bias_im, product_negate);
     total_re = prefix_add(re_pair[91:46], re_pair[45:0]);
     total_im = 37'(prefix_add(im_pair2[91:46], im_pair2[45:0]));
   end
@@ -236,12 +248,11 @@ module mdet_preproc_lane (
   end
 
   // Only the wide result needs more than 37 bits, and the imaginary part is
-  // never wide, so it is formed modulo 2^37.
+  // never wide, so it is formed modulo 2^37. The result is zero in the cycles
+  // without one, so the stages add the lanes without gating them.
   always_ff @(posedge clk) begin
-    if (product_valid) begin
-      p_re <= total_re;
-      p_im <= total_im;
-    end
+    p_re <= product_valid ? total_re : 46'sd0;
+    p_im <= product_valid ? total_im : 37'sd0;
   end
 
   // running sum

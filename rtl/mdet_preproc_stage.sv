@@ -871,12 +871,12 @@ module mdet_preproc_stage #(
   logic signed [32:0] norm_left [4];
   logic signed [25:0] mu_left [4];
 
-  // The lanes mark their own results, so the gating needs no copy of the
-  // lane enables.
+  // A lane result is zero in the cycles without one, so the sums take the
+  // lanes as they are.
   always_comb begin
     for (int l = 0; l < 4; l++) begin
-      wb_p_re[l] = lane_p_valid[l] ? 37'($signed(lane_p_re[l])) : 37'sd0;
-      wb_p_im[l] = lane_p_valid[l] ? $signed(lane_p_im[l]) : 37'sd0;
+      wb_p_re[l] = 37'($signed(lane_p_re[l]));
+      wb_p_im[l] = $signed(lane_p_im[l]);
     end
     r_total_re = sum5(r_acc_re, wb_p_re[0], wb_p_re[1], wb_p_re[2], wb_p_re[3]);
     r_total_im = sum5(r_acc_im, wb_p_im[0], wb_p_im[1], wb_p_im[2], wb_p_im[3]);
