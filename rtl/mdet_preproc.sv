@@ -175,7 +175,6 @@ module mdet_preproc (
   logic                  div_busy;
   logic                  div_second;
 
-  logic [3:0]            lane_p_valid;
   logic [3:0][45:0]      lane_p_re;
   logic [3:0][36:0]      lane_p_im;
 
@@ -246,7 +245,6 @@ module mdet_preproc (
     .lane_base   (first_base),
     .lane_sum_first (first_sum_first),
     .lane_sum_next (first_sum_next),
-    .lane_p_valid (lane_p_valid),
     .lane_p_re   (lane_p_re),
     .lane_p_im   (lane_p_im)
   );
@@ -316,7 +314,6 @@ module mdet_preproc (
     .lane_base   (second_base),
     .lane_sum_first (second_sum_first),
     .lane_sum_next (second_sum_next),
-    .lane_p_valid (lane_p_valid),
     .lane_p_re   (lane_p_re),
     .lane_p_im   (lane_p_im)
   );
@@ -412,7 +409,6 @@ module mdet_preproc (
       .base  (base_first ? first_base[l] : second_base[l]),
       .sum_first (first_sum_first[l] || second_sum_first[l]),
       .sum_next (first_sum_next[l] || second_sum_next[l]),
-      .p_valid (lane_p_valid[l]),
       .p_re  (lane_p_re[l]),
       .p_im  (lane_p_im[l])
     );

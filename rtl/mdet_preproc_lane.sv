@@ -1,7 +1,7 @@
 // One complex multiply lane with three real multipliers. The issue cycle
-// forms the operand sums of the three-product complex multiply, the next
-// cycle forms the three products whole, and the third adds them up in one sum
-// per output with a bias term: the rounding bias, a base to subtract from
+// registers the operands, the next cycle forms the operand sums of the
+// three-product complex multiply and the three products whole, and the third
+// adds them up in one sum per output with a bias term: the rounding bias, a base to subtract from
 // (given one cycle after the issue), or a running sum. Wide mode multiplies a
 // 24-bit real value by a real factor as a high and a low 12-bit half and
 // returns it on p_re only.
@@ -18,7 +18,6 @@ module mdet_preproc_lane (
   input  logic [31:0]        base,
   input  logic               sum_first,
   input  logic               sum_next,
-  output logic               p_valid,
   output logic signed [45:0] p_re,
   output logic signed [36:0] p_im
 );
@@ -236,15 +235,6 @@ module mdet_preproc_lane (
     im_pair2 = compress(im_pair1[91:46], im_pair1[45:0], bias_im, product_negate);
     total_re = prefix_add(re_pair[91:46], re_pair[45:0]);
     total_im = 37'(prefix_add(im_pair2[91:46], im_pair2[45:0]));
-  end
-
-  // lane result valid
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      p_valid <= 1'b0;
-    end else begin
-      p_valid <= product_valid;
-    end
   end
 
   // Only the wide result needs more than 37 bits, and the imaginary part is

@@ -76,7 +76,6 @@ module mdet_preproc_stage #(
   output logic [3:0][31:0]       lane_base,
   output logic [3:0]             lane_sum_first,
   output logic [3:0]             lane_sum_next,
-  input  logic [3:0]             lane_p_valid,
   input  logic [3:0][45:0]       lane_p_re,
   input  logic [3:0][36:0]       lane_p_im
 );
@@ -722,6 +721,7 @@ module mdet_preproc_stage #(
   logic       wb_last [3];
   logic [1:0] wb_step [3];
   logic       wb_half [3];
+  logic [3:0] wb_lanes [2];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -743,6 +743,10 @@ module mdet_preproc_stage #(
       wb_last[0] <= issue_last;
       wb_step[0] <= step;
       wb_half[0] <= half;
+      wb_lanes[0] <= lanes;
+    end
+    if (wb_op[0] != OP_NONE) begin
+      wb_lanes[1] <= wb_lanes[0];
     end
     for (int d = 1; d < 3; d++) begin
       if (wb_op[d - 1] != OP_NONE) begin
@@ -752,6 +756,62 @@ module mdet_preproc_stage #(
         wb_last[d] <= wb_last[d - 1];
         wb_step[d] <= wb_step[d - 1];
         wb_half[d] <= wb_half[d - 1];
+      end
+    end
+  end
+
+  // writeback enables
+  // The write enables of the writeback are decoded from the control one
+  // cycle ahead and registered, one per column, row and column, or filter
+  // row. The column and lane limits repeat what the sequencer already
+  // guarantees, and let synthesis drop the write paths that a stage never
+  // uses.
+  logic [1:0]      wb_step_ahead;
+  logic [3:0]      write_up_q;
+  logic [3:0]      write_up_update;
+  logic [3:0][3:0] write_lo_q;
+  logic [3:0][3:0] write_lo_update;
+  logic [3:0][3:0] write_roff;
+  logic [3:0]      write_norm_sum;
+  logic [3:0]      write_norm_left;
+  logic [3:0]      write_filter_t;
+  logic [3:0]      write_filter_g1;
+  logic [3:0]      write_filter_round_re;
+  logic [3:0]      write_filter_round_im;
+  logic            write_mu;
+  logic            write_split;
+
+  assign wb_step_ahead = {LAST, wb_step[1][0]};
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 4; c++) begin
+      write_up_q[c] <= wb_op[1] == OP_QU && wb_step_ahead == 2'(c);
+      write_up_update[c] <= wb_op[1] == OP_UU && wb_col[1] == 2'(c) && 2'(c) > wb_step_ahead;
+      write_norm_sum[c] <= !LAST && wb_op[1] == OP_NORM && wb_col[1] == 2'(c);
+      write_norm_left[c] <= wb_op[1] == OP_N && 2'(c) > wb_step_ahead && wb_lanes[1][2'(c) - 2'd1 - wb_step_ahead];
+      write_filter_t[c] <= LAST && wb_op[1] == OP_T && wb_last[1] && perm[wb_row[1]] == 2'(c);
+      write_filter_g1[c] <= LAST && wb_op[1] == OP_G1 && wb_row[1] == 2'(c);
+      write_filter_round_re[c] <= LAST && (wb_op[1] == OP_G2 || wb_op[1] == OP_W) && !wb_half[1] && wb_row[1] == 2'(c);
+      write_filter_round_im[c] <= LAST && (wb_op[1] == OP_G2 || wb_op[1] == OP_W) && wb_half[1] && wb_row[1] == 2'(c);
+      for (int r = 0; r < 4; r++) begin
+        write_lo_q[r][c] <= wb_op[1] == OP_QL && wb_lanes[1][r] && 2'(r) <= wb_step_ahead && wb_step_ahead == 2'(c);
+        write_lo_update[r][c] <= wb_op[1] == OP_UL && wb_lanes[1][r] && 2'(r) <= wb_step_ahead && wb_col[1] == 2'(c) && 2'(c) > wb_step_ahead;
+        write_roff[r][c] <= (wb_op[1] == OP_RU || wb_op[1] == OP_RL) && wb_last[1] && wb_step_ahead == 2'(r) && wb_col[1] == 2'(c);
+      end
+    end
+    write_mu <= LAST && wb_op[1] == OP_MU && wb_last[1];
+    write_split <= LAST && wb_op[1] == OP_TAU;
+  end
+
+  // The swap columns are registered with the pivot.
+  logic [3:0]      swap_column;
+  logic [3:0][1:0] swap_other;
+
+  always_ff @(posedge clk) begin
+    if (state == S_SELECT && sqrt_grant) begin
+      for (int c = 0; c < 4; c++) begin
+        swap_column[c] <= best != step && (2'(c) == step || 2'(c) == best);
+        swap_other[c] <= 2'(c) == step ? best : step;
       end
     end
   end
@@ -1354,27 +1414,24 @@ module mdet_preproc_stage #(
     end
 
     // pivot swap
-    if (pivot_go && pivot != step) begin
-      for (int r = 0; r < 4; r++) begin
-        up_re[r][step] <= up_re[r][pivot];
-        up_im[r][step] <= up_im[r][pivot];
-        up_re[r][pivot] <= up_re[r][step];
-        up_im[r][pivot] <= up_im[r][step];
-        if (2'(r) < step) begin
-          lo_re[r][step] <= lo_view_re[r][pivot];
-          lo_im[r][step] <= lo_view_im[r][pivot];
-          lo_re[r][pivot] <= lo_view_re[r][step];
-          lo_im[r][pivot] <= lo_view_im[r][step];
-          roff_re[r][step] <= roff_view_re[r][pivot];
-          roff_im[r][step] <= roff_view_im[r][pivot];
-          roff_re[r][pivot] <= roff_view_re[r][step];
-          roff_im[r][pivot] <= roff_view_im[r][step];
+    // Column c takes column step or column pivot, whichever it is not.
+    if (pivot_go) begin
+      for (int c = 0; c < 4; c++) begin
+        if (swap_column[c]) begin
+          for (int r = 0; r < 4; r++) begin
+            up_re[r][c] <= up_re[r][swap_other[c]];
+            up_im[r][c] <= up_im[r][swap_other[c]];
+            if (2'(r) < step) begin
+              lo_re[r][c] <= lo_view_re[r][swap_other[c]];
+              lo_im[r][c] <= lo_view_im[r][swap_other[c]];
+              roff_re[r][c] <= roff_view_re[r][swap_other[c]];
+              roff_im[r][c] <= roff_view_im[r][swap_other[c]];
+            end
+          end
+          norm[c] <= norm[swap_other[c]];
+          perm[c] <= perm[swap_other[c]];
         end
       end
-      norm[step] <= norm[pivot];
-      norm[pivot] <= norm[step];
-      perm[step] <= perm[pivot];
-      perm[pivot] <= perm[step];
     end
 
     // linear divisions
@@ -1389,110 +1446,64 @@ module mdet_preproc_stage #(
     end
 
     // lane writeback
-    case (wb_op[2])
-      OP_NORM: begin
-        if (!LAST) begin
-          norm[wb_col[2]] <= norm_sum;
+    for (int c = 0; c < 4; c++) begin
+      if (write_norm_sum[c]) begin
+        norm[c] <= norm_sum;
+      end
+      if (write_norm_left[c]) begin
+        norm[c] <= norm_left[2'(c) - 2'd1 - wb_step[2]] < 0 ? 32'd0 : norm_left[2'(c) - 2'd1 - wb_step[2]][31:0];
+      end
+      for (int l = 0; l < 4; l++) begin
+        if (write_up_q[c]) begin
+          up_re[l][c] <= q_re[l];
+          up_im[l][c] <= q_im[l];
+        end
+        if (write_up_update[c]) begin
+          up_re[l][c] <= update_re[l];
+          up_im[l][c] <= update_im[l];
+        end
+        if (write_lo_q[l][c]) begin
+          lo_re[l][c] <= q_re[l];
+          lo_im[l][c] <= q_im[l];
+        end
+        if (write_lo_update[l][c]) begin
+          lo_re[l][c] <= update_re[l];
+          lo_im[l][c] <= update_im[l];
+        end
+        if (write_roff[l][c]) begin
+          roff_re[l][c] <= shift12_sat16(r_total_re);
+          roff_im[l][c] <= shift12_sat16(r_total_im);
+        end
+        if (write_filter_t[c]) begin
+          filter_re[c][l] <= 24'(q_re[l]);
+          filter_im[c][l] <= 24'(q_im[l]);
+        end
+        if (write_filter_g1[c]) begin
+          filter_re[c][l] <= 24'(shift12(37'(lane_p_re[l])));
+          filter_im[c][l] <= 24'(shift12(lane_p_im[l]));
+        end
+        if (write_filter_round_re[c]) begin
+          filter_re[c][l] <= 24'(shift16_sat12(lane_p_re[l]));
+        end
+        if (write_filter_round_im[c]) begin
+          filter_im[c][l] <= 24'(shift16_sat12(lane_p_re[l]));
         end
       end
-      // The column and lane limits below repeat what the sequencer already
-      // guarantees. They let synthesis drop the write paths that a stage can
-      // never use.
-      OP_QU: begin
-        for (int l = 0; l < 4; l++) begin
-          up_re[l][wb_step[2]] <= q_re[l];
-          up_im[l][wb_step[2]] <= q_im[l];
+    end
+    if (write_mu) begin
+      for (int l = 0; l < 4; l++) begin
+        if (mu_left[l] < 26'sd1) begin
+          mu[l] <= 13'd1;
+        end else if (mu_left[l] > 26'sd4096) begin
+          mu[l] <= 13'd4096;
+        end else begin
+          mu[l] <= mu_left[l][12:0];
         end
       end
-      OP_QL: begin
-        for (int l = 0; l < 4; l++) begin
-          if (lane_p_valid[l] && 2'(l) <= wb_step[2]) begin
-            lo_re[l][wb_step[2]] <= q_re[l];
-            lo_im[l][wb_step[2]] <= q_im[l];
-          end
-        end
-      end
-      OP_RU, OP_RL: begin
-        if (wb_last[2]) begin
-          roff_re[wb_step[2]][wb_col[2]] <= shift12_sat16(r_total_re);
-          roff_im[wb_step[2]][wb_col[2]] <= shift12_sat16(r_total_im);
-        end
-      end
-      OP_N: begin
-        for (int l = 0; l < 4; l++) begin
-          if (lane_p_valid[l] && 3'(l) < 3'd3 - 3'(wb_step[2])) begin
-            norm[wb_step[2] + 2'd1 + 2'(l)] <= norm_left[l] < 0 ? 32'd0 : norm_left[l][31:0];
-          end
-        end
-      end
-      OP_UU: begin
-        for (int l = 0; l < 4; l++) begin
-          if (wb_col[2] > wb_step[2]) begin
-            up_re[l][wb_col[2]] <= update_re[l];
-            up_im[l][wb_col[2]] <= update_im[l];
-          end
-        end
-      end
-      OP_UL: begin
-        for (int l = 0; l < 4; l++) begin
-          if (lane_p_valid[l] && 2'(l) <= wb_step[2] && wb_col[2] > wb_step[2]) begin
-            lo_re[l][wb_col[2]] <= update_re[l];
-            lo_im[l][wb_col[2]] <= update_im[l];
-          end
-        end
-      end
-      OP_MU: begin
-        if (LAST) begin
-          for (int l = 0; l < 4; l++) begin
-            if (wb_last[2]) begin
-              if (mu_left[l] < 26'sd1) begin
-                mu[l] <= 13'd1;
-              end else if (mu_left[l] > 26'sd4096) begin
-                mu[l] <= 13'd4096;
-              end else begin
-                mu[l] <= mu_left[l][12:0];
-              end
-            end
-          end
-        end
-      end
-      OP_T: begin
-        if (LAST) begin
-          for (int l = 0; l < 4; l++) begin
-            if (wb_last[2]) begin
-              filter_re[perm[wb_row[2]]][l] <= 24'(q_re[l]);
-              filter_im[perm[wb_row[2]]][l] <= 24'(q_im[l]);
-            end
-          end
-        end
-      end
-      OP_G1: begin
-        if (LAST) begin
-          for (int l = 0; l < 4; l++) begin
-            filter_re[wb_row[2]][l] <= 24'(shift12(37'(lane_p_re[l])));
-            filter_im[wb_row[2]][l] <= 24'(shift12(lane_p_im[l]));
-          end
-        end
-      end
-      OP_TAU: begin
-        if (LAST) begin
-          split <= split_next;
-        end
-      end
-      OP_G2, OP_W: begin
-        if (LAST) begin
-          for (int l = 0; l < 4; l++) begin
-            if (wb_half[2]) begin
-              filter_im[wb_row[2]][l] <= 24'(shift16_sat12(lane_p_re[l]));
-            end else begin
-              filter_re[wb_row[2]][l] <= 24'(shift16_sat12(lane_p_re[l]));
-            end
-          end
-        end
-      end
-      default: begin
-      end
-    endcase
+    end
+    if (write_split) begin
+      split <= split_next;
+    end
   end
 
   // state out
