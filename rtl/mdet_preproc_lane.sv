@@ -1,7 +1,7 @@
 // One complex multiply lane with three real multipliers. The issue cycle
-// registers the operands, the next cycle forms the operand sums of the
-// three-product complex multiply and the three products whole, and the third
-// adds them up in one sum per output with a bias term: the rounding bias, a base to subtract from
+// forms the operand sums of the three-product complex multiply, the next
+// cycle forms the three products whole, and the third adds them up in one sum
+// per output with a bias term: the rounding bias, a base to subtract from
 // (given one cycle after the issue), or a running sum. Wide mode multiplies a
 // 24-bit real value by a real factor as a high and a low 12-bit half and
 // returns it on p_re only.
@@ -32,14 +32,15 @@ module mdet_preproc_lane (
   logic               operand_wide;
   logic               operand_bias;
   logic               operand_round;
-  logic               operand_conj;
   logic               operand_subtract;
   logic               operand_sum_first;
   logic               operand_sum_next;
-  logic signed [23:0] operand_x_re;
-  logic signed [15:0] operand_x_im;
-  logic signed [20:0] operand_y_re;
-  logic signed [15:0] operand_y_im;
+  logic signed [15:0] factor_a0;
+  logic signed [20:0] factor_b0;
+  logic signed [15:0] factor_a1;
+  logic signed [15:0] factor_b1;
+  logic signed [16:0] factor_a2;
+  logic signed [21:0] factor_b2;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -47,7 +48,6 @@ module mdet_preproc_lane (
       operand_wide <= 1'b0;
       operand_bias <= 1'b0;
       operand_round <= 1'b0;
-      operand_conj <= 1'b0;
       operand_subtract <= 1'b0;
       operand_sum_first <= 1'b0;
       operand_sum_next <= 1'b0;
@@ -57,7 +57,6 @@ module mdet_preproc_lane (
         operand_wide <= mode == MODE_WIDE || mode == MODE_ROUND;
         operand_bias <= mode == MODE_PLAIN;
         operand_round <= mode == MODE_ROUND;
-        operand_conj <= mode == MODE_CONJ;
         operand_subtract <= subtract;
         operand_sum_first <= sum_first;
         operand_sum_next <= sum_next;
@@ -65,37 +64,29 @@ module mdet_preproc_lane (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (issue) begin
-      operand_x_re <= x_re;
-      operand_x_im <= x_im;
-      operand_y_re <= y_re;
-      operand_y_im <= y_im;
-    end
-  end
-
-  // factors
   // With m0 = a0 b0, m1 = a1 b1 and m2 = a2 b2 the result is re = m0 +- m1
   // and im = m2 - m0 +- m1, with m1 subtracted for the plain product. The
   // sign of the x_im term in a2 selects the plain or the conjugate product.
   // In wide mode x_im and y_im are zero and the result is re = m0 2^12 + m2.
-  // The operand sums are formed here rather than in the issue cycle, whose
-  // operand selects are the longer path.
-  logic signed [15:0] factor_a0;
-  logic signed [16:0] factor_a2;
-  logic signed [21:0] factor_b2;
-
-  // The carry in of x_re - x_im is added as a low bit of both terms.
-  always_comb begin
-    if (operand_wide) begin
-      factor_a0 = 16'($signed(operand_x_re[23:12]));
-      factor_a2 = {5'd0, operand_x_re[11:0]};
-    end else begin
-      factor_a0 = operand_x_re[15:0];
-      factor_a2 = 17'(prefix_add(46'({17'($signed(operand_x_re[15:0])), 1'b1}),
-                                 46'({17'($signed(operand_x_im)) ^ {17{operand_conj}}, operand_conj})) >> 1);
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      factor_b0 <= y_re;
+      factor_a1 <= x_im;
+      factor_b1 <= y_im;
+      if (mode == MODE_WIDE || mode == MODE_ROUND) begin
+        factor_a0 <= 16'($signed(x_re[23:12]));
+        factor_a2 <= {5'd0, x_re[11:0]};
+        factor_b2 <= 22'(y_re);
+      end else if (mode == MODE_CONJ) begin
+        factor_a0 <= x_re[15:0];
+        factor_a2 <= 17'($signed(x_re[15:0])) - 17'(x_im);
+        factor_b2 <= 22'(y_re) + 22'(y_im);
+      end else begin
+        factor_a0 <= x_re[15:0];
+        factor_a2 <= 17'($signed(x_re[15:0])) + 17'(x_im);
+        factor_b2 <= 22'(y_re) + 22'(y_im);
+      end
     end
-    factor_b2 = 22'(prefix_add(46'(operand_y_re), 46'(operand_y_im)));
   end
 
   // products
@@ -122,8 +113,8 @@ module mdet_preproc_lane (
 
   always_ff @(posedge clk) begin
     if (operand_valid) begin
-      product0 <= factor_a0 * operand_y_re;
-      product1 <= operand_x_im * operand_y_im;
+      product0 <= factor_a0 * factor_b0;
+      product1 <= factor_a1 * factor_b1;
       product2 <= factor_a2 * factor_b2;
     end
   end
