@@ -351,12 +351,24 @@ module mdet_preproc_stage #(
 
   assign step_next = {LAST, step_odd_next};
 
+  // The states that wait for the take, the square root grant, the ring or
+  // the lambdas never lead into an issue state, so their transitions are left
+  // out of the decode.
+  state_t decode_state;
+
+  always_comb begin
+    case (state)
+      S_IDLE, S_FRONT_WAIT, S_SELECT, S_WAIT_LAMBDA, S_DONE: decode_state = S_IDLE;
+      default: decode_state = state_next;
+    endcase
+  end
+
   always_comb begin
     issue_op_next = OP_NONE;
     issue_col_next = col_next;
     issue_first_next = 1'b0;
     issue_last_next = 1'b0;
-    case (state_next)
+    case (decode_state)
       S_FRONT_NORM: begin
         issue_op_next = LAST ? OP_NONE : OP_NORM;
       end
@@ -1359,8 +1371,22 @@ module mdet_preproc_stage #(
   // The first stage writes the norms, R and its diagonal entries before it
   // reads them, so it loads only H and a zero lower half. The second stage
   // writes row 2 of R and the last two diagonal entries itself.
+  // The two halves of A and the rows of R load one cycle after the take,
+  // from a registered enable instead of the arbitration of the take. Neither
+  // source changes in that cycle, and nothing reads them before the first
+  // products issue.
+  logic take_late;
+
   always_ff @(posedge clk) begin
-    if (take) begin
+    if (!rst_n) begin
+      take_late <= 1'b0;
+    end else begin
+      take_late <= take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take_late) begin
       for (int r = 0; r < 4; r++) begin
         for (int c = 0; c < 4; c++) begin
           up_re[r][c] <= in_up_re[r][c];
@@ -1372,6 +1398,10 @@ module mdet_preproc_stage #(
             roff_im[r][c] <= in_roff_im[r][c];
           end
         end
+      end
+    end
+    if (take) begin
+      for (int r = 0; r < 4; r++) begin
         if (LAST) begin
           norm[r] <= in_norm[r];
         end
