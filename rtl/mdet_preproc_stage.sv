@@ -929,6 +929,33 @@ module mdet_preproc_stage #(
     sum5 = prefix_add(pair3[73:37], pair3[36:0]);
   endfunction
 
+  // The same sum, shifted by 12 and saturated to 16 bits for the R writeback.
+  // Bits 12 and up are added twice, with and without the carry of the low
+  // bits, and each is saturated while that carry is formed.
+  function automatic logic signed [15:0] sum5_round(
+    input logic [36:0] a,
+    input logic [36:0] b,
+    input logic [36:0] c,
+    input logic [36:0] d,
+    input logic [36:0] e
+  );
+    logic [73:0] pair1;
+    logic [73:0] pair2;
+    logic [73:0] pair3;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [36:0] low;
+    logic [36:0] high;
+    logic [36:0] high_carry;
+    /* verilator lint_on UNUSEDSIGNAL */
+    pair1 = compress(a, b, c);
+    pair2 = compress(pair1[73:37], pair1[36:0], d);
+    pair3 = compress(pair2[73:37], pair2[36:0], e);
+    low = prefix_add(37'(pair3[48:37]), 37'(pair3[11:0]));
+    high = prefix_add(37'(pair3[73:49]), 37'(pair3[36:12]));
+    high_carry = prefix_add({11'd0, pair3[73:49], 1'b1}, {11'd0, pair3[36:12], 1'b1});
+    sum5_round = low[12] ? sat16(26'($signed(high_carry[25:1]))) : sat16(26'($signed(high[24:0])));
+  endfunction
+
   logic signed [36:0] wb_p_re [4];
   logic signed [36:0] wb_p_im [4];
   logic [31:0]        norm_sum;
@@ -936,6 +963,8 @@ module mdet_preproc_stage #(
   logic signed [36:0] r_acc_im;
   logic signed [36:0] r_total_re;
   logic signed [36:0] r_total_im;
+  logic signed [15:0] r_round_re;
+  logic signed [15:0] r_round_im;
   logic signed [15:0] q_re [4];
   logic signed [15:0] q_im [4];
   logic signed [15:0] update_re [4];
@@ -952,6 +981,8 @@ module mdet_preproc_stage #(
     end
     r_total_re = sum5(r_acc_re, wb_p_re[0], wb_p_re[1], wb_p_re[2], wb_p_re[3]);
     r_total_im = sum5(r_acc_im, wb_p_im[0], wb_p_im[1], wb_p_im[2], wb_p_im[3]);
+    r_round_re = sum5_round(r_acc_re, wb_p_re[0], wb_p_re[1], wb_p_re[2], wb_p_re[3]);
+    r_round_im = sum5_round(r_acc_im, wb_p_im[0], wb_p_im[1], wb_p_im[2], wb_p_im[3]);
     norm_sum = 32'(sum5(37'(rho_square), wb_p_re[0], wb_p_re[1], wb_p_re[2], wb_p_re[3]));
     for (int l = 0; l < 4; l++) begin
       q_re[l] = shift12_sat16(37'(lane_p_re[l]));
@@ -1501,8 +1532,8 @@ module mdet_preproc_stage #(
           lo_im[l][c] <= update_im[l];
         end
         if (write_roff[l][c]) begin
-          roff_re[l][c] <= shift12_sat16(r_total_re);
-          roff_im[l][c] <= shift12_sat16(r_total_im);
+          roff_re[l][c] <= r_round_re;
+          roff_im[l][c] <= r_round_im;
         end
         if (write_filter_t[c]) begin
           filter_re[c][l] <= 24'(q_re[l]);
