@@ -210,7 +210,15 @@ module mdet_preproc_stage #(
   logic       issue_go;
   logic       stall;
 
-  // sequencer next state
+  // sequencer next state, and the part of it that the issue decode reads
+  state_t     state_run;
+  state_t     resume_run;
+  logic [1:0] pause_run;
+  logic       step_odd_run;
+  logic [1:0] pivot_run;
+  logic [1:0] col_run;
+  logic [1:0] row_run;
+  logic       half_run;
   state_t     state_next;
   state_t     resume_next;
   logic [1:0] pause_next;
@@ -347,57 +355,45 @@ module mdet_preproc_stage #(
   logic [1:0] issue_col_next;
   logic       issue_first_next;
   logic       issue_last_next;
-  logic [1:0] step_next;
+  logic [1:0] step_run;
 
-  assign step_next = {LAST, step_odd_next};
-
-  // The states that wait for the take, the square root grant, the ring or
-  // the lambdas never lead into an issue state, so their transitions are left
-  // out of the decode.
-  state_t decode_state;
-
-  always_comb begin
-    case (state)
-      S_IDLE, S_FRONT_WAIT, S_SELECT, S_WAIT_LAMBDA, S_DONE: decode_state = S_IDLE;
-      default: decode_state = state_next;
-    endcase
-  end
+  assign step_run = {LAST, step_odd_run};
 
   always_comb begin
     issue_op_next = OP_NONE;
-    issue_col_next = col_next;
+    issue_col_next = col_run;
     issue_first_next = 1'b0;
     issue_last_next = 1'b0;
-    case (decode_state)
+    case (state_run)
       S_FRONT_NORM: begin
         issue_op_next = LAST ? OP_NONE : OP_NORM;
       end
       S_ISSUE_QU: begin
         issue_op_next = OP_QU;
-        issue_col_next = step_next;
+        issue_col_next = step_run;
       end
       S_ISSUE_QL: begin
         issue_op_next = OP_QL;
-        issue_col_next = step_next;
+        issue_col_next = step_run;
       end
       S_ISSUE_R: begin
-        issue_op_next = half_next ? OP_RL : OP_RU;
-        issue_first_next = !half_next;
-        issue_last_next = half_next || step_next == 2'd0;
+        issue_op_next = half_run ? OP_RL : OP_RU;
+        issue_first_next = !half_run;
+        issue_last_next = half_run || step_run == 2'd0;
       end
       S_ISSUE_N: begin
         issue_op_next = OP_N;
       end
       S_ISSUE_U: begin
-        issue_op_next = half_next ? OP_UL : OP_UU;
+        issue_op_next = half_run ? OP_UL : OP_UU;
       end
       S_ISSUE_MU: begin
         issue_op_next = LAST ? OP_MU : OP_NONE;
-        issue_last_next = col_next == 2'd3;
+        issue_last_next = col_run == 2'd3;
       end
       S_ISSUE_T: begin
         issue_op_next = LAST ? OP_T : OP_NONE;
-        issue_last_next = col_next == 2'd3;
+        issue_last_next = col_run == 2'd3;
       end
       S_ISSUE_G1: begin
         issue_op_next = LAST ? OP_G1 : OP_NONE;
@@ -429,7 +425,7 @@ module mdet_preproc_stage #(
 
   always_ff @(posedge clk) begin
     issue_col <= issue_col_next;
-    issue_row <= row_next;
+    issue_row <= row_run;
     issue_first <= issue_first_next;
     issue_last <= issue_last_next;
   end
@@ -485,10 +481,10 @@ module mdet_preproc_stage #(
     for (int l = 0; l < 4; l++) begin
       case (issue_op_next)
         OP_NONE: lanes_next[l] = 1'b0;
-        OP_QL: lanes_next[l] = 2'(l) <= step_next;
-        OP_UL: lanes_next[l] = 2'(l) <= step_next;
-        OP_RL: lanes_next[l] = 2'(l) < step_next;
-        OP_N: lanes_next[l] = 3'(l) < 3'd3 - 3'(step_next);
+        OP_QL: lanes_next[l] = 2'(l) <= step_run;
+        OP_UL: lanes_next[l] = 2'(l) <= step_run;
+        OP_RL: lanes_next[l] = 2'(l) < step_run;
+        OP_N: lanes_next[l] = 3'(l) < 3'd3 - 3'(step_run);
         OP_MU: lanes_next[l] = 2'(l) <= issue_col_next;
         OP_TAU: lanes_next[l] = l < 3;
         default: lanes_next[l] = 1'b1;
@@ -501,44 +497,44 @@ module mdet_preproc_stage #(
           y_select_next[l][Y_UP + int'(issue_col_next)] = 1'b1;
         end
         OP_QU: begin
-          x_select_next[l][X_UP + int'(step_next)] = 1'b1;
-          x_im_select_next[l][X_UP + int'(step_next)] = 1'b1;
+          x_select_next[l][X_UP + int'(step_run)] = 1'b1;
+          x_im_select_next[l][X_UP + int'(step_run)] = 1'b1;
           shared_select_next[SHARED_INV] = 1'b1;
           mode_next = MODE_PLAIN;
         end
         OP_QL: begin
-          x_select_next[l][X_LO + int'(step_next)] = 1'b1;
-          x_im_select_next[l][X_LO + int'(step_next)] = 1'b1;
+          x_select_next[l][X_LO + int'(step_run)] = 1'b1;
+          x_im_select_next[l][X_LO + int'(step_run)] = 1'b1;
           shared_select_next[SHARED_INV] = 1'b1;
           mode_next = MODE_PLAIN;
         end
         OP_RU: begin
-          x_select_next[l][X_UP + int'(step_next)] = 1'b1;
-          x_im_select_next[l][X_UP + int'(step_next)] = 1'b1;
+          x_select_next[l][X_UP + int'(step_run)] = 1'b1;
+          x_im_select_next[l][X_UP + int'(step_run)] = 1'b1;
           y_select_next[l][Y_UP + int'(issue_col_next)] = 1'b1;
         end
         OP_RL: begin
-          x_select_next[l][X_LO + int'(step_next)] = 1'b1;
-          x_im_select_next[l][X_LO + int'(step_next)] = 1'b1;
+          x_select_next[l][X_LO + int'(step_run)] = 1'b1;
+          x_im_select_next[l][X_LO + int'(step_run)] = 1'b1;
           y_select_next[l][Y_LO + int'(issue_col_next)] = 1'b1;
         end
         OP_N: begin
-          x_select_next[l][X_NORM + int'(step_next[0])] = 1'b1;
-          x_im_select_next[l][X_NORM + int'(step_next[0])] = 1'b1;
-          y_select_next[l][Y_NORM + int'(step_next[0])] = 1'b1;
+          x_select_next[l][X_NORM + int'(step_run[0])] = 1'b1;
+          x_im_select_next[l][X_NORM + int'(step_run[0])] = 1'b1;
+          y_select_next[l][Y_NORM + int'(step_run[0])] = 1'b1;
           subtract_next = 1'b1;
         end
         OP_UU: begin
-          x_select_next[l][X_UP + int'(step_next)] = 1'b1;
-          x_im_select_next[l][X_UP + int'(step_next)] = 1'b1;
-          shared_select_next[SHARED_ROFF + 4 * int'(step_next[0]) + int'(issue_col_next)] = 1'b1;
+          x_select_next[l][X_UP + int'(step_run)] = 1'b1;
+          x_im_select_next[l][X_UP + int'(step_run)] = 1'b1;
+          shared_select_next[SHARED_ROFF + 4 * int'(step_run[0]) + int'(issue_col_next)] = 1'b1;
           mode_next = MODE_PLAIN;
           subtract_next = 1'b1;
         end
         OP_UL: begin
-          x_select_next[l][X_LO + int'(step_next)] = 1'b1;
-          x_im_select_next[l][X_LO + int'(step_next)] = 1'b1;
-          shared_select_next[SHARED_ROFF + 4 * int'(step_next[0]) + int'(issue_col_next)] = 1'b1;
+          x_select_next[l][X_LO + int'(step_run)] = 1'b1;
+          x_im_select_next[l][X_LO + int'(step_run)] = 1'b1;
+          shared_select_next[SHARED_ROFF + 4 * int'(step_run[0]) + int'(issue_col_next)] = 1'b1;
           mode_next = MODE_PLAIN;
           subtract_next = 1'b1;
         end
@@ -554,13 +550,13 @@ module mdet_preproc_stage #(
         OP_T: begin
           x_select_next[l][X_UP + int'(issue_col_next)] = 1'b1;
           x_im_select_next[l][X_UP + int'(issue_col_next)] = 1'b1;
-          shared_select_next[SHARED_T + 4 * int'(row_next) + int'(issue_col_next)] = 1'b1;
-          sum_first_next[l] = issue_col_next == row_next;
-          sum_rest_next[l] = issue_col_next != row_next;
+          shared_select_next[SHARED_T + 4 * int'(row_run) + int'(issue_col_next)] = 1'b1;
+          sum_first_next[l] = issue_col_next == row_run;
+          sum_rest_next[l] = issue_col_next != row_run;
         end
         OP_G1: begin
-          x_select_next[l][X_FILTER + int'(row_next)] = 1'b1;
-          x_im_select_next[l][X_FILTER + int'(row_next)] = 1'b1;
+          x_select_next[l][X_FILTER + int'(row_run)] = 1'b1;
+          x_im_select_next[l][X_FILTER + int'(row_run)] = 1'b1;
           shared_select_next[SHARED_INV_RHO] = 1'b1;
           mode_next = MODE_PLAIN;
         end
@@ -570,15 +566,15 @@ module mdet_preproc_stage #(
           mode_next = MODE_WIDE;
         end
         OP_G2: begin
-          x_select_next[l][(half_next ? X_FILTER_IM : X_FILTER) + int'(row_next)] = 1'b1;
-          shared_select_next[SHARED_SCALE + int'(row_next)] = 1'b1;
+          x_select_next[l][(half_run ? X_FILTER_IM : X_FILTER) + int'(row_run)] = 1'b1;
+          shared_select_next[SHARED_SCALE + int'(row_run)] = 1'b1;
           mode_next = MODE_ROUND;
         end
         // Tree weights are Q1 times 2^14 with the rounding of the filter,
         // which gives sat12(floor((v + 2) / 4)). The imaginary part is taken
         // as ~v, because -floor((v + 2) / 4) equals floor((~v + 2) / 4).
         OP_W: begin
-          x_select_next[l][(half_next ? X_WEIGHT_IM : X_UP) + int'(row_next)] = 1'b1;
+          x_select_next[l][(half_run ? X_WEIGHT_IM : X_UP) + int'(row_run)] = 1'b1;
           shared_select_next[SHARED_WEIGHT] = 1'b1;
           mode_next = MODE_ROUND;
         end
@@ -1068,23 +1064,188 @@ module mdet_preproc_stage #(
   end
 
   always_comb begin
-    state_next = state;
-    resume_next = resume;
-    pause_next = pause;
-    step_odd_next = step_odd;
-    col_next = col;
-    row_next = row;
-    half_next = half;
-    pivot_next = pivot;
+    state_run = state;
+    resume_run = resume;
+    pause_run = pause;
+    step_odd_run = step_odd;
+    col_run = col;
+    row_run = row;
+    half_run = half;
+    pivot_run = pivot;
     if (!rst_n) begin
-      state_next = S_IDLE;
-      resume_next = S_IDLE;
-      pause_next = 2'd0;
-      step_odd_next = 1'b0;
-      col_next = 2'd0;
-      row_next = 2'd0;
-      half_next = 1'b0;
+      state_run = S_IDLE;
+      resume_run = S_IDLE;
+      pause_run = 2'd0;
+      step_odd_run = 1'b0;
+      col_run = 2'd0;
+      row_run = 2'd0;
+      half_run = 1'b0;
     end else if (!stall) begin
+      case (state)
+        S_FRONT_NORM: begin
+          col_run = col_after;
+          if (col == 2'd3) begin
+            state_run = S_FRONT_WAIT;
+          end
+        end
+        S_WAIT_SQRT: begin
+          if (sqrt_done) begin
+            state_run = S_WAIT_DIV;
+          end
+        end
+        S_WAIT_DIV: begin
+          if (pivot_go) begin
+            state_run = S_ISSUE_QU;
+          end
+        end
+        S_ISSUE_QU: begin
+          state_run = S_ISSUE_QL;
+        end
+        S_ISSUE_QL: begin
+          if (step == 2'd3) begin
+            if (split != 3'd0) begin
+              row_run = 2'd0;
+              half_run = 1'b0;
+              state_run = S_ISSUE_W;
+            end else begin
+              col_run = 2'd0;
+              state_run = S_ISSUE_MU;
+            end
+          end else begin
+            col_run = step + 2'd1;
+            half_run = 1'b0;
+            pause_run = 2'd1;
+            resume_run = S_ISSUE_R;
+            state_run = S_PAUSE;
+          end
+        end
+        S_PAUSE: begin
+          pause_run = pause - 2'd1;
+          if (pause == 2'd0) begin
+            state_run = resume;
+          end
+        end
+        S_ISSUE_R: begin
+          if (half || step == 2'd0) begin
+            half_run = 1'b0;
+            col_run = col_after;
+            if (col == 2'd3) begin
+              pause_run = 2'd2;
+              resume_run = S_ISSUE_N;
+              state_run = S_PAUSE;
+            end
+          end else begin
+            half_run = 1'b1;
+          end
+        end
+        S_ISSUE_N: begin
+          col_run = step + 2'd1;
+          half_run = 1'b0;
+          state_run = S_ISSUE_U;
+        end
+        S_ISSUE_U: begin
+          half_run = !half;
+          if (half) begin
+            col_run = col_after;
+            if (col == 2'd3) begin
+              if (step == LAST_STEP) begin
+                pause_run = 2'd2;
+                resume_run = S_DONE;
+                state_run = S_PAUSE;
+              end else begin
+                step_odd_run = 1'b1;
+                state_run = S_SELECT;
+                if (step == 2'd2) begin
+                  pause_run = 2'd0;
+                  resume_run = S_SELECT;
+                  state_run = S_PAUSE;
+                end
+              end
+            end
+          end
+        end
+        S_ISSUE_MU: begin
+          col_run = col_after;
+          if (col == 2'd3) begin
+            row_run = 2'd0;
+            col_run = 2'd0;
+            state_run = S_ISSUE_T;
+          end
+        end
+        S_ISSUE_T: begin
+          if (col == 2'd3) begin
+            row_run = row + 2'd1;
+            col_run = row + 2'd1;
+            if (row == 2'd3) begin
+              row_run = 2'd0;
+              pause_run = 2'd2;
+              resume_run = S_ISSUE_G1;
+              state_run = S_PAUSE;
+            end
+          end else begin
+            col_run = col_after;
+          end
+        end
+        S_ISSUE_G1: begin
+          row_run = row + 2'd1;
+          if (row == 2'd3) begin
+            state_run = S_WAIT_SCALE;
+          end
+        end
+        S_WAIT_SCALE: begin
+          half_run = 1'b0;
+          if (scale_ready) begin
+            state_run = S_ISSUE_G2;
+          end
+        end
+        S_ISSUE_G2: begin
+          half_run = !half;
+          if (half) begin
+            row_run = row + 2'd1;
+          end
+          if (half && row == 2'd3) begin
+            pause_run = 2'd2;
+            resume_run = S_WAIT_LAMBDA;
+            state_run = S_PAUSE;
+          end
+        end
+        // Column 3 of Q1 is written back before its weights issue, because
+        // columns 0 to 2 go first.
+        S_ISSUE_W: begin
+          half_run = !half;
+          if (half) begin
+            row_run = row + 2'd1;
+          end
+          if (half && row == 2'd3) begin
+            pause_run = 2'd2;
+            resume_run = S_DONE;
+            state_run = S_PAUSE;
+          end
+        end
+        // the waiting states, see the block after this one
+        S_IDLE, S_FRONT_WAIT, S_SELECT, S_WAIT_LAMBDA, S_DONE: begin
+        end
+        default: begin
+          state_run = S_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // The states that wait for the take, the square root, the ring or the
+  // lambdas never lead into an issue state, so their transitions are added
+  // after the part that the issue decode reads. That keeps the take and the
+  // square root arbitration off the operand selects.
+  always_comb begin
+    state_next = state_run;
+    resume_next = resume_run;
+    pause_next = pause_run;
+    step_odd_next = step_odd_run;
+    pivot_next = pivot_run;
+    col_next = col_run;
+    row_next = row_run;
+    half_next = half_run;
+    if (rst_n) begin
       case (state)
         S_IDLE: begin
           if (take) begin
@@ -1095,12 +1256,6 @@ module mdet_preproc_stage #(
             state_next = LAST ? S_SELECT : S_PAUSE;
             pause_next = 2'd1;
             resume_next = S_FRONT_NORM;
-          end
-        end
-        S_FRONT_NORM: begin
-          col_next = col_after;
-          if (col == 2'd3) begin
-            state_next = S_FRONT_WAIT;
           end
         end
         S_FRONT_WAIT: begin
@@ -1114,143 +1269,9 @@ module mdet_preproc_stage #(
             state_next = S_WAIT_SQRT;
           end
         end
-        S_WAIT_SQRT: begin
-          if (sqrt_done) begin
-            state_next = S_WAIT_DIV;
-          end
-        end
-        S_WAIT_DIV: begin
-          if (pivot_go) begin
-            state_next = S_ISSUE_QU;
-          end
-        end
-        S_ISSUE_QU: begin
-          state_next = S_ISSUE_QL;
-        end
-        S_ISSUE_QL: begin
-          if (step == 2'd3) begin
-            if (split != 3'd0) begin
-              row_next = 2'd0;
-              half_next = 1'b0;
-              state_next = S_ISSUE_W;
-            end else begin
-              col_next = 2'd0;
-              state_next = S_ISSUE_MU;
-            end
-          end else begin
-            col_next = step + 2'd1;
-            half_next = 1'b0;
-            pause_next = 2'd1;
-            resume_next = S_ISSUE_R;
-            state_next = S_PAUSE;
-          end
-        end
-        S_PAUSE: begin
-          pause_next = pause - 2'd1;
-          if (pause == 2'd0) begin
-            state_next = resume;
-          end
-        end
-        S_ISSUE_R: begin
-          if (half || step == 2'd0) begin
-            half_next = 1'b0;
-            col_next = col_after;
-            if (col == 2'd3) begin
-              pause_next = 2'd2;
-              resume_next = S_ISSUE_N;
-              state_next = S_PAUSE;
-            end
-          end else begin
-            half_next = 1'b1;
-          end
-        end
-        S_ISSUE_N: begin
-          col_next = step + 2'd1;
-          half_next = 1'b0;
-          state_next = S_ISSUE_U;
-        end
-        S_ISSUE_U: begin
-          half_next = !half;
-          if (half) begin
-            col_next = col_after;
-            if (col == 2'd3) begin
-              if (step == LAST_STEP) begin
-                pause_next = 2'd2;
-                resume_next = S_DONE;
-                state_next = S_PAUSE;
-              end else begin
-                step_odd_next = 1'b1;
-                state_next = S_SELECT;
-                if (step == 2'd2) begin
-                  pause_next = 2'd0;
-                  resume_next = S_SELECT;
-                  state_next = S_PAUSE;
-                end
-              end
-            end
-          end
-        end
-        S_ISSUE_MU: begin
-          col_next = col_after;
-          if (col == 2'd3) begin
-            row_next = 2'd0;
-            col_next = 2'd0;
-            state_next = S_ISSUE_T;
-          end
-        end
-        S_ISSUE_T: begin
-          if (col == 2'd3) begin
-            row_next = row + 2'd1;
-            col_next = row + 2'd1;
-            if (row == 2'd3) begin
-              row_next = 2'd0;
-              pause_next = 2'd2;
-              resume_next = S_ISSUE_G1;
-              state_next = S_PAUSE;
-            end
-          end else begin
-            col_next = col_after;
-          end
-        end
-        S_ISSUE_G1: begin
-          row_next = row + 2'd1;
-          if (row == 2'd3) begin
-            state_next = S_WAIT_SCALE;
-          end
-        end
-        S_WAIT_SCALE: begin
-          half_next = 1'b0;
-          if (scale_ready) begin
-            state_next = S_ISSUE_G2;
-          end
-        end
-        S_ISSUE_G2: begin
-          half_next = !half;
-          if (half) begin
-            row_next = row + 2'd1;
-          end
-          if (half && row == 2'd3) begin
-            pause_next = 2'd2;
-            resume_next = S_WAIT_LAMBDA;
-            state_next = S_PAUSE;
-          end
-        end
         S_WAIT_LAMBDA: begin
           if (lambda_ready) begin
             state_next = S_DONE;
-          end
-        end
-        // Column 3 of Q1 is written back before its weights issue, because
-        // columns 0 to 2 go first.
-        S_ISSUE_W: begin
-          half_next = !half;
-          if (half) begin
-            row_next = row + 2'd1;
-          end
-          if (half && row == 2'd3) begin
-            pause_next = 2'd2;
-            resume_next = S_DONE;
-            state_next = S_PAUSE;
           end
         end
         S_DONE: begin
@@ -1259,7 +1280,6 @@ module mdet_preproc_stage #(
           end
         end
         default: begin
-          state_next = S_IDLE;
         end
       endcase
     end
