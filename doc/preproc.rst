@@ -26,11 +26,11 @@ Structure
      - block state, sequencer, writeback arithmetic, and in the second stage
        (parameter ``LAST``) its own divider
    * - ``mdet_preproc_lane``
-     - complex multiply lane with three real multipliers (16 x 21, 16 x 17
-       and 17 x 22 bits), a bias term, the running sums of the second stage,
-       and a result valid bit
+     - complex multiply lane with three real multipliers (16 x 21, 16 x 16
+       and 17 x 22 bits), a bias term and the running sums of the second
+       stage
    * - ``mdet_preproc_isqrt``
-     - floor square root of 32 bits, 4 root bits (two radix-4 digits) a
+     - floor square root of 32 bits, 4 root bits (one radix-16 digit) a
        cycle, 4 cycles plus 1
    * - ``mdet_preproc_idiv``
      - floor quotient, 25-bit dividend, 16-bit divisor, saturated to 20 or
@@ -69,13 +69,23 @@ stage as well. Every mux and write decoder indexed by the step or the pivot
 therefore has half the inputs. The writeback also repeats the column and lane
 limits of each operation, so that synthesis drops the write paths a stage
 never uses. The constant step bit removed about 5,600 cells and the write
-limits about 2,000.
+limits about 2,000. The write enables of the writeback are decoded from the
+control one cycle ahead and registered, one per column, per row and column
+or per filter row, and a pivot swap writes the two columns that were
+registered with the pivot.
 
 A lane takes one complex product per cycle. Its operands are chosen from the
 state and registered in the issue cycle, together with the sums x_re + x_im
 (or x_re - x_im for the conjugate product) and y_re + y_im of the
-three-multiplication complex product. The three products are formed whole
-in the next cycle, each by its own multiplier with its own final adder. In
+three-multiplication complex product. The selects of the issue cycle are
+one-hot flops, which the stage forms one cycle ahead from its sequencer's
+next state, so the issue cycle reads the state through an AND-OR and has no
+decode. A stage's selects are zero in a cycle in which the other stage holds
+the lanes, and the unit ORs the operands of the two stages. The three
+products are formed whole in the next cycle, each by its own multiplier with
+its own final adder. The plain product takes the conjugate product's m1 =
+x_im y_im and subtracts it in the combine, as its complement with a carry
+in. In
 the cycle after, the products and one bias term are added as one carry-save
 tree and one carry-propagate add for each output. The bias term is one of
 these:
@@ -106,8 +116,8 @@ of its row.
 In the fourth cycle the stage shifts and saturates the result, adds the four
 lanes for R and the column norms, and writes the state, with at most one
 carry-propagate add, so a dependent product can issue four cycles after its
-source. Each lane marks its own results with a valid bit, and the writeback
-gates the lane sums with it. The sum of four lanes takes the R accumulator,
+source. A lane result is zero in every cycle without one, so the writeback
+adds the four lanes as they are. The sum of four lanes takes the R accumulator,
 or rho^2 for the column norms, as its fifth term. Lane l works on
 upper row l or lower row l, which keeps most operand muxes at four or eight
 inputs.
@@ -140,6 +150,9 @@ Sharing
 Each stage raises a lane request in every cycle in which its sequencer wants
 to issue a product. The first stage wins when both ask, and the refused stage
 holds its sequencer in the issue state and tries again in the next cycle.
+Both requests are also formed one cycle ahead, from the next states, so the
+second stage zeroes its registered selects for a cycle that the first stage
+will take.
 Every product of a burst therefore issues no earlier than the fixed schedule
 below, and a stall only widens the gaps between a writeback and the products
 that read it. The base of a subtraction follows its issue by one cycle, so
@@ -363,6 +376,17 @@ leaves no room for the bursts of two blocks to queue behind each other.
 Size
 ----
 
+The timing changes of commits 673b209 to 3a01c37 (see Timing) took the unit
+from 84,352 to 80,489 cells and from 6,098 to 6,348 flops, counted by the
+flow's own synthesis (``flow/synth.tcl``) of the unit alone, synthesis
+buffers included, with the flops counted after ``repair_design``. The
+registered selects removed about 1,900 cells, the registered writeback
+enables and the lane changes about 5,200, and the R writeback
+with both carries and the radix-16 square root added 1,600 and 1,900. In the
+whole design (run p6) the flow's synthesis counts 80,379 cells and 6,484
+flops for the preprocessor, against 83,989 cells for the frozen RTL, and
+157,034 cells for the design, against 160,878. The counts below are those of the revision before them (commit ccbaa65).
+
 Yosys (``read_slang``, ``synth -booth``, Kogge-Stone prefix adders for
 two-term sums) and ABC with a 1,017 ps delay target onto the ASAP7 LVT SS
 libraries, as in the flow but without scan and buffering, give these counts.
@@ -504,7 +528,9 @@ Two blocks in flight
 
 Each stage owns a full copy of the block state. A finished first stage waits
 in its last state until the second stage is idle, and the second stage then
-copies the state in one cycle. The second stage offers its finished
+copies the state in one cycle. Both halves of A and the rows of R load one
+cycle after the take, from a registered enable, which is safe because
+neither source changes in that cycle and no product reads them earlier. The second stage offers its finished
 entry on ``ent_valid`` and ``ent_data`` straight from its own state and holds
 it until the ring takes it, so there is no separate output register. The
 weight fields come from the filter registers for every split, holding the
@@ -570,8 +596,10 @@ Clock gating
 and both stages are idle with no lane result in flight. The shared square
 root and divider only run for a stage that is waiting for them, and a
 finished entry keeps the second stage out of idle until the ring takes it.
-Every flop of the unit loads only under an enable that is then low, so with
-``idle`` high and ``chan_valid`` low nothing changes. A partly received
+Every flop of the unit loads only under an enable that is then low, or, like
+the registered selects, the writeback enables and the lane results, loads a
+value that is already there (zero, or the idle sequencer's own column and
+row), so with ``idle`` high and ``chan_valid`` low nothing changes. A partly received
 estimate leaves ``idle`` high, because it changes only when the next beat
 arrives. The thresholds are sampled in the second stage when the threshold
 products issue (33 cycles after it takes the block, later if the lanes are
@@ -684,15 +712,18 @@ moving any operation to another cycle:
   longest path of the unit (a 37-bit carry chain after the lane gating, then
   the rounding adder, then saturation and the write select).
 - The rounding adds of the writeback are gone (rounding bias, see above).
-  The R writeback is now gate, compress, add, saturate and select.
-- The lane gating of the writeback uses the valid bit of each lane instead
-  of a copy of the lane enables carried with the operation.
-- The square root and the divider keep two radix-4 digits a cycle, with
-  their trial differences formed by Kogge-Stone subtractors. The square root
-  keeps 3 R + 1 and chooses the digit-3 trial of the second digit and the
-  next 3 R + 1 among values formed from registered state, so a cycle holds
-  the two trial subtractions in series and no other adder (before, the
-  digit-3 trial needed two adds of its own in each digit).
+  The R writeback is now compress, add, saturate and select, and the lane
+  results need no gating, because a lane result is zero in every cycle
+  without one.
+- The divider keeps two radix-4 digits a cycle, with its trial differences
+  formed by Kogge-Stone subtractors. The square root takes one radix-16
+  digit a cycle. Its fifteen trials 256 rem + b - (32 n R + n^2) are formed
+  in parallel from the registered remainder, root and 3 R + 1, since every
+  32 n R is one or two shifted copies of R or 3 R + 1 and a constant. Each
+  trial is one carry-save level and one prefix adder, and the trials that
+  fit form a run from n = 0, so the digit is a thermometer decode and the
+  new remainder an AND-OR of the trials. It replaced two radix-4 digits in
+  series, with their two subtractions, and added about 1,900 cells.
 - The pivot search reads registered comparisons of the norms (six flags in
   the first stage, one in the second) instead of three chained 32-bit
   comparisons, so a pivot is a small select of the flags and a 4:1 mux of
@@ -714,83 +745,193 @@ moving any operation to another cycle:
 - The filter scaling and the tree weights take their rounding bias 2^15 in
   the lane, so their writeback is a shift and a saturation.
 
-A placement of the unit alone (global placement, wire estimates from
-placement, ``repair_design`` and ``repair_timing``, against a 1,017 ps clock
-with 30 ps uncertainty and 5 % late derate) gave these worst slacks, in ps.
+Placed alone with ``repair_timing`` (the same clock), the unit gave -571 ps
+three revisions back, -376 ps two revisions back and -371 ps in the previous
+revision (commit ccbaa65). The worst paths of the previous revision were the
+R writeback of the first stage (the valid bit of a lane, the lane gating, the
+carry-save tree, the final add, saturation and the write select), the issue
+cycle (the step bit of the second stage and its buffering, the operation
+decode, the operand mux, the stage select in ``mdet_preproc`` and
+y_re + y_im), the multiply cycle and the combine cycle. Synthesis maps a
+carry chain as ripple carry (majority gates in series) wherever its own delay
+model, which has no wire or fanout delay, sees slack, even when the RTL
+writes a prefix tree. ABC with a 700 ps delay target instead of 1,017 ps
+mapped the unit to the same cell count and the same slack to within 15 ps,
+so the target is no remedy.
+
+This revision
+~~~~~~~~~~~~~
+
+Placed with the whole design (run p5), the previous revision had its worst
+setup slack before repair, -1,582 ps, on the issue cycle, with 4,368
+failing endpoints. This revision shortens the paths below, again without
+moving an operation to another cycle:
+
+- The operand selects of the issue cycle are registered one-hot selects,
+  formed one cycle ahead from the sequencer's next state (see Structure),
+  and the stages are ORed at the lanes. The issue decode is registered the
+  same way.
+- The sequencer's next state is formed in two parts. The part that the
+  issue decode reads leaves out the states that wait for the take, the
+  square root, the ring or the lambdas, which never lead into an issue
+  state, so the take and the square-root arbitration stay off the selects.
+- Lane results are zero when not valid, and the writeback adds them without
+  gating.
+- The write enables of the writeback are decoded one cycle ahead and
+  registered, and a pivot swap writes the two columns registered with the
+  pivot. Before, the step bit and the operation decode reached the write
+  enables of about 500 flops through buffer trees of 10 levels.
+- Both halves of A and the rows of R load one cycle after the take, from a
+  registered enable. Before, the take of the first stage, which waits for
+  the square-root grant, drove these loads.
+- The R writeback sums bits 12 and up twice, with and without the carry of
+  the low bits, and saturates both while that carry forms.
+- The square root takes one radix-16 digit a cycle (see above).
+
+The operand sums of the three-multiplication product were also moved out of
+the issue cycle into the multiply cycle (commit 69ca2e2). Synthesis mapped
+them as ripple carry in front of the multiplier and the multiply cycle went
+to -1,226 ps, against -430 ps for the issue cycle with the sums, so they were
+moved back (commit b754a95). For the same reason the multipliers still end
+in their own final adders. The multiply cycle is at about -400 ps, below the
+worst paths, and handing a carry-save pair to the combine cycle would need a
+multiplier written out in the RTL, because synthesis gives no carry-save
+output for a product.
+
+Each row below is a placement of the unit alone: the flow's synthesis
+(``flow/synth.tcl`` and ``flow/settings.mk``, with ``DESIGN`` set to
+``mdet_preproc``), the synthesis buffers removed, a square core at 50%
+utilization, global placement at density 0.62, ``repair_design``, detailed
+placement, and wire estimates from placement, against 1,017.25 ps with 30 ps
+uncertainty and 5% late derate, ports at zero delay. No setup repair runs,
+so the figures compare with those of the flow's place stage. Cells are those
+of the synthesized netlist. A run's worst slack moves by up to about 100 ps
+with placement alone (the R writeback went from -778 to -924 ps between two
+commits that did not change it).
 
 .. list-table::
    :header-rows: 1
 
-   * - adders mapped as
-     - two revisions back
+   * - commit
+     - change
+     - cells
+     - WNS (ps)
+     - TNS (ns)
+     - failing endpoints
+     - worst path
+   * - ccbaa65
      - previous revision
-     - this revision
-   * - ripple carry (two-term sums)
-     - -672
-     - not run
-     - not run
-   * - Kogge-Stone (two-term sums)
-     - -646
-     - -346
-     - not run
-   * - Kogge-Stone, flops mapped with their register names
-     - -571
-     - -376
-     - -371
+     - 84,352
+     - -1,421
+     - -1,175
+     - 3,233
+     - issue cycle
+   * - 673b209
+     - registered one-hot operand selects
+     - 82,422
+     - -893
+     - -934
+     - 3,216
+     - R writeback (valid bit and gating)
+   * - 69ca2e2
+     - operand sums in the multiply cycle, lane results zero when not valid
+     - 80,071
+     - -1,226
+     - -1,025
+     - 3,284
+     - multiply cycle
+   * - b754a95
+     - operand sums back, writeback enables registered
+     - 77,173
+     - -952
+     - -952
+     - 3,450
+     - square root
+   * - dc7426b
+     - late load of A and R, issue decode without the take
+     - 76,891
+     - -902
+     - -628
+     - 2,687
+     - R writeback
+   * - f304c59
+     - R writeback with both carries
+     - 78,522
+     - -871
+     - -489
+     - 2,567
+     - square root
+   * - d8ce4f1
+     - radix-16 square root
+     - 80,435
+     - -688
+     - -484
+     - 2,700
+     - R writeback
+   * - 3a01c37
+     - sequencer next state in two parts
+     - 80,489
+     - -665
+     - -454
+     - 2,459
+     - R writeback
 
-The mapping with register names (``splitnets`` and ``rename -wire`` on the
-flops before ``dfflibmap``) maps the same logic a little differently, so its
-slacks compare only with each other. Total negative slack in that mapping
-went from -1,100,000 to -618,000 ps in the previous revision and to
--301,000 ps in this one. With the first and third products still formed as
-slices, the same mapping gave -315 ps and -218,000 ps, on the same two
-worst paths as below. Without the enable of the base select it gave -365 ps
-and -280,000 ps, so differences of a few tens of ps between runs are within
-the spread of mapping and placement. With the R sums adding the accumulator
-last (see Size), it gave -402 ps and -282,000 ps, with the worst path on the
-R writeback. The placed cell area went from 10,338 um2 to 8,916 um2 (9,212
-um2 with the slices).
+Placed with the whole design by the project flow (run p6, commit 3a01c37),
+the worst setup slack before repair went from -1,582 ps (run p5) to
+-1,049 ps, the total from -1,541 ns to -617 ns and the failing endpoints
+from 4,368 to 3,236. The preprocessor still holds the worst path of the
+design, now in the square root, and every other unit stays above -250 ps.
+The worst path of each kind in the preprocessor, in ps:
 
-The worst path two revisions back was the pivot search: the step bit
-of the first stage (about 500 loads, 300 to 400 ps of buffering), the three
-chained comparisons, the norm select and the radicand mux into the square
-root, -571 ps. Next were the norm downdate and the column update, which had
-the step or column select, the subtraction, saturation and the write select
-in one cycle. Those are now off the critical paths. Synthesis maps a carry
-chain as ripple carry (majority gates in series) wherever its own delay
-model, which has no wire or fanout delay, sees slack, even when the RTL
-writes a prefix tree, so a path with a large fanout in front of an adder
-still ends up with both.
+.. list-table::
+   :header-rows: 1
 
-The worst paths now, all in the Kogge-Stone mapping with register names, are
-the same two as in the previous revision (-376 ps each there), followed by
-the two later cycles of the lane:
+   * - path
+     - run p6
+     - unit alone, 3a01c37
+   * - square root: a radicand bit (an x1 scan flop with 12 loads), a
+       trial, the digit decode and the update of 3 R + 1
+     - -1,049
+     - -534
+   * - R writeback: a lane result bit, the carry-save tree, the low carry,
+       saturation and the write select into ``roff``
+     - -668
+     - -665
+   * - divider of the second stage: two radix-4 digits in series
+     - -554
+     - -567
+   * - pivot swap: the operations in flight that hold the swap (a decode of
+       ``wb_op``) into the write enables of both halves of A
+     - -541
+     - -557
+   * - issue cycle: a registered select, the AND-OR, the OR of the stages
+       and y_re + y_im (mapped as ripple carry) into the lane
+     - -526
+     - -379
+   * - operand selects formed from the sequencer's next state
+     - -494
+     - -392
+   * - multiply cycle
+     - -436
+     - -412
 
-- -371 ps, the R writeback of the first stage: the valid bit of a lane, the
-  lane gating, the carry-save tree, the final add (mapped as ripple carry),
-  saturation and the write select into ``roff``.
-- -368 ps, the lane issue cycle: the step bit of the second stage, its
-  buffering and the operation decode, the operand mux and the stage select
-  in ``mdet_preproc``, then y_re + y_im (or x_re +- x_im) in the lane into
-  its operand flops, mapped as ripple carry.
-- -362 ps, the multiply cycle of a lane: the sign bit of the first factor
-  (an x1 flop and an x1 inverter, 325 ps), the partial-product tree and the
-  final adder of the multiplier (mapped as ripple carry) into ``product0``,
-  against -295 ps into the slices.
-- -304 ps, the combine cycle of a lane into the top bits of ``p_re``,
-  against -305 ps with the slices.
+The square root is placed across both stages, whose radicands it takes, so
+in the whole design its radicand and remainder flops drive long wires
+(170 ps for the flop and 126 ps for the inverter after it in the worst
+path). The clock is not
+yet met. The next steps, largest first, are:
 
-The R writeback and the issue cycle have the same logic as with the slices,
-so the 55 ps they lost is spread of mapping and placement. A lane placed
-alone went from -206 ps with the slices to -62 ps with whole products.
-
-The next steps are the operand selects of the issue cycle as registered
-one-hot selects formed one cycle early from the sequencer's next state,
-the lane pre-adds out of the issue cycle, lane results that are zero
-when not valid, so that the writeback needs no lane gating, and lane
-multipliers that hand a carry-save pair to the combine cycle instead of
-ending in their own final adders.
-The clock is not yet met.
+- the square root: the 3 R + 1 update selected straight from the trials
+  that fit (digits 5 and 11) instead of from the encoded digit, and a copy
+  of the radicand and remainder bits for each group of trials;
+- the R writeback: a copy of each lane result for each stage, which halves
+  the load of the result flops in front of the carry-save tree;
+- the dividers: one radix-16 digit a cycle, as in the square root, from one
+  and three times the divisor (about 1,500 cells each);
+- the pivot swap: the operations in flight that hold it registered one
+  cycle ahead, like the other writeback enables;
+- the issue and multiply cycles: the operand sums and the multipliers'
+  final adders, which synthesis maps as ripple carry.
 
 Single-engine revision
 ----------------------

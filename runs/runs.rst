@@ -140,3 +140,15 @@ hold is at the corner named. A dash means the stage was not reached.
      - -
      - -
      - ``p5_frozen_place.rst``
+   * - p6
+     - 3a01c37
+     - detailed placement
+     - 152,169
+     - 321.84 x 213.84
+     - 49.5%
+     - -1,049
+     - -617
+     - -1.8 (SS)
+     - -
+     - -
+     - ``p6_preproc_place.rst``
