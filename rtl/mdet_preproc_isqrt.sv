@@ -66,6 +66,7 @@ module mdet_preproc_isqrt (
   logic [15:0] fits;
   logic [3:0]  digit;
   logic [17:0] rest;
+  logic [3:0]  low_triple;
 
   assign target = 23'({remainder, pending[31:24]});
   assign root_wide = 23'(root);
@@ -98,28 +99,29 @@ module mdet_preproc_isqrt (
     end
     digit = 4'd0;
     rest = '0;
+    low_triple = 4'd0;
     for (int n = 0; n < 16; n++) begin
       if (fits[n] && (n == 15 || !fits[(n + 1) % 16])) begin
         digit = digit | 4'(n);
         rest = rest | left[n][17:0];
+        low_triple = low_triple | 4'(3 * n + 1);
       end
     end
   end
 
-  // 3 (16 R + n) + 1 = 16 (3 R + 1) + 3 n - 15
+  // 3 (16 R + n) + 1 = 16 (3 R + 1) + 3 n - 15, chosen by the trials of
+  // digits 5 and 11 rather than by the encoded digit
   logic [13:0] triple_less;
   logic [13:0] triple_more;
-  logic [3:0]  low_triple;
   logic [17:0] next_triple;
 
   assign triple_less = triple[13:0] - 14'd1;
   assign triple_more = triple[13:0] + 14'd1;
-  assign low_triple = 4'(3 * digit + 1);
 
   always_comb begin
-    if (digit < 4'd5) begin
+    if (!fits[5]) begin
       next_triple = {triple_less, low_triple};
-    end else if (digit < 4'd11) begin
+    end else if (!fits[11]) begin
       next_triple = {triple[13:0], low_triple};
     end else begin
       next_triple = {triple_more, low_triple};

@@ -1011,7 +1011,16 @@ module mdet_preproc_stage #(
 
   // The root and the reciprocal are held until taken, because a stalled lane
   // burst can still be running when they finish.
-  assign tau_busy = tau_pending || wb_op[0] == OP_TAU || wb_op[1] == OP_TAU || wb_op[2] == OP_TAU;
+  // The last pivot waits until the threshold products have written the
+  // split, which the sequencer reads after the q column. The wait is
+  // registered one cycle ahead, so the swap enables start from flops.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tau_busy <= 1'b0;
+    end else begin
+      tau_busy <= tau_pending_next || (issue_go && issue_op == OP_TAU) || wb_op[0] == OP_TAU || wb_op[1] == OP_TAU;
+    end
+  end
   assign front_go = state == S_FRONT_WAIT && root_ready && wb_op[0] == OP_NONE && wb_op[1] == OP_NONE && wb_op[2] == OP_NONE;
   assign pivot_go = state == S_WAIT_DIV && div_ready && !(LAST && tau_busy);
 
