@@ -200,3 +200,15 @@ hold is at the corner named. A dash means the stage was not reached.
      - -
      - -
      - ``t1_two_stage_place.rst``
+   * - t2
+     - bb70496 (branch ``pretime``)
+     - detailed placement
+     - 152,532
+     - 321.84 x 213.84
+     - 49.6%
+     - -805
+     - -567
+     - -7.7 (SS)
+     - -
+     - -
+     - ``t1_two_stage_place.rst``
