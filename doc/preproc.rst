@@ -376,16 +376,16 @@ leaves no room for the bursts of two blocks to queue behind each other.
 Size
 ----
 
-The timing changes of commits 673b209 to 3a01c37 (see Timing) took the unit
-from 84,352 to 80,489 cells and from 6,098 to 6,348 flops, counted by the
+The timing changes of commits 673b209 to bb70496 (see Timing) took the unit
+from 84,352 to 80,434 cells and from 6,098 to 6,348 flops, counted by the
 flow's own synthesis (``flow/synth.tcl``) of the unit alone, synthesis
 buffers included, with the flops counted after ``repair_design``. The
 registered selects removed about 1,900 cells, the registered writeback
 enables and the lane changes about 5,200, and the R writeback
 with both carries and the radix-16 square root added 1,600 and 1,900. In the
-whole design (run p6) the flow's synthesis counts 80,379 cells and 6,484
+whole design (run p7) the flow's synthesis counts 80,477 cells and 6,484
 flops for the preprocessor, against 83,989 cells for the frozen RTL, and
-157,034 cells for the design, against 160,878. The counts below are those of the revision before them (commit ccbaa65).
+157,263 cells for the design, against 160,878. The counts below are those of the revision before them (commit ccbaa65).
 
 Yosys (``read_slang``, ``synth -booth``, Kogge-Stone prefix adders for
 two-term sums) and ABC with a 1,017 ps delay target onto the ASAP7 LVT SS
@@ -721,8 +721,9 @@ moving any operation to another cycle:
   in parallel from the registered remainder, root and 3 R + 1, since every
   32 n R is one or two shifted copies of R or 3 R + 1 and a constant. Each
   trial is one carry-save level and one prefix adder, and the trials that
-  fit form a run from n = 0, so the digit is a thermometer decode and the
-  new remainder an AND-OR of the trials. It replaced two radix-4 digits in
+  fit form a run from n = 0, so the digit is a thermometer decode, the new
+  remainder an AND-OR of the trials, and the new 3 R + 1 follows the trials
+  of digits 5 and 11. It replaced two radix-4 digits in
   series, with their two subtractions, and added about 1,900 cells.
 - The pivot search reads registered comparisons of the norms (six flags in
   the first stage, one in the second) instead of three chained 32-bit
@@ -787,6 +788,8 @@ moving an operation to another cycle:
 - The R writeback sums bits 12 and up twice, with and without the carry of
   the low bits, and saturates both while that carry forms.
 - The square root takes one radix-16 digit a cycle (see above).
+- The hold of the last pivot while the threshold products write the split
+  is registered one cycle ahead, so the swap enable starts from flops.
 
 The operand sums of the three-multiplication product were also moved out of
 the issue cycle into the multiply cycle (commit 69ca2e2). Synthesis mapped
@@ -875,61 +878,77 @@ commits that did not change it).
      - -454
      - 2,459
      - R writeback
+   * - bb70496
+     - 3 R + 1 update chosen by the trials, hold of the last pivot registered
+     - 80,434
+     - -731
+     - -445
+     - 2,512
+     - R writeback
 
-Placed with the whole design by the project flow (run p6, commit 3a01c37),
-the worst setup slack before repair went from -1,582 ps (run p5) to
--1,049 ps, the total from -1,541 ns to -617 ns and the failing endpoints
-from 4,368 to 3,236. The preprocessor still holds the worst path of the
-design, now in the square root, and every other unit stays above -250 ps.
-The worst path of each kind in the preprocessor, in ps:
+Placed with the whole design by the project flow, the worst setup slack
+before repair went from -1,582 ps (run p5) to -1,049 ps at commit 3a01c37
+(run p6) and to -805 ps at commit bb70496 (run p7). The total went from
+-1,541 ns to -617 ns and -567 ns, and the failing endpoints from 4,368 to
+3,236 and 3,105. The preprocessor still holds the worst path of the design,
+now the R writeback, and every other unit stays above -250 ps. The worst
+path of each kind in the preprocessor, in ps:
 
 .. list-table::
    :header-rows: 1
 
    * - path
      - run p6
-     - unit alone, 3a01c37
-   * - square root: a radicand bit (an x1 scan flop with 12 loads), a
-       trial, the digit decode and the update of 3 R + 1
-     - -1,049
-     - -534
+     - run p7
+     - unit alone, bb70496
    * - R writeback: a lane result bit, the carry-save tree, the low carry,
        saturation and the write select into ``roff``
      - -668
-     - -665
+     - -805
+     - -731
+   * - pivot swap: the decode of ``S_WAIT_DIV`` and the swap enable, through
+       buffer trees, into the write enables of both halves of A
+     - -541
+     - -674
+     - -440
+   * - square root: a radicand bit, a trial, the digit decode and the
+       remainder or the update of 3 R + 1
+     - -1,049
+     - -603
+     - -305
    * - divider of the second stage: two radix-4 digits in series
      - -554
-     - -567
-   * - pivot swap: the operations in flight that hold the swap (a decode of
-       ``wb_op``) into the write enables of both halves of A
-     - -541
-     - -557
+     - -532
+     - -488
    * - issue cycle: a registered select, the AND-OR, the OR of the stages
        and y_re + y_im (mapped as ripple carry) into the lane
      - -526
-     - -379
-   * - operand selects formed from the sequencer's next state
-     - -494
-     - -392
+     - -523
+     - -407
    * - multiply cycle
      - -436
-     - -412
+     - -485
+     - -402
+   * - operand selects formed from the sequencer's next state
+     - -494
+     - -410
+     - -307
 
-The square root is placed across both stages, whose radicands it takes, so
-in the whole design its radicand and remainder flops drive long wires
-(170 ps for the flop and 126 ps for the inverter after it in the worst
-path). The clock is not
+In run p6 the square root's worst path started at a radicand flop, an x1
+scan flop with 12 loads across the square root (170 ps for the flop and
+126 ps for the inverter after it), and went through the encoded digit into
+the update of 3 R + 1, which commit bb70496 takes from the trials of digits
+5 and 11 instead. The same logic moves by 100 to 150 ps between runs with
+placement alone (the pivot swap and the R writeback above). The clock is not
 yet met. The next steps, largest first, are:
 
-- the square root: the 3 R + 1 update selected straight from the trials
-  that fit (digits 5 and 11) instead of from the encoded digit, and a copy
-  of the radicand and remainder bits for each group of trials;
 - the R writeback: a copy of each lane result for each stage, which halves
   the load of the result flops in front of the carry-save tree;
+- the pivot swap: its enable registered one cycle ahead and copied for each
+  column, so that no decode sits in front of the buffer trees of about 600
+  loads;
 - the dividers: one radix-16 digit a cycle, as in the square root, from one
   and three times the divisor (about 1,500 cells each);
-- the pivot swap: the operations in flight that hold it registered one
-  cycle ahead, like the other writeback enables;
 - the issue and multiply cycles: the operand sums and the multipliers'
   final adders, which synthesis maps as ripple carry.
 

@@ -359,8 +359,8 @@ On the RTL of this branch (the two-stage unit) every run passed on
 ``preproc_mixed`` and the ``b2b`` runs on the other three sets, with 81.95,
 96.94 and 73.95 cycles per estimate for the mixed, linear and tree sets, and
 ``lone`` gave 129 and 152 cycles. ``+corrupt=17`` failed its run as it must.
-The RTL with the preprocessor's timing changes (commit 3a01c37) gave the
-same figures, with every entry exact in all five runs on ``preproc_mixed``,
+The RTL with the preprocessor's timing changes (commits 3a01c37 and
+bb70496) gave the same figures, with every entry exact in all five runs on ``preproc_mixed``,
 the ``b2b`` runs on the other three sets and ``lone`` on the linear and tree
 sets.
 The bench is not part of the sign-off configuration.

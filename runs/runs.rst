@@ -152,3 +152,15 @@ hold is at the corner named. A dash means the stage was not reached.
      - -
      - -
      - ``p6_preproc_place.rst``
+   * - p7
+     - bb70496
+     - detailed placement
+     - 152,532
+     - 321.84 x 213.84
+     - 49.6%
+     - -805
+     - -567
+     - -7.7 (SS)
+     - -
+     - -
+     - ``p6_preproc_place.rst``
