@@ -83,12 +83,11 @@ next state, so the issue cycle reads the state through an AND-OR and has no
 decode. A stage's selects are zero in a cycle in which the other stage holds
 the lanes, and the unit ORs the operands of the two stages. The three
 products are formed whole in the next cycle, each by its own multiplier with
-its own final adder. The plain product takes the conjugate product's m1 =
-x_im y_im and subtracts it in the combine, as its complement with a carry
-in. In
-the cycle after, the products and one bias term are added as one carry-save
-tree and one carry-propagate add for each output. The bias term is one of
-these:
+its own final adder. The plain product forms m1 = x_im y_im as the conjugate
+product does and subtracts it in the combine, as its complement with a carry
+in. In the cycle after, the products and one bias term are added as one
+carry-save tree and one carry-propagate add for each output. The bias term
+is one of these:
 
 - 2^11 for a plain product (q and the first filter product, rounded by
   2^12), so rnd(., 12) in the writeback is a shift,
@@ -117,10 +116,10 @@ In the fourth cycle the stage shifts and saturates the result, adds the four
 lanes for R and the column norms, and writes the state, with at most one
 carry-propagate add, so a dependent product can issue four cycles after its
 source. A lane result is zero in every cycle without one, so the writeback
-adds the four lanes as they are. The sum of four lanes takes the R accumulator,
-or rho^2 for the column norms, as its fifth term. Lane l works on
-upper row l or lower row l, which keeps most operand muxes at four or eight
-inputs.
+adds the four lanes as they are. The sum of four lanes takes the R
+accumulator, or rho^2 for the column norms, as its fifth term. Lane l works
+on upper row l or lower row l, which keeps most operand muxes at four or
+eight inputs.
 
 The lane modes are the plain product, the conjugate product conj(x) y (dot
 products and norms), a wide mode that multiplies the high and low 12-bit
@@ -148,15 +147,15 @@ Sharing
 -------
 
 Each stage raises a lane request in every cycle in which its sequencer wants
-to issue a product. The first stage wins when both ask, and the refused stage
-holds its sequencer in the issue state and tries again in the next cycle.
-Both requests are also formed one cycle ahead, from the next states, so the
-second stage zeroes its registered selects for a cycle that the first stage
-will take.
-Every product of a burst therefore issues no earlier than the fixed schedule
-below, and a stall only widens the gaps between a writeback and the products
-that read it. The base of a subtraction follows its issue by one cycle, so
-the unit selects it with the grant of the cycle before.
+to issue a product. The first stage wins when both ask, and the refused
+stage holds its sequencer in the issue state and tries again in the next
+cycle. Both requests are also formed one cycle ahead, from the next states,
+so the second stage zeroes its registered selects for a cycle that the first
+stage will take. Every product of a burst therefore issues no earlier than
+the fixed schedule below, and a stall only widens the gaps between a
+writeback and the products that read it. The base of a subtraction follows
+its issue by one cycle, so the unit selects it with the grant of the cycle
+before.
 
 The square root and the shared divider are arbitrated the same way, with the
 first stage first. A unit can be granted again in the cycle in which it
@@ -381,11 +380,12 @@ from 84,352 to 80,434 cells and from 6,098 to 6,348 flops, counted by the
 flow's own synthesis (``flow/synth.tcl``) of the unit alone, synthesis
 buffers included, with the flops counted after ``repair_design``. The
 registered selects removed about 1,900 cells, the registered writeback
-enables and the lane changes about 5,200, and the R writeback
-with both carries and the radix-16 square root added 1,600 and 1,900. In the
-whole design (run p7) the flow's synthesis counts 80,477 cells and 6,484
-flops for the preprocessor, against 83,989 cells for the frozen RTL, and
-157,263 cells for the design, against 160,878. The counts below are those of the revision before them (commit ccbaa65).
+enables and the lane changes about 5,200, and the R writeback with both
+carries and the radix-16 square root added 1,600 and 1,900. In the whole
+design (run p7) the flow's synthesis counts 80,477 cells and 6,484 flops for
+the preprocessor, against 83,989 cells for the frozen RTL, and 157,263 cells
+for the design, against 160,878. The counts below are those of the revision
+before them (commit ccbaa65).
 
 Yosys (``read_slang``, ``synth -booth``, Kogge-Stone prefix adders for
 two-term sums) and ABC with a 1,017 ps delay target onto the ASAP7 LVT SS
@@ -530,18 +530,18 @@ Each stage owns a full copy of the block state. A finished first stage waits
 in its last state until the second stage is idle, and the second stage then
 copies the state in one cycle. Both halves of A and the rows of R load one
 cycle after the take, from a registered enable, which is safe because
-neither source changes in that cycle and no product reads them earlier. The second stage offers its finished
-entry on ``ent_valid`` and ``ent_data`` straight from its own state and holds
-it until the ring takes it, so there is no separate output register. The
-weight fields come from the filter registers for every split, holding the
-tree weights or the filter. The linear fields need no select, because the
-filter, the scales and the lambdas are kept in layer order: row s of T is
-written to layer perm[s], and each scale and lambda goes to the layer of its
-row. The second stage does not copy row 2 of R or the last two diagonal
-entries, because it writes them before it reads them. Entries
-leave in estimate order, and back-pressure from the ring stops the second
-stage, then the first, then the input register, and finally
-``chan_ready``.
+neither source changes in that cycle and no product reads them earlier. The
+second stage offers its finished entry on ``ent_valid`` and ``ent_data``
+straight from its own state and holds it until the ring takes it, so there
+is no separate output register. The weight fields come from the filter
+registers for every split, holding the tree weights or the filter. The
+linear fields need no select, because the filter, the scales and the lambdas
+are kept in layer order: row s of T is written to layer perm[s], and each
+scale and lambda goes to the layer of its row. The second stage does not
+copy row 2 of R or the last two diagonal entries, because it writes them
+before it reads them. Entries leave in estimate order, and back-pressure
+from the ring stops the second stage, then the first, then the input
+register, and finally ``chan_ready``.
 
 Input register
 --------------
@@ -599,12 +599,12 @@ finished entry keeps the second stage out of idle until the ring takes it.
 Every flop of the unit loads only under an enable that is then low, or, like
 the registered selects, the writeback enables and the lane results, loads a
 value that is already there (zero, or the idle sequencer's own column and
-row), so with ``idle`` high and ``chan_valid`` low nothing changes. A partly received
-estimate leaves ``idle`` high, because it changes only when the next beat
-arrives. The thresholds are sampled in the second stage when the threshold
-products issue (33 cycles after it takes the block, later if the lanes are
-busy) and ``full_tree`` when the products are written back, so both must be
-held while blocks are in flight.
+row), so with ``idle`` high and ``chan_valid`` low nothing changes. A partly
+received estimate leaves ``idle`` high, because it changes only when the
+next beat arrives. The thresholds are sampled in the second stage when the
+threshold products issue (33 cycles after it takes the block, later if the
+lanes are busy) and ``full_tree`` when the products are written back, so
+both must be held while blocks are in flight.
 
 Verification
 ------------
