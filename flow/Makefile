@@ -18,20 +18,22 @@ SDC_FUNC  := constraints/mdet_func.sdc
 SDC_SHIFT := constraints/mdet_shift.sdc
 
 export DESIGN PLATFORM_DIR NUM_CORES OUT SDC_FUNC SDC_SHIFT MACROS
-export SYNTH_LIBS MACRO_LIBS SLOW_LIBS FAST_LIBS TECH_LEF CELL_LEFS MACRO_LEFS
+export SYNTH_LIBS MACRO_LIBS SLOW_LIBS FAST_LIBS TYPICAL_LIBS TECH_LEF CELL_LEFS MACRO_LEFS
 export SYNTH_PERIOD DONT_USE TIE_HI TIE_LO BUFFER_CELL EXTRA_RTL
 export CORE_UTIL ASPECT CELL_AREA DIE_SIZE CORE_MARGIN PIN_LAYERS TAP_CELL TAP_DISTANCE
 export POWER_PIN_LAYER PLACE_DENSITY TIMING_DRIVEN SCAN_CHAINS REPAIR_TNS SLVT_LIMIT
 export MIN_LAYER MAX_LAYER MIN_CLOCK_LAYER
-export CTS_BUFFERS CTS_ROOT_BUFFER CTS_SRAM_BUFFER CTS_SRAM_EARLY CTS_SRAM_DELAY CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER POST_CTS_TNS HOLD_MARGIN HOLD_BUFFER_PERCENT
+export CTS_BUFFERS CTS_ROOT_BUFFER CTS_SRAM_BUFFER CTS_SRAM_EARLY CTS_SRAM_DELAY CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER
+export CTS_LEAF_BUFFER CTS_DELAY_BUFFER CTS_SINK_SLEW CTS_BALANCE_TOLERANCE POST_CTS_TNS HOLD_MARGIN HOLD_BUFFER_PERCENT
 export FILL_CELLS LAYER_ADJUSTMENT ROUTE_ITERATIONS CELL_GDS PYTHON_EXE
+export PORT_BUFFER ECO_ROOM
 export RTL_FILES := $(RTL)
 export CORNERS ?= slow
 export TMPDIR := /tmp
 
 OPENROAD := openroad -exit -no_init -threads $(NUM_CORES)
 
-.PHONY: all synth floorplan pdn scan_swap global_place scan_stitch place repair cts post_cts global_route route final gds signoff picture clean FORCE
+.PHONY: all synth floorplan pdn scan_swap global_place scan_stitch place repair cts post_cts global_route late_repair route final gds signoff picture clean FORCE
 .DELETE_ON_ERROR:
 
 all: gds
@@ -47,9 +49,21 @@ repair:       $(OUT)/repair.odb
 cts:          $(OUT)/cts.odb
 post_cts:     $(OUT)/post_cts.odb
 global_route: $(OUT)/global_route.odb
+late_repair:  $(OUT)/late_repair.odb
 route:        $(OUT)/route.odb
 final:        $(OUT)/final.odb
 gds:          $(OUT)/final.gds
+
+# A stage that runs again removes the databases of every later stage and
+# the final views, so that an output folder never holds a netlist or
+# layout from an older run beside newer ones.
+STAGES := synth floorplan pdn scan_swap global_place scan_stitch place repair cts post_cts global_route late_repair route final
+define clear_after
+	@later=; for stage in $(STAGES); do \
+	  if [ -n "$$later" ]; then rm -f $(OUT)/$$stage.odb $(OUT)/$$stage.odb.new $(OUT)/reports/$${stage}_clock.done; fi; \
+	  if [ $$stage = $(1) ]; then later=1; fi; \
+	done; rm -f $(OUT)/final.v $(OUT)/final.def $(OUT)/final.spef $(OUT)/final.gds
+endef
 
 # Digest of the prerequisites (files) and of the settings given as $(1).
 define digest
@@ -68,93 +82,123 @@ $(OUT)/synth.inputs: $(RTL) $(EXTRA_RTL) flow/synth.tcl design.json FORCE
 	$(call digest,$(SYNTH_LIBS) $(SYNTH_PERIOD) $(DONT_USE) $(MACROS))
 
 $(OUT)/synth.v: $(OUT)/synth.inputs | $(SYNTH_LIBS)
+	$(call clear_after,synth)
 	yosys -q -l $(LOGS)/synth.log -c flow/synth.tcl
 
 # floorplan
 $(OUT)/floorplan.inputs: $(OUT)/synth.v flow/floorplan.tcl flow/load.tcl $(SDC_FUNC) FORCE
-	$(call digest,$(CORE_UTIL) $(ASPECT) $(CELL_AREA) $(DIE_SIZE) $(CORE_MARGIN) $(TAP_DISTANCE) $(CORNERS))
+	$(call digest,$(CORE_UTIL) $(ASPECT) $(CELL_AREA) $(DIE_SIZE) $(CORE_MARGIN) $(TAP_DISTANCE) $(CORNERS) threads=$(NUM_CORES))
 
 $(OUT)/floorplan.odb: $(OUT)/floorplan.inputs | $(SLOW_LIBS) $(FAST_LIBS)
+	$(call clear_after,floorplan)
 	$(OPENROAD) -log $(LOGS)/floorplan.log flow/floorplan.tcl
 
 # power grid
 $(OUT)/pdn.inputs: $(OUT)/floorplan.odb flow/pdn.tcl FORCE
-	$(call digest,$(POWER_PIN_LAYER))
+	$(call digest,$(POWER_PIN_LAYER) threads=$(NUM_CORES))
 
 $(OUT)/pdn.odb: $(OUT)/pdn.inputs
+	$(call clear_after,pdn)
 	$(OPENROAD) -log $(LOGS)/pdn.log flow/pdn.tcl
 
 # scan flops
 $(OUT)/scan_swap.inputs: $(OUT)/pdn.odb flow/scan_swap.tcl FORCE
-	$(call digest,)
+	$(call digest,threads=$(NUM_CORES))
 
 $(OUT)/scan_swap.odb: $(OUT)/scan_swap.inputs
+	$(call clear_after,scan_swap)
 	$(OPENROAD) -log $(LOGS)/scan_swap.log flow/scan_swap.tcl
 
 # global placement
 $(OUT)/global_place.inputs: $(OUT)/scan_swap.odb flow/global_place.tcl flow/load.tcl $(SDC_FUNC) FORCE
-	$(call digest,$(PLACE_DENSITY) $(TIMING_DRIVEN) $(CORNERS))
+	$(call digest,$(PLACE_DENSITY) $(TIMING_DRIVEN) $(CORNERS) threads=$(NUM_CORES))
 
 $(OUT)/global_place.odb: $(OUT)/global_place.inputs
+	$(call clear_after,global_place)
 	$(OPENROAD) -log $(LOGS)/global_place.log flow/global_place.tcl
 
 # scan chains
 $(OUT)/scan_stitch.inputs: $(OUT)/global_place.odb flow/scan_stitch.tcl FORCE
-	$(call digest,$(SCAN_CHAINS))
+	$(call digest,$(SCAN_CHAINS) threads=$(NUM_CORES))
 
 $(OUT)/scan_stitch.odb: $(OUT)/scan_stitch.inputs
+	$(call clear_after,scan_stitch)
 	$(OPENROAD) -log $(LOGS)/scan_stitch.log flow/scan_stitch.tcl
 
 # detailed placement
 $(OUT)/place.inputs: $(OUT)/scan_stitch.odb flow/place.tcl flow/load.tcl $(SDC_FUNC) $(SDC_SHIFT) FORCE
-	$(call digest,$(CORNERS))
+	$(call digest,$(CORNERS) $(TIE_HI) $(TIE_LO) $(PORT_BUFFER) $(ECO_ROOM) threads=$(NUM_CORES))
 
 $(OUT)/place.odb: $(OUT)/place.inputs
+	$(call clear_after,place)
 	$(OPENROAD) -log $(LOGS)/place.log flow/place.tcl
 
 # setup repair, with hold at the fast corner
 $(OUT)/repair.inputs: $(OUT)/place.odb flow/repair.tcl flow/hold.tcl flow/load.tcl $(SDC_FUNC) FORCE
-	$(call digest,$(CORNERS) $(REPAIR_TNS) $(SLVT_LIMIT))
+	$(call digest,$(CORNERS) $(REPAIR_TNS) $(SLVT_LIMIT) $(ECO_ROOM) threads=$(NUM_CORES))
 
 $(OUT)/repair.odb: $(OUT)/repair.inputs
+	$(call clear_after,repair)
 	$(OPENROAD) -log $(LOGS)/repair.log flow/repair.tcl
 	CORNERS=fast $(OPENROAD) -log $(LOGS)/hold.log flow/hold.tcl
 	PICTURE_STAGE=repair QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl
 
 # clock trees
 $(OUT)/cts.inputs: $(OUT)/repair.odb flow/cts.tcl flow/load.tcl $(SDC_FUNC) FORCE
-	$(call digest,$(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_SRAM_BUFFER) $(CTS_SRAM_EARLY) $(CTS_SRAM_DELAY) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER))
+	$(call digest,$(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_SRAM_BUFFER) $(CTS_SRAM_EARLY) $(CTS_SRAM_DELAY) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_LEAF_BUFFER) $(CTS_DELAY_BUFFER) $(CTS_SINK_SLEW) $(CTS_BALANCE_TOLERANCE) $(ECO_ROOM) threads=$(NUM_CORES))
 
 $(OUT)/cts.odb: $(OUT)/cts.inputs
+	$(call clear_after,cts)
 	$(OPENROAD) -log $(LOGS)/cts.log flow/cts.tcl
 
+# clock pin slew, arrival by branch and port registers at each corner, on
+# the tree's placement parasitics or on global routes
+$(OUT)/reports/%_clock.done: $(OUT)/%.odb flow/clock_report.tcl | $(TYPICAL_LIBS) $(SLOW_LIBS) $(FAST_LIBS)
+	for corner in typical slow fast; do \
+	  CORNERS=$$corner REPORT_STAGE=$* REPORT_PARASITICS=$(if $(filter cts post_cts,$*),placement,global_routing) \
+	    $(OPENROAD) -log $(LOGS)/$*_clock_$$corner.log flow/clock_report.tcl || exit 1; \
+	done
+	touch $@
+
 # setup and hold repair with the trees built, both corners
-$(OUT)/post_cts.inputs: $(OUT)/cts.odb flow/post_cts.tcl flow/load.tcl $(SDC_FUNC) FORCE
-	$(call digest,$(POST_CTS_TNS) $(SLVT_LIMIT) $(HOLD_MARGIN) $(HOLD_BUFFER_PERCENT))
+$(OUT)/post_cts.inputs: $(OUT)/cts.odb flow/post_cts.tcl flow/load.tcl $(SDC_FUNC) FORCE | $(OUT)/reports/cts_clock.done
+	$(call digest,$(POST_CTS_TNS) $(SLVT_LIMIT) $(HOLD_MARGIN) $(HOLD_BUFFER_PERCENT) $(ECO_ROOM) threads=$(NUM_CORES))
 
 $(OUT)/post_cts.odb: $(OUT)/post_cts.inputs
+	$(call clear_after,post_cts)
 	CORNERS="slow fast" $(OPENROAD) -log $(LOGS)/post_cts.log flow/post_cts.tcl
 
 # fill and global route
 $(OUT)/global_route.inputs: $(OUT)/post_cts.odb flow/global_route.tcl flow/load.tcl $(SDC_FUNC) FORCE
-	$(call digest,$(FILL_CELLS) $(LAYER_ADJUSTMENT))
+	$(call digest,$(FILL_CELLS) $(LAYER_ADJUSTMENT) threads=$(NUM_CORES))
 
 $(OUT)/global_route.odb: $(OUT)/global_route.inputs
+	$(call clear_after,global_route)
 	$(OPENROAD) -log $(LOGS)/global_route.log flow/global_route.tcl
 	PICTURE_STAGE=global_route QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl
 
+# slew, load and fanout repair on global-route parasitics
+$(OUT)/late_repair.inputs: $(OUT)/global_route.odb flow/late_repair.tcl flow/load.tcl $(SDC_FUNC) FORCE
+	$(call digest,$(FILL_CELLS) $(LAYER_ADJUSTMENT) $(ECO_ROOM) threads=$(NUM_CORES))
+
+$(OUT)/late_repair.odb: $(OUT)/late_repair.inputs
+	$(call clear_after,late_repair)
+	REPAIR_INPUT=global_route REPAIR_OUTPUT=late_repair $(OPENROAD) -log $(LOGS)/late_repair.log flow/late_repair.tcl
+
 # detailed route
-$(OUT)/route.inputs: $(OUT)/global_route.odb flow/route.tcl FORCE
-	$(call digest,$(ROUTE_ITERATIONS))
+$(OUT)/route.inputs: $(OUT)/late_repair.odb flow/route.tcl FORCE | $(OUT)/reports/late_repair_clock.done
+	$(call digest,$(ROUTE_ITERATIONS) threads=$(NUM_CORES))
 
 $(OUT)/route.odb: $(OUT)/route.inputs
+	$(call clear_after,route)
 	$(OPENROAD) -log $(LOGS)/route.log flow/route.tcl
 
 # final database, netlist, parasitics and reports at both corners
 $(OUT)/final.inputs: $(OUT)/route.odb flow/final.tcl flow/load.tcl $(SDC_FUNC) FORCE
-	$(call digest,)
+	$(call digest,threads=$(NUM_CORES))
 
 $(OUT)/final.odb: $(OUT)/final.inputs
+	$(call clear_after,final)
 	CORNERS="slow fast" $(OPENROAD) -log $(LOGS)/final.log flow/final.tcl
 	PICTURE_STAGE=final QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl
 

@@ -8,7 +8,7 @@ proc read_views {} {
   set corners $::env(CORNERS)
   define_corners {*}$corners
   foreach corner $corners {
-    set libs [expr {$corner eq "slow" ? $::env(SLOW_LIBS) : $::env(FAST_LIBS)}]
+    set libs $::env([dict get {slow SLOW_LIBS fast FAST_LIBS typical TYPICAL_LIBS} $corner])
     foreach lib [concat $libs $::env(MACRO_LIBS)] {
       read_liberty -corner $corner $lib
     }
@@ -21,6 +21,95 @@ proc load_stage {database} {
   read_sdc $::env(SDC_FUNC)
   source $::env(PLATFORM_DIR)/setRC.tcl
   set_wire_rc -clock -layer M5
+}
+
+# ECO room
+# The cells of the two ECO sites keep free sites on either side at every
+# legalization, so each ECO finds room next to the logic it changes.
+# ECO_ROOM pairs a cell name pattern with its padding in sites. An ECO
+# script releases the room by placing with the padding at zero.
+proc keep_eco_room {} {
+  set count 0
+  foreach entry $::env(ECO_ROOM) {
+    lassign [split $entry :] pattern sites
+    set cells [get_cells -quiet $pattern]
+    if {[llength $cells]} {
+      set_placement_padding -instances $cells -left $sites -right $sites
+    }
+    incr count [llength $cells]
+  }
+  return $count
+}
+
+# Free area around each ECO site: the bounding box of the pattern's cells
+# less the cells placed in it
+proc report_eco_room {file} {
+  set block [ord::get_db_block]
+  set units [expr {double([$block getDbUnitsPerMicron])}]
+  set out [open $file w]
+  puts $out [format "%-28s %6s %-36s %10s %10s" pattern cells "box (um)" "free um2" "free %"]
+  foreach entry $::env(ECO_ROOM) {
+    lassign [split $entry :] pattern sites
+    set insts [lmap cell [get_cells -quiet $pattern] {sta::sta_to_db_inst $cell}]
+    if {![llength $insts]} {
+      puts $out [format "%-28s %6d" $pattern 0]
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach inst $insts {
+      set box [$inst getBBox]
+      lappend xs [$box xMin] [$box xMax]
+      lappend ys [$box yMin] [$box yMax]
+    }
+    set x0 [tcl::mathfunc::min {*}$xs]
+    set x1 [tcl::mathfunc::max {*}$xs]
+    set y0 [tcl::mathfunc::min {*}$ys]
+    set y1 [tcl::mathfunc::max {*}$ys]
+    set used 0.0
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[$master getType] eq "CORE_SPACER" || [string match DECAP* [$master getName]]} continue
+      set box [$inst getBBox]
+      set dx [expr {min($x1, [$box xMax]) - max($x0, [$box xMin])}]
+      set dy [expr {min($y1, [$box yMax]) - max($y0, [$box yMin])}]
+      if {$dx > 0 && $dy > 0} { set used [expr {$used + double($dx) * $dy}] }
+    }
+    set area [expr {double($x1 - $x0) * ($y1 - $y0)}]
+    puts $out [format "%-28s %6d %-36s %10.1f %10.1f" $pattern [llength $insts] \
+      [format "%.1f %.1f %.1f %.1f" [expr {$x0 / $units}] [expr {$y0 / $units}] [expr {$x1 / $units}] [expr {$y1 / $units}]] \
+      [expr {($area - $used) / $units / $units}] [expr {100 * ($area - $used) / $area}]]
+  }
+  close $out
+}
+
+# Ports that meet logic without a buffer between: an input whose net has
+# any load but a single buffer, or an output not driven by a buffer alone.
+# Clock ports feed their tree's root buffer, and unread inputs and tied
+# outputs do not switch.
+proc is_buffer {iterm} {
+  return [string match BUF* [[[$iterm getInst] getMaster] getName]]
+}
+
+proc unbuffered_ports {} {
+  set found {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getName] in {clk ring_clk} || [$bterm getSigType] ne "SIGNAL"} continue
+    set loads {}
+    set drivers {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { lappend drivers $iterm } else { lappend loads $iterm }
+    }
+    if {[$bterm getIoType] eq "INPUT"} {
+      if {[llength $loads] == 0} continue
+      if {[llength $loads] > 1 || ![is_buffer [lindex $loads 0]]} { lappend found [$bterm getName] }
+    } else {
+      if {[llength $drivers] == 0 || [string match TIE* [[[[lindex $drivers 0] getInst] getMaster] getName]]} continue
+      if {[llength $loads] || ![is_buffer [lindex $drivers 0]]} { lappend found [$bterm getName] }
+    }
+  }
+  return $found
 }
 
 proc save_stage {name} {
@@ -125,6 +214,7 @@ proc write_reports {stage {parasitics placement}} {
   set reports $::env(OUT)/reports
   set block [ord::get_db_block]
   report_units $reports/units_$stage.txt "cells by unit, $stage"
+  report_eco_room $reports/${stage}_eco_room.txt
   if {$parasitics eq "placement"} {
     estimate_parasitics -placement
   } elseif {$parasitics eq "global"} {
@@ -148,6 +238,7 @@ proc write_reports {stage {parasitics placement}} {
   puts $file "setup failing endpoints [sta::endpoint_violation_count max]"
   puts $file "hold wns [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
   puts $file "hold failing endpoints [sta::endpoint_violation_count min]"
+  puts $file "ports without a buffer [llength [unbuffered_ports]]"
   dict for {flavour count} $flavours {
     puts $file [format "cells %-2s %7d  %5.1f %%" $flavour $count [expr {100.0 * $count / $cells}]]
   }

@@ -11,6 +11,7 @@ repair_timing -setup -repair_tns $::env(REPAIR_TNS)
 
 limit_slvt
 
+keep_eco_room
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -6,7 +6,11 @@ DESIGN       := mdet
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
 LEF_DIR      := $(PLATFORM_DIR)/lef
-NUM_CORES    ?= 6
+# Thread count of every OpenROAD stage. Placement, the clock tree and the
+# routers give different results at different thread counts, so the count
+# is pinned here and enters each stage's digest. Only CI overrides it, on
+# make's command line.
+NUM_CORES    := 8
 
 MACROS := fakeram_256x128 fakeram7_64x256 fakeregfile_128x64
 
@@ -21,6 +25,7 @@ vt_libs = $(foreach group,AO_$(1)VT_$(2)_nldm_211120 INVBUF_$(1)VT_$(2)_nldm_220
 LIB_OUT      := build/lib
 SLOW_LIBS    := $(foreach vt,$(VT_MAIN) $(VT_OTHER),$(call vt_libs,$(vt),SS))
 FAST_LIBS    := $(foreach vt,$(VT_MAIN) $(VT_OTHER),$(call vt_libs,$(vt),FF))
+TYPICAL_LIBS := $(foreach vt,$(VT_MAIN) $(VT_OTHER),$(call vt_libs,$(vt),TT))
 MACRO_LIBS   := $(foreach m,$(MACROS),$(LIB_DIR)/$(m).lib)
 
 TECH_LEF     := $(LEF_DIR)/asap7_tech_1x_201209.lef
@@ -64,6 +69,14 @@ POWER_PIN_LAYER := M9
 PLACE_DENSITY  ?= 0.62
 TIMING_DRIVEN  ?= 0
 SCAN_CHAINS    := 9
+PORT_BUFFER    := BUFx4_ASAP7_75t_L
+
+# ECO room
+# The cells of the LLR output stage (ECO 1) and of the tree's child
+# enumerators (ECO 2) keep free sites on either side at every legalization,
+# as pattern:sites. Synthesis names a module's gates after its file
+# (u_llr_out._12_) and its flops after the instance path.
+ECO_ROOM := u_llr_out.*:4 u_llr_out_*:4 u_tree_enum.*:1 u_tree.g_parent*.u_enum.*:1
 
 # timing repair
 # Setup repair works on the worst 5% of the failing endpoints (and always on
@@ -88,6 +101,16 @@ CTS_SRAM_EARLY       ?= 40
 CTS_SRAM_DELAY       ?= 50
 CTS_CLUSTER_SIZE     ?= 20
 CTS_CLUSTER_DIAMETER ?= 50
+
+# clock tree repair after the builder
+# Sinks past CTS_SINK_SLEW ps at SS get leaf buffers of their own, and
+# branches more than CTS_BALANCE_TOLERANCE ps early get delay buffers at
+# their entry. The slew target leaves room below the specification's 60 ps
+# at TT for routed wires.
+CTS_LEAF_BUFFER       := BUFx4_ASAP7_75t_L
+CTS_DELAY_BUFFER      := BUFx4_ASAP7_75t_L
+CTS_SINK_SLEW         ?= 45
+CTS_BALANCE_TOLERANCE ?= 10
 
 # repair after the tree, slow and fast corners together
 # Setup repair there takes the worst POST_CTS_TNS percent of the failing
