@@ -102,11 +102,22 @@ foreach entry $sram_clocks {
   [$buffer findITerm A] connect $feed
   [$buffer findITerm Y] connect $clock_net
   $iterm connect $clock_net
+  # The buffer stands beside the driver of its feed net and drives the long
+  # wire to the macro itself. Placed at the macro, its wire loaded the feed
+  # net and made the whole gated branch late by up to 140 ps (run pf1).
+  set driver [$feed getFirstOutput]
+  if {$driver ne "NULL"} {
+    lassign [[$driver getInst] getLocation] x y
+  }
   $buffer setLocation [expr {int($x)}] [expr {int($y)}]
   $buffer setPlacementStatus PLACED
   puts "cts: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on its own buffer from [$feed getName]"
 }
+estimate_parasitics -placement
 
+source flow/cts_repair.tcl
+
+keep_eco_room
 detailed_placement
 check_placement -verbose
 global_connect

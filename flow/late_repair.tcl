@@ -1,0 +1,62 @@
+# Repair of slew, load and fanout on a global-routed database, written as an
+# ECO: only new and resized cells move, and only their nets are routed again.
+set ::clock_tree_built 1
+source flow/load.tcl
+load_stage $::env(OUT)/$::env(REPAIR_INPUT).odb
+set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_LAYER)
+set_dont_use $::env(DONT_USE)
+set block [ord::get_db_block]
+set reports $::env(OUT)/reports
+set stage $::env(REPAIR_OUTPUT)
+
+# Parasitics from global route
+# The router's state is not kept in the database, so the routes are built
+# again with the global route stage's settings.
+foreach {layer adjustment} $::env(LAYER_ADJUSTMENT) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations 50
+estimate_parasitics -global_routing
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_electrical_before.txt
+
+# Cells as they were
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+
+# Repair
+global_route -start_incremental
+remove_fillers
+repair_design -slew_margin 10 -cap_margin 10
+
+# Only new and resized cells are legalized; every other cell is locked in
+# place for the legalizer and released after it.
+set locked {}
+set added 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    incr added
+    continue
+  }
+  if {[dict get $before $name] ne [[$inst getMaster] getName] || [$inst getPlacementStatus] ne "PLACED"} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+puts "$stage: $added cells added, [llength $locked] locked"
+keep_eco_room
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+filler_placement $::env(FILL_CELLS)
+check_placement -verbose
+global_connect
+global_route -end_incremental -congestion_report_file $reports/${stage}_congestion.rpt
+write_guides $::env(OUT)/$stage.guide
+
+save_stage $stage
+estimate_parasitics -global_routing
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_electrical.txt
+write_reports $stage none
