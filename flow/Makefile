@@ -49,7 +49,7 @@ repair:       $(OUT)/repair.odb
 cts:          $(OUT)/cts.odb
 post_cts:     $(OUT)/post_cts.odb
 global_route: $(OUT)/global_route.odb
-late_repair:  $(OUT)/late_repair.odb
+late_repair:  $(OUT)/late_repair.odb $(OUT)/reports/late_repair_clock.done
 route:        $(OUT)/route.odb
 final:        $(OUT)/final.odb
 gds:          $(OUT)/final.gds
@@ -144,17 +144,17 @@ $(OUT)/repair.odb: $(OUT)/repair.inputs
 	PICTURE_STAGE=repair QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl
 
 # clock trees
-$(OUT)/cts.inputs: $(OUT)/repair.odb flow/cts.tcl flow/load.tcl $(SDC_FUNC) FORCE
+$(OUT)/cts.inputs: $(OUT)/repair.odb flow/cts.tcl flow/cts_repair.tcl flow/load.tcl $(SDC_FUNC) FORCE
 	$(call digest,$(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_SRAM_BUFFER) $(CTS_SRAM_EARLY) $(CTS_SRAM_DELAY) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_LEAF_BUFFER) $(CTS_DELAY_BUFFER) $(CTS_SINK_SLEW) $(CTS_BALANCE_TOLERANCE) $(ECO_ROOM) threads=$(NUM_CORES))
 
 $(OUT)/cts.odb: $(OUT)/cts.inputs
 	$(call clear_after,cts)
 	$(OPENROAD) -log $(LOGS)/cts.log flow/cts.tcl
 
-# clock pin slew, arrival by branch and port registers at each corner, on
-# the tree's placement parasitics or on global routes
+# clock pin slew, arrival by branch and port registers at TT and SS, on the
+# tree's placement parasitics or on global routes
 $(OUT)/reports/%_clock.done: $(OUT)/%.odb flow/clock_report.tcl | $(TYPICAL_LIBS) $(SLOW_LIBS) $(FAST_LIBS)
-	for corner in typical slow fast; do \
+	for corner in typical slow; do \
 	  CORNERS=$$corner REPORT_STAGE=$* REPORT_PARASITICS=$(if $(filter cts post_cts,$*),placement,global_routing) \
 	    $(OPENROAD) -log $(LOGS)/$*_clock_$$corner.log flow/clock_report.tcl || exit 1; \
 	done

@@ -65,6 +65,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 estimate_parasitics -placement
 set sram_buffer [[ord::get_db] findMaster $::env(CTS_SRAM_BUFFER)]
+set sram_buffers {}
 foreach entry $sram_clocks {
   lassign $entry iterm name
   lassign [$iterm getAvgXY] found x y
@@ -111,6 +112,7 @@ foreach entry $sram_clocks {
   }
   $buffer setLocation [expr {int($x)}] [expr {int($y)}]
   $buffer setPlacementStatus PLACED
+  lappend sram_buffers [list $iterm $buffer $best]
   puts "cts: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on its own buffer from [$feed getName]"
 }
 estimate_parasitics -placement

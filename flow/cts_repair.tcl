@@ -180,3 +180,73 @@ dict for {entry sinks} $branches {
 }
 puts "cts: $delay_count delay buffers added"
 
+# Early registers
+# A register that still arrives more than three tolerances before the
+# latest branch (in run pf2 a reset copy at the ports, 51 ps early at TT)
+# gets delay buffers at its own clock pin.
+set early_count 0
+dict for {entry sinks} $branches {
+  foreach sink $sinks {
+    set pin [get_pins [pin_name $sink]]
+    if {[get_property $pin arrival_max_rise] >= $target - 3 * $::env(CTS_BALANCE_TOLERANCE)} continue
+    set added 0
+    while {[get_property $pin arrival_max_rise] < $target - $::env(CTS_BALANCE_TOLERANCE) && $added < 16} {
+      lassign [$sink getAvgXY] found x y
+      set units [expr {double([$block getDbUnitsPerMicron])}]
+      insert_buffer -buffer_cell $::env(CTS_DELAY_BUFFER) -load_pins $pin \
+        -location [list [expr {$x / $units}] [expr {$y / $units}]] \
+        -buffer_name clkdelay_$delay_count -net_name clkdelay_net_$delay_count
+      [$sink getNet] setSigType CLOCK
+      incr delay_count
+      incr added
+    }
+    incr early_count
+    puts [format "cts: %-48s %6.1f ps with %d delay buffers" [pin_name $sink] [get_property $pin arrival_max_rise] $added]
+  }
+}
+puts "cts: $early_count early registers delayed"
+
+
+# SRAM lead
+# The branch balance and the SRAM buffer's real delay, with its wire to the
+# macro, leave the macros later than planned (540 to 608 ps in run pf2,
+# against registers at about 520 ps). Where a macro clock pin arrives later
+# than CTS_SRAM_EARLY ps ahead of the leaf buffer nearest to it, its buffer
+# moves up the branch, never above the clock gate, to the first level whose
+# arrival plus the buffer's measured delay meets that lead.
+foreach entry $sram_buffers {
+  lassign $entry iterm buffer leaf
+  if {$leaf eq ""} continue
+  set target [expr {[get_property [get_pins "[$leaf getName]/Y"] arrival_max_rise] - $::env(CTS_SRAM_EARLY)}]
+  set driver [[[$buffer findITerm A] getNet] getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set output "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
+  set delay [expr {[get_property [get_pins [pin_name $iterm]] arrival_max_rise] - [get_property [get_pins $output] arrival_max_rise]}]
+  set feed ""
+  set moves 0
+  while {[get_property [get_pins $output] arrival_max_rise] + $delay > $target && $moves < 6} {
+    if {![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+    set feed [[[$driver getInst] findITerm A] getNet]
+    set driver [$feed getFirstOutput]
+    if {$driver eq "NULL"} break
+    set output "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
+    incr moves
+  }
+  if {$feed ne ""} {
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $feed
+    if {$driver ne "NULL"} {
+      lassign [[$driver getInst] getLocation] x y
+      $buffer setLocation $x $y
+    }
+  }
+  puts [format "cts: %-48s %d levels up, %.1f ps of buffer delay" [pin_name $iterm] $moves $delay]
+}
+estimate_parasitics -placement
+foreach entry $sram_buffers {
+  lassign $entry iterm buffer leaf
+  if {$leaf eq ""} continue
+  puts [format "cts: %-48s %6.1f ps, %6.1f ps ahead of its leaf" [pin_name $iterm] \
+    [get_property [get_pins [pin_name $iterm]] arrival_max_rise] \
+    [expr {[get_property [get_pins "[$leaf getName]/Y"] arrival_max_rise] - [get_property [get_pins [pin_name $iterm]] arrival_max_rise]}]]
+}

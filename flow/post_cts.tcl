@@ -19,11 +19,12 @@ repair_design
 if {$::env(POST_CTS_TNS) > 0} {
   repair_timing -setup -repair_tns $::env(POST_CTS_TNS)
 }
+
 # Hold misses by endpoint kind before repair, with the clock skew between
 # launch and capture
 set file [open $::env(OUT)/reports/post_cts_hold_before.txt w]
 set kinds {}
-foreach path_end [find_timing_paths -path_delay min -slack_max $::env(HOLD_MARGIN) -group_path_count 100000 -endpoint_path_count 1] {
+foreach path_end [find_timing_paths -path_delay min -slack_max $::env(HOLD_MARGIN) -group_path_count 20000 -endpoint_path_count 1] {
   set pin [$path_end pin]
   set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
   set start [[[$path_end path] start_path] pin]
@@ -31,21 +32,30 @@ foreach path_end [find_timing_paths -path_delay min -slack_max $::env(HOLD_MARGI
   if {[[$inst getMaster] isBlock]} {
     set kind "SRAM input"
   } elseif {$pin_name eq "SI"} {
-    set kind [expr {[sta::is_top_level_port $start] ? "scan input to first SI" : "scan link"}]
-  } elseif {[sta::is_top_level_port $start]} {
+    set kind [expr {[$start is_top_level_port] ? "scan input to first SI" : "scan link"}]
+  } elseif {[$start is_top_level_port]} {
     set kind "input port"
   } else {
     set kind "$pin_name pin"
   }
-  set skew [expr {[$path_end target_clk_delay] - [$path_end source_clk_latency]}]
+  set launch 0.0
+  if {![$start is_top_level_port]} {
+    set start_inst [sta::sta_to_db_inst [get_cells -of_objects $start]]
+    foreach iterm [$start_inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+        set launch [get_property [get_pins "[$start_inst getName]/[[$iterm getMTerm] getName]"] arrival_min_rise]
+      }
+    }
+  }
+  set skew [expr {[sta::time_sta_ui [$path_end target_clk_delay]] - $launch}]
   dict lappend kinds $kind [list [$path_end slack] $skew]
 }
-puts $file [format "%-24s %8s %12s %12s" kind endpoints "worst (ps)" "mean skew (ps)"]
+puts $file [format "%-24s %8s %12s %16s" kind endpoints "worst (ps)" "mean skew (ps)"]
 dict for {kind entries} $kinds {
   set slacks [lmap entry $entries {lindex $entry 0}]
   set skews [lmap entry $entries {lindex $entry 1}]
-  puts $file [format "%-24s %8d %12.1f %12.1f" $kind [llength $entries] [sta::time_sta_ui [tcl::mathfunc::min {*}$slacks]] \
-    [sta::time_sta_ui [expr {[tcl::mathop::+ {*}$skews] / [llength $skews]}]]]
+  puts $file [format "%-24s %8d %12.1f %16.1f" $kind [llength $entries] [sta::time_sta_ui [tcl::mathfunc::min {*}$slacks]] \
+    [expr {[tcl::mathop::+ {*}$skews] / [llength $skews]}]]
 }
 close $file
 set cells_before [llength [[ord::get_db_block] getInsts]]
