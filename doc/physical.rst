@@ -19,8 +19,8 @@ LVT is the main flavour (flops, clock tree, taps). RVT recovers leakage off
 the critical paths, and SLVT serves the tree loop and other critical paths,
 within 35% of the cells.
 
-Input ports drive at most one gate before their flop, and outputs leave a
-flop through at most one buffer. The exception is ``llr_ready``, which arrives
+Every input port drives one port buffer, which drives at most one gate before
+the flop, and every output leaves a flop through its port buffer. The exception is ``llr_ready``, which arrives
 660 ps into the cycle and drives the hold enables of the output register and
 the skid entry (about 100 loads through two buffer levels, about 270 ps of the
 327 ps left after the 30 ps of uncertainty).
@@ -108,14 +108,80 @@ the macros' M4 supply pins, and a top mesh on M8 and M9 carries the block's
 supply pins. Signals use M2 to M7 only. The static drop limit is 3% per rail
 (21 mV at the typical 0.7 V).
 
+Placement
+---------
+
+Global placement spreads the cells to a density of 0.62, and the placement
+stage then prepares the netlist for repair.
+
+Tie cells
+  Synthesis may share one tie cell among many constant pins (in run p4 one
+  TIELOx1 drove 446 pins across the die). ``repair_tie_fanout`` gives every
+  constant pin a tie cell of its own, placed beside it. In run pf2 that made
+  445 TIELO and 233 TIEHI cells. It works the same way when synthesis already
+  emits one tie cell per pin.
+
+Port buffers
+  Every port that switches meets exactly one buffer (BUFx4, sized later by
+  repair), placed at the pin. ``buffer_ports`` skips inputs under case
+  analysis, so the case on ``scan_en`` and ``test_mode`` is lifted first, and
+  any input still bare afterwards gets its buffer from ``insert_buffer``
+  (which crashes without both ``-buffer_name`` and ``-net_name``). The
+  buffer also gives hold repair a driver to work on: it never inserts at a
+  net that a port drives, which is why the paths from ``scan_in`` to the
+  first SI of each chain kept their hold misses in run p4. Every stage
+  report counts the ports still without a buffer (none from run pf2 on,
+  against 133 ports in p4).
+
+ECO room
+  Both ECOs must fit into the frozen layout, so their logic keeps free sites
+  beside it from the first legalization on. The named cells of the LLR output
+  stage (``u_llr_out``, ECO 1, at the middle of the east edge) get four free
+  sites on either side, and those of the tree's child enumerators
+  (``mdet_tree_enum``, ECO 2) one on either side, by placement padding that
+  every stage sets again before it legalizes (``ECO_ROOM``). The padding
+  lives only in the placer, so an ECO script releases the room simply by
+  legalizing its new cells with the padding at zero. Fill covers the free
+  sites before routing and is removed by the ECO where it places cells.
+  Each stage writes the free area in the bounding box of each group
+  (``STAGE_eco_room.txt``). After placement in run pf2:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - ECO
+       - cells padded
+       - box (um)
+       - free area, padded
+       - free area, no padding
+     * - 1, LLR output stage
+       - 167
+       - 14.4 x 14.8
+       - 114.2 um2 (53.4%)
+       - 112.5 um2 (52.9%)
+     * - 2, tree enumerators
+       - 8,428
+       - 67.4 x 72.6
+       - 2,533 um2 (51.7%)
+       - 2,525 um2 (51.8%)
+
+  ECO 1 needs at most 150 cells, about 20 um2 at the design's mean cell
+  size, so its box already holds five times that at the placement density
+  of 0.62, padded or not. The padding does not add free area to the box. It
+  keeps free sites directly beside every cell of the two groups, through
+  the later stages whose repair, clock and hold buffers would otherwise fill
+  the gaps next to them.
+
 Clocks
 ------
 
-``clk`` enters at the middle of the north edge. The tree builder clusters the
-registers of each clock gate's branch and balances the branches, and its top
-level feeds the ten unit clock gates and the few ungated top-level flops.
-Buffers are LVT (BUFx4, BUFx8 and BUFx12), and clock wires are estimated on
-M5 at the kit's resistance there, not at the platform's 51 ohm/um default.
+``clk`` enters at the middle of the north edge. The tree builder gives the
+ten unit clock gates a tree of their own and the ungated top-level registers
+another, balanced against each other by delay buffers at the root, and builds
+a tree below each clock gate. Buffers are LVT (BUFx4, BUFx8 and BUFx12), and
+clock wires are estimated on M5 at the kit's resistance there, not at the
+platform's 51 ohm/um default. ``ring_clk`` enters in the north-west and has a
+small tree of its own.
 
 The tree builder would put the SRAM clock pins on a macro tree of their own,
 clocked well ahead of the registers. We take the twelve SRAM clock pins off
@@ -125,19 +191,85 @@ the tree to the level whose arrival, plus about 50 ps for the new buffer,
 comes closest to 40 ps ahead of that leaf. Clocking an SRAM slightly before
 the registers that feed it saves hold buffers on its 1,896 inputs, which
 need 50 ps of hold at every corner, and costs those input paths the same
-40 ps of setup. Hung straight on a leaf, an SRAM's pin load made it up to
-80 ps later than its registers.
+40 ps of setup. The buffer stands next to the driver of its feed net and
+drives the long wire to the macro. In run pf1 it stood at the macro, so the
+wire loaded the feed net, and the vector buffer's and LLR buffer's branches,
+whose feed nets are near the top of small trees, came out 140 ps later than
+the others.
 
-``ring_clk`` enters in the north-west and has a small tree of its own.
+Two repairs follow the builder (``flow/cts_repair.tcl``):
+
+Leaf split
+  The builder leaves branches of up to about 150 registers without leaf
+  buffers (the dispatcher, the register block, the LLR output stage and the
+  LLR buffer), each hanging from one buffer over up to 140 um, and leaves
+  some ungated registers alone on long wires. Their clock pins had up to
+  128 ps of slew at TT in run pf1, against the specification's 60 ps (run p4
+  showed 157 ps on ``regs_rst_n`` after routing). Every clock net whose sinks
+  see more than 45 ps at SS on placement parasitics has its sinks split into
+  groups of at most 20 within 50 um, by halving the group along its longer
+  side, and each group gets a BUFx4 at its centre.
+
+Branch balance
+  The builder balances the gated branches only roughly. Each branch is
+  entered at its clock gate's clock pin, or at the delay chain above the
+  ungated registers, and its mean register arrival at SS is measured. Every
+  branch more than 10 ps ahead of the latest branch of at least 20 registers
+  gets BUFx4 delay buffers at its entry, one at a time, until it is within
+  10 ps. A register that hangs from the clock gates' own tree counts as a
+  branch of its own.
+
+The clock report (``flow/clock_report.tcl``) runs after the tree and after
+the late repair, once for the TT and the SS corner, and writes
+``STAGE_clock_CORNER.txt``: the slew at every register, clock-gate and SRAM
+clock pin against 60 ps, the arrival by branch, and each port register's
+distance from the port registers' mean arrival, which the specification
+holds within 5% of the period (50.9 ps) at every corner.
+
+.. list-table:: Clock tree, placement parasitics
+   :header-rows: 1
+
+   * - figure
+     - pf1 (builder only)
+     - pf2 (with both repairs)
+   * - clock pins over 60 ps at TT
+     - 61 of 14,163, worst 127.9 ps
+     - none, worst 49.3 ps
+   * - branch mean arrivals at SS
+     - 443 to 583 ps
+     - 502 to 529 ps
+   * - largest distance from the port registers' mean, SS and TT
+     - 109.2 and 77.1 ps
+     - 58.3 and 50.9 ps
+   * - leaf and delay buffers added
+     - none
+     - 72 and 14
+
+In pf2 one port register, ``preproc_rst_n`` (a reset copy that drives
+``chan_ready``), still arrived 58 ps before the port registers' mean at SS,
+against the specification's 50.9 ps, and the SRAM clocks came out 20 to
+90 ps later than their registers. Two more steps therefore follow the
+balance. Every register that still arrives more than three tolerances
+before the latest branch gets delay buffers at its own clock pin (48
+registers in run pf3, one buffer each for most). Every SRAM buffer then
+climbs its branch, never above the clock gate, to the first level whose
+arrival plus the buffer's measured delay meets the 40 ps lead. In run pf3
+the matrix ring's macros came to 5 to 21 ps ahead of their leaves. The
+second LLR buffer macro hangs straight from its clock gate, so its buffer
+cannot climb, and it stays 72 ps behind its leaf. Run pf3 tried these steps
+on the tree stage only, and with a slower form of the climb that estimated
+the parasitics again after every level.
 
 After the tree the SDC is read again with propagated clocks, so the port
 budgets count from the tree's mean arrival at the port registers. Hold is
 repaired in one OpenROAD run with the SS and FF corners loaded, with 5 ps of
 hold margin on top of the SDC's 8 ps of uncertainty. Setup repair after the
 tree is off until the RTL comes nearer the period (``POST_CTS_TNS``). In that
-run
-``scan_en`` and ``test_mode`` are left free, so the links of the scan chains
-are timed too and get their hold buffers for shift.
+run ``scan_en`` and ``test_mode`` are left free, so the links of the scan
+chains are timed too and get their hold buffers for shift, and so are the
+paths from ``scan_in`` to each chain's first SI, now that each scan input has
+its port buffer. Before it repairs, the stage sorts the hold misses by
+endpoint (``post_cts_hold_before.txt``).
 
 Routing and fill
 ----------------
@@ -146,10 +278,36 @@ Every row is filled before routing, with DECAP cells where they fit and
 FILLER cells elsewhere, in the flavour that matches each neighbour's implant.
 Global routing derates M2 by half, M3 by 40%, M4 and M5 by 30% and M6 and
 M7 by 20%, because the lower layers carry the cell pins and the M1/M2 rails.
-Detailed routing uses M2 to M7 only. ASAP7 has no antenna rules in its
+After global routing the late repair stage (``flow/late_repair.tcl``) routes
+the design again with the same settings, reads the parasitics of those
+routes, and repairs slew, capacitance and fanout with 10% of margin on each.
+It works as an ECO: the fill comes out, every cell that keeps its master is
+locked while the new and resized cells are legalized, the fill goes back,
+and only the nets that changed are routed again. The same script can run on
+the routed database with extracted parasitics once the detailed router's
+ECO step is added after it; that has not been run yet. Detailed routing uses
+M2 to M7 only. ASAP7 has no antenna rules in its
 technology LEF, so there is nothing to repair. The GDS is streamed by
 KLayout from the routed DEF with the kit's layer map and cell layouts. The
 SRAM macros have no layout in the kit and stay empty cells in the GDS.
+
+Flow runs
+---------
+
+``make -f flow/Makefile final OUT=build/NAME`` runs every stage in order, from
+synthesis to the final reports, with no step by hand. Each stage is redone
+only when the content of its inputs or settings changes, and a stage that
+runs again first removes the databases of all later stages and the final
+views. An output folder therefore never holds a netlist from one run beside
+a layout from another, as happened in run p4, where a later call re-made the
+synthesized netlist that sign-off then read against the older layout.
+
+Placement, the clock tree builder and both routers give different results at
+different thread counts, so ``flow/settings.mk`` pins ``NUM_CORES`` to 8 and
+every stage's digest records it. A run that the documents cite uses the
+pinned count. CI sets its own count on make's command line, and so did the
+comparison runs pf1 (8 threads) and pf2 (4 threads) that decided the
+changes above, so their figures are not release figures.
 
 Cell estimate
 -------------
@@ -217,7 +375,15 @@ candidate wiring are the bulk; the plan's single time-shared preprocessor
 engine of about eight multipliers was not built.
 
 Hold repair after the tree added 4,212 buffers in run p4, at 2,035 failing
-endpoints. K was to be set after the first placement to the value from 4 to
+endpoints. Sorted by endpoint on the builder's tree of run pf1 (both corners,
+test pins free, 5 ps of margin), the misses were 1,214 scan chain links
+(worst -129 ps), 616 functional D pins (-73 ps), 247 SRAM inputs (-96 ps),
+29 input ports and one path from ``scan_in`` to a chain's first SI. A chain
+link has no logic between QN and SI, so it fails wherever the chain, which
+is stitched by location, crosses from an early branch into a late one, and
+the D pins fail the same way between branches. The branch spread of 140 ps
+in pf1 was therefore the main cause, and the SRAM inputs the second, which
+the balanced tree and the SRAM lead address. K was to be set after the first placement to the value from 4 to
 6 whose placed count comes nearest 50,000; every K is far above it, so K = 4
 (runs/k_choice.rst). Gates that ABC builds lose their unit, so the per-unit
 gate counts are assigned by their neighbours; the flop counts are exact.

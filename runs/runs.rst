@@ -140,3 +140,39 @@ hold is at the corner named. A dash means the stage was not reached.
      - -
      - -
      - ``p5_frozen_place.rst``
+   * - pf2
+     - 1b4e16e (RTL fb07a7d and d463f33)
+     - detailed placement, ties split, port buffers
+     - 156,747
+     - 321.84 x 213.84
+     - 49.8%
+     - -1,581
+     - -1,541
+     - 22.4 (SS)
+     - -
+     - -
+     - ``pf2_physical.rst``
+   * - pf2
+     - 1b4e16e (RTL fb07a7d and d463f33)
+     - timing repair (5% of endpoints)
+     - 157,177
+     - 321.84 x 213.84
+     - 49.8%
+     - -570
+     - -851
+     - -12.4 (FF)
+     - -
+     - -
+     - ``pf2_physical.rst``
+   * - pf2
+     - 1b4e16e (RTL fb07a7d and d463f33)
+     - clock trees with leaf split and branch balance
+     - 158,260
+     - 321.84 x 213.84
+     - 50.1%
+     - -616
+     - -973
+     - -86.0 (SS)
+     - -
+     - -
+     - ``pf2_physical.rst``
