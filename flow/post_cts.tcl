@@ -21,40 +21,46 @@ if {$::env(POST_CTS_TNS) > 0} {
 }
 
 # Hold misses by endpoint kind before repair, with the clock skew between
-# launch and capture
-set file [open $::env(OUT)/reports/post_cts_hold_before.txt w]
-set kinds {}
+# launch and capture. The launch arrivals are read only after the paths are
+# collected: a timing query inside the loop frees the paths and crashed.
+set misses {}
 foreach path_end [find_timing_paths -path_delay min -slack_max $::env(HOLD_MARGIN) -group_path_count 20000 -endpoint_path_count 1] {
   set pin [$path_end pin]
   set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
   set start [[[$path_end path] start_path] pin]
   set pin_name [regsub {.*/} [get_full_name $pin] ""]
+  set from_port [$start is_top_level_port]
   if {[[$inst getMaster] isBlock]} {
     set kind "SRAM input"
   } elseif {$pin_name eq "SI"} {
-    set kind [expr {[$start is_top_level_port] ? "scan input to first SI" : "scan link"}]
-  } elseif {[$start is_top_level_port]} {
+    set kind [expr {$from_port ? "scan input to first SI" : "scan link"}]
+  } elseif {$from_port} {
     set kind "input port"
   } else {
     set kind "$pin_name pin"
   }
+  set start_inst [expr {$from_port ? "" : [sta::sta_to_db_inst [get_cells -of_objects $start]]}]
+  lappend misses [list $kind [sta::time_sta_ui [$path_end slack]] [sta::time_sta_ui [$path_end target_clk_delay]] $start_inst]
+}
+set kinds {}
+foreach miss $misses {
+  lassign $miss kind slack capture start_inst
   set launch 0.0
-  if {![$start is_top_level_port]} {
-    set start_inst [sta::sta_to_db_inst [get_cells -of_objects $start]]
+  if {$start_inst ne ""} {
     foreach iterm [$start_inst getITerms] {
       if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
         set launch [get_property [get_pins "[$start_inst getName]/[[$iterm getMTerm] getName]"] arrival_min_rise]
       }
     }
   }
-  set skew [expr {[sta::time_sta_ui [$path_end target_clk_delay]] - $launch}]
-  dict lappend kinds $kind [list [$path_end slack] $skew]
+  dict lappend kinds $kind [list $slack [expr {$capture - $launch}]]
 }
+set file [open $::env(OUT)/reports/post_cts_hold_before.txt w]
 puts $file [format "%-24s %8s %12s %16s" kind endpoints "worst (ps)" "mean skew (ps)"]
 dict for {kind entries} $kinds {
   set slacks [lmap entry $entries {lindex $entry 0}]
   set skews [lmap entry $entries {lindex $entry 1}]
-  puts $file [format "%-24s %8d %12.1f %16.1f" $kind [llength $entries] [sta::time_sta_ui [tcl::mathfunc::min {*}$slacks]] \
+  puts $file [format "%-24s %8d %12.1f %16.1f" $kind [llength $entries] [tcl::mathfunc::min {*}$slacks] \
     [expr {[tcl::mathop::+ {*}$skews] / [llength $skews]}]]
 }
 close $file
