@@ -231,19 +231,24 @@ holds within 5% of the period (50.9 ps) at every corner.
 
    * - figure
      - pf1 (builder only)
-     - pf2 (with both repairs)
+     - pf2 (leaf split, balance)
+     - pf3 (all steps)
    * - clock pins over 60 ps at TT
      - 61 of 14,163, worst 127.9 ps
+     - none, worst 49.3 ps
      - none, worst 49.3 ps
    * - branch mean arrivals at SS
      - 443 to 583 ps
      - 502 to 529 ps
+     - 507 to 551 ps
    * - largest distance from the port registers' mean, SS and TT
      - 109.2 and 77.1 ps
      - 58.3 and 50.9 ps
+     - 47.4 and 34.9 ps
    * - leaf and delay buffers added
      - none
      - 72 and 14
+     - 72 and 62
 
 In pf2 one port register, ``preproc_rst_n`` (a reset copy that drives
 ``chan_ready``), still arrived 58 ps before the port registers' mean at SS,
@@ -381,9 +386,15 @@ test pins free, 5 ps of margin), the misses were 1,214 scan chain links
 29 input ports and one path from ``scan_in`` to a chain's first SI. A chain
 link has no logic between QN and SI, so it fails wherever the chain, which
 is stitched by location, crosses from an early branch into a late one, and
-the D pins fail the same way between branches. The branch spread of 140 ps
-in pf1 was therefore the main cause, and the SRAM inputs the second, which
-the balanced tree and the SRAM lead address. K was to be set after the first placement to the value from 4 to
+the D pins fail the same way between branches. On the balanced tree of
+run pf2 the worst link went from -129 to -86 ps and the D pin misses fell to
+267, but the links still failed 1,542 times at a mean skew of 68 ps, since
+a link's hold rests on the clock-to-output delay alone and the delay
+buffers lengthen the clock paths that two branches do not share. The
+chains are the cause that remains: ordered by leaf buffer, each link would
+stay under one leaf. The SRAM inputs (1,139 misses in pf2, whose SRAMs came
+out after their registers) are the second cause, which the SRAM climb
+addresses. K was to be set after the first placement to the value from 4 to
 6 whose placed count comes nearest 50,000; every K is far above it, so K = 4
 (runs/k_choice.rst). Gates that ABC builds lose their unit, so the per-unit
 gate counts are assigned by their neighbours; the flop counts are exact.
