@@ -11,7 +11,9 @@ set stage $::env(REPAIR_OUTPUT)
 
 # Parasitics from global route
 # The router's state is not kept in the database, so the routes are built
-# again with the global route stage's settings.
+# again with the global route stage's settings, with the fill taken out
+# first to make room for new cells.
+remove_fillers
 foreach {layer adjustment} $::env(LAYER_ADJUSTMENT) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -26,8 +28,9 @@ foreach inst [$block getInsts] {
 }
 
 # Repair
-global_route -start_incremental
-remove_fillers
+# repair_design keeps the routes of the nets it changes up to date itself.
+# Only the legalization is wrapped in an incremental route, as the router
+# must see which nets its moves touch.
 repair_design -slew_margin 10 -cap_margin 10
 
 # Only new and resized cells are legalized; every other cell is locked in
@@ -45,15 +48,16 @@ foreach inst [$block getInsts] {
   lappend locked $inst
 }
 puts "$stage: $added cells added, [llength $locked] locked"
+global_route -start_incremental
 keep_eco_room
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+global_route -end_incremental -congestion_report_file $reports/${stage}_congestion.rpt
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose
 global_connect
-global_route -end_incremental -congestion_report_file $reports/${stage}_congestion.rpt
 write_guides $::env(OUT)/$stage.guide
 
 save_stage $stage

@@ -210,7 +210,11 @@ first SI pins have no launch register, so their skew column shows only the
 capture clock's arrival. Each of them now has a port buffer, after which
 the repair can insert.
 
-{HOLD_AFTER}
+Hold repair then met its margin at both corners with 5,647 buffers
+(``RSZ-0032``, 3,192 endpoints with misses), against 4,212 in run p4 on the
+older RTL, so this round did not lower the count. The SRAM climb was not
+yet in pf2's tree, and its 1,139 SRAM input misses account for much of the
+rise.
 
 The cause that remains is the stitching order: a chain ordered by leaf
 buffer, so that each link stays under one leaf, would leave only the
@@ -220,7 +224,53 @@ this round's scope.
 Global route and late repair
 ----------------------------
 
-{GR_TEXT}
+Global route took about a minute with no overflow on any layer (24.3% of
+the derated capacity in use, 1,400,804 um of wire). At SS on its parasitics
+setup read -672 ps (5,128 endpoints) and hold -20.2 ps (3 endpoints), and
+no port was without its buffer.
+
+The first late repair stopped at ``repair_design`` with ``EST-0104``
+(inconsistent parasitics state): the script had opened the incremental
+route and taken out the fill between the estimate and the repair. The
+script now takes the fill out before routing and opens the incremental
+route only around the legalization, as the routing stage of the stock
+flow does. Before its repair the global routes showed 1,844 slew misses,
+worst 355 ps against 320 ps on gates of the preprocessor stage, and no
+capacitance or fanout miss; in run p4 the worst was 19.9 ns, on the shared
+tie cell.
+
+The second late repair ran through:
+
+.. code-block:: text
+
+   [INFO RSZ-0034] Found 371 slew violations.
+   [INFO RSZ-0039] Resized 38 instances.
+   [INFO RSZ-0038] Inserted 697 buffers in 356 nets.
+   late_repair: 697 cells added, 163903 locked
+   max displacement           17.8 u
+
+.. list-table:: Global routes, SS
+   :header-rows: 1
+
+   * - figure
+     - before late repair
+     - after
+   * - slew, capacitance and fanout misses
+     - 1,844 slew, worst 355 ps
+     - none
+   * - setup WNS and TNS
+     - -672 ps, -1,179 ns
+     - -672 ps, -1,150 ns
+   * - hold WNS (SS, func)
+     - -20.2 ps (3 endpoints)
+     - -20.2 ps (8 endpoints)
+   * - utilization
+     - 50.8%
+     - 50.9%
+
+The routes of the changed nets were redone by ``global_route
+-end_incremental``. Hold at FF was not read after the late repair, and
+the late repair does not repair hold.
 
 What was not checked
 --------------------

@@ -176,3 +176,39 @@ hold is at the corner named. A dash means the stage was not reached.
      - -
      - -
      - ``pf2_physical.rst``
+   * - pf2
+     - 661b2a0 (RTL fb07a7d and d463f33)
+     - hold repair after the trees, SS and FF
+     - 163,941
+     - 321.84 x 213.84
+     - 50.8%
+     - -611
+     - -956
+     - -1.8 (SS)
+     - -
+     - -
+     - ``pf2_physical.rst``
+   * - pf2
+     - 661b2a0 (RTL fb07a7d and d463f33)
+     - global route
+     - 163,941
+     - 321.84 x 213.84
+     - 50.8%
+     - -672
+     - -1,179
+     - -20.2 (SS)
+     - 0
+     - -
+     - ``pf2_physical.rst``
+   * - pf2
+     - 661b2a0 and the late repair fix (RTL fb07a7d and d463f33)
+     - late repair on global routes
+     - 164,638
+     - 321.84 x 213.84
+     - 50.9%
+     - -672
+     - -1,150
+     - -20.2 (SS)
+     - 0
+     - -
+     - ``pf2_physical.rst``
