@@ -287,10 +287,13 @@ After global routing the late repair stage (``flow/late_repair.tcl``) routes
 the design again with the same settings, reads the parasitics of those
 routes, and repairs slew, capacitance and fanout with 10% of margin on each.
 It works as an ECO: the fill comes out, every cell that keeps its master is
-locked while the new and resized cells are legalized, the fill goes back,
-and only the nets that changed are routed again. The same script can run on
-the routed database with extracted parasitics once the detailed router's
-ECO step is added after it; that has not been run yet. Detailed routing uses
+locked while the new and resized cells are legalized, only the nets that
+changed are routed again, and the fill goes back. In run pf2 the global
+routes showed 1,844 slew misses (worst 355 ps against 320 ps) and no
+capacitance or fanout miss, and the stage left none, with 697 buffers and
+38 resized cells, setup unchanged at -672 ps. The same script is meant to
+run on the routed database with extracted parasitics once the detailed
+router's ECO step is added after it; that has not been written or run yet. Detailed routing uses
 M2 to M7 only. ASAP7 has no antenna rules in its
 technology LEF, so there is nothing to repair. The GDS is streamed by
 KLayout from the routed DEF with the kit's layer map and cell layouts. The

@@ -269,7 +269,8 @@ The second late repair ran through:
      - 50.9%
 
 The routes of the changed nets were redone by ``global_route
--end_incremental``. Hold at FF was not read after the late repair, and
+-end_incremental``, which ran without ``-verbose``, so its overflow was not
+printed, and no congestion report file was written. Hold at FF was not read after the late repair, and
 the late repair does not repair hold.
 
 What was not checked

@@ -209,6 +209,6 @@ hold is at the corner named. A dash means the stage was not reached.
      - -672
      - -1,150
      - -20.2 (SS)
-     - 0
+     - not reported
      - -
      - ``pf2_physical.rst``
