@@ -313,7 +313,9 @@ synthesized netlist that sign-off then read against the older layout.
 Placement, the clock tree builder and both routers give different results at
 different thread counts, so ``flow/settings.mk`` pins ``NUM_CORES`` to 8 and
 every stage's digest records it. A run that the documents cite uses the
-pinned count. CI sets its own count on make's command line, and so did the
+pinned count. A target that reads an output folder, such as
+``check-floorplan``, must be called with the count that built the folder,
+or make builds it again from the floorplan and removes the later databases. CI sets its own count on make's command line, and so did the
 comparison runs pf1 (8 threads) and pf2 (4 threads) that decided the
 changes above, so their figures are not release figures.
 

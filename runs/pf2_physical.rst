@@ -273,10 +273,24 @@ The routes of the changed nets were redone by ``global_route
 printed, and no congestion report file was written. Hold at FF was not read after the late repair, and
 the late repair does not repair hold.
 
+Lost databases
+--------------
+
+After the late repair we called ``make check-floorplan OUT=build/pf2
+NUM_CORES=2``. The thread count is part of every stage's digest, so make
+started the floorplan again and, as designed, removed the databases of all
+later stages before we stopped it. pf2's databases from placement on are
+gone, and its logs up to placement were overwritten. The figures above come
+from the reports and logs that each stage wrote at the time. The clock
+report on the late repair's global routes, which was running then, did not
+finish. Check targets of an output folder must therefore be called with
+the thread count it was built with.
+
 What was not checked
 --------------------
 
 No detailed routing, extraction or sign-off ran, so every figure here is an
 estimate on placement parasitics or global routes. The FF corner was not
-read by the clock report. The ECO room was measured as free area in the
+read by the clock report, and clock slew and port-register skew were not
+measured on global routes. The ECO room was measured as free area in the
 groups' boxes only, and no ECO was placed into it.
