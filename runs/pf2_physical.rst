@@ -1,5 +1,5 @@
 Runs pf1 to pf3: ties, port buffers, clock tree and hold on the frozen RTL
-=========================================================================
+==========================================================================
 
 These runs took the frozen RTL (fb07a7d with d463f33, as in run p5) through
 the physical changes of this round, on flow 6294dda and 1b4e16e and their
