@@ -65,6 +65,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 estimate_parasitics -placement
 set sram_buffer [[ord::get_db] findMaster $::env(CTS_SRAM_BUFFER)]
+set sram_buffers {}
 foreach entry $sram_clocks {
   lassign $entry iterm name
   lassign [$iterm getAvgXY] found x y
@@ -102,11 +103,23 @@ foreach entry $sram_clocks {
   [$buffer findITerm A] connect $feed
   [$buffer findITerm Y] connect $clock_net
   $iterm connect $clock_net
+  # The buffer stands beside the driver of its feed net and drives the long
+  # wire to the macro itself. Placed at the macro, its wire loaded the feed
+  # net and made the whole gated branch late by up to 140 ps (run pf1).
+  set driver [$feed getFirstOutput]
+  if {$driver ne "NULL"} {
+    lassign [[$driver getInst] getLocation] x y
+  }
   $buffer setLocation [expr {int($x)}] [expr {int($y)}]
   $buffer setPlacementStatus PLACED
+  lappend sram_buffers [list $iterm $buffer $best]
   puts "cts: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on its own buffer from [$feed getName]"
 }
+estimate_parasitics -placement
 
+source flow/cts_repair.tcl
+
+keep_eco_room
 detailed_placement
 check_placement -verbose
 global_connect

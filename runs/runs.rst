@@ -212,3 +212,75 @@ hold is at the corner named. A dash means the stage was not reached.
      - -
      - -
      - ``t1_two_stage_place.rst``
+   * - pf2
+     - 1b4e16e (RTL fb07a7d and d463f33)
+     - detailed placement, ties split, port buffers
+     - 156,747
+     - 321.84 x 213.84
+     - 49.8%
+     - -1,581
+     - -1,541
+     - 22.4 (SS)
+     - -
+     - -
+     - ``pf2_physical.rst``
+   * - pf2
+     - 1b4e16e (RTL fb07a7d and d463f33)
+     - timing repair (5% of endpoints)
+     - 157,177
+     - 321.84 x 213.84
+     - 49.8%
+     - -570
+     - -851
+     - -12.4 (FF)
+     - -
+     - -
+     - ``pf2_physical.rst``
+   * - pf2
+     - 1b4e16e (RTL fb07a7d and d463f33)
+     - clock trees with leaf split and branch balance
+     - 158,260
+     - 321.84 x 213.84
+     - 50.1%
+     - -616
+     - -973
+     - -86.0 (SS)
+     - -
+     - -
+     - ``pf2_physical.rst``
+   * - pf2
+     - 661b2a0 (RTL fb07a7d and d463f33)
+     - hold repair after the trees, SS and FF
+     - 163,941
+     - 321.84 x 213.84
+     - 50.8%
+     - -611
+     - -956
+     - -1.8 (SS)
+     - -
+     - -
+     - ``pf2_physical.rst``
+   * - pf2
+     - 661b2a0 (RTL fb07a7d and d463f33)
+     - global route
+     - 163,941
+     - 321.84 x 213.84
+     - 50.8%
+     - -672
+     - -1,179
+     - -20.2 (SS)
+     - 0
+     - -
+     - ``pf2_physical.rst``
+   * - pf2
+     - 661b2a0 and the late repair fix (RTL fb07a7d and d463f33)
+     - late repair on global routes
+     - 164,638
+     - 321.84 x 213.84
+     - 50.9%
+     - -672
+     - -1,150
+     - -20.2 (SS)
+     - not reported
+     - -
+     - ``pf2_physical.rst``
