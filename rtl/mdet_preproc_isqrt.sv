@@ -1,8 +1,7 @@
-// Floor square root of a 32-bit radicand, four root bits per cycle as two
-// radix-4 digits. The trial differences use prefix subtractors, and the
-// digit-3 trial of the second digit is chosen among values formed from the
-// registered state, so a cycle holds two subtractions in series and no other
-// adder.
+// Floor square root of a 32-bit radicand, four root bits per cycle as one
+// radix-16 digit. The fifteen trial differences are formed in parallel from
+// the registered remainder, root and 3 R + 1, each as one carry-save level
+// and a prefix adder, so a cycle holds a single carry-propagate add.
 module mdet_preproc_isqrt (
   input  logic        clk,
   input  logic        rst_n,
@@ -19,19 +18,15 @@ module mdet_preproc_isqrt (
   // 3 * root + 1
   logic [17:0] triple;
 
-  // a - b with a Kogge-Stone carry tree
-  function automatic logic [22:0] prefix_sub(input logic [22:0] a, input logic [22:0] b);
-    logic [22:0] inverted;
+  // a + b with a Kogge-Stone carry tree
+  function automatic logic [22:0] prefix_add(input logic [22:0] a, input logic [22:0] b);
     logic [22:0] half_sum;
     logic [22:0] gen;
     logic [22:0] pro;
     logic [22:0] next_gen;
     logic [22:0] next_pro;
-    inverted = ~b;
-    half_sum = a ^ inverted;
-    gen = a & inverted;
-    // carry in of one
-    gen[0] = a[0] | inverted[0];
+    half_sum = a ^ b;
+    gen = a & b;
     pro = half_sum;
     for (int d = 1; d < 23; d = 2 * d) begin
       next_gen = gen;
@@ -43,78 +38,93 @@ module mdet_preproc_isqrt (
       gen = next_gen;
       pro = next_pro;
     end
-    prefix_sub = half_sum ^ {gen[21:0], 1'b1};
+    prefix_add = half_sum ^ {gen[21:0], 1'b0};
   endfunction
 
-  // One radix-4 digit. The remainder never exceeds twice the root, so it
-  // fits in 18 bits. The trials are 8 R + 1, 16 R + 4 and 24 R + 9.
-  function automatic logic [19:0] root_step(
-    input logic [17:0] rest,
-    input logic [15:0] partial_root,
-    input logic [17:0] triple_one,
-    input logic [3:0]  bits
-  );
-    logic [22:0] widened;
-    // Only the sign and the low bits of each difference are used.
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic [22:0] left1;
-    logic [22:0] left2;
-    logic [22:0] left3;
-    /* verilator lint_on UNUSEDSIGNAL */
-    widened = {1'b0, rest, bits};
-    left1 = prefix_sub(widened, {4'b0000, partial_root, 3'b001});
-    left2 = prefix_sub(widened, {3'b000, partial_root, 4'b0100});
-    left3 = prefix_sub(widened, {2'b00, triple_one, 3'b001});
-    if (!left3[22]) begin
-      root_step = {2'd3, left3[17:0]};
-    end else if (!left2[22]) begin
-      root_step = {2'd2, left2[17:0]};
-    end else if (!left1[22]) begin
-      root_step = {2'd1, left1[17:0]};
-    end else begin
-      root_step = {2'd0, widened[17:0]};
-    end
+  // a + b + c + d, one carry-save level for three terms and a prefix adder
+  function automatic logic [22:0] add4(input logic [22:0] a, input logic [22:0] b, input logic [22:0] c, input logic [22:0] d);
+    logic [22:0] sum1;
+    logic [22:0] carry1;
+    logic [22:0] sum2;
+    logic [22:0] carry2;
+    sum1 = a ^ b ^ c;
+    carry1 = {(a[21:0] & b[21:0]) | (a[21:0] & c[21:0]) | (b[21:0] & c[21:0]), 1'b0};
+    sum2 = sum1 ^ carry1 ^ d;
+    carry2 = {(sum1[21:0] & carry1[21:0]) | (sum1[21:0] & d[21:0]) | (carry1[21:0] & d[21:0]), 1'b0};
+    add4 = prefix_add(sum2, carry2);
   endfunction
 
-  logic [15:0] triple_less;
-  logic [15:0] triple_more;
-  logic [19:0] first;
-  logic [15:0] mid_root;
-  logic [17:0] mid_triple;
-  logic [19:0] second;
-  logic [3:0]  digits;
+  // The radix-16 digit n takes the remainder from 256 rem + b to
+  // 256 rem + b - (32 n R + n^2). Each 32 n R is one or two shifted copies of
+  // R or 3 R + 1 and a constant, and a subtracted copy enters as its
+  // complement plus one. The remainder stays below 2^13 until the last digit,
+  // so 23 bits hold every difference.
+  logic [22:0] target;
+  logic [22:0] root_wide;
+  logic [22:0] triple_wide;
+  logic [22:0] left [16];
+  logic [15:0] fits;
+  logic [3:0]  digit;
+  logic [17:0] rest;
   logic [3:0]  low_triple;
-  logic [17:0] next_triple;
 
-  assign triple_less = triple[15:0] - 16'd1;
-  assign triple_more = triple[15:0] + 16'd1;
+  assign target = 23'({remainder, pending[31:24]});
+  assign root_wide = 23'(root);
+  assign triple_wide = 23'(triple);
 
-  assign first = root_step(remainder, root, triple, pending[31:28]);
-  assign mid_root = {root[13:0], first[19:18]};
-
-  // 3 (4 R + d) + 1 = 4 (3 R + 1) + 3 d - 3
   always_comb begin
-    case (first[19:18])
-      2'd0: mid_triple = {triple_less[15:0], 2'b01};
-      2'd1: mid_triple = {triple[15:0], 2'b00};
-      2'd2: mid_triple = {triple[15:0], 2'b11};
-      default: mid_triple = {triple_more[15:0], 2'b10};
-    endcase
+    left[0] = target;
+    left[1] = add4(target, ~(root_wide << 5), 23'd0, 23'(1 - 1));
+    left[2] = add4(target, ~(root_wide << 6), 23'd0, 23'(1 - 4));
+    left[3] = add4(target, ~(triple_wide << 5), 23'd0, 23'(1 + 23));
+    left[4] = add4(target, ~(root_wide << 7), 23'd0, 23'(1 - 16));
+    left[5] = add4(target, ~(root_wide << 7), ~(root_wide << 5), 23'(2 - 25));
+    left[6] = add4(target, ~(triple_wide << 6), 23'd0, 23'(1 + 28));
+    left[7] = add4(target, ~(root_wide << 8), root_wide << 5, 23'(1 - 49));
+    left[8] = add4(target, ~(root_wide << 8), 23'd0, 23'(1 - 64));
+    left[9] = add4(target, ~(root_wide << 8), ~(root_wide << 5), 23'(2 - 81));
+    left[10] = add4(target, ~(root_wide << 8), ~(root_wide << 6), 23'(2 - 100));
+    left[11] = add4(target, ~(root_wide << 8), ~(triple_wide << 5), 23'(2 - 89));
+    left[12] = add4(target, ~(triple_wide << 7), 23'd0, 23'(1 - 16));
+    left[13] = add4(target, ~(root_wide << 9), triple_wide << 5, 23'(1 - 201));
+    left[14] = add4(target, ~(root_wide << 9), root_wide << 6, 23'(1 - 196));
+    left[15] = add4(target, ~(root_wide << 9), root_wide << 5, 23'(1 - 225));
   end
 
-  assign second = root_step(first[17:0], mid_root, mid_triple, pending[27:24]);
+  // The trials grow with n, so the differences that fit form a run from 0.
+  always_comb begin
+    fits[0] = 1'b1;
+    for (int n = 1; n < 16; n++) begin
+      fits[n] = !left[n][22];
+    end
+    digit = 4'd0;
+    rest = '0;
+    low_triple = 4'd0;
+    for (int n = 0; n < 16; n++) begin
+      if (fits[n] && (n == 15 || !fits[(n + 1) % 16])) begin
+        digit = digit | 4'(n);
+        rest = rest | left[n][17:0];
+        low_triple = low_triple | 4'(3 * n + 1);
+      end
+    end
+  end
 
-  // 3 (16 R + n) + 1 = 16 (3 R + 1) + 3 n - 15
-  assign digits = {first[19:18], second[19:18]};
-  assign low_triple = 4'(3 * digits + 1);
+  // 3 (16 R + n) + 1 = 16 (3 R + 1) + 3 n - 15, chosen by the trials of
+  // digits 5 and 11 rather than by the encoded digit
+  logic [13:0] triple_less;
+  logic [13:0] triple_more;
+  logic [17:0] next_triple;
+
+  assign triple_less = triple[13:0] - 14'd1;
+  assign triple_more = triple[13:0] + 14'd1;
 
   always_comb begin
-    if (digits < 4'd5) begin
-      next_triple = {triple_less[13:0], low_triple};
-    end else if (digits < 4'd11) begin
+    if (!fits[5]) begin
+      next_triple = {triple_less, low_triple};
+    end else if (!fits[11]) begin
       next_triple = {triple[13:0], low_triple};
     end else begin
-      next_triple = {triple_more[13:0], low_triple};
+      next_triple = {triple_more, low_triple};
     end
   end
 
@@ -136,8 +146,8 @@ module mdet_preproc_isqrt (
       triple <= 18'd1;
       pending <= radicand;
     end else if (busy) begin
-      remainder <= second[17:0];
-      root <= {mid_root[13:0], second[19:18]};
+      remainder <= rest;
+      root <= {root[11:0], digit};
       triple <= next_triple;
       pending <= {pending[23:0], 8'd0};
       count <= count + 2'd1;

@@ -2,9 +2,9 @@
 // forms the operand sums of the three-product complex multiply, the next
 // cycle forms the three products whole, and the third adds them up in one sum
 // per output with a bias term: the rounding bias, a base to subtract from
-// (given one cycle after the issue), or one of two running sums. Wide mode
-// multiplies a 24-bit real value by a real factor as a high and a low 12-bit
-// half and returns it on p_re only.
+// (given one cycle after the issue), or a running sum. Wide mode multiplies a
+// 24-bit real value by a real factor as a high and a low 12-bit half and
+// returns it on p_re only.
 module mdet_preproc_lane (
   input  logic               clk,
   input  logic               rst_n,
@@ -18,9 +18,6 @@ module mdet_preproc_lane (
   input  logic [31:0]        base,
   input  logic               sum_first,
   input  logic               sum_next,
-  input  logic               second_first,
-  input  logic               second_next,
-  output logic               p_valid,
   output logic signed [45:0] p_re,
   output logic signed [36:0] p_im
 );
@@ -38,12 +35,10 @@ module mdet_preproc_lane (
   logic               operand_subtract;
   logic               operand_sum_first;
   logic               operand_sum_next;
-  logic               operand_second_first;
-  logic               operand_second_next;
   logic signed [15:0] factor_a0;
   logic signed [20:0] factor_b0;
   logic signed [15:0] factor_a1;
-  logic signed [16:0] factor_b1;
+  logic signed [15:0] factor_b1;
   logic signed [16:0] factor_a2;
   logic signed [21:0] factor_b2;
 
@@ -56,8 +51,6 @@ module mdet_preproc_lane (
       operand_subtract <= 1'b0;
       operand_sum_first <= 1'b0;
       operand_sum_next <= 1'b0;
-      operand_second_first <= 1'b0;
-      operand_second_next <= 1'b0;
     end else begin
       operand_valid <= issue;
       if (issue) begin
@@ -67,33 +60,29 @@ module mdet_preproc_lane (
         operand_subtract <= subtract;
         operand_sum_first <= sum_first;
         operand_sum_next <= sum_next;
-        operand_second_first <= second_first;
-        operand_second_next <= second_next;
       end
     end
   end
 
-  // With m0 = a0 b0, m1 = a1 b1 and m2 = a2 b2 the result is re = m0 + m1 and
-  // im = m2 - m0 + m1. The sign of b1 and of the x_im term in a2 selects the
-  // plain or the conjugate product. In wide mode m1 is zero and the result is
-  // re = m0 2^12 + m2.
+  // With m0 = a0 b0, m1 = a1 b1 and m2 = a2 b2 the result is re = m0 +- m1
+  // and im = m2 - m0 +- m1, with m1 subtracted for the plain product. The
+  // sign of the x_im term in a2 selects the plain or the conjugate product.
+  // In wide mode x_im and y_im are zero and the result is re = m0 2^12 + m2.
   always_ff @(posedge clk) begin
     if (issue) begin
       factor_b0 <= y_re;
       factor_a1 <= x_im;
+      factor_b1 <= y_im;
       if (mode == MODE_WIDE || mode == MODE_ROUND) begin
         factor_a0 <= 16'($signed(x_re[23:12]));
-        factor_b1 <= 17'd0;
         factor_a2 <= {5'd0, x_re[11:0]};
         factor_b2 <= 22'(y_re);
       end else if (mode == MODE_CONJ) begin
         factor_a0 <= x_re[15:0];
-        factor_b1 <= 17'(y_im);
         factor_a2 <= 17'($signed(x_re[15:0])) - 17'(x_im);
         factor_b2 <= 22'(y_re) + 22'(y_im);
       end else begin
         factor_a0 <= x_re[15:0];
-        factor_b1 <= -17'(y_im);
         factor_a2 <= 17'($signed(x_re[15:0])) + 17'(x_im);
         factor_b2 <= 22'(y_re) + 22'(y_im);
       end
@@ -103,18 +92,21 @@ module mdet_preproc_lane (
   // products
   logic               product_valid;
   logic               product_wide;
+  logic               product_negate;
   logic signed [36:0] product0;
-  logic signed [32:0] product1;
+  logic signed [31:0] product1;
   logic signed [38:0] product2;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       product_valid <= 1'b0;
       product_wide <= 1'b0;
+      product_negate <= 1'b0;
     end else begin
       product_valid <= operand_valid;
       if (operand_valid) begin
         product_wide <= operand_wide;
+        product_negate <= operand_bias;
       end
     end
   end
@@ -167,10 +159,7 @@ module mdet_preproc_lane (
   logic               product_subtract;
   logic               product_sum_first;
   logic               product_sum_next;
-  logic               product_second_first;
-  logic               product_second_next;
   logic signed [36:0] sum_re;
-  logic signed [36:0] second_sum;
   logic signed [36:0] sum_im;
   logic signed [45:0] total_re;
   logic signed [36:0] total_im;
@@ -179,6 +168,7 @@ module mdet_preproc_lane (
   logic [45:0]        bias_im;
   logic signed [45:0] re_a;
   logic signed [45:0] re_b;
+  logic [45:0]        term1;
   logic signed [36:0] bias;
   logic [91:0]        re_pair;
   logic [91:0]        im_pair1;
@@ -191,8 +181,6 @@ module mdet_preproc_lane (
       product_subtract <= operand_subtract;
       product_sum_first <= operand_sum_first;
       product_sum_next <= operand_sum_next;
-      product_second_first <= operand_second_first;
-      product_second_next <= operand_second_next;
       product_base <= base;
     end
   end
@@ -204,7 +192,7 @@ module mdet_preproc_lane (
   // takes the 32-bit base minus the real part. A sum of products starts from
   // the rounding bias and adds each further product to the running sum.
   always_comb begin
-    bias = product_bias || product_sum_first || product_second_first ? 37'sd2048 : 37'sd0;
+    bias = product_bias || product_sum_first ? 37'sd2048 : 37'sd0;
     if (product_round) begin
       bias = 37'sd32768;
     end
@@ -220,59 +208,41 @@ module mdet_preproc_lane (
       bias_re = 46'(sum_re);
       bias_im = 46'(sum_im);
     end
-    if (product_second_next) begin
-      bias_re = 46'(second_sum);
-    end
+    term1 = {46{product_negate}} ^ 46'(product1);
     if (product_wide) begin
       re_a = 46'(product0) <<< 12;
       re_b = 46'(product2);
     end else begin
       re_a = 46'(product0);
-      re_b = 46'(product1);
+      re_b = term1;
     end
   end
 
-  // The first product is negated in the imaginary part as its complement,
-  // with the one at the free carry bit of the first compressor.
+  // A negated product enters as its complement, with the one at the free
+  // carry bit of a compressor.
   always_comb begin
-    re_pair = compress(re_a, re_b, bias_re, 1'b0);
-    im_pair1 = compress(46'(product2), 46'(product1), ~46'(product0), 1'b1);
-    im_pair2 = compress(im_pair1[91:46], im_pair1[45:0], bias_im, 1'b0);
+    re_pair = compress(re_a, re_b, bias_re, product_negate);
+    im_pair1 = compress(46'(product2), term1, ~46'(product0), 1'b1);
+    im_pair2 = compress(im_pair1[91:46], im_pair1[45:0], bias_im, product_negate);
     total_re = prefix_add(re_pair[91:46], re_pair[45:0]);
     total_im = 37'(prefix_add(im_pair2[91:46], im_pair2[45:0]));
   end
 
-  // lane result valid
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      p_valid <= 1'b0;
-    end else begin
-      p_valid <= product_valid;
-    end
-  end
-
   // Only the wide result needs more than 37 bits, and the imaginary part is
-  // never wide, so it is formed modulo 2^37.
+  // never wide, so it is formed modulo 2^37. The result is zero in the cycles
+  // without one, so the stages add the lanes without gating them.
   always_ff @(posedge clk) begin
-    if (product_valid) begin
-      p_re <= total_re;
-      p_im <= total_im;
-    end
+    p_re <= product_valid ? total_re : 46'sd0;
+    p_im <= product_valid ? total_im : 37'sd0;
   end
 
-  // running sums
-  // They are kept apart from the result, because other products can pass
-  // between two terms of a sum. The second one holds only a real sum.
+  // running sum
+  // It is kept apart from the result, because products of the other stage
+  // can pass between two terms of a sum.
   always_ff @(posedge clk) begin
     if (product_valid && (product_sum_first || product_sum_next)) begin
       sum_re <= 37'(total_re);
       sum_im <= total_im;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (product_valid && (product_second_first || product_second_next)) begin
-      second_sum <= 37'(total_re);
     end
   end
 
