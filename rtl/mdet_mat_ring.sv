@@ -45,7 +45,8 @@ module mdet_mat_ring (
   // ent_valid is decoded from the preprocessor's state, so it only sets a
   // flop on the free clock and the entry is taken a cycle later. The
   // preprocessor holds ent_valid until the transfer, so the two flops alone
-  // decide it. The ready flag is a flop of its own and leaves rst_n out, so
+  // decide it. The preprocessor counts on this delay, because it offers a
+  // linear entry one cycle before its stage leaves the lambda wait. The ready flag is a flop of its own and leaves rst_n out, so
   // the reset tree stays off the write enables here and in the preprocessor.
   // An offer taken on the first reset edge is lost on both sides.
   logic offered;

@@ -1348,7 +1348,11 @@ module mdet_preproc_stage #(
   end
 
   assign in_take = take;
-  assign out_valid = state == S_DONE;
+  // A linear entry is final once the lambdas are written, so it is offered
+  // from that cycle on, one cycle ahead of S_DONE. The ring registers the
+  // offer and takes an entry one cycle later at the earliest, so no take
+  // comes while the state is still S_WAIT_LAMBDA.
+  assign out_valid = state == S_DONE || (LAST && state == S_WAIT_LAMBDA && lambda_ready);
   assign active = state != S_IDLE || wb_op[0] != OP_NONE || wb_op[1] != OP_NONE || wb_op[2] != OP_NONE;
 
   // square root requests
