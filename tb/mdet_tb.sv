@@ -1141,7 +1141,7 @@ module mdet_tb;
   // an idle preprocessor, and the first beat of the block's first vector
   // must leave within the lead time of its split.
   localparam int LEAD_TREE = 169;
-  localparam int LEAD_LINEAR = 192;
+  localparam int LEAD_LINEAR = 191;
 
   task automatic run_lead(input string name);
     int lead;
