@@ -200,9 +200,11 @@ commit 14f142b) went to the same kind of review before its RTL was written.
 The reviewer had the requirements, the specification, the interface
 description and that plan, and checked the plan against a cycle model
 written from its own rules. That engine was built (a78e3da), was
-bit-exact, and its unit bench confirmed R21 and R25. The second engine,
-which the design now uses, answers them with a fixed program (section
-History of the preprocessor description gives all three attempts).
+bit-exact, and its unit bench confirmed R21 and R25. The second engine
+answered them with a fixed program. The design has since gone back to the
+two-stage unit, which meets R21 by offering a linear entry one cycle early
+and has lead times of 169 and 191 cycles (preprocessor description,
+sections Entry handoff and Second single engine).
 
 .. list-table::
    :header-rows: 1

@@ -299,7 +299,7 @@ Runs
        path. In ``splits`` each block's vectors are sent first and wait, and
        its estimate follows into an idle preprocessor. The first beat of the
        block's first vector must leave within the lead time of the interface
-       description (192 cycles after the header beat for splits 1 to 3, 222
+       description (169 cycles after the header beat for splits 1 to 3, 191
        for split 0).
      - R5, R13
 
@@ -308,13 +308,13 @@ after the build, in a ``signoff`` bench check of 65 s on the RTL of commit
 0b30f6a with the longer preprocessor and the channel pin register applied.
 
 The two lead times are the figures measured in ``splits`` on the RTL of the
-single-engine preprocessor, with no margin, so that a preprocessor one cycle
-slower fails the run. A copy of the bench that printed the lead of every
-block, run on that RTL, found 192 cycles from the header beat to the first
-LLR beat for every tree block of ``splits`` (12 blocks) and 222 for every
-linear block (18 blocks). The two-stage preprocessor before it gave 169 and
-192; the engine's fixed schedule ends its tail later (see the preprocessor
-description).
+two-stage preprocessor with the early linear offer (commit 175a678), with no
+margin, so that a preprocessor one cycle slower fails the run. A copy of the
+bench that printed the lead of every block, run on that RTL, found 169
+cycles from the header beat to the first LLR beat for every tree block of
+``splits`` (12 blocks) and 191 for every linear block (18 blocks). Before the
+early offer the linear blocks took 192, and the single-engine preprocessor
+took 192 and 222.
 
 Preprocessor unit bench
 -----------------------
@@ -358,17 +358,19 @@ estimate at a time, prints the largest latency from the header handshake to
 the entry handshake per block kind). ``+corrupt=N`` inverts one bit of the
 expected entry N, and the run must fail.
 
-On the single-engine RTL every run passed on ``preproc_mixed`` and the
-``b2b`` runs on the other three sets, with 92.10, 92.00 and 92.00 cycles per
-estimate for the mixed, linear and tree sets (92.00 on ``preproc_high``),
-and ``lone`` gave 152 and 182 cycles. ``+corrupt=17`` failed its run as it
-must. The two-stage unit before it gave 81.95, 96.94 and 73.95 cycles per
-estimate and 129 and 152 cycles. Its 96.94 on linear blocks is one cycle
-above the 95.94 of its own description, which fits the one cycle for which
-the bench's ring model holds each entry: that unit's second stage waits
-until the ring takes its entry before it copies the next block. A 12-vector
-block every 96 cycles therefore needs at most 96.00 here, and the engine's
-92.00 has 4 cycles of margin. The bench is not part of the sign-off configuration.
+On the two-stage RTL with the early linear offer (commit 175a678, run u2 of
+the preprocessor description) every run of every set passed with all entries
+exact. The ``b2b`` runs gave 81.61, 95.94 and 73.95 cycles per estimate for
+the mixed, linear and tree sets (95.90 on ``preproc_high``), and ``lone``
+gave 129 cycles for tree blocks and 151 for linear blocks. ``+corrupt=17``
+failed its run as it must. A 12-vector block every 96 cycles needs at most
+96.00 here, so linear traffic has 0.06 cycles of margin. Before the early
+offer the same unit gave 81.95, 96.94 and 73.95 cycles per estimate and 129
+and 152 cycles (run u1, commit bb70496), because its second stage stayed
+busy for the cycle in which the bench's ring model, like the ring, holds an
+offered entry before taking it. The single-engine RTL gave 92.10, 92.00 and
+92.00 cycles per estimate and 152 and 182 cycles. The bench is not part of
+the sign-off configuration.
 
 Gaps
 ----
@@ -433,10 +435,12 @@ looks for, on a copy outside the repository:
      - ``ring frame 00668401 started while an access is outstanding``
    * - lead time
      - the second preprocessor stage one cycle longer before it offers an
-       entry (the pause after the tree weights from 2 to 3, and a pause of
-       one cycle after the linear filter's last division)
-     - ``splits block 0 (split 0): first beat 193 cycles after the header,
-       limit 192``
+       entry, on commit 175a678: a linear entry offered from ``S_DONE``
+       only, and then, with that fault removed, the pause after the tree
+       weights from 2 to 3
+     - ``splits block 0 (split 0): first beat 192 cycles after the header,
+       limit 191``, then ``splits block 2 (split 1): first beat 170 cycles
+       after the header, limit 169``
    * - no access made again after a short ring reset
      - the top before the request gate (commit adc7754)
      - ``ring reset of 3.0 ns, 1.3 ns after a falling ring_clk edge: ID read
