@@ -754,7 +754,8 @@ sets ``preproc_mixed``, ``preproc_linear``, ``preproc_tree`` and
 gave 81.67 (mixed), 96.13 (linear), 73.95 (tree) and 96.11 (high) cycles per
 estimate, with ``ring_full`` high in 30% of the cycles and ``ent_ready``
 low in 12%. The top-level bench passed all ten runs (``signoff run
-signoff/mdet.toml --only design,bench``, run ``so_bench3``).
+signoff/mdet.toml --only design,bench``, run ``so_bench3`` on commit
+200a2ff).
 
 Remaining work
 --------------

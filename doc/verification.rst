@@ -724,3 +724,19 @@ mutants of the top's reset logic that these draws reached for the first
 time, 13 and 109 (``core_rst_q_n`` stuck at 1 and inverted in
 ``in_reset``). The draw on 8679dcd also left 110 (``chan_held`` stuck at 1
 in the preprocessor gate's enable). They have no better test yet.
+
+Back on the two-stage preprocessor with the early linear offer
+(``signoff run --only mutants,coverage`` on commit 200a2ff, run ``so_mc``,
+465 s for the mutants) the draw passed both bars, with 28 of 30 caught over
+all modules (5 more proved equivalent) and 18 of 20 in control logic (1 more
+proved equivalent). Coverage passed with 99.6% of the lines and 97.7% of the
+branches. The survivors are 12 (``core_rst_q_n`` stuck at 1 in
+``in_reset``, as 13 above), 27 (the rotation gate's test enable stuck at 1,
+power only), 104 (the power-only ``!beat_valid`` term of ``idle``, as 107
+above) and 95, the reset value of a lane's ``product_valid`` stuck at 1. We
+read 95 as having no effect at the ports. It lets one lane result through in
+the cycle after reset (and may load a running sum), but the writeback
+enables are reset, so no writeback reads that result, and every running sum
+starts by loading its first term, so a stale sum is never added. That
+reading was not checked by a run, and none of the four has a better test
+yet.
