@@ -200,11 +200,12 @@ commit 14f142b) went to the same kind of review before its RTL was written.
 The reviewer had the requirements, the specification, the interface
 description and that plan, and checked the plan against a cycle model
 written from its own rules. That engine was built (a78e3da), was
-bit-exact, and its unit bench confirmed R21 and R25. The second engine
-answered them with a fixed program. The design has since gone back to the
-two-stage unit, which meets R21 by offering a linear entry one cycle early
-and has lead times of 169 and 191 cycles (preprocessor description,
-sections Entry handoff and Second single engine).
+bit-exact, and its unit bench confirmed R21 and R25. A second engine with a
+fixed program answered both, but neither engine nor a third structure met
+the unit's size budget, and the second placed 630 ps worse than the
+two-stage unit, so the design keeps the two-stage unit (preprocessor
+description, sections Entry handoff and Second single engine). The last
+column says where each finding stands for the unit that was kept.
 
 .. list-table::
    :header-rows: 1
@@ -218,45 +219,47 @@ sections Entry handoff and Second single engine).
    * - R21
      - linear-only traffic: two slots, with the next estimate taken only
        when a block leaves, give 101 to 106 cycles per estimate against 96,
-       and the vector buffer fills after about 1,500 blocks of 256-QAM
+       and the vector buffer fills after about 1,500 blocks of 256-QAM. The
+       two-stage unit had the same kind of miss, 96.94 cycles, because it
+       held a linear entry one cycle longer for the ring's registered take
      - serious
-     - a fixed program placed so that two blocks a period apart never meet
-       on a lane, bus, square root or divider, lower-row operations on their
-       own lanes only, and a second divider: 92 cycles for every split
+     - the second engine: 92 cycles for every split. The kept unit offers a
+       linear entry as soon as its lambdas are written, one cycle before its
+       done state: 95.94 cycles
      - unit bench (``tb/mdet_preproc_tb.sv``), linear-only set: 119.69
-       cycles on the first engine, 92.00 on the second (the two-stage unit
-       measured 96.94 on the same run)
+       cycles on the first engine, 92.00 on the second, 96.94 (run u1) and
+       95.94 (run u2) on the two-stage unit
    * - R22
      - one set of tail registers holds 1/rho, and the younger block
        overwrites it. With rho = 256 for E0 and 512 for E1, E0 leaves with
        lambda 128 instead of 255, or with its filter halved
      - serious
-     - 1/rho kept for each slot
+     - 1/rho kept for each slot in both engines. The kept unit holds it in
+       each stage's own state
      - unit bench, every set, bit-exact
    * - R23
      - block state read before the new block writes it: r_acc in step 0,
        the lower off-diagonals, the permutation, and the first term of a
        running sum
      - serious
-     - cleared or loaded when a block is taken, and the first term of a
-       running sum loads instead of adding
+     - cleared or loaded when a block is taken in both engines. The kept
+       unit loads its state with the block
      - unit bench, back-to-back sets, bit-exact
    * - R24
      - a ``chan_ready`` gated by only one of the two reset signals either
        takes beats at the third and fourth edges after the rise, which are
        then cleared, or stays high during reset
      - serious
-     - the input register is the one of the two-stage unit, which takes
-       both, as the R19 fix requires
+     - the kept unit's input register takes both, as the R19 fix requires
      - ``+test=core_reset``
    * - R25
      - the linear tail: the entry is ready 160 to 167 cycles after the
        take, beyond the interface's lead time
      - serious
-     - the lead times re-measured on the engine and stated in the
-       interface description (192 cycles for tree blocks, 222 for linear);
-       four more vectors wait in the 1,024-vector buffer
-     - ``+test=splits`` checks the lead times exactly
+     - the second engine needed lead times of 192 and 222 cycles. The kept
+       unit's lead times are 169 (tree) and 191 (linear) cycles
+     - ``+test=splits`` checks the lead times exactly, and a stage one cycle
+       slower fails it on either path
    * - R26
      - plan figures and operand paths: DOWN 0 meets UU 0 on lanes 0 to 2;
        a tree block needs five divisions, not six; a 36-cycle tail, not 24;
@@ -265,5 +268,5 @@ sections Entry handoff and Second single engine).
        linear entries need the identity permutation and zero R; tree
        weights need 17-bit rounding
      - minor
-     - corrected in the second engine's program and RTL
+     - corrected in the second engine; the kept unit had each of them right
      - unit bench, every set, bit-exact

@@ -1055,7 +1055,7 @@ its operands from its own upper and lower row with a 4:1 column, 2:1 row and
 2:1 slot select, plus three narrow buses (one lower entry, row k of R, one
 scalar). The square root and the divider skip leading zero digit pairs. It is
 bit-exact with the reference model on every unit case, but it is too slow
-for the interface, so this branch keeps the two-stage unit above.
+for the interface, so the two-stage unit was kept.
 
 .. list-table:: Unit bench, single-engine revision (commit a78e3da)
    :header-rows: 1
@@ -1129,9 +1129,13 @@ unit bench gave 92.00 cycles per estimate for every split and 152 (tree) and
 the interface, and placed with the whole design it had 84,590 cells and
 -1,435 ps before repair (run p7, ``runs/p6_engine_place.rst``). A third
 structure with the block state in rings of half columns was sketched and its
-parts synthesized, but not built (``runs/preproc_storage_probe.rst``). The
+parts synthesized, but not built (``runs/preproc_storage_probe.rst``). Its
+part counts show why no structure reached the unit's budget of 25,000
+cells: a 16 x 21 multiplier with its registers maps to 1,671 cells in this
+library, so eight multipliers with the square root and the dividers are
+already 23,941 cells before any state or control. The
 two-stage unit came back with the timing changes above and the early linear
 offer of section Entry handoff, which brings linear traffic under 96 cycles
-per estimate with a smaller and faster unit. The engine's RTL and its
-program remain in the history (commit d265129 and before), and its schedule
-generator is kept because the run records use it.
+per estimate with a smaller and faster unit. The engine's RTL, its program
+and the schedule generator that wrote the program
+(``model/preproc_schedule.py``) remain in the history at commit d265129.
