@@ -1133,7 +1133,11 @@ parts synthesized, but not built (``runs/preproc_storage_probe.rst``). Its
 part counts show why no structure reached the unit's budget of 25,000
 cells: a 16 x 21 multiplier with its registers maps to 1,671 cells in this
 library, so eight multipliers with the square root and the dividers are
-already 23,941 cells before any state or control. The
+already 23,941 cells before any state or control. Trimmed of state that
+only one block at a time uses and of registers wider than their values
+(run z1, ``runs/z1_preproc_trim.rst``), the second engine came to 146,398
+logic cells in the design, below the two-stage unit's 148,494, but its
+worst paths were not shortened. The
 two-stage unit came back with the timing changes above and the early linear
 offer of section Entry handoff, which brings linear traffic under 96 cycles
 per estimate with a smaller and faster unit. The engine's RTL, its program

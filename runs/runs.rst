@@ -284,3 +284,15 @@ hold is at the corner named. A dash means the stage was not reached.
      - not reported
      - -
      - ``pf2_physical.rst``
+   * - z1
+     - f19c1b4 (branch ``trim``)
+     - synthesis
+     - 159,016
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``z1_preproc_trim.rst``
