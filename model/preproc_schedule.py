@@ -4,6 +4,7 @@ the central sum, the square root or a divider. Prints the cycle figures and
 writes the program table rtl/mdet_preproc_program.sv."""
 
 import argparse
+import json
 import os
 
 LANES = 4
@@ -454,6 +455,48 @@ def check_pivot_gap(groups):
                 raise SystemExit("%s uses a column in the cycle after a pivot" % group.name)
 
 
+def check_shared_state(rows, period):
+    """The engine keeps one copy of nu, rho^2, mu, the scales and the step's
+    reciprocal for both blocks, and one register for row 2 of R. Only the young block may use nu and rho^2,
+    only the old block mu and the scales, and every read of the reciprocal
+    must see the last capture of its own block."""
+    young_only = []
+    old_only = []
+    captures = []
+    reads = []
+    for g, row in enumerate(rows):
+        if row["cap_sqrt"] and row["cap_sqrt"][1][0] != "PIVOT":
+            young_only.append(("rho capture", g, row["cap_sqrt"][0]))
+        if row["csum"] and row["csum"][1][0] == "NORM":
+            young_only.append(("norm sum", g, row["csum"][0]))
+        for entry in row["lane"]:
+            if entry and entry[1][0] in ("MU", "G2R", "G2I"):
+                old_only.append((entry[1][0], g, entry[0]))
+            if entry and entry[1][0] in ("QU", "QL"):
+                reads.append((g, entry[0]))
+        for name in ("unit", "cap_div"):
+            for entry in row[name]:
+                if entry and entry[1][0] in ("SCALE", "LAMBDA"):
+                    old_only.append((entry[1][0], g, entry[0]))
+                if name == "cap_div" and entry and entry[1][0] == "INV":
+                    captures.append((g, entry[0]))
+    for g, row in enumerate(rows):
+        rbus = row["rbus"] and row["rbus"][1]
+        csum = row["csum"] and row["csum"][1]
+        if (rbus and rbus[0] == 2 and rbus[1] != 3) or (csum and csum[0] == "R" and csum[1] == 2 and csum[2] != 3):
+            raise SystemExit("row 2 of R used at a column other than 3 at cycle %d" % g)
+    for name, g, old in young_only:
+        if old:
+            raise SystemExit("%s of the old block at cycle %d" % (name, g))
+    for name, g, old in old_only:
+        if not old:
+            raise SystemExit("%s of the young block at cycle %d" % (name, g))
+    for g, old in reads:
+        since, (capture, capture_old) = min(((g - c - 1) % period + 1, (c, o)) for c, o in captures)
+        if g + period * old - capture - period * capture_old != since:
+            raise SystemExit("reciprocal read at cycle %d sees another block's capture" % g)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--period", type=int, default=92)
@@ -463,6 +506,9 @@ def main():
                         help="cycles from a lane issue to its result being readable")
     parser.add_argument("--central-ready", type=int, default=CENTRAL_READY,
                         help="cycles from the last product of a central sum to its result being readable")
+    parser.add_argument("--move", metavar="FILE",
+                        help="JSON list of [field, index, from cycle, to cycle]: program entries moved before "
+                        "the checks, to see them fail")
     args = parser.parse_args()
     # Longer readiness stands for storage that a lane can only read at its
     # visits, such as a column ring; the program table needs the lane's own.
@@ -480,9 +526,17 @@ def main():
     if end_linear > 2 * args.period - 4:
         raise SystemExit("a block is longer than two periods")
     check_pivot_gap(groups)
+    rows = program(groups, divider_of, args.period)
+    if args.move:
+        if args.write:
+            raise SystemExit("a moved program is never written")
+        with open(args.move) as moves:
+            for field, index, source, target in json.load(moves):
+                rows[target][field][index] = rows[source][field][index]
+                rows[source][field][index] = None
+    check_shared_state(rows, args.period)
     if args.write:
         root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-        rows = program(groups, divider_of, args.period)
         write_program(rows, args.period, os.path.join(root, "rtl", "mdet_preproc_program.sv"))
 
 

@@ -242,41 +242,32 @@ module mdet_preproc (
     .end_word        (rom_end)
   );
 
-  logic [3:0][12:0] prog_lane;
-  logic [3:0][3:0]  prog_tree;
   logic [10:0]      prog_csum;
   logic [1:0][6:0]  prog_unit;
   logic [1:0][6:0]  prog_cap_div;
   logic [4:0]       prog_sqrt;
   logic [4:0]       prog_cap_sqrt;
   logic [3:0]       prog_pivot;
-  logic [5:0]       prog_rbus;
   logic [5:0]       prog_lbus;
   logic [3:0]       prog_end;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      prog_lane <= '0;
-      prog_tree <= '0;
       prog_csum <= '0;
       prog_unit <= '0;
       prog_cap_div <= '0;
       prog_sqrt <= '0;
       prog_cap_sqrt <= '0;
       prog_pivot <= '0;
-      prog_rbus <= '0;
       prog_lbus <= '0;
       prog_end <= '0;
     end else begin
-      prog_lane <= rom_lane;
-      prog_tree <= rom_tree;
       prog_csum <= rom_csum;
       prog_unit <= rom_unit;
       prog_cap_div <= rom_cap_div;
       prog_sqrt <= rom_sqrt;
       prog_cap_sqrt <= rom_cap_sqrt;
       prog_pivot <= rom_pivot;
-      prog_rbus <= rom_rbus;
       prog_lbus <= rom_lbus;
       prog_end <= rom_end;
     end
@@ -293,19 +284,26 @@ module mdet_preproc (
   endfunction
 
   // block state, two slots
-  logic [1:0][3:0][31:0]      norm;
-  logic [1:0][2:0][3:0][31:0] r_row;
+  // A column norm stays below 2^30, so it is kept in 30 bits. At the norms
+  // each part of an upper entry is 4 h with h of 12 bits, so the four rows
+  // give at most 8 (2^13)^2 = 2^29, rho^2 adds less than 2^24, and the
+  // downdates only lower the norm.
+  logic [1:0][3:0][29:0]      norm;
+  logic [1:0][1:0][3:0][31:0] r_row;
+  // Row 2 of R holds r_23 alone, and pcol[3] is fixed from pivot 2 on, so
+  // it takes one register per slot.
+  logic [1:0][31:0]           r_last;
   logic [1:0][3:0][15:0]      rdiag;
   logic [1:0][3:0][1:0]       pcol;
-  logic [1:0][15:0]           nu;
+  logic [15:0]                nu;
   logic [1:0][1:0]            modulation;
   logic [1:0][2:0]            split;
   logic [1:0][11:0]           rho;
-  logic [1:0][24:0]           rho_square;
-  logic [1:0][19:0]           inv;
+  logic [23:0]                rho_square;
+  logic [19:0]                inv;
   logic [1:0][19:0]           inv_rho;
-  logic [1:0][3:0][12:0]      mu;
-  logic [1:0][3:0][19:0]      scale;
+  logic [3:0][12:0]           mu;
+  logic [3:0][19:0]           scale;
   logic [1:0][3:0][7:0]       lambda;
   logic [1:0][3:0][3:0]       col_hot;
   logic                       split_run;
@@ -325,16 +323,11 @@ module mdet_preproc (
   // buses
   logic [31:0] rbus;
   logic [31:0] lbus;
-  logic        lbus_slot;
-
-  assign lbus_slot = block_slot(prog_lbus[4]);
 
   // lanes
   logic [3:0]               issue;
   logic [3:0][3:0]          issue_op;
-  logic [3:0]               issue_slot;
   logic [3:0][1:0]          issue_a;
-  logic [3:0][1:0]          issue_b;
   logic [3:0][1:0]          issue_c;
   logic [3:0][1:0]          issue_col;
   logic [3:0][1:0]          lane_mode;
@@ -354,7 +347,6 @@ module mdet_preproc (
   logic [3:0][47:0]         gval;
 
   // writeback pipeline of each lane: issue, +1 (base), +2, +3 (write)
-  logic [3:0][2:0]          stage_valid;
   logic [3:0][2:0][3:0]     stage_op;
   logic [3:0][2:0]          stage_slot;
   logic [3:0][2:0][1:0]     stage_a;
@@ -433,9 +425,7 @@ module mdet_preproc (
         c = rom_lane[l][2:1];
       end
       issue_op[l] <= op;
-      issue_slot[l] <= slot;
       issue_a[l] <= a;
-      issue_b[l] <= b;
       issue_c[l] <= c;
 
       x_slot[l] <= slot;
@@ -467,17 +457,19 @@ module mdet_preproc (
 
   // R bus, its selects registered the same way
   logic       rbus_slot;
-  logic [1:0] rbus_row;
+  logic       rbus_row;
+  logic       rbus_last;
   logic [3:0] rbus_col;
 
   always_ff @(posedge clk) begin
     rbus_slot <= block_slot_next(rom_rbus[4]);
-    rbus_row <= rom_rbus[3:2];
-    rbus_col <= col_hot[block_slot_next(rom_rbus[4])][rom_rbus[1:0]];
+    rbus_row <= rom_rbus[2];
+    rbus_last <= rom_rbus[3];
+    rbus_col <= rom_rbus[3] ? 4'd0 : col_hot[block_slot_next(rom_rbus[4])][rom_rbus[1:0]];
   end
 
   always_comb begin
-    rbus = '0;
+    rbus = {32{rbus_last}} & r_last[rbus_slot];
     for (int c = 0; c < 4; c++) begin
       rbus = rbus | ({32{rbus_col[c]}} & r_row[rbus_slot][rbus_row][c]);
     end
@@ -492,7 +484,7 @@ module mdet_preproc (
       logic [31:0] y_upper;
       logic [31:0] y_lower_data;
 
-      slot = issue_slot[l];
+      slot = x_slot[l];
       x_upper = x_data[l];
       x_lower_data = x_data[l];
       y_upper = y_data[l];
@@ -501,7 +493,7 @@ module mdet_preproc (
       lane_mode[l] = MODE_PLAIN;
       lane_x_re[l] = 24'($signed(x_upper[15:0]));
       lane_x_im[l] = x_upper[31:16];
-      lane_y_re[l] = 21'(inv[slot]);
+      lane_y_re[l] = 21'(inv);
       lane_y_im[l] = 16'd0;
       lane_subtract[l] = 1'b0;
       lane_sum_first[l] = 1'b0;
@@ -592,13 +584,13 @@ module mdet_preproc (
           lane_mode[l] = MODE_ROUND;
           lane_x_re[l] = gval[l][23:0];
           lane_x_im[l] = 16'd0;
-          lane_y_re[l] = {1'b0, scale[slot][issue_a[l]]};
+          lane_y_re[l] = {1'b0, scale[issue_a[l]]};
         end
         OP_G2I: begin
           lane_mode[l] = MODE_ROUND;
           lane_x_re[l] = gval[l][47:24];
           lane_x_im[l] = 16'd0;
-          lane_y_re[l] = {1'b0, scale[slot][issue_a[l]]};
+          lane_y_re[l] = {1'b0, scale[issue_a[l]]};
         end
         OP_WT: begin
           // the imaginary part enters inverted: -rnd(v, 2) is rnd(~v, 2)
@@ -612,20 +604,10 @@ module mdet_preproc (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      stage_valid <= '0;
-    end else begin
-      for (int l = 0; l < 4; l++) begin
-        stage_valid[l] <= {stage_valid[l][1:0], issue[l]};
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
     for (int l = 0; l < 4; l++) begin
       base_held[l] <= y_data[l];
       stage_op[l][0] <= issue_op[l];
-      stage_slot[l][0] <= issue_slot[l];
+      stage_slot[l][0] <= x_slot[l];
       stage_a[l][0] <= issue_a[l];
       stage_col[l][0] <= issue_col[l];
       for (int s = 1; s < 3; s++) begin
@@ -652,7 +634,7 @@ module mdet_preproc (
         down_col = stage_col[l][0];
       end
     end
-    down_base = norm[down_slot][down_col];
+    down_base = {2'b00, norm[down_slot][down_col]};
     for (int l = 0; l < 4; l++) begin
       lane_base[l] = stage_op[l][0] == OP_DOWN ? down_base : base_held[l];
     end
@@ -712,7 +694,7 @@ module mdet_preproc (
       if (shifted >= 46'sd4096) begin
         wb_mu[l] = 13'd1;
       end
-      wb_write[l] = stage_valid[l][2];
+      wb_write[l] = lane_p_valid[l];
     end
   end
 
@@ -812,7 +794,8 @@ module mdet_preproc (
   logic               central_slot;
   logic [1:0]         central_row;
   logic [1:0]         central_col;
-  logic signed [45:0] central_re;
+  // Four 37-bit lane results and the R constant need at most 40 bits.
+  logic signed [39:0] central_re;
   logic signed [36:0] central_im;
 
   assign csum_run = prog_csum[10] && block_valid(prog_csum[9]);
@@ -823,7 +806,7 @@ module mdet_preproc (
               + 46'($signed(lane_p_re[2][36:0])) + 46'($signed(lane_p_re[3][36:0]));
     csum_im = lane_p_im[0] + lane_p_im[1] + lane_p_im[2] + lane_p_im[3];
     case (prog_csum[8:7])
-      CSUM_NORM: csum_re = csum_re + 46'(rho_square[csum_slot]);
+      CSUM_NORM: csum_re = csum_re + 46'(rho_square);
       CSUM_R: begin
         // each lane's sum starts from the rounding bias, so three are taken off
         csum_re = csum_re - 46'sd6144;
@@ -847,7 +830,7 @@ module mdet_preproc (
       central_slot <= csum_slot;
       central_row <= prog_csum[6:5];
       central_col <= prog_csum[8:7] == CSUM_NORM ? prog_csum[6:5] : pcol[csum_slot][prog_csum[4:3]];
-      central_re <= csum_re;
+      central_re <= 40'(csum_re);
       central_im <= csum_im;
     end
   end
@@ -861,7 +844,7 @@ module mdet_preproc (
   assign pivot_slot = block_slot(prog_pivot[2]);
 
   always_comb begin
-    logic [31:0] best_norm;
+    logic [29:0] best_norm;
     pivot_best = prog_pivot[1:0];
     best_norm = norm[pivot_slot][pcol[pivot_slot][prog_pivot[1:0]]];
     for (int j = 1; j < 4; j++) begin
@@ -884,7 +867,7 @@ module mdet_preproc (
 
   assign sqrt_slot = block_slot(prog_sqrt[3]);
   assign sqrt_start = take || (prog_sqrt[4] && block_valid(prog_sqrt[3]));
-  assign sqrt_radicand = take ? {8'd0, estimate_nu, 8'd0} : norm[sqrt_slot][pcol[sqrt_slot][prog_sqrt[1:0]]];
+  assign sqrt_radicand = take ? {8'd0, estimate_nu, 8'd0} : {2'b00, norm[sqrt_slot][pcol[sqrt_slot][prog_sqrt[1:0]]]};
   assign cap_sqrt_run = prog_cap_sqrt[4] && block_valid(prog_cap_sqrt[3]);
   assign cap_sqrt_slot = block_slot(prog_cap_sqrt[3]);
 
@@ -920,11 +903,11 @@ module mdet_preproc (
       case (prog_unit[u][4:2])
         UNIT_INV: div_divisor[u] = rdiag[slot][index] == 16'd0 ? 16'd1 : rdiag[slot][index];
         UNIT_INVRHO: div_divisor[u] = {4'd0, rho[slot]};
-        UNIT_SCALE: div_divisor[u] = {3'd0, mu[slot][index]};
+        UNIT_SCALE: div_divisor[u] = {3'd0, mu[index]};
         default: begin
           div_short[u] = 1'b1;
-          div_dividend[u] = {8'd0, mu[slot][index], 4'd0};
-          div_divisor[u] = mu[slot][index] == 13'd4096 ? 16'd1 : 16'd4096 - {3'd0, mu[slot][index]};
+          div_dividend[u] = {8'd0, mu[index], 4'd0};
+          div_divisor[u] = mu[index] == 13'd4096 ? 16'd1 : 16'd4096 - {3'd0, mu[index]};
         end
       endcase
       cap_div_run[u] = prog_cap_div[u][6] && block_valid(prog_cap_div[u][5]);
@@ -947,7 +930,7 @@ module mdet_preproc (
 
   // split from the condition products of lanes 1 to 3
 
-  assign split_run = stage_valid[1][2] && stage_op[1][2] == OP_TAU;
+  assign split_run = lane_p_valid[1] && stage_op[1][2] == OP_TAU;
   assign split_slot = stage_slot[1][2];
 
   always_comb begin
@@ -1007,25 +990,21 @@ module mdet_preproc (
         for (int r = 0; r < 4; r++) begin
           pcol[b][r] <= 2'(r);
         end
-        nu[b] <= estimate_nu;
         modulation[b] <= estimate_mod;
-      end
-
-      // lane writebacks
-      for (int l = 0; l < 4; l++) begin
-        if (wb_write[l] && stage_slot[l][2] == 1'(b)) begin
-          if (stage_op[l][2] == OP_MU && stage_a[l][2] == 2'd3) begin
-            mu[b][l] <= wb_mu[l];
-          end
-        end
       end
 
       // central writes
       if (central_valid && central_slot == 1'(b)) begin
         case (central_op)
-          CSUM_NORM: norm[b][central_col] <= central_re[31:0];
-          CSUM_R: r_row[b][central_row][central_col] <= {sat16(46'(central_im) >>> 12), sat16(central_re >>> 12)};
-          default: norm[b][central_col] <= central_re[45] ? 32'd0 : central_re[31:0];
+          CSUM_NORM: norm[b][central_col] <= central_re[29:0];
+          CSUM_R: begin
+            if (central_row == 2'd2) begin
+              r_last[b] <= {sat16(46'(central_im) >>> 12), sat16(46'(central_re >>> 12))};
+            end else begin
+              r_row[b][central_row[0]][central_col] <= {sat16(46'(central_im) >>> 12), sat16(46'(central_re >>> 12))};
+            end
+          end
+          default: norm[b][central_col] <= central_re[39] ? 30'd0 : central_re[29:0];
         endcase
       end
 
@@ -1041,7 +1020,6 @@ module mdet_preproc (
           rdiag[b][prog_cap_sqrt[1:0]] <= sqrt_root;
         end else begin
           rho[b] <= sqrt_root == 16'd0 ? 12'd1 : sqrt_root[11:0];
-          rho_square[b] <= sqrt_root == 16'd0 ? 25'd1 : {1'b0, nu[b], 8'd0} - {7'd0, sqrt_remainder};
         end
       end
 
@@ -1049,9 +1027,9 @@ module mdet_preproc (
       for (int u = 0; u < 2; u++) begin
         if (cap_div_run[u] && cap_div_slot[u] == 1'(b)) begin
           case (prog_cap_div[u][4:2])
-            UNIT_INV: inv[b] <= div_quotient[u];
+            UNIT_INV, UNIT_SCALE: begin
+            end
             UNIT_INVRHO: inv_rho[b] <= div_quotient[u];
-            UNIT_SCALE: scale[b][prog_cap_div[u][1:0]] <= div_quotient[u];
             default: lambda[b][pcol[b][prog_cap_div[u][1:0]]] <= div_quotient[u][7:0];
           endcase
         end
@@ -1059,6 +1037,40 @@ module mdet_preproc (
 
       if (split_run && split_slot == 1'(b)) begin
         split[b] <= split_code;
+      end
+    end
+  end
+
+  // state of one block at a time
+  // Only the young block reads nu and rho^2 (phases 0 to 9), only the old
+  // block writes and reads mu and the scales (phases 124 to 173), and the
+  // reciprocal of a step is read before the next one is captured, whichever
+  // block it belongs to. One copy of each therefore serves both slots. The
+  // cycle model checks all three for the program that it writes.
+  always_ff @(posedge clk) begin
+    if (take) begin
+      nu <= estimate_nu;
+    end
+
+    // nu 2^8 is below 2^24 and the remainder never exceeds it
+    if (cap_sqrt_run && !prog_cap_sqrt[2]) begin
+      rho_square <= sqrt_root == 16'd0 ? 24'd1 : {nu, 8'd0} - {6'd0, sqrt_remainder};
+    end
+
+    for (int l = 0; l < 4; l++) begin
+      if (wb_write[l] && stage_op[l][2] == OP_MU && stage_a[l][2] == 2'd3) begin
+        mu[l] <= wb_mu[l];
+      end
+    end
+
+    for (int u = 0; u < 2; u++) begin
+      if (cap_div_run[u]) begin
+        case (prog_cap_div[u][4:2])
+          UNIT_INV: inv <= div_quotient[u];
+          UNIT_SCALE: scale[prog_cap_div[u][1:0]] <= div_quotient[u];
+          default: begin
+          end
+        endcase
       end
     end
   end
@@ -1089,7 +1101,7 @@ module mdet_preproc (
       entry[512 +: 32] = r_row[out_slot][0][pcol[out_slot][3]];
       entry[544 +: 32] = r_row[out_slot][1][pcol[out_slot][2]];
       entry[576 +: 32] = r_row[out_slot][1][pcol[out_slot][3]];
-      entry[608 +: 32] = r_row[out_slot][2][pcol[out_slot][3]];
+      entry[608 +: 32] = r_last[out_slot];
     end else begin
       for (int k = 0; k < 4; k++) begin
         entry[640 + 8 * k +: 8] = lambda[out_slot][k];
