@@ -17,12 +17,12 @@ module mdet_preproc_idiv (
   logic        last_count;
   logic        overflow;
   logic        short_mode;
+  // The dividend bits leave the top of pending as fast as the quotient
+  // digits enter at the bottom, so one register holds both.
   logic [19:0] pending;
   logic [15:0] partial;
-  logic [17:0] double;
   logic [17:0] triple;
   logic [15:0] base;
-  logic [19:0] digits;
 
   // start
   logic [4:0]  high_wide;
@@ -96,14 +96,14 @@ module mdet_preproc_idiv (
   logic [17:0] first;
   logic [17:0] second;
 
-  assign first = quotient_step(partial, pending[19:18], base, double, triple);
-  assign second = quotient_step(first[15:0], pending[17:16], base, double, triple);
+  assign first = quotient_step(partial, pending[19:18], base, {1'b0, base, 1'b0}, triple);
+  assign second = quotient_step(first[15:0], pending[17:16], base, {1'b0, base, 1'b0}, triple);
 
   assign last_count = short_mode ? (count == 3'd1) : (count == 3'd4);
 
   always_comb begin
     if (!overflow) begin
-      quotient = digits;
+      quotient = pending;
     end else if (short_mode) begin
       quotient = 20'd255;
     end else begin
@@ -121,9 +121,7 @@ module mdet_preproc_idiv (
       pending <= 20'd0;
       partial <= 16'd0;
       base <= 16'd0;
-      double <= 18'd0;
       triple <= 18'd0;
-      digits <= 20'd0;
     end else if (start) begin
       busy <= 1'b1;
       done <= 1'b0;
@@ -133,13 +131,10 @@ module mdet_preproc_idiv (
       pending <= short_quotient ? {dividend[7:0], 12'd0} : dividend[19:0];
       partial <= short_quotient ? dividend[23:8] : {11'd0, high_wide};
       base <= divisor;
-      double <= {1'b0, divisor, 1'b0};
       triple <= {2'b00, divisor} + {1'b0, divisor, 1'b0};
-      digits <= 20'd0;
     end else if (busy) begin
       partial <= second[15:0];
-      pending <= {pending[15:0], 4'b0000};
-      digits <= {digits[15:0], first[17:16], second[17:16]};
+      pending <= {pending[15:0], first[17:16], second[17:16]};
       count <= count + 3'd1;
       busy <= !last_count;
       done <= last_count;

@@ -169,10 +169,10 @@ module mdet_preproc_lane (
   logic               product_sum_next;
   logic               product_second_first;
   logic               product_second_next;
-  logic signed [36:0] sum_re;
-  logic signed [36:0] second_sum;
-  logic signed [36:0] sum_im;
-  logic signed [45:0] total_re;
+  logic signed [34:0] sum_re;
+  logic signed [34:0] second_sum;
+  logic signed [34:0] sum_im;
+  logic signed [43:0] total_re;
   logic signed [36:0] total_im;
   logic [31:0]        product_base;
   logic [45:0]        bias_re;
@@ -238,7 +238,7 @@ module mdet_preproc_lane (
     re_pair = compress(re_a, re_b, bias_re, 1'b0);
     im_pair1 = compress(46'(product2), 46'(product1), ~46'(product0), 1'b1);
     im_pair2 = compress(im_pair1[91:46], im_pair1[45:0], bias_im, 1'b0);
-    total_re = prefix_add(re_pair[91:46], re_pair[45:0]);
+    total_re = 44'(prefix_add(re_pair[91:46], re_pair[45:0]));
     total_im = 37'(prefix_add(im_pair2[91:46], im_pair2[45:0]));
   end
 
@@ -252,27 +252,35 @@ module mdet_preproc_lane (
   end
 
   // Only the wide result needs more than 37 bits, and the imaginary part is
-  // never wide, so it is formed modulo 2^37.
+  // never wide, so it is formed modulo 2^37. A wide result is a 24-bit signed
+  // value times a factor below 2^20, plus 2^15, so it lies in [-2^43, 2^43)
+  // and 44 bits hold it.
+  logic signed [43:0] result_re;
+
   always_ff @(posedge clk) begin
     if (product_valid) begin
-      p_re <= total_re;
+      result_re <= total_re;
       p_im <= total_im;
     end
   end
 
+  assign p_re = 46'(result_re);
+
   // running sums
   // They are kept apart from the result, because other products can pass
-  // between two terms of a sum. The second one holds only a real sum.
+  // between two terms of a sum. The second one holds only a real sum. A sum
+  // has at most four terms of two 16 x 16-bit products each and the 2^11
+  // bias, so it stays below 2^34 in magnitude and takes 35 bits.
   always_ff @(posedge clk) begin
     if (product_valid && (product_sum_first || product_sum_next)) begin
-      sum_re <= 37'(total_re);
-      sum_im <= total_im;
+      sum_re <= 35'(total_re);
+      sum_im <= 35'(total_im);
     end
   end
 
   always_ff @(posedge clk) begin
     if (product_valid && (product_second_first || product_second_next)) begin
-      second_sum <= 37'(total_re);
+      second_sum <= 35'(total_re);
     end
   end
 
