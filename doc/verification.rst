@@ -442,6 +442,12 @@ looks for, on a copy outside the repository:
      - ``ring reset of 3.0 ns, 1.3 ns after a falling ring_clk edge: ID read
        as 4d status 1, then TAU1 low byte 5a and 0 more answers``
        (``ring_reset``)
+   * - shared preprocessor registers used by one block at a time (cycle
+       model)
+     - the old block's last reciprocal captured at cycle 25, within the
+       young block's reads (``python3 model/preproc_schedule.py --move
+       tests/cases/preproc_shared_move.json``)
+     - ``reciprocal read at cycle 26 sees another block's capture``
 
 The lead-time fault delays every block by exactly one cycle. With the copy
 of the bench that prints every lead, its tree blocks left at 170 cycles and

@@ -212,3 +212,15 @@ hold is at the corner named. A dash means the stage was not reached.
      - -
      - -
      - ``t1_two_stage_place.rst``
+   * - z1
+     - f19c1b4
+     - synthesis
+     - 159,016
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``z1_preproc_trim.rst``
