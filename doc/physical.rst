@@ -411,67 +411,88 @@ changes above, so their figures are not release figures.
 Cell estimate
 -------------
 
-The plan's estimate against the synthesized counts of the frozen RTL
-(fb07a7d, synthesis buffers included) and the placed counts of run p3:
+The plan's estimate against the synthesized counts of the RTL frozen a
+second time (1a7b738, run f2, synthesis buffers included) and of the first
+freeze (fb07a7d):
 
 .. list-table::
    :header-rows: 1
 
    * - unit
      - plan (K = 5)
-     - placed, p3
-     - synthesized, frozen
+     - synthesized, first freeze
+     - synthesized, second freeze
    * - vector buffer
      - 2,000
-     - 4,049
      - 3,729
+     - 3,749
    * - preprocessor
      - 18,000
-     - 97,182
      - 83,989
+     - 82,994
    * - matrix ring
      - 1,000
-     - 2,504
      - 2,178
+     - 2,068
    * - dispatcher
      - 800
-     - 222
      - 226
+     - 227
    * - rotation
      - 7,000
-     - 10,029
      - 11,505
+     - 11,356
    * - tree engine
      - 19,000
-     - 39,951
      - 40,528
+     - 41,507
    * - LLR unit
      - 4,000
-     - 15,963
      - 16,467
+     - 16,854
    * - LLR buffer and output
      - 1,500
-     - 1,098
      - 1,248
+     - 1,274
    * - ring and registers
      - 1,500
-     - 880
      - 972
-   * - clock tree, hold and scan repair
-     - 3,000 to 10,000
-     - not built
-     - 5,261 in run p4 (trees and hold buffers)
+     - 988
+   * - top level
+     - 
+     - 
+     - 557
    * - total
      - 54,800 to 61,800
-     - 172,076
      - 160,878
+     - 161,574
 
-The sign-off size check counts 148,224 logic cells in the frozen netlist,
-buffers and ties aside, against its limit of 150,000 (1.5 times the 100,000
-of the locked limits). The design stays about three times the plan's 50,000
-cells. The preprocessor's lanes and state muxing and the tree engine's
-candidate wiring are the bulk; the plan's single time-shared preprocessor
-engine of about eight multipliers was not built.
+The measured counts replace the plan's as the sizes of the units. Four units
+stay well above their plan, each for a cause of its own:
+
+- The preprocessor needs its twelve multipliers for the rate, and one
+  16 x 21 multiplier with its registers maps to 1,671 cells here, so the
+  arithmetic alone is above the plan's 18,000. Three single-engine
+  structures were tried and none came under 25,000 (preprocessor
+  description, History).
+- The tree engine ranks all 4K candidates of a level by counting, for each
+  one, the candidates that come before it, and holds three vectors in its
+  three-cycle loop. Its flops and their enable multiplexers alone are about
+  6,700 cells, and the comparators and counts of stage 2 are the bulk of
+  the rest (tree description).
+- The LLR unit registers the survivors with their metric order and bits in
+  beat order, or the clamped magnitudes of a linear estimate, and then runs
+  eight slots, each finding a difference, scaling it by lambda and
+  saturating it, for every beat.
+- The rotation has the planned eight 12 x 14 multipliers, each leaving a
+  sum and a carry word, and two further stages that reduce, add, round and
+  saturate, with the registers of the entry and the vector in front.
+
+The sign-off size check counts 148,494 logic cells in the netlist of the
+second freeze (run so_size2), buffers and ties aside, against its limit of
+150,000 (1.5 times the 100,000 of the locked limits). The first freeze had
+148,224. The design stays about three times the plan's 50,000 cells.
+
 
 Hold repair after the tree added 4,212 buffers in run p4, at 2,035 failing
 endpoints. Sorted by endpoint on the builder's tree of run pf1 (both corners,

@@ -46,14 +46,16 @@ EXTRA_RTL      ?=
 PYTHON_EXE     ?= python3
 
 # floorplan
-# The outline was frozen with the RTL at commit fb07a7d: 17,870 um2 of
-# cells (synthesis buffers removed) and 12,404 um2 of macros at 46% in a
-# 1.5:1 die. Clearing DIE_SIZE sizes the core from the synthesized area
-# again.
+# The outline was frozen again with the RTL at commit 1a7b738: 18,136 um2
+# of cells (synthesis buffers removed) and 12,404 um2 of macros at 46% in a
+# 1.5:1 die. The first outline (321.84 x 213.84 um, fb07a7d) was taken
+# before the preprocessor's rework, the matrix ring's new layout and the
+# synthesis that keeps every register apart.
+# Clearing DIE_SIZE sizes the core from the synthesized area again.
 CORE_UTIL    ?= 46
 ASPECT       ?= 1.5
 CELL_AREA    ?=
-DIE_SIZE     ?= 321.84 213.84
+DIE_SIZE     ?= 324.00 216.00
 CORE_MARGIN  ?= 2.16
 PIN_LAYERS   := M4 M5
 TAP_CELL     := TAPCELL_ASAP7_75t_L

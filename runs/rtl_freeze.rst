@@ -1,12 +1,61 @@
 RTL freeze
 ==========
 
-The RTL is frozen at commit fb07a7d. From here on every RTL change needs a
+The RTL is frozen again at commit 1a7b738. From here on every RTL change
+needs a reason from a report, a review or a failing test, and goes in as
+its own commit that names it. The first freeze (fb07a7d, below) took its
+outline from a preprocessor that the closure plan meant to rebuild. The
+rebuild as one engine was tried three times and missed the unit's size
+budget each time (preprocessor description, sections Second single engine
+and History), so the design keeps the two-stage unit, reworked for timing
+and with its linear entry offered one cycle earlier. The other changes
+since the first freeze are the matrix ring's layout over all four macros,
+and synthesis that keeps the port buses, every register apart under its own
+name and one tie cell per constant pin.
+
+Second outline
+--------------
+
+Synthesis of 1a7b738 (``make -f flow/Makefile floorplan DIE_SIZE=``, build
+folder freeze2, run f2) gives the figures below, with the same rule as the
+first freeze: 46% utilization of cells and macros in a 1.5:1 die with a
+2.16 um core margin, after the synthesis buffers are removed.
+
+.. code-block:: text
+
+   synthesized cells          161,574   (run f2)
+   logic cells                148,494   buffers and ties aside, limit 150,000
+   registers                   14,821
+   cell area                   18,136 um2 without synthesis buffers
+   macro area                  12,404 um2
+   die                         324.00 x 216.00 um
+
+The outline is set in ``flow/settings.mk`` (``DIE_SIZE``). The size check of
+``signoff`` passes on this netlist (``--only size``, run so_size2).
+
+.. list-table:: Checks on the frozen RTL
+   :header-rows: 1
+
+   * - check
+     - result
+   * - top testbench, all ten runs (``--only design,bench``)
+     - pass, ``cycles_per_vector`` 8, ``latency_cycles`` 41
+   * - coverage and mutants (``--only coverage,mutants``)
+     - pass
+   * - preprocessor unit bench, linear-only traffic back to back
+     - 95.94 cycles per estimate (run u2), within 96
+   * - size (``--only size``)
+     - pass, 148,494 of 150,000 logic cells
+
+First freeze
+------------
+
+The RTL was first frozen at commit fb07a7d. From here on every RTL change needs a
 reason from a report, a review or a failing test, and goes in as its own
 commit that names it.
 
-Outline
--------
+Outline of the first freeze
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Synthesis of fb07a7d (``make -f flow/Makefile synth``, build folder s7) gives
 the figures below. The floorplan stage removes the synthesis buffers before
@@ -26,7 +75,7 @@ The outline is set in ``flow/settings.mk`` (``DIE_SIZE``). The size check of
 ``signoff`` passes on this netlist (``--only size``, 148,224 of 150,000).
 
 Changes that the first pass called for
---------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Run p4 (``p4_full_pass.rst``) and the size check on its netlist asked for
 these changes before the freeze:

@@ -296,3 +296,15 @@ hold is at the corner named. A dash means the stage was not reached.
      - -
      - -
      - ``z1_preproc_trim.rst``
+   * - f2
+     - 1a7b738
+     - synthesis (second freeze)
+     - 161,574
+     - 324.00 x 216.00
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``rtl_freeze.rst``
