@@ -103,7 +103,7 @@ index 5c803ef..32c4077 100644
  
  endmodule
 diff --git a/tb/mdet_tb.sv b/tb/mdet_tb.sv
-index 085f709..012beac 100644
+index 085f709..f743499 100644
 --- a/tb/mdet_tb.sv
 +++ b/tb/mdet_tb.sv
 @@ -101,4 +101,7 @@ module mdet_tb;
@@ -114,7 +114,20 @@ index 085f709..012beac 100644
 +  bit  ready_force = 1'b0;
    int  beat_next = 0;
    int  vector_stop = -1;
-@@ -324,26 +327,89 @@ module mdet_tb;
+@@ -157,7 +160,11 @@ module mdet_tb;
+   endtask
+ 
++  // The case sets are read from tests/cases, or from the folder that
++  // +cases= names, as a patched copy of the project gives it.
++  string case_dir = "tests/cases";
++
+   task automatic load_set(input string name);
+     string base;
+-    base = {"tests/cases/", name};
++    base = {case_dir, "/", name};
+     $readmemh({base, "_chan.hex"}, chan_mem);
+     $readmemh({base, "_sym.hex"}, sym_mem);
+@@ -324,26 +331,89 @@ module mdet_tb;
    end
  
 +  // decoder model
@@ -215,13 +228,13 @@ index 085f709..012beac 100644
 +        beats_taken = beats_taken + 1;
          if (beat_next >= llr_count)
            fail($sformatf("extra beat %013h after the %0d expected from %s",
-@@ -355,4 +421,5 @@ module mdet_tb;
+@@ -355,4 +425,5 @@ module mdet_tb;
            fail($sformatf("%s vector %0d beat %0d expected %012h last %0d got %012h last %0d",
                           set_name, vector, beat, expected[47:0], expected[48], llr_data, llr_last));
 +        beat_cycle[beat_next] = cycle + 1;
          if (beat == 0)
            first_beat_cycle[vector] = cycle + 1;
-@@ -366,6 +433,6 @@ module mdet_tb;
+@@ -366,6 +437,6 @@ module mdet_tb;
          beat_next = beat_next + 1;
        end
 -      stalled = llr_valid && !llr_ready && rst_n;
@@ -230,13 +243,13 @@ index 085f709..012beac 100644
 +        follow_credits();
        sym_low_run = sym_ready ? 0 : sym_low_run + 1;
        chan_low_run = chan_ready ? 0 : chan_low_run + 1;
-@@ -646,4 +713,5 @@ module mdet_tb;
+@@ -646,4 +717,5 @@ module mdet_tb;
      vector_offer_percent = 70;
      ready_percent = 50;
 +    credit_spread = 15;
      load_set("mixed");
      start_stream(0, 0);
-@@ -663,6 +731,7 @@ module mdet_tb;
+@@ -663,6 +735,7 @@ module mdet_tb;
      ready_hold = 1'b0;
      ready_percent = 100;
 +    credit_spread = 0;
@@ -245,20 +258,20 @@ index 085f709..012beac 100644
 +    $display("mixed: %0d beats checked under random credit returns", llr_count);
    endtask
  
-@@ -713,5 +782,5 @@ module mdet_tb;
+@@ -713,5 +786,5 @@ module mdet_tb;
  
    // The reset falls at the given point of a cycle in which every handshake
 -  // is high. llr_ready is held low so that a beat stays on the pins.
 +  // is high.
    task automatic core_reset_when_open(input real fraction);
      int  waited;
-@@ -719,5 +788,4 @@ module mdet_tb;
+@@ -719,5 +792,4 @@ module mdet_tb;
      waited = 0;
      open = 1'b0;
 -    ready_hold = 1'b1;
      while (!open) begin
        @(posedge clk);
-@@ -1185,4 +1253,129 @@ module mdet_tb;
+@@ -1185,8 +1257,134 @@ module mdet_tb;
    endtask
  
 +  // credits
@@ -388,7 +401,12 @@ index 085f709..012beac 100644
 +
    // main
  
-@@ -1221,4 +1414,6 @@ module mdet_tb;
+   initial begin
+     void'($value$plusargs("test=%s", test_name));
++    void'($value$plusargs("cases=%s", case_dir));
+     void'($value$plusargs("seed=%d", seed));
+     random_state = 32'h9E37_79B9 ^ 32'(seed * 32'h0101_0101);
+@@ -1221,4 +1419,6 @@ module mdet_tb;
        "ties": run_ties();
        "splits": run_splits();
 +      "credits": run_credits();

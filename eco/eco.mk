@@ -30,13 +30,16 @@ define eco_copy
 	for patch in $(2); do patch -d $(1) -p1 -s --fuzz=0 --no-backup-if-mismatch < $$patch || exit 1; done
 endef
 
-# copies
+# copies, each with a design.json beside it whose paths lead into it, for
+# sign-off from the repository root
 eco-credit-src:
 	$(call eco_copy,$(ECO_CREDIT),eco/credit.patch)
+	python3 eco/revision_design.py $(ECO_CREDIT) $(dir $(ECO_CREDIT))design.json
 
 eco-tiebreak-src:
 	$(call eco_copy,$(ECO_TIEBREAK),eco/credit.patch eco/tiebreak.patch)
 	cd $(ECO_TIEBREAK) && python3 model/gen_cases.py
+	python3 eco/revision_design.py $(ECO_TIEBREAK) $(dir $(ECO_TIEBREAK))design.json
 
 # ECO 2's bench and case generator on the base enumerator, with every case
 # computed under the base tie rule. The seven case sets of the base must come
@@ -78,3 +81,11 @@ eco-cells: eco-credit-src eco-tiebreak-src
 	    END { printf "%s: %d to %d cells (%+d), %d to %d flops, %.1f to %.1f um2\n", unit, cells[1], cells[2], cells[2] - cells[1], flops[1], flops[2], area[1], area[2] }' \
 	    $$1/reports/synth_stat.txt $$2/reports/synth_stat.txt; \
 	done
+
+# Gate list of ECO 1, generated from the synthesized patched output stage
+# and committed: the new registers and the gates of their next states.
+.PHONY: eco-credit-cells
+eco-credit-cells: eco-credit-src
+	cd $(ECO_CREDIT) && $(ECO_SYNTH) DESIGN=mdet_llr_out RTL_FILES=rtl/mdet_llr_out.sv OUT=build/cells
+	python3 eco/cone_cells.py $(ECO_CREDIT)/build/cells/synth.v --unit u_llr_out --prefix credit_ \
+	  --registers credit_return,credits,has_credit --out eco/credit_cells.tcl

@@ -91,10 +91,10 @@ index 64d1299..235c047 100644
      os.makedirs(args.out, exist_ok=True)
      if args.dump:
 diff --git a/model/mdet_model.py b/model/mdet_model.py
-index 22bf322..d2929a6 100644
+index ba4686d..cb35651 100644
 --- a/model/mdet_model.py
 +++ b/model/mdet_model.py
-@@ -284,8 +284,14 @@ def rotate(entry, y, stats=None):
+@@ -320,8 +320,14 @@ def rotate(entry, y, stats=None):
  # tree search
  
 +# On equal distance the lower symbol ranks first. The base revision ranked
@@ -131,22 +131,22 @@ index 5d35263..f2f9357 100644
    endfunction
  
 diff --git a/tb/mdet_tb.sv b/tb/mdet_tb.sv
-index 012beac..4ee2761 100644
+index f743499..5014a60 100644
 --- a/tb/mdet_tb.sv
 +++ b/tb/mdet_tb.sv
-@@ -340,4 +340,5 @@ module mdet_tb;
+@@ -344,4 +344,5 @@ module mdet_tb;
    int beats_taken = 0;
    int beat_cycle [0:4095];
 +  logic [48:0] beat_seen [0:4095];
    int credits_dropped = 0;
    int credits_swapped = 0;
-@@ -422,4 +423,5 @@ module mdet_tb;
+@@ -426,4 +427,5 @@ module mdet_tb;
                           set_name, vector, beat, expected[47:0], expected[48], llr_data, llr_last));
          beat_cycle[beat_next] = cycle + 1;
 +        beat_seen[beat_next] = {llr_last, llr_data};
          if (beat == 0)
            first_beat_cycle[vector] = cycle + 1;
-@@ -1199,9 +1201,42 @@ module mdet_tb;
+@@ -1203,9 +1205,42 @@ module mdet_tb;
    endtask
  
 +  logic [63:0] other_mem [0:4095];
@@ -163,7 +163,7 @@ index 012beac..4ee2761 100644
 +    // Every vector of tie_order meets a midpoint that the two tie rules
 +    // decide differently, so each must leave a beat that the other rule's
 +    // model does not give.
-+    $readmemh("tests/cases/tie_order_other_llr.hex", other_mem);
++    $readmemh({case_dir, "/tie_order_other_llr.hex"}, other_mem);
 +    run_set("tie_order", 0, 0);
 +    if (int'(other_mem[0]) != llr_count)
 +      fail("tie_order: the other tie rule's beats did not load");
