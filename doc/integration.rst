@@ -5,6 +5,37 @@ The modem has two ``mdet`` instances, one per 100 MHz carrier. Each is one
 flat hard block with its own clock trees and power grid. These notes list what
 the chip top must provide and what it can rely on.
 
+Revisions
+---------
+
+Three revisions ship, because both ECOs wait on the neighbours' approval.
+They share the outline, the pins, the macros, the clock trees and the power
+grid, so one floorplan slot serves all three, and each has its own views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - change
+     - built from
+   * - ``mdet``
+     - base
+     - the repository's RTL, by ``flow/Makefile``
+   * - ``mdet_credit``
+     - ECO 1: ``llr_ready`` returns credits, a counter of 8 gates
+       ``llr_valid``
+     - ``mdet``'s routed database, by ``eco/credit.tcl`` (RTL in
+       ``eco/credit.patch``)
+   * - ``mdet_tiebreak``
+     - ECO 1 and ECO 2: on equal metrics the enumerators rank the lower
+       symbol first
+     - ``mdet_credit``'s routed database, by ``eco/tiebreak.tcl`` (RTL in
+       ``eco/tiebreak.patch``)
+
+ECO 2 changes only the LLR values at exact ties, not the ports or the
+timing budgets, so the chip top sees ``mdet_tiebreak`` exactly as it sees
+``mdet_credit``.
+
 Clocks
 ------
 
@@ -89,11 +120,46 @@ the rest of the cycle to the top.
      - north
      - 5 ns in shift
 
-``llr_ready`` is not registered at the pin. It arrives 660 ps into the cycle
-and drives the hold enables of the output register and the skid entry, which
-sit with the ``llr_`` pins at the middle of the east edge. The decoder sits
-beyond the shared memory and must be reached through repeaters only, with no
-logic on the ready path.
+In the base revision ``llr_ready`` is not registered at the pin. It arrives
+660 ps into the cycle and drives the hold enables of the output register and
+the skid entry, which sit with the ``llr_`` pins at the middle of the east
+edge. In both ECO revisions it enters one flop at the pin instead. Either
+way the decoder sits beyond the shared memory and must be reached through
+repeaters only, with no logic on the ready path.
+
+Credit link (ECO revisions)
+---------------------------
+
+In ``mdet_credit`` and ``mdet_tiebreak`` the pin keeps its name but
+``llr_ready`` carries credits. The decoder raises it for one cycle for each
+beat slot that it frees, and the detector sends a beat only while it holds a
+credit. ``llr_valid`` is then high for exactly one cycle for each beat, and
+every such beat is taken: the decoder has no way to stall a beat once it has
+given the credit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - credits after ``rst_n``
+     - 8, so the decoder's input buffer must hold 8 beats
+   * - credit counted
+     - on the edge after the one that samples ``llr_ready`` high
+   * - a credit returned with 8 already held
+     - dropped
+   * - round trip that keeps the full rate
+     - 8 beats in flight; the bench's ``credits_late`` run returns each
+       credit 62 cycles after its beat and sees every ninth beat wait for
+       the credit of the first, 64 cycles after it
+
+A decoder that raises ``llr_ready`` d cycles after it took a beat gives a
+round trip of d + 3 cycles, with the pin flop and the counter, so at most 8
+beats leave in any d + 3 cycles. At the peak rate of one vector every 8
+cycles and 4 beats a vector (256-QAM) the detector needs half a beat a cycle,
+so the decoder keeps up with d up to 13. The counter returns to 8 on
+``rst_n`` alone, which is why the decoder's input must share that reset
+(section Resets).
 
 Register ring
 -------------
@@ -114,7 +180,11 @@ Test
 
 ``test_mode`` opens every clock gate, bypasses the reset synchronizers and
 enables ``scan_out``. ``scan_en`` selects shift. Chains 0 to 7 are on ``clk``
-and chain 8 on ``ring_clk``. The ASAP7 scan flop has only an inverted output,
+and chain 8 on ``ring_clk``. ECO 1 puts its six flops (``credit_return``,
+``credits`` and ``has_credit`` of ``u_llr_out``) into the ``clk`` chain
+that holds the scan flop nearest to them, just ahead of it, so that chain is
+six flops longer in both ECO revisions. ECO 2 adds no flop. Each revision's
+chain report (``build/REVISION/reports/scan_chains.txt``) gives the lengths. The ASAP7 scan flop has only an inverted output,
 so a chain may invert the pattern between flops; the chain description from
 the flow gives the polarity of every cell.
 
@@ -126,3 +196,43 @@ The static drop limit of 3% per rail is the block's own share. In a
 hierarchy the drops of the levels add, so the chip grid must hold its own
 share separately. The macros draw 1.5 mW (each 256x128), 1.0 mW (each 64x256)
 and 0.6 mW (each 128x64) in the static analysis.
+
+Views
+-----
+
+``make views`` writes the hand-off views of every revision into
+``build/views/REVISION/`` once ``make gds`` (or ``make signoff``) has built
+the three databases. Each file is named after its revision.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - made by
+   * - layout
+     - ``.gds``
+     - ``flow/stream_gds.py`` (KLayout, the kit's cells)
+   * - abstract
+     - ``.lef``
+     - ``write_abstract_lef``
+   * - timing
+     - ``_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - ``write_timing_model``, functional mode
+   * - netlist
+     - ``.v``
+     - the final database
+   * - parasitics
+     - ``.spef``
+     - OpenRCX
+   * - constraints
+     - ``_func.sdc``, ``_shift.sdc``
+     - ``write_sdc``, with the tree built
+
+Each Liberty view is written in an OpenROAD session of its own, since with
+several corners loaded the fast view took the slow clock-to-output and hid
+hold misses at the top. The clock ports get an ideal drive for the timing
+models, because the SDC's driving cell on ``clk`` would otherwise be counted
+into every arc. The kit's extraction rules have one corner, so one SPEF
+serves all three. The SRAM views are typical only, and every figure that
+rests on them is an estimate.

@@ -31,7 +31,7 @@ export TMPDIR := /tmp
 
 OPENROAD := openroad -exit -no_init -threads $(NUM_CORES)
 
-.PHONY: all synth floorplan pdn scan_swap global_place scan_stitch place repair cts post_cts global_route route final gds signoff picture clean FORCE
+.PHONY: openroad-script stream-gds all synth floorplan pdn scan_swap global_place scan_stitch place repair cts post_cts global_route route final gds signoff picture clean FORCE
 .DELETE_ON_ERROR:
 
 all: gds
@@ -175,6 +175,18 @@ picture:
 
 clean:
 	rm -rf $(OUT)
+
+# One OpenROAD script with the flow's settings, for the ECO scripts and the
+# hand-off views (make -f flow/Makefile openroad-script SCRIPT=x.tcl), and
+# the GDS of a database that the stages above did not make.
+SCRIPT ?=
+LOG_NAME ?= $(basename $(notdir $(SCRIPT)))
+openroad-script: | $(SLOW_LIBS) $(FAST_LIBS)
+	@mkdir -p $(LOGS) $(REPORTS)
+	$(OPENROAD) -log $(LOGS)/$(LOG_NAME).log $(SCRIPT)
+
+stream-gds:
+	$(PYTHON_EXE) flow/stream_gds.py
 
 # floorplan and scan targets on the placed database, and the bad input that
 # the check must reject

@@ -1,0 +1,84 @@
+# mdet and its two ECO revisions: make signoff builds all three from a clean
+# checkout to GDS and signs each off, make views writes their hand-off views.
+
+include flow/settings.mk
+include eco/eco.mk
+
+ifeq ($(FLOW_HOME),)
+$(error FLOW_HOME is not set)
+endif
+
+FLOW      := $(MAKE) -f flow/Makefile NUM_CORES=$(NUM_CORES)
+REVISIONS := mdet mdet_credit mdet_tiebreak
+TYP_LIBS  := $(foreach vt,$(VT_MAIN) $(VT_OTHER),$(call vt_libs,$(vt),TT))
+export TYP_LIBS
+
+.PHONY: signoff views test gds base credit tiebreak
+.DELETE_ON_ERROR:
+
+.DEFAULT_GOAL := gds
+
+gds: base credit tiebreak
+
+# base, by its own flow
+base:
+	$(FLOW) gds
+
+# ECO revisions
+# Each is its patched copy, the copy's RTL synthesized (sign-off's files.synth
+# and the equivalence reference), and its script run on the start database,
+# then streamed like the base. $(1) is the revision, $(2) its script, $(3)
+# the copy, $(4) the folder of the start database.
+define eco_revision
+	$(MAKE) $(5)
+	cd $(3) && $(MAKE) -f flow/Makefile synth NUM_CORES=$(NUM_CORES)
+	mkdir -p build/$(1)/reports build/$(1)/logs
+	$(FLOW) openroad-script SCRIPT=$(2) OUT=build/$(1) CORNERS="slow fast" \
+	  ECO_START=$(4)/final.odb ECO_CHAIN_REPORT=$(4)/reports/scan_chains.txt
+	$(FLOW) stream-gds OUT=build/$(1)
+endef
+
+credit: base
+	$(call eco_revision,mdet_credit,eco/credit.tcl,$(ECO_CREDIT),build/mdet,eco-credit-src)
+
+tiebreak: credit
+	$(call eco_revision,mdet_tiebreak,eco/tiebreak.tcl,$(ECO_TIEBREAK),build/mdet_credit,eco-tiebreak-src)
+
+# Sign-off of every revision, then the own checks and their bad inputs on
+# each. Every revision is judged even when one before it fails, and the
+# target fails if any did.
+signoff: gds
+	status=0; \
+	for revision in $(REVISIONS); do \
+	  signoff run signoff/$$revision.toml -j $(NUM_CORES) || status=1; \
+	done; \
+	$(FLOW) own-checks own-checks-bad OUT=build/mdet || status=1; \
+	$(FLOW) -o build/mdet_credit/final.odb own-checks own-checks-bad OUT=build/mdet_credit \
+	  OWN_NETLIST=$(ECO_CREDIT)/build/mdet/synth.v || status=1; \
+	$(FLOW) -o build/mdet_tiebreak/final.odb own-checks own-checks-bad OUT=build/mdet_tiebreak \
+	  OWN_NETLIST=$(ECO_TIEBREAK)/build/mdet/synth.v || status=1; \
+	exit $$status
+
+# Hand-off views of each revision in build/views/REVISION: GDS, netlist,
+# SPEF (the kit's extraction has one corner, so one file serves all),
+# abstract LEF, Liberty at SS, TT and FF, and the SDC of each mode.
+VIEW_RUNS := slow:func typical:func fast:func slow:shift
+
+views: | $(TYP_LIBS)
+	for revision in $(REVISIONS); do \
+	  views=build/views/$$revision; \
+	  mkdir -p $$views || exit 1; \
+	  cp build/$$revision/final.gds $$views/$$revision.gds || exit 1; \
+	  cp build/$$revision/final.v $$views/$$revision.v || exit 1; \
+	  cp build/$$revision/final.spef $$views/$$revision.spef || exit 1; \
+	  for run in $(VIEW_RUNS); do \
+	    $(FLOW) openroad-script SCRIPT=flow/views.tcl OUT=build/$$revision LOG_NAME=views_$${run%:*}_$${run#*:} \
+	      VIEWS=$$views VIEW_NAME=$$revision VIEW_CORNER=$${run%:*} VIEW_MODE=$${run#*:} || exit 1; \
+	  done; \
+	done
+
+$(TYP_LIBS):
+	$(FLOW) $@
+
+test:
+	.ci/run

@@ -106,7 +106,8 @@ There is one flat level, so flat timing across a hierarchy does not apply.
 | `tests/cases/` | generated cases (by `model/gen_cases.py`) and the bad inputs of the own checks |
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/` | Yosys, OpenROAD and KLayout scripts, one per stage, driven by `flow/Makefile` |
-| `signoff/` | sign-off configuration, the locked limits and the pending list |
+| `eco/` | the two ECOs: RTL and bench patches, their scripts on the routed database, and the generators of their gate lists |
+| `signoff/` | sign-off configurations of the three revisions, the locked limits and the pending list |
 | `scripts/` | the project's own checks (`doc/own_checks.rst`) |
 | `doc/` | specification, interface, physical plan, unit descriptions, review table, integration notes, verification plan |
 | `runs/` | the table of runs, run records and the layout pictures |
@@ -136,3 +137,13 @@ with an empty HOME, `.ci/run` passed in 43 minutes on 15 cores.
 `make -f flow/Makefile all` builds the GDS (`build/mdet/final.gds`), and
 `make -f flow/Makefile signoff` runs the whole `signoff run` on it followed
 by the own checks and their bad inputs.
+
+The two ECOs after the netlist freeze ship as revisions of their own:
+`mdet_credit` (credit counter on the LLR port) and `mdet_tiebreak` (ECO 1
+and the lower symbol first on equal metrics). Each is a patch in `eco/`,
+applied to a copy by `eco/eco.mk`, and a script on the routed database
+before it (`eco/credit.tcl`, `eco/tiebreak.tcl`). `make signoff` at the
+root builds all three revisions from a clean checkout to GDS and signs each
+off with its own configuration (`signoff/mdet_credit.toml`,
+`signoff/mdet_tiebreak.toml`) and the own checks; `make views` then writes
+their hand-off views (`doc/integration.rst`, section Views).
