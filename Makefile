@@ -26,23 +26,26 @@ base:
 
 # ECO revisions
 # Each is its patched copy, the copy's RTL synthesized (sign-off's files.synth
-# and the equivalence reference), and its script run on the start database,
-# then streamed like the base. $(1) is the revision, $(2) its script, $(3)
-# the copy, $(4) the folder of the start database.
+# and the equivalence reference), its script run on the start database, fill
+# and outputs in a session of their own, then the GDS as for the base. $(1)
+# is the revision, $(2) its script, $(3) the copy, $(4) the folder of the
+# start database, $(5) the target that makes the copy, $(6) the new fill's
+# name prefix.
 define eco_revision
 	$(MAKE) $(5)
 	cd $(3) && $(MAKE) -f flow/Makefile synth NUM_CORES=$(NUM_CORES)
 	mkdir -p build/$(1)/reports build/$(1)/logs
 	$(FLOW) openroad-script SCRIPT=$(2) OUT=build/$(1) CORNERS="slow fast" \
 	  ECO_START=$(4)/final.odb ECO_CHAIN_REPORT=$(4)/reports/scan_chains.txt
+	$(FLOW) openroad-script SCRIPT=eco/fill.tcl OUT=build/$(1) ECO_FILL_PREFIX=$(6)
 	$(FLOW) stream-gds OUT=build/$(1)
 endef
 
 credit: base
-	$(call eco_revision,mdet_credit,eco/credit.tcl,$(ECO_CREDIT),build/mdet,eco-credit-src)
+	$(call eco_revision,mdet_credit,eco/credit.tcl,$(ECO_CREDIT),build/mdet,eco-credit-src,ECO1_FILL_)
 
 tiebreak: credit
-	$(call eco_revision,mdet_tiebreak,eco/tiebreak.tcl,$(ECO_TIEBREAK),build/mdet_credit,eco-tiebreak-src)
+	$(call eco_revision,mdet_tiebreak,eco/tiebreak.tcl,$(ECO_TIEBREAK),build/mdet_credit,eco-tiebreak-src,ECO2_FILL_)
 
 # Sign-off of every revision, then the own checks and their bad inputs on
 # each. Every revision is judged even when one before it fails, and the

@@ -1,0 +1,222 @@
+# ECO 2 on ECO 1's database: on a target exactly on a midpoint the
+# enumerators rank the lower symbol first (eco/tiebreak.patch). The base rule
+# (e >= m) | flat becomes (e > m) & ~flat in every midpoint comparison.
+set ::clock_tree_built 1
+source flow/load.tcl
+load_stage $::env(ECO_START)
+source eco/eco_steps.tcl
+set block [ord::get_db_block]
+eco_begin
+
+# comparison nets
+# Synthesis keeps no names inside the enumerators, so eco/tie_nets.py finds
+# the nets by simulating the netlist of this database.
+write_verilog $::env(OUT)/start.v
+exec python3 eco/tie_nets.py $::env(OUT)/start.v --liberty {*}$::env(SLOW_LIBS) \
+  --out $::env(OUT)/tie_nets.tcl >@ stdout
+source $::env(OUT)/tie_nets.tcl
+
+set gates {}
+set detached {}
+set count 0
+
+proc tie_gate {master pins} {
+  global gates count
+  set inst [eco_cell "u_tree_enum.tie_[incr count]" $master $pins]
+  lappend gates [$inst getName]
+  return $inst
+}
+
+proc tie_net {} {
+  global count
+  return [eco_net "u_tree_enum.tie_net_[incr count]"]
+}
+
+# The old driver of a net lets go of it, so a new gate can drive it.
+proc tie_take {net} {
+  global detached
+  set driver [eco_driver $net]
+  if {$driver eq "NULL"} {
+    error "eco: nothing drives [$net getName]"
+  }
+  eco_connect [$driver getInst] [[$driver getMTerm] getName] [tie_net]
+  lappend detached [[$driver getInst] getName]
+}
+
+# The netlist names nets without the database's escapes.
+proc tie_find {name} {
+  global block
+  set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+  if {$net eq "NULL"} {
+    set net [$block findNet $name]
+  }
+  if {$net eq "NULL"} {
+    error "eco: no net $name"
+  }
+  return $net
+}
+
+# Both polarities of flat and wide, with an inverter where only one exists
+proc tie_both {entry} {
+  lassign [lindex $entry 0] name inverted
+  set net [tie_find $name]
+  set other [tie_net]
+  tie_gate INVx1_ASAP7_75t_L [list A $net Y $other]
+  return [expr {$inverted ? [list $other $net] : [list $net $other]}]
+}
+lassign [tie_both $tie_flat] flat not_flat
+
+# The new rule, e > m and not flat, into a given net; inverted gives its
+# inverse. greater is the comparison's net and whether it is inverted.
+proc tie_rule {greater inverted output} {
+  global flat not_flat
+  lassign $greater name greater_inverted
+  set net [tie_find $name]
+  if {!$greater_inverted} {
+    set master [expr {$inverted ? "NAND2x1_ASAP7_75t_L" : "AND2x2_ASAP7_75t_L"}]
+    tie_gate $master [list A $net B $not_flat Y $output]
+  } else {
+    set master [expr {$inverted ? "OR2x2_ASAP7_75t_L" : "NOR2x1_ASAP7_75t_L"}]
+    tie_gate $master [list A $net B $flat Y $output]
+  }
+}
+
+# patched comparisons
+foreach row $tie_patches {
+  lassign $row parent midpoint old greater
+  lassign $old name inverted
+  set net [tie_find $name]
+  tie_take $net
+  tie_rule $greater $inverted $net
+}
+
+# Rebuilt ranks
+# Where synthesis merged the base rule into the rank adders, the parent's
+# ranks are built again as the RTL gives them: with wide, each rank counts
+# the siblings that come first (a full adder of three terms); without it
+# only the two middle children are ranked, by the zero midpoint.
+proc tie_count {x y z} {
+  set carry [tie_net]
+  set partial [tie_net]
+  set sum [tie_net]
+  tie_gate MAJx2_ASAP7_75t_L [list A $x B $y C $z Y $carry]
+  tie_gate XOR2x2_ASAP7_75t_L [list A $x B $y Y $partial]
+  tie_gate XOR2x2_ASAP7_75t_L [list A $partial B $z Y $sum]
+  return [list $sum $carry]
+}
+
+if {[llength $tie_rebuilds]} {
+  lassign [tie_both $tie_wide] wide not_wide
+}
+foreach row $tie_rebuilds {
+  lassign $row parent greater_list ranks
+  set above {}
+  set below {}
+  foreach greater $greater_list {
+    set net [tie_net]
+    tie_rule $greater 0 $net
+    lappend above $net
+    set inverse [tie_net]
+    tie_gate INVx1_ASAP7_75t_L [list A $net Y $inverse]
+    lappend below $inverse
+  }
+  lassign $above minus2 minus1 zero plus1 plus2
+  lassign $below not_minus2 not_minus1 not_zero not_plus1 not_plus2
+  set counts [list \
+    [tie_count $minus2 $minus1 $zero] \
+    [tie_count $not_minus2 $zero $plus1] \
+    [tie_count $not_minus1 $not_zero $plus2] \
+    [tie_count $not_zero $not_plus1 $not_plus2]]
+
+  foreach entry $ranks {
+    lassign $entry child bit nets
+    set wide_value [lindex $counts $child $bit]
+    set first 1
+    foreach rank_net $nets {
+      lassign $rank_net name inverted
+      set net [tie_find $name]
+      tie_take $net
+      set output [expr {$inverted ? [tie_net] : $net}]
+      if {$bit == 0 && $child in {1 2}} {
+        set narrow [expr {$child == 1 ? $zero : $not_zero}]
+        tie_gate AO22x1_ASAP7_75t_L [list A1 $wide A2 $wide_value B1 $not_wide B2 $narrow Y $output]
+      } else {
+        tie_gate AND2x2_ASAP7_75t_L [list A $wide B $wide_value Y $output]
+      }
+      if {$inverted} {
+        tie_gate INVx1_ASAP7_75t_L [list A $output Y $net]
+      }
+    }
+  }
+}
+
+# Dead logic
+# Gates whose outputs no longer reach anything are removed, back through
+# their inputs.
+set removed_gates 0
+set dead_nets {}
+set pending $detached
+while {[llength $pending]} {
+  set inst [$block findInst [lindex $pending end]]
+  set pending [lrange $pending 0 end-1]
+  if {$inst eq "NULL" || ![dict exists $eco_start [$inst getName]]} continue
+  if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} continue
+  set used 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set net [$iterm getNet]
+    if {[$net getITermCount] > 1 || [$net getBTermCount] > 0} { set used 1 }
+  }
+  if {$used} continue
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} continue
+    if {[$iterm isOutputSignal]} {
+      lappend dead_nets [$iterm getNet]
+    } else {
+      lappend inputs [$iterm getNet]
+      dict set eco_touched [$iterm getNet] 1
+    }
+  }
+  lappend eco_removed [$inst getName]
+  eco_destroy $inst
+  incr removed_gates
+  foreach net $inputs {
+    set driver [eco_driver $net]
+    if {$driver ne "NULL"} { lappend pending [[$driver getInst] getName] }
+  }
+}
+foreach net [lsort -unique $dead_nets] {
+  if {[$net getITermCount] == 0 && [$net getBTermCount] == 0} {
+    dict unset eco_touched $net
+    odb::dbNet_destroy $net
+  }
+}
+# New gates that nothing reads (an unused inverter of flat or wide, or a
+# patched net whose loads were all in removed logic) go again.
+set changed 1
+while {$changed} {
+  set changed 0
+  set kept {}
+  foreach name $gates {
+    set inst [$block findInst $name]
+    set output [[$inst findITerm Y] getNet]
+    if {[$output getITermCount] == 1 && [$output getBTermCount] == 0} {
+      dict unset eco_touched $output
+      eco_destroy $inst
+      odb::dbNet_destroy $output
+      set changed 1
+    } else {
+      lappend kept $name
+    }
+  }
+  set gates $kept
+}
+set gates [lmap name $gates {$block findInst $name}]
+puts "eco: [llength $gates] gates added, $removed_gates gates of the base rule removed"
+
+eco_place $gates
+eco_legalize
+eco_summary tiebreak
+eco_route
+eco_write
