@@ -87,7 +87,7 @@ foreach row $eco_gates {
 
 # sent beat in place of llr_ready
 set sent [credit_net net:credit_sent]
-lappend gates [eco_cell u_llr_out.credit_sent AND2x2_ASAP7_75t_L \
+lappend gates [eco_cell u_llr_out.credit_sent_and AND2x2_ASAP7_75t_L \
   [list A [credit_net net:credit_shown_valid] B [credit_net net:credit_has_credit] Y $sent]]
 foreach iterm $ready_loads {
   eco_connect [$iterm getInst] [[$iterm getMTerm] getName] $sent

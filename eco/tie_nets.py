@@ -86,16 +86,22 @@ def main():
 
     # register values
     # Each pattern draws r_kk (often zero or small, so that midpoints are
-    # met), sets minus1 = -r_kk as the tree does, and puts each parent's
-    # target on a midpoint in half of the patterns.
+    # met) and minus1 on its own, since the equivalence check leaves every
+    # register free; only bit 0 is shared, because synthesis merged the two
+    # equal flops. Each parent's target sits on a midpoint in half of the
+    # patterns.
     rng = random.Random(7)
     wide = [rng.getrandbits(1) for _ in range(PATTERNS)]
     diag = []
+    minus1 = []
     targets = [[] for _ in range(args.parents)]
     for n in range(PATTERNS):
         value = 0 if n % 8 == 0 else rng.randrange(1, 1 << (8 if n % 2 else 16))
         diag.append(value)
-        midpoints = [-2 * value, -value, 0, value, 2 * value]
+        other = rng.randrange(-(1 << 9), 1 << 9) if n % 2 else rng.randrange(-(1 << 16), 1 << 16)
+        other = (other & ~1) | (value & 1)
+        minus1.append(other)
+        midpoints = [2 * other, other, 0, value, 2 * value]
         for parent in range(args.parents):
             if rng.random() < 0.5:
                 targets[parent].append(rng.choice(midpoints) + rng.choice([0, 0, 1, -1]))
@@ -132,7 +138,7 @@ def main():
                 elif kind == "diag":
                     value = bits(diag, bit)
                 else:
-                    value = bits([-d for d in diag], bit)
+                    value = bits(minus1, bit)
                 driven[(kind, parent, bit)] = name
                 if pin == "QN":
                     value ^= MASK
@@ -238,8 +244,8 @@ def main():
         greater_nets = []
         for index, label in enumerate(MIDPOINTS):
             old = greater = 0
-            for n, (target, d) in enumerate(zip(targets[parent], diag)):
-                midpoint = [-2 * d, -d, 0, d, 2 * d][index]
+            for n, (target, d, m) in enumerate(zip(targets[parent], diag, minus1)):
+                midpoint = [2 * m, m, 0, d, 2 * d][index]
                 old |= (target >= midpoint or d == 0) << n
                 greater |= (target > midpoint) << n
             greater_nets.append(roots(find(greater)))
@@ -259,8 +265,8 @@ def main():
         for child in range(4):
             for bit in range(2):
                 signature = 0
-                for n, (target, d) in enumerate(zip(targets[parent], diag)):
-                    midpoints = [-2 * d, -d, 0, d, 2 * d]
+                for n, (target, d, m) in enumerate(zip(targets[parent], diag, minus1)):
+                    midpoints = [2 * m, m, 0, d, 2 * d]
                     above = [int(target >= m or d == 0) for m in midpoints]
                     signature |= ((rank(above, wide[n])[child] >> bit) & 1) << n
                 found = roots(find(signature))

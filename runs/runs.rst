@@ -140,3 +140,27 @@ hold is at the corner named. A dash means the stage was not reached.
      - -
      - -
      - ``p5_frozen_place.rst``
+   * - e1
+     - 7d1b58b on a stand-in (clock trees of RTL 486c686, global-routed)
+     - ECO 1 edit, legalized, global route incremental
+     - 166,085 (+57)
+     - 321.84 x 213.84
+     - -
+     - -616
+     - -972
+     - -129.3 (FF, start unrepaired)
+     - -
+     - -
+     - ``e1_credit_trial.rst``
+   * - e2
+     - 7d1b58b on the same stand-in
+     - ECO 2 edit, legalized, global route incremental
+     - 166,000 (+79, -107)
+     - 321.84 x 213.84
+     - -
+     - -616
+     - -974
+     - -129.3 (FF, start unrepaired)
+     - -
+     - -
+     - ``e2_tiebreak_trial.rst``

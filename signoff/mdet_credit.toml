@@ -17,15 +17,14 @@ odb = "$out/final.odb"
 gds = "$out/final.gds"
 
 # Outline, pins, clock tree and the top of the power grid stay as the start
-# database has them, and no start cell moves. The ECO removes filler where
-# its cells go and fills the gaps again, and its new flops are new sinks of
-# existing clock leaves.
+# database has them, and no start cell moves or goes (fill aside). The new
+# flops are new sinks of existing clock leaves.
 [frozen]
 start = "$start"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 layers = ["V7", "M8", "V8", "M9"]
-except = ["u_llr_out.credit_return*", "u_llr_out.credits*", "u_llr_out.has_credit*", "FILLER*"]
-reason = "filler is cleared where the new cells go, and the new flops join existing clock leaves"
+except = ["u_llr_out.credit_return*", "u_llr_out.credits*", "u_llr_out.has_credit*"]
+reason = "the six flops of the credit counter join existing clock leaves"
 
 [[goal]]
 figure = "cells_added"

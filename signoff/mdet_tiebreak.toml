@@ -17,14 +17,13 @@ odb = "$out/final.odb"
 gds = "$out/final.gds"
 
 # Outline, pins, clock tree and the top of the power grid stay as the start
-# database has them, and no start cell moves. The ECO removes filler where
-# its cells go and fills the gaps again.
+# database has them. Placement is held by the moved-cells goal alone,
+# because the ECO removes the base rule's gates, some of which synthesis
+# left without their unit's name, so they cannot be listed ahead.
 [frozen]
 start = "$start"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["V7", "M8", "V8", "M9"]
-except = ["u_tree_enum.*", "FILLER*"]
-reason = "filler is cleared where the new cells go, and the enumerator gates of the base tie rule that nothing reads any more are removed"
 
 [[goal]]
 figure = "cells_added"
