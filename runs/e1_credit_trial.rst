@@ -98,7 +98,10 @@ The own scan shift check (``scripts/scan_shift.sh``) on that database with
 the ECO's chain report shifted every chain, chain 5 with its 1,766 flops
 among them, and ended ``SHIFT PASS``, but the check as a whole failed on its
 chain walk: ``chain 0 does not reach scan_out[0]``. Chain 0 is not touched
-by the ECO; see below for the stand-in itself.
+by the ECO, and the stand-in itself fails the walk in the same way (the
+same check on the start database: ``SHIFT PASS``, then ``chain 0 does not
+reach scan_out[0]``), so this comes from the stand-in's own chain ends, not
+from the ECO.
 
 What was not run: detailed routing, extraction, the GDS and the whole
 sign-off, since the start had no detailed routes. The wire destruction and

@@ -153,13 +153,13 @@ hold is at the corner named. A dash means the stage was not reached.
      - -
      - ``e1_credit_trial.rst``
    * - e2
-     - 7d1b58b on the same stand-in
+     - 697c239 on the same stand-in
      - ECO 2 edit, legalized, global route incremental
-     - 166,000 (+79, -107)
+     - 165,979 (+121, -170)
      - 321.84 x 213.84
      - -
      - -616
-     - -974
+     - -975
      - -129.3 (FF, start unrepaired)
      - -
      - -

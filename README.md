@@ -75,6 +75,11 @@ Open:
 - the RTL check: equal registers merged and unnamed flops leave 6,840
   registers unmatched;
 - the frozen RTL through the layout, and a whole run on it;
+- the two ECO scripts have run only on a global-routed stand-in, up to
+  incremental global route (`runs/e1_credit_trial.rst`,
+  `runs/e2_tiebreak_trial.rst`): the database that `eco/fill.tcl` writes
+  after fill does not read back yet, and detailed routing, the GDS and the
+  whole sign-off of either revision have not run;
 - the design is about three times the plan's 50,000 cells (148,224 logic
   cells frozen); the plan's single time-shared preprocessor was not built.
 
