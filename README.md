@@ -6,7 +6,9 @@ a 983.04 MHz clock and returns its bits as 6-bit max-log LLRs. A preprocessor
 turns each channel estimate into a sorted MMSE QR decomposition and chooses,
 from the condition of the channel, between a K-best list tree search and
 linear MMSE detection. The block is one flat level in ASAP7 with ten SRAM
-macros.
+macros, and it ships in three revisions: `mdet` (base), `mdet_credit`
+(ECO 1, credits on the LLR port) and `mdet_tiebreak` (ECO 1 and ECO 2, the
+lower symbol first on equal metrics).
 
 ![routed mdet](runs/mdet_routed.png)
 
@@ -14,105 +16,121 @@ Run p4 after detailed routing, from the routed database: preprocessor green,
 tree engine yellow, LLR unit cyan, rotation magenta, vector buffer red, other
 units grey. The matrix ring's macros hang from the north edge, the vector
 buffer's stand on the south edge, and the LLR buffer's sit on the east
-edge.
+edge. Run p4 is an older RTL (b92430b) in the first outline; the RTL frozen
+now has not been routed.
 
 ## Status
 
-The block is **not signed off**. Run p4 took the design through scan, clock
-trees, hold repair, fill, global and detailed routing (no overflow, no
-router violations) to a GDS streamed by KLayout, and the whole `signoff run`
-judged it in both modes (`runs/p4_full_pass.rst`): SIGNOFF FAIL, with 17
-checks passed (routing, drc, lvs, placement, grid, macros, equivalence,
-corners, parasitics, constraints, goals and the function groups) and 12
-failed (setup, hold, slew, clocks, crossings, structure, exceptions, the RTL
-check, the size of that netlist, the gate-level, power and drop runs, and
-the record). Three of the misses are fixed in the configuration since. Every open miss has
-its row in `signoff/pending`. The figures below come from the runs and
-commits named in the table; the repository's RTL is that of d463f33 (the
-frozen fb07a7d with one change).
+No revision is signed off, and release 1.0 has not been made. The figures
+below come from the runs and commits named in the tables; the documents and
+RTL are those of the commit that holds this file.
 
-The RTL is frozen at commit fb07a7d (`runs/rtl_freeze.rst`) with the outline
-321.84 x 213.84 um (1.5:1, 46% of cells and macros at synthesis). One change
-has been made since, with its reason in the commit: the channel pin register
-takes its beat under the registered reset copy, because the reset fan-out
-check failed on the frozen netlist. The testbench figures come from the
-frozen RTL; the layout figures come from run p4, the first pass to GDS,
-whose RTL (b92430b) predates the freeze, so the frozen RTL has not been
-through the layout yet.
+The RTL was frozen again at 1a7b738 (`runs/rtl_freeze.rst`), with the
+outline 324.00 x 216.00 um. The closure plan asked first for the
+preprocessor as one time-shared engine within 25,000 cells. Three
+structures were tried and none came within that budget, because the
+multipliers that the rate needs are already about that size in this library
+(`doc/preproc.rst`, History). The design keeps the two-stage preprocessor,
+reworked for timing and with its linear entry offered one cycle earlier, so
+that linear traffic takes 95.94 cycles per estimate against the 96 of a
+12-vector block. Three reviews of the plan are in `doc/design_review.rst`
+(R1 to R26).
 
 Closed:
 
-- every unit and all ten macros in the RTL at full size, K set to 4 from the
-  cell counts (`runs/k_choice.rst`);
-- the testbench passes all ten runs on the frozen RTL, every LLR beat
-  bit-exact with the model, with `cycles_per_vector` 8 and `latency_cycles`
-  41 against their goals of 8 and 45;
-- the second review of the plan (R18 to R20 in `doc/design_review.rst`):
-  both west senders restart together after a core reset, two ordinary flops
-  after each reset synchronizer, one ring access outstanding, each with its
-  run;
-- the size check: 148,224 logic cells on the frozen netlist, within the
-  150,000 allowed (s7, fb07a7d);
-- coverage and mutants, in CI on the frozen RTL and in p4's whole run;
-- the own checks of `doc/own_checks.rst`: scan shift through all nine
-  chains, control outputs known after reset, the reset fan-out rule, and the
-  utilization, SLVT and port-clock figures, all passing on p4's final
-  database except the four-state simulation, which found `llr_last` unknown
-  there (fixed in 0b30f6a and passing on the frozen netlist).
+- every unit and all ten macros in the RTL at full size, K = 4, checked
+  again at the second freeze (`runs/k_choice.rst`);
+- the testbench: all ten runs pass on the frozen RTL, every LLR beat
+  bit-exact with the model, `cycles_per_vector` 8 and `latency_cycles` 41;
+  coverage and mutants pass;
+- the size check on the frozen netlist: 148,494 of 150,000 logic cells;
+- the matrix ring lays each entry over all four macros, and sign-off's RTL
+  check pairs all ten macros on a synthesized netlist;
+- synthesis keeps the port buses (the gate-level runs bind and passed on
+  the synthesized and placed netlists of run s3), every register apart under
+  its own name, and one tie cell per constant pin;
+- the shift mode holds both resets high, as the interface description now
+  states, with no reset path left in that mode after placement (run s2);
+- crossings and timing exceptions each at their cause, with written reasons;
+- the flow runs in one call at a pinned thread count and never mixes
+  outputs of two runs; ports are buffered, ties sit beside their loads, and
+  the clock tree repairs left no clock pin over 60 ps at TT after the tree
+  (run pf2, placement parasitics);
+- both ECOs as patches with their patched benches (12 runs each, and a tie
+  that the base and ECO 2 decide differently), their scripts, sign-off
+  configurations, a root Makefile for the three revisions and the hand-off
+  views, and the integration notes.
 
-Open:
+Open (each with its figure in `signoff/pending`):
 
-- setup at SS: -877 ps after routing in p4 (6,714 endpoints), worst in the
-  preprocessor's lane operand path, with the tree at -495 ps; the timing
-  fixes of the frozen RTL have not been through the layout, and the
-  trial-netlist goal of about -50 ps after placement is not reached;
-- hold at the scan inputs (352 endpoints at FF), slew after routing (up to 19.9 ns on 16 tree pins), 133 ports
-  without buffers, clock slew and port skew (`runs/p4_full_pass.rst` gives
-  the fix for each class);
-- power and IR drop have not run: the netlists keep the port buses now,
-  and the gate-level runs pass on run s3's synthesized and placed netlists
-  (`runs/s2_synth_names.rst`), but both need a routed layout;
-- the RTL check: synthesis keeps every register apart, named and at the
-  RTL's array width, and 1,193 registers still differ, all through 36
-  constant or unread registers that synthesis removes (run s3);
-- the frozen RTL through the layout, and a whole run on it;
-- the two ECO scripts have run only on a global-routed stand-in, up to
-  incremental global route (`runs/e1_credit_trial.rst`,
-  `runs/e2_tiebreak_trial.rst`): the database that `eco/fill.tcl` writes
-  after fill does not read back yet, and detailed routing, the GDS and the
-  whole sign-off of either revision have not run;
-- the design is about three times the plan's 50,000 cells (148,224 logic
-  cells frozen, 148,320 with the single-engine preprocessor of run p7); the
-  single engine takes an estimate every 92 cycles for every split but is
-  84,590 cells against its 25,000 and misses by 1,435 ps before repair
-  (`doc/preproc.rst`).
+- setup at SS: the frozen RTL has not been placed by the release flow
+  beyond CI's placement, and no revision has been routed since p4 (-877 ps
+  after routing, older RTL); the preprocessor's worst path before repair
+  is -805 ps (run t2), and the placed goal of about -50 ps is not met;
+- hold, clock skew at the port registers and slew after routing: fixed in
+  the flow and measured at placement or global route only (runs pf2, pf3);
+  the hold repair grew to 5,647 buffers in pf2, mostly scan-chain links
+  stitched across clock leaves;
+- power and IR drop have not run, since they need a routed layout with the
+  port buses kept;
+- the RTL check: 1,193 registers still differ, all through 36 constant or
+  unread registers that synthesis removes (run s3);
+- the ECO scripts have run only on a stand-in database, up to incremental
+  global route (`runs/e1_credit_trial.rst`, `runs/e2_tiebreak_trial.rst`);
+  the database written after the ECO's fill does not read back yet, and
+  detailed routing, the GDS and sign-off of both revisions have not run;
+- ECO 2 orders two children of equal metric by symbol only where their
+  distances are equal too; whether the revised system model means that
+  reading is not settled (`doc/tree.rst`, Tie rule);
+- a ring reset that starts and ends between two `ring_clk` edges can let
+  the mailbox request glitch into the core's synchronizer (noted in
+  `signoff/mdet.toml`); it needs a one-flop request output;
+- `limit_slvt` in `flow/load.tcl` escapes bracketed names twice and finds no
+  pins; it only runs when the SLVT share is over 35%;
+- the design is about three times the plan's 50,000 cells.
 
 There is one flat level, so flat timing across a hierarchy does not apply.
 
 ## Targets
 
+Base revision `mdet`:
+
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock at SS, setup | 1.01725 ns, WNS >= 0 | -877 ps after routing, extracted (sign-off: -877 ps) | p4, b92430b |
-| hold, every corner | WNS >= 0 | -33 ps at SS, -21 ps at FF, scan inputs only | p4, b92430b |
-| sustained rate | `cycles_per_vector` <= 8 | 8.000 | bench workload, fb07a7d |
-| latency | `latency_cycles` <= 45 | 41 | bench workload, fb07a7d |
-| cells | 50,000 planned, 150,000 logic cells at most | 149,492 logic cells (163,174 with buffers and ties), every register apart | size check, s3 (d6a0325, flow bb3ccaf) |
-| outline | 1.5:1, 46% at RTL freeze | 321.84 x 213.84 um, frozen | RTL freeze, fb07a7d |
+| core clock at SS, setup | 1.01725 ns, WNS >= 0 | -805 ps before repair at placement (preprocessor); -877 ps after routing on an older RTL | t2, bb70496; p4, b92430b |
+| hold, every corner | WNS >= 0 | -33 ps at SS, -21 ps at FF after routing, scan inputs only | p4, b92430b |
+| sustained rate | `cycles_per_vector` <= 8 | 8.000; preprocessor 95.94 cycles per linear estimate back to back | bench workload and unit bench u2, 1a7b738 |
+| latency | `latency_cycles` <= 45 | 41 | bench workload, 1a7b738 |
+| cells | 50,000 planned, 150,000 logic cells at most | 148,494 logic cells (161,574 with buffers and ties) | size check so_size2, 1a7b738 |
+| outline | 1.5:1, 46% at RTL freeze | 324.00 x 216.00 um, frozen | f2, 1a7b738 |
 | SLVT share | at most 35% of cells | 1.6% | p4, b92430b |
 | signal layers | M2 to M7 | M2 to M7, 1,227,115 um of wire | p4, b92430b |
 | DRC, LVS | no marker | pass, pass | p4, b92430b |
-| static IR drop | 3% per rail | not measured (power run could not bind) | p4, b92430b |
-| register ring, scan shift | 100 MHz | shift: resets held high, +364 ps of setup after placement; chains pass the own shift simulation | s2, d6a0325 |
+| static IR drop | 3% per rail | not measured | - |
+| register ring, scan shift | 100 MHz | resets held in shift, +364 ps of setup after placement; chains pass the own shift simulation | s2, d6a0325 |
+
+ECO revisions:
+
+| target | limit | `mdet_credit` | `mdet_tiebreak` |
+|---|---|---|---|
+| function | patched bench bit-exact | 12 of 12 runs, `cycles_per_vector` 8 with credits at the rated rate | 12 of 12 runs, `tie_order` differs from the base in all 8 vectors |
+| cells added | at most 150 | 57 on a stand-in (e1) | 121 on a stand-in (e2) |
+| instances moved | at most 1% | 0 (e1) | 0 (e2) |
+| equivalence, frozen parts | proved, unchanged | changed registers proved, frozen check passes (e1) | changed registers proved, frozen check passes (e2) |
+| sign-off | SIGNOFF PASS | not run | not run |
+
+The ECO figures come from the trial runs e1 and e2 on a stand-in database
+of commit 486c686, whose output stage and enumerators are those of the
+frozen RTL.
 
 ## Repository
 
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `rtl/macro_models/` holds behavioural models of the three SRAM macros |
-| `tb/` | the self-checking top-level testbench |
-| `model/` | the bit-exact reference model and the case generator |
-| `tests/cases/` | generated cases (by `model/gen_cases.py`) and the bad inputs of the own checks |
+| `tb/` | the self-checking top-level testbench and the preprocessor's unit testbench |
+| `model/` | the bit-exact reference model and the case generators |
+| `tests/cases/` | generated cases (by `model/gen_cases.py` and `model/gen_preproc_cases.py`) and the bad inputs of the own checks |
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/` | Yosys, OpenROAD and KLayout scripts, one per stage, driven by `flow/Makefile` |
 | `eco/` | the two ECOs: RTL and bench patches, their scripts on the routed database, and the generators of their gate lists |
@@ -135,24 +153,16 @@ module, Python 3 and the ASAP7 platform of OpenROAD-flow-scripts under
 .ci/run
 ```
 
-It runs `signoff run signoff/mdet.toml --only lock,design,bench,coverage,mutants`,
-the flow through placement (failing on an unconstrained endpoint, a
+It runs `signoff run signoff/mdet.toml --only lock,design,bench,coverage,mutants`
+beside the flow through placement (failing on an unconstrained endpoint, a
 constraint that matches nothing, an illegal macro or an unconnected supply),
-`signoff run --early` on the placed database, the floorplan and scan check,
-and the own checks that need no clock tree (reset fan-out, four-state reset,
-scan shift), each with its bad input. On a clean clone of commit e311127
-with an empty HOME, `.ci/run` passed in 43 minutes on 15 cores.
+then `signoff run --early` on the placed database, the floorplan and scan
+check, and the own checks that need no clock tree (reset fan-out, four-state
+reset, scan shift), each with its bad input.
 
-`make -f flow/Makefile all` builds the GDS (`build/mdet/final.gds`), and
-`make -f flow/Makefile signoff` runs the whole `signoff run` on it followed
-by the own checks and their bad inputs.
-
-The two ECOs after the netlist freeze ship as revisions of their own:
-`mdet_credit` (credit counter on the LLR port) and `mdet_tiebreak` (ECO 1
-and the lower symbol first on equal metrics). Each is a patch in `eco/`,
-applied to a copy by `eco/eco.mk`, and a script on the routed database
-before it (`eco/credit.tcl`, `eco/tiebreak.tcl`). `make signoff` at the
-root builds all three revisions from a clean checkout to GDS and signs each
-off with its own configuration (`signoff/mdet_credit.toml`,
-`signoff/mdet_tiebreak.toml`) and the own checks; `make views` then writes
-their hand-off views (`doc/integration.rst`, section Views).
+`make signoff` at the root builds all three revisions from a clean checkout
+to GDS and signs each off with its own configuration and the own checks;
+`make views` writes their hand-off views (`doc/integration.rst`, section
+Views). `make -f flow/Makefile all` builds the base GDS alone
+(`build/mdet/final.gds`), and `make -f eco/eco.mk eco-bench` runs the
+patched benches of the ECO revisions.
