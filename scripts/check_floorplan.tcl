@@ -216,6 +216,22 @@ proc loads {net} {
   return $found
 }
 
+# whether a net reaches the port, past any port or repair buffers
+proc reaches_port {net name} {
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getName] eq $name} { return 1 }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      set output [$inst findITerm Y]
+      if {[$output getNet] ne "NULL" && [reaches_port [$output getNet] $name]} { return 1 }
+    }
+  }
+  return 0
+}
+
 set on_chain {}
 set port_of {}
 set bad {}
@@ -246,8 +262,8 @@ for {set chain 0} {$chain < 9} {incr chain} {
   foreach iterm [loads $net] {
     set gate [$iterm getInst]
     foreach output [$gate getITerms] {
-      if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [llength [[$output getNet] getBTerms]] &&
-          [[lindex [[$output getNet] getBTerms] 0] getName] eq "scan_out\[$chain\]"} {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL" &&
+          [reaches_port [$output getNet] "scan_out\[$chain\]"]} {
         set ends 1
       }
     }
