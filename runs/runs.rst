@@ -332,3 +332,15 @@ hold is at the corner named. A dash means the stage was not reached.
      - -
      - -
      - ``e2_tiebreak_trial.rst``
+   * - p8
+     - abda7c4 (CI)
+     - detailed placement
+     - 157,131
+     - 324.00 x 216.00
+     - 49.4%
+     - -820
+     - -567
+     - 26.4 (SS)
+     - -
+     - -
+     - ``p8_frozen_place.rst``
