@@ -29,6 +29,23 @@ proc next_loads {net inverted} {
   return $found
 }
 
+# Whether a net reaches the port's net through repeaters only, and with
+# which polarity; the port buffer that placement inserts is one of them.
+proc reaches_net {net target inverted} {
+  if {$net eq $target} { return [list 1 $inverted] }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {![is_repeater $inst]} continue
+    set output [$inst findITerm Y]
+    if {[$output getNet] eq "NULL"} continue
+    set flip [string match *INV* [[$inst getMaster] getName]]
+    set result [reaches_net [$output getNet] $target [expr {$inverted ^ $flip}]]
+    if {[lindex $result 0]} { return $result }
+  }
+  return [list 0 $inverted]
+}
+
 set lengths {}
 set inversions {}
 set seen {}
@@ -69,9 +86,11 @@ for {set chain 0} {$chain < 9} {incr chain} {
     foreach entry [next_loads $net 0] {
       lassign $entry iterm flip
       foreach output [[$iterm getInst] getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] eq [$scan_out getNet]} {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+        lassign [reaches_net [$output getNet] [$scan_out getNet] $flip] found flip_out
+        if {$found} {
           set reaches 1
-          set inverted [expr {$inverted ^ $flip}]
+          set inverted [expr {$inverted ^ $flip_out}]
         }
       }
     }
