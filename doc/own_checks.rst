@@ -44,7 +44,8 @@ Scan shift
 
 ``scripts/scan_netlist.tcl`` walks the nine chains in the database from
 ``scan_in[i]`` along the SI pins, through buffers and inverters, to the gate
-that drives ``scan_out[i]``. It takes each chain's length and polarity from
+that drives ``scan_out[i]``, through the port buffer that placement puts in
+front of the pin. It takes each chain's length and polarity from
 the walk and compares the lengths with the flow's chain report. It then
 writes the netlist of the shift cone: the fan-in of every SI, SE and clock
 pin and of ``scan_out``, cut at the D pins of the scan flops and at the
