@@ -344,3 +344,15 @@ hold is at the corner named. A dash means the stage was not reached.
      - -
      - -
      - ``p8_frozen_place.rst``
+   * - p9
+     - abda7c4 (from p8)
+     - setup repair
+     - 158,774
+     - 324.00 x 216.00
+     - 49.6%
+     - -158
+     - -125
+     - -12.3 (FF)
+     - -
+     - -
+     - ``p9_frozen_repair.rst``
