@@ -64,10 +64,11 @@ Closed:
 Open (each with its figure in `signoff/pending`):
 
 - setup at SS: the frozen RTL placed at -820 ps before repair (run p8, by
-  CI's flow on a clean clone), on the preprocessor's R writeback, with the
-  tree engine next at -256 ps; the placed goal of about -50 ps is not met,
-  and no revision has been routed since p4 (-877 ps after routing, older
-  RTL);
+  CI's flow on a clean clone), on the preprocessor's R writeback, and came
+  to -158 ps after setup repair (run p9; p4 had -702 ps there), with the
+  preprocessor, the tree engine and `chan_ready` each near -150 ps; the
+  placed goal of about -50 ps before repair is not met, and no revision has
+  been routed since p4 (-877 ps after routing, older RTL);
 - hold, clock skew at the port registers and slew after routing: fixed in
   the flow and measured at placement or global route only (runs pf2, pf3);
   the hold repair grew to 5,647 buffers in pf2, mostly scan-chain links
@@ -98,13 +99,13 @@ Base revision `mdet`:
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock at SS, setup | 1.01725 ns, WNS >= 0 | -820 ps before repair at placement, on the preprocessor's R writeback; -877 ps after routing on an older RTL | p8, abda7c4; p4, b92430b |
+| core clock at SS, setup | 1.01725 ns, WNS >= 0 | -820 ps at placement before repair, -158 ps after setup repair (before the clock tree); -877 ps after routing on an older RTL | p8 and p9, abda7c4; p4, b92430b |
 | hold, every corner | WNS >= 0 | +26.4 ps at SS at placement; -33 ps at SS, -21 ps at FF after routing on an older RTL, scan inputs only | p8, abda7c4; p4, b92430b |
 | sustained rate | `cycles_per_vector` <= 8 | 8.000; preprocessor 95.94 cycles per linear estimate back to back | bench workload and unit bench u2, 1a7b738 |
 | latency | `latency_cycles` <= 45 | 41 | bench workload, 1a7b738 |
 | cells | 50,000 planned, 150,000 logic cells at most | 148,494 logic cells (161,574 with buffers and ties) | size check so_size2, 1a7b738 |
 | outline | 1.5:1, 46% at RTL freeze | 324.00 x 216.00 um, frozen | f2, 1a7b738 |
-| SLVT share | at most 35% of cells | 1.6% | p4, b92430b |
+| SLVT share | at most 35% of cells | 2.9% after setup repair | p9, abda7c4 |
 | signal layers | M2 to M7 | M2 to M7, 1,227,115 um of wire | p4, b92430b |
 | DRC, LVS | no marker | pass, pass | p4, b92430b |
 | static IR drop | 3% per rail | not measured | - |
