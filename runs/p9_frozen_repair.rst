@@ -1,4 +1,4 @@
-Run p9: the second freeze through setup repair
+Run p9: the second freeze through global route
 ==============================================
 
 Run p9 continues run p8's placed database (CI's flow run on a clean clone of
@@ -68,6 +68,59 @@ preprocessor fills the west and the middle under the matrix ring, and the
 tree engine the east, as planned.
 
 Hold at the fast corner with ideal clocks had 372 failing endpoints (worst
--12.3 ps), which the repair after the clock tree takes up. The clock tree,
-hold repair and global route of this run had not finished when this record
-was written.
+-12.3 ps), which the repair after the clock tree takes up.
+
+The same call then built the clock trees, repaired hold at both corners and
+routed globally (filled first), all on placement or global-route
+parasitics:
+
+.. code-block:: text
+
+   clock pins at the typical corner: 14843 pins, 0 over 60 ps, worst 53.3 ps
+   port registers of clk (SS): 306, mean 538.0 ps, largest distance from the mean 44.1 ps
+   port registers of clk (TT): 306, mean 404.4 ps, largest distance from the mean 39.7 ps
+   [INFO RSZ-0046] Found 2878 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 5371 hold buffers.
+   Total          8013307       2001744           24.98%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 1460880 um
+
+.. list-table:: After each stage (SS setup, hold at the corner named)
+   :header-rows: 1
+
+   * - stage
+     - setup WNS (ps)
+     - setup TNS (ns)
+     - failing
+     - hold WNS (ps)
+   * - setup repair
+     - -158
+     - -125
+     - 1,886
+     - -12.3 (FF, ideal clocks)
+   * - clock tree
+     - -223
+     - -204
+     - 2,712
+     - -99.2
+   * - hold repair
+     - -218
+     - -199
+     - 2,634
+     - +2.5
+   * - global route
+     - -323
+     - -335
+     - 3,587
+     - -39.7 (28 endpoints)
+
+Clock slew and port-register skew are within their limits here (60 ps at TT
+and 50.9 ps) on placement parasitics, where run p4 had 157 ps and 61.5 ps
+after routing. At the slow corner 32 clock pins of the rotation's branch
+reach 74.5 ps. Global routing found no overflow. The worst path at global
+route starts at ``preproc_rst_n``, the preprocessor's registered reset copy,
+whose fan-out reaches the operand selects of the first stage
+(``x_select``) and ``chan_ready``: the next fix is a reset copy for each
+region of the unit. The tree engine's rank loop (-217 ps) and
+``sym_valid`` into the vector buffer's input register (-205 ps) follow.
+Hold repair added 5,371 buffers, about the 5,647 of run pf2. No detailed
+routing ran.

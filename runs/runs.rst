@@ -346,13 +346,13 @@ hold is at the corner named. A dash means the stage was not reached.
      - ``p8_frozen_place.rst``
    * - p9
      - abda7c4 (from p8)
-     - setup repair
-     - 158,774
+     - global route
+     - 166,939 nets
      - 324.00 x 216.00
-     - 49.6%
-     - -158
-     - -125
-     - -12.3 (FF)
-     - -
+     - 50.6%
+     - -323
+     - -335
+     - -39.7 (FF)
+     - 0
      - -
      - ``p9_frozen_repair.rst``
