@@ -101,17 +101,17 @@ parasitics:
      - -223
      - -204
      - 2,712
-     - -99.2
+     - -99.2 (SS)
    * - hold repair
      - -218
      - -199
      - 2,634
-     - +2.5
+     - +2.5 (SS and FF)
    * - global route
      - -323
      - -335
      - 3,587
-     - -39.7 (28 endpoints)
+     - -39.7 (SS, 28 endpoints)
 
 Clock slew and port-register skew are within their limits here (60 ps at TT
 and 50.9 ps) on placement parasitics, where run p4 had 157 ps and 61.5 ps

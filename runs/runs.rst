@@ -347,12 +347,12 @@ hold is at the corner named. A dash means the stage was not reached.
    * - p9
      - abda7c4 (from p8)
      - global route
-     - 166,939 nets
+     - 165,532
      - 324.00 x 216.00
      - 50.6%
      - -323
      - -335
-     - -39.7 (FF)
+     - -39.7 (SS)
      - 0
      - -
      - ``p9_frozen_repair.rst``
