@@ -70,8 +70,11 @@ Open (each with its figure in `signoff/pending`):
   placed goal of about -50 ps before repair is not met, and no revision has
   been routed since p4 (-877 ps after routing, older RTL);
 - hold, clock skew at the port registers and slew after routing: fixed in
-  the flow and measured at placement or global route only (runs pf2, pf3);
-  the hold repair grew to 5,647 buffers in pf2, mostly scan-chain links
+  the flow and measured at placement or global route only (runs pf2, pf3,
+  p9); on the frozen RTL (run p9) no clock pin is over 60 ps at TT, the
+  port registers lie within 44.1 ps of their mean at SS, global routing has
+  no overflow, and setup is at -323 ps there, led by the preprocessor's
+  reset copy; hold repair added 5,371 buffers, mostly scan-chain links
   stitched across clock leaves;
 - power and IR drop have not run, since they need a routed layout with the
   port buses kept;
