@@ -212,6 +212,18 @@ hold is at the corner named. A dash means the stage was not reached.
      - -
      - -
      - ``t1_two_stage_place.rst``
+   * - pf1
+     - 6294dda (RTL fb07a7d and d463f33)
+     - clock trees, builder only (diagnosis of the tree; 61 clock pins over 60 ps at TT)
+     - -
+     - 321.84 x 213.84
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``pf2_physical.rst``
    * - pf2
      - 1b4e16e (RTL fb07a7d and d463f33)
      - detailed placement, ties split, port buffers
@@ -282,6 +294,18 @@ hold is at the corner named. A dash means the stage was not reached.
      - -1,150
      - -20.2 (SS)
      - not reported
+     - -
+     - ``pf2_physical.rst``
+   * - pf3
+     - 1b4e16e and follow-ups (RTL fb07a7d and d463f33)
+     - clock tree stage by hand on pf2's placement (port registers 47.4 ps from their mean at SS)
+     - -
+     - 321.84 x 213.84
+     - -
+     - -
+     - -
+     - -
+     - -
      - -
      - ``pf2_physical.rst``
    * - z1
