@@ -179,11 +179,11 @@ $(OUT)/global_route.odb: $(OUT)/global_route.inputs
 
 # slew, load and fanout repair on global-route parasitics
 $(OUT)/late_repair.inputs: $(OUT)/global_route.odb flow/late_repair.tcl flow/load.tcl $(SDC_FUNC) FORCE
-	$(call digest,$(FILL_CELLS) $(LAYER_ADJUSTMENT) $(ECO_ROOM) threads=$(NUM_CORES))
+	$(call digest,$(FILL_CELLS) $(LAYER_ADJUSTMENT) $(ECO_ROOM) $(HOLD_MARGIN) $(HOLD_BUFFER_PERCENT) threads=$(NUM_CORES))
 
 $(OUT)/late_repair.odb: $(OUT)/late_repair.inputs
 	$(call clear_after,late_repair)
-	REPAIR_INPUT=global_route REPAIR_OUTPUT=late_repair $(OPENROAD) -log $(LOGS)/late_repair.log flow/late_repair.tcl
+	CORNERS="slow fast" REPAIR_INPUT=global_route REPAIR_OUTPUT=late_repair $(OPENROAD) -log $(LOGS)/late_repair.log flow/late_repair.tcl
 
 # detailed route
 $(OUT)/route.inputs: $(OUT)/late_repair.odb flow/route.tcl FORCE | $(OUT)/reports/late_repair_clock.done

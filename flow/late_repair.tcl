@@ -33,6 +33,17 @@ foreach inst [$block getInsts] {
 # must see which nets its moves touch.
 repair_design -slew_margin 10 -cap_margin 10
 
+# Hold on global routes
+# Run p9 read 28 hold misses at SS at global route (worst -39.7 ps) that the
+# repair after the tree, on placement parasitics, had not seen. The stage
+# runs with both corners loaded; the test pins are left free as after the
+# tree, so that shift's chain links are repaired too.
+unset_case_analysis [get_ports {scan_en test_mode}]
+set cells_before [llength [$block getInsts]]
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) -allow_setup_violations
+puts "$stage: [expr {[llength [$block getInsts]] - $cells_before}] hold buffers"
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
 # Only new and resized cells are legalized; every other cell is locked in
 # place for the legalizer and released after it.
 set locked {}
