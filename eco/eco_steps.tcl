@@ -237,7 +237,7 @@ proc eco_place {insts} {
 proc eco_chain_of {target} {
   global eco_block
   for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
-    set net [[$eco_block findBTerm [format {scan_in\[%d\]} $chain]] getNet]
+    set net [[$eco_block findBTerm [format {scan_in[%d]} $chain]] getNet]
     set seen {}
     while {$net ne "NULL" && ![dict exists $seen $net]} {
       dict set seen $net 1
@@ -367,6 +367,10 @@ proc eco_near {boxes} {
 # Legalization
 # Fill is cleared around each new cell, every start cell is locked, and the
 # legalizer places only the new ones. eco/fill.tcl fills the gaps again.
+# Cells are released by name: the cleared fill was locked too, and a status
+# written through the handle of a destroyed instance corrupted the
+# instance table's free list, so that later new cells took the places of
+# live ones and the written database no longer read back.
 proc eco_legalize {} {
   global eco_block eco_start eco_removed
   set site_width [[[lindex [$eco_block getRows] 0] getSite] getWidth]
@@ -375,7 +379,7 @@ proc eco_legalize {} {
   foreach inst [$eco_block getInsts] {
     if {[dict exists $eco_start [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
-      lappend locked $inst
+      lappend locked [$inst getName]
     }
   }
 
@@ -402,7 +406,10 @@ proc eco_legalize {} {
     }
     puts "eco: legalizer found no room with $sites sites and $rows rows of fill cleared"
   }
-  foreach inst $locked { $inst setPlacementStatus PLACED }
+  foreach name $locked {
+    set inst [$eco_block findInst $name]
+    if {$inst ne "NULL"} { $inst setPlacementStatus PLACED }
+  }
   if {!$placed} {
     error "eco: new cells not placed ($message)"
   }
