@@ -48,13 +48,20 @@ tiebreak: credit
 	$(call eco_revision,mdet_tiebreak,eco/tiebreak.tcl,$(ECO_TIEBREAK),build/mdet_credit,eco-tiebreak-src,ECO2_FILL_)
 
 # Sign-off of every revision, then the own checks and their bad inputs on
-# each. Every revision is judged even when one before it fails, and the
-# target fails if any did.
+# each. The three sign-off runs are independent and go side by side, each
+# with SIGNOFF_CORES cores and its log in build/signoff_REVISION.log. Every
+# revision is judged even when one before it fails, and the target fails if
+# any did.
+SIGNOFF_CORES ?= 5
+
 signoff: gds
-	status=0; \
+	status=0; pids=; \
 	for revision in $(REVISIONS); do \
-	  signoff run signoff/$$revision.toml -j $(NUM_CORES) || status=1; \
+	  signoff run signoff/$$revision.toml -j $(SIGNOFF_CORES) > build/signoff_$$revision.log 2>&1 & \
+	  pids="$$pids $$!"; \
 	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for revision in $(REVISIONS); do echo "== $$revision"; tail -n 60 build/signoff_$$revision.log; done; \
 	$(FLOW) own-checks own-checks-bad OUT=build/mdet || status=1; \
 	$(FLOW) -o build/mdet_credit/final.odb own-checks own-checks-bad OUT=build/mdet_credit \
 	  OWN_NETLIST=$(ECO_CREDIT)/build/mdet/synth.v || status=1; \
