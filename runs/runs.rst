@@ -380,3 +380,15 @@ hold is at the corner named. A dash means the stage was not reached.
      - 0
      - -
      - ``p9_frozen_repair.rst``
+   * - p10
+     - 4036cc6 (from p9)
+     - GDS
+     - 167,212
+     - 324.00 x 216.00
+     - 50.9%
+     - -303
+     - -274
+     - -13.5 (SS and FF)
+     - 0
+     - 0 (router)
+     - ``p10_frozen_routed.rst``
