@@ -392,3 +392,15 @@ hold is at the corner named. A dash means the stage was not reached.
      - 0
      - 0 (router)
      - ``p10_frozen_routed.rst``
+   * - e3
+     - 3ccc702 (on p10)
+     - ECO 1 script; detailed route killed for memory
+     - 418,681 + 56
+     - 324.00 x 216.00
+     - -
+     - -255 (placement estimate)
+     - -197
+     - 2.5 (placement estimate)
+     - -
+     - -
+     - ``e3_credit_routed.rst``

@@ -12,12 +12,11 @@ lower symbol first on equal metrics).
 
 ![routed mdet](runs/mdet_routed.png)
 
-Run p4 after detailed routing, from the routed database: preprocessor green,
-tree engine yellow, LLR unit cyan, rotation magenta, vector buffer red, other
-units grey. The matrix ring's macros hang from the north edge, the vector
-buffer's stand on the south edge, and the LLR buffer's sit on the east
-edge. Run p4 is an older RTL (b92430b) in the first outline; the RTL frozen
-now has not been routed.
+Run p10 after detailed routing, from the final database of the RTL frozen
+at 1a7b738: preprocessor green, tree engine yellow, LLR unit cyan, rotation
+magenta, vector buffer red, other units grey. The matrix ring's macros hang
+from the north edge, the vector buffer's stand on the south edge, and the
+LLR buffer's sit on the east edge.
 
 ## Status
 
@@ -26,7 +25,14 @@ below come from the runs and commits named in the tables; the documents and
 RTL are those of the commit that holds this file.
 
 The RTL was frozen again at 1a7b738 (`runs/rtl_freeze.rst`), with the
-outline 324.00 x 216.00 um. The closure plan asked first for the
+outline 324.00 x 216.00 um, and run p10 routed it clean
+(`runs/p10_frozen_routed.rst`). Its whole sign-off run
+(`signoff run signoff/mdet.toml --record`, flow commit 4036cc6, the
+sign-off configuration and pending list of the commit that holds this file)
+passed size, structure, design, bench, coverage, mutants, equivalence,
+gate-level simulation, placement, LVS, DRC, crossings, power, IR drop,
+macros, grid, corners, parasitics and the constraint checks, and failed on
+the items listed under Open. The closure plan asked first for the
 preprocessor as one time-shared engine within 25,000 cells. Three
 structures were tried and none came within that budget, because the
 multipliers that the rate needs are already about that size in this library
@@ -42,20 +48,21 @@ Closed:
   again at the second freeze (`runs/k_choice.rst`);
 - the testbench: all ten runs pass on the frozen RTL, every LLR beat
   bit-exact with the model, `cycles_per_vector` 8 and `latency_cycles` 41;
-  coverage and mutants pass;
-- the size check on the frozen netlist: 148,494 of 150,000 logic cells;
-- the matrix ring lays each entry over all four macros, and sign-off's RTL
-  check pairs all ten macros on a synthesized netlist;
-- synthesis keeps the port buses (the gate-level runs bind and passed on
-  the synthesized and placed netlists of run s3), every register apart under
-  its own name, and one tie cell per constant pin;
+  coverage and mutants pass (again in run p10's whole sign-off run);
+- the size check: 148,494 of 150,000 logic cells (so_size2), passed again
+  in p10's whole run;
+- the routed layout of the frozen RTL (p10): no router violation, DRC and
+  LVS pass, no unbuffered port, power and static IR drop within their
+  limits, gate-level simulation of the synthesized and routed netlists
+  passes, every crossing listed and passing;
+- the matrix ring lays each entry over all four macros, and sign-off's
+  macro check pairs all ten macros;
+- synthesis keeps the port buses, every register apart under its own name,
+  and one tie cell per constant pin;
 - the shift mode holds both resets high, as the interface description now
-  states, with no reset path left in that mode after placement (run s2);
-- crossings and timing exceptions each at their cause, with written reasons;
+  states;
 - the flow runs in one call at a pinned thread count and never mixes
-  outputs of two runs; ports are buffered, ties sit beside their loads, and
-  the clock tree repairs left no clock pin over 60 ps at TT after the tree
-  (run pf2, placement parasitics);
+  outputs of two runs;
 - both ECOs as patches with their patched benches (12 runs each, and a tie
   that the base and ECO 2 decide differently), their scripts, sign-off
   configurations, a root Makefile for the three revisions and the hand-off
@@ -63,27 +70,24 @@ Closed:
 
 Open (each with its figure in `signoff/pending`):
 
-- setup at SS: the frozen RTL placed at -820 ps before repair (run p8, by
-  CI's flow on a clean clone), on the preprocessor's R writeback, and came
-  to -158 ps after setup repair (run p9; p4 had -702 ps there), with the
-  preprocessor, the tree engine and `chan_ready` each near -150 ps; the
-  placed goal of about -50 ps before repair is not met, and no revision has
-  been routed since p4 (-877 ps after routing, older RTL);
-- hold, clock skew at the port registers and slew after routing: fixed in
-  the flow and measured at placement or global route only (runs pf2, pf3,
-  p9); on the frozen RTL (run p9) no clock pin is over 60 ps at TT, the
-  port registers lie within 44.1 ps of their mean at SS, global routing has
-  no overflow, and setup is at -323 ps there, led by the preprocessor's
-  reset copy; hold repair added 5,371 buffers, mostly scan-chain links
-  stitched across clock leaves;
-- power and IR drop have not run, since they need a routed layout with the
-  port buses kept;
-- the RTL check: 1,193 registers still differ, all through 36 constant or
-  unread registers that synthesis removes (run s3);
-- the ECO scripts have run only on a stand-in database, up to incremental
-  global route (`runs/e1_credit_trial.rst`, `runs/e2_tiebreak_trial.rst`);
-  the database written after the ECO's fill does not read back yet, and
-  detailed routing, the GDS and sign-off of both revisions have not run;
+- setup: -302.8 ps at SS and -46.9 ps at TT after routing (p10), led by the
+  preprocessor's R writeback select, `chan_ready` from the registered reset
+  copy (-228.6 ps at SS), the tree engine's rank loop (-181 ps) and
+  `sym_valid` into the vector buffer (-144 ps); the placed goal of about
+  -50 ps before repair was missed by all three preprocessor structures and
+  the two-stage rework;
+- hold: -13.5 ps at FF on 52 scan links after extraction (p10), though the
+  late repair stage left none on global routes;
+- slew: 185 pins over 320 ps at SS after routing (p10), because the late
+  repair works on global-route estimates and leaves the scan enable, which
+  is under case analysis, alone;
+- the RTL check: 773 of 15,989 registers' next states differ (p10);
+- the ECO revisions: `eco/credit.tcl` ran on p10's routed database (56
+  cells added, none moved, 240 nets' wires destroyed), but its detailed
+  route was killed for memory at 47 GB while the base sign-off shared the
+  machine, after two pin-access errors (DRT-1231) on scan-enable pins far
+  from the change; ECO 2 waits for ECO 1's database, and neither revision
+  has a GDS or a sign-off run;
 - ECO 2 orders two children of equal metric by symbol only where their
   distances are equal too; whether the revised system model means that
   reading is not settled (`doc/tree.rst`, Tie rule);
@@ -102,16 +106,16 @@ Base revision `mdet`:
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock at SS, setup | 1.01725 ns, WNS >= 0 | -820 ps at placement before repair, -158 ps after setup repair (before the clock tree); -877 ps after routing on an older RTL | p8 and p9, abda7c4; p4, b92430b |
-| hold, every corner | WNS >= 0 | +26.4 ps at SS at placement; -33 ps at SS, -21 ps at FF after routing on an older RTL, scan inputs only | p8, abda7c4; p4, b92430b |
+| core clock, setup | 1.01725 ns, WNS >= 0 | -302.8 ps at SS, -46.9 ps at TT after routing; -820 ps at placement before repair | p10 whole sign-off run, flow 4036cc6, RTL 1a7b738; p8, abda7c4 |
+| hold, every corner | WNS >= 0 | -13.5 ps at FF after routing, 52 scan links | p10 whole sign-off run, 4036cc6 |
 | sustained rate | `cycles_per_vector` <= 8 | 8.000; preprocessor 95.94 cycles per linear estimate back to back | bench workload and unit bench u2, 1a7b738 |
 | latency | `latency_cycles` <= 45 | 41 | bench workload, 1a7b738 |
-| cells | 50,000 planned, 150,000 logic cells at most | 148,494 logic cells (161,574 with buffers and ties) | size check so_size2, 1a7b738 |
+| cells | 50,000 planned, 150,000 logic cells at most | 148,494 logic cells (161,574 with buffers and ties); 167,212 placed cells after routing | size check so_size2, 1a7b738; p10 |
 | outline | 1.5:1, 46% at RTL freeze | 324.00 x 216.00 um, frozen | f2, 1a7b738 |
-| SLVT share | at most 35% of cells | 2.9% after setup repair | p9, abda7c4 |
-| signal layers | M2 to M7 | M2 to M7, 1,227,115 um of wire | p4, b92430b |
-| DRC, LVS | no marker | pass, pass | p4, b92430b |
-| static IR drop | 3% per rail | not measured | - |
+| SLVT share | at most 35% of cells | 2.8% after routing | p10, 4036cc6 |
+| signal layers | M2 to M7 | M2 to M7, 1,161,667 um of wire, no router violation | p10, 4036cc6 |
+| DRC, LVS | no marker | pass, pass | p10 whole sign-off run, 4036cc6 |
+| static IR drop, power | 3% per rail, locked macro powers | pass | p10 whole sign-off run, 4036cc6 |
 | register ring, scan shift | 100 MHz | resets held in shift, +364 ps of setup after placement; chains pass the own shift simulation | s2, d6a0325 |
 
 ECO revisions:
@@ -119,14 +123,15 @@ ECO revisions:
 | target | limit | `mdet_credit` | `mdet_tiebreak` |
 |---|---|---|---|
 | function | patched bench bit-exact | 12 of 12 runs, `cycles_per_vector` 8 with credits at the rated rate | 12 of 12 runs, `tie_order` differs from the base in all 8 vectors |
-| cells added | at most 150 | 57 on a stand-in (e1) | 121 on a stand-in (e2) |
-| instances moved | at most 1% | 0 (e1) | 0 (e2) |
+| cells added | at most 150 | 56 on p10's routed database before detailed route (e3); 57 on a stand-in (e1) | 121 on a stand-in (e2) |
+| instances moved | at most 1% | 0 (e3, e1) | 0 (e2) |
 | equivalence, frozen parts | proved, unchanged | changed registers proved, frozen check passes (e1) | changed registers proved, frozen check passes (e2) |
-| sign-off | SIGNOFF PASS | not run | not run |
+| detailed route, sign-off | SIGNOFF PASS | route killed for memory (e3); sign-off not run | not run |
 
-The ECO figures come from the trial runs e1 and e2 on a stand-in database
-of commit 486c686, whose output stage and enumerators are those of the
-frozen RTL.
+Run e3 is `make credit` on p10's routed database (commit 3ccc702,
+`runs/e3_credit_routed.rst`). The other ECO figures come from the trial runs
+e1 and e2 on a stand-in database of commit 486c686, whose output stage and
+enumerators are those of the frozen RTL.
 
 ## Repository
 
