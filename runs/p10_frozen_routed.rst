@@ -118,6 +118,65 @@ violators of the extracted layout (``final_electrical.txt``) are mostly
 data pins in the preprocessor and the vector buffer's scan enable; 60 hold
 endpoints miss by up to 13.5 ps once the routes are extracted.
 
+Whole sign-off run
+------------------
+
+``signoff run signoff/mdet.toml --record -j 6`` from commit 3ccc702 on
+run p10's final database and GDS took 85 minutes (``make credit`` shared
+the machine for its first 35). Its verdict lines:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 108 s
+   PASS  design       14 of 14 items passed, 139 s
+   PASS  structure    7 of 7 items passed, 148 s
+   PASS  bench        14 of 14 items passed, 170 s
+   PASS  coverage     3 of 3 items passed, 334 s
+   PASS  equiv        6 of 6 items passed, 377 s
+   PASS  placement    4 of 4 items passed, 831 s
+   PASS  gatesim      20 of 20 items passed, 935 s
+   PASS  lvs          7 of 7 items passed, 1063 s
+   PASS  crossings    8 of 8 items passed, 1427 s
+   FAIL  power        4 of 5 items passed, 1586 s
+   FAIL  electrical   7 of 14 items passed, 2262 s
+   PASS  parasitics   3 of 3 items passed, 2267 s
+   OPEN  slack        33 of 39 items passed, 2271 s
+   PASS  corners      11 of 11 items passed, 2273 s
+   OPEN  rtl          5 of 6 items passed, 2294 s
+   PASS  grid         7 of 7 items passed, 2329 s
+   PASS  mutants      2 of 2 items passed, 3015 s
+   FAIL  ir           2 of 3 items passed, 3879 s
+   PASS  macros       15 of 15 items passed, 3915 s
+   PASS  exceptions   3 of 3 items passed, 4286 s
+   PASS  constrained  19 of 19 items passed, 4286 s
+   OPEN  clocks       11 of 16 items passed, 4286 s
+   PASS  sdc          21 of 21 items passed, 4287 s
+   PASS  drc          3 of 3 items passed, 4410 s
+   PASS  routing      5 of 5 items passed, 5092 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   FAIL  record       0 of 1 items passed, 0 s
+   SIGNOFF FAIL mdet (not signed off): 22 passed; failed: power, ir, electrical, re
+
+Power, IR drop, the port-buffer item and the record failed only because
+their pending rows from run p4 no longer had anything under them; those
+rows are removed. The failures that stay are listed in ``signoff/pending``
+with this run's figures: setup at SS (-302.8 ps) and TT (-46.9 ps),
+``chan_ready`` from the reset copy (-228.6 ps at SS), hold at FF (-13.5 ps,
+52 scan links, the same in ``shift``), slew (185 pins over at SS, 64 at
+TT, 141 at FF), port-register skew (57.6 ps at SS against 50.9 ps, the
+vector buffer's input registers), clock slew (132.3 ps at TT on the one
+gated leaf of the matrix ring named above) and the RTL check (773 of
+15,989 registers differ). The run wrote its figures to ``runs/signoff.csv``
+(``--record``), its first figures: 8 cycles per vector, latency
+41, 161,570 synthesized cells, 21,776 um2 of cells, 1,161,700 um of wire,
+64.2 mW, setup -0.30278 ns and hold -0.013514 ns.
+
 What the run shows
 ------------------
 

@@ -27,12 +27,14 @@ RTL are those of the commit that holds this file.
 The RTL was frozen again at 1a7b738 (`runs/rtl_freeze.rst`), with the
 outline 324.00 x 216.00 um, and run p10 routed it clean
 (`runs/p10_frozen_routed.rst`). Its whole sign-off run
-(`signoff run signoff/mdet.toml --record`, flow commit 4036cc6, the
-sign-off configuration and pending list of the commit that holds this file)
-passed size, structure, design, bench, coverage, mutants, equivalence,
-gate-level simulation, placement, LVS, DRC, crossings, power, IR drop,
-macros, grid, corners, parasitics and the constraint checks, and failed on
-the items listed under Open. The closure plan asked first for the
+(`signoff run signoff/mdet.toml --record` from commit 3ccc702, whose flow
+after global route is that of 4036cc6) ended in SIGNOFF FAIL. It passed size, structure, design, bench,
+coverage, mutants, equivalence, gate-level simulation, placement, routing,
+LVS, DRC, crossings, macros, grid, corners, parasitics, goals and the
+constraint checks; power, IR drop and the record failed only on pending
+rows that no longer had anything under them (now removed), and the misses
+that stay are listed under Open, each with its figure in
+`signoff/pending`. The closure plan asked first for the
 preprocessor as one time-shared engine within 25,000 cells. Three
 structures were tried and none came within that budget, because the
 multipliers that the rate needs are already about that size in this library
@@ -81,6 +83,9 @@ Open (each with its figure in `signoff/pending`):
 - slew: 185 pins over 320 ps at SS after routing (p10), because the late
   repair works on global-route estimates and leaves the scan enable, which
   is under case analysis, alone;
+- clocks: 10 clock pins on one gated leaf of the matrix ring at 132.3 ps at
+  TT against 60 ps, and the port registers 57.6 ps from their mean at SS
+  against 50.9 ps, the vector buffer's input registers being late (p10);
 - the RTL check: 773 of 15,989 registers' next states differ (p10);
 - the ECO revisions: `eco/credit.tcl` ran on p10's routed database (56
   cells added, none moved, 240 nets' wires destroyed), but its detailed
