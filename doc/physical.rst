@@ -380,9 +380,21 @@ locked while the new and resized cells are legalized, only the nets that
 changed are routed again, and the fill goes back. In run pf2 the global
 routes showed 1,844 slew misses (worst 355 ps against 320 ps) and no
 capacitance or fanout miss, and the stage left none, with 697 buffers and
-38 resized cells, setup unchanged at -672 ps. The same script is meant to
-run on the routed database with extracted parasitics once the detailed
-router's ECO step is added after it; that has not been written or run yet. Detailed routing uses
+38 resized cells, setup unchanged at -672 ps. With both corners loaded,
+the stage then repairs hold on the same routes, with the test pins freed as
+after the tree: in run p10 it added 852 hold buffers for 761 endpoints that
+the repair on placement parasitics had not seen, and left none (+4.0 ps).
+
+Run p10 showed what the stage still misses. ``repair_design`` runs while
+``scan_en`` is held by case analysis, so the scan-enable tree is left alone
+(36 pins up to 394 ps on global routes); extraction after detailed routing
+reads more slew (185 pins over at SS) and 52 hold misses at FF (-13.5 ps)
+than the global routes did; and one clock leaf of the matrix ring's gated
+branch is not split (132 ps at TT after routing). The fixes are to free the
+test pins before ``repair_design`` in this stage, to split clock leaves whose
+slew on global routes is over the limit, and a repair stage of the same kind
+on the routed database with extracted parasitics followed by the detailed
+router's incremental step; none of them has run yet. Detailed routing uses
 M2 to M7 only. ASAP7 has no antenna rules in its
 technology LEF, so there is nothing to repair. The GDS is streamed by
 KLayout from the routed DEF with the kit's layer map and cell layouts. The

@@ -30,7 +30,8 @@ reason = "the six flops of the credit counter join existing clock leaves"
 figure = "cells_added"
 max = 150
 
-# 1% of the start's 160,000 or so placed cells
+# 1% of the start's placed cells, rounded down: run p10's base has
+# 167,212 placed cells besides fill, taps and macros
 [[goal]]
 figure = "cells_moved"
 max = 1600
