@@ -1,5 +1,5 @@
-Run e3: ECO 1 (credit counter) on the routed base
-================================================
+Runs e3 and e4: ECO 1 (credit counter) on the routed base
+=========================================================
 
 ``make credit`` at the repository's root on commit 3ccc702, with run p10's
 routed base in ``build/mdet``: make found the base up to date by its
@@ -50,6 +50,28 @@ stopped it at 47.9 GB of virtual memory, with the base's sign-off run using
 about 15 GB beside it. So the revision has no routed database, fill, GDS or
 sign-off run from this attempt.
 
-Next: run the ECO alone on the machine, and if the pin-access errors leave
-those pins unrouted, destroy the wires of their nets as well and route
-again.
+Second attempt, e4
+------------------
+
+``make credit`` again on commit 646ac0f, alone on the machine. The script
+did the same edits with the same counts (56 cells added, 0 start instances
+moved, 62 nets touched, wires of 240 nets destroyed). Detailed routing
+reported the same two pins without an access point, reached 47.2 GB seven
+minutes into its first iteration, and then stopped the script on the
+error (``Error: credit.tcl, 123 DRT-1231``). No database was written.
+
+The two pins lie on scan-enable nets of 61 and 80 pins (``net8628`` and
+``net8560``) at about (15, 37) and (50, 36) um. The new flops joined a
+different scan-enable net of 81 pins (``net8573``, around (76, 26) um, that
+of ``llr_data[11]``). The script destroys the wires of the nets that it
+touched and of every net on a cell within 0.125 um of a new cell. It has
+not yet been checked whether those two nets were among them, or why the
+router routes them again at all.
+
+Next:
+- log the nets whose wires the script destroys, and the pins of the nets
+  that the router routes, and find why these two are routed;
+- if they must be routed, destroy the wires of the nets around the two pins
+  as well, so that the pins regain access points;
+- give the ECO's detailed route the machine alone: at 47 GB it cannot run
+  beside anything else.

@@ -404,3 +404,15 @@ hold is at the corner named. A dash means the stage was not reached.
      - -
      - -
      - ``e3_credit_routed.rst``
+   * - e4
+     - 646ac0f (on p10)
+     - ECO 1 script; detailed route stopped on DRT-1231
+     - 418,681 + 56
+     - 324.00 x 216.00
+     - -
+     - -255 (placement estimate)
+     - -197
+     - 2.5 (placement estimate)
+     - -
+     - -
+     - ``e3_credit_routed.rst``
