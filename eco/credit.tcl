@@ -120,5 +120,9 @@ lappend hold_pins $chain_next SI
 eco_hold $hold_pins
 eco_legalize
 eco_summary credit
-eco_route
+# Run e4 stopped on DRT-1231 at these scan-enable pins, whose nets the
+# script had not touched.
+eco_route [list \
+  {u_preproc.estimate_h\[68\]$_DFFE_PP_/SE} \
+  {u_preproc.mid_roff_re\[98\]$_DFFE_PP_/SE}]
 eco_write

@@ -422,7 +422,11 @@ proc eco_legalize {} {
 # wires of every net that lost or gained a pin are destroyed, with those of
 # the nets on cells next to the new ones, whose pins the new cells can
 # block (DRT-1231), and detailed routing then fills them in.
-proc eco_route {} {
+# reroute_pins names pins (INSTANCE/PIN, as the router prints them) whose
+# nets lose their wires as well: the router can find no access point on
+# some pins of untouched nets once new cells share their master (DRT-1231),
+# and routing those nets afresh gives them new ones.
+proc eco_route {{reroute_pins {}}} {
   global eco_block eco_touched eco_routed
   global_route -end_incremental
   if {!$eco_routed} {
@@ -442,6 +446,16 @@ proc eco_route {} {
       set net [$iterm getNet]
       if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} { dict set nets $net 1 }
     }
+  }
+  foreach pin $reroute_pins {
+    set slash [string last / $pin]
+    set inst [$eco_block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      error "eco: no instance for $pin"
+    }
+    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+    puts "eco: wires of [$net getName] destroyed for $pin"
+    dict set nets $net 1
   }
   set destroyed 0
   foreach net [dict keys $nets] {
