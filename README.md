@@ -175,11 +175,8 @@ constraint that matches nothing, an illegal macro or an unconnected supply),
 then `signoff run --early` on the placed database, the floorplan and scan
 check, and the own checks that need no clock tree (reset fan-out, four-state
 reset, scan shift), each with its bad input. On a clean clone of commit
-5944753 with an empty HOME, `.ci/run` passed in 30 minutes on 15 cores,
-with another flow run sharing the machine. The commits after it change the
-stages after placement (the late repair's hold step), the ECO scripts, the
-root Makefile, documents and run records, none of which `.ci/run` uses; it
-has not been run again on them.
+108c950 with an empty HOME, `.ci/run` passed in 28 minutes on 15 cores;
+the commits after it change the ECO scripts and documents only.
 
 `make signoff` at the root builds all three revisions from a clean checkout
 to GDS and signs each off with its own configuration and the own checks;
