@@ -1,5 +1,5 @@
-Runs e3 and e4: ECO 1 (credit counter) on the routed base
-=========================================================
+Runs e3 to e5: ECO 1 (credit counter) on the routed base
+========================================================
 
 ``make credit`` at the repository's root on commit 3ccc702, with run p10's
 routed base in ``build/mdet``: make found the base up to date by its
@@ -68,10 +68,39 @@ touched and of every net on a cell within 0.125 um of a new cell. It has
 not yet been checked whether those two nets were among them, or why the
 router routes them again at all.
 
+A diagnostic copy of the script (the same edits, then only a list of the
+nets whose wires it would destroy, not committed) showed that neither net
+was among the 308 listed, so the router itself had taken them up. All six
+new flops and the scan flops of the preprocessor share one master, and the
+router takes pin access for each kind of instance from one representative;
+whether the new flops changed those representatives was not checked.
+
+Third attempt, e5
+-----------------
+
+Commit 925bee3 has ``eco_route`` take a list of pins whose nets lose their
+wires as well. ``eco/credit.tcl`` lists the two pins of run e4, so the
+router routes those two nets afresh. ``make credit`` on that commit, alone
+on the machine apart from CI's last minutes, ran the same edits and
+destroyed the wires of 242 nets:
+
+.. code-block:: text
+
+   eco: wires of net8628 destroyed for u_preproc.estimate_h\[68\]$_DFFE_PP_/SE
+   eco: wires of net8560 destroyed for u_preproc.mid_roff_re\[98\]$_DFFE_PP_/SE
+   eco: wires of 242 nets destroyed
+       Completing 10% with 0 violations.
+       elapsed time = 00:03:35, memory = 27135.65 (MB).
+       Completing 30% with 111 violations.
+       Completing 40% with 111 violations.
+       elapsed time = 00:17:06, memory = 46985.62 (MB).
+
+No pin-access error came up this time. The router was still in its first
+iteration after 17 minutes, at 47 GB and in swap, when it was stopped so
+that the records could land. So ECO 1 still has no routed database, and
+whether the route ends clean is not known.
+
 Next:
-- log the nets whose wires the script destroys, and the pins of the nets
-  that the router routes, and find why these two are routed;
-- if they must be routed, destroy the wires of the nets around the two pins
-  as well, so that the pins regain access points;
-- give the ECO's detailed route the machine alone: at 47 GB it cannot run
-  beside anything else.
+- run ``make credit`` again, alone, with about an hour for the route;
+- then ``make tiebreak`` on its database, and the sign-off runs of both
+  revisions, which need the machine one at a time.

@@ -416,3 +416,15 @@ hold is at the corner named. A dash means the stage was not reached.
      - -
      - -
      - ``e3_credit_routed.rst``
+   * - e5
+     - 925bee3 (on p10)
+     - ECO 1 script; detailed route stopped by hand at 40% of its first iteration
+     - 418,681 + 56
+     - 324.00 x 216.00
+     - -
+     - -255 (placement estimate)
+     - -197
+     - 2.5 (placement estimate)
+     - -
+     - 111 (router, at 40%)
+     - ``e3_credit_routed.rst``

@@ -87,13 +87,15 @@ Open (each with its figure in `signoff/pending`):
   TT against 60 ps, and the port registers 57.6 ps from their mean at SS
   against 50.9 ps, the vector buffer's input registers being late (p10);
 - the RTL check: 773 of 15,989 registers' next states differ (p10);
-- the ECO revisions: `eco/credit.tcl` ran twice on p10's routed database
-  (56 cells added, none moved, 240 nets' wires destroyed). The first
-  detailed route was killed for memory at 47 GB while the base's sign-off
-  run shared the machine. The second ran alone and stopped on two
-  pin-access errors (DRT-1231) on scan-enable pins away from the change
-  (`runs/e3_credit_routed.rst`). ECO 2 waits for ECO 1's database, and
-  neither revision has a GDS or a sign-off run;
+- the ECO revisions: `eco/credit.tcl` ran three times on p10's routed
+  database (56 cells added, none moved). The first detailed route was
+  killed for memory at 47 GB while the base's sign-off run shared the
+  machine. The second ran alone and stopped on two pin-access errors
+  (DRT-1231) on scan-enable pins away from the change. The third also
+  reroutes those two nets and had no such error, but it was stopped 40% into
+  its first iteration, for lack of time (`runs/e3_credit_routed.rst`).
+  ECO 2 waits for ECO 1's database, and neither revision has a GDS or a
+  sign-off run;
 - ECO 2 orders two children of equal metric by symbol only where their
   distances are equal too; whether the revised system model means that
   reading is not settled (`doc/tree.rst`, Tie rule);
@@ -129,13 +131,13 @@ ECO revisions:
 | target | limit | `mdet_credit` | `mdet_tiebreak` |
 |---|---|---|---|
 | function | patched bench bit-exact | 12 of 12 runs, `cycles_per_vector` 8 with credits at the rated rate | 12 of 12 runs, `tie_order` differs from the base in all 8 vectors |
-| cells added | at most 150 | 56 on p10's routed database before detailed route (e3, e4); 57 on a stand-in (e1) | 121 on a stand-in (e2) |
-| instances moved | at most 1% | 0 (e3, e4, e1) | 0 (e2) |
+| cells added | at most 150 | 56 on p10's routed database before detailed route (e3 to e5); 57 on a stand-in (e1) | 121 on a stand-in (e2) |
+| instances moved | at most 1% | 0 (e3 to e5, e1) | 0 (e2) |
 | equivalence, frozen parts | proved, unchanged | changed registers proved, frozen check passes (e1) | changed registers proved, frozen check passes (e2) |
-| detailed route, sign-off | SIGNOFF PASS | route killed for memory (e3), stopped on DRT-1231 (e4); sign-off not run | not run |
+| detailed route, sign-off | SIGNOFF PASS | route killed for memory (e3), stopped on DRT-1231 (e4), stopped by hand in its first iteration with no pin-access error (e5); sign-off not run | not run |
 
-Runs e3 and e4 are `make credit` on p10's routed database (commits 3ccc702
-and 646ac0f, `runs/e3_credit_routed.rst`). The other ECO figures come from the trial runs
+Runs e3, e4 and e5 are `make credit` on p10's routed database (commits
+3ccc702, 646ac0f and 925bee3, `runs/e3_credit_routed.rst`). The other ECO figures come from the trial runs
 e1 and e2 on a stand-in database of commit 486c686, whose output stage and
 enumerators are those of the frozen RTL.
 
@@ -176,7 +178,8 @@ then `signoff run --early` on the placed database, the floorplan and scan
 check, and the own checks that need no clock tree (reset fan-out, four-state
 reset, scan shift), each with its bad input. On a clean clone of commit
 108c950 with an empty HOME, `.ci/run` passed in 28 minutes on 15 cores;
-the commits after it change the ECO scripts and documents only.
+the commits after it change the ECO scripts, run records and documents
+only.
 
 `make signoff` at the root builds all three revisions from a clean checkout
 to GDS and signs each off with its own configuration and the own checks;
