@@ -191,4 +191,6 @@ What the run shows
   gated branch). Both need the stage to free the test pins before
   ``repair_design`` and a clock-leaf split; neither is in this run.
 
-The layout picture ``runs/mdet_routed.png`` is this run's final database.
+The layout picture ``runs/mdet_routed.png`` is this run's final database;
+excerpts of the worst setup and hold paths at sign-off are in
+``runs/p10_worst_paths.rst``.

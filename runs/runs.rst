@@ -428,3 +428,51 @@ hold is at the corner named. A dash means the stage was not reached.
      - -
      - 111 (router, at 40%)
      - ``e3_credit_routed.rst``
+   * - so10
+     - 3ccc702 (on p10)
+     - whole sign-off run, ``--record``
+     - 167,212
+     - 324.00 x 216.00
+     - 50.9%
+     - -303
+     - -278
+     - -13.5 (FF)
+     - -
+     - pass
+     - ``p10_frozen_routed.rst``, ``p10_worst_paths.rst``
+   * - e3t
+     - 4036cc6, 9647820 (on p9)
+     - ECO 1 script on p9's global-route database, fill and read-back; found the scan-input lookup and the free-list fault
+     - 416,870 + 56
+     - 324.00 x 216.00
+     - -
+     - -218 (placement estimate)
+     - -194
+     - 2.5 (placement estimate)
+     - -
+     - -
+     - ``e3_credit_routed.rst``
+   * - e4d
+     - 108c950 (on p10)
+     - diagnostic copy of ECO 1's script, to the list of nets whose wires it destroys (not committed)
+     - 418,681 + 56
+     - 324.00 x 216.00
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``e3_credit_routed.rst``
+   * - ci
+     - 108c950 (clean clone)
+     - ``.ci/run`` with an empty HOME, through placement and the own checks: passed in 28 minutes
+     - -
+     - 324.00 x 216.00
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - README, Test command
