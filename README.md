@@ -26,7 +26,8 @@ RTL are those of the commit that holds this file.
 
 The RTL was frozen again at 1a7b738 (`runs/rtl_freeze.rst`), with the
 outline 324.00 x 216.00 um, and run p10 routed it clean
-(`runs/p10_frozen_routed.rst`). Its whole sign-off run
+(`runs/p10_frozen_routed.rst`, worst paths in `runs/p10_worst_paths.rst`).
+Its whole sign-off run
 (`signoff run signoff/mdet.toml --record` from commit 3ccc702, whose flow
 after global route is that of 4036cc6) ended in SIGNOFF FAIL. It passed size, structure, design, bench,
 coverage, mutants, equivalence, gate-level simulation, placement, routing,
