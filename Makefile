@@ -31,14 +31,30 @@ base:
 # is the revision, $(2) its script, $(3) the copy, $(4) the folder of the
 # start database, $(5) the target that makes the copy, $(6) the new fill's
 # name prefix.
+# As for the base's stages, the revision is built again only when the content
+# of its inputs changes: the start database and its chain report, the scripts
+# and flow files that the ECO reads, the copy's netlist and the settings, all
+# kept in build/REVISION/eco.inputs, which is written only once the GDS is.
+ECO_INPUTS := eco/eco_steps.tcl eco/credit_cells.tcl eco/tie_nets.py eco/fill.tcl \
+  flow/load.tcl flow/Makefile flow/settings.mk flow/stream_gds.py
 define eco_revision
 	$(MAKE) $(5)
 	cd $(3) && $(MAKE) -f flow/Makefile synth NUM_CORES=$(NUM_CORES)
 	mkdir -p build/$(1)/reports build/$(1)/logs
-	$(FLOW) openroad-script SCRIPT=$(2) OUT=build/$(1) CORNERS="slow fast" \
-	  ECO_START=$(4)/final.odb ECO_CHAIN_REPORT=$(4)/reports/scan_chains.txt
-	$(FLOW) openroad-script SCRIPT=eco/fill.tcl OUT=build/$(1) ECO_FILL_PREFIX=$(6)
-	$(FLOW) stream-gds OUT=build/$(1)
+	{ md5sum $(4)/final.odb $(4)/reports/scan_chains.txt $(2) $(ECO_INPUTS) $(3)/build/mdet/synth.v; \
+	  echo 'cores=$(NUM_CORES) corners=slow fast fill=$(6)'; } > build/$(1)/eco.inputs.new
+	if [ -f build/$(1)/final.gds ] && cmp -s build/$(1)/eco.inputs.new build/$(1)/eco.inputs; then \
+	  echo "$(1): inputs unchanged, its database and GDS are kept"; \
+	  rm build/$(1)/eco.inputs.new; \
+	else \
+	  rm -f build/$(1)/eco.inputs build/$(1)/eco.odb build/$(1)/final.odb build/$(1)/final.gds \
+	    build/$(1)/final.v build/$(1)/final.def build/$(1)/final.spef && \
+	  $(FLOW) openroad-script SCRIPT=$(2) OUT=build/$(1) CORNERS="slow fast" \
+	    ECO_START=$(4)/final.odb ECO_CHAIN_REPORT=$(4)/reports/scan_chains.txt && \
+	  $(FLOW) openroad-script SCRIPT=eco/fill.tcl OUT=build/$(1) ECO_FILL_PREFIX=$(6) && \
+	  $(FLOW) stream-gds OUT=build/$(1) && \
+	  mv build/$(1)/eco.inputs.new build/$(1)/eco.inputs; \
+	fi
 endef
 
 credit: base
