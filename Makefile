@@ -67,13 +67,15 @@ tiebreak: credit
 # each. The three sign-off runs are independent and go side by side, each
 # with SIGNOFF_CORES cores and its log in build/signoff_REVISION.log. Every
 # revision is judged even when one before it fails, and the target fails if
-# any did.
+# any did. SIGNOFF_ARGS passes more to each run (--record after a change
+# that moves the figures).
 SIGNOFF_CORES ?= 5
+SIGNOFF_ARGS ?=
 
 signoff: gds
 	status=0; pids=; \
 	for revision in $(REVISIONS); do \
-	  signoff run signoff/$$revision.toml -j $(SIGNOFF_CORES) > build/signoff_$$revision.log 2>&1 & \
+	  signoff run signoff/$$revision.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) > build/signoff_$$revision.log 2>&1 & \
 	  pids="$$pids $$!"; \
 	done; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
