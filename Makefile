@@ -35,6 +35,9 @@ base:
 # of its inputs changes: the start database and its chain report, the scripts
 # and flow files that the ECO reads, the copy's netlist and the settings, all
 # kept in build/REVISION/eco.inputs, which is written only once the GDS is.
+# Detailed routing on a routed database can stop on pins of untouched nets
+# that get no access point (DRT-1231). The script then runs once more with
+# those pins in ECO_REROUTE_FILE, whose nets it routes afresh.
 ECO_INPUTS := eco/eco_steps.tcl eco/credit_cells.tcl eco/tie_nets.py eco/fill.tcl \
   flow/load.tcl flow/Makefile flow/settings.mk flow/stream_gds.py
 define eco_revision
@@ -49,8 +52,15 @@ define eco_revision
 	else \
 	  rm -f build/$(1)/eco.inputs build/$(1)/eco.odb build/$(1)/final.odb build/$(1)/final.gds \
 	    build/$(1)/final.v build/$(1)/final.def build/$(1)/final.spef && \
-	  $(FLOW) openroad-script SCRIPT=$(2) OUT=build/$(1) CORNERS="slow fast" \
-	    ECO_START=$(4)/final.odb ECO_CHAIN_REPORT=$(4)/reports/scan_chains.txt && \
+	  { $(FLOW) openroad-script SCRIPT=$(2) OUT=build/$(1) CORNERS="slow fast" \
+	      ECO_START=$(4)/final.odb ECO_CHAIN_REPORT=$(4)/reports/scan_chains.txt || \
+	    { log=build/$(1)/logs/$(basename $(notdir $(2))); \
+	      sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$$/\1/p' $$log.log > build/$(1)/reroute_pins.txt; \
+	      [ -s build/$(1)/reroute_pins.txt ] && mv $$log.log $$log.first.log && \
+	      echo "$(1): DRT-1231 on the pins in build/$(1)/reroute_pins.txt, run again with their nets routed afresh" && \
+	      $(FLOW) openroad-script SCRIPT=$(2) OUT=build/$(1) CORNERS="slow fast" \
+	        ECO_START=$(4)/final.odb ECO_CHAIN_REPORT=$(4)/reports/scan_chains.txt \
+	        ECO_REROUTE_FILE=build/$(1)/reroute_pins.txt; }; } && \
 	  $(FLOW) openroad-script SCRIPT=eco/fill.tcl OUT=build/$(1) ECO_FILL_PREFIX=$(6) && \
 	  $(FLOW) stream-gds OUT=build/$(1) && \
 	  mv build/$(1)/eco.inputs.new build/$(1)/eco.inputs; \

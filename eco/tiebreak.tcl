@@ -218,5 +218,17 @@ puts "eco: [llength $gates] gates added, $removed_gates gates of the base rule r
 eco_place $gates
 eco_legalize
 eco_summary tiebreak
-eco_route
+# On a second run after DRT-1231 (root Makefile), the pins without an access
+# point come in ECO_REROUTE_FILE, one a line as the router printed them, and
+# their nets are routed afresh.
+set reroute {}
+if {[info exists ::env(ECO_REROUTE_FILE)]} {
+  set file [open $::env(ECO_REROUTE_FILE)]
+  foreach line [split [read -nonewline $file] \n] {
+    if {[string trim $line] ne ""} { lappend reroute [string trim $line] }
+  }
+  close $file
+  puts "eco: [llength $reroute] pins from $::env(ECO_REROUTE_FILE)"
+}
+eco_route $reroute
 eco_write
