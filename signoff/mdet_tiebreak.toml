@@ -1,121 +1,6 @@
-include = "signoff/mdet.limits.toml"
+include = ["signoff/mdet.limits.toml", "signoff/mdet_common.toml"]
 name = "mdet_tiebreak"
 
 # ECO 2 (tie-break order) on top of ECO 1: the patched copy that eco/eco.mk
 # makes, and the database that eco/tiebreak.tcl writes from its start.
-# Everything from [[mode]] on is as in signoff/mdet.toml.
-design = "$copy/design.json"
-
-[vars]
-copy = "build/eco_tiebreak"
-out = "build/mdet_tiebreak"
-start = "build/mdet_credit/final.odb"
-
-[files]
-synth = "$copy/src/build/mdet/synth.v"
-odb = "$out/final.odb"
-gds = "$out/final.gds"
-
-# Outline, pins, clock tree and the top of the power grid stay as the start
-# database has them. Placement is held by the moved-cells goal alone,
-# because the ECO removes the base rule's gates, some of which synthesis
-# left without their unit's name, so they cannot be listed ahead.
-[frozen]
-start = "$start"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["V7", "M8", "V8", "M9"]
-
-[[goal]]
-figure = "cells_added"
-max = 150
-
-# 1% of the start's placed cells, rounded down: run p10's base has
-# 167,212 placed cells besides fill, taps and macros
-[[goal]]
-figure = "cells_moved"
-max = 1600
-
-[[mode]]
-name = "func"
-sdc = ["constraints/mdet_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/mdet_shift.sdc"]
-
-# In the functional mode scan_in reaches only SI pins that the low scan_en
-# deselects, so it has only a nominal budget there.
-[[timing.port]]
-name = "scan_in*"
-modes = ["func"]
-input_ns = [0.0, 0.01]
-
-# The kit's fakeram7_64x256 ships no model and its fakeregfile model has the
-# wrong ports, so all three use our own.
-[[macro]]
-name = "fakeram_256x128"
-model = ["rtl/macro_models/fakeram_256x128.v"]
-
-[[macro]]
-name = "fakeram7_64x256"
-model = ["rtl/macro_models/fakeram7_64x256.v"]
-
-[[macro]]
-name = "fakeregfile_128x64"
-model = ["rtl/macro_models/fakeregfile_128x64.v"]
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "flops become scan flops before placement and the chains are stitched after it, between scan_in and the test_mode gate on scan_out"
-
-# mailbox, ring to core
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_ring_node.request_toggle"]
-reason = "mailbox request toggle, two-flop mdet_sync in the core"
-
-[[crossing]]
-scheme = "qualified"
-from = ["mb_write", "mb_addr", "mb_wdata"]
-reason = "request fields held by the ring node while a request is open, used only once the synchronized toggle differs from the acknowledge"
-
-# mailbox, core to ring
-[[crossing]]
-scheme = "synchroniser"
-from = ["mb_ack_toggle"]
-reason = "mailbox acknowledge toggle, two-flop mdet_sync in the ring node"
-
-[[crossing]]
-scheme = "qualified"
-from = ["mb_rdata", "mb_status"]
-reason = "answer held by the core until the next request, used only once the synchronized acknowledge matches the request"
-
-# resets
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "ring_rst_n"]
-modes = ["func"]
-reason = "asserted asynchronously, released through mdet_reset_sync in each domain that uses it"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizers, so the resets are plain inputs held during shift"
-
-# sym_data[127:113] are ignored bits of the symbol beat (interface
-# description, section Symbol beat).
-[[allow]]
-what = "unread_input"
-names = ["sym_data[113]", "sym_data[114]", "sym_data[115]", "sym_data[116]", "sym_data[117]", "sym_data[118]", "sym_data[119]", "sym_data[120]", "sym_data[121]", "sym_data[122]", "sym_data[123]", "sym_data[124]", "sym_data[125]", "sym_data[126]", "sym_data[127]"]
-reason = "bits 127:113 of a symbol beat carry nothing by the interface definition"
-
-# The ring node's registered reset holds the mailbox request low while the
-# node is in reset. It changes only while the request toggle flop is low,
-# so the request seen by the core's synchronizer moves at most once.
-[[crossing]]
-scheme = "reset"
-from = ["node_rst_n"]
-reason = "registered ring reset gating the mailbox request toggle into the core's two-flop synchronizer; it moves only while the toggle is low"
+# Everything from
