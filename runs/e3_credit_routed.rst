@@ -1,4 +1,4 @@
-Runs e3 to e5: ECO 1 (credit counter) on the routed base
+Runs e3 to e6: ECO 1 (credit counter) on the routed base
 ========================================================
 
 ``make credit`` at the repository's root on commit 3ccc702, with run p10's
@@ -104,3 +104,45 @@ Next:
 - run ``make credit`` again, alone, with about an hour for the route;
 - then ``make tiebreak`` on its database, and the sign-off runs of both
   revisions, which need the machine one at a time.
+
+Fourth attempt, e6: routed
+--------------------------
+
+``make credit`` on commit 8b65ebd (the same ECO scripts as e5), started
+again on 94061a5's root Makefile, which keeps a revision whose inputs are
+unchanged, alone on the machine. The script ran the same edits with the
+same counts: 56 cells added (6 flops, 44 gates, 6 hold buffers), 0 start
+instances moved, 118 fill cells removed, 62 nets touched, the wires of 242
+nets destroyed, run e4's two scan-enable nets among them. No pin-access
+error came up.
+
+.. code-block:: text
+
+   [INFO DRT-0166] Complete pin access.
+   [INFO DRT-0267] cpu time = 01:47:52, elapsed time = 00:13:33, memory = 6521.55 (MB), peak = 6586.77 (MB)
+   [INFO DRT-0199]   Number of violations = 398.
+   [INFO DRT-0267] cpu time = 05:12:30, elapsed time = 00:44:37, memory = 45926.48 (MB), peak = 47801.91 (MB)
+   [INFO DRT-0199]   Number of violations = 132.
+   [INFO DRT-0199]   Number of violations = 111.
+   [INFO DRT-0199]   Number of violations = 3.
+   [INFO DRT-0199]   Number of violations = 2.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0198] Complete detail routing.
+   [INFO DRT-0267] cpu time = 11:02:01, elapsed time = 01:38:39, memory = 44605.18 (MB), peak = 47801.91 (MB)
+
+Detailed routing took 1 h 39 min on 8 threads, 45 min of it in the first
+iteration, which works over the whole die whatever the size of the change,
+and the next 47 min in the second. Its resident memory stood at 48 GB,
+with 10 to 14 GB more in swap; a second 16 GB swap file was added by hand
+during the run, because the first (16 GB) was 60% used. The wire length
+came out at 1,161,923 um (base p10: 1,161,667 um) with 1,788,976 vias.
+
+eco/fill.tcl then placed 82 fill cells (prefix ``ECO1_FILL_``), wrote the
+netlist, DEF and SPEF, and read the database back, and the GDS was
+streamed: ``build/mdet_credit`` holds final.odb, final.gds, final.v and
+final.spef, and ``eco.inputs`` with the digest of the run's inputs. The
+whole ``make credit`` took about 2 h 7 min, from 03:27 to 05:34.
+
+Timing after the route and the sign-off verdict of ``mdet_credit`` come
+from its sign-off run, recorded below when it has run.
+
