@@ -428,18 +428,6 @@ hold is at the corner named. A dash means the stage was not reached.
      - -
      - 111 (router, at 40%)
      - ``e3_credit_routed.rst``
-   * - e6
-     - 8b65ebd (on p10)
-     - ECO 1 script, detailed route (1 h 39 min, 0 violations), fill, SPEF, GDS
-     - 418,681 + 56 - 118 fill + 82 fill
-     - 324.00 x 216.00
-     - -
-     - -255 (placement estimate)
-     - -197
-     - 2.5 (placement estimate)
-     - -
-     - 0 (router)
-     - ``e3_credit_routed.rst``
    * - so10
      - 3ccc702 (on p10)
      - whole sign-off run, ``--record``
@@ -488,3 +476,15 @@ hold is at the corner named. A dash means the stage was not reached.
      - -
      - -
      - README, Test command
+   * - e6
+     - 8b65ebd (on p10)
+     - ECO 1 script, detailed route (1 h 39 min, 0 violations), fill, SPEF, GDS
+     - 418,681 + 56 - 118 fill + 82 fill
+     - 324.00 x 216.00
+     - -
+     - -255 (placement estimate)
+     - -197
+     - 2.5 (placement estimate)
+     - -
+     - 0 (router)
+     - ``e3_credit_routed.rst``
