@@ -143,6 +143,32 @@ streamed: ``build/mdet_credit`` holds final.odb, final.gds, final.v and
 final.spef, and ``eco.inputs`` with the digest of the run's inputs. The
 whole ``make credit`` took about 2 h 7 min, from 03:27 to 05:34.
 
+A partial sign-off run of the revision on commit 66590f7 (``signoff run
+signoff/mdet_credit.toml --only frozen,goals,equiv,size,structure --out
+build/signoff/credit_early -j 4``) passed the ECO's own checks: the routed
+netlist is equivalent to the synthesized patched RTL (14,830 of 14,830
+registers' next states, 61 of 61 outputs, 1,908 of 1,908 macro inputs), and
+nothing frozen moved (ports, pins and their order, outline, clock tree with
+the six new flops listed, placement, and the layers V7 to M9):
+
+.. code-block:: text
+
+   PASS  size         2 of 2 items passed, 117 s
+   PASS  structure    7 of 7 items passed, 134 s
+   PASS  equiv        6 of 6 items passed, 259 s
+   PASS  frozen       11 of 11 items passed, 441 s
+           note: clock_tree: frozen.except allows 6 changes
+   cells_added 56 (at most 150), cells_moved 0 (at most 1600),
+   cells_removed 0, cells_resized 0, nets_rerouted 319
+
+Its goals check failed only on the two bench figures, which a run without
+the bench does not measure. A first try of the same command on ea1f2c6
+found the revision's configuration cut short (no files.synth, nothing
+frozen): the split of the shared tables into ``signoff/mdet_common.toml``
+had cut each ECO configuration at a comment that named ``[[mode]]``, and
+``signoff validate`` had accepted the shortened files. 66590f7 restores
+them.
+
 Timing after the route and the sign-off verdict of ``mdet_credit`` come
-from its sign-off run, recorded below when it has run.
+from its whole sign-off run, recorded below when it has run.
 
