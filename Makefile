@@ -100,10 +100,12 @@ signoff: gds
 # Hand-off views of each revision in build/views/REVISION: GDS, netlist,
 # SPEF (the kit's extraction has one corner, so one file serves all),
 # abstract LEF, Liberty at SS, TT and FF, and the SDC of each mode.
+# VIEW_REVISIONS names fewer revisions (make views VIEW_REVISIONS=mdet).
 VIEW_RUNS := slow:func typical:func fast:func slow:shift
+VIEW_REVISIONS ?= $(REVISIONS)
 
 views: | $(TYP_LIBS)
-	for revision in $(REVISIONS); do \
+	for revision in $(VIEW_REVISIONS); do \
 	  views=build/views/$$revision; \
 	  mkdir -p $$views || exit 1; \
 	  cp build/$$revision/final.gds $$views/$$revision.gds || exit 1; \
