@@ -488,3 +488,15 @@ hold is at the corner named. A dash means the stage was not reached.
      - -
      - 0 (router)
      - ``e3_credit_routed.rst``
+   * - e7
+     - 44f2ce8 (on e6)
+     - ECO 2 script, detailed route (1 h 48 min, 0 violations), fill, SPEF, GDS
+     - 418,701 + 80 - 106 - 268 fill + 406 fill
+     - 324.00 x 216.00
+     - -
+     - -255 (placement estimate)
+     - -197
+     - 2.5 (placement estimate)
+     - -
+     - 0 (router)
+     - ``e7_tiebreak_routed.rst``
