@@ -433,6 +433,12 @@ proc eco_route {{reroute_pins {}}} {
     puts "eco: start database not routed, detailed routing skipped"
     return
   }
+  # A trial (ECO_TRIAL) checks the edits by equivalence before the two
+  # hours of a detailed route on this design.
+  if {[info exists ::env(ECO_TRIAL)]} {
+    puts "eco: trial, detailed routing skipped"
+    return
+  }
   set nets $eco_touched
   set margin 500
   set boxes {}

@@ -4,8 +4,8 @@
 The netlist is simulated with random register values, with many targets set
 exactly on a midpoint, and every net whose values equal a comparison (or its
 inverse) is found by its signature. For each enumerator and midpoint the ECO
-needs the net of the base rule, (e >= m) | flat, the greater-than term e > m
-and flat (r_kk == 0). The result is a Tcl file for eco/tiebreak.tcl.
+needs the greater-than term e > m, flat (r_kk == 0), wide, and the nets of
+the ranks that the base rule gives. The result is a Tcl file for eco/tiebreak.tcl.
 """
 import argparse
 import glob
@@ -184,13 +184,10 @@ def main():
         by_signature.setdefault(value, []).append((net, 0))
         by_signature.setdefault(value ^ MASK, []).append((net, 1))
     drivers = {}
-    loads = {}
     for master, name, connections, outputs in order:
         for pin, net in connections.items():
             if pin in outputs:
                 drivers[net] = (name, master, connections)
-            else:
-                loads.setdefault(net, []).append(name)
 
     def find(signature):
         return by_signature.get(signature & MASK, [])
@@ -208,18 +205,6 @@ def main():
             found.append((net, inverted))
         return found
 
-    def fanout(net, limit=4000):
-        seen = set()
-        pending = [net]
-        while pending and len(seen) < limit:
-            for load in loads.get(pending.pop(), []):
-                for pin, out in cells_by_name[load][2].items():
-                    if pin in cells_by_name[load][3] and out not in seen:
-                        seen.add(out)
-                        pending.append(out)
-        return seen
-
-    cells_by_name = {name: (master, name, connections, outputs) for master, name, connections, outputs in order}
 
     def rank(above, wide_bit):
         minus2, minus1, zero, plus1, plus2 = above
@@ -234,33 +219,21 @@ def main():
     if not flat_nets or not wide_nets:
         sys.exit(f"tie_nets: {len(flat_nets)} nets carry flat, {len(wide_nets)} wide")
 
-    # Each midpoint's base-rule net takes the new rule from one gate. Where
-    # synthesis left no such net for some midpoint, the parent's ranks are
-    # built again from the new rule instead.
-    patches = []
+    # Every parent's ranks are built again from the new rule. Patching a net
+    # that carries the base rule under the random patterns was tried in run
+    # e7 and failed the equivalence check on parents 0 and 2: synthesis
+    # shares such nets with logic that keeps e >= m.
     rebuilds = []
     for parent in range(args.parents):
-        old_above = []
         greater_nets = []
         for index, label in enumerate(MIDPOINTS):
-            old = greater = 0
+            greater = 0
             for n, (target, d, m) in enumerate(zip(targets[parent], diag, minus1)):
                 midpoint = [2 * m, m, 0, d, 2 * d][index]
-                old |= (target >= midpoint or d == 0) << n
                 greater |= (target > midpoint) << n
             greater_nets.append(roots(find(greater)))
-            old_above.append(roots(find(old)))
             if not greater_nets[-1]:
                 sys.exit(f"tie_nets: parent {parent} midpoint {label}: no net of e > m")
-        if all(old_above):
-            for index, label in enumerate(MIDPOINTS):
-                for net, inverted in old_above[index]:
-                    blocked = fanout(net)
-                    choices = [entry for entry in greater_nets[index] if entry[0] not in blocked]
-                    if not choices:
-                        sys.exit(f"tie_nets: parent {parent} midpoint {label}: e > m only behind the base rule")
-                    patches.append((parent, label, net, inverted, choices[0]))
-            continue
         ranks = []
         for child in range(4):
             for bit in range(2):
@@ -283,18 +256,13 @@ def main():
         out.write("# Nets are given with 1 where they carry the inverse.\n")
         out.write(f"set tie_flat {{{net_list(flat_nets[:1])}}}\n")
         out.write(f"set tie_wide {{{net_list(wide_nets[:1])}}}\n")
-        out.write("# parent, midpoint, base-rule net, e > m\n")
-        out.write("set tie_patches {\n")
-        for parent, label, net, inverted, greater in patches:
-            out.write(f"  {{{parent} {label} {{{{{net}}} {inverted}}} {net_list([greater])}}}\n")
-        out.write("}\n")
         out.write("# parent, e > m at each midpoint, then child, bit and the rank nets\n")
         out.write("set tie_rebuilds {\n")
         for parent, greater, ranks in rebuilds:
             rank_text = " ".join(f"{{{child} {bit} {{{net_list(found)}}}}}" for child, bit, found in ranks)
             out.write(f"  {{{parent} {{{net_list(greater)}}} {{{rank_text}}}}}\n")
         out.write("}\n")
-    print(f"tie_nets: {len(patches)} base-rule nets patched, {len(rebuilds)} parents rebuilt")
+    print(f"tie_nets: {len(rebuilds)} parents rebuilt")
 
 
 if __name__ == "__main__":

@@ -81,18 +81,8 @@ proc tie_rule {greater inverted output} {
   }
 }
 
-# patched comparisons
-foreach row $tie_patches {
-  lassign $row parent midpoint old greater
-  lassign $old name inverted
-  set net [tie_find $name]
-  tie_take $net
-  tie_rule $greater $inverted $net
-}
-
 # Rebuilt ranks
-# Where synthesis merged the base rule into the rank adders, the parent's
-# ranks are built again as the RTL gives them: with wide, each rank counts
+# Each parent's ranks are built again as the RTL gives them: with wide, each rank counts
 # the siblings that come first (a full adder of three terms); without it
 # only the two middle children are ranked, by the zero midpoint.
 proc tie_count {x y z} {
@@ -105,9 +95,7 @@ proc tie_count {x y z} {
   return [list $sum $carry]
 }
 
-if {[llength $tie_rebuilds]} {
-  lassign [tie_both $tie_wide] wide not_wide
-}
+lassign [tie_both $tie_wide] wide not_wide
 foreach row $tie_rebuilds {
   lassign $row parent greater_list ranks
   set above {}
@@ -192,8 +180,8 @@ foreach net [lsort -unique $dead_nets] {
     odb::dbNet_destroy $net
   }
 }
-# New gates that nothing reads (an unused inverter of flat or wide, or a
-# patched net whose loads were all in removed logic) go again.
+# New gates that nothing reads (an unused inverter of flat or wide) go
+# again.
 set changed 1
 while {$changed} {
   set changed 0
