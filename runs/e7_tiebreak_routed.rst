@@ -56,5 +56,35 @@ eco/fill.tcl placed 406 fill cells (prefix ``ECO2_FILL_``), wrote the
 netlist, DEF and SPEF, and read the database back, and the GDS was
 streamed. The whole ``make tiebreak`` took 2 h 22 min, from 05:36 to 07:58.
 
-Timing after the route and the sign-off verdict of ``mdet_tiebreak`` come
-from its sign-off run.
+Equivalence: failed
+-------------------
+
+The revision's sign-off run in ``make signoff`` on a clean checkout of
+7b8f2d8 found the routed netlist different from the synthesized patched
+RTL, and the gate-level simulation of the tie test failed with it:
+
+.. code-block:: text
+
+   FAIL  equiv        5 of 6 items passed, 1822 s
+           fail registers: 12 of 14830 registers' next states differ from the synthesised netlist: u_tree.enum_rank[0], u_tree.enum_rank[16], u_tree.enum_rank[18], u_tree.enum_rank[19], u_tree.enum_rank[20] and 7 more
+   FAIL  gatesim      23 of 24 items passed, 1797 s
+           fail final/test=ties,cases=cases: fails from seed1, seed2, seed3, ones: BENCH FAIL ties: ties vector 19 beat 1 expected 85f8617e17e1 last 1 got 85f8617dd7e1 last 1 (cycle 1122)
+   PASS  frozen       9 of 9 items passed, 1852 s
+
+The twelve registers are ranks of parents 0 and 2 (``enum_rank`` bits 0 to
+7 and 16 to 23), the two parents whose base-rule nets the script patched
+one gate each. The ranks of parents 1 and 3, built again from the new rule,
+are proved equal. ``eco/tie_nets.py`` takes a net as the base rule of a
+midpoint when its values equal ``(e >= m) | flat`` over 4,096 random
+patterns, and it found up to three such nets a midpoint here. Synthesis
+shares some of them with logic in which the patched RTL keeps ``e >= m``,
+so the gate that replaced them changed that logic too. On run e2's
+stand-in no such net was found and all four parents were built again, which
+is why the equivalence check passed there.
+
+The fix (b4a3622) builds every parent's ranks again and patches no net.
+On this revision's start netlist ``eco/tie_nets.py`` then reports
+``tie_nets: 4 parents rebuilt``. Whether the revision built that way is
+equivalent is checked first on the edited database without the detailed
+route (``ECO_TRIAL``), and the revision then needs ``make tiebreak`` and
+its sign-off again, about four hours on this machine.
