@@ -88,3 +88,24 @@ On this revision's start netlist ``eco/tie_nets.py`` then reports
 equivalent is checked first on the edited database without the detailed
 route (``ECO_TRIAL``), and the revision then needs ``make tiebreak`` and
 its sign-off again, about four hours on this machine.
+
+Trial e8t: the fixed script without the detailed route
+------------------------------------------------------
+
+``eco/tiebreak.tcl`` of b4a3622 with ``ECO_TRIAL=1`` on e6's database, in
+``build/tiebreak_try``, four threads, beside the sign-off runs:
+
+.. code-block:: text
+
+   tie_nets: 4 parents rebuilt
+   eco: 121 gates added, 174 gates of the base rule removed
+   cells added 121 (fill 0)
+   cells removed 174 (fill 245)
+   start instances moved 0
+   eco: trial, detailed routing skipped
+
+121 cells are within the specification's 150. The edited database,
+unrouted, was copied to ``final.odb`` in that folder for an equivalence
+run (``signoff run signoff/mdet_tiebreak.toml -D out=build/tiebreak_try
+--only equiv``).
+

@@ -500,3 +500,15 @@ hold is at the corner named. A dash means the stage was not reached.
      - -
      - 0 (router)
      - ``e7_tiebreak_routed.rst``
+   * - e8t
+     - b4a3622 (on e6)
+     - ECO 2 script with every parent rebuilt, without the detailed route (trial)
+     - 418,701 + 121 - 174 - 245 fill
+     - 324.00 x 216.00
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``e7_tiebreak_routed.rst``

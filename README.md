@@ -66,6 +66,10 @@ Closed:
   states;
 - the flow runs in one call at a pinned thread count and never mixes
   outputs of two runs;
+- ECO 1 (`mdet_credit`, run e6) on p10's routed database: 56 cells added,
+  none moved, routed with no router violation, and equivalent to its
+  synthesized patched RTL with nothing frozen changed
+  (`runs/e3_credit_routed.rst`);
 - both ECOs as patches with their patched benches (12 runs each, and a tie
   that the base and ECO 2 decide differently), their scripts, sign-off
   configurations, a root Makefile for the three revisions and the hand-off
@@ -88,15 +92,13 @@ Open (each with its figure in `signoff/pending`):
   TT against 60 ps, and the port registers 57.6 ps from their mean at SS
   against 50.9 ps, the vector buffer's input registers being late (p10);
 - the RTL check: 773 of 15,989 registers' next states differ (p10);
-- the ECO revisions: `eco/credit.tcl` ran three times on p10's routed
-  database (56 cells added, none moved). The first detailed route was
-  killed for memory at 47 GB while the base's sign-off run shared the
-  machine. The second ran alone and stopped on two pin-access errors
-  (DRT-1231) on scan-enable pins away from the change. The third also
-  reroutes those two nets and had no such error, but it was stopped 40% into
-  its first iteration, for lack of time (`runs/e3_credit_routed.rst`).
-  ECO 2 waits for ECO 1's database, and neither revision has a GDS or a
-  sign-off run;
+- ECO 2 (`mdet_tiebreak`, run e7): its routed netlist differs from the
+  synthesized patched RTL in the ranks of two of the four enumerator
+  parents, and the tie test fails on it in gate-level simulation. The
+  script had patched single nets that carried the base rule only as a
+  function and also served logic that keeps `e >= m`. The fix (b4a3622)
+  builds every parent's ranks again; it needs another `make tiebreak` and
+  sign-off run (`runs/e7_tiebreak_routed.rst`);
 - ECO 2 orders two children of equal metric by symbol only where their
   distances are equal too; whether the revised system model means that
   reading is not settled (`doc/tree.rst`, Tie rule);
@@ -132,15 +134,19 @@ ECO revisions:
 | target | limit | `mdet_credit` | `mdet_tiebreak` |
 |---|---|---|---|
 | function | patched bench bit-exact | 12 of 12 runs, `cycles_per_vector` 8 with credits at the rated rate | 12 of 12 runs, `tie_order` differs from the base in all 8 vectors |
-| cells added | at most 150 | 56 on p10's routed database before detailed route (e3 to e5); 57 on a stand-in (e1) | 121 on a stand-in (e2) |
-| instances moved | at most 1% | 0 (e3 to e5, e1) | 0 (e2) |
-| equivalence, frozen parts | proved, unchanged | changed registers proved, frozen check passes (e1) | changed registers proved, frozen check passes (e2) |
-| detailed route, sign-off | SIGNOFF PASS | route killed for memory (e3), stopped on DRT-1231 (e4), stopped by hand in its first iteration with no pin-access error (e5); sign-off not run | not run |
+| cells added | at most 150 | 56 (e6) | 80, with 106 base-rule gates removed (e7); 121 with 174 removed after the fix (e8t) |
+| instances moved | at most 1% (1,600) | 0 (e6) | 0 (e7, e8t) |
+| frozen parts | unchanged | pass (e6, sign-off's frozen check) | pass (e7) |
+| equivalence with the patched RTL | proved | pass (e6) | 12 of 14,830 registers differ (e7) |
+| detailed route | no violation | 0 after 6 iterations, 1 h 39 min (e6) | 0 after 6 iterations, 1 h 48 min (e7) |
 
-Runs e3, e4 and e5 are `make credit` on p10's routed database (commits
-3ccc702, 646ac0f and 925bee3, `runs/e3_credit_routed.rst`). The other ECO figures come from the trial runs
-e1 and e2 on a stand-in database of commit 486c686, whose output stage and
-enumerators are those of the frozen RTL.
+Run e6 is `make credit` on p10's routed database (scripts of 8b65ebd,
+`runs/e3_credit_routed.rst`, with the earlier attempts e3 to e5), and e7
+is `make tiebreak` on e6's database (commit 44f2ce8,
+`runs/e7_tiebreak_routed.rst`). Their sign-off figures come from the
+partial run of e6 on 66590f7 and from `make signoff` on a clean checkout
+of 7b8f2d8. Trial e8t is the fixed ECO 2 script on e6's database without
+the detailed route (b4a3622).
 
 ## Repository
 
