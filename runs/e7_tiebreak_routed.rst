@@ -109,3 +109,14 @@ unrouted, was copied to ``final.odb`` in that folder for an equivalence
 run (``signoff run signoff/mdet_tiebreak.toml -D out=build/tiebreak_try
 --only equiv``).
 
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 136 s
+           note: compared only with scan_en = 0
+
+So the edits of the fixed script are equivalent to the synthesized patched
+RTL, register for register. The trial has no detailed route, fill, GDS or
+timing, and the frozen and gate-level checks were not run on it. The
+revision still needs ``make tiebreak`` with this script (about 2 h 20 min)
+and its sign-off run (about 1 h 40 min).
+

@@ -502,7 +502,7 @@ hold is at the corner named. A dash means the stage was not reached.
      - ``e7_tiebreak_routed.rst``
    * - e8t
      - b4a3622 (on e6)
-     - ECO 2 script with every parent rebuilt, without the detailed route (trial)
+     - ECO 2 script with every parent rebuilt, without the detailed route (trial); equivalence passes
      - 418,701 + 121 - 174 - 245 fill
      - 324.00 x 216.00
      - -

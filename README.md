@@ -97,8 +97,9 @@ Open (each with its figure in `signoff/pending`):
   parents, and the tie test fails on it in gate-level simulation. The
   script had patched single nets that carried the base rule only as a
   function and also served logic that keeps `e >= m`. The fix (b4a3622)
-  builds every parent's ranks again; it needs another `make tiebreak` and
-  sign-off run (`runs/e7_tiebreak_routed.rst`);
+  builds every parent's ranks again, and its edits passed the equivalence
+  check in trial e8t (without the detailed route); the revision needs
+  another `make tiebreak` and sign-off run (`runs/e7_tiebreak_routed.rst`);
 - ECO 2 orders two children of equal metric by symbol only where their
   distances are equal too; whether the revised system model means that
   reading is not settled (`doc/tree.rst`, Tie rule);
@@ -137,7 +138,7 @@ ECO revisions:
 | cells added | at most 150 | 56 (e6) | 80, with 106 base-rule gates removed (e7); 121 with 174 removed after the fix (e8t) |
 | instances moved | at most 1% (1,600) | 0 (e6) | 0 (e7, e8t) |
 | frozen parts | unchanged | pass (e6, sign-off's frozen check) | pass (e7) |
-| equivalence with the patched RTL | proved | pass (e6) | 12 of 14,830 registers differ (e7) |
+| equivalence with the patched RTL | proved | pass (e6) | 12 of 14,830 registers differ (e7); pass on the unrouted trial e8t |
 | detailed route | no violation | 0 after 6 iterations, 1 h 39 min (e6) | 0 after 6 iterations, 1 h 48 min (e7) |
 
 Run e6 is `make credit` on p10's routed database (scripts of 8b65ebd,
