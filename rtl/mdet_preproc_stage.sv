@@ -722,14 +722,22 @@ module mdet_preproc_stage #(
   assign lane_issue = lanes;
 
   // control travelling with the lanes
+  // Only the low bit of the step travels, as in the sequencer.
   op_t        wb_op [3];
   logic [1:0] wb_col [3];
   logic [1:0] wb_row [3];
   logic       wb_first [3];
   logic       wb_last [3];
+  logic       wb_step_odd [3];
   logic [1:0] wb_step [3];
   logic       wb_half [3];
   logic [3:0] wb_lanes [2];
+
+  always_comb begin
+    for (int d = 0; d < 3; d++) begin
+      wb_step[d] = {LAST, wb_step_odd[d]};
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -749,7 +757,7 @@ module mdet_preproc_stage #(
       wb_row[0] <= issue_row;
       wb_first[0] <= issue_first;
       wb_last[0] <= issue_last;
-      wb_step[0] <= step;
+      wb_step_odd[0] <= step_odd;
       wb_half[0] <= half;
       wb_lanes[0] <= lanes;
     end
@@ -762,7 +770,7 @@ module mdet_preproc_stage #(
         wb_row[d] <= wb_row[d - 1];
         wb_first[d] <= wb_first[d - 1];
         wb_last[d] <= wb_last[d - 1];
-        wb_step[d] <= wb_step[d - 1];
+        wb_step_odd[d] <= wb_step_odd[d - 1];
         wb_half[d] <= wb_half[d - 1];
       end
     end
@@ -789,7 +797,7 @@ module mdet_preproc_stage #(
   logic            write_mu;
   logic            write_split;
 
-  assign wb_step_ahead = {LAST, wb_step[1][0]};
+  assign wb_step_ahead = wb_step[1];
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < 4; c++) begin
