@@ -722,16 +722,20 @@ module mdet_preproc_stage #(
   assign lane_issue = lanes;
 
   // control travelling with the lanes
-  // Only the low bit of the step travels, as in the sequencer.
-  op_t        wb_op [3];
-  logic [1:0] wb_col [3];
-  logic [1:0] wb_row [3];
-  logic       wb_first [3];
-  logic       wb_last [3];
-  logic       wb_step_odd [3];
-  logic [1:0] wb_step [3];
-  logic       wb_half [3];
-  logic [3:0] wb_lanes [2];
+  // Only the low bit of the step travels, as in the sequencer. The first
+  // stage writes lower rows 0 and 1 only and downdates at most three norms,
+  // so it never reads lane 3 of the writeback and does not keep it.
+  localparam int WB_LANES = LAST ? 4 : 3;
+
+  op_t                 wb_op [3];
+  logic [1:0]          wb_col [3];
+  logic [1:0]          wb_row [3];
+  logic                wb_first [3];
+  logic                wb_last [3];
+  logic                wb_step_odd [3];
+  logic [1:0]          wb_step [3];
+  logic                wb_half [3];
+  logic [WB_LANES-1:0] wb_lanes [2];
 
   always_comb begin
     for (int d = 0; d < 3; d++) begin
@@ -759,7 +763,7 @@ module mdet_preproc_stage #(
       wb_last[0] <= issue_last;
       wb_step_odd[0] <= step_odd;
       wb_half[0] <= half;
-      wb_lanes[0] <= lanes;
+      wb_lanes[0] <= WB_LANES'(lanes);
     end
     if (wb_op[0] != OP_NONE) begin
       wb_lanes[1] <= wb_lanes[0];
@@ -783,6 +787,7 @@ module mdet_preproc_stage #(
   // guarantees, and let synthesis drop the write paths that a stage never
   // uses.
   logic [1:0]      wb_step_ahead;
+  logic [3:0]      wb_lanes_ahead;
   logic [3:0]      write_up_q;
   logic [3:0]      write_up_update;
   logic [3:0][3:0] write_lo_q;
@@ -798,20 +803,21 @@ module mdet_preproc_stage #(
   logic            write_split;
 
   assign wb_step_ahead = wb_step[1];
+  assign wb_lanes_ahead = 4'(wb_lanes[1]);
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < 4; c++) begin
       write_up_q[c] <= wb_op[1] == OP_QU && wb_step_ahead == 2'(c);
       write_up_update[c] <= wb_op[1] == OP_UU && wb_col[1] == 2'(c) && 2'(c) > wb_step_ahead;
       write_norm_sum[c] <= !LAST && wb_op[1] == OP_NORM && wb_col[1] == 2'(c);
-      write_norm_left[c] <= wb_op[1] == OP_N && 2'(c) > wb_step_ahead && wb_lanes[1][2'(c) - 2'd1 - wb_step_ahead];
+      write_norm_left[c] <= wb_op[1] == OP_N && 2'(c) > wb_step_ahead && wb_lanes_ahead[2'(c) - 2'd1 - wb_step_ahead];
       write_filter_t[c] <= LAST && wb_op[1] == OP_T && wb_last[1] && perm[wb_row[1]] == 2'(c);
       write_filter_g1[c] <= LAST && wb_op[1] == OP_G1 && wb_row[1] == 2'(c);
       write_filter_round_re[c] <= LAST && (wb_op[1] == OP_G2 || wb_op[1] == OP_W) && !wb_half[1] && wb_row[1] == 2'(c);
       write_filter_round_im[c] <= LAST && (wb_op[1] == OP_G2 || wb_op[1] == OP_W) && wb_half[1] && wb_row[1] == 2'(c);
       for (int r = 0; r < 4; r++) begin
-        write_lo_q[r][c] <= wb_op[1] == OP_QL && wb_lanes[1][r] && 2'(r) <= wb_step_ahead && wb_step_ahead == 2'(c);
-        write_lo_update[r][c] <= wb_op[1] == OP_UL && wb_lanes[1][r] && 2'(r) <= wb_step_ahead && wb_col[1] == 2'(c) && 2'(c) > wb_step_ahead;
+        write_lo_q[r][c] <= wb_op[1] == OP_QL && wb_lanes_ahead[r] && 2'(r) <= wb_step_ahead && wb_step_ahead == 2'(c);
+        write_lo_update[r][c] <= wb_op[1] == OP_UL && wb_lanes_ahead[r] && 2'(r) <= wb_step_ahead && wb_col[1] == 2'(c) && 2'(c) > wb_step_ahead;
         write_roff[r][c] <= (wb_op[1] == OP_RU || wb_op[1] == OP_RL) && wb_last[1] && wb_step_ahead == 2'(r) && wb_col[1] == 2'(c);
       end
     end
