@@ -825,16 +825,27 @@ module mdet_preproc_stage #(
     write_split <= LAST && wb_op[1] == OP_TAU;
   end
 
-  // The swap columns are registered with the pivot.
-  logic [3:0]      swap_column;
-  logic [3:0][1:0] swap_other;
+  // The swap columns are registered with the pivot. In the second stage
+  // both the step and the pivot are 2 or 3, so only the low bit of the other
+  // column is a flop and the high bit is LAST.
+  localparam int SWAP_BITS = LAST ? 1 : 2;
+
+  logic [3:0]                swap_column;
+  logic [3:0][SWAP_BITS-1:0] swap_other;
+  logic [1:0]                swap_source [4];
 
   always_ff @(posedge clk) begin
     if (state == S_SELECT && sqrt_grant) begin
       for (int c = 0; c < 4; c++) begin
         swap_column[c] <= best != step && (2'(c) == step || 2'(c) == best);
-        swap_other[c] <= 2'(c) == step ? best : step;
+        swap_other[c] <= SWAP_BITS'(2'(c) == step ? best : step);
       end
+    end
+  end
+
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      swap_source[c] = {LAST, 1'b0} | 2'(swap_other[c]);
     end
   end
 
@@ -1527,17 +1538,17 @@ module mdet_preproc_stage #(
       for (int c = 0; c < 4; c++) begin
         if (swap_column[c]) begin
           for (int r = 0; r < 4; r++) begin
-            up_re[r][c] <= up_re[r][swap_other[c]];
-            up_im[r][c] <= up_im[r][swap_other[c]];
+            up_re[r][c] <= up_re[r][swap_source[c]];
+            up_im[r][c] <= up_im[r][swap_source[c]];
             if (2'(r) < step) begin
-              lo_re[r][c] <= lo_view_re[r][swap_other[c]];
-              lo_im[r][c] <= lo_view_im[r][swap_other[c]];
-              roff_re[r][c] <= roff_view_re[r][swap_other[c]];
-              roff_im[r][c] <= roff_view_im[r][swap_other[c]];
+              lo_re[r][c] <= lo_view_re[r][swap_source[c]];
+              lo_im[r][c] <= lo_view_im[r][swap_source[c]];
+              roff_re[r][c] <= roff_view_re[r][swap_source[c]];
+              roff_im[r][c] <= roff_view_im[r][swap_source[c]];
             end
           end
-          norm[c] <= norm[swap_other[c]];
-          perm[c] <= perm[swap_other[c]];
+          norm[c] <= norm[swap_source[c]];
+          perm[c] <= perm[swap_source[c]];
         end
       end
     end
