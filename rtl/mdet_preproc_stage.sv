@@ -852,14 +852,21 @@ module mdet_preproc_stage #(
   // The lane takes the base one cycle after the issue, so it is read with
   // the registered control and stays off the operand paths. Nothing writes
   // the base entry between that cycle and the writeback.
+  // The norm downdate of step s gives lane l the norm of column s + 1 + l,
+  // a constant for each step. The second stage reads only norm[3] here, so
+  // its norms 0 and 1, which only its open state outputs read, fall away.
   always_comb begin
     for (int l = 0; l < 4; l++) begin
       lane_base[l] = {up_im[l][wb_col[0]], up_re[l][wb_col[0]]};
       if (wb_op[0] == OP_UL) begin
         lane_base[l] = {lo_view_im[l][wb_col[0]], lo_view_re[l][wb_col[0]]};
       end
-      if (wb_op[0] == OP_N && 3'(l) < 3'd3 - 3'(wb_step[0])) begin
-        lane_base[l] = norm[wb_step[0] + 2'd1 + 2'(l)];
+      for (int s = 0; s < 2; s++) begin
+        if (2 * LAST + s + 1 + l < 4) begin
+          if (wb_op[0] == OP_N && wb_step_odd[0] == 1'(s)) begin
+            lane_base[l] = norm[2 * LAST + s + 1 + l];
+          end
+        end
       end
     end
   end
