@@ -221,6 +221,10 @@ module mdet_rotate (
   // B words (2 for each of the four products), together with the rounding
   // constant. Everything is exact modulo 2^29 because the total fits in 29
   // bits.
+  // Bits 1 and 0 of the last carry word are always zero, because two of the
+  // three words that it comes from are carry words, which start at bit 1.
+  // Bits 1 and 0 of the pair therefore never carry into bit 2, and only
+  // bits 28:2 are registered.
   logic [28:0] offset;
   logic [28:0] row0 [17];
   logic [28:0] row1 [12];
@@ -228,10 +232,12 @@ module mdet_rotate (
   logic [28:0] row3 [6];
   logic [28:0] row4 [4];
   logic [28:0] row5 [3];
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [28:0] sum_next;
   logic [28:0] carry_next;
-  logic [28:0] save_sum;
-  logic [28:0] save_carry;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [28:2] save_sum;
+  logic [28:2] save_carry;
   logic        pair_valid;
   logic        pair_im;
   logic [1:0]  pair_layer;
@@ -271,8 +277,8 @@ module mdet_rotate (
 
   always_ff @(posedge clk) begin
     if (product_valid) begin
-      save_sum <= sum_next;
-      save_carry <= carry_next;
+      save_sum <= sum_next[28:2];
+      save_carry <= carry_next[28:2];
       pair_im <= product_im;
       pair_layer <= product_layer;
       pair_linear <= product_linear;
@@ -288,11 +294,11 @@ module mdet_rotate (
   end
 
   // adder stage: carry-select sum of bits 28:8, round, saturate
-  // Bits 7:0 only give the carry into bit 8. Bits 17:8 and 28:18 are added
+  // Bits 7:2 only give the carry into bit 8. Bits 17:8 and 28:18 are added
   // for both carries, and the overflow test runs on both upper sums.
-  // Only the carry out of the low byte is used.
+  // Only the carry out of bits 7:2 is used.
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [8:0]  low_sum;
+  logic [6:0]  low_sum;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [10:0] mid_sum [2];
   logic [10:0] top_sum [2];
@@ -306,8 +312,8 @@ module mdet_rotate (
   logic [15:0] rounded;
   logic [15:0] saturated;
 
-  assign low_sum = {1'b0, save_sum[7:0]} + {1'b0, save_carry[7:0]};
-  assign mid_carry = low_sum[8];
+  assign low_sum = {1'b0, save_sum[7:2]} + {1'b0, save_carry[7:2]};
+  assign mid_carry = low_sum[6];
 
   for (genvar v = 0; v < 2; v++) begin : g_select
     assign mid_sum[v] = {1'b0, save_sum[17:8]} + {1'b0, save_carry[17:8]} + 11'(v);
