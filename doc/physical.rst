@@ -107,6 +107,11 @@ them in run s3, which sign-off's RTL check then finds only in the RTL.
 Keeping those as well (``opt_dff -keepdc``, run s4) took the netlist to
 152,341 logic cells, over the size limit of 150,000.
 
+The RTL now leaves those registers out instead (preprocessor description,
+Structure). In the rotation, bits 1 and 0 of the last carry word of stage 2
+are always zero, so bits 1 and 0 of the pair never carry into bit 2 and
+only bits 28:2 of ``save_sum`` and ``save_carry`` are registered.
+
 Floorplan
 ---------
 

@@ -75,6 +75,54 @@ control one cycle ahead and registered, one per column, per row and column
 or per filter row, and a pivot swap writes the two columns that were
 registered with the pivot.
 
+The step that follows a product through the writeback and the column to
+swap with are held the same way, and more generally the RTL has no register
+that would only ever hold a constant or that nothing reads. Sign-off's RTL
+check pairs the registers of the netlist with those of the RTL and starts
+both from the same arbitrary state, so an RTL register that synthesis
+removes has no partner there, and its free value reaches registers that do.
+In the whole sign-off run so10 (RTL of 1a7b738) the check found 41 RTL
+registers without a partner, 39 of them in this unit and two in the
+rotation, and 773 registers whose next states differed through them. The
+table gives the unit's registers of that kind and how the stage now does
+without them. The check has not been run since.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - stage
+     - why it was constant or unread
+     - now
+   * - ``wb_step``, high bit
+     - both
+     - loaded from the step, whose high bit is ``LAST``
+     - ``wb_step_odd`` is the flop, and ``wb_step`` is {``LAST``,
+       ``wb_step_odd``}
+   * - ``swap_other``, high bits
+     - second
+     - the step and the pivot are 2 or 3, so the column to swap with is too
+     - one bit per column, read as ``swap_source`` = {``LAST``, 0} OR
+       ``swap_other``
+   * - ``wb_lanes``, lane 3
+     - first
+     - lane 3 is read only for lower row 3, which the first stage never
+       writes, and for the norm downdate of column s + 4, which does not
+       exist
+     - three lanes, read through ``wb_lanes_ahead`` with lane 3 at zero
+   * - ``norm[0]`` and ``norm[1]``
+     - second
+     - the pivot search and the swap address columns 2 and 3 only, and the
+       stage's state outputs are left open
+     - no flops, because the base of the norm downdate is now selected with
+       a constant column per step and no longer names them
+
+For example, in the second stage at step 2 the old base select named
+``norm[wb_step + 1 + l]`` for every lane under the guard l < 3 - step.
+That guard holds for lane 0 alone, but lanes 1 and 2 still named norms 0
+and 1, because the index wraps at 4, and with a free high bit of
+``wb_step`` the check let those norms reach the lanes' ``product_base``.
+
 A lane takes one complex product per cycle. Its operands are chosen from the
 state and registered in the issue cycle, together with the sums x_re + x_im
 (or x_re - x_im for the conjugate product) and y_re + y_im of the
