@@ -722,14 +722,26 @@ module mdet_preproc_stage #(
   assign lane_issue = lanes;
 
   // control travelling with the lanes
-  op_t        wb_op [3];
-  logic [1:0] wb_col [3];
-  logic [1:0] wb_row [3];
-  logic       wb_first [3];
-  logic       wb_last [3];
-  logic [1:0] wb_step [3];
-  logic       wb_half [3];
-  logic [3:0] wb_lanes [2];
+  // Only the low bit of the step travels, as in the sequencer. The first
+  // stage writes lower rows 0 and 1 only and downdates at most three norms,
+  // so it never reads lane 3 of the writeback and does not keep it.
+  localparam int WB_LANES = LAST ? 4 : 3;
+
+  op_t                 wb_op [3];
+  logic [1:0]          wb_col [3];
+  logic [1:0]          wb_row [3];
+  logic                wb_first [3];
+  logic                wb_last [3];
+  logic                wb_step_odd [3];
+  logic [1:0]          wb_step [3];
+  logic                wb_half [3];
+  logic [WB_LANES-1:0] wb_lanes [2];
+
+  always_comb begin
+    for (int d = 0; d < 3; d++) begin
+      wb_step[d] = {LAST, wb_step_odd[d]};
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -749,9 +761,9 @@ module mdet_preproc_stage #(
       wb_row[0] <= issue_row;
       wb_first[0] <= issue_first;
       wb_last[0] <= issue_last;
-      wb_step[0] <= step;
+      wb_step_odd[0] <= step_odd;
       wb_half[0] <= half;
-      wb_lanes[0] <= lanes;
+      wb_lanes[0] <= WB_LANES'(lanes);
     end
     if (wb_op[0] != OP_NONE) begin
       wb_lanes[1] <= wb_lanes[0];
@@ -762,7 +774,7 @@ module mdet_preproc_stage #(
         wb_row[d] <= wb_row[d - 1];
         wb_first[d] <= wb_first[d - 1];
         wb_last[d] <= wb_last[d - 1];
-        wb_step[d] <= wb_step[d - 1];
+        wb_step_odd[d] <= wb_step_odd[d - 1];
         wb_half[d] <= wb_half[d - 1];
       end
     end
@@ -775,6 +787,7 @@ module mdet_preproc_stage #(
   // guarantees, and let synthesis drop the write paths that a stage never
   // uses.
   logic [1:0]      wb_step_ahead;
+  logic [3:0]      wb_lanes_ahead;
   logic [3:0]      write_up_q;
   logic [3:0]      write_up_update;
   logic [3:0][3:0] write_lo_q;
@@ -789,21 +802,22 @@ module mdet_preproc_stage #(
   logic            write_mu;
   logic            write_split;
 
-  assign wb_step_ahead = {LAST, wb_step[1][0]};
+  assign wb_step_ahead = wb_step[1];
+  assign wb_lanes_ahead = 4'(wb_lanes[1]);
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < 4; c++) begin
       write_up_q[c] <= wb_op[1] == OP_QU && wb_step_ahead == 2'(c);
       write_up_update[c] <= wb_op[1] == OP_UU && wb_col[1] == 2'(c) && 2'(c) > wb_step_ahead;
       write_norm_sum[c] <= !LAST && wb_op[1] == OP_NORM && wb_col[1] == 2'(c);
-      write_norm_left[c] <= wb_op[1] == OP_N && 2'(c) > wb_step_ahead && wb_lanes[1][2'(c) - 2'd1 - wb_step_ahead];
+      write_norm_left[c] <= wb_op[1] == OP_N && 2'(c) > wb_step_ahead && wb_lanes_ahead[2'(c) - 2'd1 - wb_step_ahead];
       write_filter_t[c] <= LAST && wb_op[1] == OP_T && wb_last[1] && perm[wb_row[1]] == 2'(c);
       write_filter_g1[c] <= LAST && wb_op[1] == OP_G1 && wb_row[1] == 2'(c);
       write_filter_round_re[c] <= LAST && (wb_op[1] == OP_G2 || wb_op[1] == OP_W) && !wb_half[1] && wb_row[1] == 2'(c);
       write_filter_round_im[c] <= LAST && (wb_op[1] == OP_G2 || wb_op[1] == OP_W) && wb_half[1] && wb_row[1] == 2'(c);
       for (int r = 0; r < 4; r++) begin
-        write_lo_q[r][c] <= wb_op[1] == OP_QL && wb_lanes[1][r] && 2'(r) <= wb_step_ahead && wb_step_ahead == 2'(c);
-        write_lo_update[r][c] <= wb_op[1] == OP_UL && wb_lanes[1][r] && 2'(r) <= wb_step_ahead && wb_col[1] == 2'(c) && 2'(c) > wb_step_ahead;
+        write_lo_q[r][c] <= wb_op[1] == OP_QL && wb_lanes_ahead[r] && 2'(r) <= wb_step_ahead && wb_step_ahead == 2'(c);
+        write_lo_update[r][c] <= wb_op[1] == OP_UL && wb_lanes_ahead[r] && 2'(r) <= wb_step_ahead && wb_col[1] == 2'(c) && 2'(c) > wb_step_ahead;
         write_roff[r][c] <= (wb_op[1] == OP_RU || wb_op[1] == OP_RL) && wb_last[1] && wb_step_ahead == 2'(r) && wb_col[1] == 2'(c);
       end
     end
@@ -811,30 +825,48 @@ module mdet_preproc_stage #(
     write_split <= LAST && wb_op[1] == OP_TAU;
   end
 
-  // The swap columns are registered with the pivot.
-  logic [3:0]      swap_column;
-  logic [3:0][1:0] swap_other;
+  // The swap columns are registered with the pivot. In the second stage
+  // both the step and the pivot are 2 or 3, so only the low bit of the other
+  // column is a flop and the high bit is LAST.
+  localparam int SWAP_BITS = LAST ? 1 : 2;
+
+  logic [3:0]                swap_column;
+  logic [3:0][SWAP_BITS-1:0] swap_other;
+  logic [1:0]                swap_source [4];
 
   always_ff @(posedge clk) begin
     if (state == S_SELECT && sqrt_grant) begin
       for (int c = 0; c < 4; c++) begin
         swap_column[c] <= best != step && (2'(c) == step || 2'(c) == best);
-        swap_other[c] <= 2'(c) == step ? best : step;
+        swap_other[c] <= SWAP_BITS'(2'(c) == step ? best : step);
       end
+    end
+  end
+
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      swap_source[c] = {LAST, 1'b0} | 2'(swap_other[c]);
     end
   end
 
   // The lane takes the base one cycle after the issue, so it is read with
   // the registered control and stays off the operand paths. Nothing writes
   // the base entry between that cycle and the writeback.
+  // The norm downdate of step s gives lane l the norm of column s + 1 + l,
+  // a constant for each step. The second stage reads only norm[3] here, so
+  // its norms 0 and 1, which only its open state outputs read, fall away.
   always_comb begin
     for (int l = 0; l < 4; l++) begin
       lane_base[l] = {up_im[l][wb_col[0]], up_re[l][wb_col[0]]};
       if (wb_op[0] == OP_UL) begin
         lane_base[l] = {lo_view_im[l][wb_col[0]], lo_view_re[l][wb_col[0]]};
       end
-      if (wb_op[0] == OP_N && 3'(l) < 3'd3 - 3'(wb_step[0])) begin
-        lane_base[l] = norm[wb_step[0] + 2'd1 + 2'(l)];
+      for (int s = 0; s < 2; s++) begin
+        if (2 * LAST + s + 1 + l < 4) begin
+          if (wb_op[0] == OP_N && wb_step_odd[0] == 1'(s)) begin
+            lane_base[l] = norm[2 * LAST + s + 1 + l];
+          end
+        end
       end
     end
   end
@@ -1513,17 +1545,17 @@ module mdet_preproc_stage #(
       for (int c = 0; c < 4; c++) begin
         if (swap_column[c]) begin
           for (int r = 0; r < 4; r++) begin
-            up_re[r][c] <= up_re[r][swap_other[c]];
-            up_im[r][c] <= up_im[r][swap_other[c]];
+            up_re[r][c] <= up_re[r][swap_source[c]];
+            up_im[r][c] <= up_im[r][swap_source[c]];
             if (2'(r) < step) begin
-              lo_re[r][c] <= lo_view_re[r][swap_other[c]];
-              lo_im[r][c] <= lo_view_im[r][swap_other[c]];
-              roff_re[r][c] <= roff_view_re[r][swap_other[c]];
-              roff_im[r][c] <= roff_view_im[r][swap_other[c]];
+              lo_re[r][c] <= lo_view_re[r][swap_source[c]];
+              lo_im[r][c] <= lo_view_im[r][swap_source[c]];
+              roff_re[r][c] <= roff_view_re[r][swap_source[c]];
+              roff_im[r][c] <= roff_view_im[r][swap_source[c]];
             end
           end
-          norm[c] <= norm[swap_other[c]];
-          perm[c] <= perm[swap_other[c]];
+          norm[c] <= norm[swap_source[c]];
+          perm[c] <= perm[swap_source[c]];
         end
       end
     end
