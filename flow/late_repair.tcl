@@ -31,16 +31,22 @@ foreach inst [$block getInsts] {
 # repair_design keeps the routes of the nets it changes up to date itself.
 # Only the legalization is wrapped in an incremental route, as the router
 # must see which nets its moves touch.
+# The test pins are freed first, as in placement and after the tree:
+# repair_design leaves nets under case analysis alone, and in run p10 the
+# vector buffer's scan-enable net kept 36 pins over the slew limit (up to
+# 394 ps) after this stage.
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 10 -cap_margin 10
 
 # Hold on global routes
 # Run p9 read 28 hold misses at SS at global route (worst -39.7 ps) that the
 # repair after the tree, on placement parasitics, had not seen. The stage
-# runs with both corners loaded; the test pins are left free as after the
-# tree, so that shift's chain links are repaired too.
-unset_case_analysis [get_ports {scan_en test_mode}]
+# runs with both corners loaded; the test pins stay free, so that shift's
+# chain links are repaired too. Its margin is LATE_HOLD_MARGIN: in run p10
+# this stage left +4.0 ps, and the extracted routes then missed by up to
+# 13.5 ps at FF on 52 scan links.
 set cells_before [llength [$block getInsts]]
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) -allow_setup_violations
+repair_timing -hold -hold_margin $::env(LATE_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) -allow_setup_violations
 puts "$stage: [expr {[llength [$block getInsts]] - $cells_before}] hold buffers"
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 

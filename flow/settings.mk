@@ -124,6 +124,11 @@ POST_CTS_TNS        ?= 0
 HOLD_MARGIN         ?= 5
 HOLD_BUFFER_PERCENT ?= 20
 
+# hold repair on global routes (late repair stage), in ps on top of the SDC's
+# hold uncertainty: run p10 lost 17.5 ps of hold slack on scan links from
+# global routes to the extracted layout (+4.0 ps to -13.5 ps at FF).
+LATE_HOLD_MARGIN    ?= 20
+
 # global and detailed routing
 # Filler and decap fill every row before routing. The lower layers lose
 # half their capacity to pins and rails in the router's estimate.

@@ -383,6 +383,7 @@ module mdet #(
   mdet_preproc u_preproc (
     .clk        (preproc_clk),
     .rst_n      (preproc_rst_n),
+    .ready_rst_n(port_rst_n),
     .chan_valid (chan_held),
     .chan_data  (chan_word),
     .chan_ready (unit_chan_ready),

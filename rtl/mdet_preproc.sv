@@ -7,6 +7,8 @@
 module mdet_preproc (
   input  logic          clk,
   input  logic          rst_n,
+  // A low-fanout copy of rst_n with the same value, for chan_ready only.
+  input  logic          ready_rst_n,
 
   input  logic          chan_valid,
   input  logic [127:0]  chan_data,
@@ -37,7 +39,10 @@ module mdet_preproc (
   // Ready falls in the cycle the header sits in the pin register, so a beat
   // never waits there and the pins see one gate before their flops.
   assign header_arriving = beat_valid && beat_count == 2'd3;
-  assign chan_ready = !estimate_full && !header_arriving && !ring_full && rst_n;
+  // Ready is gated by ready_rst_n, a copy of the reset with few loads: from
+  // rst_n, which resets the whole unit, the path to the chan_ready port
+  // missed setup by 228.6 ps at SS in the routed run p10.
+  assign chan_ready = !estimate_full && !header_arriving && !ring_full && ready_rst_n;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

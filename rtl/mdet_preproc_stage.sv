@@ -855,11 +855,37 @@ module mdet_preproc_stage #(
   // The norm downdate of step s gives lane l the norm of column s + 1 + l,
   // a constant for each step. The second stage reads only norm[3] here, so
   // its norms 0 and 1, which only its open state outputs read, fall away.
+  // Each lane reads its base with a registered copy of the column and of
+  // the lower-view select of its own. With one copy of wb_col[0] for all
+  // four lanes, that register drove about 300 select loads behind 13
+  // buffers and held the worst setup path of the routed run p10 (-302.8 ps
+  // at SS, runs/p10_worst_paths.rst).
+  logic [1:0] base_col [4];
+  logic [3:0] base_lower;
+
+  always_ff @(posedge clk) begin
+    if (issue_go) begin
+      for (int l = 0; l < 4; l++) begin
+        base_col[l] <= issue_col;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      base_lower <= '0;
+    end else begin
+      for (int l = 0; l < 4; l++) begin
+        base_lower[l] <= issue_go && issue_op == OP_UL;
+      end
+    end
+  end
+
   always_comb begin
     for (int l = 0; l < 4; l++) begin
-      lane_base[l] = {up_im[l][wb_col[0]], up_re[l][wb_col[0]]};
-      if (wb_op[0] == OP_UL) begin
-        lane_base[l] = {lo_view_im[l][wb_col[0]], lo_view_re[l][wb_col[0]]};
+      lane_base[l] = {up_im[l][base_col[l]], up_re[l][base_col[l]]};
+      if (base_lower[l]) begin
+        lane_base[l] = {lo_view_im[l][base_col[l]], lo_view_re[l][base_col[l]]};
       end
       for (int s = 0; s < 2; s++) begin
         if (2 * LAST + s + 1 + l < 4) begin

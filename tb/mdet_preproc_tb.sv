@@ -3,6 +3,7 @@ module mdet_preproc_tb;
 
   logic          clk = 1'b0;
   logic          rst_n;
+  logic          ready_rst_n;
   logic          chan_valid;
   logic [127:0]  chan_data;
   logic          chan_ready;
@@ -15,6 +16,9 @@ module mdet_preproc_tb;
   logic [1023:0] ent_data;
   logic          ent_ready;
   logic          idle;
+
+  // The unit's ready gate takes its own copy of the reset.
+  assign ready_rst_n = rst_n;
 
   mdet_preproc dut (.*);
 
