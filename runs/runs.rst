@@ -512,3 +512,27 @@ hold is at the corner named. A dash means the stage was not reached.
      - -
      - -
      - ``e7_tiebreak_routed.rst``
+   * - v1
+     - 7b8f2d8 (on p10 and e6)
+     - ``make views`` for ``mdet`` and ``mdet_credit``: every view written, about 12 minutes and 3.3 GB a revision
+     - -
+     - 324.00 x 216.00
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``r1_release_try.rst``
+   * - r1
+     - 7b8f2d8 (clean clone, on p10, e6 and e7)
+     - ``make signoff`` of all three revisions; stopped by a machine shutdown before the sign-off runs ended, build folder lost
+     - -
+     - 324.00 x 216.00
+     - -
+     - -302.8 (as p10)
+     - -
+     - -
+     - -
+     - -
+     - ``r1_release_try.rst``
