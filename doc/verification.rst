@@ -517,6 +517,85 @@ The survivors of the last draw are 103 and the two power-only mutants:
 The power-only survivors change no output under any input, but the proof did
 not finish on a design of this size.
 
+The CI run on commit aff5bef (``signoff run signoff/mdet.toml --only
+lock,design,bench,coverage,mutants``) was the first draw after each lane of
+the preprocessor got its own registered copy of the base column
+(``base_col``). It passed both bars. Its survivors were 12, 27, 95 and 104,
+which the draw of run ``so_mc`` also left (see Gaps (ECO) below), and one new
+mutant:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - answer
+   * - 31
+     - bit 1 of the constant address of the first ``base_col`` write in the
+       second stage (``u_preproc.u_second``) inverted. The copy of lane 0 is
+       never written, and the write goes to the copy of lane 2, which its own
+       write loads with the same column in the same cycle.
+     - no input can show it in sign-off's mutant runs, which start every
+       register at all ones. ``base_col`` has no reset, so the copy of lane
+       0 stays at 3, and 3 is the only column from which lane 0 of the
+       second stage takes a base. Its column update runs at step 2 on column
+       3 alone, and its norm downdate takes ``norm[3]`` whatever the column.
+       The testbench cannot set a start value, so it has no better test.
+       From any other start value the mutant fails every run.
+
+We put the mutant into a copy of the RTL of aff5bef outside the repository
+(copy 0 written at address 2 in the stage with ``LAST`` = 1), built it with
+Verilator as sign-off builds the bench, and ran all ten runs from several
+starts. The unmutated copy was run the same way, and a probe in the copy's
+testbench hashed every output of the detector at each clock edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - start of the registers
+     - copy of lane 0
+     - mutant
+     - unmutated
+   * - all ones, as in the mutant runs
+     - 3
+     - 10 of 10 runs pass, with the same output hash
+     - 10 of 10
+   * - zeros
+     - 0
+     - 0 of 10
+     - 10 of 10
+   * - random, seeds 4, 5, 10, 11 and 12
+     - 3
+     - 10 of 10 for each seed, with the same output hash
+     - 10 of 10
+   * - random, seeds 1, 3, 7 and 9
+     - 0
+     - 0 of 10
+     - 10 of 10
+   * - random, seeds 2, 6 and 8
+     - 1
+     - 0 of 10
+     - 10 of 10
+   * - all ones, the copy of lane 0 set to 2 in the copy's RTL
+     - 2
+     - 0 of 10
+     - not run
+
+The first failure from zeros is ``workload: mixed vector 0 beat 0 expected
+89f84b85f85f last 0 got 8a28618617df``. Sign-off's own build of the draw
+(``mutated.v`` with ``+signoff_mutant=31``) gave the same verdicts from all
+ones, from zeros and for each of the twelve seeds.
+
+We also proved with SymbiYosys (``abc pdr``, on a copy of the second stage
+alone with the property added, its inputs free and the lanes granted as the
+unit grants them) that in every cycle after a reset in which lane 0 takes a
+base for a subtraction, that base equals the one read at column 3. The same
+property fails at column 2, and in the first stage. This proof was not run
+on the whole unit or design, and the step from it to the ports (the lane
+takes the base only in the cycle after its own issue and uses it only for a
+subtraction) was read from the RTL. Sign-off's proof of the mutant did not
+finish in its time limit, so 31 stays a survivor.
+
 ECO revisions
 -------------
 
