@@ -1,0 +1,68 @@
+Trials e9t and e10t: both ECO scripts on run p11's database
+===========================================================
+
+Run p11 is the base built again from commit aff5bef, whose RTL differs from
+the database that ECO 1 and ECO 2 were routed on (p10). Before its detailed
+route ended, both ECO scripts were tried on a copy of its global-route
+database, to see that they find their nets in the new netlist and that
+their edits are still equivalent to the patched RTL. Both ran with
+``ECO_TRIAL=1`` (no detailed route) at four threads beside p11's late
+repair stage, in ``build/ecotry``, each as
+``make -f flow/Makefile openroad-script SCRIPT=eco/NAME.tcl`` with
+``ECO_START`` at the start database. The patched copies were made by
+``make -f eco/eco.mk eco-credit-src eco-tiebreak-src`` and synthesized in
+place, as the root Makefile does.
+
+Edits
+-----
+
+ECO 1 on p11's global-route database (``eco/credit.tcl``, commit
+aff5bef's scripts):
+
+.. code-block:: text
+
+   eco: 6 flops into chain 5 ahead of llr_data\[7\]$_DFFE_PP_
+   eco: 6 hold buffers
+   cells added 56 (fill 0)
+   cells removed 1 (fill 136)
+   start instances moved 0
+   nets touched 60
+
+The removed cell is a repair buffer whose loads the edit took over, which
+the script sweeps. ECO 2 on e9t's edited database (``eco/tiebreak.tcl``):
+
+.. code-block:: text
+
+   tie_nets: 4 parents rebuilt
+   eco: 121 gates added, 169 gates of the base rule removed
+   cells added 121 (fill 0)
+   cells removed 169 (fill 417)
+   start instances moved 0
+   nets touched 166
+
+Equivalence
+-----------
+
+``signoff run signoff/mdet_credit.toml -D out=build/ecotry/credit --only
+equiv`` and the same for ``mdet_tiebreak`` on e10t's database, each with
+the edited database copied to ``final.odb``:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 112 s          (e9t, mdet_credit)
+   FAIL  equiv        6 of 7 items passed, 130 s          (e10t, mdet_tiebreak)
+           fail pending/registers: nothing fails under the pending row
+           mdet_tiebreak:equiv:registers: remove the row
+
+Every register of both revisions is proved equal to its synthesized patched
+RTL. The one failed item of e10t is the pending row for the register
+misses of the routed run e7, which is kept until a routed ECO 2 revision
+passes.
+
+What was not run
+----------------
+
+No detailed route, fill, GDS, timing after routing, frozen check or
+gate-level simulation was run on either trial. The placement estimates in
+the scripts' summaries (setup -248.3 ps before and after) are those of the
+start database's placement parasitics, not of its global routes.
