@@ -125,9 +125,14 @@ HOLD_MARGIN         ?= 5
 HOLD_BUFFER_PERCENT ?= 20
 
 # hold repair on global routes (late repair stage), in ps on top of the SDC's
-# hold uncertainty: run p10 lost 17.5 ps of hold slack on scan links from
-# global routes to the extracted layout (+4.0 ps to -13.5 ps at FF).
-LATE_HOLD_MARGIN    ?= 20
+# hold uncertainty. Run p10 lost 17.5 ps of hold slack on scan links from
+# global routes to the extracted layout (+4.0 ps to -13.5 ps at FF). On run
+# p11's database 35 endpoints lie within 5 ps, 1,827 within 10 ps and 12,843
+# within 20 ps (most of them scan inputs), and at 20 ps the stage had not
+# ended after 35 minutes, each hold buffer costing an incremental global
+# route. 10 ps takes part of the loss here; the rest is left to a repair on
+# the extracted routes.
+LATE_HOLD_MARGIN    ?= 10
 
 # global and detailed routing
 # Filler and decap fill every row before routing. The lower layers lose
