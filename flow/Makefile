@@ -26,6 +26,7 @@ export MIN_LAYER MAX_LAYER MIN_CLOCK_LAYER
 export CTS_BUFFERS CTS_ROOT_BUFFER CTS_SRAM_BUFFER CTS_SRAM_EARLY CTS_SRAM_DELAY CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER
 export CTS_LEAF_BUFFER CTS_DELAY_BUFFER CTS_SINK_SLEW CTS_BALANCE_TOLERANCE POST_CTS_TNS HOLD_MARGIN HOLD_BUFFER_PERCENT LATE_HOLD_MARGIN
 export FILL_CELLS LAYER_ADJUSTMENT ROUTE_ITERATIONS CELL_GDS PYTHON_EXE
+export VT_SWAP_PATHS VT_SWAP_GAIN VT_SWAP_ROUNDS
 export PORT_BUFFER ECO_ROOM
 export RTL_FILES := $(RTL)
 export CORNERS ?= slow
@@ -33,7 +34,7 @@ export TMPDIR := /tmp
 
 OPENROAD := openroad -exit -no_init -threads $(NUM_CORES)
 
-.PHONY: openroad-script stream-gds all synth floorplan pdn scan_swap global_place scan_stitch place repair cts post_cts global_route late_repair route final gds signoff picture clean FORCE
+.PHONY: openroad-script stream-gds all synth floorplan pdn scan_swap global_place scan_stitch place repair cts post_cts global_route late_repair route vt_swap final gds signoff picture clean FORCE
 .DELETE_ON_ERROR:
 
 all: gds
@@ -51,13 +52,14 @@ post_cts:     $(OUT)/post_cts.odb
 global_route: $(OUT)/global_route.odb
 late_repair:  $(OUT)/late_repair.odb $(OUT)/reports/late_repair_clock.done
 route:        $(OUT)/route.odb
+vt_swap:      $(OUT)/vt_swap.odb
 final:        $(OUT)/final.odb
 gds:          $(OUT)/final.gds
 
 # A stage that runs again removes the databases of every later stage and
 # the final views, so that an output folder never holds a netlist or
 # layout from an older run beside newer ones.
-STAGES := synth floorplan pdn scan_swap global_place scan_stitch place repair cts post_cts global_route late_repair route final
+STAGES := synth floorplan pdn scan_swap global_place scan_stitch place repair cts post_cts global_route late_repair route vt_swap final
 define clear_after
 	@later=; for stage in $(STAGES); do \
 	  if [ -n "$$later" ]; then rm -f $(OUT)/$$stage.odb $(OUT)/$$stage.odb.new $(OUT)/reports/$${stage}_clock.done; fi; \
@@ -193,8 +195,18 @@ $(OUT)/route.odb: $(OUT)/route.inputs
 	$(call clear_after,route)
 	$(OPENROAD) -log $(LOGS)/route.log flow/route.tcl
 
+# threshold-voltage swap on the routed database, both corners, on the
+# parasitics that a session of their own extracts first
+$(OUT)/vt_swap.inputs: $(OUT)/route.odb flow/extract.tcl flow/vt_swap.tcl flow/load.tcl $(SDC_FUNC) FORCE
+	$(call digest,$(SLVT_LIMIT) $(VT_SWAP_PATHS) $(VT_SWAP_GAIN) $(VT_SWAP_ROUNDS) threads=$(NUM_CORES))
+
+$(OUT)/vt_swap.odb: $(OUT)/vt_swap.inputs
+	$(call clear_after,vt_swap)
+	EXTRACT_STAGE=route $(OPENROAD) -log $(LOGS)/route_extract.log flow/extract.tcl
+	CORNERS="slow fast" $(OPENROAD) -log $(LOGS)/vt_swap.log flow/vt_swap.tcl
+
 # final database, netlist, parasitics and reports at both corners
-$(OUT)/final.inputs: $(OUT)/route.odb flow/final.tcl flow/load.tcl $(SDC_FUNC) FORCE
+$(OUT)/final.inputs: $(OUT)/vt_swap.odb flow/final.tcl flow/load.tcl $(SDC_FUNC) FORCE
 	$(call digest,threads=$(NUM_CORES))
 
 $(OUT)/final.odb: $(OUT)/final.inputs
@@ -244,5 +256,14 @@ check-floorplan-bad: $(OUT)/place.odb
 	else \
 	  echo "check_floorplan rejected the bad input, as it must"; \
 	fi
+
+# The swap stage's own check on a swap to a master of another size. It runs
+# in a folder of its own, so that a stage that wrongly passes cannot
+# overwrite vt_swap.odb.
+.PHONY: vt-swap-bad
+vt-swap-bad: $(OUT)/vt_swap.odb
+	mkdir -p $(OUT)/vt_swap_bad/reports
+	ln -sf ../route.odb ../route.spef $(OUT)/vt_swap_bad/
+	$(call must_fail,CASE=tests/cases/vt_swap_bad.tcl OUT=$(OUT)/vt_swap_bad CORNERS="slow fast" $(OPENROAD) -log $(LOGS)/vt_swap_bad.log flow/vt_swap.tcl)
 
 include flow/own_checks.mk

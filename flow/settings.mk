@@ -138,5 +138,16 @@ FILL_CELLS       := $(foreach vt,$(VT_MAIN) $(VT_OTHER),$(foreach cell,DECAPx10 
 LAYER_ADJUSTMENT ?= M2 0.5 M3 0.4 M4 0.3 M5 0.3 M6 0.2 M7 0.2
 ROUTE_ITERATIONS ?= 30
 
+# threshold-voltage swap after routing
+# Cells on the failing setup paths at SS go to SLVT within SLVT_LIMIT, the
+# same bound as in repair. VT_SWAP_PATHS paths per failing endpoint are
+# read in each round; one keeps the swaps to the paths that set the slack.
+# A round that gains less than VT_SWAP_GAIN ps of WNS ends the search, as
+# the next path search costs more than such a gain. VT_SWAP_ROUNDS bounds
+# the stage's time.
+VT_SWAP_PATHS  ?= 1
+VT_SWAP_GAIN   ?= 1
+VT_SWAP_ROUNDS ?= 20
+
 # GDS
 CELL_GDS := $(foreach vt,$(VT_MAIN) $(VT_OTHER),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)

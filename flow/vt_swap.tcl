@@ -1,0 +1,310 @@
+# Threshold-voltage swap on the routed database
+set start_time [clock seconds]
+set ::clock_tree_built 1
+source flow/load.tcl
+load_stage $::env(OUT)/route.odb
+set block [ord::get_db_block]
+set db [ord::get_db]
+set reports $::env(OUT)/reports
+
+# Extracted parasitics
+# The SPEF comes from flow/extract.tcl, run before this script on the same
+# database, since extraction in this session would rewrite the wires that
+# are saved below.
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(OUT)/route.spef
+}
+set slow [sta::find_scene slow]
+set fast [sta::find_scene fast]
+set test_pins [get_ports {scan_en test_mode}]
+
+# Size, site, pin shapes and metal blockages of a master
+proc master_shape {master} {
+  set pins {}
+  foreach mterm [$master getMTerms] {
+    set boxes {}
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        set layer [$box getTechLayer]
+        lappend boxes [list [expr {$layer eq "NULL" ? "via" : [$layer getName]}] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    lappend pins [list [$mterm getName] [lsort $boxes]]
+  }
+  set blockages {}
+  foreach box [$master getObstructions] {
+    set layer [$box getTechLayer]
+    if {$layer ne "NULL" && [$layer getType] in {ROUTING CUT}} {
+      lappend blockages [list [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return [list [$master getWidth] [$master getHeight] [[$master getSite] getName] [lsort -index 0 $pins] [lsort $blockages]]
+}
+
+proc same_shape {from to} {
+  global shapes
+  foreach master [list $from $to] {
+    if {![dict exists $shapes $master]} {
+      dict set shapes $master [master_shape $master]
+    }
+  }
+  return [expr {[dict get $shapes $from] eq [dict get $shapes $to]}]
+}
+set shapes {}
+
+# Every swap, the search's and the undoing ones, goes through here.
+proc swap_cell {inst master} {
+  set from [$inst getMaster]
+  if {![same_shape $from $master]} {
+    error "vt_swap: [$inst getName] would change from [$from getName] to [$master getName], whose size or pins differ"
+  }
+  $inst swapMaster $master
+}
+
+# Cells left alone
+# Clock tree cells drive the clock nets. Flops and clock gates keep their
+# flavour, because their clock pins load the frozen tree. Macros, fill,
+# taps and ties are not of class CORE.
+set clock_cells {}
+foreach net [sta::find_all_clk_nets] {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      dict set clock_cells [$iterm getInst] 1
+    }
+  }
+}
+
+proc kept {inst master} {
+  global clock_cells
+  return [expr {[$master getType] ne "CORE" || [$master isSequential] || [dict exists $clock_cells $inst]}]
+}
+
+# SLVT twin of a movable LVT or RVT cell, or nothing
+proc twin {inst} {
+  global db
+  if {[kept $inst [$inst getMaster]] || ![regexp {^(.*_ASAP7_75t)_(L|R)$} [[$inst getMaster] getName] -> stem]} {
+    return ""
+  }
+  set master [$db findMaster ${stem}_SL]
+  return [expr {$master eq "NULL" ? "" : $master}]
+}
+
+# Cells by flavour, counted as the stage reports count them
+proc flavours {} {
+  set count {L 0 R 0 SL 0}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} continue
+    if {[regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> flavour]} {
+      dict incr count $flavour
+    }
+  }
+  return $count
+}
+
+proc in_ps {time} {
+  return [format %.1f [sta::time_sta_ui $time]]
+}
+
+# Setup at SS in the functional mode: WNS, TNS and failing endpoints
+proc setup_figures {} {
+  global slow
+  set failing [llength [find_timing_paths -path_delay max -scenes slow -slack_max 0 -group_path_count 1000000 -endpoint_path_count 1]]
+  return [list [in_ps [sta::worst_slack_scene $slow max]] [in_ps [sta::total_negative_slack_scene_cmd $slow max]] $failing]
+}
+
+# Worst hold slack by endpoint, both corners, up to the given slack in ps.
+# The paths are read to the end before any other timing query, which would
+# free them.
+proc hold_slacks {limit} {
+  set slacks {}
+  foreach path_end [find_timing_paths -path_delay min -slack_max $limit -group_path_count 1000000 -endpoint_path_count 1] {
+    dict set slacks [get_full_name [$path_end pin]] [in_ps [$path_end slack]]
+  }
+  return $slacks
+}
+
+# Figures before
+set original {}
+foreach inst [$block getInsts] {
+  dict set original [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+if {[info exists ::env(CASE)] && $::env(CASE) ne ""} {
+  source $::env(CASE)
+}
+set flavours_before [flavours]
+set cells [tcl::mathop::+ {*}[dict values $flavours_before]]
+set slvt_limit [expr {int($::env(SLVT_LIMIT) * $cells / 100.0)}]
+set setup_before [setup_figures]
+set hold_fast_before [in_ps [sta::worst_slack_scene $fast min]]
+
+# Hold is judged with the test pins free, as the repair stages leave them,
+# so that the chain links of shift are timed as well. Endpoints that are
+# not listed had at least 50 ps.
+unset_case_analysis $test_pins
+set hold_before [hold_slacks 50]
+set hold_free_before [list [in_ps [sta::worst_slack_scene $fast min]] [in_ps [sta::worst_slack_scene $slow min]]]
+set_case_analysis 0 $test_pins
+
+# Setup search
+# Each round swaps every LVT and RVT cell on the worst VT_SWAP_PATHS paths
+# of each failing endpoint at SS, worst slack first while the SLVT limit
+# leaves room. It stops when a round gains less than VT_SWAP_GAIN ps of WNS.
+set swapped {}
+set slvt [dict get $flavours_before SL]
+set best [sta::worst_slack_scene $slow max]
+set rounds 0
+while {$rounds < $::env(VT_SWAP_ROUNDS)} {
+  incr rounds
+  set worst_on {}
+  foreach path_end [find_timing_paths -path_delay max -scenes slow -slack_max 0 -group_path_count 1000000 -endpoint_path_count $::env(VT_SWAP_PATHS)] {
+    set slack [$path_end slack]
+    foreach pin [[$path_end path] pins] {
+      if {![sta::Pin_is_driver $pin] || [sta::Pin_is_top_level_port $pin]} continue
+      set inst [sta::sta_to_db_inst [sta::Pin_instance $pin]]
+      if {![dict exists $worst_on $inst] || $slack < [dict get $worst_on $inst]} {
+        dict set worst_on $inst $slack
+      }
+    }
+  }
+  set ranked {}
+  dict for {inst slack} $worst_on {
+    set master [twin $inst]
+    if {$master ne ""} {
+      lappend ranked [list $slack $inst $master]
+    }
+  }
+  set room [expr {$slvt_limit - $slvt}]
+  if {![llength $ranked] || $room <= 0} {
+    puts "vt_swap: round $rounds, [llength $ranked] candidates, room for $room"
+    break
+  }
+  foreach entry [lrange [lsort -real -index 0 $ranked] 0 [expr {$room - 1}]] {
+    lassign $entry slack inst master
+    dict set swapped $inst [$inst getMaster]
+    swap_cell $inst $master
+    incr slvt
+  }
+  set wns [sta::worst_slack_scene $slow max]
+  puts "vt_swap: round $rounds, [dict size $swapped] cells swapped, setup wns [in_ps $wns] ps"
+  if {[sta::time_sta_ui [expr {$wns - $best}]] < $::env(VT_SWAP_GAIN)} break
+  set best $wns
+}
+set searched [dict size $swapped]
+
+# Hold
+# An endpoint misses hold anew when it met hold before and fails now, or
+# failed before and fails by more now. Each such endpoint undoes the swaps
+# on its worst path and on the loads of that path's nets, which change its
+# delay as well, until no endpoint is left.
+unset_case_analysis $test_pins
+proc new_misses {} {
+  global hold_before
+  set misses {}
+  foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000000 -endpoint_path_count 1] {
+    set endpoint [get_full_name [$path_end pin]]
+    set slack [in_ps [$path_end slack]]
+    if {[dict exists $hold_before $endpoint] && $slack >= [dict get $hold_before $endpoint]} continue
+    set nearby {}
+    foreach pin [[$path_end path] pins] {
+      if {![sta::Pin_is_driver $pin] || [sta::Pin_is_top_level_port $pin]} continue
+      set inst [sta::sta_to_db_inst [sta::Pin_instance $pin]]
+      lappend nearby $inst
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isOutputSignal] || $net eq "NULL"} continue
+        foreach load [$net getITerms] {
+          lappend nearby [$load getInst]
+        }
+      }
+    }
+    lappend misses [list $endpoint $slack $nearby]
+  }
+  return $misses
+}
+set undone 0
+while {[llength [set misses [new_misses]]]} {
+  set undo {}
+  foreach miss $misses {
+    foreach inst [lindex $miss 2] {
+      if {[dict exists $swapped $inst]} {
+        dict set undo $inst 1
+      }
+    }
+  }
+  if {![dict size $undo]} break
+  foreach inst [dict keys $undo] {
+    swap_cell $inst [dict get $swapped $inst]
+    dict unset swapped $inst
+    incr undone
+  }
+  puts "vt_swap: [llength $misses] hold endpoints worse than before, $undone swaps undone"
+}
+if {[llength $misses]} {
+  foreach miss [lrange $misses 0 19] {
+    lassign $miss endpoint slack
+    set before [expr {[dict exists $hold_before $endpoint] ? [dict get $hold_before $endpoint] : "over 50"}]
+    puts "vt_swap: hold at $endpoint $slack ps, before $before ps"
+  }
+  error "vt_swap: [llength $misses] hold endpoints are worse than before the swaps, with no swapped cell near their worst paths"
+}
+set hold_free_after [list [in_ps [sta::worst_slack_scene $fast min]] [in_ps [sta::worst_slack_scene $slow min]]]
+set_case_analysis 0 $test_pins
+
+# Every change is a swap between twins
+# Nothing is added, removed or moved, cells left alone keep their master,
+# and a changed master has the old one's size and pins.
+set faults {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $original $name]} {
+    lappend faults "$name added"
+    continue
+  }
+  lassign [dict get $original $name] master location orient
+  if {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
+    lappend faults "$name moved"
+  }
+  set now [$inst getMaster]
+  if {[$now getName] eq $master} continue
+  set was [$db findMaster $master]
+  if {[regsub {_(L|R)$} $master _SL] ne [$now getName] || ![same_shape $was $now]} {
+    lappend faults "$name changed from $master to [$now getName]"
+  }
+  if {[kept $inst $was]} {
+    lappend faults "$name is left alone by the stage but changed from $master"
+  }
+}
+if {[llength [$block getInsts]] != [dict size $original]} {
+  lappend faults "[expr {[dict size $original] - [llength [$block getInsts]]}] cells removed"
+}
+if {[llength $faults]} {
+  foreach fault [lrange $faults 0 19] {
+    puts "vt_swap: $fault"
+  }
+  error "vt_swap: [llength $faults] changes other than swaps between twins"
+}
+
+save_stage vt_swap
+
+# Report
+set setup_after [setup_figures]
+set hold_fast_after [in_ps [sta::worst_slack_scene $fast min]]
+set flavours_after [flavours]
+set file [open $reports/vt_swap.txt w]
+puts $file "vt_swap on route.odb with its extracted parasitics (route.spef), slow and fast corners"
+puts $file "swaps [dict size $swapped]: $searched in $rounds rounds on setup paths at SS, $undone undone for hold"
+puts $file "SLVT limit $::env(SLVT_LIMIT) % of $cells cells, $slvt_limit cells"
+puts $file ""
+puts $file [format "%-40s %10s %10s" figure before after]
+puts $file [format "%-40s %10d %10d" "SLVT cells" [dict get $flavours_before SL] [dict get $flavours_after SL]]
+puts $file [format "%-40s %10.1f %10.1f" "SLVT share (%)" [expr {100.0 * [dict get $flavours_before SL] / $cells}] [expr {100.0 * [dict get $flavours_after SL] / $cells}]]
+puts $file [format "%-40s %10s %10s" "setup WNS at SS (ps)" [lindex $setup_before 0] [lindex $setup_after 0]]
+puts $file [format "%-40s %10s %10s" "setup TNS at SS (ps)" [lindex $setup_before 1] [lindex $setup_after 1]]
+puts $file [format "%-40s %10s %10s" "setup failing endpoints at SS" [lindex $setup_before 2] [lindex $setup_after 2]]
+puts $file [format "%-40s %10s %10s" "hold WNS at FF (ps)" $hold_fast_before $hold_fast_after]
+puts $file [format "%-40s %10s %10s" "hold WNS at FF, test pins free (ps)" [lindex $hold_free_before 0] [lindex $hold_free_after 0]]
+puts $file [format "%-40s %10s %10s" "hold WNS at SS, test pins free (ps)" [lindex $hold_free_before 1] [lindex $hold_free_after 1]]
+puts $file ""
+puts $file "runtime [expr {[clock seconds] - $start_time}] s on $::env(NUM_CORES) threads, not counting the extraction (logs/route_extract.log)"
+close $file
