@@ -102,6 +102,11 @@ proc flavours {} {
   return $count
 }
 
+proc progress {text} {
+  global start_time
+  puts "vt_swap: $text, [expr {[clock seconds] - $start_time}] s"
+}
+
 proc in_ps {time} {
   return [format %.1f [sta::time_sta_ui $time]]
 }
@@ -125,6 +130,7 @@ proc hold_slacks {limit} {
 }
 
 # Figures before
+progress "route.odb and its parasitics read"
 set original {}
 foreach inst [$block getInsts] {
   dict set original [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
@@ -136,6 +142,7 @@ set flavours_before [flavours]
 set cells [tcl::mathop::+ {*}[dict values $flavours_before]]
 set slvt_limit [expr {int($::env(SLVT_LIMIT) * $cells / 100.0)}]
 set setup_before [setup_figures]
+progress "setup at SS before: wns [lindex $setup_before 0] ps, tns [lindex $setup_before 1] ps, [lindex $setup_before 2] failing endpoints"
 set hold_fast_before [in_ps [sta::worst_slack_scene $fast min]]
 
 # Hold is judged with the test pins free, as the repair stages leave them,
@@ -145,6 +152,7 @@ unset_case_analysis $test_pins
 set hold_before [hold_slacks 50]
 set hold_free_before [list [in_ps [sta::worst_slack_scene $fast min]] [in_ps [sta::worst_slack_scene $slow min]]]
 set_case_analysis 0 $test_pins
+progress "hold before, test pins free: [dict size $hold_before] endpoints under 50 ps"
 
 # Setup search
 # Each round swaps every LVT and RVT cell on the worst VT_SWAP_PATHS paths
@@ -176,7 +184,7 @@ while {$rounds < $::env(VT_SWAP_ROUNDS)} {
   }
   set room [expr {$slvt_limit - $slvt}]
   if {![llength $ranked] || $room <= 0} {
-    puts "vt_swap: round $rounds, [llength $ranked] candidates, room for $room"
+    progress "round $rounds, [llength $ranked] candidates, room for $room"
     break
   }
   foreach entry [lrange [lsort -real -index 0 $ranked] 0 [expr {$room - 1}]] {
@@ -186,7 +194,7 @@ while {$rounds < $::env(VT_SWAP_ROUNDS)} {
     incr slvt
   }
   set wns [sta::worst_slack_scene $slow max]
-  puts "vt_swap: round $rounds, [dict size $swapped] cells swapped, setup wns [in_ps $wns] ps"
+  progress "round $rounds, [dict size $swapped] cells swapped, setup wns [in_ps $wns] ps"
   if {[sta::time_sta_ui [expr {$wns - $best}]] < $::env(VT_SWAP_GAIN)} break
   set best $wns
 }
@@ -238,7 +246,7 @@ while {[llength [set misses [new_misses]]]} {
     dict unset swapped $inst
     incr undone
   }
-  puts "vt_swap: [llength $misses] hold endpoints worse than before, $undone swaps undone"
+  progress "[llength $misses] hold endpoints worse than before, $undone swaps undone"
 }
 if {[llength $misses]} {
   foreach miss [lrange $misses 0 19] {
