@@ -405,6 +405,64 @@ technology LEF, so there is nothing to repair. The GDS is streamed by
 KLayout from the routed DEF with the kit's layer map and cell layouts. The
 SRAM macros have no layout in the kit and stay empty cells in the GDS.
 
+Threshold-voltage swap
+----------------------
+
+Run p10 routed with 3,072 endpoints failing setup at SS (worst -302.8 ps),
+while only 2.8% of its cells were SLVT against the specification's limit of
+35%. An ASAP7 cell and its SLVT twin have the same size, pins and metal and
+differ only in their implant layers, so a routed cell can change flavour
+without any new routing. The ``vt_swap`` stage does this between the
+detailed route and the final stage, which then extracts and streams the
+swapped database.
+
+The stage runs two OpenROAD sessions. The first (``flow/extract.tcl``)
+extracts ``route.odb`` with the kit's rules into ``route.spef``. Extraction
+rewrites the wires of the database that it reads, which is also why the
+final stage writes its database before extracting, so the second session
+(``flow/vt_swap.tcl``) loads ``route.odb`` with the SS and FF corners and
+reads that SPEF for each corner instead. It then searches in rounds. Each
+round takes the worst path of every endpoint that fails setup at SS in the
+functional mode and swaps every LVT and RVT cell on those paths to SLVT,
+worst slack first, while the SLVT cells stay within the limit. Cells are
+counted as in the stage reports, without macros, fill and taps. The search
+ends after a round that gains less than 1 ps of WNS (``VT_SWAP_GAIN``), or
+after 20 rounds.
+
+These cells keep their flavour:
+
+- clock tree cells, that is, every cell that drives a clock net;
+- flops and clock gates, because their clock pins load the frozen tree;
+- macros, fill, taps and tie cells.
+
+SLVT cells are faster at FF as well, so hold is checked next, on both
+corners with the test pins free as in the repair stages. An endpoint that
+met hold before and misses now, or missed before and misses by more now,
+undoes every swap on its worst hold path and on the loads of that path's
+nets. The check repeats until no such endpoint is left. If one is left with
+no swapped cell near its path, the stage stops with an error.
+
+Before it saves ``vt_swap.odb``, the stage compares every instance with the
+database that it loaded. No cell may be added, removed or moved, the cells
+above must keep their master, and a changed master must be the SLVT twin of
+the old one, with the same size, site, pin shapes and metal blockages. Any
+other change stops the stage before it saves. ``make -f flow/Makefile
+vt-swap-bad`` forces one LVT inverter to the wider SLVT ``INVx13``
+(``tests/cases/vt_swap_bad.tcl``) and passes only when the stage rejects
+it. The stage's report (``reports/vt_swap.txt``) gives the swaps, the SLVT
+share, and setup and hold before and after.
+
+OpenROAD's own ``repair_timing`` has such a move (``-sequence vt_swap``
+with the other moves skipped). Tried on a small routed database with
+extracted parasitics, the installed version (26Q2) crashed at its first
+swap, in the global router's callback (``grt::GlobalRouter::addDirtyNet``
+called from ``dbInst::swapMaster``), so the stage has its own search.
+
+The fill beside a swapped cell keeps its flavour. Cells of different
+flavours already abut after repair (5.8% RVT and 2.8% SLVT in run p10),
+and that layout passed sign-off's DRC. The swapped layout is left to the
+same check, since the stage itself checks no implant rule.
+
 Flow runs
 ---------
 
