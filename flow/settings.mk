@@ -139,14 +139,14 @@ LAYER_ADJUSTMENT ?= M2 0.5 M3 0.4 M4 0.3 M5 0.3 M6 0.2 M7 0.2
 ROUTE_ITERATIONS ?= 30
 
 # threshold-voltage swap after routing
-# Cells on the failing setup paths at SS go to SLVT within SLVT_LIMIT, the
-# same bound as in repair. VT_SWAP_PATHS paths per failing endpoint are
-# read in each round; one keeps the swaps to the paths that set the slack.
-# A round that gains less than VT_SWAP_GAIN ps of WNS ends the search, as
-# the next path search costs more than such a gain. VT_SWAP_ROUNDS bounds
-# the stage's time.
+# The swaps stay within SLVT_LIMIT above, the bound that repair keeps.
+# One path per failing endpoint and round keeps the swaps to the paths that
+# set the slack.
 VT_SWAP_PATHS  ?= 1
+# A round that gains less WNS than this (ps) ends the search, since the
+# next round costs a full path search for less.
 VT_SWAP_GAIN   ?= 1
+# This many rounds at most, to bound the stage's time.
 VT_SWAP_ROUNDS ?= 20
 
 # GDS
