@@ -143,5 +143,16 @@ FILL_CELLS       := $(foreach vt,$(VT_MAIN) $(VT_OTHER),$(foreach cell,DECAPx10 
 LAYER_ADJUSTMENT ?= M2 0.5 M3 0.4 M4 0.3 M5 0.3 M6 0.2 M7 0.2
 ROUTE_ITERATIONS ?= 30
 
+# threshold-voltage swap after routing
+# The swaps stay within SLVT_LIMIT above, the bound that repair keeps.
+# One path per failing endpoint and round keeps the swaps to the paths that
+# set the slack.
+VT_SWAP_PATHS  ?= 1
+# A round that gains less WNS than this (ps) ends the search, since the
+# next round costs a full path search for less.
+VT_SWAP_GAIN   ?= 1
+# This many rounds at most, to bound the stage's time.
+VT_SWAP_ROUNDS ?= 20
+
 # GDS
 CELL_GDS := $(foreach vt,$(VT_MAIN) $(VT_OTHER),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
