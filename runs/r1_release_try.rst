@@ -84,7 +84,7 @@ their records. Release 1.0 was not made.
 Views before the try
 --------------------
 
-Run v1 was ``make views VIEW_REVISIONS=mdet`` and then
+Run vw1 was ``make views VIEW_REVISIONS=mdet`` and then
 ``VIEW_REVISIONS=mdet_credit`` on 7b8f2d8, on the databases of p10 and e6.
 Both wrote every view (GDS, netlist, SPEF, abstract LEF, Liberty at SS, TT
 and FF, and the SDC of both modes) in about 12 minutes and 3.3 GB each. The

@@ -512,7 +512,7 @@ hold is at the corner named. A dash means the stage was not reached.
      - -
      - -
      - ``e7_tiebreak_routed.rst``
-   * - v1
+   * - vw1
      - 7b8f2d8 (on p10 and e6)
      - ``make views`` for ``mdet`` and ``mdet_credit``: every view written, about 12 minutes and 3.3 GB a revision
      - -
