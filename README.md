@@ -24,26 +24,51 @@ No revision is signed off, and release 1.0 has not been made. The figures
 below come from the runs and commits named in the tables; the documents and
 RTL are those of the commit that holds this file.
 
-The RTL was frozen again at 1a7b738 (`runs/rtl_freeze.rst`), with the
-outline 324.00 x 216.00 um, and run p10 routed it clean
-(`runs/p10_frozen_routed.rst`, worst paths in `runs/p10_worst_paths.rst`).
-Its whole sign-off run
+The routed figures of the base are still those of run p10 on the RTL
+frozen at 1a7b738 (`runs/p10_frozen_routed.rst`, worst paths in
+`runs/p10_worst_paths.rst`), and its whole sign-off run
 (`signoff run signoff/mdet.toml --record` from commit 3ccc702, whose flow
-after global route is that of 4036cc6) ended in SIGNOFF FAIL. It passed size, structure, design, bench,
-coverage, mutants, equivalence, gate-level simulation, placement, routing,
-LVS, DRC, crossings, macros, grid, corners, parasitics, goals and the
-constraint checks; power, IR drop and the record failed only on pending
-rows that no longer had anything under them (now removed), and the misses
-that stay are listed under Open, each with its figure in
-`signoff/pending`. The closure plan asked first for the
-preprocessor as one time-shared engine within 25,000 cells. Three
-structures were tried and none came within that budget, because the
-multipliers that the rate needs are already about that size in this library
-(`doc/preproc.rst`, History). The design keeps the two-stage preprocessor,
-reworked for timing and with its linear entry offered one cycle earlier, so
-that linear traffic takes 95.94 cycles per estimate against the 96 of a
-12-vector block. Three reviews of the plan are in `doc/design_review.rst`
-(R1 to R26).
+after global route is that of 4036cc6) ended in SIGNOFF FAIL. It passed size,
+structure, design, bench, coverage, mutants, equivalence, gate-level
+simulation, placement, routing, LVS, DRC, crossings, macros, grid, corners,
+parasitics, goals and the constraint checks; the misses that stay are listed
+under Open, each with its figure in `signoff/pending`.
+
+Since then the RTL has changed twice after the freeze, each for a reason
+from p10's reports: 41 registers that synthesis removed as constants, and
+that the RTL check could not pair, are gone from the RTL (merged at
+1bd063b), and at aff5bef each preprocessor lane reads its base with a
+registered column select of its own (p10's worst path, one select bit with
+about 300 loads) and the preprocessor's `chan_ready` is gated by a reset
+copy with few loads. The bench passes on aff5bef (`cycles_per_vector` 8,
+`latency_cycles` 41), as do both ECO copies' patched benches. The flow has a
+new stage after detailed routing that swaps cells on failing paths to SLVT
+(`flow/vt_swap.tcl`, trial in `runs/v1_vt_swap.rst`). Run p11 builds the base
+again from these files (commit aff5bef to global route, then 65748f0 from
+the late repair on); it had reached global route with no overflow at
+-381.3 ps at SS (p9: -323 ps), led by a lane product into the second
+stage's R output, behind three hold buffers and one long wire, and its
+detailed route was still going when this file was written. Both ECO scripts
+ran on p11's global-route database without a detailed route (trials e9t
+and e10t, `runs/e9_eco_trials_p11.rst`): 56 and 121 cells added, none
+moved, and both edited netlists are proved equivalent to their synthesized
+patched RTL.
+
+The first try at release 1.0 (run r1, `make signoff` on a clean clone of
+7b8f2d8) was stopped by a shutdown of the machine before its three
+sign-off runs had ended, and its build folder was lost
+(`runs/r1_release_try.rst`). Building all three revisions from a clean
+checkout takes about nine hours on this machine (about five for the base,
+two for each ECO revision) and their sign-off runs nearly two more.
+
+The closure plan asked first for the preprocessor as one time-shared engine
+within 25,000 cells. Three structures were tried and none came within that
+budget, because the multipliers that the rate needs are already about that
+size in this library (`doc/preproc.rst`, History). The design keeps the
+two-stage preprocessor, reworked for timing and with its linear entry
+offered one cycle earlier, so that linear traffic takes 95.94 cycles per
+estimate against the 96 of a 12-vector block. Three reviews of the plan are
+in `doc/design_review.rst` (R1 to R26).
 
 Closed:
 
@@ -80,26 +105,34 @@ Open (each with its figure in `signoff/pending`):
 - setup: -302.8 ps at SS and -46.9 ps at TT after routing (p10), led by the
   preprocessor's R writeback select, `chan_ready` from the registered reset
   copy (-228.6 ps at SS), the tree engine's rank loop (-181 ps) and
-  `sym_valid` into the vector buffer (-144 ps); the placed goal of about
-  -50 ps before repair was missed by all three preprocessor structures and
-  the two-stage rework;
+  `sym_valid` into the vector buffer (-144 ps); the RTL fixes for the first
+  two (aff5bef) have no routed run yet, and p11's global route shows the
+  next preprocessor path at -381 ps; the placed goal of about -50 ps before
+  repair was missed by all three preprocessor structures and the two-stage
+  rework;
 - hold: -13.5 ps at FF on 52 scan links after extraction (p10), though the
-  late repair stage left none on global routes;
+  late repair stage left none on global routes; that stage now repairs with
+  a 10 ps margin (p11), and a hold repair on the extracted routes is not
+  built yet;
 - slew: 185 pins over 320 ps at SS after routing (p10), because the late
-  repair works on global-route estimates and leaves the scan enable, which
-  is under case analysis, alone;
+  repair works on global-route estimates and left the scan enable, which
+  was under case analysis, alone (freed there since aff5bef, not yet
+  routed);
 - clocks: 10 clock pins on one gated leaf of the matrix ring at 132.3 ps at
   TT against 60 ps, and the port registers 57.6 ps from their mean at SS
   against 50.9 ps, the vector buffer's input registers being late (p10);
-- the RTL check: 773 of 15,989 registers' next states differ (p10);
+- the RTL check: 773 of 15,989 registers' next states differ (p10); the
+  registers behind them are gone from the RTL since 1bd063b, not yet
+  checked by a run of the check;
 - ECO 2 (`mdet_tiebreak`, run e7): its routed netlist differs from the
   synthesized patched RTL in the ranks of two of the four enumerator
   parents, and the tie test fails on it in gate-level simulation. The
   script had patched single nets that carried the base rule only as a
   function and also served logic that keeps `e >= m`. The fix (b4a3622)
   builds every parent's ranks again, and its edits passed the equivalence
-  check in trial e8t (without the detailed route); the revision needs
-  another `make tiebreak` and sign-off run (`runs/e7_tiebreak_routed.rst`);
+  check in trials e8t and e10t (without the detailed route); the revision
+  needs another `make tiebreak` and sign-off run
+  (`runs/e7_tiebreak_routed.rst`, `runs/e9_eco_trials_p11.rst`);
 - ECO 2 orders two children of equal metric by symbol only where their
   distances are equal too; whether the revised system model means that
   reading is not settled (`doc/tree.rst`, Tie rule);
@@ -108,6 +141,10 @@ Open (each with its figure in `signoff/pending`):
   `signoff/mdet.toml`); it needs a one-flop request output;
 - `limit_slvt` in `flow/load.tcl` escapes bracketed names twice and finds no
   pins; it only runs when the SLVT share is over 35%;
+- mutant 31 of the CI draw on aff5bef (the second stage's lane 0 base
+  column never written) survives, because the mutant runs start every
+  register at all ones, which is the only column that lane reads there; no
+  bench input can show it (`doc/verification.rst`, Mutants);
 - the design is about three times the plan's 50,000 cells.
 
 There is one flat level, so flat timing across a hierarchy does not apply.
@@ -185,9 +222,10 @@ constraint that matches nothing, an illegal macro or an unconnected supply),
 then `signoff run --early` on the placed database, the floorplan and scan
 check, and the own checks that need no clock tree (reset fan-out, four-state
 reset, scan shift), each with its bad input. On a clean clone of commit
-108c950 with an empty HOME, `.ci/run` passed in 28 minutes on 15 cores;
-the commits after it change the ECO scripts, run records and documents
-only.
+aff5bef with an empty HOME, `.ci/run` passed in 31 minutes on 15 cores,
+beside run p11's synthesis and placement; the commits after it add the
+threshold-voltage swap stage after routing, which CI does not reach, and
+change the late repair's hold margin, run records and documents.
 
 `make signoff` at the root builds all three revisions from a clean checkout
 to GDS and signs each off with its own configuration and the own checks;
