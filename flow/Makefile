@@ -155,7 +155,13 @@ $(OUT)/cts.odb: $(OUT)/cts.inputs
 
 # clock pin slew, arrival by branch and port registers at TT and SS, on the
 # tree's placement parasitics or on global routes
-$(OUT)/reports/%_clock.done: $(OUT)/%.odb flow/clock_report.tcl | $(TYPICAL_LIBS) $(SLOW_LIBS) $(FAST_LIBS)
+# The reports go by the digest of their database and script, as the stages
+# do, so that a fresh checkout of the same files does not make them again.
+.SECONDARY: $(OUT)/reports/cts_clock.inputs $(OUT)/reports/late_repair_clock.inputs
+$(OUT)/reports/%_clock.inputs: $(OUT)/%.odb flow/clock_report.tcl FORCE
+	$(call digest,threads=$(NUM_CORES))
+
+$(OUT)/reports/%_clock.done: $(OUT)/reports/%_clock.inputs | $(TYPICAL_LIBS) $(SLOW_LIBS) $(FAST_LIBS)
 	for corner in typical slow; do \
 	  CORNERS=$$corner REPORT_STAGE=$* REPORT_PARASITICS=$(if $(filter cts post_cts,$*),placement,global_routing) \
 	    $(OPENROAD) -log $(LOGS)/$*_clock_$$corner.log flow/clock_report.tcl || exit 1; \
@@ -215,7 +221,10 @@ $(OUT)/final.odb: $(OUT)/final.inputs
 	PICTURE_STAGE=final QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl
 
 # GDS, streamed by KLayout with the kit's cells
-$(OUT)/final.gds: $(OUT)/final.odb flow/stream_gds.py
+$(OUT)/gds.inputs: $(OUT)/final.odb flow/stream_gds.py FORCE
+	$(call digest,$(CELL_GDS))
+
+$(OUT)/final.gds: $(OUT)/gds.inputs
 	$(PYTHON_EXE) flow/stream_gds.py
 
 # whole sign-off of the built design, then the checks of our own and their
