@@ -124,7 +124,7 @@ proc setup_figures {} {
 proc hold_slacks {limit} {
   set slacks {}
   foreach path_end [find_timing_paths -path_delay min -slack_max $limit -group_path_count 1000000 -endpoint_path_count 1] {
-    dict set slacks [get_full_name [$path_end pin]] [in_ps [$path_end slack]]
+    dict set slacks [get_full_name [$path_end pin]] [sta::time_sta_ui [$path_end slack]]
   }
   return $slacks
 }
@@ -202,17 +202,19 @@ set searched [dict size $swapped]
 
 # Hold
 # An endpoint misses hold anew when it met hold before and fails now, or
-# failed before and fails by more now. Each such endpoint undoes the swaps
-# on its worst path and on the loads of that path's nets, which change its
-# delay as well, until no endpoint is left.
+# failed before and fails by more than 0.05 ps now, which leaves out
+# rounding. Each such endpoint undoes the swaps on its worst path and on
+# the loads of that path's nets, which change its delay as well, until no
+# endpoint is left.
 unset_case_analysis $test_pins
 proc new_misses {} {
   global hold_before
   set misses {}
   foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000000 -endpoint_path_count 1] {
     set endpoint [get_full_name [$path_end pin]]
-    set slack [in_ps [$path_end slack]]
-    if {[dict exists $hold_before $endpoint] && $slack >= [dict get $hold_before $endpoint]} continue
+    set slack [sta::time_sta_ui [$path_end slack]]
+    set before [expr {[dict exists $hold_before $endpoint] ? [dict get $hold_before $endpoint] : 50.0}]
+    if {$before < 0 ? $slack >= $before - 0.05 : $slack >= 0} continue
     set nearby {}
     foreach pin [[$path_end path] pins] {
       if {![sta::Pin_is_driver $pin] || [sta::Pin_is_top_level_port $pin]} continue
@@ -251,8 +253,8 @@ while {[llength [set misses [new_misses]]]} {
 if {[llength $misses]} {
   foreach miss [lrange $misses 0 19] {
     lassign $miss endpoint slack
-    set before [expr {[dict exists $hold_before $endpoint] ? [dict get $hold_before $endpoint] : "over 50"}]
-    puts "vt_swap: hold at $endpoint $slack ps, before $before ps"
+    set before [expr {[dict exists $hold_before $endpoint] ? [format %.1f [dict get $hold_before $endpoint]] : "over 50"}]
+    puts "vt_swap: hold at $endpoint [format %.1f $slack] ps, before $before ps"
   }
   error "vt_swap: [llength $misses] hold endpoints are worse than before the swaps, with no swapped cell near their worst paths"
 }
