@@ -4,10 +4,10 @@ Trial v1: the threshold-voltage swap on run p11's databases
 Run p10 routed with 3,072 endpoints failing setup at SS (-302.8 ps) and
 only 2.8% of its cells in SLVT, so the ``vt_swap`` stage (commit f93eab8)
 swaps cells on the failing paths of the routed database to SLVT. Run p11,
-the next base run, was still routing while the stage was written, so it
-was tried on p11's database after the tree and hold repair
-(``post_cts.odb``, copied into a folder of its own) at 4 threads, with
-placement parasitics standing in for the SPEF. A small wrapper, not kept in
+the next base run, had not reached the detailed route when the stage was
+written, so the stage was tried on p11's database after the tree and hold
+repair (``post_cts.odb``, copied into a folder of its own) at 4 threads,
+with placement parasitics standing in for the SPEF. A small wrapper, not kept in
 the repository, made ``read_spef`` estimate the parasitics instead, and
 estimated them again before every timing query that followed a swap.
 
