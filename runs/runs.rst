@@ -512,3 +512,15 @@ hold is at the corner named. A dash means the stage was not reached.
      - -
      - -
      - ``e7_tiebreak_routed.rst``
+   * - v1
+     - 4618fb7 (on p11's ``post_cts.odb``)
+     - threshold-voltage swap on placement parasitics (trial, 4 threads)
+     - 163,668
+     - 324.00 x 216.00
+     - 50.3%
+     - -186 (from -248, placement estimate)
+     - -41 (from -202)
+     - 0.9 (FF, from 3.8)
+     - -
+     - -
+     - ``v1_vt_swap.rst``

@@ -65,7 +65,9 @@ paths were then SLVT wherever the stage may swap, and the 28 cells given
 back for hold cost 7.5 ps of WNS. The SLVT share stays far below the
 limit of 35% (57,283 of 163,668 cells), so the limit did not bind. The
 stage took 16 minutes, of which about 4 went into the estimates that the
-routed run does not make.
+routed run does not make. Run again with commit 4618fb7, which compares
+hold slacks unrounded, it gave the same figures in 19 minutes, with p11's
+late repair running beside it.
 
 The check that every change is a swap between twins of the same size and
 pins passed here. On the small routed database it stopped the stage on the
