@@ -70,16 +70,17 @@ hold slacks unrounded, it gave the same figures in 19 minutes, with p11's
 late repair running beside it.
 
 The check that every change is a swap between twins of the same size and
-pins passed here. On the small routed database it stopped the stage on the
-bad input (``tests/cases/vt_swap_bad.tcl``):
+pins passed here. With the bad input (``tests/cases/vt_swap_bad.tcl``) on
+the same database and wrapper, the stage stopped right after loading:
 
 .. code-block:: text
 
-   Error: vt_swap.tcl, 140 vt_swap: _271_ would change from INVx1_ASAP7_75t_L to INVx13_ASAP7_75t_SL, whose size or pins differ
+   vt_swap: _141391_ would change from INVx1_ASAP7_75t_L to INVx13_ASAP7_75t_SL, whose size or pins differ
 
-and, with a moved buffer, a flop swapped to SLVT and an inverter swapped to
-a wider master by hand past the stage's own swap step, it listed all three
-and stopped before saving. All 424 LVT and RVT cells of the kit that have an
+On the small routed database it stopped the same way, and with a moved
+buffer, a flop swapped to SLVT and an inverter swapped to a wider master by
+hand past the stage's own swap step, it listed all three and stopped before
+saving. All 424 LVT and RVT cells of the kit that have an
 SLVT twin have the same size, site, pin shapes and metal blockages as that
 twin.
 
