@@ -4,10 +4,10 @@ Trial v1: the threshold-voltage swap on run p11's databases
 Run p10 routed with 3,072 endpoints failing setup at SS (-302.8 ps) and
 only 2.8% of its cells in SLVT, so the ``vt_swap`` stage (commit f93eab8)
 swaps cells on the failing paths of the routed database to SLVT. Run p11,
-the next base run, was still routing while the stage was written, so it
-was tried on p11's database after the tree and hold repair
-(``post_cts.odb``, copied into a folder of its own) at 4 threads, with
-placement parasitics standing in for the SPEF. A small wrapper, not kept in
+the next base run, had not reached the detailed route when the stage was
+written, so the stage was tried on p11's database after the tree and hold
+repair (``post_cts.odb``, copied into a folder of its own) at 4 threads,
+with placement parasitics standing in for the SPEF. A small wrapper, not kept in
 the repository, made ``read_spef`` estimate the parasitics instead, and
 estimated them again before every timing query that followed a swap.
 
@@ -65,19 +65,22 @@ paths were then SLVT wherever the stage may swap, and the 28 cells given
 back for hold cost 7.5 ps of WNS. The SLVT share stays far below the
 limit of 35% (57,283 of 163,668 cells), so the limit did not bind. The
 stage took 16 minutes, of which about 4 went into the estimates that the
-routed run does not make.
+routed run does not make. Run again with commit 4618fb7, which compares
+hold slacks unrounded, it gave the same figures in 19 minutes, with p11's
+late repair running beside it.
 
 The check that every change is a swap between twins of the same size and
-pins passed here. On the small routed database it stopped the stage on the
-bad input (``tests/cases/vt_swap_bad.tcl``):
+pins passed here. With the bad input (``tests/cases/vt_swap_bad.tcl``) on
+the same database and wrapper, the stage stopped right after loading:
 
 .. code-block:: text
 
-   Error: vt_swap.tcl, 140 vt_swap: _271_ would change from INVx1_ASAP7_75t_L to INVx13_ASAP7_75t_SL, whose size or pins differ
+   vt_swap: _141391_ would change from INVx1_ASAP7_75t_L to INVx13_ASAP7_75t_SL, whose size or pins differ
 
-and, with a moved buffer, a flop swapped to SLVT and an inverter swapped to
-a wider master by hand past the stage's own swap step, it listed all three
-and stopped before saving. All 424 LVT and RVT cells of the kit that have an
+On the small routed database it stopped the same way, and with a moved
+buffer, a flop swapped to SLVT and an inverter swapped to a wider master by
+hand past the stage's own swap step, it listed all three and stopped before
+saving. All 424 LVT and RVT cells of the kit that have an
 SLVT twin have the same size, site, pin shapes and metal blockages as that
 twin.
 
