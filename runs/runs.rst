@@ -548,3 +548,63 @@ hold is at the corner named. A dash means the stage was not reached.
      - -
      - -
      - ``v1_vt_swap.rst``
+   * - p11
+     - aff5bef (clean clone)
+     - detailed placement
+     - 156,132
+     - 324.00 x 216.00
+     - 49.2%
+     - -718
+     - -533
+     - 22.4 (SS)
+     - -
+     - -
+     - ``p11_base_rebuild.rst``
+   * - p11
+     - aff5bef
+     - timing repair (5% of endpoints)
+     - -
+     - 324.00 x 216.00
+     - 49.5%
+     - -160
+     - -126
+     - 22.4 (SS)
+     - -
+     - -
+     - ``p11_base_rebuild.rst``
+   * - p11
+     - aff5bef
+     - clock trees, hold repair at SS and FF
+     - -
+     - 324.00 x 216.00
+     - 50.3%
+     - -248
+     - -202
+     - 3.8 (SS and FF)
+     - -
+     - -
+     - ``p11_base_rebuild.rst``
+   * - p11
+     - aff5bef
+     - global route; late repair at a 20 ps hold margin stopped after 35 minutes
+     - -
+     - 324.00 x 216.00
+     - 50.3%
+     - -381
+     - -354
+     - -19.6 (SS and FF)
+     - 0
+     - -
+     - ``p11_base_rebuild.rst``
+   * - p11
+     - 65748f0 (from p11's global route)
+     - late repair at a 10 ps hold margin
+     - 166,361
+     - 324.00 x 216.00
+     - 50.7%
+     - -311
+     - -353
+     - 8.8 (SS and FF)
+     - 0
+     - -
+     - ``p11_base_rebuild.rst``

@@ -1,0 +1,95 @@
+Run p11: the base built again with the fixes from p10
+=====================================================
+
+The machine that held run p10's databases was replaced, so the base had to
+be built again from the committed files in any case. Run p11 does that with
+the fixes that p10's routed reports asked for, in a clean clone with its own
+build folder and the pinned 8 threads:
+
+- RTL (aff5bef): each preprocessor lane reads its base with a registered
+  column and lower-view select of its own, as one ``wb_col[0]`` bit drove
+  about 300 loads behind 13 buffers (p10's worst path, -302.8 ps at SS); the
+  preprocessor's ``chan_ready`` is gated by the low-fanout copy
+  ``port_rst_n`` in place of the unit's reset (p10: -228.6 ps at SS); and
+  the 41 registers that synthesis removed as constants are gone (1bd063b).
+- Late repair: the test pins are freed before ``repair_design``, so the scan
+  enable is repaired too, and hold is repaired with a margin of its own.
+
+``make base`` on aff5bef ran synthesis to global route. Its late repair,
+at a hold margin of 20 ps, found 11,971 endpoints to repair and had not
+ended after 35 minutes, because each hold buffer costs an incremental
+global route; it was stopped. Measured on a copy of the global-route
+database, 35 endpoints lie within 5 ps of a hold miss, 1,827 within 10 ps
+and 12,843 within 20 ps, 11,218 of them on scan inputs, so the margin went
+to 10 ps (a1da4b1). ``make base`` on 65748f0, which also adds the
+threshold-voltage swap stage after routing, then took every stage up to
+global route from its digests and ran the late repair, detailed route,
+swap, final and GDS stages. The swap stage's script is that of 77dc1fc,
+merged into the clone before the route ended.
+
+Synthesis to late repair
+------------------------
+
+.. list-table:: Setup at SS (func, 5% derate, 30 ps uncertainty) by stage
+   :header-rows: 1
+
+   * - stage
+     - p11
+     - p8 to p10 (RTL 1a7b738)
+   * - synthesis, cells
+     - 160,559 (14,813 flops)
+     - 161,574
+   * - detailed placement, before repair
+     - -718.1 ps, 3,123 endpoints
+     - -820 ps (p8)
+   * - timing repair (5% of endpoints)
+     - -160.4 ps, 1,826 endpoints
+     - -158 ps (p9)
+   * - clock trees
+     - -210.0 ps; hold -129.2 ps on 880 endpoints
+     - 
+   * - repair after the tree (hold)
+     - -248.3 ps; hold +3.8 ps
+     - 
+   * - global route, no overflow
+     - -381.3 ps, 3,306 endpoints; hold -19.6 ps on 8
+     - -323 ps (p9)
+   * - late repair
+     - -311.2 ps, 3,321 endpoints; hold +8.8 ps
+     - -313.2 ps (p10)
+
+The repair at placement swapped 5,116 cells to faster flavours, sized up
+1,084 and inserted 1,397 buffers. The late repair found 502 slew
+violations, where p10's had left 36 pins on the scan enable alone, and
+inserted 848 buffers in 473 nets and 1,845 hold buffers for 1,860
+endpoints; afterwards no slew, capacitance or fanout violation is left on
+the global-route estimates (``late_repair_electrical.txt``), against 2,111
+report lines before it.
+
+The lane select fix took p10's worst path away, but the placement around it
+changed, and the worst paths after global route are others:
+
+.. code-block:: text
+
+   unit             slack_ps  startpoint -> endpoint     (late repair)
+   u_preproc          -311.2  preproc_rst_n$_DFF_P_/QN -> u_preproc.u_second.shared_select[30]$_SDFF_PP0_/D
+   u_rotate_gate      -254.3  dispatch_rst_n$_DFF_P_/QN -> u_rotate_gate.u_icg/ENA
+   u_tree             -210.2  u_tree.g_parent[1].u_enum.e[2]$_SDFFCE_PN0P_/QN -> u_tree.enum_metric[60]$_DFF_P_/D
+   top                -174.1  u_llr.scaled_linear$_DFFE_PP_/QN -> beat_data[4]$_SDFFCE_PN1P_/D
+   u_vec_buf          -160.5  sym_valid -> u_vec_buf.in_data[47]$_DFFE_PP_/D
+   u_llr              -140.6  srv_estimate[16]$_DFFE_PP_/QN -> u_llr.g_slot[3].u_linear.magnitude[11]$_DFF_P_/D
+
+At global route the worst path (-381.3 ps) ran from a lane's product
+register ``p_im`` into the second stage's R output ``out_roff_im``, through
+three hold buffers that the repair after the tree had put on the shared
+start of a setup-critical path, and one long wire (an SLVT inverter with
+188 ps of delay at a 109 ps slew). The preprocessor's registered reset copy
+leads again after the late repair, as it did in p9, so one copy for the
+whole unit is still too few. The clock-gate enable of the rotation unit is
+new among the worst paths (-254.3 ps): its enable register sits on a late
+leaf while the gate is clocked at the root of its branch.
+
+The clock report on global routes (``late_repair_clock_typical.txt``) finds
+23 of 14,825 clock pins over 60 ps at TT, worst 127.3 ps, all on the matrix
+ring's gated branch (``bank_write`` flops and ``entry_written``), the same
+leaf that p10 missed.
