@@ -34,7 +34,7 @@ export TMPDIR := /tmp
 
 OPENROAD := openroad -exit -no_init -threads $(NUM_CORES)
 
-.PHONY: openroad-script stream-gds all synth floorplan pdn scan_swap global_place scan_stitch place repair cts post_cts global_route late_repair route vt_swap final gds signoff picture clean FORCE
+.PHONY: openroad-script stream-gds all synth floorplan pdn scan_swap global_place scan_stitch place repair cts scan_restitch post_cts global_route late_repair route vt_swap final gds signoff picture clean FORCE
 .DELETE_ON_ERROR:
 
 all: gds
@@ -48,6 +48,7 @@ scan_stitch:  $(OUT)/scan_stitch.odb
 place:        $(OUT)/place.odb
 repair:       $(OUT)/repair.odb
 cts:          $(OUT)/cts.odb
+scan_restitch: $(OUT)/scan_restitch.odb
 post_cts:     $(OUT)/post_cts.odb
 global_route: $(OUT)/global_route.odb
 late_repair:  $(OUT)/late_repair.odb $(OUT)/reports/late_repair_clock.done
@@ -59,7 +60,7 @@ gds:          $(OUT)/final.gds
 # A stage that runs again removes the databases of every later stage and
 # the final views, so that an output folder never holds a netlist or
 # layout from an older run beside newer ones.
-STAGES := synth floorplan pdn scan_swap global_place scan_stitch place repair cts post_cts global_route late_repair route vt_swap final
+STAGES := synth floorplan pdn scan_swap global_place scan_stitch place repair cts scan_restitch post_cts global_route late_repair route vt_swap final
 define clear_after
 	@later=; for stage in $(STAGES); do \
 	  if [ -n "$$later" ]; then rm -f $(OUT)/$$stage.odb $(OUT)/$$stage.odb.new $(OUT)/reports/$${stage}_clock.done; fi; \
@@ -168,8 +169,16 @@ $(OUT)/reports/%_clock.done: $(OUT)/reports/%_clock.inputs | $(TYPICAL_LIBS) $(S
 	done
 	touch $@
 
+# scan chains again, by clock leaf
+$(OUT)/scan_restitch.inputs: $(OUT)/cts.odb flow/scan_restitch.tcl FORCE
+	$(call digest,$(SCAN_CHAINS) threads=$(NUM_CORES))
+
+$(OUT)/scan_restitch.odb: $(OUT)/scan_restitch.inputs
+	$(call clear_after,scan_restitch)
+	$(OPENROAD) -log $(LOGS)/scan_restitch.log flow/scan_restitch.tcl
+
 # setup and hold repair with the trees built, both corners
-$(OUT)/post_cts.inputs: $(OUT)/cts.odb flow/post_cts.tcl flow/load.tcl $(SDC_FUNC) FORCE | $(OUT)/reports/cts_clock.done
+$(OUT)/post_cts.inputs: $(OUT)/scan_restitch.odb flow/post_cts.tcl flow/load.tcl $(SDC_FUNC) FORCE | $(OUT)/reports/cts_clock.done
 	$(call digest,$(POST_CTS_TNS) $(SLVT_LIMIT) $(HOLD_MARGIN) $(HOLD_BUFFER_PERCENT) $(ECO_ROOM) threads=$(NUM_CORES))
 
 $(OUT)/post_cts.odb: $(OUT)/post_cts.inputs

@@ -2,7 +2,7 @@
 # budgets count from the tree's mean arrival at the port registers.
 set ::clock_tree_built 1
 source flow/load.tcl
-load_stage $::env(OUT)/cts.odb
+load_stage $::env(OUT)/scan_restitch.odb
 set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_LAYER)
 set_dont_use $::env(DONT_USE)
 

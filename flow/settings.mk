@@ -70,6 +70,8 @@ POWER_PIN_LAYER := M9
 # placement takes three.
 PLACE_DENSITY  ?= 0.62
 TIMING_DRIVEN  ?= 0
+# The chains are stitched by location here and again by clock leaf once
+# the tree is built (scan_restitch), in the same number per clock domain.
 SCAN_CHAINS    := 9
 PORT_BUFFER    := BUFx4_ASAP7_75t_L
 
