@@ -320,6 +320,24 @@ clock pin against 60 ps, the arrival by branch, and each port register's
 distance from the port registers' mean arrival, which the specification
 holds within 5% of the period (50.9 ps) at every corner.
 
+The scan chains are first stitched after global placement, before any tree
+exists, as a serpentine over 16 horizontal bands from the north edge, cut
+into eight equal ``clk`` chains, with the ``ring_clk`` flops on chain 8.
+Once the tree is built, the ``scan_restitch`` stage
+(``flow/scan_restitch.tcl``) orders the chains again by clock leaf, a leaf
+being the net at the flops' clock pins, driven by a leaf buffer or by a
+clock gate. The leaves are taken in the same serpentine over the location
+of their drivers, the flops of one leaf follow each other along the band,
+and the order is cut into the same equal chains per clock domain. A chain
+thus enters each leaf once and crosses between leaves only where one leaf
+ends. Every chain keeps its ports, the net behind its ``scan_in`` port
+buffer and the gate that drives ``scan_out``, and the rules of the first
+stitch hold: QN to SI, and no chain ends on a synchronizer's first stage. A
+buffer that drove nothing but an SI pin is removed with its net. The stage
+rewrites ``reports/scan_chains.txt``, which the ECO scripts and the scan
+shift check read, and writes its link counts to
+``reports/scan_restitch.txt``. It reads no timing and takes under a minute.
+
 .. list-table:: Clock tree, placement parasitics
    :header-rows: 1
 
@@ -584,7 +602,22 @@ buffers lengthen the clock paths that two branches do not share. The
 chains are the cause that remains: ordered by leaf buffer, each link would
 stay under one leaf. The SRAM inputs (1,139 misses in pf2, whose SRAMs came
 out after their registers) are the second cause, which the SRAM climb
-addresses. K was to be set after the first placement to the value from 4 to
+addresses.
+
+The ``scan_restitch`` stage orders the chains by leaf. Run sl1 ran it on a
+copy of p11's tree, where it cut the links between leaves from 9,493 to
+1,031 and the QN to SI wire from 69,980 to 53,950 um. With both corners,
+the test pins free and placement parasitics, the hold endpoints with at
+most 5 ps of slack fell from 2,514 (1,605 of them SI pins) to 1,066 (132),
+and those with at most 10 ps from 3,557 (2,417) to 1,375 (175). The hold
+repair after the tree then added 2,137 buffers against 4,553 on the
+original order. At 20 ps the count only fell from 12,922 to 11,415,
+because a link between two flops of one leaf keeps 10 to 20 ps of hold
+slack at FF whatever the order, so a 20 ps hold margin still buffers
+nearly every link. The remaining misses within 5 ps are mostly functional
+D pins (380), SRAM inputs (310) and input ports (244).
+
+K was to be set after the first placement to the value from 4 to
 6 whose placed count comes nearest 50,000; every K is far above it, so K = 4
 (runs/k_choice.rst). Gates that ABC builds lose their unit, so the per-unit
 gate counts are assigned by their neighbours; the flop counts are exact.

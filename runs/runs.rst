@@ -536,3 +536,15 @@ hold is at the corner named. A dash means the stage was not reached.
      - -
      - -
      - ``r1_release_try.rst``
+   * - sl1
+     - bd87da8 (on p11's ``cts.odb``)
+     - chains ordered by clock leaf, then hold repair after the tree, 4 threads (trial)
+     - 161,183
+     - 324.00 x 216.00
+     - 50.1%
+     - -215 (placement estimate)
+     - -200
+     - 4.4 (SS and FF, placement estimate)
+     - -
+     - -
+     - ``sl1_scan_by_leaf.rst``
