@@ -170,6 +170,14 @@ Results
      - run p4, RTL of commit b92430b, ``cts.odb`` with ``scan_shift_bad.tcl``
      - fail: chain 3 known after 1,807 edges instead of 1,808, 56 samples wrong
      - 4 min 55 s
+   * - ``scan_shift``
+     - run sl1, p11's ``cts.odb`` with the chains ordered by clock leaf (``scan_restitch``)
+     - pass: chains of 7 x 1,843, 1,836 and 60 flops, 16,664 instances in the shift cone, no sample wrong
+     - 5 min 34 s
+   * - ``scan_shift``
+     - run sl1, the same database with ``scan_shift_bad.tcl``
+     - fail: chain 3 known after 1,842 edges instead of 1,843, 56 samples wrong
+     - 5 min 24 s
    * - ``reset_x``
      - run p4, RTL of commit 8a96458, ``synth.v``
      - fail: ``llr_last`` unknown in all 400 cycles, every other output known
