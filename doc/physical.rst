@@ -611,11 +611,13 @@ the test pins free and placement parasitics, the hold endpoints with at
 most 5 ps of slack fell from 2,514 (1,605 of them SI pins) to 1,066 (132),
 and those with at most 10 ps from 3,557 (2,417) to 1,375 (175). The hold
 repair after the tree then added 2,137 buffers against 4,553 on the
-original order. At 20 ps the count only fell from 12,922 to 11,415,
-because a link between two flops of one leaf keeps 10 to 20 ps of hold
-slack at FF whatever the order, so a 20 ps hold margin still buffers
-nearly every link. The remaining misses within 5 ps are mostly functional
-D pins (380), SRAM inputs (310) and input ports (244).
+original order, and left 690 endpoints (90 SI pins) within 10 ps for the
+late repair against 1,827 (1,296). At 20 ps the count only fell from
+12,922 to 11,415, because most links between two flops of one leaf keep
+10 to 20 ps of hold slack whatever the order, so a 20 ps hold margin still
+buffers nearly every link. Before the repair, the misses within 5 ps that
+remain after the re-stitch are mostly functional D pins (380), SRAM inputs
+(310) and input ports (244).
 
 K was to be set after the first placement to the value from 4 to
 6 whose placed count comes nearest 50,000; every K is far above it, so K = 4

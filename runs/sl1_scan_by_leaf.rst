@@ -59,16 +59,16 @@ the flow's settings (5 ps of margin, 4 threads).
    * - hold WNS (ps)
      - -129.2
      - -95.1
-   * - endpoints at or under 0 ps (SI pins)
+   * - endpoints with at most 0 ps of slack (SI pins)
      - 2,024 (1,214)
      - 934 (109)
-   * - under 5 ps (SI pins)
+   * - at most 5 ps (SI pins)
      - 2,514 (1,605)
      - 1,066 (132)
-   * - under 10 ps (SI pins)
+   * - at most 10 ps (SI pins)
      - 3,557 (2,417)
      - 1,375 (175)
-   * - under 20 ps (SI pins)
+   * - at most 20 ps (SI pins)
      - 12,922 (11,234)
      - 11,415 (9,730)
    * - hold buffers, repair after the tree
@@ -81,8 +81,39 @@ the flow's settings (5 ps of margin, 4 threads).
      - -248.3
      - -215.2
 
-The misses that remain are mostly not on the chains. The repair's own sort
-of the endpoints within 5 ps, after the re-stitch:
+The same count on the two ``post_cts.odb`` after the repair shows what the
+late repair, whose margin is 10 ps, starts from. On the original order it
+gives exactly the figures that the settings quote for p11's global-route
+database (35, 1,827 and 12,843), as that stage adds only fill and routes
+and the count reads placement parasitics.
+
+.. list-table:: Run sl1, after the repair after the tree, same conditions
+   :header-rows: 1
+
+   * - figure
+     - stitched by location (p11)
+     - stitched by leaf
+   * - hold WNS (ps)
+     - +3.8
+     - +4.4
+   * - endpoints with at most 5 ps of slack (SI pins)
+     - 35 (32)
+     - 9 (2)
+   * - at most 10 ps (SI pins)
+     - 1,827 (1,296)
+     - 690 (90)
+   * - at most 20 ps (SI pins)
+     - 12,843 (11,218)
+     - 11,516 (9,885)
+   * - links between leaves, straight from QN
+     - 7,903
+     - 902
+   * - QN to SI length (um)
+     - 63,923
+     - 51,042
+
+The misses that remain before the repair are mostly not on the chains.
+The repair's own sort of the endpoints within 5 ps, after the re-stitch:
 
 .. code-block:: text
 
@@ -93,13 +124,12 @@ of the endpoints within 5 ps, after the re-stitch:
    scan input to first SI          4        -30.3            401.9
    input port                    244        -22.8            310.9
 
-The count within 20 ps hardly moves. At most 1,031 of the 9,730 SI pins
-there can be links between leaves, so at least 8,699 links between two flops
-of one leaf have from 10 to 20 ps of hold slack at FF. That is the
-clock-to-output delay less the hold time and uncertainty, which no order
-changes. A margin of 20 ps in the late repair would therefore still take
-in nearly every link. On p11's global routes, after its hold repair, 12,843
-endpoints lay within 20 ps and 11,218 of them were SI pins.
+The count within 20 ps hardly moves. Of the 9,555 SI pins with 10 to
+20 ps of slack after the re-stitch, at most 1,040 end a link between
+leaves or a chain's first link, so at least 8,515 links inside one leaf
+have 10 to 20 ps. That is the clock-to-output delay less the hold time and
+uncertainty, which no order changes. A margin of 20 ps in the late repair
+would therefore still take in nearly every link.
 
 The repair on the original order gave the same figures at 4 threads as
 p11's own stage at 8 (4,553 hold buffers, setup WNS -248.3 ps). The better
@@ -128,5 +158,6 @@ Not run: the stage inside a whole flow run (``make ... post_cts`` from the
 tree on), global and detailed routing of the re-stitched database, the late
 repair's hold count on global routes, extraction and sign-off timing, the
 scan shift check on a database after hold repair, and the ECO scripts on a
-re-stitched database. The figures rest on placement parasitics and on the
-kit's abstract SRAM models.
+re-stitched database. Run p11 itself was started before the stage existed
+and keeps the chains by location. The figures rest on placement parasitics
+and on the kit's abstract SRAM models.
