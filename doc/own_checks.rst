@@ -178,6 +178,10 @@ Results
      - run sl1, the same database with ``scan_shift_bad.tcl``
      - fail: chain 3 known after 1,842 edges instead of 1,843, 56 samples wrong
      - 5 min 24 s
+   * - ``scan_shift``
+     - run sl1, the same chains after the hold repair after the tree (``post_cts.odb``)
+     - pass: 16,979 instances in the shift cone, no sample wrong
+     - 5 min 24 s
    * - ``reset_x``
      - run p4, RTL of commit 8a96458, ``synth.v``
      - fail: ``llr_last`` unknown in all 400 cycles, every other output known

@@ -154,10 +154,16 @@ chain report, and rejected its bad input:
    SHIFT FAIL: 1 chains, first chain 3 with 56 samples wrong, first known bit after 1842 edges for 1843 flops
    own-scan-shift-bad: bad input rejected
 
+It passed as well on the re-stitched database after the hold repair
+(``post_cts.odb``, 16,979 instances in the shift cone), where some links
+now run through hold buffers. The stage, run again from the committed
+script on a fresh copy of p11's ``cts.odb``, wrote the same chain report
+and link counts in 11 s.
+
 Not run: the stage inside a whole flow run (``make ... post_cts`` from the
 tree on), global and detailed routing of the re-stitched database, the late
 repair's hold count on global routes, extraction and sign-off timing, the
-scan shift check on a database after hold repair, and the ECO scripts on a
+ECO scripts on a
 re-stitched database. Run p11 itself was started before the stage existed
 and keeps the chains by location. The figures rest on placement parasitics
 and on the kit's abstract SRAM models.
