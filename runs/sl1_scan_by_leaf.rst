@@ -155,15 +155,14 @@ chain report, and rejected its bad input:
    own-scan-shift-bad: bad input rejected
 
 It passed as well on the re-stitched database after the hold repair
-(``post_cts.odb``, 16,979 instances in the shift cone), where some links
+(``post_cts.odb``, 16,979 instances in the shift cone), where 129 links
 now run through hold buffers. The stage, run again from the committed
 script on a fresh copy of p11's ``cts.odb``, wrote the same chain report
 and link counts in 11 s.
 
 Not run: the stage inside a whole flow run (``make ... post_cts`` from the
 tree on), global and detailed routing of the re-stitched database, the late
-repair's hold count on global routes, extraction and sign-off timing, the
-ECO scripts on a
-re-stitched database. Run p11 itself was started before the stage existed
+repair's hold count on global routes, extraction and sign-off timing, and
+the ECO scripts on a re-stitched database. Run p11 itself was started before the stage existed
 and keeps the chains by location. The figures rest on placement parasitics
 and on the kit's abstract SRAM models.
