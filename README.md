@@ -54,6 +54,14 @@ and e10t, `runs/e9_eco_trials_p11.rst`): 56 and 121 cells added, none
 moved, and both edited netlists are proved equivalent to their synthesized
 patched RTL.
 
+After p11 had passed the tree, the flow gained one more stage, which
+stitches the scan chains again by clock leaf once the tree is built
+(`flow/scan_restitch.tcl`). On a copy of p11's tree it cut the links
+between leaves from 9,493 to 1,031 and the hold buffers of the repair after
+the tree from 4,553 to 2,137 (run sl1, `runs/sl1_scan_by_leaf.rst`). No
+whole run has used it yet, so the flow of this commit differs from p11's
+from the tree on; p11's own flow is that of 77dc1fc.
+
 The first try at release 1.0 (run r1, `make signoff` on a clean clone of
 7b8f2d8) was stopped by a shutdown of the machine before its three
 sign-off runs had ended, and its build folder was lost
@@ -222,10 +230,12 @@ constraint that matches nothing, an illegal macro or an unconnected supply),
 then `signoff run --early` on the placed database, the floorplan and scan
 check, and the own checks that need no clock tree (reset fan-out, four-state
 reset, scan shift), each with its bad input. On a clean clone of commit
-aff5bef with an empty HOME, `.ci/run` passed in 31 minutes on 15 cores,
-beside run p11's synthesis and placement; the commits after it add the
-threshold-voltage swap stage after routing, which CI does not reach, and
-change the late repair's hold margin, run records and documents.
+8827237 with an empty HOME, `.ci/run` passed in 32 minutes on 15 cores,
+beside run p11's late repair. The commits after it change stages that CI
+does not reach (the clock reports and GDS by digest, the scan re-stitch
+after the tree), run records and documents; `make -n` of the placement
+target on a clean clone of the newest commit was the only check of them
+there.
 
 `make signoff` at the root builds all three revisions from a clean checkout
 to GDS and signs each off with its own configuration and the own checks;
