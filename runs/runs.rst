@@ -620,3 +620,27 @@ hold is at the corner named. A dash means the stage was not reached.
      - -
      - -
      - ``sl1_scan_by_leaf.rst``
+   * - ci
+     - aff5bef (clean clone)
+     - ``.ci/run`` with an empty HOME, through placement and the own checks: passed in 31 minutes beside run p11's synthesis and placement; mutant 31 survived (doc/verification.rst, Mutants)
+     - -
+     - 324.00 x 216.00
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - README, Test command
+   * - ci
+     - 8827237 (clean clone)
+     - ``.ci/run`` with an empty HOME, through placement and the own checks: passed in 32 minutes beside run p11's late repair
+     - -
+     - 324.00 x 216.00
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - README, Test command
