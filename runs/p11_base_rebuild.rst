@@ -93,3 +93,52 @@ The clock report on global routes (``late_repair_clock_typical.txt``) finds
 23 of 14,825 clock pins over 60 ps at TT, worst 127.3 ps, all on the matrix
 ring's gated branch (``bank_write`` flops and ``entry_written``), the same
 leaf that p10 missed.
+
+Detailed route
+--------------
+
+Detailed routing on M2 to M7 took 3 hours 20 minutes on 8 threads and
+peaked at 47.7 GB, with up to 18 GB in swap. The violations went 42,348,
+6,152, 4,277, 81, 1 and 0 over six iterations (p10: 42,250 to 0, 3 hours
+9 minutes). It left 1,151,780 um of wire (M2 240,907, M3 364,765, M4
+263,752, M5 127,448, M6 125,390, M7 29,515 um) and 1,779,024 vias.
+
+The swap stage extracted the routed database in 96 s and read it back at
+both corners. Its timing before any swap, on the extracted routes:
+
+.. code-block:: text
+
+   vt_swap: setup at SS before: wns -309.1 ps, tns -306731.6 ps, 3030 failing endpoints, 192 s
+
+So the routed base is within a few picoseconds of p10's -302.8 ps, with
+the worst paths moved to other units.
+
+Threshold-voltage swap
+----------------------
+
+The stage (``flow/vt_swap.tcl`` of 77dc1fc) then swapped cells on the
+failing paths to SLVT in three rounds, and undid nine swaps for hold
+(``reports/vt_swap.txt``, 404 s on 8 threads after the extraction):
+
+.. code-block:: text
+
+   figure                                       before      after
+   SLVT cells                                     4756      16348
+   SLVT share (%)                                  2.9        9.8
+   setup WNS at SS (ps)                         -309.1     -223.1
+   setup TNS at SS (ps)                      -306731.6   -86734.3
+   setup failing endpoints at SS                  3030       1050
+   hold WNS at FF (ps)                            -9.6       -9.6
+   hold WNS at SS, test pins free (ps)            11.2       11.2
+
+The swap gained 86 ps of WNS and cut the failing endpoints to a third,
+with the SLVT share at 9.8% against the specification's 35%. The search
+stopped when a round gained less than 1 ps, so the paths left are those
+that SLVT alone cannot mend. Extracted hold at FF is -9.6 ps before and
+after the swap (p10: -13.5 ps), so the 10 ps margin of the late repair
+took part of the loss from global routes to extraction, as expected, and
+the rest needs a repair on the extracted routes.
+
+The final stage (extraction, reports at both corners, netlist, picture) and
+the GDS were still running when this record was written; no sign-off run
+was made on p11.

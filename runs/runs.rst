@@ -644,3 +644,27 @@ hold is at the corner named. A dash means the stage was not reached.
      - -
      - -
      - README, Test command
+   * - p11
+     - 65748f0 (from p11's late repair)
+     - detailed route (3 h 20 min, 0 violations), extracted
+     - 166,361
+     - 324.00 x 216.00
+     - 50.7%
+     - -309
+     - -307
+     - -9.6 (FF)
+     - 0
+     - 0 (router)
+     - ``p11_base_rebuild.rst``
+   * - p11
+     - 77dc1fc (swap stage, on p11's route)
+     - threshold-voltage swap on the extracted routes (11,592 cells, SLVT 9.8%)
+     - 166,361
+     - 324.00 x 216.00
+     - 50.7%
+     - -223
+     - -87
+     - -9.6 (FF)
+     - 0
+     - 0 (router)
+     - ``p11_base_rebuild.rst``
