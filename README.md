@@ -45,10 +45,15 @@ copy with few loads. The bench passes on aff5bef (`cycles_per_vector` 8,
 new stage after detailed routing that swaps cells on failing paths to SLVT
 (`flow/vt_swap.tcl`, trial in `runs/v1_vt_swap.rst`). Run p11 builds the base
 again from these files (commit aff5bef to global route, then 65748f0 from
-the late repair on); it had reached global route with no overflow at
--381.3 ps at SS (p9: -323 ps), led by a lane product into the second
-stage's R output, behind three hold buffers and one long wire, and its
-detailed route was still going when this file was written. Both ECO scripts
+the late repair on); it reached global route with no overflow at
+-381.3 ps at SS (p9: -323 ps) and -311.2 ps after the late repair, routed
+with no router violation in 3 h 20 min, and read -309.1 ps at SS on the
+extracted routes (p10: -302.8 ps). The new swap stage then took it to
+-223.1 ps, with TNS from -307 to -87 ns, failing endpoints from 3,030 to
+1,050 and SLVT at 9.8% of the cells; extracted hold at FF is -9.6 ps
+(p10: -13.5 ps) (`runs/p11_base_rebuild.rst`). Its final stage and GDS had
+not ended when this file was written, and no sign-off run was made on it,
+so the Targets table below still gives p10's signed-off figures. Both ECO scripts
 ran on p11's global-route database without a detailed route (trials e9t
 and e10t, `runs/e9_eco_trials_p11.rst`): 56 and 121 cells added, none
 moved, and both edited netlists are proved equivalent to their synthesized
