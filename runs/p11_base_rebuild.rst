@@ -139,6 +139,39 @@ after the swap (p10: -13.5 ps), so the 10 ps margin of the late repair
 took part of the loss from global routes to extraction, as expected, and
 the rest needs a repair on the extracted routes.
 
-The final stage (extraction, reports at both corners, netlist, picture) and
-the GDS were still running when this record was written; no sign-off run
-was made on p11.
+Final stage and GDS
+-------------------
+
+The final stage and the GDS ended in the same make call. The final
+stage's report, on the extracted routes at both corners:
+
+.. code-block:: text
+
+   utilization 50.7 %
+   setup wns -223.1 ps
+   setup tns -86734.3 ps
+   setup failing endpoints 1050
+   hold wns -9.6 ps
+   hold failing endpoints 24
+   ports without a buffer 0
+   cells L   140341   84.4 %
+   cells R     9672    5.8 %
+   cells SL   16348    9.8 %
+
+   unit                   slack_ps  startpoint -> endpoint
+   u_preproc                -223.1  preproc_rst_n$_DFF_P_/QN -> u_preproc.u_first.x_select[70]$_DFF_P_/D
+   top                       -46.6  llr_ready -> llr_data[2]$_DFFE_PP_/D
+   u_tree                      0.4  u_tree.entry_diag_q[3]$_DFF_P_/QN -> u_tree.g_parent[0].u_enum.bound[17]$_DFFE_PP_/D
+   u_llr                       3.5  srv_estimate[64]$_DFFE_PP_/QN -> u_llr.g_slot[4].u_linear.low[6]$_DFF_P_/D
+   u_rotate                    7.1  u_rotate.busy$_SDFF_PN0_/QN -> u_rotate.weight[1][16]$_DFFE_PP_/D
+   u_rotate_gate              23.8  dispatch_rst_n$_DFF_P_/QN -> u_rotate_gate.u_icg/ENA
+   u_vec_buf                  43.4  sym_valid -> u_vec_buf.in_data[64]$_DFFE_PP_/D
+
+After the swap only two units miss setup at SS. The preprocessor's misses
+start at its one registered reset copy, whose net reaches every stage
+register of the unit, and the top's at ``llr_ready`` into the LLR output
+register. A reset copy for each region of the preprocessor is the next
+fix; the tree engine, whose rank loop missed by 181 ps in p10, now passes.
+The final report counts 185 electrical report lines over their limits on
+the extracted routes (``final_electrical.txt``), not yet read. No sign-off
+run was made on p11, and the layout picture in the README is this run's.

@@ -12,8 +12,9 @@ lower symbol first on equal metrics).
 
 ![routed mdet](runs/mdet_routed.png)
 
-Run p10 after detailed routing, from the final database of the RTL frozen
-at 1a7b738: preprocessor green, tree engine yellow, LLR unit cyan, rotation
+Run p11 after detailed routing and the threshold-voltage swap, from its
+final database (RTL of aff5bef, flow of 77dc1fc; picture written by
+`flow/picture.tcl`): preprocessor green, tree engine yellow, LLR unit cyan, rotation
 magenta, vector buffer red, other units grey. The matrix ring's macros hang
 from the north edge, the vector buffer's stand on the south edge, and the
 LLR buffer's sit on the east edge.
@@ -51,9 +52,13 @@ with no router violation in 3 h 20 min, and read -309.1 ps at SS on the
 extracted routes (p10: -302.8 ps). The new swap stage then took it to
 -223.1 ps, with TNS from -307 to -87 ns, failing endpoints from 3,030 to
 1,050 and SLVT at 9.8% of the cells; extracted hold at FF is -9.6 ps
-(p10: -13.5 ps) (`runs/p11_base_rebuild.rst`). Its final stage and GDS had
-not ended when this file was written, and no sign-off run was made on it,
-so the Targets table below still gives p10's signed-off figures. Both ECO scripts
+(p10: -13.5 ps) (`runs/p11_base_rebuild.rst`). Its final stage and GDS
+ended in the same make call; at the final stage's own report only two
+units still miss setup at SS, the preprocessor (-223.1 ps, from the one
+registered reset copy `preproc_rst_n` into the stage registers) and the
+top (-46.6 ps, `llr_ready` into the output register), while the tree
+engine (+0.4 ps), the LLR unit and the rest pass. No sign-off run was made
+on p11, so the Targets table below still gives p10's signed-off figures. Both ECO scripts
 ran on p11's global-route database without a detailed route (trials e9t
 and e10t, `runs/e9_eco_trials_p11.rst`): 56 and 121 cells added, none
 moved, and both edited netlists are proved equivalent to their synthesized
