@@ -167,6 +167,33 @@ stage's report, on the extracted routes at both corners:
    u_rotate_gate              23.8  dispatch_rst_n$_DFF_P_/QN -> u_rotate_gate.u_icg/ENA
    u_vec_buf                  43.4  sym_valid -> u_vec_buf.in_data[64]$_DFFE_PP_/D
 
+The worst path at SS (``final_paths.txt``, clock buffers above the
+register left out):
+
+.. code-block:: text
+
+   Endpoint: u_preproc.u_first.x_select[70]$_DFF_P_
+   Fanout     Cap    Slew   Delay    Time   Description
+        4   10.96   27.41   63.87  458.30 ^ clkbuf_leaf_9_clk_regs/Y (BUFx8_ASAP7_75t_L)
+                    11.36    0.04  490.58 ^ preproc_rst_n$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+        2    2.51   44.22   71.19  561.77 ^ preproc_rst_n$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+      ... six repair buffers, 2 to 9 loads each ...
+       36   32.64   42.24   19.99  760.14 v _156043_/Y (INVx8_ASAP7_75t_SL)
+       30   36.42   30.43   32.97  793.11 v load_slew8129/Y (BUFx16f_ASAP7_75t_SL)
+       68   52.69   17.97   42.98  836.09 v load_slew8128/Y (BUFx16f_ASAP7_75t_SL)
+       37   40.80   29.05  112.58  948.67 v load_slew8127/Y (BUFx16f_ASAP7_75t_SL)
+       46   45.65   20.55   58.87 1007.54 v wire8126/Y (BUFx16f_ASAP7_75t_SL)
+       24   36.39   30.25  104.95 1112.48 v load_slew8125/Y (BUFx16f_ASAP7_75t_SL)
+      ... the stage's select logic, 14 gates ...
+                                  1612.22   data arrival time
+                                  1389.07   data required time
+                                  -223.1    slack (VIOLATED)
+
+The reset copy sits on the register file's clock leaf, so it launches late
+(490.6 ps), and its net runs through six repair buffers, an inverter and five more
+buffers across the unit,
+0.55 ns before the select logic.
+
 After the swap only two units miss setup at SS. The preprocessor's misses
 start at its one registered reset copy, whose net reaches every stage
 register of the unit, and the top's at ``llr_ready`` into the LLR output

@@ -668,3 +668,27 @@ hold is at the corner named. A dash means the stage was not reached.
      - 0
      - 0 (router)
      - ``p11_base_rebuild.rst``
+   * - e9t
+     - aff5bef scripts (on p11's global route)
+     - ECO 1 script without the detailed route (trial); equivalence passes
+     - 414,179 + 56 - 1 - 136 fill
+     - 324.00 x 216.00
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``e9_eco_trials_p11.rst``
+   * - e10t
+     - aff5bef scripts (on e9t)
+     - ECO 2 script without the detailed route (trial); every register equivalent
+     - 414,098 + 121 - 169 - 417 fill
+     - 324.00 x 216.00
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``e9_eco_trials_p11.rst``
