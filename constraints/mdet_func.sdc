@@ -78,6 +78,25 @@ set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 # core cycle and at 32 points of a ring write, and check every handshake.
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
+# The core reset synchronizer's output core_rst_n (QN of
+# u_core_reset.u_second) closes sym_ready, chan_ready and llr_valid as soon
+# as rst_n falls, through the flop's asynchronous set, which the max delay
+# above bounds from the pin. On a clock edge the output never falls: the
+# flop loads the first stage's QN, which is high only while rst_n is low
+# (the flop is then held set, output low) or until the first stage's first
+# edge after the release (the output is still low). It rises on a clock
+# edge, n, only if the first stage loaded its 1 on an earlier edge with
+# rst_n high since then, so the output was already low at edge n-1: a fall
+# between n-1 and n would have cleared the first stage again. Each of the
+# three ports is ANDed with port_rst_n, two plain flops behind the output
+# (core_rst_q_n loads the output, port_rst_n loads core_rst_q_n), so
+# core_rst_q_n loaded a low at edge n-1 and port_rst_n loads it at edge n.
+# In the cycle in which the output rises, every port is held closed by
+# port_rst_n, and the clocked edge never reaches a port: a false path for
+# setup, from that flop to those three ports only. Their hold checks stay.
+# Run so11p timed llr_valid from this flop at -18.9 ps at SS.
+set_false_path -setup -from [get_cells u_core_reset.u_second] -to [get_ports {sym_ready chan_ready llr_valid}]
+
 # Mailbox crossing. The request toggle passes through a two-flop
 # synchronizer and its fields are held until the synchronized toggle is
 # seen, so each ring-to-core path is bounded to one core period.
