@@ -59,11 +59,15 @@ gds:          $(OUT)/final.gds
 
 # A stage that runs again removes the databases of every later stage and
 # the final views, so that an output folder never holds a netlist or
-# layout from an older run beside newer ones.
+# layout from an older run beside newer ones. Their digests go too: make
+# reads the files' dates once, when it starts, so a later stage whose
+# digest came out unchanged would otherwise count as made although its
+# database is gone (a floorplan made again from the same netlist gave
+# the same database, and the scan swap then found no pdn.odb).
 STAGES := synth floorplan pdn scan_swap global_place scan_stitch place repair cts scan_restitch post_cts global_route late_repair route vt_swap final
 define clear_after
 	@later=; for stage in $(STAGES); do \
-	  if [ -n "$$later" ]; then rm -f $(OUT)/$$stage.odb $(OUT)/$$stage.odb.new $(OUT)/reports/$${stage}_clock.done; fi; \
+	  if [ -n "$$later" ]; then rm -f $(OUT)/$$stage.odb $(OUT)/$$stage.odb.new $(OUT)/$$stage.inputs $(OUT)/reports/$${stage}_clock.done $(OUT)/reports/$${stage}_clock.inputs; fi; \
 	  if [ $$stage = $(1) ]; then later=1; fi; \
 	done; rm -f $(OUT)/final.v $(OUT)/final.def $(OUT)/final.spef $(OUT)/final.gds
 endef
