@@ -25,6 +25,7 @@ export POWER_PIN_LAYER PLACE_DENSITY TIMING_DRIVEN SCAN_CHAINS REPAIR_TNS SLVT_L
 export MIN_LAYER MAX_LAYER MIN_CLOCK_LAYER
 export CTS_BUFFERS CTS_ROOT_BUFFER CTS_SRAM_BUFFER CTS_SRAM_EARLY CTS_SRAM_DELAY CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER
 export CTS_LEAF_BUFFER CTS_DELAY_BUFFER CTS_SINK_SLEW CTS_BALANCE_TOLERANCE POST_CTS_TNS HOLD_MARGIN HOLD_BUFFER_PERCENT LATE_HOLD_MARGIN
+export LATE_CLOCK_SLEW LATE_PORT_SKEW
 export FILL_CELLS LAYER_ADJUSTMENT ROUTE_ITERATIONS CELL_GDS PYTHON_EXE
 export VT_SWAP_PATHS VT_SWAP_GAIN VT_SWAP_ROUNDS
 export PORT_BUFFER ECO_ROOM
@@ -159,11 +160,11 @@ $(OUT)/cts.odb: $(OUT)/cts.inputs
 # The reports go by the digest of their database and script, as the stages
 # do, so that a fresh checkout of the same files does not make them again.
 .SECONDARY: $(OUT)/reports/cts_clock.inputs $(OUT)/reports/late_repair_clock.inputs
-$(OUT)/reports/%_clock.inputs: $(OUT)/%.odb flow/clock_report.tcl FORCE
+$(OUT)/reports/%_clock.inputs: $(OUT)/%.odb flow/clock_report.tcl flow/clock_ports.tcl FORCE
 	$(call digest,threads=$(NUM_CORES))
 
 $(OUT)/reports/%_clock.done: $(OUT)/reports/%_clock.inputs | $(TYPICAL_LIBS) $(SLOW_LIBS) $(FAST_LIBS)
-	for corner in typical slow; do \
+	for corner in typical slow fast; do \
 	  CORNERS=$$corner REPORT_STAGE=$* REPORT_PARASITICS=$(if $(filter cts post_cts,$*),placement,global_routing) \
 	    $(OPENROAD) -log $(LOGS)/$*_clock_$$corner.log flow/clock_report.tcl || exit 1; \
 	done
@@ -195,8 +196,8 @@ $(OUT)/global_route.odb: $(OUT)/global_route.inputs
 	PICTURE_STAGE=global_route QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl
 
 # slew, load and fanout repair on global-route parasitics
-$(OUT)/late_repair.inputs: $(OUT)/global_route.odb flow/late_repair.tcl flow/load.tcl $(SDC_FUNC) FORCE
-	$(call digest,$(FILL_CELLS) $(LAYER_ADJUSTMENT) $(ECO_ROOM) $(LATE_HOLD_MARGIN) $(HOLD_BUFFER_PERCENT) threads=$(NUM_CORES))
+$(OUT)/late_repair.inputs: $(OUT)/global_route.odb flow/late_repair.tcl flow/clock_ports.tcl flow/load.tcl $(SDC_FUNC) FORCE
+	$(call digest,$(FILL_CELLS) $(LAYER_ADJUSTMENT) $(ECO_ROOM) $(LATE_HOLD_MARGIN) $(HOLD_BUFFER_PERCENT) $(LATE_CLOCK_SLEW) $(LATE_PORT_SKEW) $(CTS_LEAF_BUFFER) $(CTS_DELAY_BUFFER) threads=$(NUM_CORES))
 
 $(OUT)/late_repair.odb: $(OUT)/late_repair.inputs
 	$(call clear_after,late_repair)

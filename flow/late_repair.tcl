@@ -9,6 +9,38 @@ set block [ord::get_db_block]
 set reports $::env(OUT)/reports
 set stage $::env(REPAIR_OUTPUT)
 
+# Only new and resized cells are legalized; every other cell is locked in
+# place for the legalizer and released after it. The caller wraps this in
+# an incremental global route, so that the router sees which nets moved.
+proc place_changed_cells {before} {
+  set locked {}
+  set added 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+      incr added
+      continue
+    }
+    if {[dict get $before $name] ne [[$inst getMaster] getName] || [$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  puts "$::env(REPAIR_OUTPUT): $added cells added, [llength $locked] locked"
+  keep_eco_room
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+proc cell_masters {} {
+  set masters {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+
 # Parasitics from global route
 # The router's state is not kept in the database, so the routes are built
 # again with the global route stage's settings, with the fill taken out
@@ -21,11 +53,247 @@ global_route -congestion_iterations 50
 estimate_parasitics -global_routing
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_electrical_before.txt
 
-# Cells as they were
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [[$inst getMaster] getName]
+# Clock leaves and port registers on global routes
+# The tree was repaired on placement parasitics. On global routes a leaf
+# whose sinks lie on both sides of a macro is routed around it (run p11: a
+# matrix ring leaf went from 74 ps at SS on placement parasitics to 153 ps),
+# and a port register on a late leaf drifts from the port registers' mean
+# (p11: ring_full, 82.7 ps late at SS). So, in up to three rounds, every
+# clock net whose sinks see more than LATE_CLOCK_SLEW ps at SS is cut in
+# two, and every port register more than LATE_PORT_SKEW ps from the mean is
+# moved. Each round's cells are legalized and their nets routed again before
+# the next measurement, and the repairs below see the final tree.
+source flow/clock_ports.tcl
+set units [expr {double([$block getDbUnitsPerMicron])}]
+
+proc pin_of {iterm} {
+  return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
 }
+
+proc is_clock_sink {iterm} {
+  set master [[$iterm getInst] getMaster]
+  return [expr {[[$iterm getMTerm] getSigType] eq "CLOCK" && [$iterm getIoType] eq "INPUT" \
+    && ([$master isSequential] || [$master isBlock])}]
+}
+
+proc driver_of {net} {
+  set driver [$net getFirstOutput]
+  return [expr {$driver eq "NULL" ? "" : [$driver getInst]}]
+}
+
+proc is_buffer_cell {inst} {
+  return [expr {$inst ne "" && [string match BUF* [[$inst getMaster] getName]]}]
+}
+
+# A buffer left without loads is removed with its output net, and so on up
+# the branch. Its pins come off their nets first, as the timer keeps them
+# otherwise.
+proc remove_unloaded {inst} {
+  while {[is_buffer_cell $inst]} {
+    set output [[$inst findITerm Y] getNet]
+    if {[$output getITermCount] > 1 || [llength [$output getBTerms]]} return
+    set above [driver_of [[$inst findITerm A] getNet]]
+    puts "$::env(REPAIR_OUTPUT): [$inst getName] drives nothing now and is removed"
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    set inst $above
+  }
+}
+
+proc location_of {inst} {
+  global units
+  lassign [$inst getLocation] x y
+  return [list [expr {$x / $units}] [expr {$y / $units}]]
+}
+
+# Two halves of a net's sinks, cut in their x or y order where the larger
+# half is smallest. A half counts the half perimeter of its box and 2 um for
+# each sink, since a flop's clock pin (0.34 to 0.46 fF) loads the net about
+# as much as 2 um of clock wire.
+proc half_cost {half} {
+  set xs [lmap entry $half {lindex $entry 0}]
+  set ys [lmap entry $half {lindex $entry 1}]
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] + 2.0 * [llength $half]}]
+}
+
+proc centre {half} {
+  set xs [lmap entry $half {lindex $entry 0}]
+  set ys [lmap entry $half {lindex $entry 1}]
+  return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $half]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $half]}]]
+}
+
+proc halves {sinks} {
+  global units
+  set located [lmap iterm $sinks {
+    lassign [$iterm getAvgXY] found x y
+    list [expr {$x / $units}] [expr {$y / $units}] $iterm
+  }]
+  set best {}
+  set best_cost 1e30
+  foreach index {0 1} {
+    set sorted [lsort -real -index $index $located]
+    for {set i 1} {$i < [llength $sorted]} {incr i} {
+      set first [lrange $sorted 0 [expr {$i - 1}]]
+      set second [lrange $sorted $i end]
+      set cost [expr {max([half_cost $first], [half_cost $second])}]
+      if {$cost < $best_cost} {
+        set best_cost $cost
+        set best [list $first $second]
+      }
+    }
+  }
+  return $best
+}
+
+# On global-route parasitics insert_buffer legalizes each new buffer at
+# once, and stopped with a floating-point exception in the legalizer while
+# that was not yet set up. check_placement sets it up.
+check_placement
+set leaf_count 0
+set port_count 0
+for {set round 0} {$round <= 3} {incr round} {
+  set sinks_of {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential] && ![$master isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      if {[is_clock_sink $iterm] && [$iterm getNet] ne "NULL"} {
+        dict lappend sinks_of [$iterm getNet] $iterm
+      }
+    }
+  }
+
+  # Port registers out of the window
+  # A late register gets a buffer of its own, fed from the lowest net of
+  # its branch whose buffer input arrives no later than the mean, and
+  # placed beside that buffer, never above its clock gate. A register that
+  # already has a buffer of its own takes it along. An early register gets
+  # a delay buffer at its clock pin.
+  set ports [port_register_clocks]
+  set arrivals [lmap entry $ports {get_property [pin_of [lindex $entry 1]] arrival_max_rise}]
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+  set moves {}
+  set moving {}
+  set skew 0.0
+  foreach entry $ports arrival $arrivals {
+    lassign $entry name iterm
+    set skew [expr {max($skew, abs($arrival - $mean))}]
+    if {abs($arrival - $mean) <= $::env(LATE_PORT_SKEW)} continue
+    dict set moving $iterm 1
+    if {$arrival < $mean} {
+      lappend moves [list $name $iterm $arrival "" "" ""]
+      continue
+    }
+    set net [$iterm getNet]
+    set level [driver_of $net]
+    set own ""
+    if {[$net getITermCount] == 2 && [is_buffer_cell $level]} {
+      set own $level
+      set level [driver_of [[$own findITerm A] getNet]]
+    }
+    set feed ""
+    while {[is_buffer_cell $level]} {
+      set feed [[$level findITerm A] getNet]
+      set beside $level
+      if {[get_property [pin_of [$level findITerm A]] arrival_max_rise] <= $mean} break
+      set level [driver_of $feed]
+    }
+    if {$feed eq ""} {
+      puts [format "$stage: %s %.1f ps, no buffer above it below its clock gate" $name $arrival]
+      continue
+    }
+    lappend moves [list $name $iterm $arrival $own $feed $beside]
+  }
+
+  # Leaves over the slew target
+  set splits {}
+  set slew 0.0
+  set single 0
+  dict for {net sinks} $sinks_of {
+    set worst [tcl::mathfunc::max {*}[lmap iterm $sinks {get_property [pin_of $iterm] slew_max}]]
+    set slew [expr {max($slew, $worst)}]
+    if {$worst <= $::env(LATE_CLOCK_SLEW)} continue
+    set kept [lmap iterm $sinks {expr {[dict exists $moving $iterm] ? [continue] : $iterm}}]
+    set driver [$net getFirstOutput]
+    if {[llength $kept] < 2 || $driver eq "NULL"} {
+      incr single
+      continue
+    }
+    lappend splits [list $net $worst [$driver getInst] [halves $kept]]
+  }
+  puts [format "$stage: clock round %d: sink slew up to %.1f ps, port registers up to %.1f ps from their mean of %.1f ps; %d nets to split, %d port registers to move, %d nets over the target left with one sink" \
+    $round $slew $skew $mean [llength $splits] [llength $moves] $single]
+  if {$round == 3 || (![llength $splits] && ![llength $moves])} break
+
+  set round_before [cell_masters]
+  global_route -start_incremental
+  foreach move $moves {
+    lassign $move name iterm arrival own feed beside
+    if {$feed eq ""} {
+      lassign [$iterm getAvgXY] found x y
+      insert_buffer -buffer_cell $::env(CTS_DELAY_BUFFER) -load_pins [pin_of $iterm] \
+        -location [list [expr {$x / $units}] [expr {$y / $units}]] \
+        -buffer_name clkport_$port_count -net_name clkport_net_$port_count
+      [$iterm getNet] setSigType CLOCK
+      puts [format "$stage: %s %.1f ps, %.1f ps early, delay buffer at its clock pin" $name $arrival [expr {$mean - $arrival}]]
+    } else {
+      set buffer $own
+      set old_feed ""
+      if {$buffer ne ""} {
+        set old_feed [driver_of [[$buffer findITerm A] getNet]]
+        lassign [$beside getLocation] x y
+        $buffer setLocation $x $y
+        dict unset round_before [$buffer getName]
+      } else {
+        insert_buffer -buffer_cell $::env(CTS_DELAY_BUFFER) -load_pins [pin_of $iterm] -location [location_of $beside] \
+          -buffer_name clkport_$port_count -net_name clkport_net_$port_count
+        [$iterm getNet] setSigType CLOCK
+        set buffer [[[$iterm getNet] getFirstOutput] getInst]
+      }
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm A] connect $feed
+      puts [format "$stage: %s %.1f ps, %.1f ps late, onto %s from %s beside %s" $name $arrival [expr {$arrival - $mean}] \
+        [$buffer getName] [$feed getName] [$beside getName]]
+      remove_unloaded $old_feed
+    }
+    incr port_count
+  }
+
+  # The far half gets a buffer at its centre. Where the leaf's driver is a
+  # buffer, the new one is fed from the same net as that driver, so the
+  # half keeps its number of levels.
+  foreach split $splits {
+    lassign $split net worst driver halves
+    lassign [location_of $driver] driver_x driver_y
+    set far [lindex [lsort -real -index 0 [lmap half $halves {
+      lassign [centre $half] x y
+      list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $half
+    }]] end 1]
+    insert_buffer -buffer_cell $::env(CTS_LEAF_BUFFER) -load_pins [lmap entry $far {pin_of [lindex $entry 2]}] \
+      -location [centre $far] -buffer_name clklate_$leaf_count -net_name clklate_net_$leaf_count
+    set leaf_net [[lindex $far 0 2] getNet]
+    $leaf_net setSigType CLOCK
+    if {[is_buffer_cell $driver]} {
+      set input [[[$leaf_net getFirstOutput] getInst] findITerm A]
+      $input disconnect
+      $input connect [[$driver findITerm A] getNet]
+    }
+    puts [format "$stage: %s %.1f ps at SS, %d of %d sinks onto %s" [$net getName] $worst [llength $far] \
+      [expr {[llength [lindex $halves 0]] + [llength [lindex $halves 1]]}] [$leaf_net getName]]
+    incr leaf_count
+  }
+  place_changed_cells $round_before
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+}
+puts "$stage: $leaf_count leaf buffers and $port_count port register buffers added to the clock trees"
+
+# Cells as they were
+set before [cell_masters]
 
 # Repair
 # repair_design keeps the routes of the nets it changes up to date itself.
@@ -50,27 +318,8 @@ repair_timing -hold -hold_margin $::env(LATE_HOLD_MARGIN) -max_buffer_percent $:
 puts "$stage: [expr {[llength [$block getInsts]] - $cells_before}] hold buffers"
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
-# Only new and resized cells are legalized; every other cell is locked in
-# place for the legalizer and released after it.
-set locked {}
-set added 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name]} {
-    incr added
-    continue
-  }
-  if {[dict get $before $name] ne [[$inst getMaster] getName] || [$inst getPlacementStatus] ne "PLACED"} continue
-  $inst setPlacementStatus LOCKED
-  lappend locked $inst
-}
-puts "$stage: $added cells added, [llength $locked] locked"
 global_route -start_incremental
-keep_eco_room
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+place_changed_cells $before
 global_route -end_incremental -congestion_report_file $reports/${stage}_congestion.rpt
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose

@@ -136,6 +136,18 @@ HOLD_BUFFER_PERCENT ?= 20
 # the extracted routes.
 LATE_HOLD_MARGIN    ?= 10
 
+# clock tree on global routes (late repair stage), at SS
+# The tree's own repair reads placement parasitics, which miss the detours
+# that global routes take around the macros. Clock nets whose sinks see more
+# than LATE_CLOCK_SLEW ps are cut in two: 60 ps at SS is 40 to 50 ps at TT
+# on run p11's leaves, which leaves room below the specification's 60 ps at
+# TT for the detailed routes. Port registers more than LATE_PORT_SKEW ps
+# from their mean are moved: from global routes to p11's extracted routes
+# a register's distance from the mean changed by up to 11 ps, so 25 ps
+# keeps the specification's 50.9 ps.
+LATE_CLOCK_SLEW     ?= 60
+LATE_PORT_SKEW      ?= 25
+
 # global and detailed routing
 # Filler and decap fill every row before routing. The lower layers lose
 # half their capacity to pins and rails in the router's estimate.
