@@ -197,7 +197,7 @@ $(OUT)/global_route.odb: $(OUT)/global_route.inputs
 
 # slew, load and fanout repair on global-route parasitics
 $(OUT)/late_repair.inputs: $(OUT)/global_route.odb flow/late_repair.tcl flow/clock_ports.tcl flow/load.tcl $(SDC_FUNC) FORCE
-	$(call digest,$(FILL_CELLS) $(LAYER_ADJUSTMENT) $(ECO_ROOM) $(LATE_HOLD_MARGIN) $(HOLD_BUFFER_PERCENT) $(LATE_CLOCK_SLEW) $(LATE_PORT_SKEW) $(CTS_LEAF_BUFFER) $(CTS_DELAY_BUFFER) threads=$(NUM_CORES))
+	$(call digest,$(FILL_CELLS) $(LAYER_ADJUSTMENT) $(ECO_ROOM) $(LATE_HOLD_MARGIN) $(HOLD_BUFFER_PERCENT) $(LATE_CLOCK_SLEW) $(LATE_PORT_SKEW) $(CTS_LEAF_BUFFER) $(CTS_DELAY_BUFFER) $(CTS_CLUSTER_DIAMETER) threads=$(NUM_CORES))
 
 $(OUT)/late_repair.odb: $(OUT)/late_repair.inputs
 	$(call clear_after,late_repair)

@@ -171,8 +171,11 @@ for {set round 0} {$round <= 3} {incr round} {
   # A late register gets a buffer of its own, fed from the lowest net of
   # its branch whose buffer input arrives no later than the mean, and
   # placed beside that buffer, never above its clock gate. A register that
-  # already has a buffer of its own takes it along. An early register gets
-  # a delay buffer at its clock pin.
+  # already has a buffer of its own takes it along. The climb stops at
+  # buffers more than CTS_CLUSTER_DIAMETER um from the register: in trial
+  # c1 a register hung beside a repair buffer 148 um away saw 141 ps of
+  # slew at its clock pin and came out later than before. An early
+  # register gets a delay buffer at its clock pin.
   set ports [port_register_clocks]
   set arrivals [lmap entry $ports {get_property [pin_of [lindex $entry 1]] arrival_max_rise}]
   set mean [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
@@ -195,15 +198,19 @@ for {set round 0} {$round <= 3} {incr round} {
       set own $level
       set level [driver_of [[$own findITerm A] getNet]]
     }
+    lassign [$iterm getAvgXY] found register_x register_y
+    set reach [expr {$::env(CTS_CLUSTER_DIAMETER) * $units}]
     set feed ""
     while {[is_buffer_cell $level]} {
+      lassign [$level getLocation] x y
+      if {abs($x - $register_x) + abs($y - $register_y) > $reach} break
       set feed [[$level findITerm A] getNet]
       set beside $level
       if {[get_property [pin_of [$level findITerm A]] arrival_max_rise] <= $mean} break
       set level [driver_of $feed]
     }
     if {$feed eq ""} {
-      puts [format "$stage: %s %.1f ps, no buffer above it below its clock gate" $name $arrival]
+      puts [format "$stage: %s %.1f ps, %.1f ps late, no buffer above it within reach" $name $arrival [expr {$arrival - $mean}]]
       continue
     }
     lappend moves [list $name $iterm $arrival $own $feed $beside]
