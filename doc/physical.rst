@@ -314,7 +314,7 @@ Branch balance
   branch of its own.
 
 The clock report (``flow/clock_report.tcl``) runs after the tree and after
-the late repair, once for the TT and the SS corner, and writes
+the late repair, once for each of the TT, SS and FF corners, and writes
 ``STAGE_clock_CORNER.txt``: the slew at every register, clock-gate and SRAM
 clock pin against 60 ps, the arrival by branch, and each port register's
 distance from the port registers' mean arrival, which the specification
@@ -388,6 +388,74 @@ paths from ``scan_in`` to each chain's first SI, now that each scan input has
 its port buffer. Before it repairs, the stage sorts the hold misses by
 endpoint (``post_cts_hold_before.txt``).
 
+Clock tree on global routes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The repairs above read placement parasitics, which draw a clock net as a
+straight Steiner tree. Global routes go around the macros instead, and two
+misses of run p11 came from that. A BUFx4 leaf of the matrix ring held 14
+flops east of the first ring SRAM and 6 flops (``entry_written`` and five
+``bank_write`` bits) just west of it, 40 um apart. The leaf split took them
+for one group, since the group fitted the 50 um diameter, and the route to
+the west flops ran some 130 um around the macro. Those pins saw 74 ps at SS
+on placement parasitics and 127.3 ps at TT (153.5 ps at SS) on global
+routes. The second miss is ``ring_full``, the only port register on the
+matrix ring's branch. On global routes that branch arrives 30 to 45 ps
+after the others, and the buffer above the register's leaf is fed over
+100 um of wire (128 ps of slew at its input), so the register came 82.7 ps
+after the port registers' mean at SS.
+
+The late repair stage therefore looks at the tree again on its own routes,
+before it repairs slew and hold, in up to three rounds:
+
+- Every clock net whose sinks see more than 60 ps at SS
+  (``LATE_CLOCK_SLEW``, 40 to 50 ps at TT) is cut in two, in the x or y
+  order of its sinks, where the larger half is smallest. A half counts the
+  half perimeter of its box and 2 um of wire for each clock pin. The half
+  farther from the leaf's driver gets a BUFx4 at its centre, fed from the
+  same net as that driver, so no level is added. A net with one sink (an
+  SRAM clock pin behind its own buffer) cannot be cut and is left alone.
+- Every port register more than 25 ps from the port registers' mean at SS
+  (``LATE_PORT_SKEW``) is moved. A late one gets a BUFx4 of its own, fed
+  from the lowest net of its branch whose buffer input arrives no later
+  than the mean, beside that buffer, never above its clock gate and never
+  beside a buffer more than 50 um away. An early one gets a delay buffer at
+  its clock pin.
+
+Each round's buffers are legalized with every other cell locked, their
+nets are routed again incrementally, and the parasitics are read again
+before the next round. The hold repair of the stage then sees the final
+tree. Trial c1 ran the stage on p11's global-route database and was
+stopped after its clock step (``runs/c1_clock_fix.rst``):
+
+.. list-table:: Trial c1, p11's global routes, SS
+   :header-rows: 1
+
+   * - figure
+     - p11 late repair
+     - c1 after the clock step
+   * - clock pins over 60 ps at SS
+     - 82, worst 153.5 ps
+     - 12 SRAM clock pins, worst 65.8 ps
+   * - largest distance from the port registers' mean
+     - 82.7 ps (``ring_full``)
+     - 28.2 ps (``u_core_reset.u_second``)
+   * - buffers added to the trees
+     - none
+     - 4 leaf and 2 port-register BUFx4
+
+The reset synchronizer's second stage ``u_core_reset.u_second`` stays
+28.2 ps late. Its leaf's input already arrives 14 ps before the mean with a
+78 ps slew, so a buffer of its own gains only 7 ps, and the next buffer up
+its branch is a repair buffer 148 um away. The TT and FF corners, and
+setup and hold after the stage's repairs, were not measured on c1. On p11's
+extracted routes ``llr_data[2]$_DFFE_PP_`` is within 4 ps of the port
+registers' mean (midway between early and late arrival). The setup miss
+from ``llr_ready`` into it comes mostly from the 5% derate on the clock
+paths that it shares with the input delay's reference register only at the
+root buffer: about 50 of the 64 ps between that register's late arrival and
+this one's early arrival at SS. The step leaves that path alone.
+
 Routing and fill
 ----------------
 
@@ -414,10 +482,11 @@ Run p10 showed what the stage still misses. ``repair_design`` runs while
 reads more slew (185 pins over at SS) and 52 hold misses at FF (-13.5 ps)
 than the global routes did; and one clock leaf of the matrix ring's gated
 branch is not split (132 ps at TT after routing). The fixes are to free the
-test pins before ``repair_design`` in this stage, to split clock leaves whose
-slew on global routes is over the limit, and a repair stage of the same kind
-on the routed database with extracted parasitics followed by the detailed
-router's incremental step; none of them has run yet. Detailed routing uses
+test pins before ``repair_design`` in this stage (run p11), to split clock
+leaves whose slew on global routes is over the limit (Clocks, Clock tree on
+global routes), and a repair stage of the same kind on the routed database
+with extracted parasitics followed by the detailed router's incremental
+step, which has not run yet. Detailed routing uses
 M2 to M7 only. ASAP7 has no antenna rules in its
 technology LEF, so there is nothing to repair. The GDS is streamed by
 KLayout from the routed DEF with the kit's layer map and cell layouts. The

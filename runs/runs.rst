@@ -692,3 +692,15 @@ hold is at the corner named. A dash means the stage was not reached.
      - -
      - -
      - ``e9_eco_trials_p11.rst``
+   * - c1
+     - 2339de4 (on p11's global route)
+     - late repair, stopped after its clock step (trial, 2 threads): clock pins over 60 ps at SS 82 to 12 (SRAM pins, worst 65.8 ps), port registers from 82.7 to at most 28.2 ps from their mean at SS
+     - 163,674 (before fill)
+     - 324.00 x 216.00
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``c1_clock_fix.rst``
