@@ -776,3 +776,27 @@ hold is at the corner named. A dash means the stage was not reached.
      - -
      - -
      - ``release_1.0.rst``
+   * - c1
+     - 2339de4 (on p11's global route)
+     - late repair, stopped after its clock step (trial, 2 threads): clock pins over 60 ps at SS 82 to 12 (SRAM pins, worst 65.8 ps), port registers from 82.7 to at most 28.2 ps from their mean at SS
+     - 163,674 (before fill)
+     - 324.00 x 216.00
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``c1_clock_fix.rst``
+   * - c2
+     - 38a1b85 (on p11's global route)
+     - late repair as a whole stage, clock step included (trial, 2 threads): clock pins over 60 ps at TT 23 to none (worst 44.3 ps), port registers within 28.2 ps of their mean at SS, 23.9 at TT, 21.7 at FF; setup at SS -317.0 ps on another preprocessor path (p11 -311.2), hold +8.8 ps as in p11
+     - 166,333 (L, R and SL cells of the stage's summary)
+     - 324.00 x 216.00
+     - 50.7
+     - -317.0 (global route)
+     - -342.8
+     - +8.8 (global route)
+     - -
+     - -
+     - ``c1_clock_fix.rst``
