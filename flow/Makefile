@@ -26,7 +26,7 @@ export MIN_LAYER MAX_LAYER MIN_CLOCK_LAYER
 export CTS_BUFFERS CTS_ROOT_BUFFER CTS_SRAM_BUFFER CTS_SRAM_EARLY CTS_SRAM_DELAY CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER
 export CTS_LEAF_BUFFER CTS_DELAY_BUFFER CTS_SINK_SLEW CTS_BALANCE_TOLERANCE POST_CTS_TNS HOLD_MARGIN HOLD_BUFFER_PERCENT LATE_HOLD_MARGIN
 export FILL_CELLS LAYER_ADJUSTMENT ROUTE_ITERATIONS CELL_GDS PYTHON_EXE
-export VT_SWAP_PATHS VT_SWAP_GAIN VT_SWAP_ROUNDS
+export VT_SWAP_PATHS VT_SWAP_GAIN VT_SWAP_ROUNDS VT_HOLD_MARGIN VT_HOLD_SETUP_MARGIN
 export PORT_BUFFER ECO_ROOM
 export RTL_FILES := $(RTL)
 export CORNERS ?= slow
@@ -210,15 +210,15 @@ $(OUT)/route.odb: $(OUT)/route.inputs
 	$(call clear_after,route)
 	$(OPENROAD) -log $(LOGS)/route.log flow/route.tcl
 
-# threshold-voltage swap on the routed database, both corners, on the
-# parasitics that a session of their own extracts first
+# threshold-voltage swap on the routed database, setup at SS and hold at FF
+# and TT, on the parasitics that a session of their own extracts first
 $(OUT)/vt_swap.inputs: $(OUT)/route.odb flow/extract.tcl flow/vt_swap.tcl flow/load.tcl $(SDC_FUNC) FORCE
-	$(call digest,$(SLVT_LIMIT) $(VT_SWAP_PATHS) $(VT_SWAP_GAIN) $(VT_SWAP_ROUNDS) threads=$(NUM_CORES))
+	$(call digest,$(SLVT_LIMIT) $(VT_SWAP_PATHS) $(VT_SWAP_GAIN) $(VT_SWAP_ROUNDS) $(VT_HOLD_MARGIN) $(VT_HOLD_SETUP_MARGIN) threads=$(NUM_CORES))
 
-$(OUT)/vt_swap.odb: $(OUT)/vt_swap.inputs
+$(OUT)/vt_swap.odb: $(OUT)/vt_swap.inputs | $(TYPICAL_LIBS)
 	$(call clear_after,vt_swap)
 	EXTRACT_STAGE=route $(OPENROAD) -log $(LOGS)/route_extract.log flow/extract.tcl
-	CORNERS="slow fast" $(OPENROAD) -log $(LOGS)/vt_swap.log flow/vt_swap.tcl
+	CORNERS="slow fast typical" $(OPENROAD) -log $(LOGS)/vt_swap.log flow/vt_swap.tcl
 
 # final database, netlist, parasitics and reports at both corners
 $(OUT)/final.inputs: $(OUT)/vt_swap.odb flow/final.tcl flow/load.tcl $(SDC_FUNC) FORCE
@@ -255,7 +255,7 @@ clean:
 # the GDS of a database that the stages above did not make.
 SCRIPT ?=
 LOG_NAME ?= $(basename $(notdir $(SCRIPT)))
-openroad-script: | $(SLOW_LIBS) $(FAST_LIBS)
+openroad-script: | $(SLOW_LIBS) $(FAST_LIBS) $(TYPICAL_LIBS)
 	@mkdir -p $(LOGS) $(REPORTS)
 	$(OPENROAD) -log $(LOGS)/$(LOG_NAME).log $(SCRIPT)
 
@@ -282,6 +282,6 @@ check-floorplan-bad: $(OUT)/place.odb
 vt-swap-bad: $(OUT)/vt_swap.odb
 	mkdir -p $(OUT)/vt_swap_bad/reports
 	ln -sf ../route.odb ../route.spef $(OUT)/vt_swap_bad/
-	$(call must_fail,CASE=tests/cases/vt_swap_bad.tcl OUT=$(OUT)/vt_swap_bad CORNERS="slow fast" $(OPENROAD) -log $(LOGS)/vt_swap_bad.log flow/vt_swap.tcl)
+	$(call must_fail,CASE=tests/cases/vt_swap_bad.tcl OUT=$(OUT)/vt_swap_bad CORNERS="slow fast typical" $(OPENROAD) -log $(LOGS)/vt_swap_bad.log flow/vt_swap.tcl)
 
 include flow/own_checks.mk

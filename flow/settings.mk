@@ -155,6 +155,15 @@ VT_SWAP_PATHS  ?= 1
 VT_SWAP_GAIN   ?= 1
 # This many rounds at most, to bound the stage's time.
 VT_SWAP_ROUNDS ?= 20
+# Hold after the setup search, at FF and TT with the test pins free, in ps
+# on top of the SDC's hold uncertainty. Sign-off extracts with the same
+# rules, and run p11's hold at FF read -9.6 ps in this stage and -9.573 ps
+# in sign-off (so11p), so the margin only has to cover rounding and small
+# changes near the ECO sites.
+VT_HOLD_MARGIN       ?= 2
+# A cell goes slower only while the setup slack through it at SS stays at
+# least this (ps).
+VT_HOLD_SETUP_MARGIN ?= 20
 
 # GDS
 CELL_GDS := $(foreach vt,$(VT_MAIN) $(VT_OTHER),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)

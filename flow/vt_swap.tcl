@@ -2,6 +2,13 @@
 set start_time [clock seconds]
 set ::clock_tree_built 1
 source flow/load.tcl
+
+# Setup is judged at SS and hold at FF and TT, so all three must be loaded.
+foreach corner {slow fast typical} {
+  if {$corner ni $::env(CORNERS)} {
+    error "vt_swap: corner $corner is not loaded (CORNERS is $::env(CORNERS))"
+  }
+}
 load_stage $::env(OUT)/route.odb
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -16,7 +23,46 @@ foreach corner $::env(CORNERS) {
 }
 set slow [sta::find_scene slow]
 set fast [sta::find_scene fast]
+set typical [sta::find_scene typical]
 set test_pins [get_ports {scan_en test_mode}]
+
+# A driver without parasitics would be timed with no wire, which flatters
+# hold, so the stage stops on any that has a load, and on a corner with
+# nothing timed. Outputs left open are listed as well and pass.
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+if {![regexp {Found \d+ unannotated drivers} $annotation]} {
+  error "vt_swap: no count of unannotated drivers in the parasitics report: $annotation"
+}
+set unannotated {}
+foreach line [split $annotation \n] {
+  set name [string trim $line]
+  if {$name eq "" || [string match "Found *" $name]} continue
+  if {[regexp {^(.*)/([^/]+)$} $name -> inst_name term_name]} {
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ ""} $inst_name]]
+    }
+    set term [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm $term_name]}]
+  } else {
+    set term [$block findBTerm $name]
+  }
+  set net [expr {$term eq "NULL" ? "NULL" : [$term getNet]}]
+  if {$term eq "NULL" || ($net ne "NULL" && [$net getITermCount] + [$net getBTermCount] > 1)} {
+    lappend unannotated $name
+  }
+}
+if {[llength $unannotated]} {
+  error "vt_swap: [llength $unannotated] drivers with loads have no parasitics in route.spef, such as [lrange $unannotated 0 4]"
+}
+foreach corner {slow fast typical} {
+  foreach min_max {max min} {
+    if {abs([sta::worst_slack_scene [sta::find_scene $corner] $min_max]) > 1e-6} {
+      error "vt_swap: no $min_max path is timed at corner $corner"
+    }
+  }
+}
 
 # Size, site, pin shapes and metal blockages of a master
 proc master_shape {master} {
@@ -63,10 +109,14 @@ proc swap_cell {inst master} {
 
 # Cells left alone
 # Clock tree cells drive the clock nets. Flops and clock gates keep their
-# flavour, because their clock pins load the frozen tree. Macros, fill,
-# taps and ties are not of class CORE.
+# flavour in the setup search, because their clock pins load the frozen
+# tree. Only the hold step below may give the flops at the ends of a hold
+# path a slower flavour, whose clock pin loads the tree by 4% less. Macros, fill, taps
+# and ties are not of class CORE.
 set clock_cells {}
+set clock_nets {}
 foreach net [sta::find_all_clk_nets] {
+  dict set clock_nets $net 1
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       dict set clock_cells [$iterm getInst] 1
@@ -118,7 +168,7 @@ proc setup_figures {} {
   return [list [in_ps [sta::worst_slack_scene $slow max]] [in_ps [sta::total_negative_slack_scene_cmd $slow max]] $failing]
 }
 
-# Worst hold slack by endpoint, both corners, up to the given slack in ps.
+# Worst hold slack by endpoint, every corner, up to the given slack in ps.
 # The paths are read to the end before any other timing query, which would
 # free them.
 proc hold_slacks {limit} {
@@ -127,6 +177,108 @@ proc hold_slacks {limit} {
     dict set slacks [get_full_name [$path_end pin]] [sta::time_sta_ui [$path_end slack]]
   }
   return $slacks
+}
+
+# Hold endpoints at FF and TT under the given slack in ps
+proc hold_count {limit} {
+  set count {}
+  foreach corner {fast typical} {
+    dict set count $corner [llength [find_timing_paths -path_delay min -scenes $corner -slack_max $limit -group_path_count 1000000 -endpoint_path_count 1]]
+  }
+  return $count
+}
+
+# Slower flavour of the same size and pins, or nothing
+proc slower {inst} {
+  global db clock_cells
+  set master [$inst getMaster]
+  if {[$master getType] ne "CORE" || [dict exists $clock_cells $inst] || ![regexp {^(.*_ASAP7_75t)_(SL|L)$} [$master getName] -> stem flavour]} {
+    return ""
+  }
+  set next [$db findMaster ${stem}_[dict get {SL L L R} $flavour]]
+  if {$next eq "NULL" || ![same_shape $master $next]} {
+    return ""
+  }
+  return $next
+}
+
+# Inputs or outputs of a cell that carry data
+proc data_pins {inst direction} {
+  global clock_nets
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [dict exists $clock_nets $net]} continue
+    if {($direction eq "out") != [$iterm isOutputSignal]} continue
+    set name "[$inst getName]/[[$iterm getMTerm] getName]"
+    set pin [get_pins -quiet [string map {\[ \\[ \] \\]} $name]]
+    if {[llength $pin] != 1} {
+      error "vt_swap: the timer has no pin $name"
+    }
+    lappend pins $pin
+  }
+  return $pins
+}
+
+# Worst slack of the given pins in ps, at any corner. Unconstrained pins
+# do not count.
+proc least_slack {pins property} {
+  set slack 1e30
+  foreach pin $pins {
+    set value [get_property $pin $property]
+    if {[string is double -strict $value]} {
+      set slack [expr {min($slack, $value)}]
+    }
+  }
+  return $slack
+}
+
+# Setup slack through a cell, which for a flop includes its own inputs
+proc setup_through {inst} {
+  return [least_slack [concat [data_pins $inst in] [data_pins $inst out]] slack_max]
+}
+
+# Worst hold slack at an endpoint at FF and TT, in ps
+proc hold_at {pin} {
+  set slack 1e30
+  foreach path_end [find_timing_paths -to $pin -path_delay min -scenes {fast typical} -group_path_count 1 -endpoint_path_count 1] {
+    set slack [expr {min($slack, [sta::time_sta_ui [$path_end slack]])}]
+  }
+  return $slack
+}
+
+# Endpoints under the hold margin at FF and TT, worst first, each with its
+# slack, the cells between the flops on its worst path and the flops at
+# either end
+proc hold_paths {} {
+  global clock_cells
+  set found {}
+  foreach path_end [find_timing_paths -path_delay min -scenes {fast typical} -slack_max $::env(VT_HOLD_MARGIN) -group_path_count 1000000 -endpoint_path_count 1] {
+    set pin [$path_end pin]
+    set slack [sta::time_sta_ui [$path_end slack]]
+    if {[dict exists $found $pin] && [lindex [dict get $found $pin] 0] <= $slack} continue
+    set cells {}
+    set flop ""
+    foreach path_pin [[$path_end path] pins] {
+      if {![sta::Pin_is_driver $path_pin] || [sta::Pin_is_top_level_port $path_pin]} continue
+      set inst [sta::sta_to_db_inst [sta::Pin_instance $path_pin]]
+      if {[dict exists $clock_cells $inst]} continue
+      if {[[$inst getMaster] isSequential]} {
+        set flop $inst
+      } else {
+        lappend cells $inst
+      }
+    }
+    set flops [expr {$flop eq "" ? "" : [list $flop]}]
+    if {![sta::Pin_is_top_level_port $pin]} {
+      set capture [sta::sta_to_db_inst [sta::Pin_instance $pin]]
+      if {[[$capture getMaster] isSequential] && ![dict exists $clock_cells $capture]} {
+        lappend flops $capture
+      }
+    }
+    dict set found $pin [list $slack $pin $cells $flops]
+  }
+  return [lsort -real -index 0 [dict values $found]]
 }
 
 # Figures before
@@ -144,13 +296,16 @@ set slvt_limit [expr {int($::env(SLVT_LIMIT) * $cells / 100.0)}]
 set setup_before [setup_figures]
 progress "setup at SS before: wns [lindex $setup_before 0] ps, tns [lindex $setup_before 1] ps, [lindex $setup_before 2] failing endpoints"
 set hold_fast_before [in_ps [sta::worst_slack_scene $fast min]]
+set hold_typical_before [in_ps [sta::worst_slack_scene $typical min]]
 
 # Hold is judged with the test pins free, as the repair stages leave them,
 # so that the chain links of shift are timed as well. Endpoints that are
 # not listed had at least 50 ps.
 unset_case_analysis $test_pins
 set hold_before [hold_slacks 50]
-set hold_free_before [list [in_ps [sta::worst_slack_scene $fast min]] [in_ps [sta::worst_slack_scene $slow min]]]
+set hold_free_before [list [in_ps [sta::worst_slack_scene $fast min]] [in_ps [sta::worst_slack_scene $slow min]] [in_ps [sta::worst_slack_scene $typical min]]]
+set failing_before [hold_count 0]
+set under_margin_before [hold_count $::env(VT_HOLD_MARGIN)]
 set_case_analysis 0 $test_pins
 progress "hold before, test pins free: [dict size $hold_before] endpoints under 50 ps"
 
@@ -258,12 +413,86 @@ if {[llength $misses]} {
   }
   error "vt_swap: [llength $misses] hold endpoints are worse than before the swaps, with no swapped cell near their worst paths"
 }
-set hold_free_after [list [in_ps [sta::worst_slack_scene $fast min]] [in_ps [sta::worst_slack_scene $slow min]]]
+
+# Hold step
+# Extraction loses hold slack that the late repair saw on global routes,
+# mostly on scan links, and a hold buffer would need a new detailed route.
+# So each endpoint under VT_HOLD_MARGIN at FF or TT, test pins still free,
+# gets slower flavours on its worst hold path. The cells between the flops
+# go first, those with the most setup slack first. Then comes the
+# launching flop, whose output feeds functional paths as well, and last
+# the capturing flop, whose hold time at SI is about 3 ps lower at FF in
+# RVT than in LVT. A swap is undone unless the endpoint gains more than
+# rounding, the setup slack through the cell at SS stays at least
+# VT_HOLD_SETUP_MARGIN and the hold slack at the cell's own inputs does
+# not fall below the margin. An undone swap is not tried again. Rounds go
+# on until one keeps no swap, and each kept swap makes a cell slower, so
+# they end.
+set margin $::env(VT_HOLD_MARGIN)
+set setup_margin $::env(VT_HOLD_SETUP_MARGIN)
+set hold_swapped {}
+set refused {}
+set hold_kept 0
+set hold_undone 0
+set hold_rounds 0
+set under_margin_start [hold_count $margin]
+progress "hold step: [dict get $under_margin_start fast] endpoints under $margin ps at FF, [dict get $under_margin_start typical] at TT"
+while 1 {
+  incr hold_rounds
+  set hold_misses [hold_paths]
+  set kept_before $hold_kept
+  foreach miss $hold_misses {
+    lassign $miss slack pin cells flops
+    set slack [hold_at $pin]
+    if {$slack >= $margin} continue
+
+    set ranked {}
+    foreach inst $cells {
+      if {[slower $inst] ne ""} {
+        lappend ranked [list [setup_through $inst] $inst]
+      }
+    }
+    set order [concat [lmap entry [lsort -real -decreasing -index 0 $ranked] {lindex $entry 1}] $flops]
+
+    foreach inst $order {
+      set master [slower $inst]
+      if {$master eq "" || [dict exists $refused $inst $master] || [setup_through $inst] < $setup_margin} continue
+      set inputs_before [least_slack [data_pins $inst in] slack_min]
+      set was [$inst getMaster]
+      swap_cell $inst $master
+      set now [hold_at $pin]
+      set inputs_after [least_slack [data_pins $inst in] slack_min]
+      if {$now <= $slack + 0.05 || [setup_through $inst] < $setup_margin || ($inputs_after < $inputs_before && $inputs_after < $margin)} {
+        swap_cell $inst $was
+        dict set refused $inst $master 1
+        incr hold_undone
+        continue
+      }
+      if {![dict exists $hold_swapped $inst]} {
+        dict set hold_swapped $inst $was
+      }
+      incr hold_kept
+      set slack $now
+      if {$slack >= $margin} break
+    }
+  }
+  progress "hold round $hold_rounds: [llength $hold_misses] endpoints under $margin ps, $hold_kept swaps kept, $hold_undone undone"
+  if {$hold_kept == $kept_before} break
+}
+set hold_flops 0
+dict for {inst was} $hold_swapped {
+  incr hold_flops [$was isSequential]
+}
+
+set hold_free_after [list [in_ps [sta::worst_slack_scene $fast min]] [in_ps [sta::worst_slack_scene $slow min]] [in_ps [sta::worst_slack_scene $typical min]]]
+set failing_after [hold_count 0]
+set under_margin_after [hold_count $margin]
 set_case_analysis 0 $test_pins
 
 # Every change is a swap between twins
-# Nothing is added, removed or moved, cells left alone keep their master,
-# and a changed master has the old one's size and pins.
+# Nothing is added, removed or moved, cells left alone keep their master
+# (but for the flops of the hold step), and a changed master is a
+# flavour of the old one with its size and pins.
 set faults {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -278,10 +507,11 @@ foreach inst [$block getInsts] {
   set now [$inst getMaster]
   if {[$now getName] eq $master} continue
   set was [$db findMaster $master]
-  if {[regsub {_(L|R)$} $master _SL] ne [$now getName] || ![same_shape $was $now]} {
+  if {[regsub {_(L|R|SL)$} $master ""] ne [regsub {_(L|R|SL)$} [$now getName] ""] || ![same_shape $was $now]} {
     lappend faults "$name changed from $master to [$now getName]"
   }
-  if {[kept $inst $was]} {
+  set hold_flop [expr {[dict exists $hold_swapped $inst] && [$was getType] eq "CORE" && [$was isSequential] && ![dict exists $clock_cells $inst]}]
+  if {[kept $inst $was] && !$hold_flop} {
     lappend faults "$name is left alone by the stage but changed from $master"
   }
 }
@@ -300,21 +530,31 @@ save_stage vt_swap
 # Report
 set setup_after [setup_figures]
 set hold_fast_after [in_ps [sta::worst_slack_scene $fast min]]
+set hold_typical_after [in_ps [sta::worst_slack_scene $typical min]]
 set flavours_after [flavours]
 set file [open $reports/vt_swap.txt w]
-puts $file "vt_swap on route.odb with its extracted parasitics (route.spef), slow and fast corners"
+puts $file "vt_swap on route.odb with its extracted parasitics (route.spef), SS, FF and TT corners"
 puts $file "swaps [dict size $swapped]: $searched in $rounds rounds on setup paths at SS, $undone undone for hold"
+puts $file "hold step: [dict size $hold_swapped] cells slower ([expr {[dict size $hold_swapped] - $hold_flops}] between flops, $hold_flops flops) in $hold_rounds rounds, $hold_kept swaps kept, $hold_undone tried and undone"
+puts $file "hold step: [dict get $under_margin_start fast] endpoints under $margin ps at FF and [dict get $under_margin_start typical] at TT at its start, test pins free; setup margin $setup_margin ps at SS"
 puts $file "SLVT limit $::env(SLVT_LIMIT) % of $cells cells, $slvt_limit cells"
 puts $file ""
-puts $file [format "%-40s %10s %10s" figure before after]
-puts $file [format "%-40s %10d %10d" "SLVT cells" [dict get $flavours_before SL] [dict get $flavours_after SL]]
-puts $file [format "%-40s %10.1f %10.1f" "SLVT share (%)" [expr {100.0 * [dict get $flavours_before SL] / $cells}] [expr {100.0 * [dict get $flavours_after SL] / $cells}]]
-puts $file [format "%-40s %10s %10s" "setup WNS at SS (ps)" [lindex $setup_before 0] [lindex $setup_after 0]]
-puts $file [format "%-40s %10s %10s" "setup TNS at SS (ps)" [lindex $setup_before 1] [lindex $setup_after 1]]
-puts $file [format "%-40s %10s %10s" "setup failing endpoints at SS" [lindex $setup_before 2] [lindex $setup_after 2]]
-puts $file [format "%-40s %10s %10s" "hold WNS at FF (ps)" $hold_fast_before $hold_fast_after]
-puts $file [format "%-40s %10s %10s" "hold WNS at FF, test pins free (ps)" [lindex $hold_free_before 0] [lindex $hold_free_after 0]]
-puts $file [format "%-40s %10s %10s" "hold WNS at SS, test pins free (ps)" [lindex $hold_free_before 1] [lindex $hold_free_after 1]]
+puts $file [format "%-44s %10s %10s" figure before after]
+puts $file [format "%-44s %10d %10d" "SLVT cells" [dict get $flavours_before SL] [dict get $flavours_after SL]]
+puts $file [format "%-44s %10.1f %10.1f" "SLVT share (%)" [expr {100.0 * [dict get $flavours_before SL] / $cells}] [expr {100.0 * [dict get $flavours_after SL] / $cells}]]
+puts $file [format "%-44s %10s %10s" "setup WNS at SS (ps)" [lindex $setup_before 0] [lindex $setup_after 0]]
+puts $file [format "%-44s %10s %10s" "setup TNS at SS (ps)" [lindex $setup_before 1] [lindex $setup_after 1]]
+puts $file [format "%-44s %10s %10s" "setup failing endpoints at SS" [lindex $setup_before 2] [lindex $setup_after 2]]
+puts $file [format "%-44s %10s %10s" "hold WNS at FF (ps)" $hold_fast_before $hold_fast_after]
+puts $file [format "%-44s %10s %10s" "hold WNS at FF, test pins free (ps)" [lindex $hold_free_before 0] [lindex $hold_free_after 0]]
+puts $file [format "%-44s %10s %10s" "hold WNS at SS, test pins free (ps)" [lindex $hold_free_before 1] [lindex $hold_free_after 1]]
+puts $file [format "%-44s %10s %10s" "hold WNS at TT (ps)" $hold_typical_before $hold_typical_after]
+puts $file [format "%-44s %10s %10s" "hold WNS at TT, test pins free (ps)" [lindex $hold_free_before 2] [lindex $hold_free_after 2]]
+foreach corner {fast typical} {
+  set label [dict get {fast FF typical TT} $corner]
+  puts $file [format "%-44s %10d %10d" "hold failing endpoints at $label, pins free" [dict get $failing_before $corner] [dict get $failing_after $corner]]
+  puts $file [format "%-44s %10d %10d" "hold endpoints under $margin ps at $label, pins free" [dict get $under_margin_before $corner] [dict get $under_margin_after $corner]]
+}
 puts $file ""
 puts $file "runtime [expr {[clock seconds] - $start_time}] s on $::env(NUM_CORES) threads, not counting the extraction (logs/route_extract.log)"
 close $file
