@@ -438,23 +438,27 @@ The stage runs two OpenROAD sessions. The first (``flow/extract.tcl``)
 extracts ``route.odb`` with the kit's rules into ``route.spef``. Extraction
 rewrites the wires of the database that it reads, which is also why the
 final stage writes its database before extracting, so the second session
-(``flow/vt_swap.tcl``) loads ``route.odb`` with the SS and FF corners and
-reads that SPEF for each corner instead. It then searches in rounds. Each
-round takes the worst path of every endpoint that fails setup at SS in the
-functional mode and swaps every LVT and RVT cell on those paths to SLVT,
-worst slack first, while the SLVT cells stay within the limit. Cells are
-counted as in the stage reports, without macros, fill and taps. The search
-ends after a round that gains less than 1 ps of WNS (``VT_SWAP_GAIN``), or
-after 20 rounds.
+(``flow/vt_swap.tcl``) loads ``route.odb`` with the SS, FF and TT corners
+and reads that SPEF for each corner instead. It stops if a corner is
+missing, if a driver with loads has no parasitics or if a corner times no
+path, so that a bad input can never pass as a design without misses.
+
+The stage then searches in rounds. Each round takes the worst path of
+every endpoint that fails setup at SS in the functional mode and swaps
+every LVT and RVT cell on those paths to SLVT, worst slack first, while
+the SLVT cells stay within the limit. Cells are counted as in the stage
+reports, without macros, fill and taps. The search ends after a round that
+gains less than 1 ps of WNS (``VT_SWAP_GAIN``), or after 20 rounds.
 
 These cells keep their flavour:
 
 - clock tree cells, that is, every cell that drives a clock net;
-- flops and clock gates, because their clock pins load the frozen tree;
+- flops and clock gates, because their clock pins load the frozen tree
+  (the hold step below makes the one exception);
 - macros, fill, taps and tie cells.
 
-SLVT cells are faster at FF as well, so hold is checked next, on both
-corners with the test pins free as in the repair stages. An endpoint that
+SLVT cells are faster at FF as well, so hold is checked next, at every
+corner with the test pins free as in the repair stages. An endpoint that
 met hold before and misses now, or missed before and misses by more now,
 undoes every swap on its worst hold path and on the loads of that path's
 nets. The check repeats until no such endpoint is left. If one is left with
@@ -462,9 +466,9 @@ no swapped cell near its path, the stage stops with an error.
 
 Before it saves ``vt_swap.odb``, the stage compares every instance with the
 database that it loaded. No cell may be added, removed or moved, the cells
-above must keep their master, and a changed master must be the SLVT twin of
-the old one, with the same size, site, pin shapes and metal blockages. Any
-other change stops the stage before it saves. ``make -f flow/Makefile
+above must keep their master, and a changed master must be another
+flavour of the old one, with the same size, site, pin shapes and metal
+blockages. Any other change stops the stage before it saves. ``make -f flow/Makefile
 vt-swap-bad`` forces one LVT inverter to the wider SLVT ``INVx13``
 (``tests/cases/vt_swap_bad.tcl``) and passes only when the stage rejects
 it. The stage's report (``reports/vt_swap.txt``) gives the swaps, the SLVT
@@ -480,6 +484,46 @@ The fill beside a swapped cell keeps its flavour. Cells of different
 flavours already abut after repair (5.8% RVT and 2.8% SLVT in run p10),
 and that layout passed sign-off's DRC. The swapped layout is left to the
 same check, since the stage itself checks no implant rule.
+
+Hold on the extracted routes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run p11 routed with hold misses that the late repair had not seen.
+Sign-off (run so11p) read -9.6 ps at FF on 25 endpoints and -1.0 ps at TT
+on one, the same in both modes, and nearly all of them are scan links from
+one flop's QN to the next flop's SI. The late repair stage repairs hold on
+global-route estimates with a 10 ps margin, and extraction takes more than
+that from a few short links. A hold buffer on the routed database would
+need a detailed route of the whole die again (1 h 48 min and 48 GB for
+ECO 2 in run e7), while a slower flavour of a routed cell needs no routing
+at all.
+
+So the stage ends with a hold step. With the test pins free, which times
+the paths of both modes, it takes every endpoint whose hold slack at FF or
+TT is under ``VT_HOLD_MARGIN`` (2 ps) and gives the cells on its worst
+hold path the next slower flavour of the same size and pins (SLVT to LVT,
+LVT to RVT). The cells between the flops go first, those with the most
+setup slack first. The launching flop comes next, because its output also
+feeds functional paths, and the capturing flop last. For an ``SDFHx1`` at
+FF, RVT launches about 8 ps later than LVT (37 against 45 ps at a 10 ps
+clock slew and 2.9 fF), and its hold time at SI is about 3 ps lower. The
+design is timed again after every swap, and the swap is undone when the
+endpoint gains no more than rounding (0.05 ps), when the setup slack
+through the cell at SS falls under ``VT_HOLD_SETUP_MARGIN`` (20 ps), or
+when the hold slack at the cell's own inputs falls under the hold margin.
+For a flop the setup slack counts at its own inputs as well, since a
+slower flop also needs a longer setup time. The step repeats until a round
+keeps no swap. The flops that it changes are the only flops whose flavour
+the stage changes, and their clock pins load the tree about 4% less in
+RVT. The report gives the endpoints under 0 ps and under the margin at FF
+and TT before and after, and the swaps kept and undone.
+
+The hold step has not run on mdet's routed database yet, so there are no
+figures for it here. Whether slower flavours alone can close p11's worst
+link is open: a link with no cell between the flops gains about 8 ps from
+its launching flop and 3 ps from its capturing flop at FF, against a miss
+of 9.6 ps plus the margin. Endpoints that the step cannot close stay in
+the report, and the stage still saves its database.
 
 Flow runs
 ---------
