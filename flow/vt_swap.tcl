@@ -211,8 +211,11 @@ proc data_pins {inst direction} {
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [dict exists $clock_nets $net]} continue
     if {($direction eq "out") != [$iterm isOutputSignal]} continue
     set name "[$inst getName]/[[$iterm getMTerm] getName]"
-    set pin [get_pins -quiet [string map {\[ \\[ \] \\]} $name]]
-    if {[llength $pin] != 1} {
+    # The database's names carry the netlist's escapes (bank_write\[962\]),
+    # which the timer's path names share, so the name is looked up as it
+    # stands and not as a pattern.
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL"} {
       error "vt_swap: the timer has no pin $name"
     }
     lappend pins $pin
