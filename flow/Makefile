@@ -26,7 +26,7 @@ export MIN_LAYER MAX_LAYER MIN_CLOCK_LAYER
 export CTS_BUFFERS CTS_ROOT_BUFFER CTS_SRAM_BUFFER CTS_SRAM_EARLY CTS_SRAM_DELAY CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER
 export CTS_LEAF_BUFFER CTS_DELAY_BUFFER CTS_SINK_SLEW CTS_BALANCE_TOLERANCE POST_CTS_TNS HOLD_MARGIN HOLD_BUFFER_PERCENT LATE_HOLD_MARGIN
 export FILL_CELLS LAYER_ADJUSTMENT ROUTE_ITERATIONS CELL_GDS PYTHON_EXE
-export VT_SWAP_PATHS VT_SWAP_GAIN VT_SWAP_ROUNDS VT_HOLD_MARGIN VT_HOLD_SETUP_MARGIN
+export VT_SWAP_PATHS VT_SWAP_GAIN VT_SWAP_ROUNDS VT_HOLD_MARGIN VT_HOLD_SETUP_MARGIN VT_SLEW_LIMIT
 export PORT_BUFFER ECO_ROOM
 export RTL_FILES := $(RTL)
 export CORNERS ?= slow
@@ -213,7 +213,7 @@ $(OUT)/route.odb: $(OUT)/route.inputs
 # threshold-voltage swap on the routed database, setup at SS and hold at FF
 # and TT, on the parasitics that a session of their own extracts first
 $(OUT)/vt_swap.inputs: $(OUT)/route.odb flow/extract.tcl flow/vt_swap.tcl flow/load.tcl $(SDC_FUNC) FORCE
-	$(call digest,$(SLVT_LIMIT) $(VT_SWAP_PATHS) $(VT_SWAP_GAIN) $(VT_SWAP_ROUNDS) $(VT_HOLD_MARGIN) $(VT_HOLD_SETUP_MARGIN) threads=$(NUM_CORES))
+	$(call digest,$(SLVT_LIMIT) $(VT_SWAP_PATHS) $(VT_SWAP_GAIN) $(VT_SWAP_ROUNDS) $(VT_HOLD_MARGIN) $(VT_HOLD_SETUP_MARGIN) $(VT_SLEW_LIMIT) threads=$(NUM_CORES))
 
 $(OUT)/vt_swap.odb: $(OUT)/vt_swap.inputs | $(TYPICAL_LIBS)
 	$(call clear_after,vt_swap)

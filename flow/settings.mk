@@ -164,6 +164,10 @@ VT_HOLD_MARGIN       ?= 2
 # A cell goes slower only while the setup slack through it at SS stays at
 # least this (ps).
 VT_HOLD_SETUP_MARGIN ?= 20
+# The slew limit that the slew step works to, in ps: the kit's Liberty
+# max_transition, which sign-off reads (320 ps at every corner). The step
+# stops if the timer reports a pin with another limit.
+VT_SLEW_LIMIT        ?= 320
 
 # GDS
 CELL_GDS := $(foreach vt,$(VT_MAIN) $(VT_OTHER),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)

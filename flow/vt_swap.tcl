@@ -417,6 +417,152 @@ if {[llength $misses]} {
   error "vt_swap: [llength $misses] hold endpoints are worse than before the swaps, with no swapped cell near their worst paths"
 }
 
+# Slew step
+# Extraction finds slews over the limit that the late repair's estimate
+# on global routes did not see (run so11p on p11: 141 pins at SS, worst
+# 375 ps against 320, on nets whose drivers are mostly LVT). Without new
+# cells or wires, the driver of each such net gets the next faster flavour
+# of its footprint (RVT to LVT, LVT to SLVT, within the SLVT limit). A swap
+# is kept only if the worst slew on the driven net falls by more than
+# rounding, no pin on the driver's input nets goes over the limit anew or
+# further (a faster cell's inputs load more), and the hold slack at the
+# driver's outputs stays at least VT_HOLD_MARGIN or does not fall. Rounds
+# go on while one keeps a swap; each kept swap makes a cell faster, so they
+# end. Flops, clock cells and the other cells that the search leaves alone
+# keep their flavour. The hold step below keeps each net it slows within
+# the limit.
+set slew_limit $::env(VT_SLEW_LIMIT)
+
+# Pins over the slew limit in any loaded corner, each with its worst slew
+# in ps. Every line of the report must read as a pin, a header or a rule,
+# and every limit must be the one that the step works to.
+proc slew_violators {} {
+  global slew_limit
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text \n] {
+    set line [string trim $line]
+    if {$line eq "" || $line eq "max slew" || [regexp {^Pin\s+Limit\s+Slew\s+Slack$} $line] || [regexp {^-+$} $line]} continue
+    if {![regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+\(VIOLATED\)$} $line -> name limit slew slack]} {
+      error "vt_swap: unread line in the slew report: $line"
+    }
+    if {abs($limit - $slew_limit) > 0.01} {
+      error "vt_swap: $name has a slew limit of $limit ps, not the $slew_limit ps that VT_SLEW_LIMIT gives"
+    }
+    if {![dict exists $pins $name] || [dict get $pins $name] < $slew} {
+      dict set pins $name $slew
+    }
+  }
+  return $pins
+}
+
+# Worst slew in ps on the pins of the given nets
+proc net_slew {nets} {
+  set worst 0.0
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if {$pin eq "NULL"} continue
+      set value [get_property $pin slew_max]
+      if {[string is double -strict $value]} {
+        set worst [expr {max($worst, $value)}]
+      }
+    }
+  }
+  return $worst
+}
+
+proc cell_nets {inst direction} {
+  global clock_nets
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [dict exists $clock_nets $net]} continue
+    if {($direction eq "out") == [$iterm isOutputSignal]} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+# Next faster flavour of the same size and pins, or nothing
+proc faster {inst} {
+  global db
+  set master [$inst getMaster]
+  if {[kept $inst $master] || ![regexp {^(.*_ASAP7_75t)_(R|L)$} [$master getName] -> stem flavour]} {
+    return ""
+  }
+  set next [$db findMaster ${stem}_[dict get {R L L SL} $flavour]]
+  if {$next eq "NULL" || ![same_shape $master $next]} {
+    return ""
+  }
+  return $next
+}
+
+set slew_start [slew_violators]
+set slew_swapped {}
+set slew_kept 0
+set slew_undone 0
+set slew_rounds 0
+set slew_refused {}
+progress "slew step: [dict size $slew_start] pins over $slew_limit ps"
+while 1 {
+  incr slew_rounds
+  set kept_before $slew_kept
+  set drivers {}
+  dict for {name slew} [slew_violators] {
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL"} {
+      error "vt_swap: the timer has no pin $name from its own slew report"
+    }
+    if {[sta::Pin_is_top_level_port $pin]} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    dict set drivers [$driver getInst] 1
+  }
+  foreach inst [dict keys $drivers] {
+    if {[dict exists $slew_refused $inst]} continue
+    set master [faster $inst]
+    if {$master eq ""} continue
+    set to_slvt [string match *_SL [$master getName]]
+    if {$to_slvt && $slvt >= $slvt_limit} continue
+    set outputs [cell_nets $inst out]
+    set inputs [cell_nets $inst in]
+    set out_before [net_slew $outputs]
+    set in_before [net_slew $inputs]
+    set hold_before_swap [least_slack [data_pins $inst out] slack_min]
+    set was [$inst getMaster]
+    swap_cell $inst $master
+    set out_after [net_slew $outputs]
+    set in_after [net_slew $inputs]
+    set hold_after_swap [least_slack [data_pins $inst out] slack_min]
+    if {$out_after >= $out_before - 0.05 \
+        || ($in_after > $slew_limit && $in_after > $in_before + 0.05) \
+        || ($hold_after_swap < $::env(VT_HOLD_MARGIN) && $hold_after_swap < $hold_before_swap)} {
+      swap_cell $inst $was
+      dict set slew_refused $inst 1
+      incr slew_undone
+      continue
+    }
+    if {![dict exists $slew_swapped $inst]} {
+      dict set slew_swapped $inst $was
+    }
+    if {$to_slvt} {
+      incr slvt
+    }
+    incr slew_kept
+  }
+  progress "slew round $slew_rounds: $slew_kept swaps kept, $slew_undone undone"
+  if {$slew_kept == $kept_before} break
+}
+set slew_end [slew_violators]
+progress "slew step: [dict size $slew_end] pins over $slew_limit ps"
+
 # Hold step
 # Extraction loses hold slack that the late repair saw on global routes,
 # mostly on scan links, and a hold buffer would need a new detailed route.
@@ -461,11 +607,15 @@ while 1 {
       set master [slower $inst]
       if {$master eq "" || [dict exists $refused $inst $master] || [setup_through $inst] < $setup_margin} continue
       set inputs_before [least_slack [data_pins $inst in] slack_min]
+      set outputs [cell_nets $inst out]
+      set slew_before [net_slew $outputs]
       set was [$inst getMaster]
       swap_cell $inst $master
       set now [hold_at $pin]
       set inputs_after [least_slack [data_pins $inst in] slack_min]
-      if {$now <= $slack + 0.05 || [setup_through $inst] < $setup_margin || ($inputs_after < $inputs_before && $inputs_after < $margin)} {
+      set slew_after [net_slew $outputs]
+      if {$now <= $slack + 0.05 || [setup_through $inst] < $setup_margin || ($inputs_after < $inputs_before && $inputs_after < $margin)
+          || ($slew_after > $slew_limit && $slew_after > $slew_before + 0.05)} {
         swap_cell $inst $was
         dict set refused $inst $master 1
         incr hold_undone
@@ -540,11 +690,17 @@ puts $file "vt_swap on route.odb with its extracted parasitics (route.spef), SS,
 puts $file "swaps [dict size $swapped]: $searched in $rounds rounds on setup paths at SS, $undone undone for hold"
 puts $file "hold step: [dict size $hold_swapped] cells slower ([expr {[dict size $hold_swapped] - $hold_flops}] between flops, $hold_flops flops) in $hold_rounds rounds, $hold_kept swaps kept, $hold_undone tried and undone"
 puts $file "hold step: [dict get $under_margin_start fast] endpoints under $margin ps at FF and [dict get $under_margin_start typical] at TT at its start, test pins free; setup margin $setup_margin ps at SS"
+puts $file "slew step: [dict size $slew_swapped] drivers faster in $slew_rounds rounds, $slew_kept swaps kept, $slew_undone tried and undone; limit $slew_limit ps"
 puts $file "SLVT limit $::env(SLVT_LIMIT) % of $cells cells, $slvt_limit cells"
 puts $file ""
 puts $file [format "%-44s %10s %10s" figure before after]
 puts $file [format "%-44s %10d %10d" "SLVT cells" [dict get $flavours_before SL] [dict get $flavours_after SL]]
 puts $file [format "%-44s %10.1f %10.1f" "SLVT share (%)" [expr {100.0 * [dict get $flavours_before SL] / $cells}] [expr {100.0 * [dict get $flavours_after SL] / $cells}]]
+set slew_final [slew_violators]
+set worst_slew [expr {[dict size $slew_final] ? [tcl::mathfunc::max {*}[dict values $slew_final]] : "none"}]
+puts $file [format "%-44s %10d %10d" "pins over the slew limit, any corner" [dict size $slew_start] [dict size $slew_final]]
+puts $file [format "%-44s %10d %10s" "pins over the limit, after the slew step" [dict size $slew_start] [dict size $slew_end]]
+puts $file [format "%-44s %10s %10s" "worst slew over the limit (ps)" [expr {[dict size $slew_start] ? [tcl::mathfunc::max {*}[dict values $slew_start]] : "none"}] $worst_slew]
 puts $file [format "%-44s %10s %10s" "setup WNS at SS (ps)" [lindex $setup_before 0] [lindex $setup_after 0]]
 puts $file [format "%-44s %10s %10s" "setup TNS at SS (ps)" [lindex $setup_before 1] [lindex $setup_after 1]]
 puts $file [format "%-44s %10s %10s" "setup failing endpoints at SS" [lindex $setup_before 2] [lindex $setup_after 2]]
