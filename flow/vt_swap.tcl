@@ -591,12 +591,12 @@ while 1 {
   set hold_misses [hold_paths]
   set kept_before $hold_kept
   foreach miss $hold_misses {
-    lassign $miss slack pin cells flops
+    lassign $miss slack pin path_cells flops
     set slack [hold_at $pin]
     if {$slack >= $margin} continue
 
     set ranked {}
-    foreach inst $cells {
+    foreach inst $path_cells {
       if {[slower $inst] ne ""} {
         lappend ranked [list [setup_through $inst] $inst]
       }
