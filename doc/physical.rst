@@ -513,23 +513,27 @@ The stage runs two OpenROAD sessions. The first (``flow/extract.tcl``)
 extracts ``route.odb`` with the kit's rules into ``route.spef``. Extraction
 rewrites the wires of the database that it reads, which is also why the
 final stage writes its database before extracting, so the second session
-(``flow/vt_swap.tcl``) loads ``route.odb`` with the SS and FF corners and
-reads that SPEF for each corner instead. It then searches in rounds. Each
-round takes the worst path of every endpoint that fails setup at SS in the
-functional mode and swaps every LVT and RVT cell on those paths to SLVT,
-worst slack first, while the SLVT cells stay within the limit. Cells are
-counted as in the stage reports, without macros, fill and taps. The search
-ends after a round that gains less than 1 ps of WNS (``VT_SWAP_GAIN``), or
-after 20 rounds.
+(``flow/vt_swap.tcl``) loads ``route.odb`` with the SS, FF and TT corners
+and reads that SPEF for each corner instead. It stops if a corner is
+missing, if a driver with loads has no parasitics or if a corner times no
+path, so that a bad input can never pass as a design without misses.
+
+The stage then searches in rounds. Each round takes the worst path of
+every endpoint that fails setup at SS in the functional mode and swaps
+every LVT and RVT cell on those paths to SLVT, worst slack first, while
+the SLVT cells stay within the limit. Cells are counted as in the stage
+reports, without macros, fill and taps. The search ends after a round that
+gains less than 1 ps of WNS (``VT_SWAP_GAIN``), or after 20 rounds.
 
 These cells keep their flavour:
 
 - clock tree cells, that is, every cell that drives a clock net;
-- flops and clock gates, because their clock pins load the frozen tree;
+- flops and clock gates, because their clock pins load the frozen tree
+  (the hold step below makes the one exception);
 - macros, fill, taps and tie cells.
 
-SLVT cells are faster at FF as well, so hold is checked next, on both
-corners with the test pins free as in the repair stages. An endpoint that
+SLVT cells are faster at FF as well, so hold is checked next, at every
+corner with the test pins free as in the repair stages. An endpoint that
 met hold before and misses now, or missed before and misses by more now,
 undoes every swap on its worst hold path and on the loads of that path's
 nets. The check repeats until no such endpoint is left. If one is left with
@@ -537,9 +541,9 @@ no swapped cell near its path, the stage stops with an error.
 
 Before it saves ``vt_swap.odb``, the stage compares every instance with the
 database that it loaded. No cell may be added, removed or moved, the cells
-above must keep their master, and a changed master must be the SLVT twin of
-the old one, with the same size, site, pin shapes and metal blockages. Any
-other change stops the stage before it saves. ``make -f flow/Makefile
+above must keep their master, and a changed master must be another
+flavour of the old one, with the same size, site, pin shapes and metal
+blockages. Any other change stops the stage before it saves. ``make -f flow/Makefile
 vt-swap-bad`` forces one LVT inverter to the wider SLVT ``INVx13``
 (``tests/cases/vt_swap_bad.tcl``) and passes only when the stage rejects
 it. The stage's report (``reports/vt_swap.txt``) gives the swaps, the SLVT
@@ -555,6 +559,96 @@ The fill beside a swapped cell keeps its flavour. Cells of different
 flavours already abut after repair (5.8% RVT and 2.8% SLVT in run p10),
 and that layout passed sign-off's DRC. The swapped layout is left to the
 same check, since the stage itself checks no implant rule.
+
+Hold on the extracted routes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run p11 routed with hold misses that the late repair had not seen.
+Sign-off (run so11p) read -9.6 ps at FF on 25 endpoints and -1.0 ps at TT
+on one, the same in both modes, and nearly all of them are scan links from
+one flop's QN to the next flop's SI. The late repair stage repairs hold on
+global-route estimates with a 10 ps margin, and extraction takes more than
+that from a few short links. A hold buffer on the routed database would
+need a detailed route of the whole die again (1 h 48 min and 48 GB for
+ECO 2 in run e7), while a slower flavour of a routed cell needs no routing
+at all.
+
+So the stage ends with a hold step. With the test pins free, which times
+the paths of both modes, it takes every endpoint whose hold slack at FF or
+TT is under ``VT_HOLD_MARGIN`` (2 ps) and gives the cells on its worst
+hold path the next slower flavour of the same size and pins (SLVT to LVT,
+LVT to RVT). The cells between the flops go first, those with the most
+setup slack first. The launching flop comes next, because its output also
+feeds functional paths, and the capturing flop last. For an ``SDFHx1`` at
+FF, RVT launches about 8 ps later than LVT (37 against 45 ps at a 10 ps
+clock slew and 2.9 fF), and its hold time at SI is about 3 ps lower. The
+design is timed again after every swap, and the swap is undone when the
+endpoint gains no more than rounding (0.05 ps), when the setup slack
+through the cell at SS falls under ``VT_HOLD_SETUP_MARGIN`` (20 ps), or
+when the hold slack at the cell's own inputs falls under the hold margin.
+For a flop the setup slack counts at its own inputs as well, since a
+slower flop also needs a longer setup time. The step repeats until a round
+keeps no swap. The flops that it changes are the only flops whose flavour
+the stage changes, and their clock pins load the tree about 4% less in
+RVT. The report gives the endpoints under 0 ps and under the margin at FF
+and TT before and after, and the swaps kept and undone.
+
+Slew on the extracted routes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Extraction also finds slews over the limit that the late repair's estimate
+on global routes did not see: sign-off read 141 pins over 320 ps at SS on
+p11 (so11p), worst 375 ps, mostly on nets of the preprocessor and of the
+top level with LVT drivers. Between the setup search and the hold step,
+the stage takes every pin that the timer reports over ``VT_SLEW_LIMIT``
+(320 ps, the kit's max_transition, at any loaded corner) and gives the
+driver of its net the next faster flavour of the same size and pins (RVT
+to LVT, LVT to SLVT while the SLVT limit leaves room). The swap is kept
+only if the worst slew on that net falls by more than rounding, no pin of
+the driver's input nets goes over the limit anew or further, and the hold
+slack at the driver's outputs stays at least ``VT_HOLD_MARGIN`` or does
+not fall; otherwise it is undone and not tried again. Rounds go on until
+one keeps no swap. Flops, clock gates and clock tree cells keep their
+flavour here as in the setup search. The hold step then undoes any of its
+own swaps that takes a net over the limit or further over it. The stage
+stops if a line of the timer's slew report does not read, or if a pin has
+a limit other than ``VT_SLEW_LIMIT``.
+
+Trials on p11's routed database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Trial h4 ran the stage of 804fc0a on a copy of p11's ``route.odb`` and
+``route.spef`` (``runs/h4_vt_swap_p11.rst``; h1 to h3 stopped on two
+faults of the script, each fixed before the next):
+
+.. list-table:: Trial h4, p11's routed database, test pins free
+   :header-rows: 1
+
+   * - figure
+     - before the stage
+     - after the stage
+   * - hold WNS at FF
+     - -9.6 ps, 24 endpoints failing, 59 under 2 ps
+     - -1.1 ps, 1 failing, 2 under 2 ps
+   * - hold WNS at TT
+     - -1.0 ps, 1 failing
+     - +6.5 ps, none failing
+   * - pins over 320 ps, any corner
+     - 185, worst 375.0 ps
+     - 67, worst 340.6 ps
+   * - setup WNS at SS
+     - -309.1 ps
+     - -223.1 ps, as in p11 (the setup search is unchanged)
+   * - SLVT share
+     - 2.9%
+     - 9.8%
+
+The hold step made 64 cells slower (30 between flops, 34 flops) and left
+one endpoint at -1.1 ps at FF. The slew step made 23 drivers faster. The
+67 pins left over the limit were not read one by one. By the step's rules
+each has a driver that is SLVT already, a flop or clock cell that keeps
+its flavour, or the one driver whose swap the checks refused. A routed
+base with this stage, and sign-off on it, have not run yet.
 
 Flow runs
 ---------

@@ -800,3 +800,51 @@ hold is at the corner named. A dash means the stage was not reached.
      - -
      - -
      - ``c1_clock_fix.rst``
+   * - h1
+     - 9731770 (on p11's routed database)
+     - swap stage with its hold step (trial, 2 threads): stopped at the hold step's first flop, a pin looked up as a pattern
+     - -
+     - 324.00 x 216.00
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``h4_vt_swap_p11.rst``
+   * - h2
+     - 160e330 (on p11's routed database)
+     - swap stage: hold step ran (60 endpoints under 2 ps at FF to 2), report stopped on the overwritten cell count
+     - -
+     - 324.00 x 216.00
+     - -
+     - -223.1
+     - -
+     - -
+     - -
+     - -
+     - ``h4_vt_swap_p11.rst``
+   * - h3
+     - 4a3b7fd (on p11's routed database)
+     - swap stage with its slew step: pins over 320 ps 185 to 67; report stopped as in h2
+     - -
+     - 324.00 x 216.00
+     - -
+     - -223.1
+     - -
+     - -
+     - -
+     - -
+     - ``h4_vt_swap_p11.rst``
+   * - h4
+     - 804fc0a (on p11's routed database)
+     - swap stage, whole (trial, 2 threads): hold at FF -9.6 to -1.1 ps (24 endpoints to 1), at TT -1.0 to +6.5 ps; pins over 320 ps at any corner 185 to 67 (worst 375.0 to 340.6 ps); setup at SS -223.1 ps as in p11
+     - 166,361
+     - 324.00 x 216.00
+     - -
+     - -223.1 (extracted, stage's own)
+     - -86.7
+     - -1.1 (FF)
+     - -
+     - -
+     - ``h4_vt_swap_p11.rst``
