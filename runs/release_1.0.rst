@@ -1,27 +1,36 @@
 Release 1.0: make signoff on the release branch
 ===============================================
 
-Release 1.0 is being made on the branch ``release-1.0``, at 644eb02. The
-branch is main at 6f711d9 with three changes. Its flow goes from the
-tree straight to the repair after it, without the scan re-stitch, so that
-make takes run p11's routed base by its digests: every stage's inputs match
-p11's, checked stage by stage before the run. Its pending list carries the
-figures of the sign-off run so11p on that base
-(``runs/so11p_signoff_p11.rst``). Its root Makefile runs the own checks
-of each revision beside the sign-off runs.
+Release 1.0 is commit e41b80d on the branch ``release-1.0``, tagged
+``v1.0``. The branch is main at 6f711d9 with these changes. Its flow goes
+from the tree straight to the repair after it, without the scan
+re-stitch, so that make takes run p11's routed base by its digests: every
+stage's inputs match p11's, checked stage by stage before the run. Its
+pending list carries the figures of the sign-off run so11p on that base
+(``runs/so11p_signoff_p11.rst``) and a row for ECO 1's frozen placement.
+Its root Makefile runs the own checks of each revision beside the
+sign-off runs, and gives a revision that joins no flop its start's chain
+report.
 
-The build folder was a copy of p11's. Three make calls built and judged
+No revision is signed off. Run r5, ``make signoff`` on a clean clone of
+e41b80d, ended with SIGNOFF OPEN for all three revisions: every check that
+fails stands in ``signoff/pending`` with its figure, and the own checks
+pass on all three. The release ships from p11's routed database and the
+two ECO databases built on it.
+
+The build folder was a copy of p11's. Four make calls built and judged
 the revisions, each ``make signoff`` on a clean clone of the branch, each
 taking from their digests what the one before had made:
 
 - r2, ``make signoff SIGNOFF_CORES=5 SIGNOFF_ARGS=--record`` on 27284d7
   (18:02 UTC). A first start of the same command at 17:47 was stopped
   during ECO 1's synthesis, so that the pending list could first be
-  checked by run so11p; the second start made that synthesis again. Make took the base from its digests and made only its two
-  clock reports and its GDS again, which p11 had made by file dates. It
-  built ``mdet_credit`` and was stopped once that revision's GDS was
-  written (20:30), before any sign-off run, so that the sign-off runs would
-  read the pending list of 171c62e.
+  checked by run so11p; the second start made that synthesis again. Make
+  took the base from its digests and made only its two clock reports and
+  its GDS again, which p11 had made by file dates. It built
+  ``mdet_credit`` and was stopped once that revision's GDS was written
+  (20:30), before any sign-off run, so that the sign-off runs would read
+  the pending list of 171c62e.
 - r3, the same command on 171c62e (20:31), which differs from 27284d7 in
   the pending list alone. Make found the base and ``mdet_credit`` up to
   date, took the tie-break copy's synthesis from its digest (made
@@ -32,7 +41,17 @@ taking from their digests what the one before had made:
 - r4, ``make signoff SIGNOFF_CORES=4 SIGNOFF_ARGS=--record`` on 644eb02,
   whose root Makefile runs the own checks beside the three sign-off runs.
   Make found all three revisions up to date and ran the sign-off runs and
-  the own checks.
+  the own checks. It was cut by a stop of the machine's runs while the
+  three DRC checks were between 53% and 64% of their windows; its own
+  checks had ended, with ECO 2's scan shift check failing on a missing
+  chain report (below).
+- r5, ``make signoff SIGNOFF_CORES=4 SIGNOFF_ARGS=--record`` on e41b80d
+  (01:49 to 04:17 UTC, 2 h 28 min, beside two trials on copies of p11's
+  databases and the first stages of run p12). Make found the base and
+  both ECO revisions up to date (``mdet_credit: inputs unchanged, its
+  database and GDS are kept``, the same for ``mdet_tiebreak``), made the
+  two patched copies and their synthesis again from their digests, and
+  ran the three sign-off runs and the own checks. It ended with exit 0.
 
 ECO 1 on the base
 -----------------
@@ -86,166 +105,197 @@ and the GDS followed in the same make call (23:25).
 Sign-off runs
 -------------
 
-Run r4 started the three sign-off runs (four cores each) and the three
-sets of own checks at 23:26 UTC. The own checks ended. The sign-off runs
-had not ended at 01:12, when this record was written: each was in its DRC,
-which had checked 94, 82 and 77 of its 146 windows, and no revision's
-routing, mutant, goal or record group had reported. The three verdicts are
-therefore unknown, and release 1.0 is not yet made. These are the groups
-that had ended, in the order in which they ended; the reasons of pending
-items are cut to ``[pending]``.
+Run r5's three sign-off runs (four cores each) ended as follows, in the
+order in which their groups ended; the reasons of pending items are cut to
+``[pending]``. Every group that fails is open on a pending row: slack,
+clocks and electrical on all three, and the frozen placement of
+``mdet_credit``. DRC, routing, LVS, equivalence, gate-level simulation,
+power, IR drop, crossings, the RTL check, mutants and the goals pass on
+all three. ``runs/signoff.csv`` holds the figures that r5 recorded.
 
-The two ECO revisions miss on ``llr_valid`` by -44.2 and -45.2 ps at SS,
-against -18.9 ps for the base, because ECO 1 puts an AND gate with the
-credit flag after the port's driver. Their port-register skew also misses
-at TT (51.3 ps, ``ring_full``). All of these fall under the pending rows.
+The two ECO revisions miss on ``llr_valid`` by 44.2 and 45.2 ps at SS,
+against 18.9 ps for the base, because ECO 1 puts an AND gate with the
+credit flag after the port's driver. ECO 1's port-register skew also
+misses at TT (51.3 ps, ``ring_full``). All of these fall under the
+pending rows. Run r4 had given the same figure in every group that it
+finished.
 
 ``mdet``:
 
 .. code-block:: text
 
-   N/A   frozen       the configuration freezes nothing
-   PASS  lock         2 of 2 items passed, 0 s
    N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
    N/A   antenna      the kit has no antenna rules
-   PASS  size         2 of 2 items passed, 113 s
-   PASS  design       14 of 14 items passed, 118 s
-   PASS  structure    7 of 7 items passed, 184 s
-   PASS  bench        14 of 14 items passed, 218 s
-   PASS  coverage     3 of 3 items passed, 500 s
-   PASS  placement    4 of 4 items passed, 524 s
-   PASS  equiv        6 of 6 items passed, 574 s
-   PASS  grid         7 of 7 items passed, 619 s
-   PASS  crossings    8 of 8 items passed, 824 s
-   PASS  lvs          7 of 7 items passed, 1892 s
-   PASS  gatesim      20 of 20 items passed, 3073 s
-   PASS  rtl          7 of 7 items passed, 3380 s
-   PASS  power        4 of 4 items passed, 3381 s
-   OPEN  electrical   7 of 13 items passed, 4010 s
+   PASS  design       14 of 14 items passed, 148 s
+   PASS  size         2 of 2 items passed, 182 s
+   PASS  structure    7 of 7 items passed, 252 s
+   PASS  bench        14 of 14 items passed, 336 s
+   PASS  coverage     3 of 3 items passed, 484 s
+   PASS  crossings    8 of 8 items passed, 668 s
+   PASS  equiv        6 of 6 items passed, 888 s
+   PASS  placement    4 of 4 items passed, 957 s
+   PASS  grid         7 of 7 items passed, 2371 s
+   PASS  lvs          7 of 7 items passed, 2896 s
+   PASS  gatesim      20 of 20 items passed, 3937 s
+   OPEN  electrical   7 of 13 items passed, 4217 s
            fail slew/func/SS: 141 pins over; worst _159363_/B 0.375 ns (at most 0.32), _158970_/B 0.3739 ns (at most 0.32)  [pending]
            fail slew/func/TT: 17 pins over; worst u_preproc_stage._15270_/A1 0.3302 ns (at most 0.32), u_preproc_stage._15339_/A1 0.33 ns (at most 0.32)  [pendin
            fail slew/func/FF: 54 pins over; worst u_preproc_stage._15270_/A1 0.3413 ns (at most 0.32), u_preproc_stage._15339_/A1 0.3411 ns (at most 0.32)  [pend
            fail slew/shift/SS: 141 pins over; worst _159363_/B 0.375 ns (at most 0.32), _158970_/B 0.3739 ns (at most 0.32)  [pending]
            fail slew/shift/TT: 17 pins over; worst u_preproc_stage._15270_/A1 0.3302 ns (at most 0.32), u_preproc_stage._15339_/A1 0.33 ns (at most 0.32)  [pendi
            fail slew/shift/FF: 54 pins over; worst u_preproc_stage._15270_/A1 0.3413 ns (at most 0.32), u_preproc_stage._15339_/A1 0.3411 ns (at most 0.32)  [pen
-   PASS  parasitics   3 of 3 items passed, 4014 s
-   OPEN  slack        33 of 39 items passed, 4019 s
+   PASS  parasitics   3 of 3 items passed, 4222 s
+   PASS  corners      11 of 11 items passed, 4234 s
+   OPEN  slack        33 of 39 items passed, 4236 s
            fail setup/func/SS: -0.22315 ns (at least 0), preproc_rst_n$_DFF_P_/QN to u_preproc.u_first.x_select[70]$_DFF_P_/D; 1043 of 30932 endpoints miss, by 8
            fail output_setup/func/SS: -0.018926 ns (at least 0), u_core_reset.u_second/QN to llr_valid; 1 of 61 endpoints miss, by 0.01893 ns in all  [pending]
            fail hold/func/TT: -0.00104 ns (at least 0), u_rotate.carry_b[73]$_DFF_P_/QN to u_preproc.u_second.norm[2][3]$_DFFE_PP_/SI; 1 of 30930 endpoints miss,
            fail hold/func/FF: -0.009573 ns (at least 0), u_mat_ring.bank_write[962]$_DFFE_PP_/QN to u_regs.request_sync$_SDFF_PN0_/SI; 25 of 30930 endpoints miss
            fail hold/shift/TT: -0.00104 ns (at least 0), u_rotate.carry_b[73]$_DFF_P_/QN to u_preproc.u_second.norm[2][3]$_DFFE_PP_/SI; 1 of 30927 endpoints miss
            fail hold/shift/FF: -0.009573 ns (at least 0), u_mat_ring.bank_write[962]$_DFFE_PP_/QN to u_regs.request_sync$_SDFF_PN0_/SI; 25 of 30927 endpoints mis
-   PASS  corners      11 of 11 items passed, 4020 s
-   PASS  ir           2 of 2 items passed, 4082 s
-   PASS  exceptions   3 of 3 items passed, 5620 s
-   OPEN  clocks       13 of 16 items passed, 5620 s
+   PASS  rtl          7 of 7 items passed, 4374 s
+   PASS  power        4 of 4 items passed, 4499 s
+   PASS  exceptions   3 of 3 items passed, 5797 s
+   OPEN  clocks       13 of 16 items passed, 5797 s
            fail port_skew/func/SS/clk: 0.064268 ns (at most 0.050863), ring_full$_SDFF_PN0_/CLK at 0.5203, mean 0.4561; 1 of 312 port registers over  [pending]
            fail slew/func/TT: 105.67 ps (at most 60), u_mat_ring.bank_write[849]$_DFFE_PP_/CLK; 23 of 14803 pins over  [pending]
            fail slew/shift/TT: 105.67 ps (at most 60), u_mat_ring.bank_write[849]$_DFFE_PP_/CLK; 23 of 14803 pins over  [pending]
-   PASS  constrained  19 of 19 items passed, 5620 s
-   PASS  sdc          21 of 21 items passed, 5620 s
-   PASS  macros       15 of 15 items passed, 6122 s
+   PASS  constrained  19 of 19 items passed, 5798 s
+   PASS  sdc          21 of 21 items passed, 5799 s
+   PASS  macros       15 of 15 items passed, 6286 s
+   PASS  ir           2 of 2 items passed, 6506 s
+   PASS  routing      5 of 5 items passed, 7461 s
+   PASS  drc          3 of 3 items passed, 8476 s
+   PASS  mutants      2 of 2 items passed, 8479 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   figures: bench_cycles_per_vector=8 bench_latency_cycles=41 synth_cells=1.6056e+05 die_area_um2=69984 core_area_um2=67670 cell_area_um2=21698 wire_leng
+   SIGNOFF OPEN mdet (not signed off): 25 passed; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 ``mdet_credit``:
 
 .. code-block:: text
 
-   N/A   rebuilt      no [[rebuilt]] view is listed
    PASS  lock         1 of 1 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
    N/A   antenna      the kit has no antenna rules
-   PASS  size         2 of 2 items passed, 200 s
-   PASS  structure    7 of 7 items passed, 251 s
-   PASS  design       14 of 14 items passed, 285 s
-   PASS  bench        16 of 16 items passed, 332 s
-   PASS  coverage     3 of 3 items passed, 443 s
-   PASS  crossings    8 of 8 items passed, 689 s
-   PASS  placement    4 of 4 items passed, 690 s
-   PASS  equiv        6 of 6 items passed, 877 s
-   PASS  grid         7 of 7 items passed, 1995 s
-   FAIL  frozen       10 of 11 items passed, 2034 s
-           fail placement: 1 changes: input807 (removed)
-   PASS  gatesim      24 of 24 items passed, 2128 s
-   PASS  lvs          7 of 7 items passed, 2480 s
-   OPEN  electrical   7 of 13 items passed, 3424 s
+   PASS  design       14 of 14 items passed, 259 s
+   PASS  size         2 of 2 items passed, 259 s
+   PASS  structure    7 of 7 items passed, 348 s
+   PASS  bench        16 of 16 items passed, 401 s
+   PASS  placement    4 of 4 items passed, 586 s
+   PASS  coverage     3 of 3 items passed, 672 s
+   PASS  equiv        6 of 6 items passed, 1092 s
+   PASS  grid         7 of 7 items passed, 2760 s
+   PASS  gatesim      24 of 24 items passed, 2827 s
+   OPEN  frozen       10 of 11 items passed, 3017 s
+           fail placement: 1 changes: input807 (removed)  [pending]
+   PASS  lvs          7 of 7 items passed, 3572 s
+   PASS  crossings    8 of 8 items passed, 3614 s
+   PASS  parasitics   3 of 3 items passed, 3897 s
+   OPEN  electrical   7 of 13 items passed, 3897 s
            fail slew/func/SS: 141 pins over; worst _159363_/B 0.375 ns (at most 0.32), _158970_/B 0.3739 ns (at most 0.32)  [pending]
            fail slew/func/TT: 17 pins over; worst u_preproc_stage._15270_/A1 0.3302 ns (at most 0.32), u_preproc_stage._15339_/A1 0.33 ns (at most 0.32)  [pendin
            fail slew/func/FF: 54 pins over; worst u_preproc_stage._15270_/A1 0.3413 ns (at most 0.32), u_preproc_stage._15339_/A1 0.3411 ns (at most 0.32)  [pend
            fail slew/shift/SS: 141 pins over; worst _159363_/B 0.375 ns (at most 0.32), _158970_/B 0.3739 ns (at most 0.32)  [pending]
            fail slew/shift/TT: 17 pins over; worst u_preproc_stage._15270_/A1 0.3302 ns (at most 0.32), u_preproc_stage._15339_/A1 0.33 ns (at most 0.32)  [pendi
            fail slew/shift/FF: 54 pins over; worst u_preproc_stage._15270_/A1 0.3413 ns (at most 0.32), u_preproc_stage._15339_/A1 0.3411 ns (at most 0.32)  [pen
-   PASS  parasitics   3 of 3 items passed, 3437 s
-   OPEN  slack        33 of 39 items passed, 3443 s
+   OPEN  slack        33 of 39 items passed, 3911 s
            fail setup/func/SS: -0.22305 ns (at least 0), preproc_rst_n$_DFF_P_/QN to u_preproc.u_first.x_select[70]$_DFF_P_/D; 1018 of 30944 endpoints miss, by 8
            fail output_setup/func/SS: -0.044188 ns (at least 0), u_core_reset.u_second/QN to llr_valid; 1 of 61 endpoints miss, by 0.04419 ns in all  [pending]
            fail hold/func/TT: -0.000963 ns (at least 0), u_rotate.carry_b[73]$_DFF_P_/QN to u_preproc.u_second.norm[2][3]$_DFFE_PP_/SI; 1 of 30942 endpoints miss
            fail hold/func/FF: -0.009022 ns (at least 0), u_mat_ring.bank_write[962]$_DFFE_PP_/QN to u_regs.request_sync$_SDFF_PN0_/SI; 27 of 30942 endpoints miss
            fail hold/shift/TT: -0.000963 ns (at least 0), u_rotate.carry_b[73]$_DFF_P_/QN to u_preproc.u_second.norm[2][3]$_DFFE_PP_/SI; 1 of 30939 endpoints mis
            fail hold/shift/FF: -0.009022 ns (at least 0), u_mat_ring.bank_write[962]$_DFFE_PP_/QN to u_regs.request_sync$_SDFF_PN0_/SI; 27 of 30939 endpoints mis
-   PASS  corners      11 of 11 items passed, 3446 s
-   PASS  power        4 of 4 items passed, 3756 s
-   PASS  rtl          7 of 7 items passed, 3999 s
-   PASS  exceptions   3 of 3 items passed, 5317 s
-   OPEN  clocks       12 of 16 items passed, 5317 s
+   PASS  corners      11 of 11 items passed, 3911 s
+   PASS  rtl          7 of 7 items passed, 4575 s
+   PASS  macros       15 of 15 items passed, 5320 s
+   PASS  exceptions   3 of 3 items passed, 5470 s
+   OPEN  clocks       12 of 16 items passed, 5471 s
            fail port_skew/func/SS/clk: 0.065196 ns (at most 0.050863), ring_full$_SDFF_PN0_/CLK at 0.5216, mean 0.4564; 1 of 313 port registers over  [pending]
            fail slew/func/TT: 105.67 ps (at most 60), u_mat_ring.bank_write[849]$_DFFE_PP_/CLK; 23 of 14809 pins over  [pending]
            fail port_skew/func/TT/clk: 0.051286 ns (at most 0.050863), ring_full$_SDFF_PN0_/CLK at 0.3936, mean 0.3423; 1 of 313 port registers over  [pending]
            fail slew/shift/TT: 105.67 ps (at most 60), u_mat_ring.bank_write[849]$_DFFE_PP_/CLK; 23 of 14809 pins over  [pending]
-   PASS  constrained  19 of 19 items passed, 5317 s
-   PASS  sdc          21 of 21 items passed, 5317 s
-   PASS  macros       15 of 15 items passed, 5569 s
-   PASS  ir           2 of 2 items passed, 5577 s
+   PASS  constrained  19 of 19 items passed, 5471 s
+   PASS  sdc          21 of 21 items passed, 5472 s
+   PASS  power        4 of 4 items passed, 5797 s
+   PASS  ir           2 of 2 items passed, 6922 s
+   PASS  routing      5 of 5 items passed, 7624 s
+   PASS  mutants      2 of 2 items passed, 8320 s
+   PASS  drc          3 of 3 items passed, 8728 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   figures: bench_cycles_per_vector=8 bench_latency_cycles=41 bench_late_cycles_per_vector=15.2 synth_cells=1.6096e+05 die_area_um2=69984 core_area_um2=6
+   SIGNOFF OPEN mdet_credit (not signed off): 25 passed; open: frozen, slack, clocks, electrical; not applicable: antenna, rebuilt, levels, faults, recor
 
 ``mdet_tiebreak``:
 
 .. code-block:: text
 
-   PASS  lock         1 of 1 items passed, 0 s
    N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         1 of 1 items passed, 0 s
    N/A   antenna      the kit has no antenna rules
-   PASS  size         2 of 2 items passed, 190 s
-   PASS  structure    7 of 7 items passed, 243 s
-   PASS  design       14 of 14 items passed, 297 s
-   PASS  bench        16 of 16 items passed, 342 s
-   PASS  coverage     3 of 3 items passed, 527 s
-   PASS  placement    4 of 4 items passed, 771 s
-   PASS  crossings    8 of 8 items passed, 786 s
-   PASS  equiv        6 of 6 items passed, 857 s
-   PASS  frozen       9 of 9 items passed, 2021 s
-   PASS  gatesim      24 of 24 items passed, 2108 s
-   PASS  lvs          7 of 7 items passed, 2482 s
-   PASS  power        4 of 4 items passed, 2707 s
-   PASS  grid         7 of 7 items passed, 3048 s
-   OPEN  electrical   7 of 13 items passed, 3327 s
+   PASS  design       14 of 14 items passed, 252 s
+   PASS  size         2 of 2 items passed, 295 s
+   PASS  structure    7 of 7 items passed, 358 s
+   PASS  bench        16 of 16 items passed, 410 s
+   PASS  placement    4 of 4 items passed, 532 s
+   PASS  coverage     3 of 3 items passed, 700 s
+   PASS  grid         7 of 7 items passed, 806 s
+   PASS  equiv        6 of 6 items passed, 1338 s
+   PASS  gatesim      24 of 24 items passed, 2657 s
+   PASS  frozen       9 of 9 items passed, 2978 s
+   PASS  crossings    8 of 8 items passed, 3224 s
+   PASS  lvs          7 of 7 items passed, 3630 s
+   OPEN  electrical   7 of 13 items passed, 3733 s
            fail slew/func/SS: 147 pins over; worst _159363_/B 0.375 ns (at most 0.32), _158970_/B 0.3739 ns (at most 0.32)  [pending]
            fail slew/func/TT: 17 pins over; worst u_preproc_stage._15270_/A1 0.3302 ns (at most 0.32), u_preproc_stage._15339_/A1 0.33 ns (at most 0.32)  [pendin
            fail slew/func/FF: 54 pins over; worst u_preproc_stage._15270_/A1 0.3413 ns (at most 0.32), u_preproc_stage._15339_/A1 0.3411 ns (at most 0.32)  [pend
            fail slew/shift/SS: 147 pins over; worst _159363_/B 0.375 ns (at most 0.32), _158970_/B 0.3739 ns (at most 0.32)  [pending]
            fail slew/shift/TT: 17 pins over; worst u_preproc_stage._15270_/A1 0.3302 ns (at most 0.32), u_preproc_stage._15339_/A1 0.33 ns (at most 0.32)  [pendi
            fail slew/shift/FF: 54 pins over; worst u_preproc_stage._15270_/A1 0.3413 ns (at most 0.32), u_preproc_stage._15339_/A1 0.3411 ns (at most 0.32)  [pen
-   PASS  parasitics   3 of 3 items passed, 3335 s
-   OPEN  slack        33 of 39 items passed, 3342 s
+   PASS  parasitics   3 of 3 items passed, 3737 s
+   OPEN  slack        33 of 39 items passed, 3744 s
            fail setup/func/SS: -0.22304 ns (at least 0), preproc_rst_n$_DFF_P_/QN to u_preproc.u_first.x_select[70]$_DFF_P_/D; 1038 of 30944 endpoints miss, by 8
            fail output_setup/func/SS: -0.045159 ns (at least 0), u_core_reset.u_second/QN to llr_valid; 1 of 61 endpoints miss, by 0.04516 ns in all  [pending]
            fail hold/func/TT: -0.001133 ns (at least 0), u_rotate.carry_b[73]$_DFF_P_/QN to u_preproc.u_second.norm[2][3]$_DFFE_PP_/SI; 1 of 30942 endpoints miss
            fail hold/func/FF: -0.009354 ns (at least 0), u_mat_ring.bank_write[962]$_DFFE_PP_/QN to u_regs.request_sync$_SDFF_PN0_/SI; 26 of 30942 endpoints miss
            fail hold/shift/TT: -0.001133 ns (at least 0), u_rotate.carry_b[73]$_DFF_P_/QN to u_preproc.u_second.norm[2][3]$_DFFE_PP_/SI; 1 of 30939 endpoints mis
            fail hold/shift/FF: -0.009354 ns (at least 0), u_mat_ring.bank_write[962]$_DFFE_PP_/QN to u_regs.request_sync$_SDFF_PN0_/SI; 26 of 30939 endpoints mis
-   PASS  corners      11 of 11 items passed, 3347 s
-   PASS  rtl          7 of 7 items passed, 3677 s
-   PASS  exceptions   3 of 3 items passed, 4917 s
-   PASS  constrained  19 of 19 items passed, 4917 s
-   OPEN  clocks       13 of 16 items passed, 4918 s
+   PASS  corners      11 of 11 items passed, 3746 s
+   PASS  rtl          7 of 7 items passed, 4314 s
+   PASS  exceptions   3 of 3 items passed, 5079 s
+   OPEN  clocks       13 of 16 items passed, 5080 s
            fail port_skew/func/SS/clk: 0.064588 ns (at most 0.050863), ring_full$_SDFF_PN0_/CLK at 0.5208, mean 0.4562; 1 of 313 port registers over  [pending]
            fail slew/func/TT: 105.67 ps (at most 60), u_mat_ring.bank_write[849]$_DFFE_PP_/CLK; 23 of 14809 pins over  [pending]
            fail slew/shift/TT: 105.67 ps (at most 60), u_mat_ring.bank_write[849]$_DFFE_PP_/CLK; 23 of 14809 pins over  [pending]
-   PASS  sdc          21 of 21 items passed, 4918 s
-   PASS  ir           2 of 2 items passed, 5189 s
-   PASS  macros       15 of 15 items passed, 5461 s
+   PASS  constrained  19 of 19 items passed, 5080 s
+   PASS  sdc          21 of 21 items passed, 5080 s
+   PASS  macros       15 of 15 items passed, 5252 s
+   PASS  power        4 of 4 items passed, 5556 s
+   PASS  ir           2 of 2 items passed, 6364 s
+   PASS  routing      5 of 5 items passed, 7360 s
+   PASS  mutants      2 of 2 items passed, 7847 s
+   PASS  drc          3 of 3 items passed, 8530 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   figures: bench_cycles_per_vector=8 bench_latency_cycles=41 bench_late_cycles_per_vector=15.2 synth_cells=1.6067e+05 die_area_um2=69984 core_area_um2=6
+   SIGNOFF OPEN mdet_tiebreak (not signed off): 26 passed; open: slack, clocks, electrical; not applicable: antenna, rebuilt, levels, faults, record
 
 
 Own checks
 ----------
+
+Run r5 ran each revision's own checks beside its sign-off run, each with
+its bad input (``doc/own_checks.rst``):
 
 .. list-table::
    :header-rows: 1
@@ -257,7 +307,7 @@ Own checks
    * - scan shift through every chain
      - pass
      - pass
-     - fail: no chain report in its folder
+     - pass (ECO 1's chain report, carried over)
    * - four-state reset simulation
      - pass
      - pass
@@ -273,17 +323,21 @@ Own checks
    * - each check on its bad input
      - rejected
      - rejected
-     - rejected, but the scan shift's bad-input run failed on the missing
-       report, not on its bad input
+     - rejected
 
-ECO 2 joins no flop to a chain, and its script wrote no chain report, so
-the scan shift check had nothing to read. The chains of ECO 2's database
-are ECO 1's: the scan shift script run by hand on ECO 2's final database
-with ECO 1's chain report passed (14,803 scan flops on nine chains, no
-sample wrong, 16 minutes). Main now gives every revision the start's
-report, which a joining flop then updates (f14bebd), and makes the chain
-report a prerequisite of both scan shift runs, so that a missing report
-stops make instead of counting as a rejected bad input (59469e7).
+Each bad input was rejected for its own reason, as the log reads on each
+revision: chain 3 with 56 (base) or 59 (ECO revisions) samples wrong, 800
+unknown samples of the reset simulation, an SLVT share over a limit of
+0.5%, and two loads of a synchronized reset that break the fan-out rule.
+
+In run r4, ECO 2's scan shift check had failed. ECO 2 joins no flop to a
+chain, and its script wrote no chain report, so the check had nothing to
+read, and the bad-input run counted the missing report as a rejection.
+The scan shift script run by hand on ECO 2's final database with ECO 1's
+chain report passed (run r4s: 14,803 scan flops on nine chains, no sample
+wrong, 16 minutes). e41b80d copies the start's report to a revision that
+joins no flop and makes the report a prerequisite of both scan shift runs,
+so that a missing report stops make; r5 ran with that.
 
 Frozen placement of ECO 1
 -------------------------

@@ -776,6 +776,18 @@ hold is at the corner named. A dash means the stage was not reached.
      - -
      - -
      - ``release_1.0.rst``
+   * - r5
+     - e41b80d (clean clone; release 1.0, tag v1.0)
+     - ``make signoff`` of release 1.0: all three revisions taken by their digests, sign-off with ``--record`` and own checks of each; SIGNOFF OPEN on all three (slack, clocks and electrical open on pending rows, and ECO 1's frozen placement); DRC, routing, LVS, equivalence, gate-level simulation, power and IR drop pass; own checks pass on all three; 2 h 28 min
+     - 166,361 (base)
+     - 324.00 x 216.00
+     - -
+     - -223.2
+     - -86.1
+     - -9.6 (FF)
+     - -
+     - pass
+     - ``release_1.0.rst``
    * - c1
      - 2339de4 (on p11's global route)
      - late repair, stopped after its clock step (trial, 2 threads): clock pins over 60 ps at SS 82 to 12 (SRAM pins, worst 65.8 ps), port registers from 82.7 to at most 28.2 ps from their mean at SS

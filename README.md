@@ -24,40 +24,64 @@ the worst path of each revision at each corner in `runs/release_1.0.rst`.
 
 ## Status
 
-Release 1.0 is not yet made, and no revision is signed off. It is being
-made on the branch `release-1.0`, at 644eb02, which is main at 6f711d9 with
-three changes: its flow leaves out the scan re-stitch, so that make takes
-run p11's routed base by its digests; its pending list carries the figures
-of the sign-off run so11p on that base; and its root Makefile runs the own
-checks beside the sign-off runs. `make signoff` on clean clones built all
-three revisions in three calls, each taking from its digests what the one
-before had made: r2 (27284d7) built `mdet_credit`, r3 (171c62e) built
-`mdet_tiebreak`, and r4 (644eb02) ran sign-off and the own checks on all
-three (`runs/release_1.0.rst`). When this file was written, r4's three
-sign-off runs were in their DRC, about 60% of the way, and had not
-reported their routing, mutant and goal groups. Every
-group that had reported passed, or was open on a pending row, except ECO
-1's frozen placement. The own checks passed on the base and ECO 1; ECO 2's
-scan shift check found no chain report (see Open). The release branch has
-since gained e41b80d, which copies the start's chain report to a revision
-that joins no flop, makes the report a prerequisite of the scan shift
-checks, and lists ECO 1's frozen placement as pending; its next
-`make signoff` takes all three revisions by their digests.
+Release 1.0 is made, and no revision is signed off. Release 1.0 is commit
+e41b80d on the branch `release-1.0`, tagged `v1.0`: main at 6f711d9
+with a flow that leaves out the scan re-stitch, so that make takes run
+p11's routed base by its digests, the pending list of sign-off run so11p,
+and a root Makefile that runs the own checks beside the sign-off runs.
+Run r5, `make signoff SIGNOFF_CORES=4 SIGNOFF_ARGS=--record` on a clean
+clone of e41b80d, took all three revisions by their digests (the base from
+p11, `mdet_credit` from r2, `mdet_tiebreak` from r3) and ended with
+SIGNOFF OPEN for each: every check that fails stands in `signoff/pending`
+with its figure, and the own checks pass on all three
+(`runs/release_1.0.rst`). The release ships from p11's routed database and
+the two ECO databases built on it. The figures below come from the runs
+and commits named in the tables; the documents, RTL and flow are those of
+the commit that holds this file, which has moved on from the release.
 
-The release is to ship from p11's routed database, and each item that
-fails stands in `signoff/pending` with its figure. The figures below come from
-the runs and commits named in the tables; the documents and RTL are those
-of the commit that holds this file.
+Main has these changes since the release, none of them routed yet:
 
-Main has moved on from the release in two ways, neither of them routed
-yet. The preprocessor takes a registered reset copy for each stage, its
-square root, its divider and each lane (b3e0974), against p11's worst path,
-which runs from the unit's single copy through eleven buffers. The flow
-stitches the scan chains again by clock leaf once the tree is built
-(`flow/scan_restitch.tcl`), which on a copy of p11's tree cut the links
-between leaves from 9,493 to 1,031 and the hold buffers after the tree from
-4,553 to 2,137 (run sl1, `runs/sl1_scan_by_leaf.rst`). The release branch
-leaves that stage out, so that its base is p11's database as routed.
+- the preprocessor takes a registered reset copy for each stage, its
+  square root, its divider and each lane (b3e0974), against the release's
+  worst path (-223.2 ps at SS), which runs from the unit's single copy
+  through eleven buffers;
+- the flow stitches the scan chains again by clock leaf once the tree is
+  built (`flow/scan_restitch.tcl`, run sl1: links between leaves 9,493 to
+  1,031, hold buffers after the tree 4,553 to 2,137);
+- the functional SDC makes the clocked edge of the core reset
+  synchronizer's output a false path for setup to `sym_ready`,
+  `chan_ready` and `llr_valid`, with its proof in the SDC: each of them is
+  ANDed with `port_rst_n`, two flops behind, which is low in the cycle of
+  the release (83fe40a; the release misses on `llr_valid` by 18.9 ps from
+  that flop);
+- the late repair splits clock nets that are slow on global routes and
+  gives port registers far from their mean a buffer of their own; trial c2
+  ran the whole stage on p11's global routes: no clock pin over 60 ps at
+  TT (p11: 23, worst 127.3 ps), port registers within 28.2 ps of their
+  mean at SS (p11: 82.7 ps), setup at SS -317.0 against -311.2 ps
+  (`runs/c1_clock_fix.rst`);
+- the swap stage after routing has a slew step, which makes the drivers
+  of nets over 320 ps faster, and a hold step, which makes cells on
+  failing hold paths slower, neither with a new cell or wire; trial h4 on
+  p11's routed database: hold at FF -9.6 to -1.1 ps (24 failing endpoints
+  to 1), at TT -1.0 to +6.5 ps, pins over the slew limit 185 to 67
+  (`runs/h4_vt_swap_p11.rst`);
+- ECO 1's script keeps the `llr_ready` port buffer (1cb4894), a revision
+  that joins no flop gets its start's chain report (f14bebd), and a flow
+  stage that runs again clears the digests of the later ones as well as
+  their databases (4660fe3).
+
+Run p12, the next base, builds main in `build/` of its own (`make -f
+flow/Makefile`, a clean clone of 83fe40a to global route, to be continued
+from main's head, whose changes after 83fe40a touch only the late repair,
+the swap stage and the clock reports). At the time of this file it had
+passed the tree: setup at SS -768.9 ps placed before repair (p11:
+-718.1 ps), -253.2 ps after the placement repair (p11: -158.5 ps) and
+-320.2 ps after the repair behind the tree (p11: -248.3 ps), all on the
+preprocessor's lane products and the tree engine's enumerators. Why its
+placement repair stopped at 2,500 moves against p11's 5,300 was not
+looked into. p11's datapath misses of the same size were closed by the
+later repairs and the swap stage; whether p12's are is open.
 
 The closure plan asked first for the preprocessor as one time-shared engine
 within 25,000 cells. Three structures were tried and none came within that
@@ -74,12 +98,15 @@ Closed:
   again at the second freeze (`runs/k_choice.rst`);
 - the testbench: all ten runs pass, every LLR beat bit-exact with the model,
   `cycles_per_vector` 8 and `latency_cycles` 41; coverage and mutants pass
-  (CI on 2bb2eaf);
-- the RTL check: every register of p11's routed netlist pairs with the RTL
-  (so11p), since the 41 constant registers are gone (1bd063b);
-- the routed base (p11): no router violation; LVS, power, IR drop,
-  crossings, equivalence and gate-level simulation pass (r4), and DRC
-  passed on p10's layout (so10);
+  (r5, and CI on 194c1b4);
+- the RTL check: every register of the three routed netlists pairs with its
+  RTL (r5);
+- the routed base (p11) and both ECO revisions: DRC, routing, LVS, power,
+  IR drop, crossings, equivalence, gate-level simulation, macros, grid,
+  corners, parasitics, the constraint checks, mutants and goals pass (r5);
+- the own checks on all three revisions: scan shift through all nine
+  chains, the four-state reset simulation, the targets that sign-off does
+  not measure and the reset fan-out, each with its bad input rejected (r5);
 - the matrix ring lays each entry over all four macros, and sign-off's
   macro check pairs all ten macros;
 - synthesis keeps the port buses, every register apart under its own name,
@@ -90,55 +117,45 @@ Closed:
   outputs of two runs, and every stage, clock report and GDS goes by the
   digest of its inputs;
 - ECO 1 (`mdet_credit`) on p11's routed database: 56 cells added, none
-  moved, routed with no router violation (run r2), equivalent to its
-  synthesized patched RTL, every register paired, gate-level simulation
-  passes (r4);
-- ECO 2 (`mdet_tiebreak`) on ECO 1's database: 121 cells added and 169
-  base-rule gates removed, none moved, routed with no router violation
-  (run r3), equivalent to its synthesized patched RTL, every register
-  paired, the tie test passes in gate-level simulation, nothing frozen
-  changed (r4);
+  moved, routed with no router violation (run r2); ECO 2 (`mdet_tiebreak`)
+  on ECO 1's database: 121 cells added and 169 base-rule gates removed,
+  none moved, routed with no router violation (run r3), the tie test
+  passing in gate-level simulation; both equivalent to their synthesized
+  patched RTL (r5);
 - both ECOs as patches with their patched benches (12 runs each, and a tie
   that the base and ECO 2 decide differently), their scripts, sign-off
   configurations, a root Makefile for the three revisions, the hand-off
   views (`make views`, one session a corner) and the integration notes.
 
-Open (each with its figure in `signoff/pending`):
+Open (each with its figure in `signoff/pending`; figures of r5 on the
+release, where the three revisions agree unless named):
 
-- setup at SS: -223.2 ps on 1,043 of 30,932 endpoints (so11p), from the
+- setup at SS: -223.2 ps on 1,043 of 30,932 endpoints, from the
   preprocessor's single registered reset copy into the first stage's
-  control; TT and FF pass; the fix is in main's RTL (b3e0974), not yet
+  control; TT and FF pass; main's reset copies (b3e0974) are not yet
   routed;
-- `llr_valid` at SS: -18.9 ps; by the interface description the core
-  reset synchronizer's output gates it in the same cycle, and that wire
-  crosses the die to the east edge;
-- hold: -9.6 ps at FF on 25 scan inputs and -1.0 ps at TT on one, after
-  extraction; the late repair leaves none within its 10 ps margin on global
-  routes, and no hold repair runs on the routed database yet;
-- slew: 141 pins over 320 ps at SS (worst 375 ps), 17 at TT and 54 at FF,
-  mostly in the preprocessor's data paths; the late repair works on
-  global-route estimates, and nothing repairs slew on the extracted routes;
-- clocks: 23 clock pins of the matrix ring's gated leaf at up to 105.7 ps at
-  TT against 60 ps, and one port register (`ring_full`) 64.3 ps from the
-  port registers' mean at SS against 50.9 ps;
-- release 1.0: r4's sign-off runs had not ended (DRC half way), so no
-  verdict is known and the release is not marked;
+- `llr_valid` at SS: -18.9 ps on the base, -44.2 ps (ECO 1) and -45.2 ps
+  (ECO 2), from the core reset synchronizer's output across the die, and
+  in the ECO revisions through the credit gate after the port's driver;
+  main's SDC makes that edge a false path for setup (83fe40a), not yet
+  through a sign-off run;
+- hold: -9.6 ps at FF on 25 scan inputs and -1.0 ps at TT on one (base;
+  ECO 1 -9.0 ps on 27, ECO 2 -9.4 ps on 26), after extraction; main's hold
+  step is not yet on a routed base;
+- slew: 141 pins over 320 ps at SS (worst 375 ps), 17 at TT and 54 at FF
+  (ECO 2: 147 at SS), mostly in the preprocessor's data paths; main's slew
+  step is not yet on a routed base, and on p11 it left 67 pins over;
+- clocks: 23 clock pins of the matrix ring's gated leaf at up to 105.7 ps
+  at TT against 60 ps, and one port register (`ring_full`) 64.3 ps from
+  the port registers' mean at SS against 50.9 ps (ECO 1 also 51.3 ps at
+  TT); main's clock step is not yet on a routed base;
 - ECO 1's frozen placement: its script removed p11's `llr_ready` port
-  buffer, behind which a hold buffer stood, and the check failed on it
-  (r4); main's script keeps the port buffer (1cb4894), not yet run;
-- ECO 2's scan shift own check: the script wrote no chain report, since it
-  joins no flop, so the check had nothing to read (r4); the same check run
-  by hand with ECO 1's report on ECO 2's database passed; main carries the
-  report over (f14bebd) and stops on a missing one (59469e7);
-- `llr_valid` in the ECO revisions: -44.2 ps (ECO 1) and -45.2 ps (ECO 2)
-  at SS, from the credit gate after the port's driver (r4);
-- two flow fixes stand on branches of their own and are not merged: a
-  clock step in the late repair that splits slow leaves and moves port
-  registers far from their mean (branch `clockfix`; trial c1 on p11's
-  global routes took the clock pins over 60 ps at SS from 82 to 12 and the
-  port-register skew from 82.7 to 28.2 ps, record `runs/c1_clock_fix.rst`
-  on that branch, but the whole stage has not run), and a hold step in the swap stage that slows cells on hold-failing
-  paths without new routing (branch `holdswap`, not yet run);
+  buffer, behind which a hold buffer stood (r4, r5); main's script keeps
+  the port buffer (1cb4894), not yet run on a database;
+- the `llr_ready` input into the output register, -46.6 ps at SS at p11's
+  final stage, behind the 660 ps input budget and the hold buffer in
+  front of its port buffer; sign-off reports only each group's worst path,
+  so its figure there is not known;
 - ECO 2 orders two children of equal metric by symbol only where their
   distances are equal too; whether the revised system model means that
   reading is not settled (`doc/tree.rst`, Tie rule);
@@ -146,7 +163,8 @@ Open (each with its figure in `signoff/pending`):
   the mailbox request glitch into the core's synchronizer (noted in
   `signoff/mdet_common.toml`); it needs a one-flop request output;
 - `limit_slvt` in `flow/load.tcl` escapes bracketed names twice and finds no
-  pins; it only runs when the SLVT share is over 35%;
+  pins, the fault that stopped trial h1 of the swap stage; it only runs
+  when the SLVT share is over 35%;
 - mutant 31 of the CI draw on aff5bef (the second stage's lane 0 base
   column never written) survives, because the mutant runs start every
   register at all ones, which is the only column that lane reads there; no
@@ -157,45 +175,48 @@ There is one flat level, so flat timing across a hierarchy does not apply.
 
 ## Targets
 
-Base revision `mdet`, release 1.0 (p11's routed database):
+Base revision `mdet`, release 1.0 (p11's routed database, run r5 on
+e41b80d unless named):
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock, setup | 1.01725 ns, WNS >= 0 | -223.2 ps at SS on 1,043 endpoints; TT and FF pass | so11p and r4 on p11, RTL aff5bef, flow 77dc1fc |
-| output ports | within their budgets | `llr_valid` -18.9 ps at SS, every other port passes | so11p |
-| hold, every corner | WNS >= 0 | -9.6 ps at FF on 25 scan inputs, -1.0 ps at TT on one | so11p, r4 |
-| sustained rate | `cycles_per_vector` <= 8 | 8.000; preprocessor 95.94 cycles per linear estimate back to back | bench workload, CI on 2bb2eaf; unit bench u2 |
-| latency | `latency_cycles` <= 45 | 41 | bench workload, CI on 2bb2eaf |
-| cells | 50,000 planned, 150,000 logic cells at most | 148,494 of 150,000 logic cells on the RTL of 1a7b738; 160,559 synthesized cells (14,813 flops) | size check so_size2; p11 synthesis |
+| core clock, setup | 1.01725 ns, WNS >= 0 | -223.2 ps at SS on 1,043 endpoints; TT and FF pass | r5 on p11, RTL aff5bef, flow 77dc1fc |
+| output ports | within their budgets | `llr_valid` -18.9 ps at SS, every other port passes | r5 |
+| hold, every corner | WNS >= 0 | -9.6 ps at FF on 25 scan inputs, -1.0 ps at TT on one | r5 |
+| sustained rate | `cycles_per_vector` <= 8 | 8.000; preprocessor 95.94 cycles per linear estimate back to back | r5 bench; unit bench u2 |
+| latency | `latency_cycles` <= 45 | 41 | r5 bench |
+| cells | 50,000 planned, 150,000 logic cells at most | 148,494 of 150,000 logic cells on the RTL of 1a7b738; 160,559 synthesized cells (14,813 flops) | size check so_size2; r5 |
 | outline | 1.5:1, 46% at RTL freeze | 324.00 x 216.00 um, frozen | f2, 1a7b738 |
-| SLVT share | at most 35% of cells | 9.8% after the swap stage | p11, 77dc1fc |
-| signal layers | M2 to M7 | M2 to M7, 1,151,780 um of wire, no router violation | p11, 65748f0 |
-| clock slew | 60 ps at TT at every register clock pin | 105.7 ps on 23 pins of the matrix ring's gated leaf | so11p |
-| port-register skew | 5% of the period (50.9 ps) from the mean | 64.3 ps at SS on `ring_full`, TT and FF pass | so11p |
-| slew | 320 ps | 141 pins over at SS (worst 375.0 ps), 17 at TT, 54 at FF | so11p |
-| RTL check | every register paired | pass | so11p, r4 |
-| DRC, LVS | no marker | DRC not ended on p11 (pass on p10, so10); LVS pass | r4, 644eb02 |
-| static IR drop, power | 3% per rail, locked macro powers | pass, pass | r4, 644eb02 |
-| register ring, scan shift | 100 MHz | resets held in shift, +364 ps of setup after placement; chains pass the own shift simulation | s2, d6a0325 |
+| SLVT share | at most 35% of cells | 9.8% after the swap stage | p11, 77dc1fc; r5 own targets |
+| signal layers | M2 to M7 | M2 to M7, 1,151,780 um of wire, no router violation | p11, 65748f0; r5 routing |
+| clock slew | 60 ps at TT at every register clock pin | 105.7 ps on 23 pins of the matrix ring's gated leaf | r5 |
+| port-register skew | 5% of the period (50.9 ps) from the mean | 64.3 ps at SS on `ring_full`, TT and FF pass | r5 |
+| slew | 320 ps | 141 pins over at SS (worst 375.0 ps), 17 at TT, 54 at FF | r5 |
+| RTL check | every register paired | pass | r5 |
+| DRC, LVS | no marker | pass, pass | r5 |
+| static IR drop, power | 3% per rail, locked macro powers | pass, pass (64.8 mW) | r5 |
+| register ring, scan shift | 100 MHz | resets held in shift, +364 ps of setup after placement; chains pass the own shift simulation | s2, d6a0325; r5 own checks |
 
-ECO revisions:
+ECO revisions (run r5 on e41b80d unless named):
 
 | target | limit | `mdet_credit` | `mdet_tiebreak` |
 |---|---|---|---|
-| function | patched bench bit-exact | 12 of 12 runs, `cycles_per_vector` 8 with credits at the rated rate | 12 of 12 runs, `tie_order` differs from the base in all 8 vectors |
+| function | patched bench bit-exact | 12 of 12 runs, `cycles_per_vector` 8 with credits at the rated rate (15.2 with late credits) | 12 of 12 runs, `tie_order` differs from the base in all 8 vectors |
 | cells added | at most 150 | 56, 1 removed (r2) | 121, with 169 base-rule gates removed (r3) |
-| instances moved | at most 1% of the start's | 0 (r2) | 0 (r3) |
-| detailed route | no violation | 0 after 4 iterations, 1 h 49 min (r2) | 0 after 4 iterations, 2 h 28 min (r3) |
-| equivalence with the patched RTL | proved | pass (r4) | pass (r4) |
-| frozen parts | unchanged | fail: `llr_ready`'s port buffer removed (r4) | pass (r4) |
-| gate-level simulation | patched bench on the routed netlist | pass (r4) | pass, the tie test included (r4) |
+| instances moved | at most 1% of the start's | 0 (r2, r5 goals) | 0 (r3, r5 goals) |
+| detailed route | no violation | 0 after 4 iterations, 1 h 49 min (r2); DRC pass | 0 after 4 iterations, 2 h 28 min (r3); DRC pass |
+| equivalence with the patched RTL | proved | pass | pass |
+| frozen parts | unchanged | open: `llr_ready`'s port buffer removed | pass |
+| gate-level simulation | patched bench on the routed netlist | pass | pass, the tie test included |
+| setup at SS | WNS >= 0 | -223.1 ps; `llr_valid` -44.2 ps | -223.0 ps; `llr_valid` -45.2 ps |
+| hold at FF | WNS >= 0 | -9.0 ps on 27 endpoints | -9.4 ps on 26 endpoints |
+| sign-off | SIGNOFF PASS | SIGNOFF OPEN | SIGNOFF OPEN |
 
-Run r2 is `make signoff` on a clean clone of 27284d7 up to ECO 1's GDS,
-r3 the same on 171c62e, which built ECO 2 on r2's database, and r4 the
-same on 644eb02, which runs the sign-off runs and the own checks; their
-record is `runs/release_1.0.rst`. Earlier ECO runs on p10's database
-(e6, e7) are in `runs/e3_credit_routed.rst` and
-`runs/e7_tiebreak_routed.rst`.
+Runs r2 to r5 are `make signoff` on clean clones of the release branch
+(27284d7, 171c62e, 644eb02 and e41b80d), each taking from their digests
+what the one before had made; their record is `runs/release_1.0.rst`.
+Earlier ECO runs on p10's database (e6, e7) are in
+`runs/e3_credit_routed.rst` and `runs/e7_tiebreak_routed.rst`.
 
 ## Repository
 
