@@ -860,3 +860,15 @@ hold is at the corner named. A dash means the stage was not reached.
      - -
      - -
      - ``h4_vt_swap_p11.rst``
+   * - q1
+     - a119920 (OpenSTA on p11's final netlist and SPEF)
+     - probe of the ``llr_ready`` input path at SS: -25.3 ps into ``llr_data[2]`` (p11's final stage: -46.6 ps); 62 ps between the input delay's late reference register and the early capture clock, and 266 ps of data path with a hold buffer and three load-enable buffers in series
+     - -
+     - 324.00 x 216.00
+     - -
+     - -25.3 (this path)
+     - -
+     - -
+     - -
+     - -
+     - ``q1_llr_ready_path.rst``

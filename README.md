@@ -153,9 +153,12 @@ release, where the three revisions agree unless named):
   buffer, behind which a hold buffer stood (r4, r5); main's script keeps
   the port buffer (1cb4894), not yet run on a database;
 - the `llr_ready` input into the output register, -46.6 ps at SS at p11's
-  final stage, behind the 660 ps input budget and the hold buffer in
-  front of its port buffer; sign-off reports only each group's worst path,
-  so its figure there is not known;
+  final stage (-25.3 ps read by OpenSTA alone in probe q1,
+  `runs/q1_llr_ready_path.rst`): the input delay's reference register is
+  timed late and the output register early, with only the clock port in
+  common, and the load enable passes a hold buffer and three buffers in
+  series; sign-off reports only each group's worst path, so its figure
+  there is not known;
 - ECO 2 orders two children of equal metric by symbol only where their
   distances are equal too; whether the revised system model means that
   reading is not settled (`doc/tree.rst`, Tie rule);
