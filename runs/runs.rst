@@ -872,3 +872,15 @@ hold is at the corner named. A dash means the stage was not reached.
      - -
      - -
      - ``q1_llr_ready_path.rst``
+   * - ci
+     - 194c1b4 (clean clone)
+     - ``.ci/run`` with an empty HOME, through placement and the own checks, with the functional SDC's new false path, the clock step and the swap stage's slew and hold steps merged: passed in 33 minutes at low priority beside run p12's tree and global route stages and the release sign-off's last checks
+     - -
+     - 324.00 x 216.00
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - README, Test command

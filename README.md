@@ -75,13 +75,16 @@ Run p12, the next base, builds main in `build/` of its own (`make -f
 flow/Makefile`, a clean clone of 83fe40a to global route, to be continued
 from main's head, whose changes after 83fe40a touch only the late repair,
 the swap stage and the clock reports). At the time of this file it had
-passed the tree: setup at SS -768.9 ps placed before repair (p11:
--718.1 ps), -253.2 ps after the placement repair (p11: -158.5 ps) and
--320.2 ps after the repair behind the tree (p11: -248.3 ps), all on the
-preprocessor's lane products and the tree engine's enumerators. Why its
-placement repair stopped at 2,500 moves against p11's 5,300 was not
-looked into. p11's datapath misses of the same size were closed by the
-later repairs and the swap stage; whether p12's are is open.
+reached global route with no overflow and was in its late repair: setup
+at SS -768.9 ps placed before repair (p11: -718.1 ps), -253.2 ps after
+the placement repair (p11: -158.5 ps), -320.2 ps after the repair behind
+the tree (p11: -248.3 ps) and -364.3 ps at global route (p11: -381.3 ps),
+on the preprocessor's lanes and first stage and the tree engine's
+enumerators; the reset copy's path of the release is no longer among the
+worst. Why its placement repair stopped at 2,500 moves against p11's
+5,300 was not looked into. p11's datapath misses of the same size were
+closed by the later repairs and the swap stage; whether p12's are is
+open.
 
 The closure plan asked first for the preprocessor as one time-shared engine
 within 25,000 cells. Three structures were tried and none came within that
@@ -257,10 +260,10 @@ constraint that matches nothing, an illegal macro or an unconnected supply),
 then `signoff run --early` on the placed database, the floorplan and scan
 check, and the own checks that need no clock tree (reset fan-out, four-state
 reset, scan shift), each with its bad input. On a clean clone of commit
-2bb2eaf with an empty HOME, `.ci/run` passed in 53 minutes on 15 cores at
-low priority beside the release run's detailed route (35 minutes on
-6f711d9). The commits after it change the root Makefile's sign-off target,
-run records and documents, which CI does not reach.
+194c1b4 with an empty HOME, `.ci/run` passed in 33 minutes on 15 cores at
+low priority, beside run p12's tree and global route stages and the release sign-off's
+last checks. The commits after it change run records, documents and the
+README, which CI does not read.
 
 `make signoff` at the root builds all three revisions from a clean checkout
 to GDS and signs each off with its own configuration, with the own checks
