@@ -80,8 +80,8 @@ at SS -768.9 ps placed before repair (p11: -718.1 ps), -253.2 ps after
 the placement repair (p11: -158.5 ps), -320.2 ps after the repair behind
 the tree (p11: -248.3 ps) and -364.3 ps at global route (p11: -381.3 ps),
 on the preprocessor's lanes and first stage and the tree engine's
-enumerators; the reset copy's path of the release is no longer among the
-worst. Why its placement repair stopped at 2,500 moves against p11's
+enumerators; the preprocessor's worst path at global route starts at its
+first stage's state register, not at a reset copy as in the release. Why its placement repair stopped at 2,500 moves against p11's
 5,300 was not looked into. p11's datapath misses of the same size were
 closed by the later repairs and the swap stage; whether p12's are is
 open.
