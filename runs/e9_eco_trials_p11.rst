@@ -66,3 +66,41 @@ No detailed route, fill, GDS, timing after routing, frozen check or
 gate-level simulation was run on either trial. The placement estimates in
 the scripts' summaries (setup -248.3 ps before and after) are those of the
 start database's placement parasitics, not of its global routes.
+
+Trial e11t: ECO 1's port-buffer walk on p11's final database
+------------------------------------------------------------
+
+Release run r5 kept ECO 1's frozen-placement miss: on p11's database the
+script removed ``input807``, the port buffer of ``llr_ready``, because a
+hold buffer stood between the pin and it (``runs/release_1.0.rst``).
+Main's script follows the chain of single buffers from the pin to its
+end (1cb4894). Trial e11t ran ``eco/credit.tcl`` of 67d9f99 with
+``ECO_TRIAL=1`` (no detailed route) at three threads on p11's
+``final.odb``, the start of the release's ECO 1, in a build folder of its
+own:
+
+.. code-block:: text
+
+   make -f flow/Makefile openroad-script SCRIPT=eco/credit.tcl OUT=build/e11t \
+     CORNERS="slow fast" ECO_START=.../p11/final.odb \
+     ECO_CHAIN_REPORT=.../p11/reports/scan_chains.txt ECO_TRIAL=1 NUM_CORES=3
+
+.. code-block:: text
+
+   eco: start with 417225 instances, routed
+   eco: 6 flops into chain 5 ahead of llr_data\[7\]$_DFFE_PP_
+   eco: 5 hold buffers
+   eco credit
+   start instances 417225
+   cells added 55 (fill 0)
+   cells removed 0 (fill 152)
+   start instances moved 0
+   nets touched 60
+   setup wns before -205.5 ps, after -205.5 ps (placement estimate)
+   hold wns before -0.5 ps, after -0.5 ps (placement estimate)
+   eco: trial, detailed routing skipped
+
+No start cell is removed now, so ``input807`` stays (release: 56 added,
+1 removed, 6 hold buffers). The trial shows the script's own count only:
+no equivalence, frozen-placement check or gate-level simulation was run
+on its database, and it was not routed.

@@ -884,3 +884,15 @@ hold is at the corner named. A dash means the stage was not reached.
      - -
      - -
      - README, Test command
+   * - e11t
+     - 67d9f99 (on p11's final database)
+     - ECO 1 script with the port-buffer walk (trial, no detailed route): 55 cells added, none removed (``llr_ready``'s port buffer kept), none moved; no sign-off check run on it
+     - 417,225 + 55
+     - 324.00 x 216.00
+     - -
+     - -205.5 (placement estimate)
+     - -
+     - -0.5 (placement estimate)
+     - -
+     - -
+     - ``e9_eco_trials_p11.rst``

@@ -154,7 +154,8 @@ release, where the three revisions agree unless named):
   TT); main's clock step is not yet on a routed base;
 - ECO 1's frozen placement: its script removed p11's `llr_ready` port
   buffer, behind which a hold buffer stood (r4, r5); main's script keeps
-  the port buffer (1cb4894), not yet run on a database;
+  the port buffer (1cb4894): on p11's final database it removed no start
+  cell (trial e11t, without a detailed route), not yet routed;
 - the `llr_ready` input into the output register, -46.6 ps at SS at p11's
   final stage (-25.3 ps read by OpenSTA alone in probe q1,
   `runs/q1_llr_ready_path.rst`): the input delay's reference register is
