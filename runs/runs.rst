@@ -896,3 +896,15 @@ hold is at the corner named. A dash means the stage was not reached.
      - -
      - -
      - ``e9_eco_trials_p11.rst``
+   * - eb1
+     - b7d5127
+     - ``make -f eco/eco.mk eco-bench`` on main, whose RTL has the preprocessor's reset copies: both ECO patches apply without fuzz, and the patched benches pass (ECO 1 16 of 16 items, ``cycles_per_vector`` 8 and 15.2 with late credits; ECO 2 and ECO 2's bench on the base enumerator 16 of 16 each)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - README, Status

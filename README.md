@@ -66,7 +66,9 @@ Main has these changes since the release, none of them routed yet:
   p11's routed database: hold at FF -9.6 to -1.1 ps (24 failing endpoints
   to 1), at TT -1.0 to +6.5 ps, pins over the slew limit 185 to 67
   (`runs/h4_vt_swap_p11.rst`);
-- ECO 1's script keeps the `llr_ready` port buffer (1cb4894), a revision
+- ECO 1's script keeps the `llr_ready` port buffer (1cb4894; trial e11t
+  on p11's final database removed no start cell), both ECO patches apply
+  to main's RTL and their benches pass there (run eb1), a revision
   that joins no flop gets its start's chain report (f14bebd), and a flow
   stage that runs again clears the digests of the later ones as well as
   their databases (4660fe3).
