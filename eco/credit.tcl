@@ -26,6 +26,12 @@ if {$ready_buffer_net eq ""} {
   error "eco: llr_ready has no port buffer"
 }
 set ready_loads [eco_port_loads $ready_buffer_net]
+# The gates and buffers right behind the port buffer, which take the sent
+# beat below. A buffer there (a hold buffer in run p12) keeps its loads
+# and takes the sent beat at its input, so that no start cell is left
+# without loads and removed (trial e13t on p12's global route had removed
+# such a hold buffer).
+set ready_first [lmap iterm [$ready_buffer_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
 foreach iterm $ready_loads {
   if {![string match u_llr_out.* [[$iterm getInst] getName]]} {
     error "eco: llr_ready reaches [[$iterm getInst] getName] outside u_llr_out"
@@ -95,7 +101,7 @@ foreach row $eco_gates {
 set sent [credit_net net:credit_sent]
 lappend gates [eco_cell u_llr_out.credit_sent_and AND2x2_ASAP7_75t_L \
   [list A [credit_net net:credit_shown_valid] B [credit_net net:credit_has_credit] Y $sent]]
-foreach iterm $ready_loads {
+foreach iterm $ready_first {
   eco_connect [$iterm getInst] [[$iterm getMTerm] getName] $sent
 }
 foreach iterm [$ready_buffer_net getITerms] {
