@@ -104,3 +104,32 @@ No start cell is removed now, so ``input807`` stays (release: 56 added,
 1 removed, 6 hold buffers). The trial shows the script's own count only:
 no equivalence, frozen-placement check or gate-level simulation was run
 on its database, and it was not routed.
+
+Trials e13t to e16t: both ECO scripts on p12's global route
+-----------------------------------------------------------
+
+Run p12, the next base, reached global route with a netlist that differs
+from p11's (the preprocessor's reset copies), so both ECO scripts were
+tried on its ``global_route.odb`` with ``ECO_TRIAL=1`` at three threads,
+each in a build folder of its own, as above:
+
+- e13t, ``eco/credit.tcl`` of b7d5127 on p12's global route: 54 cells
+  added, 1 removed, none moved. The removed cell was ``hold11083``, a hold
+  buffer right behind the port buffer ``input806`` on the ``llr_ready``
+  net (the pin, ``hold11082``, ``input806``, then ``hold11083`` and
+  ``u_llr_out._114_``; read from the database by a small OpenROAD
+  script): the script moved the loads behind it to the sent beat and
+  swept it as a buffer without loads.
+- e14t, ``eco/tiebreak.tcl`` on e13t's database: 4 parents rebuilt, 121
+  gates added and 164 base-rule gates removed, none moved (release: 169
+  removed, on p11's netlist).
+- 92da87e changes ECO 1's script so that the gates and buffers right
+  behind the port buffer take the sent beat at their own pins, and a
+  buffer there keeps its loads.
+- e15t, ``eco/credit.tcl`` of 92da87e on p12's global route: 54 cells
+  added, none removed, none moved.
+- e16t, the same script on p11's ``final.odb``: 55 cells added, none
+  removed, none moved, as e11t.
+
+As with e11t, these are the scripts' own counts. None of these databases
+was routed, checked for equivalence or simulated.

@@ -908,3 +908,51 @@ hold is at the corner named. A dash means the stage was not reached.
      - -
      - -
      - README, Status
+   * - e13t
+     - b7d5127 (on p12's global route)
+     - ECO 1 script (trial): 54 cells added, 1 removed (a hold buffer behind the port buffer), none moved
+     - 410,749 + 54 - 1
+     - 324.00 x 216.00
+     - -
+     - -320.2 (placement estimate)
+     - -
+     - +4.0 (placement estimate)
+     - -
+     - -
+     - ``e9_eco_trials_p11.rst``
+   * - e14t
+     - b7d5127 (on e13t's database)
+     - ECO 2 script (trial): 121 gates added, 164 base-rule gates removed, none moved
+     - 410,394 + 121 - 164
+     - 324.00 x 216.00
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``e9_eco_trials_p11.rst``
+   * - e15t
+     - 92da87e (on p12's global route)
+     - ECO 1 script with the gates behind the port buffer taking the sent beat (trial): 54 cells added, none removed, none moved
+     - 410,749 + 54
+     - 324.00 x 216.00
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``e9_eco_trials_p11.rst``
+   * - e16t
+     - 92da87e (on p11's final database)
+     - ECO 1 script as e15t (trial): 55 cells added, none removed, none moved
+     - 417,225 + 55
+     - 324.00 x 216.00
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``e9_eco_trials_p11.rst``

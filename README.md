@@ -66,8 +66,9 @@ Main has these changes since the release, none of them routed yet:
   p11's routed database: hold at FF -9.6 to -1.1 ps (24 failing endpoints
   to 1), at TT -1.0 to +6.5 ps, pins over the slew limit 185 to 67
   (`runs/h4_vt_swap_p11.rst`);
-- ECO 1's script keeps the `llr_ready` port buffer (1cb4894; trial e11t
-  on p11's final database removed no start cell), both ECO patches apply
+- ECO 1's script keeps the `llr_ready` port buffer (1cb4894, 92da87e;
+  trials e15t on p12's global route and e16t on p11's final database
+  removed no start cell), both ECO patches apply
   to main's RTL and their benches pass there (run eb1), a revision
   that joins no flop gets its start's chain report (f14bebd), and a flow
   stage that runs again clears the digests of the later ones as well as
@@ -156,8 +157,9 @@ release, where the three revisions agree unless named):
   TT); main's clock step is not yet on a routed base;
 - ECO 1's frozen placement: its script removed p11's `llr_ready` port
   buffer, behind which a hold buffer stood (r4, r5); main's script keeps
-  the port buffer (1cb4894): on p11's final database it removed no start
-  cell (trial e11t, without a detailed route), not yet routed;
+  the port buffer and the buffers right behind it (1cb4894, 92da87e): on
+  p11's final database and p12's global route it removed no start cell
+  (trials e11t, e15t and e16t, without a detailed route), not yet routed;
 - the `llr_ready` input into the output register, -46.6 ps at SS at p11's
   final stage (-25.3 ps read by OpenSTA alone in probe q1,
   `runs/q1_llr_ready_path.rst`): the input delay's reference register is
