@@ -27,7 +27,10 @@ proc place_changed_cells {before} {
   }
   puts "$::env(REPAIR_OUTPUT): $added cells added, [llength $locked] locked"
   keep_eco_room
-  detailed_placement
+  # Repair can drop a long-wire buffer over a macro, deeper than the
+  # legalizer's default search reaches (run p12: wire12861, DPL-0036), as
+  # in the placement stage. Only new and resized cells can move here.
+  detailed_placement -max_displacement {2000 400}
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
