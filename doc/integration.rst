@@ -71,6 +71,18 @@ once, and they rise only after the fourth edge of the reset's clock after the
 pin rises, so the first transfer or ring byte is taken on the fifth edge. The
 interface description, section Resets, gives every edge.
 
+The handshake outputs fall with ``rst_n`` through the synchronizer's
+asynchronous set, and each is also gated by a registered copy two edges
+behind the synchronizer's output, so the synchronizer's clocked release
+never reaches a port. Since 83fe40a (after release 1.0) the block's
+functional SDC states this as a false path for setup from
+``u_core_reset.u_second`` to ``sym_ready``, ``chan_ready`` and
+``llr_valid``, with the proof in its comment; hold on those paths stays
+checked. Release 1.0's SDC times the path, and its ``llr_valid`` misses
+by 18.9 ps at SS on it.
+How a timing view written with the new SDC represents that path was not
+read.
+
 The two west senders, the channel estimator and the symbol source, share
 ``rst_n`` with the detector. Blocks pair with estimates by arrival order and
 an estimate has no start marker, so both senders must restart together after
