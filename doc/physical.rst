@@ -471,7 +471,10 @@ Global routing derates M2 by half, M3 by 40%, M4 and M5 by 30% and M6 and
 M7 by 20%, because the lower layers carry the cell pins and the M1/M2 rails.
 After global routing the late repair stage (``flow/late_repair.tcl``) routes
 the design again with the same settings, reads the parasitics of those
-routes, and repairs slew, capacitance and fanout with 10% of margin on each.
+routes, and repairs slew, capacitance and fanout with 10% of margin on each. New and
+resized cells are legalized with the placement stage's search of 2,000
+sites and 400 rows, since in run p12 a repair buffer over a macro lay
+beyond the legalizer's default reach (DPL-0036).
 It works as an ECO: the fill comes out, every cell that keeps its master is
 locked while the new and resized cells are legalized, only the nets that
 changed are routed again, and the fill goes back. In run pf2 the global
@@ -659,7 +662,11 @@ only when the content of its inputs or settings changes, and a stage that
 runs again first removes the databases of all later stages and the final
 views. An output folder therefore never holds a netlist from one run beside
 a layout from another, as happened in run p4, where a later call re-made the
-synthesized netlist that sign-off then read against the older layout.
+synthesized netlist that sign-off then read against the older layout. The
+later stages' digests go with their databases, because make reads the
+files' dates once, when it starts: in run p12 a floorplan made again for a
+new SDC came out the same, the power grid's digest with it, and the scan
+swap then found no ``pdn.odb`` (fixed in 4660fe3).
 
 Placement, the clock tree builder and both routers give different results at
 different thread counts, so ``flow/settings.mk`` pins ``NUM_CORES`` to 8 and
