@@ -267,8 +267,9 @@ check, and the own checks that need no clock tree (reset fan-out, four-state
 reset, scan shift), each with its bad input. On a clean clone of commit
 194c1b4 with an empty HOME, `.ci/run` passed in 33 minutes on 15 cores at
 low priority, beside run p12's tree and global route stages and the release sign-off's
-last checks. The commits after it change run records, documents and the
-README, which CI does not read.
+last checks. The commits after it change the ECO 1 script, the late
+repair's legalization, run records, documents and the README; CI reaches
+none of them.
 
 `make signoff` at the root builds all three revisions from a clean checkout
 to GDS and signs each off with its own configuration, with the own checks
