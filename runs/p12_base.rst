@@ -86,9 +86,57 @@ buffers) and every port register lay within 24.3 ps of the mean. The
 stopped call's hold repair added 695 buffers (p11's late repair: 1,845),
 the first figure of the scan re-stitch on a whole run.
 
+The second late repair ended (about 35 minutes) with these figures on
+global-route parasitics, against p11's late repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - p12
+     - p11
+   * - setup WNS at SS
+     - -361.8 ps
+     - -311.2 ps
+   * - setup TNS at SS, failing endpoints
+     - -465.2 ns, 3,715
+     - -352.9 ns, 3,321
+   * - hold WNS (slow and fast corners)
+     - +10.0 ps, none failing
+     - +8.8 ps, none failing
+   * - slew, capacitance and fanout over their limits (margin 10%)
+     - none
+     - none
+   * - hold buffers of the stage
+     - 695
+     - 1,845
+   * - cells L / R / SL
+     - 152,870 / 6,863 / 2,571
+     - 151,636 / 9,969 / 4,756
+   * - utilization
+     - 50.2%
+     - 50.7%
+
+Worst path by unit after the late repair: the preprocessor -361.8 ps (the
+second stage's ``lo_re`` into a lane's ``factor_b2``), the tree engine
+-297.6 ps, the top -207.0 ps (``llr_ready`` into ``llr_data[3]``), the
+matrix ring -162.0 ps, the LLR unit -112.0 ps, the vector buffer -75.5 ps
+(``sym_valid``), the LLR output stage -38.8 ps (``llr_ready``) and the
+rotation's clock gate -14.8 ps. In p11 the swap stage after routing took
+every unit but the preprocessor's reset copy and ``llr_ready`` to or
+above zero from misses of this size; whether it does so here is open.
+
+The ``llr_ready`` path has grown: the late repair put a second hold
+buffer in front of the port buffer (the pin, ``hold13432``,
+``hold11082``, then the port buffer ``input806``, read from the database
+by the small OpenROAD script of trial e13t), so every load of the input
+now waits for two RVT buffers before the port buffer, where p11 had one
+(``runs/q1_llr_ready_path.rst``). The hold repair puts its buffers where
+all loads share them; why the input needs them here was not read.
+
 State at this record
 --------------------
 
-The second late repair was running when this record was written; the
-detailed route, the swap stage and the final stage follow in the same
-make call.
+The detailed route, the swap stage and the final stage follow the late
+repair in the same make call, and were running or waiting when this
+record was written.
