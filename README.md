@@ -74,20 +74,20 @@ Main has these changes since the release, none of them routed yet:
   stage that runs again clears the digests of the later ones as well as
   their databases (4660fe3).
 
-Run p12, the next base, builds main in `build/` of its own (`make -f
-flow/Makefile`, a clean clone of 83fe40a to global route, to be continued
-from main's head, whose changes after 83fe40a touch only the late repair,
-the swap stage and the clock reports). At the time of this file it had
-reached global route with no overflow and was in its late repair: setup
-at SS -768.9 ps placed before repair (p11: -718.1 ps), -253.2 ps after
-the placement repair (p11: -158.5 ps), -320.2 ps after the repair behind
-the tree (p11: -248.3 ps) and -364.3 ps at global route (p11: -381.3 ps),
-on the preprocessor's lanes and first stage and the tree engine's
-enumerators; the preprocessor's worst path at global route starts at its
-first stage's state register, not at a reset copy as in the release. Why its placement repair stopped at 2,500 moves against p11's
-5,300 was not looked into. p11's datapath misses of the same size were
-closed by the later repairs and the swap stage; whether p12's are is
-open.
+Run p12, the next base, builds main in a build folder of its own, in
+several make calls that each take from their digests what the one before
+made (`runs/p12_base.rst`). It reached global route with no overflow at
+-364.3 ps at SS (p11: -381.3 ps), and after the late repair, with the new
+clock step, read -361.8 ps at SS (p11: -311.2 ps), hold +10.0 ps with 695
+hold buffers (p11: 1,845) and no slew, capacitance or fanout miss, on
+global-route parasitics. Its worst paths are the preprocessor's data
+paths, the tree engine's enumerators and `llr_ready`, which now passes
+two hold buffers before its port buffer. The preprocessor's worst path no
+longer starts at a reset copy. Its detailed route, swap stage and final
+stage were running when this file was written; whether the swap stage
+takes its data paths to zero, as on p11, is open. The late repair stopped
+once on a buffer that the legalizer could not place (DPL-0036, fixed in
+a89afd7), and an earlier call stopped on a flow fault that 4660fe3 fixes.
 
 The closure plan asked first for the preprocessor as one time-shared engine
 within 25,000 cells. Three structures were tried and none came within that
