@@ -126,6 +126,14 @@ rotation's clock gate -14.8 ps. In p11 the swap stage after routing took
 every unit but the preprocessor's reset copy and ``llr_ready`` to or
 above zero from misses of this size; whether it does so here is open.
 
+The clock reports of the late repair's database (``flow/clock_report.tcl``
+at each corner, global-route parasitics): no clock pin over 60 ps at TT
+(worst 44.6 ps) or FF (41.0 ps), 12 SRAM clock pins at up to 66.1 ps at
+SS; the 304 port registers of ``clk`` within 17.7 ps of their mean at TT
+and FF and 24.3 ps at SS, against the specification's 50.9 ps (p11's late
+repair: 23 pins over 60 ps at TT, worst 127.3 ps; port registers up to
+62.8 ps from the mean at TT and 82.7 ps at SS).
+
 The ``llr_ready`` path has grown: the late repair put a second hold
 buffer in front of the port buffer (the pin, ``hold13432``,
 ``hold11082``, then the port buffer ``input806``, read from the database

@@ -80,7 +80,9 @@ made (`runs/p12_base.rst`). It reached global route with no overflow at
 -364.3 ps at SS (p11: -381.3 ps), and after the late repair, with the new
 clock step, read -361.8 ps at SS (p11: -311.2 ps), hold +10.0 ps with 695
 hold buffers (p11: 1,845) and no slew, capacitance or fanout miss, on
-global-route parasitics. Its worst paths are the preprocessor's data
+global-route parasitics; its clock pins stayed within 44.6 ps at TT and
+its port registers within 24.3 ps of their mean at SS (p11: 127.3 and
+82.7 ps). Its worst paths are the preprocessor's data
 paths, the tree engine's enumerators and `llr_ready`, which now passes
 two hold buffers before its port buffer. The preprocessor's worst path no
 longer starts at a reset copy. Its detailed route, swap stage and final
