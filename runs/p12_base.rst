@@ -30,6 +30,14 @@ one before had made:
   with the placement stage's search (2,000 sites, 400 rows): from the late
   repair on.
 
+.. image:: p12_global_route.png
+
+p12 at global route, written by ``flow/picture.tcl`` in the global route
+stage (``reports/global_route_small.png``): preprocessor green, tree
+engine yellow, LLR unit cyan, rotation magenta, vector buffer red, other
+units grey, with the matrix ring's macros on the north edge, the vector
+buffer's on the south edge and the LLR buffer's on the east edge.
+
 Figures by stage
 ----------------
 
