@@ -493,9 +493,12 @@ than the global routes did; and one clock leaf of the matrix ring's gated
 branch is not split (132 ps at TT after routing). The fixes are to free the
 test pins before ``repair_design`` in this stage (run p11), to split clock
 leaves whose slew on global routes is over the limit (Clocks, Clock tree on
-global routes), and a repair stage of the same kind on the routed database
-with extracted parasitics followed by the detailed router's incremental
-step, which has not run yet. Detailed routing uses
+global routes), and, on the routed database with extracted parasitics,
+the swap stage's slew and hold steps, which change flavours only and need
+no new route (Threshold-voltage swap below; tried on p11's routed
+database in trial h4, not yet in a whole run). A repair stage that adds
+cells on the routed database, followed by the detailed router's
+incremental step, has not been written. Detailed routing uses
 M2 to M7 only. ASAP7 has no antenna rules in its
 technology LEF, so there is nothing to repair. The GDS is streamed by
 KLayout from the routed DEF with the kit's layer map and cell layouts. The
