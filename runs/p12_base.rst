@@ -154,5 +154,9 @@ State at this record
 --------------------
 
 The detailed route, the swap stage and the final stage follow the late
-repair in the same make call, and were running or waiting when this
-record was written.
+repair in the same make call. The detailed route began at about 06:20
+UTC; its first iteration ended with 42,061 violations, at about 47 GB of
+memory with some swap, and the second had begun when this record was
+written. It is not expected to end before the machine's runs stop; a cut
+route restarts from the late repair's database, which make keeps by its
+digest.
