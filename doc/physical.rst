@@ -672,8 +672,11 @@ new SDC came out the same, the power grid's digest with it, and the scan
 swap then found no ``pdn.odb`` (fixed in 4660fe3).
 
 Placement, the clock tree builder and both routers give different results at
-different thread counts, so ``flow/settings.mk`` pins ``NUM_CORES`` to 8 and
-every stage's digest records it. A run that the documents cite uses the
+different thread counts, so ``flow/settings.mk`` pins ``NUM_CORES`` and
+every stage's digest records it. Runs up to p12 and the release runs used 8
+threads; from run p13 the count is 12, so that the detailed route (3 hours
+20 minutes on 8 threads in p11) fits beside the rest of a working day, with
+the other cores left for checks. A run that the documents cite uses the
 pinned count. A target that reads an output folder, such as
 ``check-floorplan``, must be called with the count that built the folder,
 or make builds it again from the floorplan and removes the later databases. CI sets its own count on make's command line, and so did the

@@ -294,8 +294,15 @@ proc limit_slvt {} {
       set slack 1e30
       foreach iterm [$inst getITerms] {
         if {![$iterm isOutputSignal]} continue
-        set name [string map {\[ \\[ \] \\]} "[$inst getName]/[[$iterm getMTerm] getName]"]
-        set slack [expr {min($slack, [get_property [get_pins $name] slack_max])}]
+        # The database's name, looked up as it stands: get_pins reads its
+        # argument as a pattern, and escaping the brackets of a name that
+        # already holds escaped ones matched no pin (trial h1).
+        set name "[$inst getName]/[[$iterm getMTerm] getName]"
+        set pin [sta::find_pin $name]
+        if {$pin eq "NULL" || $pin eq ""} {
+          error "limit_slvt: no timing pin $name"
+        }
+        set slack [expr {min($slack, [get_property $pin slack_max])}]
       }
       lappend ranked [list $slack $inst]
     }

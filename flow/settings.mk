@@ -10,7 +10,7 @@ LEF_DIR      := $(PLATFORM_DIR)/lef
 # routers give different results at different thread counts, so the count
 # is pinned here and enters each stage's digest. Only CI overrides it, on
 # make's command line.
-NUM_CORES    := 8
+NUM_CORES    := 12
 
 MACROS := fakeram_256x128 fakeram7_64x256 fakeregfile_128x64
 
