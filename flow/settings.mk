@@ -8,8 +8,7 @@ LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
 LEF_DIR      := $(PLATFORM_DIR)/lef
 # Thread count of every OpenROAD stage. Placement, the clock tree and the
 # routers give different results at different thread counts, so the count
-# is pinned here and enters each stage's digest. Only CI overrides it, on
-# make's command line.
+# is pinned here and enters each stage's digest. CI uses the same count.
 NUM_CORES    := 12
 
 MACROS := fakeram_256x128 fakeram7_64x256 fakeregfile_128x64
