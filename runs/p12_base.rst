@@ -150,13 +150,13 @@ now waits for two RVT buffers before the port buffer, where p11 had one
 (``runs/q1_llr_ready_path.rst``). The hold repair puts its buffers where
 all loads share them; why the input needs them here was not read.
 
-State at this record
---------------------
+How the run ended
+-----------------
 
-The detailed route, the swap stage and the final stage follow the late
-repair in the same make call. The detailed route began at about 06:20
-UTC; its first iteration ended with 42,061 violations, at about 47 GB of
-memory with some swap, and the second had begun when this record was
-written. It is not expected to end before the machine's runs stop; a cut
-route restarts from the late repair's database, which make keeps by its
-digest.
+The detailed route began at about 06:20 UTC; its first iteration ended
+with 42,061 violations, at about 47 GB of memory with some swap. The make
+call was stopped by hand at 09:17 UTC, in the route's second iteration, to
+free the machine for a CI run on main. The machine was replaced before the
+route could restart, and with it every database of p12, so p12 has no
+routed figure. Run p13 builds main again from the start, at 12 threads
+(``runs/p13_base.rst``).

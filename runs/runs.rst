@@ -956,3 +956,27 @@ hold is at the corner named. A dash means the stage was not reached.
      - -
      - -
      - ``e9_eco_trials_p11.rst``
+   * - p12
+     - a89afd7 (several make calls on one clean clone, from 284f764; ``p12_base.rst``)
+     - late repair on global routes; the detailed route was stopped by hand in its second iteration (09:17 UTC) to free the machine for a CI run, and the machine was then replaced, so none of p12's databases is kept
+     - 162,304
+     - 324.00 x 216.00
+     - 50.2%
+     - -361.8 (global route: -364.3)
+     - -465.2
+     - +10.0 (SS and FF)
+     - none
+     - 42,061 after the route's first iteration
+     - ``p12_base.rst``
+   * - ci
+     - be03910 (clean clone)
+     - ``.ci/run`` with an empty HOME, through placement and the own checks, with the 12-thread flow and ``limit_slvt``'s pin lookup: passed in 12 minutes beside run p13's synthesis and placement (mutant draw: survivors 31, 95 and 104; bench ``cycles_per_vector`` 8, ``latency_cycles`` 41)
+     - -
+     - 324.00 x 216.00
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - README, Test command

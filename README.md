@@ -267,11 +267,11 @@ constraint that matches nothing, an illegal macro or an unconnected supply),
 then `signoff run --early` on the placed database, the floorplan and scan
 check, and the own checks that need no clock tree (reset fan-out, four-state
 reset, scan shift), each with its bad input. On a clean clone of commit
-194c1b4 with an empty HOME, `.ci/run` passed in 33 minutes on 15 cores at
-low priority, beside run p12's tree and global route stages and the release sign-off's
-last checks. The commits after it change the ECO 1 script, the late
-repair's legalization, run records, documents and the README; CI reaches
-none of them.
+be03910 with an empty HOME, `.ci/run` passed in 12 minutes on 15 cores,
+beside the synthesis and placement of run p13 (on 194c1b4 it had taken 33
+minutes at low priority beside heavier runs). The commits after be03910
+change run records, documents and the README only, unless the Status
+section names another.
 
 `make signoff` at the root builds all three revisions from a clean checkout
 to GDS and signs each off with its own configuration, with the own checks
