@@ -324,6 +324,14 @@ repair_design -slew_margin 10 -cap_margin 10
 # this stage left +4.0 ps, and the extracted routes then missed by up to
 # 13.5 ps at FF on 52 scan links.
 set cells_before [llength [$block getInsts]]
+# Hold repair in two passes. The first may not cost a path its setup
+# slack, so hold buffers go on branches of their own where the path has
+# one; the second, which may, takes what is left. In one pass that may
+# cost setup, run p13 put two hold buffers on the shared path of
+# llr_ready, in front of and behind its port buffer, for one endpoint
+# (u_llr_out.skid_valid) while the output register's load enable, which
+# misses setup, had over 70 ps of hold slack at FF.
+repair_timing -hold -hold_margin $::env(LATE_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 repair_timing -hold -hold_margin $::env(LATE_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) -allow_setup_violations
 puts "$stage: [expr {[llength [$block getInsts]] - $cells_before}] hold buffers"
 set_case_analysis 0 [get_ports {scan_en test_mode}]

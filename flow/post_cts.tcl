@@ -66,6 +66,14 @@ dict for {kind entries} $kinds {
 close $file
 set cells_before [llength [[ord::get_db_block] getInsts]]
 
+# Hold repair in two passes. The first may not cost a path its setup
+# slack, so hold buffers go on branches of their own where the path has
+# one; the second, which may, takes what is left. In one pass that may
+# cost setup, run p13 put two hold buffers on the shared path of
+# llr_ready, in front of and behind its port buffer, for one endpoint
+# (u_llr_out.skid_valid) while the output register's load enable, which
+# misses setup, had over 70 ps of hold slack at FF.
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) -allow_setup_violations
 puts "post_cts: [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}] hold buffers"
 set_case_analysis 0 [get_ports {scan_en test_mode}]
