@@ -88,24 +88,6 @@ proc is_buffer_cell {inst} {
   return [expr {$inst ne "" && [string match BUF* [[$inst getMaster] getName]]}]
 }
 
-# A buffer left without loads is removed with its output net, and so on up
-# the branch. Its pins come off their nets first, as the timer keeps them
-# otherwise.
-proc remove_unloaded {inst} {
-  while {[is_buffer_cell $inst]} {
-    set output [[$inst findITerm Y] getNet]
-    if {[$output getITermCount] > 1 || [llength [$output getBTerms]]} return
-    set above [driver_of [[$inst findITerm A] getNet]]
-    puts "$::env(REPAIR_OUTPUT): [$inst getName] drives nothing now and is removed"
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
-    }
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $output
-    set inst $above
-  }
-}
-
 proc location_of {inst} {
   global units
   lassign [$inst getLocation] x y
@@ -174,7 +156,12 @@ for {set round 0} {$round <= 3} {incr round} {
   # A late register gets a buffer of its own, fed from the lowest net of
   # its branch whose buffer input arrives no later than the mean, and
   # placed beside that buffer, never above its clock gate. A register that
-  # already has a buffer of its own takes it along. The climb stops at
+  # already has a buffer of its own keeps it where it is: in trial t1 a
+  # register moved in round 0 was still 33.5 ps late in round 1, and moving
+  # its buffer again (setLocation and a new input net, in place of a new
+  # buffer) left the parasitics estimator inconsistent, so that the next
+  # repair_design stopped with EST-0104; a fresh global route did not
+  # clear it (t1a), keeping the buffer did (t1b). The climb stops at
   # buffers more than CTS_CLUSTER_DIAMETER um from the register: in trial
   # c1 a register hung beside a repair buffer 148 um away saw 141 ps of
   # slew at its clock pin and came out later than before. An early
@@ -200,6 +187,10 @@ for {set round 0} {$round <= 3} {incr round} {
     if {[$net getITermCount] == 2 && [is_buffer_cell $level]} {
       set own $level
       set level [driver_of [[$own findITerm A] getNet]]
+    }
+    if {$own ne ""} {
+      puts [format "$stage: %s %.1f ps, %.1f ps late, keeps its own buffer %s" $name $arrival [expr {$arrival - $mean}] [$own getName]]
+      continue
     }
     lassign [$iterm getAvgXY] found register_x register_y
     set reach [expr {$::env(CTS_CLUSTER_DIAMETER) * $units}]
@@ -251,24 +242,14 @@ for {set round 0} {$round <= 3} {incr round} {
       [$iterm getNet] setSigType CLOCK
       puts [format "$stage: %s %.1f ps, %.1f ps early, delay buffer at its clock pin" $name $arrival [expr {$mean - $arrival}]]
     } else {
-      set buffer $own
-      set old_feed ""
-      if {$buffer ne ""} {
-        set old_feed [driver_of [[$buffer findITerm A] getNet]]
-        lassign [$beside getLocation] x y
-        $buffer setLocation $x $y
-        dict unset round_before [$buffer getName]
-      } else {
-        insert_buffer -buffer_cell $::env(CTS_DELAY_BUFFER) -load_pins [pin_of $iterm] -location [location_of $beside] \
-          -buffer_name clkport_$port_count -net_name clkport_net_$port_count
-        [$iterm getNet] setSigType CLOCK
-        set buffer [[[$iterm getNet] getFirstOutput] getInst]
-      }
+      insert_buffer -buffer_cell $::env(CTS_DELAY_BUFFER) -load_pins [pin_of $iterm] -location [location_of $beside] \
+        -buffer_name clkport_$port_count -net_name clkport_net_$port_count
+      [$iterm getNet] setSigType CLOCK
+      set buffer [[[$iterm getNet] getFirstOutput] getInst]
       [$buffer findITerm A] disconnect
       [$buffer findITerm A] connect $feed
       puts [format "$stage: %s %.1f ps, %.1f ps late, onto %s from %s beside %s" $name $arrival [expr {$arrival - $mean}] \
         [$buffer getName] [$feed getName] [$beside getName]]
-      remove_unloaded $old_feed
     }
     incr port_count
   }
