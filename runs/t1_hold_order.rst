@@ -75,15 +75,58 @@ clock step that p12 and p13 never ran. That branch is in main, so the
 fault is main's, not the two-pass repair's; it stops any run whose clock
 step moves a register twice.
 
-A second call (t1a) of the stage from a copy of the script that routes
-globally again after the clock rounds was started to see whether a fresh
-route clears the state, and stopped by hand after a minute, because p13's
-detailed route had filled the memory (44 GB resident and 20 GB of swap).
+Two more calls of the late repair stage on the same global-route
+database, each from a copy of the branch's script and writing a database
+of its own name, after p13's detailed route had ended:
 
-Open
-----
+- t1a routes globally again (``global_route -congestion_iterations 50``,
+  then ``estimate_parasitics -global_routing``) after the clock rounds. It
+  stopped on the same EST-0104 in ``repair_design``, so a fresh route
+  does not clear the state. (A first t1a call was stopped by hand after a
+  minute, while p13's detailed route held 44 GB and 20 GB of swap.)
+- t1b lets a port register that already has a buffer of its own keep it:
+  the register of round 1 (33.5 ps late, within the specification's
+  50.9 ps) stays, round 1 finds nothing to do, and the stage ran to its
+  end. The branch's script now does this, and the branch of the clock
+  step that moved a buffer a second time is gone (e13baca); the script
+  differs from t1b's copy only by that dead branch.
 
-- whether a fresh global route after the clock rounds clears EST-0104, or
-  the buffer must be moved by other means;
-- the late repair's figures with the two-pass repair, and the
-  ``llr_ready`` path after it.
+Late repair, on global-route parasitics at SS, p13 against t1b:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - p13
+     - t1b
+   * - setup WNS
+     - -361.8 ps
+     - -362.1 ps
+   * - setup TNS, failing endpoints
+     - -465.2 ns, 3,715
+     - -460.8 ns, 3,653
+   * - hold WNS, failing endpoints
+     - +10.0 ps, none
+     - +10.0 ps, none
+   * - hold buffers of the stage
+     - 695
+     - 783
+   * - top level's worst path
+     - -207.0 ps, ``llr_ready`` into ``llr_data[3]``
+     - -172.2 ps, a preprocessor lane into ``ent_data[50]``
+   * - vector buffer's worst path (``sym_valid``)
+     - -75.5 ps
+     - -30.2 ps
+   * - LLR output stage's worst path (``llr_ready``)
+     - -38.8 ps
+     - +20.9 ps
+   * - port registers from their mean
+     - within 24.3 ps
+     - within 33.5 ps
+
+So the two-pass repair takes the hold buffers off the input ports'
+shared paths: ``llr_ready`` into the output register is no longer the
+top's worst path (it is better than -172.2 ps; its own figure was not
+read), and ``sym_valid`` gains 45 ps. The worst path and the total are
+unchanged, as they lie in the preprocessor and the tree engine. main
+carries the change from d66f37a; no base has been routed with it.
