@@ -40,3 +40,85 @@ to 1%), the procedure found all 2,514 SLVT cells' output pins and turned
 asked for. Before the fix it stopped on the first bracketed name (trial h1).
 The flow calls it at the limit of 35%, which no stage reaches, so it
 changed nothing in p13.
+
+Detailed route
+--------------
+
+The detailed route ran from 14:19 to 15:16 UTC (56 minutes on 12 threads,
+the machine otherwise nearly idle; p11 took 3 hours 20 minutes on 8
+threads beside other runs). Violations over its iterations: 42,061, 5,869,
+4,190, 151, 4 and 0. It left 1,131,642 um of wire and 1,744,161 vias, with
+a peak of 47.8 GB of memory by its own count; with trial t1's stages
+beside it, the machine had up to 20 GB in swap during its first two
+iterations.
+
+Swap stage
+----------
+
+``reports/vt_swap.txt``, on the extracted routes (379 s on 12 threads after
+the extraction):
+
+.. code-block:: text
+
+   figure                                           before      after
+   SLVT cells                                         2571      16856
+   SLVT share (%)                                      1.6       10.4
+   pins over the slew limit, any corner                297         57
+   worst slew over the limit (ps)                   361.02     354.49
+   setup WNS at SS (ps)                             -373.4     -273.5
+   setup TNS at SS (ps)                          -406129.3   -87589.6
+   setup failing endpoints at SS                      3365       1003
+   hold WNS at FF (ps)                                -5.7       -0.8
+   hold failing endpoints at FF, pins free              60          2
+   hold WNS at TT (ps)                                 3.8        3.8
+
+The slew step made 46 drivers faster and the hold step 157 cells slower,
+none with a new cell or wire.
+
+Final stage
+-----------
+
+``reports/final_summary.txt`` and ``final_worst_by_unit.txt`` (extracted
+routes, SS and FF loaded one SPEF per corner):
+
+.. code-block:: text
+
+   utilization 50.2 %
+   setup wns -273.5 ps
+   setup tns -87589.6 ps
+   setup failing endpoints 1002
+   hold wns -0.8 ps
+   hold failing endpoints 2
+   cells L   138763   85.5 %
+   cells R     6685    4.1 %
+   cells SL   16856   10.4 %
+
+   unit                   slack_ps  startpoint -> endpoint
+   u_preproc                -273.5  u_preproc.u_first.shared_select[7]$_DFF_P_/QN -> u_preproc.g_lane[1].u_lane.factor_b2[21]$_DFFE_PP_/D
+   top                       -64.1  llr_ready -> llr_data[3]$_DFFE_PP_/D
+   u_tree                    -54.2  u_tree.g_parent[1].u_enum.e[1]$_SDFFCE_PN0P_/QN -> u_tree.enum_metric[64]$_DFF_P_/D
+   u_llr                       7.1  srv_estimate[80]$_DFFE_PP_/QN -> u_llr.g_slot[5].u_linear.low[3]$_DFF_P_/D
+   u_vec_buf                   9.4  sym_valid -> u_vec_buf.in_data[7]$_DFFE_PP_/D
+
+The worst path at SS (``final_paths.txt``, cut): the first stage's
+``shared_select[7]`` (clock at 501.5 ps) through an inverter and three
+repair buffers of 8 to 12 loads each (155 ps), the lane's operand
+multiplexer (AO222, AO21, OR3, a wire buffer, OR4 and OR2, 300 ps), then a
+carry chain of four MAJx2 and fourteen AO221, OA211, AND and OR gates
+(about 610 ps), all SLVT but the multiplexer, into ``factor_b2[21]`` of
+lane 1. The data path takes 1,218 ps against a period of 1,017 ps. p11's
+worst path was the preprocessor's single reset copy (-223.2 ps); its data
+paths were not the worst there, so how far they moved between p11 and p13
+is not known from the records. At the placement repair p13 read -254.6 ps
+against p11's -158.5 ps, on the same 5% of endpoints.
+
+``llr_ready`` into the output register (-64.1 ps) still passes the two
+hold buffers of the late repair; trial t1's two-pass hold repair takes
+them off (``runs/t1_hold_order.rst``), not yet in a routed base.
+
+.. image:: p13_routed.png
+
+p13 after detailed routing and the swap stage, written by
+``flow/picture.tcl`` in the final stage (``reports/final_small.png``):
+preprocessor green, tree engine yellow, LLR unit cyan, rotation magenta,
+vector buffer red, other units grey.

@@ -980,3 +980,51 @@ hold is at the corner named. A dash means the stage was not reached.
      - -
      - -
      - README, Test command
+   * - sv1
+     - 9e0b31e (on p13's placement repair)
+     - probe of ``limit_slvt`` with ``SLVT_LIMIT`` at 1%: all 2,514 SLVT cells' output pins found, 946 turned back to LVT, 1,568 of 156,829 cells left
+     - 156,829
+     - 324.00 x 216.00
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``p13_base.rst``
+   * - p13
+     - 9e0b31e (one make call on a clean clone, 12 threads, 13:30 to 15:33 UTC)
+     - GDS; detailed route 56 minutes, 0 violations after 6 iterations; swap stage
+     - 162,304
+     - 324.00 x 216.00
+     - 50.2%
+     - -273.5 (late repair: -361.8)
+     - -87.6
+     - -0.8 (FF, 2 endpoints; flow's report)
+     - none
+     - 0
+     - ``p13_base.rst``
+   * - t1
+     - 6708396 on branch ``holdorder`` (copy of p13's folder up to the scan re-stitch)
+     - two-pass hold repair: after the tree and at global route; the late repair stopped on EST-0104 in its clock step's second move
+     - -
+     - 324.00 x 216.00
+     - 49.9%
+     - -362.1 (global route)
+     - -493.6
+     - -3.4 (global route)
+     - none
+     - -
+     - ``t1_hold_order.rst``
+   * - t1b
+     - e13baca's late repair without its dead branch (same folder)
+     - late repair, a register's own clock buffer kept: ran to its end
+     - 162,385
+     - 324.00 x 216.00
+     - 50.2%
+     - -362.1
+     - -460.8
+     - +10.0
+     - none
+     - -
+     - ``t1_hold_order.rst``
