@@ -420,7 +420,10 @@ before it repairs slew and hold, in up to three rounds:
   from the lowest net of its branch whose buffer input arrives no later
   than the mean, beside that buffer, never above its clock gate and never
   beside a buffer more than 50 um away. An early one gets a delay buffer at
-  its clock pin.
+  its clock pin. A register that got its own buffer in an
+  earlier round keeps it: moving that buffer again (trial t1) left the
+  parasitics estimator inconsistent, and the stage's ``repair_design``
+  stopped with EST-0104; a fresh global route did not clear it.
 
 Each round's buffers are legalized with every other cell locked, their
 nets are routed again incrementally, and the parasitics are read again
@@ -800,6 +803,20 @@ late repair against 1,827 (1,296). At 20 ps the count only fell from
 buffers nearly every link. Before the repair, the misses within 5 ps that
 remain after the re-stitch are mostly functional D pins (380), SRAM inputs
 (310) and input ports (244).
+
+Both hold repairs, after the tree and in the late repair, run in two
+passes: the first without ``-allow_setup_violations``, so that a buffer
+goes where it costs no setup slack, the second with it, for what is left.
+In one pass that may cost setup, run p13 put two hold buffers on the
+shared path of ``llr_ready``, before and after its port buffer, for one
+endpoint (``u_llr_out.skid_valid``, +7.9 ps of hold at FF with them),
+while the output register that the same input enables, 156 ps short of
+setup at SS on placement parasitics, had over 76 ps of hold slack at FF (probe q2 in
+``runs/t1_hold_order.rst``). In trial t1 the first pass placed every hold
+buffer after the tree (2,664 against 2,665 in one pass) and the second
+found nothing left; at the late repair ``llr_ready`` into the output stage
+went from -38.8 to +20.9 ps and ``sym_valid`` from -75.5 to -30.2 ps on
+global routes, with the worst path and the total unchanged.
 
 K was to be set after the first placement to the value from 4 to
 6 whose placed count comes nearest 50,000; every K is far above it, so K = 4

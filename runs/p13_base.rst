@@ -122,3 +122,49 @@ p13 after detailed routing and the swap stage, written by
 ``flow/picture.tcl`` in the final stage (``reports/final_small.png``):
 preprocessor green, tree engine yellow, LLR unit cyan, rotation magenta,
 vector buffer red, other units grey.
+
+Sign-off
+--------
+
+Two whole sign-off runs on p13's database, 8 cores each, in the clone that
+built it:
+
+- so13, ``signoff run signoff/mdet.toml`` on 9e0b31e (15:40 to about
+  16:38 UTC, beside ECO run e17): SIGNOFF FAIL, with 25 checks passing.
+  The fails were pending rows under which nothing failed any more (hold in
+  func and shift, ``llr_valid``, port skew and clock slew), the record
+  (runs/signoff.csv held the release's figures) and the two open items
+  below.
+- so13r, ``signoff run signoff/mdet.toml --record`` on 530503c, whose
+  pending list carries p13's figures (16:42 to 17:59 UTC): **SIGNOFF
+  OPEN**, 26 checks passing, open: slack and electrical.
+
+.. code-block:: text
+
+   OPEN  slack   setup/func/SS: -0.27353 ns, u_preproc.u_first.shared_select[7]$_DFF_P_/QN
+                 to u_preproc.g_lane[1].u_lane.factor_b2[21]$_DFFE_PP_/D; 1033 of 30948
+                 endpoints miss
+   OPEN  electrical  slew/func/SS: 28 pins over; worst u_preproc_stage._14683_/A 0.3336 ns
+                 slew/func/TT: 20 pins over; worst ...up_im[0][10]$_DFFE_PP_/SE 0.3343 ns
+                 slew/func/FF: 47 pins over; worst ...up_im[0][10]$_DFFE_PP_/SE 0.3545 ns
+                 (the same in shift)
+   PASS  clocks  16 of 16 items;  PASS routing, drc, lvs, equiv, rtl, gatesim, ir, power,
+                 crossings, mutants, coverage, bench, design, goals and the rest
+
+Figures of so13r's record (``runs/signoff.csv``, the base's rows; the ECO
+rows there are still release run r5's): setup -273.5 ps, hold +1.9 ps,
+power 63.9 mW, 160,620 synthesized cells, 1,131,640 um of wire, 16
+exceptions on 371 endpoints (the release: 15 on 368, before the false
+path of 83fe40a).
+
+Against the release (r5 on p11), the base now passes hold at every corner
+and mode, ``llr_valid``, clock slew (60 ps at TT) and port-register skew,
+and the slew misses fell from 141 to 28 pins at SS; setup at SS is 50 ps
+worse, on data paths instead of the reset copy.
+
+The own checks (``make -f flow/Makefile -k own-checks own-checks-bad
+OUT=build/mdet`` in the same clone) passed: scan shift through all nine
+chains, the four-state reset simulation, the targets (aspect 1.500:1,
+utilization 50.2%, SLVT 10.4% of 161,628 cells, the 296 port registers
+within 445.9 to 480.6 ps at SS), the floorplan and the reset fan-out, and
+each bad input was rejected.

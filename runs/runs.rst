@@ -1028,3 +1028,39 @@ hold is at the corner named. A dash means the stage was not reached.
      - none
      - -
      - ``t1_hold_order.rst``
+   * - so13
+     - 9e0b31e (on p13)
+     - ``signoff run signoff/mdet.toml``: SIGNOFF FAIL, on stale pending rows (hold, ``llr_valid``, port skew, clock slew now pass), the record, setup and slew
+     - 162,304
+     - 324.00 x 216.00
+     - 50.2%
+     - -273.5
+     - -88.8
+     - +1.9
+     - -
+     - pass
+     - ``p13_base.rst``
+   * - so13r
+     - 530503c (on p13)
+     - ``signoff run signoff/mdet.toml --record``: SIGNOFF OPEN, open only setup at SS and slew (28 pins at SS, 47 at FF); own checks pass
+     - 162,304
+     - 324.00 x 216.00
+     - 50.2%
+     - -273.5
+     - -88.8
+     - +1.9
+     - -
+     - pass
+     - ``p13_base.rst``
+   * - e17
+     - 9e0b31e (on p13's final database)
+     - ECO 1 script: 54 cells added, none removed, none moved; detailed route 417 and 99 violations, then DRT-1231 on an untouched net; the retry was stopped by hand
+     - 162,304 + 54
+     - 324.00 x 216.00
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``e17_credit_on_p13.rst``

@@ -10,17 +10,18 @@ macros, and it ships in three revisions: `mdet` (base), `mdet_credit`
 (ECO 1, credits on the LLR port) and `mdet_tiebreak` (ECO 1 and ECO 2, the
 lower symbol first on equal metrics).
 
-![routed mdet](runs/mdet_routed.png)
+![routed mdet](runs/p13_routed.png)
 
-Run p11 after detailed routing and the threshold-voltage swap, the base of
-release 1.0 (RTL of aff5bef, flow of 77dc1fc; picture written by
-`flow/picture.tcl`): preprocessor green, tree engine yellow, LLR unit cyan,
-rotation magenta, vector buffer red, other units grey. The matrix ring's
-macros hang from the north edge, the vector buffer's stand on the south
-edge, and the LLR buffer's sit on the east edge. The ECO revisions (runs r2
-and r3) change at most 121 cells of this layout and have no picture of their
-own; the worst routed paths of p11 are in `runs/p11_base_rebuild.rst`, and
-the worst path of each revision at each corner in `runs/release_1.0.rst`.
+Run p13, main's base after detailed routing and the threshold-voltage swap
+(commit 9e0b31e; picture written by `flow/picture.tcl`): preprocessor
+green, tree engine yellow, LLR unit cyan, rotation magenta, vector buffer
+red, other units grey. The matrix ring's macros hang from the north edge,
+the vector buffer's stand on the south edge, and the LLR buffer's sit on
+the east edge. The base of release 1.0 is run p11 (`runs/mdet_routed.png`);
+the ECO revisions (runs r2 and r3) change at most 121 cells of it and have
+no picture of their own. The worst routed paths are in
+`runs/p13_base.rst` (p13) and `runs/release_1.0.rst` (each revision of the
+release at each corner).
 
 ## Status
 
@@ -39,7 +40,8 @@ the two ECO databases built on it. The figures below come from the runs
 and commits named in the tables; the documents, RTL and flow are those of
 the commit that holds this file, which has moved on from the release.
 
-Main has these changes since the release, none of them routed yet:
+Main has these changes since the release; run p13 routed all of them but
+the last (trial t1):
 
 - the preprocessor takes a registered reset copy for each stage, its
   square root, its divider and each lane (b3e0974), against the release's
@@ -74,22 +76,36 @@ Main has these changes since the release, none of them routed yet:
   stage that runs again clears the digests of the later ones as well as
   their databases (4660fe3).
 
-Run p12, the next base, builds main in a build folder of its own, in
-several make calls that each take from their digests what the one before
-made (`runs/p12_base.rst`). It reached global route with no overflow at
--364.3 ps at SS (p11: -381.3 ps), and after the late repair, with the new
-clock step, read -361.8 ps at SS (p11: -311.2 ps), hold +10.0 ps with 695
-hold buffers (p11: 1,845) and no slew, capacitance or fanout miss, on
-global-route parasitics; its clock pins stayed within 44.6 ps at TT and
-its port registers within 24.3 ps of their mean at SS (p11: 127.3 and
-82.7 ps). Its worst paths are the preprocessor's data
-paths, the tree engine's enumerators and `llr_ready`, which now passes
-two hold buffers before its port buffer. The preprocessor's worst path no
-longer starts at a reset copy. Its detailed route, swap stage and final
-stage were running when this file was written; whether the swap stage
-takes its data paths to zero, as on p11, is open. The late repair stopped
-once on a buffer that the legalizer could not place (DPL-0036, fixed in
-a89afd7), and an earlier call stopped on a flow fault that 4660fe3 fixes.
+- `limit_slvt` finds each SLVT cell's pin by its database name (probe
+  sv1 on p13's placement repair), and the flow runs at a pinned 12
+  threads;
+- each hold repair runs first without setup cost and then with it, and the
+  late repair's clock step no longer moves a port register's own buffer a
+  second time (d66f37a); trial t1 on p13's database took the hold buffers
+  off the shared input paths: at the late repair `llr_ready` into the
+  output stage -38.8 to +20.9 ps, `sym_valid` -75.5 to -30.2 ps, the
+  top's worst path no longer `llr_ready` (`runs/t1_hold_order.rst`). No
+  base has been routed with it.
+
+Run p13 builds main (9e0b31e) in one make call on a clean clone, to GDS in
+2 hours 3 minutes at 12 threads, its detailed route in 56 minutes with no
+violation (`runs/p13_base.rst`). Up to the late repair every figure equals
+run p12's, which the replaced machine had lost before its route ended.
+Sign-off run so13r (`signoff run signoff/mdet.toml --record` on 530503c,
+p13's database, after so13 on 9e0b31e) judges it: setup at SS misses by
+273.5 ps on 1,033 endpoints, on the preprocessor's operand selects and
+carry chains, where the release missed by 223.2 ps on the reset copy that
+p13 no longer has, and 28 pins miss the slew limit at SS (47 at FF), mostly
+scan enables. Hold at every corner and mode, `llr_valid`, clock slew and
+port-register skew, which the release missed, pass on p13, with every other
+check of sign-off and the own checks (scan shift through all nine chains,
+four-state reset, targets, reset fan-out, each bad input rejected): so13r
+ends SIGNOFF OPEN, with setup and slew the only open checks, and its
+`--record` wrote the base's rows of `runs/signoff.csv` (the ECO rows there
+are still the release's). The ECO revisions have not been built and signed
+off on p13: ECO 1's script on p13 added 54 cells and removed or moved none,
+and its detailed route was stopped by hand after DRT-1231 on an untouched
+net (run e17, `runs/e17_credit_on_p13.rst`).
 
 The closure plan asked first for the preprocessor as one time-shared engine
 within 25,000 cells. Three structures were tried and none came within that
@@ -102,6 +118,10 @@ in `doc/design_review.rst` (R1 to R26).
 
 Closed:
 
+- on main's base (p13, sign-off so13r on 530503c): hold at every corner
+  and in both modes, every output port's budget (`llr_valid` included),
+  clock slew at every register clock pin and the port registers' skew,
+  which release 1.0 missed; every check but setup and slew passes there;
 - every unit and all ten macros in the RTL at full size, K = 4, checked
   again at the second freeze (`runs/k_choice.rst`);
 - the testbench: all ten runs pass, every LLR beat bit-exact with the model,
@@ -135,49 +155,35 @@ Closed:
   configurations, a root Makefile for the three revisions, the hand-off
   views (`make views`, one session a corner) and the integration notes.
 
-Open (each with its figure in `signoff/pending`; figures of r5 on the
-release, where the three revisions agree unless named):
+Open (each with its figure in `signoff/pending`): on main's base, run p13
+(sign-off so13r) unless named; on the release, run r5:
 
-- setup at SS: -223.2 ps on 1,043 of 30,932 endpoints, from the
-  preprocessor's single registered reset copy into the first stage's
-  control; TT and FF pass; main's reset copies (b3e0974) are not yet
-  routed;
-- `llr_valid` at SS: -18.9 ps on the base, -44.2 ps (ECO 1) and -45.2 ps
-  (ECO 2), from the core reset synchronizer's output across the die, and
-  in the ECO revisions through the credit gate after the port's driver;
-  main's SDC makes that edge a false path for setup (83fe40a), not yet
-  through a sign-off run;
-- hold: -9.6 ps at FF on 25 scan inputs and -1.0 ps at TT on one (base;
-  ECO 1 -9.0 ps on 27, ECO 2 -9.4 ps on 26), after extraction; main's hold
-  step is not yet on a routed base;
-- slew: 141 pins over 320 ps at SS (worst 375 ps), 17 at TT and 54 at FF
-  (ECO 2: 147 at SS), mostly in the preprocessor's data paths; main's slew
-  step is not yet on a routed base, and on p11 it left 67 pins over;
-- clocks: 23 clock pins of the matrix ring's gated leaf at up to 105.7 ps
-  at TT against 60 ps, and one port register (`ring_full`) 64.3 ps from
-  the port registers' mean at SS against 50.9 ps (ECO 1 also 51.3 ps at
-  TT); main's clock step is not yet on a routed base;
-- ECO 1's frozen placement: its script removed p11's `llr_ready` port
-  buffer, behind which a hold buffer stood (r4, r5); main's script keeps
-  the port buffer and the buffers right behind it (1cb4894, 92da87e): on
-  p11's final database and p12's global route it removed no start cell
-  (trials e11t, e15t and e16t, without a detailed route), not yet routed;
-- the `llr_ready` input into the output register, -46.6 ps at SS at p11's
-  final stage (-25.3 ps read by OpenSTA alone in probe q1,
-  `runs/q1_llr_ready_path.rst`): the input delay's reference register is
-  timed late and the output register early, with only the clock port in
-  common, and the load enable passes a hold buffer and three buffers in
-  series; sign-off reports only each group's worst path, so its figure
-  there is not known;
+- setup at SS: p13 -273.5 ps on 1,033 of 30,948 endpoints, from the first
+  preprocessor stage's `shared_select` through a lane's operand
+  multiplexer and a carry chain (1,218 ps of data path); TT and FF pass.
+  Release: -223.2 ps on each revision, from the single reset copy that
+  main replaced;
+- slew: p13 28 pins over 320 ps at SS (worst 333.6 ps), 20 at TT and 47 at
+  FF, mostly scan-enable pins of the preprocessor's registers; no repair
+  that adds buffers runs on the extracted routes. Release: 141 pins at SS
+  (147 on ECO 2);
+- the ECO revisions on main's base: not built and signed off on p13, so
+  their rows for `llr_valid` (release: -44.2 and -45.2 ps through the
+  credit gate), hold (-9.0 and -9.4 ps at FF), shift, port skew and clock
+  slew stand with the release's figures, and ECO 1's frozen placement with
+  the release's removed port buffer (on p13's final database the fixed
+  script removed no start cell and moved none, run e17, whose detailed
+  route was stopped);
+- the `llr_ready` input into the output register: -64.1 ps at SS in p13's
+  final report, through two hold buffers and three load-enable buffers in
+  series (`runs/q1_llr_ready_path.rst` on p11); main's two-pass hold
+  repair takes the hold buffers off it (trial t1), not yet routed;
 - ECO 2 orders two children of equal metric by symbol only where their
   distances are equal too; whether the revised system model means that
   reading is not settled (`doc/tree.rst`, Tie rule);
 - a ring reset that starts and ends between two `ring_clk` edges can let
   the mailbox request glitch into the core's synchronizer (noted in
   `signoff/mdet_common.toml`); it needs a one-flop request output;
-- `limit_slvt` in `flow/load.tcl` escapes bracketed names twice and finds no
-  pins, the fault that stopped trial h1 of the swap stage; it only runs
-  when the SLVT share is over 35%;
 - mutant 31 of the CI draw on aff5bef (the second stage's lane 0 base
   column never written) survives, because the mutant runs start every
   register at all ones, which is the only column that lane reads there; no
@@ -188,27 +194,29 @@ There is one flat level, so flat timing across a hierarchy does not apply.
 
 ## Targets
 
-Base revision `mdet`, release 1.0 (p11's routed database, run r5 on
-e41b80d unless named):
+Base revision `mdet`: release 1.0 (p11's routed database, run r5 on
+e41b80d unless named) and main's base (p13's routed database, built on
+9e0b31e, sign-off so13r on 530503c unless named):
 
-| target | limit | measured | run, commit |
-|---|---|---|---|
-| core clock, setup | 1.01725 ns, WNS >= 0 | -223.2 ps at SS on 1,043 endpoints; TT and FF pass | r5 on p11, RTL aff5bef, flow 77dc1fc |
-| output ports | within their budgets | `llr_valid` -18.9 ps at SS, every other port passes | r5 |
-| hold, every corner | WNS >= 0 | -9.6 ps at FF on 25 scan inputs, -1.0 ps at TT on one | r5 |
-| sustained rate | `cycles_per_vector` <= 8 | 8.000; preprocessor 95.94 cycles per linear estimate back to back | r5 bench; unit bench u2 |
-| latency | `latency_cycles` <= 45 | 41 | r5 bench |
-| cells | 50,000 planned, 150,000 logic cells at most | 148,494 of 150,000 logic cells on the RTL of 1a7b738; 160,559 synthesized cells (14,813 flops) | size check so_size2; r5 |
-| outline | 1.5:1, 46% at RTL freeze | 324.00 x 216.00 um, frozen | f2, 1a7b738 |
-| SLVT share | at most 35% of cells | 9.8% after the swap stage | p11, 77dc1fc; r5 own targets |
-| signal layers | M2 to M7 | M2 to M7, 1,151,780 um of wire, no router violation | p11, 65748f0; r5 routing |
-| clock slew | 60 ps at TT at every register clock pin | 105.7 ps on 23 pins of the matrix ring's gated leaf | r5 |
-| port-register skew | 5% of the period (50.9 ps) from the mean | 64.3 ps at SS on `ring_full`, TT and FF pass | r5 |
-| slew | 320 ps | 141 pins over at SS (worst 375.0 ps), 17 at TT, 54 at FF | r5 |
-| RTL check | every register paired | pass | r5 |
-| DRC, LVS | no marker | pass, pass | r5 |
-| static IR drop, power | 3% per rail, locked macro powers | pass, pass (64.8 mW) | r5 |
-| register ring, scan shift | 100 MHz | resets held in shift, +364 ps of setup after placement; chains pass the own shift simulation | s2, d6a0325; r5 own checks |
+| target | limit | release 1.0 | main, p13 | runs |
+|---|---|---|---|---|
+| core clock, setup | 1.01725 ns, WNS >= 0 | -223.2 ps at SS on 1,043 endpoints; TT and FF pass | -273.5 ps at SS on 1,033 endpoints; TT and FF pass | r5 (RTL aff5bef, flow 77dc1fc); so13r |
+| output ports | within their budgets | `llr_valid` -18.9 ps at SS | pass | r5; so13r |
+| hold, every corner and mode | WNS >= 0 | -9.6 ps at FF on 25 scan inputs, -1.0 ps at TT on one | pass | r5; so13r |
+| sustained rate | `cycles_per_vector` <= 8 | 8.000; preprocessor 95.94 cycles per linear estimate back to back | 8 | r5 and so13r bench; unit bench u2 |
+| latency | `latency_cycles` <= 45 | 41 | 41 | r5; so13r |
+| cells | 50,000 planned, 150,000 logic cells at most | 148,494 logic cells (RTL of 1a7b738); 160,559 synthesized (14,813 flops) | size check passes; 160,620 synthesized | so_size2, r5; so13r |
+| outline | 1.5:1, 46% at RTL freeze | 324.00 x 216.00 um, frozen | the same | f2, 1a7b738 |
+| SLVT share | at most 35% of cells | 9.8% | 10.4% | r5 and p13 own targets |
+| signal layers | M2 to M7 | 1,151,780 um of wire, no router violation | 1,131,642 um, no router violation | p11, p13; routing check of r5 and so13r |
+| clock slew | 60 ps at TT at every register clock pin | 105.7 ps on 23 pins of the matrix ring's gated leaf | pass | r5; so13r |
+| port-register skew | 5% of the period (50.9 ps) from the mean | 64.3 ps at SS on `ring_full` | pass (296 registers within 34.6 ps of each other at SS, own check) | r5; so13r, p13 own targets |
+| slew | 320 ps | 141 pins over at SS (worst 375.0 ps), 17 at TT, 54 at FF | 28 at SS (333.6 ps), 20 at TT, 47 at FF | r5; so13r |
+| RTL check | every register paired | pass | pass | r5; so13r |
+| DRC, LVS | no marker | pass, pass | pass, pass | r5; so13r |
+| static IR drop, power | 3% per rail, locked macro powers | pass, pass (64.8 mW) | pass, pass (63.9 mW) | r5; so13r |
+| register ring, scan shift | 100 MHz | chains pass the own shift simulation | the same | r5 and p13 own checks |
+| sign-off | SIGNOFF PASS | SIGNOFF OPEN | SIGNOFF OPEN | r5; so13r |
 
 ECO revisions (run r5 on e41b80d unless named):
 
