@@ -811,8 +811,8 @@ In one pass that may cost setup, run p13 put two hold buffers on the
 shared path of ``llr_ready``, before and after its port buffer, for one
 endpoint (``u_llr_out.skid_valid``, +7.9 ps of hold at FF with them),
 while the output register that the same input enables, 156 ps short of
-setup at SS on placement parasitics, had over 76 ps of hold slack at FF (probe q2 in
-``runs/t1_hold_order.rst``). In trial t1 the first pass placed every hold
+setup at SS on placement parasitics, had over 76 ps of hold slack at FF
+(probe q2 in ``runs/t1_hold_order.rst``). In trial t1 the first pass placed every hold
 buffer after the tree (2,664 against 2,665 in one pass) and the second
 found nothing left; at the late repair ``llr_ready`` into the output stage
 went from -38.8 to +20.9 ps and ``sym_valid`` from -75.5 to -30.2 ps on
