@@ -1064,3 +1064,15 @@ hold is at the corner named. A dash means the stage was not reached.
      - -
      - -
      - ``e17_credit_on_p13.rst``
+   * - ci
+     - 7b21192 (clean clone)
+     - ``.ci/run`` with an empty HOME, with the two-pass hold repair, the late repair's kept port-register buffers and p13's pending list: passed in 12 minutes
+     - -
+     - 324.00 x 216.00
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - README, Test command
