@@ -275,11 +275,10 @@ constraint that matches nothing, an illegal macro or an unconnected supply),
 then `signoff run --early` on the placed database, the floorplan and scan
 check, and the own checks that need no clock tree (reset fan-out, four-state
 reset, scan shift), each with its bad input. On a clean clone of commit
-be03910 with an empty HOME, `.ci/run` passed in 12 minutes on 15 cores,
-beside the synthesis and placement of run p13 (on 194c1b4 it had taken 33
-minutes at low priority beside heavier runs). The commits after be03910
-change run records, documents and the README only, unless the Status
-section names another.
+7b21192 with an empty HOME, `.ci/run` passed in 12 minutes on 15 cores
+with the machine otherwise idle (on be03910 also 12 minutes, beside run
+p13's synthesis and placement). The commits after 7b21192 change run
+records, documents and the README only.
 
 `make signoff` at the root builds all three revisions from a clean checkout
 to GDS and signs each off with its own configuration, with the own checks
