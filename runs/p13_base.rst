@@ -151,6 +151,27 @@ built it:
    PASS  clocks  16 of 16 items;  PASS routing, drc, lvs, equiv, rtl, gatesim, ir, power,
                  crossings, mutants, coverage, bench, design, goals and the rest
 
+The worst setup path of so13r at SS (``timing/func/SS/setup.rpt`` of the
+run, ns; clock tree and the middle of the carry chain cut):
+
+.. code-block:: text
+
+   0.5015 ^ u_preproc.u_first.shared_select[7]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+   0.5809 ^ u_preproc.u_first.shared_select[7]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+   0.6399 v load_slew3294/Y (BUFx16f_ASAP7_75t_R)      12 loads
+   0.6843 v wire3293/Y (BUFx12f_ASAP7_75t_R)           12 loads
+   0.7359 v load_slew3292/Y (BUFx6f_ASAP7_75t_L)        8 loads
+   0.8126 v u_preproc_stage._2807_/Y (AO222x2_ASAP7_75t_L)
+   0.9010 v u_preproc_stage._2812_/Y (OR3x2_ASAP7_75t_SL)
+   1.0420 v u_preproc._370_/Y (OR2x2_ASAP7_75t_SL)
+   1.1081 v u_preproc_lane._511_/Y (MAJx2_ASAP7_75t_SL)  first of the carry chain
+   ...     (three more MAJx2, then AO221, OA211, AND and OR gates)
+   1.6826 ^ u_preproc_lane._7140_/Y (OAI21x1_ASAP7_75t_SL)
+   1.7199 ^ u_preproc.g_lane[1].u_lane.factor_b2[21]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L)
+   1.4639 ^ u_preproc.g_lane[1].u_lane.factor_b2[21]$_DFFE_PP_/CLK
+          -0.0300 uncertainty, +0.0357 reconvergence pessimism, then setup time
+          slack -0.2735
+
 Figures of so13r's record (``runs/signoff.csv``, the base's rows; the ECO
 rows there are still release run r5's): setup -273.5 ps, hold +1.9 ps,
 power 63.9 mW, 160,620 synthesized cells, 1,131,640 um of wire, 16

@@ -1016,6 +1016,30 @@ hold is at the corner named. A dash means the stage was not reached.
      - none
      - -
      - ``t1_hold_order.rst``
+   * - q2
+     - 9e0b31e (OpenROAD session of its own on p13's global-route database, placement parasitics)
+     - probe of ``llr_ready``'s loads: two hold buffers on its shared path for ``u_llr_out.skid_valid`` (+7.9 ps of hold at FF), the output register's bits at over 76 ps of hold slack at FF and -156 to -160 ps of setup at SS
+     - -
+     - 324.00 x 216.00
+     - -
+     - -160.0 (this path)
+     - -
+     - +7.9 (FF, this path)
+     - -
+     - -
+     - ``t1_hold_order.rst``
+   * - t1a
+     - e13baca's parent with a global route added after the clock rounds (same folder)
+     - late repair: stopped again on EST-0104 in ``repair_design`` (failed; a fresh route does not clear the state)
+     - -
+     - 324.00 x 216.00
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``t1_hold_order.rst``
    * - t1b
      - e13baca's late repair without its dead branch (same folder)
      - late repair, a register's own clock buffer kept: ran to its end
@@ -1042,7 +1066,7 @@ hold is at the corner named. A dash means the stage was not reached.
      - ``p13_base.rst``
    * - so13r
      - 530503c (on p13)
-     - ``signoff run signoff/mdet.toml --record``: SIGNOFF OPEN, open only setup at SS and slew (28 pins at SS, 47 at FF); own checks pass
+     - ``signoff run signoff/mdet.toml --record``: SIGNOFF OPEN, open only setup at SS and slew (28 pins at SS, 47 at FF); the own checks and their bad inputs (``make -f flow/Makefile -k own-checks own-checks-bad`` on 9e0b31e, same database) pass
      - 162,304
      - 324.00 x 216.00
      - 50.2%
