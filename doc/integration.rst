@@ -249,6 +249,13 @@ Each Liberty view is written in an OpenROAD session of its own, since with
 several corners loaded the fast view took the slow clock-to-output and hid
 hold misses at the top. The clock ports get an ideal drive for the timing
 models, because the SDC's driving cell on ``clk`` would otherwise be counted
-into every arc. The kit's extraction rules have one corner, so one SPEF
+into every arc. ``set_drive 0`` alone does not remove a driving cell in
+OpenSTA, so ``flow/views.tcl`` reads a copy of each mode's SDC whose
+``set_driving_cell`` names ``[all_inputs -no_clocks]``, and the written
+``_func.sdc`` and ``_shift.sdc`` leave the clock ports' drive to the top.
+Probe vw1 on p13's final database at FF showed the change: every arc of
+the old view carried about 12 ps of that cell (``chan_ready``
+clock-to-output 545.2 against 533.0 ps, the ``clk`` tree's maximum 351.3
+against 339.9 ps). The kit's extraction rules have one corner, so one SPEF
 serves all three. The SRAM views are typical only, and every figure that
 rests on them is an estimate.

@@ -1100,3 +1100,15 @@ hold is at the corner named. A dash means the stage was not reached.
      - -
      - -
      - README, Test command
+   * - vw1
+     - c6dcb6b and its edit of ``flow/views.tcl`` (on p13's final database)
+     - the FF timing view written with the old and the new ``flow/views.tcl``: the old kept the clock port's driving cell after ``set_drive 0`` (about 12 ps in every arc), the new has none; an SDC with a driving cell on one port stopped the new script, as it should
+     - 162,304
+     - 324.00 x 216.00
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``doc/integration.rst``, Views
