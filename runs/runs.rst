@@ -1112,3 +1112,15 @@ hold is at the corner named. A dash means the stage was not reached.
      - -
      - -
      - ``doc/integration.rst``, Views
+   * - a1
+     - c6dcb6b with the preprocessor's files in one ABC call (synthesis only)
+     - synthesized netlist timed at SS without wires: main's misses by 231.3 ps on 384 preprocessor endpoints; one ABC call for the preprocessor fixed the operand adder (-150.9 to -4.3 ps) but left -270.6 ps elsewhere; not taken
+     - -
+     - -
+     - -
+     - -231.3 / -270.6
+     - -
+     - -
+     - -
+     - -
+     - ``a1_abc_preproc.rst``
