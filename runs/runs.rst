@@ -1124,3 +1124,27 @@ hold is at the corner named. A dash means the stage was not reached.
      - -
      - -
      - ``a1_abc_preproc.rst``
+   * - p14
+     - c6dcb6b (one make call on a clean clone, 12 threads, 18:55 to 21:03 UTC)
+     - GDS; detailed route 58 minutes, 0 violations; swap stage; not signed off
+     - 161,709
+     - 324.00 x 216.00
+     - 50.2%
+     - -271.1 (late repair: -362.1)
+     - -78.1
+     - +2.1 (flow's report)
+     - none
+     - 0
+     - ``p14_base.rst``
+   * - own14
+     - c6dcb6b (p14's database)
+     - ``make -f flow/Makefile -k own-checks own-checks-bad``: scan shift, four-state reset, targets (SLVT 11.3%, port-register skew 34.6 ps) and reset fan-out pass; each bad input rejected
+     - 161,709
+     - 324.00 x 216.00
+     - 50.2%
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``p14_base.rst``
