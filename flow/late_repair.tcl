@@ -286,6 +286,57 @@ puts "$stage: $leaf_count leaf buffers and $port_count port register buffers add
 # Cells as they were
 set before [cell_masters]
 
+# Scan-enable nets
+# In run p13 the extracted routes gave up to 80 registers' scan-enable pins
+# on one net (net8441: a BUFx24 with 80 SE pins of 1.2 fF in a box of 21 by
+# 10 um) 354 ps of slew at FF and 334 ps at SS against the 320 ps limit,
+# while the driver's own output slew was 35 ps: the slew grows along the
+# wire's resistance to the far pins, and the global-route estimate had kept
+# it under repair_design's margin (no violation at this stage). Most of
+# sign-off's slew misses on p13 (so13r) were such pins. Every net whose
+# loads are mostly SE pins and number more than SCAN_ENABLE_LOADS is cut in
+# halves until no part has more, each part behind a SCAN_ENABLE_BUFFER at
+# its centre, so that no single net spreads its loads so far. The halves
+# are those of the clock step above.
+proc scan_enable_groups {loads} {
+  if {[llength $loads] <= $::env(SCAN_ENABLE_LOADS)} {
+    return [list $loads]
+  }
+  set groups {}
+  foreach half [halves $loads] {
+    set groups [concat $groups [scan_enable_groups [lmap entry $half {lindex $entry 2}]]]
+  }
+  return $groups
+}
+set split_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [driver_of $net] eq ""} continue
+  set loads {}
+  set enables 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    lappend loads $iterm
+    if {[[$iterm getMTerm] getName] eq "SE"} { incr enables }
+  }
+  if {[llength $loads] > $::env(SCAN_ENABLE_LOADS) && 2 * $enables > [llength $loads]} {
+    lappend split_nets [list $net $loads]
+  }
+}
+set enable_buffers 0
+foreach entry $split_nets {
+  lassign $entry net loads
+  foreach group [scan_enable_groups $loads] {
+    lassign [centre [lmap iterm $group {
+      lassign [$iterm getAvgXY] found x y
+      list [expr {$x / $units}] [expr {$y / $units}]
+    }]] x y
+    insert_buffer -buffer_cell $::env(SCAN_ENABLE_BUFFER) -load_pins [lmap iterm $group {pin_of $iterm}] \
+      -location [list $x $y] -buffer_name scan_enable_$enable_buffers -net_name scan_enable_net_$enable_buffers
+    incr enable_buffers
+  }
+}
+puts "$stage: [llength $split_nets] scan-enable nets split behind $enable_buffers buffers"
+
 # Repair
 # repair_design keeps the routes of the nets it changes up to date itself.
 # Only the legalization is wrapped in an incremental route, as the router

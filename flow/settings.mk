@@ -147,6 +147,16 @@ LATE_HOLD_MARGIN    ?= 10
 LATE_CLOCK_SLEW     ?= 60
 LATE_PORT_SKEW      ?= 25
 
+# scan-enable nets (late repair stage)
+# In run p13 one scan-enable net of 80 SE pins read 354 ps of slew at FF on
+# its extracted routes while the global-route estimate kept it under the
+# 320 ps limit. Nets whose loads are mostly SE pins are cut into parts of
+# at most SCAN_ENABLE_LOADS loads, each behind a SCAN_ENABLE_BUFFER: 24
+# loads of 1.2 fF are about 29 fF, a third of what the 80 loads were, in a
+# box about a third as large.
+SCAN_ENABLE_LOADS   ?= 24
+SCAN_ENABLE_BUFFER  ?= BUFx4_ASAP7_75t_L
+
 # global and detailed routing
 # Filler and decap fill every row before routing. The lower layers lose
 # half their capacity to pins and rails in the router's estimate.
