@@ -286,31 +286,38 @@ puts "$stage: $leaf_count leaf buffers and $port_count port register buffers add
 # Cells as they were
 set before [cell_masters]
 
-# Scan-enable nets
-# In run p13 the extracted routes gave up to 80 registers' scan-enable pins
-# on one net (net8441: a BUFx24 with 80 SE pins of 1.2 fF in a box of 21 by
-# 10 um) 354 ps of slew at FF and 334 ps at SS against the 320 ps limit,
-# while the driver's own output slew was 35 ps: the slew grows along the
-# wire's resistance to the far pins, and the global-route estimate had kept
-# it under repair_design's margin (no violation at this stage). Most of
-# sign-off's slew misses on p13 (so13r) were such pins. Every net whose
-# loads are mostly SE pins and number more than SCAN_ENABLE_LOADS is cut in
-# halves until no part has more, each part behind a SCAN_ENABLE_BUFFER at
-# its centre, so that no single net spreads its loads so far. The halves
-# are those of the clock step above.
-proc scan_enable_groups {loads} {
-  if {[llength $loads] <= $::env(SCAN_ENABLE_LOADS)} {
+# Nets of many loads
+# On extracted routes the slew at the far pins of a net of many loads grows
+# along the wire's resistance, which the global-route estimate reads low.
+# In run p13 a BUFx24 drove 80 scan-enable pins of 1.2 fF in a box of 21 by
+# 10 um: 35 ps at its output, 354 ps at FF at the far pins, while this stage
+# had seen no violation; most of sign-off's slew misses on p13 (so13r) were
+# such pins. In run p14 a BUFx16f drove 37 AO21 inputs in a box of 13 by
+# 7 um (net1451: 40 fF of wire, 23 ps at its output, 351 ps at the far
+# pins), 12 of p14's 41 pins over the limit. So every net with more than
+# SPLIT_LOADS loads is cut in halves until no part has more, each part
+# behind a SPLIT_BUFFER at its centre. A net whose driver has less than
+# SPLIT_SLACK ps of setup slack at SS is left to repair_design, which
+# buffers by slew alone: a new buffer costs about 20 ps. Scan-enable nets
+# are split whatever their slack, since they are constant in the
+# functional mode. The halves are those of the clock step above.
+proc split_groups {loads} {
+  if {[llength $loads] <= $::env(SPLIT_LOADS)} {
     return [list $loads]
   }
   set groups {}
   foreach half [halves $loads] {
-    set groups [concat $groups [scan_enable_groups [lmap entry $half {lindex $entry 2}]]]
+    set groups [concat $groups [split_groups [lmap entry $half {lindex $entry 2}]]]
   }
   return $groups
 }
 set split_nets {}
+set enable_nets 0
+set tight_nets 0
 foreach net [$block getNets] {
-  if {[$net getSigType] ne "SIGNAL" || [driver_of $net] eq ""} continue
+  if {[$net getSigType] ne "SIGNAL"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
   set loads {}
   set enables 0
   foreach iterm [$net getITerms] {
@@ -318,24 +325,37 @@ foreach net [$block getNets] {
     lappend loads $iterm
     if {[[$iterm getMTerm] getName] eq "SE"} { incr enables }
   }
-  if {[llength $loads] > $::env(SCAN_ENABLE_LOADS) && 2 * $enables > [llength $loads]} {
-    lappend split_nets [list $net $loads]
+  if {[llength $loads] <= $::env(SPLIT_LOADS)} continue
+  if {[lsearch [lmap iterm $loads {is_clock_sink $iterm}] 1] >= 0} continue
+  if {2 * $enables > [llength $loads]} {
+    incr enable_nets
+  } else {
+    set name "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} {
+      error "$stage: no timing pin $name"
+    }
+    if {[get_property $pin slack_max] < $::env(SPLIT_SLACK)} {
+      incr tight_nets
+      continue
+    }
   }
+  lappend split_nets [list $net $loads]
 }
-set enable_buffers 0
+set split_buffers 0
 foreach entry $split_nets {
   lassign $entry net loads
-  foreach group [scan_enable_groups $loads] {
+  foreach group [split_groups $loads] {
     lassign [centre [lmap iterm $group {
       lassign [$iterm getAvgXY] found x y
       list [expr {$x / $units}] [expr {$y / $units}]
     }]] x y
-    insert_buffer -buffer_cell $::env(SCAN_ENABLE_BUFFER) -load_pins [lmap iterm $group {pin_of $iterm}] \
-      -location [list $x $y] -buffer_name scan_enable_$enable_buffers -net_name scan_enable_net_$enable_buffers
-    incr enable_buffers
+    insert_buffer -buffer_cell $::env(SPLIT_BUFFER) -load_pins [lmap iterm $group {pin_of $iterm}] \
+      -location [list $x $y] -buffer_name split_$split_buffers -net_name split_net_$split_buffers
+    incr split_buffers
   }
 }
-puts "$stage: [llength $split_nets] scan-enable nets split behind $enable_buffers buffers"
+puts "$stage: [llength $split_nets] nets of more than $::env(SPLIT_LOADS) loads split behind $split_buffers buffers ($enable_nets of them scan-enable nets); $tight_nets nets under $::env(SPLIT_SLACK) ps of setup slack left whole"
 
 # Repair
 # repair_design keeps the routes of the nets it changes up to date itself.
@@ -345,8 +365,12 @@ puts "$stage: [llength $split_nets] scan-enable nets split behind $enable_buffer
 # repair_design leaves nets under case analysis alone, and in run p10 the
 # vector buffer's scan-enable net kept 36 pins over the slew limit (up to
 # 394 ps) after this stage.
+# The slew margin is 25%: in run p14, nets of four to six loads behind an
+# INVx1, an OR3x1 or a flop's QN (160 to 173 ps at the driver) read 330 to
+# 345 ps at the far pins on extracted routes, where repair_design with the
+# 10% margin of runs p11 to p14 had left every net under 288 ps.
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 25 -cap_margin 10
 
 # Hold on global routes
 # Run p9 read 28 hold misses at SS at global route (worst -39.7 ps) that the

@@ -147,15 +147,18 @@ LATE_HOLD_MARGIN    ?= 10
 LATE_CLOCK_SLEW     ?= 60
 LATE_PORT_SKEW      ?= 25
 
-# scan-enable nets (late repair stage)
-# In run p13 one scan-enable net of 80 SE pins read 354 ps of slew at FF on
-# its extracted routes while the global-route estimate kept it under the
-# 320 ps limit. Nets whose loads are mostly SE pins are cut into parts of
-# at most SCAN_ENABLE_LOADS loads, each behind a SCAN_ENABLE_BUFFER: 24
-# loads of 1.2 fF are about 29 fF, a third of what the 80 loads were, in a
-# box about a third as large.
-SCAN_ENABLE_LOADS   ?= 24
-SCAN_ENABLE_BUFFER  ?= BUFx4_ASAP7_75t_L
+# nets of many loads (late repair stage)
+# On extracted routes the far pins of a net of many loads see far more slew
+# than the global-route estimate: run p13, 80 scan-enable pins on one BUFx24,
+# 354 ps at FF; run p14, 37 AO21 inputs on one BUFx16f, 351 ps, against the
+# 320 ps limit, with neither seen at this stage. Nets are cut into parts of
+# at most SPLIT_LOADS loads, each behind a SPLIT_BUFFER: 24 loads are about
+# a third of the 80 and two thirds of the 37, in a box about as much
+# smaller. Nets whose driver has less than SPLIT_SLACK ps of setup slack at
+# SS keep their loads, since the buffer costs about 20 ps.
+SPLIT_LOADS         ?= 24
+SPLIT_BUFFER        ?= BUFx4_ASAP7_75t_L
+SPLIT_SLACK         ?= 50
 
 # global and detailed routing
 # Filler and decap fill every row before routing. The lower layers lose
