@@ -1148,3 +1148,27 @@ hold is at the corner named. A dash means the stage was not reached.
      - -
      - -
      - ``p14_base.rst``
+   * - tse
+     - c34ebc3 (build folder seeded with p14's up to the global route)
+     - late repair with the scan-enable nets of more than 24 loads cut: 226 nets behind 883 buffers; setup and hold as p14
+     - 163,266
+     - 324.00 x 216.00
+     - 50.3%
+     - -362.1 (late repair)
+     - -460.4
+     - +10.0
+     - -
+     - -
+     - ``tw_split_nets.rst``
+   * - tw
+     - b07211b (build folder seeded with p14's up to the global route)
+     - late repair with every net of more than 24 loads and 50 ps of slack cut (541 nets, 1,596 buffers) and a 25% slew margin; merged into main (06c1706)
+     - 164,475
+     - 324.00 x 216.00
+     - 50.5%
+     - -362.1 (late repair)
+     - -431.2
+     - +9.2
+     - -
+     - -
+     - ``tw_split_nets.rst``
