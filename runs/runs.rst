@@ -1151,7 +1151,7 @@ hold is at the corner named. A dash means the stage was not reached.
    * - tse
      - c34ebc3 (build folder seeded with p14's up to the global route)
      - late repair with the scan-enable nets of more than 24 loads cut: 226 nets behind 883 buffers; setup and hold as p14
-     - 163,266
+     - 163,263
      - 324.00 x 216.00
      - 50.3%
      - -362.1 (late repair)
