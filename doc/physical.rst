@@ -474,7 +474,8 @@ Global routing derates M2 by half, M3 by 40%, M4 and M5 by 30% and M6 and
 M7 by 20%, because the lower layers carry the cell pins and the M1/M2 rails.
 After global routing the late repair stage (``flow/late_repair.tcl``) routes
 the design again with the same settings, reads the parasitics of those
-routes, and repairs slew, capacitance and fanout with 10% of margin on each. New and
+routes, cuts the nets of many loads (below), and repairs slew with 25% of
+margin and capacitance and fanout with 10% (10% on slew up to run p14). New and
 resized cells are legalized with the placement stage's search of 2,000
 sites and 400 rows, since in run p12 a repair buffer over a macro lay
 beyond the legalizer's default reach (DPL-0036).
@@ -622,6 +623,28 @@ flavour here as in the setup search. The hold step then undoes any of its
 own swaps that takes a net over the limit or further over it. The stage
 stops if a line of the timer's slew report does not read, or if a pin has
 a limit other than ``VT_SLEW_LIMIT``.
+
+Nets of many loads
+~~~~~~~~~~~~~~~~~~
+
+The flavour swap cannot help a net whose driver is already fast and whose
+far pins are slow through the wire. On p13's and p14's extracted routes
+most pins over the limit were of that kind: a BUFx24 with 80 scan-enable
+pins in a box of 21 by 10 um (35 ps at its output, 354 ps at FF at the far
+pins), a BUFx16f with 37 AO21 inputs in 13 by 7 um (23 ps, 351 ps), and
+small nets behind an INVx1, an OR3x1 or a flop's QN (160 to 173 ps at the
+driver, 330 to 345 ps at the far pins), none of them over 288 ps on the
+global routes. Since 06c1706 the late repair, ahead of ``repair_design``,
+cuts every signal net of more than ``SPLIT_LOADS`` (24) loads that has no
+clock sink into halves by location until no part has more, each part
+behind a ``SPLIT_BUFFER`` (BUFx4) at its centre. A net whose driver has
+less than ``SPLIT_SLACK`` (50 ps) of setup slack at SS is left whole, since
+the buffer costs about 20 ps; scan-enable nets are cut whatever their
+slack, as they are constant in the functional mode. ``repair_design`` then
+runs with a slew margin of 25%. On p14's global routes (trial tw) the cut
+took 541 nets behind 1,596 buffers, with setup unchanged, and the routed
+base p15 came out of the swap stage's slew step with no pin over the limit
+(p14: 41; ``runs/tw_split_nets.rst``, ``runs/p15_base.rst``).
 
 Trials on p11's routed database
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
