@@ -1172,3 +1172,51 @@ hold is at the corner named. A dash means the stage was not reached.
      - -
      - -
      - ``tw_split_nets.rst``
+   * - p15
+     - 06c1706 (clean clone, build folder seeded with tw's stages by digest; one make call from the detailed route, 22:18 to 23:36 UTC)
+     - GDS; detailed route 61.5 minutes, 0 violations; swap stage's slew step 1 pin over the limit, 0 left
+     - 164,475
+     - 324.00 x 216.00
+     - 50.5%
+     - -268.4 (late repair: -362.1)
+     - -72.9
+     - +2.2 (flow's report)
+     - none
+     - 0
+     - ``p15_base.rst``
+   * - ci
+     - 68814f4 (clean clone)
+     - ``.ci/run`` with an empty HOME, beside so15 and p15's final stages: passed in 925 s
+     - -
+     - 324.00 x 216.00
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - README, Test command
+   * - so15
+     - b4c90a5 (p15's database)
+     - ``signoff run signoff/mdet.toml --record``: SIGNOFF OPEN, 27 checks passed, only setup at SS open (918 endpoints); electrical (slew) passes; wrote the base's rows of ``signoff.csv``
+     - 164,475
+     - 324.00 x 216.00
+     - 50.5%
+     - -268.4
+     - -73.6
+     - +2.19
+     - -
+     - pass
+     - ``p15_base.rst``
+   * - own15
+     - 06c1706 (p15's database)
+     - own checks: scan shift, four-state reset, targets (SLVT 11.1%, port-register skew 34.6 ps), reset fan-out pass; each bad input rejected
+     - 163,799
+     - 324.00 x 216.00
+     - 50.5%
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``p15_base.rst``
