@@ -10,18 +10,18 @@ macros, and it ships in three revisions: `mdet` (base), `mdet_credit`
 (ECO 1, credits on the LLR port) and `mdet_tiebreak` (ECO 1 and ECO 2, the
 lower symbol first on equal metrics).
 
-![routed mdet](runs/p13_routed.png)
+![routed mdet](runs/p15_routed.png)
 
-Run p13, main's base after detailed routing and the threshold-voltage swap
-(commit 9e0b31e; picture written by `flow/picture.tcl`): preprocessor
+Run p15, main's base after detailed routing and the threshold-voltage swap
+(commit 06c1706; picture written by `flow/picture.tcl`): preprocessor
 green, tree engine yellow, LLR unit cyan, rotation magenta, vector buffer
 red, other units grey. The matrix ring's macros hang from the north edge,
 the vector buffer's stand on the south edge, and the LLR buffer's sit on
 the east edge. The base of release 1.0 is run p11 (`runs/mdet_routed.png`);
 the ECO revisions (runs r2 and r3) change at most 121 cells of it and have
 no picture of their own. The worst routed paths are in
-`runs/p13_base.rst` (p13) and `runs/release_1.0.rst` (each revision of the
-release at each corner).
+`runs/p15_base.rst` and `runs/p13_base.rst` (main) and
+`runs/release_1.0.rst` (each revision of the release at each corner).
 
 ## Status
 
@@ -40,8 +40,7 @@ the two ECO databases built on it. The figures below come from the runs
 and commits named in the tables; the documents, RTL and flow are those of
 the commit that holds this file, which has moved on from the release.
 
-Main has these changes since the release; run p13 routed all of them but
-the last (trial t1):
+Main has these changes since the release; run p15 routed all of them:
 
 - the preprocessor takes a registered reset copy for each stage, its
   square root, its divider and each lane (b3e0974), against the release's
@@ -84,28 +83,42 @@ the last (trial t1):
   second time (d66f37a); trial t1 on p13's database took the hold buffers
   off the shared input paths: at the late repair `llr_ready` into the
   output stage -38.8 to +20.9 ps, `sym_valid` -75.5 to -30.2 ps, the
-  top's worst path no longer `llr_ready` (`runs/t1_hold_order.rst`). No
-  base has been routed with it.
+  top's worst path no longer `llr_ready` (`runs/t1_hold_order.rst`);
+  routed in p14 and p15;
+- the late repair cuts every net of more than 24 loads into halves behind
+  a BUFx4 each (scan-enable nets always, data nets with 50 ps of setup
+  slack) and repairs slew with a 25% margin, since the extracted routes of
+  p13 and p14 read up to 354 ps at the far pins of such nets where the
+  global routes read under 288 ps (trial tw, merged in 06c1706,
+  `runs/tw_split_nets.rst`);
+- the hand-off timing views read the SDC with its driving cell on the
+  data inputs only, since `set_drive 0` kept the clock port's driving cell
+  in OpenSTA, about 12 ps in every arc (probe vw1, 0ce7149).
 
-Run p13 builds main (9e0b31e) in one make call on a clean clone, to GDS in
-2 hours 3 minutes at 12 threads, its detailed route in 56 minutes with no
-violation (`runs/p13_base.rst`). Up to the late repair every figure equals
-run p12's, which the replaced machine had lost before its route ended.
-Sign-off run so13r (`signoff run signoff/mdet.toml --record` on 530503c,
-p13's database, after so13 on 9e0b31e) judges it: setup at SS misses by
-273.5 ps on 1,033 endpoints, on the preprocessor's operand selects and
-carry chains, where the release missed by 223.2 ps on the reset copy that
-p13 no longer has, and 28 pins miss the slew limit at SS (47 at FF), mostly
-scan enables. Hold at every corner and mode, `llr_valid`, clock slew and
-port-register skew, which the release missed, pass on p13, with every other
-check of sign-off and the own checks (scan shift through all nine chains,
-four-state reset, targets, reset fan-out, each bad input rejected): so13r
-ends SIGNOFF OPEN, with setup and slew the only open checks, and its
-`--record` wrote the base's rows of `runs/signoff.csv` (the ECO rows there
-are still the release's). The ECO revisions have not been built and signed
-off on p13: ECO 1's script on p13 added 54 cells and removed or moved none,
-and its detailed route was stopped by hand after DRT-1231 on an untouched
-net (run e17, `runs/e17_credit_on_p13.rst`).
+Run p15 is main's base at 06c1706: a clean clone whose build folder took
+run p14's stages up to the global route and trial tw's late repair by their
+digests, then one make call through the detailed route (61.5 minutes, no
+violation) to GDS (`runs/p15_base.rst`). Sign-off run so15
+(`signoff run signoff/mdet.toml --record` on b4c90a5, p15's database) ends
+SIGNOFF OPEN with 27 checks passed and one open: setup at SS misses by
+268.4 ps on 918 of 30,948 endpoints, on the preprocessor's operand select
+and carry chain into `factor_b2`; setup at TT and FF passes. Slew, which
+p13 missed on 28 pins at SS and 47 at FF (so13r), now passes at every
+corner, as do hold, the output budgets, clock slew, port skew, DRC, LVS,
+routing, the RTL check, equivalence, gate-level simulation, IR drop, power
+(64.0 mW), crossings, mutants, coverage and goals. The own checks pass on
+p15 with each bad input rejected (own15). Its `--record` wrote the base's
+rows of `runs/signoff.csv` (the ECO rows there are still the release's).
+Run p14 (c6dcb6b, one make call on a clean clone, `runs/p14_base.rst`) is
+the same base without tw's late repair: 41 pins over the slew limit in the
+flow's final report, not signed off. Probe a1 (`runs/a1_abc_preproc.rst`)
+found that main's synthesized netlist already misses setup at SS by
+231.3 ps with no wire and ideal clocks, on 384 preprocessor endpoints:
+setup closes only with registers cut into the preprocessor's paths. The
+ECO revisions have not been built and signed off on p13, p14 or p15:
+ECO 1's script on p13 added 54 cells and removed or moved none, and its
+detailed route was stopped by hand after DRT-1231 on an untouched net
+(run e17, `runs/e17_credit_on_p13.rst`).
 
 The closure plan asked first for the preprocessor as one time-shared engine
 within 25,000 cells. Three structures were tried and none came within that
@@ -118,10 +131,11 @@ in `doc/design_review.rst` (R1 to R26).
 
 Closed:
 
-- on main's base (p13, sign-off so13r on 530503c): hold at every corner
-  and in both modes, every output port's budget (`llr_valid` included),
-  clock slew at every register clock pin and the port registers' skew,
-  which release 1.0 missed; every check but setup and slew passes there;
+- on main's base (p15, sign-off so15 on b4c90a5): slew at every corner,
+  hold at every corner and in both modes, every output port's budget
+  (`llr_valid` included), clock slew at every register clock pin and the
+  port registers' skew, which release 1.0 missed; every check but setup at
+  SS passes there;
 - every unit and all ten macros in the RTL at full size, K = 4, checked
   again at the second freeze (`runs/k_choice.rst`);
 - the testbench: all ten runs pass, every LLR beat bit-exact with the model,
@@ -155,29 +169,30 @@ Closed:
   configurations, a root Makefile for the three revisions, the hand-off
   views (`make views`, one session a corner) and the integration notes.
 
-Open (each with its figure in `signoff/pending`): on main's base, run p13
-(sign-off so13r) unless named; on the release, run r5:
+Open (each with its figure in `signoff/pending`): on main's base, run p15
+(sign-off so15) unless named; on the release, run r5:
 
-- setup at SS: p13 -273.5 ps on 1,033 of 30,948 endpoints, from the first
+- setup at SS: p15 -268.4 ps on 918 of 30,948 endpoints, from the first
   preprocessor stage's `shared_select` through a lane's operand
-  multiplexer and a carry chain (1,218 ps of data path); TT and FF pass.
-  Release: -223.2 ps on each revision, from the single reset copy that
-  main replaced;
-- slew: p13 28 pins over 320 ps at SS (worst 333.6 ps), 20 at TT and 47 at
-  FF, mostly scan-enable pins of the preprocessor's registers; no repair
-  that adds buffers runs on the extracted routes. Release: 141 pins at SS
-  (147 on ECO 2);
-- the ECO revisions on main's base: not built and signed off on p13, so
+  multiplexer and a carry chain into `factor_b2`; TT and FF pass. The
+  synthesized netlist already misses by 231.3 ps without wires (probe a1),
+  so the fix is registers in the preprocessor's RTL, which was not
+  started. Release: -223.2 ps on each revision, from the single reset copy
+  that main replaced;
+- slew on the release: 141 pins at SS (147 on ECO 2); the base of main
+  passes (so15);
+- the ECO revisions on main's base: not built and signed off on p13, p14
+  or p15, so
   their rows for `llr_valid` (release: -44.2 and -45.2 ps through the
   credit gate), hold (-9.0 and -9.4 ps at FF), shift, port skew and clock
   slew stand with the release's figures, and ECO 1's frozen placement with
   the release's removed port buffer (on p13's final database the fixed
   script removed no start cell and moved none, run e17, whose detailed
   route was stopped);
-- the `llr_ready` input into the output register: -64.1 ps at SS in p13's
-  final report, through two hold buffers and three load-enable buffers in
-  series (`runs/q1_llr_ready_path.rst` on p11); main's two-pass hold
-  repair takes the hold buffers off it (trial t1), not yet routed;
+- the `llr_ready` input into the output register: -29.2 ps at SS in p15's
+  final report (p13: -64.1 ps), through three load-enable buffers in
+  series (`runs/q1_llr_ready_path.rst` on p11); the two-pass hold repair
+  took the hold buffers off it;
 - ECO 2 orders two children of equal metric by symbol only where their
   distances are equal too; whether the revised system model means that
   reading is not settled (`doc/tree.rst`, Tie rule);
@@ -195,28 +210,28 @@ There is one flat level, so flat timing across a hierarchy does not apply.
 ## Targets
 
 Base revision `mdet`: release 1.0 (p11's routed database, run r5 on
-e41b80d unless named) and main's base (p13's routed database, built on
-9e0b31e, sign-off so13r on 530503c unless named):
+e41b80d unless named) and main's base (p15's routed database, built on
+06c1706, sign-off so15 on b4c90a5 unless named):
 
-| target | limit | release 1.0 | main, p13 | runs |
+| target | limit | release 1.0 | main, p15 | runs |
 |---|---|---|---|---|
-| core clock, setup | 1.01725 ns, WNS >= 0 | -223.2 ps at SS on 1,043 endpoints; TT and FF pass | -273.5 ps at SS on 1,033 endpoints; TT and FF pass | r5 (RTL aff5bef, flow 77dc1fc); so13r |
-| output ports | within their budgets | `llr_valid` -18.9 ps at SS | pass | r5; so13r |
-| hold, every corner and mode | WNS >= 0 | -9.6 ps at FF on 25 scan inputs, -1.0 ps at TT on one | pass | r5; so13r |
-| sustained rate | `cycles_per_vector` <= 8 | 8.000; preprocessor 95.94 cycles per linear estimate back to back | 8 | r5 and so13r bench; unit bench u2 |
-| latency | `latency_cycles` <= 45 | 41 | 41 | r5; so13r |
-| cells | 50,000 planned, 150,000 logic cells at most | 148,494 logic cells (RTL of 1a7b738); 160,559 synthesized (14,813 flops) | size check passes; 160,620 synthesized | so_size2, r5; so13r |
+| core clock, setup | 1.01725 ns, WNS >= 0 | -223.2 ps at SS on 1,043 endpoints; TT and FF pass | -268.4 ps at SS on 918 endpoints; TT (+38.6 ps) and FF (+88.4 ps) pass | r5 (RTL aff5bef, flow 77dc1fc); so15 |
+| output ports | within their budgets | `llr_valid` -18.9 ps at SS | pass | r5; so15 |
+| hold, every corner and mode | WNS >= 0 | -9.6 ps at FF on 25 scan inputs, -1.0 ps at TT on one | pass (+2.19 ps) | r5; so15 |
+| sustained rate | `cycles_per_vector` <= 8 | 8.000; preprocessor 95.94 cycles per linear estimate back to back | 8 | r5 and so15 bench; unit bench u2 |
+| latency | `latency_cycles` <= 45 | 41 | 41 | r5; so15 |
+| cells | 50,000 planned, 150,000 logic cells at most | 148,494 logic cells (RTL of 1a7b738); 160,559 synthesized (14,813 flops) | size check passes; 160,620 synthesized | so_size2, r5; so15 |
 | outline | 1.5:1, 46% at RTL freeze | 324.00 x 216.00 um, frozen | the same | f2, 1a7b738 |
-| SLVT share | at most 35% of cells | 9.8% | 10.4% | r5 and p13 own targets |
-| signal layers | M2 to M7 | 1,151,780 um of wire, no router violation | 1,131,642 um, no router violation | p11, p13; routing check of r5 and so13r |
-| clock slew | 60 ps at TT at every register clock pin | 105.7 ps on 23 pins of the matrix ring's gated leaf | pass | r5; so13r |
-| port-register skew | 5% of the period (50.9 ps) from the mean | 64.3 ps at SS on `ring_full` | pass (296 registers within 34.6 ps of each other at SS, own check) | r5; so13r, p13 own targets |
-| slew | 320 ps | 141 pins over at SS (worst 375.0 ps), 17 at TT, 54 at FF | 28 at SS (333.6 ps), 20 at TT, 47 at FF | r5; so13r |
-| RTL check | every register paired | pass | pass | r5; so13r |
-| DRC, LVS | no marker | pass, pass | pass, pass | r5; so13r |
-| static IR drop, power | 3% per rail, locked macro powers | pass, pass (64.8 mW) | pass, pass (63.9 mW) | r5; so13r |
-| register ring, scan shift | 100 MHz | chains pass the own shift simulation | the same | r5 and p13 own checks |
-| sign-off | SIGNOFF PASS | SIGNOFF OPEN | SIGNOFF OPEN | r5; so13r |
+| SLVT share | at most 35% of cells | 9.8% | 11.1% | r5 and own15 targets |
+| signal layers | M2 to M7 | 1,151,780 um of wire, no router violation | 1,147,673 um, no router violation | p11, p15; routing check of r5 and so15 |
+| clock slew | 60 ps at TT at every register clock pin | 105.7 ps on 23 pins of the matrix ring's gated leaf | pass | r5; so15 |
+| port-register skew | 5% of the period (50.9 ps) from the mean | 64.3 ps at SS on `ring_full` | pass (296 registers within 34.6 ps of each other at SS, own check) | r5; so15, own15 targets |
+| slew | 320 ps | 141 pins over at SS (worst 375.0 ps), 17 at TT, 54 at FF | pass at every corner | r5; so15 |
+| RTL check | every register paired | pass | pass | r5; so15 |
+| DRC, LVS | no marker | pass, pass | pass, pass | r5; so15 |
+| static IR drop, power | 3% per rail, locked macro powers | pass, pass (64.8 mW) | pass, pass (64.0 mW) | r5; so15 |
+| register ring, scan shift | 100 MHz | chains pass the own shift simulation | the same | r5 and own15 |
+| sign-off | SIGNOFF PASS | SIGNOFF OPEN | SIGNOFF OPEN (setup at SS only) | r5; so15 |
 
 ECO revisions (run r5 on e41b80d unless named):
 
@@ -275,10 +290,11 @@ constraint that matches nothing, an illegal macro or an unconnected supply),
 then `signoff run --early` on the placed database, the floorplan and scan
 check, and the own checks that need no clock tree (reset fan-out, four-state
 reset, scan shift), each with its bad input. On a clean clone of commit
-7b21192 with an empty HOME, `.ci/run` passed in 12 minutes on 15 cores
-with the machine otherwise idle (on be03910 also 12 minutes, beside run
-p13's synthesis and placement). The commits after 7b21192 change run
-records, documents and the README only.
+68814f4 with an empty HOME, `.ci/run` passed in 925 s (15.4 minutes) on 15
+cores beside sign-off run so15 and p15's final stages (on 7b21192 and
+be03910, 12 minutes each). The commits after 68814f4 change the pending
+list (the slew row narrowed to the ECO revisions, the setup row's
+figures), run records, documents and the README only.
 
 `make signoff` at the root builds all three revisions from a clean checkout
 to GDS and signs each off with its own configuration, with the own checks
