@@ -85,6 +85,28 @@ open, on one item:
 
 The record wrote the base's rows of ``runs/signoff.csv``.
 
+The worst path, from so15's ``timing/func/SS/setup.rpt`` (fanout, delay
+and arrival in ns; the clock paths and some gates of the chain left out):
+
+::
+
+  u_preproc.u_first.shared_select[6]/CLK            0.5078  launch
+   2  u_first.shared_select[6]/QN  SDFHx1      0.0734 0.5812
+   6  u_preproc_stage._2577_       INVx2_SL    0.0344 0.6156
+  13  load_slew3290                BUFx12f_SL  0.0310 0.6467
+   1  u_preproc_stage._2818_       AO222x2_SL  0.0607 0.7074  operand select
+   2  u_preproc_stage._2823_       OR3x2_SL    0.0895 0.8620
+   3  u_preproc._371_              OR2x4_SL    0.0431 0.9965  into lane 1
+   2  u_preproc_lane._508_         XNOR2x2_SL  0.0577 1.0542  y_re + y_im
+      ... 22 MAJ, AO221, OA211, AND and OR gates ...
+   1  _197418_                     AO21x1_SL   0.0148 1.7095  factor_b2[21]/D
+  required 1.4411 (capture clock 1.4588, uncertainty 0.030, CRPR 0.0355,
+  setup 0.0232): slack -0.2684
+
+From the select register's output to the lane's boundary the path takes
+415 ps, and the 22-bit operand adder behind it 713 ps, mapped as a ripple
+chain (``runs/a1_abc_preproc.rst``).
+
 Own checks
 ----------
 
