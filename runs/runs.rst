@@ -1220,3 +1220,15 @@ hold is at the corner named. A dash means the stage was not reached.
      - -
      - -
      - ``p15_base.rst``
+   * - ci
+     - afe8f8a (clean clone)
+     - ``.ci/run`` with an empty HOME, the machine otherwise idle: passed in 856 s
+     - -
+     - 324.00 x 216.00
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - README, Test command

@@ -290,11 +290,10 @@ constraint that matches nothing, an illegal macro or an unconnected supply),
 then `signoff run --early` on the placed database, the floorplan and scan
 check, and the own checks that need no clock tree (reset fan-out, four-state
 reset, scan shift), each with its bad input. On a clean clone of commit
-68814f4 with an empty HOME, `.ci/run` passed in 925 s (15.4 minutes) on 15
-cores beside sign-off run so15 and p15's final stages (on 7b21192 and
-be03910, 12 minutes each). The commits after 68814f4 change the pending
-list (the slew row narrowed to the ECO revisions, the setup row's
-figures), run records, documents and the README only.
+afe8f8a with an empty HOME, `.ci/run` passed in 856 s (14.3 minutes) on 15
+cores with the machine otherwise idle (on 68814f4 in 925 s beside sign-off
+run so15; on 7b21192 and be03910 in 12 minutes each). The commits after
+afe8f8a change run records and the README only.
 
 `make signoff` at the root builds all three revisions from a clean checkout
 to GDS and signs each off with its own configuration, with the own checks
