@@ -231,11 +231,9 @@ Results
 reset, so it is X until the first beat leaves. The check counts it as a
 control output, so it fails until that bit is reset.
 
-Commit 8a96458 holds the mailbox request low with the synchronized ring
-reset (``mb_req_toggle = node_req_toggle & ring_rst_ring_n``). That gate is
-none of the four port gates, so ``reset_fanout`` fails on it. Either the
-gate joins the allowed list with a written reason, or the request is held
-low by a flop.
+The ring reset synchronizer's output sets the mailbox request flop and its
+arm flop in the ring node asynchronously, so that the request falls at once.
+``reset_fanout`` allows these two SETN pins by name and no other load.
 
 Gaps
 ~~~~

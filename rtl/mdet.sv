@@ -262,7 +262,6 @@ module mdet #(
   logic          vector_sent;
 
   logic          mb_req_toggle;
-  logic          node_req_toggle;
   logic          mb_write;
   logic [6:0]    mb_addr;
   logic [7:0]    mb_wdata;
@@ -537,11 +536,12 @@ module mdet #(
   mdet_ring_node u_ring_node (
     .ring_clk       (ring_clk),
     .rst_n          (node_rst_n),
+    .request_clear_n (ring_rst_ring_n),
     .ring_in_valid  (ring_in_valid),
     .ring_in_data   (ring_in_data),
     .ring_out_valid (node_out_valid),
     .ring_out_data  (ring_out_data),
-    .mb_req_toggle  (node_req_toggle),
+    .mb_req_toggle  (mb_req_toggle),
     .mb_write       (mb_write),
     .mb_addr        (mb_addr),
     .mb_wdata       (mb_wdata),
@@ -583,12 +583,6 @@ module mdet #(
   // The ring output closes the same way on the ring reset.
   assign ring_out_valid = node_out_valid & ring_rst_ring_n & node_rst_n;
 
-  // The node's own reset comes two ring_clk edges after the synchronizer's,
-  // so the mailbox request is also forced low here from the moment the ring
-  // reset is asserted. Otherwise a reset shorter than two ring_clk periods
-  // can release the core half while the toggle of the last access is still
-  // high, and the core would make that access again.
-  assign mb_req_toggle = node_req_toggle & ring_rst_ring_n;
 
   // The flow stitches each chain between scan_in and this gate, so a chain
   // reads low outside test mode.

@@ -6,6 +6,7 @@
 module mdet_ring_node (
   input  logic       ring_clk,
   input  logic       rst_n,
+  input  logic       request_clear_n,
   input  logic       ring_in_valid,
   input  logic [7:0] ring_in_data,
   output logic       ring_out_valid,
@@ -27,6 +28,8 @@ module mdet_ring_node (
 
   state_t          state;
   logic            request_toggle;
+  logic            request_next;
+  logic            request_armed;
   logic            in_valid;
   logic [7:0]      in_data;
   logic [3:0][7:0] frame;
@@ -68,6 +71,10 @@ module mdet_ring_node (
 
   assign answered = (ack_sync == request_toggle);
 
+  // A local frame is complete: the request toggles.
+  assign request_next = request_toggle ^
+                        ((state == RECEIVE) & take_byte & (position == 2'd3) & local_access);
+
   // frame store and transmit
   always_ff @(posedge ring_clk) begin
     if (!rst_n) begin
@@ -79,6 +86,7 @@ module mdet_ring_node (
       ring_out_valid <= 1'b0;
       ring_out_data <= 8'h00;
     end else begin
+      request_toggle <= request_next;
       case (state)
         RECEIVE: begin
           ring_out_valid <= 1'b0;
@@ -93,7 +101,6 @@ module mdet_ring_node (
             end
             if (position == 2'd3) begin
               if (local_access) begin
-                request_toggle <= ~request_toggle;
                 state <= ANSWER;
               end else begin
                 state <= SEND;
@@ -128,9 +135,35 @@ module mdet_ring_node (
     end
   end
 
-  // The reset holds the request low until the toggle flop has been cleared,
-  // so the gate cannot glitch when the reset is released.
-  assign mb_req_toggle = request_toggle & rst_n;
+  // Request to the core. The core's synchronizer samples one flop with no
+  // logic after it, so it sees one clean change for each access. The flop
+  // takes the toggle's next value, so it changes on the same edge as the
+  // toggle. request_clear_n, the ring reset synchronizer's output, sets it
+  // and the arm flop at once (QN low), so the request falls as soon as
+  // ring_rst_n does, and the core half, which leaves reset on clk long
+  // before this node does, never takes the toggle of the last access as a
+  // new request. request_clear_n is released right after edge Rr, the last
+  // edge at which it is low (at the earliest the second edge after the
+  // fall), while rst_n is low for certain only from the third edge after
+  // the fall to edge Rr+2. The arm flop keeps the request low on edge Rr+1,
+  // rst_n keeps it low on Rr+2, and the toggle, reset on that edge at the
+  // latest, keeps it low after it until the next local frame. Both flops hold 0 across the release, so its timing
+  // against ring_clk cannot upset them.
+  DFFASRHQNx1_ASAP7_75t_L u_request_arm (
+    .CLK    (ring_clk),
+    .D      (1'b0),
+    .RESETN (1'b1),
+    .SETN   (request_clear_n),
+    .QN     (request_armed)
+  );
+
+  DFFASRHQNx1_ASAP7_75t_L u_request (
+    .CLK    (ring_clk),
+    .D      (~(request_next & rst_n & request_armed)),
+    .RESETN (1'b1),
+    .SETN   (request_clear_n),
+    .QN     (mb_req_toggle)
+  );
 
   // request held in the frame until the answer
   assign mb_write = frame[1][7];

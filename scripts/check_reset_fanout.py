@@ -9,9 +9,10 @@ import sys
 NAME = "reset_fanout"
 SYNCHRONIZERS = ["u_core_reset", "u_ring_reset", "u_ring_reset_core"]
 PORT_GATED = {"sym_ready", "chan_ready", "llr_valid", "ring_out_valid"}
-# The mailbox request toggle is forced low by the ring reset on its way into
-# the core's synchronizer, whose first flop samples it asynchronously anyway.
-SYNC_INPUTS = ("u_regs.u_request_sync.",)
+# The ring reset synchronizer's output sets the mailbox request flop and its
+# arm flop asynchronously (mdet_ring_node.sv), so that the request falls at
+# once; both hold 0 across the release.
+ASYNC_LOADS = {("u_ring_node.u_request", "SETN"), ("u_ring_node.u_request_arm", "SETN")}
 FLOP = re.compile(r"^(DFFHQN|SDFH|SDFL)x\d+_ASAP7_75t_")
 PASS_THROUGH = re.compile(r"^(BUF|HB\d|INV|CKINV)")
 STATEFUL = re.compile(r"^(DFF|SDF|ICG|DHL|DLL)")
@@ -150,8 +151,6 @@ def reaches_only_ports(net, seen):
         return False
     for name, pin in loads.get(net, []):
         cell_type, pins = cells[name]
-        if FLOP.match(cell_type) and pin == "D" and name.startswith(SYNC_INPUTS):
-            continue
         if cell_type != "assign" and (STATEFUL.match(cell_type) or not cell_type.endswith(("_L", "_R", "_SL"))):
             return False
         for out_pin, nets in pins.items():
@@ -178,6 +177,8 @@ def follow(net, stage, misses, flops, gates):
                                for out in nets)
             elif FLOP.match(cell_type) and pin in ("D", "SI"):
                 flops.add(name)
+            elif (name, pin) in ASYNC_LOADS and stage.startswith("u_ring_reset output"):
+                continue
             elif not STATEFUL.match(cell_type) and cell_type.endswith(("_L", "_R", "_SL")) and \
                     all(reaches_only_ports(out, set()) for out_pin, nets in pins.items()
                         if out_pin in outputs[cell_type] for out in nets):

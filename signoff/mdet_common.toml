@@ -38,26 +38,12 @@ stage = "layout"
 reason = "flops become scan flops before placement and the chains are stitched after it, between scan_in and the test_mode gate on scan_out"
 
 # mailbox, ring to core
-# The request toggle reaches the core's synchronizer through two clears, the
-# ring node's registered reset and the ring reset synchronizer's output (in
-# mdet.sv), both from ring_clk. Each is listed below as a reset of its own.
+# The request is one flop of ring_clk with no logic between it and the
+# core's synchronizer.
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring_node.request_toggle"]
-gated_by = ["node_rst_n", "u_ring_reset.u_second"]
-reason = "mailbox request toggle, two-flop mdet_sync in the core, cleared on its way by the ring reset"
-
-# Neither clear reaches another register of clk. A ring reset that falls
-# and rises between two ring_clk edges leaves the toggle of the last access
-# as it was, and the reset synchronizer's output then rises on the edge at
-# which node_rst_n falls. If that toggle is high, the gate can glitch there
-# while the core half is already out of reset. Bench run ring_reset covers
-# short resets by function only, without delays.
-[[crossing]]
-scheme = "reset"
-from = ["node_rst_n", "u_ring_reset.u_second"]
-modes = ["func"]
-reason = "ring reset copies that clear the mailbox request into the core's two-flop synchronizer"
+from = ["u_ring_node.u_request"]
+reason = "mailbox request toggle from one ring_clk flop into the two-flop mdet_sync in the core"
 
 [[crossing]]
 scheme = "qualified"
