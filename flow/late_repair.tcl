@@ -379,6 +379,7 @@ puts "$stage: setup at SS after its repair on global routes [format %.1f [sta::t
 # 10% margin of runs p11 to p14 had left every net under 288 ps.
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 25 -cap_margin 10
+puts "$stage: setup at SS after the slew repair [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps"
 
 # Hold on global routes
 # Run p9 read 28 hold misses at SS at global route (worst -39.7 ps) that the
@@ -398,6 +399,16 @@ set cells_before [llength [$block getInsts]]
 repair_timing -hold -hold_margin $::env(LATE_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 repair_timing -hold -hold_margin $::env(LATE_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) -allow_setup_violations
 puts "$stage: [expr {[llength [$block getInsts]] - $cells_before}] hold buffers"
+puts "$stage: setup at SS after the hold repair [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps"
+
+# Setup again, after the slew and hold repairs
+# In run p17 the slew repair, the hold buffers and their legalization took
+# the worst setup slack from -27.1 to -86.4 ps. This second setup repair
+# keeps every buffer (the hold buffers among them), and a hold pass that may
+# not cost setup then takes any hold miss that its changes made.
+repair_timing -setup -repair_tns $::env(LATE_SETUP_TNS) -skip_buffer_removal
+repair_timing -hold -hold_margin $::env(LATE_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+puts "$stage: setup at SS after the second setup repair [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps"
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 global_route -start_incremental
@@ -410,5 +421,6 @@ write_guides $::env(OUT)/$stage.guide
 
 save_stage $stage
 estimate_parasitics -global_routing
+puts "$stage: setup at SS after legalization and the incremental route [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps"
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_electrical.txt
 write_reports $stage none
