@@ -56,7 +56,8 @@ Clocks
      - register ring
      - asynchronous to ``clk``; small tree of its own in the north-west
 
-In scan shift both clocks run at 10 ns. The block's port budgets count from
+``ring_clk`` may stop, also from power-up; the core then runs on the
+register values it holds. In scan shift both clocks run at 10 ns. The block's port budgets count from
 the mean arrival of ``clk`` at its port registers, so the top must balance
 ``clk`` at the block pin to its own registers that talk to the block.
 
@@ -166,12 +167,9 @@ given the credit.
        credit 62 cycles after its beat and sees every ninth beat wait for
        the credit of the first, 64 cycles after it
 
-A decoder that raises ``llr_ready`` d cycles after it took a beat gives a
-round trip of d + 3 cycles, with the pin flop and the counter, so at most 8
-beats leave in any d + 3 cycles. At the peak rate of one vector every 8
-cycles and 4 beats a vector (256-QAM) the detector needs half a beat a cycle,
-so the decoder keeps up with d up to 13. The counter returns to 8 on
-``rst_n`` alone, which is why the decoder's input must share that reset
+How late a decoder may return each credit and still keep the full rate is
+given in the interface description, section LLR credits. The counter returns
+to 8 on ``rst_n`` alone, which is why the decoder's input must share that reset
 (section Resets).
 
 Register ring

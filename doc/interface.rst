@@ -157,8 +157,8 @@ LLR beat
 of the specification's packing section: transmit layer 0 first, bit b0 first.
 A positive value favours a 0 bit, and the values run from -31 to +31. A vector
 takes 1 (QPSK), 2, 3 or 4 (256-QAM) beats, and LLRs leave in vector order.
-``llr_data`` and ``llr_last`` hold their value while ``llr_valid`` is high and
-``llr_ready`` is low. ``llr_last`` is low whenever ``llr_valid`` is low, apart
+``llr_valid``, ``llr_data`` and ``llr_last`` hold while ``llr_valid`` is high
+and ``llr_ready`` is low. ``llr_last`` is low whenever ``llr_valid`` is low, apart
 from the cycles between the fall of ``rst_n`` and the third edge after it, so
 it is known from reset on, while ``llr_data`` is undefined until the first
 beat.
@@ -283,6 +283,9 @@ The ring carries frames of four bytes on ``ring_in_data`` with
    * - 3
      - 1:0
      - status, sent as 0: 1 done, 2 refused (core in reset), 3 no such register
+   * - 3
+     - 7:2
+     - sent as 0; a local answer returns 0
 
 The node stores a whole frame. A frame with done set, or with hops above 0,
 is forwarded unchanged except that hops falls by one (only when done is
@@ -389,7 +392,7 @@ every access answers 2, including one to an unlisted address.
      - STATUS
      - R
      - 0x07
-     - bit 0 vector buffer empty, bit 1 matrix ring empty, bit 2 LLR buffer empty
+     - bit 0 vector buffer empty, bit 1 matrix ring empty, bit 2 LLR buffer empty (the output register and skid entry are not counted)
 
 The thresholds are read by the preprocessor at the split decision of each
 block. A threshold rewritten byte by byte can be used half-changed by a block

@@ -201,7 +201,8 @@ file. For QPSK and 16-QAM:
      - 4
      - tree on all four layers
 
-64-QAM and 256-QAM always take split 0.
+The first row that holds gives the split, so the thresholds need not be in
+order. 64-QAM and 256-QAM always take split 0.
 
 Tree blocks
 ~~~~~~~~~~~
@@ -417,7 +418,7 @@ Buffers and back-pressure
 - The vector buffer holds 1,024 vectors: vector n of the stream goes to bank
   n mod 4, at address (n / 4) mod 256. When it is empty a vector passes
   straight from the input register to the dispatcher. ``sym_ready`` falls
-  when the buffer and its registers are full.
+  when 1,025 vectors are held.
 - The matrix ring holds 64 entries. An entry is freed when the last vector of
   its block has been read. Channel beats pass through a pin register on the
   free clock, which holds one beat while the preprocessor cannot take it.
@@ -440,7 +441,7 @@ Latency
 -------
 
 Latency runs from the cycle in which a vector is accepted to its last LLR
-beat, with the matrices stored, vectors at one per 8 cycles and no
+beat, with the matrices stored, vectors at least 8 cycles apart and no
 back-pressure. The limit is 45 cycles, and this table is kept for every
 modulation and every pipeline change.
 
