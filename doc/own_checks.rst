@@ -211,6 +211,14 @@ Results
      - fail: five items, among them the matrix bank off the north edge
      - 1 min
    * - ``reset_fanout``
+     - run p18, RTL of commit 7bd33a1, ``synth.v``
+     - pass: the request flop and its arm flop on ``ring_rst_ring_n`` by name, 20, 1 and 1 second flops, and 4 port gates
+     - 6 s
+   * - ``reset_fanout``
+     - RTL of commit 2a314a0, ``synth.v``
+     - fail: one load, the gate of the mailbox request on ``ring_rst_ring_n``
+     - 6 s
+   * - ``reset_fanout``
      - run p4, RTL of commit b92430b, ``synth.v``
      - pass: one first flop after each synchronizer, then 12, 1 and 1 flops, and 4 port gates
      - 17 s
