@@ -379,7 +379,9 @@ puts "$stage: setup at SS after its repair on global routes [format %.1f [sta::t
 # 10% margin of runs p11 to p14 had left every net under 288 ps.
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 25 -cap_margin 10
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 puts "$stage: setup at SS after the slew repair [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps"
+unset_case_analysis [get_ports {scan_en test_mode}]
 
 # Hold on global routes
 # Run p9 read 28 hold misses at SS at global route (worst -39.7 ps) that the
@@ -399,17 +401,21 @@ set cells_before [llength [$block getInsts]]
 repair_timing -hold -hold_margin $::env(LATE_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 repair_timing -hold -hold_margin $::env(LATE_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) -allow_setup_violations
 puts "$stage: [expr {[llength [$block getInsts]] - $cells_before}] hold buffers"
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 puts "$stage: setup at SS after the hold repair [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps"
 
 # Setup again, after the slew and hold repairs
 # In run p17 the slew repair, the hold buffers and their legalization took
 # the worst setup slack from -27.1 to -86.4 ps. This second setup repair
-# keeps every buffer (the hold buffers among them), and a hold pass that may
-# not cost setup then takes any hold miss that its changes made.
+# runs in the functional mode (with the test pins free, shift paths at the
+# functional clock read -4.3 ns in run p18) and keeps every buffer, the hold
+# buffers among them. A hold pass that may not cost setup then takes any
+# hold miss that its changes made, with the test pins free as above.
 repair_timing -setup -repair_tns $::env(LATE_SETUP_TNS) -skip_buffer_removal
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin $::env(LATE_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
-puts "$stage: setup at SS after the second setup repair [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps"
 set_case_analysis 0 [get_ports {scan_en test_mode}]
+puts "$stage: setup at SS after the second setup repair [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps"
 
 global_route -start_incremental
 place_changed_cells $before
