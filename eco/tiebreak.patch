@@ -131,7 +131,7 @@ index 5d35263..f2f9357 100644
    endfunction
  
 diff --git a/tb/mdet_tb.sv b/tb/mdet_tb.sv
-index f743499..5014a60 100644
+index bc5cb8c..98f0c15 100644
 --- a/tb/mdet_tb.sv
 +++ b/tb/mdet_tb.sv
 @@ -344,4 +344,5 @@ module mdet_tb;
@@ -146,27 +146,21 @@ index f743499..5014a60 100644
 +        beat_seen[beat_next] = {llr_last, llr_data};
          if (beat == 0)
            first_beat_cycle[vector] = cycle + 1;
-@@ -1203,9 +1205,42 @@ module mdet_tb;
+@@ -1203,4 +1205,38 @@ module mdet_tb;
    endtask
  
 +  logic [63:0] other_mem [0:4095];
 +
-   task automatic run_ties();
++  // Every vector of these sets meets a tie that the two tie rules decide
++  // differently, so each must leave a beat that the other rule does not give.
++  task automatic run_other_rule(input string name);
 +    bit differs [0:2047];
 +    int count;
 +    int vector;
-     run_set("ties", 0, 0);
-     ready_percent = 60;
-     run_set("ties", 0, 0);
-     ready_percent = 100;
-+
-+    // Every vector of tie_order meets a midpoint that the two tie rules
-+    // decide differently, so each must leave a beat that the other rule's
-+    // model does not give.
-+    $readmemh({case_dir, "/tie_order_other_llr.hex"}, other_mem);
-+    run_set("tie_order", 0, 0);
++    $readmemh({case_dir, "/", name, "_other_llr.hex"}, other_mem);
++    run_set(name, 0, 0);
 +    if (int'(other_mem[0]) != llr_count)
-+      fail("tie_order: the other tie rule's beats did not load");
++      fail($sformatf("%s: the other tie rule's beats did not load", name));
 +    count = 0;
 +    for (int n = 0; n < sym_count; n++)
 +      differs[n] = 1'b0;
@@ -183,9 +177,84 @@ index f743499..5014a60 100644
 +        vector = n;
 +    end
 +    if (vector >= 0)
-+      fail($sformatf("tie_order vector %0d left the other tie rule's beats", vector));
++      fail($sformatf("%s vector %0d left the other tie rule's beats", name, vector));
 +    else
-+      $display("tie_order: %0d of %0d beats differ from the other tie rule's, in every one of the %0d vectors",
-+               count, llr_count, sym_count);
++      $display("%s: %0d of %0d beats differ from the other tie rule's, in every one of the %0d vectors",
++               name, count, llr_count, sym_count);
++  endtask
++
+   task automatic run_ties();
+     run_set("ties", 0, 0);
+@@ -1208,4 +1244,6 @@ module mdet_tb;
+     run_set("ties", 0, 0);
+     ready_percent = 100;
++    run_other_rule("tie_order");
++    run_other_rule("tie_metric");
    endtask
  
+diff --git a/tests/cases/tie_metric_blk.hex b/tests/cases/tie_metric_blk.hex
+new file mode 100644
+index 0000000..a11801c
+--- /dev/null
++++ b/tests/cases/tie_metric_blk.hex
+@@ -0,0 +1,4 @@
++// siblings of equal metric and unequal distance at level 5, survivor 1
++// count, then {modulation[5:4], split[2:0]}
++0001
++0004
+diff --git a/tests/cases/tie_metric_cfg.hex b/tests/cases/tie_metric_cfg.hex
+new file mode 100644
+index 0000000..1fb4557
+--- /dev/null
++++ b/tests/cases/tie_metric_cfg.hex
+@@ -0,0 +1,7 @@
++// siblings of equal metric and unequal distance at level 5, survivor 1
++// count, then TAU1, TAU2, TAU3 and CTRL (full tree)
++0004
++0000
++0000
++0000
++0001
+diff --git a/tests/cases/tie_metric_chan.hex b/tests/cases/tie_metric_chan.hex
+new file mode 100644
+index 0000000..511ffc1
+--- /dev/null
++++ b/tests/cases/tie_metric_chan.hex
+@@ -0,0 +1,7 @@
++// siblings of equal metric and unequal distance at level 5, survivor 1
++// count, then four beats: H row by row, then nu 65535 and QPSK
++00000000000000000000000000000004
++e82d8d82cb701f438378eebd5238427a
++5e19f2e9d01b0031c6627a1e5be43ab4
++4d6b6835aefffab152d21f4e7ffd9927
++0000000000000000000000000000ffff
+diff --git a/tests/cases/tie_metric_llr.hex b/tests/cases/tie_metric_llr.hex
+new file mode 100644
+index 0000000..317d5c2
+--- /dev/null
++++ b/tests/cases/tie_metric_llr.hex
+@@ -0,0 +1,4 @@
++// siblings of equal metric and unequal distance at level 5, survivor 1
++// count, then {vector[12:0], beat[1:0], last, llr_data[47:0]}: LLRs 9 9 -31 -31 -9 -31 -31 -11
++0000000000000001
++0001d61877861249
+diff --git a/tests/cases/tie_metric_other_llr.hex b/tests/cases/tie_metric_other_llr.hex
+new file mode 100644
+index 0000000..e365992
+--- /dev/null
++++ b/tests/cases/tie_metric_other_llr.hex
+@@ -0,0 +1,4 @@
++// siblings of equal metric and unequal distance at level 5, survivor 1
++// as tie_metric_llr.hex, with the nearer sibling first: LLRs 9 10 -31 -31 -9 -10 -31 -11
++0000000000000001
++0001d61db7861289
+diff --git a/tests/cases/tie_metric_sym.hex b/tests/cases/tie_metric_sym.hex
+new file mode 100644
+index 0000000..e7bcfe6
+--- /dev/null
++++ b/tests/cases/tie_metric_sym.hex
+@@ -0,0 +1,4 @@
++// siblings of equal metric and unequal distance at level 5, survivor 1
++// count, then one symbol beat, the last of its block
++00000000000000000000000000000001
++0001e388e3b0ab5288ed1b92c15ebe1b
