@@ -91,7 +91,7 @@ index 64d1299..235c047 100644
      os.makedirs(args.out, exist_ok=True)
      if args.dump:
 diff --git a/model/mdet_model.py b/model/mdet_model.py
-index ba4686d..cb35651 100644
+index ba4686d..c4e7043 100644
 --- a/model/mdet_model.py
 +++ b/model/mdet_model.py
 @@ -320,8 +320,14 @@ def rotate(entry, y, stats=None):
@@ -112,24 +112,138 @@ index ba4686d..cb35651 100644
 +    return [(distance, sign * key) for distance, key in ranked]
  
  
+@@ -353,5 +359,8 @@ def tree_search(entry, yt, k_best=K_DEFAULT, stats=None, trace=None):
+                 new_symbols = [list(pair) for pair in symbols]
+                 new_symbols[k][part] = s
+-                candidates.append((metric + increment, parent, rank, new_symbols))
++                # Under the lower-first rule the merge orders siblings of
++                # equal metric by symbol, also where their distances differ.
++                order = s if TIE_RULE == "lower" else rank
++                candidates.append((metric + increment, parent, order, new_symbols))
+         if level < searched:
+             candidates.sort(key=lambda c: (c[0], c[1], c[2]))
+diff --git a/rtl/mdet_tree.sv b/rtl/mdet_tree.sv
+index b029166..e200690 100644
+--- a/rtl/mdet_tree.sv
++++ b/rtl/mdet_tree.sv
+@@ -203,4 +203,5 @@ module mdet_tree #(
+       .bound         (loop_bound),
+       .wide          (loop_wide),
++      .search        (loop_search),
+       .child_metric  (child_metric[4 * p +: 4]),
+       .child_rank    (child_rank[4 * p +: 4]),
 diff --git a/rtl/mdet_tree_enum.sv b/rtl/mdet_tree_enum.sv
-index 5d35263..f2f9357 100644
+index 5d35263..ef23f09 100644
 --- a/rtl/mdet_tree_enum.sv
 +++ b/rtl/mdet_tree_enum.sv
-@@ -15,5 +15,5 @@ module mdet_tree_enum (
+@@ -10,4 +10,5 @@ module mdet_tree_enum (
+   input  logic [3:0][18:0] bound,
+   input  logic             wide,
++  input  logic             search,
+   output logic [3:0][14:0] child_metric,
+   output logic [3:0][1:0]  child_rank,
+@@ -15,7 +16,8 @@ module mdet_tree_enum (
  );
  
 -  // Tie rule: a target exactly on the midpoint of two symbols ranks the higher
-+  // Tie rule: a target exactly on the midpoint of two symbols ranks the lower
-   // one first. A zero r_kk makes every distance equal, so it ranks all children
-   // by symbol the same way.
-@@ -23,5 +23,5 @@ module mdet_tree_enum (
+-  // one first. A zero r_kk makes every distance equal, so it ranks all children
+-  // by symbol the same way.
++  // Tie rule of the distance order: a target exactly on the midpoint of two
++  // symbols ranks the lower one first. A zero r_kk makes every distance equal,
++  // so it ranks all children by symbol the same way. mdet_tree_order then puts
++  // the lower symbol first wherever two children have equal metrics.
+   function automatic logic higher_first(
+     input logic signed [21:0] target_value,
+@@ -23,5 +25,5 @@ module mdet_tree_enum (
      input logic               all_equal
    );
 -    higher_first = (target_value >= midpoint) | all_equal;
 +    higher_first = (target_value > midpoint) & ~all_equal;
    endfunction
  
+@@ -113,18 +115,11 @@ module mdet_tree_enum (
+   assign above_plus2 = higher_first(e, r2, flat);
+ 
+-  // rank of each child: how many siblings come first
+-  always_comb begin
+-    if (wide) begin
+-      child_rank[0] = {1'b0, above_minus2} + {1'b0, above_minus1} + {1'b0, above_zero};
+-      child_rank[1] = {1'b0, ~above_minus2} + {1'b0, above_zero} + {1'b0, above_plus1};
+-      child_rank[2] = {1'b0, ~above_minus1} + {1'b0, ~above_zero} + {1'b0, above_plus2};
+-      child_rank[3] = {1'b0, ~above_zero} + {1'b0, ~above_plus1} + {1'b0, ~above_plus2};
+-    end else begin
+-      child_rank[0] = 2'd0;
+-      child_rank[1] = {1'b0, above_zero};
+-      child_rank[2] = {1'b0, ~above_zero};
+-      child_rank[3] = 2'd0;
+-    end
+-  end
++  mdet_tree_order u_order (
++    .above  ({above_plus2, above_plus1, above_zero, above_minus1, above_minus2}),
++    .wide   (wide),
++    .search (search),
++    .metric (child_metric),
++    .rank   (child_rank)
++  );
+ 
+   assign child_live = {wide, 1'b1, 1'b1, wide} & {4{parent_live}};
+diff --git a/rtl/mdet_tree_order.sv b/rtl/mdet_tree_order.sv
+new file mode 100644
+index 0000000..4feb3fd
+--- /dev/null
++++ b/rtl/mdet_tree_order.sv
+@@ -0,0 +1,51 @@
++// Merge order of one parent's children: by metric, then by symbol. The
++// midpoint comparisons give the distance order, and siblings share the parent
++// metric, so two of them have equal metrics exactly when their increments are
++// equal. On a search level such a pair ranks the lower symbol first, wherever
++// the distance order put it. A decision-feedback level keeps the distance
++// order, because its pick is the rank-0 child, the nearest one.
++module mdet_tree_order (
++  input  logic [4:0]       above,
++  input  logic             wide,
++  input  logic             search,
++  input  logic [3:0][14:0] metric,
++  output logic [3:0][1:0]  rank
++);
++
++  // Increments of siblings differ by less than 4096, so equal low 12 bits of
++  // their metrics mean equal metrics.
++  function automatic logic tied(input logic [14:0] first, input logic [14:0] second);
++    tied = search & (first[11:0] == second[11:0]);
++  endfunction
++
++  // higher symbol first, per pair of children (0 to 3 for -3, -1, +1, +3)
++  logic higher_01;
++  logic higher_02;
++  logic higher_03;
++  logic higher_12;
++  logic higher_13;
++  logic higher_23;
++
++  assign higher_01 = above[0] & ~tied(metric[0], metric[1]);
++  assign higher_02 = above[1] & ~tied(metric[0], metric[2]);
++  assign higher_03 = above[2] & ~tied(metric[0], metric[3]);
++  assign higher_12 = above[2] & ~tied(metric[1], metric[2]);
++  assign higher_13 = above[3] & ~tied(metric[1], metric[3]);
++  assign higher_23 = above[4] & ~tied(metric[2], metric[3]);
++
++  // rank of each child: how many siblings come first
++  always_comb begin
++    if (wide) begin
++      rank[0] = {1'b0, higher_01} + {1'b0, higher_02} + {1'b0, higher_03};
++      rank[1] = {1'b0, ~higher_01} + {1'b0, higher_12} + {1'b0, higher_13};
++      rank[2] = {1'b0, ~higher_02} + {1'b0, ~higher_12} + {1'b0, higher_23};
++      rank[3] = {1'b0, ~higher_03} + {1'b0, ~higher_13} + {1'b0, ~higher_23};
++    end else begin
++      rank[0] = 2'd0;
++      rank[1] = {1'b0, higher_12};
++      rank[2] = {1'b0, ~higher_12};
++      rank[3] = 2'd0;
++    end
++  end
++
++endmodule
 diff --git a/tb/mdet_tb.sv b/tb/mdet_tb.sv
 index bc5cb8c..98f0c15 100644
 --- a/tb/mdet_tb.sv
