@@ -38,7 +38,7 @@ base:
 # Detailed routing on a routed database can stop on pins of untouched nets
 # that get no access point (DRT-1231). The script then runs once more with
 # those pins in ECO_REROUTE_FILE, whose nets it routes afresh.
-ECO_INPUTS := eco/eco_steps.tcl eco/credit_cells.tcl eco/tie_nets.py eco/fill.tcl \
+ECO_INPUTS := eco/eco_steps.tcl eco/credit_cells.tcl eco/tie_nets.py eco/tiebreak_cells.tcl eco/fill.tcl \
   flow/load.tcl flow/Makefile flow/settings.mk flow/stream_gds.py
 define eco_revision
 	$(MAKE) $(5)
