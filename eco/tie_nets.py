@@ -4,8 +4,8 @@
 The netlist is simulated with random register values, with many targets set
 exactly on a midpoint, and every net whose values equal a comparison (or its
 inverse) is found by its signature. For each enumerator and midpoint the ECO
-needs the greater-than term e > m, and besides them flat (r_kk == 0) and
-wide. The result is a Tcl file for eco/tiebreak.tcl.
+needs the greater-than term e > m, flat (r_kk == 0), wide, and the nets of
+the ranks that the base rule gives. The result is a Tcl file for eco/tiebreak.tcl.
 """
 import argparse
 import glob
@@ -206,6 +206,13 @@ def main():
         return found
 
 
+    def rank(above, wide_bit):
+        minus2, minus1, zero, plus1, plus2 = above
+        if wide_bit:
+            return [minus2 + minus1 + zero, (1 - minus2) + zero + plus1,
+                    (1 - minus1) + (1 - zero) + plus2, (1 - zero) + (1 - plus1) + (1 - plus2)]
+        return [0, zero, 1 - zero, 0]
+
     flat = sum((d == 0) << n for n, d in enumerate(diag))
     flat_nets = roots(find(flat))
     wide_nets = roots(find(sum(w << n for n, w in enumerate(wide))))
@@ -227,7 +234,19 @@ def main():
             greater_nets.append(roots(find(greater)))
             if not greater_nets[-1]:
                 sys.exit(f"tie_nets: parent {parent} midpoint {label}: no net of e > m")
-        rebuilds.append((parent, [entry[0] for entry in greater_nets]))
+        ranks = []
+        for child in range(4):
+            for bit in range(2):
+                signature = 0
+                for n, (target, d, m) in enumerate(zip(targets[parent], diag, minus1)):
+                    midpoints = [2 * m, m, 0, d, 2 * d]
+                    above = [int(target >= m or d == 0) for m in midpoints]
+                    signature |= ((rank(above, wide[n])[child] >> bit) & 1) << n
+                found = roots(find(signature))
+                if not found:
+                    sys.exit(f"tie_nets: parent {parent}: no net of rank {child} bit {bit}")
+                ranks.append((child, bit, found))
+        rebuilds.append((parent, [entry[0] for entry in greater_nets], ranks))
 
     def net_list(entries):
         return " ".join(f"{{{{{net}}} {inverted}}}" for net, inverted in entries)
@@ -237,10 +256,11 @@ def main():
         out.write("# Nets are given with 1 where they carry the inverse.\n")
         out.write(f"set tie_flat {{{net_list(flat_nets[:1])}}}\n")
         out.write(f"set tie_wide {{{net_list(wide_nets[:1])}}}\n")
-        out.write("# parent, then e > m at each midpoint\n")
+        out.write("# parent, e > m at each midpoint, then child, bit and the rank nets\n")
         out.write("set tie_rebuilds {\n")
-        for parent, greater in rebuilds:
-            out.write(f"  {{{parent} {{{net_list(greater)}}}}}\n")
+        for parent, greater, ranks in rebuilds:
+            rank_text = " ".join(f"{{{child} {bit} {{{net_list(found)}}}}}" for child, bit, found in ranks)
+            out.write(f"  {{{parent} {{{net_list(greater)}}} {{{rank_text}}}}}\n")
         out.write("}\n")
     print(f"tie_nets: {len(rebuilds)} parents rebuilt")
 

@@ -123,123 +123,82 @@ index ba4686d..c4e7043 100644
          if level < searched:
              candidates.sort(key=lambda c: (c[0], c[1], c[2]))
 diff --git a/rtl/mdet_tree.sv b/rtl/mdet_tree.sv
-index b029166..e200690 100644
+index b029166..3b01f87 100644
 --- a/rtl/mdet_tree.sv
 +++ b/rtl/mdet_tree.sv
-@@ -203,4 +203,5 @@ module mdet_tree #(
-       .bound         (loop_bound),
-       .wide          (loop_wide),
-+      .search        (loop_search),
-       .child_metric  (child_metric[4 * p +: 4]),
-       .child_rank    (child_rank[4 * p +: 4]),
+@@ -249,4 +249,16 @@ module mdet_tree #(
+   logic [C-1:0]       first;
+   logic [C-1:0][21:0] target;
++  logic [C-1:0][1:0]  order;
++
++  // The merge takes siblings of equal metric by symbol. A decision-feedback
++  // level still picks the first child by distance, from enum_rank.
++  for (genvar p = 0; p < K; p++) begin : g_order
++    mdet_tree_order u_order (
++      .distance_rank (enum_rank[4 * p +: 4]),
++      .metric        (enum_metric[4 * p +: 4]),
++      .live          (enum_live[4 * p +: 4]),
++      .rank          (order[4 * p +: 4])
++    );
++  end
+ 
+   mdet_tree_merge #(
+@@ -254,5 +266,5 @@ module mdet_tree #(
+   ) u_merge (
+     .metric (enum_metric),
+-    .rank   (enum_rank),
++    .rank   (order),
+     .live   (enum_live),
+     .count  (count)
 diff --git a/rtl/mdet_tree_enum.sv b/rtl/mdet_tree_enum.sv
-index 5d35263..ef23f09 100644
+index 5d35263..f2f9357 100644
 --- a/rtl/mdet_tree_enum.sv
 +++ b/rtl/mdet_tree_enum.sv
-@@ -10,4 +10,5 @@ module mdet_tree_enum (
-   input  logic [3:0][18:0] bound,
-   input  logic             wide,
-+  input  logic             search,
-   output logic [3:0][14:0] child_metric,
-   output logic [3:0][1:0]  child_rank,
-@@ -15,7 +16,8 @@ module mdet_tree_enum (
+@@ -15,5 +15,5 @@ module mdet_tree_enum (
  );
  
 -  // Tie rule: a target exactly on the midpoint of two symbols ranks the higher
--  // one first. A zero r_kk makes every distance equal, so it ranks all children
--  // by symbol the same way.
-+  // Tie rule of the distance order: a target exactly on the midpoint of two
-+  // symbols ranks the lower one first. A zero r_kk makes every distance equal,
-+  // so it ranks all children by symbol the same way. mdet_tree_order then puts
-+  // the lower symbol first wherever two children have equal metrics.
-   function automatic logic higher_first(
-     input logic signed [21:0] target_value,
-@@ -23,5 +25,5 @@ module mdet_tree_enum (
++  // Tie rule: a target exactly on the midpoint of two symbols ranks the lower
+   // one first. A zero r_kk makes every distance equal, so it ranks all children
+   // by symbol the same way.
+@@ -23,5 +23,5 @@ module mdet_tree_enum (
      input logic               all_equal
    );
 -    higher_first = (target_value >= midpoint) | all_equal;
 +    higher_first = (target_value > midpoint) & ~all_equal;
    endfunction
  
-@@ -113,18 +115,11 @@ module mdet_tree_enum (
-   assign above_plus2 = higher_first(e, r2, flat);
- 
--  // rank of each child: how many siblings come first
--  always_comb begin
--    if (wide) begin
--      child_rank[0] = {1'b0, above_minus2} + {1'b0, above_minus1} + {1'b0, above_zero};
--      child_rank[1] = {1'b0, ~above_minus2} + {1'b0, above_zero} + {1'b0, above_plus1};
--      child_rank[2] = {1'b0, ~above_minus1} + {1'b0, ~above_zero} + {1'b0, above_plus2};
--      child_rank[3] = {1'b0, ~above_zero} + {1'b0, ~above_plus1} + {1'b0, ~above_plus2};
--    end else begin
--      child_rank[0] = 2'd0;
--      child_rank[1] = {1'b0, above_zero};
--      child_rank[2] = {1'b0, ~above_zero};
--      child_rank[3] = 2'd0;
--    end
--  end
-+  mdet_tree_order u_order (
-+    .above  ({above_plus2, above_plus1, above_zero, above_minus1, above_minus2}),
-+    .wide   (wide),
-+    .search (search),
-+    .metric (child_metric),
-+    .rank   (child_rank)
-+  );
- 
-   assign child_live = {wide, 1'b1, 1'b1, wide} & {4{parent_live}};
 diff --git a/rtl/mdet_tree_order.sv b/rtl/mdet_tree_order.sv
 new file mode 100644
-index 0000000..4feb3fd
+index 0000000..353687c
 --- /dev/null
 +++ b/rtl/mdet_tree_order.sv
-@@ -0,0 +1,51 @@
+@@ -0,0 +1,29 @@
 +// Merge order of one parent's children: by metric, then by symbol. The
-+// midpoint comparisons give the distance order, and siblings share the parent
++// enumerator ranks the children by distance, and siblings share the parent
 +// metric, so two of them have equal metrics exactly when their increments are
-+// equal. On a search level such a pair ranks the lower symbol first, wherever
-+// the distance order put it. A decision-feedback level keeps the distance
-+// order, because its pick is the rank-0 child, the nearest one.
++// equal. Such a pair counts the lower symbol first, wherever the distance
++// order put it. A child that is not live comes before none of its siblings.
 +module mdet_tree_order (
-+  input  logic [4:0]       above,
-+  input  logic             wide,
-+  input  logic             search,
++  input  logic [3:0][1:0]  distance_rank,
 +  input  logic [3:0][14:0] metric,
++  input  logic [3:0]       live,
 +  output logic [3:0][1:0]  rank
 +);
 +
 +  // Increments of siblings differ by less than 4096, so equal low 12 bits of
 +  // their metrics mean equal metrics.
-+  function automatic logic tied(input logic [14:0] first, input logic [14:0] second);
-+    tied = search & (first[11:0] == second[11:0]);
-+  endfunction
-+
-+  // higher symbol first, per pair of children (0 to 3 for -3, -1, +1, +3)
-+  logic higher_01;
-+  logic higher_02;
-+  logic higher_03;
-+  logic higher_12;
-+  logic higher_13;
-+  logic higher_23;
-+
-+  assign higher_01 = above[0] & ~tied(metric[0], metric[1]);
-+  assign higher_02 = above[1] & ~tied(metric[0], metric[2]);
-+  assign higher_03 = above[2] & ~tied(metric[0], metric[3]);
-+  assign higher_12 = above[2] & ~tied(metric[1], metric[2]);
-+  assign higher_13 = above[3] & ~tied(metric[1], metric[3]);
-+  assign higher_23 = above[4] & ~tied(metric[2], metric[3]);
-+
-+  // rank of each child: how many siblings come first
 +  always_comb begin
-+    if (wide) begin
-+      rank[0] = {1'b0, higher_01} + {1'b0, higher_02} + {1'b0, higher_03};
-+      rank[1] = {1'b0, ~higher_01} + {1'b0, higher_12} + {1'b0, higher_13};
-+      rank[2] = {1'b0, ~higher_02} + {1'b0, ~higher_12} + {1'b0, higher_23};
-+      rank[3] = {1'b0, ~higher_03} + {1'b0, ~higher_13} + {1'b0, ~higher_23};
-+    end else begin
-+      rank[0] = 2'd0;
-+      rank[1] = {1'b0, higher_12};
-+      rank[2] = {1'b0, ~higher_12};
-+      rank[3] = 2'd0;
++    for (int c = 0; c < 4; c++) begin
++      rank[c] = 2'd0;
++    end
++    for (int a = 0; a < 3; a++) begin
++      for (int b = a + 1; b < 4; b++) begin
++        logic higher_first;
++        higher_first = (distance_rank[b] < distance_rank[a]) & (metric[a][11:0] != metric[b][11:0]);
++        rank[a] = rank[a] + {1'b0, live[b] & higher_first};
++        rank[b] = rank[b] + {1'b0, live[a] & ~higher_first};
++      end
 +    end
 +  end
 +

@@ -1,8 +1,8 @@
 # ECO 2 on ECO 1's database (eco/tiebreak.patch). In every midpoint
-# comparison the base rule (e >= m) | flat becomes (e > m) & ~flat, and each
-# parent's ranks come from a copy of the synthesized mdet_tree_order
-# (eco/tiebreak_cells.tcl), which on a search level puts the lower symbol
-# first wherever two siblings have equal metrics.
+# comparison the base rule (e >= m) | flat becomes (e > m) & ~flat, and the
+# merge takes each parent's children in the order of a copy of the
+# synthesized mdet_tree_order, which puts the lower symbol first wherever two
+# siblings have equal metrics.
 set ::clock_tree_built 1
 source flow/load.tcl
 load_stage $::env(ECO_START)
@@ -34,6 +34,17 @@ proc tie_net {} {
   return [eco_net "u_tree_enum.tie_net_[incr count]"]
 }
 
+# The old driver of a net lets go of it, so a new gate can drive it.
+proc tie_take {net} {
+  global detached
+  set driver [eco_driver $net]
+  if {$driver eq "NULL"} {
+    error "eco: nothing drives [$net getName]"
+  }
+  eco_connect [$driver getInst] [[$driver getMTerm] getName] [tie_net]
+  lappend detached [[$driver getInst] getName]
+}
+
 # The netlist names nets without the database's escapes.
 proc tie_find {name} {
   global block
@@ -57,74 +68,132 @@ proc tie_both {entry} {
 }
 lassign [tie_both $tie_flat] flat not_flat
 
-# The new rule, e > m and not flat, into a given net. greater is the
-# comparison's net and whether it is inverted.
-proc tie_rule {greater output} {
+# The new rule, e > m and not flat, into a given net; inverted gives its
+# inverse. greater is the comparison's net and whether it is inverted.
+proc tie_rule {greater inverted output} {
   global flat not_flat
-  lassign $greater name inverted
+  lassign $greater name greater_inverted
   set net [tie_find $name]
-  if {!$inverted} {
-    tie_gate AND2x2_ASAP7_75t_L [list A $net B $not_flat Y $output]
+  if {!$greater_inverted} {
+    set master [expr {$inverted ? "NAND2x1_ASAP7_75t_L" : "AND2x2_ASAP7_75t_L"}]
+    tie_gate $master [list A $net B $not_flat Y $output]
   } else {
-    tie_gate NOR2x1_ASAP7_75t_L [list A $net B $flat Y $output]
+    set master [expr {$inverted ? "OR2x2_ASAP7_75t_L" : "NOR2x1_ASAP7_75t_L"}]
+    tie_gate $master [list A $net B $flat Y $output]
   }
 }
 
-# Flops of the stage 1 register by name, escapes left out
+# Rebuilt ranks
+# Each parent's ranks are built again as the RTL gives them: with wide, each rank counts
+# the siblings that come first (a full adder of three terms); without it
+# only the two middle children are ranked, by the zero midpoint.
+proc tie_count {x y z} {
+  set carry [tie_net]
+  set partial [tie_net]
+  set sum [tie_net]
+  tie_gate MAJx2_ASAP7_75t_L [list A $x B $y C $z Y $carry]
+  tie_gate XOR2x2_ASAP7_75t_L [list A $x B $y Y $partial]
+  tie_gate XOR2x2_ASAP7_75t_L [list A $partial B $z Y $sum]
+  return [list $sum $carry]
+}
+
+lassign [tie_both $tie_wide] wide not_wide
+foreach row $tie_rebuilds {
+  lassign $row parent greater_list ranks
+  set above {}
+  set below {}
+  foreach greater $greater_list {
+    set net [tie_net]
+    tie_rule $greater 0 $net
+    lappend above $net
+    set inverse [tie_net]
+    tie_gate INVx1_ASAP7_75t_L [list A $net Y $inverse]
+    lappend below $inverse
+  }
+  lassign $above minus2 minus1 zero plus1 plus2
+  lassign $below not_minus2 not_minus1 not_zero not_plus1 not_plus2
+  set counts [list \
+    [tie_count $minus2 $minus1 $zero] \
+    [tie_count $not_minus2 $zero $plus1] \
+    [tie_count $not_minus1 $not_zero $plus2] \
+    [tie_count $not_zero $not_plus1 $not_plus2]]
+
+  foreach entry $ranks {
+    lassign $entry child bit nets
+    set wide_value [lindex $counts $child $bit]
+    set first 1
+    foreach rank_net $nets {
+      lassign $rank_net name inverted
+      set net [tie_find $name]
+      tie_take $net
+      set output [expr {$inverted ? [tie_net] : $net}]
+      if {$bit == 0 && $child in {1 2}} {
+        set narrow [expr {$child == 1 ? $zero : $not_zero}]
+        tie_gate AO22x1_ASAP7_75t_L [list A1 $wide A2 $wide_value B1 $not_wide B2 $narrow Y $output]
+      } else {
+        tie_gate AND2x2_ASAP7_75t_L [list A $wide B $wide_value Y $output]
+      }
+      if {$inverted} {
+        tie_gate INVx1_ASAP7_75t_L [list A $output Y $net]
+      }
+    }
+  }
+}
+
+# Merge order
+# Each parent gets the gates of eco/tiebreak_cells.tcl. The QN pins of
+# enum_rank keep the distance ranks on new nets, and their old nets, which
+# the merge counts and the first-child select read, carry the inverse of the
+# order instead. The D pins of merge_first then take the first child by
+# distance again, so that a decision-feedback level picks as before.
 set tree_flops {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isSequential]} continue
   set name [string map {\\ {}} [$inst getName]]
-  if {[regexp {^u_tree\.(enum_metric|enum_rank)\[(\d+)\]\$} $name -> register bit]} {
+  if {[regexp {^u_tree\.(enum_metric|enum_rank|enum_live|merge_first)\[(\d+)\]\$} $name -> register bit]} {
     dict set tree_flops $register/$bit $inst
-  } elseif {[regexp {^u_tree\.enum_search\$} $name]} {
-    dict set tree_flops enum_search $inst
   }
 }
 
-proc tree_flop {key} {
+proc tree_pin {register bit pin} {
   global tree_flops
-  if {![dict exists $tree_flops $key]} {
-    error "eco: no flop of u_tree.$key"
+  if {![dict exists $tree_flops $register/$bit]} {
+    error "eco: no flop of u_tree.$register\[$bit\]"
   }
-  return [dict get $tree_flops $key]
+  set flop [dict get $tree_flops $register/$bit]
+  if {[[$flop findITerm $pin] getNet] eq "NULL"} {
+    error "eco: $pin of u_tree.$register\[$bit\] is not connected"
+  }
+  return [$flop findITerm $pin]
 }
 
-# The D pins carry the registers' next values: enum_search takes loop_search
-# and enum_metric the child metrics.
-set search [[[tree_flop enum_search] findITerm D] getNet]
-
-# Rebuilt ranks
-# Each parent gets the gates of mdet_tree_order. Its inputs are the new
-# midpoint bits, wide, search and the child metrics at the D pins of
-# enum_metric, and its outputs take over the D pins of enum_rank. The base
-# rule's rank logic is left without loads and goes below.
 source eco/tiebreak_cells.tcl
-lassign [tie_both $tie_wide] wide
-foreach row $tie_rebuilds {
-  lassign $row parent greater_list
-  set ports [dict create wide $wide search $search]
-  set index 0
-  foreach greater $greater_list {
-    set net [tie_net]
-    tie_rule $greater $net
-    dict set ports "above\[$index\]" $net
-    incr index
-  }
+for {set parent 0} {$parent < [llength $tie_rebuilds]} {incr parent} {
+  set ports {}
   for {set bit 0} {$bit < 60} {incr bit} {
-    set flop [tree_flop enum_metric/[expr {60 * $parent + $bit}]]
-    dict set ports "metric\[$bit\]" [[$flop findITerm D] getNet]
+    dict set ports "metric_qn\[$bit\]" [[tree_pin enum_metric [expr {60 * $parent + $bit}] QN] getNet]
+  }
+  for {set child 0} {$child < 4} {incr child} {
+    dict set ports "live_qn\[$child\]" [[tree_pin enum_live [expr {4 * $parent + $child}] QN] getNet]
   }
   for {set bit 0} {$bit < 8} {incr bit} {
-    set flop [tree_flop enum_rank/[expr {8 * $parent + $bit}]]
-    set old [[$flop findITerm D] getNet]
-    set new [eco_net "u_tree_order.parent${parent}_rank$bit"]
-    eco_connect $flop D $new
+    set pin [tree_pin enum_rank [expr {8 * $parent + $bit}] QN]
+    set order [$pin getNet]
+    set distance [eco_net "u_tree_order.parent${parent}_distance$bit"]
+    eco_connect [$pin getInst] QN $distance
+    dict set ports "distance_rank_qn\[$bit\]" $distance
+    dict set ports "order_qn\[$bit\]" $order
+  }
+  for {set child 0} {$child < 4} {incr child} {
+    set pin [tree_pin merge_first [expr {4 * $parent + $child}] D]
+    set old [$pin getNet]
+    set first [eco_net "u_tree_order.parent${parent}_first$child"]
+    eco_connect [$pin getInst] D $first
     set driver [eco_driver $old]
     if {$driver ne "NULL" && [$old getITermCount] == 1 && [$old getBTermCount] == 0} {
       lappend detached [[$driver getInst] getName]
     }
-    dict set ports "rank\[$bit\]" $new
+    dict set ports "first\[$child\]" $first
   }
 
   foreach gate $order_gates {
@@ -136,15 +205,14 @@ foreach row $tie_rebuilds {
       set name [string range $reference [expr {$colon + 1}] end]
       if {$kind eq "port"} {
         if {![dict exists $ports $name]} {
-          error "eco: no database net for port $name of mdet_tree_order"
+          error "eco: no database net for port $name of the sibling order"
         }
         lappend nets $pin [dict get $ports $name]
       } else {
         lappend nets $pin [eco_net "u_tree_order.parent${parent}_net$name"]
       }
     }
-    set inst [eco_cell "u_tree_order.parent${parent}_$number" $master $nets]
-    lappend gates [$inst getName]
+    lappend gates [[eco_cell "u_tree_order.parent${parent}_$number" $master $nets] getName]
   }
 }
 
@@ -198,7 +266,7 @@ while {$changed} {
   set kept {}
   foreach name $gates {
     set inst [$block findInst $name]
-    set output [[lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getNet]
+    set output [[$inst findITerm Y] getNet]
     if {[$output getITermCount] == 1 && [$output getBTermCount] == 0} {
       dict unset eco_touched $output
       eco_destroy $inst
@@ -211,7 +279,7 @@ while {$changed} {
   set gates $kept
 }
 set gates [lmap name $gates {$block findInst $name}]
-puts "eco: [llength $gates] gates added, $removed_gates gates of the base rule removed"
+puts "eco: [llength $gates] gates added, $removed_gates gates of the base revision removed"
 
 eco_place $gates
 eco_legalize
