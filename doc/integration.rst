@@ -27,14 +27,14 @@ grid, so one floorplan slot serves all three, and each has its own views.
      - ``mdet``'s routed database, by ``eco/credit.tcl`` (RTL in
        ``eco/credit.patch``)
    * - ``mdet_tiebreak``
-     - ECO 1 and ECO 2: on equal metrics the enumerators rank the lower
-       symbol first
+     - ECO 1 and ECO 2: on equal metrics the tree search takes the lower
+       parent first, then the lower symbol
      - ``mdet_credit``'s routed database, by ``eco/tiebreak.tcl`` (RTL in
        ``eco/tiebreak.patch``)
 
-ECO 2 changes only the LLR values at exact ties, not the ports or the
-timing budgets, so the chip top sees ``mdet_tiebreak`` exactly as it sees
-``mdet_credit``.
+ECO 2 changes only LLR values where candidates tie on metric, not the ports
+or the timing budgets, so the chip top sees ``mdet_tiebreak`` exactly as it
+sees ``mdet_credit``.
 
 Clocks
 ------

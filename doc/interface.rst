@@ -415,10 +415,11 @@ Revisions
 The block ships in three revisions. Everything above describes the base
 revision ``mdet``. The credit revision ``mdet_credit`` (ECO 1) changes the
 flow control of the LLR port, as described below. The tie-break revision
-``mdet_tiebreak`` takes ECO 1 and ECO 2, which changes the order of equally
-distant children in the tree search (tree description, section Tie rule) and
-so some LLR values, but nothing else at the ports. VERSION reads 0x01 in all
-three.
+``mdet_tiebreak`` takes ECO 1 and ECO 2. Its tree search orders candidates of
+equal metric by parent and then by the lower symbol, also where two siblings
+reach equal metrics from unequal distances (tree description, section Tie
+rule). That changes some LLR values, but nothing else at the ports. VERSION
+reads 0x01 in all three.
 
 LLR credits
 ~~~~~~~~~~~

@@ -353,8 +353,9 @@ child s is D = |E - r_kk s| and its increment is min(D >> 4, 4095).
 
 Children are ranked by D, and on equal D the higher symbol ranks first. A
 target exactly between two symbols therefore enumerates the higher one first.
-The tie-break revision (ECO 2) ranks the lower one first instead (tree
-description, section Tie rule).
+The tie-break revision (ECO 2) ranks the lower one first instead, and its
+merge orders siblings of equal metric by symbol (tree description, section
+Tie rule).
 
 A search level expands each valid survivor into all its children (L = 2 or 4)
 with metric PD + increment, and keeps the K candidates that are smallest by

@@ -382,43 +382,67 @@ higher of the two symbols comes first: ``(target_value >= midpoint) |
 all_equal``. The ``all_equal`` input is set when r_kk is zero, because every
 distance is then equal and the midpoints alone would rank by the sign of E.
 
-The tie-break revision (ECO 2) ranks the lower symbol first, to match the
-revised bit-exact model, whose merge prefers the lower parent and then the
-lower symbol on equal metrics. Its patch changes the function to
-``(target_value > midpoint) & ~all_equal``, so a target exactly on a midpoint
-enumerates the lower symbol first and a zero r_kk ranks the children from -3
-up. The model's ``enumerate_children`` changes the same way, and the merge is
-not touched. For example, a QPSK target E = 0 ranks -1 before +1 in ECO 2 and
-+1 before -1 in the base. On a decision-feedback level that decides the
-symbol, and on a search level it orders two candidates of equal metric, which
-matters where the K-th place falls between them.
-
-There are five comparisons per parent (20 at K = 4). Four of them compare E
-with a multiple of r_kk, and there E >= M and E > M differ only in the carry
-into the least significant bit of E - M. The fifth compares E with 0, where
-E >= 0 is the sign bit alone and E > 0 also needs a zero detect of the 22
-bits of E. Synthesized alone with the flow's synthesis (target ``eco-cells`` of
-``eco/eco.mk``), the enumerator has 2,419 cells in the base and 2,341 with the
-patch. ABC maps the comparators differently, so that difference says little
-about the size of a netlist edit. The five comparisons alone, synthesized the
-same way in a scratch module that is not kept, take 412 cells before and 426
-after, which puts the edit at about 14 cells per enumerator, or 56 at K = 4.
+The tie-break revision (ECO 2) orders candidates of equal metric by parent and
+then by the lower symbol, to match the revised bit-exact model. Its patch
+changes two places. The function becomes ``(target_value > midpoint) &
+~all_equal``, so a target exactly on a midpoint enumerates the lower symbol
+first and a zero r_kk ranks the children from -3 up. For example, a QPSK
+target E = 0 ranks -1 before +1 in ECO 2 and +1 before -1 in the base. These
+distance ranks still decide a decision-feedback level, which takes the rank-0
+child: the nearest one, and the lower symbol on equal distance.
 
 Equal metrics can also come from unequal distances, because the increment
-drops the low four bits of D and saturates at 4,095. Such siblings keep their
-distance order in both revisions, the nearer first, where the revised rule
-read literally would put the lower symbol first. Ranking siblings by increment
-would need a comparison of the child metrics for each of the six sibling pairs
-after the metric adder of stage 1, which fits neither the stage nor an ECO of
-150 cells. Over the eight case sets of the tie-break revision, the patched
-model with siblings ordered by increment and then by symbol gives other LLRs
-in 9 of 2,334 vectors (3 in ``mixed``, 3 in ``full``, 2 in ``splits_full`` and
-1 in ``ties``, from a scratch run that is not kept). Which reading the revised
-model follows must be settled against it before ECO 2 is signed off.
+drops the low four bits of D and saturates at 4,095. Two siblings tie where
+their distances fall into the same step of 16, where both increments
+saturate, and always when r_kk is zero. On a search level ECO 2 puts the lower
+symbol first in every such case. The merge adds the rank that
+``mdet_tree_order`` gives, one per parent in stage 2, instead of the
+enumerator's. It counts the siblings that come before each child: a pair keeps
+its distance order unless the two metrics are equal, and then the lower symbol
+comes first. Siblings share the parent metric and their increments differ by
+less than 4,096, so the low 12 bits of the two metrics decide. A child that is
+not live comes before none of its siblings. In the hand-written case
+``tie_metric`` (K = 4), survivor 1 reaches the Q level of sorted layer 1 at
+metric 1,225 with E = 5 and r_11 = 9,543. Children +1 (D = 9,538) and -1
+(D = 9,548) both get the increment 596, and three candidates at 833, 1,520 and
+1,715 put the fourth place between them. The base keeps +1 and ECO 2 keeps -1,
+which changes two of the vector's eight LLRs. The model's ``tree_search``
+sorts the candidates of a search level by metric, parent and symbol under the
+lower-first rule, and by metric, parent and rank under ``--tie-rule higher``,
+as the base does.
+
+The sibling order sits in stage 2, beside the merge comparators, because
+stage 1 has no room after its metric adders. Synthesized alone and timed at SS
+without wires (1 fF loads), the enumerator's metrics arrive at 762 ps and the
+merge counts of K = 4 at 782 ps, so the metric path is already as long as the
+merge. Equality comparisons behind the metric adders would move the
+enumerator's ranks from 694 to 993 ps. In stage 2 the equalities
+read the registered metrics while the 15-bit comparators work, and the two
+rank bits reach the count about when the comparisons do: the merge with the
+sibling order comes to 801 ps, 19 ps more. The first child of a
+decision-feedback level is still read from ``enum_rank``, so it keeps the
+distance order without a change.
+
+The midpoint change is small. Four of the five comparisons compare E with a
+multiple of r_kk, where E >= M and E > M differ only in the carry into the
+least significant bit of E - M, and the fifth needs a zero detect of E. The
+five comparisons alone, synthesized in a scratch module that is not kept,
+take 412 cells before and 426 after, about 14 cells per enumerator. The
+sibling order is not small. Synthesized with the flow's synthesis at the pins
+of its registers (target ``eco-tiebreak-cells`` of ``eco/eco.mk``), one
+parent's copy has 156 cells, most of them the 73 XOR and XNOR gates of the
+six 12-bit equalities and their OR trees. ECO 2 therefore adds about 750 cells at K = 4
+(745 in a trial on a floorplan database of the base netlist, with 179 gates
+of the base logic removed), five times its limit of 150. A smaller edit would
+narrow the rule: each of the six pairs can tie, and the increments of two
+siblings can differ by up to 4,095.
 
 The merge's own tie rule (on equal metrics the lower parent first, then the
 child of lower rank) is fixed by the comparator orientation in
-``mdet_tree_merge`` and by the ranks from the enumerator.
+``mdet_tree_merge`` and by the ranks it is given. In the base these are the
+enumerator's distance ranks. In ECO 2 they come from ``mdet_tree_order``, so
+on a search level the merge orders candidates by metric, parent and symbol,
+and ``mdet_tree_merge`` itself is not changed.
 
 Decisions
 ---------

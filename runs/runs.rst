@@ -1412,3 +1412,15 @@ hold is at the corner named. A dash means the stage was not reached.
      - -
      - -
      - README, Test command
+   * - tf1
+     - 6f461a3 (floorplan database of the base netlist)
+     - ``eco/tiebreak.tcl`` up to placement: 745 cells added and 179 removed for ECO 2's order of siblings of equal metric, the edited netlist's ``u_tree`` next states equal to the synthesized patched RTL's in random simulation; the benches and mutants of the tie-break revision pass
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``tf1_tie_rule.rst``

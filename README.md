@@ -244,9 +244,6 @@ Open (each with its figure in `signoff/pending`): on main's base, run p15
   final report (p13: -64.1 ps), through three load-enable buffers in
   series (`runs/q1_llr_ready_path.rst` on p11); the two-pass hold repair
   took the hold buffers off it;
-- ECO 2 orders two children of equal metric by symbol only where their
-  distances are equal too; whether the revised system model means that
-  reading is not settled (`doc/tree.rst`, Tie rule);
 - a ring reset that starts and ends between two `ring_clk` edges can let
   the mailbox request glitch into the core's synchronizer (noted in
   `signoff/mdet_common.toml`); it needs a one-flop request output;
