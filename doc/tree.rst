@@ -411,29 +411,29 @@ sorts the candidates of a search level by metric, parent and symbol under the
 lower-first rule, and by metric, parent and rank under ``--tie-rule higher``,
 as the base does.
 
-The sibling order sits in stage 2, beside the merge comparators, because
-stage 1 has no room after its metric adders. Synthesized alone and timed at SS
+The sibling order sits in stage 2, beside the merge comparators, because stage
+1 has no room after its metric adders. Synthesized alone and timed at SS
 without wires (1 fF loads), the enumerator's metrics arrive at 762 ps and the
 merge counts of K = 4 at 782 ps, so the metric path is already as long as the
 merge. Equality comparisons behind the metric adders would move the
-enumerator's ranks from 694 to 993 ps. In stage 2 the equalities
-read the registered metrics while the 15-bit comparators work, and the two
-rank bits reach the count about when the comparisons do: the merge with the
-sibling order comes to 801 ps, 19 ps more. The first child of a
-decision-feedback level is still read from ``enum_rank``, so it keeps the
-distance order without a change.
+enumerator's ranks from 694 to 993 ps. In stage 2 the equalities read the
+registered metrics while the 15-bit comparators work, and the two rank bits
+reach the count about when the comparisons do: the merge with the sibling
+order comes to 801 ps, 19 ps more. The first child of a decision-feedback
+level is still read from ``enum_rank``, so it keeps the distance order without
+a change.
 
 The midpoint change is small. Four of the five comparisons compare E with a
 multiple of r_kk, where E >= M and E > M differ only in the carry into the
 least significant bit of E - M, and the fifth needs a zero detect of E. The
-five comparisons alone, synthesized in a scratch module that is not kept,
-take 412 cells before and 426 after, about 14 cells per enumerator. The
-sibling order is not small. Synthesized with the flow's synthesis at the pins
-of its registers (target ``eco-tiebreak-cells`` of ``eco/eco.mk``), one
-parent's copy has 156 cells, most of them the 73 XOR and XNOR gates of the
-six 12-bit equalities and their OR trees. ECO 2 therefore adds about 750 cells at K = 4
-(745 in a trial on a floorplan database of the base netlist, with 179 gates
-of the base logic removed), five times its limit of 150. A smaller edit would
+five comparisons alone, synthesized in a scratch module that is not kept, take
+412 cells before and 426 after, about 14 cells per enumerator. The sibling
+order is not small. Synthesized with the flow's synthesis at the pins of its
+registers (target ``eco-tiebreak-cells`` of ``eco/eco.mk``), one parent's copy
+has 156 cells, most of them the 73 XOR and XNOR gates of the six 12-bit
+equalities and their OR trees. ECO 2 therefore adds about 750 cells at K = 4
+(745 in a trial on a floorplan database of the base netlist, with 179 gates of
+the base logic removed), five times its limit of 150. A smaller edit would
 narrow the rule: each of the six pairs can tie, and the increments of two
 siblings can differ by up to 4,095.
 
