@@ -1414,7 +1414,7 @@ hold is at the corner named. A dash means the stage was not reached.
      - README, Test command
    * - tf1
      - 6f461a3 (floorplan database of the base netlist)
-     - ``eco/tiebreak.tcl`` up to placement: 745 cells added and 179 removed for ECO 2's order of siblings of equal metric, the edited netlist's ``u_tree`` next states equal to the synthesized patched RTL's in random simulation; the benches and mutants of the tie-break revision pass
+     - ``eco/tiebreak.tcl`` for ECO 2's order of siblings of equal metric: on the floorplan database 745 cells added and 179 removed, ``signoff run --only equiv`` passes against the patched RTL; on the base's placed database (before repair) 745 added, 183 removed, none moved, ``merge_count`` slack -111.6 to -143.2 ps; the benches and mutants of the tie-break revision pass
      - -
      - -
      - -

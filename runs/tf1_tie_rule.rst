@@ -69,6 +69,15 @@ netlist``, the 32 bits of ``enum_rank`` and 64 of ``merge_count``.
    * - ECO 2 cells added, trial
      - 121 (run e18, on p15)
      - 745, with 179 gates of the base logic removed
+   * - the whole script on the base's placed database (``make -f
+       flow/Makefile NUM_CORES=3 place``, no clock tree, no routing)
+     - -
+     - 745 cells added, 183 removed, 0 start cells moved, legalized with at
+       most 3.0 um of displacement
+   * - worst setup slack at the D pins, same placed database, ideal clocks,
+       placement parasitics
+     - ``merge_count`` -111.6 ps, ``enum_rank`` -256.2 ps, design -513.7 ps
+     - ``merge_count`` -143.2 ps, ``enum_rank`` -306.8 ps, design -513.7 ps
    * - ``signoff run --only equiv``, trial database against the patched RTL
      - ``FAIL equiv``: 96 registers differ (unedited database)
      - ``PASS equiv 6 of 6 items passed, 58 s``
@@ -77,8 +86,10 @@ The case sets that the revision regenerates now differ from the base's in 2
 vectors of ``mixed``, 1 of ``full``, 2 of ``splits_full`` and 7 of ``ties``.
 The benches ran with ``ECO_CORES=2`` or 3.
 
-ECO 2 is over its limit of 150 added cells, and ``signoff/pending`` lists
-that. Not checked: the script on a routed database (routing, setup and hold
+The placed database is the base's before its timing repair, so its slack
+is negative everywhere. The edit costs the merge counts 31.6 ps there, and the
+rebuilt midpoint ranks 50.6 ps. ECO 2 is over its limit of 150 added cells,
+and ``signoff/pending`` lists that. Not checked: the script on a routed database (routing, setup and hold
 after the edit, and sign-off's gate-level and frozen checks on it). The
 synthesized patched RTL drops the 16 bit-4 registers of ``merge_count``, whose
 next state is always 0, while the ECO keeps them; the equivalence check above
