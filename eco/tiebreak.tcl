@@ -1,6 +1,8 @@
-# ECO 2 on ECO 1's database: on a target exactly on a midpoint the
-# enumerators rank the lower symbol first (eco/tiebreak.patch). The base rule
-# (e >= m) | flat becomes (e > m) & ~flat in every midpoint comparison.
+# ECO 2 on ECO 1's database (eco/tiebreak.patch). In every midpoint
+# comparison the base rule (e >= m) | flat becomes (e > m) & ~flat, and the
+# merge takes each parent's children in the order of a copy of the
+# synthesized mdet_tree_order, which puts the lower symbol first wherever two
+# siblings have equal metrics.
 set ::clock_tree_built 1
 source flow/load.tcl
 load_stage $::env(ECO_START)
@@ -138,6 +140,82 @@ foreach row $tie_rebuilds {
   }
 }
 
+# Merge order
+# Each parent gets the gates of eco/tiebreak_cells.tcl. The QN pins of
+# enum_rank keep the distance ranks on new nets, and their old nets, which
+# the merge counts and the first-child select read, carry the inverse of the
+# order instead. The D pins of merge_first then take the first child by
+# distance again, so that a decision-feedback level picks as before.
+set tree_flops {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isSequential]} continue
+  set name [string map {\\ {}} [$inst getName]]
+  if {[regexp {^u_tree\.(enum_metric|enum_rank|enum_live|merge_first)\[(\d+)\]\$} $name -> register bit]} {
+    dict set tree_flops $register/$bit $inst
+  }
+}
+
+proc tree_pin {register bit pin} {
+  global tree_flops
+  if {![dict exists $tree_flops $register/$bit]} {
+    error "eco: no flop of u_tree.$register\[$bit\]"
+  }
+  set flop [dict get $tree_flops $register/$bit]
+  if {[[$flop findITerm $pin] getNet] eq "NULL"} {
+    error "eco: $pin of u_tree.$register\[$bit\] is not connected"
+  }
+  return [$flop findITerm $pin]
+}
+
+source eco/tiebreak_cells.tcl
+for {set parent 0} {$parent < [llength $tie_rebuilds]} {incr parent} {
+  set ports {}
+  for {set bit 0} {$bit < 60} {incr bit} {
+    dict set ports "metric_qn\[$bit\]" [[tree_pin enum_metric [expr {60 * $parent + $bit}] QN] getNet]
+  }
+  for {set child 0} {$child < 4} {incr child} {
+    dict set ports "live_qn\[$child\]" [[tree_pin enum_live [expr {4 * $parent + $child}] QN] getNet]
+  }
+  for {set bit 0} {$bit < 8} {incr bit} {
+    set pin [tree_pin enum_rank [expr {8 * $parent + $bit}] QN]
+    set order [$pin getNet]
+    set distance [eco_net "u_tree_order.parent${parent}_distance$bit"]
+    eco_connect [$pin getInst] QN $distance
+    dict set ports "distance_rank_qn\[$bit\]" $distance
+    dict set ports "order_qn\[$bit\]" $order
+  }
+  for {set child 0} {$child < 4} {incr child} {
+    set pin [tree_pin merge_first [expr {4 * $parent + $child}] D]
+    set old [$pin getNet]
+    set first [eco_net "u_tree_order.parent${parent}_first$child"]
+    eco_connect [$pin getInst] D $first
+    set driver [eco_driver $old]
+    if {$driver ne "NULL" && [$old getITermCount] == 1 && [$old getBTermCount] == 0} {
+      lappend detached [[$driver getInst] getName]
+    }
+    dict set ports "first\[$child\]" $first
+  }
+
+  foreach gate $order_gates {
+    lassign $gate number master pins
+    set nets {}
+    foreach {pin reference} $pins {
+      set colon [string first : $reference]
+      set kind [string range $reference 0 [expr {$colon - 1}]]
+      set name [string range $reference [expr {$colon + 1}] end]
+      if {$kind eq "port"} {
+        if {![dict exists $ports $name]} {
+          error "eco: no database net for port $name of the sibling order"
+        }
+        lappend nets $pin [dict get $ports $name]
+      } else {
+        lappend nets $pin [eco_net "u_tree_order.parent${parent}_net$name"]
+      }
+    }
+    lappend gates [[eco_cell "u_tree_order.parent${parent}_$number" $master $nets] getName]
+  }
+}
+
 # Dead logic
 # Gates whose outputs no longer reach anything are removed, back through
 # their inputs.
@@ -201,7 +279,7 @@ while {$changed} {
   set gates $kept
 }
 set gates [lmap name $gates {$block findInst $name}]
-puts "eco: [llength $gates] gates added, $removed_gates gates of the base rule removed"
+puts "eco: [llength $gates] gates added, $removed_gates gates of the base revision removed"
 
 eco_place $gates
 eco_legalize
