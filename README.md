@@ -244,9 +244,6 @@ Open (each with its figure in `signoff/pending`): on main's base, run p15
   final report (p13: -64.1 ps), through three load-enable buffers in
   series (`runs/q1_llr_ready_path.rst` on p11); the two-pass hold repair
   took the hold buffers off it;
-- a ring reset that starts and ends between two `ring_clk` edges can let
-  the mailbox request glitch into the core's synchronizer (noted in
-  `signoff/mdet_common.toml`); it needs a one-flop request output;
 - mutant 31 of the CI draw on aff5bef (the second stage's lane 0 base
   column never written) survives, because the mutant runs start every
   register at all ones, which is the only column that lane reads there; no
