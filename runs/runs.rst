@@ -1424,3 +1424,27 @@ hold is at the corner named. A dash means the stage was not reached.
      - -
      - -
      - ``tf1_tie_rule.rst``
+   * - fx2
+     - 7bd33a1 (RTL); 2a314a0 for the bad input
+     - the one-flop mailbox request: bench 14 of 14; crossings on a floorplan database fail on 2a314a0 with the request listed as a plain synchroniser (7 of 9) and pass on 7bd33a1 (9 of 9); ``reset_fanout`` fails on the old gate and passes on the flop
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``fx2_request_flop.rst``
+   * - ci
+     - a93d633 (clean clone)
+     - ``.ci/run`` with an empty HOME, beside run p18's placement: passed in 897 s
+     - -
+     - 324.00 x 216.00
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - README, Test command
