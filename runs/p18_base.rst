@@ -81,7 +81,29 @@ to 196 ps each. The slew misses of the final report sit on the same nets
 needs copies of its register near its loads, so that no single net spans
 the preprocessor; this was not tried.
 
-Not checked here
-----------------
+Sign-off
+--------
 
-Sign-off is in run so18. The layout picture is ``runs/p18_routed.png``.
+Run so18 (``signoff run signoff/mdet.toml --record -j 5`` on a511ba3)
+ended SIGNOFF FAIL with 26 checks passed. Setup at SS was open under its
+pending row (-143.9 ps on 108 of 32,139 endpoints, by 6.1 ns in all), and
+TT and FF passed. Slew failed, with no row then:
+
+.. code-block:: text
+
+   fail slew/func/SS: 36 pins over; worst clone12966/A 0.449 ns (at most 0.32), clone8309/A 0.4381 ns (at most 0.32)
+   fail slew/func/TT: 34 pins over; worst clone12966/A 0.4568 ns (at most 0.32), clone8309/A 0.4456 ns (at most 0.32)
+   fail slew/func/FF: 39 pins over; worst clone12966/A 0.4739 ns (at most 0.32), clone8309/A 0.4624 ns (at most 0.32)
+
+The shift mode reads the same pins. The clones come from the late repair's
+second setup repair, which no slew repair follows. Crossings (with the
+one-flop request), equivalence, the RTL check, gate-level simulation, DRC,
+LVS, routing, IR drop, power (64.4 mW), clocks, the constraint checks,
+mutants, coverage and goals passed. Hold ended at +2.0 ps.
+
+Not checked
+-----------
+
+The own checks (scan shift, four-state reset, targets, reset fan-out on the
+final netlist) were not run on p18. The layout picture is
+``runs/p18_routed.png``.

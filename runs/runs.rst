@@ -1448,3 +1448,39 @@ hold is at the corner named. A dash means the stage was not reached.
      - -
      - -
      - README, Test command
+   * - p18
+     - 9a98fea, late repair again from the global route on b60e025 (clean clone, one make call from 16:33 UTC)
+     - GDS: setup at SS -143.9 ps on 86 endpoints in the flow's final report, all in the preprocessor's write select; hold +2.0 ps at FF; 42 slew misses; detailed route 61 minutes to 0 violations. Its first late repair was stopped at 17:47 UTC, before a second setup repair that would have run with the test pins free
+     - 164,606
+     - 324.00 x 216.00
+     - 50.6%
+     - -143.9
+     - -6.0
+     - +2.0
+     - -
+     - 0
+     - ``p18_base.rst``
+   * - so18
+     - a511ba3 (p18's database, ``signoff run signoff/mdet.toml --record -j 5``)
+     - SIGNOFF FAIL, 26 checks passed: slew failed (36, 34 and 39 pins at SS, TT and FF, no pending row then), setup at SS open (-143.9 ps on 108 endpoints); crossings, equivalence, RTL check, gate-level simulation, DRC, LVS, routing, IR, power (64.4 mW), clocks, mutants, coverage and goals pass; wrote the base's rows of ``signoff.csv``
+     - 162,941 synthesized
+     - 324.00 x 216.00
+     - -
+     - -143.9
+     - -6.1
+     - +2.0
+     - -
+     - 0
+     - ``p18_base.rst``
+   * - e19
+     - a511ba3 (``make tiebreak`` in p18's clone from 20:08 UTC)
+     - ECO 1 on p18's database: detailed route at 283 violations after its first iteration, in swap beside so18; cut by hand before it ended, ECO 2 not started
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - README, Status

@@ -10,18 +10,18 @@ macros, and it ships in three revisions: `mdet` (base), `mdet_credit`
 (ECO 1, credits on the LLR port) and `mdet_tiebreak` (ECO 1 and ECO 2, the
 lower symbol first on equal metrics).
 
-![routed mdet](runs/p15_routed.png)
+![routed mdet](runs/p18_routed.png)
 
-Run p15, main's base after detailed routing and the threshold-voltage swap
-(commit 06c1706; picture written by `flow/picture.tcl`): preprocessor
-green, tree engine yellow, LLR unit cyan, rotation magenta, vector buffer
-red, other units grey. The matrix ring's macros hang from the north edge,
-the vector buffer's stand on the south edge, and the LLR buffer's sit on
-the east edge. The base of release 1.0 is run p11 (`runs/mdet_routed.png`);
-the ECO revisions (runs r2 and r3) change at most 121 cells of it and have
-no picture of their own. The worst routed paths are in
-`runs/p15_base.rst` and `runs/p13_base.rst` (main) and
-`runs/release_1.0.rst` (each revision of the release at each corner).
+Run p18, main's base after detailed routing and the threshold-voltage swap
+(flow of b60e025, RTL of 7bd33a1; picture written by `flow/picture.tcl`):
+preprocessor green, tree engine yellow, LLR unit cyan, rotation magenta,
+vector buffer red, other units grey. The matrix ring's macros hang from the
+north edge, the vector buffer's stand on the south edge, and the LLR
+buffer's sit on the east edge. The base of release 1.0 is run p11
+(`runs/mdet_routed.png`); its ECO revisions (runs r2 and r3) change at most
+121 cells of it and have no picture of their own. The worst routed paths
+are in `runs/p18_base.rst` (main) and `runs/release_1.0.rst` (each revision
+of the release at each corner).
 
 ## Status
 
@@ -40,8 +40,7 @@ the two ECO databases built on it. The figures below come from the runs
 and commits named in the tables; the documents, RTL and flow are those of
 the commit that holds this file, which has moved on from the release.
 
-Main has these changes since the release; run p15 routed all of them,
-and the preprocessor's fifth loop stage (below) came after it:
+Main has these changes since the release, and run p18 routed all of them:
 
 - the preprocessor takes a registered reset copy for each stage, its
   square root, its divider and each lane (b3e0974), against the release's
@@ -109,55 +108,43 @@ and the preprocessor's fifth loop stage (below) came after it:
   (`runs/u3_loop_stage.rst`, `runs/u4_loop_retime.rst`,
   `runs/u5_preproc_closure.rst`).
 
-Run p16 is one make call on a clean clone of 8b7a633 (from 04:02 UTC,
-`runs/p16_base.rst`). At SS, setup after placement repair is -23.5 ps
-(p15: -254.6 ps) and after the clock tree -92.2 ps (p15: -320.2 ps); at
-the global route it is -273.9 ps on 1,999 endpoints (p15: -362.1 ps on
-3,720). The worst paths there are no longer the preprocessor's loop but
-wide enables: `beat_valid` into the preprocessor's estimate register,
-behind a chain of repair buffers, and `tree_start` into the tree engine's
-slot triangle (-142.8 ps), then the LLR unit (-97.1 ps) and `llr_ready`
-(-86.5 ps). The flow repaired setup only on placement parasitics. Trial
-gs1 ran a setup repair on p16's global routes: -273.9 to -68.7 ps for 20
-cells, with the worst paths back in the preprocessor's loop. The late
-repair now does that (209d060), and p16 was stopped in its late repair so
-that run p17 (a clean clone of 209d060 whose build folder took p16's
-stages up to the global route by their digests) could run it.
-p17's late repair ends at -86.4 ps on 306 endpoints (p15: -362.1 ps on
-3,645), with the worst path back in the preprocessor's issue cycle and
-hold at +8.7 ps (`runs/p17_base.rst`). Its detailed route was stopped by
-hand at 06:12 UTC after its first iteration, so the new RTL has no routed
-database, final report or
-sign-off yet; make resumes p17 at the detailed route by digest.
+- the late repair repairs setup on global routes (209d060), and again
+  after its slew and hold repairs with the test pins held (b60e025);
+- the mailbox request into the core's synchronizer comes from one
+  `ring_clk` flop, set at once by the synchronized ring reset, so a ring
+  reset that falls and rises between two `ring_clk` edges can no longer
+  let a gate pulse into the synchronizer (7bd33a1); the crossings check
+  lists it as a plain synchroniser, and it fails on the old gate with that
+  entry (`runs/fx2_request_flop.rst`);
+- ECO 2 orders candidates of equal metric by parent and then by the lower
+  symbol also where siblings reach equal metrics from unequal distances
+  (`mdet_tree_order` in the tree's second stage, merge 5b0169c,
+  `runs/tf1_tie_rule.rst`).
 
-Run p15 is the base of main's RTL before that change, at 06c1706: a clean clone whose build folder took
-run p14's stages up to the global route and trial tw's late repair by their
-digests, then one make call through the detailed route (61.5 minutes, no
-violation) to GDS (`runs/p15_base.rst`). Sign-off run so15
-(`signoff run signoff/mdet.toml --record` on b4c90a5, p15's database) ends
-SIGNOFF OPEN with 27 checks passed and one open: setup at SS misses by
-268.4 ps on 918 of 30,948 endpoints, on the preprocessor's operand select
-and carry chain into `factor_b2`; setup at TT and FF passes. Slew, which
-p13 missed on 28 pins at SS and 47 at FF (so13r), now passes at every
-corner, as do hold, the output budgets, clock slew, port skew, DRC, LVS,
-routing, the RTL check, equivalence, gate-level simulation, IR drop, power
-(64.0 mW), crossings, mutants, coverage and goals. The own checks pass on
-p15 with each bad input rejected (own15). Its `--record` wrote the base's
-rows of `runs/signoff.csv`.
-Run p14 (c6dcb6b, one make call on a clean clone, `runs/p14_base.rst`) is
-the same base without tw's late repair: 41 pins over the slew limit in the
-flow's final report, not signed off. Probe a1 (`runs/a1_abc_preproc.rst`)
-found that main's synthesized netlist already misses setup at SS by
-231.3 ps with no wire and ideal clocks, on 384 preprocessor endpoints:
-setup closes only with registers cut into the preprocessor's paths. Run
-e18 built both ECO revisions on p15 with one `make tiebreak` (56 and 121
-cells added, none moved, no router violation), and sign-off runs
-so15_credit and so15_tiebreak (`--record` on 122a762) end SIGNOFF OPEN
-with 28 checks passed and only setup at SS open (-268.2 ps, the base's
-path); the release's ECO misses (`llr_valid`, hold, shift, port skew,
-clock slew, slew and ECO 1's frozen port buffer) all pass, and the own
-checks pass on both with each bad input rejected (own15e,
-`runs/e18_ecos_on_p15.rst`).
+Run p18 is one make call on a clean clone of 9a98fea, whose late repair
+was run again from its global route on b60e025 (`runs/p18_base.rst`). It
+routed to 0 violations in 61 minutes. Sign-off run so18
+(`signoff run signoff/mdet.toml --record` on a511ba3, p18's database)
+ends SIGNOFF FAIL with 26 checks passed: slew failed, since it had no row
+in `signoff/pending` then, and setup at SS was open under its row.
+Setup at SS misses by 143.9 ps on 108 of 32,139 endpoints, all in the
+preprocessor, from the first stage's write select `write_up_q` into the
+`mid_up_` registers; setup at TT and FF, hold at every corner, the output
+budgets (`llr_ready` and `llr_valid` among them), clock slew, port skew,
+crossings, equivalence, the RTL check, gate-level simulation, LVS, IR drop
+and power pass. Slew misses on 34 to 39 pins at each corner (worst
+473.9 ps at FF), on gates that the late repair's second setup repair
+cloned and on the write select's long nets; p15 passed slew everywhere.
+Both misses stand in `signoff/pending`. The earlier bases are recorded in
+`runs/p15_base.rst` (RTL before the fifth loop stage, so15: -268.4 ps at
+SS, everything else passing), `runs/p16_base.rst` and `runs/p17_base.rst`
+(not routed).
+
+Run e19, `make tiebreak` in p18's clone from 20:08 UTC, builds both ECO
+revisions on p18's database. ECO 1's detailed route was still in its
+iterations (283 violations after the first, on a machine in swap beside
+sign-off so18) when this file was written, and ECO 2 had not started, so
+neither ECO revision of main's present RTL is routed or signed off.
 
 The closure plan asked first for the preprocessor as one time-shared engine
 within 25,000 cells. Three structures were tried and none came within that
@@ -170,14 +157,18 @@ in `doc/design_review.rst` (R1 to R26).
 
 Closed:
 
-- on main's base (p15, sign-off so15 on b4c90a5): slew at every corner,
-  hold at every corner and in both modes, every output port's budget
-  (`llr_valid` included), clock slew at every register clock pin and the
-  port registers' skew, which release 1.0 missed; every check but setup at
-  SS passes there;
-- ECO 1 and ECO 2 built on p15 (run e18, sign-off so15_credit and
-  so15_tiebreak): every check but the base's setup at SS passes, the
-  release's ECO misses included, and the own checks pass on both;
+- on main's base (p18, sign-off so18 on a511ba3): hold at every corner
+  and in both modes, setup at TT and FF, every output port's budget
+  (`llr_valid` and the `llr_ready` path included), clock slew at every
+  register clock pin and the port registers' skew, which release 1.0
+  missed, and the crossings check with the one-flop mailbox request;
+- ECO 1 and ECO 2 built on p15, the RTL before the fifth loop stage (run
+  e18, sign-off so15_credit and so15_tiebreak): every check but the base's
+  setup at SS passed, and the own checks passed on both;
+- ECO 2's tie rule for siblings of equal metric in the patched RTL, model
+  and bench: the bench's `tie_metric` case fails before the mend and
+  passes after it, the base bench and ECO 1's bench are unchanged, and the
+  patched revision's mutants pass (run tf1);
 - the preprocessor's RTL meets setup at SS in the synthesized netlist
   without wires, within 96 cycles per estimate and under the size check's
   150,000 cells (run u5 on af1a5a4, merged in 8b7a633);
@@ -214,24 +205,24 @@ Closed:
   configurations, a root Makefile for the three revisions, the hand-off
   views (`make views`, one session a corner) and the integration notes.
 
-Open (each with its figure in `signoff/pending`): on main's base, run p15
-(sign-off so15) unless named; on the release, run r5:
+Open (each with its figure in `signoff/pending`): on main's base, run p18
+(sign-off so18) unless named; on the release, run r5:
 
-- setup at SS: p15 -268.4 ps on 918 of 30,948 endpoints, from the first
-  preprocessor stage's `shared_select` through a lane's operand
-  multiplexer and a carry chain into `factor_b2`, and -268.2 ps on both
-  ECO revisions built on it; TT and FF pass. That is the RTL before the
-  fifth loop stage. Main's RTL (8b7a633) is not yet routed or signed off:
-  run p16 reads -273.9 ps at the global route, on wide enables
-  (`beat_valid` behind a chain of repair buffers, `tree_start`) rather
-  than the loop, and -68.7 ps after a setup repair on its global routes
-  (trial gs1), which the late repair now runs: p17's late repair ends at
-  -86.4 ps on 306 endpoints, and its detailed route was stopped. Release:
+- setup at SS: p18 -143.9 ps on 108 of 32,139 endpoints, all in the
+  preprocessor, from the first stage's write select `write_up_q` into the
+  `mid_up_` registers through a chain of buffers and long wires; it needs
+  copies of that register near its loads, not yet tried. Release:
   -223.2 ps on each revision;
-- slew on the release: 141 pins at SS (147 on ECO 2); main's base and both
-  ECO revisions on it pass (so15, so15_credit, so15_tiebreak);
-- the ECO revisions of main's present RTL: not built, since its base is
-  not yet routed;
+- slew: p18 34 to 39 pins over 320 ps at each corner (worst 473.9 ps at
+  FF), on gates cloned by the late repair's second setup repair, which no
+  slew repair follows, and on the same select's nets; p15 passed. Release:
+  141 pins at SS (147 on ECO 2);
+- ECO 2's netlist edit adds 745 cells against its limit of 150, since each
+  parent needs six 12-bit equalities of its children's metrics; it was
+  tried on a placed database of the base (run tf1), not yet on a routed
+  one;
+- the ECO revisions of main's present RTL on p18: not routed or signed
+  off (run e19 was cut in ECO 1's detailed route);
 - the preprocessor's unit bench would fail its reset check if a reset fell
   in a cycle in which an entry is offered: `ent_valid` is decoded from the
   stage's state, which the synchronous reset clears only at its first
@@ -240,10 +231,6 @@ Open (each with its figure in `signoff/pending`): on main's base, run p15
 - ABC moves paths off the preprocessor's loop by up to about 100 ps from
   one synthesis of the same logic to the next (run u5), so the margins of
   the no-wire timing are not firm;
-- the `llr_ready` input into the output register: -29.2 ps at SS in p15's
-  final report (p13: -64.1 ps), through three load-enable buffers in
-  series (`runs/q1_llr_ready_path.rst` on p11); the two-pass hold repair
-  took the hold buffers off it;
 - mutant 31 of the CI draw on aff5bef (the second stage's lane 0 base
   column never written) survives, because the mutant runs start every
   register at all ones, which is the only column that lane reads there; no
@@ -255,29 +242,29 @@ There is one flat level, so flat timing across a hierarchy does not apply.
 ## Targets
 
 Base revision `mdet`: release 1.0 (p11's routed database, run r5 on
-e41b80d unless named) and main's base (p15's routed database, built on
-06c1706, sign-off so15 on b4c90a5 unless named):
+e41b80d unless named) and main's base (p18's routed database, flow of
+b60e025 on the RTL of 7bd33a1, sign-off so18 on a511ba3 unless named):
 
-| target | limit | release 1.0 | main, p15 | runs |
+| target | limit | release 1.0 | main, p18 | runs |
 |---|---|---|---|---|
-| core clock, setup | 1.01725 ns, WNS >= 0 | -223.2 ps at SS on 1,043 endpoints; TT and FF pass | -268.4 ps at SS on 918 endpoints; TT (+38.6 ps) and FF (+88.4 ps) pass | r5 (RTL aff5bef, flow 77dc1fc); so15 |
-| output ports | within their budgets | `llr_valid` -18.9 ps at SS | pass | r5; so15 |
-| hold, every corner and mode | WNS >= 0 | -9.6 ps at FF on 25 scan inputs, -1.0 ps at TT on one | pass (+2.19 ps) | r5; so15 |
-| sustained rate | `cycles_per_vector` <= 8 | 8.000; preprocessor 95.94 cycles per linear estimate back to back | 8; main's RTL (8b7a633): 8, preprocessor 95.95 cycles per linear estimate | r5 and so15 bench; unit bench u2; lc1 bench, unit bench u5 |
-| lead time | as the interface description | 169 (tree), 191 (linear) cycles | the same; main's RTL: 178 and 202 cycles | r5; so15; lc1 |
-| latency | `latency_cycles` <= 45 | 41 | 41 | r5; so15 |
-| cells | 50,000 planned, 150,000 logic cells at most | 148,494 logic cells (RTL of 1a7b738); 160,559 synthesized (14,813 flops) | size check passes; 160,620 synthesized; main's RTL: 148,246 logic cells, 162,597 synthesized | so_size2, r5; so15; p16 synthesis |
+| core clock, setup | 1.01725 ns, WNS >= 0 | -223.2 ps at SS on 1,043 endpoints; TT and FF pass | -143.9 ps at SS on 108 endpoints; TT and FF pass | r5 (RTL aff5bef, flow 77dc1fc); so18 |
+| output ports | within their budgets | `llr_valid` -18.9 ps at SS | pass | r5; so18 |
+| hold, every corner and mode | WNS >= 0 | -9.6 ps at FF on 25 scan inputs, -1.0 ps at TT on one | pass | r5; so18 |
+| sustained rate | `cycles_per_vector` <= 8 | 8.000; preprocessor 95.94 cycles per linear estimate back to back | 8; preprocessor 95.95 cycles per linear estimate | r5 and so18 bench; unit benches u2 and u5 |
+| lead time | as the interface description | 169 (tree), 191 (linear) cycles | 178 and 202 cycles | r5; lc1, so18 bench |
+| latency | `latency_cycles` <= 45 | 41 | 41 | r5; so18 |
+| cells | 50,000 planned, 150,000 logic cells at most | 148,494 logic cells (RTL of 1a7b738); 160,559 synthesized (14,813 flops) | size check passes; 148,583 logic cells, 162,941 synthesized; 164,606 after routing | so_size2, r5; so18, p18 |
 | outline | 1.5:1, 46% at RTL freeze | 324.00 x 216.00 um, frozen | the same | f2, 1a7b738 |
-| SLVT share | at most 35% of cells | 9.8% | 11.1% | r5 and own15 targets |
-| signal layers | M2 to M7 | 1,151,780 um of wire, no router violation | 1,147,673 um, no router violation | p11, p15; routing check of r5 and so15 |
-| clock slew | 60 ps at TT at every register clock pin | 105.7 ps on 23 pins of the matrix ring's gated leaf | pass | r5; so15 |
-| port-register skew | 5% of the period (50.9 ps) from the mean | 64.3 ps at SS on `ring_full` | pass (296 registers within 34.6 ps of each other at SS, own check) | r5; so15, own15 targets |
-| slew | 320 ps | 141 pins over at SS (worst 375.0 ps), 17 at TT, 54 at FF | pass at every corner | r5; so15 |
-| RTL check | every register paired | pass | pass | r5; so15 |
-| DRC, LVS | no marker | pass, pass | pass, pass | r5; so15 |
-| static IR drop, power | 3% per rail, locked macro powers | pass, pass (64.8 mW) | pass, pass (64.0 mW) | r5; so15 |
-| register ring, scan shift | 100 MHz | chains pass the own shift simulation | the same | r5 and own15 |
-| sign-off | SIGNOFF PASS | SIGNOFF OPEN | SIGNOFF OPEN (setup at SS only) | r5; so15 |
+| SLVT share | at most 35% of cells | 9.8% | 4.0% (flow's final report; own targets check not run) | r5 and own targets; p18 |
+| signal layers | M2 to M7 | 1,151,780 um of wire, no router violation | 1,143,200 um of wire, no router violation | p11; p18, so18 |
+| clock slew | 60 ps at TT at every register clock pin | 105.7 ps on 23 pins of the matrix ring's gated leaf | pass | r5; so18 |
+| port-register skew | 5% of the period (50.9 ps) from the mean | 64.3 ps at SS on `ring_full` | pass | r5; so18 |
+| slew | 320 ps | 141 pins over at SS (worst 375.0 ps), 17 at TT, 54 at FF | 36 pins over at SS (worst 449.0 ps), 34 at TT, 39 at FF | r5; so18 |
+| RTL check | every register paired | pass | pass | r5; so18 |
+| DRC, LVS | no marker | pass, pass | pass, pass (64.4 mW) | r5; so18 |
+| static IR drop, power | 3% per rail, locked macro powers | pass, pass (64.8 mW) | pass, pass (64.4 mW) | r5; so18 |
+| register ring, scan shift | 100 MHz | chains pass the own shift simulation | own checks not run on p18 | r5 |
+| sign-off | SIGNOFF PASS | SIGNOFF OPEN | SIGNOFF FAIL (slew; setup at SS open) | r5; so18 |
 
 ECO revisions: release 1.0 (run r5 on e41b80d unless named) and built on
 main's p15 (run e18 at 2136531, sign-off so15_credit and so15_tiebreak on
