@@ -101,6 +101,11 @@ one-flop request), equivalence, the RTL check, gate-level simulation, DRC,
 LVS, routing, IR drop, power (64.4 mW), clocks, the constraint checks,
 mutants, coverage and goals passed. Hold ended at +2.0 ps.
 
+With slew's row in ``signoff/pending``, run so18p (``signoff run
+signoff/mdet.toml --only slack,electrical`` on 3ebacaf) found slack and
+electrical OPEN, every failing item under its row. The whole sign-off was
+not run again with that list.
+
 Not checked
 -----------
 

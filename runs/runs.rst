@@ -1484,3 +1484,15 @@ hold is at the corner named. A dash means the stage was not reached.
      - -
      - -
      - README, Status
+   * - so18p
+     - 3ebacaf (p18's database, ``--only slack,electrical``)
+     - with the pending rows for setup at SS and slew: slack and electrical OPEN, every failing item under its row
+     - -
+     - -
+     - -
+     - -143.9
+     - -6.1
+     - +2.0
+     - -
+     - -
+     - ``p18_base.rst``

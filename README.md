@@ -126,7 +126,10 @@ was run again from its global route on b60e025 (`runs/p18_base.rst`). It
 routed to 0 violations in 61 minutes. Sign-off run so18
 (`signoff run signoff/mdet.toml --record` on a511ba3, p18's database)
 ends SIGNOFF FAIL with 26 checks passed: slew failed, since it had no row
-in `signoff/pending` then, and setup at SS was open under its row.
+in `signoff/pending` then, and setup at SS was open under its row. With
+the present pending list, run so18p (`--only slack,electrical` on 3ebacaf,
+p18's database) finds both open and nothing else failing in those checks;
+the whole run was not repeated.
 Setup at SS misses by 143.9 ps on 108 of 32,139 endpoints, all in the
 preprocessor, from the first stage's write select `write_up_q` into the
 `mid_up_` registers; setup at TT and FF, hold at every corner, the output
