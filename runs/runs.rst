@@ -1496,3 +1496,15 @@ hold is at the corner named. A dash means the stage was not reached.
      - -
      - -
      - ``p18_base.rst``
+   * - ci
+     - 3ebacaf (clean clone)
+     - ``.ci/run`` with an empty HOME, beside so18p: passed in 1,035 s
+     - -
+     - 324.00 x 216.00
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - README, Test command

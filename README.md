@@ -329,11 +329,11 @@ constraint that matches nothing, an illegal macro or an unconnected supply),
 then `signoff run --early` on the placed database, the floorplan and scan
 check, and the own checks that need no clock tree (reset fan-out, four-state
 reset, scan shift), each with its bad input. On a clean clone of commit
-1fa6085 (main's RTL with the fifth loop stage and the late repair's setup
-repair) with an empty HOME, `.ci/run` passed in 949 s (15.8 minutes) on 15
-cores with the machine otherwise idle (on be00fcb in 965 s beside run
-p16). The commits after 1fa6085 change the runs table and the README
-only.
+3ebacaf (the one-flop mailbox request, ECO 2's tie rule and the late
+repair's second setup repair) with an empty HOME, `.ci/run` passed in
+1,035 s (17.3 minutes) on 15 cores beside a sign-off run (on a93d633 in
+897 s beside run p18's placement). The commit after 3ebacaf changes the
+run records and the README only.
 
 `make signoff` at the root builds all three revisions from a clean checkout
 to GDS and signs each off with its own configuration, with the own checks
