@@ -332,7 +332,7 @@ reset, scan shift), each with its bad input. On a clean clone of commit
 3ebacaf (the one-flop mailbox request, ECO 2's tie rule and the late
 repair's second setup repair) with an empty HOME, `.ci/run` passed in
 1,035 s (17.3 minutes) on 15 cores beside a sign-off run (on a93d633 in
-897 s beside run p18's placement). The commit after 3ebacaf changes the
+897 s beside run p18's placement). The commits after 3ebacaf change the
 run records and the README only.
 
 `make signoff` at the root builds all three revisions from a clean checkout
