@@ -66,6 +66,19 @@ Worst path of each unit in the final report:
    u_llr          42.9  srv_estimate[113]$_DFFE_PP_/QN -> u_llr.g_slot[7].u_linear.magnitude[10]$_DFF_P_/D
    u_llr_out      48.3  llr_ready -> u_llr_out.shown_word[48]$_DFFE_PP_/D
 
+The worst path at SS in the flow's final report, its last cells (arrival
+in ps; the launch clock reaches the flop at 526.2 ps):
+
+.. code-block:: text
+
+   606.60 v u_preproc.u_first.write_up_q[1]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+   871.37 v load_slew6760/Y (BUFx6f_ASAP7_75t_SL)      after 8 buffers in series
+   922.15 v _149492_/Y (INVx11_ASAP7_75t_SL)           31 loads
+  1132.34 v wire2869/Y (BUFx16f_ASAP7_75t_SL)          128.5 ps
+  1321.59 v wire8491/Y (BUFx16f_ASAP7_75t_SL)          110.6 ps, 37 loads
+  1517.68 v load_slew1088/Y (BUFx16f_ASAP7_75t_SL)     196.1 ps
+  1609.56 v u_preproc.mid_up_im[156]$_DFFE_PP_/D       slack -143.9 ps
+
 Reading
 -------
 

@@ -1449,7 +1449,7 @@ hold is at the corner named. A dash means the stage was not reached.
      - -
      - README, Test command
    * - p18
-     - 9a98fea, late repair again from the global route on b60e025 (clean clone, one make call from 16:33 UTC)
+     - 9a98fea (clean clone, make call from 16:33 UTC, stopped in the late repair at 17:47 UTC); b60e025 pulled, second make call from 17:49 UTC from the global route to GDS
      - GDS: setup at SS -143.9 ps on 86 endpoints in the flow's final report, all in the preprocessor's write select; hold +2.0 ps at FF; 42 slew misses; detailed route 61 minutes to 0 violations. Its first late repair was stopped at 17:47 UTC, before a second setup repair that would have run with the test pins free
      - 164,606
      - 324.00 x 216.00

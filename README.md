@@ -121,8 +121,9 @@ Main has these changes since the release, and run p18 routed all of them:
   (`mdet_tree_order` in the tree's second stage, merge 5b0169c,
   `runs/tf1_tie_rule.rst`).
 
-Run p18 is one make call on a clean clone of 9a98fea, whose late repair
-was run again from its global route on b60e025 (`runs/p18_base.rst`). It
+Run p18 is a clean clone of 9a98fea, whose first make call was stopped in
+the late repair; a second make call on b60e025 ran the late repair again
+from the global route and went on to GDS (`runs/p18_base.rst`). It
 routed to 0 violations in 61 minutes. Sign-off run so18
 (`signoff run signoff/mdet.toml --record` on a511ba3, p18's database)
 ends SIGNOFF FAIL with 26 checks passed: slew failed, since it had no row
