@@ -9,6 +9,11 @@ the first reason, and exits non-zero on any miss. A missing file or tool,
 an unparsed line and a time-out are misses too. Each check has a bad input
 in ``tests/cases/`` that it must reject, and ``flow/own_checks.mk`` gives
 both runs as make targets (``own-checks`` and ``own-checks-bad``).
+The targets take the final database as a prerequisite of the flow, whose
+stages go by digests that include their thread count: call them with the
+``NUM_CORES`` that built the database (12, pinned in ``flow/settings.mk``),
+or make runs the flow again from the floorplan and clears the routed
+database.
 
 .. list-table::
    :header-rows: 1
