@@ -144,8 +144,10 @@ foreach row $tie_rebuilds {
 # Each parent gets the gates of eco/tiebreak_cells.tcl. The QN pins of
 # enum_rank keep the distance ranks on new nets, and their old nets, which
 # the merge counts and the first-child select read, carry the inverse of the
-# order instead. The D pins of merge_first then take the first child by
-# distance again, so that a decision-feedback level picks as before.
+# order instead. Their scan-path loads (SI pins, and buffers that lead only
+# to them) move with the flop to the new net, since the chains run from QN
+# to SI. The D pins of merge_first then take the first child by distance
+# again, so that a decision-feedback level picks as before.
 set tree_flops {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isSequential]} continue
@@ -153,6 +155,39 @@ foreach inst [$block getInsts] {
   if {[regexp {^u_tree\.(enum_metric|enum_rank|enum_live|merge_first)\[(\d+)\]\$} $name -> register bit]} {
     dict set tree_flops $register/$bit $inst
   }
+}
+
+# Whether a load of an enum_rank QN net is on the scan path: the SI pin of
+# a flop, or a buffer or inverter whose loads are all on it (a scan_out port
+# counts as such a load). "mixed" is a buffer that feeds both kinds.
+proc scan_kind {iterm} {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isSequential]} {
+    return [expr {[[$iterm getMTerm] getName] eq "SI" ? "scan" : "data"}]
+  }
+  set inputs 0
+  set outputs {}
+  foreach other [$inst getITerms] {
+    if {[$other isOutputSignal]} {
+      lappend outputs $other
+    } elseif {[$other isInputSignal]} {
+      incr inputs
+    }
+  }
+  if {$inputs != 1 || [llength $outputs] != 1 || [[lindex $outputs 0] getNet] eq "NULL"} {
+    return data
+  }
+  set net [[lindex $outputs 0] getNet]
+  set kinds {}
+  foreach bterm [$net getBTerms] {
+    lappend kinds [expr {[string match scan_out* [$bterm getName]] ? "scan" : "data"}]
+  }
+  foreach load [$net getITerms] {
+    if {[$load isInputSignal]} { lappend kinds [scan_kind $load] }
+  }
+  set kinds [lsort -unique $kinds]
+  if {[llength $kinds] == 1} { return [lindex $kinds 0] }
+  return mixed
 }
 
 proc tree_pin {register bit pin} {
@@ -168,6 +203,7 @@ proc tree_pin {register bit pin} {
 }
 
 source eco/tiebreak_cells.tcl
+set scan_moved 0
 for {set parent 0} {$parent < [llength $tie_rebuilds]} {incr parent} {
   set ports {}
   for {set bit 0} {$bit < 60} {incr bit} {
@@ -181,6 +217,24 @@ for {set parent 0} {$parent < [llength $tie_rebuilds]} {incr parent} {
     set order [$pin getNet]
     set distance [eco_net "u_tree_order.parent${parent}_distance$bit"]
     eco_connect [$pin getInst] QN $distance
+    # The scan path stays on the flop's own QN: only the merge and the
+    # first-child select read the order.
+    if {[$order getBTermCount] > 0} {
+      error "eco: the QN net of u_tree.enum_rank\[[expr {8 * $parent + $bit}]\] reaches a port"
+    }
+    set scan_loads {}
+    foreach load [$order getITerms] {
+      if {![$load isInputSignal]} continue
+      set kind [scan_kind $load]
+      if {$kind eq "mixed"} {
+        error "eco: [[$load getInst] getName] carries u_tree.enum_rank\[[expr {8 * $parent + $bit}]\] to the scan path and to logic"
+      }
+      if {$kind eq "scan"} { lappend scan_loads $load }
+    }
+    foreach load $scan_loads {
+      eco_connect [$load getInst] [[$load getMTerm] getName] $distance
+      incr scan_moved
+    }
     dict set ports "distance_rank_qn\[$bit\]" $distance
     dict set ports "order_qn\[$bit\]" $order
   }
@@ -219,6 +273,7 @@ for {set parent 0} {$parent < [llength $tie_rebuilds]} {incr parent} {
 # Dead logic
 # Gates whose outputs no longer reach anything are removed, back through
 # their inputs.
+puts "eco: $scan_moved scan-path loads kept on the distance ranks"
 set removed_gates 0
 set dead_nets {}
 set pending $detached
