@@ -1508,3 +1508,51 @@ hold is at the corner named. A dash means the stage was not reached.
      - -
      - -
      - README, Test command
+   * - e20
+     - 50f6369 (``make tiebreak`` in p18's clone from 22:40 UTC)
+     - both ECOs on p18's database to GDS: ECO 1 53 cells added, ECO 2 745 added and 183 removed, none moved, both routed to 0 violations. A call of the own checks at ``NUM_CORES=4`` in the same folder reran the flow from the floorplan and cleared p18's routed database (stopped at 22:50 UTC); ECO 1 had read it already
+     - -
+     - 324.00 x 216.00
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - ``e20_ecos_on_p18.rst``
+   * - p19
+     - 50f6369 (clean clone, ``make -f flow/Makefile NUM_CORES=12 gds`` from 22:56 UTC)
+     - GDS at 01:58 UTC; ``final.odb`` byte for byte p18's (same MD5), as were its synthesized netlist and its clock-tree and global-route reports
+     - 164,606
+     - 324.00 x 216.00
+     - 50.6%
+     - -143.9
+     - -6.0
+     - +2.0
+     - -
+     - 0
+     - ``e20_ecos_on_p18.rst``
+   * - so19, so19_credit, so19_tiebreak
+     - f2ce6a5 (p19's and e20's databases, ``make signoff SIGNOFF_ARGS=--record``)
+     - SIGNOFF OPEN on all three: setup at SS and slew open on each, ECO 2's cell count open; every other check passes; wrote the ECO rows of ``signoff.csv`` (the base's unchanged). Own checks pass on the base and ECO 1; on ECO 2 the scan shift fails (chain 6 broken by the ECO script)
+     - -
+     - 324.00 x 216.00
+     - -
+     - -143.9 / -144.1 / -144.1
+     - -6.1 / -6.0 / -6.5
+     - +2.0
+     - -
+     - pass
+     - ``e20_ecos_on_p18.rst``
+   * - tt1
+     - 9210225 (``eco/tiebreak.tcl`` with ``ECO_TRIAL`` on e20's ECO 1 database)
+     - no detailed route: 32 scan-path loads kept on the distance ranks, 745 gates added, none moved; own scan shift passes on all nine chains
+     - -
+     - 324.00 x 216.00
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``e20_ecos_on_p18.rst``

@@ -124,13 +124,15 @@ Main has these changes since the release, and run p18 routed all of them:
 Run p18 is a clean clone of 9a98fea, whose first make call was stopped in
 the late repair; a second make call on b60e025 ran the late repair again
 from the global route and went on to GDS (`runs/p18_base.rst`). It
-routed to 0 violations in 61 minutes. Sign-off run so18
-(`signoff run signoff/mdet.toml --record` on a511ba3, p18's database)
-ends SIGNOFF FAIL with 26 checks passed: slew failed, since it had no row
-in `signoff/pending` then, and setup at SS was open under its row. With
-the present pending list, run so18p (`--only slack,electrical` on 3ebacaf,
-p18's database) finds both open and nothing else failing in those checks;
-the whole run was not repeated.
+routed to 0 violations in 61 minutes. Run e20 built both ECO revisions on
+it (`runs/e20_ecos_on_p18.rst`). p18's database was then lost in its build
+folder, and run p19, a clean clone of 50f6369 with the same flow and RTL,
+rebuilt it byte for byte (same MD5 of `final.odb`). Sign-off runs so19,
+so19_credit and so19_tiebreak (`make signoff SIGNOFF_ARGS=--record` on
+f2ce6a5, p19's and e20's databases) end SIGNOFF OPEN for all three
+revisions: every failing item stands under its row in `signoff/pending`.
+The earlier whole run so18 on p18 ended SIGNOFF FAIL, since slew had no
+row then.
 Setup at SS misses by 143.9 ps on 108 of 32,139 endpoints, all in the
 preprocessor, from the first stage's write select `write_up_q` into the
 `mid_up_` registers; setup at TT and FF, hold at every corner, the output
@@ -144,11 +146,12 @@ Both misses stand in `signoff/pending`. The earlier bases are recorded in
 SS, everything else passing), `runs/p16_base.rst` and `runs/p17_base.rst`
 (not routed).
 
-Run e19, `make tiebreak` in p18's clone from 20:08 UTC, builds both ECO
-revisions on p18's database. ECO 1's detailed route was still in its
-iterations (283 violations after the first, on a machine in swap beside
-sign-off so18) when this file was written, and ECO 2 had not started, so
-neither ECO revision of main's present RTL is routed or signed off.
+The own scan shift fails on e20's `mdet_tiebreak`: its script left each
+`enum_rank` flop's scan path on the net that the new sibling order drives,
+which broke chain 6 after 957 flops. Sign-off traces no chain and passed
+it. The script is mended (9210225); trial tt1 ran it without the detailed
+route on e20's ECO 1 database, and the own scan shift passes there on all
+nine chains. ECO 2 has not been routed again with the mended script.
 
 The closure plan asked first for the preprocessor as one time-shared engine
 within 25,000 cells. Three structures were tried and none came within that
@@ -161,14 +164,16 @@ in `doc/design_review.rst` (R1 to R26).
 
 Closed:
 
-- on main's base (p18, sign-off so18 on a511ba3): hold at every corner
-  and in both modes, setup at TT and FF, every output port's budget
-  (`llr_valid` and the `llr_ready` path included), clock slew at every
-  register clock pin and the port registers' skew, which release 1.0
-  missed, and the crossings check with the one-flop mailbox request;
-- ECO 1 and ECO 2 built on p15, the RTL before the fifth loop stage (run
-  e18, sign-off so15_credit and so15_tiebreak): every check but the base's
-  setup at SS passed, and the own checks passed on both;
+- on main's base (p18 and its rebuild p19, sign-off so19 on f2ce6a5):
+  hold at every corner and in both modes, setup at TT and FF, every output
+  port's budget (`llr_valid` and the `llr_ready` path included), clock
+  slew at every register clock pin and the port registers' skew, which
+  release 1.0 missed, the crossings check with the one-flop mailbox
+  request, and the own checks;
+- ECO 1 and ECO 2 built on p18 (run e20, sign-off so19_credit and
+  so19_tiebreak): every check but setup at SS, slew and ECO 2's cell count
+  passes, frozen parts and ECO 2's `tie_metric` bench case included; the
+  own checks pass on ECO 1;
 - ECO 2's tie rule for siblings of equal metric in the patched RTL, model
   and bench: the bench's `tie_metric` case fails before the mend and
   passes after it, the base bench and ECO 1's bench are unchanged, and the
@@ -209,8 +214,9 @@ Closed:
   configurations, a root Makefile for the three revisions, the hand-off
   views (`make views`, one session a corner) and the integration notes.
 
-Open (each with its figure in `signoff/pending`): on main's base, run p18
-(sign-off so18) unless named; on the release, run r5:
+Open (each with its figure in `signoff/pending` unless named): on main's
+base, runs p18 and p19 (sign-off so19) unless named; on the release, run
+r5:
 
 - setup at SS: p18 -143.9 ps on 108 of 32,139 endpoints, all in the
   preprocessor, from the first stage's write select `write_up_q` into the
@@ -219,14 +225,15 @@ Open (each with its figure in `signoff/pending`): on main's base, run p18
   -223.2 ps on each revision;
 - slew: p18 34 to 39 pins over 320 ps at each corner (worst 473.9 ps at
   FF), on gates cloned by the late repair's second setup repair, which no
-  slew repair follows, and on the same select's nets; p15 passed. Release:
-  141 pins at SS (147 on ECO 2);
-- ECO 2's netlist edit adds 745 cells against its limit of 150, since each
-  parent needs six 12-bit equalities of its children's metrics; it was
-  tried on a placed database of the base (run tf1), not yet on a routed
-  one;
-- the ECO revisions of main's present RTL on p18: not routed or signed
-  off (run e19 was cut in ECO 1's detailed route);
+  slew repair follows, and on the same select's nets; p15 passed. ECO 1
+  the same; ECO 2 56 pins at SS, 20 more on its midpoint gates' inputs.
+  Release: 141 pins at SS (147 on ECO 2);
+- ECO 2's netlist edit adds 745 cells against its limit of 150 (e20,
+  so19_tiebreak), since each parent needs six 12-bit equalities of its
+  children's metrics;
+- ECO 2's scan chain 6 on e20's database (own scan shift; not a sign-off
+  row): broken by the script, which is mended, but the mended ECO 2 is
+  not routed or signed off (trial tt1 only);
 - the preprocessor's unit bench would fail its reset check if a reset fell
   in a cycle in which an entry is offered: `ent_valid` is decoded from the
   stage's state, which the synchronous reset clears only at its first
@@ -247,7 +254,8 @@ There is one flat level, so flat timing across a hierarchy does not apply.
 
 Base revision `mdet`: release 1.0 (p11's routed database, run r5 on
 e41b80d unless named) and main's base (p18's routed database, flow of
-b60e025 on the RTL of 7bd33a1, sign-off so18 on a511ba3 unless named):
+b60e025 on the RTL of 7bd33a1, sign-off so18 on a511ba3 unless named;
+so19 on f2ce6a5, on p19's identical database, gave the same figures):
 
 | target | limit | release 1.0 | main, p18 | runs |
 |---|---|---|---|---|
@@ -259,7 +267,7 @@ b60e025 on the RTL of 7bd33a1, sign-off so18 on a511ba3 unless named):
 | latency | `latency_cycles` <= 45 | 41 | 41 | r5; so18 |
 | cells | 50,000 planned, 150,000 logic cells at most | 148,494 logic cells (RTL of 1a7b738); 160,559 synthesized (14,813 flops) | size check passes; 148,583 logic cells, 162,941 synthesized; 164,606 after routing | so_size2, r5; so18, p18 |
 | outline | 1.5:1, 46% at RTL freeze | 324.00 x 216.00 um, frozen | the same | f2, 1a7b738 |
-| SLVT share | at most 35% of cells | 9.8% | 4.0% (flow's final report; own targets check not run) | r5 and own targets; p18 |
+| SLVT share | at most 35% of cells | 9.8% | 4.0% (flow's final report and own targets check) | r5 and own targets; p18, so19 own targets |
 | signal layers | M2 to M7 | 1,151,780 um of wire, no router violation | 1,143,200 um of wire, no router violation | p11; p18, so18 |
 | clock slew | 60 ps at TT at every register clock pin | 105.7 ps on 23 pins of the matrix ring's gated leaf | pass | r5; so18 |
 | port-register skew | 5% of the period (50.9 ps) from the mean | 64.3 ps at SS on `ring_full` | pass | r5; so18 |
@@ -267,26 +275,27 @@ b60e025 on the RTL of 7bd33a1, sign-off so18 on a511ba3 unless named):
 | RTL check | every register paired | pass | pass | r5; so18 |
 | DRC, LVS | no marker | pass, pass | pass, pass (64.4 mW) | r5; so18 |
 | static IR drop, power | 3% per rail, locked macro powers | pass, pass (64.8 mW) | pass, pass (64.4 mW) | r5; so18 |
-| register ring, scan shift | 100 MHz | chains pass the own shift simulation | own checks not run on p18 | r5 |
-| sign-off | SIGNOFF PASS | SIGNOFF OPEN | SIGNOFF FAIL (slew; setup at SS open) | r5; so18 |
+| register ring, scan shift | 100 MHz | chains pass the own shift simulation | chains pass the own shift simulation | r5; so19 |
+| sign-off | SIGNOFF PASS | SIGNOFF OPEN | SIGNOFF OPEN (setup at SS and slew open); so18 had ended FAIL before slew had its row | r5; so19 |
 
 ECO revisions: release 1.0 (run r5 on e41b80d unless named) and built on
-main's p15 (run e18 at 2136531, sign-off so15_credit and so15_tiebreak on
-122a762):
+main's p18 (run e20 at 50f6369, sign-off so19_credit and so19_tiebreak on
+f2ce6a5); the ECOs on p15 are in `runs/e18_ecos_on_p15.rst`:
 
-| target | limit | `mdet_credit`, release | `mdet_credit`, on p15 | `mdet_tiebreak`, release | `mdet_tiebreak`, on p15 |
+| target | limit | `mdet_credit`, release | `mdet_credit`, on p18 | `mdet_tiebreak`, release | `mdet_tiebreak`, on p18 |
 |---|---|---|---|---|---|
-| function | patched bench bit-exact | 12 of 12 runs, `cycles_per_vector` 8 with credits at the rated rate (15.2 with late credits) | the same | 12 of 12 runs, `tie_order` differs from the base in all 8 vectors | the same |
-| cells added | at most 150 | 56, 1 removed (r2) | 56, none removed | 121, with 169 base-rule gates removed (r3) | 121, with 164 base-rule gates removed |
+| function | patched bench bit-exact | 12 of 12 runs, `cycles_per_vector` 8 with credits at the rated rate (15.2 with late credits) | pass (15.2 with late credits) | 12 of 12 runs, `tie_order` differs from the base in all 8 vectors | pass, `tie_metric` included |
+| cells added | at most 150 | 56, 1 removed (r2) | 53, none removed | 121, with 169 base-rule gates removed (r3) | 745, with 183 base-rule gates removed |
 | instances moved | at most 1% of the start's | 0 (r2, r5 goals) | 0 | 0 (r3, r5 goals) | 0 |
-| detailed route | no violation | 0 after 4 iterations, 1 h 49 min (r2) | 0 after 5 iterations, 40 min | 0 after 4 iterations, 2 h 28 min (r3) | 0 after 6 iterations, 35 min |
+| detailed route | no violation | 0 after 4 iterations, 1 h 49 min (r2) | 0 after 4 iterations, 43 min | 0 after 4 iterations, 2 h 28 min (r3) | 0 after 5 iterations, 49 min |
 | DRC, LVS, equivalence with the patched RTL | pass | pass | pass | pass | pass |
 | frozen parts | unchanged | open: `llr_ready`'s port buffer removed | pass | pass | pass |
 | gate-level simulation | patched bench on the routed netlist | pass | pass | pass, the tie test included | pass |
-| setup at SS | WNS >= 0 | -223.1 ps; `llr_valid` -44.2 ps | -268.2 ps (the base's path); `llr_valid` passes | -223.0 ps; `llr_valid` -45.2 ps | -268.2 ps; `llr_valid` passes |
-| hold | WNS >= 0 | -9.0 ps at FF on 27 endpoints | +2.18 ps | -9.4 ps at FF on 26 endpoints | +2.21 ps |
-| slew, clock slew, port skew | within limits | 141 pins over at SS; 105.7 ps; 64.3 ps | pass; 37.9 ps; 38.2 ps | 147 pins over at SS; 105.7 ps; 64.3 ps | pass; 37.9 ps; 38.2 ps |
-| sign-off | SIGNOFF PASS | SIGNOFF OPEN | SIGNOFF OPEN (setup at SS only) | SIGNOFF OPEN | SIGNOFF OPEN (setup at SS only) |
+| setup at SS | WNS >= 0 | -223.1 ps; `llr_valid` -44.2 ps | -144.1 ps (the base's path); `llr_valid` passes | -223.0 ps; `llr_valid` -45.2 ps | -144.1 ps; `llr_valid` passes |
+| hold | WNS >= 0 | -9.0 ps at FF on 27 endpoints | +2.00 ps | -9.4 ps at FF on 26 endpoints | +2.02 ps |
+| slew, clock slew, port skew | within limits | 141 pins over at SS; 105.7 ps; 64.3 ps | 36 pins over at SS; pass; pass | 147 pins over at SS; 105.7 ps; 64.3 ps | 56 pins over at SS; pass; pass |
+| own scan shift | every chain shifts | pass | pass | pass | fails: chain 6 broken by the script (mended in 9210225, not routed) |
+| sign-off | SIGNOFF PASS | SIGNOFF OPEN | SIGNOFF OPEN (setup at SS, slew) | SIGNOFF OPEN | SIGNOFF OPEN (setup at SS, slew, cells added) |
 
 Runs r2 to r5 are `make signoff` on clean clones of the release branch
 (27284d7, 171c62e, 644eb02 and e41b80d), each taking from their digests
