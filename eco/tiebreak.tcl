@@ -144,8 +144,8 @@ foreach row $tie_rebuilds {
 # Each parent gets the gates of eco/tiebreak_cells.tcl. The QN pins of
 # enum_rank keep the distance ranks on new nets, and their old nets, which
 # the merge counts and the first-child select read, carry the inverse of the
-# order instead. Their scan-path loads (SI pins, and buffers that lead only
-# to them) move with the flop to the new net, since the chains run from QN
+# order instead. Their scan-path loads (SI pins, and buffers that drive only
+# them) move with the flop to the new net, since the chains run from QN
 # to SI. The D pins of merge_first then take the first child by distance
 # again, so that a decision-feedback level picks as before.
 set tree_flops {}

@@ -212,7 +212,7 @@ Closed:
 - both ECOs as patches with their patched benches (12 runs each, and a tie
   that the base and ECO 2 decide differently), their scripts, sign-off
   configurations, a root Makefile for the three revisions, the hand-off
-  views (`make views`, one session a corner) and the integration notes.
+  views (`make views`, one OpenROAD run a corner) and the integration notes.
 
 Open (each with its figure in `signoff/pending` unless named): on main's
 base, runs p18 and p19 (sign-off so19) unless named; on the release, run
