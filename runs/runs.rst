@@ -1556,3 +1556,15 @@ hold is at the corner named. A dash means the stage was not reached.
      - -
      - -
      - ``e20_ecos_on_p18.rst``
+   * - ci
+     - fca39b7 (clean clone)
+     - ``.ci/run`` with an empty HOME, beside e21's ECO 2 placement and detailed route: passed in 1,106 s
+     - -
+     - 324.00 x 216.00
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - README, Test command

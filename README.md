@@ -339,11 +339,10 @@ constraint that matches nothing, an illegal macro or an unconnected supply),
 then `signoff run --early` on the placed database, the floorplan and scan
 check, and the own checks that need no clock tree (reset fan-out, four-state
 reset, scan shift), each with its bad input. On a clean clone of commit
-3ebacaf (the one-flop mailbox request, ECO 2's tie rule and the late
-repair's second setup repair) with an empty HOME, `.ci/run` passed in
-1,035 s (17.3 minutes) on 15 cores beside a sign-off run (on a93d633 in
-897 s beside run p18's placement). The commits after 3ebacaf change the
-run records and the README only.
+fca39b7 (ECO 2's mended scan path and the so19 records) with an empty
+HOME, `.ci/run` passed in 1,106 s (18.4 minutes) on 15 cores beside ECO 2's
+placement and detailed route (run e21). The commits after fca39b7 change
+the run records, the README and a comment of `eco/tiebreak.tcl` only.
 
 `make signoff` at the root builds all three revisions from a clean checkout
 to GDS and signs each off with its own configuration, with the own checks
