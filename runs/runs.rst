@@ -1568,3 +1568,15 @@ hold is at the corner named. A dash means the stage was not reached.
      - -
      - -
      - README, Test command
+   * - e21
+     - 4586fa8 (``make tiebreak`` in p19's clone from 03:27 UTC)
+     - ECO 2 again with the mended scan path on e20's ECO 1 (kept by its digest): 32 scan-path loads kept, 745 gates added, 3,130 nets' wires destroyed; cut by hand at 04:16 UTC in its detailed route's second iteration (1,707 violations at 90%), beside CI at first
+     - -
+     - 324.00 x 216.00
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - README, Status

@@ -151,7 +151,10 @@ The own scan shift fails on e20's `mdet_tiebreak`: its script left each
 which broke chain 6 after 957 flops. Sign-off traces no chain and passed
 it. The script is mended (9210225); trial tt1 ran it without the detailed
 route on e20's ECO 1 database, and the own scan shift passes there on all
-nine chains. ECO 2 has not been routed again with the mended script.
+nine chains. Run e21 began to route ECO 2 with the mended script and was
+cut in its detailed route, so the mended ECO 2 is neither routed nor
+signed off. To go on: `make tiebreak` in a clone whose build folder holds
+p19's base and e20's `mdet_credit`, then `make signoff`.
 
 The closure plan asked first for the preprocessor as one time-shared engine
 within 25,000 cells. Three structures were tried and none came within that
