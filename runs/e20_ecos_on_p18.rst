@@ -142,3 +142,28 @@ the distance-rank nets, and gave 745 gates added, 183 removed and none
 moved, as e20. The own scan shift on its database passes on all nine
 chains (15,406 flops, all on chains). It was not routed, and sign-off did
 not run on it.
+
+Layout and worst path
+---------------------
+
+``runs/e20_tiebreak_routed.png`` is e20's ``mdet_tiebreak`` after fill,
+written by ``flow/picture.tcl`` (``make -f flow/Makefile picture
+PICTURE_STAGE=final OUT=build/mdet_tiebreak``), with the colours of the
+README's picture. It is the newest routed database.
+
+Worst setup path of so19_tiebreak at SS (``timing/func/SS/setup.rpt``;
+fanout, capacitance in fF, slew, delay and arrival in ns). It is the base's
+path, and the five failing paths that the report lists all start at that
+flop:
+
+.. code-block:: text
+
+     3    3.2139    0.0472    0.0804    0.6068 v u_preproc.u_first.write_up_q[1]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+    31   50.9150    0.0458    0.0182    0.9223 v _149492_/Y (INVx11_ASAP7_75t_SL)
+    25   53.9719    0.0252    0.0817    1.0040 v load_slew8492/Y (BUFx16f_ASAP7_75t_SL)
+     2    8.4844    0.0279    0.1285    1.1325 v wire2869/Y (BUFx16f_ASAP7_75t_SL)
+    20   40.1520    0.0151    0.0266    1.2112 v load_slew1097/Y (BUFx16f_ASAP7_75t_SL)
+    37   68.1422    0.0293    0.1106    1.3218 v wire8491/Y (BUFx16f_ASAP7_75t_SL)
+     7   14.0592    0.0386    0.1961    1.5179 v load_slew1088/Y (BUFx16f_ASAP7_75t_SL)
+                    0.0132    0.0000    1.6097 v u_preproc.mid_up_im[156]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L)
+                                       -0.1441   slack (VIOLATED)

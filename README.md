@@ -21,7 +21,9 @@ buffer's sit on the east edge. The base of release 1.0 is run p11
 (`runs/mdet_routed.png`); its ECO revisions (runs r2 and r3) change at most
 121 cells of it and have no picture of their own. The worst routed paths
 are in `runs/p18_base.rst` (main) and `runs/release_1.0.rst` (each revision
-of the release at each corner).
+of the release at each corner). The newest routed database is run e20's
+`mdet_tiebreak` on p18 (`runs/e20_tiebreak_routed.png`, its worst path in
+`runs/e20_ecos_on_p18.rst`); it differs from p18 by ECO 1 and ECO 2 alone.
 
 ## Status
 
